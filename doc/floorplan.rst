@@ -71,6 +71,33 @@ The first DSP block of each row (columns 4 to 12) is left to the lane logic.
 Row 46 on the right holds the constants and sigmoid RAMs of engines 1 and 3
 at columns 114 to 120, so the right spy memories use more sites of row 82.
 
+Synthesis for placement
+-----------------------
+
+Two steps of ``flow/synth.tcl`` shape the netlist for the placer.
+
+Every instance of ``cnn_engine``, ``lane_receiver``, ``spy_lane`` and
+``window_copy`` is elaborated as a module of its own (``read_slang
+--best-effort-hierarchy``) and kept through ``synth_ecp5`` with the
+``keep_hierarchy`` attribute, while the rest of the design is flattened.
+Flattened, synthesis merged the identical registers and logic of the
+instances, so that one engine's input register drove the input ring of
+another engine across the die, one spy lane's load flag selected the shift
+registers of lanes on the far side, and receivers on opposite sides shared
+their frame checks. In run 006, 1,216 routed connections of 3.5 ns or more
+ran from one engine into another, 894 between spy lanes and 93 between
+receivers. Keeping the instances apart costs about 1,600 LUT positions and
+760 flip-flops.
+
+A logic tile shares one clock and one set/reset net among its eight
+flip-flops, and a slice one clock enable among its two. A set/reset net that
+drives only a few flip-flops still takes a whole tile, and the static
+placer's strict legalizer finds few places for it in a full die. Before the
+flip-flops are mapped, ``dfflegalize -minsrst 8 -mince 4`` moves every
+set/reset net with fewer than eight flip-flops and every clock enable with
+fewer than four into the LUTs. This takes the run 007 netlist from 635 to
+295 clock and set/reset classes for 585 more LUT4.
+
 Why no placement boxes
 ----------------------
 

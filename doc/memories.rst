@@ -169,13 +169,13 @@ What changes if the halves are exchanged
 ----------------------------------------
 
 The fix belongs in the flow, so that the RTL, the model and the simulations
-stay as they are. After ``synth_ecp5`` in ``flow/synth.tcl`` (line 38,
-``synth_ecp5 -nowidelut -top trigger_top -json $build/trigger_top.json``),
-the flow must exchange the ``DOA0`` to ``DOA17`` and ``DOB0`` to ``DOB17``
+stay as they are. After the last ``synth_ecp5`` step in ``flow/synth.tcl``
+(``synth_ecp5 -nowidelut -top trigger_top -run map_ffs: -json
+$build/trigger_top.json``), the flow must exchange the ``DOA0`` to ``DOA17`` and ``DOB0`` to ``DOB17``
 connections of every ``DP16KD`` cell whose ``DATA_WIDTH_B`` is 36, and write
 the netlist after that step:
 
-#. Run ``synth_ecp5 -nowidelut -top trigger_top`` without ``-json``.
+#. Run that last ``synth_ecp5`` step without ``-json``.
 #. Run a techmap step, ``techmap -max_iter 1 -map flow/ebr36_order.v``, whose
    map module matches ``DP16KD``, fails (``_TECHMAP_FAIL_``) unless
    ``DATA_WIDTH_B`` is 36, and otherwise instantiates ``DP16KD`` with the

@@ -13,7 +13,12 @@ build=${BUILD:-$root/build/full}
 seed=1
 allow_fail=0
 pack_only=0
-placer=static
+
+# Use the heap placer for the whole design
+# At three quarters of the logic cells the static placer's strict legalizer
+# did not finish within 30 to 90 minutes on any seed (runs 007 to 009),
+# while the heap placer, which spreads by control set, places in about 30.
+placer=heap
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -60,8 +65,9 @@ fi
 limit=${PNR_TIMEOUT:-10800}
 echo "pnr: placing and routing with seed $seed and the $placer placer, at most $limit s"
 start=$(date +%s)
+export LONG_NETS_OUT=$out/long_nets.tsv
 timeout "$limit" nextpnr-ecp5 "${device[@]}" --threads 1 --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "$placer" "${timing[@]}" \
-  --pre-place "$root/flow/floorplan.py" \
+  --pre-place "$root/flow/floorplan.py" --post-route "$root/flow/long_nets.py" \
   --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/trigger_top.config" \
   -l "$out/pnr.log" > "$out/floorplan.out" 2> /dev/null \
   || { grep -E "ERROR|Error" "$out/pnr.log" | head -20; echo "pnr: nextpnr failed or timed out, see $out/pnr.log" >&2; exit 1; }

@@ -32,8 +32,37 @@ if {$::env(IMAGE_FOLDER) ne ""} {
 
 # Elaborate against the vendor cell declarations, so parameters are checked
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang --top trigger_top -v $cells {*}$overrides {*}$packages {*}$units
+read_slang --best-effort-hierarchy --top trigger_top -v $cells {*}$overrides {*}$packages {*}$units
 hierarchy -check -top trigger_top
 
-synth_ecp5 -nowidelut -top trigger_top -json $build/trigger_top.json
+# Keep every engine, receiver, spy lane and window copy apart
+# Flattened, synthesis merges the identical registers and logic of the
+# instances into one copy that drives all of them across the die. Each of
+# these instances is elaborated as a module of its own and kept, and the
+# rest of the design is flattened by synth_ecp5.
+set kept {cnn_engine$* lane_receiver$* spy_lane$* window_copy$*}
+foreach pattern $kept {
+  select -assert-min 1 $pattern
+}
+setattr -mod -set keep_hierarchy 1 {*}$kept
+
+# Map, then fold rare flip-flop controls into the logic
+# A logic tile shares one clock and one set/reset net among its eight
+# flip-flops, and a slice one clock enable among its two. A set/reset net
+# or clock enable that drives only a few flip-flops takes a tile or slice
+# of its own and leaves the placer's legalizer few places to put it, so
+# dfflegalize moves those into the LUTs before the flip-flops are mapped.
+# SYNTH_MINSRST and SYNTH_MINCE set the thresholds (0 keeps every control).
+set min_srst [expr {[info exists ::env(SYNTH_MINSRST)] ? $::env(SYNTH_MINSRST) : 8}]
+set min_ce [expr {[info exists ::env(SYNTH_MINCE)] ? $::env(SYNTH_MINCE) : 4}]
+puts "synth: set/reset nets below $min_srst and clock enables below $min_ce flip-flops go into the logic"
+synth_ecp5 -nowidelut -top trigger_top -run :map_ffs
+set thresholds {}
+if {$min_srst > 0} { lappend thresholds -minsrst $min_srst }
+if {$min_ce > 0} { lappend thresholds -mince $min_ce }
+opt_clean
+dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_SDFF_?P?_} r \
+  -cell {$_DFFE_??_} 01 -cell {$_DFFE_?P??_} r -cell {$_SDFFE_?P??_} r \
+  -cell {$_DLATCH_?_} x {*}$thresholds
+synth_ecp5 -nowidelut -top trigger_top -run map_ffs: -json $build/trigger_top.json
 tee -o $build/synth_stat.txt stat

@@ -58,9 +58,17 @@ def main():
         print("unit_utilization: trigger_top has no cells")
         return 1
 
+    # Expand the kept instances into their cells
+    modules = design["modules"]
     counts = collections.defaultdict(collections.Counter)
-    for name, cell in cells.items():
-        counts[unit_of(name)][cell["type"]] += 1
+    pending = [("", cells)]
+    while pending:
+        prefix, module_cells = pending.pop()
+        for name, cell in module_cells.items():
+            if cell["type"] in modules and not modules[cell["type"]].get("attributes", {}).get("blackbox"):
+                pending.append((prefix + name + ".", modules[cell["type"]]["cells"]))
+            else:
+                counts[unit_of(prefix + name)][cell["type"]] += 1
 
     print("%-42s %8s %8s %8s %5s %5s %5s %5s" % ("unit", "LUTs", "plan", "FFs", "EBR", "plan", "MULT", "plan"))
     totals = collections.Counter()
