@@ -139,7 +139,8 @@ and weights load the multiplier input registers.
    * - ``E-3``
      - Event tag found from the event age, weight address registered
    * - ``E-2``
-     - Weight word read, operand select read from its table
+     - Weight word read, operand select read from its table by the group's
+       own copy of the phase count
    * - ``E-1``
      - Weight word registered behind the block RAM, operand multiplexer into
        the operand register

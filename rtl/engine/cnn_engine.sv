@@ -87,7 +87,6 @@ module cnn_engine
   // modulo add out of the table paths.
   logic [5:0] slot;
   logic [5:0] slot_next;
-  logic [5:0] slot_select;
   logic [5:0] slot_table;
   logic       synced;
   logic       flush;
@@ -104,21 +103,18 @@ module cnn_engine
     if (rst_proc) begin
       slot        <= '0;
       slot_next   <= 6'd1;
-      slot_select <= 6'd2;
       slot_table  <= wrap(LOOKUP_LEAD + 1);
       synced      <= 1'b0;
       flush       <= 1'b0;
     end else if (column_valid && column_index == 4'd0) begin
       slot        <= 6'd1;
       slot_next   <= 6'd2;
-      slot_select <= 6'd3;
       slot_table  <= wrap(2 + LOOKUP_LEAD);
       synced      <= 1'b1;
       flush       <= synced && slot != 6'd0;
     end else begin
       slot        <= step(slot);
       slot_next   <= step(slot_next);
-      slot_select <= step(slot_select);
       slot_table  <= step(slot_table);
       flush       <= 1'b0;
     end
@@ -195,10 +191,26 @@ module cnn_engine
   logic [SELECT_BITS-1:0] select [MULTIPLIERS];
   logic [17:0]            operand [MULTIPLIERS];
 
+  // Count the select phase once per group
+  // The groups' operand multiplexers lie along the whole half-row of the
+  // engine, so a single count would reach every one of them over long wires.
+  // Each group keeps its own copy, marked keep so synthesis does not merge them.
+  logic [5:0] slot_select [GROUPS];
+
+  (* keep *)
+  always_ff @(posedge clk_proc)
+    for (int g = 0; g < GROUPS; g++)
+      if (rst_proc)
+        slot_select[g] <= 6'd2;
+      else if (column_valid && column_index == 4'd0)
+        slot_select[g] <= 6'd3;
+      else
+        slot_select[g] <= step(slot_select[g]);
+
   (* keep *)
   always_ff @(posedge clk_proc)
     for (int m = 0; m < MULTIPLIERS; m++)
-      select[m] <= OPERAND_SELECT[slot_select][m];
+      select[m] <= OPERAND_SELECT[slot_select[m / LANES]][m];
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : operands
     logic [9:0] candidate [2 ** SELECT_BITS];
