@@ -171,8 +171,8 @@ phase in ``clk_check``:
    dividers and the gearing, for 16 ``clk_check`` cycles.
 #. It releases the divider resets while the edge clocks are still stopped, and
    waits 8 cycles.
-#. It releases ``STOP`` of both edge clocks from one register, on a rising edge
-   of ``clk_check``, or on the following falling edge in every second attempt.
+#. It releases ``STOP`` of both edge clocks, on a rising edge of ``clk_check``,
+   or on the following falling edge in every second attempt.
 #. After 32 cycles it samples a toggle of each divided clock on both edges of
    ``clk_check`` for 16 cycles. ``clk_check`` rises 2.865 ns after each grid
    point and falls 4.17 ns later. In the right phase both samples of a cycle
@@ -181,6 +181,18 @@ phase in ``clk_check``:
 #. When both sides are in phase and toggling, ``divider_ready`` is set. Otherwise
    it starts again from step 1 with the other release edge, which moves the
    start by one edge clock cycle.
+
+Each side has its own part of ``divider_release``: a check reset synchronizer,
+the rising and falling stop registers, a copy of the divider reset, and the
+toggle sampler with its judge register. The parts are kept apart in synthesis,
+so the placer can put the stop registers by that side's ``ECLKSYNCB`` and the
+sampler by that side's divider. The sequencer is shared. It drives the side
+parts through whole-cycle registers and takes their verdicts through one
+register more, so on the device every step above happens one ``clk_check``
+cycle after the sequencer decides it, with the same spacing as listed. Only the
+half-cycle path from the rising to the falling stop register remains, and it
+stays inside one side. The gearing reset is a third copy, in step with the
+divider resets.
 
 An attempt takes 73 ``clk_check`` cycles (608 ns). Each failed check toggles
 ``attempt_toggle``, which crosses to ``clk_eth`` through two flops, and
@@ -192,10 +204,10 @@ edge per 608 ns attempt is far slower than the synchronizer.
 
 The simulation models start each divider on a random edge, so a release takes
 one to several attempts in simulation. On the device both ``ECLKSYNCB`` cells
-sit in adjacent tiles on the left edge, at X0/Y46 and X0/Y47, so the two
-branches of the stop net differ only in their last hops and both sides are
-expected to start alike. Should they not, the status shows the attempt count
-stuck at 15.
+sit in adjacent tiles on the left edge, at X0/Y46 and X0/Y47, and their stop
+registers change on the same check clock edges, so both sides are expected
+to start alike. Should they not, the status shows the attempt count stuck at
+15.
 
 
 Receive and transmit words
@@ -329,6 +341,38 @@ reset.
 The lane and processing resets are also requested by the clock-loss sequence
 below. The configuration, the stored lane offsets and the bank states live in
 the Ethernet domain, so neither of those resets changes them.
+
+The Ethernet and processing resets reach hundreds of flops across the die, so
+each unit takes its own copy of them (``reset_copy``, one kept register
+beside the unit). A copy asserts with the request and releases one clock after
+the shared synchronizer, so every copy leaves reset on the same edge.
+
+.. list-table:: Copies of ``rst_eth``
+   :header-rows: 1
+
+   * - Copy
+     - Units
+   * - 0
+     - Control unit and register window select
+   * - 1
+     - Flash updater
+   * - 2
+     - Ethernet unit and its I/O cells
+   * - 3
+     - Spy
+   * - 4
+     - Capture
+   * - 5
+     - Event builder
+   * - 6
+     - Clock monitor, reset sequencer and domain heartbeats
+   * - 7
+     - Status LEDs
+
+The units therefore leave the Ethernet reset one ``clk_eth`` cycle after
+``rst_eth`` itself. A register request raised in the first cycle after
+``rst_eth`` is held on the bus through that cycle and taken at the first edge
+after the control unit's own release, so it is answered as before.
 
 A register access to a domain reads ``3`` (in reset) from the moment its reset
 is requested until its heartbeat, a counter in the domain's own clock, has

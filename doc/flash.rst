@@ -14,9 +14,12 @@ unit. In the fallback image its ``FALLBACK_IMAGE`` parameter is set, which the
 host reads in ``FLASH_STATUS``.
 
 Every long operation is started by a register write and polled through
-``FLASH_STATUS``. No request is held on the bus while the flash works, so
-each answer comes in the third cycle after the request, once the buffer's
-output register has the word.
+``FLASH_STATUS``. No request is held on the bus while the flash works. The
+unit takes the window's address, direction and write data into its own
+registers at every edge and decodes only those, because the window signals
+come from the control unit across the die. Each answer therefore comes in the
+fourth cycle after the request, once the buffer's output register has the
+word.
 
 
 SPI interface
@@ -378,7 +381,7 @@ purpose, which must make it fail.
      - The key in place of the wrong one
    * - ``reset_status``
      - A read in the first cycle after an Ethernet reset inside a block erase
-       is answered in three cycles and reads busy
+       is answered in four cycles and reads busy
      - The read raised three cycles before the reset ends
    * - ``reset_refused``, ``reset_polls_only``, ``reset_erase_done``
      - After the reset, commands are refused until the flash is done, only

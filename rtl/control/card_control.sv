@@ -3,7 +3,9 @@
 module card_control
   import trigger_pkg::*;
   import control_pkg::*;
-(
+#(
+  parameter int CFG_COPIES = 1
+)(
   input  logic                               clk_eth,
   input  logic                               rst_eth,
 
@@ -70,17 +72,17 @@ module card_control
   input  logic [1:0]                         bank_in_use,
   input  logic                               score_error_toggle,
 
-  // Configuration writes into the idle bank
-  output logic                               cfg_write,
-  output logic [15:0]                        cfg_address,
-  output logic [31:0]                        cfg_data,
-  output logic                               cfg_bank,
+  // Configuration writes into the idle bank, one copy per destination
+  output logic [CFG_COPIES-1:0]              cfg_write,
+  output logic [CFG_COPIES-1:0][15:0]        cfg_address,
+  output logic [CFG_COPIES-1:0][31:0]        cfg_data,
+  output logic [CFG_COPIES-1:0]              cfg_bank,
 
   // Register windows of the spy, capture and flash units
   output logic                               window_request,
-  output logic                               window_write,
-  output logic [15:0]                        window_address,
-  output logic [31:0]                        window_write_data,
+  output logic                               window_write = 1'b0,
+  output logic [15:0]                        window_address = '0,
+  output logic [31:0]                        window_write_data = '0,
   input  logic                               window_done,
   input  logic [31:0]                        window_read_data,
   input  logic [2:0]                         window_status
@@ -104,33 +106,42 @@ module card_control
     .clk(clk_eth), .in(crc_error_count), .out(crc_errors_eth));
   signal_sync #(.WIDTH(32)) count_sync (
     .clk(clk_eth), .in({sync_slip_count, no_result_count}), .out({slip_gray, no_result_gray}));
-  signal_sync #(.WIDTH(14)) flag_sync (
+  signal_sync #(.WIDTH(8)) flag_sync (
     .clk(clk_eth),
-    .in({geo_address, measure_done, counter_done, scan_done, event_synced, event_measuring, scan_busy,
+    .in({measure_done, counter_done, scan_done, event_synced, event_measuring, scan_busy,
          swap_ack, score_error_toggle}),
-    .out({geo_eth, measure_done_eth, counter_done_eth, scan_done_eth, synced_eth, measuring_eth,
+    .out({measure_done_eth, counter_done_eth, scan_done_eth, synced_eth, measuring_eth,
           scan_busy_eth, swap_ack_eth, score_toggle_eth}));
+
+  // The geographic address comes from pins, so it has a synchronizer of its
+  // own that can be placed by them
+  signal_sync #(.WIDTH(6)) geo_sync (.clk(clk_eth), .in(geo_address), .out(geo_eth));
 
   // The in-use flags cross on their own synchronizers, one per bank
   signal_sync in_use_sync_0 (.clk(clk_eth), .in(bank_in_use[0]), .out(in_use_eth[0]));
   signal_sync in_use_sync_1 (.clk(clk_eth), .in(bank_in_use[1]), .out(in_use_eth[1]));
 
-  // Take the request into registers, decode it in the next cycle and answer
-  // in the one after, so the read multiplexer has a cycle of its own
-  logic decode, accept, take;
+  // Request pipeline
+  // Register the request at the first edge, decode it and gather the read
+  // data per register group at the second, select the group at the third
+  // and answer at the fourth. The read takes two stages because its inputs
+  // come from every part of the device.
+  logic decode, select, accept, take;
   logic request_write;
   logic [15:0] request_address;
   logic [31:0] request_data;
 
-  assign take = reg_request && !decode && !accept && !reg_done && !window_request;
+  assign take = reg_request && !decode && !select && !accept && !reg_done && !window_request;
 
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       decode <= 1'b0;
+      select <= 1'b0;
       accept <= 1'b0;
     end else begin
       decode <= take;
-      accept <= decode;
+      select <= decode;
+      accept <= select;
     end
 
   always_ff @(posedge clk_eth)
@@ -140,19 +151,39 @@ module card_control
       request_data <= reg_write_data;
     end
 
-  // Decode the request
+  // Decode the request once, into flags that stay until the answer
   logic is_cfg, is_lane_status, is_proc_status, is_window;
+  logic is_lane_offset, is_command, is_bank_verify, is_bank_swap, is_bank_restart, is_io_latency;
+  logic write_known_held;
   logic [4:0] lane_index;
 
-  assign is_cfg = (request_address >= CFG_BUILDER_FIRST && request_address <= CFG_BUILDER_LAST)
-               || (request_address >= CFG_ENGINE_FIRST && request_address <= CFG_ENGINE_LAST);
-  assign lane_index = request_address[4:0];
-  assign is_lane_status = request_address == REG_LANE_LOCKED || request_address == REG_OFFSET_CHANGED
-                       || request_address == REG_LANE_STATUS || request_address == REG_NO_RESULT_COUNT
-                       || request_address[15:5] == REG_MEASURED_OFFSET[15:5]
-                       || request_address[15:5] == REG_CRC_ERROR_COUNT[15:5];
-  assign is_proc_status = request_address == REG_SYNC_SLIP_COUNT || request_address == REG_SCORE_ERRORS;
-  assign is_window = request_address[15];
+  always_ff @(posedge clk_eth)
+    if (decode) begin
+      is_cfg <= (request_address >= CFG_BUILDER_FIRST && request_address <= CFG_BUILDER_LAST)
+             || (request_address >= CFG_ENGINE_FIRST && request_address <= CFG_ENGINE_LAST);
+      is_lane_status <= request_address == REG_LANE_LOCKED || request_address == REG_OFFSET_CHANGED
+                     || request_address == REG_LANE_STATUS || request_address == REG_NO_RESULT_COUNT
+                     || request_address[15:5] == REG_MEASURED_OFFSET[15:5]
+                     || request_address[15:5] == REG_CRC_ERROR_COUNT[15:5];
+      is_proc_status <= request_address == REG_SYNC_SLIP_COUNT || request_address == REG_SCORE_ERRORS;
+      is_window <= request_address[15];
+      is_lane_offset <= request_address[15:5] == REG_LANE_OFFSET[15:5];
+      is_command <= request_address == REG_CARD_COMMAND;
+      is_bank_verify <= request_address == REG_BANK_VERIFY;
+      is_bank_swap <= request_address == REG_BANK_SWAP;
+      is_bank_restart <= request_address == REG_BANK_RESTART;
+      is_io_latency <= request_address == REG_IO_LATENCY;
+      write_known_held <= request_address[15:5] == REG_LANE_OFFSET[15:5]
+                       || request_address == REG_CARD_FLAGS || request_address == REG_CARD_COMMAND
+                       || request_address == REG_CARD_MAC_HIGH || request_address == REG_CARD_MAC_LOW
+                       || request_address == REG_CARD_IP || request_address == REG_LANE_ENABLE
+                       || request_address == REG_EDGE_ROWS || request_address == REG_SEED_THRESHOLD
+                       || request_address == REG_OFFSETS_VALID || request_address == REG_OUTPUT_STOP
+                       || request_address == REG_DELAY_TAP || request_address == REG_IO_LATENCY
+                       || request_address == REG_BANK_VERIFY
+                       || request_address == REG_BANK_SWAP || request_address == REG_BANK_RESTART;
+      lane_index <= request_address[4:0];
+    end
 
   // Weight bank state
   // These keep their configuration-time values through rst_eth, because a
@@ -209,77 +240,194 @@ module card_control
   logic [15:0] score_errors;
   logic score_toggle_last;
 
-  // Read data of every register
-  logic [31:0] read_value;
-  logic read_known;
+  // Read groups
+  // Each group samples the bus address into its own copy in every cycle and
+  // registers its part of the answer in the decode cycle, when the copy
+  // holds the address of the request just taken. The bus holds the address
+  // until reg_done. Every group but the addressed one gives zero, so the
+  // final selection is an OR. The copies are kept because synthesis would
+  // merge them into one register that drives every group.
+  localparam int LANE_GROUPS = 4;
+  localparam int READ_GROUPS = LANE_GROUPS + 3;
+
+  logic [READ_GROUPS-1:0][31:0] group_value;
+  logic [READ_GROUPS-1:0] group_known;
+
+  // Convert the gray counts ahead of the read
+  logic [15:0] slip_count, no_result_binary;
+
+  always_ff @(posedge clk_eth) begin
+    slip_count <= gray_to_binary(slip_gray);
+    no_result_binary <= gray_to_binary(no_result_gray);
+  end
+
+  // Lane arrays, eight lanes a group
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : lane_groups
+    logic [15:0] address;
+    logic [31:0] value;
+    logic known;
+    logic [2:0] lane;
+    logic [5:0] measured;
+    logic in_group;
+
+    (* keep *) always_ff @(posedge clk_eth)
+      address <= reg_address;
+
+    assign lane = address[2:0];
+    assign measured = measured_eth[{2'(group), lane}];
+    assign in_group = address[4:3] == 2'(group);
+
+    always_ff @(posedge clk_eth)
+      if (decode) begin
+        value <= '0;
+        known <= 1'b0;
+        if (in_group && address[15:5] == REG_LANE_OFFSET[15:5]) begin
+          value <= 32'(lane_offset[{2'(group), lane}]);
+          known <= 1'b1;
+        end else if (in_group && address[15:5] == REG_MEASURED_OFFSET[15:5]) begin
+          value <= {23'd0, measured <= 6'(OFFSET_LAST) && !measure_pending, 2'd0, measured};
+          known <= 1'b1;
+        end else if (in_group && address[15:5] == REG_CRC_ERROR_COUNT[15:5]) begin
+          value <= 32'(crc_errors_eth[{2'(group), lane}]);
+          known <= 1'b1;
+        end
+      end
+
+    assign group_value[group] = value;
+    assign group_known[group] = known;
+  end
+
+  // Copies of the address for the other groups
+  logic [15:0] flags_address, card_address, bank_address;
+  logic [31:0] flags_value, card_value, bank_value;
+  logic flags_known, card_known, bank_known;
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    flags_address <= reg_address;
+    card_address <= reg_address;
+    bank_address <= reg_address;
+  end
+
+  // Lane flags and counts
+  always_ff @(posedge clk_eth)
+    if (decode) begin
+      flags_known <= 1'b1;
+      case (flags_address)
+        REG_LANE_LOCKED:     flags_value <= locked_eth;
+        REG_OFFSET_CHANGED:  flags_value <= changed_eth;
+        REG_LANE_STATUS:     flags_value <= {26'd0, snapshot_pending, scan_pending, measure_pending,
+                                                          scan_busy_eth, measuring_eth, synced_eth};
+        REG_NO_RESULT_COUNT: flags_value <= 32'(no_result_binary);
+        default: begin
+          flags_value <= '0;
+          flags_known <= 1'b0;
+        end
+      endcase
+    end
+
+  // Card registers and settings
+  always_ff @(posedge clk_eth)
+    if (decode) begin
+      card_known <= 1'b1;
+      case (card_address)
+        REG_FIRMWARE_VERSION: card_value <= FIRMWARE_VERSION;
+        REG_GEO_ADDRESS:      card_value <= 32'(geo_eth);
+        REG_CARD_STATUS:      card_value <= {18'd0, proc_ready, lane_ready, divider_attempts, 1'b0,
+                                                          sequence_state, dividers_ready, proc_pll_locked,
+                                                          lane_pll_locked, clk40_alive};
+        REG_CARD_FLAGS:       card_value <= {30'd0, lock_lost || lock_lost_event,
+                                                          clock_lost || clock_lost_event};
+        REG_CARD_MAC_HIGH:    card_value <= {16'd0, card_mac[47:32]};
+        REG_CARD_MAC_LOW:     card_value <= card_mac[31:0];
+        REG_CARD_IP:          card_value <= card_ip;
+        REG_LANE_ENABLE:      card_value <= lane_enable;
+        REG_EDGE_ROWS:        card_value <= 32'(edge_rows);
+        REG_SEED_THRESHOLD:   card_value <= 32'(seed_threshold);
+        REG_OFFSETS_VALID:    card_value <= 32'(offsets_valid);
+        REG_OUTPUT_STOP:      card_value <= 32'(output_stop);
+        REG_DELAY_TAP:        card_value <= 32'(delay_tap);
+        REG_IO_LATENCY:       card_value <= 32'(io_latency);
+        default: begin
+          card_value <= '0;
+          card_known <= 1'b0;
+        end
+      endcase
+    end
+
+  // Bank and processing registers
+  always_ff @(posedge clk_eth)
+    if (decode) begin
+      bank_known <= 1'b1;
+      case (bank_address)
+        REG_BANK_STATUS:     bank_value <= {20'd0, in_use_eth, swap_ack_eth, swap_request, 1'b0,
+                                                         idle_state, 3'd0, active_bank};
+        REG_BANK_CRC:        bank_value <= ~crc_state;
+        REG_BANK_REFUSAL:    bank_value <= 32'(refusal);
+        REG_SYNC_SLIP_COUNT: bank_value <= 32'(slip_count);
+        REG_SCORE_ERRORS:    bank_value <= 32'(score_errors);
+        default: begin
+          bank_value <= '0;
+          bank_known <= 1'b0;
+        end
+      endcase
+    end
+
+  assign group_value[READ_GROUPS-3 +: 3] = {bank_value, card_value, flags_value};
+  assign group_known[READ_GROUPS-3 +: 3] = {bank_known, card_known, flags_known};
+
+  // Select the addressed group
+  logic [31:0] read_value, read_value_held;
+  logic read_known_held;
 
   always_comb begin
     read_value = '0;
-    read_known = 1'b1;
-    if (request_address[15:5] == REG_LANE_OFFSET[15:5])
-      read_value = 32'(lane_offset[lane_index]);
-    else if (request_address[15:5] == REG_MEASURED_OFFSET[15:5])
-      read_value = {23'd0, measured_eth[lane_index] <= 6'(OFFSET_LAST) && !measure_pending, 2'd0,
-                    measured_eth[lane_index]};
-    else if (request_address[15:5] == REG_CRC_ERROR_COUNT[15:5])
-      read_value = 32'(crc_errors_eth[lane_index]);
-    else
-      case (request_address)
-        REG_FIRMWARE_VERSION: read_value = FIRMWARE_VERSION;
-        REG_GEO_ADDRESS:      read_value = 32'(geo_eth);
-        REG_CARD_STATUS:      read_value = {18'd0, proc_ready, lane_ready, divider_attempts, 1'b0,
-                                            sequence_state, dividers_ready, proc_pll_locked,
-                                            lane_pll_locked, clk40_alive};
-        REG_CARD_FLAGS:       read_value = {30'd0, lock_lost || lock_lost_event, clock_lost || clock_lost_event};
-        REG_CARD_MAC_HIGH:    read_value = {16'd0, card_mac[47:32]};
-        REG_CARD_MAC_LOW:     read_value = card_mac[31:0];
-        REG_CARD_IP:          read_value = card_ip;
-        REG_LANE_ENABLE:      read_value = lane_enable;
-        REG_EDGE_ROWS:        read_value = 32'(edge_rows);
-        REG_SEED_THRESHOLD:   read_value = 32'(seed_threshold);
-        REG_OFFSETS_VALID:    read_value = 32'(offsets_valid);
-        REG_OUTPUT_STOP:      read_value = 32'(output_stop);
-        REG_DELAY_TAP:        read_value = 32'(delay_tap);
-        REG_IO_LATENCY:       read_value = 32'(io_latency);
-        REG_BANK_STATUS:      read_value = {20'd0, in_use_eth, swap_ack_eth, swap_request, 1'b0, idle_state,
-                                            3'd0, active_bank};
-        REG_BANK_CRC:         read_value = ~crc_state;
-        REG_BANK_REFUSAL:     read_value = 32'(refusal);
-        REG_LANE_LOCKED:      read_value = locked_eth;
-        REG_OFFSET_CHANGED:   read_value = changed_eth;
-        REG_LANE_STATUS:      read_value = {26'd0, snapshot_pending, scan_pending, measure_pending, scan_busy_eth,
-                                            measuring_eth, synced_eth};
-        REG_NO_RESULT_COUNT:  read_value = 32'(gray_to_binary(no_result_gray));
-        REG_SYNC_SLIP_COUNT:  read_value = 32'(gray_to_binary(slip_gray));
-        REG_SCORE_ERRORS:     read_value = 32'(score_errors);
-        default:              read_known = 1'b0;
-      endcase
+    for (int group = 0; group < READ_GROUPS; group++)
+      read_value |= group_value[group];
   end
 
-  // Registers that a write may change
-  logic write_known;
+  always_ff @(posedge clk_eth)
+    if (select) begin
+      read_value_held <= read_value;
+      read_known_held <= |group_known;
+    end
 
-  always_comb
-    write_known = request_address[15:5] == REG_LANE_OFFSET[15:5]
-               || request_address == REG_CARD_FLAGS || request_address == REG_CARD_COMMAND
-               || request_address == REG_CARD_MAC_HIGH || request_address == REG_CARD_MAC_LOW
-               || request_address == REG_CARD_IP || request_address == REG_LANE_ENABLE
-               || request_address == REG_EDGE_ROWS || request_address == REG_SEED_THRESHOLD
-               || request_address == REG_OFFSETS_VALID || request_address == REG_OUTPUT_STOP
-               || request_address == REG_DELAY_TAP || request_address == REG_IO_LATENCY
-               || request_address == REG_BANK_VERIFY
-               || request_address == REG_BANK_SWAP || request_address == REG_BANK_RESTART;
-
-  // Hold the decoded read for the answer
-  logic [31:0] read_value_held;
-  logic read_known_held, write_known_held;
+  // Simple register writes, decoded with the request
+  typedef enum logic [3:0] {
+    WRITE_NONE, WRITE_FLAGS, WRITE_MAC_HIGH, WRITE_MAC_LOW, WRITE_IP, WRITE_LANE_ENABLE, WRITE_EDGE_ROWS,
+    WRITE_SEED_THRESHOLD, WRITE_OFFSETS_VALID, WRITE_OUTPUT_STOP, WRITE_DELAY_TAP
+  } simple_write_t;
+  simple_write_t simple_write;
 
   always_ff @(posedge clk_eth)
-    if (decode) begin
-      read_value_held <= read_value;
-      read_known_held <= read_known;
-      write_known_held <= write_known;
+    if (decode)
+      case (request_address)
+        REG_CARD_FLAGS:     simple_write <= WRITE_FLAGS;
+        REG_CARD_MAC_HIGH:  simple_write <= WRITE_MAC_HIGH;
+        REG_CARD_MAC_LOW:   simple_write <= WRITE_MAC_LOW;
+        REG_CARD_IP:        simple_write <= WRITE_IP;
+        REG_LANE_ENABLE:    simple_write <= WRITE_LANE_ENABLE;
+        REG_EDGE_ROWS:      simple_write <= WRITE_EDGE_ROWS;
+        REG_SEED_THRESHOLD: simple_write <= WRITE_SEED_THRESHOLD;
+        REG_OFFSETS_VALID:  simple_write <= WRITE_OFFSETS_VALID;
+        REG_OUTPUT_STOP:    simple_write <= WRITE_OUTPUT_STOP;
+        REG_DELAY_TAP:      simple_write <= WRITE_DELAY_TAP;
+        default:            simple_write <= WRITE_NONE;
+      endcase
+
+  // Lane offset and configuration writes, selected one cycle ahead
+  logic [LANES-1:0] offset_write;
+  logic [5:0] offset_value;
+  logic cfg_selected, cfg_load;
+
+  always_ff @(posedge clk_eth)
+    if (select) begin
+      for (int lane = 0; lane < LANES; lane++)
+        offset_write[lane] <= request_write && is_lane_offset && offset_in_range && lane_index == 5'(lane);
+      offset_value <= request_data[5:0];
+      cfg_selected <= request_write && is_cfg;
     end
+
+  assign cfg_load = accept && cfg_selected && bank_writable;
 
   // Commands into the lane domain need it running
   logic [5:0] command;
@@ -300,16 +448,12 @@ module card_control
       card_mac <= {40'h02_44_54_00_00, 8'd0};
       card_ip <= {24'hC0_A8_01, 8'd100};
       lane_enable <= '1;
-      lane_offset <= {LANES{NO_OFFSET}};
       offsets_valid <= 1'b0;
       output_stop <= 1'b0;
       delay_tap <= '0;
       io_latency <= IO_LATENCY_DEFAULT;
       window_request <= 1'b0;
       window_stale <= 1'b0;
-      window_write <= 1'b0;
-      window_address <= '0;
-      window_write_data <= '0;
       edge_rows <= '0;
       seed_threshold <= 6'd8;
       measure_pending <= 1'b0;
@@ -319,15 +463,10 @@ module card_control
       crc_pending <= 1'b0;
       crc_clear <= 1'b0;
       refusal <= '0;
-      cfg_write <= 1'b0;
-      cfg_address <= '0;
-      cfg_data <= '0;
-      cfg_bank <= 1'b1;
     end else begin
       reg_done <= 1'b0;
       reset_lane_command <= 1'b0;
       reset_proc_command <= 1'b0;
-      cfg_write <= 1'b0;
       crc_pending <= 1'b0;
       crc_clear <= 1'b0;
 
@@ -374,18 +513,20 @@ module card_control
         counter_request <= counter_done_eth;
       end
 
-      if (accept && is_window && window_stale) begin
+      // Send window requests at the third edge, because they need no read
+      // data and the host reads the spy memories one word per request.
+      if (select && is_window && window_stale) begin
         reg_done <= 1'b1;
         reg_read_data <= '0;
         reg_status <= STATUS_NO_ANSWER;
 
-      end else if (accept && is_window) begin
+      end else if (select && is_window) begin
         window_request <= 1'b1;
         window_write <= request_write;
         window_address <= request_address;
         window_write_data <= request_data;
 
-      end else if (accept) begin
+      end else if (accept && !is_window) begin
         reg_done <= 1'b1;
         reg_read_data <= '0;
         reg_status <= STATUS_DONE;
@@ -408,10 +549,6 @@ module card_control
             reg_read_data <= 32'(REFUSAL_BANK_BUSY);
             refusal <= REFUSAL_BANK_BUSY;
           end else begin
-            cfg_write <= 1'b1;
-            cfg_address <= request_address;
-            cfg_data <= request_data;
-            cfg_bank <= idle_bank;
             idle_state <= BANK_LOADING;
             verified_image[idle_bank] <= 1'b0;
             load_words <= 1'b1;
@@ -423,7 +560,7 @@ module card_control
         end else if (!write_known_held)
           reg_status <= STATUS_UNKNOWN;
 
-        else if (request_address == REG_CARD_COMMAND) begin
+        else if (is_command) begin
           // Commands, all or none
           if (command_needs_lane && !lane_ready)
             reg_status <= lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER;
@@ -443,7 +580,7 @@ module card_control
             if (command[COMMAND_SNAPSHOT]) counter_request <= !counter_request;
           end
 
-        end else if (request_address == REG_BANK_VERIFY) begin
+        end else if (is_bank_verify) begin
           // Compare the host CRC with the card's own over what it wrote
           reg_read_data <= ~crc_state;
           if (!bank_writable) begin
@@ -458,7 +595,7 @@ module card_control
             if (idle_state != BANK_EMPTY) idle_state <= BANK_LOADING;
           end
 
-        end else if (request_address == REG_BANK_SWAP) begin
+        end else if (is_bank_swap) begin
           // Swap at the next event boundary, only from verified
           if (idle_state == BANK_VERIFIED) begin
             idle_state <= BANK_PENDING;
@@ -469,7 +606,7 @@ module card_control
             refusal <= bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY;
           end
 
-        end else if (request_address == REG_BANK_RESTART) begin
+        end else if (is_bank_restart) begin
           // Start the load again with a fresh CRC
           if (!bank_writable) begin
             reg_status <= STATUS_REFUSED;
@@ -482,7 +619,7 @@ module card_control
             crc_clear <= 1'b1;
           end
 
-        end else if (request_address == REG_IO_LATENCY) begin
+        end else if (is_io_latency) begin
           // The launch moves, so only while the output is stopped
           if (!output_stop) begin
             reg_status <= STATUS_REFUSED;
@@ -495,34 +632,65 @@ module card_control
           end else
             io_latency <= request_data[3:0];
 
-        end else if (request_address[15:5] == REG_LANE_OFFSET[15:5]) begin
+        end else if (is_lane_offset) begin
           // Offsets above 53 cannot be measured, and 63 marks a lane without one
           if (!offset_in_range) begin
             reg_status <= STATUS_REFUSED;
             reg_read_data <= 32'(REFUSAL_OUT_OF_RANGE);
             refusal <= REFUSAL_OUT_OF_RANGE;
-          end else
-            lane_offset[lane_index] <= request_data[5:0];
+          end
 
         end else
-          case (request_address)
-            REG_CARD_FLAGS: begin
+          case (simple_write)
+            WRITE_FLAGS: begin
               if (request_data[0]) clock_lost <= clock_lost_event;
               if (request_data[1]) lock_lost <= lock_lost_event;
             end
-            REG_CARD_MAC_HIGH:  card_mac[47:32] <= request_data[15:0];
-            REG_CARD_MAC_LOW:   card_mac[31:0] <= request_data;
-            REG_CARD_IP:        card_ip <= request_data;
-            REG_LANE_ENABLE:    lane_enable <= request_data;
-            REG_EDGE_ROWS:      edge_rows <= request_data[ETA_ROWS-1:0];
-            REG_SEED_THRESHOLD: seed_threshold <= request_data[5:0];
-            REG_OFFSETS_VALID:  offsets_valid <= request_data[0];
-            REG_OUTPUT_STOP:    output_stop <= request_data[0];
-            REG_DELAY_TAP:      delay_tap <= request_data[6:0];
-            default:            reg_status <= STATUS_UNKNOWN;
+            WRITE_MAC_HIGH:       card_mac[47:32] <= request_data[15:0];
+            WRITE_MAC_LOW:        card_mac[31:0] <= request_data;
+            WRITE_IP:             card_ip <= request_data;
+            WRITE_LANE_ENABLE:    lane_enable <= request_data;
+            WRITE_EDGE_ROWS:      edge_rows <= request_data[ETA_ROWS-1:0];
+            WRITE_SEED_THRESHOLD: seed_threshold <= request_data[5:0];
+            WRITE_OFFSETS_VALID:  offsets_valid <= request_data[0];
+            WRITE_OUTPUT_STOP:    output_stop <= request_data[0];
+            WRITE_DELAY_TAP:      delay_tap <= request_data[6:0];
+            default:              reg_status <= STATUS_UNKNOWN;
           endcase
       end
     end
+
+  // Lane offsets
+  always_ff @(posedge clk_eth)
+    if (rst_eth)
+      lane_offset <= {LANES{NO_OFFSET}};
+    else
+      for (int lane = 0; lane < LANES; lane++)
+        if (accept && offset_write[lane]) lane_offset[lane] <= offset_value;
+
+  // Configuration write copies
+  // Each engine and the event builder get their own copy, placed by its
+  // sinks. The copies are kept because synthesis would merge them.
+  for (genvar copy = 0; copy < CFG_COPIES; copy++) begin : cfg_copies
+    logic write_copy = 1'b0;
+    logic bank_copy = 1'b1;
+    logic [15:0] address_copy = '0;
+    logic [31:0] data_copy = '0;
+
+    (* keep *) always_ff @(posedge clk_eth) begin
+      write_copy <= cfg_load && !rst_eth;
+      if (cfg_load) begin
+        address_copy <= request_address;
+        data_copy <= request_data;
+        bank_copy <= idle_bank;
+      end
+    end
+
+    assign cfg_write[copy] = write_copy;
+    assign cfg_address[copy] = address_copy;
+    assign cfg_data[copy] = data_copy;
+    assign cfg_bank[copy] = bank_copy;
+  end
 
   // Add each written word to the load's CRC in the cycle after the write
   always_ff @(posedge clk_eth)
@@ -537,8 +705,8 @@ module card_control
       mac_written <= 1'b0;
       ip_written <= 1'b0;
     end else if (accept && request_write) begin
-      if (request_address == REG_CARD_MAC_LOW) mac_written <= 1'b1;
-      if (request_address == REG_CARD_IP) ip_written <= 1'b1;
+      if (simple_write == WRITE_MAC_LOW) mac_written <= 1'b1;
+      if (simple_write == WRITE_IP) ip_written <= 1'b1;
     end
 
   // Count score errors from their toggle

@@ -73,6 +73,19 @@ module flash_unit
   logic [7:0] next_byte, send_byte;
   logic miso_sample, bit_taken, data_taken;
 
+  // Request as taken from the window port
+  // The window signals come from the control unit across the die, so they
+  // end in these registers and the unit decodes its own copy.
+  logic request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+
+  always_ff @(posedge clk_eth) begin
+    request_write <= window_write;
+    request_address <= window_address;
+    request_data <= window_write_data;
+  end
+
   // Page buffer, one port shared by the bus and the transfer engine
   logic [31:0] buffer [BUFFER_WORDS];
   logic [31:0] buffer_word, buffer_out;
@@ -82,11 +95,11 @@ module flash_unit
   logic [31:0] buffer_data;
   logic engine_write, bus_buffer_write;
 
-  assign buffer_index = busy ? data_index[7:2] : window_address[5:0];
+  assign buffer_index = busy ? data_index[7:2] : request_address[5:0];
 
   always_comb begin
     buffer_lanes = '0;
-    buffer_data = window_write_data;
+    buffer_data = request_data;
     if (engine_write) begin
       buffer_lanes[data_index[1:0]] = 1'b1;
       buffer_data = {4{received_byte}};
@@ -102,22 +115,22 @@ module flash_unit
   end
 
   // Bus side
-  logic active, settled, busy_at_accept;
+  logic entered, active, settled, busy_at_accept;
   logic is_buffer, is_status, is_address, is_length, is_command, is_id, is_crc, is_refusal, is_reload;
   logic command_start;
   logic [2:0] command_refusal;
 
-  assign is_buffer  = window_address[11:6] == FLASH_BUFFER[11:6];
-  assign is_status  = window_address == FLASH_STATUS;
-  assign is_address = window_address == FLASH_ADDRESS;
-  assign is_length  = window_address == FLASH_LENGTH;
-  assign is_command = window_address == FLASH_COMMAND;
-  assign is_id      = window_address == FLASH_ID;
-  assign is_crc     = window_address == FLASH_CRC;
-  assign is_refusal = window_address == FLASH_REFUSAL;
-  assign is_reload  = window_address == FLASH_RELOAD;
+  assign is_buffer  = request_address[11:6] == FLASH_BUFFER[11:6];
+  assign is_status  = request_address == FLASH_STATUS;
+  assign is_address = request_address == FLASH_ADDRESS;
+  assign is_length  = request_address == FLASH_LENGTH;
+  assign is_command = request_address == FLASH_COMMAND;
+  assign is_id      = request_address == FLASH_ID;
+  assign is_crc     = request_address == FLASH_CRC;
+  assign is_refusal = request_address == FLASH_REFUSAL;
+  assign is_reload  = request_address == FLASH_RELOAD;
 
-  assign bus_buffer_write = settled && window_write && is_buffer && !busy_at_accept && reload_state == RELOAD_IDLE;
+  assign bus_buffer_write = settled && request_write && is_buffer && !busy_at_accept && reload_state == RELOAD_IDLE;
 
   // Check the settings against the layout ahead of any command
   // The checks are registered in two stages, which is always in time because
@@ -126,9 +139,9 @@ module flash_unit
   logic erase_command, program_command;
   logic start_writable, span_writable, page_fits, read_fits, region_fits, length_zero;
 
-  assign erase_command = window_write_data[3:0] == COMMAND_ERASE_SECTOR
-                      || window_write_data[3:0] == COMMAND_ERASE_BLOCK;
-  assign program_command = window_write_data[3:0] == COMMAND_PROGRAM;
+  assign erase_command = request_data[3:0] == COMMAND_ERASE_SECTOR
+                      || request_data[3:0] == COMMAND_ERASE_BLOCK;
+  assign program_command = request_data[3:0] == COMMAND_PROGRAM;
 
   always_ff @(posedge clk_eth) begin
     span_end <= 25'(address_setting) + length_setting;
@@ -142,7 +155,7 @@ module flash_unit
 
   always_comb begin
     command_refusal = '0;
-    case (window_write_data[3:0])
+    case (request_data[3:0])
       COMMAND_READ_ID, COMMAND_READ_STATUS: ;
       COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK:
         if (!start_writable) command_refusal = REFUSAL_PROTECTED;
@@ -163,9 +176,10 @@ module flash_unit
     if (busy_at_accept || reload_state != RELOAD_IDLE) command_refusal = REFUSAL_BUSY;
   end
 
-  // Answer every request in its third cycle, after the buffer's output register
+  // Answer every request in its fourth cycle, after the buffer's output register
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
+      entered <= 1'b0;
       active <= 1'b0;
       settled <= 1'b0;
       busy_at_accept <= 1'b0;
@@ -182,7 +196,11 @@ module flash_unit
       window_done <= 1'b0;
       command_start <= 1'b0;
 
-      if (window_request && !window_done && !active && !settled) begin
+      if (window_request && !window_done && !entered && !active && !settled)
+        entered <= 1'b1;
+
+      if (entered) begin
+        entered <= 1'b0;
         active <= 1'b1;
         busy_at_accept <= busy;
       end
@@ -198,7 +216,7 @@ module flash_unit
         window_read_data <= '0;
         window_status <= STATUS_DONE;
 
-        if (!window_write) begin
+        if (!request_write) begin
           // Reads
           if (is_buffer && (busy_at_accept || reload_state != RELOAD_IDLE)) begin
             window_status <= STATUS_REFUSED;
@@ -230,10 +248,10 @@ module flash_unit
           end
 
         end else if (is_address)
-          address_setting <= window_write_data[23:0];
+          address_setting <= request_data[23:0];
 
         else if (is_length)
-          length_setting <= window_write_data[24:0];
+          length_setting <= request_data[24:0];
 
         else if (is_command) begin
           if (command_refusal != '0) begin
@@ -245,10 +263,10 @@ module flash_unit
 
         end else if (is_reload) begin
           // A reload while the flash is busy would load a half-erased slot
-          if (window_write_data != RELOAD_KEY || busy_at_accept || reload_state != RELOAD_IDLE) begin
+          if (request_data != RELOAD_KEY || busy_at_accept || reload_state != RELOAD_IDLE) begin
             window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(window_write_data != RELOAD_KEY ? REFUSAL_KEY : REFUSAL_BUSY);
-            refusal <= window_write_data != RELOAD_KEY ? REFUSAL_KEY : REFUSAL_BUSY;
+            window_read_data <= 32'(request_data != RELOAD_KEY ? REFUSAL_KEY : REFUSAL_BUSY);
+            refusal <= request_data != RELOAD_KEY ? REFUSAL_KEY : REFUSAL_BUSY;
           end else begin
             reload_state <= RELOAD_WAIT;
             reload_count <= '0;
@@ -393,14 +411,14 @@ module flash_unit
       case (state)
         IDLE:
           if (command_start) begin
-            command <= window_write_data[3:0];
+            command <= request_data[3:0];
             operation_address <= address_setting;
             data_index <= '0;
-            if (window_write_data[3:0] == COMMAND_CRC) crc_state <= '1;
+            if (request_data[3:0] == COMMAND_CRC) crc_state <= '1;
             if (erase_command || program_command)
-              begin_transfer(STEP_ENABLE, window_write_data[3:0]);
+              begin_transfer(STEP_ENABLE, request_data[3:0]);
             else
-              begin_transfer(STEP_MAIN, window_write_data[3:0]);
+              begin_transfer(STEP_MAIN, request_data[3:0]);
           end
 
         // Chip select low for one bit time before the first clock

@@ -8,11 +8,12 @@ module reset_copy (
 );
 
   // Assert with the request at once and release one clock after the shared
-  // synchronizer, so every copy leaves reset on the same edge. Each copy is
-  // kept apart so that synthesis does not merge it back into one net.
-  (* keep *) logic copy = 1'b1;
+  // synchronizer, so every copy leaves reset on the same edge. The keep
+  // stands on the process, because on the variable alone synthesis still
+  // merges the copies into one flop that drives every unit.
+  logic copy = 1'b1;
 
-  always_ff @(posedge clk or posedge reset_in)
+  (* keep *) always_ff @(posedge clk or posedge reset_in)
     if (reset_in)
       copy <= 1'b1;
     else

@@ -66,6 +66,17 @@ module trigger_top
 
   reset_sync eth_reset (.clk(clk_eth), .reset_in(!eth_locked), .reset_out(rst_eth));
 
+  // Copies of the Ethernet reset, one per unit, as for the processing reset
+  // Copy 0 control and windows, 1 flash, 2 Ethernet unit, 3 spy, 4 capture,
+  // 5 event builder, 6 monitor, sequencer and heartbeats, 7 LEDs
+  localparam int ETH_RESET_COPIES = 8;
+  logic [ETH_RESET_COPIES-1:0] rst_eth_copy;
+
+  for (genvar copy = 0; copy < ETH_RESET_COPIES; copy++) begin : eth_resets
+    reset_copy eth_copy (.clk(clk_eth), .reset_in(!eth_locked), .reset_synced(rst_eth),
+                         .reset_out(rst_eth_copy[copy]));
+  end
+
   // Crossing clock monitor and reset order
   logic clk40_alive, clock_lost_event, lock_lost_event;
   logic lane_reset_request, proc_reset_request;
@@ -77,14 +88,14 @@ module trigger_top
   clock_monitor monitor (
     .clk40,
     .clk_eth,
-    .rst_eth,
+    .rst_eth    (rst_eth_copy[6]),
     .alive      (clk40_alive),
     .lost_event (clock_lost_event)
   );
 
   reset_sequencer sequencer (
     .clk_eth,
-    .rst_eth,
+    .rst_eth           (rst_eth_copy[6]),
     .clk40_alive,
     .lane_locked,
     .proc_locked,
@@ -128,7 +139,7 @@ module trigger_top
     .clk_domain (clk_lane),
     .rst_domain (rst_lane),
     .clk_eth,
-    .rst_eth,
+    .rst_eth    (rst_eth_copy[6]),
     .held       (lane_reset_request),
     .ready      (lane_ready),
     .in_reset   (lane_in_reset),
@@ -139,7 +150,7 @@ module trigger_top
     .clk_domain (clk_proc),
     .rst_domain (rst_proc_copy[3]),
     .clk_eth,
-    .rst_eth,
+    .rst_eth    (rst_eth_copy[6]),
     .held       (proc_reset_request),
     .ready      (proc_ready),
     .in_reset   (proc_in_reset),
@@ -282,7 +293,7 @@ module trigger_top
     .record_data,
     .record_ready,
     .clk_eth,
-    .rst_eth,
+    .rst_eth           (rst_eth_copy[3]),
     .lane_in_reset,
     .window_request    (unit_request[0]),
     .window_write      (unit_write),
@@ -296,9 +307,9 @@ module trigger_top
   // Event builder and the four engines
   logic [ETA_ROWS-1:0] edge_rows;
   logic [5:0] seed_threshold;
-  logic cfg_write, cfg_bank;
-  logic [15:0] cfg_address;
-  logic [31:0] cfg_data;
+  logic [ENGINES:0] cfg_write, cfg_bank;
+  logic [ENGINES:0][15:0] cfg_address;
+  logic [ENGINES:0][31:0] cfg_data;
   logic swap_request, swap_ack, score_error;
   logic [1:0] bank_in_use;
   logic [ENGINES-1:0] column_valid, column_bank, score_valid;
@@ -317,7 +328,7 @@ module trigger_top
     .clk_proc,
     .rst_proc (rst_proc_copy[1]),
     .clk_eth,
-    .rst_eth,
+    .rst_eth  (rst_eth_copy[5]),
     .event_phase,
     .phase_locked,
     .slot_valid,
@@ -340,10 +351,10 @@ module trigger_top
     .result_jets,
     .edge_rows,
     .seed_threshold,
-    .cfg_write,
-    .cfg_address,
-    .cfg_data,
-    .cfg_bank,
+    .cfg_write    (cfg_write[ENGINES]),
+    .cfg_address  (cfg_address[ENGINES]),
+    .cfg_data     (cfg_data[ENGINES]),
+    .cfg_bank     (cfg_bank[ENGINES]),
     .swap_request,
     .swap_ack,
     .bank_in_use,
@@ -376,10 +387,10 @@ module trigger_top
       .score_valid  (score_valid[engine]),
       .score        (window_score),
       .clk_eth,
-      .cfg_write,
-      .cfg_address,
-      .cfg_data,
-      .cfg_bank
+      .cfg_write    (cfg_write[engine]),
+      .cfg_address  (cfg_address[engine]),
+      .cfg_data     (cfg_data[engine]),
+      .cfg_bank     (cfg_bank[engine])
     );
   end
 
@@ -397,9 +408,12 @@ module trigger_top
   logic [47:0] card_mac;
   logic [31:0] card_ip;
 
-  card_control control (
+  // Engines take copies 0 to 3 of the configuration write, the event builder the last
+  card_control #(
+    .CFG_COPIES (ENGINES + 1)
+  ) control (
     .clk_eth,
-    .rst_eth,
+    .rst_eth            (rst_eth_copy[0]),
     .reg_request,
     .reg_write,
     .reg_address,
@@ -469,7 +483,7 @@ module trigger_top
 
   window_select windows (
     .clk_eth,
-    .rst_eth,
+    .rst_eth           (rst_eth_copy[0]),
     .window_request,
     .window_write,
     .window_address,
@@ -504,7 +518,7 @@ module trigger_top
     .eth_reset_n,
     .clk_eth,
     .clk_eth_shifted,
-    .rst_eth,
+    .rst_eth         (rst_eth_copy[2]),
     .rx_data_rise,
     .rx_data_fall,
     .rx_ctl_rise,
@@ -527,7 +541,7 @@ module trigger_top
     .rx_ctl_rise,
     .rx_ctl_fall,
     .clk_eth,
-    .rst_eth,
+    .rst_eth         (rst_eth_copy[2]),
     .tx_data_rise,
     .tx_data_fall,
     .tx_ctl_rise,
@@ -557,7 +571,7 @@ module trigger_top
 
   capture_unit capture (
     .clk_eth,
-    .rst_eth,
+    .rst_eth           (rst_eth_copy[4]),
     .proc_in_reset,
     .window_request    (unit_request[1]),
     .window_write      (unit_write),
@@ -614,7 +628,7 @@ module trigger_top
 
   flash_unit flash (
     .clk_eth,
-    .rst_eth,
+    .rst_eth           (rst_eth_copy[1]),
     .window_request    (unit_request[2]),
     .window_write      (unit_write),
     .window_address    (unit_address),
@@ -655,12 +669,12 @@ module trigger_top
   );
 
   always_ff @(posedge clk_eth)
-    if (rst_eth)
+    if (rst_eth_copy[7])
       blink <= '0;
     else
       blink <= blink + 1'b1;
 
   always_ff @(posedge clk_eth)
-    led <= {led_flags[2], led_flags[1], led_flags[0], blink[26] && !rst_eth};
+    led <= {led_flags[2], led_flags[1], led_flags[0], blink[26] && !rst_eth_copy[7]};
 
 endmodule

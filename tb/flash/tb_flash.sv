@@ -306,7 +306,7 @@ module tb_flash;
     end
     access(1'b0, FLASH_STATUS, '0, value, status);
     if (breaking("reset_early")) answer_cycles += 3;
-    check("reset_status", status == 3'd0 && value[0] && answer_cycles == 3,
+    check("reset_status", status == 3'd0 && value[0] && answer_cycles == 4,
           $sformatf("status %0d, busy %0b, answered after %0d cycles", status, value[0], answer_cycles));
     repeat (100) @(posedge clk_eth);
     write_register(FLASH_COMMAND, 32'(COMMAND_READ_ID), status);

@@ -268,7 +268,9 @@ module control_test;
     @(negedge clk_eth);
     check(!reg_done, "no reply while the request is decoded");
     @(negedge clk_eth);
-    check(reg_done && reg_read_data == 3, "next request answered three cycles after it was raised");
+    check(!reg_done, "no reply while the read groups are selected");
+    @(negedge clk_eth);
+    check(reg_done && reg_read_data == 3, "next request answered four cycles after it was raised");
     reg_request = 1'b0;
 
     // Lane offsets: 54 and above refused, 63 read back without its valid bit
