@@ -15,8 +15,9 @@ controller for the input delays (``DELAYF``) of its 16 receive lanes.
 Lanes 0 to 15 sit on the left edge and lanes 16 to 31 on the right edge
 (:doc:`pin_plan`). The lane side is built so that no path has to cross the
 device in one lane clock cycle. Everything that is reduced over the 32 lanes
-is reduced per side first, registered, and then combined, and everything that
-the event timer broadcasts to the lanes is registered once per side.
+is reduced per side first, registered, and then combined. Everything that the
+event timer broadcasts to the lanes, the read address of the deskew rings and
+the lane reset are registered once per group of eight lanes, beside them.
 
 The module is ``lane_side`` in ``rtl/lane/``. Its constants come from
 ``rtl/trigger_pkg.sv`` and ``rtl/lane/lane_pkg.sv``.
@@ -181,9 +182,18 @@ and the timer takes them in the word after the take and with the release age
 of the word before.
 
 The timer broadcasts the expected event number, ring base and offset two words
-ahead, and each side registers the broadcast for its lanes. The lanes compare
-the event number one word after word 4, from a second side register, and they
+ahead, and each group of eight lanes registers the broadcast. The lanes compare
+the event number one word after word 4, from a second group register, and they
 register the frame end before they measure or compare offsets.
+
+Each side selects its reference lane with its own copy of the timer's select,
+loaded one word after the take, and holds the lane words and CRC verdicts one
+word longer to match. The reference word, verdict and offset therefore reach
+the timer one word after the other reports. The timer reads them a word later
+and loads the phase a word later with a value larger by one, so the release
+point and the event number are the same as with a direct select. Only the
+word in which an offset sync is taken and a failed confirmation is seen
+moves.
 
 A measure command (``measure_request`` toggled) is accepted only while
 ``output_stop`` is set. It drops the sync and measures again, and the frame in
@@ -224,10 +234,13 @@ counter never moves, so a toggle that lands one cycle early or late, as happens
 when the phase sits in the synchronizer's setup window, is not a slip.
 
 The mask is sampled on the edge that starts ``M``, and slot ``k`` on the edge
-that starts ``M - SLOT_LEAD[k]``. Every read is a whole processing cycle clear
-of the last write, which gives a full 10 ns of path time to the data. With
-``m`` the time from the copy edge to the start of ``M`` (10 ns < ``m`` ≤ 20 ns),
-the margins are those in the table.
+that starts ``M - SLOT_LEAD[k]``. The rings are addressed through a
+processing-clock register per group of eight lanes. The address is computed one
+cycle ahead, so each copy holds it during the whole cycle before the edge that
+samples the slot. Every read is a whole processing cycle clear of the last
+write, which gives a full 10 ns of path time to the data. With ``m`` the time
+from the copy edge to the start of ``M`` (10 ns < ``m`` ≤ 20 ns), the margins
+are those in the table.
 
 .. list-table:: Write to read margins, latest lane
    :header-rows: 1
@@ -409,6 +422,19 @@ Resets
   after that is not live. Events launched meanwhile go out as no-result
   frames.
 
+``rst_lane`` reaches the lane blocks through register copies, so that no
+reset net spans the device. Each group of eight receivers, each side report
+stage and the shared blocks in the middle (event timer, output framing, CRC
+counters and scan join) have their own copy. Each copy adds one lane word to
+the assertion and to the release of the reset, and all of them add the same
+word, so the lane side behaves as if ``rst_lane`` came one word later. The
+delay controllers take the reset through their own register per side, also
+one word late. The request pulses are gated with ``rst_lane`` itself, a word
+ahead of the copies, so a request toggle that arrives in the first word after
+``rst_lane`` is still taken. Nothing else depends on the exact word of the
+release. The ``lane_reset`` run gives the model the reset one word later and
+matches every unlock and relock word.
+
 Neither reset changes the event and epoch toggles, the free word counter and
 the last release point, the write and consumed counts of the crossing buffer,
 the synchronizers, ``offset_changed`` or the done toggles. They start at zero
@@ -562,6 +588,30 @@ A toggle is ignored while the lane domain is in reset.
      - proc
      - Phase counter running
 
+.. list-table:: To the spy, ``clk_lane``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``release_strobe``
+     - 1
+     - Set in the lane word after every release point while synced
+   * - ``release_event_number``
+     - 12
+     - ``EVN(n)``, valid with ``release_strobe``
+   * - ``lane_bit_position``
+     - 32 x 2
+     - Bit position of each receiver
+   * - ``crc_error_any``
+     - 1
+     - Set in the second lane word after the verdict word of a locked frame
+       that has the marker and a bad CRC, for one word per such verdict word
+
+``crc_error_any`` is reduced per side into a register beside the lanes, and
+the two side registers are combined in the output register. The flag
+therefore follows the receivers' verdict by two lane words, not one.
+
 
 Clock crossings
 ---------------
@@ -701,32 +751,38 @@ missed a clock. nextpnr runs with ``--placer static`` and without
      - Seed 3
    * - ``clk_lane``
      - 160 MHz
-     - 176.6 MHz
-     - 167.6 MHz
-     - 163.6 MHz
+     - 160.8 MHz
+     - 170.1 MHz
+     - 175.1 MHz
    * - ``clk_proc``
      - 133 MHz
-     - 140.7 MHz
-     - 146.6 MHz
-     - 161.6 MHz
+     - 170.6 MHz
+     - 157.8 MHz
+     - 163.3 MHz
    * - ``clk_lane`` to ``clk_proc``, longest routed path
      - 10 ns
-     - 3.0 ns
-     - 2.8 ns
+     - 2.9 ns
+     - 2.9 ns
      - 3.0 ns
    * - ``clk_proc`` to ``clk_lane``, longest routed path
      - 33 ns
+     - 4.8 ns
      - 3.9 ns
-     - 4.5 ns
-     - 4.9 ns
+     - 4.3 ns
 
-The limiting ``clk_lane`` paths are a side report (``crc_ok_q`` through the
-16-lane reduction, 5.66 ns, seed 1), the CRC residue of a lane into the mask
-register (5.97 ns, seed 2) and the reference lane select into a side report
-(6.11 ns, seed 3), each with about 1.3 ns of logic and 4.2 to 4.8 ns of
-routing. Before the rework the unit reached 125.9 MHz on seed 1, limited by the
-32-lane reduction of frame reports in the event timer, and in the whole design
-the single delay controller drove lane selects at both edges.
+The figures are those of the current design, with the register copies
+listed below. The limiting ``clk_lane`` paths are the lowest
+lane encoder of the right side report (``trigger_q`` to ``trigger_lane``,
+6.22 ns, seed 1), the output fold of the wrapper (5.88 ns, seed 2) and the
+update step of a delay controller into the enable of its verdict shift
+register (5.72 ns, seed 3), each with 0.9 to 1.5 ns of logic and 4.6 to
+4.8 ns of routing. In the first run with the copies, seeds 1 and 3 were
+limited by the settings filter of ``lane_enable`` (a 32-bit compare that
+enables the whole setting, 7.62 ns on seed 3, 131.2 MHz), so the compare is
+now registered before it enables the setting, one lane word later. Before the
+first rework the unit reached 125.9 MHz on seed 1, limited by the 32-lane
+reduction of frame reports in the event timer, and in the whole design the
+single delay controller drove lane selects at both edges.
 
 These changes brought the unit to 160 MHz, in the order in which the runs
 showed their paths:
@@ -748,13 +804,29 @@ showed their paths:
 * The mask copy strobe, the request pulses and the marker and presence bits
   of the verdict taken from registers.
 
-Synthesis merges registers with equal inputs, so the second copy of the
-broadcast and the local reset of each delay controller carry the ``keep``
-attribute. Without it both sides share one register. Between runs with small
-changes the result moved by up to 20 MHz on one seed, which shows how much
-the free placement adds. Hold is not reported by nextpnr for this device, and
-the run places the lanes freely instead of at their edges, so the whole-design
-run is still needed.
+The whole-design run 006 then showed lane-side nets that span an edge or the
+die, which the following copies and retimed stages remove:
+
+* The broadcast, the ring read address, the offset clear and the reset
+  registered per group of eight lanes, the read address computed a cycle
+  ahead.
+* ``crc_error_any`` reduced per side into a register first.
+* The reference select copied into each side a word after the take, with the
+  reference reports read a word later.
+* The launch parity copied per transmit lane.
+* In the delay controllers, the watch flags copied per half and the lane
+  moves registered by the state machine, a word before the ``DELAYF``
+  controls.
+
+Synthesis merges registers with equal inputs, so every deliberate copy carries
+the ``keep`` attribute: the broadcast, read address, offset clear and reset of
+each group of eight lanes, the side resets and reference selects, the launch
+parity of each transmit lane, and the local reset and watch flags of each delay
+controller. Without it the copies collapse into one register. Between runs with
+small changes the result moved by up to 20 MHz on one seed, which shows how
+much the free placement adds. Hold is not reported by nextpnr for this device,
+and the run places the lanes freely instead of at their edges, so the
+whole-design run is still needed.
 
 
 Decisions
@@ -807,6 +879,9 @@ takes these choices.
 #. The launch is trimmed by ``io_latency`` and sampled in every release point.
    The lane-side reductions take one word more to reach the event timer, which
    only moves the word in which sync is taken.
+#. ``rst_lane`` reaches every block through a register copy, one lane word
+   late, and ``crc_error_any`` follows the receivers' verdict by two lane
+   words. Neither moves the release point, the slots, the mask or the launch.
 
 
 Verification
@@ -866,7 +941,9 @@ Every run has eleven checks:
      - A slot or mask read is less than one or the mask more than two
        processing cycles after its write
    * - ``counters``
-     - CRC error counts, the slip count or the number of snapshots is wrong
+     - CRC error counts, the slip count or the number of snapshots is wrong,
+       or ``crc_error_any`` is not the OR of the receivers' CRC error flags
+       two lane words earlier
    * - ``offsets``
      - Measured offsets, ``offset_changed`` or the number of measurements is
        wrong
@@ -929,7 +1006,7 @@ Every run has eleven checks:
 What was run
 ~~~~~~~~~~~~
 
-``python3 tb/lane/run_lane_tests.py`` passes all 36 runs (396 checks), among
+``python3 tb/lane/run_lane_tests.py`` passes all 37 runs (407 checks), among
 them the 14 cases of ``tests/cases/``. It writes the scenario stimuli into the
 build folder on every run, and they are not committed. The output check of
 every run finds each frame exactly 144 lane words after its capture word at
@@ -938,20 +1015,29 @@ and earlier. The ``restart`` and ``lane_reset`` runs check every relock word
 against the model. With the expectations taken from the model's former rule
 (a retry one bit after a failed marker) the ``restart`` run fails its
 ``lock`` check, because lanes 3, 20 and 27 relock 108, 54 and 54 words later
-than that rule predicts.
+than that rule predicts. With the reset copies, the ``lane_reset`` run fails
+its ``lock`` check when the model is given the reset in the word of
+``rst_lane`` (every lane unlocks one word later than predicted, and lane 4
+relocks on another frame), and passes with the reset one word later. Four
+runs raise ``crc_error_any`` (``errors``, ``scan``, ``case_crc_errors`` and
+``case_lane_disabled``), each time exactly two words after a receiver's CRC
+error.
 
-``python3 tb/lane/plant_bugs.py`` plants fourteen bugs, one at a time, in a
+``python3 tb/lane/plant_bugs.py`` plants seventeen bugs, one at a time, in a
 copy of ``rtl/lane`` under the build folder and sees the check aimed at each
 one fail: a lock after three frames, the CRC left out of the mask, presence
 flags cleared for the wrong event, a modulo-44 phase counter, slots one cycle
 early, all reads one cycle early (only ``margins`` fails), events live before
-the counter started, an inverted slip compare, the offset bus one word off,
-the launch one word late, the launch fixed at an ``io_latency`` of 4
-(``output`` fails in the latency runs), a lane with offset 63 taken as the
-reference (``output`` fails in ``reference``), no measurement when no offset
-is valid (``mask`` fails in ``no_offset``), and the valid mark never cleared
-(``stale`` fails after the wrap of the event number). A malformed line in a
-case's ``lanes.hex`` stops the runner with a failure.
+the counter started, an inverted slip compare, the offset bus one word off, the
+launch one word late, the launch fixed at an ``io_latency`` of 4 (``output``
+fails in the latency runs), a lane with offset 63 taken as the reference
+(``output`` fails in ``reference``), no measurement when no offset is valid
+(``mask`` fails in ``no_offset``), the valid mark never cleared (``stale``
+fails after the wrap of the event number), the ring address copies loaded a
+cycle late (``towers``), the reference words taken a word early (``mask``) and
+``crc_error_any`` taken straight from the lanes (``counters`` fails in
+``errors``). A malformed line in a case's ``lanes.hex`` stops the runner with a
+failure.
 
 Icarus 13 compiles ``rtl/lane`` when ``SLOT_LEAD`` in ``rtl/trigger_pkg.sv`` is
 replaced by a function, because Icarus supports no array parameter. With that
@@ -962,5 +1048,5 @@ timing rework.
 
 The unit testbench does not model the serial I/O cells, metastability, clock
 drift or a lost clock. The scan is checked with a simple eye model and 32 taps,
-not with real ``DELAYF`` cells. Timing was run out of context only, on three
-seeds, and not yet in the whole design.
+not with real ``DELAYF`` cells. The register copies were timed out of context
+only, on three seeds, and not yet in the whole design.

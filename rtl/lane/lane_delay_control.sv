@@ -44,11 +44,18 @@ module lane_delay_control
   logic [INDEX_BITS-1:0] lane_index;
   logic [LANE_COUNT-1:0]  lane_select;
   logic                 move_all;
-  logic                 move_pulse;
+  logic [LANE_COUNT-1:0] lane_move;
   logic                 load_pulse;
   logic                 first_pass;
   logic                 final_pass;
   logic                 done = 1'b0;
+
+  // Take the reset through a local flop, one word late, so that the reset tree
+  // of the whole lane side does not reach into this state machine. The keep
+  // attribute stops synthesis from sharing it with the other side.
+  logic reset_local;
+
+  (* keep *) always_ff @(posedge clk_lane) reset_local <= rst_lane;
 
   // Watch the frames during the dwell, and keep the verdicts in a shift
   // register that the update walks through one lane at a time. The flag
@@ -62,16 +69,36 @@ module lane_delay_control
   logic [LANE_COUNT-1:0] good_q;
   logic [LANE_COUNT-1:0] bad_q;
 
+  // Mirror states SETTLE and DWELL in two flags per half of the lanes, kept
+  // apart so that each half of the watch registers has its own copy
+  localparam int HALF_LANES = LANE_COUNT / 2;
+
+  logic [1:0] settling;
+  logic [1:0] dwelling;
+  logic       settle_next;
+  logic       dwell_next;
+
+  assign settle_next = !reset_local && (wait_busy ? state == SETTLE : state == SCAN_LOAD || state == STEP);
+  assign dwell_next  = !reset_local && (wait_busy ? state == DWELL : state == SETTLE);
+
+  for (genvar half = 0; half < 2; half++) begin : watch_flags
+    (* keep *) always_ff @(posedge clk_lane) begin
+      settling[half] <= settle_next;
+      dwelling[half] <= dwell_next;
+    end
+  end
+
   always_ff @(posedge clk_lane) begin
     good_q <= frame_good;
     bad_q  <= frame_bad;
-    if (state == SETTLE) begin
-      seen_good <= '0;
-      seen_bad  <= '0;
-    end else if (state == DWELL) begin
-      seen_good <= seen_good | good_q;
-      seen_bad  <= seen_bad | bad_q;
-    end
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      if (settling[lane / HALF_LANES]) begin
+        seen_good[lane] <= 1'b0;
+        seen_bad[lane]  <= 1'b0;
+      end else if (dwelling[lane / HALF_LANES]) begin
+        seen_good[lane] <= seen_good[lane] | good_q[lane];
+        seen_bad[lane]  <= seen_bad[lane] | bad_q[lane];
+      end
     if (!updating) lane_verdicts <= (seen_good | good_q) & ~(seen_bad | bad_q);
     else if (update_step == 2'd2) lane_verdicts <= lane_verdicts >> 1;
   end
@@ -116,16 +143,11 @@ module lane_delay_control
 
   always_ff @(posedge clk_lane) if (state == UPDATE && update_step == 2'd2) lane_runs[lane_index] <= run_new;
 
-  // Take the reset through a local flop, one word late, so that the reset tree
-  // of the whole lane side does not reach into this state machine. The keep
-  // attribute stops synthesis from sharing it with the other side.
-  logic reset_local;
-
-  (* keep *) always_ff @(posedge clk_lane) reset_local <= rst_lane;
-
-  // Sequence loads, moves and the scan
+  // Sequence loads, moves and the scan. A move sets the lanes to step in
+  // lane_move, a word before the DELAYF controls, so the select logic stays
+  // by the state machine.
   always_ff @(posedge clk_lane) begin
-    move_pulse <= 1'b0;
+    lane_move  <= '0;
     load_pulse <= 1'b0;
     if (reset_local) begin
       state      <= LOAD;
@@ -158,7 +180,7 @@ module lane_delay_control
           end
         end else begin
           moves_left <= moves_left - 1'b1;
-          move_pulse <= 1'b1;
+          lane_move  <= move_all ? '1 : lane_select;
           wait_words <= WAIT_BITS'(STEP_WORDS);
           wait_busy  <= 1'b1;
         end
@@ -212,7 +234,7 @@ module lane_delay_control
             updating   <= 1'b0;
             tap        <= tap + 1'b1;
             move_all   <= 1'b1;
-            move_pulse <= 1'b1;
+            lane_move  <= '1;
             wait_words <= WAIT_BITS'(STEP_WORDS);
             wait_busy  <= 1'b1;
           end
@@ -240,10 +262,8 @@ module lane_delay_control
 
   // Drive the DELAYF controls from registers
   always_ff @(posedge clk_lane) begin
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      delay_loadn[lane] <= !load_pulse;
-      delay_move[lane]  <= move_pulse && (move_all || lane_select[lane]);
-    end
+    delay_loadn <= {LANE_COUNT{!load_pulse}};
+    delay_move  <= lane_move;
   end
 
   assign delay_direction = '0;

@@ -44,6 +44,7 @@ module lane_event_timer
   output logic                              launch_ahead,
   output logic                              launch,
   output logic [EVENT_BITS-1:0]             launch_event_number,
+  output logic [TX_LANES-1:0]               launch_parity,
   output logic                              launch_live,
   output logic                              launch_input_error,
   output logic                              sync_start,
@@ -62,7 +63,7 @@ module lane_event_timer
   localparam int SIDE_DELAY  = 1;
 
   // Words from the reference frame end to the first phase loaded from an offset
-  localparam int REFERENCE_AGE = 11;
+  localparam int REFERENCE_AGE = 12;
 
   typedef enum logic [2:0] {WAIT, TAKE, COLLECT, OFFSET_LOAD, RUN} sync_state_t;
 
@@ -104,7 +105,7 @@ module lane_event_timer
 
   logic                   reference_lsb;
   logic [4:0]             reference_lane;
-  logic [4:0]             reference_stage;
+  logic [5:0]             reference_stage;
   logic [EVENT_BITS-1:0]  reference_capture;
   logic [EVENT_BITS-1:0]  reference_event;
   logic [OFFSET_BITS-1:0] reference_offset;
@@ -126,17 +127,18 @@ module lane_event_timer
   assign side_control.reference_select = reference_lane[SIDE_BITS-1:0];
 
   // Take the event number from the next frame of the reference lane. Its words
-  // 2 to 4 reach the side reports two words late.
+  // 2 to 4 reach the reference reports three words late.
   always_ff @(posedge clk_lane) begin
-    reference_stage <= rst_lane ? '0 : {reference_stage[3:0], take_reference};
-    if (reference_stage[1]) reference_offset <= reference_side.reference_offset;
-    if (|reference_stage[3:1]) reference_capture <= {reference_capture[7:0], reference_side.reference_word};
-    if (reference_stage[4]) reference_event <= reference_capture - 1'b1;
+    reference_stage <= rst_lane ? '0 : {reference_stage[4:0], take_reference};
+    if (reference_stage[2]) reference_offset <= reference_side.reference_offset;
+    if (|reference_stage[4:2]) reference_capture <= {reference_capture[7:0], reference_side.reference_word};
+    if (reference_stage[5]) reference_event <= reference_capture - 1'b1;
     if (rst_lane || take_reference) reference_ready <= 1'b0;
-    else if (reference_stage[4]) reference_ready <= 1'b1;
+    else if (reference_stage[5]) reference_ready <= 1'b1;
   end
 
-  // Confirm the CRC of that frame, 54 words after the reference
+  // Confirm the CRC of that frame, 54 words after the reference and read a
+  // word late like the other reference reports
   logic [5:0] confirm_words;
   logic       confirm_active;
   logic       confirm_failed;
@@ -146,7 +148,7 @@ module lane_event_timer
     if (rst_lane) confirm_active <= 1'b0;
     else if (take_reference) begin
       confirm_active <= 1'b1;
-      confirm_words  <= 6'(FRAME_WORDS - 2);
+      confirm_words  <= 6'(FRAME_WORDS - 1);
     end else if (confirm_active) begin
       confirm_words <= confirm_words - 1'b1;
       if (confirm_words == '0) begin
@@ -375,6 +377,12 @@ module lane_event_timer
   assign launch       = launch_now;
   always_ff @(posedge clk_lane)
     launch_event_number <= event_now + (phase == LAST_WORD ? 12'd1 : 12'd0) - EVENT_BITS'(LOAD_EVENTS);
+
+  // Copy the parity of the launch number once per transmit lane, because it
+  // selects the crossing buffer entry for every shift register bit
+  for (genvar lane = 0; lane < TX_LANES; lane++) begin : parity_copies
+    (* keep *) always_ff @(posedge clk_lane) launch_parity[lane] <= event_now[0] ^ (phase == LAST_WORD);
+  end
   assign launch_live         = history_valid[HISTORY-1] && history_live[HISTORY-1];
   assign launch_input_error  = history_valid[HISTORY-1] && history_error[HISTORY-1];
 

@@ -18,6 +18,7 @@ module lane_output
   input  logic                           launch_ahead,
   input  logic                           launch,
   input  logic [EVENT_BITS-1:0]          launch_event_number,
+  input  logic [TX_LANES-1:0]            launch_parity,
   input  logic                           launch_live,
   input  logic                           launch_input_error,
   input  logic                           sync_start,
@@ -105,11 +106,8 @@ module lane_output
   // is applied word by word on the way out, because gating the whole payload
   // at the launch puts it on every shift register of all four lanes.
   logic [TX_LANES-1:0][HEAD_BITS-1:0] head;
-  logic [3:0]                         entry_status;
   logic                               frame_accept;
   logic                               frame_error;
-
-  assign entry_status = {selected.input_error, selected.no_result, selected.bank, 1'b0};
 
   always_ff @(posedge clk_lane)
     if (launch) begin
@@ -158,8 +156,13 @@ module lane_output
   end
 
   for (genvar lane = 0; lane < TX_LANES; lane++) begin : transmit
-    assign head[lane] = {SYNC_MARKER, launch_event_number, entry_status,
-                         selected.jets[2 * lane], 18'd0, selected.jets[2 * lane + 1], 18'd0};
+    entry_t     lane_entry;
+    logic [3:0] lane_status;
+
+    assign lane_entry  = launch_parity[lane] ? entry_odd : entry_even;
+    assign lane_status = {lane_entry.input_error, lane_entry.no_result, lane_entry.bank, 1'b0};
+    assign head[lane]  = {SYNC_MARKER, launch_event_number, lane_status,
+                          lane_entry.jets[2 * lane], 18'd0, lane_entry.jets[2 * lane + 1], 18'd0};
 
     // Send the status of a no-result frame and zero jets in place of the entry
     assign shift_word[lane] = shift[lane][HEAD_BITS-1 -: WORD_BITS];

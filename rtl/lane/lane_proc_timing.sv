@@ -15,7 +15,7 @@ module lane_proc_timing
   input  logic                   mask_live,
   input  tower_t [LANES-1:0]     read_tower,
   input  logic [LANES-1:0][1:0]  present,
-  output logic [3:0]             read_address,
+  output logic [3:0]             address_ahead,
 
   // quasi-static setting from clk_eth
   input  logic [LANES-1:0]       lane_enable,
@@ -112,11 +112,29 @@ module lane_proc_timing
   always_ff @(posedge clk_proc) begin
     load_now <= !rst_proc && address_now;
     if (address_now) begin
-      read_address <= ring_base(next_event) + address_slot;
-      read_parity  <= next_event[0];
-      load_slot    <= address_slot;
+      read_parity <= next_event[0];
+      load_slot   <= address_slot;
     end
   end
+
+  // Compute the read address one more cycle ahead, for the register copies
+  // beside the lanes. The next event number is set in phase 0 and the first
+  // address is computed in phase 5, so it is settled.
+  logic [3:0] ahead_slot;
+  logic       ahead_now;
+
+  always_comb begin
+    ahead_now  = 1'b0;
+    ahead_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (event_phase == 6'(int'(LAST_PHASE) - 2 - SLOT_LEAD[slot])) begin
+        ahead_now  = 1'b1;
+        ahead_slot = 4'(slot);
+      end
+  end
+
+  always_ff @(posedge clk_proc)
+    if (ahead_now) address_ahead <= ring_base(next_event) + ahead_slot;
 
   // Present slot k in the seed view
   always_ff @(posedge clk_proc) begin

@@ -110,11 +110,25 @@ module lane_report_stage
 
   assign report.pending_none = pending_none[control.reference_lsb];
 
-  // Select the reference lane of this side
+  // Select the reference lane of this side from a copy of the timer's
+  // select, a word after the take, with the verdicts and words held one word
+  // longer to match. The report therefore reaches the timer a word later
+  // than the other reports.
+  logic [SIDE_BITS-1:0]                 reference_select;
+  logic [SIDE_LANES-1:0][WORD_BITS-1:0] word_q;
+  logic [SIDE_LANES-1:0]                reference_ok_q;
+
+  (* keep *) always_ff @(posedge clk_lane) reference_select <= control.reference_select;
+
   always_ff @(posedge clk_lane) begin
-    report.reference_word   <= lane_word[control.reference_select];
-    report.reference_ok     <= end_q[control.reference_select] && crc_ok_q[control.reference_select];
-    report.reference_offset <= lane_offset[control.reference_select];
+    word_q         <= lane_word;
+    reference_ok_q <= end_q & crc_ok_q;
+  end
+
+  always_ff @(posedge clk_lane) begin
+    report.reference_word   <= word_q[reference_select];
+    report.reference_ok     <= reference_ok_q[reference_select];
+    report.reference_offset <= lane_offset[reference_select];
   end
 
 endmodule

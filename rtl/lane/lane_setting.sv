@@ -10,6 +10,7 @@ module lane_setting #(
 
   logic [WIDTH-1:0] synced;
   logic [WIDTH-1:0] last    = '0;
+  logic             same    = 1'b0;
   logic [WIDTH-1:0] settled = '0;
 
   lane_sync_bits #(.WIDTH(WIDTH)) sync (.clk, .d, .q(synced));
@@ -17,10 +18,12 @@ module lane_setting #(
   // Take a new value only once it reads the same in two cycles running. The
   // bits of one register write pass their own synchronizers and can arrive a
   // cycle apart, and writes come at least four clk_eth cycles apart, so a
-  // mix of the old and the new value never gets through.
+  // mix of the old and the new value never gets through. The compare is
+  // registered before it enables the wide setting, a word later.
   always_ff @(posedge clk) begin
     last <= synced;
-    if (synced == last) settled <= synced;
+    same <= synced == last;
+    if (same) settled <= last;
   end
 
   assign q = settled;

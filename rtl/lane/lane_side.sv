@@ -71,6 +71,28 @@ module lane_side
   output logic                                  crc_error_any
 );
 
+  // Reset copies
+  // Each group of eight receivers, each side and the shared blocks take the
+  // reset through their own register, one lane word after rst_lane. Every
+  // block sees the same delay, so the lane side behaves as if rst_lane came a
+  // word later.
+  localparam int GROUP_LANES = 8;
+  localparam int GROUPS      = LANES / GROUP_LANES;
+
+  logic [GROUPS-1:0] rst_group;
+  logic [1:0]        rst_side;
+  logic              rst_middle;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : group_resets
+    (* keep *) always_ff @(posedge clk_lane) rst_group[group] <= rst_lane;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : side_resets
+    (* keep *) always_ff @(posedge clk_lane) rst_side[side] <= rst_lane;
+  end
+
+  (* keep *) always_ff @(posedge clk_lane) rst_middle <= rst_lane;
+
   // Settings into clk_lane
   logic [LANES-1:0]                  enable_lane;
   logic [LANES-1:0][OFFSET_BITS-1:0] offset_lane;
@@ -102,11 +124,22 @@ module lane_side
 
   assign request_edge = request_sync ^ request_last;
 
-  // Register the request pulses, which keeps the reset out of their paths
+  // Register the request pulses, which keeps the reset out of their paths.
+  // They are gated with rst_lane itself, a word ahead of the reset copies, so
+  // a request in the first word after rst_lane reaches blocks already out of
+  // reset.
   logic measure_start, scan_start, clear_changed, counter_snapshot;
 
   always_ff @(posedge clk_lane)
     {measure_start, scan_start, clear_changed, counter_snapshot} <= request_edge & {4{!rst_lane}};
+
+  // Copy the offset clear per group. The clear reaches the lanes one word
+  // after the other request pulses, which is harmless for a toggle from clk_eth.
+  logic [GROUPS-1:0] group_clear_changed;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : group_clears
+    (* keep *) always_ff @(posedge clk_lane) group_clear_changed[group] <= clear_changed;
+  end
 
   // Event timing broadcast
   logic                   bus_valid;
@@ -133,47 +166,54 @@ module lane_side
   logic [LANES-1:0]                 scan_bad;
 
   // Deskew read port from clk_proc
-  logic [3:0]            read_address;
+  logic [3:0]            address_ahead;
   tower_t [LANES-1:0]    read_tower;
   logic [LANES-1:0][1:0] present;
 
-  // Register the broadcast once per side, near the lanes that use it. The
-  // keep attribute stops synthesis from merging the two equal copies.
-  logic [1:0]                        side_bus_valid;
-  logic [1:0][EVENT_BITS-1:0]        side_bus_event_number;
-  logic [1:0][3:0]                   side_bus_ring_base;
-  logic [1:0][OFFSET_BITS-1:0]       side_bus_offset;
-  logic [1:0]                        side_match_valid;
-  logic [1:0][EVENT_BITS-1:0]        side_match_event_number;
+  // Register the broadcast and the read address once per group of eight
+  // lanes, beside the lanes that use them. The read address is computed a
+  // processing cycle ahead, so the copies present it in the same cycle as a
+  // single register would.
+  logic [GROUPS-1:0]                  group_bus_valid;
+  logic [GROUPS-1:0][EVENT_BITS-1:0]  group_bus_event_number;
+  logic [GROUPS-1:0][3:0]             group_bus_ring_base;
+  logic [GROUPS-1:0][OFFSET_BITS-1:0] group_bus_offset;
+  logic [GROUPS-1:0]                  group_match_valid;
+  logic [GROUPS-1:0][EVENT_BITS-1:0]  group_match_event_number;
+  logic [GROUPS-1:0][3:0]             group_read_address;
 
-  (* keep *) always_ff @(posedge clk_lane) begin
-    side_bus_valid          <= {2{bus_valid && !rst_lane}};
-    side_bus_event_number   <= {2{bus_event_number}};
-    side_bus_ring_base      <= {2{bus_ring_base}};
-    side_bus_offset         <= {2{bus_offset}};
-    side_match_valid        <= side_bus_valid;
-    side_match_event_number <= side_bus_event_number;
+  for (genvar group = 0; group < GROUPS; group++) begin : group_copies
+    (* keep *) always_ff @(posedge clk_lane) begin
+      group_bus_valid[group]          <= bus_valid && !rst_group[group];
+      group_bus_event_number[group]   <= bus_event_number;
+      group_bus_ring_base[group]      <= bus_ring_base;
+      group_bus_offset[group]         <= bus_offset;
+      group_match_valid[group]        <= group_bus_valid[group];
+      group_match_event_number[group] <= group_bus_event_number[group];
+    end
+
+    (* keep *) always_ff @(posedge clk_proc) group_read_address[group] <= address_ahead;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : receive
     lane_receiver receiver (
       .clk_lane,
-      .rst_lane,
+      .rst_lane             (rst_group[lane / GROUP_LANES]),
       .rx_word              (rx_word[lane]),
-      .bus_valid            (side_bus_valid[lane / SIDE_LANES]),
-      .bus_event_number     (side_bus_event_number[lane / SIDE_LANES]),
-      .bus_ring_base        (side_bus_ring_base[lane / SIDE_LANES]),
-      .bus_offset           (side_bus_offset[lane / SIDE_LANES]),
-      .match_valid          (side_match_valid[lane / SIDE_LANES]),
-      .match_event_number   (side_match_event_number[lane / SIDE_LANES]),
+      .bus_valid            (group_bus_valid[lane / GROUP_LANES]),
+      .bus_event_number     (group_bus_event_number[lane / GROUP_LANES]),
+      .bus_ring_base        (group_bus_ring_base[lane / GROUP_LANES]),
+      .bus_offset           (group_bus_offset[lane / GROUP_LANES]),
+      .match_valid          (group_match_valid[lane / GROUP_LANES]),
+      .match_event_number   (group_match_event_number[lane / GROUP_LANES]),
       .mask_copy,
       .copy_parity,
       .offset_capture_start,
       .offset_capture,
       .offset_compare       (offset_compare && enable_lane[lane]),
       .stored_offset        (offset_lane[lane]),
-      .offset_clear         (clear_changed),
-      .read_address,
+      .offset_clear         (group_clear_changed[lane / GROUP_LANES]),
+      .read_address         (group_read_address[lane / GROUP_LANES]),
       .read_tower           (read_tower[lane]),
       .present              (present[lane]),
       .locked               (locked[lane]),
@@ -199,7 +239,7 @@ module lane_side
 
   lane_report_stage left_stage (
     .clk_lane,
-    .rst_lane,
+    .rst_lane      (rst_side[0]),
     .lane_enable   (enable_lane[SIDE_LANES-1:0]),
     .lane_offset   (offset_lane[SIDE_LANES-1:0]),
     .frame_end     (frame_end[SIDE_LANES-1:0]),
@@ -214,7 +254,7 @@ module lane_side
 
   lane_report_stage right_stage (
     .clk_lane,
-    .rst_lane,
+    .rst_lane      (rst_side[1]),
     .lane_enable   (enable_lane[LANES-1:SIDE_LANES]),
     .lane_offset   (offset_lane[LANES-1:SIDE_LANES]),
     .frame_end     (frame_end[LANES-1:SIDE_LANES]),
@@ -236,17 +276,25 @@ module lane_side
   logic                  launch_ahead;
   logic                  launch;
   logic [EVENT_BITS-1:0] launch_event_number;
+  logic [TX_LANES-1:0]   launch_parity;
   logic                  launch_live;
   logic                  launch_input_error;
   logic                  sync_start;
 
-  // Report any bad frame CRC to the spy
+  // Report any bad frame CRC to the spy, reduced per side first
+  logic [1:0] side_crc_error;
+
+  (* keep *) always_ff @(posedge clk_lane) begin
+    side_crc_error[0] <= !rst_side[0] && |crc_error[SIDE_LANES-1:0];
+    side_crc_error[1] <= !rst_side[1] && |crc_error[LANES-1:SIDE_LANES];
+  end
+
   always_ff @(posedge clk_lane)
-    crc_error_any <= !rst_lane && |crc_error;
+    crc_error_any <= !rst_middle && |side_crc_error;
 
   lane_event_timer timer (
     .clk_lane,
-    .rst_lane,
+    .rst_lane      (rst_middle),
     .lane_enable   (enable_lane),
     .offsets_valid (offsets_valid_lane),
     .output_stop   (output_stop_lane),
@@ -273,6 +321,7 @@ module lane_side
     .launch_ahead,
     .launch,
     .launch_event_number,
+    .launch_parity,
     .launch_live,
     .launch_input_error,
     .sync_start,
@@ -294,7 +343,7 @@ module lane_side
     .mask_live,
     .read_tower,
     .present,
-    .read_address,
+    .address_ahead,
     .lane_enable,
     .event_phase,
     .phase_locked,
@@ -318,10 +367,11 @@ module lane_side
     .result_status,
     .result_jets,
     .clk_lane,
-    .rst_lane,
+    .rst_lane      (rst_middle),
     .launch_ahead,
     .launch,
     .launch_event_number,
+    .launch_parity,
     .launch_live,
     .launch_input_error,
     .sync_start,
@@ -376,7 +426,7 @@ module lane_side
 
   lane_scan_join scan_join (
     .clk_lane,
-    .rst_lane,
+    .rst_lane      (rst_middle),
     .scan_start,
     .side_scan_done,
     .scan_done
@@ -385,7 +435,7 @@ module lane_side
   // CRC error counters
   lane_crc_counters crc_counters (
     .clk_lane,
-    .rst_lane,
+    .rst_lane         (rst_middle),
     .crc_error,
     .snapshot_request (counter_snapshot),
     .crc_error_count,

@@ -69,11 +69,11 @@ module card_clocks (
   );
 
   // Edge clock for the left banks
-  logic eclk_stop;
+  logic [1:0] eclk_stop;
 
   ECLKSYNCB sync_left (
     .ECLKI (eclk_pll),
-    .STOP  (eclk_stop),
+    .STOP  (eclk_stop[0]),
     .ECLKO (eclk_left)
   );
 
@@ -89,45 +89,48 @@ module card_clocks (
 
   ECLKSYNCB sync_right (
     .ECLKI (eclk_bridged),
-    .STOP  (eclk_stop),
+    .STOP  (eclk_stop[1]),
     .ECLKO (eclk_right)
   );
 
-  // One divider per side, both released by one register
-  logic divider_reset;
+  // One divider per side, each released by its own copy of the reset
+  logic [1:0] divider_reset;
 
   CLKDIVF #(.DIV("2.0")) divider_left (
     .CLKI    (eclk_left),
-    .RST     (divider_reset),
+    .RST     (divider_reset[0]),
     .ALIGNWD (1'b0),
     .CDIVX   (clk_lane)
   );
 
   CLKDIVF #(.DIV("2.0")) divider_right (
     .CLKI    (eclk_right),
-    .RST     (divider_reset),
+    .RST     (divider_reset[1]),
     .ALIGNWD (1'b0),
     .CDIVX   (clk_lane_right)
   );
 
-  assign gearing_reset = divider_reset;
-
   // Release the dividers at a fixed phase and check it
+  logic check_request;
   logic rst_check;
+
+  assign check_request = !lane_locked || divider_hold;
 
   reset_sync check_reset (
     .clk       (clk_check),
-    .reset_in  (!lane_locked || divider_hold),
+    .reset_in  (check_request),
     .reset_out (rst_check)
   );
 
   divider_release release_control (
     .clk_check,
     .rst_check,
+    .reset_request (check_request),
     .clk_lane,
     .clk_lane_right,
     .eclk_stop,
     .divider_reset,
+    .gearing_reset,
     .ready    (divider_ready),
     .attempt_toggle
   );

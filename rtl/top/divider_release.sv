@@ -8,55 +8,123 @@ module divider_release #(
 )(
   input  logic       clk_check,
   input  logic       rst_check,
+  input  logic       reset_request,
   input  logic       clk_lane,
   input  logic       clk_lane_right,
-  output logic       eclk_stop,
-  output logic       divider_reset,
+  output logic [1:0] eclk_stop,
+  output logic [1:0] divider_reset,
+  output logic       gearing_reset,
   output logic       ready,
   output logic       attempt_toggle
 );
 
-  // Toggle in each divided clock
-  logic toggle_left = 1'b0;
-  logic toggle_right = 1'b0;
+  // Sequencer outputs, copied into each side a whole check cycle later
+  logic stop_rise;
+  logic release_on_fall;
+  logic reset_dividers;
 
-  always_ff @(posedge clk_lane) toggle_left <= !toggle_left;
-  always_ff @(posedge clk_lane_right) toggle_right <= !toggle_right;
+  // Side parts
+  // Each side has its own check reset, stop registers, toggle sampler and
+  // judge, kept apart so that the placer can put them by that side's
+  // ECLKSYNCB and divider and the half-cycle paths stay short. The sequencer
+  // reaches them only through whole-cycle registers in both directions, so
+  // the sequence on the device is the same as with one set of registers, one
+  // check cycle later.
+  logic [1:0] side_good;
 
-  // Sample both toggles on both edges of the check clock
-  // The check clock runs a third of a lane word after the word grid, so in
-  // the right phase both samples of a check cycle fall in one lane cycle and
-  // in the wrong phase a toggle edge falls between them.
-  (* async_reg = "true" *) logic left_rise = 1'b0, right_rise = 1'b0;
-  (* async_reg = "true" *) logic left_fall = 1'b0, right_fall = 1'b0;
-  logic left_rise_last = 1'b0, right_rise_last = 1'b0;
-  logic left_good = 1'b0, right_good = 1'b0;
+  for (genvar side = 0; side < 2; side++) begin : sides
+    // Synchronize the check reset for this side
+    (* async_reg = "true" *) logic [1:0] reset_stages = '1;
+    logic       side_reset;
 
-  always_ff @(posedge clk_check) begin
-    left_rise  <= toggle_left;
-    right_rise <= toggle_right;
+    (* keep *) always_ff @(posedge clk_check or posedge reset_request)
+      if (reset_request)
+        reset_stages <= '1;
+      else
+        reset_stages <= {reset_stages[0], 1'b0};
+
+    assign side_reset = reset_stages[1];
+
+    // Toggle in the divided clock
+    logic toggle = 1'b0;
+
+    if (side == 0) begin : left_toggle
+      always_ff @(posedge clk_lane) toggle <= !toggle;
+    end else begin : right_toggle
+      always_ff @(posedge clk_lane_right) toggle <= !toggle;
+    end
+
+    // Sample the toggle on both edges of the check clock
+    // The check clock runs a third of a lane word after the word grid, so in
+    // the right phase both samples of a check cycle fall in one lane cycle and
+    // in the wrong phase a toggle edge falls between them.
+    (* async_reg = "true" *) logic sample_rise = 1'b0;
+    (* async_reg = "true" *) logic sample_fall = 1'b0;
+    logic sample_rise_last = 1'b0;
+    logic good = 1'b0;
+
+    always_ff @(posedge clk_check) sample_rise <= toggle;
+
+    always_ff @(negedge clk_check) sample_fall <= toggle;
+
+    // Judge the side: running, and no toggle edge inside the check cycle
+    always_ff @(posedge clk_check) begin
+      sample_rise_last <= sample_rise;
+      good <= sample_rise == sample_fall && sample_rise != sample_rise_last;
+    end
+
+    always_ff @(posedge clk_check) side_good[side] <= good;
+
+    // Copy the stop, its falling-edge choice and the divider reset
+    logic stop_copy = 1'b1;
+    logic fall_select = 1'b0;
+    logic reset_copy = 1'b1;
+
+    (* keep *) always_ff @(posedge clk_check or posedge side_reset)
+      if (side_reset) begin
+        stop_copy   <= 1'b1;
+        fall_select <= 1'b0;
+        reset_copy  <= 1'b1;
+      end else begin
+        stop_copy   <= stop_rise;
+        fall_select <= release_on_fall;
+        reset_copy  <= reset_dividers;
+      end
+
+    // The falling copy holds STOP half a cycle longer when it is chosen
+    logic stop_fall = 1'b1;
+
+    (* keep *) always_ff @(negedge clk_check or posedge side_reset)
+      if (side_reset)
+        stop_fall <= 1'b1;
+      else
+        stop_fall <= stop_copy;
+
+    assign eclk_stop[side]     = stop_copy || (fall_select && stop_fall);
+    assign divider_reset[side] = reset_copy;
   end
 
-  always_ff @(negedge clk_check) begin
-    left_fall  <= toggle_left;
-    right_fall <= toggle_right;
-  end
+  // Copy the divider reset for the gearing, in step with the side copies
+  logic gearing_copy = 1'b1;
 
-  // Judge each side: running, and no toggle edge inside the check cycle
-  always_ff @(posedge clk_check) begin
-    left_rise_last  <= left_rise;
-    right_rise_last <= right_rise;
-    left_good  <= left_rise == left_fall && left_rise != left_rise_last;
-    right_good <= right_rise == right_fall && right_rise != right_rise_last;
-  end
+  (* keep *) always_ff @(posedge clk_check or posedge rst_check)
+    if (rst_check)
+      gearing_copy <= 1'b1;
+    else
+      gearing_copy <= reset_dividers;
+
+  assign gearing_reset = gearing_copy;
+
+  logic left_good, right_good;
+
+  assign left_good  = side_good[0];
+  assign right_good = side_good[1];
 
   // Release sequence
   typedef enum logic [2:0] {HOLD, LOAD, RELEASE, SETTLE, CHECK, DONE} state_t;
 
   state_t state;
   logic [5:0] count;
-  logic stop_rise;
-  logic release_on_fall;
   logic all_good;
 
   always_ff @(posedge clk_check or posedge rst_check)
@@ -64,7 +132,7 @@ module divider_release #(
       state <= HOLD;
       count <= '0;
       stop_rise <= 1'b1;
-      divider_reset <= 1'b1;
+      reset_dividers <= 1'b1;
       release_on_fall <= 1'b0;
       all_good <= 1'b0;
       ready <= 1'b0;
@@ -75,7 +143,7 @@ module divider_release #(
           if (count == 6'(HOLD_CYCLES - 1)) begin
             state <= LOAD;
             count <= '0;
-            divider_reset <= 1'b0;
+            reset_dividers <= 1'b0;
           end
         LOAD:
           if (count == 6'(LOAD_CYCLES - 1)) begin
@@ -104,7 +172,7 @@ module divider_release #(
               // start by one edge clock cycle and flips the divider phase.
               state <= HOLD;
               stop_rise <= 1'b1;
-              divider_reset <= 1'b1;
+              reset_dividers <= 1'b1;
               release_on_fall <= !release_on_fall;
             end
           end
@@ -122,17 +190,5 @@ module divider_release #(
       retry_toggle <= !retry_toggle;
 
   assign attempt_toggle = retry_toggle;
-
-  // Copy of the stop register on the falling edge
-  logic stop_fall = 1'b1;
-
-  always_ff @(negedge clk_check or posedge rst_check)
-    if (rst_check)
-      stop_fall <= 1'b1;
-    else
-      stop_fall <= stop_rise;
-
-  // The falling copy holds STOP half a cycle longer when it is chosen
-  assign eclk_stop = stop_rise || (release_on_fall && stop_fall);
 
 endmodule

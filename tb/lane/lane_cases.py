@@ -15,6 +15,8 @@ from trigger_model.timing import lane_verdicts, measure  # noqa: E402
 
 ALL_LANES = (1 << LANES) - 1
 FIRST_LANE = 12
+# The lane side takes rst_lane through one register before its blocks
+RESET_COPY_WORDS = 1
 TOWER_EVENTS = 400
 
 
@@ -60,7 +62,7 @@ class Scenario:
 
     def lane_reset(self, line, words):
         self.action(line, "rst_lane %d" % words)
-        self.resets.append((line, line + words))
+        self.resets.append((line + RESET_COPY_WORDS, line + words + RESET_COPY_WORDS))
 
     def restart(self, lane, event, bit, marker_slot=None):
         """The lane sends nothing for the four frames before `event` and for the first `bit` bits

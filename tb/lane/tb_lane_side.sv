@@ -314,6 +314,23 @@ module tb_lane_side;
         ring_write_ps[lane][dut.receive[lane].receiver.write_address] = $time;
   end
 
+  // Follow the spy's CRC flag, two lane words after a receiver flags an error
+  localparam int CRC_FLAG_DELAY = 2;
+
+  logic [CRC_FLAG_DELAY-1:0] crc_flag_history = '0;
+  int                        crc_flag_quiet   = CRC_FLAG_DELAY + 2;
+  int                        crc_flags_seen   = 0;
+
+  always @(posedge clk_lane) begin
+    if (rst_lane) crc_flag_quiet = CRC_FLAG_DELAY + 2;
+    else if (crc_flag_quiet > 0) crc_flag_quiet--;
+    else if (crc_error_any !== crc_flag_history[CRC_FLAG_DELAY-1])
+      fail("counters", $sformatf("crc_error_any is %b, a receiver flagged %b %0d lane words before",
+                                 crc_error_any, crc_flag_history[CRC_FLAG_DELAY-1], CRC_FLAG_DELAY));
+    if (crc_error_any === 1'b1) crc_flags_seen++;
+    crc_flag_history = {crc_flag_history[CRC_FLAG_DELAY-2:0], |dut.crc_error};
+  end
+
   longint mask_copy_ps = 0;
 
   always @(posedge clk_lane) if (dut.timer.mask_copy) mask_copy_ps = $time;
@@ -661,6 +678,7 @@ module tb_lane_side;
 
     $display("tb_lane_side: %0d live events, %0d masks checked, %0d frames checked (%0d with jets, %0d without)",
              live_events, masks_checked, frames_checked, results_seen, no_results_checked);
+    $display("tb_lane_side: %0d lane words with crc_error_any", crc_flags_seen);
     foreach (check_names[index]) begin
       string name = check_names[index];
       if (check_fails[name] == 0) passed++;
