@@ -31,7 +31,8 @@ The module is ``spy_unit`` in ``rtl/spy/``.
      - Window port and its handshake into the lane clock
    * - ``spy_unit``
      - lane
-     - Word grid, freeze and playback control, shared read path, registers
+     - Word grid, freeze and playback control, the lanes' shared controls and
+       their copies for each side, shared read path, registers
 
 
 Recording
@@ -78,6 +79,34 @@ Yosys and the PDPW16KD conversion of nextpnr. The memory is inferred with the
 with two write ports from flip-flops. The design never uses data read from an
 address in the cycle in which the other port writes it.
 
+Shared controls
+~~~~~~~~~~~~~~~
+
+The port addresses, the write strobes, the playback load and select, the host
+shift and nibble, and the lane selects are common to many lanes. Each reaches
+its lanes through a register of its own on each side, lanes 0 to 15 on the
+left edge and lanes 16 to 31 on the right, and every ``spy_lane`` keeps its
+own load flag and select. The side copies are marked keep, so synthesis does
+not merge them into one register that drives both edges.
+
+The unit sets each control one lane cycle before the lanes need it. It
+decodes group writes in word 7 of a group and playback reads in word 4, so the
+memories see the write addresses in word 0 and the read addresses in word 6,
+as described below. The capture reads skip word 7 for the same reason. Note
+that the play address is loaded whenever playback waits, runs or has just been
+commanded, because the stop command of that cycle is not yet known. The ports
+are otherwise idle then.
+
+Host accesses and capture reads have no fixed word, so they simply take
+longer. A host write shifts its 36 bits into the lane and writes the memory one
+cycle later than the unit's own state, and the write lands in the cycle in
+which the answer is sent. A read takes eight lane cycles from its issue to
+its result, because the address passes the side copy and each quarter of
+the lanes crosses to the centre in a register before the last OR. A host read
+is issued in the cycle in which its request is taken and is answered in the
+cycle its data arrives, so a window read is answered nine lane cycles after
+its request toggle has crossed, as fast as without the side copies.
+
 Freeze
 ~~~~~~
 
@@ -90,9 +119,14 @@ freeze, in the order freeze group, freeze group + 1 and so on up to the group
 before it. Frames that the freeze point cuts are incomplete, so every lane
 holds at least 84 whole frames.
 
-A CRC error is reported at the end of the erroring frame, while later lanes may
-still be receiving their frames of the same event. Set ``FREEZE_DELAY`` to 1 or
-more to keep that event whole on every lane.
+A CRC error is reported two lane cycles after the end of the erroring frame,
+while later lanes may still be receiving their frames of the same event. Set
+``FREEZE_DELAY`` to 1 or more to keep that event whole on every lane. The
+delay count starts in the cycle after ``crc_error_any`` is seen, so the
+freeze comes ``54 * FREEZE_DELAY + 3`` to ``54 * FREEZE_DELAY + 11`` lane
+cycles after the receiver flags the error. The erroring frame of its own lane
+is always recorded whole, because its last group is written at the group
+boundary before the freeze.
 
 The record command resumes recording at the next group boundary and clears
 ``FROZEN_BY_ERROR``. ``MEMORY_FULL`` is set once 510 groups have been written
@@ -167,8 +201,10 @@ measured offset is 63 (no frame of the expected event) gives 27 zero bytes. The
 read port is free during recording except in the write cycle of each group,
 which the reads skip.
 
-A record is finished 978 lane cycles (8.2 us) after the release point in the
-testbench, well inside the 14.4 us until the next selected event and the 38 us
+The offset and bit position of each lane are picked on the lane's own side
+and take three cycles to reach the centre, so the unit waits that long before
+it works on each lane. A record is finished 1000 lane cycles (8.3 us) after
+the release point in the testbench, well inside the 14.4 us until the next selected event and the 38 us
 after which the ring overwrites the event. It is published to the processing
 clock only when all 216 words are in the buffer, so a record is never split.
 
@@ -204,9 +240,10 @@ Resets
      - The memories, the freeze state, the freeze group, the settings, the
        lane select and the counts are kept. A pending freeze delay is
        cancelled and recording goes on. Playback stops, and the lane side sees
-       the pins from the next cycle. A record being read is dropped before it
-       is published. A window request that meets the reset is answered with
-       status 3 and never runs later.
+       the pins from the fourth cycle of the reset, because the select reaches
+       each lane through three registers. A record being read is dropped
+       before it is published. A window request that meets the reset is
+       answered with status 3 and never runs later.
    * - ``rst_proc``
      - ``record_valid`` is low. The record being delivered and every record
        waiting in the buffer are dropped, one Gray step per cycle, and the
@@ -340,7 +377,8 @@ Ports
    * - ``crc_error_any``
      - in
      - 1
-     - Set for one cycle when a locked lane ends a frame with a bad CRC
+     - Set for one cycle, two lane cycles after a locked lane ends a frame
+       with a bad CRC
 
 The parameter ``RELEASE_DELAY`` (default 1) is the distance in lane words
 from the release point to ``release_strobe``.
@@ -349,9 +387,10 @@ The lane side must provide ``release_strobe``, ``release_event_number``,
 ``lane_bit_position`` and ``crc_error_any`` as new outputs in ``clk_lane``.
 ``release_strobe`` is the event timer's phase-0 cycle in the running state,
 registered once, and ``release_event_number`` is its event number there.
-``lane_bit_position`` is each receiver's bit position, and ``crc_error_any`` is
-the OR of the receivers' CRC error flags, registered once. ``measured_offset``
-is the existing output.
+``lane_bit_position`` is each receiver's bit position. ``crc_error_any`` is
+the OR of the receivers' CRC error flags, taken through a register for each
+side and then a register for both sides. ``measured_offset`` is the existing
+output.
 
 .. list-table:: Processing and Ethernet clocks
    :header-rows: 1
@@ -465,11 +504,12 @@ record into its 32 frames. A typical session is:
 Resources and timing
 --------------------
 
-``tb/spy/timing_ooc.sh`` synthesizes ``spy_unit`` alone and places and routes
-it out of context. The counts below come from ``synth_ecp5 -nowidelut``,
-because the wide-LUT mapping moves by a few hundred LUTs on small changes.
-Each part is synthesized on its own, and the rest is the control, the word
-grid and the shared read path in ``spy_unit``.
+``tb/spy/timing_ooc.sh`` synthesizes ``spy_unit`` alone, with the hierarchy of
+every ``spy_lane`` kept as in the whole-design flow, and places and routes it
+out of context. The counts below come from ``synth_ecp5 -nowidelut``, because
+the wide-LUT mapping moves by a few hundred LUTs on small changes. Each part is
+synthesized on its own, and the rest is the control, the word grid, the side
+copies and the shared read path in ``spy_unit``.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +527,10 @@ grid and the shared read path in ``spy_unit``.
      - 2,944
      - 32
    * - ``spy_capture``
-     - 636
+     - 641
      - 51
      - 5
-     - 219
+     - 262
      - 0
    * - ``spy_record_buffer``
      - 35
@@ -505,21 +545,21 @@ grid and the shared read path in ``spy_unit``.
      - 85
      - 0
    * - Rest of ``spy_unit``
-     - 574
-     - 46
+     - 589
+     - 44
      - 0
-     - 308
+     - 542
      - 0
    * - Total
-     - 2,793
-     - 101
+     - 2,813
+     - 99
      - 5
-     - 3,630
+     - 3,907
      - 34
 
 Counting a ``CCU2C`` as two LUTs and a ``TRELLIS_DPR16X4`` as six, the unit
-takes 3,025 LUT sites and 34 EBRs. The customer's estimate for spy, playback
-and HyperRAM capture together is 3,500 LUTs and 40 EBRs, so about 475 LUTs and
+takes 3,041 LUT sites and 34 EBRs. The customer's estimate for spy, playback
+and HyperRAM capture together is 3,500 LUTs and 40 EBRs, so about 459 LUTs and
 6 EBRs are left for the HyperRAM controller and its readout. Each lane costs
 47 LUTs, most of them in the load or shift choice of its 36-bit register.
 
@@ -531,13 +571,13 @@ and HyperRAM capture together is 3,500 LUTs and 40 EBRs, so about 475 LUTs and
      - Result
    * - ``clk_lane``
      - 160 MHz
-     - 160.6 MHz
+     - 158.4 MHz, not met
    * - ``clk_proc``
      - 133 MHz
-     - 166.7 MHz
+     - 161.5 MHz
    * - ``clk_eth``
      - 166 MHz
-     - 261.3 MHz
+     - 265.2 MHz
    * - ``clk_eth`` to ``clk_lane``, longest routed path
      - 6.3 ns
      - 4.8 ns
@@ -551,12 +591,15 @@ and HyperRAM capture together is 3,500 LUTs and 40 EBRs, so about 475 LUTs and
      - 6.3 ns
      - 1.1 ns
 
-The lane clock closes with almost no margin at 160 MHz. The earlier runs of
-the same flow were limited, in turn, by the division of the offsets by nine,
-the address enables of the shared memory ports, the 5 ns clock-to-output time
-of the DP16KD and the reset of the byte packer, and each was moved into a
-register stage of its own. The ports of the unit are not placed and the
-placement is free, so the figure is for the fabric only.
+The lane clock misses 160 MHz by 0.07 ns on this seed. Its worst path is the
+DP16KD of lane 13 to its own output register (``hold_b``), 5.05 ns from clock
+to output and 1.27 ns of routing to a register placed six rows away. The
+earlier runs of the same flow were limited, in turn, by the division of the
+offsets by nine, the address enables of the shared memory ports, the 5 ns
+clock-to-output time of the DP16KD and the reset of the byte packer, and each
+was moved into a register stage of its own. The ports of the unit are not
+placed and the placement is free, so the figure is for the fabric only. On the
+card the lane clock runs at 120 MHz (8.33 ns).
 
 
 Verification
@@ -571,10 +614,11 @@ Run the unit testbench and the host tool tests from the repository root:
    python3 tb/spy/plant_bugs.py               # each check against a planted bug
    python3 tests/spy/test_spy.py              # host tool against a fake card
 
-The runner builds ``tb/spy/tb_spy.sv`` with Verilator into ``build/spy/``. The
-testbench drives 32 lanes of frames with CRCs and random skew up to 53 words
-and a random bit position, and stands in for the lane side with the release
-point, offsets and bit positions of that skew. Each scenario prints
+The runner builds ``tb/spy/tb_spy.sv`` with Verilator into ``build/spy/``
+(``--build`` chooses another folder). The testbench drives 32 lanes of frames
+with CRCs and random skew up to 53 words and a random bit position, and
+stands in for the lane side with the release point, offsets and bit positions
+of that skew, and with the two registers of ``crc_error_any``. Each scenario prints
 ``RESULT <scenario> <checks> checks <errors> errors``, and the runner counts a
 scenario as failed when that line is missing, an error is reported, or the run
 crashes or takes longer than 900 s. Its last line reads ``N passed, N failed``.
@@ -600,23 +644,26 @@ crashes or takes longer than 900 s. Its last line reads ``N passed, N failed``.
    * - ``lane_reset``
      - A request during a lane reset is not answered with status 3 or takes
        effect, the first request after ``lane_in_reset`` falls is not served,
-       the freeze or the memory is lost, or playback survives the reset
+       the freeze or the memory is lost, playback survives the reset, or
+       the pins do not reach the lane side from the fourth cycle of a reset
    * - ``proc_reset``
      - A record is offered during a processing reset, a dropped record is
        delivered later, or no whole record follows the reset
    * - ``eth_reset``
      - The first request after an Ethernet reset in mid-request is not served
    * - ``refusals``
-     - A status 5 or 6 case is answered otherwise, or a CRC error with a delay
-       of two events does not freeze 108 to 118 words later
+     - A status 5 or 6 case is answered otherwise, or a receiver's CRC error
+       with a delay of two events does not freeze 110 to 120 words later
 
-``plant_bugs.py`` copies ``rtl/spy`` under ``build/spy/planted/`` and plants one
-bug at a time: a half-word written one bit off, the playback switch two words
-early, one event in 16 selected, the bit position taken from one bit, no
-status 3 while the lane domain is in reset, the reset seen one cycle late, no
-drop of waiting records in a processing reset, the request toggle reset by the
-Ethernet reset, and data reads allowed while recording. Each must make its
-scenario fail.
+``plant_bugs.py`` copies ``rtl/spy`` under ``build/spy/planted/`` (or the folder
+given as its argument) and plants one bug at a time: a half-word written one
+bit off, the playback switch a word early, the group write decoded a word
+late, the lanes' playback load taken a cycle late, one event in 16 selected,
+the bit position taken from one bit, a lane's offset taken before its pick
+has settled, no status 3 while the lane domain is in reset, the reset seen one
+cycle late, no drop of waiting records in a processing reset, the request
+toggle reset by the Ethernet reset, data reads allowed while recording, and
+the freeze delay one group too long. Each must make its scenario fail.
 
 What was run
 ~~~~~~~~~~~~
@@ -625,8 +672,9 @@ What was run
 scenario also writes the half-words it read back into the build folder, and
 the runner decodes them with the host tool, which finds 84 whole frames on
 every lane, each with a good CRC and the event numbers in sequence.
-``python3 tb/spy/plant_bugs.py`` catches all nine planted bugs, and
-``python3 tests/spy/test_spy.py`` passes its seven tests. Each host tool test
+``python3 tb/spy/plant_bugs.py`` catches all 13 planted bugs, and
+``python3 tests/spy/test_spy.py`` passes its seven tests. The check of the
+pins in a lane reset fails when it expects them from the third cycle. Each host tool test
 was seen to fail with a wrong CRC polynomial, the two halves of a group read
 in the wrong order, or the record words taken as little-endian. The host tool
 check in the runner fails on a dump with one bit flipped and on a missing

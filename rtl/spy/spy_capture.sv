@@ -93,6 +93,34 @@ module spy_capture #(
   logic [4:0]   lane_start [2];
   logic         pop;
   logic         extract_done;
+  logic         lane_step;
+
+  assign lane_step = (state == IDLE && start) || (state == ISSUE && read_issue && reads_left == 1);
+
+  // Pick the offset and bit position of issue_lane on each side
+  // The offsets come from receivers on both edges, so each side selects its
+  // own lane near its receivers from a kept copy of the lane number, and the
+  // result crosses to the centre in a register of its own. OFFSET waits
+  // until the three stages hold the new lane.
+  logic [1:0][3:0] side_lane;
+  logic [1:0][5:0] side_offset;
+  logic [1:0][1:0] side_position;
+  logic [1:0][5:0] held_offset;
+  logic [1:0][1:0] held_position;
+  logic [2:0]      pick_ready;
+
+  for (genvar side = 0; side < 2; side++) begin : sides
+    (* keep *) always_ff @(posedge clk_lane) begin
+      side_lane[side]     <= issue_lane[3:0];
+      side_offset[side]   <= measured_offset[16 * side + int'(side_lane[side])];
+      side_position[side] <= lane_bit_position[16 * side + int'(side_lane[side])];
+      held_offset[side]   <= side_offset[side];
+      held_position[side] <= side_position[side];
+    end
+  end
+
+  always_ff @(posedge clk_lane)
+    pick_ready <= lane_step ? 3'd0 : {pick_ready[1:0], 1'b1};
 
   // Offsets split into whole groups and words, as a table
   typedef logic [6:0] split_t;
@@ -108,7 +136,9 @@ module spy_capture #(
 
   assign borrow = release_phase < offset_phases;
 
-  assign read_issue   = state == ISSUE && reserved != 4'(FIFO_DEPTH) && phase != 4'd8;
+  // Skip the word in which spy_unit loads the group write, so that no read
+  // reaches the memories in their write cycle
+  assign read_issue   = state == ISSUE && reserved != 4'(FIFO_DEPTH) && phase != 4'd7;
   assign read_address = half_address;
   assign read_lane    = issue_lane;
 
@@ -129,11 +159,12 @@ module spy_capture #(
         if (settle == 0) state <= OFFSET;
       end
 
-      OFFSET: begin
-        offset       <= measured_offset[issue_lane];
-        bit_position <= lane_bit_position[issue_lane];
-        state        <= DIVIDE;
-      end
+      OFFSET:
+        if (pick_ready[2]) begin
+          offset       <= held_offset[issue_lane[4]];
+          bit_position <= held_position[issue_lane[4]];
+          state        <= DIVIDE;
+        end
 
       DIVIDE: begin
         {offset_groups, offset_phases} <= SPLIT[offset];

@@ -167,21 +167,26 @@ module spy_unit #(
   logic play_read;
   logic play_load;
   logic play_select = 1'b0;
-  logic play_select_next;
+  logic play_read_soon = 1'b0;
+  logic play_select_soon = 1'b0;
   logic [7:0] passes = '0;
   logic wrap_next;
 
   // Decode the group and word ahead, since both only change at a group boundary
   logic wrap_soon;
+  logic at_four;
   logic at_five;
   logic at_six;
+  logic at_seven;
   logic at_eight;
   logic play_decision;
 
   always_ff @(posedge clk_lane) begin
     wrap_soon <= next_group == freeze_group;
+    at_four   <= phase == 4'd3;
     at_five   <= phase == 4'd4;
     at_six    <= phase == 4'd5;
+    at_seven  <= phase == 4'd6;
     at_eight  <= phase == 4'd7;
   end
 
@@ -190,16 +195,18 @@ module spy_unit #(
                      && ((play_waiting && wrap_next) || (playing && !(wrap_next && !play_loop)));
 
   always_ff @(posedge clk_lane) begin
-    play_read    <= 1'b0;
-    play_load    <= play_read;
-    side_restart <= 1'b0;
+    play_read      <= 1'b0;
+    play_read_soon <= 1'b0;
+    play_load      <= play_read;
+    side_restart   <= 1'b0;
     if (rst_lane) begin
-      play_waiting  <= 1'b0;
-      playing       <= 1'b0;
-      stop_pending  <= 1'b0;
-      play_decision <= 1'b0;
-      play_select   <= 1'b0;
-      play_load     <= 1'b0;
+      play_waiting     <= 1'b0;
+      playing          <= 1'b0;
+      stop_pending     <= 1'b0;
+      play_decision    <= 1'b0;
+      play_select      <= 1'b0;
+      play_select_soon <= 1'b0;
+      play_load        <= 1'b0;
     end else begin
       if (play_command) play_waiting <= 1'b1;
       if (stop_command) stop_pending <= 1'b1;
@@ -207,14 +214,18 @@ module spy_unit #(
       // decide four words ahead whether the next group comes from the
       // memories, and take a stop only here
       if (at_five) begin
-        play_decision <= play_next;
-        playing       <= play_next;
+        play_decision  <= play_next;
+        play_read_soon <= play_next;
+        playing        <= play_next;
         if (play_next || stop_pending || stop_command) play_waiting <= 1'b0;
         stop_pending <= 1'b0;
         if (playing && wrap_next) passes <= passes + 1'b1;
       end
 
-      if (at_six) play_read <= play_decision;
+      if (at_six) begin
+        play_read        <= play_decision;
+        play_select_soon <= play_decision;
+      end
 
       // switch at the group boundary, and restart the lane side whenever the
       // event numbers jump
@@ -224,8 +235,6 @@ module spy_unit #(
       end
     end
   end
-
-  assign play_select_next = rst_lane ? 1'b0 : at_eight ? play_load : play_select;
 
   // Capture selection
   logic        slot_free;
@@ -289,15 +298,20 @@ module spy_unit #(
   );
 
   // Host access state
-  typedef enum logic [2:0] {IDLE, READ_ISSUE, READ_WAIT, WRITE_SHIFT, WRITE_MEMORY, ANSWER} host_state_t;
+  typedef enum logic [2:0] {IDLE, READ_WAIT, WRITE_SHIFT, WRITE_MEMORY, ANSWER} host_state_t;
 
   host_state_t host_state;
   logic        host_read;
   logic        host_write_setup;
+  logic        host_shift = 1'b0;
   logic [3:0]  shift_count;
   logic [35:0] host_value;
 
-  // Shared memory address and read pipeline
+  // Shared memory controls
+  // Every control reaches the lanes through a kept register on each side, a
+  // cycle after it is set here. Group writes and playback reads are decoded a
+  // word early to make up for it. Host writes shift and write one cycle later
+  // as a whole, and reads take two cycles longer.
   logic [9:0]  address_a;
   logic [9:0]  address_b;
   logic        write_a;
@@ -306,18 +320,22 @@ module spy_unit #(
   logic [4:0]  read_lane;
   logic [31:0] lane_selected;
   logic [4:0]  read_lane_late;
-  logic [5:0]  read_valid_pipe;
+  logic [7:0]  read_valid_pipe;
   logic [31:0][17:0] lane_data;
   logic [3:0][17:0]  quarter_data;
+  logic [3:0][17:0]  quarter_held;
 
+  // Load the play address whenever playback may take the next group, a
+  // superset of play_next that needs no look-ahead at the commands. Nothing
+  // else uses the ports while playback waits or runs.
   always_ff @(posedge clk_lane) begin
     write_a   <= 1'b0;
     write_b   <= 1'b0;
     write_all <= 1'b0;
-    if (at_five && play_next) begin
+    if (at_four && (play_waiting || playing || play_command)) begin
       address_a <= {next_group, 1'b0};
       address_b <= {next_group, 1'b1};
-    end else if (at_eight && armed) begin
+    end else if (at_seven && armed) begin
       address_a <= {group, 1'b0};
       address_b <= {group, 1'b1};
       write_a   <= 1'b1;
@@ -338,43 +356,74 @@ module spy_unit #(
   end
 
   always_ff @(posedge clk_lane) begin
-    read_valid_pipe <= {read_valid_pipe[4:0], !rst_lane && (capture_issue || host_read)};
+    read_valid_pipe <= {read_valid_pipe[6:0], !rst_lane && (capture_issue || host_read)};
     read_lane_late  <= read_lane;
     for (int lane = 0; lane < 32; lane++)
       lane_selected[lane] <= (capture_busy ? read_lane_late : lane_select) == 5'(lane);
+  end
+
+  // Copy the controls for each side
+  // Lanes 0 to 15 sit on the left edge and lanes 16 to 31 on the right.
+  logic [1:0][9:0]  side_address_a;
+  logic [1:0][9:0]  side_address_b;
+  logic [1:0]       side_write_a;
+  logic [1:0]       side_write_b;
+  logic [1:0]       side_write_all;
+  logic [1:0]       side_play_read;
+  logic [1:0]       side_play_select;
+  logic [1:0]       side_host_shift;
+  logic [1:0][3:0]  side_host_nibble;
+  logic [1:0][15:0] side_selected;
+
+  for (genvar side = 0; side < 2; side++) begin : sides
+    (* keep *) always_ff @(posedge clk_lane) begin
+      side_address_a[side]   <= address_a;
+      side_address_b[side]   <= address_b;
+      side_write_a[side]     <= write_a;
+      side_write_b[side]     <= write_b;
+      side_write_all[side]   <= write_all;
+      side_play_read[side]   <= play_read_soon;
+      side_play_select[side] <= play_select_soon;
+      side_host_shift[side]  <= host_shift;
+      side_host_nibble[side] <= host_value[35:32];
+      side_selected[side]    <= lane_selected[16 * side +: 16];
+    end
   end
 
   // Per-lane memories
   for (genvar lane = 0; lane < 32; lane++) begin : lanes
     spy_lane spy (
       .clk_lane,
-      .io_word     (io_word[lane]),
-      .rx_word     (rx_word[lane]),
-      .play_select_next,
-      .play_read,
-      .host_shift  (host_state == WRITE_SHIFT),
-      .host_nibble (host_value[35:32]),
-      .write_all,
-      .write_a,
-      .write_b,
-      .address_a,
-      .address_b,
-      .selected    (lane_selected[lane]),
-      .read_data   (lane_data[lane])
+      .io_word          (io_word[lane]),
+      .rx_word          (rx_word[lane]),
+      .play_select_next (side_play_select[lane / 16]),
+      .play_read        (side_play_read[lane / 16]),
+      .host_shift       (side_host_shift[lane / 16]),
+      .host_nibble      (side_host_nibble[lane / 16]),
+      .write_all        (side_write_all[lane / 16]),
+      .write_a          (side_write_a[lane / 16]),
+      .write_b          (side_write_b[lane / 16]),
+      .address_a        (side_address_a[lane / 16]),
+      .address_b        (side_address_b[lane / 16]),
+      .selected         (side_selected[lane / 16][lane % 16]),
+      .read_data        (lane_data[lane])
     );
   end
 
-  // Gather the selected lane in two registered stages
+  // Gather the selected lane
+  // Each quarter is ORed near its lanes and crosses to the centre in a
+  // register of its own before the last OR.
   always_ff @(posedge clk_lane) begin
     for (int quarter = 0; quarter < 4; quarter++)
       quarter_data[quarter] <= lane_data[quarter * 8 + 0] | lane_data[quarter * 8 + 1]
                              | lane_data[quarter * 8 + 2] | lane_data[quarter * 8 + 3]
                              | lane_data[quarter * 8 + 4] | lane_data[quarter * 8 + 5]
                              | lane_data[quarter * 8 + 6] | lane_data[quarter * 8 + 7];
-    read_result <= quarter_data[0] | quarter_data[1] | quarter_data[2] | quarter_data[3];
+    quarter_held <= quarter_data;
+    read_result  <= quarter_held[0] | quarter_held[1] | quarter_held[2] | quarter_held[3];
   end
 
-  assign read_valid = read_valid_pipe[5];
+  assign read_valid = read_valid_pipe[7];
 
   // Serve window requests in clk_lane
   logic        request_pending;
@@ -400,8 +449,11 @@ module spy_unit #(
     else if (capture_busy) refusal = REFUSED_CAPTURE;
   end
 
+  // Issue a data read in the cycle its request is taken and answer it with
+  // the data, which makes up for the two register stages of the read path
   always_comb begin
-    host_read        = host_state == READ_ISSUE;
+    host_read        = !rst_lane && host_state == IDLE && request_pending && data_access
+                       && refusal == '0 && !request_write;
     host_write_setup = host_state == WRITE_SHIFT && shift_count == 4'd8;
   end
 
@@ -414,6 +466,7 @@ module spy_unit #(
     if (rst_lane) begin
       // drop a request met in reset, so it never runs later
       host_state <= IDLE;
+      host_shift <= 1'b0;
       if (request_pending) begin
         answer_toggle <= request_lane;
         answer_status <= STATUS_RESET;
@@ -432,9 +485,10 @@ module spy_unit #(
             end else if (request_write) begin
               host_value  <= {request_data[17:0], request_data[17:0]};
               shift_count <= '0;
+              host_shift  <= 1'b1;
               host_state  <= WRITE_SHIFT;
             end else
-              host_state <= READ_ISSUE;
+              host_state <= READ_WAIT;
           end else case (register_index)
             3'(REG_LANE - 12'h400):
               if (request_write) lane_select <= request_data[4:0];
@@ -484,19 +538,20 @@ module spy_unit #(
           endcase
         end
 
-      READ_ISSUE:
-        host_state <= READ_WAIT;
-
       READ_WAIT:
         if (read_valid) begin
-          answer_data <= {14'd0, read_result};
-          host_state  <= ANSWER;
+          answer_data   <= {14'd0, read_result};
+          answer_toggle <= request_lane;
+          host_state    <= IDLE;
         end
 
       WRITE_SHIFT: begin
         host_value  <= {host_value[31:0], 4'd0};
         shift_count <= shift_count + 1'b1;
-        if (shift_count == 4'd8) host_state <= WRITE_MEMORY;
+        if (shift_count == 4'd8) begin
+          host_shift <= 1'b0;
+          host_state <= WRITE_MEMORY;
+        end
       end
 
       WRITE_MEMORY:

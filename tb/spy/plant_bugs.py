@@ -15,15 +15,24 @@ BUGS = (
     ("record", "spy_lane.sv",
      "if (write_b && (write_all || selected)) memory[address_b] <= shift[17:0];",
      "if (write_b && (write_all || selected)) memory[address_b] <= shift[18:1];"),
+    ("playback", "spy_lane.sv",
+     "assign rx_word = play_select ? shift[35:32] : io_word;",
+     "assign rx_word = play_select_next ? shift[35:32] : io_word;"),
+    ("record", "spy_unit.sv",
+     "end else if (at_seven && armed) begin",
+     "end else if (at_eight && armed) begin"),
     ("playback", "spy_unit.sv",
-     "at_eight ? play_load : play_select;",
-     "at_six ? play_load : play_select;"),
+     "side_play_read[side]   <= play_read_soon;",
+     "side_play_read[side]   <= play_read;"),
     ("capture", "spy_capture.sv",
      "release_event_low == 5'd0",
      "release_event_low[3:0] == 4'd0"),
     ("capture", "spy_capture.sv",
      "bit_start        <= {end_phase, 2'b00} + 6'd4 - {4'd0, bit_position};",
      "bit_start        <= {end_phase, 2'b00} + 6'd4 - {5'd0, bit_position[0]};"),
+    ("capture", "spy_capture.sv",
+     "if (pick_ready[2]) begin",
+     "if (pick_ready[1]) begin"),
     ("lane_reset", "spy_window.sv",
      "        if (lane_in_reset) begin\n          window_done      <= 1'b1;\n          window_status    <= STATUS_IN_RESET;",
      "        if (lane_in_reset) begin\n          window_done      <= 1'b1;\n          window_status    <= 3'd0;"),
@@ -39,10 +48,13 @@ BUGS = (
     ("refusals", "spy_unit.sv",
      "    if (recording) refusal = REFUSED_RECORDING;",
      "    if (1'b0) refusal = REFUSED_RECORDING;"),
+    ("refusals", "spy_unit.sv",
+     "freeze_words   <= {freeze_delay, 6'd0} - {3'd0, freeze_delay, 3'd0} - {5'd0, freeze_delay, 1'b0};",
+     "freeze_words   <= {freeze_delay, 6'd0} - {3'd0, freeze_delay, 3'd0} - {5'd0, freeze_delay, 1'b0} + 13'd9;"),
 )
 
 # The late reset copy only bites once the idle branch uses it
-EXTRA = {5: ("        if (lane_in_reset) begin\n          window_done      <= 1'b1;",
+EXTRA = {8: ("        if (lane_in_reset) begin\n          window_done      <= 1'b1;",
              "        if (lane_in_reset || reset_late) begin\n          window_done      <= 1'b1;")}
 
 

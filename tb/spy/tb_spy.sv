@@ -148,6 +148,16 @@ module tb_spy;
     end
   end
 
+  // Reduce the receivers' CRC flags per side, then for both sides, each in a
+  // register, so crc_error_any comes two lane cycles after the frame's end
+  logic [LANES-1:0] receiver_crc_error = '0;
+  logic [1:0]       side_crc_error = '0;
+
+  always @(posedge clk_lane) begin
+    side_crc_error <= {|receiver_crc_error[31:16], |receiver_crc_error[15:0]};
+    crc_error_any  <= |side_crc_error;
+  end
+
   always @(posedge clk_lane) begin
     automatic longint since = cycle + 1 - RELEASE_DELAY - release_first;
     release_strobe <= since >= 0 && since % 54 == 0;
@@ -456,6 +466,18 @@ module tb_spy;
     $display("  %0d records compared", records_seen);
   endtask
 
+  // From the fourth cycle of a lane reset the lane side must see the pins
+  int reset_cycles = 0;
+
+  always @(posedge clk_lane) begin
+    if (rst_lane && reset_cycles >= 3) begin
+      checks++;
+      if (rx_word !== io_word)
+        fail("lane_reset", $sformatf("cycle %0d of a lane reset does not pass the pins", reset_cycles + 1));
+    end
+    reset_cycles <= rst_lane ? reset_cycles + 1 : 0;
+  end
+
   task automatic lane_reset_pulse(input int eth_cycles_before, input int lane_cycles);
     @(posedge clk_eth) lane_in_reset <= 1'b1;
     repeat (eth_cycles_before) @(posedge clk_eth);
@@ -597,16 +619,17 @@ module tb_spy;
     expect_access("refusals", 1'b0, 12'h405, 0, 3'd5, value);
     expect_access("refusals", 1'b1, REG_COMMAND, 32'd9, 3'd5, value);
 
-    // Freeze on a CRC error after a delay of two events
+    // Freeze on a CRC error of lane 20 after a delay of two events
     expect_access("refusals", 1'b1, REG_SETTINGS, 32'h0000_0201, 3'd0, value);
     wait_lane(RING_WORDS);
-    @(posedge clk_lane) crc_error_any <= 1'b1;
-    @(posedge clk_lane) crc_error_any <= 1'b0;
+    @(posedge clk_lane) receiver_crc_error[20] <= 1'b1;
+    @(posedge clk_lane) receiver_crc_error[20] <= 1'b0;
     begin
       longint error_cycle = cycle;
       wait (!dut.recording);
       checks++;
-      if (cycle - error_cycle < 108 || cycle - error_cycle > 108 + 10)
+      $display("  froze %0d words after the receiver's error", cycle - error_cycle);
+      if (cycle - error_cycle < 110 || cycle - error_cycle > 110 + 10)
         fail("refusals", $sformatf("froze %0d words after the error", cycle - error_cycle));
     end
     expect_access("refusals", 1'b0, REG_STATUS, 0, 3'd0, value);

@@ -17,13 +17,16 @@ SOURCES="$RTL/top/signal_sync.sv $RTL/spy/spy_window.sv $RTL/spy/spy_lane.sv $RT
   $RTL/spy/spy_record_buffer.sv $RTL/spy/spy_unit.sv"
 
 # Count resources with the stable mapping, then synthesize for timing
+# Keep every spy lane apart, as the whole-design flow does.
 echo "spy_ooc: synthesis into $BUILD"
 rm -f "$BUILD/spy_unit.json" "$BUILD/report.json"
-yosys -q -l "$BUILD/count.log" -p "read_slang $(echo $SOURCES) --top spy_unit; \
-  synth_ecp5 -nowidelut -top spy_unit; tee -q -o $BUILD/count_stat.txt stat"
-yosys -q -l "$BUILD/synth.log" -p "read_slang $(echo $SOURCES) --top spy_unit; \
-  synth_ecp5 -top spy_unit -json $BUILD/spy_unit.json; tee -q -o $BUILD/synth_stat.txt stat"
-grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|DPR16X4" "$BUILD/count_stat.txt" | sed 's/^/spy_ooc: nowidelut /'
+READ="read_slang --best-effort-hierarchy $(echo $SOURCES) --top spy_unit; \
+  setattr -mod -set keep_hierarchy 1 spy_lane\$*"
+yosys -q -l "$BUILD/count.log" -p "$READ; synth_ecp5 -nowidelut -top spy_unit; tee -q -o $BUILD/count_stat.txt stat"
+yosys -q -l "$BUILD/synth.log" -p "$READ; synth_ecp5 -top spy_unit -json $BUILD/spy_unit.json; \
+  tee -q -o $BUILD/synth_stat.txt stat"
+sed -n '/design hierarchy/,$p' "$BUILD/count_stat.txt" | grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|DPR16X4" \
+  | sed 's/^/spy_ooc: nowidelut /'
 
 echo "spy_ooc: place and route, seed $SEED"
 status=0
