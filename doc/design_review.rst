@@ -80,8 +80,8 @@ First review
        lanes locked first moves the reference by up to the skew. Latency
        differs before and after the loss.
      - Breaks the latency and recovery requirements after some relocks
-     - Both divider resets released from one register at a fixed phase of the
-       sampled crossing clock, checked and repeated if wrong. Event sync
+     - Both divider resets released from one sequencer at a fixed phase of
+       the sampled crossing clock, through a register copy beside each side, checked and repeated if wrong. Event sync
        after a relock uses the stored per-lane offsets, and a changed offset
        is flagged.
      - Clock-loss test in the top-level testbench, latency compared before and

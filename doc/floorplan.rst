@@ -117,7 +117,20 @@ much as from the boxes. The one seed that routed is the picture of
 ``runs/full_006``. The records are in
 ``runs/full_004``, ``runs/full_005`` and ``runs/full_006``.
 Fixing only the multipliers and the block RAMs gives the same order of
-units on the die, because the logic follows them, and every seed places.
+units on the die, because the logic follows them.
+
+Placer
+------
+
+``flow/pnr.sh`` places the whole design with the heap placer. With every
+unit in, about three quarters of the logic cells and two thirds of the
+flip-flops are used, and the static placer's strict legalizer did not
+finish on any seed within 30 to 90 minutes (runs 007, 008 and 009), also
+after the rare flip-flop controls were folded into the logic. The heap
+placer spreads the flip-flops by control set and legalizes in every
+iteration, and it placed both seeds it was given in run 009 within about
+40 minutes. The units alone are still timed with the static placer, which
+is quicker for them and uses less wire.
 
 Run 002 kept the falling-edge transmit registers of the right output lanes in
 a box of six by nine tiles, which hung the legalizer on four of five attempts.

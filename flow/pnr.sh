@@ -61,12 +61,20 @@ if [ $allow_fail -eq 1 ]; then
   echo "pnr: --timing-allow-fail is set, so nextpnr finishes on failing timing"
 fi
 
+# Let the heap placer search the whole die for a cell
+# It gives up on a cell after 10,000 attempts by default. A flip-flop with a
+# control set of its own, such as the falling-edge stop copies of the divider
+# release, needs a tile without other flip-flops, and near the lanes there
+# was none within that search (run 010, seeds 1 and 3).
+placer_options=()
+[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 1)
+
 # A run that has not finished in PNR_TIMEOUT seconds fails
 limit=${PNR_TIMEOUT:-10800}
 echo "pnr: placing and routing with seed $seed and the $placer placer, at most $limit s"
 start=$(date +%s)
 export LONG_NETS_OUT=$out/long_nets.tsv
-timeout "$limit" nextpnr-ecp5 "${device[@]}" --threads 1 --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "$placer" "${timing[@]}" \
+timeout "$limit" nextpnr-ecp5 "${device[@]}" --threads 1 --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "$placer" "${placer_options[@]}" "${timing[@]}" \
   --pre-place "$root/flow/floorplan.py" --post-route "$root/flow/long_nets.py" \
   --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/trigger_top.config" \
   -l "$out/pnr.log" > "$out/floorplan.out" 2> /dev/null \

@@ -108,7 +108,10 @@ def write_netlist():
     netlist = os.path.join(BUILD, "netlist.v")
     if not os.path.isfile(design):
         raise Failure("no synthesized design at %s" % design)
-    script = "read_json %s; delete t:$scopeinfo; write_verilog -noattr %s" % (design, netlist)
+    # Flatten the kept engines, receivers, spy lanes and window copies, as nextpnr does
+    script = ("read_json %s; hierarchy -top trigger_top; setattr -mod -unset keep_hierarchy; flatten; "
+              "delete t:$scopeinfo; write_verilog -noattr %s") % (
+        design, netlist)
     seconds = run(["yosys", "-q", "-p", script], os.path.join(BUILD, "write_netlist.log"))
     progress("netlist: %s written in %.0f s" % (netlist, seconds))
     return netlist

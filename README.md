@@ -72,7 +72,7 @@ finish placement.
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
 | Netlist smoke test | Passed once on a netlist of the working tree of 13:34, not yet on a committed netlist | `make netlist-smoke` |
 | Engine alone at 133 MHz in its strip | Met: 154.8, 157.1, 156.5 MHz | `runs/engine_ooc/` |
-| Lane side alone at 160 MHz | Met: 176.6, 167.6, 163.6 MHz | `doc/lane_side.rst` |
+| Lane side alone at 160 MHz | Met: 160.8, 170.1, 175.1 MHz (commit d4c2a79) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
 | Event builder alone at 133 MHz | Met: 139.3, 144.1, 142.5 MHz (before the settings handshake) | `runs/builder_ooc/` |
 | Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. With every unit in, one seed routed (run 006, seed 3): 78.9, 93.5 and 72.9 MHz, `clk_check` 85.0 MHz against 120, no hold violation. The seeds of the committed flow (run 007) did not finish placement | `runs/full_004/` to `runs/full_007/` |
