@@ -116,6 +116,7 @@ top-tests:
 tb-lane:
 	$(PYTHON) tb/lane/run_lane_tests.py
 	tb/lane/run_scan_join.sh
+	$(PYTHON) tb/lane/run_setting_test.py
 
 tb-lane-selftest:
 	$(PYTHON) tb/lane/plant_bugs.py

@@ -376,7 +376,7 @@ except V6 to V9, which are worked cases.
        lane cycles running (``lane_setting``). The bits of one write arrive at
        most a cycle apart, and writes are at least four ``clk_eth`` cycles
        apart.
-     - None yet, see the known issues
+     - ``tb/lane/run_setting_test.py``, fails without the two-cycle compare
    * - V10
      - The layout check of the multiboot image was thought to allow 1 MiB
        past the primary slot.

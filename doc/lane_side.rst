@@ -534,6 +534,19 @@ should change a multi-bit setting only while it is not in use, which means
 ``io_latency`` while ``output_stop`` is set.
 A toggle is ignored while the lane domain is in reset.
 
+Every setting except the request toggles then passes a filter
+(``lane_setting``), which takes a new value only once it reads the same in two
+lane cycles running. The bits of one register write can leave their
+synchronizers a lane cycle apart, and the control unit writes a register at
+most once in four ``clk_eth`` cycles (32 ns, 3.84 lane cycles). A value that
+mixes old and new bits is therefore never used, and every written value is
+taken in the order of the writes. A new value is used from the fourth lane
+edge after the first synchronizer flop has sampled all of its bits. Counted
+from the ``clk_eth`` edge of the write, that is the fifth lane edge when the
+bits arrive together and the sixth at the latest (50 ns) when they arrive a
+cycle apart. A write that comes sooner than that after the previous one can
+therefore find the setting still at the value before the previous write.
+
 .. list-table:: Status to ``clk_eth``
    :header-rows: 1
 
@@ -626,7 +639,8 @@ Clock crossings
    * - eth
      - lane
      - Settings and request toggles
-     - Two flops (``lane_sync_bits``), quasi-static
+     - Two flops (``lane_sync_bits``); a setting is taken once it reads the
+       same in two lane cycles (``lane_setting``)
    * - eth
      - proc
      - ``lane_enable``
@@ -895,6 +909,7 @@ Run the unit testbench from the repository root:
    python3 tb/lane/run_lane_tests.py basic      # one scenario
    python3 tb/lane/run_lane_tests.py --quick    # one clock phase per scenario
    python3 tb/lane/plant_bugs.py                # each check against a planted bug
+   python3 tb/lane/run_setting_test.py          # settings filter alone
 
 The runner builds ``tb/lane/tb_lane_side.sv`` with Verilator into
 ``build/lane/``, or into the folder named by ``LANE_TB_BUILD``, writes the
@@ -1002,6 +1017,10 @@ Every run has eleven checks:
      - Every case in ``tests/cases/``, checked against the model's verdicts,
        which are cross-checked against each case's bad-lane masks and capture
        lines
+   * - ``tb_lane_setting``
+     - The settings filter alone at every width the lane side uses, with
+       skewed bits and writes four ``clk_eth`` cycles apart (see
+       "Settings filter" below)
 
 What was run
 ~~~~~~~~~~~~
@@ -1050,3 +1069,63 @@ The unit testbench does not model the serial I/O cells, metastability, clock
 drift or a lost clock. The scan is checked with a simple eye model and 32 taps,
 not with real ``DELAYF`` cells. The register copies were timed out of context
 only, on three seeds, and not yet in the whole design.
+
+Settings filter
+~~~~~~~~~~~~~~~
+
+``tb/lane/tb_lane_setting.sv`` tests ``lane_setting`` alone, at the five widths
+that the lane side uses (32, 1, 7, 4 and 6 bits). Each width has its own
+125 MHz write clock and 120 MHz lane clock, started at random phases, and the
+phase between the two clocks passes through every value once in 25 ``clk_eth``
+cycles. Random values are written 4 to 40 ``clk_eth`` cycles apart, half of
+them exactly 4 cycles apart. Each bit of a written value reaches ``d`` either
+with the write or one lane cycle later, chosen at random per bit, so that the
+synchronizer outputs show the mixed words that the filter must hold back.
+``tb/lane/run_setting_test.py`` builds it with Verilator into the ``setting``
+folder of the lane build folder and runs seeds 1, 2 and 3 with 20,000 writes
+per width. It then builds two copies of ``lane_setting`` with a planted fault
+in the same folder, which must be caught. The last line reads ``N passed, N
+failed``, and a run that crashes, times out, exits with the wrong code or
+misses the result of a width counts as failed.
+
+.. list-table:: Checks of the settings filter, after every lane edge
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - ``mix``
+     - ``q`` holds some bits of the value it showed and some of the next
+       written value
+   * - ``skip``
+     - ``q`` passes over a written value
+   * - ``value``
+     - ``q`` holds a value that was never written
+   * - ``late``
+     - ``q`` does not show a written value by the sixth lane edge after the
+       write, or never reaches the last written value
+   * - ``stimulus``
+     - No mixed word reached ``d`` at a width above 1, or ``q`` never changed
+
+Note that ``q`` is not compared only with the last two written values. At
+writes four ``clk_eth`` cycles apart it can still show the value before the
+previous write, which the rule allows.
+
+.. list-table:: Results of ``run_setting_test.py``
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Seeds 1 to 3, ``lane_setting`` as built
+     - Pass at every width. Every new value reached ``q`` on the fifth or
+       sixth lane edge after its write. About 15,000 of the 20,000 writes per
+       seed reached the 32-bit filter as a mixed word, and none got through.
+   * - Copy with ``q`` taken straight from the synchronizer
+     - Caught, 3,801 ``mix`` faults in 5,000 writes at 32 bits and faults at
+       7, 6 and 4 bits. The one-bit filter passes, as it must.
+   * - Copy with one more register on ``q``
+     - Caught, ``late`` faults at every width, with new values on the sixth
+       or seventh lane edge
+
+The filter is tested alone. Metastability is modelled only as the lane cycle
+of skew between bits, writes closer than four ``clk_eth`` cycles are not
+driven, and no run of the lane side writes a setting around a release point.

@@ -175,9 +175,12 @@ elsewhere.
 12. **Capture records hold zeros for a lane that locked after event sync**
     (review V6). The lane side measures offsets only at sync, so such a lane
     keeps the measured offset 63 and the spy writes 27 zero bytes for it.
-13. **The lane settings filter (review V9) has no test of its own.** The
-    top-level and lane-side runs pass with it, but no run writes
-    `LANE_ENABLE` in the cycles around a release point.
+13. **No lane-side run writes a setting around a release point.** The
+    settings filter (review V9) is tested alone (`tb/lane/run_setting_test.py`,
+    in `make tb-lane`, with the bit skew of the crossing and writes four
+    Ethernet cycles apart), but no lane-side or top-level run writes
+    `LANE_ENABLE` in the cycles around a release point, and metastability is
+    modelled only as one lane cycle of skew.
 14. **Playback loses events at the start and the end of a pass.** The spy
     restarts the lane side at every event-number jump, so 11 of 85 played
     events come out as no-result frames in the top-level run.
