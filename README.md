@@ -74,7 +74,7 @@ finish placement.
 | Engine alone at 133 MHz in its strip | Met: 154.8, 157.1, 156.5 MHz | `runs/engine_ooc/` |
 | Lane side alone at 160 MHz | Met: 160.8, 170.1, 175.1 MHz (commit d4c2a79) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
-| Event builder alone at 133 MHz | Met: 139.3, 144.1, 142.5 MHz (before the settings handshake) | `runs/builder_ooc/` |
+| Event builder alone at 133 MHz | Met: 142.4, 144.5, 146.8 MHz (commit d4b6216) | `runs/builder_ooc/` |
 | Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. With every unit in, one seed routed (run 006, seed 3): 78.9, 93.5 and 72.9 MHz, `clk_check` 85.0 MHz against 120, no hold violation. The seeds of the committed flow (run 007) did not finish placement | `runs/full_004/` to `runs/full_007/` |
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |
@@ -187,7 +187,9 @@ elsewhere.
 15. **The receive domain of the Ethernet unit is never reset alone.** A
     forced receive reset makes the handler read two old frames again, which
     the session rules answer without executing (`doc/ethernet.rst`).
-16. **The event builder was not timed alone after its settings handshake**,
-    and the lane side's out-of-context run synthesizes without
-    `-nowidelut`, unlike the whole-design flow.
+16. **The out-of-context runs of the lane side and the event builder
+    synthesize without `-nowidelut`**, unlike the whole-design flow, and the
+    spy unit alone reached 158.35 MHz on `clk_lane` against 160 on its one
+    seed run after the side copies (`doc/spy.rst`), limited by a memory
+    output register placed six rows from its block RAM.
 17. **The lane-side testbench rebuilds by file dates**, not by content.

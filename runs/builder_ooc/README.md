@@ -82,6 +82,19 @@ The result is still written in cycle `M + 17 + L`, six cycles after the scores, 
 
 `placement.png` is drawn by `flow/seed_ooc/placement_png.py` from seed 1 of the final run. Each tile is a square of four lines, one per slice. Blue is logic, green is carry chain, grey is a register, orange a block RAM and red the cells of the critical path. The grey bands are the DSP rows (10, 34, 58) and the block RAM rows (22, 46, 70, 82). The eight copies sit on EBR rows 22 and 70, and the shared logic between them.
 
+## After the settings handshake
+
+The builder was run alone again at commit d4b6216, after the one-word
+settings handshake (P7) and without copy boxes (`make builder-ooc`):
+
+| Seed | `clk_proc` | `clk_eth` | Hold violations | Limiting path |
+|---|---|---|---|---|
+| 1 | 142.41 MHz | 213.17 MHz | 0 | `finder.low` to `finder.list` |
+| 2 | 144.53 MHz | 217.96 MHz | 0 | `finder.strip_centre` to `finder.second` |
+| 3 | 146.78 MHz | 205.30 MHz | 0 | `finder.strip_upper` to `finder.first` |
+
+All three meet 133 MHz. The seed finder, not the copies, now limits the unit.
+
 ## Not checked
 
 Out of context the clock ports have no driver, so nextpnr sees no clock skew, and the hold check covers the data paths against the register hold times only. The paths between `clk_eth` and `clk_proc` through the table RAMs are not timed. The ports carry no timing, so the paths from the lane side into the copies' registers and from the column registers into the engines were not timed here. The copy boxes follow the plan, but the full build does not constrain the builder yet. Only seed 1 of the handed-over RTL was run with the boxes, and the final RTL was not run without them. The full design was not rebuilt with the new builder.
