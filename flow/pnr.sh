@@ -62,12 +62,14 @@ if [ $allow_fail -eq 1 ]; then
 fi
 
 # Let the heap placer search the whole die for a cell
-# It gives up on a cell after 10,000 attempts by default. A flip-flop with a
-# control set of its own, such as the falling-edge stop copies of the divider
+# It gives up on a cell after 10,000 attempts. A flip-flop with a control
+# set of its own, such as the falling-edge stop copies of the divider
 # release, needs a tile without other flip-flops, and near the lanes there
-# was none within that search (run 010, seeds 1 and 3).
+# was none within that search (run 010, seeds 1 to 3). The option's bound of
+# cells squared over N stays at 10,000 for any N at this size, so the bound
+# is switched off.
 placer_options=()
-[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 1)
+[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 0)
 
 # A run that has not finished in PNR_TIMEOUT seconds fails
 limit=${PNR_TIMEOUT:-10800}
