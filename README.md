@@ -71,7 +71,7 @@ finish placement.
 | Four-state run of the top level | Met: no unknown value on the ports or 26 control signals after reset (commit b65f5c2) | `make fourstate` |
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
 | Netlist smoke test | Passed once on a netlist of the working tree of 13:34, not yet on a committed netlist | `make netlist-smoke` |
-| Engine alone at 133 MHz in its strip | Met: 154.8, 157.1, 156.5 MHz | `runs/engine_ooc/` |
+| Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
 | Lane side alone at 160 MHz | Met: 160.8, 170.1, 175.1 MHz (commit d4c2a79) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
 | Event builder alone at 133 MHz | Met: 142.4, 144.5, 146.8 MHz (commit d4b6216) | `runs/builder_ooc/` |
@@ -79,21 +79,22 @@ finish placement.
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |
 
-Resources of the netlist of run 007 (commit c49fcee) against the customer's estimates
+Resources of the netlist of run 010 (commit c780ca9, the kept instances and
+the folded controls of `flow/synth.tcl`) against the customer's estimates
 (`python3 flow/unit_utilization.py`, LUT positions count a carry cell twice
 and a distributed RAM four times):
 
 | Unit | LUT positions | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|
-| LVDS receive lanes | 8,056 | 7,000 | 6,357 | 0 | 0 | 0 | 0 |
-| Tower buffer, seed finder, window cutter | 10,392 | 5,000 | 7,339 | 72 | 36 | 0 | 0 |
-| Network engines | 28,818 | 26,000 | 31,128 | 32 | 24 | 96 | 88 |
-| Window energy calibration | 216 | 2,000 | 244 | 1 | 4 | 1 | 8 |
-| Ranking and output lanes | 2,265 | 3,700 | 2,541 | 0 | 0 | 0 | 0 |
-| Spy, playback and HyperRAM capture | 3,980 | 3,500 | 4,317 | 35 | 40 | 0 | 0 |
-| Gigabit Ethernet control and readout, flash | 5,345 | 4,000 | 4,144 | 7 | 8 | 0 | 0 |
-| Clocking, event sync, monitoring | 257 | 1,500 | 167 | 0 | 4 | 0 | 0 |
-| Total | 59,329 | 52,700 | 56,237 | 147 | 116 | 97 | 96 |
+| LVDS receive lanes | 8,540 | 7,000 | 6,920 | 0 | 0 | 0 | 0 |
+| Tower buffer, seed finder, window cutter | 10,962 | 5,000 | 7,372 | 72 | 36 | 0 | 0 |
+| Network engines | 29,840 | 26,000 | 31,596 | 32 | 24 | 96 | 88 |
+| Window energy calibration | 222 | 2,000 | 244 | 1 | 4 | 1 | 8 |
+| Ranking and output lanes | 2,338 | 3,700 | 2,541 | 0 | 0 | 0 | 0 |
+| Spy, playback and HyperRAM capture | 4,080 | 3,500 | 4,593 | 35 | 40 | 0 | 0 |
+| Gigabit Ethernet control and readout, flash | 5,580 | 4,000 | 4,718 | 7 | 8 | 0 | 0 |
+| Clocking, event sync, monitoring | 267 | 1,500 | 192 | 0 | 4 | 0 | 0 |
+| Total | 61,829 | 52,700 | 58,176 | 147 | 116 | 97 | 96 |
 
 The event timer and the output framing are counted with the lanes and the
 ranking, so the clocking row holds only the clock and reset logic. The engine
@@ -122,12 +123,16 @@ elsewhere.
    floorplan fixes only the multipliers and block RAMs
    (`doc/floorplan.rst`). The units alone meet their out-of-context targets.
 2. **The design is larger than the customer's estimate.** The netlist of run
-   007 takes 59,329 LUT positions against 52,700. The window copies of the
-   event builder (72 block RAMs, each copy with its own row and edge
-   multiplexers) take 10,392 against 5,000, the engines 28,818 against
-   26,000 and the Ethernet, control and flash logic 5,345 against 4,000.
-   Synthesis without wide multiplexers (`-nowidelut`) saved 4,362 PFUMX
-   cells, and the engine lost 600 LUT4 each to it. No function was cut.
+   010 takes 61,829 LUT positions against 52,700 (65,387 logic cells after
+   packing, 78 % of the device). The window copies of the event builder
+   (72 block RAMs, each copy with its own row rotation, three LUT4 per bit)
+   take 10,962 against 5,000, the engines 29,840 against 26,000 and the
+   Ethernet, control and flash logic 5,580 against 4,000. Keeping the
+   engines, receivers, spy lanes and window copies apart in synthesis
+   added about 1,600 LUT positions, and the register copies of the timing
+   fixes about 1,200 flip-flops. Synthesis without wide multiplexers
+   (`-nowidelut`) saved 4,362 PFUMX cells, and the engine lost 600 LUT4
+   each to it. No function was cut.
 3. **The RGMII hold margins are negative on assumed figures**
    (`doc/io_budgets.rst`): receive -1.90 ns and transmit -0.10 ns, with a
    register hold time and a PLL duty cycle recalled from the data-sheet

@@ -165,3 +165,20 @@ seed     clk_proc MHz    clk_eth MHz   hold  result
 The hold column counts the hold violations that nextpnr prints after routing.
 It prints none when it finds none, and the check reads the log to the end of
 routing first. The picture is `placement_strip_x12.png`.
+
+## Select count copied per group
+
+Each of the six groups now reads its operand selects with its own copy of
+the phase count (commit 4c7567b), because the single count was the worst
+`clk_proc` path of whole-design run 006. The strip was run again at commit
+ee78cdf:
+
+```
+make engine-ooc
+seed     clk_proc MHz    clk_eth MHz   hold  result
+1              156.84         279.96      0  pass
+2              154.54         251.13      0  pass
+3              153.19         262.67      0  pass
+```
+
+The unit keeps its target of 133 MHz on all three seeds.
