@@ -171,9 +171,11 @@ module DP16KD (
 
   // Refuse settings that the model does not cover
   initial begin
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000"
-        || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
+    if (!(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG")
+        || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
       $fatal(1, "DP16KD %m: REGMODE, CSDECODE or clock inversion other than the model covers");
+    if ((DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36) && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+      $fatal(1, "DP16KD %m: output registers on a 36-bit port are not modelled");
     if (DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36) begin
       if (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36)
         $fatal(1, "DP16KD %m: a 36-bit port needs both widths 36");
@@ -191,10 +193,22 @@ module DP16KD (
   reg  [17:0] out_a = 18'd0;
   reg  [17:0] out_b = 18'd0;
 
+  // Output registers of REGMODE "OUTREG", loaded when OCE is high
+  reg  [17:0] held_a = 18'd0;
+  reg  [17:0] held_b = 18'd0;
+
+  always @(posedge CLKA)
+    if (RSTA) held_a <= 18'd0;
+    else if (OCEA) held_a <= out_a;
+
+  always @(posedge CLKB)
+    if (RSTB) held_b <= 18'd0;
+    else if (OCEB) held_b <= out_b;
+
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1,
-          DOA0} = out_a;
+          DOA0} = REGMODE_A == "OUTREG" ? held_a : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1,
-          DOB0} = out_b;
+          DOB0} = REGMODE_B == "OUTREG" ? held_b : out_b;
 
   // Every width addresses a stored word with bits 13 to 4. Narrow words
   // skip the two parity bits 8 and 17 of a stored word.
