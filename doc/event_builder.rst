@@ -47,6 +47,9 @@ Structure
      - 1
      - Gain table of both banks, one multiplier shared by the eight windows,
        the window records
+   * - ``calibration_multiplier``
+     - 1
+     - The calibration's ``MULT18X18D`` with its input and output registers
    * - ``jet_ranking``
      - 1
      - Two pending events, score capture, ranking and the result write
@@ -375,13 +378,17 @@ Calibration
 
 The window energies cross the die from the copies into one shared register
 in cycle ``M+14``. From then the calibration picks one window a cycle into a
-register, with its seed, its neighbourhood flag and its window energy. In
-the next cycle the gain address is ``{bank, eta_s - 4, min(E_w >> 6, 15)}``.
-The gain table is one block RAM of 256 words of 16 bits for both banks, and
-one multiplier forms ``E_w * gain`` from a fabric copy of the gain, because
-the block RAM output is too slow to feed the multiplier in the same cycle.
-The product is shifted by 12 and saturated to 65535, and the window record
-is formed and registered in the same cycle. The record travels down the
+register, with its seed, its neighbourhood flag and its window energy, and
+reads its gain in the same cycle at the address ``{bank, eta_s - 4,
+min(E_w >> 6, 15)}``. The gain table is one block RAM of 256 words of 16
+bits for both banks. The gain is held in a fabric register, because the
+block RAM output is too slow to go further in the same cycle. One multiplier
+forms ``E_w * gain`` with its own input and output registers
+(``calibration_multiplier``), because every free multiplier site lies far
+from the calibration logic, so operands and product cross in cycles of their
+own. The product is shifted by 12 and saturated to 65535, and the window
+record is formed and registered in the next cycle, as many cycles after the
+pick as before. The record travels down the
 pipeline with the gain, so no multiplexer picks it again at the end. A
 window without a seed has a window energy of zero and gets zero. An errored
 window is calibrated too, and its record drops the value.

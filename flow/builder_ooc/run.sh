@@ -17,10 +17,12 @@ done
 # Synthesize the whole builder
 SOURCES="$RTL/trigger_pkg.sv $RTL/engine_schedule_pkg.sv $RTL/builder/builder_pkg.sv $RTL/builder/builder_sync.sv
   $RTL/builder/input_tables.sv $RTL/builder/seed_finder.sv $RTL/builder/tower_writer.sv $RTL/builder/window_copy.sv
-  $RTL/builder/jet_calibration.sv $RTL/builder/jet_ranking.sv $RTL/builder/event_builder.sv"
+  $RTL/builder/calibration_multiplier.sv $RTL/builder/jet_calibration.sv $RTL/builder/jet_ranking.sv
+  $RTL/builder/event_builder.sv"
+CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
 echo "builder_ooc: synthesizing event_builder"
 rm -f "$BUILD/event_builder.json"
-yosys -q -l "$BUILD/synth.log" -p "read_slang $(echo $SOURCES) --top event_builder; \
+yosys -q -l "$BUILD/synth.log" -p "read_slang -v $CELLS $(echo $SOURCES) --top event_builder; \
   synth_ecp5 -top event_builder -json $BUILD/event_builder.json; tee -q -o $BUILD/synth_stat.txt stat"
 
 # Check that every output leaves from a register

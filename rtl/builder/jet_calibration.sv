@@ -56,54 +56,68 @@ module jet_calibration
         issuing <= 1'b0;
     end
 
-  // Pick the window, then read its gain
+  // Pick the window and read its gain in the same cycle
   // The record travels with the gain, so no multiplexer is needed at the end.
-  window_record_t picked, issued, gain_record, product_record;
-  logic [2:0] picked_window, issued_window, gain_window, product_window;
-  logic picked_valid, issued_valid, gain_valid, product_valid;
+  window_record_t picked, gain_record, multiply_record, product_record;
+  logic [2:0] picked_window, gain_window, multiply_window, product_window;
+  logic picked_valid, gain_valid, multiply_valid, product_valid;
+  window_record_t choice;
+  logic [3:0] energy_bin;
 
-  always_ff @(posedge clk) begin
-    picked.seed              <= seeds[issue_window].valid;
-    picked.touches_bad       <= touches[issue_window];
-    picked.eta               <= seeds[issue_window].eta;
-    picked.phi               <= seeds[issue_window].phi;
-    picked.energy_seed       <= seeds[issue_window].energy;
-    picked.energy_window     <= energy_window[issue_window];
-    picked.energy_calibrated <= '0;
-    picked_window            <= issue_window;
-    picked_valid             <= issuing && !rst;
+  always_comb begin
+    choice.seed              = seeds[issue_window].valid;
+    choice.touches_bad       = touches[issue_window];
+    choice.eta               = seeds[issue_window].eta;
+    choice.phi               = seeds[issue_window].phi;
+    choice.energy_seed       = seeds[issue_window].energy;
+    choice.energy_window     = energy_window[issue_window];
+    choice.energy_calibrated = '0;
   end
 
-  logic [3:0] energy_bin;
+  assign energy_bin = choice.energy_window[WINDOW_ENERGY_BITS-1:10] != '0 ? 4'd15 : choice.energy_window[9:6];
+
   logic [GAIN_BITS-1:0] gain_read, gain;
 
-  assign energy_bin = picked.energy_window[WINDOW_ENERGY_BITS-1:10] != '0 ? 4'd15 : picked.energy_window[9:6];
-
   always_ff @(posedge clk) begin
-    gain_read     <= gains[{bank, 3'(picked.eta - 4'(CORE_ETA_FIRST)), energy_bin}];
-    issued        <= picked;
-    issued_window <= picked_window;
-    issued_valid  <= picked_valid && !rst;
+    gain_read     <= gains[{bank, 3'(choice.eta - 4'(CORE_ETA_FIRST)), energy_bin}];
+    picked        <= choice;
+    picked_window <= issue_window;
+    picked_valid  <= issuing && !rst;
   end
 
   // Hold the gain in the fabric
-  // The block RAM output arrives 5 ns after the clock edge, too late to go
-  // through the multiplier in the same cycle.
+  // The block RAM output arrives 5 ns after the clock edge, and the only free
+  // multiplier is far from the RAM, so the gain takes a register first.
   always_ff @(posedge clk) begin
     gain        <= gain_read;
-    gain_record <= issued;
-    gain_window <= issued_window;
-    gain_valid  <= issued_valid && !rst;
+    gain_record <= picked;
+    gain_window <= picked_window;
+    gain_valid  <= picked_valid && !rst;
   end
 
-  // Multiply
+  // Multiply with the block's input and output registers
+  // Every free multiplier site lies far from the calibration logic, so
+  // both the operands and the product cross to and from it in cycles of
+  // their own.
+  logic [35:0] full_product;
   logic [WINDOW_ENERGY_BITS+GAIN_BITS-1:0] product;
 
+  calibration_multiplier multiplier (
+    .clk,
+    .a (18'(gain_record.energy_window)),
+    .b (18'(gain)),
+    .p (full_product)
+  );
+
+  assign product = full_product[WINDOW_ENERGY_BITS+GAIN_BITS-1:0];
+
   always_ff @(posedge clk) begin
-    product        <= gain_record.energy_window * gain;
-    product_record <= gain_record;
-    product_window <= gain_window;
-    product_valid  <= gain_valid && !rst;
+    multiply_record <= gain_record;
+    multiply_window <= gain_window;
+    multiply_valid  <= gain_valid && !rst;
+    product_record  <= multiply_record;
+    product_window  <= multiply_window;
+    product_valid   <= multiply_valid && !rst;
   end
 
   // Scale by 1/4096, saturate and form the record

@@ -13,8 +13,9 @@ from run_settings_tb import run_settings
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BUILD = os.environ.get("BUILDER_TB_BUILD", os.path.join(ROOT, "build", "builder", "tb"))
 SCHEDULE_PACKAGE = os.path.join(ROOT, "rtl", "engine_schedule_pkg.sv")
+VENDOR_MODELS = [os.path.join(ROOT, "tb", "builder", "vendor_models.vlt"), os.path.join(ROOT, "sim", "ecp5", "MULT18X18D.v")]
 RTL_ORDER = ["builder_pkg.sv", "builder_sync.sv", "input_tables.sv", "seed_finder.sv", "tower_writer.sv",
-             "window_copy.sv", "jet_calibration.sv", "jet_ranking.sv", "event_builder.sv"]
+             "window_copy.sv", "calibration_multiplier.sv", "jet_calibration.sv", "jet_ranking.sv", "event_builder.sv"]
 
 # Planted bugs: file, text, replacement
 MUTATIONS = {
@@ -149,6 +150,8 @@ def main():
     sources = rtl_sources(arguments.mutate)
     command += sources
     command.append(os.path.join(ROOT, "tb", "builder", "tb_event_builder.sv"))
+    # The multiplier model comes last, so that its timescale stays its own
+    command += VENDOR_MODELS
     print("building the testbench")
     result = run(command, os.path.join(BUILD, "verilator.log"))
     if result.returncode:

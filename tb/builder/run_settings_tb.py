@@ -10,8 +10,9 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BUILD = os.environ.get("BUILDER_TB_BUILD", os.path.join(ROOT, "build", "builder", "tb"))
 SCHEDULE_PACKAGE = os.path.join(ROOT, "rtl", "engine_schedule_pkg.sv")
+VENDOR_MODELS = [os.path.join(ROOT, "tb", "builder", "vendor_models.vlt"), os.path.join(ROOT, "sim", "ecp5", "MULT18X18D.v")]
 RTL_ORDER = ["builder_pkg.sv", "builder_sync.sv", "input_tables.sv", "seed_finder.sv", "tower_writer.sv",
-             "window_copy.sv", "jet_calibration.sv", "jet_ranking.sv", "event_builder.sv"]
+             "window_copy.sv", "calibration_multiplier.sv", "jet_calibration.sv", "jet_ranking.sv", "event_builder.sv"]
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
@@ -30,7 +31,8 @@ def run_settings(sources, package, build, label="clean"):
         if "module builder_word_sync" not in handle.read():
             print("settings test: no builder_word_sync in these sources, the held-word check cannot run")
             command.append("+define+NO_HELD_WORD")
-    command += sources + [os.path.join(ROOT, "tb", "builder", "tb_builder_settings.sv")]
+    # The multiplier model comes last, so that its timescale stays its own
+    command += sources + [os.path.join(ROOT, "tb", "builder", "tb_builder_settings.sv")] + VENDOR_MODELS
 
     print("settings test: building")
     sys.stdout.flush()
