@@ -128,8 +128,20 @@ flip-flops are used, and the static placer's strict legalizer did not
 finish on any seed within 30 to 90 minutes (runs 007, 008 and 009), also
 after the rare flip-flop controls were folded into the logic. The heap
 placer spreads the flip-flops by control set and legalizes in every
-iteration, and it placed both seeds it was given in run 009 within about
-40 minutes. The units alone are still timed with the static placer, which
+iteration, and it placed every seed of runs 009 and 010 in 40 to 55
+minutes. Its search for a single cell must be unbounded
+(``--placer-heap-cell-placement-timeout 0``), because a flip-flop whose
+clock and set/reset form a class of its own needs a tile without other
+flip-flops, and three seeds of run 010 stopped on one after the default
+10,000 attempts. Such a flip-flop ends up wherever an empty tile is, so a
+half-cycle path from it (the falling-edge stop copies of the divider
+release, the HyperRAM clock gate) can be long.
+
+The heap placer leaves the engines in the four quadrants around their DSP
+and block RAM rows, and the lane logic and the event builder in the middle
+columns (``runs/full_010``), not beside the pins as planned above. The
+receivers' paths from the I/O registers are the worst ``clk_lane`` paths of
+run 010 for that reason. The units alone are still timed with the static placer, which
 is quicker for them and uses less wire.
 
 Run 002 kept the falling-edge transmit registers of the right output lanes in

@@ -41,9 +41,9 @@ package `rumur`), outside CI.
 | `make tb-top-full` | top-level testbench on every case, processing-clock phase, reset, clock-loss, host and unit run | 4 min on 3 cores |
 | `make coverage-full` | line coverage of the RTL under the top-level testbench | 15 min |
 | `make fourstate` | four-state (Icarus) run of the top level | 6 min |
-| `make netlist-smoke` | smoke case on the synthesized netlist | 95 min |
+| `make netlist-smoke` | smoke case on the synthesized netlist | 100 min |
 | `make engine-ooc`, `make lane-ooc` | engine and lane side alone, out of context | 20 min each |
-| `make full` | every full-size result from the committed files, place and route of seeds 1 to 4 and the netlist smoke test included | about 4 h, and more while the placer stalls (known issue 1) |
+| `make full` | every full-size result from the committed files, place and route of seeds 1 to 4 and the netlist smoke test included | about 5 h |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
@@ -53,9 +53,10 @@ skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 The simulation figures below come from commit 474a11f and later: every run of
 the full top-level set passes there, and the CI set passes again at 59c8829
 with the later lane-side fixes. The whole-design place-and-route figures come
-from runs 006 and 007 (`runs/full_006/`, `runs/full_007/`): run 006 routed
-one seed of the netlist of commit b65f5c2, run 007 (commit c49fcee) did not
-finish placement.
+from run 010 (`runs/full_010/`), the netlist of commit c780ca9 placed with
+the heap placer on four seeds; the calibration multiplier of commit 21f2ef5
+came after it and has not been placed and routed. The netlist smoke test
+passed on the same netlist.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -70,12 +71,12 @@ finish placement.
 | Every clock domain's reset alone with a first-cycle access | Met for lane, processing, Ethernet, RGMII receive, capture and flash | `doc/testbench.rst` |
 | Four-state run of the top level | Met: no unknown value on the ports or 26 control signals after reset (commit b65f5c2) | `make fourstate` |
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
-| Netlist smoke test | Passed once on a netlist of the working tree of 13:34, not yet on a committed netlist | `make netlist-smoke` |
+| Netlist smoke test | Passed on the netlist of commit c780ca9 (run 010): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
 | Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
 | Lane side alone at 160 MHz | Met: 160.8, 170.1, 175.1 MHz (commit d4c2a79) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
 | Event builder alone at 133 MHz | Met: 142.4, 144.5, 146.8 MHz (commit d4b6216) | `runs/builder_ooc/` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. With every unit in, one seed routed (run 006, seed 3): 78.9, 93.5 and 72.9 MHz, `clk_check` 85.0 MHz against 120, no hold violation. The seeds of the committed flow (run 007) did not finish placement | `runs/full_004/` to `runs/full_007/` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 010 (commit c780ca9), seed 1: `clk_lane` 110.6, `clk_proc` 96.6, `clk_eth` 106.1 MHz, `clk_check`, `clk_hram` and `eth_rxc` met, no hold violation; seeds 3 and 4: 107.3/93.1/111.8 and 109.0/92.1/108.0 MHz; seed 2: stopped by the 3-hour limit of the flow in routing | `runs/full_004/` to `runs/full_010/` |
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |
 
@@ -106,22 +107,23 @@ in "Resources against the customer's estimates" of `doc/specification.rst`.
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Timing is not closed on the device.** The one routed seed with every
-   unit in (run 006, seed 3, netlist of commit b65f5c2 with the receive
-   lanes in boxes beside their pins) reaches 78.9 MHz on `clk_lane` (target
-   120), 93.5 MHz on `clk_proc` (100), 72.9 MHz on `clk_eth` (125) and
-   85.0 MHz on `clk_check` (120), with no hold violation reported. The
-   limiting paths are the spy's CRC-error OR over both sides, a schedule
-   register of engine 0 fanning out across its half-row, the control unit's
-   read multiplexer and the right edge-clock stop, each with 9 to 11 ns of
-   routing; the fixes are listed in `runs/full_006/`. The other seeds of
-   run 006 and all four seeds of run 007 (commit c49fcee, 75 % of the logic
-   cells) stayed in the static placer's strict legalizer for more than ten
-   and thirty minutes, and the heap placer, started on the run 007 netlist,
-   was still spreading at the stop. Floorplan boxes around the units stopped
-   the static placer from converging or held its legalizer, so the
-   floorplan fixes only the multipliers and block RAMs
-   (`doc/floorplan.rst`). The units alone meet their out-of-context targets.
+1. **Timing is not closed on the device.** With every unit in, the
+   committed seed of run 010 (commit c780ca9, heap placer, no
+   `--timing-allow-fail`) reaches 110.6 MHz on `clk_lane` (target 120),
+   96.6 MHz on `clk_proc` (100) and 106.1 MHz on `clk_eth` (125), and meets
+   `clk_check`, `clk_hram` and `eth_rxc`, with no hold violation reported.
+   Seeds 3 and 4 miss the same three clocks, seed 4 `clk_check` too, and
+   seed 3 one crossing (`clk_eth` to `clk_proc`, 8.54 ns against 8.0).
+   The worst paths are the receivers in the middle columns fed from the I/O
+   registers at the edges, the engines' phase counts restarted from the
+   builder's column register, the bank CRC register and the flash request
+   registers spread over the die, and the calibration multiplier (fixed in
+   commit 21f2ef5, not yet routed); each has one or two LUT levels and 7 to
+   9 ns of routing (`runs/full_010/`). The heap placer leaves the lane logic
+   and the event builder in the middle columns, because the floorplan fixes
+   only the multipliers and block RAMs; boxes stalled the static placer
+   (`doc/floorplan.rst`) and have not been tried with the heap placer. The
+   units alone meet their out-of-context targets.
 2. **The design is larger than the customer's estimate.** The netlist of run
    010 takes 61,829 LUT positions against 52,700 (65,387 logic cells after
    packing, 78 % of the device). The window copies of the event builder
@@ -160,16 +162,22 @@ elsewhere.
    MHz against 125, 5,317 LUT positions, the primary slot image 2,185,279
    bytes), but `ecpmulti --golden` refused the layout, so the fallback step
    is a hardware step in `doc/flash.rst`.
-8. **The netlist smoke test has passed only on a netlist of the working
-   tree of 13:34**, before the lane rework and the new units, not on a
-   committed netlist (about 95 min).
-9. **Hold is unchecked on the committed design.** `flow/check_timing.py`
-   reads nextpnr's hold report after routing and fails on any violation,
-   but no seed of the committed design has routed (item 1), and nextpnr
-   does not time the edge clocks, the gearing or the pins in any case.
+8. **A place-and-route seed takes close to the flow's 3-hour limit.** The
+   heap placer takes 40 to 55 minutes and routing 97 to 103 minutes per
+   seed with four seeds side by side (run 010), and seed 2 of run 010,
+   still routing after 124 minutes, was stopped by the limit. Flip-flops
+   whose clock and set/reset form a class of their own (the falling-edge
+   stop copies of the divider release, the HyperRAM clock gate) need a tile
+   without other flip-flops, so the heap placer needs its cell search
+   unbounded and puts them far from their sinks, which makes their
+   half-cycle paths long.
+9. **Hold is checked only where nextpnr times it.** Every routed seed of
+   runs 009 and 010 reports no hold violation (`flow/check_timing.py`
+   reads nextpnr's hold report after routing), but nextpnr does not time
+   the edge clocks, the gearing or the pins.
 10. **CI does not place and route.** It synthesizes the whole design and
-    packs it for the device, because one place-and-route run takes about an
-    hour. `make full` places, routes and packs seeds 1 to 4. CI itself now
+    packs it for the device, because one place-and-route seed takes about
+    two and a half hours. `make full` places, routes and packs seeds 1 to 4. CI itself now
     takes about 37 minutes, above the 20 it aims at: on a clean clone of
     commit aa752f0 the tests took 16.5 min, the planted faults 8 min and
     synthesis with packing 12.5 min. The top-level testbench and its
@@ -198,3 +206,8 @@ elsewhere.
     seed run after the side copies (`doc/spy.rst`), limited by a memory
     output register placed six rows from its block RAM.
 17. **The lane-side testbench rebuilds by file dates**, not by content.
+18. **The top-level Ethernet reset runs count the first cycle from
+    `rst_eth`**, while every unit now leaves reset one cycle later through
+    its own reset copy. The first-cycle access is still answered (status 0
+    in the `ethernet_reset` and `flash_reset` runs), but the runs do not
+    check the copies' release cycle itself.
