@@ -75,7 +75,7 @@ passed on the same netlist.
 | Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
 | Lane side alone at 160 MHz | Met: 160.8, 170.1, 175.1 MHz (commit d4c2a79) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
-| Event builder alone at 133 MHz | Met: 142.4, 144.5, 146.8 MHz (commit d4b6216) | `runs/builder_ooc/` |
+| Event builder alone at 133 MHz | Met: 145.1, 139.3, 133.3 MHz (commit 21f2ef5, seed 3 by 0.3 MHz) | `runs/builder_ooc/` |
 | Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 010 (commit c780ca9), seed 1: `clk_lane` 110.6, `clk_proc` 96.6, `clk_eth` 106.1 MHz, `clk_check`, `clk_hram` and `eth_rxc` met, no hold violation; seeds 3 and 4: 107.3/93.1/111.8 and 109.0/92.1/108.0 MHz; seed 2: stopped by the 3-hour limit of the flow in routing | `runs/full_004/` to `runs/full_010/` |
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |

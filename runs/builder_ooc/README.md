@@ -95,6 +95,21 @@ settings handshake (P7) and without copy boxes (`make builder-ooc`):
 
 All three meet 133 MHz. The seed finder, not the copies, now limits the unit.
 
+## After the calibration multiplier
+
+With the window pick and the gain read merged into one cycle and the
+multiplier's own registers in use (commit 21f2ef5):
+
+| Seed | `clk_proc` | `clk_eth` | Hold violations | Limiting path |
+|---|---|---|---|---|
+| 1 | 145.07 MHz | 233.32 MHz | 0 | `calibration.issue_window` to the gain RAM address |
+| 2 | 139.28 MHz | 225.73 MHz | 0 | `calibration.issue_window` to the gain RAM address |
+| 3 | 133.32 MHz | 218.25 MHz | 0 | `calibration.issue_window` to the gain RAM address |
+
+All three meet 133 MHz, seed 3 by 0.3 MHz. The merged cycle (1.50 ns of
+logic, 5.4 to 6.0 ns of routing to the block RAM) now limits the unit, where
+the multiplier path limited the whole design in runs 009 and 010.
+
 ## Not checked
 
 Out of context the clock ports have no driver, so nextpnr sees no clock skew, and the hold check covers the data paths against the register hold times only. The paths between `clk_eth` and `clk_proc` through the table RAMs are not timed. The ports carry no timing, so the paths from the lane side into the copies' registers and from the column registers into the engines were not timed here. The copy boxes follow the plan, but the full build does not constrain the builder yet. Only seed 1 of the handed-over RTL was run with the boxes, and the final RTL was not run without them. The full design was not rebuilt with the new builder.
