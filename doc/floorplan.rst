@@ -141,8 +141,10 @@ The heap placer leaves the engines in the four quadrants around their DSP
 and block RAM rows, and the lane logic and the event builder in the middle
 columns (``runs/full_010``), not beside the pins as planned above. The
 receivers' paths from the I/O registers are the worst ``clk_lane`` paths of
-run 010 for that reason. The units alone are still timed with the static placer, which
-is quicker for them and uses less wire.
+run 010 for that reason. Boxes have not been tried with the heap placer.
+
+The units alone are still timed with the static placer, which is quicker for
+them and uses less wire.
 
 Run 002 kept the falling-edge transmit registers of the right output lanes in
 a box of six by nine tiles, which hung the legalizer on four of five attempts.
