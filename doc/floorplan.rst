@@ -116,8 +116,9 @@ well, at 75 % of the logic cells in use, so the stall comes from the fill as
 much as from the boxes. The one seed that routed is the picture of
 ``runs/full_006``. The records are in
 ``runs/full_004``, ``runs/full_005`` and ``runs/full_006``.
-Fixing only the multipliers and the block RAMs gives the same order of
-units on the die, because the logic follows them.
+With the static placer, fixing only the multipliers and the block RAMs gave
+the same order of units on the die, because the logic followed them. The
+heap placer does not keep that order (below).
 
 Placer
 ------
