@@ -37,6 +37,11 @@ Ports
      - 1, 4
      - ``clk_proc``
      - Window column 0 to 8, nine consecutive cycles per event
+   * - ``column_start_ahead``
+     - in
+     - 1
+     - ``clk_proc``
+     - Asserted in the cycle before column 0, straight from a builder register
    * - ``column_act[2][9][5]``
      - in
      - 5 each
@@ -298,15 +303,42 @@ parameter.
 Reset and event tracking
 ------------------------
 
-The engine counts the event phase modulo 45 and restarts the count on every
-column 0. Every period gets a two-bit event tag in its cycle 1, and every
-operation carries the tag of its event from ``E-3`` on, so the event records
+The engine counts the event phase modulo 45 and restarts the count in the
+cycle of every column 0. Every period gets a two-bit event tag in its cycle 1,
+and every operation carries the tag of its event from ``E-3`` on, so the event records
 (valid, bank and shifts) never move. An event is valid when its nine columns
 arrive in order after the last reset. ``rst_proc`` clears the phase, the valid
 flags and the pipeline's active bits, so events in flight and an event whose
 columns were partly seen give no score, while the memories keep their
 contents. A column 0 that arrives off the running phase drops every event in
 flight, because their schedule no longer lines up.
+
+The restart does not decode ``column_valid`` and ``column_index``. The
+builder sits in the middle of the die and each engine fills a quadrant, so
+that compare and its fanout to every count would be the slowest
+``clk_proc`` path of the card. Instead the builder asserts ``column_start_ahead`` one cycle before column 0,
+and the engine registers it into seven plain copies with nothing on their D
+input: ``column_start`` for the main counts (``slot``, ``slot_next``,
+``slot_table``, ``synced`` and ``flush``) and ``group_start[g]`` for the
+``slot_select`` count of each group. The long route from the builder is then
+a register-to-register hop, and every count restarts from a copy placed near
+it. The copies are marked ``keep``, and you can find all seven in the
+synthesized netlist.
+
+A copy equals ``column_valid && column_index == 0`` in every cycle in which
+``rst_proc`` is low. The builder takes the flag from its window stage two
+cycles before column 0, so it cannot see a reset in the cycle in between,
+which would suppress that column 0. The reset branch of the counts covers
+that cycle, under two assumptions:
+
+* the ``rst_proc`` copies of the builder and of the engine change in the same
+  cycle;
+* a processing reset lasts at least two cycles.
+
+The reset copies of ``trigger_top`` leave reset together on one edge and hold
+``rst_proc`` for at least two cycles. Outside synthesis the engine compares
+every copy with ``column_valid && column_index == 0`` in every cycle without
+reset and reports a difference with ``$error``, which stops a Verilator run.
 
 Verification
 ------------
@@ -323,10 +355,13 @@ cycle is checked against ``ENGINE_LATENCY``. Run it with::
    make -C tb/engine test
 
 It ends with ``298 passed, 0 failed`` (the reset event and the event in flight
-at the reset are not scored). A copy of the RTL whose logit saturation mask
-starts one bit too high fails 7 of the 298 events. A schedule in which a
-parked entry was released one cycle before its accumulate stage read it failed
-all 298, and the schedule check now rejects it.
+at the reset are not scored). The testbench asserts ``column_start_ahead`` one
+cycle before column 0, as the builder does. With the flag one cycle early or
+one cycle late, the copy check stops the run at the first event. A copy of
+the RTL whose logit saturation mask starts one bit too high fails 7 of the
+298 events. A schedule in which a parked entry was released one cycle before
+its accumulate stage read it failed all 298, and the schedule check now
+rejects it.
 
 Out-of-context timing
 ---------------------

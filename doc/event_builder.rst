@@ -180,6 +180,11 @@ additions.
      - ``clk_proc``
      - One-cycle pulse when a due score is missing or a score comes when
        none is due
+   * - ``column_start_ahead[3:0]``
+     - out
+     - ``clk_proc``
+     - Asserted in cycle ``M+2``, one cycle before column 0, from one
+       register per engine. The engines restart their phase counts from it
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -227,6 +232,8 @@ Timeline
      - Block outputs into the fabric register, unusable towers zeroed
    * - ``M+2`` to ``M+10``
      - Rotation into row order, into the column register
+   * - ``M+2``
+     - Column 0 flag (``column_start_ahead``) at the engines
    * - ``M+3`` to ``M+11``
      - Columns 0 to 8 at the engines
    * - ``M+13``
@@ -496,6 +503,14 @@ reset is one that was wholly seen. A slot 0 in the first cycle after the
 reset starts an event. The reset clears neither the table RAMs nor the
 select synchronizer nor the settings handshake, so a select or a setting
 that changes during the reset takes effect for the first event after it.
+
+The column 0 flag ``column_start_ahead`` is registered from the window stage
+one cycle earlier than ``column_valid``, from ``rst_proc``, ``window_start``,
+``window.valid`` and ``window.step`` of cycle ``M+1``. A reset that begins in
+``M+2`` therefore leaves the flag asserted while it suppresses column 0 in
+``M+3``. The engines restart their phase counts from the flag, and their own
+reset covers that cycle (:doc:`engine`). The four flag registers are marked
+``keep``, so that each engine gets its own register and route.
 
 ``rst_eth`` blocks configuration writes. A write in its last cycle is lost,
 and a write in the first cycle after it is taken. The table contents are kept.
@@ -812,6 +827,9 @@ column 8.
        other cycle
    * - In-use flags against the select and every event in flight
      - Every cycle
+   * - ``column_start_ahead`` of each engine against its column 0 in the next
+       cycle
+     - Every cycle after a cycle without reset
    * - Every table write goes into a bank that is neither selected nor in use
      - Every write
 
@@ -867,15 +885,15 @@ stage take.
    * - Run
      - Result
    * - Default, ``L`` 82 from ``rtl/engine_schedule_pkg.sv``
-     - 2286 passed, 0 failed (settings test 533 of them)
+     - 2788 passed, 0 failed (settings test 533 of them, column 0 flag 386)
    * - ``--engine-latency 84``
-     - 2286 passed, 0 failed
+     - 2788 passed, 0 failed
    * - ``--engine-latency 75``
-     - 2286 passed, 0 failed
+     - 2788 passed, 0 failed
    * - ``--engine-latency 17``
-     - 2288 passed, 0 failed
+     - 2790 passed, 0 failed
    * - ``--engine-latency 85``
-     - 2286 passed, 0 failed
+     - 2788 passed, 0 failed
    * - ``--engine-latency 16``
      - Elaboration error, as intended
    * - Settings test on the two-flop crossing that the handshake replaced
@@ -926,6 +944,9 @@ stage take.
    * - ``settings-skip``
      - Settings taken only in every other mask cycle
      - Fails, in both testbenches
+   * - ``start-late``
+     - Column 0 flag one cycle late
+     - Fails, 3089 failures of the flag check
 
 Not run: an Icarus four-state run, line coverage, the real engines (a
 stand-in returns the scores), and the builder inside the top-level

@@ -27,6 +27,7 @@ module event_builder
 
   // Engines, clk_proc
   output logic [ENGINES-1:0]                                   column_valid,
+  output logic [ENGINES-1:0]                                   column_start_ahead,
   output logic [ENGINES-1:0][3:0]                              column_index,
   output act_t [ENGINES-1:0][1:0][WINDOW-1:0][CHANNELS-1:0]    column_act,
   output logic [ENGINES-1:0]                                   column_bank,
@@ -271,6 +272,24 @@ module event_builder
     for (int engine = 0; engine < ENGINES; engine++)
       for (int side = 0; side < 2; side++)
         column_act[engine][side] = window_act[2 * engine + side];
+
+  // Flag column 0 a cycle ahead, one register per engine
+  // Column 0 is at the engines in cycle t when rst_proc is low, window.valid
+  // is set and window.step is COLUMN_FIRST_STEP in t-1. That window state
+  // comes from t-2, from window_start (step 1) or from a valid window one
+  // step earlier, both with rst_proc low. The flag is registered in t-2 and
+  // so leaves out rst_proc of t-1, which the engine's reset covers as long as
+  // a reset lasts at least two cycles.
+  logic start_ahead_next;
+
+  assign start_ahead_next = !rst_proc
+                         && (window_start ? COLUMN_FIRST_STEP == 1
+                                          : window.valid && window.step == 6'(COLUMN_FIRST_STEP - 1));
+
+  // Keep one process per copy, because yosys merges the bits of a single kept process
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : start_copies
+    (* keep *) always_ff @(posedge clk_proc) column_start_ahead[engine] <= start_ahead_next;
+  end
 
   // Mark the rows whose neighbourhood holds a bad lane, per side
   logic [ETA_ROWS+1:0] bad_left, bad_right;

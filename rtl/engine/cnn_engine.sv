@@ -9,6 +9,7 @@ module cnn_engine
   input  logic        rst_proc,
 
   input  logic        column_valid,
+  input  logic        column_start_ahead,
   input  logic [3:0]  column_index,
   input  logic [4:0]  column_act [2][9][5],
   input  logic        column_bank,
@@ -80,6 +81,23 @@ module cnn_engine
         in_pair[row * 5 + channel] <= {column_act[1][row][channel], column_act[0][row][channel]};
   end
 
+  // Copy the column 0 flag
+  // The builder flags column 0 a cycle ahead, and the flag crosses the die
+  // into these plain registers, so that no logic sits on the long hop. The
+  // counts restart from the copies, one for the main counts and one per
+  // group, and their reset branch covers the cycle the flag leaves out.
+  logic              column_start;
+  logic [GROUPS-1:0] group_start;
+
+  (* keep *) always_ff @(posedge clk_proc) column_start <= column_start_ahead;
+
+  // Give every copy its own kept process and a bit of a packed vector
+  // Yosys merges the bits of one kept process, and an unpacked array becomes
+  // a memory whose registers lose the mark.
+  for (genvar g = 0; g < GROUPS; g++) begin : start_copies
+    (* keep *) always_ff @(posedge clk_proc) group_start[g] <= column_start_ahead;
+  end
+
   // Count the event phase
   // Every column 0 restarts the count. One that arrives off the running phase
   // means the event train moved, so every event in flight is dropped. The
@@ -106,7 +124,7 @@ module cnn_engine
       slot_table  <= wrap(LOOKUP_LEAD + 1);
       synced      <= 1'b0;
       flush       <= 1'b0;
-    end else if (column_valid && column_index == 4'd0) begin
+    end else if (column_start) begin
       slot        <= 6'd1;
       slot_next   <= 6'd2;
       slot_table  <= wrap(2 + LOOKUP_LEAD);
@@ -202,7 +220,7 @@ module cnn_engine
     for (int g = 0; g < GROUPS; g++)
       if (rst_proc)
         slot_select[g] <= 6'd2;
-      else if (column_valid && column_index == 4'd0)
+      else if (group_start[g])
         slot_select[g] <= 6'd3;
       else
         slot_select[g] <= step(slot_select[g]);
@@ -486,5 +504,19 @@ module cnn_engine
       score[1] <= sigmoid_data;
     score_valid <= score_step[1] && score_event && !rst_proc && !flush;
   end
+
+`ifndef SYNTHESIS
+  // Check the column 0 copies against the columns
+  always_ff @(posedge clk_proc)
+    if (!rst_proc) begin
+      if (column_start !== (column_valid && column_index == 4'd0))
+        $error("cnn_engine: column 0 copy %b with column_valid %b, column_index %0d",
+               column_start, column_valid, column_index);
+      for (int g = 0; g < GROUPS; g++)
+        if (group_start[g] !== (column_valid && column_index == 4'd0))
+          $error("cnn_engine: column 0 copy of group %0d %b with column_valid %b, column_index %0d",
+                 g, group_start[g], column_valid, column_index);
+    end
+`endif
 
 endmodule

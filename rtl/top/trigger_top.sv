@@ -312,7 +312,7 @@ module trigger_top
   logic [ENGINES:0][31:0] cfg_data;
   logic swap_request, swap_ack, score_error;
   logic [1:0] bank_in_use;
-  logic [ENGINES-1:0] column_valid, column_bank, score_valid;
+  logic [ENGINES-1:0] column_valid, column_start_ahead, column_bank, score_valid;
   logic [ENGINES-1:0][3:0] column_index;
   act_t [ENGINES-1:0][1:0][WINDOW-1:0][CHANNELS-1:0] column_act;
   logic [ENGINES-1:0][1:0][SCORE_BITS-1:0] score;
@@ -340,6 +340,7 @@ module trigger_top
     .event_number,
     .event_live,
     .column_valid,
+    .column_start_ahead,
     .column_index,
     .column_act,
     .column_bank,
@@ -381,6 +382,7 @@ module trigger_top
       .clk_proc,
       .rst_proc (rst_proc_copy[5 + engine]),
       .column_valid (column_valid[engine]),
+      .column_start_ahead (column_start_ahead[engine]),
       .column_index (column_index[engine]),
       .column_act   (act),
       .column_bank  (column_bank[engine]),

@@ -35,6 +35,8 @@ MUTATIONS = {
                    "!rst_eth && word != held"),
     "settings-skip": ("event_builder.sv", ".apply     (rst_proc || mask_valid || !phase_locked)",
                       ".apply     (rst_proc || mask_valid && event_number[0] || !phase_locked)"),
+    "start-late": ("event_builder.sv", "window.step == 6'(COLUMN_FIRST_STEP - 1)",
+                   "window.step == 6'(COLUMN_FIRST_STEP)"),
 }
 
 

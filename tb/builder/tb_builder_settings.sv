@@ -39,6 +39,7 @@ module tb_builder_settings;
   logic [11:0] event_number = '0;
   logic event_live = 1'b0;
   logic [ENGINES-1:0] column_valid;
+  logic [ENGINES-1:0] column_start_ahead;
   logic [ENGINES-1:0][3:0] column_index;
   act_t [ENGINES-1:0][1:0][WINDOW-1:0][CHANNELS-1:0] column_act;
   logic [ENGINES-1:0] column_bank;

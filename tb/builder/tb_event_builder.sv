@@ -36,6 +36,7 @@ module tb_event_builder #(
   logic [11:0] event_number = '0;
   logic event_live = 1'b0;
   logic [ENGINES-1:0] column_valid;
+  logic [ENGINES-1:0] column_start_ahead;
   logic [ENGINES-1:0][3:0] column_index;
   act_t [ENGINES-1:0][1:0][WINDOW-1:0][CHANNELS-1:0] column_act;
   logic [ENGINES-1:0] column_bank;
@@ -382,6 +383,36 @@ module tb_event_builder #(
       fail($sformatf("score error in cycle %0d", cycle));
   endtask
 
+  // Column 0 flag of the previous cycle against this cycle's column 0
+  // A flag raised in a reset cycle has no column 0 behind it, so that cycle
+  // is not compared.
+  logic [ENGINES-1:0] ahead_before = '0;
+  logic reset_before = 1'b1;
+  int starts_seen = 0;
+
+  task automatic check_start_ahead();
+    automatic bit start = 1'b0, good = 1'b1;
+    if (reset_before === 1'b1) return;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      automatic logic column_start = column_valid[engine] && column_index[engine] == 4'd0;
+      if (column_start === 1'b1) start = 1'b1;
+      if (ahead_before[engine] !== column_start) begin
+        good = 1'b0;
+        fail($sformatf("engine %0d in cycle %0d: column 0 %b, flag of the cycle before %b", engine, cycle,
+                       column_start, ahead_before[engine]));
+      end
+    end
+    if (start && good) begin
+      starts_seen++;
+      passed++;
+    end
+  endtask
+
+  task automatic note_start_ahead();
+    ahead_before = column_start_ahead;
+    reset_before = rst_proc;
+  endtask
+
   // Banks in use: the bank named by the select, and the bank of every event
   // from its slot 0 until its result, give or take the registers between
   logic select_before = 1'b0;
@@ -553,10 +584,12 @@ module tb_event_builder #(
     for (cycle = 0; cycle < total_cycles; cycle++) begin
       @(negedge clk_proc);
       check_outputs();
+      check_start_ahead();
       check_banks();
       check_swap();
       engines_take();
       drive_inputs();
+      note_start_ahead();
     end
 
     // Every clean live event must have been checked
@@ -571,7 +604,10 @@ module tb_event_builder #(
       end
       if (expected_results != finished_events)
         fail($sformatf("%0d results checked, %0d expected", finished_events, expected_results));
-      $display("%0d events, %0d results checked", events_total, finished_events);
+      $display("%0d events, %0d results checked, %0d column starts flagged a cycle ahead", events_total,
+               finished_events, starts_seen);
+      if (starts_seen == 0)
+        fail("no column 0 was seen");
       if (first_after_reset < 0)
         fail("no event started in the first cycle after a reset");
       else

@@ -17,6 +17,7 @@ module tb_engine;
   always #4 clk_eth = ~clk_eth;
 
   logic        column_valid = 1'b0;
+  logic        column_start_ahead = 1'b0;
   logic [3:0]  column_index = '0;
   logic [4:0]  column_act [2][9][5];
   logic        column_bank = 1'b0;
@@ -30,19 +31,20 @@ module tb_engine;
   cnn_engine #(
     .IMAGE (`ENGINE_IMAGE)
   ) dut (
-    .clk_proc     (clk_proc),
-    .rst_proc     (rst_proc),
-    .column_valid (column_valid),
-    .column_index (column_index),
-    .column_act   (column_act),
-    .column_bank  (column_bank),
-    .score_valid  (score_valid),
-    .score        (score),
-    .clk_eth      (clk_eth),
-    .cfg_write    (cfg_write),
-    .cfg_address  (cfg_address),
-    .cfg_data     (cfg_data),
-    .cfg_bank     (cfg_bank)
+    .clk_proc           (clk_proc),
+    .rst_proc           (rst_proc),
+    .column_valid       (column_valid),
+    .column_start_ahead (column_start_ahead),
+    .column_index       (column_index),
+    .column_act         (column_act),
+    .column_bank        (column_bank),
+    .score_valid        (score_valid),
+    .score              (score),
+    .clk_eth            (clk_eth),
+    .cfg_write          (cfg_write),
+    .cfg_address        (cfg_address),
+    .cfg_data           (cfg_data),
+    .cfg_bank           (cfg_bank)
   );
 
   // Stimulus and expected results
@@ -132,9 +134,16 @@ module tb_engine;
     cfg_write <= 1'b0;
   endtask
 
+  // Send one event in exactly one period
+  // The column 0 flag goes out one cycle before column 0, as the builder
+  // drives it, and that cycle is taken from the idle tail of the period.
   task automatic send_event(input int e, input bit checked, input int reset_at);
+    @(posedge clk_proc);
+    column_start_ahead <= 1'b1;
+
     for (int column = 0; column < 9; column++) begin
       @(posedge clk_proc);
+      column_start_ahead <= 1'b0;
       column_valid <= 1'b1;
       column_index <= 4'(column);
       column_bank  <= events[e][32];
@@ -151,7 +160,7 @@ module tb_engine;
     @(posedge clk_proc);
     column_valid <= 1'b0;
     rst_proc <= 1'b0;
-    repeat (SCHEDULE_PERIOD - 10) @(posedge clk_proc);
+    repeat (SCHEDULE_PERIOD - 11) @(posedge clk_proc);
   endtask
 
   initial begin
