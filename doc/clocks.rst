@@ -236,9 +236,12 @@ Gearing latency
 
 The fixed latency is defined at the pins, but the lane side counts it in
 ``clk_lane``. It launches the output frames ``144 - IO_LATENCY`` lane words
-after the release point, so the latency at the pins is 144 lane words
-(1200 ns) when ``IO_LATENCY`` equals the lane words taken by the receive and
-transmit I/O cells together. ``IO_LATENCY`` (0x0016) lies in the Ethernet
+after the cycle in which the last word of the latest frame is on ``rx_word``,
+so the latency at the pins is 144 lane words (1200 ns) when ``IO_LATENCY``
+equals the lane words taken by the receive and transmit I/O cells together.
+The two registers at the input of every receiver (``RX_PIPE_WORDS``) are not
+part of ``IO_LATENCY``. The lane side launches two lane words earlier after
+its release point to make up for them (:doc:`lane_side`). ``IO_LATENCY`` (0x0016) lies in the Ethernet
 domain, is sampled by the lane side at the release point and is stored and
 restored by the host like the lane offsets. Its reset value is 5.
 

@@ -30,7 +30,8 @@ The module is ``lane_side`` in ``rtl/lane/``. Its constants come from
      - Contents
    * - ``lane_receiver`` (32)
      - lane
-     - Hunt and lock, CRC, event number check, presence flags, deskew ring
+     - Receive pipeline, hunt and lock, CRC, event number check, presence
+       flags, deskew ring
    * - ``lane_report_stage`` (2)
      - lane
      - Frame reports of one side, reduced and registered for the event timer
@@ -57,11 +58,26 @@ The module is ``lane_side`` in ``rtl/lane/``. Its constants come from
 Receive lanes
 -------------
 
+Receive pipeline
+~~~~~~~~~~~~~~~~
+
+Each receiver registers ``rx_word`` in ``RX_PIPE_WORDS`` (2, in
+``lane_pkg``) plain stages before any of its logic. The stages have no reset
+and no logic between them. The receivers are placed towards the middle of the
+die, away from the ``lane_io`` registers at the edges, and the stages let the
+placer cover that distance in register-to-register hops. All receiver logic
+works on the word at the last stage, so the whole lane side sees every word
+``RX_PIPE_WORDS`` lane words after it was on ``rx_word``. The launch is moved
+earlier by the same amount (see "Output framing"), so the latency at the pins
+does not change. The stages carry the ``keep`` attribute, because a source that
+is itself a shift register, like the input chain of the out-of-context
+wrapper, would otherwise absorb them.
+
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
 
-Each lane keeps the current word (``rx_word``, bit 3 first in time) and the
-seven bits before it. While it hunts, it compares the eight bits that end at
+Each lane keeps the current word at the end of its receive pipeline (bit 3
+first in time) and the seven bits before it. While it hunts, it compares the eight bits that end at
 each of the four bit positions of the current word with the sync marker
 ``0xB4``. The marker cannot overlap itself, so at most one position matches.
 The matching position becomes the lane's bit position, and from then on the
@@ -127,8 +143,11 @@ Event timing and the release point
 ----------------------------------
 
 The release point ``R`` is the lane clock cycle in which the latest enabled
-lane presents the last word of its frame on ``rx_word``. At the pins it is the
-capture word, which lies the receive gearing's latency earlier. The event timer keeps a phase counter that is
+lane presents the last word of its frame at the end of its receive pipeline.
+That word was on ``rx_word`` ``RX_PIPE_WORDS`` lane words before ``R``, and
+at the pins it is the capture word, which lies the receive gearing's latency
+earlier again. Every figure in this document that is counted from ``R`` is
+therefore independent of the pipeline, except the launch. The event timer keeps a phase counter that is
 0 in ``R`` and counts to 53, and the event number ``EVN(n)`` of the latest
 release point. A frame whose word 4 completes in a cycle of phase ``q``
 belongs to ``EVN + 1`` when ``q`` is 5 or less and to ``EVN + 2`` otherwise,
@@ -272,7 +291,9 @@ a slot is reused at the earliest 32 lane words later, the presence flag of the
 same parity at least 58 ns after the last slot read, and the mask register
 54 words later. ``M`` lies at most 2 lane words plus 2 processing cycles
 (36.7 ns) after ``R``, inside the 5 cycles that the latency budget allows for
-the verdict and the mask crossing.
+the verdict and the mask crossing. The receive pipeline adds 2 lane words
+(16.7 ns) between ``rx_word`` and ``R``, which come out of the spare cycles of
+that budget.
 
 An event is live when its whole window lies after event sync and after the
 phase counter started. The lane side marks an event live when it was synced
@@ -320,14 +341,36 @@ sent again.
 The write count crosses through two flops and is compared one lane word before
 the launch, and the entry data is read directly at the launch. A result must
 therefore be complete four lane words before the launch, and the next result
-of the same parity must come at least one processing cycle after it. With
-``L = 144 - io_latency`` and ``M`` at most ``R + 2`` words plus 20 ns, a
-result must be written between ``(L - 110) * 8.33 ns / 10 ns`` and
-``((L - 6) * 8.33 ns - 20 ns) / 10 ns - 1`` processing cycles after its mask
-cycle, which is 25 to 108 cycles with the default ``io_latency`` of 4. The
-specification's budget writes the result at ``M + 102`` at the latest, which
-holds for an ``io_latency`` of 12 or less. A result outside the window goes out
-as a no-result frame and is never sent for another event.
+of the same parity must come at least one processing cycle after it.
+
+The launch of event ``n`` lies ``D = 144 - RX_PIPE_WORDS - io_latency`` lane
+words after ``R(n)``, and ``M`` at most ``R + 2`` words plus 20 ns. A result
+must therefore be written between ``(D - 110) * 8.33 ns / 10 ns`` and
+``((D - 6) * 8.33 ns - 20 ns) / 10 ns - 1`` processing cycles after its mask
+cycle. The lower edge is set by the launch of event ``n - 2``, which reads the
+same entry, and the upper edge by the launch of event ``n``.
+
+.. list-table:: Result window
+   :header-rows: 1
+
+   * - ``io_latency``
+     - ``D``
+     - Earliest write
+     - Latest write
+   * - 4 (port default)
+     - 138
+     - 28 * 0.833 = 23.3, so cycle 24
+     - (1100 ns - 20 ns) / 10 ns - 1 = 107
+   * - 5 (card)
+     - 137
+     - 27 * 0.833 = 22.5, so cycle 23
+     - (1091.7 ns - 20 ns) / 10 ns - 1 = 106.2, so cycle 106
+
+Both edges lie two lane words (1.7 processing cycles) earlier than without the
+receive pipeline, where they were 25 and 108 cycles for an ``io_latency`` of 4.
+The specification's budget writes the result at ``M + 102`` at the latest,
+which holds for an ``io_latency`` of 10 or less. A result outside the window
+goes out as a no-result frame and is never sent for another event.
 
 
 Output framing
@@ -336,15 +379,16 @@ Output framing
 Transmit lane ``j`` sends the sync marker, ``EVN(n)``, the status bits, the jet
 records of rank ``2j`` and ``2j + 1`` and the CRC, in the layout of the input
 frames. The CRC is computed as the words go out. The first word of event ``n``
-is on ``tx_word`` in the cycle ``R(n) + 144 - io_latency``. When
-``io_latency`` equals the lane words that the receive and transmit gearing
-take together, the first bit reaches the pins exactly 144 lane words after
-the start of the capture word. Frames follow back to back every 54 words once
+is on ``tx_word`` in the cycle ``R(n) + 144 - RX_PIPE_WORDS - io_latency``,
+which is 144 - ``io_latency`` lane words after the last word of the release
+lane's frame was on ``rx_word``. When ``io_latency`` equals the lane words that
+the receive and transmit gearing take together, the first bit reaches the pins
+exactly 144 lane words after the start of the capture word. Frames follow back to back every 54 words once
 event sync is established.
 
 ``io_latency`` comes from the ``IO_LATENCY`` register (reset value 5 in the card, where the transmit path has one more register) through
 two flops and is sampled in every release point. Every launch phase
-(``35 - io_latency``, 20 to 35) lies after phase 0, so a new value moves the
+(``33 - io_latency``, 18 to 33) lies after phase 0, so a new value moves the
 next launch by whole lane words and never drops or repeats one. You should
 still change it only while ``output_stop`` is set. The parameters
 ``RX_IO_WORDS`` and ``TX_IO_WORDS`` (2 each) no longer move the launch. They
@@ -432,8 +476,14 @@ delay controllers take the reset through their own register per side, also
 one word late. The request pulses are gated with ``rst_lane`` itself, a word
 ahead of the copies, so a request toggle that arrives in the first word after
 ``rst_lane`` is still taken. Nothing else depends on the exact word of the
-release. The ``lane_reset`` run gives the model the reset one word later and
-matches every unlock and relock word.
+release.
+
+The receive pipeline has no reset, so a receiver in reset discards the words
+that were on ``rx_word`` ``RX_PIPE_WORDS`` lane words earlier, and the hunt
+after the release starts on those words. Against the stream on ``rx_word`` the
+receivers therefore behave as if ``rst_lane`` came one word earlier (one word
+for the copy, minus two for the pipeline). The ``lane_reset`` run gives the
+model the reset at that word and matches every unlock and relock word.
 
 Neither reset changes the event and epoch toggles, the free word counter and
 the last release point, the write and consumed counts of the crossing buffer,
@@ -609,7 +659,9 @@ therefore find the setting still at the value before the previous write.
      - Meaning
    * - ``release_strobe``
      - 1
-     - Set in the lane word after every release point while synced
+     - Set in the lane word after every release point while synced, which is
+       ``RX_PIPE_WORDS + 1`` (3) lane words after the cycle in which the last
+       word of the release lane's frame is on ``rx_word``
    * - ``release_event_number``
      - 12
      - ``EVN(n)``, valid with ``release_strobe``
@@ -623,7 +675,14 @@ therefore find the setting still at the value before the previous write.
 
 ``crc_error_any`` is reduced per side into a register beside the lanes, and
 the two side registers are combined in the output register. The flag
-therefore follows the receivers' verdict by two lane words, not one.
+therefore follows the receivers' verdict by two lane words, not one. Counted
+from ``rx_word``, the verdict word itself comes ``RX_PIPE_WORDS + 1`` lane
+words after the last word of the frame.
+
+A unit that records ``rx_word`` and locates frames from ``release_strobe``, as
+the spy does, must therefore take the strobe as ``RX_PIPE_WORDS + 1`` (3)
+lane words after the release point on ``rx_word``. The ``release`` check of
+the testbench holds the lane side to that figure.
 
 
 Clock crossings
@@ -676,8 +735,8 @@ Resources and timing
 --------------------
 
 ``synth_ecp5 -nowidelut`` of ``lane_side`` alone, with its default parameters,
-gives the counts below. Without ``-nowidelut`` the LUT4 count is 7,933 with
-1,432 ``PFUMX``, because the wide-LUT mapping moves by a few hundred LUTs on
+gives the counts below. Without ``-nowidelut`` the LUT4 count is 7,870 with
+1,259 ``PFUMX``, because the wide-LUT mapping moves by a few hundred LUTs on
 small changes. The lane side uses no EBR. The parts are each module
 synthesized alone, so they add up to a little more than the whole.
 
@@ -690,48 +749,52 @@ synthesized alone, so they add up to a little more than the whole.
      - TRELLIS_DPR16X4
      - Flip-flops
    * - ``lane_side``
-     - 7,581
-     - 346
+     - 7,855
+     - 347
      - 176
-     - 7,738
+     - 8,719
    * - Receive lanes (32)
-     - 4,480
+     - 4,544
      - 96
      - 160
-     - 2,848
+     - 3,104
    * - Side reports (2)
-     - 810
+     - 822
      - 96
      - 0
-     - 590
+     - 758
    * - Event timer
-     - 214
-     - 57
+     - 220
+     - 58
      - 0
-     - 227
+     - 243
    * - Processing side
-     - 188
+     - 200
      - 11
      - 0
      - 881
    * - Delay control (2)
-     - 516
+     - 508
      - 56
      - 12
-     - 422
+     - 460
    * - CRC error counters
      - 113
      - 7
      - 4
      - 379
    * - Output crossing buffer and framing
-     - 1,328
+     - 1,332
      - 23
      - 0
      - 2,009
 
+The receive pipeline adds 8 flip-flops per lane (256 in all). Without it the
+whole takes 7,844 LUT4 and 8,465 flip-flops, and one receiver 136 LUT4 and 89
+flip-flops, against 142 and 97 with it.
+
 Counting a ``CCU2C`` as two LUTs and a ``TRELLIS_DPR16X4`` as six LUT sites
-(four RAM and two RAMW), the lane side takes 9,329 LUT sites, and 7,955
+(four RAM and two RAMW), the lane side takes 9,605 LUT sites, and 8,227
 without the output framing, against the estimate of 7,000 for the 32 receive
 lanes. That figure also holds the event timer and the side reports, which
 belong to event sync. The side reports (about 1,000 sites with their
@@ -755,7 +818,7 @@ that did not finish, that printed fewer than three clock figures or that
 missed a clock. nextpnr runs with ``--placer static`` and without
 ``--timing-allow-fail``.
 
-.. list-table:: Out-of-context runs, ``--placer static``
+.. list-table:: Out-of-context runs, ``--placer static``, with the receive pipeline
    :header-rows: 1
 
    * - Clock or path
@@ -765,32 +828,43 @@ missed a clock. nextpnr runs with ``--placer static`` and without
      - Seed 3
    * - ``clk_lane``
      - 160 MHz
-     - 160.8 MHz
-     - 170.1 MHz
-     - 175.1 MHz
+     - 160.2 MHz
+     - 159.4 MHz
+     - 155.8 MHz
    * - ``clk_proc``
      - 133 MHz
-     - 170.6 MHz
-     - 157.8 MHz
-     - 163.3 MHz
+     - 175.9 MHz
+     - 151.3 MHz
+     - 171.3 MHz
    * - ``clk_lane`` to ``clk_proc``, longest routed path
      - 10 ns
-     - 2.9 ns
-     - 2.9 ns
+     - 3.0 ns
+     - 2.8 ns
      - 3.0 ns
    * - ``clk_proc`` to ``clk_lane``, longest routed path
      - 33 ns
-     - 4.8 ns
-     - 3.9 ns
-     - 4.3 ns
+     - 4.2 ns
+     - 4.6 ns
+     - 4.5 ns
 
-The figures are those of the current design, with the register copies
-listed below. The limiting ``clk_lane`` paths are the lowest
-lane encoder of the right side report (``trigger_q`` to ``trigger_lane``,
-6.22 ns, seed 1), the output fold of the wrapper (5.88 ns, seed 2) and the
-update step of a delay controller into the enable of its verdict shift
-register (5.72 ns, seed 3), each with 0.9 to 1.5 ns of logic and 4.6 to
-4.8 ns of routing. In the first run with the copies, seeds 1 and 3 were
+Seeds 2 and 3 miss the 160 MHz target by 0.6 and 4.2 MHz. Every seed is
+limited by the same path inside one receiver, from the CRC register through
+``crc_zero`` and the lock decode into the enable of ``frame_count`` (6.42 ns
+on seed 3, 2.08 ns of logic in seven LUT4, ``PFUMX`` and ``L6MUX21`` levels
+and 4.34 ns of routing). The path does not pass the receive pipeline. Its depth
+comes from the wide-multiplexer mapping, which this run uses and the
+whole-design synthesis does not (``-nowidelut``). A first run without the
+``keep`` attribute, in which the wrapper's input shift register absorbed 172 of
+the 256 pipeline stages, reached 173.0 and 171.9 MHz on seeds 1 and 2. Seed 3
+synthesized with ``-nowidelut`` reached 158.2 MHz, limited by the event timer's
+``phase`` into the launch parity copies (1.08 ns of logic, 5.24 ns of
+routing).
+
+Before the receive pipeline the unit reached 160.8, 170.1 and 175.1 MHz,
+limited by the lowest lane encoder of the right side report (``trigger_q`` to
+``trigger_lane``, 6.22 ns, seed 1), the output fold of the wrapper (5.88 ns,
+seed 2) and the update step of a delay controller into the enable of its
+verdict shift register (5.72 ns, seed 3). In the first run with the copies, seeds 1 and 3 were
 limited by the settings filter of ``lane_enable`` (a 32-bit compare that
 enables the whole setting, 7.62 ns on seed 3, 131.2 MHz), so the compare is
 now registered before it enables the setting, one lane word later. Before the
@@ -926,7 +1000,7 @@ the tap lies outside the lane's eye. The last line of the runner reads
 ``N passed, N failed``, and a run that crashes, times out or prints no result
 counts as failed.
 
-Every run has eleven checks:
+Every run has twelve checks:
 
 .. list-table::
    :header-rows: 1
@@ -962,6 +1036,9 @@ Every run has eleven checks:
    * - ``offsets``
      - Measured offsets, ``offset_changed`` or the number of measurements is
        wrong
+   * - ``release``
+     - ``release_strobe`` is not exactly ``RX_PIPE_WORDS + 1`` lane words after
+       a capture word on ``rx_word``, or ``release_event_number`` is wrong
 
 .. list-table:: Runs
    :header-rows: 1
@@ -970,8 +1047,8 @@ Every run has eleven checks:
      - Covers
    * - ``basic``
      - Random skew, five processing clock phases, ``RX_IO_WORDS`` 3 with
-       ``TX_IO_WORDS`` 1, results written 25 and 108 cycles after the mask
-       cycle
+       ``TX_IO_WORDS`` 1, results written 24 and 107 cycles after the mask
+       cycle, the edges of the result window
    * - ``errors``
      - CRC errors, three in a row that keep the lock, four that drop it, a lane
        silent for seven frames, a corrupted marker and event number
@@ -1025,7 +1102,7 @@ Every run has eleven checks:
 What was run
 ~~~~~~~~~~~~
 
-``python3 tb/lane/run_lane_tests.py`` passes all 37 runs (407 checks), among
+``python3 tb/lane/run_lane_tests.py`` passes all 37 runs (444 checks), among
 them the 14 cases of ``tests/cases/``. It writes the scenario stimuli into the
 build folder on every run, and they are not committed. The output check of
 every run finds each frame exactly 144 lane words after its capture word at
@@ -1034,15 +1111,24 @@ and earlier. The ``restart`` and ``lane_reset`` runs check every relock word
 against the model. With the expectations taken from the model's former rule
 (a retry one bit after a failed marker) the ``restart`` run fails its
 ``lock`` check, because lanes 3, 20 and 27 relock 108, 54 and 54 words later
-than that rule predicts. With the reset copies, the ``lane_reset`` run fails
-its ``lock`` check when the model is given the reset in the word of
-``rst_lane`` (every lane unlocks one word later than predicted, and lane 4
-relocks on another frame), and passes with the reset one word later. Four
+than that rule predicts. With the reset copies and the receive pipeline, the
+``lane_reset`` run passes with the model's reset one word before the word of
+``rst_lane``. It fails its ``lock`` check when the model is given the reset
+one word after it, as before the pipeline (every lane unlocks two words
+earlier than predicted, and lane 4 relocks on another frame). Four
 runs raise ``crc_error_any`` (``errors``, ``scan``, ``case_crc_errors`` and
 ``case_lane_disabled``), each time exactly two words after a receiver's CRC
-error.
+error. The ``release`` check finds every strobe 3 lane words after its capture
+word on ``rx_word`` (36 strobes in ``basic``).
 
-``python3 tb/lane/plant_bugs.py`` plants seventeen bugs, one at a time, in a
+The result window was probed with the ``basic`` stimulus at the processing
+clock phases with the smallest and the largest mask margin (700 and 9300 ps).
+Writes 23 and 108 cycles after the mask cycle still pass, and writes 22 (at
+700 ps) and 109 (at 9300 ps) fail the ``stale`` check. The documented window of
+24 to 107 cycles therefore lies one cycle inside what the design tolerates at
+each edge.
+
+``python3 tb/lane/plant_bugs.py`` plants eighteen bugs, one at a time, in a
 copy of ``rtl/lane`` under the build folder and sees the check aimed at each
 one fail: a lock after three frames, the CRC left out of the mask, presence
 flags cleared for the wrong event, a modulo-44 phase counter, slots one cycle
@@ -1053,9 +1139,9 @@ fails in the latency runs), a lane with offset 63 taken as the reference
 (``output`` fails in ``reference``), no measurement when no offset is valid
 (``mask`` fails in ``no_offset``), the valid mark never cleared (``stale``
 fails after the wrap of the event number), the ring address copies loaded a
-cycle late (``towers``), the reference words taken a word early (``mask``) and
+cycle late (``towers``), the reference words taken a word early (``mask``),
 ``crc_error_any`` taken straight from the lanes (``counters`` fails in
-``errors``). A malformed line in a case's ``lanes.hex`` stops the runner with a
+``errors``) and the release strobe one word late (``release``). A malformed line in a case's ``lanes.hex`` stops the runner with a
 failure.
 
 Icarus 13 compiles ``rtl/lane`` when ``SLOT_LEAD`` in ``rtl/trigger_pkg.sv`` is

@@ -119,8 +119,10 @@ freeze, in the order freeze group, freeze group + 1 and so on up to the group
 before it. Frames that the freeze point cuts are incomplete, so every lane
 holds at least 84 whole frames.
 
-A CRC error is reported two lane cycles after the end of the erroring frame,
-while later lanes may still be receiving their frames of the same event. Set
+A CRC error is reported four lane cycles after the spy has recorded the end
+of the erroring frame (two in the receivers' input registers and two in the
+registers of ``crc_error_any``), while later lanes may still be receiving
+their frames of the same event. Set
 ``FREEZE_DELAY`` to 1 or more to keep that event whole on every lane. The
 delay count starts in the cycle after ``crc_error_any`` is seen, so the
 freeze comes ``54 * FREEZE_DELAY + 3`` to ``54 * FREEZE_DELAY + 11`` lane
@@ -381,7 +383,9 @@ Ports
        with a bad CRC
 
 The parameter ``RELEASE_DELAY`` (default 1) is the distance in lane words
-from the release point to ``release_strobe``.
+from the release point, as the spy records it, to ``release_strobe``. The
+card sets it to 3, because the receivers take every word through their two
+input registers (``RX_PIPE_WORDS``) after the spy has recorded it.
 
 The lane side must provide ``release_strobe``, ``release_event_number``,
 ``lane_bit_position`` and ``crc_error_any`` as new outputs in ``clk_lane``.

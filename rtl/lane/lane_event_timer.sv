@@ -356,14 +356,16 @@ module lane_event_timer
 
   // Sample the I/O latency at the release point. Every launch phase lies
   // after phase 0, so a new value never drops or repeats a launch.
+  // The receive pipeline delays the release point by RX_PIPE_WORDS against
+  // rx_word, so the launch phase is that much earlier to keep the latency.
   logic [5:0] soon_phase;
 
   always_ff @(posedge clk_lane)
     if (state != RUN || phase == '0)
-      soon_phase <= 6'((LATENCY_LANE_WORDS - 1 - FRAME_WORDS * LOAD_EVENTS) - 2) - 6'(io_latency);
+      soon_phase <= 6'((LATENCY_LANE_WORDS - 1 - FRAME_WORDS * LOAD_EVENTS - RX_PIPE_WORDS) - 2) - 6'(io_latency);
 
-  // Launch event n LATENCY_LANE_WORDS - io_latency words after its release
-  // point, with its number registered ahead
+  // Launch event n LATENCY_LANE_WORDS - RX_PIPE_WORDS - io_latency words
+  // after its release point, with its number registered ahead
   logic launch_soon;
   logic launch_now;
 

@@ -11,6 +11,9 @@ package lane_pkg;
   localparam int SIDE_LANES  = LANES / 2;
   localparam int SIDE_BITS   = $clog2(SIDE_LANES);
 
+  // Registers between rx_word and the receiver logic
+  localparam int RX_PIPE_WORDS = 2;
+
   // Offset reported for a frame that carries the wrong event number
   localparam logic [OFFSET_BITS-1:0] OFFSET_NONE = '1;
 

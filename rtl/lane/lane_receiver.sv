@@ -66,12 +66,26 @@ module lane_receiver
   logic        event_lsb;
   logic        last_lsb;
 
+  // Register the word RX_PIPE_WORDS times before any logic. The receivers
+  // are placed away from the I/O registers at the die edge, and the bare
+  // stages let the placer split that distance into short hops. They are kept,
+  // because a source that is itself a shift register would absorb them.
+  logic [RX_PIPE_WORDS-1:0][WORD_BITS-1:0] rx_pipe;
+  logic [WORD_BITS-1:0] received;
+
+  (* keep *) always_ff @(posedge clk_lane) begin
+    rx_pipe[0] <= rx_word;
+    for (int stage = 1; stage < RX_PIPE_WORDS; stage++) rx_pipe[stage] <= rx_pipe[stage - 1];
+  end
+
+  assign received = rx_pipe[RX_PIPE_WORDS - 1];
+
   // Look back seven bits
   logic [10:0]          stream;
   logic [3:0]           sync_match;
   logic [WORD_BITS-1:0] word;
 
-  assign stream = {history, rx_word};
+  assign stream = {history, received};
 
   always_comb begin
     for (int position = 0; position < 4; position++)

@@ -274,7 +274,7 @@ module trigger_top
   );
 
   // Spy and playback between the I/O cells and the lane side
-  spy_unit spy (
+  spy_unit #(.RELEASE_DELAY(1 + lane_pkg::RX_PIPE_WORDS)) spy (
     .clk_lane,
     .rst_lane,
     .io_word,

@@ -3,6 +3,7 @@
 import json
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -17,6 +18,21 @@ ALL_LANES = (1 << LANES) - 1
 FIRST_LANE = 12
 # The lane side takes rst_lane through one register before its blocks
 RESET_COPY_WORDS = 1
+
+
+def read_pipe_words():
+    """Take the receive pipeline depth from the lane package."""
+    path = os.path.join(ROOT, "rtl", "lane", "lane_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"localparam int RX_PIPE_WORDS\s*=\s*(\d+);", handle.read())
+    if not match:
+        raise ValueError("RX_PIPE_WORDS not found in %s" % path)
+    return int(match.group(1))
+
+
+# The receivers work RX_PIPE_WORDS behind rx_word, so a reset of the receiver
+# logic covers the stream words that were on rx_word that much earlier
+RX_PIPE_WORDS = read_pipe_words()
 TOWER_EVENTS = 400
 
 
@@ -62,7 +78,8 @@ class Scenario:
 
     def lane_reset(self, line, words):
         self.action(line, "rst_lane %d" % words)
-        self.resets.append((line + RESET_COPY_WORDS, line + words + RESET_COPY_WORDS))
+        shift = RESET_COPY_WORDS - RX_PIPE_WORDS
+        self.resets.append((line + shift, line + words + shift))
 
     def restart(self, lane, event, bit, marker_slot=None):
         """The lane sends nothing for the four frames before `event` and for the first `bit` bits

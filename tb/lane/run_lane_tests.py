@@ -75,10 +75,10 @@ def prepare(selected, quick):
         if scenario.name == "basic" and not quick:
             runs.append(("basic@io31", "io31", folder, lines, ["+proc_phase_ps=%d" % PROC_PHASES[0]]))
 
-            # results written 25 and 108 processing cycles after the mask cycle, at the phases
+            # results written 24 and 107 processing cycles after the mask cycle, at the phases
             # with the smallest and the largest mask margin
-            runs.append(("basic@write25", "io22", folder, lines, ["+proc_phase_ps=5600", "+stub_latency=23"]))
-            runs.append(("basic@write108", "io22", folder, lines, ["+proc_phase_ps=3100", "+stub_latency=106"]))
+            runs.append(("basic@write24", "io22", folder, lines, ["+proc_phase_ps=5600", "+stub_latency=22"]))
+            runs.append(("basic@write107", "io22", folder, lines, ["+proc_phase_ps=3100", "+stub_latency=105"]))
     for case_folder in sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*", "case.json"))):
         case_folder = os.path.dirname(case_folder)
         name = "case_" + os.path.basename(case_folder)

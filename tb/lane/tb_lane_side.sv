@@ -5,6 +5,7 @@
 module tb_lane_side;
 
   import trigger_pkg::*;
+  import lane_pkg::RX_PIPE_WORDS;
 
   parameter int RX_IO  = 2;
   parameter int TX_IO  = 2;
@@ -296,7 +297,7 @@ module tb_lane_side;
   always @(posedge clk_lane) begin
     // the model sees no frame past the end of lanes.hex
     for (int lane = 0; lane < LANES; lane++) begin
-      int word = lane_cycle - 1 - RX_IO - 3;
+      int word = lane_cycle - 1 - RX_IO - RX_PIPE_WORDS - 3;
       if (lane_locked[lane] != locked_last[lane] && option("check_lock", 1) == 0)
         $display("tb_lane_side: lane %0d %s at line %0d", lane, lane_locked[lane] ? "locked" : "unlocked", word);
       if (word < line_count && lane_locked[lane] && !locked_last[lane]) lock_seen[lane].push_back(word);
@@ -329,6 +330,25 @@ module tb_lane_side;
                                  crc_error_any, crc_flag_history[CRC_FLAG_DELAY-1], CRC_FLAG_DELAY));
     if (crc_error_any === 1'b1) crc_flags_seen++;
     crc_flag_history = {crc_flag_history[CRC_FLAG_DELAY-2:0], |dut.crc_error};
+  end
+
+  // Follow the release strobe for the spy, one word after the release point
+  // of the receivers and so RX_PIPE_WORDS + 1 words after the capture word on rx_word
+  localparam int SPY_RELEASE_DELAY = RX_PIPE_WORDS + 1;
+
+  int capture_event [int];
+  int releases_checked = 0;
+
+  always @(posedge clk_lane) begin
+    int line = lane_cycle - 1 - SPY_RELEASE_DELAY - RX_IO;
+    if (release_strobe === 1'b1 && events > 0 && line >= event_capture[0] && line <= event_capture[events - 1]) begin
+      if (!capture_event.exists(line))
+        fail("release", $sformatf("release_strobe %0d words after line %0d, where no event ends", SPY_RELEASE_DELAY, line));
+      else if (event_rule[capture_event[line]] != 3 && release_event_number != 12'(event_evn[capture_event[line]]))
+        fail("release", $sformatf("event %0d release number %03x, expected %03x", capture_event[line],
+                                  release_event_number, event_evn[capture_event[line]]));
+      else releases_checked++;
+    end
   end
 
   longint mask_copy_ps = 0;
@@ -375,9 +395,13 @@ module tb_lane_side;
 
   int event_hint = 0;
 
+  // Map a lane cycle to the event whose mask is due, from three words after its release point
+  localparam int MASK_AFTER_CAPTURE = RX_IO + RX_PIPE_WORDS + 3;
+
   function automatic int event_now(int cycle);
-    while (event_hint + 1 < events && event_capture[event_hint + 1] + RX_IO + 3 <= cycle) event_hint++;
-    if (event_capture[event_hint] + RX_IO + 3 > cycle || event_capture[event_hint] + RX_IO + 3 + FRAME_WORDS <= cycle)
+    while (event_hint + 1 < events && event_capture[event_hint + 1] + MASK_AFTER_CAPTURE <= cycle) event_hint++;
+    if (event_capture[event_hint] + MASK_AFTER_CAPTURE > cycle
+        || event_capture[event_hint] + MASK_AFTER_CAPTURE + FRAME_WORDS <= cycle)
       return -1;
     return event_hint;
   endfunction
@@ -571,6 +595,7 @@ module tb_lane_side;
     declare("margins");
     declare("counters");
     declare("offsets");
+    declare("release");
     if (!$value$plusargs("case=%s", folder)) $fatal(1, "no +case=<folder>");
     read_expected();
     if (!$value$plusargs("lines=%d", line_count)) $fatal(1, "no +lines=<count>");
@@ -580,6 +605,7 @@ module tb_lane_side;
       void'($value$plusargs("hex=%s", hex_path));
       $readmemh(hex_path, lines, 0, line_count - 1);
     end else $readmemh({folder, "/lanes.hex"}, lines, 0, line_count - 1);
+    for (int index = 0; index < events; index++) capture_event[event_capture[index]] = index;
     lane_enable = LANES'(option("lane_enable", -1));
     io_latency = 4'(RX_IO + TX_IO);
     if ($value$plusargs("io_latency=%d", latency_words)) io_latency = 4'(latency_words);
@@ -675,10 +701,12 @@ module tb_lane_side;
       end
     if (masks_checked == 0 && option("scan", 0) == 0) fail("mask", "no event was checked");
     if (frames_checked == 0 && option("scan", 0) == 0) fail("output", "no output frame was checked");
+    if (releases_checked == 0 && option("scan", 0) == 0) fail("release", "no release strobe was checked");
 
     $display("tb_lane_side: %0d live events, %0d masks checked, %0d frames checked (%0d with jets, %0d without)",
              live_events, masks_checked, frames_checked, results_seen, no_results_checked);
-    $display("tb_lane_side: %0d lane words with crc_error_any", crc_flags_seen);
+    $display("tb_lane_side: %0d lane words with crc_error_any, %0d release strobes checked", crc_flags_seen,
+             releases_checked);
     foreach (check_names[index]) begin
       string name = check_names[index];
       if (check_fails[name] == 0) passed++;
