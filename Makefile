@@ -107,6 +107,7 @@ sim-model-tests:
 
 control-tests:
 	rtl/control/tests/run_control_tests.sh
+	$(PYTHON) tb/ethernet/lut_levels.py control
 
 top-tests:
 	rtl/top/tests/run_top_tests.sh
@@ -153,6 +154,7 @@ tb-flash:
 
 flash-tests:
 	$(PYTHON) tests/flash/test_flash.py
+	$(PYTHON) tb/ethernet/lut_levels.py flash
 
 # Fallback image and the multiboot flash image around a primary bitstream
 multiboot:

@@ -16,8 +16,12 @@ host reads in ``FLASH_STATUS``.
 Every long operation is started by a register write and polled through
 ``FLASH_STATUS``. No request is held on the bus while the flash works. The
 unit takes the window's address, direction and write data into its own
-registers at every edge and decodes only those, because the window signals
-come from the control unit across the die. Each answer therefore comes in the
+registers at every edge, because the window signals come from the control
+unit across the die. At the same edge it registers flags decoded from the
+port: the register addressed, the command code and a match of the reload key.
+The flags always describe the request registers, and the answer, the command
+start and the reload sequence are decided from them, so no 32-bit compare of
+the write data lies in front of those registers. Each answer comes in the
 fourth cycle after the request, once the buffer's output register has the
 word.
 
@@ -327,8 +331,8 @@ Results
      - EBR
      - Fmax ``clk_eth``
    * - ``flash_unit`` alone, ``synth_ecp5 -nowidelut``
-     - 670 (and 65 CCU2C)
-     - 437
+     - 717 (and 87 CCU2C)
+     - 492
      - 1
      -
    * - Fallback image, heap placer, seed 1
@@ -340,7 +344,9 @@ Results
 The fallback image misses 125 MHz. Its worst path in the heap-placed run runs
 from ``request_data`` in ``card_control`` through the 32-bit compare of the
 bank verify into ``crc_restart``, the same control-unit path that limits the
-trigger image. The flash unit's own paths were the worst in the first two
+trigger image. That register has since gone, because the bank CRC now adds a
+precomputed word part in three LUT levels, and the fallback image has not
+been placed again since. The flash unit's own paths were the worst in the first two
 static-placer runs (104.1 and 108.9 MHz): the buffer's output feeding the
 byte select of the shifter, the bus read multiplexer, and the layout checks.
 The buffer's output is now registered and the checks are precomputed, after
@@ -348,6 +354,16 @@ which they no longer appear as the worst path. A static-placer run of the
 final netlist did not finish placing (its RAM overlap stayed at 42.9 % for
 over 5,000 iterations) and was stopped, so ``flow/multiboot.sh``, which uses
 the static placer, has not yet passed end to end.
+
+Synthesis keeps ``flash_unit`` as a module of its own (``keep_hierarchy``).
+Flattened, its answer logic was mapped as deep as the slowest path of the
+whole design, nine LUT levels from ``request_data`` to ``reload_count`` in
+run 010. Alone it is mapped no deeper than its own slowest path. You can
+check the cut with ``python3 tb/ethernet/lut_levels.py flash``, which
+synthesizes the unit alone and fails if ``reload_state``, ``reload_count``,
+``command_start``, ``refusal`` or ``window_status`` can be reached from
+``request_data`` or ``request_address``. It finds five LUT levels at most
+into them, from the decoded flags and the reload counter.
 
 The flash unit has no clock crossing. MISO is a synchronous input sampled in
 ``clk_eth``, covered by the budget above.

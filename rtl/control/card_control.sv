@@ -194,8 +194,8 @@ module card_control
   logic [1:0] verified_image = 2'b00;
   logic [31:0] crc_state = '1;
   logic load_words = 1'b0;
-  logic [31:0] crc_word;
-  logic crc_pending, crc_restart, crc_clear;
+  logic [31:0] crc_word, crc_word_part;
+  logic crc_pending, crc_clear;
   logic [2:0] refusal;
   logic idle_bank;
   logic bank_writable;
@@ -553,8 +553,7 @@ module card_control
             verified_image[idle_bank] <= 1'b0;
             load_words <= 1'b1;
             crc_pending <= 1'b1;
-            crc_restart <= idle_state != BANK_LOADING;
-            crc_word <= request_data;
+            crc_word <= crc_word_part;
           end
 
         end else if (!write_known_held)
@@ -693,11 +692,32 @@ module card_control
   end
 
   // Add each written word to the load's CRC in the cycle after the write
+  // The step is linear, so crc_word holds the word's part of it already and
+  // only the state's part is added here. The state's part is taken from
+  // crc_base, a copy of crc_state that is set to the fresh start at the
+  // write of a new load's first word. That leaves the restart out of the
+  // loop, which is three LUT levels.
+  logic [31:0] crc_base = '1;
+  logic [31:0] crc_next;
+  logic crc_fresh;
+
+  assign crc_fresh = cfg_load && !rst_eth && idle_state != BANK_LOADING;
+
+  bank_crc_step crc_step (
+    .data(request_data), .data_part(crc_word_part),
+    .state(crc_base), .held_part(crc_word), .next(crc_next));
+
   always_ff @(posedge clk_eth)
     if (crc_clear)
       crc_state <= '1;
     else if (crc_pending)
-      crc_state <= crc32_word(crc_restart ? '1 : crc_state, crc_word);
+      crc_state <= crc_next;
+
+  always_ff @(posedge clk_eth)
+    if (crc_clear || crc_fresh)
+      crc_base <= '1;
+    else if (crc_pending)
+      crc_base <= crc_next;
 
   // The host's own addresses replace the defaults for good
   always_ff @(posedge clk_eth)
@@ -719,5 +739,26 @@ module card_control
       if (score_toggle_eth != score_toggle_last && score_errors != '1)
         score_errors <= score_errors + 1'b1;
     end
+
+endmodule
+
+// Bank CRC step
+
+// Keep this step out of the flattened logic. Mapped with the rest, its
+// output bits share taps in chains as deep as the slowest path of the
+// design, while alone each sum maps to the three LUT levels of a flat XOR.
+(* keep_hierarchy *)
+module bank_crc_step
+  import control_pkg::*;
+(
+  input  logic [31:0] data,
+  output logic [31:0] data_part,
+  input  logic [31:0] state,
+  input  logic [31:0] held_part,
+  output logic [31:0] next
+);
+
+  assign data_part = crc32_word('0, data);
+  assign next = held_part ^ crc32_word(state, '0);
 
 endmodule

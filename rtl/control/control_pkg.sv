@@ -95,12 +95,39 @@ package control_pkg;
     BANK_DRAINING = 3'd4
   } bank_state_t;
 
-  // Advance a CRC-32 (IEEE, reflected) by one little-endian word
-  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+  // Advance a CRC-32 (IEEE, reflected) by one little-endian word, bit by bit
+  function automatic logic [31:0] crc32_serial(input logic [31:0] crc, input logic [31:0] word);
     logic [31:0] next;
     next = crc;
     for (int bit_index = 0; bit_index < 32; bit_index++)
       next = (next >> 1) ^ ((next[0] ^ word[bit_index]) ? 32'hEDB88320 : 32'h0);
+    return next;
+  endfunction
+
+  // Build the XOR mask of each output bit from the serial step
+  // A word as wide as the CRC enters where the state does, so the step is a
+  // function of crc ^ word alone and one mask per output bit covers both.
+  typedef logic [31:0][31:0] crc32_masks_t;
+
+  function automatic crc32_masks_t crc32_word_masks();
+    crc32_masks_t masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int input_bit = 0; input_bit < 32; input_bit++) begin
+      column = crc32_serial(32'd1 << input_bit, 32'd0);
+      for (int output_bit = 0; output_bit < 32; output_bit++)
+        masks[output_bit][input_bit] = column[output_bit];
+    end
+    return masks;
+  endfunction
+
+  localparam crc32_masks_t CRC32_WORD_MASKS = crc32_word_masks();
+
+  // Advance a CRC-32 by one word as one flat XOR per output bit
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] next;
+    for (int output_bit = 0; output_bit < 32; output_bit++)
+      next[output_bit] = ^((crc ^ word) & CRC32_WORD_MASKS[output_bit]);
     return next;
   endfunction
 

@@ -1,5 +1,9 @@
 // Flash updater and reload
 
+// Keep the unit out of the flattened logic, so its logic is mapped no deeper
+// than its own slowest path. Flattened, the answer logic was deepened to the
+// depth of the slowest path of the whole design.
+(* keep_hierarchy *)
 module flash_unit
   import flash_pkg::*;
 #(
@@ -75,15 +79,41 @@ module flash_unit
 
   // Request as taken from the window port
   // The window signals come from the control unit across the die, so they
-  // end in these registers and the unit decodes its own copy.
+  // end in these registers and the unit decodes its own copy. The address,
+  // the command code and the reload key are decoded from the port at the
+  // same edge, so each flag always matches the request registers and the
+  // answer logic starts from flags instead of the 32-bit compares.
   logic request_write;
   logic [11:0] request_address;
   logic [31:0] request_data;
+  logic is_buffer, is_status, is_address, is_length, is_command, is_id, is_crc, is_refusal, is_reload;
+  logic key_match;
+  logic command_info, command_erase, command_program, command_read, command_checksum;
 
   always_ff @(posedge clk_eth) begin
     request_write <= window_write;
     request_address <= window_address;
     request_data <= window_write_data;
+
+    // Decode the register
+    is_buffer  <= window_address[11:6] == FLASH_BUFFER[11:6];
+    is_status  <= window_address == FLASH_STATUS;
+    is_address <= window_address == FLASH_ADDRESS;
+    is_length  <= window_address == FLASH_LENGTH;
+    is_command <= window_address == FLASH_COMMAND;
+    is_id      <= window_address == FLASH_ID;
+    is_crc     <= window_address == FLASH_CRC;
+    is_refusal <= window_address == FLASH_REFUSAL;
+    is_reload  <= window_address == FLASH_RELOAD;
+
+    // Decode the data as a reload key and as a command code
+    key_match <= window_write_data == RELOAD_KEY;
+    command_info <= window_write_data[3:0] == COMMAND_READ_ID || window_write_data[3:0] == COMMAND_READ_STATUS;
+    command_erase <= window_write_data[3:0] == COMMAND_ERASE_SECTOR
+                  || window_write_data[3:0] == COMMAND_ERASE_BLOCK;
+    command_program <= window_write_data[3:0] == COMMAND_PROGRAM;
+    command_read <= window_write_data[3:0] == COMMAND_READ;
+    command_checksum <= window_write_data[3:0] == COMMAND_CRC;
   end
 
   // Page buffer, one port shared by the bus and the transfer engine
@@ -116,19 +146,8 @@ module flash_unit
 
   // Bus side
   logic entered, active, settled, busy_at_accept;
-  logic is_buffer, is_status, is_address, is_length, is_command, is_id, is_crc, is_refusal, is_reload;
   logic command_start;
   logic [2:0] command_refusal;
-
-  assign is_buffer  = request_address[11:6] == FLASH_BUFFER[11:6];
-  assign is_status  = request_address == FLASH_STATUS;
-  assign is_address = request_address == FLASH_ADDRESS;
-  assign is_length  = request_address == FLASH_LENGTH;
-  assign is_command = request_address == FLASH_COMMAND;
-  assign is_id      = request_address == FLASH_ID;
-  assign is_crc     = request_address == FLASH_CRC;
-  assign is_refusal = request_address == FLASH_REFUSAL;
-  assign is_reload  = request_address == FLASH_RELOAD;
 
   assign bus_buffer_write = settled && request_write && is_buffer && !busy_at_accept && reload_state == RELOAD_IDLE;
 
@@ -136,12 +155,7 @@ module flash_unit
   // The checks are registered in two stages, which is always in time because
   // a command write is answered at least four cycles after a settings write.
   logic [24:0] span_end;
-  logic erase_command, program_command;
   logic start_writable, span_writable, page_fits, read_fits, region_fits, length_zero;
-
-  assign erase_command = request_data[3:0] == COMMAND_ERASE_SECTOR
-                      || request_data[3:0] == COMMAND_ERASE_BLOCK;
-  assign program_command = request_data[3:0] == COMMAND_PROGRAM;
 
   always_ff @(posedge clk_eth) begin
     span_end <= 25'(address_setting) + length_setting;
@@ -155,24 +169,21 @@ module flash_unit
 
   always_comb begin
     command_refusal = '0;
-    case (request_data[3:0])
-      COMMAND_READ_ID, COMMAND_READ_STATUS: ;
-      COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK:
-        if (!start_writable) command_refusal = REFUSAL_PROTECTED;
-      COMMAND_PROGRAM:
-        if (length_zero || !page_fits)
-          command_refusal = REFUSAL_LENGTH;
-        else if (!start_writable || !span_writable)
-          command_refusal = REFUSAL_PROTECTED;
-      COMMAND_READ:
-        if (length_zero || !read_fits || !region_fits)
-          command_refusal = REFUSAL_LENGTH;
-      COMMAND_CRC:
-        if (length_zero || !region_fits)
-          command_refusal = REFUSAL_LENGTH;
-      default:
-        command_refusal = REFUSAL_COMMAND;
-    endcase
+    if (command_erase) begin
+      if (!start_writable) command_refusal = REFUSAL_PROTECTED;
+    end else if (command_program) begin
+      if (length_zero || !page_fits)
+        command_refusal = REFUSAL_LENGTH;
+      else if (!start_writable || !span_writable)
+        command_refusal = REFUSAL_PROTECTED;
+    end else if (command_read) begin
+      if (length_zero || !read_fits || !region_fits)
+        command_refusal = REFUSAL_LENGTH;
+    end else if (command_checksum) begin
+      if (length_zero || !region_fits)
+        command_refusal = REFUSAL_LENGTH;
+    end else if (!command_info)
+      command_refusal = REFUSAL_COMMAND;
     if (busy_at_accept || reload_state != RELOAD_IDLE) command_refusal = REFUSAL_BUSY;
   end
 
@@ -263,10 +274,10 @@ module flash_unit
 
         end else if (is_reload) begin
           // A reload while the flash is busy would load a half-erased slot
-          if (request_data != RELOAD_KEY || busy_at_accept || reload_state != RELOAD_IDLE) begin
+          if (!key_match || busy_at_accept || reload_state != RELOAD_IDLE) begin
             window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(request_data != RELOAD_KEY ? REFUSAL_KEY : REFUSAL_BUSY);
-            refusal <= request_data != RELOAD_KEY ? REFUSAL_KEY : REFUSAL_BUSY;
+            window_read_data <= 32'(!key_match ? REFUSAL_KEY : REFUSAL_BUSY);
+            refusal <= !key_match ? REFUSAL_KEY : REFUSAL_BUSY;
           end else begin
             reload_state <= RELOAD_WAIT;
             reload_count <= '0;
@@ -414,8 +425,8 @@ module flash_unit
             command <= request_data[3:0];
             operation_address <= address_setting;
             data_index <= '0;
-            if (request_data[3:0] == COMMAND_CRC) crc_state <= '1;
-            if (erase_command || program_command)
+            if (command_checksum) crc_state <= '1;
+            if (command_erase || command_program)
               begin_transfer(STEP_ENABLE, request_data[3:0]);
             else
               begin_transfer(STEP_MAIN, request_data[3:0]);

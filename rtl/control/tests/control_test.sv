@@ -92,12 +92,44 @@ module control_test;
 
   logic [31:0] image [] = '{32'h0000_0001, 32'hDEAD_BEEF, 32'h1234_5678, 32'hFFFF_0000};
 
+  // Compare the flat CRC step with the serial one
+  // A word as wide as the state must enter the serial step where the state
+  // does, or one mask per output bit would not cover both.
+  task automatic check_crc_step();
+    logic [31:0] state, word;
+    int flat_errors = 0, entry_errors = 0;
+    state = 32'h1357_9BDF;
+    word = 32'h0246_8ACE;
+    for (int trial = 0; trial < 2000; trial++) begin
+      if (crc32_word(state, word) != crc32_serial(state, word)) flat_errors++;
+      if (crc32_serial(state, word) != crc32_serial(state ^ word, '0)) entry_errors++;
+      state = {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]} ^ word;
+      word = word * 32'd1664525 + 32'd1013904223;
+    end
+    for (int input_bit = 0; input_bit < 32; input_bit++)
+      if (crc32_word(32'd1 << input_bit, '0) != crc32_serial(32'd1 << input_bit, '0)) flat_errors++;
+    check(flat_errors == 0, "flat CRC step equals the serial step");
+    check(entry_errors == 0, "the word enters the serial step where the state does");
+  endtask
+
+  // Check that the step's base follows the CRC state
+  // The base differs only in the cycle after the first word of a load is
+  // accepted, when it already holds the fresh start.
+  logic fresh_last = 1'b0;
+  int base_errors = 0;
+
+  always @(posedge clk_eth) fresh_last <= control.crc_fresh;
+
+  always @(negedge clk_eth)
+    if (!fresh_last && control.crc_base != control.crc_state) base_errors++;
+
   initial begin : run
     logic [31:0] data;
     logic [2:0] status;
     int writes_before;
 
     $display("card_control checks");
+    check_crc_step();
     wait_cycles(4);
     rst_eth = 1'b0;
     wait_cycles(4);
@@ -330,6 +362,7 @@ module control_test;
     access(0, REG_CARD_FLAGS, 0, data, status);
     check(data[0] == 1'b0, "CLOCK_LOST cleared");
 
+    check(base_errors == 0, "CRC base equal to the CRC state outside a fresh start");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
