@@ -455,8 +455,9 @@ Clock crossings
    * - ``clk_eth``
      - ``clk_proc``
      - ``window.held_write``, ``held_address``, ``held_write_data``
-     - Held while ``request`` is high, read after its synchronizer
-     - 20 ns (two ``clk_proc`` cycles)
+     - Held while ``request`` is high, copied in ``clk_proc`` every cycle
+       and used from the copy after the synchronizer
+     - 10 ns (one ``clk_proc`` cycle)
    * - ``clk_proc``
      - ``clk_eth``
      - ``window.acknowledge``

@@ -105,11 +105,17 @@ module capture_window
     end
   end
 
-  // The bundle is read without a synchronizer. It is stable from two cycles
-  // before request_proc rises until acknowledge has been seen in clk_eth.
+  // Take the bundle into clk_proc without a synchronizer. It changes only with
+  // request, at least one clk_proc cycle before request_proc rises, and stays
+  // until acknowledge has been seen in clk_eth, so the copy is settled from
+  // access_start on. The copy keeps the capture unit's decode out of the
+  // crossing.
+  always_ff @(posedge clk_proc) begin
+    access_write      <= held_write;
+    access_address    <= held_address;
+    access_write_data <= held_write_data;
+  end
+
   assign access_start = request_proc && !request_seen;
-  assign access_write = held_write;
-  assign access_address = held_address;
-  assign access_write_data = held_write_data;
 
 endmodule
