@@ -67,6 +67,15 @@ logic near its side.
        are left free among so many fixed ones (run 005), so every block RAM
        has a site
 
+   * - Both ``ECLKSYNCB`` of the divider release, each side's stop gate
+       and its rising and falling stop copies
+     - ``X0/Y47/ECLKSYNC0_BK6`` (left) and ``X0/Y46/BRGECLKSYNC1`` (right,
+       behind the bridge), the gate and the rising copies in tile ``X2/Y47``
+       or ``X2/Y45``, the falling copy in the next tile to the right
+     - The falling copy samples the rising copy half a ``clk_check`` cycle
+       later, and the heap placer put these single flip-flops up to 4.5 ns
+       apart (run 010, seed 4)
+
 The first DSP block of each row (columns 4 to 12) is left to the lane logic.
 Row 46 on the right holds the constants and sigmoid RAMs of engines 1 and 3
 at columns 114 to 120, so the right spy memories use more sites of row 82.
@@ -135,8 +144,12 @@ minutes. Its search for a single cell must be unbounded
 clock and set/reset form a class of its own needs a tile without other
 flip-flops, and three seeds of run 010 stopped on one after the default
 10,000 attempts. Such a flip-flop ends up wherever an empty tile is, so a
-half-cycle path from it (the falling-edge stop copies of the divider
-release, the HyperRAM clock gate) can be long.
+half-cycle path from it can be long. The stop copies of the divider release
+are therefore placed by hand (table above). The script finds them from the
+``STOP`` input of each ``ECLKSYNCB``, because synthesis renames them, and
+fails unless that gate has exactly one falling and two rising flip-flops.
+The HyperRAM clock gate is left to the placer, because its half-cycle path
+met its clock on every routed seed of run 010.
 
 The heap placer leaves the engines in the four quadrants around their DSP
 and block RAM rows, and the lane logic and the event builder in the middle

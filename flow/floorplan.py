@@ -126,5 +126,43 @@ for name, cell in ctx.cells:
 if unplaced:
     raise RuntimeError("floorplan: block RAMs without a site: %s" % ", ".join(unplaced))
 
-print("floorplan: %d multipliers on their DSP blocks, %d block RAMs on their sites, %d of them spy memories"
-      % (multipliers, memories, spies))
+# Put each side's stop registers beside its ECLKSYNCB
+# The STOP input of each ECLKSYNCB is the OR of the rising stop copy with the
+# falling copy. The falling copy and the rising copy it samples are single
+# flip-flops with a clock edge and reset of their own, and the heap placer put
+# them wherever a tile had no other flip-flop, up to 4.5 ns apart for a
+# half-cycle path (run 010, seed 4). Both synchronizers sit on the left edge
+# next to the bridge, where run 010 placed them, so they are fixed there too.
+# Row 46 is a block RAM row, so the right gate takes the logic tile above it.
+# The falling copy takes the next tile, because nextpnr does not accept it
+# as valid in the tile of the rising copies.
+STOP_SITES = {
+    "clocks.sync_left": ("X0/Y47/ECLKSYNC0_BK6", "X2/Y47", "X3/Y47"),
+    "clocks.sync_right": ("X0/Y46/BRGECLKSYNC1", "X2/Y45", "X3/Y45"),
+}
+stops = 0
+for name, (sync_bel, tile, falling_tile) in STOP_SITES.items():
+    sync = ctx.cells[name]
+    if sync.type != "ECLKSYNCB":
+        raise RuntimeError("floorplan: %s is a %s, not an ECLKSYNCB" % (name, sync.type))
+    gate = sync.ports["STOP"].net.driver.cell
+    if gate.type != "TRELLIS_COMB":
+        raise RuntimeError("floorplan: the STOP of %s is driven by a %s" % (name, gate.type))
+    registers = []
+    for pin, port in gate.ports:
+        if pin != "F" and port.net is not None and port.net.driver.cell is not None:
+            registers.append(port.net.driver.cell)
+    falling = [cell for cell in registers if cell.type == "TRELLIS_FF" and cell.params["CLKMUX"] == "INV"]
+    rising = [cell for cell in registers if cell.type == "TRELLIS_FF" and cell.params["CLKMUX"] != "INV"]
+    if len(falling) != 1 or len(rising) != 2 or len(registers) != 3:
+        raise RuntimeError("floorplan: the STOP gate of %s has %d falling and %d rising flip-flops of %d inputs"
+                           % (name, len(falling), len(rising), len(registers)))
+    sync.setAttr("BEL", sync_bel)
+    gate.setAttr("BEL", tile + "/SLICEA.K0")
+    rising[0].setAttr("BEL", tile + "/SLICEB.FF0")
+    rising[1].setAttr("BEL", tile + "/SLICEB.FF1")
+    falling[0].setAttr("BEL", falling_tile + "/SLICEA.FF0")
+    stops += 1
+
+print("floorplan: %d multipliers on their DSP blocks, %d block RAMs on their sites, %d of them spy memories, "
+      "%d stop gates beside their ECLKSYNCB" % (multipliers, memories, spies, stops))
