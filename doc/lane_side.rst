@@ -818,7 +818,11 @@ that did not finish, that printed fewer than three clock figures or that
 missed a clock. nextpnr runs with ``--placer static`` and without
 ``--timing-allow-fail``.
 
-.. list-table:: Out-of-context runs, ``--placer static``, with the receive pipeline
+The script synthesizes as the whole-design flow does (``flow/synth.tcl``):
+every ``lane_receiver`` is kept as a module of its own and no wide
+multiplexers are used (``-nowidelut``).
+
+.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut``
    :header-rows: 1
 
    * - Clock or path
@@ -828,37 +832,40 @@ missed a clock. nextpnr runs with ``--placer static`` and without
      - Seed 3
    * - ``clk_lane``
      - 160 MHz
-     - 160.2 MHz
-     - 159.4 MHz
-     - 155.8 MHz
+     - 162.8 MHz
+     - 145.3 MHz
+     - 165.1 MHz
    * - ``clk_proc``
      - 133 MHz
-     - 175.9 MHz
-     - 151.3 MHz
-     - 171.3 MHz
+     - 152.5 MHz
+     - 168.8 MHz
+     - 171.2 MHz
    * - ``clk_lane`` to ``clk_proc``, longest routed path
      - 10 ns
-     - 3.0 ns
-     - 2.8 ns
-     - 3.0 ns
+     - 3.7 ns
+     - 3.4 ns
+     - 3.6 ns
    * - ``clk_proc`` to ``clk_lane``, longest routed path
      - 33 ns
-     - 4.2 ns
-     - 4.6 ns
      - 4.5 ns
+     - 4.9 ns
+     - 4.8 ns
 
-Seeds 2 and 3 miss the 160 MHz target by 0.6 and 4.2 MHz. Every seed is
-limited by the same path inside one receiver, from the CRC register through
-``crc_zero`` and the lock decode into the enable of ``frame_count`` (6.42 ns
-on seed 3, 2.08 ns of logic in seven LUT4, ``PFUMX`` and ``L6MUX21`` levels
-and 4.34 ns of routing). The path does not pass the receive pipeline. Its depth
-comes from the wide-multiplexer mapping, which this run uses and the
-whole-design synthesis does not (``-nowidelut``). A first run without the
-``keep`` attribute, in which the wrapper's input shift register absorbed 172 of
-the 256 pipeline stages, reached 173.0 and 171.9 MHz on seeds 1 and 2. Seed 3
-synthesized with ``-nowidelut`` reached 158.2 MHz, limited by the event timer's
-``phase`` into the launch parity copies (1.08 ns of logic, 5.24 ns of
-routing).
+Seeds 1 and 3 are limited inside one receiver, from the CRC register through ``crc_zero``
+and the lock decode into the enable of ``frame_count`` (6.14 and 6.06 ns, six
+LUT levels, 1.50 ns of logic). Seed 2 misses the target by 14.7 MHz on the
+output framing: ``shift_step`` reaches the CRC step logic and the set/reset of
+``tx_crc`` over two hops of about 2 ns each (6.88 ns, 1.44 ns of logic),
+because the placer spread the framing over 26 rows. The wrapper gives the
+framing no pins to hold it together, where the card has its four transmit
+lanes.
+
+An earlier run of the same RTL synthesized flat with wide multiplexers
+reached 160.2, 159.4 and 155.8 MHz, limited by the same receiver path in
+seven ``LUT4``, ``PFUMX`` and ``L6MUX21`` levels. A first run without the
+``keep`` attribute on the pipeline stages, in which the wrapper's input shift
+register absorbed 172 of the 256 stages, reached 173.0 and 171.9 MHz on seeds
+1 and 2.
 
 Before the receive pipeline the unit reached 160.8, 170.1 and 175.1 MHz,
 limited by the lowest lane encoder of the right side report (``trigger_q`` to

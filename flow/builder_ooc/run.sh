@@ -14,7 +14,7 @@ for tool in yosys nextpnr-ecp5 python3; do
 done
 [ -f "$RTL/engine_schedule_pkg.sv" ] || { echo "builder_ooc: rtl/engine_schedule_pkg.sv is missing"; exit 1; }
 
-# Synthesize the whole builder
+# Synthesize the whole builder as flow/synth.tcl does, window copies kept apart
 SOURCES="$RTL/trigger_pkg.sv $RTL/engine_schedule_pkg.sv $RTL/builder/builder_pkg.sv $RTL/builder/builder_sync.sv
   $RTL/builder/input_tables.sv $RTL/builder/seed_finder.sv $RTL/builder/tower_writer.sv $RTL/builder/window_copy.sv
   $RTL/builder/calibration_multiplier.sv $RTL/builder/jet_calibration.sv $RTL/builder/jet_ranking.sv
@@ -22,8 +22,9 @@ SOURCES="$RTL/trigger_pkg.sv $RTL/engine_schedule_pkg.sv $RTL/builder/builder_pk
 CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
 echo "builder_ooc: synthesizing event_builder"
 rm -f "$BUILD/event_builder.json"
-yosys -q -l "$BUILD/synth.log" -p "read_slang -v $CELLS $(echo $SOURCES) --top event_builder; \
-  synth_ecp5 -top event_builder -json $BUILD/event_builder.json; tee -q -o $BUILD/synth_stat.txt stat"
+yosys -q -l "$BUILD/synth.log" -p "read_slang --best-effort-hierarchy -v $CELLS $(echo $SOURCES) --top event_builder; \
+  hierarchy -check -top event_builder; select -assert-min 1 window_copy\$*; setattr -mod -set keep_hierarchy 1 window_copy\$*; \
+  synth_ecp5 -nowidelut -top event_builder -json $BUILD/event_builder.json; tee -q -o $BUILD/synth_stat.txt stat"
 
 # Check that every output leaves from a register
 status=0

@@ -8,13 +8,17 @@ SEEDS=${*:-1 2 3}
 mkdir -p "$OUT"
 cd "$ROOT"
 
+# Synthesize as flow/synth.tcl does: receivers kept apart, no wide multiplexers
 echo "lane_ooc: synthesis into $OUT"
 yosys -q -l "$OUT/yosys.log" -p "
-read_slang rtl/trigger_pkg.sv rtl/lane/lane_pkg.sv rtl/lane/lane_sync_bits.sv rtl/lane/lane_setting.sv rtl/lane/lane_scan_join.sv rtl/lane/lane_receiver.sv \
+read_slang --best-effort-hierarchy rtl/trigger_pkg.sv rtl/lane/lane_pkg.sv rtl/lane/lane_sync_bits.sv rtl/lane/lane_setting.sv rtl/lane/lane_scan_join.sv rtl/lane/lane_receiver.sv \
   rtl/lane/lane_crc_counters.sv rtl/lane/lane_report_stage.sv rtl/lane/lane_event_timer.sv \
   rtl/lane/lane_proc_timing.sv rtl/lane/lane_output.sv rtl/lane/lane_delay_control.sv rtl/lane/lane_side.sv \
   flow/lane_ooc/lane_ooc_top.sv --top lane_ooc_top
-synth_ecp5 -top lane_ooc_top -json $OUT/lane_ooc.json
+hierarchy -check -top lane_ooc_top
+select -assert-min 1 lane_receiver\$*
+setattr -mod -set keep_hierarchy 1 lane_receiver\$*
+synth_ecp5 -nowidelut -top lane_ooc_top -json $OUT/lane_ooc.json
 tee -o $OUT/synth_stat.txt stat"
 
 # Run the seeds side by side, one core each

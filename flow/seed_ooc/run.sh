@@ -17,7 +17,7 @@ done
 # Synthesize
 echo "synthesizing seed_finder"
 yosys -q -l "$BUILD/synth.log" -p "read_slang $RTL/trigger_pkg.sv $RTL/builder/builder_pkg.sv \
-  $RTL/builder/seed_finder.sv --top seed_finder; synth_ecp5 -top seed_finder -json $BUILD/seed_finder.json; \
+  $RTL/builder/seed_finder.sv --top seed_finder; synth_ecp5 -nowidelut -top seed_finder -json $BUILD/seed_finder.json; \
   tee -q -o $BUILD/synth_stat.txt stat"
 
 # Place and route each seed on one core, two runs at a time

@@ -110,6 +110,35 @@ All three meet 133 MHz, seed 3 by 0.3 MHz. The merged cycle (1.50 ns of
 logic, 5.4 to 6.0 ns of routing to the block RAM) now limits the unit, where
 the multiplier path limited the whole design in runs 009 and 010.
 
+## Synthesized as in the whole-design flow
+
+`flow/builder_ooc/run.sh` now synthesizes as `flow/synth.tcl` does, with every
+`window_copy` kept as a module of its own and without wide multiplexers
+(`-nowidelut`). The RTL is that of commit 62668c5 (the column-0 flag for the
+engines):
+
+| Seed | `clk_proc` | `clk_eth` | Hold violations | Limiting path | Logic | Routing |
+|---|---|---|---|---|---|---|
+| 1 | 116.00 MHz | 181.29 MHz | 0 | `calibration.issue_window` to the gain RAM address | 1.69 ns | 6.93 ns |
+| 2 | 127.21 MHz | 182.48 MHz | 0 | `calibration.issue_window` to the gain RAM address | 1.69 ns | 6.17 ns |
+| 3 | 126.86 MHz | 154.54 MHz | 0 | `calibration.issue_window` to the gain RAM address | 1.69 ns | 6.19 ns |
+
+```
+seed 1: 116.00 MHz on clk_proc is below 133 MHz
+seed 2: 127.21 MHz on clk_proc is below 133 MHz
+seed 3: 126.86 MHz on clk_proc is below 133 MHz
+3 problems over 3 seeds (targets clk_proc 133 MHz, clk_eth 125 MHz, hold, critical nets within 30 tiles)
+```
+
+No seed meets the 133 MHz target. The flat netlist with wide multiplexers had
+reached 145.07, 139.28 and 133.32 MHz on the same path. Without `PFUMX` cells
+the window multiplexer in front of the gain address takes more LUT levels,
+and the gain RAM lies 18 to 23 tiles from the calibration logic. The path
+still fits the card's 10 ns. Registering the gain address a cycle ahead is
+not exact, because the first window's energy reaches the shared register only
+in the cycle the pick starts, so it would need the calibration to start one
+cycle later and the result timing of `doc/event_builder.rst` to move.
+
 ## Not checked
 
 Out of context the clock ports have no driver, so nextpnr sees no clock skew, and the hold check covers the data paths against the register hold times only. The paths between `clk_eth` and `clk_proc` through the table RAMs are not timed. The ports carry no timing, so the paths from the lane side into the copies' registers and from the column registers into the engines were not timed here. The copy boxes follow the plan, but the full build does not constrain the builder yet. Only seed 1 of the handed-over RTL was run with the boxes, and the final RTL was not run without them. The full design was not rebuilt with the new builder.

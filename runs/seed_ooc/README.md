@@ -40,6 +40,20 @@ Before any timing run, every magnitude comparison was rewritten as the borrow of
 | Candidates ordered in their own stage | 1605 | 331 | 544 | 106.41 MHz | group multiplexers and energy comparisons |
 | Group strip registered (final) | 1465 | 331 | 658 | 146.78 MHz | energy comparisons |
 
+## Synthesized without wide multiplexers
+
+`flow/seed_ooc/run.sh` now synthesizes with `-nowidelut`, as the
+whole-design flow does. On the RTL of commit 62668c5 (LUT4 1160, CCU2C 331,
+658 flip-flops):
+
+| Seed | Fmax | Logic | Routing | Critical path |
+|---|---|---|---|---|
+| 1 | 141.30 MHz | 2.52 ns | 4.56 ns | `low` to `list` |
+| 2 | 141.06 MHz | 2.52 ns | 4.57 ns | `low` to `list` |
+| 3 | 140.11 MHz | 2.52 ns | 4.62 ns | `low` to `list` |
+
+All three meet 133 MHz.
+
 ## Placement
 
 ![Placement of seed 1](placement.png)
