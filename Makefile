@@ -135,6 +135,7 @@ tb-spy-selftest:
 
 spy-tests:
 	$(PYTHON) tests/spy/test_spy.py
+	$(PYTHON) tb/spy/lut_levels.py
 
 # HyperRAM capture unit, its planted faults and the host module
 .PHONY: tb-capture tb-capture-selftest capture-tests io-budgets-tests io-budgets

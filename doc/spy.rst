@@ -105,7 +105,11 @@ its result, because the address passes the side copy and each quarter of
 the lanes crosses to the centre in a register before the last OR. A host read
 is issued in the cycle in which its request is taken and is answered in the
 cycle its data arrives, so a window read is answered nine lane cycles after
-its request toggle has crossed, as fast as without the side copies.
+its request toggle has crossed, as fast as without the side copies. Every
+other request is answered in the lane cycle after it is taken. Its status and
+data come from registers that are loaded in every cycle with the class of the
+held request, the refusal reason of the spy state and the contents of the
+addressed register, so the answer is exactly the one of the take cycle.
 
 Freeze
 ~~~~~~
@@ -595,6 +599,11 @@ and HyperRAM capture together is 3,500 LUTs and 40 EBRs, so about 459 LUTs and
      - 6.3 ns
      - 1.1 ns
 
+The counts in the table were taken before the host path was cut into
+registers (see below). Synthesized as a whole with the same settings, the unit
+takes 2,808 LUT4, 101 CCU2C and 3,955 flip-flops after that change, against
+2,810, 99 and 3,906 before it.
+
 The lane clock misses 160 MHz by 0.07 ns on this seed. Its worst path is the
 DP16KD of lane 13 to its own output register (``hold_b``), 5.05 ns from clock
 to output and 1.27 ns of routing to a register placed six rows away. The
@@ -604,6 +613,55 @@ clock-to-output time of the DP16KD and the reset of the byte packer, and each
 was moved into a register stage of its own. The ports of the unit are not
 placed and the placement is free, so the figure is for the fabric only. On the
 card the lane clock runs at 120 MHz (8.33 ns).
+
+LUT levels of the host path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the card the spy logic is spread over the die, so every LUT level of a
+path also costs a stretch of routing. The host state, ``host_value`` and the
+answer registers are therefore fed through at most three LUT levels from any
+register. The capture state is kept as a ``busy`` flag beside it, the host
+state is one flag per state, ``MEMORY_FULL`` has a flag of its own, and the
+answer is built from registers that hold the request class, the refusal
+reason and the register contents (see Shared controls). No cycle of behaviour
+moves.
+
+``tb/spy/lut_levels.py`` synthesizes ``spy_unit`` with the settings of the
+whole-design flow (spy lanes kept, rare set/reset and enable nets folded into
+the logic, ``-nowidelut``), counts the LUT levels into every pin of each
+register and fails when one of the host registers exceeds three levels.
+
+.. list-table:: LUT levels into the worst pin
+   :header-rows: 1
+
+   * - Register
+     - Before
+     - After
+   * - ``host_value``
+     - 6 (enable, from ``capture.state``)
+     - 1
+   * - ``host_shift``
+     - 6
+     - 3
+   * - ``answer_data``
+     - 5
+     - 3
+   * - ``answer_status``
+     - 6
+     - 3
+   * - ``answer_toggle``
+     - 4
+     - 2
+   * - ``address_a``, ``address_b`` (enable), ``write_a``, ``write_b``
+     - 6
+     - 5
+   * - ``read_lane`` (enable), ``read_valid_pipe``, ``host_reading``
+     - 6
+     - 4
+
+The shared memory controls in the last two rows are still above three
+levels, because their load priority combines the playback, group write,
+capture and host requests. They are not checked by the script.
 
 
 Verification
@@ -617,6 +675,7 @@ Run the unit testbench and the host tool tests from the repository root:
    python3 tb/spy/run_spy_tests.py playback   # one scenario
    python3 tb/spy/plant_bugs.py               # each check against a planted bug
    python3 tests/spy/test_spy.py              # host tool against a fake card
+   python3 tb/spy/lut_levels.py               # LUT levels of the host path
 
 The runner builds ``tb/spy/tb_spy.sv`` with Verilator into ``build/spy/``
 (``--build`` chooses another folder). The testbench drives 32 lanes of frames
@@ -667,7 +726,9 @@ the bit position taken from one bit, a lane's offset taken before its pick
 has settled, no status 3 while the lane domain is in reset, the reset seen one
 cycle late, no drop of waiting records in a processing reset, the request
 toggle reset by the Ethernet reset, data reads allowed while recording, and
-the freeze delay one group too long. Each must make its scenario fail.
+the freeze delay one group too long, the play command left out of the
+refusals and the capture ``busy`` flag never cleared. Each must make its
+scenario fail.
 
 What was run
 ~~~~~~~~~~~~
@@ -676,7 +737,7 @@ What was run
 scenario also writes the half-words it read back into the build folder, and
 the runner decodes them with the host tool, which finds 84 whole frames on
 every lane, each with a good CRC and the event numbers in sequence.
-``python3 tb/spy/plant_bugs.py`` catches all 13 planted bugs, and
+``python3 tb/spy/plant_bugs.py`` catches all 15 planted bugs, and
 ``python3 tests/spy/test_spy.py`` passes its seven tests. The check of the
 pins in a lane reset fails when it expects them from the third cycle. Each host tool test
 was seen to fail with a wrong CRC polynomial, the two halves of a group read
@@ -684,6 +745,12 @@ in the wrong order, or the record words taken as little-endian. The host tool
 check in the runner fails on a dump with one bit flipped and on a missing
 dump. Icarus 13 compiles ``rtl/spy``, but not the testbench, so no four-state
 run has been made.
+
+``python3 tb/spy/lut_levels.py`` passes its eight checks and fails all eight
+on the RTL from before the host path change. The seven scenarios were also
+run with that earlier RTL beside the present one, every output of both
+compared in every cycle, and no output differed. That comparison bench is not
+kept in the repository.
 
 The testbench does not model the lane side itself, so the relation of
 ``release_strobe``, ``measured_offset`` and ``lane_bit_position`` to the

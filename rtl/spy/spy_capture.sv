@@ -74,6 +74,8 @@ module spy_capture #(
   // Find the first half-word of each lane's frame, one small step a cycle
   typedef enum logic [3:0] {IDLE, SETTLE, OFFSET, DIVIDE, PHASE, GROUP, WRAP, ADDRESS, ISSUE, FINISH} issue_state_t;
 
+  // busy is kept as a flag beside the state, set and cleared on the same
+  // transitions, so the host answer logic in spy_unit needs no state decode
   issue_state_t state;
   logic [4:0]   issue_lane;
   logic [5:0]   offset;
@@ -145,10 +147,12 @@ module spy_capture #(
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
       state <= IDLE;
+      busy  <= 1'b0;
     end else case (state)
       IDLE:
         if (start) begin
           state      <= SETTLE;
+          busy       <= 1'b1;
           settle     <= 6'(SETTLE_WORDS);
           issue_lane <= '0;
         end
@@ -222,14 +226,17 @@ module spy_capture #(
         end
 
       FINISH:
-        if (extract_done) state <= IDLE;
+        if (extract_done) begin
+          state <= IDLE;
+          busy  <= 1'b0;
+        end
 
-      default:
+      default: begin
         state <= IDLE;
+        busy  <= 1'b0;
+      end
     endcase
   end
-
-  assign busy = state != IDLE;
 
   // Count half-words issued and not yet taken by the extractor
   // Clear the read and cut state while the event settles

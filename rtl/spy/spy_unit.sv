@@ -118,6 +118,7 @@ module spy_unit #(
   logic        frozen_by_error = 1'b0;
   logic [8:0]  freeze_group    = '0;
   logic [8:0]  groups_recorded = '0;
+  logic        memory_full     = 1'b0;
   logic        freeze_pending;
   logic [12:0] freeze_words;
   logic        freeze_command;
@@ -156,6 +157,14 @@ module spy_unit #(
       if (armed && groups_recorded != 9'(GROUPS)) groups_recorded <= groups_recorded + 1'b1;
     end
   end
+
+  // Flag the full count beside the counter, which the count overrides on the
+  // same edge as a record command
+  always_ff @(posedge clk_lane)
+    if (phase == '0 && armed && groups_recorded != 9'(GROUPS))
+      memory_full <= groups_recorded == 9'(GROUPS - 1);
+    else if (record_command)
+      memory_full <= 1'b0;
 
   // Playback
   logic play_waiting;
@@ -297,11 +306,15 @@ module spy_unit #(
     .record_ready
   );
 
-  // Host access state
-  typedef enum logic [2:0] {IDLE, READ_WAIT, WRITE_SHIFT, WRITE_MEMORY, ANSWER} host_state_t;
-
-  host_state_t host_state;
+  // Host access state, one flag a state
+  logic        host_idle      = 1'b1;
+  logic        host_reading   = 1'b0;
+  logic        host_shifting  = 1'b0;
+  logic        host_writing   = 1'b0;
+  logic        host_written   = 1'b0;
+  logic        host_answering = 1'b0;
   logic        host_read;
+  logic        host_write_start;
   logic        host_write_setup;
   logic        host_shift = 1'b0;
   logic [3:0]  shift_count;
@@ -427,12 +440,16 @@ module spy_unit #(
 
   // Serve window requests in clk_lane
   logic        request_pending;
+  logic        request_taken;
   logic        data_access;
   logic [2:0]  register_index;
   logic [2:0]  command_code;
   logic [31:0] refusal;
+  logic        refused;
+  logic        record_refused;
 
   assign request_pending = request_lane != answer_toggle;
+  assign request_taken   = !rst_lane && host_idle && request_pending;
 
   // Decode the held address a cycle early. It is stable two cycles before its
   // toggle arrives through the synchronizer.
@@ -449,122 +466,153 @@ module spy_unit #(
     else if (capture_busy) refusal = REFUSED_CAPTURE;
   end
 
+  assign refused        = refusal != '0;
+  assign record_refused = play_waiting || playing || capture_busy;
+
   // Issue a data read in the cycle its request is taken and answer it with
   // the data, which makes up for the two register stages of the read path
-  always_comb begin
-    host_read        = !rst_lane && host_state == IDLE && request_pending && data_access
-                       && refusal == '0 && !request_write;
-    host_write_setup = host_state == WRITE_SHIFT && shift_count == 4'd8;
+  assign host_read        = request_taken && data_access && !refused && !request_write;
+  assign host_write_start = request_taken && data_access && !refused && request_write;
+  assign host_write_setup = host_shifting && shift_count == 4'd8;
+
+  // Hold the answer parts every cycle
+  // A request taken in one cycle is answered in the next from these
+  // registers, which then hold the request class and the state of the take
+  // cycle. The answer is therefore the one the take cycle would have given,
+  // without the state decode in front of the answer registers.
+  logic        class_value;
+  logic        class_unknown;
+  logic        class_refusable;
+  logic        class_record;
+  logic [1:0]  refusal_held;
+  logic [1:0]  record_refusal_held;
+  logic [31:0] register_value;
+
+  always_ff @(posedge clk_lane) begin
+    class_value     <= !request_write && register_index inside {3'd0, 3'd2, 3'd3, 3'd4};
+    class_unknown   <= (!data_access && register_index inside {3'd5, 3'd6, 3'd7})
+                       || (register_index == 3'd1 && (!request_write || command_code == 3'd0 || command_code > 3'd4))
+                       || (register_index inside {3'd3, 3'd4} && request_write);
+    class_refusable <= data_access || (register_index == 3'd1 && request_write && command_code == 3'd3);
+    class_record    <= register_index == 3'd1 && request_write && command_code == 3'd2;
+
+    refusal_held        <= refusal[1:0];
+    record_refusal_held <= play_waiting || playing ? REFUSED_PLAYBACK[1:0]
+                           : capture_busy ? REFUSED_CAPTURE[1:0] : 2'd0;
+
+    case (register_index)
+      3'(REG_LANE - 12'h400):
+        register_value <= {27'd0, lane_select};
+      3'(REG_SETTINGS - 12'h400):
+        register_value <= {17'd0, freeze_delay, 6'd0, play_loop, freeze_on_error};
+      3'(REG_STATUS - 12'h400):
+        register_value <= {7'd0, freeze_group, passes, capture_busy, playing, play_waiting, memory_full,
+                           frozen_by_error, !recording, freeze_pending, recording};
+      3'(REG_CAPTURE - 12'h400):
+        register_value <= {skipped_count, records_count};
+      default:
+        register_value <= '0;
+    endcase
   end
 
+  logic       reply_refused;
+  logic [1:0] reply_reason;
+
+  assign reply_refused = (class_refusable && refusal_held != '0) || (class_record && record_refusal_held != '0);
+  assign reply_reason  = class_refusable ? refusal_held : class_record ? record_refusal_held : 2'd0;
+
+  // Step the host state
+  always_ff @(posedge clk_lane)
+    if (rst_lane) begin
+      host_idle      <= 1'b1;
+      host_reading   <= 1'b0;
+      host_shifting  <= 1'b0;
+      host_writing   <= 1'b0;
+      host_written   <= 1'b0;
+      host_answering <= 1'b0;
+      host_shift     <= 1'b0;
+    end else begin
+      host_idle      <= (host_idle && !request_pending) || host_answering || host_written
+                        || (host_reading && read_valid);
+      host_reading   <= host_read || (host_reading && !read_valid);
+      host_shifting  <= host_write_start || (host_shifting && shift_count != 4'd8);
+      host_writing   <= host_write_setup;
+      host_written   <= host_writing;
+      host_answering <= request_taken && !(data_access && !refused);
+      if (host_write_start) host_shift <= 1'b1;
+      else if (host_write_setup) host_shift <= 1'b0;
+    end
+
+  // Load the half-word in every idle cycle. The held data may still change
+  // before a take, but the lanes use the nibble only while host_shift is set,
+  // and by then the value of the take cycle is loaded.
+  always_ff @(posedge clk_lane)
+    if (host_idle) begin
+      host_value  <= {request_data[17:0], request_data[17:0]};
+      shift_count <= '0;
+    end else if (host_shifting) begin
+      host_value  <= {host_value[31:0], 4'd0};
+      shift_count <= shift_count + 1'b1;
+    end
+
+  // Apply register writes and commands
   always_ff @(posedge clk_lane) begin
     freeze_command <= 1'b0;
     record_command <= 1'b0;
     play_command   <= 1'b0;
     stop_command   <= 1'b0;
 
-    if (rst_lane) begin
-      // drop a request met in reset, so it never runs later
-      host_state <= IDLE;
-      host_shift <= 1'b0;
-      if (request_pending) begin
-        answer_toggle <= request_lane;
-        answer_status <= STATUS_RESET;
-        answer_data   <= '0;
-      end
-    end else case (host_state)
-      IDLE:
-        if (request_pending) begin
-          answer_status <= STATUS_DONE;
-          answer_data   <= '0;
-          host_state    <= ANSWER;
-          if (data_access) begin
-            if (refusal != '0) begin
-              answer_status <= STATUS_REFUSED;
-              answer_data   <= refusal;
-            end else if (request_write) begin
-              host_value  <= {request_data[17:0], request_data[17:0]};
-              shift_count <= '0;
-              host_shift  <= 1'b1;
-              host_state  <= WRITE_SHIFT;
-            end else
-              host_state <= READ_WAIT;
-          end else case (register_index)
-            3'(REG_LANE - 12'h400):
-              if (request_write) lane_select <= request_data[4:0];
-              else answer_data <= {27'd0, lane_select};
+    if (request_taken && request_write)
+      case (register_index)
+        3'(REG_LANE - 12'h400):
+          lane_select <= request_data[4:0];
 
-            3'(REG_COMMAND - 12'h400):
-              if (!request_write) answer_status <= STATUS_UNKNOWN;
-              else case (command_code)
-                3'd1: freeze_command <= 1'b1;
-                3'd2:
-                  if (play_waiting || playing) begin
-                    answer_status <= STATUS_REFUSED;
-                    answer_data   <= REFUSED_PLAYBACK;
-                  end else if (capture_busy) begin
-                    answer_status <= STATUS_REFUSED;
-                    answer_data   <= REFUSED_CAPTURE;
-                  end else record_command <= 1'b1;
-                3'd3:
-                  if (refusal != '0) begin
-                    answer_status <= STATUS_REFUSED;
-                    answer_data   <= refusal;
-                  end else play_command <= 1'b1;
-                3'd4: stop_command <= 1'b1;
-                default: answer_status <= STATUS_UNKNOWN;
-              endcase
-
-            3'(REG_SETTINGS - 12'h400):
-              if (request_write) begin
-                freeze_on_error <= request_data[0];
-                play_loop       <= request_data[1];
-                freeze_delay    <= request_data[14:8];
-              end else
-                answer_data <= {17'd0, freeze_delay, 6'd0, play_loop, freeze_on_error};
-
-            3'(REG_STATUS - 12'h400):
-              if (request_write) answer_status <= STATUS_UNKNOWN;
-              else answer_data <= {7'd0, freeze_group, passes, capture_busy, playing, play_waiting,
-                                   groups_recorded == 9'(GROUPS), frozen_by_error, !recording,
-                                   freeze_pending, recording};
-
-            3'(REG_CAPTURE - 12'h400):
-              if (request_write) answer_status <= STATUS_UNKNOWN;
-              else answer_data <= {skipped_count, records_count};
-
-            default:
-              answer_status <= STATUS_UNKNOWN;
+        3'(REG_COMMAND - 12'h400):
+          case (command_code)
+            3'd1: freeze_command <= 1'b1;
+            3'd2: record_command <= !record_refused;
+            3'd3: play_command   <= !refused;
+            3'd4: stop_command   <= 1'b1;
+            default: ;
           endcase
+
+        3'(REG_SETTINGS - 12'h400): begin
+          freeze_on_error <= request_data[0];
+          play_loop       <= request_data[1];
+          freeze_delay    <= request_data[14:8];
         end
 
-      READ_WAIT:
-        if (read_valid) begin
-          answer_data   <= {14'd0, read_result};
-          answer_toggle <= request_lane;
-          host_state    <= IDLE;
-        end
-
-      WRITE_SHIFT: begin
-        host_value  <= {host_value[31:0], 4'd0};
-        shift_count <= shift_count + 1'b1;
-        if (shift_count == 4'd8) begin
-          host_shift <= 1'b0;
-          host_state <= WRITE_MEMORY;
-        end
-      end
-
-      WRITE_MEMORY:
-        host_state <= ANSWER;
-
-      ANSWER: begin
-        answer_toggle <= request_lane;
-        host_state    <= IDLE;
-      end
-
-      default:
-        host_state <= IDLE;
-    endcase
+        default: ;
+      endcase
   end
+
+  // Answer
+  // The data is an OR of gated sources rather than a multiplexer with zero
+  // cases, so synthesis puts no reset logic in front of the answer registers.
+  logic answer_load;
+  logic answer_value;
+  logic answer_read;
+  logic answer_reason;
+
+  assign answer_load   = (rst_lane && request_pending) || host_answering || host_written
+                         || (host_reading && read_valid);
+  assign answer_value  = !rst_lane && host_answering && class_value;
+  assign answer_reason = !rst_lane && host_answering;
+  assign answer_read   = !rst_lane && host_reading;
+
+  always_ff @(posedge clk_lane)
+    if (answer_load) begin
+      answer_toggle <= request_lane;
+      if (rst_lane)
+        answer_status <= STATUS_RESET;
+      else if (host_answering && class_unknown)
+        answer_status <= STATUS_UNKNOWN;
+      else if (host_answering && reply_refused)
+        answer_status <= STATUS_REFUSED;
+      else
+        answer_status <= STATUS_DONE;
+      answer_data <= ({32{answer_value}} & register_value) | ({32{answer_read}} & {14'd0, read_result})
+                     | {30'd0, {2{answer_reason}} & reply_reason};
+    end
 
 endmodule

@@ -51,6 +51,12 @@ BUGS = (
     ("refusals", "spy_unit.sv",
      "freeze_words   <= {freeze_delay, 6'd0} - {3'd0, freeze_delay, 3'd0} - {5'd0, freeze_delay, 1'b0};",
      "freeze_words   <= {freeze_delay, 6'd0} - {3'd0, freeze_delay, 3'd0} - {5'd0, freeze_delay, 1'b0} + 13'd9;"),
+    ("refusals", "spy_unit.sv",
+     "class_refusable <= data_access || (register_index == 3'd1 && request_write && command_code == 3'd3);",
+     "class_refusable <= data_access;"),
+    ("capture", "spy_capture.sv",
+     "        if (extract_done) begin\n          state <= IDLE;\n          busy  <= 1'b0;",
+     "        if (extract_done) begin\n          state <= IDLE;\n          busy  <= 1'b1;"),
 )
 
 # The late reset copy only bites once the idle branch uses it
