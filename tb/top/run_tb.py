@@ -403,6 +403,10 @@ def run_once(simulator, run, log_folder, extra, timeout):
         return "FAIL", "no result line (exit status %d)" % status, fields, seconds
     if status != 0:
         return "FAIL", "exit status %d" % status, fields, seconds
+    # Fail on any $error of the design's own checks, which only print here
+    reported = re.search(r"^.*%Error.*$", text, re.M)
+    if reported:
+        return "FAIL", reported.group(0).strip(), fields, seconds
     phase = re.search(r"\+tb_proc_phase_ps=(\d+)", " ".join(run.plusargs))
     if phase and not re.search(r"^tb_hooks: clk_proc rises \d+ ps .* offset of %s ps$" % phase.group(1), text, re.M):
         return "FAIL", "the processing clock phase offset was not applied", fields, seconds
