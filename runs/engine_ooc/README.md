@@ -182,3 +182,15 @@ seed     clk_proc MHz    clk_eth MHz   hold  result
 ```
 
 The unit keeps its target of 133 MHz on all three seeds.
+
+With the column-0 flag copied into plain registers in each engine (commit
+62668c5), seeds 1 and 2 of the strip were run again:
+
+```
+seed 1: Max frequency for clock 'clk_proc': 157.06 MHz (PASS at 133.01 MHz), clk_eth 277.32 MHz
+seed 2: Max frequency for clock 'clk_proc': 149.90 MHz (PASS at 133.01 MHz), clk_eth 241.84 MHz
+```
+
+Neither seed reports a hold violation. Seed 1 is limited by a multiplier's
+product into its pair sum (6.37 ns), seed 2 by `slot` into the enable of
+`event_valid` (6.67 ns). Seed 3 was not run.
