@@ -75,6 +75,13 @@ logic near its side.
      - The falling copy samples the rising copy half a ``clk_check`` cycle
        later, and the heap placer put these single flip-flops up to 4.5 ns
        apart (run 010, seed 4)
+   * - Each side's divided-clock toggle and its rising and falling
+       ``clk_check`` samplers
+     - Tiles ``X4``, ``X5`` and ``X6`` of row 47 (left) or 45 (right), one
+       flip-flop in each
+     - The samplers take the toggle within a 1.8 ns bound, which the placer
+       missed by 0.05 ns (run 012, seed 3). Placed after run 012, not yet
+       routed
 
 The first DSP block of each row (columns 4 to 12) is left to the lane logic.
 Row 46 on the right holds the constants and sigmoid RAMs of engines 1 and 3
@@ -138,7 +145,10 @@ flip-flops are used, and the static placer's strict legalizer did not
 finish on any seed within 30 to 90 minutes (runs 007, 008 and 009), also
 after the rare flip-flop controls were folded into the logic. The heap
 placer spreads the flip-flops by control set and legalizes in every
-iteration, and it placed every seed of runs 009 and 010 in 40 to 55
+iteration, and it placed every seed of runs 009 to 011 in 34 to 67
+minutes. On the netlist of run 012 it took 38 minutes on seed 3 and 66 to
+86 minutes on seeds 4, 6 and 7, while seeds 1, 2, 5 and 8 spent up to 950 s
+on single iterations of the analytic loop and were stopped after 88 to 137
 minutes. Its search for a single cell must be unbounded
 (``--placer-heap-cell-placement-timeout 0``), because a flip-flop whose
 clock and set/reset form a class of its own needs a tile without other

@@ -164,5 +164,44 @@ for name, (sync_bel, tile, falling_tile) in STOP_SITES.items():
     falling[0].setAttr("BEL", falling_tile + "/SLICEA.FF0")
     stops += 1
 
+# Put each side's toggle and its two check-clock samplers in a row of tiles
+# The samplers take the divided clock's toggle with a 1.8 ns bound, and the
+# placer put the right falling sampler 0.05 ns beyond it (run 012, seed 3).
+# Each flip-flop has a clock of its own, so each takes a tile of its own.
+SAMPLER_TILES = {"$glbnet$clk_lane": 47, "$glbnet$clk_lane_right": 45}
+
+
+def driver_of(cell):
+    for pin, port in cell.ports:
+        if pin == "M" and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver.cell
+    return None
+
+
+samplers = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or cell.params["CLKMUX"] != "INV":
+        continue
+    if "clk_check" not in cell.ports["CLK"].net.name:
+        continue
+    toggle = driver_of(cell)
+    if toggle is None or toggle.type != "TRELLIS_FF" or toggle.ports["CLK"].net.name not in SAMPLER_TILES:
+        continue
+    rising = []
+    for sink in toggle.ports["Q"].net.users:
+        user = sink.cell
+        if (user.type == "TRELLIS_FF" and sink.port == "M" and user.params["CLKMUX"] != "INV"
+                and "clk_check" in user.ports["CLK"].net.name):
+            rising.append(user)
+    if len(rising) != 1:
+        raise RuntimeError("floorplan: toggle %s feeds %d rising check-clock samplers" % (toggle.name, len(rising)))
+    row = SAMPLER_TILES[toggle.ports["CLK"].net.name]
+    toggle.setAttr("BEL", "X4/Y%d/SLICEA.FF0" % row)
+    rising[0].setAttr("BEL", "X5/Y%d/SLICEA.FF0" % row)
+    cell.setAttr("BEL", "X6/Y%d/SLICEA.FF0" % row)
+    samplers += 1
+if samplers != 2:
+    raise RuntimeError("floorplan: found %d of the 2 divided-clock toggles with their samplers" % samplers)
+
 print("floorplan: %d multipliers on their DSP blocks, %d block RAMs on their sites, %d of them spy memories, "
-      "%d stop gates beside their ECLKSYNCB" % (multipliers, memories, spies, stops))
+      "%d stop gates beside their ECLKSYNCB, %d toggle samplers" % (multipliers, memories, spies, stops, samplers))
