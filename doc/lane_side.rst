@@ -832,36 +832,40 @@ multiplexers are used (``-nowidelut``).
      - Seed 3
    * - ``clk_lane``
      - 160 MHz
-     - 162.8 MHz
-     - 145.3 MHz
-     - 165.1 MHz
+     - 166.7 MHz
+     - 168.2 MHz
+     - 158.2 MHz
    * - ``clk_proc``
      - 133 MHz
-     - 152.5 MHz
-     - 168.8 MHz
-     - 171.2 MHz
+     - 172.6 MHz
+     - 157.7 MHz
+     - 157.5 MHz
    * - ``clk_lane`` to ``clk_proc``, longest routed path
      - 10 ns
+     - 3.5 ns
      - 3.7 ns
-     - 3.4 ns
-     - 3.6 ns
+     - 3.5 ns
    * - ``clk_proc`` to ``clk_lane``, longest routed path
      - 33 ns
-     - 4.5 ns
-     - 4.9 ns
-     - 4.8 ns
+     - 4.6 ns
+     - 4.7 ns
+     - 4.4 ns
 
-Seeds 1 and 3 are limited inside one receiver, from the CRC register through ``crc_zero``
-and the lock decode into the enable of ``frame_count`` (6.14 and 6.06 ns, six
-LUT levels, 1.50 ns of logic). Seed 2 misses the target by 14.7 MHz on the
-output framing: ``shift_step`` reaches the CRC step logic and the set/reset of
-``tx_crc`` over two hops of about 2 ns each (6.88 ns, 1.44 ns of logic),
-because the placer spread the framing over 26 rows. The wrapper gives the
-framing no pins to hold it together, where the card has its four transmit
-lanes.
+Each receiver registers its CRC-zero flag from the CRC's next value, so the
+flag equals ``crc == 0`` in every cycle (a simulation check compares them)
+and the lock and error decodes start at a register. Seed 3 misses the target
+by 1.8 MHz on a receiver's offset compare, from the settled offset setting
+through ``offset_match`` into ``change_seen`` (6.32 ns, 1.50 ns of logic).
 
-An earlier run of the same RTL synthesized flat with wide multiplexers
-reached 160.2, 159.4 and 155.8 MHz, limited by the same receiver path in
+Before the CRC-zero register the same synthesis reached 162.8, 145.3 and
+165.1 MHz. Seeds 1 and 3 were limited by the receiver's CRC register through
+``crc_zero`` and the lock decode into ``frame_count`` (6.14 and 6.06 ns, six
+LUT levels), seed 2 by the output framing, where ``shift_step`` reached the
+CRC step logic and the set/reset of ``tx_crc`` over two hops of about 2 ns
+each, because the placer spread the framing over 26 rows.
+
+A run synthesized flat with wide multiplexers, also before the CRC-zero
+register, reached 160.2, 159.4 and 155.8 MHz, limited by the receiver path in
 seven ``LUT4``, ``PFUMX`` and ``L6MUX21`` levels. A first run without the
 ``keep`` attribute on the pipeline stages, in which the wrapper's input shift
 register absorbed 172 of the 256 stages, reached 173.0 and 171.9 MHz on seeds

@@ -55,7 +55,7 @@ module lane_receiver
   logic [5:0]  word_index;
   logic [6:0]  history;
   logic [15:0] tower_shift;
-  logic [15:0] crc;
+  logic [15:0] crc = CRC_INIT;
   logic        sync_seen;
   logic        event_match;
   logic        event_checked;
@@ -106,10 +106,9 @@ module lane_receiver
   logic crc_run;
   logic slot_write;
   logic slot_next;
-  logic crc_zero;
+  logic crc_zero = 1'b0;
 
   assign tracking    = state != HUNT;
-  assign crc_zero    = crc == '0;
 
   always_comb begin
     slot_next = 1'b0;
@@ -178,9 +177,18 @@ module lane_receiver
   end
 
   // Run the CRC over words 2 to 53
+  // The zero flag is registered from the CRC's next value, so it equals
+  // crc == 0 in every cycle and the lock and error decodes start at a register.
+  logic [15:0] crc_next;
+
+  always_comb
+    if (state == HUNT || sync_word) crc_next = CRC_INIT;
+    else if (crc_run) crc_next = crc_word(crc, word);
+    else crc_next = crc;
+
   always_ff @(posedge clk_lane) begin
-    if (state == HUNT || sync_word) crc <= CRC_INIT;
-    else if (crc_run) crc <= crc_word(crc, word);
+    crc         <= crc_next;
+    crc_zero    <= crc_next == '0;
     tower_shift <= {tower_shift[11:0], word};
   end
 
@@ -257,6 +265,13 @@ module lane_receiver
   // Flag CRC errors
   assign crc_error = frame_end && locked && !crc_zero;
   assign frame_bit = bit_position;
+
+`ifndef SYNTHESIS
+  // Check the zero flag against the CRC
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && crc_zero !== (crc == '0))
+      $error("lane_receiver: crc_zero %b with crc %h", crc_zero, crc);
+`endif
 
   // Measure the offset from registers a word after the frame end, as the
   // timer's capture and compare strobes are also a word late

@@ -18,6 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 TB = os.path.join(ROOT, "tb", "top")
 CASES = os.path.join(ROOT, "tests", "cases")
 BUILD = os.environ.get("TB_TOP_BUILD", os.path.join(ROOT, "build", "tb_top"))
+MODEL_FILES = {name for folder, _, names in os.walk(os.path.join(ROOT, "sim")) for name in names}
 TB_SOURCES = ["tb_top_pkg.sv", "frame_checker.sv", "tb_hooks.sv", "rgmii_host.sv", "tb_top.sv"]
 DEVICE_MODELS = ["sim/hyperram/hyperram_model.sv", "sim/flash/spi_flash_model.sv"]
 
@@ -403,10 +404,13 @@ def run_once(simulator, run, log_folder, extra, timeout):
         return "FAIL", "no result line (exit status %d)" % status, fields, seconds
     if status != 0:
         return "FAIL", "exit status %d" % status, fields, seconds
-    # Fail on any $error of the design's own checks, which only print here
-    reported = re.search(r"^.*%Error.*$", text, re.M)
-    if reported:
-        return "FAIL", reported.group(0).strip(), fields, seconds
+    # Fail on any $error of the design's own checks, which only print here.
+    # The device models' errors are counted against their allowance by the
+    # testbench itself, so their lines are left out.
+    for reported in re.finditer(r"^.*%Error.*$", text, re.M):
+        source = re.search(r"%Error: ([\w.]+):\d+", reported.group(0))
+        if not source or source.group(1) not in MODEL_FILES:
+            return "FAIL", reported.group(0).strip(), fields, seconds
     phase = re.search(r"\+tb_proc_phase_ps=(\d+)", " ".join(run.plusargs))
     if phase and not re.search(r"^tb_hooks: clk_proc rises \d+ ps .* offset of %s ps$" % phase.group(1), text, re.M):
         return "FAIL", "the processing clock phase offset was not applied", fields, seconds
