@@ -36,7 +36,7 @@ package `rumur`), outside CI.
 
 | Target | What it does | Time |
 |---|---|---|
-| `make test` | CI suite, listed above | 37 min |
+| `make test` | CI suite, listed above | 32 min |
 | `make model` | Murphi models of the control protocol and the bank swap | 161 s |
 | `make tb-top-full` | top-level testbench on every case, processing-clock phase, reset, clock-loss, host and unit run | 4 min on 3 cores |
 | `make coverage-full` | line coverage of the RTL under the top-level testbench | 15 min |
@@ -51,12 +51,14 @@ skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 ## Status
 
 The simulation figures below come from commit 474a11f and later: every run of
-the full top-level set passes there, and the CI set passes again at 59c8829
-with the later lane-side fixes. The whole-design place-and-route figures come
-from run 010 (`runs/full_010/`), the netlist of commit c780ca9 placed with
-the heap placer on four seeds; the calibration multiplier of commit 21f2ef5
-came after it and has not been placed and routed. The netlist smoke test
-passed on the same netlist.
+the full top-level set passes there, and the CI set passes again at the
+commit of this text with the later fixes. The whole-design place-and-route
+figures come from run 012 (`runs/full_012/`), the netlist of commit 79b34ef
+placed with the heap placer on eight seeds, and from run 011
+(`runs/full_011/`, commit 8932842). The changes after commit 79b34ef (the
+spy's host registers, the receivers' CRC-zero register and the toggle
+samplers placed by hand) have not been placed and routed. The netlist smoke test passed on the
+netlist of commit 79b34ef.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -69,14 +71,14 @@ passed on the same netlist.
 | Weight load over the RGMII pins and a swap during a run | Met: every event scored with one bank, the change on an event boundary | runs `bank_load`, `bank_swap` |
 | Spy, playback, HyperRAM capture, flash update and reload | Built, tested alone and through the pins | `doc/spy.rst`, `doc/capture.rst`, `doc/flash.rst`, `make tb-top-full` |
 | Every clock domain's reset alone with a first-cycle access | Met for lane, processing, Ethernet, RGMII receive, capture and flash | `doc/testbench.rst` |
-| Four-state run of the top level | Met: no unknown value on the ports or 26 control signals after reset (commit b65f5c2) | `make fourstate` |
+| Four-state run of the top level | Not met since commit d4c2a79: `phase_locked` and the signals after it are unknown from 30 ns after the resets release; passed at commits b65f5c2 to 7a4d75a | `make fourstate` |
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
-| Netlist smoke test | Passed on the netlist of commit c780ca9 (run 010): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
+| Netlist smoke test | Passed on the netlist of commit 79b34ef (run 012): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
 | Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
-| Lane side alone at 160 MHz | Met: 160.8, 170.1, 175.1 MHz (commit d4c2a79) | `doc/lane_side.rst` |
+| Lane side alone at 160 MHz | Not met on one of three seeds: 162.8, 145.3, 165.1 MHz, synthesized as the card is (commit e54899b) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
-| Event builder alone at 133 MHz | Met: 145.1, 139.3, 133.3 MHz (commit 21f2ef5, seed 3 by 0.3 MHz) | `runs/builder_ooc/` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 010 (commit c780ca9), seed 1: `clk_lane` 110.6, `clk_proc` 96.6, `clk_eth` 106.1 MHz, `clk_check`, `clk_hram` and `eth_rxc` met, no hold violation; seeds 3 and 4: 107.3/93.1/111.8 and 109.0/92.1/108.0 MHz; seed 2: stopped by the 3-hour limit of the flow in routing | `runs/full_004/` to `runs/full_010/` |
+| Event builder alone at 133 MHz | Not met: 116.0, 127.2, 126.9 MHz, synthesized as the card is (commit e54899b); 145.1, 139.3, 133.3 MHz flat with wide multiplexers (commit 21f2ef5) | `runs/builder_ooc/` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 012 (commit 79b34ef): seed 3 meets `clk_proc` (111.1 MHz), `clk_check`, `clk_hram` and `eth_rxc` with no hold violation, and misses `clk_lane` by 1.2 MHz (118.8) and `clk_eth` (113.5) and one sampler crossing by 0.05 ns. Seeds 1, 2, 5 and 8 did not leave the analytic placer and were stopped, seeds 4, 6 and 7 were stopped by the 3-hour limit while routing | `runs/full_004/` to `runs/full_012/` |
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |
 
@@ -107,23 +109,30 @@ in "Resources against the customer's estimates" of `doc/specification.rst`.
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Timing is not closed on the device.** With every unit in, the
-   committed seed of run 010 (commit c780ca9, heap placer, no
-   `--timing-allow-fail`) reaches 110.6 MHz on `clk_lane` (target 120),
-   96.6 MHz on `clk_proc` (100) and 106.1 MHz on `clk_eth` (125), and meets
-   `clk_check`, `clk_hram` and `eth_rxc`, with no hold violation reported.
-   Seeds 3 and 4 miss the same three clocks, seed 4 `clk_check` too, and
-   seed 3 one crossing (`clk_eth` to `clk_proc`, 8.54 ns against 8.0).
-   The worst paths are the receivers in the middle columns fed from the I/O
-   registers at the edges, the engines' phase counts restarted from the
-   builder's column register, the bank CRC register and the flash request
-   registers spread over the die, and the calibration multiplier (fixed in
-   commit 21f2ef5, not yet routed); each has one or two LUT levels and 7 to
-   9 ns of routing (`runs/full_010/`). The heap placer leaves the lane logic
-   and the event builder in the middle columns, because the floorplan fixes
-   only the multipliers and block RAMs; boxes stalled the static placer
-   (`doc/floorplan.rst`) and have not been tried with the heap placer. The
-   units alone meet their out-of-context targets.
+1. **Timing is not closed on the device.** With every unit in, the best
+   routed seed of run 012 (commit 79b34ef, heap placer, no
+   `--timing-allow-fail`), seed 3, meets `clk_proc` at 111.1 MHz and
+   `clk_check`, `clk_hram` and `eth_rxc` with no hold violation, and misses
+   `clk_lane` at 118.8 MHz (target 120), `clk_eth` at 113.5 MHz (125) and the
+   right toggle sampler's crossing into the falling `clk_check` edge by
+   0.05 ns. No other seed routed: seeds 1, 2, 5 and 8 did not leave the
+   analytic placer in time and were stopped, and seeds 4, 6 and 7 were
+   stopped by the 3-hour limit while routing (item 8). The worst paths left
+   are a receiver's CRC check into the side register of CRC errors (six
+   LUTs after the CRC register, now cut by a registered CRC-zero flag), the
+   control unit's lane-group status read multiplexer (seven LUTs, not yet
+   addressed) and the toggle sampler placed by the placer (now placed by
+   hand); the two fixes came after run 012 and are not yet routed
+   (`runs/full_012/`). Run
+   011 (commit 8932842) showed further paths that run 012's seed 3 did not
+   report as worst: the spy's host value multiplexer (cut after run 012, not
+   yet routed), the lane reset into the spy, the reset requests and in-reset
+   flags into the register windows, and the flash unit's transfer counters.
+   A registered form of the reset requests and in-reset flags was built and
+   passed the unit tests, but the top-level testbench forces the request
+   nets, which its exactness checks flag, so it was left out. The committed
+   seed 1 of run 012 did not leave the analytic placer within 109 minutes
+   (item 8).
 2. **The design is larger than the customer's estimate.** The netlist of run
    010 takes 61,829 LUT positions against 52,700 (65,387 logic cells after
    packing, 78 % of the device). The window copies of the event builder
@@ -162,25 +171,29 @@ elsewhere.
    MHz against 125, 5,317 LUT positions, the primary slot image 2,185,279
    bytes), but `ecpmulti --golden` refused the layout, so the fallback step
    is a hardware step in `doc/flash.rst`.
-8. **A place-and-route seed takes close to the flow's 3-hour limit.** The
-   heap placer takes 40 to 55 minutes and routing 97 to 103 minutes per
-   seed with four seeds side by side (run 010), and seed 2 of run 010,
-   still routing after 124 minutes, was stopped by the limit. Flip-flops
-   whose clock and set/reset form a class of their own (the falling-edge
-   stop copies of the divider release, the HyperRAM clock gate) need a tile
-   without other flip-flops, so the heap placer needs its cell search
-   unbounded and puts them far from their sinks, which makes their
-   half-cycle paths long.
+8. **A place-and-route seed often exceeds the flow's 3-hour limit.** Routing
+   takes 100 to 110 minutes per seed with several seeds side by side (runs
+   010 to 012). In run 012 the heap placer left its analytic loop after 29
+   minutes on seed 3, but seeds 1, 2, 5 and 8 spent 500 to 950 s on single
+   iterations and were still in that loop after 88 to 137 minutes, when they
+   were stopped by hand because they could no longer finish within the
+   limit. Seeds 4, 6 and 7 left the placer after 66 to 86 minutes and
+   were stopped by the limit while routing, seed 6 with 4,025 connections
+   left. The time goes to the strict legalisation, whose search for a
+   single cell must be unbounded (`--placer-heap-cell-placement-timeout 0`)
+   because flip-flops with a clock and set/reset of their own need a tile
+   without other flip-flops. The stop registers of the divider release are
+   now placed by hand; the other single-flip-flop classes are not.
 9. **Hold is checked only where nextpnr times it.** Every routed seed of
    runs 009 and 010 reports no hold violation (`flow/check_timing.py`
    reads nextpnr's hold report after routing), but nextpnr does not time
    the edge clocks, the gearing or the pins.
 10. **CI does not place and route.** It synthesizes the whole design and
     packs it for the device, because one place-and-route seed takes about
-    two and a half hours. `make full` places, routes and packs seeds 1 to 4. CI itself now
-    takes about 37 minutes, above the 20 it aims at: on a clean clone of
-    commit aa752f0 the tests took 16.5 min, the planted faults 8 min and
-    synthesis with packing 12.5 min. The top-level testbench and its
+    two and a half hours. `make full` places, routes and packs seeds 1 to 4. CI itself
+    takes about 32 minutes (1,894 s for commit 8932842), above the 20 it
+    aims at: on a clean clone of commit aa752f0 the tests took 16.5 min,
+    the planted faults 8 min and synthesis with packing 12.5 min. The top-level testbench and its
     self-test drive the new units through the RGMII host.
 11. **Processing-reset recovery takes two events.** After a processing
     reset the card returns jets from the second event whose towers all
@@ -200,14 +213,48 @@ elsewhere.
 15. **The receive domain of the Ethernet unit is never reset alone.** A
     forced receive reset makes the handler read two old frames again, which
     the session rules answer without executing (`doc/ethernet.rst`).
-16. **The out-of-context runs of the lane side and the event builder
-    synthesize without `-nowidelut`**, unlike the whole-design flow, and the
-    spy unit alone reached 158.35 MHz on `clk_lane` against 160 on its one
-    seed run after the side copies (`doc/spy.rst`), limited by a memory
-    output register placed six rows from its block RAM.
+16. **Two units miss their out-of-context targets when synthesized as the
+    card is.** The lane side, event builder and seed finder alone are now
+    synthesized with `-nowidelut` and their receivers and window copies
+    kept, as in `flow/synth.tcl` (commit e54899b). The event builder then
+    reaches 116.0, 127.2 and 126.9 MHz against 133, limited on every seed by
+    the calibration's window pick into the gain RAM address, which still
+    fits the card's 10 ns; a register a cycle ahead is not exact there,
+    because the first window's energy arrives in the cycle the pick starts
+    (`runs/builder_ooc/`). The lane side reaches 162.8, 145.3 and 165.1 MHz
+    against 160, seed 2 on its output framing spread over 26 rows
+    (`doc/lane_side.rst`). The spy unit alone reached 158.35 MHz on
+    `clk_lane` against 160 on its one seed run after the side copies
+    (`doc/spy.rst`), limited by a memory output register placed six rows
+    from its block RAM.
 17. **The lane-side testbench rebuilds by file dates**, not by content.
 18. **The top-level Ethernet reset runs count the first cycle from
     `rst_eth`**, while every unit now leaves reset one cycle later through
     its own reset copy. The first-cycle access is still answered (status 0
     in the `ethernet_reset` and `flash_reset` runs), but the runs do not
     check the copies' release cycle itself.
+19. **The four-state run fails since commit d4c2a79.** `make fourstate`
+    reports `phase_locked`, `event_phase` and the processing signals after
+    them unknown from 30 ns after every domain leaves reset, and the output
+    lanes unknown from 9,096 ns. Since that commit the divider release passes
+    its check at the first attempt in this run and the domains leave reset
+    at 4,127 ns, where commits b65f5c2 to 7a4d75a left reset at 8,997 ns
+    (nine attempts at 7a4d75a) and passed with no unknown value. Commit d4c2a79 added
+    the per-side samplers of the divider release and the per-group register
+    copies of the lane side; which register carries the unknown value has
+    not been traced. The run is outside CI (`make full`).
+20. **The top-level runs did not fail on the design's own checks.** The
+    `$error` checks in the RTL (event builder slot and mask cycles, the
+    engines' column-0 copies) only printed in the top-level testbench.
+    `tb/top/run_tb.py` now fails a run whose log holds `%Error` from any
+    file outside the device models, and the CI set passes with it. Earlier
+    top-level figures were taken without it.
+21. **`make tb-top-full` fails its `capture_reset` run.** On the tree of
+    commit c96f24e the full set gave 145 passed and 1 failed: in
+    `capture_reset` the HyperRAM model reports two hold errors where the one
+    cut write word of the processing reset is allowed. The same run passes
+    in the CI set and passed in the full set of commit c947034, and a
+    directed run of commit c149b7d fails the same way, so the count depends
+    on the timing of the reset against the write. Not traced. The four
+    `bank_load` runs, which failed since commit 7a4d75a because the host
+    script outlasted the stimulus, pass since commit c149b7d.
