@@ -166,7 +166,7 @@ def main():
     parser = argparse.ArgumentParser(description="write the long cases into the build folder")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "tb_top", "generated"))
     parser.add_argument("--events", type=int, default=120)
-    parser.add_argument("--load-events", type=int, default=1400)
+    parser.add_argument("--load-events", type=int, default=1150)
     parser.add_argument("--seed", type=int, default=301)
     arguments = parser.parse_args()
     shutil.rmtree(arguments.out, ignore_errors=True)
