@@ -1,7 +1,7 @@
 #!/bin/bash
 # Place, route and pack the whole design on the frozen pins
 #
-# flow/pnr.sh [--seed N] [--allow-fail] [--pack-only] [--placer NAME]
+# flow/pnr.sh [--seed N] [--allow-fail] [--pack-only] [--placer NAME] [--router NAME]
 # Reads build/full/trigger_top.json from flow/synth.tcl and writes
 # build/full/seed<N>/: pnr.log, report.json, routed.json, trigger_top.config,
 # trigger_top.bit and the checks' output.
@@ -19,6 +19,7 @@ pack_only=0
 # did not finish within 30 to 90 minutes on any seed (runs 007 to 009),
 # while the heap placer, which spreads by control set, places in about 30.
 placer=heap
+router=router1
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --allow-fail) allow_fail=1; shift ;;
     --pack-only) pack_only=1; shift ;;
     --placer) placer=$2; shift 2 ;;
+    --router) router=$2; shift 2 ;;
     *) echo "pnr: unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -73,10 +75,10 @@ placer_options=()
 
 # A run that has not finished in PNR_TIMEOUT seconds fails
 limit=${PNR_TIMEOUT:-10800}
-echo "pnr: placing and routing with seed $seed and the $placer placer, at most $limit s"
+echo "pnr: placing and routing with seed $seed, the $placer placer and $router, at most $limit s"
 start=$(date +%s)
 export LONG_NETS_OUT=$out/long_nets.tsv
-timeout "$limit" nextpnr-ecp5 "${device[@]}" --threads 1 --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "$placer" "${placer_options[@]}" "${timing[@]}" \
+timeout "$limit" nextpnr-ecp5 "${device[@]}" --threads 1 --json "$netlist" --lpf "$lpf" --seed "$seed" --placer "$placer" "${placer_options[@]}" --router "$router" "${timing[@]}" \
   --pre-place "$root/flow/floorplan.py" --post-route "$root/flow/long_nets.py" \
   --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/trigger_top.config" \
   -l "$out/pnr.log" > "$out/floorplan.out" 2> /dev/null \

@@ -256,120 +256,167 @@ module card_control
   // Convert the gray counts ahead of the read
   logic [15:0] slip_count, no_result_binary;
 
+  // In two steps: the bits of each byte from each bit upwards, then the
+  // high byte's parity into the low byte's bits
+  logic [15:0] slip_part, no_result_part;
+  logic slip_high, no_result_high;
+
   always_ff @(posedge clk_eth) begin
-    slip_count <= gray_to_binary(slip_gray);
-    no_result_binary <= gray_to_binary(no_result_gray);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      slip_part[bit_index] <= ^(slip_gray[7:0] >> bit_index);
+      slip_part[bit_index + 8] <= ^(slip_gray[15:8] >> bit_index);
+      no_result_part[bit_index] <= ^(no_result_gray[7:0] >> bit_index);
+      no_result_part[bit_index + 8] <= ^(no_result_gray[15:8] >> bit_index);
+    end
+    slip_high <= ^slip_gray[15:8];
+    no_result_high <= ^no_result_gray[15:8];
+    slip_count <= slip_part ^ {8'd0, {8{slip_high}}};
+    no_result_binary <= no_result_part ^ {8'd0, {8{no_result_high}}};
   end
 
   // Lane arrays, eight lanes a group
+  // The decode edge registers the addressed lane's three fields and which
+  // of them the address names; the select edge combines them with the other
+  // groups. The measured offsets are compared with their limit per lane,
+  // ahead of the lane selection, and held beside their flags.
+  logic [LANES-1:0][5:0] measured_held;
+  logic [LANES-1:0] measured_usable;
+
+  always_ff @(posedge clk_eth)
+    for (int lane = 0; lane < LANES; lane++) begin
+      measured_held[lane] <= measured_eth[lane];
+      measured_usable[lane] <= measured_eth[lane] <= 6'(OFFSET_LAST);
+    end
+
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : lane_groups
     logic [15:0] address;
-    logic [31:0] value;
-    logic known;
     logic [2:0] lane;
-    logic [5:0] measured;
     logic in_group;
+    logic [5:0] offset_word, measured_word;
+    logic [7:0] crc_word;
+    logic usable_word;
+    logic offset_named, measured_named, crc_named;
 
     (* keep *) always_ff @(posedge clk_eth)
       address <= reg_address;
 
     assign lane = address[2:0];
-    assign measured = measured_eth[{2'(group), lane}];
     assign in_group = address[4:3] == 2'(group);
 
     always_ff @(posedge clk_eth)
       if (decode) begin
-        value <= '0;
-        known <= 1'b0;
-        if (in_group && address[15:5] == REG_LANE_OFFSET[15:5]) begin
-          value <= 32'(lane_offset[{2'(group), lane}]);
-          known <= 1'b1;
-        end else if (in_group && address[15:5] == REG_MEASURED_OFFSET[15:5]) begin
-          value <= {23'd0, measured <= 6'(OFFSET_LAST) && !measure_pending, 2'd0, measured};
-          known <= 1'b1;
-        end else if (in_group && address[15:5] == REG_CRC_ERROR_COUNT[15:5]) begin
-          value <= 32'(crc_errors_eth[{2'(group), lane}]);
-          known <= 1'b1;
-        end
+        offset_word <= lane_offset[{2'(group), lane}];
+        measured_word <= measured_held[{2'(group), lane}];
+        usable_word <= measured_usable[{2'(group), lane}];
+        crc_word <= crc_errors_eth[{2'(group), lane}];
+        offset_named <= in_group && address[15:5] == REG_LANE_OFFSET[15:5];
+        measured_named <= in_group && address[15:5] == REG_MEASURED_OFFSET[15:5];
+        crc_named <= in_group && address[15:5] == REG_CRC_ERROR_COUNT[15:5];
       end
 
-    assign group_value[group] = value;
-    assign group_known[group] = known;
+    // Valid from the select cycle on; the address names at most one field
+    assign group_value[group] = ({32{offset_named}} & 32'(offset_word))
+                              | ({32{measured_named}} & {23'd0, usable_word && !measure_pending, 2'd0,
+                                                         measured_word})
+                              | ({32{crc_named}} & 32'(crc_word));
+    assign group_known[group] = offset_named || measured_named || crc_named;
   end
 
-  // Copies of the address for the other groups
-  logic [15:0] flags_address, card_address, bank_address;
+  // The other groups
+  // Each register of a group has a flag that says the bus address names it.
+  // The flags compare the bus address in every cycle, so they hold the
+  // request's address from the decode cycle on, and the decode edge only
+  // selects with them. They are kept per group, as the address copies are.
+  localparam int FLAGS_REGS = 4;
+  localparam int CARD_REGS = 14;
+  localparam int BANK_REGS = 5;
+  localparam logic [FLAGS_REGS-1:0][15:0] FLAGS_ADDRESSES = {
+    REG_NO_RESULT_COUNT, REG_LANE_STATUS, REG_OFFSET_CHANGED, REG_LANE_LOCKED};
+  localparam logic [CARD_REGS-1:0][15:0] CARD_ADDRESSES = {
+    REG_IO_LATENCY, REG_DELAY_TAP, REG_OUTPUT_STOP, REG_OFFSETS_VALID, REG_SEED_THRESHOLD,
+    REG_EDGE_ROWS, REG_LANE_ENABLE, REG_CARD_IP, REG_CARD_MAC_LOW, REG_CARD_MAC_HIGH,
+    REG_CARD_FLAGS, REG_CARD_STATUS, REG_GEO_ADDRESS, REG_FIRMWARE_VERSION};
+  localparam logic [BANK_REGS-1:0][15:0] BANK_ADDRESSES = {
+    REG_SCORE_ERRORS, REG_SYNC_SLIP_COUNT, REG_BANK_REFUSAL, REG_BANK_CRC, REG_BANK_STATUS};
+
+  logic [FLAGS_REGS-1:0] flags_named;
+  logic [CARD_REGS-1:0] card_named;
+  logic [BANK_REGS-1:0] bank_named;
+  logic [FLAGS_REGS-1:0][31:0] flags_regs;
+  logic [CARD_REGS-1:0][31:0] card_regs;
+  logic [BANK_REGS-1:0][31:0] bank_regs;
   logic [31:0] flags_value, card_value, bank_value;
   logic flags_known, card_known, bank_known;
 
   (* keep *) always_ff @(posedge clk_eth) begin
-    flags_address <= reg_address;
-    card_address <= reg_address;
-    bank_address <= reg_address;
+    for (int index = 0; index < FLAGS_REGS; index++)
+      flags_named[index] <= reg_address == FLAGS_ADDRESSES[index];
+    for (int index = 0; index < CARD_REGS; index++)
+      card_named[index] <= reg_address == CARD_ADDRESSES[index];
+    for (int index = 0; index < BANK_REGS; index++)
+      bank_named[index] <= reg_address == BANK_ADDRESSES[index];
   end
 
   // Lane flags and counts
-  always_ff @(posedge clk_eth)
-    if (decode) begin
-      flags_known <= 1'b1;
-      case (flags_address)
-        REG_LANE_LOCKED:     flags_value <= locked_eth;
-        REG_OFFSET_CHANGED:  flags_value <= changed_eth;
-        REG_LANE_STATUS:     flags_value <= {26'd0, snapshot_pending, scan_pending, measure_pending,
-                                                          scan_busy_eth, measuring_eth, synced_eth};
-        REG_NO_RESULT_COUNT: flags_value <= 32'(no_result_binary);
-        default: begin
-          flags_value <= '0;
-          flags_known <= 1'b0;
-        end
-      endcase
-    end
+  assign flags_regs = {32'(no_result_binary),
+                       {26'd0, snapshot_pending, scan_pending, measure_pending,
+                        scan_busy_eth, measuring_eth, synced_eth},
+                       changed_eth, locked_eth};
 
   // Card registers and settings
-  always_ff @(posedge clk_eth)
-    if (decode) begin
-      card_known <= 1'b1;
-      case (card_address)
-        REG_FIRMWARE_VERSION: card_value <= FIRMWARE_VERSION;
-        REG_GEO_ADDRESS:      card_value <= 32'(geo_eth);
-        REG_CARD_STATUS:      card_value <= {18'd0, proc_ready, lane_ready, divider_attempts, 1'b0,
-                                                          sequence_state, dividers_ready, proc_pll_locked,
-                                                          lane_pll_locked, clk40_alive};
-        REG_CARD_FLAGS:       card_value <= {30'd0, lock_lost || lock_lost_event,
-                                                          clock_lost || clock_lost_event};
-        REG_CARD_MAC_HIGH:    card_value <= {16'd0, card_mac[47:32]};
-        REG_CARD_MAC_LOW:     card_value <= card_mac[31:0];
-        REG_CARD_IP:          card_value <= card_ip;
-        REG_LANE_ENABLE:      card_value <= lane_enable;
-        REG_EDGE_ROWS:        card_value <= 32'(edge_rows);
-        REG_SEED_THRESHOLD:   card_value <= 32'(seed_threshold);
-        REG_OFFSETS_VALID:    card_value <= 32'(offsets_valid);
-        REG_OUTPUT_STOP:      card_value <= 32'(output_stop);
-        REG_DELAY_TAP:        card_value <= 32'(delay_tap);
-        REG_IO_LATENCY:       card_value <= 32'(io_latency);
-        default: begin
-          card_value <= '0;
-          card_known <= 1'b0;
-        end
-      endcase
-    end
+  assign card_regs = {32'(io_latency), 32'(delay_tap), 32'(output_stop), 32'(offsets_valid),
+                      32'(seed_threshold), 32'(edge_rows), lane_enable, card_ip, card_mac[31:0],
+                      {16'd0, card_mac[47:32]},
+                      {30'd0, lock_lost || lock_lost_event, clock_lost || clock_lost_event},
+                      {18'd0, proc_ready, lane_ready, divider_attempts, 1'b0,
+                       sequence_state, dividers_ready, proc_pll_locked, lane_pll_locked, clk40_alive},
+                      32'(geo_eth), FIRMWARE_VERSION};
 
   // Bank and processing registers
+  assign bank_regs = {32'(score_errors), 32'(slip_count), 32'(refusal), ~crc_state,
+                      {20'd0, in_use_eth, swap_ack_eth, swap_request, 1'b0,
+                       idle_state, 3'd0, active_bank}};
+
+  logic [31:0] flags_selected;
+
+  always_comb begin
+    flags_selected = '0;
+    for (int index = 0; index < FLAGS_REGS; index++)
+      flags_selected |= {32{flags_named[index]}} & flags_regs[index];
+  end
+
   always_ff @(posedge clk_eth)
     if (decode) begin
-      bank_known <= 1'b1;
-      case (bank_address)
-        REG_BANK_STATUS:     bank_value <= {20'd0, in_use_eth, swap_ack_eth, swap_request, 1'b0,
-                                                         idle_state, 3'd0, active_bank};
-        REG_BANK_CRC:        bank_value <= ~crc_state;
-        REG_BANK_REFUSAL:    bank_value <= 32'(refusal);
-        REG_SYNC_SLIP_COUNT: bank_value <= 32'(slip_count);
-        REG_SCORE_ERRORS:    bank_value <= 32'(score_errors);
-        default: begin
-          bank_value <= '0;
-          bank_known <= 1'b0;
-        end
-      endcase
+      flags_value <= flags_selected;
+      flags_known <= |flags_named;
+    end
+
+  logic [31:0] card_selected;
+
+  always_comb begin
+    card_selected = '0;
+    for (int index = 0; index < CARD_REGS; index++)
+      card_selected |= {32{card_named[index]}} & card_regs[index];
+  end
+
+  always_ff @(posedge clk_eth)
+    if (decode) begin
+      card_value <= card_selected;
+      card_known <= |card_named;
+    end
+
+  logic [31:0] bank_selected;
+
+  always_comb begin
+    bank_selected = '0;
+    for (int index = 0; index < BANK_REGS; index++)
+      bank_selected |= {32{bank_named[index]}} & bank_regs[index];
+  end
+
+  always_ff @(posedge clk_eth)
+    if (decode) begin
+      bank_value <= bank_selected;
+      bank_known <= |bank_named;
     end
 
   assign group_value[READ_GROUPS-3 +: 3] = {bank_value, card_value, flags_value};
@@ -391,28 +438,20 @@ module card_control
       read_known_held <= |group_known;
     end
 
-  // Simple register writes, decoded with the request
-  typedef enum logic [3:0] {
-    WRITE_NONE, WRITE_FLAGS, WRITE_MAC_HIGH, WRITE_MAC_LOW, WRITE_IP, WRITE_LANE_ENABLE, WRITE_EDGE_ROWS,
-    WRITE_SEED_THRESHOLD, WRITE_OFFSETS_VALID, WRITE_OUTPUT_STOP, WRITE_DELAY_TAP
+  // Simple register writes, decoded with the request, one flag each
+  typedef enum int {
+    WRITE_FLAGS, WRITE_MAC_HIGH, WRITE_MAC_LOW, WRITE_IP, WRITE_LANE_ENABLE, WRITE_EDGE_ROWS,
+    WRITE_SEED_THRESHOLD, WRITE_OFFSETS_VALID, WRITE_OUTPUT_STOP, WRITE_DELAY_TAP, SIMPLE_WRITES
   } simple_write_t;
-  simple_write_t simple_write;
+  localparam logic [SIMPLE_WRITES-1:0][15:0] SIMPLE_ADDRESSES = {
+    REG_DELAY_TAP, REG_OUTPUT_STOP, REG_OFFSETS_VALID, REG_SEED_THRESHOLD, REG_EDGE_ROWS,
+    REG_LANE_ENABLE, REG_CARD_IP, REG_CARD_MAC_LOW, REG_CARD_MAC_HIGH, REG_CARD_FLAGS};
+  logic [SIMPLE_WRITES-1:0] simple_write;
 
   always_ff @(posedge clk_eth)
     if (decode)
-      case (request_address)
-        REG_CARD_FLAGS:     simple_write <= WRITE_FLAGS;
-        REG_CARD_MAC_HIGH:  simple_write <= WRITE_MAC_HIGH;
-        REG_CARD_MAC_LOW:   simple_write <= WRITE_MAC_LOW;
-        REG_CARD_IP:        simple_write <= WRITE_IP;
-        REG_LANE_ENABLE:    simple_write <= WRITE_LANE_ENABLE;
-        REG_EDGE_ROWS:      simple_write <= WRITE_EDGE_ROWS;
-        REG_SEED_THRESHOLD: simple_write <= WRITE_SEED_THRESHOLD;
-        REG_OFFSETS_VALID:  simple_write <= WRITE_OFFSETS_VALID;
-        REG_OUTPUT_STOP:    simple_write <= WRITE_OUTPUT_STOP;
-        REG_DELAY_TAP:      simple_write <= WRITE_DELAY_TAP;
-        default:            simple_write <= WRITE_NONE;
-      endcase
+      for (int index = 0; index < SIMPLE_WRITES; index++)
+        simple_write[index] <= request_address == SIMPLE_ADDRESSES[index];
 
   // Lane offset and configuration writes, selected one cycle ahead
   logic [LANES-1:0] offset_write;
@@ -428,6 +467,31 @@ module card_control
     end
 
   assign cfg_load = accept && cfg_selected && bank_writable;
+
+  // The answer's branch, resolved at the select edge
+  // The accept edge then takes one of these flags, each with only the live
+  // state that its branch checks, instead of the whole chain of decode flags.
+  logic act_read, act_cfg, act_unknown, act_command, act_verify, act_swap, act_restart;
+  logic act_latency, act_offset, act_simple;
+
+  always_ff @(posedge clk_eth)
+    if (select) begin
+      act_read    <= !request_write;
+      act_cfg     <= request_write && is_cfg;
+      act_unknown <= request_write && !is_cfg && !write_known_held;
+      act_command <= request_write && !is_cfg && write_known_held && is_command;
+      act_verify  <= request_write && !is_cfg && write_known_held && !is_command && is_bank_verify;
+      act_swap    <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && is_bank_swap;
+      act_restart <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && is_bank_restart;
+      act_latency <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && !is_bank_restart && is_io_latency;
+      act_offset  <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && !is_bank_restart && !is_io_latency && is_lane_offset;
+      act_simple  <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && !is_bank_restart && !is_io_latency && !is_lane_offset;
+    end
 
   // Commands into the lane domain need it running
   logic [5:0] command;
@@ -531,8 +595,8 @@ module card_control
         reg_read_data <= '0;
         reg_status <= STATUS_DONE;
 
-        if (!request_write) begin
-          // Reads
+        // Reads
+        if (act_read) begin
           if (!read_known_held)
             reg_status <= STATUS_UNKNOWN;
           else if (is_lane_status && !lane_ready)
@@ -541,9 +605,10 @@ module card_control
             reg_status <= proc_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER;
           else
             reg_read_data <= read_value_held;
+        end
 
-        end else if (is_cfg) begin
-          // Weights and tables, into the idle bank only
+        // Weights and tables, into the idle bank only
+        if (act_cfg) begin
           if (!bank_writable) begin
             reg_status <= STATUS_REFUSED;
             reg_read_data <= 32'(REFUSAL_BANK_BUSY);
@@ -555,12 +620,13 @@ module card_control
             crc_pending <= 1'b1;
             crc_word <= crc_word_part;
           end
+        end
 
-        end else if (!write_known_held)
+        if (act_unknown)
           reg_status <= STATUS_UNKNOWN;
 
-        else if (is_command) begin
-          // Commands, all or none
+        // Commands, all or none
+        if (act_command) begin
           if (command_needs_lane && !lane_ready)
             reg_status <= lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER;
           else if (command[COMMAND_MEASURE] && !output_stop) begin
@@ -578,9 +644,10 @@ module card_control
             if (command[COMMAND_CLEAR_CHANGED]) offset_clear <= !offset_clear;
             if (command[COMMAND_SNAPSHOT]) counter_request <= !counter_request;
           end
+        end
 
-        end else if (is_bank_verify) begin
-          // Compare the host CRC with the card's own over what it wrote
+        // Compare the host CRC with the card's own over what it wrote
+        if (act_verify) begin
           reg_read_data <= ~crc_state;
           if (!bank_writable) begin
             reg_status <= STATUS_REFUSED;
@@ -593,9 +660,10 @@ module card_control
             refusal <= REFUSAL_CRC_MISMATCH;
             if (idle_state != BANK_EMPTY) idle_state <= BANK_LOADING;
           end
+        end
 
-        end else if (is_bank_swap) begin
-          // Swap at the next event boundary, only from verified
+        // Swap at the next event boundary, only from verified
+        if (act_swap) begin
           if (idle_state == BANK_VERIFIED) begin
             idle_state <= BANK_PENDING;
             bank_select <= idle_bank;
@@ -604,9 +672,10 @@ module card_control
             reg_read_data <= 32'(bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY);
             refusal <= bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY;
           end
+        end
 
-        end else if (is_bank_restart) begin
-          // Start the load again with a fresh CRC
+        // Start the load again with a fresh CRC
+        if (act_restart) begin
           if (!bank_writable) begin
             reg_status <= STATUS_REFUSED;
             reg_read_data <= 32'(REFUSAL_BANK_BUSY);
@@ -617,9 +686,10 @@ module card_control
             load_words <= 1'b0;
             crc_clear <= 1'b1;
           end
+        end
 
-        end else if (is_io_latency) begin
-          // The launch moves, so only while the output is stopped
+        // The launch moves, so only while the output is stopped
+        if (act_latency) begin
           if (!output_stop) begin
             reg_status <= STATUS_REFUSED;
             reg_read_data <= 32'(REFUSAL_OUTPUT_LIVE);
@@ -630,32 +700,31 @@ module card_control
             refusal <= REFUSAL_OUT_OF_RANGE;
           end else
             io_latency <= request_data[3:0];
+        end
 
-        end else if (is_lane_offset) begin
-          // Offsets above 53 cannot be measured, and 63 marks a lane without one
-          if (!offset_in_range) begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(REFUSAL_OUT_OF_RANGE);
-            refusal <= REFUSAL_OUT_OF_RANGE;
+        // Offsets above 53 cannot be measured, and 63 marks a lane without one
+        if (act_offset && !offset_in_range) begin
+          reg_status <= STATUS_REFUSED;
+          reg_read_data <= 32'(REFUSAL_OUT_OF_RANGE);
+          refusal <= REFUSAL_OUT_OF_RANGE;
+        end
+
+        if (act_simple) begin
+          if (simple_write[WRITE_FLAGS]) begin
+            if (request_data[0]) clock_lost <= clock_lost_event;
+            if (request_data[1]) lock_lost <= lock_lost_event;
           end
-
-        end else
-          case (simple_write)
-            WRITE_FLAGS: begin
-              if (request_data[0]) clock_lost <= clock_lost_event;
-              if (request_data[1]) lock_lost <= lock_lost_event;
-            end
-            WRITE_MAC_HIGH:       card_mac[47:32] <= request_data[15:0];
-            WRITE_MAC_LOW:        card_mac[31:0] <= request_data;
-            WRITE_IP:             card_ip <= request_data;
-            WRITE_LANE_ENABLE:    lane_enable <= request_data;
-            WRITE_EDGE_ROWS:      edge_rows <= request_data[ETA_ROWS-1:0];
-            WRITE_SEED_THRESHOLD: seed_threshold <= request_data[5:0];
-            WRITE_OFFSETS_VALID:  offsets_valid <= request_data[0];
-            WRITE_OUTPUT_STOP:    output_stop <= request_data[0];
-            WRITE_DELAY_TAP:      delay_tap <= request_data[6:0];
-            default:              reg_status <= STATUS_UNKNOWN;
-          endcase
+          if (simple_write[WRITE_MAC_HIGH])       card_mac[47:32] <= request_data[15:0];
+          if (simple_write[WRITE_MAC_LOW])        card_mac[31:0] <= request_data;
+          if (simple_write[WRITE_IP])             card_ip <= request_data;
+          if (simple_write[WRITE_LANE_ENABLE])    lane_enable <= request_data;
+          if (simple_write[WRITE_EDGE_ROWS])      edge_rows <= request_data[ETA_ROWS-1:0];
+          if (simple_write[WRITE_SEED_THRESHOLD]) seed_threshold <= request_data[5:0];
+          if (simple_write[WRITE_OFFSETS_VALID])  offsets_valid <= request_data[0];
+          if (simple_write[WRITE_OUTPUT_STOP])    output_stop <= request_data[0];
+          if (simple_write[WRITE_DELAY_TAP])      delay_tap <= request_data[6:0];
+          if (simple_write == '0)                 reg_status <= STATUS_UNKNOWN;
+        end
       end
     end
 
@@ -725,8 +794,8 @@ module card_control
       mac_written <= 1'b0;
       ip_written <= 1'b0;
     end else if (accept && request_write) begin
-      if (simple_write == WRITE_MAC_LOW) mac_written <= 1'b1;
-      if (simple_write == WRITE_IP) ip_written <= 1'b1;
+      if (simple_write[WRITE_MAC_LOW]) mac_written <= 1'b1;
+      if (simple_write[WRITE_IP]) ip_written <= 1'b1;
     end
 
   // Count score errors from their toggle

@@ -133,9 +133,10 @@ package control_pkg;
 
   function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
     logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int bit_index = 14; bit_index >= 0; bit_index--)
-      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    // Each bit is the XOR of the gray bits from it upwards, written as one
+    // reduction per bit so that synthesis builds a tree, not a chain
+    for (int bit_index = 0; bit_index < 16; bit_index++)
+      binary[bit_index] = ^(gray >> bit_index);
     return binary;
   endfunction
 

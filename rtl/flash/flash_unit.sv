@@ -316,7 +316,24 @@ module flash_unit
 
   assign received_byte = {receiver, miso_sample};
   assign byte_done = state == SHIFT && phase == 2'd3 && bit_count == 3'd7;
-  assign last_byte = header_left == '0 && data_left == '0;
+  // The counts change only at a byte's end or at the start of a transfer,
+  // and a byte takes 32 cycles, so their zero flags are registered a cycle
+  // after them and are exact wherever byte_done uses them
+  logic header_zero = 1'b1, data_zero = 1'b1;
+
+  always_ff @(posedge clk_eth) begin
+    header_zero <= header_left == '0;
+    data_zero <= data_left == '0;
+  end
+
+  assign last_byte = header_zero && data_zero;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (byte_done && (header_zero !== (header_left == '0) || data_zero !== (data_left == '0)))
+      $error("flash_unit: zero flags %b %b with header_left %0d, data_left %0d",
+             header_zero, data_zero, header_left, data_left);
+`endif
   assign send_data = step == STEP_MAIN && command == COMMAND_PROGRAM;
   assign receive_data = step == STEP_POLL
                      || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
@@ -460,7 +477,7 @@ module flash_unit
             if (last_byte)
               state <= DESELECT;
             else begin
-              if (header_left != '0) begin
+              if (!header_zero) begin
                 header_left <= header_left - 1'b1;
                 shifter <= next_byte;
                 position <= position + 1'b1;
