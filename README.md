@@ -57,7 +57,10 @@ figures come from run 012 (`runs/full_012/`), the netlist of commit 79b34ef
 placed with the heap placer on eight seeds, and from run 011
 (`runs/full_011/`, commit 8932842). The changes after commit 79b34ef (the
 spy's host registers, the receivers' CRC-zero register and the toggle
-samplers placed by hand) have not been placed and routed. The netlist smoke test passed on the
+samplers placed by hand) were placed in run 013 (`runs/full_013/`, commit
+a98a71d, six seeds with `router2`), where no seed finished, so they have no
+routed figure. The control unit's and flash unit's register stages of the
+commit after run 013 have not been placed. The netlist smoke test passed on the
 netlist of commit 79b34ef.
 
 | Target | State | Evidence |
@@ -133,6 +136,18 @@ elsewhere.
    nets, which its exactness checks flag, so it was left out. The committed
    seed 1 of run 012 did not leave the analytic placer within 109 minutes
    (item 8).
+   After run 013 the control unit's read path was restructured: the lane
+   groups register the addressed lane's fields at the decode edge and
+   combine them at the select edge (three LUT levels from the address copy
+   instead of seven), the other register groups select with address flags
+   compared from the bus in every cycle, the answer's branch is resolved
+   into one flag per branch at the select edge, and the gray counts are
+   converted in two register steps. The flash unit's transfer counters have
+   registered zero flags, checked against the counts at every byte end in
+   simulation. These pass the unit and top-level tests and are not yet
+   placed; `tb/ethernet/lut_levels.py control` still reports six LUT
+   levels into the gray-count parity registers, where an eight-input XOR
+   alone maps to four in a test module, which is not yet explained.
 2. **The design is larger than the customer's estimate.** The netlist of run
    010 takes 61,829 LUT positions against 52,700 (65,387 logic cells after
    packing, 78 % of the device). The window copies of the event builder
@@ -184,6 +199,13 @@ elsewhere.
    because flip-flops with a clock and set/reset of their own need a tile
    without other flip-flops. The stop registers of the divider release are
    now placed by hand; the other single-flip-flop classes are not.
+   Run 013 (commit a98a71d) tried nextpnr's `router2` on six seeds: the two
+   seeds that reached routing (after 1,359 s and 7,901 s of analytic
+   placement) diverged, with overuse falling for about ten iterations and
+   then rising until the limit, and the other four did not leave the
+   analytic placer within 3 hours. Routing stays with `router1`. Reliable
+   placement needs fewer single-register control sets or a smaller design
+   (item 2); not yet done.
 9. **Hold is checked only where nextpnr times it.** Every routed seed of
    runs 009 and 010 reports no hold violation (`flow/check_timing.py`
    reads nextpnr's hold report after routing), but nextpnr does not time
