@@ -12,5 +12,7 @@ echo "ci_build: synthesis"
 start=$(date +%s)
 IMAGE_FOLDER=$build/image BUILD=$build yosys -q -l "$build/synth.log" -c "$root/flow/synth.tcl"
 echo "ci_build: synthesis took $(( $(date +%s) - start )) s"
+python3 "$root/flow/control_sets.py" "$build/trigger_top.json" --top 20 > "$build/control_sets.txt"
+head -5 "$build/control_sets.txt"
 
 BUILD=$build "$root/flow/pnr.sh" --pack-only

@@ -24,6 +24,8 @@ echo "full: synthesis"
 start=$(date +%s)
 IMAGE_FOLDER=$build/image BUILD=$build yosys -q -l "$build/synth.log" -c "$root/flow/synth.tcl"
 echo "full: synthesis took $(( $(date +%s) - start )) s"
+python3 "$root/flow/control_sets.py" "$build/trigger_top.json" --top 20 > "$build/control_sets.txt"
+head -5 "$build/control_sets.txt"
 cat "$build/synth_stat.txt" | grep -E "^\s+[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)"
 
 # One nextpnr run per seed, each on one core

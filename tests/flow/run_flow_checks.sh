@@ -33,5 +33,13 @@ echo "flow checks: unit_utilization.py"
 expect fail "netlist without trigger_top" python3 "$root/flow/unit_utilization.py" "$cases/good_report.json"
 rm -f "$empty"
 
+echo "flow checks: control_sets.py"
+sets=$root/flow/control_sets.py
+expect pass "hierarchical netlist with flip-flops" python3 "$sets" "$cases/ff_netlist.json"
+expect fail "netlist without flip-flops" python3 "$sets" "$cases/no_ff_netlist.json"
+expect fail "missing netlist" python3 "$sets" "$cases/none.json"
+expect fail "tiles above the limit" python3 "$sets" "$cases/ff_netlist.json" --limit 0
+expect pass "tiles within the limit" python3 "$sets" "$cases/ff_netlist.json" --limit 1
+
 echo "flow checks: $failures failed"
 [ $failures -eq 0 ]
