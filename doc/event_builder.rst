@@ -229,7 +229,7 @@ Timeline
    * - ``M`` to ``M+8``
      - Block read addresses of columns 0 to 8
    * - ``M+1`` to ``M+9``
-     - Block outputs into the fabric register, unusable towers zeroed
+     - Block outputs into the fabric register, unusable towers read as zero
    * - ``M+2`` to ``M+10``
      - Rotation into row order, into the column register
    * - ``M+2``
@@ -359,12 +359,19 @@ With the window starting at row ``rho = eta_s - 4``, block ``b`` serves row
 ``b+9`` exactly when ``b < rho``. The copy takes ``lane_good`` in cycle
 ``M``, its first read, and never uses ``mask_valid``.
 
-The block RAM output without its own output register arrives 5 ns after the
-clock edge, so it goes into a fabric register with no logic in between. A
-tower is usable when its lane is good and its row is not an edge row. A
-tower that is not usable, and every tower of a copy without a seed, is
-cleared by that register's synchronous reset, which zeroes the energy and
-all five activations together. In the next cycle the nine towers are
+A tower is usable when its lane is good and its row is not an edge row. The
+copy decides it in the read cycle, from the block's row and the lane mask
+(``lane_good`` itself in cycle ``M``, the mask taken then in the later
+reads). A tower that is not usable, and every tower of a copy without a
+seed, is read from column 31 instead of its own column. The tower writer
+stores columns 0 to 17 only and the block RAMs start at zero, so that read
+zeroes the energy and all five activations together; the RTL checks at
+elaboration that the column is not one that is written. The block RAM
+output without its own output register arrives 5 ns after the clock edge,
+so it goes into a plain fabric register with no logic in between. Up to run
+014 that register was cleared by its synchronous reset instead, which gave
+each of the 72 blocks a set/reset net of its own and stalled the placement
+legalizer (``doc/floorplan.rst``). In the next cycle the nine towers are
 rotated by ``rho`` into row order in three steps, into the column register
 that drives ``column_act``. The engine registers ``column_act`` once more on
 arrival, so the long path to the engine runs from register to register.

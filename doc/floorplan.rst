@@ -140,26 +140,59 @@ Placer
 ------
 
 ``flow/pnr.sh`` places the whole design with the heap placer. With every
-unit in, about three quarters of the logic cells and two thirds of the
-flip-flops are used, and the static placer's strict legalizer did not
-finish on any seed within 30 to 90 minutes (runs 007, 008 and 009), also
-after the rare flip-flop controls were folded into the logic. The heap
-placer spreads the flip-flops by control set and legalizes in every
-iteration, and it placed every seed of runs 009 to 011 in 34 to 67
-minutes. On the netlist of run 012 it took 38 minutes on seed 3 and 66 to
-86 minutes on seeds 4, 6 and 7, while seeds 1, 2, 5 and 8 spent up to 950 s
-on single iterations of the analytic loop and were stopped after 88 to 137
-minutes. Its search for a single cell must be unbounded
-(``--placer-heap-cell-placement-timeout 0``), because a flip-flop whose
-clock and set/reset form a class of its own needs a tile without other
-flip-flops, and three seeds of run 010 stopped on one after the default
-10,000 attempts. Such a flip-flop ends up wherever an empty tile is, so a
-half-cycle path from it can be long. The stop copies of the divider release
-are therefore placed by hand (table above). The script finds them from the
-``STOP`` input of each ``ECLKSYNCB``, because synthesis renames them, and
-fails unless that gate has exactly one falling and two rising flip-flops.
-The HyperRAM clock gate is left to the placer, because its half-cycle path
-met its clock on every routed seed of run 010.
+unit in, about three quarters of the logic cells and 70 % of the flip-flops
+are used, and the static placer's strict legalizer did not finish on any
+seed within 30 to 90 minutes (runs 007, 008 and 009), also after the rare
+flip-flop controls were folded into the logic.
+
+The heap placer legalizes in every iteration of its analytic loop. Up to
+run 014 it stalled there on about half of the seeds, with single
+iterations of 500 to 2,500 s, because its search for one cell was unbounded
+(``--placer-heap-cell-placement-timeout 0``). Run 014 placed eight seeds with
+nextpnr's default bound of 10,000 attempts, which stops the run and names
+the cell: five stopped on the ``held`` register of a window copy, one on the
+read register of a spy lane and one on the HyperRAM clock gate, all within
+four iterations. All three are lone flip-flops, whose data enter through
+the slice's ``M`` input, in control sets of one to 31 flip-flops:
+
+* Each window copy cleared the ``held`` register of each of its nine block
+  RAMs with that register's synchronous reset, a set/reset net per block:
+  72 sets of 31 flip-flops in the tiles next to EBR rows 22 and 70, where
+  the window copies, their engines' logic and the tower writer compete for
+  tiles. A tile takes one set/reset net for its eight flip-flops, so a set
+  needs tiles of its own, and late in the legalization there were none near
+  the block RAM.
+* Each spy lane cleared its 18-bit read register the same way when another
+  lane was read, 32 sets of 18.
+* The HyperRAM clock gate is the only flip-flop on the falling edge of
+  ``clk_hram``.
+
+The window copies now read an unusable tower from column 31 of their block
+RAM, which is never written and starts at zero, so the ``held`` register is
+a plain one (``doc/event_builder.rst``). The block RAM's own read reset is
+not used for it, because its effect without the output register, and on
+both halves of a 36-bit word, is not settled from the tools' sources. The
+spy lanes hold their read data in plain registers, and the unit applies
+the lane select where it gathers the lanes, with the select delayed by the
+same cycle (``doc/spy.rst``). ``flow/floorplan.py`` puts every remaining
+control set of at most eight lone flip-flops in a logic tile of its own,
+next to the middle of the placed cells it connects to, leaving out wide nets
+such as reset trees: the HyperRAM clock gate beside its I/O cell and the
+check-clock reset stages beside the divider-release stop gates. It lists the
+small sets it leaves to the placer, those fed through a LUT (a flip-flop
+bound to its LUT's slice) and those without a placed neighbour.
+``flow/control_sets.py`` reports the control sets of a netlist, and the
+flow writes that report after synthesis: the netlist of run 015 has 178
+tile control sets, down from 282, and needs 7,446 of the 10,455 logic tiles
+for its flip-flops when packed densely.
+
+With these changes all twelve seeds of run 015 left the analytic loop in
+483 to 606 s, eight of them with the default bound, and ``flow/pnr.sh``
+keeps that bound (``PNR_CELL_TIMEOUT`` overrides it for a trial). The stop
+copies of the divider release are placed by hand as before (table above);
+the script finds them from the ``STOP`` input of each ``ECLKSYNCB``, because
+synthesis renames them, and fails unless that gate has exactly one falling
+and two rising flip-flops.
 
 The heap placer leaves the engines in the four quadrants around their DSP
 and block RAM rows, and the lane logic and the event builder in the middle

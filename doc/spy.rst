@@ -102,7 +102,12 @@ longer. A host write shifts its 36 bits into the lane and writes the memory one
 cycle later than the unit's own state, and the write lands in the cycle in
 which the answer is sent. A read takes eight lane cycles from its issue to
 its result, because the address passes the side copy and each quarter of
-the lanes crosses to the centre in a register before the last OR. A host read
+the lanes crosses to the centre in a register before the last OR. Each lane
+holds its port B data in a plain read register; the unit gates every lane's
+register with that lane's select, delayed by one cycle to match it, as it
+ORs the lanes of a quarter. A clear of the read register in the lane, as up
+to run 014, gave each lane a set/reset net of its own, which the placement
+legalizer could not always place (``doc/floorplan.rst``). A host read
 is issued in the cycle in which its request is taken and is answered in the
 cycle its data arrives, so a window read is answered nine lane cycles after
 its request toggle has crossed, as fast as without the side copies. Every

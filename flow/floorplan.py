@@ -203,5 +203,128 @@ for name, cell in ctx.cells:
 if samplers != 2:
     raise RuntimeError("floorplan: found %d of the 2 divided-clock toggles with their samplers" % samplers)
 
+# Give every small control set of lone flip-flops a logic tile of its own
+# A logic tile shares one clock and one set/reset among its eight
+# flip-flops. A set of a few flip-flops therefore needs a tile with no other
+# flip-flop, and late in the heap placer's legalisation there may be none
+# near the cell, which left the legaliser searching without end (runs 010
+# to 013; flow/control_sets.py). A set of at most eight flip-flops whose
+# data all enter through the M input (no LUT in their slice) is put in the
+# free logic tile nearest to a placed cell it connects to, usually its I/O
+# cell. Sets with a flip-flop fed through its LUT are left to the placer,
+# because that flip-flop is bound to its LUT's slice.
+
+
+# Clock cells sit at the device's clock spines, far from the logic they clock
+CLOCK_CELLS = {"DCCA", "DCSC", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DDRDLLA", "DLLDELD"}
+
+
+def port_net(cell, name):
+    for pin, port in cell.ports:
+        if pin == name:
+            return port.net
+    return None
+
+
+def cell_location(cell):
+    """The X and Y of a placed or BEL-attributed cell, or None"""
+    text = None
+    if cell.bel is not None and str(cell.bel) not in ("", "None"):
+        text = str(cell.bel)
+    elif "BEL" in cell.attrs:
+        text = str(cell.attrs["BEL"])
+    if text is None:
+        return None
+    match = re.match(r"X(\d+)/Y(\d+)/", text)
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+ff_tiles = set()
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)
+        ff_tiles.add((location.x, location.y))
+used_tiles = set()
+sets = {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    location = cell_location(cell)
+    if location is not None:
+        used_tiles.add(location)
+    clk, lsr = port_net(cell, "CLK"), port_net(cell, "LSR")
+    key = (clk.name if clk is not None else "", cell.params["CLKMUX"] if "CLKMUX" in cell.params else "CLK",
+           lsr.name if lsr is not None else "", cell.params["LSRMUX"] if "LSRMUX" in cell.params else "LSR",
+           cell.params["SRMODE"] if "SRMODE" in cell.params else "LSR_OVER_CE")
+    sets.setdefault(key, []).append(cell)
+
+small_sets = 0
+small_flops = 0
+placed_sets = []
+left = []
+for key in sorted(sets):
+    members = sets[key]
+    if len(members) > 8 or any("BEL" in cell.attrs for cell in members):
+        continue
+    if any(port_net(cell, "DI") is not None for cell in members):
+        left.append("%s (%d, fed through a LUT)" % (members[0].name, len(members)))
+        continue
+    # Slices by clock enable, two flip-flops each
+    by_enable = {}
+    for cell in members:
+        enable = port_net(cell, "CE")
+        by_enable.setdefault(enable.name if enable is not None else "", []).append(cell)
+    slots = []
+    for enable in sorted(by_enable):
+        group = sorted(by_enable[enable], key=lambda cell: cell.name)
+        for index in range(0, len(group), 2):
+            slots.append(group[index:index + 2])
+    if len(slots) > 4:
+        left.append("%s (%d, %d clock enables)" % (members[0].name, len(members), len(by_enable)))
+        continue
+    # The middle of the placed cells the set connects to, leaving out the
+    # sinks of wide nets such as reset trees
+    neighbours = []
+    anchor_cell = None
+    for cell in members:
+        for net_name in ("Q", "M"):
+            net = port_net(cell, net_name)
+            if net is None:
+                continue
+            others = []
+            for user in net.users:
+                others.append(user.cell)
+            if len(others) > 32:
+                continue
+            if net.driver.cell is not None:
+                others.append(net.driver.cell)
+            for other in others:
+                if other.name != cell.name and other.type not in CLOCK_CELLS and cell_location(other) is not None:
+                    neighbours.append(cell_location(other))
+                    anchor_cell = anchor_cell or other.name
+    anchor = None
+    if neighbours:
+        xs = sorted(location[0] for location in neighbours)
+        ys = sorted(location[1] for location in neighbours)
+        anchor = (xs[len(xs) // 2], ys[len(ys) // 2])
+    if anchor is None:
+        left.append("%s (%d, no placed neighbour)" % (members[0].name, len(members)))
+        continue
+    free = [tile for tile in ff_tiles if tile not in used_tiles]
+    tile = min(free, key=lambda t: (abs(t[0] - anchor[0]) + abs(t[1] - anchor[1]), t))
+    used_tiles.add(tile)
+    for slice_index, pair in enumerate(slots):
+        for position, cell in enumerate(pair):
+            cell.setAttr("BEL", "X%d/Y%d/SLICE%s.FF%d" % (tile[0], tile[1], "ABCD"[slice_index], position))
+    small_sets += 1
+    small_flops += len(members)
+    placed_sets.append("%s and %d more in X%d/Y%d, amid %d placed cells such as %s"
+                       % (members[0].name, len(members) - 1, tile[0], tile[1], len(neighbours), anchor_cell))
+
 print("floorplan: %d multipliers on their DSP blocks, %d block RAMs on their sites, %d of them spy memories, "
-      "%d stop gates beside their ECLKSYNCB, %d toggle samplers" % (multipliers, memories, spies, stops, samplers))
+      "%d stop gates beside their ECLKSYNCB, %d toggle samplers, %d small flip-flop control sets (%d flip-flops) "
+      "in tiles of their own" % (multipliers, memories, spies, stops, samplers, small_sets, small_flops))
+for text in placed_sets:
+    print("floorplan: small control set placed: %s" % text)
+for text in left:
+    print("floorplan: small control set left to the placer: %s" % text)

@@ -63,15 +63,18 @@ if [ $allow_fail -eq 1 ]; then
   echo "pnr: --timing-allow-fail is set, so nextpnr finishes on failing timing"
 fi
 
-# Let the heap placer search the whole die for a cell
-# It gives up on a cell after 10,000 attempts. A flip-flop with a control
-# set of its own, such as the falling-edge stop copies of the divider
-# release, needs a tile without other flip-flops, and near the lanes there
-# was none within that search (run 010, seeds 1 to 3). The option's bound of
-# cells squared over N stays at 10,000 for any N at this size, so the bound
-# is switched off.
+# Keep the heap placer's bounded search for a single cell
+# nextpnr gives up on a cell after 10,000 attempts and names it. The stalls
+# of runs 010 to 014 were lone flip-flops of small control sets beside the
+# block RAM rows; with those removed from the netlist and the remaining ones
+# placed by flow/floorplan.py, every one of twelve seeds left the analytic
+# placer within 11 minutes (run 015), eight of them with this bound. A cell
+# that still finds no tile stops the run with its name, instead of holding
+# the legaliser for hours. PNR_CELL_TIMEOUT=0 lifts the bound for a trial.
 placer_options=()
-[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 0)
+if [ "$placer" = heap ] && [ -n "${PNR_CELL_TIMEOUT:-}" ]; then
+  placer_options=(--placer-heap-cell-placement-timeout "$PNR_CELL_TIMEOUT")
+fi
 
 # A run that has not finished in PNR_TIMEOUT seconds fails
 limit=${PNR_TIMEOUT:-10800}

@@ -80,25 +80,65 @@ module window_copy
     if (reading && read_column == '0)
       good <= lane_good;
 
+  // Decide in the read cycle which towers are usable
+  // A tower of a bad lane, of an edge row or of a copy without a seed reads
+  // as zero. The lane mask is taken in the first read, so that read uses the
+  // mask input itself. The block settings and the lane mask hold through the
+  // nine reads, because the next prepare comes an event period later.
+  logic [BLOCKS-1:0] usable;
+  logic [LANES-1:0]  read_good;
+  logic              read_right;
+
+  always_comb begin
+    read_good  = read_column == '0 ? lane_good : good;
+    read_right = read_phi > 5'd8;
+    for (int block = 0; block < BLOCKS; block++)
+      usable[block] = reading && !blocked[block]
+                   && read_good[2 * (high_row[block] ? block + 9 : block) + (read_right ? 1 : 0)];
+  end
+
   // Nine blocks, one read per column
   // A read never meets a write on one address, because the parity bit keeps
   // the events apart and every column is written before its first read, so
   // the blocks are marked to leave out the collision logic.
+  //
+  // An unusable tower is read from a column that is never written: the
+  // writer stores columns 0 to 17 only, and the block RAMs start at zero,
+  // so column 31 zeroes the energy and all five activations together. A
+  // clear in the fabric register below would give each block a set/reset
+  // net of its own, and those 72 small control sets beside the block RAM
+  // rows are where the placement legaliser stalled (doc/floorplan.rst).
+  // The read port's own synchronous reset is not used for it, because its
+  // effect on the read data without the output register, and on both halves
+  // of a 36-bit word, is not settled from the tools' sources and could only
+  // be checked on a card.
+  localparam logic [4:0] ZERO_COLUMN = 5'd31;
+
+  if (int'(ZERO_COLUMN) < PHI_COLUMNS) begin : zero_column_check
+    $error("window_copy: the zero column %0d is a written column", ZERO_COLUMN);
+  end
+
   stored_tower_t [BLOCKS-1:0] read_data;
 
   for (genvar block = 0; block < BLOCKS; block++) begin : blocks
     (* no_rw_check *) stored_tower_t entries [1 << BLOCK_ADDRESS_BITS];
+
+    // Start at zero, as the configuration loads the block, so that the
+    // zero column reads as zero in four-state simulation too
+    initial
+      for (int entry = 0; entry < 1 << BLOCK_ADDRESS_BITS; entry++)
+        entries[entry] = '0;
 
     always_ff @(posedge clk)
       if (block_write[block].enable)
         entries[block_write[block].address] <= block_write[block].data;
 
     always_ff @(posedge clk)
-      read_data[block] <= entries[{read_parity, high_row[block], read_phi}];
+      read_data[block] <= entries[{read_parity, high_row[block], usable[block] ? read_phi : ZERO_COLUMN}];
   end
 
   // Track the column through the pipeline
-  logic data_valid, data_first, data_right, held_valid, held_first;
+  logic data_valid, data_first, held_valid, held_first;
 
   (* keep *) always_ff @(posedge clk)
     if (rst) begin
@@ -109,30 +149,17 @@ module window_copy
     end else begin
       data_valid <= reading;
       data_first <= reading && read_column == '0;
-      data_right <= read_phi > 5'd8;
       held_valid <= data_valid;
       held_first <= data_first;
     end
 
-  // Hold the block outputs, zeroing unusable towers
+  // Hold the block outputs
   // The block RAM output without its own register is slow (5 ns), so it goes
-  // straight into a fabric register. A tower of a bad lane, of an edge row or
-  // of a copy without a seed is cleared there by the register's synchronous
-  // reset, which zeroes the energy and all five activations together.
+  // straight into a fabric register, a plain one with no set/reset.
   stored_tower_t [BLOCKS-1:0] held;
-  logic [BLOCKS-1:0] usable;
-
-  always_comb
-    for (int block = 0; block < BLOCKS; block++)
-      usable[block] = data_valid && !blocked[block]
-                   && good[2 * (high_row[block] ? block + 9 : block) + (data_right ? 1 : 0)];
 
   always_ff @(posedge clk)
-    for (int block = 0; block < BLOCKS; block++)
-      if (!usable[block])
-        held[block] <= '0;
-      else
-        held[block] <= read_data[block];
+    held <= read_data;
 
   // Rotate the blocks into row order and register the column
   act_t [BLOCKS-1:0][CHANNELS-1:0] by_block, turned_one, turned_two, by_row;

@@ -72,11 +72,12 @@ module spy_lane (
 
   assign rx_word = play_select ? shift[35:32] : io_word;
 
-  // Hold port B for the shared read, zero when another lane is read
+  // Port B for the shared read, held a second cycle
+  // The unit gates it with the lane select where it gathers the lanes. A
+  // clear here would give each lane a set/reset net of its own, 32 small
+  // control sets that the placement legaliser could not always place
+  // (doc/floorplan.rst).
   always_ff @(posedge clk_lane)
-    if (!selected)
-      read_data <= '0;
-    else
-      read_data <= hold_b;
+    read_data <= hold_b;
 
 endmodule

@@ -426,12 +426,20 @@ module spy_unit #(
   // Gather the selected lane
   // Each quarter is ORed near its lanes and crosses to the centre in a
   // register of its own before the last OR.
+  // A lane's data counts in the cycle after its select, as the select of the
+  // cycle before picked what its read register took.
+  logic [31:0] data_selected;
+
+  always_ff @(posedge clk_lane)
+    data_selected <= {side_selected[1], side_selected[0]};
+
   always_ff @(posedge clk_lane) begin
-    for (int quarter = 0; quarter < 4; quarter++)
-      quarter_data[quarter] <= lane_data[quarter * 8 + 0] | lane_data[quarter * 8 + 1]
-                             | lane_data[quarter * 8 + 2] | lane_data[quarter * 8 + 3]
-                             | lane_data[quarter * 8 + 4] | lane_data[quarter * 8 + 5]
-                             | lane_data[quarter * 8 + 6] | lane_data[quarter * 8 + 7];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      automatic logic [17:0] gathered = '0;
+      for (int lane = quarter * 8; lane < quarter * 8 + 8; lane++)
+        gathered |= lane_data[lane] & {18{data_selected[lane]}};
+      quarter_data[quarter] <= gathered;
+    end
     quarter_held <= quarter_data;
     read_result  <= quarter_held[0] | quarter_held[1] | quarter_held[2] | quarter_held[3];
   end
