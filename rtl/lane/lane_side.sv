@@ -75,13 +75,14 @@ module lane_side
   // Each group of eight receivers, each side and the shared blocks take the
   // reset through their own register, one lane word after rst_lane. Every
   // block sees the same delay, so the lane side behaves as if rst_lane came a
-  // word later.
+  // word later. The copies start in reset, as rst_lane does, so that no
+  // block leaves an undefined reset before the first lane clock edge.
   localparam int GROUP_LANES = 8;
   localparam int GROUPS      = LANES / GROUP_LANES;
 
-  logic [GROUPS-1:0] rst_group;
-  logic [1:0]        rst_side;
-  logic              rst_middle;
+  logic [GROUPS-1:0] rst_group  = '1;
+  logic [1:0]        rst_side   = '1;
+  logic              rst_middle = 1'b1;
 
   for (genvar group = 0; group < GROUPS; group++) begin : group_resets
     (* keep *) always_ff @(posedge clk_lane) rst_group[group] <= rst_lane;

@@ -74,7 +74,7 @@ netlist of commit 79b34ef.
 | Weight load over the RGMII pins and a swap during a run | Met: every event scored with one bank, the change on an event boundary | runs `bank_load`, `bank_swap` |
 | Spy, playback, HyperRAM capture, flash update and reload | Built, tested alone and through the pins | `doc/spy.rst`, `doc/capture.rst`, `doc/flash.rst`, `make tb-top-full` |
 | Every clock domain's reset alone with a first-cycle access | Met for lane, processing, Ethernet, RGMII receive, capture and flash | `doc/testbench.rst` |
-| Four-state run of the top level | Not met since commit d4c2a79: `phase_locked` and the signals after it are unknown from 30 ns after the resets release; passed at commits b65f5c2 to 7a4d75a | `make fourstate` |
+| Four-state run of the top level | Met again: no unknown value in 4,815 samples from 4,127 ns (the lane side's reset copies start in reset); it failed from commit d4c2a79 until then, because those copies were unknown before the first lane clock edge and the event toggles took the unknown value | `make fourstate` |
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
 | Netlist smoke test | Passed on the netlist of commit 79b34ef (run 012): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
 | Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
@@ -255,23 +255,13 @@ elsewhere.
     its own reset copy. The first-cycle access is still answered (status 0
     in the `ethernet_reset` and `flash_reset` runs), but the runs do not
     check the copies' release cycle itself.
-19. **The four-state run fails since commit d4c2a79.** `make fourstate`
-    reports `phase_locked`, `event_phase` and the processing signals after
-    them unknown from 30 ns after every domain leaves reset, and the output
-    lanes unknown from 9,096 ns. Since that commit the divider release passes
-    its check at the first attempt in this run and the domains leave reset
-    at 4,127 ns, where commits b65f5c2 to 7a4d75a left reset at 8,997 ns
-    (nine attempts at 7a4d75a) and passed with no unknown value. Commit d4c2a79 added
-    the per-side samplers of the divider release and the per-group register
-    copies of the lane side; which register carries the unknown value has
-    not been traced. The run is outside CI (`make full`).
-20. **The top-level runs did not fail on the design's own checks.** The
+19. **The top-level runs did not fail on the design's own checks.** The
     `$error` checks in the RTL (event builder slot and mask cycles, the
     engines' column-0 copies) only printed in the top-level testbench.
     `tb/top/run_tb.py` now fails a run whose log holds `%Error` from any
     file outside the device models, and the CI set passes with it. Earlier
     top-level figures were taken without it.
-21. **`make tb-top-full` fails its four `bank_load` runs.** Since commit
+20. **`make tb-top-full` fails its four `bank_load` runs.** Since commit
     7a4d75a (control reads answered in their fourth cycle, among others) the
     host script of `bank_load` ends 16.7 us later (547.7 against 531.0 us),
     so its second swap is sent as the 1,150-event stimulus ends (524.0 us) and no event can show the second weights ("no
