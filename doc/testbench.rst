@@ -37,8 +37,8 @@ unknown values on the control outputs.
    * - ``run_tb.py``
      - Runner: builds the testbench once, runs the cases and prints the results
    * - ``gen_run_case.py``
-     - Writes the generated cases ``long_run``, ``bank_one``, ``bank_load``
-       and ``lane_restore`` into ``build/tb_top/generated``
+     - Writes the generated cases ``long_run``, ``bank_one``, ``bank_load``,
+       ``bank_load_long`` and ``lane_restore`` into ``build/tb_top/generated``
    * - ``elaborate.tcl``
      - Yosys script that writes the elaborated design for the Icarus run
 
@@ -240,7 +240,9 @@ pending scan once the domain answers.
      - What it does
      - What must hold
    * - ``bank_load``
-     - ``bank_load``, 1150 events
+     - ``bank_load_long``, 1400 events of the same generator seed, because
+       the host script of two loads and swaps outlasts the 1150 events of
+       ``bank_load``, whose events the capture runs need as they are
      - From line 300 the host opens a session, loads the second weights into
        bank 1 (1082 words in 12 writes), sends a swap after the sixth write,
        verifies, swaps, then loads the first weights into bank 0 and swaps

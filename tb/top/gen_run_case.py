@@ -167,6 +167,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "tb_top", "generated"))
     parser.add_argument("--events", type=int, default=120)
     parser.add_argument("--load-events", type=int, default=1150)
+    parser.add_argument("--load-long-events", type=int, default=1400)
     parser.add_argument("--seed", type=int, default=301)
     arguments = parser.parse_args()
     shutil.rmtree(arguments.out, ignore_errors=True)
@@ -187,6 +188,18 @@ def main():
     folder = os.path.join(arguments.out, "bank_load")
     ok = write_case(folder, bank_load, 0) and ok
     second = second_weights(arguments.out)
+    write_stage(folder, "expected_bank1.txt", 1, second)
+    with open(os.path.join(folder, "second_weights"), "w") as handle:
+        handle.write(os.path.abspath(second) + "\n")
+
+    # The same load with a longer stimulus, for the run that loads and swaps
+    # twice: its host script outlasts the 1,150 events, which the capture
+    # runs on the case above need as they are
+    bank_load_long = random_run("bank_load_long", "Random events while the host loads other weights into "
+                                "bank 1 over Ethernet, swaps, loads the first weights back and swaps again",
+                                arguments.load_long_events, arguments.seed + 2)
+    folder = os.path.join(arguments.out, "bank_load_long")
+    ok = write_case(folder, bank_load_long, 0) and ok
     write_stage(folder, "expected_bank1.txt", 1, second)
     with open(os.path.join(folder, "second_weights"), "w") as handle:
         handle.write(os.path.abspath(second) + "\n")

@@ -514,6 +514,7 @@ CLOCK_RECOVERY_LINES = 420 + 14 * 73 + LANE_RECOVERY_LINES
 
 # Runs with a host on the RGMII pins
 LOAD_CASE = os.path.join(BUILD, "generated", "bank_load")
+LOAD_LONG_CASE = os.path.join(BUILD, "generated", "bank_load_long")
 RESTORE_CASE = os.path.join(BUILD, "generated", "lane_restore")
 LOAD_START_LINE = 300
 LOAD_SHORT_EVENTS = 620
@@ -567,7 +568,9 @@ def ethernet_runs(setup, long_capture):
     runs.append(Run("bank_load_short", LOAD_CASE, ["+max_events=%d" % LOAD_SHORT_EVENTS, stage1],
                     host=host_script.bank_load_script(LOAD_START_LINE, image_second),
                     after=swap_timing(["load1"])))
-    runs.append(Run("bank_load", LOAD_CASE, [stage1, stage2, "+tb_host_wait_us=100"],
+    long_stage1 = "+stage1=" + os.path.join(LOAD_LONG_CASE, "expected_bank1.txt")
+    long_stage2 = "+stage2=" + os.path.join(LOAD_LONG_CASE, "expected.txt")
+    runs.append(Run("bank_load", LOAD_LONG_CASE, [long_stage1, long_stage2, "+tb_host_wait_us=100"],
                     host=host_script.bank_load_script(LOAD_START_LINE, image_second, image_first),
                     after=swap_timing(["load1", "load2"])))
 

@@ -261,13 +261,3 @@ elsewhere.
     `tb/top/run_tb.py` now fails a run whose log holds `%Error` from any
     file outside the device models, and the CI set passes with it. Earlier
     top-level figures were taken without it.
-20. **`make tb-top-full` fails its four `bank_load` runs.** Since commit
-    7a4d75a (control reads answered in their fourth cycle, among others) the
-    host script of `bank_load` ends 16.7 us later (547.7 against 531.0 us),
-    so its second swap is sent as the 1,150-event stimulus ends (524.0 us) and no event can show the second weights ("no
-    event matched the frames of stage 2"; the run passed at commit 4c7567b).
-    A case of 1,400 events made `bank_load` pass (commit c149b7d), but the
-    same generated case feeds `capture_reset`, whose new events made the
-    processing reset cut two HyperRAM words where the run allows one, in the
-    CI set too, so the length was set back. The case needs a longer stimulus
-    that keeps the events `capture_reset` uses, or a run of its own.
