@@ -51,17 +51,16 @@ skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 ## Status
 
 The simulation figures below come from commit 474a11f and later: every run of
-the full top-level set passes there, and the CI set passes again at the
-commit of this text with the later fixes. The whole-design place-and-route
-figures come from run 012 (`runs/full_012/`), the netlist of commit 79b34ef
-placed with the heap placer on eight seeds, and from run 011
-(`runs/full_011/`, commit 8932842). The changes after commit 79b34ef (the
-spy's host registers, the receivers' CRC-zero register and the toggle
-samplers placed by hand) were placed in run 013 (`runs/full_013/`, commit
-a98a71d, six seeds with `router2`), where no seed finished, so they have no
-routed figure. The control unit's and flash unit's register stages of the
-commit after run 013 have not been placed. The netlist smoke test passed on the
-netlist of commit 79b34ef.
+the full top-level set passes there, and at commit 8113647 `make
+tb-top-full` passes all 146 runs and `make fourstate` passes again. The
+whole-design place-and-route figures come from run 015 (`runs/full_015/`),
+the netlist of commit e646e9e placed and routed on eight seeds: every seed
+placed in 6 to 10 minutes, seed 3 meets every clock but `clk_eth` (123.3
+MHz against 125), and no seed has a hold violation. Commits 77c0e1d and
+8113647 after it change only the initial value of seven reset-copy
+registers and the testbench; they have not been placed. Run 014
+(`runs/full_014/`) records why placement stalled before. The netlist smoke
+test passed on the design of commit e646e9e.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -76,12 +75,12 @@ netlist of commit 79b34ef.
 | Every clock domain's reset alone with a first-cycle access | Met for lane, processing, Ethernet, RGMII receive, capture and flash | `doc/testbench.rst` |
 | Four-state run of the top level | Met again: no unknown value in 4,815 samples from 4,127 ns (the lane side's reset copies start in reset); it failed from commit d4c2a79 until then, because those copies were unknown before the first lane clock edge and the event toggles took the unknown value | `make fourstate` |
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
-| Netlist smoke test | Passed on the netlist of commit 79b34ef (run 012): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
+| Netlist smoke test | Passed on the design of commit e646e9e (run 015): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
 | Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
 | Lane side alone at 160 MHz | Not met on one of three seeds: 162.8, 145.3, 165.1 MHz, synthesized as the card is (commit e54899b) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
 | Event builder alone at 133 MHz | Not met: 116.0, 127.2, 126.9 MHz, synthesized as the card is (commit e54899b); 145.1, 139.3, 133.3 MHz flat with wide multiplexers (commit 21f2ef5) | `runs/builder_ooc/` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 012 (commit 79b34ef): seed 3 meets `clk_proc` (111.1 MHz), `clk_check`, `clk_hram` and `eth_rxc` with no hold violation, and misses `clk_lane` by 1.2 MHz (118.8) and `clk_eth` (113.5) and one sampler crossing by 0.05 ns. Seeds 1, 2, 5 and 8 did not leave the analytic placer and were stopped, seeds 4, 6 and 7 were stopped by the 3-hour limit while routing | `runs/full_004/` to `runs/full_012/` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 015 (commit e646e9e): seed 3 meets `clk_lane` (120.9 MHz), `clk_proc` (109.9), `clk_check`, `clk_hram` and `eth_rxc` with no hold violation and every crossing within its bound, and misses `clk_eth` by 1.7 MHz (123.3); the committed seed 1 reaches 114.8, 111.6 and 103.3 MHz. Every seed placed in 6 to 10 minutes | `runs/full_004/` to `runs/full_015/` |
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |
 
@@ -112,42 +111,27 @@ in "Resources against the customer's estimates" of `doc/specification.rst`.
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Timing is not closed on the device.** With every unit in, the best
-   routed seed of run 012 (commit 79b34ef, heap placer, no
-   `--timing-allow-fail`), seed 3, meets `clk_proc` at 111.1 MHz and
-   `clk_check`, `clk_hram` and `eth_rxc` with no hold violation, and misses
-   `clk_lane` at 118.8 MHz (target 120), `clk_eth` at 113.5 MHz (125) and the
-   right toggle sampler's crossing into the falling `clk_check` edge by
-   0.05 ns. No other seed routed: seeds 1, 2, 5 and 8 did not leave the
-   analytic placer in time and were stopped, and seeds 4, 6 and 7 were
-   stopped by the 3-hour limit while routing (item 8). The worst paths left
-   are a receiver's CRC check into the side register of CRC errors (six
-   LUTs after the CRC register, now cut by a registered CRC-zero flag), the
-   control unit's lane-group status read multiplexer (seven LUTs, not yet
-   addressed) and the toggle sampler placed by the placer (now placed by
-   hand); the two fixes came after run 012 and are not yet routed
-   (`runs/full_012/`). Run
-   011 (commit 8932842) showed further paths that run 012's seed 3 did not
-   report as worst: the spy's host value multiplexer (cut after run 012, not
-   yet routed), the lane reset into the spy, the reset requests and in-reset
-   flags into the register windows, and the flash unit's transfer counters.
-   A registered form of the reset requests and in-reset flags was built and
-   passed the unit tests, but the top-level testbench forces the request
-   nets, which its exactness checks flag, so it was left out. The committed
-   seed 1 of run 012 did not leave the analytic placer within 109 minutes
-   (item 8).
-   After run 013 the control unit's read path was restructured: the lane
-   groups register the addressed lane's fields at the decode edge and
-   combine them at the select edge (three LUT levels from the address copy
-   instead of seven), the other register groups select with address flags
-   compared from the bus in every cycle, the answer's branch is resolved
-   into one flag per branch at the select edge, and the gray counts are
-   converted in two register steps. The flash unit's transfer counters have
-   registered zero flags, checked against the counts at every byte end in
-   simulation. These pass the unit and top-level tests and are not yet
-   placed; `tb/ethernet/lut_levels.py control` still reports six LUT
-   levels into the gray-count parity registers, where an eight-input XOR
-   alone maps to four in a test module, which is not yet explained.
+1. **Timing is not closed on the device.** With every unit in, run 015
+   (commit e646e9e, heap placer, no `--timing-allow-fail`) routed eight
+   seeds, all with no hold violation. The best, seed 3, meets `clk_lane` at 120.9 MHz,
+   `clk_proc` at 109.9 MHz and `clk_check`, `clk_hram` and `eth_rxc`, with
+   no hold violation and every crossing within its bound, and misses
+   `clk_eth` at 123.3 MHz (target 125). The other seeds reach 111.5 to
+   119.0 MHz on `clk_lane`, 111.6 to 119.1 MHz on `clk_eth` and 103.3 to
+   111.0 MHz on `clk_proc`
+   (`runs/full_015/`). The worst `clk_eth` path on three of the four
+   first seeds runs from the sequencer's soft-reset counts through the
+   reset request logic into the spy's or the capture unit's register window
+   (six or seven LUTs, 6.4 to 7.1 ns of routing). A registered form of the
+   reset requests and in-reset flags was built earlier and passed the unit
+   tests, but the top-level testbench forces the request nets, which its
+   exactness checks flag, so it was left out; it is the next fix. The
+   worst `clk_lane` paths are a receiver's frame verdict into the side
+   register of CRC errors (five LUTs), the left delay controller's state
+   and the output CRC clear. `tb/ethernet/lut_levels.py control` still
+   reports six LUT levels into the gray-count parity registers, where an
+   eight-input XOR alone maps to four in a test module, which is not yet
+   explained.
 2. **The design is larger than the customer's estimate.** The netlist of run
    010 takes 61,829 LUT positions against 52,700 (65,387 logic cells after
    packing, 78 % of the device). The window copies of the event builder
@@ -158,7 +142,9 @@ elsewhere.
    added about 1,600 LUT positions, and the register copies of the timing
    fixes about 1,200 flip-flops. Synthesis without wide multiplexers
    (`-nowidelut`) saved 4,362 PFUMX cells, and the engine lost 600 LUT4
-   each to it. No function was cut.
+   each to it. No function was cut. The netlist of run 015 packs into
+   66,984 logic cells (80 %) and 58,939 flip-flops (70 %); the per-unit
+   figures above are still those of run 010.
 3. **The RGMII hold margins are negative on assumed figures**
    (`doc/io_budgets.rst`): receive -1.90 ns and transmit -0.10 ns, with a
    register hold time and a PLL duty cycle recalled from the data-sheet
@@ -186,26 +172,17 @@ elsewhere.
    MHz against 125, 5,317 LUT positions, the primary slot image 2,185,279
    bytes), but `ecpmulti --golden` refused the layout, so the fallback step
    is a hardware step in `doc/flash.rst`.
-8. **A place-and-route seed often exceeds the flow's 3-hour limit.** Routing
-   takes 100 to 110 minutes per seed with several seeds side by side (runs
-   010 to 012). In run 012 the heap placer left its analytic loop after 29
-   minutes on seed 3, but seeds 1, 2, 5 and 8 spent 500 to 950 s on single
-   iterations and were still in that loop after 88 to 137 minutes, when they
-   were stopped by hand because they could no longer finish within the
-   limit. Seeds 4, 6 and 7 left the placer after 66 to 86 minutes and
-   were stopped by the limit while routing, seed 6 with 4,025 connections
-   left. The time goes to the strict legalisation, whose search for a
-   single cell must be unbounded (`--placer-heap-cell-placement-timeout 0`)
-   because flip-flops with a clock and set/reset of their own need a tile
-   without other flip-flops. The stop registers of the divider release are
-   now placed by hand; the other single-flip-flop classes are not.
-   Run 013 (commit a98a71d) tried nextpnr's `router2` on six seeds: the two
-   seeds that reached routing (after 1,359 s and 7,901 s of analytic
-   placement) diverged, with overuse falling for about ten iterations and
-   then rising until the limit, and the other four did not leave the
-   analytic placer within 3 hours. Routing stays with `router1`. Reliable
-   placement needs fewer single-register control sets or a smaller design
-   (item 2); not yet done.
+8. **Routing takes 80 to 95 minutes per seed.** Placement no longer
+   stalls: up to run 014 about half of the seeds stayed in the heap
+   placer's analytic loop for hours, because lone flip-flops of small
+   control sets (the window copies' `held` registers, the spy lanes' read
+   registers, the HyperRAM clock gate) found no tile near the block RAM
+   rows (`runs/full_014/`). With those removed or placed by hand, every one
+   of twelve seeds of run 015 placed in 6 to 10 minutes, eight of them with
+   nextpnr's default bound on the search for one cell, which `flow/pnr.sh`
+   now keeps. `router1` takes 4,800 to 5,600 s with eight seeds side by
+   side, so a full run of four seeds takes about two hours. `router2`
+   diverged on this design in run 013.
 9. **Hold is checked only where nextpnr times it.** Every routed seed of
    runs 009 and 010 reports no hold violation (`flow/check_timing.py`
    reads nextpnr's hold report after routing), but nextpnr does not time
