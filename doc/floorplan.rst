@@ -187,7 +187,9 @@ tile control sets, down from 282, and needs 7,446 of the 10,455 logic tiles
 for its flip-flops when packed densely.
 
 With these changes all twelve seeds of run 015 left the analytic loop in
-483 to 606 s, eight of them with the default bound, and ``flow/pnr.sh``
+366 to 606 s, eight of them (seeds 5 to 12, placed alone) with the default
+bound, and seeds 5 to 8 again in 366 to 443 s when they were placed and
+routed with it. ``flow/pnr.sh``
 keeps that bound (``PNR_CELL_TIMEOUT`` overrides it for a trial). The stop
 copies of the divider release are placed by hand as before (table above);
 the script finds them from the ``STOP`` input of each ``ECLKSYNCB``, because

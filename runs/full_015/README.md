@@ -44,6 +44,10 @@ about half of the seeds of runs 010 to 014 did not leave it within 1.5 to
 | 8 | 373 s | 869 s | 5,985 s |
 | 9 to 12, placement alone | 483 to 606 s | 627 to 727 s | not routed |
 
+Seeds 5 to 8 were first placed alone with the default bound as well, in 486
+to 573 s of analytic placement; the table gives their second placement,
+with routing, by `flow/pnr.sh`. Seeds 1 to 4 ran with the unbounded search.
+
 Seeds 1 to 8 ran side by side, eight nextpnr processes on 15 cores, with
 the placement-only seeds and unit tests beside them for part of the time.
 
