@@ -172,7 +172,7 @@ elsewhere.
    MHz against 125, 5,317 LUT positions, the primary slot image 2,185,279
    bytes), but `ecpmulti --golden` refused the layout, so the fallback step
    is a hardware step in `doc/flash.rst`.
-8. **Routing takes 80 to 95 minutes per seed.** Placement no longer
+8. **Routing takes 80 to 112 minutes per seed.** Placement no longer
    stalls: up to run 014 about half of the seeds stayed in the heap
    placer's analytic loop for hours, because lone flip-flops of small
    control sets (the window copies' `held` registers, the spy lanes' read
@@ -180,7 +180,7 @@ elsewhere.
    rows (`runs/full_014/`). With those removed or placed by hand, every one
    of twelve seeds of run 015 placed in 6 to 10 minutes, eight of them with
    nextpnr's default bound on the search for one cell, which `flow/pnr.sh`
-   now keeps. `router1` takes 4,800 to 5,600 s with eight seeds side by
+   now keeps. `router1` takes 4,800 to 6,700 s with eight seeds side by
    side, so a full run of four seeds takes about two hours. `router2`
    diverged on this design in run 013.
 9. **Hold is checked only where nextpnr times it.** Every routed seed of
