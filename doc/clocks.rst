@@ -377,10 +377,17 @@ The units therefore leave the Ethernet reset one ``clk_eth`` cycle after
 ``rst_eth`` is held on the bus through that cycle and taken at the first edge
 after the control unit's own release, so it is answered as before.
 
-A register access to a domain reads ``3`` (in reset) from the moment its reset
-is requested until its heartbeat, a counter in the domain's own clock, has
-been seen again in ``clk_eth``. An access after that runs normally. A domain
-whose heartbeat stops while it is not held in reset reads ``4`` (no answer).
+A register access to a domain reads ``3`` (in reset) from the ``clk_eth``
+cycle after its reset is requested until its heartbeat, a counter in the
+domain's own clock, has been seen again in ``clk_eth``. An access after that
+runs normally. A domain whose heartbeat stops while it is not held in reset
+reads ``4`` (no answer). The heartbeat's ready and in-reset flags are
+registers, so that the sequencer's counts reach the register windows of the
+control, spy and capture units from a flip-flop. The cycle they take is
+shorter than the domain's reset synchronizer, so the domain is still running
+when the flag rises. An access started in the cycle of the request is ended
+with status ``3`` by the flag if the domain has not answered it, in the same
+way as an access started just before the request.
 
 
 Clock loss and return

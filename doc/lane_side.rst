@@ -670,12 +670,14 @@ therefore find the setting still at the value before the previous write.
      - Bit position of each receiver
    * - ``crc_error_any``
      - 1
-     - Set in the second lane word after the verdict word of a locked frame
+     - Set in the third lane word after the verdict word of a locked frame
        that has the marker and a bad CRC, for one word per such verdict word
 
-``crc_error_any`` is reduced per side into a register beside the lanes, and
-the two side registers are combined in the output register. The flag
-therefore follows the receivers' verdict by two lane words, not one. Counted
+``crc_error_any`` is taken into a register beside each receiver, reduced per
+side into a register, and the two side registers are combined in the output
+register. The flag therefore follows the receivers' verdict by three lane
+words. The register per receiver keeps the 16-input OR of a side off the
+receivers' verdict logic, which limited ``clk_lane`` in the whole design. Counted
 from ``rx_word``, the verdict word itself comes ``RX_PIPE_WORDS + 1`` lane
 words after the last word of the frame.
 
@@ -909,7 +911,7 @@ die, which the following copies and retimed stages remove:
 * The broadcast, the ring read address, the offset clear and the reset
   registered per group of eight lanes, the read address computed a cycle
   ahead.
-* ``crc_error_any`` reduced per side into a register first.
+* ``crc_error_any`` registered beside each receiver, then reduced per side into a register.
 * The reference select copied into each side a word after the take, with the
   reference reports read a word later.
 * The launch parity copied per transmit lane.
@@ -979,7 +981,7 @@ takes these choices.
    The lane-side reductions take one word more to reach the event timer, which
    only moves the word in which sync is taken.
 #. ``rst_lane`` reaches every block through a register copy, one lane word
-   late, and ``crc_error_any`` follows the receivers' verdict by two lane
+   late, and ``crc_error_any`` follows the receivers' verdict by three lane
    words. Neither moves the release point, the slots, the mask or the launch.
 
 
@@ -1043,7 +1045,7 @@ Every run has twelve checks:
    * - ``counters``
      - CRC error counts, the slip count or the number of snapshots is wrong,
        or ``crc_error_any`` is not the OR of the receivers' CRC error flags
-       two lane words earlier
+       three lane words earlier
    * - ``offsets``
      - Measured offsets, ``offset_changed`` or the number of measurements is
        wrong

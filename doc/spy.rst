@@ -128,13 +128,13 @@ freeze, in the order freeze group, freeze group + 1 and so on up to the group
 before it. Frames that the freeze point cuts are incomplete, so every lane
 holds at least 84 whole frames.
 
-A CRC error is reported four lane cycles after the spy has recorded the end
-of the erroring frame (two in the receivers' input registers and two in the
+A CRC error is reported five lane cycles after the spy has recorded the end
+of the erroring frame (two in the receivers' input registers and three in the
 registers of ``crc_error_any``), while later lanes may still be receiving
 their frames of the same event. Set
 ``FREEZE_DELAY`` to 1 or more to keep that event whole on every lane. The
 delay count starts in the cycle after ``crc_error_any`` is seen, so the
-freeze comes ``54 * FREEZE_DELAY + 3`` to ``54 * FREEZE_DELAY + 11`` lane
+freeze comes ``54 * FREEZE_DELAY + 4`` to ``54 * FREEZE_DELAY + 12`` lane
 cycles after the receiver flags the error. The erroring frame of its own lane
 is always recorded whole, because its last group is written at the group
 boundary before the freeze.
@@ -402,7 +402,7 @@ The lane side must provide ``release_strobe``, ``release_event_number``,
 registered once, and ``release_event_number`` is its event number there.
 ``lane_bit_position`` is each receiver's bit position. ``crc_error_any`` is
 the OR of the receivers' CRC error flags, taken through a register for each
-side and then a register for both sides. ``measured_offset`` is the existing
+receiver, a register for each side and then a register for both sides. ``measured_offset`` is the existing
 output.
 
 .. list-table:: Processing and Ethernet clocks
@@ -686,7 +686,7 @@ The runner builds ``tb/spy/tb_spy.sv`` with Verilator into ``build/spy/``
 (``--build`` chooses another folder). The testbench drives 32 lanes of frames
 with CRCs and random skew up to 53 words and a random bit position, and
 stands in for the lane side with the release point, offsets and bit positions
-of that skew, and with the two registers of ``crc_error_any``. Each scenario prints
+of that skew, and with the three registers of ``crc_error_any``. Each scenario prints
 ``RESULT <scenario> <checks> checks <errors> errors``, and the runner counts a
 scenario as failed when that line is missing, an error is reported, or the run
 crashes or takes longer than 900 s. Its last line reads ``N passed, N failed``.

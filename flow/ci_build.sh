@@ -14,5 +14,7 @@ IMAGE_FOLDER=$build/image BUILD=$build yosys -q -l "$build/synth.log" -c "$root/
 echo "ci_build: synthesis took $(( $(date +%s) - start )) s"
 python3 "$root/flow/control_sets.py" "$build/trigger_top.json" --top 20 > "$build/control_sets.txt"
 head -5 "$build/control_sets.txt"
+python3 "$root/flow/deep_paths.py" "$build/trigger_top.json" --levels 6 --top 60 > "$build/deep_paths.txt"
+grep "^clock" "$build/deep_paths.txt"
 
 BUILD=$build "$root/flow/pnr.sh" --pack-only

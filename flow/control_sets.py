@@ -64,7 +64,9 @@ def flatten(modules, name, bits, prefix, cells, names, counter):
         for bit in net.get("bits", []):
             if isinstance(bit, int):
                 mapped = outer(bit)
-                if isinstance(mapped, int) and mapped not in names:
+                # Keep the name nearest the top for a net seen at several levels
+                if isinstance(mapped, int) and (mapped not in names
+                                                or names[mapped].count(".") > (prefix + net_name).count(".")):
                     names[mapped] = prefix + net_name
     for cell_name, cell in module.get("cells", {}).items():
         connections = {pin: [outer(bit) for bit in value] for pin, value in cell.get("connections", {}).items()}

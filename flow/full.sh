@@ -26,6 +26,8 @@ IMAGE_FOLDER=$build/image BUILD=$build yosys -q -l "$build/synth.log" -c "$root/
 echo "full: synthesis took $(( $(date +%s) - start )) s"
 python3 "$root/flow/control_sets.py" "$build/trigger_top.json" --top 20 > "$build/control_sets.txt"
 head -5 "$build/control_sets.txt"
+python3 "$root/flow/deep_paths.py" "$build/trigger_top.json" --levels 6 --top 60 > "$build/deep_paths.txt"
+grep "^clock" "$build/deep_paths.txt"
 cat "$build/synth_stat.txt" | grep -E "^\s+[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)"
 
 # One nextpnr run per seed, each on one core

@@ -107,6 +107,11 @@ module capture_unit
   logic reading_data = 1'b0;
   logic data_address;
 
+  // Decode of the access, registered in the first cycle after access_start.
+  // The window holds the access from access_start until the answer, so the
+  // decode is settled by the cycle that answers.
+  logic decode_data, decode_command, decode_record, decode_arm, decode_disarm, decode_clear, decode_range;
+
   capture_window window (
     .clk_eth,
     .rst_eth,
@@ -214,6 +219,16 @@ module capture_unit
   end
 
   assign data_address = access_address >= REG_DATA && access_address < REG_DATA + 12'(RECORD_WORDS);
+
+  always_ff @(posedge clk_proc) begin
+    decode_data    <= data_address;
+    decode_command <= access_address == REG_COMMAND;
+    decode_record  <= access_address == REG_READOUT_RECORD;
+    decode_arm     <= access_write_data == COMMAND_ARM;
+    decode_disarm  <= access_write_data == COMMAND_DISARM;
+    decode_clear   <= access_write_data == COMMAND_CLEAR;
+    decode_range   <= access_write_data < 32'(DEPTH);
+  end
   assign buffer_read_address = job inside {WRITE_FIRST, WRITE_SECOND} ? {writer_slot, read_pointer}
                                                                     : {1'b0, access_address[7:0] - REG_DATA[7:0]};
 
@@ -311,47 +326,23 @@ module capture_unit
       answer_status <= STATUS_DONE;
       answer_data <= '0;
       if (access_write)
-        case (access_address)
-          REG_COMMAND:
-            case (access_write_data)
-              COMMAND_ARM:
-                if (full) begin
-                  answer_status <= STATUS_REFUSED;
-                  answer_data <= REASON_FULL;
-                  refusal <= REASON_FULL;
-                end else if (fetch_pending) begin
-                  answer_status <= STATUS_REFUSED;
-                  answer_data <= REASON_BUSY;
-                  refusal <= REASON_BUSY;
-                end else begin
-                  armed <= 1'b1;
-                  readout_valid <= 1'b0;
-                end
-              COMMAND_DISARM:
-                armed <= 1'b0;
-              COMMAND_CLEAR:
-                if (armed) begin
-                  answer_status <= STATUS_REFUSED;
-                  answer_data <= REASON_ARMED;
-                  refusal <= REASON_ARMED;
-                end else if (busy) begin
-                  answer_status <= STATUS_REFUSED;
-                  answer_data <= REASON_BUSY;
-                  refusal <= REASON_BUSY;
-                end else begin
-                  full <= 1'b0;
-                  written <= '0;
-                  taken <= '0;
-                  write_address <= '0;
-                  overruns <= '0;
-                end
-              default: begin
-                answer_status <= STATUS_REFUSED;
-                answer_data <= REASON_RANGE;
-                refusal <= REASON_RANGE;
-              end
-            endcase
-          REG_READOUT_RECORD:
+        if (decode_command) begin
+          if (decode_arm) begin
+            if (full) begin
+              answer_status <= STATUS_REFUSED;
+              answer_data <= REASON_FULL;
+              refusal <= REASON_FULL;
+            end else if (fetch_pending) begin
+              answer_status <= STATUS_REFUSED;
+              answer_data <= REASON_BUSY;
+              refusal <= REASON_BUSY;
+            end else begin
+              armed <= 1'b1;
+              readout_valid <= 1'b0;
+            end
+          end else if (decode_disarm) begin
+            armed <= 1'b0;
+          end else if (decode_clear) begin
             if (armed) begin
               answer_status <= STATUS_REFUSED;
               answer_data <= REASON_ARMED;
@@ -360,21 +351,41 @@ module capture_unit
               answer_status <= STATUS_REFUSED;
               answer_data <= REASON_BUSY;
               refusal <= REASON_BUSY;
-            end else if (access_write_data >= 32'(DEPTH)) begin
-              answer_status <= STATUS_REFUSED;
-              answer_data <= REASON_RANGE;
-              refusal <= REASON_RANGE;
             end else begin
-              readout_record <= access_write_data[13:0];
-              readout_address <= record_base(access_write_data[13:0]);
-              readout_valid <= 1'b0;
-              readout_error <= 1'b0;
-              fetch_pending <= 1'b1;
+              full <= 1'b0;
+              written <= '0;
+              taken <= '0;
+              write_address <= '0;
+              overruns <= '0;
             end
-          default:
-            answer_status <= STATUS_UNKNOWN;
-        endcase
-      else if (data_address)
+          end else begin
+            answer_status <= STATUS_REFUSED;
+            answer_data <= REASON_RANGE;
+            refusal <= REASON_RANGE;
+          end
+        end else if (decode_record) begin
+          if (armed) begin
+            answer_status <= STATUS_REFUSED;
+            answer_data <= REASON_ARMED;
+            refusal <= REASON_ARMED;
+          end else if (busy) begin
+            answer_status <= STATUS_REFUSED;
+            answer_data <= REASON_BUSY;
+            refusal <= REASON_BUSY;
+          end else if (!decode_range) begin
+            answer_status <= STATUS_REFUSED;
+            answer_data <= REASON_RANGE;
+            refusal <= REASON_RANGE;
+          end else begin
+            readout_record <= access_write_data[13:0];
+            readout_address <= record_base(access_write_data[13:0]);
+            readout_valid <= 1'b0;
+            readout_error <= 1'b0;
+            fetch_pending <= 1'b1;
+          end
+        end else
+          answer_status <= STATUS_UNKNOWN;
+      else if (decode_data)
         if (armed) begin
           answer_status <= STATUS_REFUSED;
           answer_data <= REASON_ARMED;

@@ -224,6 +224,7 @@ module eth_handler
   logic [3:0][7:0]      stage_quarter;
   logic [3:0][7:0]      quarter_byte;
   logic [63:0][7:0]     table_bytes;
+  logic [3:0][3:0][7:0] table_pre;
 
   // One flat table over the first 64 bytes of a reply: the headers of every
   // kind up to byte 41, and the control reply header from byte 42
@@ -296,9 +297,21 @@ module eth_handler
   assign table_bytes[62] = reply_extra[15:8];
   assign table_bytes[63] = reply_extra[7:0];
 
+  // The lookup takes two cycles. In the cycle that issues an offset,
+  // table_pre takes the four bytes of each quarter that share its two low
+  // bits, from the offset itself; in the next, the offset's register picks
+  // one of them. Every source of the table is settled in the cycle that
+  // issues its offset: the reply's fields are set on entry to the state that
+  // writes them, and the lengths, a cycle behind frame_out_length, are issued
+  // as bytes 16 and 38.
+  always_ff @(posedge clk_eth)
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int group = 0; group < 4; group++)
+        table_pre[quarter][group] <= table_bytes[{2'(quarter), 2'(group), write_offset[1:0]}];
+
   always_comb
     for (int quarter = 0; quarter < 4; quarter++)
-      quarter_byte[quarter] = table_bytes[{2'(quarter), table_offset[3:0]}];
+      quarter_byte[quarter] = table_pre[quarter][table_offset[3:2]];
 
   // Echo reply type 0, checksum zero until it is filled in
   assign copy_byte = byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)

@@ -49,6 +49,8 @@ module lane_delay_control
   logic                 first_pass;
   logic                 final_pass;
   logic                 done = 1'b0;
+  logic                 tap_last;
+  logic [WAIT_BITS-1:0] wait_next;
 
   // Take the reset through a local flop, one word late, so that the reset tree
   // of the whole lane side does not reach into this state machine. The keep
@@ -143,6 +145,24 @@ module lane_delay_control
 
   always_ff @(posedge clk_lane) if (state == UPDATE && update_step == 2'd2) lane_runs[lane_index] <= run_new;
 
+  // The wait count is loaded in every word that does not wait, with the
+  // length of the wait that the state starts, so that its load takes no
+  // part of the transition logic. Each transition that sets wait_busy starts
+  // the wait that this table gives for the state it leaves. The last tap is
+  // compared a word ahead, as the tap changes at least a pass of the update
+  // before it is compared.
+  always_comb
+    if (state == SCAN_LOAD || state == STEP) wait_next = WAIT_BITS'(SETTLE_WORDS);
+    else if (state == SETTLE) wait_next = WAIT_BITS'(DWELL_WORDS);
+    else wait_next = WAIT_BITS'(STEP_WORDS);
+
+  always_ff @(posedge clk_lane) begin
+    tap_last <= tap == RUN_BITS'(TAPS - 1);
+    if (reset_local) wait_words <= WAIT_BITS'(STEP_WORDS);
+    else if (wait_busy) wait_words <= wait_words - 1'b1;
+    else wait_words <= wait_next;
+  end
+
   // Sequence loads, moves and the scan. A move sets the lanes to step in
   // lane_move, a word before the DELAYF controls, so the select logic stays
   // by the state machine.
@@ -152,14 +172,12 @@ module lane_delay_control
     if (reset_local) begin
       state      <= LOAD;
       updating   <= 1'b0;
-      wait_words <= WAIT_BITS'(STEP_WORDS);
       wait_busy  <= 1'b1;
       load_pulse <= 1'b1;
       lane_index  <= '0;
       move_all    <= 1'b1;
       lane_select <= LANE_COUNT'(1);
     end else if (wait_busy) begin
-      wait_words <= wait_words - 1'b1;
       wait_busy  <= wait_words != WAIT_BITS'(1);
       if (state == LOAD || state == SCAN_LOAD || state == PLACE_LOAD) load_pulse <= 1'b1;
     end else case (state)
@@ -181,13 +199,11 @@ module lane_delay_control
         end else begin
           moves_left <= moves_left - 1'b1;
           lane_move  <= move_all ? '1 : lane_select;
-          wait_words <= WAIT_BITS'(STEP_WORDS);
           wait_busy  <= 1'b1;
         end
       IDLE:
         if (scan_start) begin
           state      <= SCAN_LOAD;
-          wait_words <= WAIT_BITS'(STEP_WORDS);
           wait_busy  <= 1'b1;
           load_pulse <= 1'b1;
           tap        <= '0;
@@ -196,12 +212,10 @@ module lane_delay_control
         end
       SCAN_LOAD: begin
         state      <= SETTLE;
-        wait_words <= WAIT_BITS'(SETTLE_WORDS);
         wait_busy  <= 1'b1;
       end
       SETTLE: begin
         state      <= DWELL;
-        wait_words <= WAIT_BITS'(DWELL_WORDS);
         wait_busy  <= 1'b1;
       end
       DWELL: begin
@@ -221,10 +235,9 @@ module lane_delay_control
           if (final_pass) begin
             state      <= PLACE_LOAD;
             updating   <= 1'b0;
-            wait_words <= WAIT_BITS'(STEP_WORDS);
             wait_busy  <= 1'b1;
             load_pulse <= 1'b1;
-          end else if (tap == RUN_BITS'(TAPS - 1)) begin
+          end else if (tap_last) begin
             // close every run with one extra pass past the last tap
             tap        <= tap + 1'b1;
             final_pass <= 1'b1;
@@ -235,13 +248,11 @@ module lane_delay_control
             tap        <= tap + 1'b1;
             move_all   <= 1'b1;
             lane_move  <= '1;
-            wait_words <= WAIT_BITS'(STEP_WORDS);
             wait_busy  <= 1'b1;
           end
         end
       STEP: begin
         state      <= SETTLE;
-        wait_words <= WAIT_BITS'(SETTLE_WORDS);
         wait_busy  <= 1'b1;
       end
       PLACE_LOAD: begin

@@ -115,49 +115,58 @@ module lane_output
       frame_error  <= launch_input_error;
     end
 
-  // Shift the frame out, then its CRC, with the step of each word decoded a word ahead
+  // Shift the frame out, then its CRC, with the step of each word decoded a
+  // word ahead. Each output lane decodes its own steps, so that no step
+  // register drives the shift and CRC registers of all four lanes.
   logic [TX_LANES-1:0][HEAD_BITS-1:0]      shift;
   logic [TX_LANES-1:0][15:0]               tx_crc;
   logic [TX_LANES-1:0][WORD_BITS-1:0]      shift_word;
   logic [TX_LANES-1:0][WORD_BITS-1:0]      out_word;
   logic [5:0]                              word_next;
   logic                                    sending;
-  logic                                    shift_step;
-  logic                                    crc_step;
-  logic                                    crc_out_step;
-  logic                                    status_step;
-  logic                                    payload_step;
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
       sending      <= 1'b0;
-      shift_step   <= 1'b0;
-      crc_step     <= 1'b0;
-      crc_out_step <= 1'b0;
-      status_step  <= 1'b0;
-      payload_step <= 1'b0;
     end else if (launch) begin
       sending      <= !output_stop;
       word_next    <= 6'd1;
-      shift_step   <= !output_stop;
-      crc_step     <= 1'b0;
-      crc_out_step <= 1'b0;
-      status_step  <= 1'b0;
-      payload_step <= 1'b0;
     end else begin
       word_next    <= word_next + 1'b1;
       sending      <= sending && word_next != LAST_WORD;
-      shift_step   <= sending && word_next < CRC_WORD;
-      crc_step     <= sending && word_next >= 6'd1 && word_next < CRC_WORD;
-      crc_out_step <= sending && word_next >= CRC_WORD && word_next < LAST_WORD;
-      status_step  <= word_next == STATUS_WORD - 6'd1;
-      payload_step <= word_next >= STATUS_WORD && word_next < CRC_WORD;
     end
   end
 
   for (genvar lane = 0; lane < TX_LANES; lane++) begin : transmit
     entry_t     lane_entry;
     logic [3:0] lane_status;
+    logic       shift_step;
+    logic       crc_step;
+    logic       crc_out_step;
+    logic       status_step;
+    logic       payload_step;
+
+    (* keep *) always_ff @(posedge clk_lane) begin
+      if (rst_lane) begin
+        shift_step   <= 1'b0;
+        crc_step     <= 1'b0;
+        crc_out_step <= 1'b0;
+        status_step  <= 1'b0;
+        payload_step <= 1'b0;
+      end else if (launch) begin
+        shift_step   <= !output_stop;
+        crc_step     <= 1'b0;
+        crc_out_step <= 1'b0;
+        status_step  <= 1'b0;
+        payload_step <= 1'b0;
+      end else begin
+        shift_step   <= sending && word_next < CRC_WORD;
+        crc_step     <= sending && word_next >= 6'd1 && word_next < CRC_WORD;
+        crc_out_step <= sending && word_next >= CRC_WORD && word_next < LAST_WORD;
+        status_step  <= word_next == STATUS_WORD - 6'd1;
+        payload_step <= word_next >= STATUS_WORD && word_next < CRC_WORD;
+      end
+    end
 
     assign lane_entry  = launch_parity[lane] ? entry_odd : entry_even;
     assign lane_status = {lane_entry.input_error, lane_entry.no_result, lane_entry.bank, 1'b0};

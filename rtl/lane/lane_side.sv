@@ -282,12 +282,19 @@ module lane_side
   logic                  launch_input_error;
   logic                  sync_start;
 
-  // Report any bad frame CRC to the spy, reduced per side first
-  logic [1:0] side_crc_error;
+  // Report any bad frame CRC to the spy: registered beside each receiver,
+  // then reduced per side, then over both sides. The receiver's flag is
+  // combinational from its verdict, and the register keeps the side's OR off
+  // the verdict logic. A receiver's flag is already low in its reset.
+  logic [LANES-1:0] crc_error_word;
+  logic [1:0]       side_crc_error;
+
+  always_ff @(posedge clk_lane)
+    crc_error_word <= crc_error;
 
   (* keep *) always_ff @(posedge clk_lane) begin
-    side_crc_error[0] <= !rst_side[0] && |crc_error[SIDE_LANES-1:0];
-    side_crc_error[1] <= !rst_side[1] && |crc_error[LANES-1:SIDE_LANES];
+    side_crc_error[0] <= !rst_side[0] && |crc_error_word[SIDE_LANES-1:0];
+    side_crc_error[1] <= !rst_side[1] && |crc_error_word[LANES-1:SIDE_LANES];
   end
 
   always_ff @(posedge clk_lane)

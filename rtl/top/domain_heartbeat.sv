@@ -46,8 +46,19 @@ module domain_heartbeat #(
         quiet <= quiet + 1'b1;
     end
 
-  assign ready     = !held && seen && quiet < 6'(QUIET_CYCLES);
-  assign in_reset  = held || (!seen && quiet < 6'(GRACE_CYCLES));
+  // The flags are registered, so that the reset request and the counters
+  // reach the register windows from a flip-flop. They follow the hold and
+  // the beat one clk_eth cycle late; the domain's own reset comes later
+  // still, through its synchronizer.
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
+      ready    <= 1'b0;
+      in_reset <= 1'b1;
+    end else begin
+      ready    <= !held && seen && quiet < 6'(QUIET_CYCLES);
+      in_reset <= held || (!seen && quiet < 6'(GRACE_CYCLES));
+    end
+
   assign no_answer = !ready && !in_reset;
 
 endmodule

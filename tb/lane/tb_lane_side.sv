@@ -315,8 +315,8 @@ module tb_lane_side;
         ring_write_ps[lane][dut.receive[lane].receiver.write_address] = $time;
   end
 
-  // Follow the spy's CRC flag, two lane words after a receiver flags an error
-  localparam int CRC_FLAG_DELAY = 2;
+  // Follow the spy's CRC flag, three lane words after a receiver flags an error
+  localparam int CRC_FLAG_DELAY = 3;
 
   logic [CRC_FLAG_DELAY-1:0] crc_flag_history = '0;
   int                        crc_flag_quiet   = CRC_FLAG_DELAY + 2;

@@ -148,13 +148,16 @@ module tb_spy;
     end
   end
 
-  // Reduce the receivers' CRC flags per side, then for both sides, each in a
-  // register, so crc_error_any comes two lane cycles after the frame's end
+  // Register the receivers' CRC flags, reduce them per side, then for both
+  // sides, each in a register, so crc_error_any comes three lane cycles after
+  // the frame's end
   logic [LANES-1:0] receiver_crc_error = '0;
+  logic [LANES-1:0] crc_error_word = '0;
   logic [1:0]       side_crc_error = '0;
 
   always @(posedge clk_lane) begin
-    side_crc_error <= {|receiver_crc_error[31:16], |receiver_crc_error[15:0]};
+    crc_error_word <= receiver_crc_error;
+    side_crc_error <= {|crc_error_word[31:16], |crc_error_word[15:0]};
     crc_error_any  <= |side_crc_error;
   end
 
@@ -629,7 +632,7 @@ module tb_spy;
       wait (!dut.recording);
       checks++;
       $display("  froze %0d words after the receiver's error", cycle - error_cycle);
-      if (cycle - error_cycle < 110 || cycle - error_cycle > 110 + 10)
+      if (cycle - error_cycle < 111 || cycle - error_cycle > 111 + 10)
         fail("refusals", $sformatf("froze %0d words after the error", cycle - error_cycle));
     end
     expect_access("refusals", 1'b0, REG_STATUS, 0, 3'd0, value);

@@ -41,5 +41,13 @@ expect fail "missing netlist" python3 "$sets" "$cases/none.json"
 expect fail "tiles above the limit" python3 "$sets" "$cases/ff_netlist.json" --limit 0
 expect pass "tiles within the limit" python3 "$sets" "$cases/ff_netlist.json" --limit 1
 
+echo "flow checks: deep_paths.py"
+deep=$root/flow/deep_paths.py
+expect pass "three LUT levels within a limit of three" python3 "$deep" "$cases/lut_chain_netlist.json" --levels 1 --limit 3
+expect fail "three LUT levels above a limit of two" python3 "$deep" "$cases/lut_chain_netlist.json" --levels 1 --limit 2
+expect fail "cell type not known to the check" python3 "$deep" "$cases/unknown_cell_netlist.json"
+expect fail "netlist without flip-flops" python3 "$deep" "$cases/no_ff_netlist.json"
+expect fail "missing netlist" python3 "$deep" "$cases/none.json"
+
 echo "flow checks: $failures failed"
 [ $failures -eq 0 ]
