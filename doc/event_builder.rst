@@ -539,8 +539,10 @@ held together at one ``clk_eth`` edge, never a mix of old and new bits.
    * - Clock
      - Step
    * - ``clk_eth``
-     - When the inputs differ from the held word and no request is
-       outstanding, the inputs are copied into the held word and the request
+     - The inputs are copied into a register beside the held word.
+   * - ``clk_eth``
+     - When the copy differs from the held word and no request is
+       outstanding, the copy is taken into the held word and the request
        toggle flips. No word is taken while ``rst_eth`` is high.
    * - ``clk_proc``
      - The request toggle passes a two-flop synchronizer.
@@ -564,14 +566,17 @@ reads them.
 
    * - Write
      - First event with the new value
-   * - At least 40 ns before the start of a mask cycle, with no other
+   * - At least 48 ns before the start of a mask cycle, with no other
        settings write in the microsecond before
      - The event whose slot 0 follows that mask cycle
    * - Any other write
      - That event or the next one
 
-The 40 ns are one ``clk_eth`` cycle to take the word and three ``clk_proc``
-cycles for the request synchronizer, one of them for metastability. A write
+The 48 ns are two ``clk_eth`` cycles, one to copy the inputs beside the held
+word and one to take it, and three ``clk_proc`` cycles for the request
+synchronizer, one of them for metastability (46 ns, rounded up). The copy
+keeps the compare and the load enable of the held word beside it, as the
+inputs come from the control unit across the device. A write
 that arrives while the previous word waits for its mask cycle is taken only
 after that word is acknowledged, which costs at most one event more.
 ``EDGE_ROWS`` and ``SEED_THRESHOLD`` are separate registers written by
@@ -879,7 +884,7 @@ stage take.
    * - The word is one that the registers held, never an older one than the
        event before used
      - Every event
-   * - The write is used no later than `Settings`_ allows, with 40 ns for the
+   * - The write is used no later than `Settings`_ allows, with 48 ns for the
        first rule and 490 ns for the second
      - Every event
    * - The held word does not change while a request is outstanding or

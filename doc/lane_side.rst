@@ -1130,7 +1130,7 @@ than that rule predicts. With the reset copies and the receive pipeline, the
 one word after it, as before the pipeline (every lane unlocks two words
 earlier than predicted, and lane 4 relocks on another frame). Four
 runs raise ``crc_error_any`` (``errors``, ``scan``, ``case_crc_errors`` and
-``case_lane_disabled``), each time exactly two words after a receiver's CRC
+``case_lane_disabled``), each time exactly three words after a receiver's CRC
 error. The ``release`` check finds every strobe 3 lane words after its capture
 word on ``rx_word`` (36 strobes in ``basic``).
 

@@ -51,9 +51,16 @@ module builder_word_sync #(
   // Capture a changed word once the last one is acknowledged
   // held is read in clk_proc without a synchronizer. It changes only while
   // request and acknowledge agree, which is never while clk_proc may read it.
+  // The word is copied beside held first, so that the compare and the load
+  // enable stay local when the word comes from across the device.
+  logic [WIDTH-1:0] word_copy = '0;
+
   always_ff @(posedge clk_eth)
-    if (!rst_eth && request == acknowledge_eth && word != held) begin
-      held    <= word;
+    word_copy <= word;
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && request == acknowledge_eth && word_copy != held) begin
+      held    <= word_copy;
       request <= !request;
     end
 
