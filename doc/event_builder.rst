@@ -541,7 +541,9 @@ held together at one ``clk_eth`` edge, never a mix of old and new bits.
    * - ``clk_eth``
      - The inputs are copied into a register beside the held word.
    * - ``clk_eth``
-     - When the copy differs from the held word and no request is
+     - The copy is compared with the held word, into a register.
+   * - ``clk_eth``
+     - When the compare shows a difference and no request is
        outstanding, the copy is taken into the held word and the request
        toggle flips. No word is taken while ``rst_eth`` is high.
    * - ``clk_proc``
@@ -566,16 +568,17 @@ reads them.
 
    * - Write
      - First event with the new value
-   * - At least 48 ns before the start of a mask cycle, with no other
+   * - At least 56 ns before the start of a mask cycle, with no other
        settings write in the microsecond before
      - The event whose slot 0 follows that mask cycle
    * - Any other write
      - That event or the next one
 
-The 48 ns are two ``clk_eth`` cycles, one to copy the inputs beside the held
-word and one to take it, and three ``clk_proc`` cycles for the request
-synchronizer, one of them for metastability (46 ns, rounded up). The copy
-keeps the compare and the load enable of the held word beside it, as the
+The 56 ns are three ``clk_eth`` cycles, one to copy the inputs beside the held
+word, one to compare them with it and one to take them, and three
+``clk_proc`` cycles for the request synchronizer, one of them for
+metastability (54 ns, rounded up). The copy and the registered compare keep
+the load enable of the held word one LUT level from its registers, as the
 inputs come from the control unit across the device. A write
 that arrives while the previous word waits for its mask cycle is taken only
 after that word is acknowledged, which costs at most one event more.
@@ -884,7 +887,7 @@ stage take.
    * - The word is one that the registers held, never an older one than the
        event before used
      - Every event
-   * - The write is used no later than `Settings`_ allows, with 48 ns for the
+   * - The write is used no later than `Settings`_ allows, with 56 ns for the
        first rule and 490 ns for the second
      - Every event
    * - The held word does not change while a request is outstanding or

@@ -212,9 +212,10 @@ measured offset is 63 (no frame of the expected event) gives 27 zero bytes. The
 read port is free during recording except in the write cycle of each group,
 which the reads skip.
 
-The offset and bit position of each lane are picked on the lane's own side
-and take three cycles to reach the centre, so the unit waits that long before
-it works on each lane. A record is finished 1000 lane cycles (8.3 us) after
+The offset and bit position of each lane are picked on the lane's own side,
+first within a group of four lanes and then among the groups, and take four
+cycles to reach the centre, the offset already split into groups and words,
+so the unit waits that long before it works on each lane. A record is finished 1000 lane cycles (8.3 us) after
 the release point in the testbench, well inside the 14.4 us until the next selected event and the 38 us
 after which the ring overwrites the event. It is published to the processing
 clock only when all 216 words are in the buffer, so a record is never split.

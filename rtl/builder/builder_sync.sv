@@ -51,15 +51,22 @@ module builder_word_sync #(
   // Capture a changed word once the last one is acknowledged
   // held is read in clk_proc without a synchronizer. It changes only while
   // request and acknowledge agree, which is never while clk_proc may read it.
-  // The word is copied beside held first, so that the compare and the load
-  // enable stay local when the word comes from across the device.
+  // The word is copied beside held first, and the compare is registered,
+  // so that the load enable is one LUT level from its registers when the
+  // word comes from across the device. The compare lags held by a cycle
+  // after a capture, while the request is outstanding, so it never starts a
+  // second request for the same word; a word equal to held taken this way
+  // only repeats the handshake.
   logic [WIDTH-1:0] word_copy = '0;
+  logic             differs = 1'b0;
 
-  always_ff @(posedge clk_eth)
+  always_ff @(posedge clk_eth) begin
     word_copy <= word;
+    differs   <= word_copy != held;
+  end
 
   always_ff @(posedge clk_eth)
-    if (!rst_eth && request == acknowledge_eth && word_copy != held) begin
+    if (!rst_eth && request == acknowledge_eth && differs) begin
       held    <= word_copy;
       request <= !request;
     end

@@ -493,13 +493,106 @@ module card_control
                   && !is_bank_swap && !is_bank_restart && !is_io_latency && !is_lane_offset;
     end
 
-  // Commands into the lane domain need it running
+  // Commands into the lane domain need it running. The two flags that
+  // decide a command's answer are registered at the select edge, with the
+  // branch flags.
   logic [5:0] command;
-  logic command_needs_lane;
+  logic command_needs_lane, command_measure;
 
   assign command = request_data[5:0];
-  assign command_needs_lane = command[COMMAND_MEASURE] || command[COMMAND_SCAN]
-                           || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT];
+
+  always_ff @(posedge clk_eth)
+    if (select) begin
+      command_needs_lane <= command[COMMAND_MEASURE] || command[COMMAND_SCAN]
+                         || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT];
+      command_measure    <= command[COMMAND_MEASURE];
+    end
+
+  // The answer at the accept edge
+  // The branch flags are exclusive, so the answer of the taken branch is
+  // the OR of every branch's answer, each zero when its flag is low, and
+  // STATUS_DONE is zero. This keeps the answer two or three LUT levels from
+  // its registers instead of a chain through every branch in turn.
+  logic [31:0] answer_data;
+  logic [2:0]  answer_status;
+  logic [2:0]  answer_refusal;
+  logic        read_lane_wait, read_proc_wait, read_served;
+  logic        command_lane_wait, command_output_live;
+  logic        swap_refused, verify_refused, verify_mismatch, latency_refused;
+  logic [2:0]  swap_reason;
+
+  assign read_lane_wait      = read_known_held && is_lane_status && !lane_ready;
+  assign read_proc_wait      = read_known_held && !read_lane_wait && is_proc_status && !proc_ready;
+  assign read_served         = read_known_held && !read_lane_wait && !read_proc_wait;
+  assign command_lane_wait   = command_needs_lane && !lane_ready;
+  assign command_output_live = !command_lane_wait && command_measure && !output_stop;
+  assign swap_refused        = idle_state != BANK_VERIFIED;
+  assign swap_reason         = bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY;
+  assign verify_refused      = !bank_writable || !(idle_state != BANK_EMPTY && load_words && verify_match);
+  assign verify_mismatch     = bank_writable && !(idle_state != BANK_EMPTY && load_words && verify_match);
+  assign latency_refused     = !output_stop || !latency_in_range;
+
+  always_comb begin
+    answer_data   = '0;
+    answer_status = STATUS_DONE;
+    answer_refusal = '0;
+    if (act_read) begin
+      answer_data   |= read_served ? read_value_held : '0;
+      answer_status |= !read_known_held ? STATUS_UNKNOWN
+                     : read_lane_wait ? (lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
+                     : read_proc_wait ? (proc_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
+                     : STATUS_DONE;
+    end
+    if (act_cfg && !bank_writable) begin
+      answer_data    |= 32'(REFUSAL_BANK_BUSY);
+      answer_status  |= STATUS_REFUSED;
+      answer_refusal |= REFUSAL_BANK_BUSY;
+    end
+    if (act_unknown)
+      answer_status |= STATUS_UNKNOWN;
+    if (act_command) begin
+      answer_status  |= command_lane_wait ? (lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
+                      : command_output_live ? STATUS_REFUSED : STATUS_DONE;
+      answer_data    |= command_output_live ? 32'(REFUSAL_OUTPUT_LIVE) : '0;
+      answer_refusal |= command_output_live ? REFUSAL_OUTPUT_LIVE : '0;
+    end
+    if (act_verify) begin
+      answer_data    |= ~crc_state;
+      answer_status  |= verify_refused ? STATUS_REFUSED : STATUS_DONE;
+      answer_refusal |= !bank_writable ? REFUSAL_BANK_BUSY : verify_mismatch ? REFUSAL_CRC_MISMATCH : '0;
+    end
+    if (act_swap && swap_refused) begin
+      answer_data    |= 32'(swap_reason);
+      answer_status  |= STATUS_REFUSED;
+      answer_refusal |= swap_reason;
+    end
+    if (act_restart && !bank_writable) begin
+      answer_data    |= 32'(REFUSAL_BANK_BUSY);
+      answer_status  |= STATUS_REFUSED;
+      answer_refusal |= REFUSAL_BANK_BUSY;
+    end
+    if (act_latency && latency_refused) begin
+      answer_data    |= 32'(!output_stop ? REFUSAL_OUTPUT_LIVE : REFUSAL_OUT_OF_RANGE);
+      answer_status  |= STATUS_REFUSED;
+      answer_refusal |= !output_stop ? REFUSAL_OUTPUT_LIVE : REFUSAL_OUT_OF_RANGE;
+    end
+    if (act_offset && !offset_in_range) begin
+      answer_data    |= 32'(REFUSAL_OUT_OF_RANGE);
+      answer_status  |= STATUS_REFUSED;
+      answer_refusal |= REFUSAL_OUT_OF_RANGE;
+    end
+    if (act_simple && simple_write == '0)
+      answer_status |= STATUS_UNKNOWN;
+  end
+
+`ifndef SYNTHESIS
+  // The OR above holds only while at most one branch flag is set
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && accept && !is_window
+        && int'(act_read) + int'(act_cfg) + int'(act_unknown) + int'(act_command) + int'(act_verify)
+           + int'(act_swap) + int'(act_restart) + int'(act_latency) + int'(act_offset) + int'(act_simple) > 1)
+      $error("card_control: more than one answer branch at the accept edge");
+`endif
 
   // Register file, bank states and replies
   always_ff @(posedge clk_eth)
@@ -592,28 +685,13 @@ module card_control
 
       end else if (accept && !is_window) begin
         reg_done <= 1'b1;
-        reg_read_data <= '0;
-        reg_status <= STATUS_DONE;
-
-        // Reads
-        if (act_read) begin
-          if (!read_known_held)
-            reg_status <= STATUS_UNKNOWN;
-          else if (is_lane_status && !lane_ready)
-            reg_status <= lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER;
-          else if (is_proc_status && !proc_ready)
-            reg_status <= proc_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER;
-          else
-            reg_read_data <= read_value_held;
-        end
+        reg_read_data <= answer_data;
+        reg_status <= answer_status;
+        if (answer_status == STATUS_REFUSED) refusal <= answer_refusal;
 
         // Weights and tables, into the idle bank only
         if (act_cfg) begin
-          if (!bank_writable) begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(REFUSAL_BANK_BUSY);
-            refusal <= REFUSAL_BANK_BUSY;
-          end else begin
+          if (bank_writable) begin
             idle_state <= BANK_LOADING;
             verified_image[idle_bank] <= 1'b0;
             load_words <= 1'b1;
@@ -622,18 +700,9 @@ module card_control
           end
         end
 
-        if (act_unknown)
-          reg_status <= STATUS_UNKNOWN;
-
         // Commands, all or none
         if (act_command) begin
-          if (command_needs_lane && !lane_ready)
-            reg_status <= lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER;
-          else if (command[COMMAND_MEASURE] && !output_stop) begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(REFUSAL_OUTPUT_LIVE);
-            refusal <= REFUSAL_OUTPUT_LIVE;
-          end else begin
+          if (!command_lane_wait && !command_output_live) begin
             reset_lane_command <= command[COMMAND_RESET_LANE];
             reset_proc_command <= command[COMMAND_RESET_PROC];
             if (command[COMMAND_MEASURE]) begin
@@ -648,39 +717,22 @@ module card_control
 
         // Compare the host CRC with the card's own over what it wrote
         if (act_verify) begin
-          reg_read_data <= ~crc_state;
-          if (!bank_writable) begin
-            reg_status <= STATUS_REFUSED;
-            refusal <= REFUSAL_BANK_BUSY;
-          end else if (idle_state != BANK_EMPTY && load_words && verify_match) begin
+          if (!verify_refused) begin
             idle_state <= BANK_VERIFIED;
             verified_image[idle_bank] <= 1'b1;
-          end else begin
-            reg_status <= STATUS_REFUSED;
-            refusal <= REFUSAL_CRC_MISMATCH;
-            if (idle_state != BANK_EMPTY) idle_state <= BANK_LOADING;
-          end
+          end else if (verify_mismatch && idle_state != BANK_EMPTY)
+            idle_state <= BANK_LOADING;
         end
 
         // Swap at the next event boundary, only from verified
-        if (act_swap) begin
-          if (idle_state == BANK_VERIFIED) begin
-            idle_state <= BANK_PENDING;
-            bank_select <= idle_bank;
-          end else begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY);
-            refusal <= bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY;
-          end
+        if (act_swap && !swap_refused) begin
+          idle_state <= BANK_PENDING;
+          bank_select <= idle_bank;
         end
 
         // Start the load again with a fresh CRC
         if (act_restart) begin
-          if (!bank_writable) begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(REFUSAL_BANK_BUSY);
-            refusal <= REFUSAL_BANK_BUSY;
-          end else begin
+          if (bank_writable) begin
             idle_state <= BANK_LOADING;
             verified_image[idle_bank] <= 1'b0;
             load_words <= 1'b0;
@@ -689,25 +741,12 @@ module card_control
         end
 
         // The launch moves, so only while the output is stopped
-        if (act_latency) begin
-          if (!output_stop) begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(REFUSAL_OUTPUT_LIVE);
-            refusal <= REFUSAL_OUTPUT_LIVE;
-          end else if (!latency_in_range) begin
-            reg_status <= STATUS_REFUSED;
-            reg_read_data <= 32'(REFUSAL_OUT_OF_RANGE);
-            refusal <= REFUSAL_OUT_OF_RANGE;
-          end else
-            io_latency <= request_data[3:0];
-        end
+        if (act_latency && !latency_refused)
+          io_latency <= request_data[3:0];
 
-        // Offsets above 53 cannot be measured, and 63 marks a lane without one
-        if (act_offset && !offset_in_range) begin
-          reg_status <= STATUS_REFUSED;
-          reg_read_data <= 32'(REFUSAL_OUT_OF_RANGE);
-          refusal <= REFUSAL_OUT_OF_RANGE;
-        end
+        // Offsets above 53 cannot be measured, and 63 marks a lane without
+        // one: such a write is refused in the answer above and written by
+        // the lane offset block below only when in range
 
         if (act_simple) begin
           if (simple_write[WRITE_FLAGS]) begin
@@ -723,7 +762,6 @@ module card_control
           if (simple_write[WRITE_OFFSETS_VALID])  offsets_valid <= request_data[0];
           if (simple_write[WRITE_OUTPUT_STOP])    output_stop <= request_data[0];
           if (simple_write[WRITE_DELAY_TAP])      delay_tap <= request_data[6:0];
-          if (simple_write == '0)                 reg_status <= STATUS_UNKNOWN;
         end
       end
     end

@@ -41,6 +41,7 @@ module lane_delay_control
   logic                 wait_busy;
   logic [RUN_BITS-1:0]  tap;
   logic [RUN_BITS-1:0]  moves_left;
+  logic                 moves_zero;  // moves_left == 0, set with every load and step
   logic [INDEX_BITS-1:0] lane_index;
   logic [LANE_COUNT-1:0]  lane_select;
   logic                 move_all;
@@ -184,10 +185,11 @@ module lane_delay_control
       LOAD: begin
         state      <= MOVE_ALL;
         moves_left <= RUN_BITS'(default_tap);
+        moves_zero <= default_tap == '0;
         move_all   <= 1'b1;
       end
       MOVE_ALL, PLACE_MOVE:
-        if (moves_left == 0) begin
+        if (moves_zero) begin
           if (state == MOVE_ALL || lane_index == LAST_LANE) begin
             state <= IDLE;
             if (state == PLACE_MOVE) done <= ~done;
@@ -198,6 +200,7 @@ module lane_delay_control
           end
         end else begin
           moves_left <= moves_left - 1'b1;
+          moves_zero <= moves_left == RUN_BITS'(1);
           lane_move  <= move_all ? '1 : lane_select;
           wait_busy  <= 1'b1;
         end
@@ -266,6 +269,7 @@ module lane_delay_control
       PLACE_READ: begin
         state      <= PLACE_MOVE;
         moves_left <= run_old.best_length != '0 ? RUN_BITS'(run_old.best_middle) : RUN_BITS'(default_tap);
+        moves_zero <= run_old.best_length != '0 ? run_old.best_middle == '0 : default_tap == '0;
       end
       default: state <= IDLE;
     endcase

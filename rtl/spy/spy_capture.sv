@@ -99,31 +99,6 @@ module spy_capture #(
 
   assign lane_step = (state == IDLE && start) || (state == ISSUE && read_issue && reads_left == 1);
 
-  // Pick the offset and bit position of issue_lane on each side
-  // The offsets come from receivers on both edges, so each side selects its
-  // own lane near its receivers from a kept copy of the lane number, and the
-  // result crosses to the centre in a register of its own. OFFSET waits
-  // until the three stages hold the new lane.
-  logic [1:0][3:0] side_lane;
-  logic [1:0][5:0] side_offset;
-  logic [1:0][1:0] side_position;
-  logic [1:0][5:0] held_offset;
-  logic [1:0][1:0] held_position;
-  logic [2:0]      pick_ready;
-
-  for (genvar side = 0; side < 2; side++) begin : sides
-    (* keep *) always_ff @(posedge clk_lane) begin
-      side_lane[side]     <= issue_lane[3:0];
-      side_offset[side]   <= measured_offset[16 * side + int'(side_lane[side])];
-      side_position[side] <= lane_bit_position[16 * side + int'(side_lane[side])];
-      held_offset[side]   <= side_offset[side];
-      held_position[side] <= side_position[side];
-    end
-  end
-
-  always_ff @(posedge clk_lane)
-    pick_ready <= lane_step ? 3'd0 : {pick_ready[1:0], 1'b1};
-
   // Offsets split into whole groups and words, as a table
   typedef logic [6:0] split_t;
 
@@ -133,6 +108,44 @@ module spy_capture #(
   endfunction
 
   localparam split_t [63:0] SPLIT = split_table();
+
+  // Pick the offset and bit position of issue_lane on each side
+  // The offsets come from receivers on both edges, so each side selects its
+  // own lane near its receivers from a kept copy of the lane number, first
+  // within each group of four lanes and then among the four groups, and the
+  // result crosses to the centre in a register of its own, with the offset
+  // already split into groups and words. OFFSET waits until the four stages
+  // hold the new lane.
+  logic [1:0][3:0]      side_lane;
+  logic [1:0][1:0]      side_group;
+  logic [1:0][3:0][5:0] group_offset;
+  logic [1:0][3:0][1:0] group_position;
+  logic [1:0][5:0]      side_offset;
+  logic [1:0][1:0]      side_position;
+  logic [1:0][5:0]      held_offset;
+  logic [1:0][1:0]      held_position;
+  logic [1:0][6:0]      held_split;
+  logic [6:0]           split_pick;
+  logic [3:0]           pick_ready;
+
+  for (genvar side = 0; side < 2; side++) begin : sides
+    (* keep *) always_ff @(posedge clk_lane) begin
+      side_lane[side]  <= issue_lane[3:0];
+      side_group[side] <= side_lane[side][3:2];
+      for (int group = 0; group < 4; group++) begin
+        group_offset[side][group]   <= measured_offset[16 * side + 4 * group + int'(side_lane[side][1:0])];
+        group_position[side][group] <= lane_bit_position[16 * side + 4 * group + int'(side_lane[side][1:0])];
+      end
+      side_offset[side]   <= group_offset[side][side_group[side]];
+      side_position[side] <= group_position[side][side_group[side]];
+      held_offset[side]   <= side_offset[side];
+      held_position[side] <= side_position[side];
+      held_split[side]    <= SPLIT[side_offset[side]];
+    end
+  end
+
+  always_ff @(posedge clk_lane)
+    pick_ready <= lane_step ? 4'd0 : {pick_ready[2:0], 1'b1};
 
   logic borrow;
 
@@ -164,14 +177,15 @@ module spy_capture #(
       end
 
       OFFSET:
-        if (pick_ready[2]) begin
+        if (pick_ready[3]) begin
           offset       <= held_offset[issue_lane[4]];
+          split_pick   <= held_split[issue_lane[4]];
           bit_position <= held_position[issue_lane[4]];
           state        <= DIVIDE;
         end
 
       DIVIDE: begin
-        {offset_groups, offset_phases} <= SPLIT[offset];
+        {offset_groups, offset_phases} <= split_pick;
         lane_blank[issue_lane[0]] <= offset > 6'd53;
         state <= PHASE;
       end

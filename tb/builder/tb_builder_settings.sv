@@ -15,7 +15,7 @@ module tb_builder_settings;
   localparam int      LATE_WRITES   = 40;
   localparam int      PERIODS       = LEAD + LATE_START + SPACING * LATE_WRITES + 6;
   localparam int      MAX_WRITES    = 512;
-  localparam realtime FIRST_MARGIN  = 48ns;
+  localparam realtime FIRST_MARGIN  = 56ns;
   localparam realtime EVENT_TIME    = 450ns;
   localparam realtime QUIET_TIME    = 1000ns;
   localparam int      RESET_PERIOD  = LEAD + SPACING * PERIOD + 8;
@@ -228,7 +228,7 @@ module tb_builder_settings;
       end
 
       // A write after a quiet microsecond is due at the first mask cycle
-      // 48 ns later, any other write one event after that
+      // 56 ns later, any other write one event after that
       for (int index = 1; index < writes; index++) begin
         if (written_at[index] < 0) continue;
         if (written_at[index] + FIRST_MARGIN <= mask_start
