@@ -186,6 +186,16 @@ flow writes that report after synthesis: the netlist of run 015 has 178
 tile control sets, down from 282, and needs 7,446 of the 10,455 logic tiles
 for its flip-flops when packed densely.
 
+nextpnr reports one critical path per clock, the one that a seed's
+placement made worst. ``flow/deep_paths.py`` lists every register input of
+the synthesized netlist that is a given number of LUT levels deep or
+deeper, per clock, with the register at the start of its deepest path, and
+the flow writes that list after synthesis (``deep_paths.txt``, six levels
+and more). It finds the candidates for the next fixes before a seed is
+routed. On the netlist of run 016 it lists 222 register inputs of
+``clk_eth``, 83 of ``clk_lane`` and 241 of ``clk_proc`` at six levels or
+more (``runs/full_016/``).
+
 With these changes all twelve seeds of run 015 left the analytic loop in
 366 to 606 s, eight of them (seeds 5 to 12, placed alone) with the default
 bound, and seeds 5 to 8 again in 366 to 443 s when they were placed and
