@@ -494,19 +494,30 @@ module spy_unit #(
   logic        class_record;
   logic [1:0]  refusal_held;
   logic [1:0]  record_refusal_held;
+  logic [1:0]  reason_held;
   logic [31:0] register_value;
+  logic        refusable_next, record_next;
+  logic [1:0]  record_refusal_next;
+
+  assign refusable_next      = data_access || (register_index == 3'd1 && request_write && command_code == 3'd3);
+  assign record_next         = register_index == 3'd1 && request_write && command_code == 3'd2;
+  assign record_refusal_next = play_waiting || playing ? REFUSED_PLAYBACK[1:0]
+                               : capture_busy ? REFUSED_CAPTURE[1:0] : 2'd0;
 
   always_ff @(posedge clk_lane) begin
     class_value     <= !request_write && register_index inside {3'd0, 3'd2, 3'd3, 3'd4};
     class_unknown   <= (!data_access && register_index inside {3'd5, 3'd6, 3'd7})
                        || (register_index == 3'd1 && (!request_write || command_code == 3'd0 || command_code > 3'd4))
                        || (register_index inside {3'd3, 3'd4} && request_write);
-    class_refusable <= data_access || (register_index == 3'd1 && request_write && command_code == 3'd3);
-    class_record    <= register_index == 3'd1 && request_write && command_code == 3'd2;
+    class_refusable <= refusable_next;
+    class_record    <= record_next;
 
     refusal_held        <= refusal[1:0];
-    record_refusal_held <= play_waiting || playing ? REFUSED_PLAYBACK[1:0]
-                           : capture_busy ? REFUSED_CAPTURE[1:0] : 2'd0;
+    record_refusal_held <= record_refusal_next;
+
+    // The reason of the answer, from the same take-cycle state, so that it
+    // reaches the answer data from one register
+    reason_held <= refusable_next ? refusal[1:0] : record_next ? record_refusal_next : 2'd0;
 
     case (register_index)
       3'(REG_LANE - 12'h400):
@@ -527,7 +538,7 @@ module spy_unit #(
   logic [1:0] reply_reason;
 
   assign reply_refused = (class_refusable && refusal_held != '0) || (class_record && record_refusal_held != '0);
-  assign reply_reason  = class_refusable ? refusal_held : class_record ? record_refusal_held : 2'd0;
+  assign reply_reason  = reason_held;
 
   // Step the host state
   always_ff @(posedge clk_lane)
