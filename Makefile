@@ -89,7 +89,7 @@ ci-build:
 
 full-pnr:
 	$(STAGE) full-pnr --inputs rtl sim constraints flow tests/cases/weights_synthetic.djw tools/engine_image.py \
-	  tools/builder_image.py --outputs build/full/seed1/trigger_top.bit -- flow/full.sh 1 2 3 4
+	  tools/builder_image.py --outputs build/full/seed5/trigger_top.bit -- flow/full.sh 5 1 3 4
 
 # Every full-size result from the committed files
 full: cases-check model tb-top-full coverage-full fourstate netlist-smoke tb-lane-selftest tb-spy-selftest tb-capture-selftest engine-ooc seed-ooc builder-ooc lane-ooc full-pnr multiboot io-budgets
@@ -159,7 +159,7 @@ flash-tests:
 
 # Fallback image and the multiboot flash image around a primary bitstream
 multiboot:
-	flow/multiboot.sh build/full/seed1/trigger_top.bit
+	flow/multiboot.sh build/full/seed5/trigger_top.bit
 
 # Interface budgets: the checker's own tests in CI, the budget itself at a release
 io-budgets-tests:

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Whole-design build: image, synthesis, place and route, bitstream
 #
-# flow/full.sh [--allow-fail] [seed ...]   seeds default to 1
+# flow/full.sh [--allow-fail] [seed ...]   seeds default to 5, the committed seed
 
 set -euo pipefail
 
@@ -15,7 +15,7 @@ for argument in "$@"; do
     *) seeds+=("$argument") ;;
   esac
 done
-[ ${#seeds[@]} -gt 0 ] || seeds=(1)
+[ ${#seeds[@]} -gt 0 ] || seeds=(5)
 mkdir -p "$build"
 
 IMAGE_FOLDER=$build/image "$root/flow/images.sh"

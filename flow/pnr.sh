@@ -10,7 +10,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/full}
-seed=1
+# The committed seed: it met every clock with the largest least margin in
+# run 017 (runs/full_017/), where seed 1 missed clk_eth
+seed=5
 allow_fail=0
 pack_only=0
 
