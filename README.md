@@ -43,7 +43,7 @@ package `rumur`), outside CI.
 | `make fourstate` | four-state (Icarus) run of the top level | 6 min |
 | `make netlist-smoke` | smoke case on the synthesized netlist | 100 min |
 | `make engine-ooc`, `make lane-ooc` | engine and lane side alone, out of context | 20 min each |
-| `make full` | every full-size result from the committed files, place and route of seeds 1 to 4 and the netlist smoke test included | about 5 h |
+| `make full` | every full-size result from the committed files, place and route of seeds 5 (the committed seed), 1, 3 and 4 and the netlist smoke test included | about 5 h |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
@@ -51,16 +51,18 @@ skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 ## Status
 
 The simulation figures below come from commit 474a11f and later: every run of
-the full top-level set passes there, and at commit 8113647 `make
-tb-top-full` passes all 146 runs and `make fourstate` passes again. The
-whole-design place-and-route figures come from run 015 (`runs/full_015/`),
-the netlist of commit e646e9e placed and routed on eight seeds: every seed
-placed in 6 to 10 minutes, seed 3 meets every clock but `clk_eth` (123.3
-MHz against 125), and no seed has a hold violation. Commits 77c0e1d and
-8113647 after it change only the initial value of seven reset-copy
-registers and the testbench; they have not been placed. Run 014
-(`runs/full_014/`) records why placement stalled before. The netlist smoke
-test passed on the design of commit e646e9e.
+the full top-level set passes there; `make tb-top-full` passes all 146 runs
+at commit 1ba3244 and `make fourstate` at commit b246382. The
+whole-design place-and-route figures come from run 017 (`runs/full_017/`),
+the netlist of commit b246382 placed and routed on eight seeds with no
+`--timing-allow-fail`: seeds 3, 4 and 5 meet every clock, setup and hold,
+with every crossing within its bound, and seed 5, now the committed seed,
+has the largest least margin (`clk_eth` 130.8 MHz, `clk_lane` 127.2,
+`clk_proc` 105.0). Commit 1ba3244 after it registers the spy's answer
+reason, which changes the netlist; that design has not been placed yet.
+Runs 016 and 017 (`runs/full_016/`, `runs/full_017/`) record the paths
+fixed between them, run 014 why placement stalled before. The netlist smoke
+test passed on the design of commit b246382.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -75,31 +77,31 @@ test passed on the design of commit e646e9e.
 | Every clock domain's reset alone with a first-cycle access | Met for lane, processing, Ethernet, RGMII receive, capture and flash | `doc/testbench.rst` |
 | Four-state run of the top level | Met again: no unknown value in 4,815 samples from 4,127 ns (the lane side's reset copies start in reset); it failed from commit d4c2a79 until then, because those copies were unknown before the first lane clock edge and the event toggles took the unknown value | `make fourstate` |
 | Line coverage of the RTL under the top-level testbench, 90 % | Met: 90.1 % (3,422 of 3,798 lines) with the full set and the register sweep at commit 474a11f | `make coverage-full`, `doc/coverage.rst` |
-| Netlist smoke test | Passed on the design of commit e646e9e (run 015): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
+| Netlist smoke test | Passed on the design of commit b246382 (run 017): 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke` |
 | Engine alone at 133 MHz in its strip | Met: 156.8, 154.5, 153.2 MHz (commit ee78cdf) | `runs/engine_ooc/` |
 | Lane side alone at 160 MHz | Not met on one of three seeds: 162.8, 145.3, 165.1 MHz, synthesized as the card is (commit e54899b) | `doc/lane_side.rst` |
 | Ethernet unit alone at 166 MHz | Met: 171.2, 177.3, 179.7 MHz | `doc/ethernet.rst` |
 | Event builder alone at 133 MHz | Not met: 116.0, 127.2, 126.9 MHz, synthesized as the card is (commit e54899b); 145.1, 139.3, 133.3 MHz flat with wide multiplexers (commit 21f2ef5) | `runs/builder_ooc/` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Not met. Run 015 (commit e646e9e): seed 3 meets `clk_lane` (120.9 MHz), `clk_proc` (109.9), `clk_check`, `clk_hram` and `eth_rxc` with no hold violation and every crossing within its bound, and misses `clk_eth` by 1.7 MHz (123.3); the committed seed 1 reaches 114.8, 111.6 and 103.3 MHz. Every seed placed in 6 to 10 minutes | `runs/full_004/` to `runs/full_015/` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others | Met on the netlist of commit b246382 (run 017): the committed seed 5 reaches 127.2, 105.0 and 130.8 MHz on `clk_lane`, `clk_proc` and `clk_eth`, seeds 3 and 4 also meet every clock, all with no hold violation and every crossing within its bound; seed 1 misses `clk_eth` (115.7 MHz). Not yet shown for commit 1ba3244 and later, which change the spy's answer register | `runs/full_004/` to `runs/full_017/` |
 | Interface budgets | Written, RGMII hold not met on assumed figures | `doc/io_budgets.rst`, `make io-budgets` |
 | Planted faults caught by CI | 4 of 4 | `make mutants`, `tests/mutations/table.csv` |
 
-Resources of the netlist of run 010 (commit c780ca9, the kept instances and
+Resources of the netlist of run 017 (commit b246382, the kept instances and
 the folded controls of `flow/synth.tcl`) against the customer's estimates
 (`python3 flow/unit_utilization.py`, LUT positions count a carry cell twice
 and a distributed RAM four times):
 
 | Unit | LUT positions | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|
-| LVDS receive lanes | 8,540 | 7,000 | 6,920 | 0 | 0 | 0 | 0 |
-| Tower buffer, seed finder, window cutter | 10,962 | 5,000 | 7,372 | 72 | 36 | 0 | 0 |
-| Network engines | 29,840 | 26,000 | 31,596 | 32 | 24 | 96 | 88 |
-| Window energy calibration | 222 | 2,000 | 244 | 1 | 4 | 1 | 8 |
-| Ranking and output lanes | 2,338 | 3,700 | 2,541 | 0 | 0 | 0 | 0 |
-| Spy, playback and HyperRAM capture | 4,080 | 3,500 | 4,593 | 35 | 40 | 0 | 0 |
-| Gigabit Ethernet control and readout, flash | 5,580 | 4,000 | 4,718 | 7 | 8 | 0 | 0 |
-| Clocking, event sync, monitoring | 267 | 1,500 | 192 | 0 | 4 | 0 | 0 |
-| Total | 61,829 | 52,700 | 58,176 | 147 | 116 | 97 | 96 |
+| LVDS receive lanes | 9,507 | 7,000 | 7,242 | 0 | 0 | 0 | 0 |
+| Tower buffer, seed finder, window cutter | 11,083 | 5,000 | 7,392 | 72 | 36 | 0 | 0 |
+| Network engines | 29,783 | 26,000 | 31,624 | 32 | 24 | 96 | 88 |
+| Window energy calibration | 221 | 2,000 | 227 | 1 | 4 | 1 | 8 |
+| Ranking and output lanes | 2,362 | 3,700 | 2,496 | 0 | 0 | 0 | 0 |
+| Spy, playback and HyperRAM capture | 4,290 | 3,500 | 4,816 | 35 | 40 | 0 | 0 |
+| Gigabit Ethernet control and readout, flash | 5,841 | 4,000 | 5,188 | 7 | 8 | 0 | 0 |
+| Clocking, event sync, monitoring | 273 | 1,500 | 195 | 0 | 4 | 0 | 0 |
+| Total | 63,360 | 52,700 | 59,180 | 147 | 116 | 97 | 96 |
 
 The event timer and the output framing are counted with the lanes and the
 ranking, so the clocking row holds only the clock and reset logic. The engine
@@ -111,40 +113,36 @@ in "Resources against the customer's estimates" of `doc/specification.rst`.
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Timing is not closed on the device.** With every unit in, run 015
-   (commit e646e9e, heap placer, no `--timing-allow-fail`) routed eight
-   seeds, all with no hold violation. The best, seed 3, meets `clk_lane` at 120.9 MHz,
-   `clk_proc` at 109.9 MHz and `clk_check`, `clk_hram` and `eth_rxc`, with
-   no hold violation and every crossing within its bound, and misses
-   `clk_eth` at 123.3 MHz (target 125). The other seeds reach 111.5 to
-   119.0 MHz on `clk_lane`, 111.6 to 119.1 MHz on `clk_eth` and 103.3 to
-   111.0 MHz on `clk_proc`
-   (`runs/full_015/`). The worst `clk_eth` path on three of the four
-   first seeds runs from the sequencer's soft-reset counts through the
-   reset request logic into the spy's or the capture unit's register window
-   (six or seven LUTs, 6.4 to 7.1 ns of routing). A registered form of the
-   reset requests and in-reset flags was built earlier and passed the unit
-   tests, but the top-level testbench forces the request nets, which its
-   exactness checks flag, so it was left out; it is the next fix. The
-   worst `clk_lane` paths are a receiver's frame verdict into the side
-   register of CRC errors (five LUTs), the left delay controller's state
-   and the output CRC clear. `tb/ethernet/lut_levels.py control` still
-   reports six LUT levels into the gray-count parity registers, where an
-   eight-input XOR alone maps to four in a test module, which is not yet
-   explained.
+1. **Timing closure is thin and depends on the seed.** Run 017 (commit
+   b246382, `runs/full_017/`) meets every clock on three of eight seeds;
+   the other four finished seeds miss `clk_eth` at 115.7 to 124.8 MHz.
+   The least margin of the committed seed 5 is 4.7 % on `clk_eth` and
+   5.0 % on `clk_proc`. The limiting `clk_eth` paths are the control
+   unit's bank state into the CRC restart (six LUTs) and its window
+   request into the spy window (five LUTs), with 5.6 to 6.7 ns of routing.
+   Commit 1ba3244 (the spy's answer reason in a register) and every later
+   change of the RTL need a new run before their bitstream is known to
+   close. The mapper builds compares and parity trees as chains where a
+   faster path could be had, because its area recovery lets a path grow to
+   the delay of the slowest path mapped with it, in this design the
+   engines' carry chains (`runs/full_016/`): a 22-bit compare took seven
+   LUT levels, and `tb/ethernet/lut_levels.py control` reports six levels
+   into the gray-count parity registers for an XOR that takes two in a
+   module of its own. A delay target per unit, or mapping the control,
+   Ethernet and lane-side logic as modules of their own, is not tried.
 2. **The design is larger than the customer's estimate.** The netlist of run
-   010 takes 61,829 LUT positions against 52,700 (65,387 logic cells after
-   packing, 78 % of the device). The window copies of the event builder
+   017 (commit b246382) takes 63,360 LUT positions against 52,700; the
+   netlist of run 016 packs into 67,019 logic cells (80 % of the device) and
+   59,064 flip-flops (70 %). The window copies of the event builder
    (72 block RAMs, each copy with its own row rotation, three LUT4 per bit)
-   take 10,962 against 5,000, the engines 29,840 against 26,000 and the
-   Ethernet, control and flash logic 5,580 against 4,000. Keeping the
+   take 11,083 against 5,000, the engines 29,783 against 26,000, the lane
+   side 9,507 against 7,000 and the Ethernet, control and flash logic 5,841
+   against 4,000. Keeping the
    engines, receivers, spy lanes and window copies apart in synthesis
    added about 1,600 LUT positions, and the register copies of the timing
    fixes about 1,200 flip-flops. Synthesis without wide multiplexers
    (`-nowidelut`) saved 4,362 PFUMX cells, and the engine lost 600 LUT4
-   each to it. No function was cut. The netlist of run 015 packs into
-   66,984 logic cells (80 %) and 58,939 flip-flops (70 %); the per-unit
-   figures above are still those of run 010.
+   each to it. No function was cut.
 3. **The RGMII hold margins are negative on assumed figures**
    (`doc/io_budgets.rst`): receive -1.90 ns and transmit -0.10 ns, with a
    register hold time and a PLL duty cycle recalled from the data-sheet
@@ -172,7 +170,7 @@ elsewhere.
    MHz against 125, 5,317 LUT positions, the primary slot image 2,185,279
    bytes), but `ecpmulti --golden` refused the layout, so the fallback step
    is a hardware step in `doc/flash.rst`.
-8. **Routing takes 80 to 112 minutes per seed.** Placement no longer
+8. **Routing takes 68 to 112 minutes per seed.** Placement no longer
    stalls: up to run 014 about half of the seeds stayed in the heap
    placer's analytic loop for hours, because lone flip-flops of small
    control sets (the window copies' `held` registers, the spy lanes' read
@@ -180,16 +178,17 @@ elsewhere.
    rows (`runs/full_014/`). With those removed or placed by hand, every one
    of twelve seeds of run 015 placed in 6 to 10 minutes, eight of them with
    nextpnr's default bound on the search for one cell, which `flow/pnr.sh`
-   now keeps. `router1` takes 4,800 to 6,700 s with eight seeds side by
-   side, so a full run of four seeds takes about two hours. `router2`
+   now keeps. `router1` takes 4,000 to 6,700 s with eight seeds side by
+   side (runs 015 to 017), so a full run of four seeds takes about two
+   hours. `router2`
    diverged on this design in run 013.
 9. **Hold is checked only where nextpnr times it.** Every routed seed of
-   runs 009 and 010 reports no hold violation (`flow/check_timing.py`
+   runs 009 to 017 reports no hold violation (`flow/check_timing.py`
    reads nextpnr's hold report after routing), but nextpnr does not time
    the edge clocks, the gearing or the pins.
 10. **CI does not place and route.** It synthesizes the whole design and
     packs it for the device, because one place-and-route seed takes about
-    two and a half hours. `make full` places, routes and packs seeds 1 to 4. CI itself
+    two and a half hours. `make full` places, routes and packs seeds 5, 1, 3 and 4. CI itself
     takes about 32 minutes (1,894 s for commit 8932842), above the 20 it
     aims at: on a clean clone of commit aa752f0 the tests took 16.5 min,
     the planted faults 8 min and synthesis with packing 12.5 min. The top-level testbench and its
