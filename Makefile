@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)/model
 EBR_WORD_ORDER ?= yosys
 export EBR_WORD_ORDER
 
-.PHONY: test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
+.PHONY: full-set test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
 
 # CI entry point: the independent targets side by side, each log kept whole
 TEST_JOBS ?= 8
@@ -101,8 +101,14 @@ full-pnr:
 	$(STAGE) full-pnr --inputs rtl sim constraints flow tests/cases/weights_synthetic.djw tools/engine_image.py \
 	  tools/builder_image.py --outputs build/full/seed5/trigger_top.bit -- env EBR_WORD_ORDER=$(EBR_WORD_ORDER) flow/full.sh 5 1 3 4
 
-# Every full-size result from the committed files
-full: cases-check model tb-top-full coverage-full fourstate netlist-smoke netlist-smoke-exchanged tb-lane-selftest tb-spy-selftest tb-capture-selftest engine-ooc seed-ooc builder-ooc lane-ooc full-pnr multiboot io-budgets
+# Every full-size result from the committed files, side by side, longest
+# first. Keep going past a failure so that every result is made, and fail at
+# the end.
+FULL_JOBS ?= 5
+full:
+	$(MAKE) -k -j$(FULL_JOBS) --output-sync=target full-set
+
+full-set: full-pnr netlist-smoke netlist-smoke-exchanged multiboot lane-ooc engine-ooc tb-top-full coverage-full builder-ooc seed-ooc fourstate model cases-check tb-lane-selftest tb-spy-selftest tb-capture-selftest io-budgets
 
 # Lint of the whole design
 lint:
@@ -169,7 +175,7 @@ flash-tests:
 	$(PYTHON) tb/ethernet/lut_levels.py flash
 
 # Fallback image and the multiboot flash image around a primary bitstream
-multiboot:
+multiboot: full-pnr
 	flow/multiboot.sh build/full/seed5/trigger_top.bit
 
 # Interface budgets: the checker's own tests in CI, the budget itself at a release
