@@ -27,3 +27,4 @@ Displaced-jet trigger card
    testbench
    coverage
    design_review
+   handoff
