@@ -41,15 +41,21 @@ def digest(files, command, outputs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="run a command unless its inputs are unchanged")
+    parser = argparse.ArgumentParser(description="run a command unless its inputs are unchanged",
+                                     usage="%(prog)s NAME --inputs PATH... [--outputs PATH...] -- COMMAND...")
     parser.add_argument("name")
     parser.add_argument("--inputs", nargs="+", required=True)
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--stamps", default="build/stamps")
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
 
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    # Split off the command at "--" by hand. A REMAINDER positional after the
+    # name takes every option with it, so argparse would miss --inputs.
+    arguments = sys.argv[1:]
+    if "--" not in arguments:
+        sys.exit("stage: no command given after --")
+    split = arguments.index("--")
+    args = parser.parse_args(arguments[:split])
+    command = arguments[split + 1:]
     if not command:
         sys.exit("stage: no command given")
 

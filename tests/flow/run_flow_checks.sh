@@ -49,5 +49,16 @@ expect fail "cell type not known to the check" python3 "$deep" "$cases/unknown_c
 expect fail "netlist without flip-flops" python3 "$deep" "$cases/no_ff_netlist.json"
 expect fail "missing netlist" python3 "$deep" "$cases/none.json"
 
+echo "flow checks: stage.py"
+stage=$root/tools/stage.py
+work=$(mktemp -d)
+echo one > "$work/input"
+expect pass "stage runs with options before the command" python3 "$stage" demo --inputs "$work/input" --outputs "$work/output" --stamps "$work/stamps" -- touch "$work/output"
+rm -f "$work/output"
+expect fail "stage skips nothing once its output is gone" python3 "$stage" demo --inputs "$work/input" --outputs "$work/output" --stamps "$work/stamps" -- true
+expect fail "stage without -- before the command" python3 "$stage" demo --inputs "$work/input" --stamps "$work/stamps" true
+expect fail "stage whose command fails" python3 "$stage" demo --inputs "$work/input" --stamps "$work/stamps" -- false
+rm -rf "$work"
+
 echo "flow checks: $failures failed"
 [ $failures -eq 0 ]
