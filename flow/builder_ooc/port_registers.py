@@ -21,6 +21,34 @@ def drivers_of(module):
     return drivers
 
 
+# Follow a bit driven by a kept submodule to the cell that drives it there
+DRIVERS = {}
+
+
+def register_of(modules, module, bit, depth=0):
+    if id(module) not in DRIVERS:
+        DRIVERS[id(module)] = drivers_of(module)
+    driver = DRIVERS[id(module)].get(bit)
+    if driver is None:
+        return None
+    name, cell_type, port = driver
+    # Cell libraries read as black boxes are modules too, so recurse only into
+    # a module with a body
+    kept = cell_type in modules and modules[cell_type].get("cells") \
+        and not modules[cell_type].get("attributes", {}).get("blackbox")
+    if kept and depth < 8:
+        inner = modules[cell_type]
+        index = module["cells"][name]["connections"][port].index(bit)
+        inner_bit = inner["ports"][port]["bits"][index]
+        if not isinstance(inner_bit, int):
+            return ("constant", "constant", port)
+        inner_inputs = {b for p in inner["ports"].values() if p["direction"] == "input" for b in p["bits"]}
+        if inner_bit in inner_inputs:
+            return (name, "input of " + cell_type, port)
+        return register_of(modules, inner, inner_bit, depth + 1)
+    return driver
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="check that every output port bit of a synthesized module comes straight from a register")
@@ -30,7 +58,8 @@ def main():
 
     try:
         with open(arguments.netlist) as handle:
-            module = json.load(handle)["modules"][arguments.top]
+            modules = json.load(handle)["modules"]
+            module = modules[arguments.top]
     except (OSError, ValueError, KeyError) as error:
         print("port_registers: cannot read %s from %s (%s)" % (arguments.top, arguments.netlist, error))
         return 1
@@ -39,7 +68,6 @@ def main():
     for port in module["ports"].values():
         if port["direction"] == "input":
             inputs.update(bit for bit in port["bits"] if isinstance(bit, int))
-    drivers = drivers_of(module)
 
     checked, constant, bad = 0, 0, []
     for name, port in sorted(module["ports"].items()):
@@ -53,7 +81,7 @@ def main():
             if bit in inputs:
                 bad.append("%s[%d] comes straight from an input" % (name, index))
                 continue
-            driver = drivers.get(bit)
+            driver = register_of(modules, module, bit)
             if driver is None:
                 bad.append("%s[%d] has no driver" % (name, index))
             elif (driver[1], driver[2]) not in REGISTER_OUTPUTS:
