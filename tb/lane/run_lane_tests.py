@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import hashlib
 import os
 import re
 import subprocess
@@ -33,7 +34,16 @@ def build(config, rtl_dir, jobs):
     sources += [os.path.join(rtl_dir, name) for name in RTL_FILES]
     sources.append(os.path.join(ROOT, "tb", "lane", "tb_lane_side.sv"))
     binary = os.path.join(obj, "Vtb_lane_side")
-    if os.path.exists(binary) and all(os.path.getmtime(binary) > os.path.getmtime(path) for path in sources):
+
+    # Key the build on the content of its sources, not their dates, because a
+    # fresh checkout dates every file anew while build/ survives
+    hasher = hashlib.sha256(repr(sorted(CONFIGS[config].items())).encode())
+    for path in sources:
+        with open(path, "rb") as handle:
+            hasher.update(path.encode() + b"\0" + hashlib.sha256(handle.read()).digest())
+    key = hasher.hexdigest()
+    stamp = os.path.join(obj, "sources.sha256")
+    if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read().strip() == key:
         log("build %s: up to date" % config)
         return binary
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -49,6 +59,8 @@ def build(config, rtl_dir, jobs):
     if result.returncode != 0:
         log(result.stdout[-4000:] + result.stderr[-4000:])
         return None
+    with open(stamp, "w") as handle:
+        handle.write(key + "\n")
     return binary
 
 
