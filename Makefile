@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)/model
 EBR_WORD_ORDER ?= yosys
 export EBR_WORD_ORDER
 
-.PHONY: test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
+.PHONY: test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
 
 # CI entry point: the independent targets side by side, each log kept whole
 TEST_JOBS ?= 8
@@ -80,6 +80,10 @@ tb-top:
 
 tb-top-full:
 	$(PYTHON) tb/top/run_tb.py
+
+# Full-length busy and spy runs for a release, outside CI
+tb-top-release:
+	$(PYTHON) tb/top/run_tb.py --release
 
 # Own build folder, so that it can run beside tb-top
 tb-top-selftest:

@@ -38,7 +38,8 @@ unknown values on the control outputs.
      - Runner: builds the testbench once, runs the cases and prints the results
    * - ``gen_run_case.py``
      - Writes the generated cases ``long_run``, ``bank_one``, ``bank_load``,
-       ``bank_load_long`` and ``lane_restore`` into ``build/tb_top/generated``
+       ``bank_load_long`` and ``lane_restore`` into ``build/tb_top/generated``,
+       or with ``--release`` the release cases into ``build/tb_top/release``
    * - ``elaborate.tcl``
      - Yosys script that writes the elaborated design for the Icarus run
 
@@ -758,6 +759,8 @@ into ``build/tb_top/runs/<date>_<time>/``.
        ``receive_stop_reply``
    * - ``python3 tb/top/run_tb.py --icarus``
      - The first 9 events of ``random_full_rate`` in Icarus, four-state
+   * - ``python3 tb/top/run_tb.py --release`` (``make tb-top-release``)
+     - The two release runs below and the self-test of their checks
    * - ``--phases 3000,7000`` or ``--phases none``
      - The phase offsets of the repeated runs
    * - ``--dut FILE ...``
@@ -875,6 +878,148 @@ where configuration clears every register. The elaboration, the build and
 the 9 events take about 90 s in all. The HyperRAM and flash models take part
 in this run too. With them the Icarus build of an elaborated design from the
 same afternoon took 22 s and reported no model error.
+
+
+Release runs
+------------
+
+The release runs keep every unit busy at the full event rate for far longer
+than the other runs. They run outside CI and outside ``make tb-top-full``.
+You start them with ``make tb-top-release``, which runs
+``python3 tb/top/run_tb.py --release``. ``gen_run_case.py --release`` first
+writes both cases into ``build/tb_top/release`` in two processes, with random
+jet events on all 32 lanes every 450 ns at the boot settings. The two runs then
+go side by side, one core each, and the runner prints the rate that Verilator
+gives at ``$finish`` and the wall time of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it does
+   * - ``release_busy``
+     - ``release_busy``, 10,240 events, generator seed 306
+     - The host reads the status registers of the next table in rounds
+       250 us apart over the whole run. It arms capture at event 464, loads
+       the weights of ``tests/cases/weights_synthetic_b.djw`` into bank 1
+       from event 4600 (1082 words in 12 writes), verifies, swaps and polls
+       the drain, disarms capture at event 9366 and reads records 0, 1, 139
+       and 277 back through ``READOUT_DATA``. The spy records all the time.
+   * - ``release_spy``
+     - ``release_spy``, 20,480 events, generator seed 307, the first 19,709
+       run
+     - Sets ``PLAY_LOOP``, freezes on command at event 120, reads all 1020
+       half-words of every lane in 128 reads, then plays the frozen pass,
+       stops it about ten events into the third pass and records again. The
+       readout takes about 8.6 ms, which sets the length of the case.
+
+.. list-table:: Reads of a status round in ``release_busy``
+   :header-rows: 1
+
+   * - Register
+     - Must read
+   * - ``CARD_STATUS``
+     - 0x304F with the release attempts (bits 11 to 8) of the first read
+   * - ``CARD_FLAGS``, ``SCORE_ERRORS``, ``CAPTURE_OVERRUNS``
+     - 0
+   * - ``LANE_LOCKED``
+     - 0xFFFFFFFF
+   * - ``LANE_STATUS``
+     - 0x1 (event sync)
+   * - ``NO_RESULT_COUNT``
+     - The value of the first read, 5 in the run below, from the events
+       before the first result
+   * - ``SPY_STATUS``
+     - Recording, no freeze, no playback, pass count 0, memory full from the
+       second round on
+   * - ``CAPTURE_STATUS``
+     - Armed and configured while armed, never full, no overrun, a record
+       count that never falls
+   * - ``CAPTURE_COUNTS``
+     - No skipped selection, a written count that never falls
+   * - ``ETH_COUNTERS``
+     - From one round to the next, ``rx_frames``, ``requests_executed`` and
+       ``tx_frames`` rise by the number of requests sent and every other
+       counter stays as it was
+
+``release_busy`` passes when these hold:
+
+* Every event from event 6 on carries exactly the frames of the bank it ran
+  on, at 1200 ns on all four lanes. The frames of bank 1 are stage 1, and the
+  change must come at the first or second event boundary after the swap
+  request, as in ``bank_load``. That choice of boundary is the only freedom,
+  and no event is relaxed.
+* Every output lane carries as many good frames as there are events, with no
+  break, and the latency is the same on every compared frame.
+* Every reply is as expected, the bank load and drain as in ``bank_load``.
+* After the disarm, ``CAPTURE_STATUS`` holds exactly as many records as
+  there are events numbered 0 modulo 32 between the arm and the disarm, with
+  no overrun, and ``CAPTURE_COUNTS`` has risen by the same number with no
+  skipped selection.
+* Each record read holds, for all 32 lanes, exactly the frame sent for its
+  event. Record ``k`` holds the ``k``-th selected event after the arm. Event
+  numbers repeat every 4096 events, so the frame sent is the one with that
+  number that ends last before the event's capture line.
+
+Capture is armed at the capture line of an event numbered 16 modulo 32 and
+disarmed at one numbered 22. A selected event's record reaches the capture
+unit about 8.8 us after its capture line, and a command takes effect within
+2.7 us of being sent, so no record is in flight at either command and both
+counts hold the same events. A disarm at the event numbered 16 took effect
+while the record of the selected event before it was still in the spy's
+record buffer. The spy counted that record and the capture unit drained it,
+as :doc:`interface` allows, and the counts differed by one.
+
+``release_spy`` passes when these hold:
+
+* The stream of every lane, read from the freeze group, is a word-aligned run
+  of exactly the bits sent on that lane, found once, and ends with the lane's
+  frame of the same newest event on all 32 lanes, in the first whole slot
+  after the freeze command.
+* Read from the freeze group, every stream holds its 84 newest frames whole
+  and the head of the oldest frame at the end (:doc:`spy`, "Freeze"), so no
+  lane has written into the freeze group.
+* Playback is judged as in ``spy_playback``: every lane switches after its
+  own frame end and returns after the stop, and every event slot from one
+  event before the play command to eight events after the stop carries the
+  model's frames of its own or of its recorded event at 1200 ns. Both full
+  passes play all 85 recorded events.
+* Every event outside that window is compared exactly, and every output lane
+  carries as many good frames as there are events.
+
+The events of the playback window are relaxed in the frame checker and
+scored by the runner from the output log instead, so the runner also
+requires the checker's relaxed count to equal the number of events in the
+window.
+
+The self-test of the release set gives the checks doctored copies of the
+logs of the two runs, after they have run. Each copy must give its own
+message, and that message must not already be in the run's own log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Doctored copy
+     - Must fail with
+   * - ``release_busy_record_bit``: one bit of lane 17 in the middle record
+     - The record differs from the sent frame
+   * - ``release_busy_record_count``: the record count after the disarm plus 1
+     - ``CAPTURE_STATUS`` has one record more than expected
+   * - ``release_busy_spy_count``: the spy's written count minus 1
+     - The spy selected one event fewer than the capture unit kept
+   * - ``release_busy_counter``: ``requests_executed`` plus 1 in round 5
+     - The counter rose by one more than the requests sent
+   * - ``release_busy_card_status``: other release attempts in round 7
+     - ``CARD_STATUS`` differs
+   * - ``release_busy_lost_frame``: one frame fewer on output lane 2
+     - The frames seen differ from the events
+   * - ``release_spy_stream_bit``: one bit of a lane 17 spy read
+     - The stream of lane 17 is not in the bits sent on it
+   * - ``release_spy_played_bit``: one bit of a played frame of output lane 2
+     - The played slot differs from the model from bit 115
+   * - ``release_spy_late_switch``: lane 9 switching one event late
+     - Lane 9 does not switch at its frame end
 
 
 What was run
@@ -1269,6 +1414,68 @@ replies to older numbers as the host tool does and therefore passed. The
 failing runs stay in the full set, and ``receive_reset_request`` in the CI
 set, until the receive side is reset consistently with the handler.
 
+Release runs, commit 87e075c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tb-top-release`` was run on commit 87e075c with the release runs
+added to the testbench but not yet committed. The figures below come from
+that run, which took 20 min 4 s in all with at most three processes at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+     - Result
+   * - Case writing, two processes
+     - ``release_busy``: events 57 s, lanes 33 s, model 127 s, bank 1
+       stage 73 s, 290 s in all. ``release_spy``: events 118 s, lanes 69 s, model
+       214 s, 401 s in all. 404 s of wall time, 3.1 GB of memory at the peak
+     - Done
+   * - ``release_busy``
+     - 10,240 events, 10,234 compared exactly, none relaxed, none
+       mismatched, 1,200,000 ps on all 40,936 compared frames, 10,240 frames
+       and no break on each lane. 222 requests, 16 status rounds, every reply
+       as expected. Swap sent 2,318.1 us after time zero, bank 1 from event
+       5144 at the first boundary after it. 278 records kept, 278 events
+       selected by the spy with none skipped, no overrun, records 0, 1, 139
+       and 277 equal to the frames sent. 237 s of wall time, 19.5 us/s
+     - Pass
+   * - ``release_spy``
+     - 19,709 events, 19,510 compared exactly and 193 in the playback
+       window, none mismatched, 1,200,000 ps on all 78,040 compared frames,
+       19,709 frames and no break on each lane. All 32 lanes hold the 85
+       events up to event 0x03D as sent. Playback scored 13 live slots, 85 in
+       pass 1, 85 in pass 2 and 10 in pass 3, all exact. 377 s of wall time,
+       23.6 us/s
+     - Fail, 16 lanes stopped inside the freeze group
+   * - Self-test of the release checks
+     - 9 of 9 doctored logs caught
+     - Pass
+
+The runner ended with ``10 passed, 1 failed``. At 20 to 24 us of simulated
+time per second, the busy run simulates its 4.6 ms of lanes in about four
+minutes and the spy run its 9 ms in about six. Writing the 10,240 events of
+the busy case with their expected frames of both banks takes about five
+minutes, of which one is the random events, half a minute the lane bits and
+three and a half the model.
+
+In ``release_spy`` the memories hold every lane's bits and the playback is
+exact, but 16 of the 32 lanes stopped 1 to 6 words inside freeze group 271.
+The freeze group is the group that holds the word after the stop slot, and
+in this case the release point that ends the stop slot is not the last word
+of a group. A lane whose frame of the newest event ends inside that group
+writes into it, so its stream read from the freeze group starts with the
+tail of its newest frame. ``tools/card/spy.py`` then decodes events 0xFE9 to
+0x03C from those 16 lanes and 0xFEA to 0x03D from the others, where
+:doc:`spy` ("Freeze") gives the 84 newest frames whole on every lane::
+
+   16 of 32 lanes stopped inside freeze group 271, so the stream read from that group starts with the tail of the newest frame (lane, words: 0,4 1,2 3,6 4,5 6,2 7,1 11,4 13,4 15,3 19,4 20,6 21,1 22,5 25,5 26,4 30,4)
+
+``spy_playback`` reads lane 5 only, which stops before the freeze group in
+its case. The run stays in the release set as a failing run until the freeze
+group or the specification changes.
+
 Not built or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1314,10 +1521,17 @@ Not built or not checked
   describes, and 0 in every other run.
 * Line coverage and the netlist smoke test are separate commands, with
   their results in :doc:`coverage`.
+* The release runs use one processing clock phase and the nominal Ethernet
+  clock periods, with no reset or clock loss. ``release_busy`` reads 4 of its
+  278 records back, and the status rounds leave ``BANK_CRC`` and the lane
+  offsets unread.
 
 Open problems
 ~~~~~~~~~~~~~
 
+* ``release_spy`` fails because half of the lanes write into the freeze group
+  that ``SPY_STATUS`` gives, so their streams read from it do not hold the 84
+  newest frames whole ("Release runs, commit 87e075c" above).
 * The plusarg ``+ecp5_phase_ps_<instance>`` of the ``EHXPLLL`` model takes the
   instance name from ``%m`` inside the named block ``setup``, so every PLL reads
   ``+ecp5_phase_ps_setup`` and ``+ecp5_phase_ps_pll_proc`` has no effect. The

@@ -1399,6 +1399,275 @@ def receive_check_self_test(simulator, setup, log_folder, timeout):
     return caught, len(results) - caught
 
 
+# Release runs at full length, outside CI: every unit busy for 10,240
+# events, and every spy lane read back and played
+
+RELEASE = os.path.join(BUILD, "release")
+BUSY_CASE = os.path.join(RELEASE, "release_busy")
+SPY_RELEASE_CASE = os.path.join(RELEASE, "release_spy")
+SPEED = re.compile(r"^- Verilator: \$finish at (\S+); walltime ([\d.]+) s; speed ([\d.]+ \w+/s)$", re.M)
+
+# A selected event's record reaches the capture unit about 8.8 us after
+# its capture line, and a command takes effect up to 2.7 us after it is
+# sent. Capture is therefore armed at the capture line of an event numbered
+# 16 modulo 32 and disarmed at one numbered 22, so that no record is in
+# flight and both counts hold the same events.
+ARM_PHASE = 16
+DISARM_PHASE = 22
+ROUND_LINES = 250 * unit_scripts.LINES_PER_US
+ROUND_TIME_LINES = unit_scripts.ROUND_TIME_LINES
+LOAD_EVENT = 4600
+READBACK_LINES = 300 * unit_scripts.LINES_PER_US
+
+# One lane of the spy memory is read in 4 requests of about 67 us each
+SPY_LANE_READ_LINES = 270 * unit_scripts.LINES_PER_US
+
+
+def event_table(folder):
+    """Event number and capture line of every event of expected.txt, by event index."""
+    table = []
+    with open(os.path.join(folder, "expected.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not line.startswith("#"):
+                table.append((int(fields[1], 16), int(fields[2])))
+    return table
+
+
+def first_checked(folder):
+    with open(os.path.join(folder, "case.json")) as handle:
+        return json.load(handle)["first_checked_event"]
+
+
+def release_result(name, first, relaxed_wanted):
+    """Every event compared, none lost, the same latency everywhere, and the simulation rate printed."""
+    def check(text, outcome):
+        fields = parse_result(text) or {}
+        speed = SPEED.search(text)
+        if not speed:
+            return ["no simulation rate at $finish"]
+        progress("%s: $finish at %s after %s s of wall time, simulation rate %s" % (
+            name, speed.group(1), speed.group(2), speed.group(3)))
+        events = int(fields.get("events", 0))
+        compared = int(fields.get("compared", 0))
+        relaxed = int(fields.get("relaxed", 0))
+        frames = [int(value) for value in fields.get("frames", "").split(",") if value]
+        breaks = [int(value) for value in fields.get("breaks", "").split(",") if value]
+        problems = []
+        if compared + relaxed != events - first or relaxed != relaxed_wanted:
+            problems.append("%d events, %d compared and %d relaxed, expected %d and %d" % (
+                events, compared, relaxed, events - first - relaxed_wanted, relaxed_wanted))
+        if len(frames) != 4 or any(count != events for count in frames) or breaks != [0, 0, 0, 0]:
+            problems.append("frames seen %s and breaks %s on the four lanes, expected %d frames each and no break"
+                            % (fields.get("frames"), fields.get("breaks"), events))
+        if fields.get("latency_min_ps") != "1200000" or fields.get("latency_max_ps") != "1200000" \
+                or int(fields.get("latency_frames", 0)) != 4 * compared:
+            problems.append("latency %s to %s ps over %s frames, expected 1200000 ps on all %d" % (
+                fields.get("latency_min_ps"), fields.get("latency_max_ps"), fields.get("latency_frames"),
+                4 * compared))
+        return problems
+    return check
+
+
+def busy_release_run(setup):
+    table = event_table(BUSY_CASE)
+    lines = [line for _, line in table]
+    with open(os.path.join(BUSY_CASE, "second_weights")) as handle:
+        image_second = host_script.cardctl.weights_image(handle.read().strip())
+
+    arm_event = next(index for index, (number, line) in enumerate(table)
+                     if line > unit_scripts.CAPTURE_READY_LINE + 4 * unit_scripts.LINES_PER_US
+                     and number % unit_scripts.SELECTED_EVERY == ARM_PHASE)
+    last_disarm = lines[-1] - READBACK_LINES - 2 * ROUND_TIME_LINES
+    disarm_event = max(index for index, (number, line) in enumerate(table)
+                       if line < last_disarm and number % unit_scripts.SELECTED_EVERY == DISARM_PHASE)
+    arm_line, disarm_line = lines[arm_event], lines[disarm_event]
+    selected = [index for index in range(arm_event, disarm_event)
+                if table[index][0] % unit_scripts.SELECTED_EVERY == 0]
+    chosen = sorted({0, 1, len(selected) // 2, len(selected) - 1})
+    record_events = {record: (selected[record],) + table[selected[record]] for record in chosen}
+    progress("release_busy: capture armed at event %d, disarmed at event %d, %d events selected, records %s read"
+             % (arm_event, disarm_event, len(selected), " ".join(map(str, chosen))))
+
+    script = unit_scripts.busy_script(BUSY_CASE, lines[6], arm_line, lines[LOAD_EVENT], disarm_line, ROUND_LINES,
+                                      disarm_line + READBACK_LINES, image_second, len(selected), record_events)
+    swap = swap_timing(["load1"])
+    result = release_result("release_busy", first_checked(BUSY_CASE), 0)
+
+    def after(text, outcome):
+        return result(text, outcome) or swap(text, outcome)
+    stage = "+stage1=" + os.path.join(BUSY_CASE, "expected_bank1.txt")
+    return Run("release_busy", BUSY_CASE, [stage, HOST_WAIT % 200], host=script, after=after)
+
+
+def spy_release_run(setup):
+    lines = capture_lines(SPY_RELEASE_CASE)
+    freeze = lines[120]
+    play = freeze + unit_scripts.spy.LANES * SPY_LANE_READ_LINES + 2 * ROUND_TIME_LINES
+    pass_start = freeze + unit_scripts.SPY_PASS_LINES * -(-(play - freeze) // unit_scripts.SPY_PASS_LINES)
+    stop = pass_start + 2 * unit_scripts.SPY_PASS_LINES + 10 * LINES_PER_EVENT
+    end = stop + 8 * LINES_PER_EVENT
+    window = play - LATENCY_LINES - LINES_PER_EVENT
+    last = next((index for index, line in enumerate(lines) if line > end), None)
+    if last is None or last + 20 > len(lines):
+        raise NotRun("release_spy needs events up to line %d, the case ends at line %d" % (end, lines[-1]))
+    progress("release_spy: freeze at line %d, play at line %d, stop at line %d, %d events run"
+             % (freeze, play, stop, last + 20))
+
+    # the events in the playback window are scored from the output log
+    stores = [{} for _ in range(unit_scripts.spy.LANES)]
+    group, located = {}, {}
+    lanes_check = unit_scripts.spy_lanes_after(SPY_RELEASE_CASE, stores, group, located)
+    first = first_checked(SPY_RELEASE_CASE)
+    result = release_result("release_spy", first, sum(1 for line in lines[first:last + 20] if window <= line < end))
+
+    # Every check reports, so that a fault in one part leaves the others judged
+    def after(text, outcome):
+        playback = unit_scripts.release_playback_after(SPY_RELEASE_CASE, outcome.output_log, SPY_LANE, located,
+                                                       window, end)
+        return result(text, outcome) + lanes_check(text, outcome) + playback(text, outcome)
+    script = unit_scripts.spy_release_script(lines[6], freeze, stores, group, play, stop)
+    return Run("release_spy", SPY_RELEASE_CASE, ["+max_events=%d" % (last + 20), HOST_WAIT % 300,
+                                                 "+tb_probe_playback"],
+               control=["relax %d %d playback" % (window, end)], host=script, after=after, output_log=True)
+
+
+def release_set_runs(setup):
+    started = time.time()
+    status = subprocess.run([sys.executable, os.path.join(TB, "gen_run_case.py"), "--release", "--out", RELEASE],
+                            cwd=ROOT).returncode
+    progress("release: cases written in %.0f s" % (time.time() - started))
+    if status != 0:
+        return [], [("release runs", "gen_run_case.py --release failed")]
+    if not setup.image_folder:
+        return [], [("release runs", "bank 0 has no image: %s" % setup.image_problem)]
+    if not setup.has_spy():
+        return [], [("release runs", "the spy unit is not in trigger_top")]
+    runs, not_run = [], []
+    for name, plan in (("release_busy", busy_release_run), ("release_spy", spy_release_run)):
+        try:
+            runs.append(plan(setup))
+        except (NotRun, OSError, ValueError, StopIteration) as reason:
+            not_run.append((name, str(reason) or type(reason).__name__))
+    return runs, not_run
+
+
+def release_self_test(log_folder, runs):
+    """Doctored copies of the logs of the passing release runs, each of which a new check must reject."""
+    named = {run.name: run for run in runs}
+    results = []
+
+    def problems_of(run, path, text, frames=None):
+        outcome = host_script.check_log(run.host, path)
+        outcome.output_log = frames or os.path.join(log_folder, run.name + ".frames")
+        problems = list(outcome.problems)
+        if not problems:
+            problems += run.after(text, outcome)
+        return problems
+
+    # A run that failed still shows its checks, as long as the message that
+    # a doctored copy must give is not already in its own log.
+    def doctored(run, name, lines, catch, text, frames=None):
+        path = os.path.join(log_folder, "%s_%s.host.log" % (run.name, name))
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        problems = problems_of(run, path, text, frames)
+        found = [problem for problem in problems if re.search(catch, problem)]
+        already = [problem for problem in baseline[run.name] if re.search(catch, problem)]
+        if found and not already:
+            progress("%-36s check     caught: %s" % (run.name + "_" + name, found[0][:90]))
+        else:
+            progress("%-36s check     NOT CAUGHT (%s)" % (run.name + "_" + name, "; ".join(
+                already or problems)[:90]))
+        results.append(bool(found) and not already)
+
+    baseline = {}
+    for name in ("release_busy", "release_spy"):
+        run = named.get(name)
+        log = os.path.join(log_folder, name + ".host.log")
+        if run is None or FINISHED.get(os.path.join(log_folder, name)) is None or not os.path.isfile(log):
+            progress("self-test: %s has no host log, so its checks are not shown to fail" % name)
+            results.append(False)
+            named.pop(name, None)
+            continue
+        with open(os.path.join(log_folder, name + ".log")) as handle:
+            baseline[name] = problems_of(run, log, handle.read())
+
+    run = named.get("release_busy")
+    if run:
+        with open(os.path.join(log_folder, run.name + ".host.log")) as handle:
+            lines = handle.read().splitlines()
+        with open(os.path.join(log_folder, run.name + ".log")) as handle:
+            text = handle.read()
+        replies = unit_scripts.reply_lines(lines, run.host)
+        records = sorted(int(label[len("record"):]) for label in replies if re.fullmatch(r"record\d+", label))
+        middle = records[len(records) // 2]
+
+        # one bit of a record read back, the record count and the spy's count
+        doctored(run, "record_bit", unit_scripts.doctor_reply(
+            lines, replies["record%d" % middle], lambda words: words[:120] + [words[120] ^ 1 << 4] + words[121:]),
+            r"record %d \(event 0x[0-9a-f]+\) lane 17 differs from the sent frame" % middle, text)
+        doctored(run, "record_count", unit_scripts.doctor_reply(
+            lines, replies["disarmed"], lambda words: [words[0] + (1 << 16)]),
+            r"disarmed: CAPTURE_STATUS 0x[0-9a-f]+ has records \d+, expected", text)
+        doctored(run, "spy_count", unit_scripts.doctor_reply(
+            lines, replies["counts_after"], lambda words: [words[0] - 1]),
+            r"the spy selected \d+ events \(0 skipped\), the capture unit kept", text)
+
+        # a request counted twice, a card status of another release, a lane short of one frame
+        executed = host_script.COUNTER_EXECUTED
+        doctored(run, "counter", unit_scripts.doctor_reply(
+            lines, replies["round05_counters"],
+            lambda words: words[:executed] + [words[executed] + 1] + words[executed + 1:]),
+            r"round05_counters: requests_executed rose by \d+ since round04_counters", text)
+        doctored(run, "card_status", unit_scripts.doctor_reply(
+            lines, replies["round07_card"], lambda words: [words[0] ^ 0x300]),
+            r"round07_card: CARD_STATUS 0x[0-9a-f]+, expected", text)
+        short = re.sub(r"frames=(\d+),(\d+),(\d+)", lambda found: "frames=%s,%s,%d" % (
+            found.group(1), found.group(2), int(found.group(3)) - 1), text)
+        doctored(run, "lost_frame", lines, r"frames seen \d+,\d+,\d+,\d+ and breaks", short)
+
+    run = named.get("release_spy")
+    if run:
+        with open(os.path.join(log_folder, run.name + ".host.log")) as handle:
+            lines = handle.read().splitlines()
+        with open(os.path.join(log_folder, run.name + ".log")) as handle:
+            text = handle.read()
+        replies = unit_scripts.reply_lines(lines, run.host)
+        doctored(run, "stream_bit", unit_scripts.doctor_reply(
+            lines, replies["lane17_0512"], lambda words: words[:30] + [words[30] ^ 1 << 9] + words[31:]),
+            r"lane 17: the frozen stream is not in the bits sent", text)
+
+        # one bit of a played frame of output lane 2, integer bit 100 being frame bit 115
+        window = [int(item.split()[1]) for item in run.control if item.startswith("relax")][0]
+        end = [int(item.split()[2]) for item in run.control if item.startswith("relax")][0]
+        slots = [line for line in capture_lines(run.folder) if window <= line < end]
+        start = 4 * (slots[len(slots) // 2] + LATENCY_LINES)
+        frames = os.path.join(log_folder, run.name + ".frames")
+        with open(frames) as handle:
+            rows = handle.read().splitlines()
+        changed = []
+        for row in rows:
+            fields = row.split()
+            if fields[0] == "frame" and fields[1] == "2" and int(fields[2]) == start:
+                fields[4] = "%054x" % (int(fields[4], 16) ^ 1 << 100)
+            changed.append(" ".join(fields))
+        broken = frames + ".doctored"
+        with open(broken, "w") as handle:
+            handle.write("\n".join(changed) + "\n")
+        doctored(run, "played_bit", lines, r"output lane 2 differs from the model from bit %d" %
+                 (unit_scripts.FRAME_BITS - 101), text, broken)
+
+        # lane 9 switching one event late
+        late = re.sub(r"^(tb_hooks: lane 9 switches to +played after )(\d+)( ps)$",
+                      lambda found: "%s%d%s" % (found.group(1), int(found.group(2)) + EVENT_PS, found.group(3)),
+                      text, count=1, flags=re.M)
+        doctored(run, "late_switch", lines, r"lane 9 switches after played \d+", late)
+    caught = sum(results)
+    progress("self-test: %d of %d doctored release logs caught" % (caught, len(results)))
+    return caught, len(results) - caught
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run the cases.")
     parser.add_argument("cases", nargs="*", help="case names under tests/cases or case folders (default: all)")
@@ -1412,6 +1681,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per run")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--release", action="store_true", help="full-length busy and spy runs")
     arguments = parser.parse_args()
 
     dut_files = [os.path.abspath(name) for name in arguments.dut] if arguments.dut else rtl_files()
@@ -1454,6 +1724,12 @@ def main():
         passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
         caught, missed = self_test(simulator, setup, case_folders([CI_CASES[0]])[0], log_folder,
                                    arguments.timeout, arguments.jobs)
+        passed += caught
+        failed += missed
+    elif arguments.release:
+        runs, not_run = release_set_runs(setup)
+        passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
+        caught, missed = release_self_test(log_folder, runs)
         passed += caught
         failed += missed
     elif arguments.directed:

@@ -801,3 +801,441 @@ def played_rows(folder, rows, lane):
         if passes > 0 and not rest:
             found.append(index)
     return found
+
+
+# Release runs
+
+REG_NO_RESULT_COUNT = 0x0083
+REG_SCORE_ERRORS = 0x0101
+CARD_RUNNING = 0x304F
+CARD_ATTEMPTS = 0xF00
+LANE_STATUS_SYNC = 0x1
+COUNTERS_COUNTED = ("rx_frames", "requests_executed", "tx_frames")
+
+
+def frame_before(bits, number, line):
+    """The good frame with the event number that ends last at or before the line, as (first bit, frame bits)."""
+    start = max(0, 4 * (line - 3 * LINES_PER_EVENT))
+    position = bits.find(MARKER, start)
+    found = None
+    while 0 <= position and position + FRAME_BITS <= 4 * (line + 1):
+        frame = spy.decode_frame(int(bits[position:position + FRAME_BITS], 2))
+        if frame.crc_ok and frame.event_number == number:
+            found = (position, frame.bits)
+        position = bits.find(MARKER, position + 1)
+    return found
+
+
+def frame_ending_at(bits, line):
+    """The good frame whose last bit is in the line, or None."""
+    for shift in range(4):
+        start = 4 * line + shift - (FRAME_BITS - 1)
+        if start >= 0 and bits[start:start + 8] == MARKER:
+            frame = spy.decode_frame(int(bits[start:start + FRAME_BITS], 2))
+            if frame.crc_ok:
+                return start, frame
+    return None
+
+
+def counter_deltas(labels, requests):
+    """Between two counter reads every request is received, executed and answered once, and nothing else counts."""
+    def check(outcome):
+        problems = []
+        for (before, sent_before), (after, sent_after) in zip(zip(labels, requests), zip(labels[1:], requests[1:])):
+            first = outcome.replies.get(before)
+            second = outcome.replies.get(after)
+            size = len(cardctl.COUNTER_NAMES)
+            if not first or not second or len(first.words) != size or len(second.words) != size:
+                continue
+            wanted = sent_after - sent_before
+            for index, name in enumerate(cardctl.COUNTER_NAMES):
+                change = (second.words[index] - first.words[index]) & 0xFFFFFFFF
+                if change != (wanted if name in COUNTERS_COUNTED else 0):
+                    problems.append("%s: %s rose by %d since %s, expected %d" % (
+                        after, name, change, before, wanted if name in COUNTERS_COUNTED else 0))
+        return "; ".join(problems[:4])
+    return check
+
+
+def status_round(script, label, armed, memory, counter_labels, counter_requests, full=1):
+    """Card, lane, spy, capture and Ethernet status, each read checked."""
+    def card_status(words):
+        memory.setdefault("attempts", words[0] & CARD_ATTEMPTS)
+        if words[0] & ~CARD_ATTEMPTS != CARD_RUNNING or words[0] & CARD_ATTEMPTS != memory["attempts"]:
+            return "CARD_STATUS 0x%08x, expected 0x%08x with %d release attempts" % (
+                words[0], CARD_RUNNING | memory["attempts"], memory["attempts"] >> 8)
+        return ""
+
+    # the first events after sync leave with no result, and no later one
+    def no_results(words):
+        memory.setdefault("no_results", words[0])
+        if words[0] != memory["no_results"]:
+            return "NO_RESULT_COUNT %d, %d at the start" % (words[0], memory["no_results"])
+        return ""
+
+    def capture_records(words):
+        problem = capture_status_is(armed=armed, full=0, overrun=0, **({"configured": 1} if armed else {}))(words)
+        records = words[0] >> 16 & 0x3FFF
+        if not problem and records < memory.get("records", 0):
+            problem = "CAPTURE_STATUS holds %d records, fewer than the %d before" % (records, memory["records"])
+        memory["records"] = records
+        return problem
+
+    def counts(words):
+        written, skipped = words[0] & 0xFFFF, words[0] >> 16
+        if skipped:
+            return "CAPTURE_COUNTS 0x%08x, %d selected events skipped" % (words[0], skipped)
+        if written < memory.get("written", 0):
+            return "CAPTURE_COUNTS 0x%08x, fewer records written than the %d before" % (words[0], memory["written"])
+        memory["written"] = written
+        return ""
+
+    script.read(label + "_card", cardctl.REG_CARD_STATUS, words=card_status)
+    script.read(label + "_flags", cardctl.REG_CARD_FLAGS, words=[0])
+    script.read(label + "_locked", cardctl.REG_LANE_LOCKED, words=[0xFFFFFFFF])
+    script.read(label + "_lane_status", cardctl.REG_LANE_STATUS, words=[LANE_STATUS_SYNC])
+    script.read(label + "_no_result", REG_NO_RESULT_COUNT, words=no_results)
+    script.read(label + "_score_errors", REG_SCORE_ERRORS, words=[0])
+    script.read(label + "_spy", spy.REG_STATUS, words=spy_status_is(
+        recording=1, freeze_pending=0, frozen=0, frozen_by_error=0, memory_full=full, playback_waiting=0,
+        playback_running=0, passes=0))
+    script.read(label + "_capture", capture.CAPTURE_STATUS, words=capture_records)
+    script.read(label + "_overruns", capture.CAPTURE_OVERRUNS, words=[0])
+    script.read(label + "_counts", spy.REG_CAPTURE, words=counts)
+    script.read(label + "_counters", cardctl.ETH_COUNTERS, len(cardctl.COUNTER_NAMES), words=any_words)
+    counter_labels.append(label + "_counters")
+    counter_requests.append(len(script.expects))
+
+
+def busy_script(folder, first_line, arm_line, load_line, disarm_line, round_lines, end_line, image_second,
+                records, record_events):
+    """Status rounds over the whole run, capture armed, a bank load and swap in the middle, records read back.
+
+    record_events gives, for each record read, the event index, number and
+    capture line of the selected event it must hold.
+    """
+    script = Script("release_busy")
+    memory, counter_labels, counter_requests = {}, [], []
+    script.command("at_line %d" % first_line)
+    script.open()
+
+    # Drop what an earlier check of a log remembered, because the self-test
+    # checks doctored copies of the same log with the same script.
+    def depth(words):
+        memory.clear()
+        return "" if words == [CAPTURE_DEPTH] else "CAPTURE_DEPTH %s, expected %d" % (words, CAPTURE_DEPTH)
+    script.read("depth", capture.CAPTURE_DEPTH, words=depth)
+    script.read("counts_before", spy.REG_CAPTURE, words=any_words)
+    status_round(script, "round00", 0, memory, counter_labels, counter_requests, full=0)
+
+    # arm halfway between two selected events
+    script.command("at_line %d" % arm_line)
+    script.read("ready", capture.CAPTURE_STATUS, words=capture_status_is(armed=0, configured=1, busy=0, records=0))
+    script.write("arm", capture.CAPTURE_COMMAND, [capture.ARM])
+    script.read("armed", capture.CAPTURE_STATUS, words=capture_status_is(armed=1, configured=1, full=0))
+
+    # rounds every round_lines, the bank load in place of the rounds it overlaps
+    loaded = False
+    number = 1
+    line = arm_line + round_lines
+    while line + ROUND_TIME_LINES < disarm_line:
+        if not loaded and line + ROUND_TIME_LINES > load_line:
+            script.command("at_line %d" % load_line)
+            script.read("bank_before", cardctl.REG_BANK_STATUS, words=host_script.bank_is(0, host_script.IDLE_EMPTY))
+            host_script.load_bank(script, image_second, "load1")
+            script.read("verified1", cardctl.REG_BANK_STATUS,
+                        words=host_script.bank_is(0, host_script.IDLE_VERIFIED))
+            host_script.swap_and_drain(script, "load1", 1)
+            loaded = True
+            line = load_line + LOAD_LINES
+            continue
+        script.command("at_line %d" % line)
+        status_round(script, "round%02d" % number, 1, memory, counter_labels, counter_requests)
+        number += 1
+        line += round_lines
+
+    # disarm between two selections, then the counts must agree
+    script.command("at_line %d" % disarm_line)
+    script.write("disarm", capture.CAPTURE_COMMAND, [capture.DISARM])
+    script.command("wait_ns 6000")
+    script.read("disarmed", capture.CAPTURE_STATUS,
+                words=capture_status_is(armed=0, busy=0, full=0, overrun=0, records=records))
+    script.read("overruns_after", capture.CAPTURE_OVERRUNS, words=[0])
+    script.read("counts_after", spy.REG_CAPTURE, words=any_words)
+
+    def selected(outcome):
+        before = outcome.replies.get("counts_before")
+        after = outcome.replies.get("counts_after")
+        if not before or not after:
+            return ""
+        written = (after.words[0] - before.words[0]) & 0xFFFF
+        skipped = (after.words[0] >> 16) - (before.words[0] >> 16)
+        kept = outcome.replies["disarmed"].words[0] >> 16 & 0x3FFF if "disarmed" in outcome.replies else -1
+        print("release: capture kept %d records, the spy selected %d events (%d written, %d skipped), %d expected"
+              % (kept, written + skipped, written, skipped, records), flush=True)
+        if written + skipped != kept or skipped:
+            return "the spy selected %d events (%d skipped), the capture unit kept %d" % (
+                written + skipped, skipped, kept)
+        return ""
+    script.check(selected)
+
+    # a few records back through the data window, each against the frames sent for its event
+    bits = lane_bits(folder)
+    found = {}
+    for index, (_, event_number, capture_line) in sorted(record_events.items()):
+        lanes = []
+        for lane_bits_sent in bits:
+            sent = frame_before(lane_bits_sent, event_number, capture_line)
+            lanes.append({event_number: sent} if sent else {})
+        script.write("fetch%d" % index, capture.READOUT_RECORD, [index])
+        script.command("wait_ns 6000")
+        script.read("fetched%d" % index, capture.CAPTURE_STATUS, words=capture_status_is(fetched=1, short=0, busy=0))
+        script.read("record%d" % index, capture.READOUT_DATA, capture.RECORD_WORDS,
+                    words=record_check(index, lanes, found))
+
+    # the last round after the readout, with capture disarmed
+    script.command("at_line %d" % end_line)
+    status_round(script, "round%02d" % number, 0, memory, counter_labels, counter_requests)
+    script.check(counter_deltas(counter_labels, counter_requests))
+    return script
+
+
+# A load of 1082 words in 12 writes, its verify, the swap and the drain
+# polls take about 260 us, and a status round about 31 us
+LOAD_LINES = 500 * LINES_PER_US
+ROUND_TIME_LINES = 40 * LINES_PER_US
+
+
+def spy_release_script(first_line, freeze_line, stores, group, play_line, stop_line):
+    """Freeze on command, read every lane back, then play the frozen pass in a loop until the stop command."""
+    script = Script("spy_release")
+    script.command("at_line %d" % first_line)
+    script.open()
+    script.write("settings", spy.REG_SETTINGS, [SPY_PLAY_LOOP])
+    script.command("at_line %d" % (freeze_line - 3 * LINES_PER_EVENT * 6))
+    script.read("recording", spy.REG_STATUS, words=spy_status_is(recording=1, frozen=0, memory_full=1))
+    script.read("data_recording", spy.DATA, 1, status=cardctl.REFUSED)
+    script.command("at_line %d" % freeze_line)
+    script.write("freeze", spy.REG_COMMAND, [spy.COMMAND_FREEZE])
+    script.command("wait_ns 1000")
+    script.read("frozen", spy.REG_STATUS, words=lambda words: spy_status_is(frozen=1, recording=0)(words)
+                or freeze_group_of(group)(words))
+    for lane, store in enumerate(stores):
+        read_spy_lane(script, "lane%02d" % lane, lane, store)
+    script.read("still_frozen", spy.REG_STATUS, words=spy_status_is(frozen=1, recording=0, playback_running=0))
+
+    # play, let two passes go by and stop in the third
+    script.command("at_line %d" % play_line)
+    script.write("play", spy.REG_COMMAND, [spy.COMMAND_PLAY])
+    script.read("playing", spy.REG_STATUS, words=lambda words: "" if words[0] >> 5 & 3 else
+                "SPY_STATUS 0x%08x shows no playback after the play command" % words[0])
+    script.command("at_line %d" % stop_line)
+    script.write("stop", spy.REG_COMMAND, [spy.COMMAND_STOP])
+    script.command("wait_ns 1000")
+    script.read("stopped", spy.REG_STATUS, words=spy_status_is(playback_waiting=0, playback_running=0, frozen=1))
+    script.write("record", spy.REG_COMMAND, [spy.COMMAND_RECORD])
+    script.command("wait_ns 1000")
+    script.read("recording_again", spy.REG_STATUS, words=spy_status_is(recording=1, frozen=0))
+    return script
+
+
+def spy_lanes_after(folder, stores, group, result):
+    """Every lane's frozen stream is a run of the bits sent on it and ends with its frame of one newest event."""
+    def check(text, outcome):
+        problems, inside = [], []
+        result.pop("ends", None)
+        if "bits" not in result:
+            result["bits"] = lane_bits(folder)
+        bits = result["bits"]
+        sent = line_at(text, outcome.sent_ps["freeze"])
+        answered = line_at(text, outcome.reply_ps["freeze"])
+        ends, newest = [], set()
+        for lane, store in enumerate(stores):
+            store["group"] = group.get("group")
+            stream = recorded_stream(store)
+            if stream is None:
+                problems.append("the frozen memory of lane %d was not read" % lane)
+                continue
+            span, words, problem = locate_lane_stream(stream, bits[lane])
+            if problem:
+                problems.append("lane %d: %s" % (lane, problem))
+                continue
+            if words:
+                inside.append((lane, words))
+            store["span"], store["lane"] = span, lane
+            last = frame_ending_at(bits[lane], span[1])
+            if not sent + 24 <= span[1] <= answered + 9 + 77 + 53:
+                problems.append("lane %d: the frozen stream ends at line %d, not in the first whole slot after the "
+                                "freeze command (line %.0f) and its reply (line %.0f)" % (lane, span[1], sent, answered))
+            ends.append(span[1])
+            newest.add(last[1].event_number)
+        if problems:
+            return problems[:8]
+        if len(newest) != 1:
+            return ["the lanes' frozen streams end with frames of events %s, not of one" % " ".join(
+                "0x%03x" % number for number in sorted(newest))]
+        result["ends"] = ends
+        result["newest"] = newest.pop()
+        print("spy: all %d lanes hold 85 events up to event 0x%03x, ending from line %d to %d, freeze sent at line "
+              "%.0f, freeze group %d" % (len(stores), result["newest"], min(ends), max(ends), sent,
+                                         group.get("group")), flush=True)
+        if inside:
+            return ["%d of %d lanes stopped inside freeze group %d, so the stream read from that group starts with "
+                    "the tail of the newest frame (lane, words: %s)" % (
+                        len(inside), len(stores), group.get("group"),
+                        " ".join("%d,%d" % item for item in inside))]
+        return []
+    return check
+
+
+def locate_lane_stream(stream, bits):
+    """Span of the lane's bits that the frozen stream holds, the words it wrote into the freeze group, or a problem.
+
+    A lane may stop before the freeze group, so that the stream ends with the
+    head of the oldest frame, or a few words into it, so that the stream
+    starts with the tail of the newest frame. Only a span that ends at a
+    frame end counts, because the marker bits of the next frame can match
+    the head of the oldest one.
+    """
+    padded = "0" * len(stream) + bits + "0" * len(stream)
+    found = []
+    for words in range(-(spy.GROUP_BITS // 4) + 1, SPY_ROTATION_WORDS):
+        cut = (len(stream) - 4 * words) % len(stream)
+        ordered = stream[cut:] + stream[:cut]
+        position = padded.find(ordered)
+        while position >= 0:
+            first = (position - len(stream)) // 4
+            last = first + len(stream) // 4 - 1
+            if position % 4 == 0 and frame_ending_at(bits, last):
+                found.append(((first, last), max(0, -words)))
+            position = padded.find(ordered, position + 1)
+    if not found:
+        return None, 0, "the frozen stream is not in the bits sent on the lane"
+    if len(found) > 1:
+        return None, 0, "the frozen stream matches the bits sent on the lane at %d places that end a frame" % len(found)
+    return found[0][0], found[0][1], ""
+
+
+def indexed_events(folder):
+    """Event number, capture line and output frames (None when not compared) of every event, by its index."""
+    events = []
+    with open(os.path.join(folder, "expected.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or line.startswith("#"):
+                continue
+            frames = None if fields[3] == "x" else [int(value, 16) for value in fields[3:7]]
+            events.append((int(fields[1], 16), int(fields[2]), frames))
+    return events
+
+
+def release_playback_after(folder, frames_path, lane, result, first_line, end_line):
+    """Every lane switches at its own frame end, and every slot comes out exactly at 1200 ns.
+
+    The events are taken by their place in the case, because event numbers
+    repeat every 4096 events in a long case.
+    """
+    def check(text, outcome):
+        if "ends" not in result:
+            return ["the frozen streams were not located"]
+        if not os.path.isfile(frames_path):
+            return ["no output log %s" % frames_path]
+        bits = result["bits"]
+        ends = result["ends"]
+        events = indexed_events(folder)
+        newest = next((index for index, (number, line, _) in enumerate(events)
+                       if number == result["newest"] and line >= max(ends)), None)
+        if newest is None or newest < 84:
+            return ["no event 0x%03x after line %d in expected.txt" % (result["newest"], max(ends))]
+
+        # every lane switches after its own frame end, in the same slots
+        play_sent = line_at(text, outcome.sent_ps["play"])
+        stop_sent = line_at(text, outcome.sent_ps["stop"])
+        stop_answered = line_at(text, outcome.reply_ps["stop"])
+        switches = lane_switches(text)
+        first = switches.get(lane, [("none", 0)])[0][1]
+        passes_before, rest = divmod(first - ends[lane], SPY_PASS_LINES)
+        last = switches.get(lane, [("none", 0)])[-1][1]
+        played_slots, rest_end = divmod(last - first, LINES_PER_EVENT)
+        print("playback: lane %d switches after lines %s, play sent at line %.0f, stop sent at line %.0f and "
+              "answered at line %.0f, the newest recorded event %d (0x%03x)" % (
+                  lane, " ".join("%d" % line for _, line in switches.get(lane, [])), play_sent, stop_sent,
+                  stop_answered, newest, result["newest"]), flush=True)
+        if rest or rest_end or passes_before < 1 or not 0 < first - play_sent <= SPY_PASS_LINES + 131:
+            return ["lane %d does not switch to played words after its last recorded frame end (line %d) in the "
+                    "first pass after the play command" % (lane, ends[lane])]
+        if not stop_sent < last <= stop_answered + 131:
+            return ["lane %d returns to the pins after line %d, not in the first slot after the stop command"
+                    % (lane, last)]
+        if played_slots < 2 * 85:
+            return ["playback lasts %d slots, less than two passes" % played_slots]
+        problems = []
+        for index, end in enumerate(ends):
+            start = end + passes_before * SPY_PASS_LINES
+            wanted = [("played", start + SPY_PASS_LINES * number) for number in range(-(-played_slots // 85))]
+            wanted.append(("live", start + LINES_PER_EVENT * played_slots))
+            if switches.get(index, []) != wanted:
+                problems.append("lane %d switches after %s, not after %s" % (
+                    index, " ".join("%s %d" % item for item in switches.get(index, [])) or "no line",
+                    " ".join("%s %d" % item for item in wanted)))
+        if problems:
+            return problems[:8]
+
+        # the live frames that end at the lanes' switches are of one event
+        switch = set()
+        for index, end in enumerate(ends):
+            frame = frame_ending_at(bits[index], end + passes_before * SPY_PASS_LINES)
+            switch.add(frame[1].event_number if frame else None)
+        if len(switch) != 1 or None in switch:
+            return ["the lanes' last live frames before the switch belong to events %s, not to one" % (
+                " ".join("0x%03x" % number if number is not None else "none" for number in switch))]
+        switch_number = switch.pop()
+        switch_line = max(ends) + passes_before * SPY_PASS_LINES
+        switch_slot = next((index for index, (number, line, _) in enumerate(events)
+                            if number == switch_number and line >= switch_line), None)
+        if switch_slot is None:
+            return ["no event 0x%03x after line %d in expected.txt" % (switch_number, switch_line)]
+
+        # each slot in the window against its own or its recorded event
+        output = {}
+        with open(frames_path) as handle:
+            for row in handle:
+                fields = row.split()
+                if fields[0] == "frame":
+                    output[(int(fields[1]), int(fields[2]))] = int(fields[4], 16)
+        counts, sources = {}, {}
+        for index, (number, line, _) in enumerate(events):
+            if not first_line <= line < end_line:
+                continue
+            step = index - switch_slot
+            if 1 <= step <= played_slots:
+                source, where = newest - 84 + (step - 1) % 85, (step - 1) // 85 + 1
+                label = "event slot %d (0x%03x, capture line %d), pass %d, plays event %d (0x%03x)" % (
+                    index, number, line, where, source, events[source][0])
+                key = "pass %d" % where
+            else:
+                source, label, key = index, "event slot %d (0x%03x, capture line %d), live" % (index, number, line), \
+                    "live"
+            counts[key] = counts.get(key, 0) + 1
+            sources.setdefault(key, set()).add(source)
+            if events[source][2] is None:
+                problems.append("%s: the model has no frames of that event" % label)
+                continue
+            for output_lane, frame in enumerate(events[source][2]):
+                start = 4 * (line + LATENCY_LINES)
+                seen = output.get((output_lane, start))
+                if seen is None:
+                    problems.append("%s: output lane %d has no good frame at bit %d (1200 ns)"
+                                    % (label, output_lane, start))
+                elif seen != frame:
+                    problems.append("%s: output lane %d differs from the model %s" % (
+                        label, output_lane, frame_difference(seen, frame)))
+        print("playback: slots scored %s" % ", ".join("%s %d" % item for item in sorted(counts.items())), flush=True)
+        recorded = set(range(newest - 84, newest + 1))
+        for key in ("pass 1", "pass 2"):
+            missing = sorted(recorded - sources.get(key, set()))
+            if missing:
+                problems.append("%s does not play events %s of the 85 recorded" % (
+                    key, " ".join("%d" % index for index in missing)))
+        return problems[:8]
+    return check
