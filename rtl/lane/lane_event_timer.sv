@@ -56,7 +56,7 @@ module lane_event_timer
   output logic                              launch_live,
   output logic                              launch_input_error,
   output logic                              sync_start,
-  output logic                              release_strobe,
+  output logic                              release_strobe = 1'b0,
   output logic [EVENT_BITS-1:0]             release_event_number,
 
   // status

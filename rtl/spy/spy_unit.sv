@@ -156,8 +156,8 @@ module spy_unit #(
   logic        memory_full     = 1'b0;
   logic        freeze_pending;
   logic [12:0] freeze_words;
-  logic        freeze_command;
-  logic        record_command;
+  logic        freeze_command  = 1'b0;
+  logic        record_command  = 1'b0;
   logic        freeze_trigger;
   logic        freeze_now;
   logic        stopping        = 1'b0;
@@ -272,8 +272,8 @@ module spy_unit #(
   logic playing      = 1'b0;
   logic draining     = 1'b0;
   logic play_active;
-  logic play_command;
-  logic stop_command;
+  logic play_command = 1'b0;
+  logic stop_command = 1'b0;
   logic stop_pending = 1'b0;
   logic stop_taken;
   logic play_read_soon = 1'b0;
