@@ -86,9 +86,14 @@ reported under the module name. Files that no run elaborates have no points
 and are listed apart, outside the figure. Uncovered lines of one file form one
 block when at most three lines without a point lie between them.
 
-The check fails when the total is below 90 %, when a run fails or writes no
-data, and when the merged file does not parse or holds no point of ``rtl/``.
-No line is excluded.
+The check fails when the total or any of the nine units (``builder``,
+``capture``, ``control``, ``engine``, ``ethernet``, ``flash``, ``lane``,
+``spy`` and ``top``) is below 90 %, when one of those units has no
+coverage point, when a run fails or writes no data, and when the merged file
+does not parse or holds no point of ``rtl/``. No line is excluded. With the
+data of commit ``03022cc`` the check failed as it should, with ``rtl/capture``,
+``rtl/ethernet`` and ``rtl/lane`` listed below 90 %, and it also failed on the
+same data with every ``rtl/ethernet`` point removed.
 
 Register sweep
 ~~~~~~~~~~~~~~
@@ -413,6 +418,225 @@ The line numbers are those of that commit.
      - Not reached, because no run loses a PLL lock while clk40 runs
      - ``lane_locked`` forced to 0 for 300 ns (hook of :doc:`top`), which must
        set the lock-lost flag of ``CARD_FLAGS``
+
+
+Runs for the rarely used paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four directed runs of ``tb/top/run_tb.py`` (``tb/top/corner_scripts.py``)
+drive the paths that the other runs leave alone through the card's pins.
+They belong to the full set, run at one processing clock phase and add about
+30 s to ``make tb-top-full`` with 3 jobs. Every expected reply, frame and
+counter change below comes from :doc:`ethernet`, :doc:`interface` and the
+register tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What is sent
+     - What is checked
+   * - ``ethernet_frames``
+     - A bad FCS, a runt, a 2,100-byte frame, a bad preamble byte, RX_ER in
+       byte 30, frames for another MAC, IP or ARP target, broadcast IPv4,
+       IPv6, IPv4 options, a fragment, TCP, another UDP port, a wrong magic,
+       an ARP reply, an ICMP timestamp, wrong IP, UDP and ICMP checksums and
+       lengths, an ARP request, a ping, a malformed, a repeated, an
+       out-of-order and a foreign request, the unit's own registers, an MDIO
+       write with four pings queued behind it, and an MDIO read
+     - The ARP and echo replies byte for byte, every control reply, the
+       change of all 15 counters between two reads, ``ETH_PHY`` 1,
+       ``ETH_MDIO`` 0 and then 0xFFFF from the pull-up, and each MDIO access
+       answered no earlier than 32.8 us after it was sent
+   * - ``lane_scan``
+     - After the last compared event of ``bank_load``, ``OUTPUT_STOP`` 1, the
+       scan command, 320 us of scan (two taps), the lane reset command,
+       ``OUTPUT_STOP`` 0
+     - ``LANE_STATUS`` shows the scan running and pending, the lane domain
+       answers within 10 us of the reset, and the scan is dropped
+   * - ``capture_window``
+     - ``CAPTURE_OVERRUNS``, ``READOUT_RECORD``, three unknown accesses, clear,
+       then a fetch with an arm, a data read and a second fetch queued behind
+       it
+     - The three queued requests refused (status 6) inside the fetch,
+       ``CAPTURE_REFUSAL`` 9, the fetched record number
+   * - ``spy_window``
+     - ``CAPTURE_COUNTS``, four unknown accesses, a data write and a play
+       command while recording, freeze, two half-words written, read back,
+       record
+     - Status 5 and 6 as given, the half-words read back, recording again
+
+Each check was seen to fail on the passing host logs with a wrong
+expectation: one counter change, one byte of the ARP reply, an MDIO frame of
+40 us and a scan bit left set after the reset. The refusal reason of a
+refused request is not in the reply over RGMII, so the spy runs check the
+status only, and the capture run reads ``CAPTURE_REFUSAL``.
+
+Figures at ``87e075c``
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are for commit ``87e075c`` with the uncommitted runs above.
+Its RTL is that of ``03022cc``. They were not made by one ``make
+coverage-full``. The 263 data files of ``make coverage-full`` at ``03022cc``
+were merged with those of the four new runs, made with the coverage build of
+this checkout (``run_coverage.py --data``). A full ``make coverage-full``
+run on this checkout has not been made yet.
+
+.. list-table:: Lines covered at ``87e075c``, full set, sweep and the four runs
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Hit
+     - Covered
+   * - ``rtl/builder``
+     - 542
+     - 541
+     - 99.8 %
+   * - ``rtl/capture``
+     - 515
+     - 485
+     - 94.2 %
+   * - ``rtl/control``
+     - 387
+     - 368
+     - 95.1 %
+   * - ``rtl/engine``
+     - 221
+     - 221
+     - 100.0 %
+   * - ``rtl/ethernet``
+     - 835
+     - 825
+     - 98.8 %
+   * - ``rtl/flash``
+     - 280
+     - 264
+     - 94.3 %
+   * - ``rtl/lane``
+     - 786
+     - 751
+     - 95.5 %
+   * - ``rtl/spy``
+     - 584
+     - 568
+     - 97.3 %
+   * - ``rtl/top``
+     - 280
+     - 274
+     - 97.9 %
+   * - Total
+     - 4430
+     - 4297
+     - 97.0 %, pass
+
+Every uncovered block at ``87e075c`` is listed below with its line numbers
+at that commit. "Not run" means that the block can be reached through the
+pins, and no run does it yet.
+
+.. list-table:: Uncovered blocks at ``87e075c``
+   :header-rows: 1
+
+   * - Unit
+     - Blocks
+     - Reason
+   * - builder
+     - ``jet_ranking.sv`` 140
+     - Reachable only by a fault. An engine never misses its score deadline
+       under the fixed schedule.
+   * - capture
+     - ``capture_unit.sv`` 296 to 297, 339 to 342
+     - Not run. The memory fills after 9,709 records, one every 14.4 us,
+       which is 140 ms of simulation.
+   * - capture
+     - ``capture_unit.sv`` 317 to 318, ``hyperram_controller.sv`` 332 to 333
+     - Unreachable. The ``default`` arms of case statements that list every
+       state.
+   * - capture
+     - ``capture_unit.sv`` 325
+     - Unreachable in the card. An overrun needs three records within
+       4.66 us, and the spy unit sends one every 14.4 us.
+   * - capture
+     - ``capture_unit.sv`` 358 to 361
+     - Not run. A clear while a fetch runs, which ``capture_window`` could
+       queue behind its fetch as it does the arm.
+   * - capture
+     - ``capture_window.sv`` 72 to 77
+     - Not run. A processing reset must meet an access in flight, which
+       lasts at most 20 ``clk_eth`` cycles.
+   * - capture
+     - ``hyperram_controller.sv`` 132 to 133, 282 to 284, 303 to 306
+     - Reachable only by a device fault. The HyperRAM model returns RWDS on
+       time and has a good read tap, so no late edge, no bad tap and no
+       failed training occur.
+   * - control
+     - ``card_control.sv`` 583 to 585, 606 to 608
+     - Not run. A weight access or verify while the idle bank is pending
+       or draining.
+   * - control
+     - ``card_control.sv`` 707 to 711, 725 to 728
+     - Not run. A window unit that does not answer within 60,000 cycles,
+       which no unit of the image does.
+   * - control
+     - ``card_control.sv`` 760 to 761, 796
+     - Not run. A measure and an ``IO_LATENCY`` write with the output
+       stopped.
+   * - control
+     - ``card_control.sv`` 898
+     - Reachable only by a fault, as ``jet_ranking.sv`` 140.
+   * - ethernet
+     - ``eth_handler.sv`` 556 to 558
+     - Not run. An Ethernet domain reset with frames waiting in the
+       receive slots.
+   * - ethernet
+     - ``eth_handler.sv`` 829 to 832
+     - Unreachable in the card. ``card_control`` answers every access
+       within 60,000 cycles, before the 65,536-cycle backstop.
+   * - ethernet
+     - ``eth_mdio.sv`` 51 to 52
+     - Not run. The PHY reset ends 10 ms after configuration, and the
+       longest run lasts 8.4 ms.
+   * - ethernet
+     - ``eth_rx.sv`` 162
+     - Not run. A receive reset that ends inside a frame whose byte on the
+       line is not 0x55.
+   * - flash
+     - ``flash_unit.sv`` 232 to 235, 241 to 244, 252, 287, 388 to 391, 433
+     - Not run. A buffer read while the flash is busy, reads of the address
+       setting, unknown addresses, and the read-status command.
+   * - flash
+     - ``flash_unit.sv`` 517
+     - Unreachable. The ``default`` arm of a case statement that lists every
+       state.
+   * - lane
+     - ``lane_delay_control.sv`` 199 to 209, 249 to 259, 273 to 287
+     - Not run. The end of a scan and the placement of the lanes, which a
+       whole scan of 128 taps (18.6 ms) reaches. ``lane_scan`` stops after
+       two taps.
+   * - lane
+     - ``lane_event_timer.sv`` 297 to 298, ``lane_receiver.sv`` 165
+     - Not run. The measure command with the output stopped, and a cut of
+       the receive word in the hunt.
+   * - spy
+     - ``spy_capture.sv`` 117 to 119
+     - Unreachable. A function evaluated at elaboration only.
+   * - spy
+     - ``spy_capture.sv`` 246 to 248, 257
+     - Not run. A capture record whose frame starts in the last half of a
+       group, which the frame offsets of the cases never give.
+   * - spy
+     - ``spy_capture.sv`` 280 to 282
+     - Unreachable. The ``default`` arm of a case statement that lists every
+       state.
+   * - spy
+     - ``spy_unit.sv`` 774 to 775, ``spy_window.sv`` 66 to 69
+     - Not run. A lane reset that meets a spy access in flight.
+   * - top
+     - ``reset_sequencer.sv`` 126 to 127, 129
+     - Not run. The processing reset command of ``CARD_COMMAND``.
+   * - top
+     - ``reset_sequencer.sv`` 150 to 152
+     - Not run. A PLL lock loss while ``clk40`` runs.
 
 
 Four-state run

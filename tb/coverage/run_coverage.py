@@ -19,6 +19,9 @@ os.environ["TB_TOP_BUILD"] = os.path.join(BUILD, "runner")
 import run_tb as runner  # noqa: E402
 
 RELEASE_TARGET = 90.0
+
+# Every one of these units must reach the target on its own
+RELEASE_UNITS = ("builder", "capture", "control", "engine", "ethernet", "flash", "lane", "spy", "top")
 MAX_JOBS = 4
 DIRECTED_TOP = os.path.join(ROOT, "tb", "coverage", "tb_coverage.sv")
 SCRIPT_RESULT = re.compile(r"^REGISTER_SCRIPT accesses=(\d+) errors=(\d+) finished=(\d)$", re.M)
@@ -84,6 +87,8 @@ def plan(selection, setup, phases):
         if run.name.endswith("_short"):
             continue
         runs.append(run)
+        if run.name in runner.SINGLE_PHASE_RUNS:
+            continue
         for phase in phases:
             runs.append(variant(run, "%s@phase%d" % (run.name, phase), [runner.PHASE_PLUSARG % phase]))
         if run.name in runner.DRIFT_RUNS:
@@ -266,10 +271,20 @@ def report(lines, threshold, report_path):
             hit, total = table.get(key, (0, 0))
             table[key] = (hit + (1 if count else 0), total + 1)
 
+    # A unit passes only with hit / total at or above the target, unrounded
+    low = []
     say("%-32s %7s %7s %8s" % ("unit", "lines", "hit", "percent"))
     for unit in sorted(units):
         hit, total = units[unit]
-        say("%-32s %7d %7d %7.1f %%" % ("rtl/" + unit, total, hit, percent(hit, total)))
+        verdict = ""
+        if unit in RELEASE_UNITS:
+            verdict = "  pass" if 100 * hit >= threshold * total else "  FAIL"
+            if verdict == "  FAIL":
+                low.append(unit)
+        say("%-32s %7d %7d %7.1f %%%s" % ("rtl/" + unit, total, hit, percent(hit, total), verdict))
+    missing = [unit for unit in RELEASE_UNITS if unit not in units]
+    for unit in missing:
+        say("%-32s %7s %7s %8s   FAIL (no coverage points)" % ("rtl/" + unit, "-", "-", "-"))
     say()
     say("%-32s %7s %7s %8s" % ("module", "lines", "hit", "percent"))
     for unit, module in sorted(modules):
@@ -296,8 +311,11 @@ def report(lines, threshold, report_path):
     hit = sum(1 for count, _ in lines.values() if count)
     total = len(lines)
     figure = percent(hit, total)
-    verdict = "PASS" if figure >= threshold else "FAIL"
-    say("COVERAGE total %d of %d lines, %.1f %% against %.0f %%: %s" % (hit, total, figure, threshold, verdict))
+    if low or missing:
+        say("units below %.0f %%: %s" % (threshold, " ".join("rtl/" + unit for unit in low + missing)))
+    verdict = "PASS" if 100 * hit >= threshold * total and not low and not missing else "FAIL"
+    say("COVERAGE total %d of %d lines, %.1f %% against %.0f %% in total and in every unit: %s"
+        % (hit, total, figure, threshold, verdict))
     with open(report_path, "w") as handle:
         handle.write("\n".join(output) + "\n")
     return verdict == "PASS"

@@ -63,6 +63,7 @@ class Outcome:
     reply_ps: dict = field(default_factory=dict)
     marks: dict = field(default_factory=dict)
     programn: list = field(default_factory=list)
+    frames: dict = field(default_factory=dict)
 
 
 class Script:
@@ -78,6 +79,7 @@ class Script:
         self.sequence = 0
         self.checks = []
         self.strict = False
+        self.frames = []
 
     def frame(self, opcode, address=0, words=(), count=None):
         payload = cardctl.encode_request(opcode, self.client, self.sequence, address, count, words)
@@ -118,6 +120,14 @@ class Script:
     def check(self, function):
         self.checks.append(function)
 
+    # A frame other than a control reply, such as an ARP or echo reply,
+    # which must arrive exactly as given and in this order among its kind
+    def expect_frame(self, label, frame, wait=True):
+        self.frames.append((label, frame))
+        self.replies += 1
+        if wait:
+            self.wait_replies()
+
     def text(self):
         return "\n".join(self.lines) + "\n"
 
@@ -151,6 +161,7 @@ def check_log(script, path):
         return outcome
 
     replies = []
+    others = []
     sent = []
     finished = False
     for fields in events:
@@ -171,8 +182,12 @@ def check_log(script, path):
             try:
                 if error != "0":
                     raise packets.ParseError("TX_ER asserted")
-                parsed = packets.parse_frame(packets.parse_wire(data))
+                frame = packets.parse_wire(data)
+                parsed = packets.parse_frame(frame)
                 udp = parsed.layers.get("udp")
+                if script.frames and (udp is None or udp["source_port"] != cardctl.PORT):
+                    others.append((time_ps, frame))
+                    continue
                 if udp is None or udp["source_port"] != cardctl.PORT or udp["destination_port"] != HOST.port:
                     raise packets.ParseError("not a reply from the control port")
                 if parsed.destination != HOST.mac or parsed.source != CARD.mac:
@@ -214,6 +229,17 @@ def check_log(script, path):
                 " ".join("0x%08x" % word for word in item.words)))
     if position < len(replies):
         outcome.problems.append("%d replies more than the %d expected" % (len(replies) - position, len(wanted)))
+
+    # the other frames in order
+    for (label, frame), (time_ps, got) in zip(script.frames, others):
+        outcome.frames[label] = got
+        outcome.reply_ps[label] = time_ps
+        if got != frame:
+            outcome.problems.append("%s: frame at %d ns is %s, expected %s" % (label, time_ps // 1000, got.hex(),
+                                                                               frame.hex()))
+    if len(others) != len(script.frames):
+        outcome.problems.append("%d frames other than control replies, %d expected" % (len(others),
+                                                                                         len(script.frames)))
 
     for function in script.checks:
         problem = function(outcome)

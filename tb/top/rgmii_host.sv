@@ -95,6 +95,22 @@ module rgmii_host (
     eth_rx_ctl = valid;
   endtask
 
+  // Drive one byte with RX_ER, which RGMII signals as RX_CTL high at the
+  // rising edge and low at the falling one
+  task automatic drive_error_byte(logic [7:0] value);
+    @(negedge eth_rxc);
+    #2000;
+    eth_rxd = value[3:0];
+    eth_rx_ctl = 1'b1;
+    @(posedge eth_rxc);
+    #2000;
+    eth_rxd = value[7:4];
+    eth_rx_ctl = 1'b0;
+  endtask
+
+  // byte of the next frame sent with RX_ER, or none
+  int error_at_byte = -1;
+
   // Drive the first byte of a frame so that the next rising edge of eth_rxc
   // samples it. With the clock low (or stopped) the low nibble goes out at
   // once, otherwise a quarter period after the falling edge as usual.
@@ -137,7 +153,9 @@ module rgmii_host (
         if (disturbance_end_rises >= 0 && rxc_rises != disturbance_end_rises + 1)
           report_error($sformatf("frame %s started in eth_rxc cycle %0d after the disturbance ended, not in cycle 1",
                                  label, rxc_rises - disturbance_end_rises));
-      end else
+      end else if (error_at_byte == position / 2)
+        drive_error_byte({digit_high[3:0], digit_low[3:0]});
+      else
         drive_byte({digit_high[3:0], digit_low[3:0]}, 1'b1);
     end
     repeat (GAP_CYCLES) drive_byte(8'h00, 1'b0);
@@ -280,6 +298,14 @@ module rgmii_host (
             report_error($sformatf("bad host script line: %s", text));
           else
             send_frame(label, frame_text, 1'b0);
+        end else if (keyword == "send_error") begin
+          if ($sscanf(text, "%s %s %s %d", keyword, label, frame_text, value) != 4)
+            report_error($sformatf("bad host script line: %s", text));
+          else begin
+            error_at_byte = int'(value);
+            send_frame(label, frame_text, 1'b0);
+            error_at_byte = -1;
+          end
         end else if (keyword == "send_first") begin
           if ($sscanf(text, "%s %s %s", keyword, label, frame_text) != 3)
             report_error($sformatf("bad host script line: %s", text));

@@ -24,6 +24,7 @@ TB_SOURCES = ["tb_top_pkg.sv", "frame_checker.sv", "tb_hooks.sv", "rgmii_host.sv
 DEVICE_MODELS = ["sim/hyperram/hyperram_model.sv", "sim/flash/spi_flash_model.sv"]
 
 sys.path.insert(0, TB)
+import corner_scripts  # noqa: E402
 import gen_run_case  # noqa: E402
 import host_script  # noqa: E402
 import unit_scripts  # noqa: E402
@@ -902,7 +903,8 @@ def directed_runs(setup):
     runs += setting_runs(capture)
     more, more_not_run = ethernet_runs(setup, capture)
     units, units_not_run = unit_runs(setup, capture)
-    return runs + more + units, not_run + more_not_run + units_not_run
+    corners, corners_not_run = corner_runs(setup, capture)
+    return runs + more + units + corners, not_run + more_not_run + units_not_run + corners_not_run
 
 
 # LANE_ENABLE written once, one lane word later in each run, from 16 words
@@ -938,6 +940,35 @@ def setting_runs(capture):
                         control=["register %d write 0010 %08x 0" % (line, gen_run_case.WRITTEN_ENABLE)],
                         after=setting_first_event))
     return runs
+
+
+# Rare paths driven through the pins: damaged and foreign frames, ARP, ping,
+# the session rules and MDIO on RGMII, a delay scan cut short by a lane
+# reset, and the registers and refusals of the capture and spy windows. They
+# run at one processing clock phase, because none of them depends on it.
+CORNER_RUNS = {"ethernet_frames", "lane_scan", "capture_window", "spy_window"}
+SINGLE_PHASE_RUNS.update(CORNER_RUNS)
+
+# The scan starts after the last compared event, with the lanes still
+# sending, and is cut short after its second tap. One tap lasts 145 us
+# (1,024 words of settling, 16,384 of dwell and the update).
+SCAN_EVENTS = 120
+SCAN_RUN_US = 320
+SCAN_POLL_US = 10
+
+
+def corner_runs(setup, long_capture):
+    if not setup.image_folder:
+        return [], [(name, "bank 0 has no image: %s" % setup.image_problem) for name in sorted(CORNER_RUNS)]
+    load = capture_lines(LOAD_CASE)
+    runs = [Run("ethernet_frames", LONG_CASE, [HOST_WAIT % 600],
+                host=corner_scripts.ethernet_frames_script(long_capture[10])),
+            Run("lane_scan", LOAD_CASE, ["+max_events=%d" % SCAN_EVENTS, HOST_WAIT % 600],
+                host=corner_scripts.lane_scan_script(load[SCAN_EVENTS + 5], SCAN_RUN_US, SCAN_POLL_US)),
+            Run("capture_window", LOAD_CASE, ["+max_events=560", HOST_WAIT % 300],
+                host=corner_scripts.capture_window_script(load[6], unit_scripts.CAPTURE_READY_LINE)),
+            Run("spy_window", LONG_CASE, [HOST_WAIT % 300], host=corner_scripts.spy_window_script(long_capture[10]))]
+    return runs, []
 
 
 def run_set(simulator, runs, not_run, log_folder, extra, timeout, jobs):
