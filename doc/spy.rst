@@ -186,9 +186,13 @@ The unit takes the lanes' offsets two lane cycles after every strobe while
 the memories record, until the stop slot is picked. The status shows
 ``FREEZE_PENDING`` from the freeze trigger until the stop slot has ended,
 and ``FROZEN`` from then on. The freeze group in ``SPY_STATUS`` is the group
-that holds the word after the stop slot. Read from that group, every lane's
-stream holds its 84 newest frames whole and in order, and the head of its
-oldest frame at the end, as the host tool expects.
+that holds the word after the stop slot. Note that a lane whose frame ends
+in the first words of that group has written them, so its stream read from
+the freeze group starts with the tail of its newest frame. No single group
+can start every lane's stream at its own frame end, because the frame ends
+spread over up to 53 words. Every lane's memory holds its 85 frames whole
+as a ring, and the host tool finds each lane's oldest frame from the step
+in event number (``ring_events`` below).
 
 A CRC error is reported five lane cycles after the spy has recorded the end
 of the erroring frame (two in the receivers' input registers and three in the
@@ -590,7 +594,9 @@ Host tool
 ---------
 
 ``tools/card/spy.py`` takes a connection with ``read(address, count)`` and
-``write(address, words)``. ``read_events`` reads every lane of a frozen card,
+``write(address, words)``. ``ring_events`` decodes the 85 frames of one lane
+round its memory, oldest first, starting after the one step in event number
+that is not +1. ``read_events`` reads every lane of a frozen card,
 puts its stream in order from the freeze group, which leaves the head of the
 oldest frame at the end, and decodes every whole frame (the 84 newest) on
 the lane's frame grid (the bit phase with the most frames that carry the sync

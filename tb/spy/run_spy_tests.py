@@ -48,6 +48,11 @@ def check_dump(path):
             lane, halves = int(fields[1]), [int(field, 16) for field in fields[2:]]
             frames = spy.find_frames(spy.stream_from_halves(halves, freeze_group))
             total += len(frames)
+            ring = spy.ring_events(halves)
+            ring_numbers = [frame.event_number for frame in ring]
+            if len(ring) != 85 or not all(frame.crc_ok for frame in ring) or any(
+                    (later - earlier) % 4096 != 1 for earlier, later in zip(ring_numbers, ring_numbers[1:])):
+                problems.append("lane %d: %d frames round the ring, not 85 good ones in sequence" % (lane, len(ring)))
             numbers = [frame.event_number for frame in frames]
             if len(frames) < 84 or not all(frame.crc_ok for frame in frames) or any(
                     (later - earlier) % 4096 != 1 for earlier, later in zip(numbers, numbers[1:])):

@@ -1080,10 +1080,31 @@ def spy_lanes_after(folder, stores, group, result):
               "%.0f, freeze group %d" % (len(stores), result["newest"], min(ends), max(ends), sent,
                                          group.get("group")), flush=True)
         if inside:
-            return ["%d of %d lanes stopped inside freeze group %d, so the stream read from that group starts with "
-                    "the tail of the newest frame (lane, words: %s)" % (
-                        len(inside), len(stores), group.get("group"),
-                        " ".join("%d,%d" % item for item in inside))]
+            print("spy: %d of %d lanes stopped inside freeze group %d (lane, words: %s)" % (
+                len(inside), len(stores), group.get("group"), " ".join("%d,%d" % item for item in inside)),
+                flush=True)
+
+        # Decode every lane with the host tool, each from its own frame end
+        events = set()
+        for lane, store in enumerate(stores):
+            halves = []
+            for start in range(0, spy.HALF_WORDS, spy.MAX_WORDS):
+                halves += store.get(start, [])
+            frames = spy.ring_events(halves)
+            numbers = tuple(frame.event_number for frame in frames)
+            if len(frames) != 85 or not all(frame.crc_ok for frame in frames):
+                problems.append("lane %d: the host tool decodes %d frames, %d with a bad CRC, not 85 good ones" % (
+                    lane, len(frames), sum(not frame.crc_ok for frame in frames)))
+            elif numbers[-1] != result["newest"]:
+                problems.append("lane %d: the host tool's newest frame is event 0x%03x, not 0x%03x" % (
+                    lane, numbers[-1], result["newest"]))
+            events.add(numbers)
+        if problems:
+            return problems[:8]
+        if len(events) != 1:
+            return ["the host tool decodes %d different event lists over the lanes" % len(events)]
+        print("spy: the host tool decodes events 0x%03x to 0x%03x on every lane" % (
+            next(iter(events))[0], result["newest"]), flush=True)
         return []
     return check
 

@@ -159,6 +159,23 @@ class MemoryTests(unittest.TestCase):
             self.assertEqual([frame.crc_ok for frame in frames[lane]].count(False), 1 if lane == 2 else 0)
         self.assertTrue(all(count <= spy.MAX_WORDS for _, count in card.writes))
 
+    def test_ring_of_85_frames(self):
+        print("memory: a lane's 85 frames decoded round the ring from its own frame end", flush=True)
+        generator = random.Random(85)
+        frames = [spy.encode_frame((4080 + index) % 4096, generator.getrandbits(spy.PAYLOAD_BITS))
+                  for index in range(85)]
+        ring = 0
+        for frame in frames:
+            ring = ring << spy.FRAME_BITS | frame
+        for end in (0, 1, 700, 18359):
+            # rotate so that the newest frame ends at bit end of the stream from group 0
+            cut = (end + 1) % spy.STREAM_BITS
+            stream = (ring << cut | ring >> (spy.STREAM_BITS - cut)) & ((1 << spy.STREAM_BITS) - 1)
+            decoded = spy.ring_events(spy.halves_from_stream(stream, 0))
+            self.assertEqual([frame.bits for frame in decoded], frames)
+        broken = spy.halves_from_stream(ring ^ 1 << 5000, 0)
+        self.assertEqual([frame.crc_ok for frame in spy.ring_events(broken)].count(False), 1)
+
     def test_write_events_for_playback(self):
         print("memory: write frames where the frozen ones were", flush=True)
         stream, frames = make_stream(5, 7, 90)

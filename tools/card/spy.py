@@ -197,6 +197,35 @@ def find_frames(stream):
             for position in range(phase, STREAM_BITS - FRAME_BITS + 1, FRAME_BITS)]
 
 
+def ring_events(halves):
+    """The 85 frames of a lane that stopped at its own frame end, oldest first.
+
+    The memory holds exactly 85 frame periods, so the lane's frames close a
+    ring. Decode it from group 0 round to itself and start after the step
+    from the newest event back to the oldest. Positions count from group 0
+    and wrap past the end of the memory.
+    """
+    stream = stream_from_halves(halves, 0)
+    text = format(stream, "0%db" % STREAM_BITS) * 2
+    marker = format(SYNC_MARKER, "08b")
+    good = {}
+    for phase in range(FRAME_BITS):
+        for position in range(phase, STREAM_BITS, FRAME_BITS):
+            if text.startswith(marker, position) and decode_frame(int(text[position:position + FRAME_BITS], 2)).crc_ok:
+                good[phase] = good.get(phase, 0) + 1
+    if not good:
+        return []
+    phase = max(sorted(good), key=lambda candidate: good[candidate])
+    frames = [decode_frame(int(text[position:position + FRAME_BITS], 2), position)
+              for position in range(phase, STREAM_BITS, FRAME_BITS)]
+
+    # Start after the one step that is not +1 in event number
+    steps = [index for index in range(len(frames))
+             if (frames[index].event_number - frames[index - 1].event_number) % 4096 != 1]
+    first = steps[0] if len(steps) == 1 else 0
+    return frames[first:] + frames[:first]
+
+
 def read_events(connection, lanes=range(LANES)):
     """Freeze state and the frames of every lane, as {lane: [Frame]}, oldest first."""
     state = status(connection)
