@@ -159,6 +159,18 @@ tb-capture-selftest:
 capture-tests:
 	$(PYTHON) tests/capture/test_capture.py
 
+# Capture to the full depth, outside CI: the unit alone fills the whole
+# memory, the top level captures 1,000 records through the pins
+.PHONY: capture-depth capture-depth-selftest tb-top-capture-depth
+capture-depth:
+	$(PYTHON) tb/capture/run_tb.py --full-depth
+
+capture-depth-selftest:
+	$(PYTHON) tb/capture/run_tb.py --full-depth --self-test
+
+tb-top-capture-depth:
+	$(PYTHON) tb/top/run_tb.py --capture-depth
+
 # Flash updater against the flash model, and its host module
 .PHONY: tb-flash flash-tests multiboot
 tb-flash:

@@ -531,6 +531,144 @@ and reached 144.3 MHz on ``clk_proc``.
    * - ``clk_eth`` at 133 MHz
      - 293.1 MHz
 
+Full-depth runs
+---------------
+
+A top-level run to the full depth would need 9,709 x 14.4 us = 139.8 ms of
+capture and 9,709 x 61.3 us = 595 ms of readout over RGMII, where 61.3 us is
+the time from one fetch to the next in the host log of ``capture_long``. That
+run simulated 861 us in 31.8 s, 27.1 us per second, so the whole run would
+take about 7.5 hours. The full depth is therefore shown by the unit alone,
+and the path through the pins by a top-level run of 1,000 records.
+
+Unit run
+~~~~~~~~
+
+``make capture-depth`` runs ``tb_capture`` with ``+test=depth`` at the
+default ``DEPTH`` of 9,709 and with the model at its full 8 MB. While
+``capture_enable`` is high, a record starts every 1,440 cycles (14.4 us) on a
+fixed grid, and each of its words is a function of its record and word
+number. When the unit has stopped, three more records are offered, as a spy
+unit that selected them late would send them. Every record is then fetched
+through the window and compared word for word with what was sent.
+
+The rate and the occupancy are measured from the end of the first record to
+the end of the last, which spans 9,708 record periods. MB/s means 10^6 bytes
+per second. The run fails on any of the following:
+
+* a count other than 9,709, ``full`` clear, ``armed`` set,
+  ``capture_enable`` high after the stop, or more than 9,709 records let in,
+* a count change, an overrun or any memory access after the stop,
+* a change to the 16 training halfwords above the last record,
+* a write rate below 60 MB/s, or chip select low for more than
+  60 / 140 = 42.9 % of the cycles, the share of a bus of 140 MB/s usable that
+  60 MB/s takes,
+* chip select low for more than 4 us (tCSM) on any access,
+* any word of any record read back wrong.
+
+The figures below are from a run on commit 87e075c with the uncommitted
+changes that add these runs (Verilator 5.046, 439 ms simulated in 429 s).
+
+.. list-table:: Capture to the full depth, unit alone
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Records counted, and read back wrong
+     - 9,709, 0
+     - 9,709, 0
+   * - Count change, overruns, memory accesses after the stop
+     - 0, 0, 0
+     - 0
+   * - Chip select low over the capture
+     - 4,368,600 of 13,979,520 cycles (31.25 %)
+     - 42.9 %
+   * - Data written
+     - 60.0 MB/s
+     - at least 60 MB/s
+   * - Data rate while chip select is low
+     - 192.0 MB/s
+     -
+   * - Longest chip select low on a write, on a read
+     - 2,280 ns, 2,330 ns
+     - 4,000 ns
+   * - Accesses with twice the latency
+     - 9,742 of 38,966
+     -
+
+The measured times agree with the bandwidth table above. A burst holds chip
+select low for 224 cycles, or 228 with two latencies, which the model gives
+one access in four, so a record takes 450 cycles on average. The longest read
+is the 233 cycles of a read with two latencies. The run uses the model's
+default timing (tCKD 4 ns, no read path). With the 5.4 ns read path of the
+read timing runs, a read holds chip select low for 2,340 ns.
+
+``make capture-depth-selftest`` runs three faulty copies of the run, each of
+which must fail with its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Must fail with
+   * - One bit of halfword 100 of record 4321 flipped in the model after the
+       stop (``+corrupt_record=4321``)
+     - Record 4321 read back with 1 of 216 words wrong
+   * - The runner expects 9,708 records
+     - 9,709 records counted, expected 9,708
+   * - A chip-select limit of 2,300 ns (``+tcsm_ns=2300``), below the
+       measured reads
+     - Chip select low for 2,330 ns, limit 2,300 ns
+
+Top-level run
+~~~~~~~~~~~~~
+
+``make tb-top-capture-depth`` runs ``capture_depth`` of
+``tb/top/run_tb.py --capture-depth``. ``tb/top/gen_depth_case.py`` writes its
+case into ``build/tb_top/capture_depth`` with 32,768 random events at the boot
+settings. Only the first 600 events are modelled, because the model would
+take hours over all of them, so the output frames are compared for those
+events alone and the later ones are not checked. The host arms capture over
+RGMII at line 24,600, disarms it after 1,001 record periods, and reads
+records 0 to 999 through ``READOUT_DATA``.
+
+Event numbers repeat every 4,096 events, so the runner places a record by its
+position in the stimulus. Record 0 is matched to the occurrence of its event
+number nearest the arm, which must be the first selected event after it, and
+record k to the event 32 k later. Every lane of every record must hold
+exactly the frame that the testbench sent for that event, and the count
+after the disarm must be at least 1,000 with no overrun. Doctored copies of
+the passing host log must then fail: a bit flipped in record 700, which lies
+after the event numbers have wrapped, records 3 and 4 exchanged, and a count
+of 999.
+
+The run on commit 87e075c with the uncommitted changes that add these runs
+passed. It simulated 76.0 ms in 2,449 s (31.1 us per second), after 439 s to
+write the case.
+
+.. list-table:: ``capture_depth`` at the top level
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Records counted at the disarm (``CAPTURE_STATUS`` 0x03E93F04)
+     - 1,001, no overrun
+   * - Records read back and compared on all 32 lanes
+     - 1,000 (records 0 to 999, events 480 to 32,448), none wrong
+   * - Readout over RGMII
+     - 14.65 ms to 75.99 ms, 61.3 us per record
+   * - HyperRAM model errors
+     - 0
+   * - Output events compared exactly, latency
+     - 594 of the first 600, 1200.0 ns each
+   * - Doctored host logs caught
+     - 3 of 3
+
+The lanes go idle after the 32,768th event (14.75 ms), so the readout runs
+with no events arriving. The output frames of events 600 and later, and the
+bus timing of this run, were not checked.
+
 Not checked: the read timing and the training on a device, the ``DELAYF``
 behaviour that the controller assumes (a low ``LOADN`` loads ``DEL_VALUE``,
 each ``MOVE`` pulse moves one tap), the I/O cells in a place and route with

@@ -488,6 +488,12 @@ with ``+tb_host_wait_us``.
        before its first good frame (event 399), and as the frame sent in
        every later record. Every other lane holds the frame sent. At least
        one record falls on each side of the lock.
+   * - ``capture_depth``
+     - Case ``capture_depth`` of 32,768 events (``--capture-depth`` only), armed
+       at line 24,600 for 1,001 record periods, then records 0 to 999 read
+     - Each record holds on all 32 lanes the frames sent for the selected
+       event 32 records after the one before, placed by its position in the
+       stimulus because event numbers wrap (:doc:`capture`, "Full-depth runs")
    * - ``capture_reset``
      - Arms capture, then resets the processing domain inside the first write
        burst of a record, probing ``CAPTURE_STATUS`` (0x9001)
@@ -758,6 +764,9 @@ into ``build/tb_top/runs/<date>_<time>/``.
        ``receive_stop_reply``
    * - ``python3 tb/top/run_tb.py --icarus``
      - The first 9 events of ``random_full_rate`` in Icarus, four-state
+   * - ``python3 tb/top/run_tb.py --capture-depth``
+     - ``capture_depth`` alone (``make tb-top-capture-depth``), in neither the
+       CI set nor the full set, then its doctored host logs
    * - ``--phases 3000,7000`` or ``--phases none``
      - The phase offsets of the repeated runs
    * - ``--dut FILE ...``

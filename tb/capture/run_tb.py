@@ -2,6 +2,7 @@
 # Capture unit testbench runner
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -197,14 +198,109 @@ def self_test(build_folder, jobs):
     return caught == len(FAULTS)
 
 
+# Full-depth run: the whole 8 MB at the event rate, then every record read back
+MEMORY_BYTES = 8 * 1024 * 1024
+RECORD_BYTES = 864
+FULL_DEPTH = MEMORY_BYTES // RECORD_BYTES
+TCSM_NS = 4000
+DEPTH_PLUSARGS = ["+test=depth", "+timeout_ms=1000"]
+
+# Planted faults of the full-depth checks: name, plusargs, expected count, text that must appear
+DEPTH_FAULTS = [
+    ("corrupt-record", ["+corrupt_record=4321"], FULL_DEPTH, r"record 4321 read back with 1 of 216 words wrong"),
+    ("wrong-count", [], FULL_DEPTH - 1, r"9709 records counted, expected 9708"),
+    ("select-limit", ["+tcsm_ns=2300"], FULL_DEPTH, r"chip select low for 23\d\d ns, limit 2300 ns"),
+]
+
+
+def depth_figures(lines):
+    figures = {}
+    patterns = {
+        "counted": r"^depth: (\d+) records counted, (\d+) overruns, (\d+) memory accesses after the stop$",
+        "occupancy": r"^depth: capture phase (\d+) cycles, chip select low (\d+) cycles, occupancy ([\d.]+) %$",
+        "rates": r"^depth: ([\d.]+) MB/s written \(([\d.]+) needed\), ([\d.]+) MB/s while selected, ([\d.]+) usable$",
+        "read_back": r"^depth: (\d+) records read back at \d+ us, (\d+) wrong$",
+        "select": r"^depth: longest chip select low (\d+) ns on a write, (\d+) ns on a read$",
+    }
+    for name, pattern in patterns.items():
+        found = [match for match in map(re.compile(pattern).match, lines) if match]
+        if found:
+            figures[name] = [float(value) for value in found[-1].groups()]
+    return figures
+
+
+def depth_check(lines, expected_count):
+    """Problems of a full-depth run, taken from its printed figures."""
+    figures = depth_figures(lines)
+    missing = [name for name in ("counted", "occupancy", "rates", "read_back", "select") if name not in figures]
+    if missing:
+        return ["no %s figures in the log" % " or ".join(missing)]
+    problems = []
+    counted, overruns, late_accesses = figures["counted"]
+    if counted != expected_count:
+        problems.append("%d records counted, expected %d" % (counted, expected_count))
+    if overruns or late_accesses:
+        problems.append("%d overruns, %d memory accesses after the stop" % (overruns, late_accesses))
+    read, wrong = figures["read_back"]
+    if read != expected_count or wrong:
+        problems.append("%d records read back, %d wrong, expected %d" % (read, wrong, expected_count))
+    write_ns, read_ns = figures["select"]
+    if max(write_ns, read_ns) > TCSM_NS:
+        problems.append("chip select low for %d ns, tCSM is %d ns" % (max(write_ns, read_ns), TCSM_NS))
+    return problems
+
+
+def depth_run(binary, folder, name, plusargs, expected_count):
+    log = os.path.join(folder, "depth_%s.log" % name)
+    passed, lines, failures = simulate(binary, DEPTH_PLUSARGS + plusargs, log, None)
+    problems = failures + depth_check(lines, expected_count)
+    return passed and not problems, lines, problems
+
+
+# A folder of its own, so that the short runs can be built while this one runs
+def depth_suite(build_folder, jobs, self_test):
+    folder = os.path.join(build_folder, "full_depth")
+    print("building for the full depth", flush=True)
+    binary = build(folder, None, RTL + MODELS + [TESTBENCH], jobs)
+    if self_test:
+        print("running %d planted faults of the full-depth checks, about 8 minutes each" % len(DEPTH_FAULTS),
+              flush=True)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(DEPTH_FAULTS))) as pool:
+            results = [(name, catch, pool.submit(depth_run, binary, folder, "fault_" + name, plusargs, count))
+                       for name, plusargs, count, catch in DEPTH_FAULTS]
+            caught = 0
+            for name, catch, future in results:
+                passed, lines, problems = future.result()
+                found = [problem for problem in problems if re.search(catch, problem)]
+                caught += bool(found) and not passed
+                print("fault %s: %s" % (name, ("caught: " + found[0]) if found and not passed else
+                                        "NOT caught (%s)" % "; ".join(problems)[:200]), flush=True)
+        print("%d of %d planted faults caught" % (caught, len(DEPTH_FAULTS)))
+        return caught == len(DEPTH_FAULTS)
+
+    print("capture to the full depth of %d records, about 8 minutes" % FULL_DEPTH, flush=True)
+    passed, lines, problems = depth_run(binary, folder, "run", [], FULL_DEPTH)
+    for line in lines:
+        if line.startswith(("tb_capture:", "depth:", "memory ready", "FAIL")):
+            print("  " + line)
+    for problem in problems:
+        print("  FAIL " + problem)
+    print("capture to the full depth: %s" % ("pass" if passed else "FAIL"), flush=True)
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="build and run the capture unit testbench")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "capture", "tb"))
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--self-test", action="store_true", help="plant each fault and expect a failure")
+    parser.add_argument("--full-depth", action="store_true",
+                        help="fill the whole memory and read it back, with --self-test its planted faults")
     arguments = parser.parse_args()
 
     try:
+        if arguments.full_depth:
+            return 0 if depth_suite(arguments.build, arguments.jobs, arguments.self_test) else 1
         if arguments.self_test:
             return 0 if self_test(arguments.build, arguments.jobs) else 1
         passed = suite(arguments.build, RTL + MODELS + [TESTBENCH], arguments.jobs)

@@ -141,10 +141,17 @@ module tb_capture;
   always @(negedge hram_cs_n)
     select_fall = $time;
 
+  longint longest_write_select = 0;
+  longint longest_read_select = 0;
+
   always @(posedge hram_cs_n)
     if (select_fall != 0) begin
       if ($time - select_fall > longest_select)
         longest_select = $time - select_fall;
+      if (memory.is_read && $time - select_fall > longest_read_select)
+        longest_read_select = $time - select_fall;
+      if (!memory.is_read && $time - select_fall > longest_write_select)
+        longest_write_select = $time - select_fall;
       if ($time - select_fall > tcsm_limit_ps)
         fail($sformatf("chip select low for %0d ns, limit %0d ns", ($time - select_fall) / 1000,
                        tcsm_limit_ps / 1000));
@@ -363,6 +370,172 @@ module tb_capture;
       fail($sformatf("clear left status 0x%08x", value));
   endtask
 
+  // Bus occupancy while measuring
+  bit measuring = 0;
+  longint measured_cycles = 0;
+  longint selected_cycles = 0;
+
+  longint proc_cycle = 0;
+
+  always @(posedge clk_proc) begin
+    proc_cycle++;
+    if (measuring) begin
+      measured_cycles++;
+      if (hram_cs_n === 1'b0)
+        selected_cycles++;
+    end
+  end
+
+  // Capture fills the whole memory at the event rate, then every record is
+  // read back through the window. The rate and occupancy limits are in MB/s
+  // of 10^6 bytes.
+  localparam real NEEDED_MBPS = 60.0;
+  localparam real USABLE_MBPS = 140.0;
+
+  task automatic test_depth();
+    logic [31:0] value;
+    logic [31:0] words [RECORD_WORDS];
+    int count_after;
+    int accesses_at_stop;
+    int wrong_records;
+    int wrong_words;
+    int training_wrong;
+    int corrupted;
+    longint first_written_at;
+    longint stopped_at;
+    real seconds;
+    real written_mbps;
+    real selected_mbps;
+    real occupancy;
+    $display("depth: %0d records at one every %0d cycles", DEPTH, spacing);
+
+    // Offer records on a fixed grid of clk_proc cycles until the unit stops itself
+    expect_access(1'b1, REG_COMMAND, COMMAND_ARM, STATUS_DONE, value);
+    fork
+      begin
+        longint next_cycle;
+        next_cycle = proc_cycle + 1;
+        forever begin
+          while (proc_cycle < next_cycle)
+            @(posedge clk_proc);
+          if (capture_enable) begin
+            send_record(records_sent);
+            records_sent++;
+          end
+          next_cycle += spacing;
+        end
+      end
+      forever begin
+        repeat (spacing * 1000) @(posedge clk_proc);
+        $display("depth: %0d records sent, %0d written at %0d us", records_sent, dut.written, $time / 1000000);
+      end
+    join_none
+
+    // Measure from the end of the first record to the end of the last one.
+    // Each record leaves the bus a fixed time after it arrives, give or take
+    // a doubled latency, so the span holds DEPTH - 1 record periods while the
+    // unit keeps up.
+    wait (dut.written != 0);
+    @(posedge clk_proc);
+    first_written_at = $time;
+    measuring = 1;
+    wait (dut.full);
+    @(posedge clk_proc);
+    stopped_at = $time;
+    measuring = 0;
+    accesses_at_stop = accesses;
+    $display("depth: unit stopped at %0d us with %0d records sent", stopped_at / 1000000, records_sent);
+
+    // Check the stop
+    repeat (4 * spacing) @(posedge clk_proc);
+    disable fork;
+    read_status(value);
+    checks++;
+    $display("depth: status 0x%08x, capture_enable %0d", value, capture_enable);
+    if (value[29:16] != 14'(DEPTH) || !value[1] || value[0] || capture_enable)
+      fail($sformatf("depth: count %0d, full %0d, armed %0d, capture_enable %0d", value[29:16], value[1],
+                     value[0], capture_enable));
+    if (records_sent != DEPTH)
+      fail($sformatf("depth: spy was let send %0d records into a depth of %0d", records_sent, DEPTH));
+
+    // Offer records after the stop, as a spy that selected them too late would
+    $display("depth: three records offered after the stop");
+    for (int extra = 0; extra < 3; extra++) begin
+      send_record(DEPTH + extra);
+      repeat (spacing - RECORD_WORDS - 2) @(posedge clk_proc);
+    end
+    repeat (spacing) @(posedge clk_proc);
+    read_status(value);
+    count_after = value[29:16];
+    expect_access(1'b0, REG_OVERRUNS, 0, STATUS_DONE, value);
+    checks++;
+    $display("depth: %0d records counted, %0d overruns, %0d memory accesses after the stop", count_after, value,
+             accesses - accesses_at_stop);
+    if (count_after != DEPTH)
+      fail($sformatf("depth: count moved to %0d after the stop", count_after));
+    if (value != 0)
+      fail($sformatf("depth: %0d overruns", value));
+    if (accesses != accesses_at_stop)
+      fail($sformatf("depth: %0d memory accesses after the stop", accesses - accesses_at_stop));
+
+    // Check the memory above the last record
+    training_wrong = 0;
+    for (int address = DEPTH * RECORD_HALFWORDS; address < 1 << 22; address++)
+      if (address < TRAINING_ADDRESS ? memory.written[address] : memory.memory[address] != TRAINING_PATTERN)
+        training_wrong++;
+    checks++;
+    $display("depth: %0d halfwords above the last record changed", training_wrong);
+    if (training_wrong != 0)
+      fail($sformatf("depth: %0d halfwords above record %0d were written", training_wrong, DEPTH - 1));
+
+    // Optionally corrupt one stored word, to show that the readout compare catches it
+    if ($value$plusargs("corrupt_record=%d", corrupted)) begin
+      memory.memory[corrupted * RECORD_HALFWORDS + 100] ^= 16'h0010;
+      $display("depth: halfword 100 of record %0d corrupted in the model", corrupted);
+    end
+
+    // Report occupancy and rates over the capture phase
+    seconds = real'(stopped_at - first_written_at) * 1.0e-12;
+    written_mbps = real'(DEPTH - 1) * 864.0 / seconds * 1.0e-6;
+    selected_mbps = real'(DEPTH - 1) * 864.0 / (real'(selected_cycles) * 10.0e-9) * 1.0e-6;
+    occupancy = real'(selected_cycles) / real'(measured_cycles);
+    $display("depth: capture phase %0d cycles, chip select low %0d cycles, occupancy %0.2f %%",
+             measured_cycles, selected_cycles, 100.0 * occupancy);
+    $display("depth: %0.1f MB/s written (%0.1f needed), %0.1f MB/s while selected, %0.1f usable",
+             written_mbps, NEEDED_MBPS, selected_mbps, USABLE_MBPS);
+    $display("depth: longest chip select low %0d ns on a write, %0d ns on a read so far, limit %0d ns",
+             longest_write_select / 1000, longest_read_select / 1000, tcsm_limit_ps / 1000);
+    checks++;
+    if (written_mbps < NEEDED_MBPS * 0.999)
+      fail($sformatf("depth: %0.2f MB/s written, %0.1f MB/s needed", written_mbps, NEEDED_MBPS));
+    if (occupancy > NEEDED_MBPS / USABLE_MBPS)
+      fail($sformatf("depth: occupancy %0.2f %% exceeds %0.1f / %0.1f MB/s", 100.0 * occupancy, NEEDED_MBPS,
+                     USABLE_MBPS));
+
+    // Read every record back and compare every word
+    wrong_records = 0;
+    for (int record = 0; record < DEPTH; record++) begin
+      read_record(record, words);
+      wrong_words = 0;
+      for (int word = 0; word < RECORD_WORDS; word++)
+        if (words[word] !== record_word(record, word))
+          wrong_words++;
+      if (wrong_words != 0) begin
+        if (wrong_records < 4)
+          fail($sformatf("depth: record %0d read back with %0d of %0d words wrong", record, wrong_words,
+                         RECORD_WORDS));
+        wrong_records++;
+      end
+      if (record % 1000 == 999 || record == DEPTH - 1)
+        $display("depth: %0d records read back at %0d us, %0d wrong", record + 1, $time / 1000000, wrong_records);
+    end
+    checks++;
+    if (wrong_records != 0)
+      fail($sformatf("depth: %0d of %0d records read back wrong", wrong_records, DEPTH));
+    $display("depth: longest chip select low %0d ns on a write, %0d ns on a read", longest_write_select / 1000,
+             longest_read_select / 1000);
+  endtask
+
   // Without a good tap the memory never counts as configured, and no
   // record is taken while armed
   task automatic test_untrained();
@@ -546,6 +719,8 @@ module tb_capture;
       test_overrun();
     if (test == "full")
       test_full();
+    if (test == "depth")
+      test_depth();
     if (test == "all" || test == "resets")
       test_resets();
 
@@ -565,8 +740,11 @@ module tb_capture;
     $finish;
   end
 
+  // Stop a hung run. The full-depth run needs about 500 ms.
   initial begin
-    #10ms;
+    longint limit_ms = 10;
+    void'($value$plusargs("timeout_ms=%d", limit_ms));
+    #(limit_ms * 1ms);
     $display("FAIL: time-out");
     $finish;
   end

@@ -1399,6 +1399,73 @@ def receive_check_self_test(simulator, setup, log_folder, timeout):
     return caught, len(results) - caught
 
 
+# Capture to depth, outside CI and the full set. About 1,000 records of a
+# 32,768-event stimulus are captured through the pins and read back over RGMII.
+DEPTH_CASE = os.path.join(BUILD, "capture_depth")
+DEPTH_HOST_WAIT_US = 150000
+DEPTH_TIMEOUT_S = 4 * 3600
+
+
+def capture_depth_runs(setup):
+    """The capture depth run on its own generated case."""
+    if not setup.has_spy():
+        return [], [("capture_depth", "the spy unit is not in trigger_top, so no record reaches the capture unit")]
+    progress("capture depth: writing the case into %s" % os.path.relpath(DEPTH_CASE, ROOT))
+    status = subprocess.run([sys.executable, os.path.join(TB, "gen_depth_case.py"), "--out", DEPTH_CASE],
+                            cwd=ROOT).returncode
+    if status != 0:
+        return [], [("capture_depth", "gen_depth_case.py failed")]
+    try:
+        plusargs = case_plusargs(DEPTH_CASE, setup)
+        lines = capture_lines(DEPTH_CASE)
+    except (NotRun, OSError, ValueError) as reason:
+        return [], [("capture_depth", str(reason))]
+    script = unit_scripts.capture_depth_script(lines[6], unit_scripts.CAPTURE_READY_LINE,
+                                               unit_scripts.DEPTH_RECORDS, DEPTH_CASE)
+    return [Run("capture_depth", DEPTH_CASE, plusargs + [HOST_WAIT % DEPTH_HOST_WAIT_US], host=script)], []
+
+
+def reply_words(line):
+    fields = line.split()
+    parsed = host_script.packets.parse_frame(host_script.packets.parse_wire(bytes.fromhex(fields[3])))
+    return list(host_script.cardctl.decode_reply(parsed.layers["udp"]["payload"]).words)
+
+
+def capture_depth_self_test(log_folder, run):
+    """Doctored copies of the passing host log, each of which the record checks must reject."""
+    with open(os.path.join(log_folder, run.name + ".host.log")) as handle:
+        lines = handle.read().splitlines()
+    replies = unit_scripts.reply_lines(lines, run.host)
+
+    def doctored(name, text, catch):
+        path = os.path.join(log_folder, "%s_%s.host.log" % (run.name, name))
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        problems = host_script.check_log(run.host, path).problems
+        found = [problem for problem in problems if re.search(catch, problem)]
+        progress("%-36s host log  %s" % (run.name + "_" + name, ("caught: " + found[0][:90]) if found
+                                         else "NOT CAUGHT (%s)" % "; ".join(problems)[:90]))
+        return bool(found)
+
+    # one bit of a record after the event numbers have wrapped
+    results = [doctored("record_bit", unit_scripts.doctor_reply(
+        lines, replies["record700"], lambda words: words[:100] + [words[100] ^ 1 << 7] + words[101:]),
+        r"record 700 \(event \d+, number 0x[0-9a-f]+\) lane 14 differs from the sent frame from bit 200")]
+
+    # two records in the wrong order
+    fourth = reply_words(lines[replies["record4"]])
+    results.append(doctored("records_swapped", unit_scripts.doctor_reply(
+        lines, replies["record3"], lambda words: fourth), r"record 3 holds event number 0x[0-9a-f]+, expected"))
+
+    # a count one short of the records read
+    short = (unit_scripts.DEPTH_RECORDS - 1) << 16
+    results.append(doctored("count_short", unit_scripts.doctor_reply(
+        lines, replies["disarmed"], lambda words: [words[0] & ~(0x3FFF << 16) | short]),
+        r"disarmed: CAPTURE_STATUS 0x[0-9a-f]+ holds 999 records, fewer than 1000"))
+    caught = sum(results)
+    return caught, len(results) - caught
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run the cases.")
     parser.add_argument("cases", nargs="*", help="case names under tests/cases or case folders (default: all)")
@@ -1412,6 +1479,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per run")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--capture-depth", action="store_true",
+                        help="capture about 1,000 records and read them back, outside CI and the full set")
     arguments = parser.parse_args()
 
     dut_files = [os.path.abspath(name) for name in arguments.dut] if arguments.dut else rtl_files()
@@ -1445,6 +1514,13 @@ def main():
     elif arguments.self_test:
         folder = case_folders(arguments.cases or [CI_CASES[0]])[0]
         passed, failed = self_test(simulator, setup, folder, log_folder, arguments.timeout, arguments.jobs)
+    elif arguments.capture_depth:
+        runs, not_run = capture_depth_runs(setup)
+        passed, failed = run_set(simulator, runs, not_run, log_folder, [], max(arguments.timeout, DEPTH_TIMEOUT_S), 1)
+        if passed:
+            caught, missed = capture_depth_self_test(log_folder, runs[0])
+            passed += caught
+            failed += missed
     elif arguments.ci:
         runs, not_run = plan_runs(case_folders(arguments.cases or CI_CASES), phases[:1], setup)
         directed, directed_not_run = directed_runs(setup)

@@ -801,3 +801,111 @@ def played_rows(folder, rows, lane):
         if passes > 0 and not rest:
             found.append(index)
     return found
+
+
+# Capture to depth. Event numbers repeat every 4,096 events, so a record is
+# matched to its event by its place in the stimulus and not by number alone.
+
+DEPTH_RECORDS = 1000
+EVENT_NUMBERS = 4096
+
+
+def ordered_frames(bits):
+    """Start bit of every frame of one lane, in the order sent."""
+    starts = []
+    position = bits.find(MARKER)
+    while 0 <= position <= len(bits) - FRAME_BITS:
+        starts.append(position)
+        position = bits.find(MARKER, position + FRAME_BITS)
+    return starts
+
+
+def depth_stimulus(folder, state):
+    """Lane bits and frame starts of the case, read once on the first record checked."""
+    if "bits" not in state:
+        with open(os.path.join(folder, "case.json")) as handle:
+            state["first_number"] = json.load(handle)["first_event_number"]
+        state["bits"] = lane_bits(folder)
+        state["starts"] = [ordered_frames(bits) for bits in state["bits"]]
+    return state
+
+
+def depth_record_check(index, folder, arm_line, state):
+    """Record index must hold the frames of the selected event SELECTED_EVERY * index after the first one."""
+    def check(words):
+        if len(words) != capture.RECORD_WORDS:
+            return "record %d has %d words" % (index, len(words))
+        depth_stimulus(folder, state)
+        frames = capture.split_record(words)
+        number = capture.decode_frame(frames[0])["event_number"]
+
+        # place the first record at the occurrence of its number nearest the arm
+        if index == 0:
+            candidates = [event for event in range(len(state["starts"][0]))
+                          if (state["first_number"] + event) % EVENT_NUMBERS == number]
+            if not candidates:
+                return "record 0 holds event number 0x%03x, which was never sent" % number
+            state["first_event"] = min(candidates, key=lambda event: abs(state["starts"][0][event] // 4 - arm_line))
+        if "first_event" not in state:
+            return "record %d checked before record 0" % index
+        event = state["first_event"] + SELECTED_EVERY * index
+        state.setdefault("events", {})[index] = event
+        wanted = (state["first_number"] + event) % EVENT_NUMBERS
+        if number != wanted:
+            return "record %d holds event number 0x%03x, expected 0x%03x of event %d" % (index, number, wanted, event)
+        problems = []
+        for lane, frame in enumerate(frames):
+            starts = state["starts"][lane]
+            if event >= len(starts):
+                problems.append("record %d lane %d: event %d was not sent" % (index, lane, event))
+                continue
+            sent = int(state["bits"][lane][starts[event]:starts[event] + FRAME_BITS], 2)
+            if not spy.decode_frame(sent).crc_ok:
+                problems.append("record %d lane %d: the frame sent for event %d fails its CRC" % (index, lane, event))
+            elif frame != sent:
+                differ = frame ^ sent
+                problems.append("record %d (event %d, number 0x%03x) lane %d differs from the sent frame from bit %d, "
+                                "%d bits differ" % (index, event, number, lane, FRAME_BITS - differ.bit_length(),
+                                                    bin(differ).count("1")))
+        return "; ".join(problems)
+    return check
+
+
+def capture_depth_script(first_line, arm_line, records, folder):
+    """Arm, capture past the given number of records, disarm, and read each one back and compare it."""
+    script = Script("capture_depth")
+    script.command("at_line %d" % first_line)
+    script.open()
+    script.command("at_line %d" % arm_line)
+    script.read("ready", capture.CAPTURE_STATUS, words=capture_status_is(armed=0, configured=1, busy=0, records=0))
+    script.write("arm", capture.CAPTURE_COMMAND, [capture.ARM])
+    script.read("armed", capture.CAPTURE_STATUS, words=capture_status_is(armed=1, configured=1, full=0))
+
+    # disarm one record period after the last record needed is written
+    wait = (records + 1) * SELECTED_EVERY * LINES_PER_EVENT + 14 * LINES_PER_US
+    script.command("at_line %d" % (arm_line + wait))
+    script.write("disarm", capture.CAPTURE_COMMAND, [capture.DISARM])
+    script.command("wait_ns 6000")
+    script.read("disarmed", capture.CAPTURE_STATUS,
+                words=capture_status_is(armed=0, busy=0, full=0, overrun=0, min_records=records))
+
+    state = {}
+    for index in range(records):
+        script.write("fetch%d" % index, capture.READOUT_RECORD, [index])
+        script.command("wait_ns 6000")
+        script.read("fetched%d" % index, capture.CAPTURE_STATUS, words=capture_status_is(fetched=1, short=0, busy=0))
+        script.read("record%d" % index, capture.READOUT_DATA, capture.RECORD_WORDS,
+                    words=depth_record_check(index, folder, arm_line, state))
+
+    # the first record is the first selected event after the arm
+    def first_after_arm(outcome):
+        if "first_event" not in state:
+            return "no record was placed in the stimulus"
+        line = state["starts"][0][state["first_event"]] // 4
+        if not arm_line - 2 * LINES_PER_EVENT <= line <= arm_line + (SELECTED_EVERY + 1) * LINES_PER_EVENT:
+            return "record 0 holds event %d, sent at line %d, not the first selected after the arm at line %d" % (
+                state["first_event"], line, arm_line)
+        return ""
+    script.check(first_after_arm)
+    script.state = state
+    return script
