@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)/model
 EBR_WORD_ORDER ?= yosys
 export EBR_WORD_ORDER
 
-.PHONY: full-set test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
+.PHONY: full-set capture-depth capture-depth-selftest tb-top-capture-depth test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
 
 # CI entry point: the independent targets side by side, each log kept whole
 TEST_JOBS ?= 8
@@ -83,7 +83,7 @@ tb-top-full:
 
 # Full-length busy and spy runs for a release, outside CI
 tb-top-release:
-	$(PYTHON) tb/top/run_tb.py --release
+	TB_TOP_BUILD=$(CURDIR)/build/tb_top_release $(PYTHON) tb/top/run_tb.py --release
 
 # Own build folder, so that it can run beside tb-top
 tb-top-selftest:
@@ -112,7 +112,7 @@ FULL_JOBS ?= 5
 full:
 	$(MAKE) -k -j$(FULL_JOBS) --output-sync=target full-set
 
-full-set: full-pnr netlist-smoke netlist-smoke-exchanged multiboot lane-ooc engine-ooc tb-top-full coverage-full builder-ooc seed-ooc fourstate model cases-check tb-lane-selftest tb-spy-selftest tb-capture-selftest io-budgets
+full-set: full-pnr netlist-smoke netlist-smoke-exchanged multiboot tb-top-capture-depth tb-top-release capture-depth capture-depth-selftest lane-ooc engine-ooc tb-top-full coverage-full builder-ooc seed-ooc fourstate model cases-check tb-lane-selftest tb-spy-selftest tb-capture-selftest io-budgets
 
 # Lint of the whole design
 lint:
@@ -176,10 +176,10 @@ capture-depth:
 	$(PYTHON) tb/capture/run_tb.py --full-depth
 
 capture-depth-selftest:
-	$(PYTHON) tb/capture/run_tb.py --full-depth --self-test
+	$(PYTHON) tb/capture/run_tb.py --full-depth --self-test --build build/capture/tb_selftest
 
 tb-top-capture-depth:
-	$(PYTHON) tb/top/run_tb.py --capture-depth
+	TB_TOP_BUILD=$(CURDIR)/build/tb_top_depth $(PYTHON) tb/top/run_tb.py --capture-depth
 
 # Flash updater against the flash model, and its host module
 .PHONY: tb-flash flash-tests multiboot
