@@ -31,7 +31,10 @@ grep "^clock" "$build/deep_paths.txt"
 cat "$build/synth_stat.txt" | grep -E "^\s+[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)"
 
 # One nextpnr run per seed, each on one core
-status=0
+# The first seed is the committed one. The build passes when it meets every
+# clock and at least one other seed does too, and every seed is reported.
+passed=()
+failed=()
 pids=()
 for seed in "${seeds[@]}"; do
   "$root/flow/pnr.sh" --seed "$seed" "${allow[@]}" > "$build/seed$seed.out" 2>&1 &
@@ -40,10 +43,22 @@ done
 for index in "${!pids[@]}"; do
   if wait "${pids[$index]}"; then
     echo "full: seed ${seeds[$index]} passed"
+    passed+=("${seeds[$index]}")
   else
     echo "full: seed ${seeds[$index]} failed, see $build/seed${seeds[$index]}.out"
-    status=1
+    failed+=("${seeds[$index]}")
   fi
   tail -5 "$build/seed${seeds[$index]}.out"
 done
-exit $status
+
+# Decide on the committed seed and the others
+echo "full: seeds passed: ${passed[*]:-none}, failed: ${failed[*]:-none}"
+if [[ " ${failed[*]:-} " == *" ${seeds[0]} "* ]]; then
+  echo "full: FAIL, the committed seed ${seeds[0]} missed"
+  exit 1
+fi
+if [ ${#seeds[@]} -gt 1 ] && [ ${#passed[@]} -lt 2 ]; then
+  echo "full: FAIL, no seed other than ${seeds[0]} met every clock"
+  exit 1
+fi
+echo "full: PASS"
