@@ -566,8 +566,10 @@ per second. The run fails on any of the following:
 * chip select low for more than 4 us (tCSM) on any access,
 * any word of any record read back wrong.
 
-The figures below are from a run on commit 87e075c with the uncommitted
-changes that add these runs (Verilator 5.046, 439 ms simulated in 429 s).
+The figures below are from run 022, ``make full`` on the release commit
+957a146 (Verilator 5.046, 439 ms simulated). An earlier run on commit
+87e075c with these runs not yet committed gave the same figures. In run
+022 ``make capture-depth-selftest`` caught 3 of 3 planted faults.
 
 .. list-table:: Capture to the full depth, unit alone
    :header-rows: 1

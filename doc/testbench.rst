@@ -986,9 +986,10 @@ as :doc:`interface` allows, and the counts differed by one.
   of exactly the bits sent on that lane, found once, and ends with the lane's
   frame of the same newest event on all 32 lanes, in the first whole slot
   after the freeze command.
-* Read from the freeze group, every stream holds its 84 newest frames whole
-  and the head of the oldest frame at the end (:doc:`spy`, "Freeze"), so no
-  lane has written into the freeze group.
+* The host tool's ``ring_events`` decodes 85 frames with a good CRC on
+  every lane, of the same 85 events on every lane, the newest being the
+  event that ends the streams. The lanes that wrote into the freeze group
+  are printed.
 * Playback is judged as in ``spy_playback``: every lane switches after its
   own frame end and returns after the stop, and every event slot from one
   event before the play command to eight events after the stop carries the
@@ -1482,8 +1483,52 @@ tail of its newest frame. ``tools/card/spy.py`` then decodes events 0xFE9 to
    16 of 32 lanes stopped inside freeze group 271, so the stream read from that group starts with the tail of the newest frame (lane, words: 0,4 1,2 3,6 4,5 6,2 7,1 11,4 13,4 15,3 19,4 20,6 21,1 22,5 25,5 26,4 30,4)
 
 ``spy_playback`` reads lane 5 only, which stops before the freeze group in
-its case. The run stays in the release set as a failing run until the freeze
-group or the specification changes.
+its case. No single group can start every lane at its own frame end, because
+the frame ends spread over up to 53 words, so the statement in :doc:`spy`
+was wrong. It was corrected, the host tool gained ``ring_events``, and the
+check was changed to the one above, at commit 3c45b4d.
+
+Release runs, commit 957a146
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tb-top-release`` ran inside ``make full`` on a clean clone of the
+release commit 957a146 (run 022), beside the other full-size targets. This
+section supersedes the one above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+     - Result
+   * - Case writing, two processes
+     - ``release_busy`` 301 s (model 120 s, bank 1 stage 76 s),
+       ``release_spy`` 371 s
+     - Done
+   * - ``release_busy``
+     - 10,240 events, 10,234 compared exactly, none relaxed, none
+       mismatched, 1,200,000 ps on all 40,936 compared frames, 10,240 frames
+       and no break on each lane. 222 requests, every reply as expected.
+       Bank 1 from event 5144, at the first boundary after the swap. Capture
+       armed at event 464 and disarmed at event 9366, 278 events selected
+       and 278 records kept, no overrun, records 0, 1, 139 and 277 equal to
+       the frames sent. 175 s of wall time, 26.4 us/s
+     - Pass
+   * - ``release_spy``
+     - 19,709 events, 19,510 compared exactly and 193 in the playback
+       window, none mismatched, 1,200,000 ps on all 78,040 compared frames,
+       19,709 frames and no break on each lane. All 32 lanes hold the 85
+       events up to event 0x03D exactly as sent, 16 of them wrote 1 to 6
+       words into freeze group 271, and ``ring_events`` decodes events
+       0xFE9 to 0x03D on every lane. Playback scored 13 live slots, 85 in
+       pass 1, 85 in pass 2 and 10 in pass 3, all exact. 334 s of wall
+       time, 26.7 us/s
+     - Pass
+   * - Self-test of the release checks
+     - 9 of 9 doctored logs caught
+     - Pass
+
+The runner ended with ``11 passed, 0 failed``.
 
 Not built or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~
