@@ -645,9 +645,11 @@ the passing host log must then fail: a bit flipped in record 700, which lies
 after the event numbers have wrapped, records 3 and 4 exchanged, and a count
 of 999.
 
-The run on commit 87e075c with the uncommitted changes that add these runs
-passed. It simulated 76.0 ms in 2,449 s (31.1 us per second), after 439 s to
-write the case.
+The run passed in run 022, ``make full`` on the release commit 957a146,
+where it simulated 76.0 ms in 2,381 s (31.9 us per second), and its three
+doctored host logs were caught. An earlier run on commit 87e075c with these
+runs not yet committed had passed in 2,449 s, after 439 s to write the
+case.
 
 .. list-table:: ``capture_depth`` at the top level
    :header-rows: 1

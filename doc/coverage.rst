@@ -472,17 +472,19 @@ expectation: one counter change, one byte of the ARP reply, an MDIO frame of
 refused request is not in the reply over RGMII, so the spy runs check the
 status only, and the capture run reads ``CAPTURE_REFUSAL``.
 
-Figures at ``87e075c``
-~~~~~~~~~~~~~~~~~~~~~~
+Figures at the release commit ``957a146``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are for commit ``87e075c`` with the uncommitted runs above.
-Its RTL is that of ``03022cc``. They were not made by one ``make
-coverage-full``. The 263 data files of ``make coverage-full`` at ``03022cc``
-were merged with those of the four new runs, made with the coverage build of
-this checkout (``run_coverage.py --data``). A full ``make coverage-full``
-run on this checkout has not been made yet.
+These figures come from one ``make coverage-full`` inside ``make full`` on a
+clean clone of the release commit 957a146 (run 022): every run of the full
+set, including the four runs above, and the register sweep passed, and the
+check passed in total and in every unit. An earlier merge at commit 87e075c
+(the data of ``03022cc`` with the four runs added) gave the same figures
+within four lines. The capture unit's stop at the full memory (lines 296 to
+297 and 339 to 342 below) is run by ``make capture-depth`` on the unit alone,
+which is not part of this figure.
 
-.. list-table:: Lines covered at ``87e075c``, full set, sweep and the four runs
+.. list-table:: Lines covered at ``957a146``, full set and sweep
    :header-rows: 1
 
    * - Unit
@@ -514,27 +516,27 @@ run on this checkout has not been made yet.
      - 264
      - 94.3 %
    * - ``rtl/lane``
-     - 786
-     - 751
-     - 95.5 %
+     - 787
+     - 752
+     - 95.6 %
    * - ``rtl/spy``
-     - 584
-     - 568
+     - 588
+     - 572
      - 97.3 %
    * - ``rtl/top``
      - 280
      - 274
      - 97.9 %
    * - Total
-     - 4430
-     - 4297
+     - 4435
+     - 4302
      - 97.0 %, pass
 
-Every uncovered block at ``87e075c`` is listed below with its line numbers
-at that commit. "Not run" means that the block can be reached through the
+Every uncovered block at ``957a146`` is listed below with its line numbers
+at that commit, the 43 blocks of the report. "Not run" means that the block can be reached through the
 pins, and no run does it yet.
 
-.. list-table:: Uncovered blocks at ``87e075c``
+.. list-table:: Uncovered blocks at ``957a146``
    :header-rows: 1
 
    * - Unit
@@ -844,11 +846,22 @@ commits in the table. A later row supersedes an earlier one of the same check.
    * - Netlist smoke test
      - ``b246382``, synthesized again from its sources
      - Pass, 9 events, 3 compared, none mismatched, latency 1200 ns
+   * - Four-state run
+     - ``6a47624`` (run 021)
+     - Fail, no lane locked: the spy's command flags and the release strobe
+       had no start value, fixed in ``c8edc4d``
+   * - Netlist smoke test, both word orders
+     - ``6a47624`` (run 021)
+     - Pass, 3 events compared, latency 1200 ns, 7,422 s and 7,255 s
+   * - Line coverage, full set and sweep
+     - ``957a146`` (run 022)
+     - 97.0 %, every unit 94.2 % or more, pass
+   * - Four-state run
+     - ``957a146`` (run 022)
+     - Pass, 4,815 samples from 4,127 ns, no unknown value
 
 Open points
 ~~~~~~~~~~~
 
-* The latest recorded line coverage is that of ``474a11f``, so the figure is
-  to be repeated on the present design.
-* Known issue 21 of the README is not settled by the netlist test, because
-  the model follows the Yosys order of the 36-bit read word.
+* The netlist smoke test cannot settle the 36-bit block RAM word order,
+  because each order runs on its own model (:doc:`memories`).
