@@ -50,7 +50,7 @@ package `rumur`), outside CI.
 | `make capture-depth` | capture unit alone filled to 9,709 records and read back, bus occupancy and chip-select time | 8 min |
 | `make tb-top-capture-depth` | 1,000 records captured at the top level and read back over RGMII | 48 min |
 | `make engine-ooc`, `make lane-ooc`, `make builder-ooc` | units alone, out of context | 20 min each |
-| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4 and the multiboot image, five targets at a time | about 2.5 h |
+| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4 and the multiboot image, five targets at a time | 2.5 h (9,139 s in run 022) |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
@@ -62,6 +62,8 @@ section comes from that commit unless another is named: `make full` on a
 clean clone with an empty `build/` (run 022, `runs/full_022/`), and `make
 test` on a second clean clone (754 s, passed). The commits after it add the
 run records and these figures, and change no source, test or flow file.
+`make full` took 9,139 s and failed on one target only, `make lane-ooc`
+(known issue 15); every other target passed.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -79,11 +81,11 @@ run records and these figures, and change no source, test or flow file.
 | Every clock domain's reset alone with a first-cycle access, and the recovery bounds | Met for lane, processing, Ethernet, RGMII receive reset and stop, capture and flash; bounds 1320 ns, 3159 ns, 7149 ns and 7317 ns (`doc/clocks.rst` "Recovery") | `make tb-top-full` |
 | Four-state run of the top level | Met: no unknown value in 4,815 samples from 4,127 ns, 3 events compared exactly | `make fourstate`, `doc/coverage.rst` |
 | Line coverage of the RTL under the top-level testbench, 90 % in every unit | Met: 97.0 % (4,302 of 4,435 lines), every unit 94.2 % or more, the 43 uncovered blocks listed with their reasons | `make coverage-full`, `doc/coverage.rst` |
-| Netlist smoke test | Pending: run 022 was still placing and routing when this was written | `make netlist-smoke`, `make netlist-smoke-exchanged` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Pending: run 022 was still placing and routing when this was written | `runs/full_022/` |
-| Every clock crossing synchronized and bounded in the routed delays | Pending: run 022 was still placing and routing when this was written | `flow/check_timing.py`, `doc/clocks.rst` |
-| Multiboot flash image | Pending: run 022 was still placing and routing when this was written | `make multiboot`, `doc/flash.rst` |
-| Interface budgets | Pending: run 022 was still placing and routing when this was written | `doc/io_budgets.rst`, `make io-budgets` |
+| Netlist smoke test | Met in both 36-bit block RAM word orders: 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke`, `make netlist-smoke-exchanged` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Met: the committed seed 5 reaches 123.7, 121.5 and 135.4 MHz on `clk_lane`, `clk_proc` and `clk_eth`, seeds 1 and 4 also meet every clock, all three with no hold violation, and seed 3 misses `clk_eth` at 121.9 MHz. The 5 % margin aimed at on the committed seed is not met: 3.1 % on `clk_lane` (known issue 1) | `runs/full_022/` |
+| Every clock crossing synchronized and bounded in the routed delays | Met on seeds 5, 1 and 4: every timed crossing within its bound; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `doc/clocks.rst` |
+| Multiboot flash image | Assembled from the seed 5 bitstream, each slot's boot address checked, fallback `clk_eth` 151.9 MHz; the fallback is not the golden image of `ecpmulti` (known issue 8) | `make multiboot`, `doc/flash.rst` |
+| Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed: RGMII receive 0.50/0.50 ns, transmit 0.10/0.10 ns, HyperRAM read 0.03 ns each side at the worst tCKD after training | `doc/io_budgets.rst`, `make io-budgets` |
 | Units alone out of context, a third above their clocks | Engine 157.1, 149.9 and 159.2 MHz against 133; event builder 135.7, 137.0 and 133.2 MHz against 133; seed finder 138.2, 142.1 and 140.6 MHz against 133. Lane side 157.1, 147.5 and 163.0 MHz against 160, not met (known issue 15) | `runs/full_022/` |
 | Planted faults caught by CI | 8 of 8 active rows caught (M001 to M005, M009 to M011); M006 equivalent, M007 and M008 did not build | `make mutants`, `tests/mutations/table.csv` |
 | CI within 20 minutes | Met: `make test` took 754 s on a clean clone of the release commit with six targets at a time, while `make full` ran beside it | `.ci/run` |
@@ -117,7 +119,16 @@ reasons in "Resources against the customer's estimates" of
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Closure depends on the seed, and the margin aimed at is not yet shown on the release netlist.** Run 022 was placing and routing the four seeds when this was written. In run 021 (`runs/full_021/`, RTL of 87e075c) seeds 5, 1 and 4 met every clock, the committed seed 5 with a least margin of 3.1 % on `clk_lane`, below the 5 % aimed at, where the lane reset reaches the spy's host access state across the die, and seed 3 missed `clk_eth` at 121.9 MHz.
+1. **The committed seed closes with 3.1 % on `clk_lane`, below the 5 %
+   aimed at, and closure depends on the seed.** In run 022 seeds 5, 1 and 4
+   meet every clock (least margins 3.1 %, 7.0 % and 5.9 %) and seed 3
+   misses `clk_eth` at 121.9 MHz. The limiting path of seed 5 is `rst_lane`
+   itself, 4.45 ns of routing from the lane heartbeat's reset flop to the
+   spy's host access state across the die. A kept reset copy in the spy,
+   as the spy capture got after run 018, is the fix; it changes the netlist
+   and has not been placed. Run 020 on an earlier netlist met with 6.1 % on
+   seed 5 while seed 1 missed, so which seed closes best moves with each
+   change.
 2. **The design is larger than the customer's estimate**: 64,768 LUT
    positions against 52,700 in the release netlist, with the window copies
    (11,090 against 5,000), the engines (29,783 against 26,000), the lane
@@ -177,7 +188,7 @@ elsewhere.
    the simulation model's.
 10. **Routing takes 95 to 120 minutes per seed** with four seeds side by
     side and other work on the machine (runs 021 and 022), so `make full`
-    takes about two and a half hours. `router2` diverged on this design in run 013.
+    takes about two and a half hours (9,139 s in run 022). `router2` diverged on this design in run 013.
 11. **Hold is checked only where nextpnr times it.** Every routed seed
     reports no hold violation, but nextpnr does not time the edge clocks,
     the gearing or the pins.
