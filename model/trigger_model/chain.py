@@ -8,7 +8,7 @@ from .network import score_window
 from .output import output_frames
 from .ranking import Jet, errored_jet, rank
 from .seeds import bad_lane_mask, find_seeds, neighbourhood_lanes, tower_views, view_energies
-from .windows import window_activations, window_energy
+from .windows import window_activations, window_energy, window_time
 
 
 @dataclass
@@ -58,7 +58,8 @@ def process_event(verdicts, settings, weights, event_number, bank):
         else:
             jet = Jet(seed_index=index, valid=True, eta=eta, phi=phi, score=layers["score"][0],
                       calibrated=calibrate(weights.gain, eta, energy_window),
-                      window_energy=energy_window, seed_energy=energy)
+                      window_energy=energy_window, seed_energy=energy,
+                      time=window_time(window_view, eta, phi))
         windows.append(WindowResult(seed_rank, eta, phi, energy, errored, activations, layers,
                                     energy_window, jet))
 

@@ -88,6 +88,10 @@ def tower_energy(word):
     return ((word >> 16) & 0xF) + ((word >> 12) & 0xF) + ((word >> 8) & 0xF) + ((word >> 4) & 0xF)
 
 
+def tower_time(word):
+    return word & 0xF
+
+
 def tower_index(eta, phi):
     return eta * PHI_COLUMNS + phi
 

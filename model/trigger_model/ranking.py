@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-OUTPUT_JETS = 6
+OUTPUT_JETS = 8
 
 
 @dataclass

@@ -1,6 +1,6 @@
 # Window cutter and input tables
 
-from .frames import tower_codes, tower_energy, tower_index
+from .frames import tower_codes, tower_energy, tower_index, tower_time
 
 WINDOW = 9
 CHANNELS = 5
@@ -28,3 +28,13 @@ def window_activations(window_view, eta, phi, input_table):
 def window_energy(window_view, eta, phi):
     return sum(tower_energy(word) for row in window_towers(window_view, eta, phi)
                for word in row if word is not None)
+
+
+def window_time(window_view, eta, phi):
+    # Energy-weighted mean arrival-time code in sixteenths, rounded half up
+    towers = [word for row in window_towers(window_view, eta, phi) for word in row if word is not None]
+    energy = sum(tower_energy(word) for word in towers)
+    if energy == 0:
+        return 0
+    weighted = sum(tower_energy(word) * tower_time(word) for word in towers)
+    return (16 * weighted + energy // 2) // energy
