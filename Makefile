@@ -45,6 +45,7 @@ pins-selftest:
 
 # Protocol models, outside CI
 model:
+	tools/install_packages.sh full
 	model/murphi/run_models.sh
 
 protocol-tests:
@@ -110,6 +111,7 @@ full-pnr:
 # the end.
 FULL_JOBS ?= 5
 full:
+	tools/install_packages.sh full
 	$(MAKE) -k -j$(FULL_JOBS) --output-sync=target full-set
 
 full-set: full-pnr netlist-smoke netlist-smoke-exchanged multiboot tb-top-capture-depth tb-top-release capture-depth capture-depth-selftest lane-ooc engine-ooc tb-top-full coverage-full builder-ooc seed-ooc fourstate model cases-check tb-lane-selftest tb-spy-selftest tb-capture-selftest io-budgets

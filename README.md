@@ -34,8 +34,12 @@ packing of the whole design. The targets run side by side, eight at a time
 (`TEST_JOBS`), with each target's output kept together, and synthesis
 starts first because it takes longest. The tools come with the machine image: Yosys
 0.69, nextpnr-ecp5 0.11.1, ecppack, ecpmulti, Verilator 5.046, Icarus 13 and
-the Trellis database. `make model` runs the Murphi models with rumur (Debian
-package `rumur`), outside CI.
+the Trellis database. `.ci/run` installs the Debian packages that the
+tests use when they are missing (`make`, `git`, `g++`, `python3`, `perl`),
+through `tools/install_packages.sh`. `make full` and `make model` install
+the full set first, which adds `gcc`, `coreutils` and `rumur` (the Murphi
+models run with rumur, outside CI), so a clean machine needs no step by
+hand beyond the FPGA tools.
 
 | Target | What it does | Time |
 |---|---|---|
