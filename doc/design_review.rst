@@ -470,3 +470,56 @@ integrated. Each row was shown with a run on the design as it then stood.
        skew the event after the start holds frames written before it.
      - Top-level reset runs, ``make top-tests``
 
+
+
+Review of the eight-jet change
+------------------------------
+
+The change to eight jets, each with its energy-weighted time, was reviewed
+against the requirements and the whole architecture in the same way. The
+widths, the fit of the divider, the largest sums, the rounding midpoint, the
+output frame and the block RAM and multiplier counts were worked and found
+sound. Two faults of the architecture were shown. The third row is a build
+fault that the plain RTL form of the change would have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A timeline that starts conv1 on the centre columns before the lane
+       mask, as the architecture text still did. In an event whose only
+       towers outside the seed's 3x3 lie on lane 2, and lane 2 fails its CRC,
+       the window view zeroes lane 2 and gives ``t_w`` = 64, while a window
+       read before the verdict counts the tower and gives 107, with a
+       different window energy too.
+     - Breaks correctness on a CRC error inside a window
+     - No window column is read before the mask cycle (S1), and the time sums
+       are taken from the same masked reads as the window energy.
+     - Case ``jet_time``: a CRC-failed lane (event 11) and a lane one word
+       late (event 12) crossing the window outside the seed's 3x3, and hot
+       towers in edge rows (event 10), each with its time worked by hand and
+       compared bit for bit with the model at the top level
+   * - C2
+     - Two latency budgets, one with 16 spare cycles and one with 7, so the
+       cycle that ranks 6 and 7 need could not be placed.
+     - Risk to the latency budget
+     - One budget, in "Latency budget" of :doc:`specification`, to which the
+       other documents refer. The divider runs beside the engines, the
+       calibration merge and ranking take 7 cycles, and 6 stay spare.
+     - Latency check on every event of every top-level run, and the
+       specification's budget table
+   * - C3
+     - ``E * T`` written as a product in the window copies. Yosys maps each of
+       the 72 products to a MULT18X18D, 169 in all against the device's 156.
+     - Blocks the build
+     - The products are formed from shifted adds, or kept out of the DSP
+       mapping.
+     - Synthesis and packing in CI (``make ci-build``), whose utilization
+       check fails above 156 MULT18X18D. The synthesis report must still
+       show 97 MULT18X18D and 147 DP16KD.

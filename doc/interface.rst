@@ -94,6 +94,70 @@ gives the function and the clock of each group.
 The fallback image blinks ``led[0]`` at 3.7 Hz, shows the open session on
 ``led[1]`` and keeps ``led[2]`` and ``led[3]`` off.
 
+Jets at the output lanes
+------------------------
+
+Every event gives one frame on each output lane, and the four frames start
+together. The card sends all eight windows of an event as ranks 0 to 7, two
+on each lane. The frame layout, the jet record and the ranking key are in
+:doc:`specification`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output lane
+     - First record
+     - Second record
+   * - ``lane_tx[0]``
+     - Rank 0
+     - Rank 1
+   * - ``lane_tx[1]``
+     - Rank 2
+     - Rank 3
+   * - ``lane_tx[2]``
+     - Rank 4
+     - Rank 5
+   * - ``lane_tx[3]``
+     - Rank 6
+     - Rank 7
+
+An output rank is the position after ranking, not the seed rank that chose
+the engine. Valid jets come first, then errored jets, then the all-zero
+records of the windows without a seed. An event with ``n`` seeds therefore
+fills ranks 0 to ``n - 1``, and ``lane_tx[3]`` holds two zero records below
+seven seeds, rank 6 alone with seven and both ranks with eight.
+
+.. list-table:: Records as seen on a lane
+   :header-rows: 1
+
+   * - Record
+     - Valid
+     - Error
+     - Other fields
+   * - Valid jet
+     - 1
+     - 0
+     - Seed eta and phi, score, calibrated energy, window energy, seed energy
+       and the energy-weighted time ``t_w`` of the window
+   * - Errored jet
+     - 0
+     - 1
+     - Zero
+   * - Window without a seed
+     - 0
+     - 0
+     - Zero
+   * - Every record of a no-result frame
+     - 0
+     - 0
+     - Zero
+
+The time field holds ``t_w`` as "Energy-weighted time" in
+:doc:`specification` defines it. In a valid jet a time of 0 is a real time
+(every counted tower at code 0), so only the valid bit tells a jet from an
+empty record. No two seeds have the same ranking key,
+so the order of the ranks is never free.
+
 .. include:: control_protocol.inc
 
 .. include:: registers.inc
@@ -157,9 +221,9 @@ Control port and card registers
        taken as the reply to another request. The first access may still take
        effect. Accesses outside the windows are served as usual.
    * - Result written and frame launched for the same event
-     - The processing side writes the result about 110 ns before its
+     - The processing side writes the result about 100 ns before its
        launch, inside the window that :doc:`lane_side` derives, and the next
-       write to the same entry comes about 780 ns later. The lane side clears
+       write to the same entry comes about 790 ns later. The lane side clears
        the entry's valid mark at the launch, whether it sent the jets or not,
        so a result is sent at most once.
 

@@ -5,8 +5,8 @@ The model in ``model/trigger_model`` computes every output bit of the card from
 the serial bits of its 32 input lanes. It decodes each lane as the receive
 logic does, hunts and locks on the sync marker, checks every frame's CRC and
 event number against the release point, and then runs the seed finder, the
-window cutter, the network, the calibration and the ranking on integers, exactly
-as :doc:`specification` defines them. CRC errors, late lanes and dropped lanes
+window cutter, the network, the window time, the calibration and the ranking
+on integers, exactly as :doc:`specification` defines them. CRC errors, late lanes and dropped lanes
 therefore come from the bits of ``lanes.hex`` and never from annotations. The
 RTL and the top-level testbench are checked against the model's
 ``expected.txt`` files.
@@ -47,8 +47,9 @@ the package themselves. For the model's own command line, set
    * - ``PYTHONPATH=model python3 -m trigger_model run tests/cases/<name>``
      - Rewrites ``expected.txt`` and the derived fields of ``case.json``.
    * - ``PYTHONPATH=model python3 -m trigger_model show tests/cases/<name> --event N``
-     - Prints the bad and absent lanes, the seeds, the scores and the ranked
-       jets of one event, for debugging a testbench mismatch.
+     - Prints the bad and absent lanes, the seeds, the scores, the window sums
+       and times, and the eight ranked jets of one event, for debugging a
+       testbench mismatch.
    * - ``PYTHONPATH=model python3 -m trigger_model window ...``
      - Dumps the layer outputs of one engine's two windows (see below).
    * - ``PYTHONPATH=model python3 -m trigger_model weights FILE``
@@ -118,7 +119,7 @@ Structure
    * - ``seeds``
      - Seed and window views, bad-lane mask, seed finder
    * - ``windows``
-     - Window cutter, input tables, window energy
+     - Window cutter, input tables, window energy, window sums and time
    * - ``network``
      - Layer arithmetic and the engine API
    * - ``weights``
@@ -156,8 +157,8 @@ A locked lane's frame belongs to the period whose window ``R(n) - 53`` to
 frame has the marker and carries ``EVN(n)``, and good when its CRC is correct
 as well. From there the model follows the specification: the seed view and the
 window view, ``EDGE_ROWS``, ``LANE_ENABLE``, the seed rule, the errored-jet
-rule, the windows, the network, the calibration, the ranking key and the
-output frames with ranks 6 and 7 zero.
+rule, the windows, the network, the window time, the calibration, the ranking
+key and the output frames with all eight ranks.
 
 
 Case files
@@ -202,6 +203,10 @@ the output of the last event is complete before the stimulus ends.
        first silent event, ``return_event`` or null), ``delay_step`` (lane,
        first late event, words), and the bank requests ``bank_swap`` and
        ``swap_refused`` of :doc:`verification`
+   * - ``time_checks``
+     - Only in a case with worked windows: per window the event, the seed's
+       ``eta`` and ``phi``, and the ``window_energy``, ``weighted_sum``
+       (``sum(E * T)``) and ``time`` worked by hand
    * - ``first_checked_event``
      - First event whose frames are compared
    * - ``event_list``
@@ -213,7 +218,12 @@ The fields from ``first_checked_event`` on are written by the model, and
 the model's release point, first checked event and bad-lane masks with the
 ones it intended from the lane delays and disturbances, and the seed counts,
 seed positions, errored and valid jets and ties of its directed events with
-what it planted. Any difference fails the generator.
+what it planted. In the cases of the window time it also checks that every
+hidden tower is hot and lies on a bad lane or an edge row, and that ranks 6
+and 7 hold the records it intended. Any difference fails the generator.
+``time_checks`` are compared with the model both by the generator and by
+``--check``, so a model whose time differs from the hand-worked value fails
+``make cases-check`` as well as ``make cases``.
 
 
 Synthetic weights
@@ -236,8 +246,9 @@ time table is ``min(31, 2 * code + 3)``, its gains are 0.8 times the first
 file's, and the clamp bin sits in eta bins 4 to 7. Every table differs from
 the first file, so an event that mixes the banks changes its jets.
 
-Layer activity over the 985 windows scored in the checked events of all
-cases, as printed by ``python3 tools/gen_cases.py`` on the committed cases:
+Layer activity over the 1,070 windows scored in the checked events of all
+cases, as printed by ``python3 tools/gen_cases.py`` on the committed cases of
+the eight-jet change:
 
 .. list-table::
    :header-rows: 1
@@ -247,23 +258,23 @@ cases, as printed by ``python3 tools/gen_cases.py`` on the committed cases:
      - Zero
      - Saturated (31)
    * - conv1
-     - 8.7
-     - 40.9 %
-     - 0.7 %
+     - 9.0
+     - 39.6 %
+     - 0.9 %
    * - conv2
-     - 7.8
-     - 36.2 %
-     - 1.9 %
+     - 8.0
+     - 35.5 %
+     - 2.3 %
    * - dense1
      - 7.2
-     - 38.8 %
+     - 38.9 %
      - 2.7 %
    * - dense2
      - 7.0
-     - 36.6 %
-     - 2.7 %
+     - 36.8 %
+     - 2.8 %
 
-The output ``z`` ranges from -256 (the clamp) to 230, the scores take 353
+The output ``z`` ranges from -256 (the clamp) to 230, the scores take 360
 distinct values from 22 to 65485, and three valid jets reach the calibrated
 energy clamp. The events of the bank-swap case on bank 1 are scored with the
 second file.
@@ -309,6 +320,11 @@ ones. The RTL must make the same choices.
    errored.
 #. The seed energy field of a valid jet is the seed's tower energy, which is
    the same in both views because the seed's lane is good.
+#. The window sums and time are computed for every seed window, errored ones
+   too, and ``show`` prints them, but only a valid jet's record carries the
+   time. A tower that reads as zero in the window view adds nothing to either
+   sum, and a received tower without energy adds nothing whatever its time
+   code.
 #. The event number of an output frame is ``EVN(n)``, never a received one.
 #. Errored jets rank among themselves by seed tower index. Their records hold
    only the error bit, so the order never shows in the output.
@@ -412,20 +428,143 @@ zero and the seed threshold is 12.
      - Random jet content on bank 0, bank 1 from event 9 and bank 0 again
        from event 14, and a swap refused during a load at event 18. Bank 1
        holds ``weights_synthetic_b.djw``
+   * - ``jet_time``
+     - 16
+     - 2
+     - Ten windows whose time is worked by hand (below), among them one time
+       code over a whole window, the rounding midpoint, the largest sums, hot
+       towers in the edge rows 13 to 15 (``EDGE_ROWS`` 0xE000), a CRC-failed
+       lane 20 (event 11) and lane 19 one word late from event 12 (its delay
+       of 30 words is the largest), each crossing the window outside the
+       seed's 3x3. One seed per event, and two in event 13, where the second
+       is errored
+   * - ``jet_ranks``
+     - 18
+     - 3
+     - 0, 1, 6, 7 and 8 seeds (events 6 to 10 and 15 to 17), eight seeds with
+       one errored jet at rank 7 (event 11), seven with one at rank 6 (event
+       12), eight with two at ranks 6 and 7 (event 13), and ten candidates
+       cut to eight (event 14), so that output lane 3 is empty, half filled
+       and full
+
+Hand-worked times
+~~~~~~~~~~~~~~~~~
+
+The windows of ``jet_time`` hold only the towers below. Every other tower
+has no energy and a random time code from 1 to 15. Each row is in
+``time_checks`` of the case. The last column gives the time that the window
+would have if the hidden towers counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Seed
+     - Counted towers, ``E`` at ``T``
+     - ``sum(E)``
+     - ``sum(E * T)``
+     - ``t_w``
+     - Hidden towers
+   * - 6
+     - (7, 7)
+     - Seed 40, eight neighbours 12 and 72 towers 2, all at 9
+     - 280
+     - 2,520
+     - 144
+     -
+   * - 7
+     - (6, 8)
+     - Seed 40 at 3, (3, 11) 20 at 10
+     - 60
+     - 320
+     - 85 (85.3)
+     -
+   * - 8
+     - (8, 5)
+     - Seed 21 at 1, (7, 4) 11 at 0
+     - 32
+     - 21
+     - 11 (10.5, the midpoint)
+     -
+   * - 9
+     - (8, 8)
+     - 77 towers 60 and the four earlier neighbours 59, all at 15
+     - 4,856
+     - 72,840
+     - 240
+     -
+   * - 10
+     - (11, 7)
+     - Seed 40 at 4, (9, 10) 10 at 7
+     - 50
+     - 230
+     - 74 (73.6)
+     - Edge rows, (13, 5) 30 at 14 and (15, 9) 60 at 15, 177
+   * - 11
+     - (7, 6)
+     - Seed 40 at 4, (5, 9) 8 at 8
+     - 48
+     - 224
+     - 75 (74.7)
+     - Lane 20 with a CRC error, (10, 3) 30 at 14 and (10, 7) 9 at 13, 140
+   * - 12
+     - (6, 11)
+     - Seed 36 at 6, (3, 12) 14 at 11
+     - 50
+     - 370
+     - 118 (118.4)
+     - Lane 19 one word late, (9, 14) 25 at 0 and (9, 13) 11 at 1, 71
+   * - 13
+     - (5, 5)
+     - Seed 30 at 2, (2, 2) 6 at 12
+     - 36
+     - 132
+     - 59 (58.7)
+     - The errored seed (8, 12) sends a zero record
+   * - 14
+     - (6, 6)
+     - Seed 20 at 0
+     - 20
+     - 0
+     - 0
+     -
+   * - 15
+     - (7, 9)
+     - Seed 12 at 15
+     - 12
+     - 180
+     - 240
+     -
+
+The figure in parentheses is ``16 * sum(E * T) / sum(E)`` before rounding. In
+event 8 the remainder of the division is exactly half of ``sum(E)`` (16 of
+32), so the time rounds up to 11 where truncation would give 10. Event 9 is
+the largest window a seed can have, because the seed must be greater than its
+four earlier neighbours.
 
 
 What was run
 ------------
 
-The unit tests (64 tests, one of which regenerates every case and compares it
+The unit tests (72 tests, one of which regenerates every case and compares it
 with the committed files), ``tools/gen_weights.py --check``, the generator's
-self-check and ``run --check`` over the thirteen committed cases all pass. Each
+self-check and ``run --check`` over the sixteen committed cases all pass. Each
 check was also seen to fail on a broken input: ``run --check`` on a copy of
 a case with one flipped bit in ``expected.txt``, the unit tests on a copy of
 the model with the CRC polynomial changed to 0x1023, the generator's self-check
 on a copy of the model that locks after three frames, and the weights
 validator and ``gen_weights.py --check`` on a copy of the weights file with one
 changed byte. The unit tests repeat the first of these on every run.
+
+The checks of the window time were seen to fail as well. With one
+hand-worked time changed from 144 to 145 in the generator, the generator's
+self-check failed on ``jet_time``, and with one changed from 11 to 10 in
+``case.json``, ``run --check`` failed. A copy of the model that truncates
+instead of rounding failed the generator's self-check on four windows of
+``jet_time``, ``run --check`` and seven unit tests. A copy that takes the
+sums from the seed view failed the self-check on event 11 (``sum(E)`` 87,
+``sum(E * T)`` 761, time 140), and a copy that sends six ranks failed the
+rank check of ``jet_ranks`` on eight events.
 
 The bank tests in ``tests/model/test_banks.py`` also fail on purpose on every
 run and check that they do: ``run --check`` on a copy of the bank-swap case

@@ -4,7 +4,8 @@ Displaced-jet trigger card specification
 The card receives one time-multiplexed calorimeter event every 450 ns on 32
 LVDS lanes, finds up to eight seed towers, cuts a 9x9 five-channel window around
 each seed, scores the windows in four network engines, calibrates and ranks
-them, and sends the best jets on four LVDS lanes. The first output word of every
+them, and sends all eight jets, each with its energy-weighted time, on four
+LVDS lanes. The first output word of every
 event leaves the card exactly 120 processing cycles (144 lane word cycles,
 1200 ns) after the event's last input word arrived. The device is an LFE5U-85F,
 speed grade 7, in the CABGA554 package, with the processing logic closed at
@@ -127,9 +128,10 @@ uncertainty.
    * - M+3 to M+11
      - Window columns 0 to 8 presented to the engines
    * - M+11+85 at the latest
-     - Scores from all engines
-   * - +6
-     - Calibration merged, ranking done, result written to the output
+     - Scores from all engines. The window times are divided well before
+       this.
+   * - +7, so M+103 at the latest
+     - Calibration merged, ranks 0 to 7 done, result written to the output
        crossing buffer
    * - R(n)+144 words
      - First output word at the pins
@@ -157,16 +159,21 @@ Latency budget
    * - Network engine, last window column to score
      - 85
    * - Calibration merge and ranking
-     - 6
+     - 7
    * - Output crossing buffer, frame launch and serializer
      - 6
    * - Spare
-     - 7
+     - 6
    * - Total
      - 120
 
 The engine's 85 cycles are a hard limit. The schedule script fails when the
-score of either window is later than that.
+score of either window is later than that. The calibration merge and ranking
+take 7 cycles because ranks 6 and 7 are read in a cycle of their own. The
+window time adds no step, because its divider runs beside the engines
+("Energy-weighted time" below).
+
+This table is the only statement of the budget. Other documents refer to it.
 
 
 Frame formats
@@ -248,8 +255,8 @@ Output frame and jet record
 
 The four output lanes send one frame each per event, back to back, with the
 layout above. The event number is ``EVN(n)`` of the event. Output lane ``j``
-carries the jets of rank ``2j`` and ``2j+1``. The payload is a 4-bit status
-followed by two 88-bit jet records.
+carries the jets of rank ``2j`` and ``2j+1``, so lane 3 carries ranks 6 and 7.
+The payload is a 4-bit status followed by two 88-bit jet records.
 
 .. list-table:: Output payload
    :header-rows: 1
@@ -292,17 +299,12 @@ followed by two 88-bit jet records.
    * - 56 to 61
      - Seed energy, 6 bits
    * - 62 to 69
-     - Energy-weighted time, 8 bits
+     - Energy-weighted time ``t_w``, 8 bits (see "Energy-weighted time")
    * - 70 to 87
      - Reserved, 0
 
-The format holds eight jets with their energy-weighted time, so the later
-change from six to eight jets needs no format change. In the current image,
-ranks 6 and 7 are always zero records and the time field is always 0.
-
-A valid jet has valid set and every field filled. An errored jet has only the
-error bit set and every other field zero. A window without a seed gives an
-all-zero record.
+A valid jet has valid set and every field filled, the time included. An errored jet has only the error bit set
+and every other field zero. A window without a seed gives an all-zero record.
 
 
 Tower processing
@@ -361,6 +363,59 @@ saturate.
 
 The window energy is the sum of the four depth codes over the 81 towers in the
 window view (0 to 4860, 13 bits).
+
+Energy-weighted time
+~~~~~~~~~~~~~~~~~~~~
+
+The time of a window is taken over the same towers as its window energy, the
+81 towers of the window in the window view. A tower of a bad or disabled lane
+or of a row in ``EDGE_ROWS`` therefore does not count. For each tower, ``E``
+is the sum of its four depth codes (0 to 60) and ``T`` is its 4-bit
+arrival-time code as received. The time is::
+
+   t_w = floor((16 * sum(E * T) + floor(sum(E) / 2)) / sum(E))
+
+and 0 when ``sum(E)`` is 0. It is the energy-weighted mean time code in
+sixteenths of a code step, rounded half up, from 0 to 240. For example, two
+towers with ``E = 21, T = 1`` and ``E = 11, T = 0`` give 16 x 21 / 32 = 10.5,
+which is sent as 11. Towers without energy never count, whatever their time
+code.
+
+.. list-table:: Widths of the time
+   :header-rows: 1
+
+   * - Quantity
+     - Largest value
+     - Bits
+   * - ``sum(E)``
+     - 81 x 60 = 4,860
+     - 13
+   * - ``sum(E * T)``
+     - 4,860 x 15 = 72,900
+     - 17
+   * - Dividend ``16 * sum(E * T) + floor(sum(E) / 2)``
+     - 16 x 72,900 + 2,430 = 1,168,830
+     - 21
+   * - Quotient ``t_w``
+     - 240
+     - 8
+
+These bounds hold for any window. A seed must be greater than its four
+neighbours with a lower tower index, so the window of a seed reaches at most
+4,856 and 72,840 (four of its towers at 59), which still gives 240. A seed
+tower has at least the energy 1 and is in the window view whenever its jet is
+valid, so ``sum(E)`` is never 0 for a valid jet.
+
+The two sums are formed from the same masked column reads as the window
+energy. One pipelined divider takes the windows one a cycle after the window
+pick and runs beside the engines, so the time costs no latency. The time goes
+out only in the record of a valid jet. An errored jet and a window without a
+seed keep their all-zero records.
+
+.. note::
+
+   The definition of the energy-weighted time is the project's own. Like the
+   input frame format, it is an assumption until the customer confirms it.
 
 
 Network
@@ -531,7 +586,9 @@ The eight windows are ranked on the key, most significant first:
 #. lower seed tower index, for a valid or errored jet.
 
 A window without a seed therefore never displaces a real jet, and an errored
-jet never displaces a valid one. The best six jets go out as ranks 0 to 5.
+jet never displaces a valid one. The key is never equal for two seeds, so the
+order is fixed in every event. All eight windows go out, as ranks 0 to 7 in
+this order.
 
 
 Lane alignment
@@ -755,7 +812,7 @@ larger figures below.
        towers per cycle. A 20-bit tower fills one 36-bit read port, and two do
        not fit, so 72 read ports are needed. With 36 EBRs each column takes two
        cycles, and the last window column arrives 9 cycles later, more than
-       the 7 spare cycles of the latency budget.
+       the spare cycles of "Latency budget".
    * - Engine multipliers
      - 88 (22 per engine)
      - 96 (24 per engine)

@@ -166,6 +166,36 @@ mismatched_events=... latency_min_ps=... latency_max_ps=... errors=...
 result=PASS`` that the runner reads. A run without that line, with a non-zero
 exit status or past its time limit fails.
 
+Cases of the window time and the eight ranks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run (``make tb-top-full``) takes every case folder, so it also runs
+the two cases below. Their expected frames hold the time field of every valid
+jet and all eight ranks, and the frame check compares them like any other
+bits. The times of ten windows of ``jet_time`` are worked by hand in
+:doc:`model`, so a mismatch there points at the RTL and not at the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Events, compared from 6
+     - Seeds per compared event
+     - What the frames show
+   * - ``jet_time``
+     - 16
+     - 1, 1, 1, 1, 1, 1, 1, 2, 1, 1
+     - The time of a window with one time code (144), two towers (85), the
+       rounding midpoint (11), the largest sums (240), and windows crossed by
+       edge rows, a CRC-failed lane and a lane one word late, whose towers
+       must not count in the time or the window energy. The jets stay valid,
+       and the two bad lanes set the input-error bit
+   * - ``jet_ranks``
+     - 18
+     - 0, 1, 6, 7, 8, 8, 7, 8, 8, 6, 7, 8
+     - ``lane_tx[3]`` with two zero records, rank 6 alone, both ranks, an
+       errored jet at rank 7, at rank 6, and at both
+
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1575,6 +1605,9 @@ Not built or not checked
   describes, and 0 in every other run.
 * Line coverage and the netlist smoke test are separate commands, with
   their results in :doc:`coverage`.
+* ``jet_time`` and ``jet_ranks``, and the frames of every case regenerated
+  with the time and eight ranks, have not been run at the top level against
+  the RTL of the change. Neither case is in the CI set (``--ci``).
 * The release runs use one processing clock phase and the nominal Ethernet
   clock periods, with no reset or clock loss. ``release_busy`` reads 4 of its
   278 records back, and the status rounds leave ``BANK_CRC`` and the lane

@@ -10,12 +10,14 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.append(os.path.join(ROOT, "model"))
 
-from trigger_model.case import run_case  # noqa: E402
+from trigger_model.case import run_case, time_check_problems  # noqa: E402
 from trigger_model.chain import process_event  # noqa: E402
 from trigger_model.frames import (CORE_ETA, CORE_PHI, ETA_ROWS, FRAME_BITS, FRAME_WORDS, LANES,  # noqa: E402
                                   PHI_COLUMNS, SYNC_MARKER, TOWERS, WORD_BITS, input_frame, lane_row,
                                   slot_column, tower_energy, tower_index, tower_lane, tower_word,
                                   write_lanes_hex)
+from trigger_model.output import parse_output_frame  # noqa: E402
+from trigger_model.seeds import neighbourhood_lanes  # noqa: E402
 from trigger_model.weights import read_weights  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -44,6 +46,7 @@ class Scenario:
         self.grids = [jet_event(self.random) for _ in range(events)]
         self.expect = {}
         self.bank_weights = None
+        self.time_checks = []
 
     def enabled(self, lane):
         return self.settings["lane_enable"] >> lane & 1
@@ -56,6 +59,10 @@ class Scenario:
     def directed(self, event, grid, **checks):
         self.grids[event] = grid
         self.expect[event] = checks
+
+    def worked_time(self, event, seed, window_energy, weighted_sum, time):
+        self.time_checks.append({"event": event, "eta": seed[0], "phi": seed[1], "window_energy": window_energy,
+                                 "weighted_sum": weighted_sum, "time": time})
 
 
 # Tower content
@@ -545,6 +552,144 @@ def lane_restart():
     return scenario
 
 
+# Window time and eight ranks
+
+def timed_grid(generator):
+    # Towers without energy carry random time codes, which must never count.
+    return [tower_word(0, 0, 0, 0, generator.randint(1, 15)) for _ in range(TOWERS)]
+
+
+def jet_time():
+    scenario = Scenario("jet_time", "Energy-weighted time worked by hand: one time code, two towers, the "
+                        "rounding midpoint, the largest sums, and an edge row, a CRC-failed lane and a "
+                        "late lane inside a window", 114, 2, 16, edge_rows=0xE000)
+    scenario.set_delays(0, 20, extremes=((19, 30),))
+    generator = scenario.random
+
+    # give the whole window time code 9
+    grid = [tower_word(1, 0, 1, 0, 9)] * TOWERS
+    set_tower(grid, 7, 7, (10, 10, 10, 10), 9)
+    for d_eta in (-1, 0, 1):
+        for d_phi in (-1, 0, 1):
+            if d_eta or d_phi:
+                set_tower(grid, 7 + d_eta, 7 + d_phi, (3, 3, 3, 3), 9)
+    scenario.directed(6, grid, seed_count=1, valid=[(7, 7)])
+    scenario.worked_time(6, (7, 7), 280, 2520, 144)
+
+    # weight two towers, 16 * 320 / 60 = 85.3
+    grid = timed_grid(generator)
+    set_tower(grid, 6, 8, (10, 10, 10, 10), 3)
+    set_tower(grid, 3, 11, (5, 5, 5, 5), 10)
+    scenario.directed(7, grid, seed_count=1, valid=[(6, 8)])
+    scenario.worked_time(7, (6, 8), 60, 320, 85)
+
+    # land on the half, 16 * 21 / 32 = 10.5
+    grid = timed_grid(generator)
+    set_tower(grid, 8, 5, (6, 5, 5, 5), 1)
+    set_tower(grid, 7, 4, (3, 3, 3, 2), 0)
+    scenario.directed(8, grid, seed_count=1, valid=[(8, 5)])
+    scenario.worked_time(8, (8, 5), 32, 21, 11)
+
+    # saturate the window around the only possible seed
+    grid = [tower_word(15, 15, 15, 15, 15)] * TOWERS
+    for eta, phi in ((7, 7), (7, 8), (7, 9), (8, 7)):
+        set_tower(grid, eta, phi, (15, 15, 15, 14), 15)
+    scenario.directed(9, grid, seed_count=1, valid=[(8, 8)])
+    scenario.worked_time(9, (8, 8), 4856, 72840, 240)
+
+    # put hot towers in the edge rows of a window
+    grid = timed_grid(generator)
+    set_tower(grid, 11, 7, (10, 10, 10, 10), 4)
+    set_tower(grid, 9, 10, (3, 3, 2, 2), 7)
+    set_tower(grid, 13, 5, (15, 15, 0, 0), 14)
+    set_tower(grid, 15, 9, (15, 15, 15, 15), 15)
+    scenario.directed(10, grid, seed_count=1, valid=[(11, 7)], masked=[(13, 5), (15, 9)])
+    scenario.worked_time(10, (11, 7), 50, 230, 74)
+
+    # fail the CRC of a lane that crosses the window outside the 3x3
+    grid = timed_grid(generator)
+    set_tower(grid, 7, 6, (10, 10, 10, 10), 4)
+    set_tower(grid, 5, 9, (2, 2, 2, 2), 8)
+    set_tower(grid, 10, 3, (15, 15, 0, 0), 14)
+    set_tower(grid, 10, 7, (3, 2, 2, 2), 13)
+    scenario.disturbances.append({"type": "crc_error", "lane": tower_lane(10, 3), "event": 11, "bit": 205})
+    scenario.directed(11, grid, seed_count=1, valid=[(7, 6)], masked=[(10, 3), (10, 7)])
+    scenario.worked_time(11, (7, 6), 48, 224, 75)
+
+    # step the latest lane one word late under a window
+    scenario.disturbances.append({"type": "delay_step", "lane": 19, "event": 12, "words": 1})
+    grid = timed_grid(generator)
+    set_tower(grid, 6, 11, (9, 9, 9, 9), 6)
+    set_tower(grid, 3, 12, (4, 4, 3, 3), 11)
+    set_tower(grid, 9, 14, (7, 6, 6, 6), 0)
+    set_tower(grid, 9, 13, (3, 3, 3, 2), 1)
+    scenario.directed(12, grid, seed_count=1, valid=[(6, 11)], masked=[(9, 14), (9, 13)])
+    scenario.worked_time(12, (6, 11), 50, 370, 118)
+
+    # keep an errored jet's time at zero beside a valid one
+    grid = timed_grid(generator)
+    set_tower(grid, 5, 5, (8, 8, 7, 7), 2)
+    set_tower(grid, 2, 2, (2, 2, 1, 1), 12)
+    set_tower(grid, 8, 12, (12, 11, 11, 11), 9)
+    scenario.directed(13, grid, seed_count=2, valid=[(5, 5)], errored=[(8, 12)])
+    scenario.worked_time(13, (5, 5), 36, 132, 59)
+
+    # give a valid jet time 0, then the largest code alone
+    grid = timed_grid(generator)
+    set_tower(grid, 6, 6, (5, 5, 5, 5), 0)
+    scenario.directed(14, grid, seed_count=1, valid=[(6, 6)])
+    scenario.worked_time(14, (6, 6), 20, 0, 0)
+    grid = timed_grid(generator)
+    set_tower(grid, 7, 9, (3, 3, 3, 3), 15)
+    scenario.directed(15, grid, seed_count=1, valid=[(7, 9)])
+    scenario.worked_time(15, (7, 9), 12, 180, 240)
+    return scenario
+
+
+def lone_lane_seed(positions):
+    # Pick a seed whose lane no other seed's 3x3 touches, so that one CRC error makes one errored jet.
+    for position in reversed(positions):
+        lane = tower_lane(*position)
+        if all(lane not in neighbourhood_lanes(*other) for other in positions if other != position):
+            return position
+    raise ValueError("jet_ranks: every seed lane touches another seed")
+
+
+def jet_ranks():
+    scenario = Scenario("jet_ranks", "Events with 0, 1, 6, 7 and 8 seeds and errored jets at ranks 6 "
+                        "and 7, so that output lane 3 is empty, half filled and full", 115, 3, 18)
+    scenario.set_delays(0, 10)
+    generator, threshold = scenario.random, 12
+
+    def seeds_with_errors(event, count, errors, tail):
+        energies = generator.sample(range(threshold + 4, 61), count)
+        grid, positions = isolated_seeds(generator, energies, threshold)
+        errored = []
+        for _ in range(errors):
+            position = lone_lane_seed([p for p in positions if p not in errored])
+            errored.append(position)
+            scenario.disturbances.append({"type": "crc_error", "lane": tower_lane(*position), "event": event,
+                                          "bit": 205})
+        scenario.directed(event, grid, seed_count=count, errored=errored,
+                          valid=[p for p in positions if p not in errored], tail=tail)
+
+    scenario.directed(6, quiet_grid(generator), seed_count=0, tail=("empty", "empty"))
+    seeds_with_errors(7, 1, 0, ("empty", "empty"))
+    seeds_with_errors(8, 6, 0, ("empty", "empty"))
+    seeds_with_errors(9, 7, 0, ("valid", "empty"))
+    seeds_with_errors(10, 8, 0, ("valid", "valid"))
+    seeds_with_errors(11, 8, 1, ("valid", "error"))
+    seeds_with_errors(12, 7, 1, ("error", "empty"))
+    seeds_with_errors(13, 8, 2, ("error", "error"))
+
+    # cut ten candidates to eight
+    grid, _ = isolated_seeds(generator, generator.sample(range(threshold + 4, 61), 10), threshold)
+    scenario.directed(14, grid, seed_count=8, tail=("valid", "valid"))
+    for event, count, tail in ((15, 6, ("empty", "empty")), (16, 7, ("valid", "empty")), (17, 8, ("valid", "valid"))):
+        seeds_with_errors(event, count, 0, tail)
+    return scenario
+
+
 # Weight banks
 
 # The testbench starts a swap 67 lines before the capture line of the first
@@ -594,7 +739,7 @@ def swap_checks(scenario, result):
 
 SCENARIOS = (random_full_rate, seed_counts, seed_positions, edge_rows, saturated, skew_budget,
              skew_full_window, lane_late_word, lane_late_event, crc_errors, lane_drop, lane_disabled, bank_swap,
-             lane_restart)
+             lane_restart, jet_time, jet_ranks)
 
 
 # Writing and self-checks
@@ -616,6 +761,8 @@ def case_fields(scenario):
     }
     if scenario.bank_weights:
         fields["bank_weights"] = scenario.bank_weights
+    if scenario.time_checks:
+        fields["time_checks"] = scenario.time_checks
     return fields
 
 
@@ -656,7 +803,19 @@ def self_check(scenario, result):
                 problems.append("event %d identical windows do not tie on the lower index" % event)
         if checks.get("clamp") and outcome.ranked[0].calibrated != 65535:
             problems.append("event %d calibrated energy %d does not clamp" % (event, outcome.ranked[0].calibrated))
-    return problems + swap_checks(scenario, result)
+        for position in checks.get("masked", []):
+            row_marked = scenario.settings["edge_rows"] >> position[0] & 1
+            lane_bad = outcome.bad_mask >> tower_lane(*position) & 1
+            if not energy_at(scenario.grids[event], *position) or not (row_marked or lane_bad):
+                problems.append("event %d tower %s is not a hot tower that the window view hides" % (event, position))
+        if "tail" in checks:
+            records = parse_output_frame(outcome.frames[3])["jets"]
+            kinds = tuple("valid" if jet.valid else "error" if jet.error else "empty" for jet in records)
+            if kinds != checks["tail"]:
+                problems.append("event %d ranks 6 and 7 are %s, intended %s" % (event, kinds, checks["tail"]))
+            if any(jet.valid and not jet.time for jet in records):
+                problems.append("event %d has a valid jet of time 0 on output lane 3" % event)
+    return problems + time_check_problems(result.case, result) + swap_checks(scenario, result)
 
 
 def summary_line(scenario, result):

@@ -6,6 +6,7 @@ import sys
 
 from .case import CaseError, check_case, evaluate, lane_list, run_case
 from .dump import dump_lines, random_pair
+from .ranking import OUTPUT_JETS
 from .timing import TimingError
 from .weights import WeightsError, read_weights
 from .windows import CHANNELS, WINDOW
@@ -96,11 +97,12 @@ def command_show(arguments):
                                 if result.settings.lane_enable >> lane & 1
                                 and not result.verdicts[event][lane].present])
     for window in outcome.windows:
-        print("seed rank %d at eta %d phi %d energy %d%s score %d window energy %d calibrated %d"
+        print("seed rank %d at eta %d phi %d energy %d%s score %d window energy %d calibrated %d "
+              "weighted sum %d time %d"
               % (window.rank, window.eta, window.phi, window.seed_energy,
                  " errored" if window.errored else "", window.layers["score"][0],
-                 window.window_energy, window.jet.calibrated))
-    for position, jet in enumerate(outcome.ranked[:6]):
+                 window.window_energy, window.jet.calibrated, window.weighted_sum, window.time))
+    for position, jet in enumerate(outcome.ranked[:OUTPUT_JETS]):
         print("output rank %d: %s" % (position, jet))
     return 0
 

@@ -15,6 +15,7 @@ EXPECTED_HEADER = [
     "# event event_number capture_line lane0 lane1 lane2 lane3",
 ]
 DERIVED_KEYS = ("first_checked_event", "event_list")
+TIME_CHECK_KEYS = ("event", "eta", "phi", "window_energy", "weighted_sum", "time")
 BANKS = 2
 
 
@@ -176,6 +177,32 @@ def run_case(folder, case=None, weights=None):
     return result
 
 
+# Compare the model with the window sums and times worked by hand in case.json
+def time_check_problems(case, result):
+    problems = []
+    for item in case.get("time_checks", []):
+        if not isinstance(item, dict) or any(not isinstance(item.get(key), int) for key in TIME_CHECK_KEYS):
+            problems.append("time check %r lacks one of %s" % (item, ", ".join(TIME_CHECK_KEYS)))
+            continue
+        event, eta, phi = item["event"], item["eta"], item["phi"]
+        if not 0 <= event < len(result.results):
+            problems.append("time check names event %d, the case has %d" % (event, len(result.results)))
+            continue
+        windows = [window for window in result.results[event].windows if (window.eta, window.phi) == (eta, phi)]
+        if not windows:
+            problems.append("time check: event %d has no seed at eta %d phi %d" % (event, eta, phi))
+            continue
+        window = windows[0]
+        if window.errored:
+            problems.append("time check: event %d seed at eta %d phi %d is errored" % (event, eta, phi))
+        for name, value in (("window_energy", window.window_energy), ("weighted_sum", window.weighted_sum),
+                            ("time", window.jet.time)):
+            if value != item[name]:
+                problems.append("time check: event %d seed at eta %d phi %d %s %d in the model, %d worked by hand"
+                                % (event, eta, phi, name, value, item[name]))
+    return problems
+
+
 def check_case(folder):
     result = evaluate(folder)
     problems = []
@@ -199,7 +226,7 @@ def check_case(folder):
     for key in DERIVED_KEYS:
         if result.case.get(key) != derived[key]:
             problems.append("case.json %r differs from the model" % key)
-    return problems
+    return problems + time_check_problems(result.case, result)
 
 
 def lane_list(mask):

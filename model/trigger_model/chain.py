@@ -8,7 +8,7 @@ from .network import score_window
 from .output import output_frames
 from .ranking import Jet, errored_jet, rank
 from .seeds import bad_lane_mask, find_seeds, neighbourhood_lanes, tower_views, view_energies
-from .windows import window_activations, window_energy, window_time
+from .windows import window_activations, window_sums, weighted_time
 
 
 @dataclass
@@ -28,6 +28,8 @@ class WindowResult:
     activations: list
     layers: dict
     window_energy: int
+    weighted_sum: int
+    time: int
     jet: Jet
 
 
@@ -51,7 +53,8 @@ def process_event(verdicts, settings, weights, event_number, bank):
         eta, phi = divmod(index, PHI_COLUMNS)
         activations = window_activations(window_view, eta, phi, weights.input_table)
         layers = score_window(activations, weights)
-        energy_window = window_energy(window_view, eta, phi)
+        energy_window, weighted = window_sums(window_view, eta, phi)
+        time = weighted_time(energy_window, weighted)
         errored = any(bad_mask >> lane & 1 for lane in neighbourhood_lanes(eta, phi))
         if errored:
             jet = errored_jet(index)
@@ -59,9 +62,9 @@ def process_event(verdicts, settings, weights, event_number, bank):
             jet = Jet(seed_index=index, valid=True, eta=eta, phi=phi, score=layers["score"][0],
                       calibrated=calibrate(weights.gain, eta, energy_window),
                       window_energy=energy_window, seed_energy=energy,
-                      time=window_time(window_view, eta, phi))
+                      time=time)
         windows.append(WindowResult(seed_rank, eta, phi, energy, errored, activations, layers,
-                                    energy_window, jet))
+                                    energy_window, weighted, time, jet))
 
     # rank and pack
     ranked = rank([window.jet for window in windows])

@@ -30,11 +30,19 @@ def window_energy(window_view, eta, phi):
                for word in row if word is not None)
 
 
-def window_time(window_view, eta, phi):
-    # Energy-weighted mean arrival-time code in sixteenths, rounded half up
+def window_sums(window_view, eta, phi):
     towers = [word for row in window_towers(window_view, eta, phi) for word in row if word is not None]
     energy = sum(tower_energy(word) for word in towers)
+    weighted = sum(tower_energy(word) * tower_time(word) for word in towers)
+    return energy, weighted
+
+
+def weighted_time(energy, weighted):
+    # Mean time code in sixteenths, rounded half up
     if energy == 0:
         return 0
-    weighted = sum(tower_energy(word) * tower_time(word) for word in towers)
     return (16 * weighted + energy // 2) // energy
+
+
+def window_time(window_view, eta, phi):
+    return weighted_time(*window_sums(window_view, eta, phi))

@@ -12,7 +12,7 @@ sys.path.insert(0, HERE)
 sys.path.append(os.path.join(ROOT, "model"))
 
 MODULES = ("test_crc", "test_frames", "test_lanes", "test_seeds", "test_network",
-           "test_ranking", "test_weights", "test_cases", "test_banks")
+           "test_ranking", "test_windows", "test_weights", "test_cases", "test_banks")
 
 
 def main():

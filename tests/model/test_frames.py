@@ -78,7 +78,7 @@ def test_hex_helpers_are_inverse():
 
 def test_jet_record_layout():
     jet = Jet(valid=True, eta=0xA, phi=0x11, score=0xBEEF, calibrated=0x1234,
-              window_energy=0x1ABC, seed_energy=0x2A, time=0)
+              window_energy=0x1ABC, seed_energy=0x2A, time=0xF0)
     bits = jet_record(jet)
     assert len(bits) == 88
     assert bits[0:2] == "10"
@@ -88,10 +88,11 @@ def test_jet_record_layout():
     assert bits[27:43] == format(0x1234, "016b")
     assert bits[43:56] == format(0x1ABC, "013b")
     assert bits[56:62] == "101010"
-    assert bits[62:88] == "0" * 26
+    assert bits[62:70] == "11110000"
+    assert bits[70:88] == "0" * 18
     back = parse_jet_record(bits)
     assert (back.valid, back.eta, back.phi, back.score, back.calibrated, back.window_energy,
-            back.seed_energy) == (True, 0xA, 0x11, 0xBEEF, 0x1234, 0x1ABC, 0x2A)
+            back.seed_energy, back.time) == (True, 0xA, 0x11, 0xBEEF, 0x1234, 0x1ABC, 0x2A, 0xF0)
 
 
 def test_errored_and_empty_records():
@@ -101,7 +102,7 @@ def test_errored_and_empty_records():
 
 def test_output_frames_ranks_and_status():
     jets = [Jet(seed_index=i, valid=True, eta=4 + i, phi=5, score=1000 - i, calibrated=50,
-                window_energy=60, seed_energy=20) for i in range(8)]
+                window_energy=60, seed_energy=20, time=16 * i + 3) for i in range(8)]
     frames = output_frames(0x0FF, True, 1, jets)
     assert len(frames) == 4
     for lane, frame in enumerate(frames):
@@ -109,10 +110,14 @@ def test_output_frames_ranks_and_status():
         assert fields["sync_ok"] and fields["crc_ok"] and fields["event_number"] == 0x0FF
         assert fields["input_error"] and not fields["no_result"] and fields["bank"] == 1
         assert frame[20:24] == "1010"
-        if lane < 3:
-            assert [jet.eta for jet in fields["jets"]] == [4 + 2 * lane, 5 + 2 * lane]
-        else:
-            assert frame[24:200] == "0" * 176
+        assert [jet.eta for jet in fields["jets"]] == [4 + 2 * lane, 5 + 2 * lane]
+        assert [jet.time for jet in fields["jets"]] == [32 * lane + 3, 32 * lane + 19]
+        assert all(jet.valid for jet in fields["jets"])
+
+    # fill lane 3 with rank 6 only
+    fields = parse_output_frame(output_frames(0x0FF, False, 0, jets[:7])[3])
+    assert fields["jets"][0].valid and fields["jets"][0].time == 99
+    assert fields["jets"][1] == EMPTY
 
 
 def test_no_result_frames():

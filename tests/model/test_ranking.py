@@ -24,12 +24,25 @@ def test_errored_jets_order_by_index():
     assert [jet.seed_index for jet in rank([errored_jet(150), errored_jet(76)])] == [76, 150]
 
 
-def test_only_six_jets_leave_the_card():
+def test_all_eight_jets_leave_the_card():
     jets = rank([valid(76 + index, 1000 - index, 5) for index in range(8)])
     frames = output_frames(1, False, 0, jets)
     records = [jet for frame in frames for jet in parse_output_frame(frame)["jets"]]
-    assert [jet.valid for jet in records] == [True] * 6 + [False] * 2
-    assert records[6].score == 0 and records[7].phi == 0
+    assert [jet.valid for jet in records] == [True] * 8
+    assert [jet.score for jet in records] == [1000 - index for index in range(8)]
+    assert records[6].phi == 82 % 18 and records[7].phi == 83 % 18
+
+
+def test_ranks_six_and_seven_empty_or_errored():
+    for count, tail in ((6, [False, False]), (7, [True, False]), (8, [True, True])):
+        jets = rank([valid(76 + index, 1000 - index, 5) for index in range(count)])
+        records = [jet for frame in output_frames(1, False, 0, jets) for jet in parse_output_frame(frame)["jets"]]
+        assert [jet.valid for jet in records] == [True] * 6 + tail
+        assert all(jet == EMPTY for jet in records[count:])
+    jets = rank([errored_jet(77)] + [valid(78 + index, 500, 5) for index in range(7)])
+    records = [jet for frame in output_frames(1, True, 0, jets) for jet in parse_output_frame(frame)["jets"]]
+    assert [jet.valid for jet in records] == [True] * 7 + [False]
+    assert records[7].error and records[7].time == 0 and records[7].eta == 0
 
 
 def test_gain_lookup_and_clamp():
