@@ -28,6 +28,7 @@ python3 "$root/flow/control_sets.py" "$build/trigger_top.json" --top 20 > "$buil
 head -5 "$build/control_sets.txt"
 python3 "$root/flow/deep_paths.py" "$build/trigger_top.json" --levels 6 --top 60 > "$build/deep_paths.txt"
 grep "^clock" "$build/deep_paths.txt"
+python3 "$root/flow/check_hard_blocks.py" "$build/trigger_top.json"
 cat "$build/synth_stat.txt" | grep -E "^\s+[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)"
 
 # One nextpnr run per seed, each on one core

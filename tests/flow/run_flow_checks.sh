@@ -49,6 +49,14 @@ expect fail "cell type not known to the check" python3 "$deep" "$cases/unknown_c
 expect fail "netlist without flip-flops" python3 "$deep" "$cases/no_ff_netlist.json"
 expect fail "missing netlist" python3 "$deep" "$cases/none.json"
 
+echo "flow checks: check_hard_blocks.py"
+blocks=$root/flow/check_hard_blocks.py
+expect pass "counts as designed through the hierarchy" python3 "$blocks" "$cases/hard_blocks_netlist.json" --top top --mult18x18d 3 --dp16kd 5
+expect fail "one multiplier more than designed" python3 "$blocks" "$cases/hard_blocks_netlist.json" --top top --mult18x18d 2 --dp16kd 5
+expect fail "one block RAM fewer than designed" python3 "$blocks" "$cases/hard_blocks_netlist.json" --top top --mult18x18d 3 --dp16kd 6
+expect fail "netlist without its top" python3 "$blocks" "$cases/hard_blocks_netlist.json"
+expect fail "missing netlist" python3 "$blocks" "$cases/none.json"
+
 echo "flow checks: stage.py"
 stage=$root/tools/stage.py
 work=$(mktemp -d)
