@@ -39,7 +39,8 @@ unknown values on the control outputs.
    * - ``gen_run_case.py``
      - Writes the generated cases ``long_run``, ``bank_one``, ``bank_load``,
        ``bank_load_long`` and ``lane_restore`` into ``build/tb_top/generated``,
-       or with ``--release`` the release cases into ``build/tb_top/release``
+       with ``--release`` the release cases into ``build/tb_top/release``, or
+       with ``--wrap`` the case ``wrap_run`` into ``build/tb_top/wrap``
    * - ``elaborate.tcl``
      - Yosys script that writes the elaborated design for the Icarus run
 
@@ -480,7 +481,8 @@ with ``+tb_host_wait_us``.
        through ``READOUT_DATA``
      - At least that many records, each holding for all 32 lanes exactly the
        frame that the testbench sent for one event whose number is a
-       multiple of 32, in consecutive selected events
+       multiple of 32, in selected events that follow one another in the
+       case
    * - ``capture_late_lane``
      - Case ``capture_late_lane`` (lane 7 idle until event 395, offsets
        restored through ``+tb_restore_offsets``), armed at line 18,600 and
@@ -527,7 +529,8 @@ with ``+tb_host_wait_us``.
        has wrapped, reads all 1020 half-words of lane 5, plays the frozen
        pass, stops it about ten events into the third pass and resumes
        recording
-     - The lane's stream from the freeze group, rotated by up to 61 words, is
+     - The lane's stream from the freeze group, with the lane stopped up to
+       61 words before the group or up to 8 words into it, is
        a run of exactly the bits sent on lane 5, word-aligned, found once,
        ending at a frame end of the lane in the first slot after the freeze
        request. Every one of the 32 lanes gives its own switch requests
@@ -603,6 +606,86 @@ The runs ``capture``, ``capture_long``, ``spy_playback``, ``spy_error`` and
 for the ``spy_unit`` instance in ``rtl/top/trigger_top.sv`` before it builds.
 Without it, the runner lists these runs as not run, and each counts as
 failed.
+
+Event look-up in long cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame carries a 12-bit event number, so in a case of more than 4,096
+events every number occurs more than once. The capture, spy and playback
+checks (``tb/top/unit_scripts.py``) therefore take an event by its index in
+``expected.txt``, which is its place in the case, and never look a frame up
+by its number alone. A number read from the card is resolved to the event
+with that number whose capture line is nearest a line where the event is
+expected. Only events less than 2,048 events away count, so the answer is
+unique. A lane's frame of an event is the good frame with the event's number
+that ends last at or before the event's capture line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number read
+     - Resolved against
+   * - Lane 0 of a record in ``capture``, ``capture_long``,
+       ``capture_late_lane`` and the wrap runs
+     - The arm line. Records that follow one another must hold events 32
+       apart in the case.
+   * - Lane 0 of a record in ``release_busy``
+     - The capture line of the event the record must hold, and it must be
+       exactly that event
+   * - The frame that ends lane 5's frozen stream in ``spy_playback`` and
+       ``spy_wrap``
+     - The stream's last line
+   * - The frame that ends every lane's frozen stream in ``release_spy``
+     - The first event with that number captured at or after the latest
+       stream end
+
+The played slots are then counted from the event whose frame ends at the
+switch, by index, and each plays the recorded event whose index the pass
+gives. ``spy_error`` and the late lane of ``capture_late_lane`` take their
+events by index from ``case.json``. ``capture_depth`` places record 0 at the
+occurrence of its number nearest the arm and every later record 32 frames on
+in the stimulus.
+
+The wrap runs check this on the case ``wrap_run``, which has 5,000 random
+events from number 0xFC0 at the boot settings (generator seed 308). The
+numbers of events 0 to 903 occur again from event 4096 on. You start them
+with ``python3 tb/top/run_tb.py --wrap``, which writes the case first (about
+a minute) and then gives the checks doctored copies of the logs. They are
+also part of the full set, at one processing clock phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What must hold
+   * - ``capture_wrap``
+     - Arms capture at line 24,600 and reads 8 records, which hold events
+       480 to 704
+     - As ``capture``. The number of every record occurs again 4,096 events
+       later.
+   * - ``capture_wrap_late``
+     - Arms capture at the capture line of event 4100 and reads 8 records,
+       which hold events 4128 to 4352 and cross number 0 at event 4160
+     - As ``capture``
+   * - ``spy_wrap``
+     - As ``spy_playback``, with the freeze at event 700 and no cut, so all
+       5,000 events run
+     - As ``spy_playback``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Doctored copy
+     - Must fail with
+   * - ``capture_wrap_later_frames``: record 2 replaced by the 32 frames
+       sent for the event 4,096 events later, which has the same number
+     - Record 2 differs from the sent frame
+   * - ``capture_wrap_record_repeated``: record 3 read in place of record 4
+     - The records do not follow one another 32 events apart
+   * - ``spy_wrap_later_frame``: one played frame of output lane 2 replaced
+       by the model's frame of the event 4,096 events after the recorded one
+     - The slot that plays that event differs from the model
 
 
 White-box hooks
@@ -746,7 +829,7 @@ into ``build/tb_top/runs/<date>_<time>/``.
      - Every case in ``tests/cases``, the two generated cases and the directed
        runs, each once more with the processing clock 3 ns and 7 ns late, and
        twelve runs with drifting Ethernet clocks (``@drift``), among them the
-       six receive runs
+       six receive runs, and the three wrap runs once each
    * - ``python3 tb/top/run_tb.py NAME ...``
      - The named cases (names in ``tests/cases`` or case folders), with the
        same phase runs
@@ -765,6 +848,8 @@ into ``build/tb_top/runs/<date>_<time>/``.
        ``receive_stop_reply``
    * - ``python3 tb/top/run_tb.py --icarus``
      - The first 9 events of ``random_full_rate`` in Icarus, four-state
+   * - ``python3 tb/top/run_tb.py --wrap``
+     - The three wrap runs on 5,000 events, then their doctored logs
    * - ``python3 tb/top/run_tb.py --capture-depth``
      - ``capture_depth`` alone (``make tb-top-capture-depth``), in neither the
        CI set nor the full set, then its doctored host logs
@@ -1529,6 +1614,88 @@ section supersedes the one above.
      - Pass
 
 The runner ended with ``11 passed, 0 failed``.
+
+Wrap runs, commit 0f5aa4a
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture and spy checks used to look frames up in dictionaries keyed by
+the 12-bit event number, in which a later event with the same number
+replaced an earlier one. In a case of more than 4,096 events they therefore
+compared a record or a played slot with the frames of the event 4,096 events
+later, and took the frame ends of the later events for those of the stream.
+The checks now take events by their index in the case ("Event look-up in
+long cases" above), and the single-lane and release playback checks share
+one judgement. ``spy_playback`` and ``spy_error`` now also accept a lane that
+stopped up to 8 words into the freeze group, as ``release_spy`` does.
+
+Commit 0f5aa4a changes the model to eight jets with their time, while the
+RTL still sends six, so every compared event fails on it. The runs below were
+therefore made on a copy of 0f5aa4a with the changes of this section and
+with ``model/`` and ``tests/cases/`` of its parent a20f929. The old checks
+were run on the same copy with ``tb/top/unit_scripts.py`` of 0f5aa4a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Old checks
+     - New checks
+   * - ``capture_wrap``
+     - Fail, the records compared with the frames of events 4576 on
+     - Pass
+   * - ``capture_wrap_late``
+     - Pass
+     - Pass
+   * - ``spy_wrap``
+     - Fail, lane 5 stopped 6 words into freeze group 181
+     - Pass
+   * - Doctored wrap logs
+     - Not shown, the runs failed
+     - 3 of 3 caught
+
+The old checks reported::
+
+   capture_wrap  FAIL  (host: record0: record 0 (event 0x1a0) lane 0 differs from the sent frame from bit 55, 26 bits differ; ...
+   spy_wrap      FAIL  (host: lane 5: the frozen stream is not in the bits sent on the lane)
+
+Given the stream located by the new checks, the old stream and playback
+checks still failed on the passing log of ``spy_wrap``::
+
+   lane 5: the frozen stream ends at line 38155, which ends no frame
+   lane 5 sent no frame that ends at line 38155
+
+Each wrap run simulates 5,000 events (2.25 ms of lanes plus the start-up)
+in 73 s to 80 s of wall time at about 31 us/s. Every compared frame came at
+1200.0 ns with no mismatch, and ``spy_wrap`` scored 69 live slots, 85 in pass
+1, 85 in pass 2 and 10 in pass 3. ``python3 tb/top/run_tb.py --wrap --jobs
+3`` took 3 min 0 s, of which writing the case took 54 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command, on the copy described above
+     - Result
+     - Time
+   * - ``python3 tb/top/run_tb.py --ci --jobs 3``, the set of ``make
+       tb-top``
+     - 62 passed, 0 failed, with 34 of 34 broken runs and host logs caught
+     - 2 min 15 s
+   * - ``python3 tb/top/run_tb.py --directed capture_long``
+     - Pass, 1,150 events, 1,144 compared
+     - 4 min, with the build
+   * - ``python3 tb/top/run_tb.py --release --jobs 2``, the set of ``make
+       tb-top-release``
+     - 11 passed, 0 failed. ``release_busy`` and ``release_spy`` pass with
+       the figures of "Release runs, commit 957a146" (bank 1 from event
+       5144, 278 records, 16 lanes inside freeze group 271, playback 13
+       live slots and 85, 85 and 10 played), 9 of 9 doctored logs caught
+     - 12 min 49 s, of which writing the cases took 255 s
+
+On 0f5aa4a with its own model, ``make tb-top`` ended with ``0 passed, 29
+failed`` and ``make tb-top-selftest`` with ``0 passed, 1 failed``. Every
+failing run stopped at its first compared event on the time field of jet
+rank 0, so the checks of this section were not reached there. The full set
+and ``--capture-depth`` were not run.
 
 Not built or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -188,6 +188,22 @@ def gen_cases_settings(fields):
     return Settings(**{key: fields["settings"][key] for key in ("lane_enable", "edge_rows", "seed_threshold")})
 
 
+# The wrap case runs on past 4,096 events, so its event numbers repeat
+WRAP_EVENTS = 5000
+
+
+def write_wrap_case(out, seed):
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    shutil.copy(gen_cases.WEIGHTS, os.path.join(out, "weights_synthetic.djw"))
+    started = time.time()
+    scenario = random_run("wrap_run", "Random events past the wrap of the 12-bit event number, for the capture "
+                          "and spy runs that find events by their place in the case", WRAP_EVENTS, seed)
+    ok = write_case(os.path.join(out, "wrap_run"), scenario, 0)
+    print("gen_run_case: wrap_run in %.0f s" % (time.time() - started), flush=True)
+    return ok
+
+
 # Release cases
 
 RELEASE_BUSY_EVENTS = 10240
@@ -268,13 +284,18 @@ def write_release_cases(out, seed):
 
 def main():
     parser = argparse.ArgumentParser(description="write the long cases into the build folder")
-    parser.add_argument("--out", help="case folder, build/tb_top/generated or with --release build/tb_top/release")
+    parser.add_argument("--out", help="case folder, build/tb_top/generated, or build/tb_top/release or "
+                        "build/tb_top/wrap with --release or --wrap")
     parser.add_argument("--events", type=int, default=120)
     parser.add_argument("--load-events", type=int, default=1150)
     parser.add_argument("--load-long-events", type=int, default=1400)
     parser.add_argument("--seed", type=int, default=301)
     parser.add_argument("--release", action="store_true", help="write only the release cases")
+    parser.add_argument("--wrap", action="store_true", help="write only the wrap case")
     arguments = parser.parse_args()
+    if arguments.wrap:
+        return 0 if write_wrap_case(arguments.out or os.path.join(ROOT, "build", "tb_top", "wrap"),
+                                    arguments.seed + 7) else 1
     if arguments.release:
         return 0 if write_release_cases(arguments.out or os.path.join(ROOT, "build", "tb_top", "release"),
                                         arguments.seed) else 1

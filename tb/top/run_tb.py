@@ -756,30 +756,38 @@ def flash_runs(load):
     return runs
 
 
-def spy_runs(setup, load, long_capture):
-    """Freeze on command and on a CRC error, lane memory read back, playback, and a lane reset."""
-    runs, not_run = [], []
+def playback_run(name, folder, capture, freeze_event, plusargs, cut):
+    """Freeze on command, read lane 5 back, then play the frozen pass in a loop.
 
-    # Freeze on command, read lane 5 back, then play the frozen pass in a
-    # loop. The memory ends a few hundred lines after the freeze command, so
-    # the stop lands about ten events into the third pass.
+    The memory ends a few hundred lines after the freeze command, so the
+    stop lands about ten events into the third pass. With cut, the case
+    ends 20 events after the playback window.
+    """
     store = {}
-    freeze = load[120]
+    freeze = capture[freeze_event]
     play = freeze + 280 * unit_scripts.LINES_PER_US
     pass_start = freeze + unit_scripts.SPY_PASS_LINES * -(-(play - freeze) // unit_scripts.SPY_PASS_LINES)
     stop = pass_start + 2 * unit_scripts.SPY_PASS_LINES + 10 * LINES_PER_EVENT
     end = stop + 8 * LINES_PER_EVENT
     window = play - LATENCY_LINES - LINES_PER_EVENT
-    stream_check = unit_scripts.spy_stream_after(LOAD_CASE, SPY_LANE, store)
+    stream_check = unit_scripts.spy_stream_after(folder, SPY_LANE, store)
 
     def playback_check(text, outcome):
         return stream_check(text, outcome) or unit_scripts.playback_after(
-            LOAD_CASE, outcome.output_log, store, window, end)(text, outcome)
-    max_events = next(index for index, line in enumerate(load) if line > end) + 20
-    runs.append(Run("spy_playback", LOAD_CASE, ["+max_events=%d" % max_events, HOST_WAIT % 300, "+tb_probe_playback"],
-                    control=["relax %d %d playback" % (window, end)],
-                    host=unit_scripts.spy_freeze_script(load[6], freeze, SPY_LANE, store, play, stop),
-                    after=playback_check, output_log=True))
+            folder, outcome.output_log, store, window, end)(text, outcome)
+    if cut:
+        plusargs = ["+max_events=%d" % (next(index for index, line in enumerate(capture) if line > end) + 20)] + \
+            plusargs
+    return Run(name, folder, plusargs + ["+tb_probe_playback"], control=["relax %d %d playback" % (window, end)],
+               host=unit_scripts.spy_freeze_script(capture[6], freeze, SPY_LANE, store, play, stop),
+               after=playback_check, output_log=True)
+
+
+def spy_runs(setup, load, long_capture):
+    """Freeze on command and on a CRC error, lane memory read back, playback, and a lane reset."""
+    runs, not_run = [], []
+
+    runs.append(playback_run("spy_playback", LOAD_CASE, load, 120, [HOST_WAIT % 300], cut=True))
 
     # freeze one event after the first CRC error of the case
     try:
@@ -789,13 +797,13 @@ def spy_runs(setup, load, long_capture):
             case = json.load(handle)
         first_error = min((item for item in case["disturbances"] if item["type"] == "crc_error"),
                           key=lambda item: item["event"])
-        number = (case["first_event_number"] + first_error["event"]) % 4096
         error_store = {}
         settings = unit_scripts.SPY_FREEZE_ON_ERROR | 1 << 8
         runs.append(Run("spy_error", ERROR_CASE, plusargs + [HOST_WAIT % 400],
                         control=["register %d write 8402 %x 0" % (errors[first_error["event"] - 1] - 20, settings)],
                         host=unit_scripts.spy_error_script(errors[-1], first_error["lane"], error_store),
-                        after=unit_scripts.spy_error_after(ERROR_CASE, first_error["lane"], number, 1, error_store)))
+                        after=unit_scripts.spy_error_after(ERROR_CASE, first_error["lane"], first_error["event"], 1,
+                                                           error_store)))
     except (NotRun, OSError, ValueError, KeyError) as reason:
         not_run.append(("spy_error", str(reason)))
 
@@ -1285,8 +1293,7 @@ def unit_check_self_test(simulator, setup, log_folder, timeout, jobs):
             store = {}
             script = unit_scripts.spy_error_script(0, first_error["lane"], store)
             host_script.check_log(script, os.path.join(log_folder, run.name + ".host.log"))
-            wrong = unit_scripts.spy_error_after(ERROR_CASE, first_error["lane"],
-                                                 (case["first_event_number"] + first_error["event"]) % 4096, 3, store)
+            wrong = unit_scripts.spy_error_after(ERROR_CASE, first_error["lane"], first_error["event"], 3, store)
             problems = wrong(text, None)
             found = problems and "not 4 or 5 frames later" in problems[0]
             progress("%-36s check     %s" % ("spy_error_delay_three", ("caught: " + problems[0][:90]) if found
@@ -1316,7 +1323,7 @@ def unit_check_self_test(simulator, setup, log_folder, timeout, jobs):
                 progress("self-test: no played frame in the output log of %s" % run.name)
                 results.append(False)
                 continue
-            middle = played[len(played) // 2]
+            middle = played[len(played) // 2][0]
             fields = rows[middle].split()
             fields[4] = "%054x" % (int(fields[4], 16) ^ 1 << 100)
             rows[middle] = " ".join(fields)
@@ -1324,7 +1331,7 @@ def unit_check_self_test(simulator, setup, log_folder, timeout, jobs):
                 handle.write("\n".join(rows) + "\n")
             # bits are counted from the first in time, so integer bit 100 is bit 115
             results.append(doctored(run, "played_bit", lines,
-                                    r"plays event 0x[0-9a-f]+: output lane 2 differs from the model from bit %d"
+                                    r"plays event \d+ \(0x[0-9a-f]+\): output lane 2 differs from the model from bit %d"
                                     % (unit_scripts.FRAME_BITS - 101), text))
             os.replace(frames + ".good", frames)
     caught = sum(results)
@@ -1766,6 +1773,133 @@ def capture_depth_self_test(log_folder, run):
     return caught, len(results) - caught
 
 
+# Runs past the event-number wrap, in the full set and with --wrap. The case
+# starts at number 0xFC0, so the numbers of events 0 to 903 come again from
+# event 4096 on. capture_wrap and spy_wrap look up events whose numbers come
+# again later, and the records of capture_wrap_late cross number 0 at event
+# 4160.
+WRAP_FOLDER = os.path.join(BUILD, "wrap")
+WRAP_CASE = os.path.join(WRAP_FOLDER, "wrap_run")
+WRAP_RUNS = ("capture_wrap", "capture_wrap_late", "spy_wrap")
+WRAP_LATE_ARM_EVENT = 4100
+WRAP_FREEZE_EVENT = 700
+WRAP_RECORDS = 8
+
+
+def wrap_runs(setup):
+    started = time.time()
+    status = subprocess.run([sys.executable, os.path.join(TB, "gen_run_case.py"), "--wrap", "--out", WRAP_FOLDER],
+                            cwd=ROOT).returncode
+    progress("wrap: case written in %.0f s" % (time.time() - started))
+    if status != 0:
+        return [], [(name, "gen_run_case.py --wrap failed") for name in WRAP_RUNS]
+    if not setup.image_folder:
+        return [], [(name, "bank 0 has no image: %s" % setup.image_problem) for name in WRAP_RUNS]
+    if not setup.has_spy():
+        return [], [(name, "the spy unit is not in trigger_top") for name in WRAP_RUNS]
+    try:
+        plusargs = case_plusargs(WRAP_CASE, setup)
+    except NotRun as reason:
+        return [], [(name, str(reason)) for name in WRAP_RUNS]
+    lines = capture_lines(WRAP_CASE)
+    ready = unit_scripts.CAPTURE_READY_LINE
+    return [Run("capture_wrap", WRAP_CASE, plusargs,
+                host=unit_scripts.capture_script(lines[6], ready, WRAP_RECORDS, WRAP_CASE)),
+            Run("capture_wrap_late", WRAP_CASE, plusargs + [HOST_WAIT % 400],
+                host=unit_scripts.capture_script(lines[6], lines[WRAP_LATE_ARM_EVENT], WRAP_RECORDS, WRAP_CASE)),
+            playback_run("spy_wrap", WRAP_CASE, lines, WRAP_FREEZE_EVENT, plusargs, cut=False)], []
+
+
+def wrap_self_test(log_folder, runs):
+    """Doctored logs of the passing wrap runs, which the checks must reject.
+
+    Two of them carry the frames of the event 4096 events later, whose
+    number is the same, so only a look-up by place in the case catches them.
+    """
+    if not runs:
+        return 0, 0
+    named = {run.name: run for run in runs}
+    events = unit_scripts.indexed_events(WRAP_CASE)
+    bits = unit_scripts.lane_bits(WRAP_CASE)
+    results = []
+
+    def report(name, problems, catch):
+        found = [problem for problem in problems if re.search(catch, problem)]
+        progress("%-36s %s" % (name, ("caught: " + found[0][:90]) if found else
+                                "NOT CAUGHT (%s)" % "; ".join(problems)[:90]))
+        results.append(bool(found))
+
+    def passed(name):
+        if FINISHED.get(os.path.join(log_folder, name)) != "PASS":
+            progress("self-test: %s did not pass, so its checks are not shown to fail" % name)
+            results.append(False)
+            return False
+        return True
+
+    if passed("capture_wrap"):
+        run = named["capture_wrap"]
+        with open(os.path.join(log_folder, run.name + ".host.log")) as handle:
+            lines = handle.read().splitlines()
+        replies = unit_scripts.reply_lines(lines, run.host)
+
+        def check(name, changed, catch):
+            path = os.path.join(log_folder, "%s_%s.host.log" % (run.name, name))
+            with open(path, "w") as handle:
+                handle.write("\n".join(changed) + "\n")
+            report(run.name + "_" + name, host_script.check_log(run.host, path).problems, catch)
+
+        # record 2 as the frames sent 4096 events after its own
+        record = reply_words(lines[replies["record2"]])
+        number = unit_scripts.capture.decode_frame(unit_scripts.capture.split_record(record)[0])["event_number"]
+        event = unit_scripts.event_near(events, number, unit_scripts.CAPTURE_READY_LINE)
+        later = unit_scripts.event_frames(bits, events, event + unit_scripts.EVENT_NUMBERS)
+        stream = 0
+        for _, frame in later:
+            stream = stream << unit_scripts.FRAME_BITS | frame
+        words = [stream >> 32 * (unit_scripts.capture.RECORD_WORDS - 1 - index) & 0xFFFFFFFF
+                 for index in range(unit_scripts.capture.RECORD_WORDS)]
+        check("later_frames", unit_scripts.doctor_reply(lines, replies["record2"], lambda _: words),
+              r"record 2 \(event 0x%03x\) lane \d+ differs from the sent frame" % number)
+
+        # record 3 read again in place of record 4
+        third = reply_words(lines[replies["record3"]])
+        check("record_repeated", unit_scripts.doctor_reply(lines, replies["record4"], lambda _: third),
+              r"records hold events [\d ]+, not one in 32 in a row")
+
+    # one played frame of output lane 2 replaced by the model's frame of the event 4096 later
+    if passed("spy_wrap"):
+        run = named["spy_wrap"]
+        with open(os.path.join(log_folder, run.name + ".log")) as handle:
+            text = handle.read()
+        frames = os.path.join(log_folder, run.name + ".frames")
+        with open(frames) as handle:
+            rows = handle.read().splitlines()
+        chosen = None
+        for row, source in unit_scripts.played_rows(WRAP_CASE, rows, 2):
+            fields = rows[row].split()
+            twin = events[source + unit_scripts.EVENT_NUMBERS][2] \
+                if source + unit_scripts.EVENT_NUMBERS < len(events) else None
+            if twin and twin[2] != int(fields[4], 16):
+                fields[4] = "%054x" % twin[2]
+                rows[row] = " ".join(fields)
+                chosen = source
+                break
+        if chosen is None:
+            progress("self-test: no played frame of spy_wrap has a differing twin 4096 events later")
+            results.append(False)
+        else:
+            broken = frames + ".doctored"
+            with open(broken, "w") as handle:
+                handle.write("\n".join(rows) + "\n")
+            outcome = host_script.check_log(run.host, os.path.join(log_folder, run.name + ".host.log"))
+            outcome.output_log = broken
+            report(run.name + "_later_frame", list(outcome.problems) or run.after(text, outcome),
+                   r"plays event %d \(0x[0-9a-f]+\): output lane 2 differs from the model" % chosen)
+    caught = sum(results)
+    progress("self-test: %d of %d doctored wrap logs caught" % (caught, len(results)))
+    return caught, len(results) - caught
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run the cases.")
     parser.add_argument("cases", nargs="*", help="case names under tests/cases or case folders (default: all)")
@@ -1782,6 +1916,8 @@ def main():
     parser.add_argument("--capture-depth", action="store_true",
                         help="capture about 1,000 records and read them back, outside CI and the full set")
     parser.add_argument("--release", action="store_true", help="full-length busy and spy runs")
+    parser.add_argument("--wrap", action="store_true",
+                        help="capture and spy runs on 5,000 events, past the event-number wrap")
     arguments = parser.parse_args()
 
     dut_files = [os.path.abspath(name) for name in arguments.dut] if arguments.dut else rtl_files()
@@ -1839,6 +1975,12 @@ def main():
         caught, missed = release_self_test(log_folder, runs)
         passed += caught
         failed += missed
+    elif arguments.wrap:
+        runs, not_run = wrap_runs(setup)
+        passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
+        caught, missed = wrap_self_test(log_folder, runs)
+        passed += caught
+        failed += missed
     elif arguments.directed:
         directed, not_run = directed_runs(setup)
         known = {run.name for run in directed} | {name for name, _ in not_run}
@@ -1863,6 +2005,9 @@ def main():
                 if run.name in DRIFT_RUNS:
                     runs.append(run.variant(run.name + "@drift", DRIFT_PLUSARGS))
             not_run += directed_not_run
+            more, wrap_not_run = wrap_runs(setup)
+            runs += more
+            not_run += wrap_not_run
         passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
     progress("logs in %s" % os.path.relpath(log_folder, ROOT))
     progress("%d passed, %d failed" % (passed, failed))

@@ -72,36 +72,86 @@ def line_at(text, time_ps):
     return (time_ps - origin_ps(text)) / LINE_PS
 
 
-# Frames that the testbench sent
+# Frames that the testbench sent. Event numbers repeat every 4096 events, so
+# an event is taken by its place in the case, and a 12-bit number is resolved
+# only against the lines where its event is expected.
+
+EVENT_NUMBERS = 4096
+
 
 def lane_bits(folder):
     return read_lanes_hex(os.path.join(folder, "lanes.hex"))
 
 
-def sent_frames(bits):
-    """Every good frame of one lane's bits, by event number, with its first bit."""
-    frames = {}
-    position = bits.find(MARKER)
-    while 0 <= position <= len(bits) - FRAME_BITS:
-        frame = spy.decode_frame(int(bits[position:position + FRAME_BITS], 2))
-        if frame.crc_ok:
-            frames[frame.event_number] = (position, frame.bits)
-            position = bits.find(MARKER, position + FRAME_BITS)
-        else:
-            position = bits.find(MARKER, position + 1)
-    return frames
+def frame_end(position):
+    return (position + FRAME_BITS - 1) // 4
 
 
-def expected_events(folder):
-    """Event number, capture line and the four output frames of every compared event of expected.txt."""
+def indexed_events(folder):
+    """Event number, capture line and output frames (None when not compared) of every event, by its index."""
     events = []
     with open(os.path.join(folder, "expected.txt")) as handle:
         for line in handle:
             fields = line.split()
-            if not fields or line.startswith("#") or fields[3] == "x":
+            if not fields or line.startswith("#"):
                 continue
-            events.append((int(fields[1], 16), int(fields[2]), [int(value, 16) for value in fields[3:7]]))
+            frames = None if fields[3] == "x" else [int(value, 16) for value in fields[3:7]]
+            events.append((int(fields[1], 16), int(fields[2]), frames))
     return events
+
+
+def event_near(events, number, line):
+    """Index of the event with the number whose capture line is nearest the line, or None.
+
+    Only events less than half the number period away count, so the answer
+    is unique.
+    """
+    reach = EVENT_NUMBERS // 2 * LINES_PER_EVENT
+    found = [index for index, (other, capture_line, _) in enumerate(events)
+             if other == number and abs(capture_line - line) < reach]
+    return min(found, key=lambda index: abs(events[index][1] - line)) if found else None
+
+
+def frame_before(bits, number, line):
+    """The good frame with the event number that ends last at or before the line, as (first bit, frame bits)."""
+    start = max(0, 4 * (line - 3 * LINES_PER_EVENT))
+    position = bits.find(MARKER, start)
+    found = None
+    while 0 <= position and position + FRAME_BITS <= 4 * (line + 1):
+        frame = spy.decode_frame(int(bits[position:position + FRAME_BITS], 2))
+        if frame.crc_ok and frame.event_number == number:
+            found = (position, frame.bits)
+        position = bits.find(MARKER, position + 1)
+    return found
+
+
+def event_frames(bits, events, index):
+    """Every lane's sent frame of the event at index, each as (first bit, frame bits) or None."""
+    number, line, _ = events[index]
+    return [frame_before(lane, number, line) for lane in bits]
+
+
+def frame_ending_at(bits, line):
+    """The good frame whose last bit is in the line, or None."""
+    for shift in range(4):
+        start = 4 * line + shift - (FRAME_BITS - 1)
+        if start >= 0 and bits[start:start + 8] == MARKER:
+            frame = spy.decode_frame(int(bits[start:start + FRAME_BITS], 2))
+            if frame.crc_ok:
+                return start, frame
+    return None
+
+
+def stimulus_of(folder):
+    """Event table and lane bits of a case, read on first use."""
+    loaded = {}
+
+    def load():
+        if not loaded:
+            loaded["events"] = indexed_events(folder)
+            loaded["bits"] = lane_bits(folder)
+        return loaded["events"], loaded["bits"]
+    return load
 
 
 # Capture
@@ -123,32 +173,41 @@ def capture_status_is(**wanted):
     return check
 
 
-def record_check(index, lanes, found, zeros=None):
+def record_check(index, stimulus, found, near_line, wanted=None, zeros=None):
     """A record must hold the frames of one selected event exactly as every lane sent them.
 
-    Lanes in zeros[number] had no frame of that event yet and must read as
-    27 zero bytes.
+    The record's event is the one with its number nearest near_line, and it
+    must be the event wanted where that is given. Lanes in zeros[event] had
+    no frame of that event yet and must read as 27 zero bytes.
     """
     def check(words):
         if len(words) != capture.RECORD_WORDS:
             return "record %d has %d words" % (index, len(words))
         frames = capture.split_record(words)
         number = capture.decode_frame(frames[0])["event_number"]
-        found[index] = number
         if number % SELECTED_EVERY:
             return "record %d holds event number 0x%03x, which is not selected" % (index, number)
+        events, bits = stimulus()
+        event = event_near(events, number, near_line)
+        if event is None:
+            return "record %d holds event number 0x%03x, which was not sent near line %d" % (index, number, near_line)
+        found[index] = event
+        if wanted is not None and event != wanted:
+            return "record %d holds event %d (0x%03x), not event %d (0x%03x)" % (
+                index, event, number, wanted, events[wanted][0])
         problems = []
+        sent = event_frames(bits, events, event)
         for lane, frame in enumerate(frames):
-            if zeros and lane in zeros.get(number, ()):
+            if zeros and lane in zeros.get(event, ()):
                 if frame:
                     problems.append("record %d (event 0x%03x) lane %d is not zero before the lane locks, from bit %d"
                                     % (index, number, lane, FRAME_BITS - frame.bit_length()))
                 continue
-            sent = lanes[lane].get(number)
-            if sent is None:
-                problems.append("record %d lane %d: no frame 0x%03x was sent" % (index, lane, number))
-            elif frame != sent[1]:
-                differ = frame ^ sent[1]
+            if sent[lane] is None:
+                problems.append("record %d lane %d: no frame of event %d (0x%03x) was sent" % (
+                    index, lane, event, number))
+            elif frame != sent[lane][1]:
+                differ = frame ^ sent[lane][1]
                 first = FRAME_BITS - differ.bit_length()
                 problems.append("record %d (event 0x%03x) lane %d differs from the sent frame from bit %d, %d bits "
                                 "differ%s" % (index, number, lane, first, bin(differ).count("1"),
@@ -158,7 +217,7 @@ def record_check(index, lanes, found, zeros=None):
 
 
 def late_lane_zeros(folder, lane):
-    """Selected events in which the late lane has not yet locked, by event number."""
+    """Selected events in which the late lane has not yet locked, by event index."""
     with open(os.path.join(folder, "case.json")) as handle:
         case = json.load(handle)
     zeros = {}
@@ -166,7 +225,7 @@ def late_lane_zeros(folder, lane):
         if not item["bad_lanes"] >> lane & 1:
             break
         if item["event_number"] % SELECTED_EVERY == 0:
-            zeros[item["event_number"]] = {lane}
+            zeros[item["event"]] = {lane}
     return zeros
 
 
@@ -201,22 +260,22 @@ def capture_script(first_line, arm_line, records, folder, with_records=True, zer
     script.write("fetch_too_far", capture.READOUT_RECORD, [CAPTURE_DEPTH], status=cardctl.REFUSED)
     script.read("too_far_reason", capture.CAPTURE_REFUSAL, words=[2])
 
-    lanes = [sent_frames(bits) for bits in lane_bits(folder)] if with_records else None
+    stimulus = stimulus_of(folder)
     found = {}
     for index in range(records if with_records else 1):
         script.write("fetch%d" % index, capture.READOUT_RECORD, [index])
         script.command("wait_ns 6000")
         script.read("fetched%d" % index, capture.CAPTURE_STATUS, words=capture_status_is(fetched=1, short=0, busy=0))
         script.read("record%d" % index, capture.READOUT_DATA, capture.RECORD_WORDS,
-                    words=record_check(index, lanes, found, zeros) if with_records else any_words)
+                    words=record_check(index, stimulus, found, arm_line, zeros=zeros) if with_records else any_words)
 
     # the records are consecutive selected events
     def consecutive(outcome):
         if not with_records or len(found) != records:
             return ""
-        numbers = [found[index] for index in range(records)]
-        if any((later - earlier) % 4096 != SELECTED_EVERY for earlier, later in zip(numbers, numbers[1:])):
-            return "records hold events %s, not one in 32 in a row" % " ".join("0x%03x" % n for n in numbers)
+        events = [found[index] for index in range(records)]
+        if any(later - earlier != SELECTED_EVERY for earlier, later in zip(events, events[1:])):
+            return "records hold events %s, not one in 32 in a row" % " ".join("%d" % event for event in events)
         return ""
     script.check(consecutive)
 
@@ -224,10 +283,10 @@ def capture_script(first_line, arm_line, records, folder, with_records=True, zer
     def late_lane(outcome):
         if not zeros or len(found) != records:
             return ""
-        before = [number for number in found.values() if number in zeros]
+        before = [event for event in found.values() if event in zeros]
         if not before or len(before) == records:
             return "records hold events %s, so none falls %s the late lane locks" % (
-                " ".join("0x%03x" % number for number in found.values()), "before" if not before else "after")
+                " ".join("%d" % event for event in found.values()), "before" if not before else "after")
         return ""
     script.check(late_lane)
     script.found = found
@@ -450,37 +509,32 @@ def recorded_stream(store):
 
 
 def locate_stream(stream, bits):
-    """First and last line of a lane's bits that the frozen stream holds, or a problem.
+    """Span of the lane's bits that the frozen stream holds, the words it wrote into the freeze group, or a problem.
 
-    The lanes are held at zero before line 0 and after the last line, and
-    the memory may hold some of that time. Each lane stops at the end of its
-    own frame, up to SPY_ROTATION_WORDS - 1 words before the freeze group, so
-    the stream read from that group starts with the lane's newest words.
+    A lane may stop before the freeze group, so that the stream ends with the
+    head of the oldest frame, or a few words into it, so that the stream
+    starts with the tail of the newest frame. Only a span that ends at a
+    frame end counts, because the marker bits of the next frame can match
+    the head of the oldest one. The lanes are held at zero before line 0 and
+    after the last line, and the memory may hold some of that time.
     """
     padded = "0" * len(stream) + bits + "0" * len(stream)
     found = []
-    for rotation in range(SPY_ROTATION_WORDS):
-        cut = len(stream) - 4 * rotation
+    for words in range(-(spy.GROUP_BITS // 4) + 1, SPY_ROTATION_WORDS):
+        cut = (len(stream) - 4 * words) % len(stream)
         ordered = stream[cut:] + stream[:cut]
         position = padded.find(ordered)
         while position >= 0:
-            found.append(position)
+            first = (position - len(stream)) // 4
+            last = first + len(stream) // 4 - 1
+            if position % 4 == 0 and frame_ending_at(bits, last):
+                found.append(((first, last), max(0, -words)))
             position = padded.find(ordered, position + 1)
     if not found:
-        return None, "the frozen stream is not in the bits sent on the lane"
-
-    # Words that repeat 85 events later match more than one rotation, and
-    # only the one that ends at a frame end is taken then
+        return None, 0, "the frozen stream is not in the bits sent on the lane"
     if len(found) > 1:
-        ends = {(position + FRAME_BITS - 1) // 4 for position, _ in sent_frames(bits).values()}
-        found = [position for position in found if (position - len(stream)) // 4 + len(stream) // 4 - 1 in ends]
-        if len(found) != 1:
-            return None, "the frozen stream matches the bits sent on the lane at more than one place, %d of " \
-                "them at a frame end" % len(found)
-    if found[0] % 4:
-        return None, "the frozen stream starts at bit %d of a lane word" % (found[0] % 4)
-    first = (found[0] - len(stream)) // 4
-    return (first, first + len(stream) // 4 - 1), ""
+        return None, 0, "the frozen stream matches the bits sent on the lane at %d places that end a frame" % len(found)
+    return found[0][0], found[0][1], ""
 
 
 def spy_freeze_script(first_line, freeze_line, lane, store, play_line=None, stop_line=None):
@@ -528,18 +582,15 @@ def spy_stream_after(folder, lane, store, freeze_label="freeze"):
         if stream is None:
             return ["the frozen memory of lane %d was not read" % lane]
         bits = lane_bits(folder)[lane]
-        span, problem = locate_stream(stream, bits)
+        span, words, problem = locate_stream(stream, bits)
         if problem:
             return ["lane %d: %s" % (lane, problem)]
         sent = line_at(text, outcome.sent_ps[freeze_label])
         answered = line_at(text, outcome.reply_ps[freeze_label])
         store["span"] = span
         store["lane"] = lane
-        print("spy: lane %d holds lines %d to %d, freeze sent at line %.0f and answered at line %.0f"
-              % (lane, span[0], span[1], sent, answered), flush=True)
-        ends = {(position + FRAME_BITS - 1) // 4 for position, _ in sent_frames(bits).values()}
-        if span[1] not in ends:
-            return ["lane %d: the frozen stream ends at line %d, which ends no frame" % (lane, span[1])]
+        print("spy: lane %d holds lines %d to %d, %d words of them in freeze group %d, freeze sent at line %.0f and "
+              "answered at line %.0f" % (lane, span[0], span[1], words, store["group"], sent, answered), flush=True)
         if not sent + 24 <= span[1] <= answered + 9 + 77 + 53:
             return ["lane %d: the frozen stream ends at line %d, not in the first whole slot after the freeze "
                     "command (line %.0f) and its reply (line %.0f)" % (lane, span[1], sent, answered)]
@@ -556,45 +607,28 @@ def lane_switches(text):
     return switches
 
 
-def frame_lines(folder):
-    """The first bit of every sent frame on every lane, by event number, and the event at every first bit."""
-    by_number, by_start = {}, []
-    for lane, bits in enumerate(lane_bits(folder)):
-        frames = sent_frames(bits)
-        by_start.append({position: number for number, (position, _) in frames.items()})
-        for number, (position, _) in frames.items():
-            by_number.setdefault(number, {})[lane] = position
-    return by_number, by_start
+def recorded_newest(events, bits, lane, span):
+    """Index of the newest recorded event and the line of its frame end on every lane, or a problem.
 
-
-def newest_ends(folder, lane, span):
-    """The newest recorded event and the line of its frame end on every lane, or a problem."""
-    frames = [sent_frames(bits) for bits in lane_bits(folder)]
-    newest = [number for number, (position, _) in frames[lane].items()
-              if (position + FRAME_BITS - 1) // 4 == span[1]]
-    if not newest:
-        return None, None, "lane %d sent no frame that ends at line %d" % (lane, span[1])
-    missing = [index for index, lane_frames in enumerate(frames) if newest[0] not in lane_frames]
-    if missing:
-        return None, None, "lanes %s sent no frame of event 0x%03x" % (" ".join(map(str, missing)), newest[0])
-    return newest[0], [(lane_frames[newest[0]][0] + FRAME_BITS - 1) // 4 for lane_frames in frames], ""
-
-
-def slot_plan(folder, newest, switch_slot, played_slots):
-    """What each output slot must carry: its own live event or a recorded one, and in which pass.
-
-    The slots after switch_slot play the 85 recorded events, oldest first,
-    until played_slots have gone by. Every other slot is live.
+    The frame that ends the lane's stream gives the event number, which is
+    taken at the event whose capture line is nearest the stream's end.
     """
-    plan = []
-    for number, line, _ in expected_events(folder):
-        step = (number - switch_slot) % 4096
-        if 1 <= step <= played_slots:
-            index = (step - 1) // 85
-            plan.append((number, line, "played", (newest - 84 + (step - 1) % 85) % 4096, index + 1))
-        else:
-            plan.append((number, line, "live", number, 0))
-    return plan
+    last = frame_ending_at(bits[lane], span[1])
+    if last is None:
+        return None, None, "lane %d sent no frame that ends at line %d" % (lane, span[1])
+    number = last[1].event_number
+    newest = event_near(events, number, span[1])
+    if newest is None:
+        return None, None, "no event 0x%03x near line %d in expected.txt" % (number, span[1])
+    sent = event_frames(bits, events, newest)
+    missing = [index for index, frame in enumerate(sent) if frame is None]
+    if missing:
+        return None, None, "lanes %s sent no frame of event %d (0x%03x)" % (" ".join(map(str, missing)), newest, number)
+    ends = [frame_end(position) for position, _ in sent]
+    if ends[lane] != span[1]:
+        return None, None, "lane %d: the frame of event %d (0x%03x) ends at line %d, not where the stream ends (line " \
+            "%d)" % (lane, newest, number, ends[lane], span[1])
+    return newest, ends, ""
 
 
 def frame_difference(frame, expected):
@@ -620,105 +654,18 @@ def playback_after(folder, frames_path, store, first_line, end_line):
     around them, live or played, must equal the model.
     """
     def check(text, outcome):
-        problems = []
         span = store.get("span")
         if span is None:
             return ["the frozen span of the memory is not known"]
         if not os.path.isfile(frames_path):
             return ["no output log %s" % frames_path]
-        newest, ends, problem = newest_ends(folder, store["lane"], span)
+        events = indexed_events(folder)
+        bits = lane_bits(folder)
+        newest, ends, problem = recorded_newest(events, bits, store["lane"], span)
         if problem:
             return [problem]
-
-        # every lane switches after its own frame end, in the same slots
-        play_sent = line_at(text, outcome.sent_ps["play"])
-        stop_sent = line_at(text, outcome.sent_ps["stop"])
-        stop_answered = line_at(text, outcome.reply_ps["stop"])
-        switches = lane_switches(text)
-        first = switches.get(store["lane"], [("none", 0)])[0][1]
-        passes_before, rest = divmod(first - ends[store["lane"]], SPY_PASS_LINES)
-        last = switches.get(store["lane"], [("none", 0)])[-1][1]
-        played_slots, rest_end = divmod(last - first, LINES_PER_EVENT)
-        print("playback: lane %d switches after lines %s, play sent at line %.0f, stop sent at line %.0f and "
-              "answered at line %.0f, the newest recorded event 0x%03x ends on the lanes from line %d to %d"
-              % (store["lane"], " ".join("%d" % line for _, line in switches.get(store["lane"], [])), play_sent,
-                 stop_sent, stop_answered, newest, min(ends), max(ends)), flush=True)
-        if rest or rest_end or passes_before < 1 or not 0 < first - play_sent <= SPY_PASS_LINES + 131:
-            return ["lane %d does not switch to played words after its last recorded frame end (line %d) in the "
-                    "first pass after the play command" % (store["lane"], ends[store["lane"]])]
-        if not stop_sent < last <= stop_answered + 131:
-            return ["lane %d returns to the pins after line %d, not in the first slot after the stop command"
-                    % (store["lane"], last)]
-        if played_slots < 2 * 85:
-            return ["playback lasts %d slots, less than two passes" % played_slots]
-        for lane, end in enumerate(ends):
-            start = end + passes_before * SPY_PASS_LINES
-            wanted = [("played", start + SPY_PASS_LINES * index) for index in range(-(-played_slots // 85))]
-            wanted.append(("live", start + LINES_PER_EVENT * played_slots))
-            if switches.get(lane, []) != wanted:
-                problems.append("lane %d switches after %s, not after %s" % (
-                    lane, " ".join("%s %d" % item for item in switches.get(lane, [])) or "no line",
-                    " ".join("%s %d" % item for item in wanted)))
-        if problems:
-            return problems[:8]
-
-        # the live frames that end at the lanes' switches are of one event
-        frames = [sent_frames(bits) for bits in lane_bits(folder)]
-        switch = set()
-        for lane, lane_frames in enumerate(frames):
-            end = ends[lane] + passes_before * SPY_PASS_LINES
-            switch |= {number for number, (position, _) in lane_frames.items()
-                       if (position + FRAME_BITS - 1) // 4 == end}
-        if len(switch) != 1:
-            return ["the lanes' last live frames before the switch belong to events %s, not to one" % (
-                " ".join("0x%03x" % number for number in sorted(switch)) or "none")]
-        switch_slot = switch.pop()
-
-        # each slot in the window against its own or its recorded event
-        output = {}
-        with open(frames_path) as handle:
-            for row in handle:
-                fields = row.split()
-                if fields[0] == "frame":
-                    output[(int(fields[1]), int(fields[2]))] = int(fields[4], 16)
-        events = {number: frames for number, _, frames in expected_events(folder)}
-        counts, sources = {}, {}
-        for number, line, kind, source, where in slot_plan(folder, newest, switch_slot, played_slots):
-            if not first_line <= line < end_line:
-                continue
-            slot = "event slot 0x%03x (capture line %d)" % (number, line)
-            label = "%s, pass %d, plays event 0x%03x" % (slot, where, source) if kind == "played" else \
-                slot + ", live"
-            key = kind if kind == "live" else "pass %d" % where
-            if source not in events:
-                problems.append("%s: the model has no frames of that event" % label)
-                continue
-            counts[key] = counts.get(key, 0) + 1
-            sources.setdefault(key, set()).add(source)
-            for lane in range(len(events[source])):
-                start = 4 * (line + LATENCY_LINES)
-                frame = output.get((lane, start))
-                if frame is None:
-                    problems.append("%s: output lane %d has no good frame at bit %d (1200 ns)" % (label, lane, start))
-                elif frame != events[source][lane]:
-                    problems.append("%s: output lane %d differs from the model %s" % (
-                        label, lane, frame_difference(frame, events[source][lane])))
-        print("playback: slots scored %s" % ", ".join("%s %d" % item for item in sorted(counts.items())), flush=True)
-        recorded = {(newest - 84 + index) % 4096 for index in range(85)}
-        for key in ("pass 1", "pass 2"):
-            missing = sorted(recorded - sources.get(key, set()))
-            if missing:
-                problems.append("%s does not play events %s of the 85 recorded" % (
-                    key, " ".join("0x%03x" % number for number in missing)))
-        if problems:
-            wrong = []
-            for problem in problems:
-                slot = problem.split(":")[0]
-                if slot not in wrong:
-                    wrong.append(slot)
-            print("playback: %d slot lanes wrong in %d slots:\n  %s" % (len(problems), len(wrong), "\n  ".join(wrong)),
-                  flush=True)
-        return problems[:8]
+        return judge_playback(text, outcome, events, bits, frames_path, store["lane"], ends, newest, first_line,
+                              end_line)
     return check
 
 
@@ -733,22 +680,26 @@ def spy_error_script(first_line, lane, store):
     return script
 
 
-def spy_error_after(folder, lane, event_number, delay_events, store):
-    """The memory stops at a frame end of the erroring lane in the first whole slot after the freeze delay."""
+def spy_error_after(folder, lane, event, delay_events, store):
+    """The memory stops at a frame end of the erroring lane in the first whole slot after the freeze delay.
+
+    event is the index in the case of the event whose frame has the error.
+    """
     def check(text, outcome):
         stream = recorded_stream(store)
         if stream is None:
             return ["the frozen memory of lane %d was not read" % lane]
         bits = lane_bits(folder)[lane]
-        span, problem = locate_stream(stream, bits)
+        span, _, problem = locate_stream(stream, bits)
         if problem:
             return ["lane %d: %s" % (lane, problem)]
 
         # the erroring frame lies on the grid of the good ones
-        frames = sent_frames(bits)
-        before = frames.get((event_number - 1) % 4096)
+        number, line, _ = indexed_events(folder)[event - 1]
+        before = frame_before(bits, number, line)
         if before is None:
-            return ["lane %d sent no good frame before event 0x%03x" % (lane, event_number)]
+            return ["lane %d sent no good frame of event %d (0x%03x), the one before the erroring frame" % (
+                lane, event - 1, number)]
         error_end = (before[0] + 2 * FRAME_BITS) // 4 - 1
         distance = span[1] - error_end
         print("spy: lane %d holds lines %d to %d, the erroring frame ends at line %d, %d words before the last"
@@ -787,19 +738,23 @@ def doctor_reply(lines, number, change):
 
 
 def played_rows(folder, rows, lane):
-    """Rows of an output log that hold a played frame of the lane."""
-    starts = {number: line for number, line, _ in expected_events(folder)}
+    """Rows of an output log that hold a played frame of the lane, each with the index of the event it plays.
+
+    A played frame comes out a whole number of passes after the output slot
+    of the event it carries.
+    """
+    events = {line: (index, number) for index, (number, line, _) in enumerate(indexed_events(folder))}
     found = []
-    for index, row in enumerate(rows):
-        fields = row.split()
-        if fields[0] != "frame" or int(fields[1]) != lane:
+    for row, text in enumerate(rows):
+        fields = text.split()
+        if fields[0] != "frame" or int(fields[1]) != lane or int(fields[2]) % 4:
             continue
         number = int(fields[4], 16) >> 196 & 0xFFF
-        if number not in starts:
-            continue
-        passes, rest = divmod(int(fields[2]) - 4 * (starts[number] + LATENCY_LINES), 4 * SPY_PASS_LINES)
-        if passes > 0 and not rest:
-            found.append(index)
+        slot = int(fields[2]) // 4 - LATENCY_LINES
+        for line in range(slot - SPY_PASS_LINES, -1, -SPY_PASS_LINES):
+            if line in events and events[line][1] == number:
+                found.append((row, events[line][0]))
+                break
     return found
 
 
@@ -807,7 +762,6 @@ def played_rows(folder, rows, lane):
 # matched to its event by its place in the stimulus and not by number alone.
 
 DEPTH_RECORDS = 1000
-EVENT_NUMBERS = 4096
 
 
 def ordered_frames(bits):
@@ -919,30 +873,6 @@ CARD_RUNNING = 0x304F
 CARD_ATTEMPTS = 0xF00
 LANE_STATUS_SYNC = 0x1
 COUNTERS_COUNTED = ("rx_frames", "requests_executed", "tx_frames")
-
-
-def frame_before(bits, number, line):
-    """The good frame with the event number that ends last at or before the line, as (first bit, frame bits)."""
-    start = max(0, 4 * (line - 3 * LINES_PER_EVENT))
-    position = bits.find(MARKER, start)
-    found = None
-    while 0 <= position and position + FRAME_BITS <= 4 * (line + 1):
-        frame = spy.decode_frame(int(bits[position:position + FRAME_BITS], 2))
-        if frame.crc_ok and frame.event_number == number:
-            found = (position, frame.bits)
-        position = bits.find(MARKER, position + 1)
-    return found
-
-
-def frame_ending_at(bits, line):
-    """The good frame whose last bit is in the line, or None."""
-    for shift in range(4):
-        start = 4 * line + shift - (FRAME_BITS - 1)
-        if start >= 0 and bits[start:start + 8] == MARKER:
-            frame = spy.decode_frame(int(bits[start:start + FRAME_BITS], 2))
-            if frame.crc_ok:
-                return start, frame
-    return None
 
 
 def counter_deltas(labels, requests):
@@ -1088,18 +1018,14 @@ def busy_script(folder, first_line, arm_line, load_line, disarm_line, round_line
     script.check(selected)
 
     # a few records back through the data window, each against the frames sent for its event
-    bits = lane_bits(folder)
+    stimulus = stimulus_of(folder)
     found = {}
-    for index, (_, event_number, capture_line) in sorted(record_events.items()):
-        lanes = []
-        for lane_bits_sent in bits:
-            sent = frame_before(lane_bits_sent, event_number, capture_line)
-            lanes.append({event_number: sent} if sent else {})
+    for index, (event, _, capture_line) in sorted(record_events.items()):
         script.write("fetch%d" % index, capture.READOUT_RECORD, [index])
         script.command("wait_ns 6000")
         script.read("fetched%d" % index, capture.CAPTURE_STATUS, words=capture_status_is(fetched=1, short=0, busy=0))
         script.read("record%d" % index, capture.READOUT_DATA, capture.RECORD_WORDS,
-                    words=record_check(index, lanes, found))
+                    words=record_check(index, stimulus, found, capture_line, wanted=event))
 
     # the last round after the readout, with capture disarmed
     script.command("at_line %d" % end_line)
@@ -1164,7 +1090,7 @@ def spy_lanes_after(folder, stores, group, result):
             if stream is None:
                 problems.append("the frozen memory of lane %d was not read" % lane)
                 continue
-            span, words, problem = locate_lane_stream(stream, bits[lane])
+            span, words, problem = locate_stream(stream, bits[lane])
             if problem:
                 problems.append("lane %d: %s" % (lane, problem))
                 continue
@@ -1217,47 +1143,6 @@ def spy_lanes_after(folder, stores, group, result):
     return check
 
 
-def locate_lane_stream(stream, bits):
-    """Span of the lane's bits that the frozen stream holds, the words it wrote into the freeze group, or a problem.
-
-    A lane may stop before the freeze group, so that the stream ends with the
-    head of the oldest frame, or a few words into it, so that the stream
-    starts with the tail of the newest frame. Only a span that ends at a
-    frame end counts, because the marker bits of the next frame can match
-    the head of the oldest one.
-    """
-    padded = "0" * len(stream) + bits + "0" * len(stream)
-    found = []
-    for words in range(-(spy.GROUP_BITS // 4) + 1, SPY_ROTATION_WORDS):
-        cut = (len(stream) - 4 * words) % len(stream)
-        ordered = stream[cut:] + stream[:cut]
-        position = padded.find(ordered)
-        while position >= 0:
-            first = (position - len(stream)) // 4
-            last = first + len(stream) // 4 - 1
-            if position % 4 == 0 and frame_ending_at(bits, last):
-                found.append(((first, last), max(0, -words)))
-            position = padded.find(ordered, position + 1)
-    if not found:
-        return None, 0, "the frozen stream is not in the bits sent on the lane"
-    if len(found) > 1:
-        return None, 0, "the frozen stream matches the bits sent on the lane at %d places that end a frame" % len(found)
-    return found[0][0], found[0][1], ""
-
-
-def indexed_events(folder):
-    """Event number, capture line and output frames (None when not compared) of every event, by its index."""
-    events = []
-    with open(os.path.join(folder, "expected.txt")) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields or line.startswith("#"):
-                continue
-            frames = None if fields[3] == "x" else [int(value, 16) for value in fields[3:7]]
-            events.append((int(fields[1], 16), int(fields[2]), frames))
-    return events
-
-
 def release_playback_after(folder, frames_path, lane, result, first_line, end_line):
     """Every lane switches at its own frame end, and every slot comes out exactly at 1200 ns.
 
@@ -1276,95 +1161,115 @@ def release_playback_after(folder, frames_path, lane, result, first_line, end_li
                        if number == result["newest"] and line >= max(ends)), None)
         if newest is None or newest < 84:
             return ["no event 0x%03x after line %d in expected.txt" % (result["newest"], max(ends))]
-
-        # every lane switches after its own frame end, in the same slots
-        play_sent = line_at(text, outcome.sent_ps["play"])
-        stop_sent = line_at(text, outcome.sent_ps["stop"])
-        stop_answered = line_at(text, outcome.reply_ps["stop"])
-        switches = lane_switches(text)
-        first = switches.get(lane, [("none", 0)])[0][1]
-        passes_before, rest = divmod(first - ends[lane], SPY_PASS_LINES)
-        last = switches.get(lane, [("none", 0)])[-1][1]
-        played_slots, rest_end = divmod(last - first, LINES_PER_EVENT)
-        print("playback: lane %d switches after lines %s, play sent at line %.0f, stop sent at line %.0f and "
-              "answered at line %.0f, the newest recorded event %d (0x%03x)" % (
-                  lane, " ".join("%d" % line for _, line in switches.get(lane, [])), play_sent, stop_sent,
-                  stop_answered, newest, result["newest"]), flush=True)
-        if rest or rest_end or passes_before < 1 or not 0 < first - play_sent <= SPY_PASS_LINES + 131:
-            return ["lane %d does not switch to played words after its last recorded frame end (line %d) in the "
-                    "first pass after the play command" % (lane, ends[lane])]
-        if not stop_sent < last <= stop_answered + 131:
-            return ["lane %d returns to the pins after line %d, not in the first slot after the stop command"
-                    % (lane, last)]
-        if played_slots < 2 * 85:
-            return ["playback lasts %d slots, less than two passes" % played_slots]
-        problems = []
-        for index, end in enumerate(ends):
-            start = end + passes_before * SPY_PASS_LINES
-            wanted = [("played", start + SPY_PASS_LINES * number) for number in range(-(-played_slots // 85))]
-            wanted.append(("live", start + LINES_PER_EVENT * played_slots))
-            if switches.get(index, []) != wanted:
-                problems.append("lane %d switches after %s, not after %s" % (
-                    index, " ".join("%s %d" % item for item in switches.get(index, [])) or "no line",
-                    " ".join("%s %d" % item for item in wanted)))
-        if problems:
-            return problems[:8]
-
-        # the live frames that end at the lanes' switches are of one event
-        switch = set()
-        for index, end in enumerate(ends):
-            frame = frame_ending_at(bits[index], end + passes_before * SPY_PASS_LINES)
-            switch.add(frame[1].event_number if frame else None)
-        if len(switch) != 1 or None in switch:
-            return ["the lanes' last live frames before the switch belong to events %s, not to one" % (
-                " ".join("0x%03x" % number if number is not None else "none" for number in switch))]
-        switch_number = switch.pop()
-        switch_line = max(ends) + passes_before * SPY_PASS_LINES
-        switch_slot = next((index for index, (number, line, _) in enumerate(events)
-                            if number == switch_number and line >= switch_line), None)
-        if switch_slot is None:
-            return ["no event 0x%03x after line %d in expected.txt" % (switch_number, switch_line)]
-
-        # each slot in the window against its own or its recorded event
-        output = {}
-        with open(frames_path) as handle:
-            for row in handle:
-                fields = row.split()
-                if fields[0] == "frame":
-                    output[(int(fields[1]), int(fields[2]))] = int(fields[4], 16)
-        counts, sources = {}, {}
-        for index, (number, line, _) in enumerate(events):
-            if not first_line <= line < end_line:
-                continue
-            step = index - switch_slot
-            if 1 <= step <= played_slots:
-                source, where = newest - 84 + (step - 1) % 85, (step - 1) // 85 + 1
-                label = "event slot %d (0x%03x, capture line %d), pass %d, plays event %d (0x%03x)" % (
-                    index, number, line, where, source, events[source][0])
-                key = "pass %d" % where
-            else:
-                source, label, key = index, "event slot %d (0x%03x, capture line %d), live" % (index, number, line), \
-                    "live"
-            counts[key] = counts.get(key, 0) + 1
-            sources.setdefault(key, set()).add(source)
-            if events[source][2] is None:
-                problems.append("%s: the model has no frames of that event" % label)
-                continue
-            for output_lane, frame in enumerate(events[source][2]):
-                start = 4 * (line + LATENCY_LINES)
-                seen = output.get((output_lane, start))
-                if seen is None:
-                    problems.append("%s: output lane %d has no good frame at bit %d (1200 ns)"
-                                    % (label, output_lane, start))
-                elif seen != frame:
-                    problems.append("%s: output lane %d differs from the model %s" % (
-                        label, output_lane, frame_difference(seen, frame)))
-        print("playback: slots scored %s" % ", ".join("%s %d" % item for item in sorted(counts.items())), flush=True)
-        recorded = set(range(newest - 84, newest + 1))
-        for key in ("pass 1", "pass 2"):
-            missing = sorted(recorded - sources.get(key, set()))
-            if missing:
-                problems.append("%s does not play events %s of the 85 recorded" % (
-                    key, " ".join("%d" % index for index in missing)))
-        return problems[:8]
+        return judge_playback(text, outcome, events, bits, frames_path, lane, ends, newest, first_line, end_line)
     return check
+
+
+def judge_playback(text, outcome, events, bits, frames_path, lane, ends, newest, first_line, end_line):
+    """Problems of a playback, judged from the switch requests and the output log.
+
+    newest is the index of the newest recorded event and ends the line of
+    its frame end on every lane. Each event is taken by its index, so the
+    judgement holds in cases longer than 4096 events.
+    """
+    if newest < 84:
+        return ["the newest recorded event is event %d, so 85 events were not recorded" % newest]
+
+    # every lane switches after its own frame end, in the same slots
+    play_sent = line_at(text, outcome.sent_ps["play"])
+    stop_sent = line_at(text, outcome.sent_ps["stop"])
+    stop_answered = line_at(text, outcome.reply_ps["stop"])
+    switches = lane_switches(text)
+    first = switches.get(lane, [("none", 0)])[0][1]
+    passes_before, rest = divmod(first - ends[lane], SPY_PASS_LINES)
+    last = switches.get(lane, [("none", 0)])[-1][1]
+    played_slots, rest_end = divmod(last - first, LINES_PER_EVENT)
+    print("playback: lane %d switches after lines %s, play sent at line %.0f, stop sent at line %.0f and "
+          "answered at line %.0f, the newest recorded event %d (0x%03x) ends on the lanes from line %d to %d" % (
+              lane, " ".join("%d" % line for _, line in switches.get(lane, [])), play_sent, stop_sent,
+              stop_answered, newest, events[newest][0], min(ends), max(ends)), flush=True)
+    if rest or rest_end or passes_before < 1 or not 0 < first - play_sent <= SPY_PASS_LINES + 131:
+        return ["lane %d does not switch to played words after its last recorded frame end (line %d) in the "
+                "first pass after the play command" % (lane, ends[lane])]
+    if not stop_sent < last <= stop_answered + 131:
+        return ["lane %d returns to the pins after line %d, not in the first slot after the stop command"
+                % (lane, last)]
+    if played_slots < 2 * 85:
+        return ["playback lasts %d slots, less than two passes" % played_slots]
+    problems = []
+    for index, end in enumerate(ends):
+        start = end + passes_before * SPY_PASS_LINES
+        wanted = [("played", start + SPY_PASS_LINES * number) for number in range(-(-played_slots // 85))]
+        wanted.append(("live", start + LINES_PER_EVENT * played_slots))
+        if switches.get(index, []) != wanted:
+            problems.append("lane %d switches after %s, not after %s" % (
+                index, " ".join("%s %d" % item for item in switches.get(index, [])) or "no line",
+                " ".join("%s %d" % item for item in wanted)))
+    if problems:
+        return problems[:8]
+
+    # the live frames that end at the lanes' switches are of one event
+    switch = set()
+    for index, end in enumerate(ends):
+        frame = frame_ending_at(bits[index], end + passes_before * SPY_PASS_LINES)
+        switch.add(frame[1].event_number if frame else None)
+    if len(switch) != 1 or None in switch:
+        return ["the lanes' last live frames before the switch belong to events %s, not to one" % (
+            " ".join("0x%03x" % number if number is not None else "none" for number in switch))]
+    switch_number = switch.pop()
+    switch_line = max(ends) + passes_before * SPY_PASS_LINES
+    switch_slot = next((index for index, (number, line, _) in enumerate(events)
+                        if number == switch_number and line >= switch_line), None)
+    if switch_slot is None:
+        return ["no event 0x%03x after line %d in expected.txt" % (switch_number, switch_line)]
+
+    # each slot in the window against its own or its recorded event
+    output = {}
+    with open(frames_path) as handle:
+        for row in handle:
+            fields = row.split()
+            if fields[0] == "frame":
+                output[(int(fields[1]), int(fields[2]))] = int(fields[4], 16)
+    counts, sources = {}, {}
+    for index, (number, line, _) in enumerate(events):
+        if not first_line <= line < end_line:
+            continue
+        step = index - switch_slot
+        if 1 <= step <= played_slots:
+            source, where = newest - 84 + (step - 1) % 85, (step - 1) // 85 + 1
+            label = "event slot %d (0x%03x, capture line %d), pass %d, plays event %d (0x%03x)" % (
+                index, number, line, where, source, events[source][0])
+            key = "pass %d" % where
+        else:
+            source, label, key = index, "event slot %d (0x%03x, capture line %d), live" % (index, number, line), \
+                "live"
+        counts[key] = counts.get(key, 0) + 1
+        sources.setdefault(key, set()).add(source)
+        if events[source][2] is None:
+            problems.append("%s: the model has no frames of that event" % label)
+            continue
+        for output_lane, frame in enumerate(events[source][2]):
+            start = 4 * (line + LATENCY_LINES)
+            seen = output.get((output_lane, start))
+            if seen is None:
+                problems.append("%s: output lane %d has no good frame at bit %d (1200 ns)"
+                                % (label, output_lane, start))
+            elif seen != frame:
+                problems.append("%s: output lane %d differs from the model %s" % (
+                    label, output_lane, frame_difference(seen, frame)))
+    print("playback: slots scored %s" % ", ".join("%s %d" % item for item in sorted(counts.items())), flush=True)
+    recorded = set(range(newest - 84, newest + 1))
+    for key in ("pass 1", "pass 2"):
+        missing = sorted(recorded - sources.get(key, set()))
+        if missing:
+            problems.append("%s does not play events %s of the 85 recorded" % (
+                key, " ".join("%d" % index for index in missing)))
+    if problems:
+        wrong = []
+        for problem in problems:
+            slot = problem.split(":")[0]
+            if slot not in wrong:
+                wrong.append(slot)
+        print("playback: %d slot lanes wrong in %d slots:\n  %s" % (len(problems), len(wrong), "\n  ".join(wrong)),
+              flush=True)
+    return problems[:8]

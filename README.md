@@ -226,11 +226,7 @@ elsewhere.
     full depth would take about 7.5 hours (61.3 us per record over RGMII),
     so the full depth was run on the capture unit alone, and the top-level
     run of 1,001 records compares the output frames of its first 600 events
-    only, because the model would take hours over 32,768 events. The
-    top-level helpers that look events up by their 12-bit number
-    (`locate_stream`, `sent_frames` and others in `tb/top/unit_scripts.py`)
-    are wrong for cases longer than 4,096 events; the release runs use
-    their own position-based checks.
+    only, because the model would take hours over 32,768 events.
 19. **The Ethernet unit's Icarus run does not build**: Icarus 13 rejects the
     loop index of `table_pre` in `eth_handler.sv`. The unit runs in
     Verilator, and the top level in both.
