@@ -172,6 +172,17 @@ pin, so on a card the pulse ends early. Any other value is refused with
 reason 5, and a reload is refused while the flash is busy, because the device
 would then read a slot that is half erased.
 
+A reload answered with status 0 always happens. The reload sequence takes its
+idle state from the flops' initial values at configuration and is left out of
+``rst_eth``, so an Ethernet domain reset neither cancels it nor shortens it.
+Both counts hold while ``rst_eth`` is high, and ``clk_eth`` stops with
+``osc125``, so the pulse comes the full 1,048,576 running cycles after the
+answer, later by the time the reset lasted. The pulse also keeps its full
+length if a reset meets it. The reply can be lost in the reset, so after a
+lock loss of PLL_ETH you should open a new session and read
+``FLASH_STATUS``. Bit 1 set means that the reload is still to come, and a
+second reload is then refused with reason 1.
+
 The device loads the image at the boot address of the image that is running.
 A reload from the fallback image starts the primary slot, and a reload from
 the trigger image returns to the fallback image. At power-up the device loads
@@ -194,9 +205,12 @@ page program ends the command early. If chip select rises on a byte boundary
 the flash programs the bytes it has, so you must repeat the update from the
 erase, which ``write_primary`` does.
 
-A pending reload is cancelled by the reset, and ``programn_drive`` is held high
-in reset. It also starts high out of configuration through its flop's initial
-value, because a low level at wake-up would reload the device at once.
+A pending reload survives the reset (see `Reload`_), and the unit keeps
+refusing commands until the pulse has ended. The status polls that follow the
+reset still run in that time, and a poll that PROGRAMN cuts does no harm,
+because it only reads. ``programn_drive`` starts high out of configuration
+through its flop's initial value, because a low level at wake-up would reload
+the device at once.
 
 
 Fallback image
@@ -206,7 +220,8 @@ Fallback image
 placed with ``constraints/card.lpf`` on the frozen pins. It contains PLL_ETH,
 the Ethernet unit, ``card_control``, ``window_select`` and the flash unit.
 ``card_control`` sees the lane and processing domains held in reset, so their
-registers answer status 3, and the spy and capture windows answer status 5.
+registers answer status 3 (``SCORE_ERRORS`` reads 0, because it counts in
+``clk_eth``), and the spy and capture windows answer status 5.
 The output lanes are driven low, the HyperRAM chip select and reset are high
 with its clock low and its bus released, and the receive lanes and ``clk40``
 are unused inputs. LED 1 shows the open session, which the trigger image
@@ -339,7 +354,9 @@ The flash unit has no clock crossing. MISO is a synchronous input sampled in
 
 The testbench ``tb/flash/run_tb.py`` runs ``flash_unit`` and ``flash_io``
 against the flash model in ``sim/flash/`` and then breaks each check on
-purpose, which must make it fail.
+purpose, which must make it fail. It sets ``RELOAD_DELAY`` to 200 and
+``RELOAD_PULSE`` to 40 cycles. Both images leave the parameters at their
+defaults of 1,048,576 and 1,250 cycles, and the top-level runs use those.
 
 .. list-table:: Testbench checks
    :header-rows: 1
@@ -364,6 +381,12 @@ purpose, which must make it fail.
      - A wrong key is refused and PROGRAMN stays high, the key pulls it low
        for exactly the pulse length
      - The key in place of the wrong one
+   * - ``reset_reload_pending``, ``reset_reload``
+     - An Ethernet reset of 30 cycles in the middle of the reload wait. The
+       first read after it shows the reload pending, and PROGRAMN stays high
+       in the reset and falls once, 30 cycles later than without the reset,
+       for exactly the pulse length
+     - A wrong key in place of the key
    * - ``reset_status``
      - A read in the first cycle after an Ethernet reset inside a block erase
        is answered in four cycles and reads busy

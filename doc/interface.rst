@@ -139,7 +139,9 @@ Control port and card registers
        flag again after clearing it.
    * - Register access and a domain in reset
      - The access gets status 3 and does nothing there, also in the first
-       cycles after the reset ends until the domain answers.
+       cycles after the reset ends until the domain answers. A register kept
+       in ``clk_eth`` answers in every state of the other domains, whatever
+       it counts (``SCORE_ERRORS``).
    * - Lane command and a lane reset
      - A scan or snapshot that the reset cuts short is dropped, and its
        pending bit in ``LANE_STATUS`` clears. A pending measure clears with
@@ -333,9 +335,11 @@ Flash
        is done. A page program cut by the reset can leave part of the page
        programmed, so repeat the update from the erase.
    * - Ethernet domain reset while a reload is pending
-     - The reload is cancelled and ``programn_drive`` stays high, although
-       the reload was answered with status 0. Read ``FLASH_STATUS`` to see
-       whether a reload is pending.
+     - The reload still happens. Its wait and its pulse hold while
+       ``rst_eth`` is high, so PROGRAMN falls 1,048,576 running ``clk_eth``
+       cycles after the answer, later by the length of the reset. The reply
+       may be lost, so open a new session and read ``FLASH_STATUS``, whose
+       bit 1 stays set until the pulse ends.
    * - Flash access and the reply to the reload
      - The unit waits 8.4 ms after answering the reload, so the reply leaves
        the card before PROGRAMN falls.

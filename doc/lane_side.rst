@@ -406,7 +406,9 @@ At the launch of event ``n`` the lane side reads the entry of ``n``'s parity and
 sets its consumed count to the written count, whether the event number matched
 or not. It sends the jets only when the entry is valid, its event number is
 ``EVN(n)`` and the lane side had event ``n`` live. Otherwise it sends a
-no-result frame and counts it in ``NO_RESULT_COUNT``. At every event sync all
+no-result frame and counts it in ``NO_RESULT_COUNT``, but only after the
+first frame with a result since ``rst_lane``. The frames before that one
+belong to events that were in flight at the sync. At every event sync all
 consumed counts are brought up to date, so nothing written before the sync can
 be sent. After a processing reset held for 4096 events, the old entries have
 long been consumed, so a result whose number wraps to the same value is never
@@ -714,7 +716,7 @@ therefore find the setting still at the value before the previous write.
    * - ``no_result_count``
      - 16
      - lane
-     - No-result frames sent, Gray code
+     - No-result frames sent after the first result frame, Gray code
    * - ``sync_slip_count``
      - 16
      - proc

@@ -580,7 +580,8 @@ launch time and clears its valid mark, whether or not the event number
 matched. It sends the jets only when the mark is set and the stored event
 number equals the event being launched. Otherwise it sends a frame with the
 no-result bit set and all jet records zero, and counts it
-(``NO_RESULT_COUNT``). Without the valid mark, a processing reset held for
+(``NO_RESULT_COUNT``) once a frame with a result has been sent since the lane
+reset. Without the valid mark, a processing reset held for
 4096 events (1.84 ms) would let an old result match the wrapped event number
 and go out as valid.
 

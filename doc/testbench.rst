@@ -225,6 +225,33 @@ set in the runner for each kind of run.
        restart, the bound with two divider release attempts. Inside the
        window every good frame is still checked for its latency.
 
+``counter_states`` (``long_run``) reads the counters in each domain state.
+It makes a processing reset like ``proc_reset_slot`` at event 30 and a lane
+reset like ``lane_reset_+0`` at event 70, each with its own window, and reads
+over the register bus:
+
+.. list-table:: Reads of ``counter_states``
+   :header-rows: 1
+
+   * - When
+     - Must read
+   * - Line 1, before the first event
+     - ``NO_RESULT_COUNT`` and ``SCORE_ERRORS`` 0 with status 0
+   * - Capture line of event 20, after the first results
+     - ``NO_RESULT_COUNT`` and ``SCORE_ERRORS`` 0 with status 0
+   * - 10 lines into the processing reset
+     - ``SCORE_ERRORS`` 0 with status 0, ``NO_RESULT_COUNT`` status 0
+   * - Events 42 and 52
+     - ``NO_RESULT_COUNT`` equal to the events with the verdict "no result"
+       whose frames were sent before the read, at least one, and the same at
+       both reads
+   * - 10 lines into the lane reset
+     - ``NO_RESULT_COUNT`` status 3, ``SCORE_ERRORS`` 0 with status 0
+   * - Event 90, after the lane recovery
+     - ``NO_RESULT_COUNT`` 0 with status 0
+
+``SYNC_SLIP_COUNT`` is read at the same points for the log, without a check.
+
 Each reset run also reads a register of the reset domain halfway through the
 reset, which must return status 3, and in the first ``clk_eth`` cycle after
 the request is released, which must also return 3, because the domain has not
@@ -515,6 +542,14 @@ with ``+tb_host_wait_us``.
        the command and buffer write refused with reason 1, ``programn_drive``
        high until 8,388,608 ns after the key was accepted. ``flash_reload``
        waits for the pulse, which must be 10,000 ns long.
+   * - ``flash_reload_reset``
+     - Sends the reload key, then stops ``osc125`` for 2 us 30 us after line
+       6, in the reload wait, opens a new session and sends the key again
+     - The key answered with status 0, ``FLASH_STATUS`` showing the reload
+       pending before and after the reset, the second key refused with
+       reason 1, and ``programn_drive`` falling once, for 10,000 ns. The fall
+       minus 8,388,608 ns must lie between the key plus half the stop and
+       its reply plus the stop and 1 us.
    * - ``flash_reset``
      - Starts a block erase at 0x200000, then stops ``osc125`` for 2 us, so
        that PLL_ETH resets the Ethernet domain during the erase
@@ -755,8 +790,9 @@ into ``build/tb_top/runs/<date>_<time>/``.
        each also 3 ns late, then ``long_run``, ``long_run@drift``,
        ``bank_one``, ``proc_reset_slot``, ``lane_reset_+0``,
        ``clock_loss_shifted``, ``bank_load_short``, ``lane_restore``,
-       ``ethernet_reset``, ``receive_reset_request``, the unit runs except
-       ``capture_long`` and ``flash_reload``, and the self-test
+       ``ethernet_reset``, ``receive_reset_request``, ``counter_states``,
+       the unit runs except ``capture_long``, ``flash_reload`` and
+       ``flash_reload_reset``, and the self-test
    * - ``python3 tb/top/run_tb.py --self-test``
      - A case, then broken copies of it that must all fail with the expected
        message
@@ -937,8 +973,8 @@ gives at ``$finish`` and the wall time of each run.
    * - ``LANE_STATUS``
      - 0x1 (event sync)
    * - ``NO_RESULT_COUNT``
-     - The value of the first read, 5 in the run below, from the events
-       before the first result
+     - The value of the first read. Run 022 read 5, the events before the
+       first result, which the count has left out since.
    * - ``SPY_STATUS``
      - Recording, no freeze, no playback, pass count 0, memory full from the
        second round on

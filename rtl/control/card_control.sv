@@ -167,7 +167,7 @@ module card_control
                      || request_address == REG_LANE_STATUS || request_address == REG_NO_RESULT_COUNT
                      || request_address[15:5] == REG_MEASURED_OFFSET[15:5]
                      || request_address[15:5] == REG_CRC_ERROR_COUNT[15:5];
-      is_proc_status <= request_address == REG_SYNC_SLIP_COUNT || request_address == REG_SCORE_ERRORS;
+      is_proc_status <= request_address == REG_SYNC_SLIP_COUNT;
       is_window <= request_address[15];
       for (int unit = 0; unit < 3; unit++)
         window_pages[unit] <= request_address[15:12] == 4'(8 + unit);
@@ -888,6 +888,8 @@ module card_control
     end
 
   // Count score errors from their toggle
+  // The count lives here, so it is read in every state of the processing
+  // domain. The toggle has no reset there, so a processing reset adds none.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       score_toggle_last <= score_toggle_eth;

@@ -58,9 +58,12 @@ module flash_unit
   logic [2:0] refusal;
 
   // Reload sequence
+  // It starts from its initial values at configuration and is left out of
+  // rst_eth, because a reload answered with status 0 must still happen.
   typedef enum logic [1:0] {RELOAD_IDLE, RELOAD_WAIT, RELOAD_LOW} reload_t;
-  reload_t reload_state;
-  logic [$clog2(RELOAD_DELAY + RELOAD_PULSE + 1)-1:0] reload_count;
+  reload_t reload_state = RELOAD_IDLE;
+  logic [$clog2(RELOAD_DELAY + RELOAD_PULSE + 1)-1:0] reload_count = '0;
+  logic reload_start;
 
   // Transfer engine state
   logic [1:0] phase;
@@ -201,8 +204,6 @@ module flash_unit
       length_setting <= '0;
       refusal <= '0;
       command_start <= 1'b0;
-      reload_state <= RELOAD_IDLE;
-      reload_count <= '0;
     end else begin
       window_done <= 1'b0;
       command_start <= 1'b0;
@@ -278,17 +279,26 @@ module flash_unit
             window_status <= STATUS_REFUSED;
             window_read_data <= 32'(!key_match ? REFUSAL_KEY : REFUSAL_BUSY);
             refusal <= !key_match ? REFUSAL_KEY : REFUSAL_BUSY;
-          end else begin
-            reload_state <= RELOAD_WAIT;
-            reload_count <= '0;
           end
-
         end else
           window_status <= STATUS_UNKNOWN;
       end
+    end
 
-      // Wait for the reply to leave the card, then pull PROGRAMN low
+  assign reload_start = !rst_eth && settled && request_write && is_reload && key_match && !busy_at_accept
+                     && reload_state == RELOAD_IDLE;
+
+  // Wait for the reply to leave the card, then pull PROGRAMN low
+  // Both counts hold while rst_eth is high, so a reset in the wait delays
+  // the reload by its own length and never shortens the wait or the pulse.
+  always_ff @(posedge clk_eth)
+    if (!rst_eth)
       case (reload_state)
+        RELOAD_IDLE:
+          if (reload_start) begin
+            reload_state <= RELOAD_WAIT;
+            reload_count <= '0;
+          end
         RELOAD_WAIT: begin
           reload_count <= reload_count + 1'b1;
           if (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1)) begin
@@ -300,15 +310,14 @@ module flash_unit
           reload_count <= reload_count + 1'b1;
           if (reload_count == $bits(reload_count)'(RELOAD_PULSE - 1)) reload_state <= RELOAD_IDLE;
         end
-        default: ;
+        default: reload_state <= RELOAD_IDLE;
       endcase
-    end
 
   // Start released, because a low level out of configuration would reload the device at once
   logic release_programn = 1'b1;
 
   always_ff @(posedge clk_eth)
-    release_programn <= rst_eth || reload_state != RELOAD_LOW;
+    release_programn <= reload_state != RELOAD_LOW;
 
   assign programn_drive = release_programn;
 

@@ -200,11 +200,20 @@ module lane_output
   end
 
   // Count frames sent without a result
+  // Start counting with the first frame that carries a result after the
+  // lane reset. The frames before it belong to events that were in flight
+  // while the lanes took event sync, which have no result to send.
   logic [15:0] no_results;
+  logic result_seen;
 
   always_ff @(posedge clk_lane) begin
-    if (rst_lane) no_results <= '0;
-    else if (launch && !output_stop && !accept) no_results <= no_results + 1'b1;
+    if (rst_lane) begin
+      no_results <= '0;
+      result_seen <= 1'b0;
+    end else if (launch && !output_stop) begin
+      if (accept) result_seen <= 1'b1;
+      else if (result_seen) no_results <= no_results + 1'b1;
+    end
     no_result_count <= binary_to_gray(no_results);
   end
 

@@ -25,6 +25,7 @@ BREAKS = {
     "crc": "crc",
     "refusal": "refusal_erase",
     "reload": "reload_wrong_key",
+    "reset_reload": "reset_reload",
     "reset_early": "reset_status",
     "reset_forget": "reset_refused",
 }

@@ -7,6 +7,7 @@ module tb_flash;
 
   localparam int RELOAD_DELAY = 200;
   localparam int RELOAD_PULSE = 40;
+  localparam int RELOAD_RESET = 30;
   localparam logic [23:0] PAGE_ADDRESS = PRIMARY_FIRST + 24'h1000;
   localparam logic [23:0] BLOCK_ADDRESS = PRIMARY_FIRST + 24'h1_0000;
 
@@ -278,6 +279,43 @@ module tb_flash;
     check("reload", status == 3'd0 && low_cycles == RELOAD_PULSE,
           $sformatf("status %0d, low for %0d cycles after %0d, expected %0d", status, low_cycles, wait_cycles,
                     RELOAD_PULSE));
+
+    // Ethernet reset in the reload wait, which must only delay the pulse
+    write_register(FLASH_RELOAD, breaking("reset_reload") ? 32'h1234_5678 : RELOAD_KEY, status);
+    wait_cycles = 0;
+    repeat (RELOAD_DELAY / 2) begin
+      @(posedge clk_eth);
+      wait_cycles++;
+    end
+    #1ns;
+    rst_eth = 1'b1;
+    low_seen = 1'b0;
+    repeat (RELOAD_RESET) begin
+      @(posedge clk_eth);
+      wait_cycles++;
+      if (!programn_drive) low_seen = 1'b1;
+    end
+    #1ns;
+    rst_eth = 1'b0;
+    access(1'b0, FLASH_STATUS, '0, value, wait_status);
+    wait_cycles += answer_cycles;
+    check("reset_reload_pending", status == 3'd0 && wait_status == 3'd0 && value[1],
+          $sformatf("key answered %0d, status read answered %0d with 0x%08h", status, wait_status, value));
+
+    // Count from the answer to the fall, then the low cycles
+    while (programn_drive && wait_cycles < 2 * RELOAD_DELAY + RELOAD_RESET) begin
+      @(posedge clk_eth);
+      wait_cycles++;
+    end
+    low_cycles = 0;
+    while (!programn_drive && low_cycles < 4 * RELOAD_PULSE) begin
+      @(posedge clk_eth);
+      low_cycles++;
+    end
+    check("reset_reload", !low_seen && low_cycles == RELOAD_PULSE && wait_cycles >= RELOAD_DELAY + RELOAD_RESET - 2
+                          && wait_cycles <= RELOAD_DELAY + RELOAD_RESET + 4,
+          $sformatf("PROGRAMN low for %0d cycles, %0d cycles after the answer, expected %0d after %0d",
+                    low_cycles, wait_cycles, RELOAD_PULSE, RELOAD_DELAY + RELOAD_RESET));
 
     // Ethernet reset during a block erase, then an access in the first cycle after it
     run_command(COMMAND_PROGRAM, BLOCK_ADDRESS, 16, status);

@@ -901,6 +901,9 @@ def directed_runs(setup):
                                                   relax(first, end, "recovery")]))
 
     runs += setting_runs(capture)
+    more, more_not_run = control_runs(setup, capture)
+    runs += more
+    not_run += more_not_run
     more, more_not_run = ethernet_runs(setup, capture)
     units, units_not_run = unit_runs(setup, capture)
     corners, corners_not_run = corner_runs(setup, capture)
@@ -1867,6 +1870,61 @@ def main():
     progress("logs in %s" % os.path.relpath(log_folder, ROOT))
     progress("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
+
+
+# Counters read before the first event, in each domain's reset and after it,
+# and an Ethernet reset in the reload wait
+CI_DIRECTED.append("counter_states")
+SINGLE_PHASE_RUNS.add("flash_reload_reset")
+
+
+def control_runs(setup, capture):
+    runs, not_run = [], []
+    missing = [name for name in ("proc_reset", "lane_reset") if name not in setup.hooks]
+    if missing:
+        not_run.append(("counter_states", "the testbench has no hook %s" % " ".join(missing)))
+    else:
+        proc_release = capture[30] - 40
+        proc_first = proc_release - 120
+        lane_release = capture[70] - 53
+        lane_first = lane_release - 99
+        counted = capture[42]
+        stable = capture[52]
+        lane_end = relock_recovery_end(LONG_CASE, capture, lane_first, lane_release + 2, False)
+        after_lane = capture[90]
+        runs.append(Run("counter_states", LONG_CASE, control=[
+            "register_check 1 read 0083 0 0 0",
+            "register_check 0 read 0101 0 0 0",
+            "register 0 read 0100 0 0",
+            "register_check %d read 0083 0 0 0" % capture[20],
+            "register_check 0 read 0101 0 0 0",
+            "register 0 read 0100 0 0",
+            "reset proc %d %d 0" % (proc_first, proc_release),
+            "relax %d %d no_result" % (proc_first - LATENCY_LINES - LINES_PER_EVENT,
+                                       processing_recovery_end(capture, proc_release)),
+            "register_check %d read 0101 0 0 0" % (proc_first + 10),
+            "register 0 read 0083 0 0",
+            "register %d read 0083 0 0" % counted,
+            "register %d read 0083 0 0" % stable,
+            "reset lane %d %d 0" % (lane_first, lane_release),
+            "relax %d %d recovery" % (lane_first - LATENCY_LINES - LINES_PER_EVENT, lane_end),
+            "register %d read 0083 0 3" % (lane_first + 10),
+            "register_check 0 read 0101 0 0 0",
+            "register_check %d read 0083 0 0 0" % after_lane,
+            "register 0 read 0100 0 0"],
+            after=unit_scripts.no_result_reads_after([counted], stable)))
+
+    if "flash" not in setup.hooks or not setup.image_folder:
+        not_run.append(("flash_reload_reset", "no flash hook or no bank 0 image"))
+        return runs, not_run
+    load = capture_lines(LOAD_CASE)
+    stop = load[6] + 30 * unit_scripts.LINES_PER_US
+    restart = stop + int(OSC_STOP_NS * 1000 / LINE_PS) + 1
+    end = relock_recovery_end(LOAD_CASE, load, restart, restart + ETHERNET_RELEASE_LINES)
+    runs.append(Run("flash_reload_reset", LOAD_CASE, ["+max_events=140", HOST_WAIT % 10000],
+                    control=["relax %d %d recovery" % (stop - LATENCY_LINES - LINES_PER_EVENT, end)],
+                    host=unit_scripts.flash_reload_reset_script(load[6], stop, OSC_STOP_NS)))
+    return runs, not_run
 
 
 if __name__ == "__main__":

@@ -1368,3 +1368,88 @@ def release_playback_after(folder, frames_path, lane, result, first_line, end_li
                     key, " ".join("%d" % index for index in missing)))
         return problems[:8]
     return check
+
+
+# Reload and Ethernet reset
+
+def flash_reload_reset_script(first_line, stop_line, stop_ns):
+    """Send the reload, then lose PLL_ETH in its wait. The reload must stay pending and pull PROGRAMN once."""
+    script = Script("flash_reload_reset")
+    script.command("at_line %d" % first_line)
+    script.open()
+    script.read("status", flash.FLASH_STATUS, words=flash_status_is(busy=0, reload_pending=0))
+    script.command("mark reload")
+    script.write("reload", flash.FLASH_RELOAD, [flash.RELOAD_KEY])
+    script.read("pending", flash.FLASH_STATUS, words=flash_status_is(reload_pending=1))
+    script.command("at_line %d" % stop_line)
+    script.command("stop_osc %d" % stop_ns)
+    script.command("wait_ns %d" % (stop_ns + 3000))
+
+    # a new session sees the reload still pending and a second one refused
+    script.generation += 1
+    script.client = (script.generation & 0xFFFF) << 16 | host_script.HOST.port
+    script.sequence = 0
+    script.open("reopen")
+    script.read("pending_after", flash.FLASH_STATUS, words=flash_status_is(reload_pending=1))
+    script.write("reload_again", flash.FLASH_RELOAD, [flash.RELOAD_KEY], status=cardctl.REFUSED)
+    script.read("reload_again_reason", flash.FLASH_REFUSAL, words=[1])
+    script.command("wait_ns %d" % (RELOAD_DELAY_NS + RELOAD_PULSE_NS + 20000))
+
+    # The wait holds while clk_eth is stopped or in reset, so PROGRAMN falls
+    # the reload delay after the answer plus about the length of the stop.
+    def programn(outcome):
+        sent = outcome.sent_ps.get("reload")
+        answered = outcome.reply_ps.get("reload")
+        if sent is None or answered is None:
+            return ""
+        falls = [time for time, level in outcome.programn if level != 1 and time > sent]
+        rises = [time for time, level in outcome.programn if level == 1 and time > sent]
+        if len(falls) != 1 or len(rises) != 1:
+            return "programn_drive fell %d times and rose %d times after the key, expected once" % (len(falls),
+                                                                                                   len(rises))
+        held = falls[0] - RELOAD_DELAY_NS * 1000
+        earliest = sent + stop_ns * 500
+        latest = answered + (stop_ns + 1000) * 1000
+        width = (rises[0] - falls[0]) / 1000
+        print("flash_reload_reset: programn_drive fell %.3f us after the reload reply, low for %.0f ns" % (
+            (falls[0] - answered) / 1e6, width), flush=True)
+        if not earliest <= held <= latest:
+            return "programn_drive fell %.3f us after the reload reply, not the reload delay and the stop of %d ns" % (
+                (falls[0] - answered) / 1e6, stop_ns)
+        if abs(width - RELOAD_PULSE_NS) > 8:
+            return "programn_drive low for %.0f ns, not %d ns" % (width, RELOAD_PULSE_NS)
+        return ""
+    script.check(programn)
+    return script
+
+
+# Counter reads in each domain state
+
+COUNTER_READ = re.compile(r"^tb_top: line (\d+)\s+read 0x(\w{4}) data 0x\w{8}: status (\d+), read data 0x(\w{8})$", re.M)
+NO_RESULT_EVENT = re.compile(r"^event \d+ number 0x\w+ capture line (\d+) latency ns.*, no result$", re.M)
+
+
+def no_result_reads_after(count_lines, stable_line):
+    """NO_RESULT_COUNT read at count_lines equals the no-result frames sent before it, and stays until stable_line."""
+    def check(text, outcome):
+        reads = {(int(line), address): (int(status), int(data, 16))
+                 for line, address, status, data in COUNTER_READ.findall(text)}
+        lost = [int(line) for line in NO_RESULT_EVENT.findall(text)]
+        problems = []
+        for line in count_lines:
+            status, count = reads.get((line, "0083"), (None, None))
+            wanted = sum(1 for capture in lost if capture + LATENCY_LINES < line)
+            print("counters: NO_RESULT_COUNT %s at line %d, %d no-result events sent before it" % (
+                count, line, wanted), flush=True)
+            if status != 0:
+                problems.append("NO_RESULT_COUNT at line %d answered status %s" % (line, status))
+            elif count != wanted or wanted == 0:
+                problems.append("NO_RESULT_COUNT at line %d reads %d, %d no-result frames were sent" % (
+                    line, count, wanted))
+        later = reads.get((stable_line, "0083"))
+        first = reads.get((count_lines[0], "0083"))
+        if later != first:
+            problems.append("NO_RESULT_COUNT %s at line %d, %s at line %d with no event lost between" % (
+                first, count_lines[0], later, stable_line))
+        return problems
+    return check

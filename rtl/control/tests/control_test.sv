@@ -31,6 +31,7 @@ module control_test;
   logic lane_ready = 1'b1, lane_in_reset = 1'b0, proc_ready = 1'b1, proc_in_reset = 1'b0;
   logic [1:0] bank_in_use = 2'b01;
   logic clock_lost_event = 1'b0;
+  logic score_error_toggle = 1'b0;
   logic measure_done = 1'b0;
   logic [LANES-1:0][5:0] measured_offset = '0;
   logic cfg_write, cfg_bank, swap_request, measure_request, reset_lane_command;
@@ -53,7 +54,7 @@ module control_test;
     .crc_error_count('0), .counter_done(1'b0), .sync_slip_count(16'h0003), .no_result_count(16'h000A),
     .event_synced(1'b1), .event_measuring(1'b0), .scan_busy(1'b0), .scan_done(1'b0),
     .edge_rows(), .seed_threshold(), .swap_request, .swap_ack(swap_request), .bank_in_use,
-    .score_error_toggle(1'b0),
+    .score_error_toggle,
     .cfg_write, .cfg_address, .cfg_data, .cfg_bank
   );
 
@@ -319,10 +320,30 @@ module control_test;
     lane_ready = 1'b1;
     access(0, REG_NO_RESULT_COUNT, 0, data, status);
     check(status == STATUS_DONE && data == 12, "gray-coded count converted (0x000A is 12)");
+
+    // Score errors count in clk_eth and answer in every processing state
+    access(0, REG_SCORE_ERRORS, 0, data, status);
+    check(status == STATUS_DONE && data == 0, "SCORE_ERRORS 0 before the first error");
+    for (int error = 0; error < 2; error++) begin
+      score_error_toggle = !score_error_toggle;
+      wait_cycles(4);
+    end
+    access(0, REG_SCORE_ERRORS, 0, data, status);
+    check(status == STATUS_DONE && data == 2, "SCORE_ERRORS counts two toggles");
     proc_ready = 1'b0;
     proc_in_reset = 1'b1;
     access(0, REG_SYNC_SLIP_COUNT, 0, data, status);
     check(status == STATUS_IN_RESET, "processing status while in reset: 3");
+    access(0, REG_SCORE_ERRORS, 0, data, status);
+    check(status == STATUS_DONE && data == 2, "SCORE_ERRORS keeps its count in a processing reset");
+    score_error_toggle = !score_error_toggle;
+    wait_cycles(4);
+    proc_in_reset = 1'b0;
+    access(0, REG_SCORE_ERRORS, 0, data, status);
+    check(status == STATUS_DONE && data == 3, "SCORE_ERRORS answers while the processing domain does not");
+    access(0, REG_SYNC_SLIP_COUNT, 0, data, status);
+    check(status == STATUS_NO_ANSWER, "processing status while not answering: 4");
+    proc_in_reset = 1'b1;
     access(0, REG_SEED_THRESHOLD, 0, data, status);
     check(status == STATUS_DONE && data == 8, "settings answer while other domains are in reset");
 

@@ -214,12 +214,14 @@ elsewhere.
     reset cancels a freeze that a CRC error started. The spy has no refusal
     register, and a refused request carries no reason in its RGMII reply.
     `FREEZE_DELAY` accepts up to 127 events although the memories hold 85.
-17. **Other behaviour of the registers found then.** A reload already
-    answered with status 0 is cancelled by an Ethernet reset during its 8.4
-    ms wait. A flash program takes `FLASH_LENGTH` after its write-enable
-    step. `SCORE_ERRORS` answers 3 or 4 while the processing domain is down,
-    although it counts in `clk_eth`. `NO_RESULT_COUNT` reads 5 from
-    start-up, the events before the first result.
+17. **Other behaviour of the registers found then.** A flash program takes
+    `FLASH_LENGTH` after its write-enable step. The runs `counter_states`
+    and `flash_reload_reset`, which check the counters in each domain state
+    and a reload across an Ethernet reset, have not passed whole. The RTL
+    does not yet send the energy-weighted time that the model now computes,
+    so every compared event differs. Their register reads and host replies
+    were as specified, and the same reads failed on the design before the
+    fix.
 18. **The release runs have limits.** `release_busy` runs at one
     processing-clock phase with nominal Ethernet clocks and no reset, and
     reads back 4 of its 278 capture records. A top-level capture to the
