@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)/model
 EBR_WORD_ORDER ?= yosys
 export EBR_WORD_ORDER
 
-.PHONY: full-set capture-depth capture-depth-selftest tb-top-capture-depth test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
+.PHONY: full-set capture-depth capture-depth-selftest tb-top-capture-depth test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet tb-ethernet-icarus cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr sim-model-tests control-tests top-tests
 
 # CI entry point: the independent targets side by side, each log kept whole
 TEST_JOBS ?= 8
@@ -19,7 +19,7 @@ test:
 # Longest first, so that synthesis starts at once
 test-set: ci-build mutants test-units
 
-test-units: docs-check lint lint-selftest model-tests cases-check pins-check pins-selftest protocol-tests tb-ethernet cardctl-tests tb-builder tb-engine sim-model-tests sim-device-models flow-checks tb-lane tb-spy spy-tests tb-capture capture-tests tb-flash flash-tests io-budgets-tests control-tests top-tests tb-top tb-top-selftest
+test-units: docs-check lint lint-selftest model-tests cases-check pins-check pins-selftest protocol-tests tb-ethernet tb-ethernet-icarus cardctl-tests tb-builder tb-engine sim-model-tests sim-device-models flow-checks tb-lane tb-spy spy-tests tb-capture capture-tests tb-flash flash-tests io-budgets-tests control-tests top-tests tb-top tb-top-selftest
 
 # Bit-exact model
 model-tests:
@@ -53,6 +53,11 @@ protocol-tests:
 # Ethernet control unit
 tb-ethernet:
 	$(PYTHON) tb/ethernet/run_tb.py
+	$(PYTHON) tb/ethernet/lut_levels.py ethernet --build build/lut_levels_ethernet
+
+# Four-state, own build folder so that it can run beside tb-ethernet
+tb-ethernet-icarus:
+	$(PYTHON) tb/ethernet/run_tb.py --simulator icarus --build build/ethernet/tb_icarus
 
 cardctl-tests:
 	$(PYTHON) tb/ethernet/test_cardctl.py

@@ -5,7 +5,9 @@ The Ethernet control unit ``eth_control`` connects the card to the control
 network through an RGMII PHY at 1 Gb/s. It answers ARP for the card's IP
 address, answers ICMP echo requests, and serves the UDP control port, whose
 request handler is the master of the register bus of ``card_control``. Every
-other frame is dropped and counted. The unit is pure logic. The I/O cells
+other frame is dropped and counted. At start-up the unit limits the PHY to
+1000BASE-T, and it refuses the frames of a link that runs at another speed
+("Link speed" below). The unit is pure logic. The I/O cells
 (IDDRX1F, ODDRX1F and the MDIO BB) are placed in ``ethernet_io`` in
 ``trigger_top``. The packet format and the session rules of the control port
 are given in :doc:`interface`, and the host tool that speaks them is
@@ -161,8 +163,9 @@ Ports
 The register bus follows "Register bus" in :doc:`design`. The unit takes
 ``reg_done`` only while its request is asserted, and drops the request in the
 cycle after ``reg_done``. The parameters ``PHY_RESET_CYCLES``,
-``MDC_HALF_PERIOD`` and ``BUS_TIMEOUT_CYCLES`` keep their defaults in the card.
-The testbench shortens them.
+``PHY_SETUP_CYCLES``, ``PHY_ADDRESS``, ``MDC_HALF_PERIOD`` and
+``BUS_TIMEOUT_CYCLES`` keep their defaults in the card. The testbench shortens
+the cycle counts.
 
 The receive side assumes a PHY that delays RXC by about 2 ns inside (RGMII with
 internal delay), so the IDDRX1F samples RXD and RX_CTL in the middle of each
@@ -190,7 +193,8 @@ Structure
      - Contents
    * - ``eth_control``
      - both
-     - Top of the unit, counters of receive events, ``eth_rxc`` stop monitor
+     - Top of the unit, counters of receive events, ``eth_rxc`` stop and
+       speed monitors
    * - ``eth_rx``
      - ``eth_rxc``
      - Byte assembly, preamble, FCS check, receive slots, end of a frame cut
@@ -207,7 +211,7 @@ Structure
      - Preamble, padding, FCS, inter-frame gap
    * - ``eth_mdio``
      - ``clk_eth``
-     - MDIO master and PHY reset
+     - MDIO master, PHY reset and the start-up writes
    * - ``eth_counters``
      - ``clk_eth``
      - Fifteen 32-bit counters in LUT RAM
@@ -365,6 +369,50 @@ Rejections, ARP and echo replies are built in slot 1, so they never disturb the
 stored reply.
 
 
+PHY start-up
+------------
+
+After every Ethernet domain reset the unit holds ``eth_reset_n`` low for
+``PHY_RESET_CYCLES`` (1,250,000 cycles, 10 ms) and then waits
+``PHY_SETUP_CYCLES`` (12,500,000 cycles, 100 ms) for the PHY to come out of
+its reset. It then sends three clause 22 writes to the PHY at
+``PHY_ADDRESS`` (0), so that a PHY links at 1000 Mb/s or not at all.
+
+.. list-table:: Start-up writes, in the order sent
+   :header-rows: 1
+
+   * - PHY register
+     - Value
+     - Effect
+   * - 4, auto-negotiation advertisement
+     - 0x0001
+     - Selector field only, no 10 or 100 Mb/s ability and no pause
+   * - 9, 1000BASE-T control
+     - 0x0200
+     - 1000BASE-T full duplex, master or slave by negotiation
+   * - 0, control
+     - 0x1340
+     - Auto-negotiation enabled and restarted, full duplex, 1000 Mb/s
+
+Bit 3 of ``ETH_LINK`` is set when the third write has been sent. The board
+must strap the PHY to address 0. The wait of 100 ms is an assumed figure, to
+be confirmed with the time from reset release to the first management access
+in the data sheet of the chosen PHY. The restart takes the link down for the
+length of a negotiation, which is why the writes are sent once per reset and
+not repeated.
+
+The start-up writes and the accesses through ``ETH_MDIO`` share the MDIO
+master, one frame at a time:
+
+* An access that arrives before the start-up writes begin is sent at once,
+  and the start-up writes wait for it.
+* An access that arrives while they are sent waits for all three, so its
+  reply can take four management frames (131 us).
+* A write through ``ETH_MDIO`` can change the advertisement again. A link
+  that then comes up at 100 or 10 Mb/s is refused as below until the next
+  Ethernet domain reset writes the advertisement again.
+
+
 Buffers
 -------
 
@@ -496,9 +544,9 @@ watches ``eth_rxc`` from ``clk_eth`` and ends the cut frame itself.
 ``eth_rx`` toggles a flop at every ``eth_rxc`` edge. ``eth_control`` brings
 the toggle over with two flops and counts the ``clk_eth`` cycles without a
 change. After 64 such cycles it sets ``rx_clock_stopped``, and it clears the
-flag at the next change. The card runs at 1000 Mb/s only, but a PHY may drive
-RXC at 2.5 MHz or 25 MHz while its link is down, and such a clock must not be
-taken for a stop.
+flag at the next change. A PHY may drive RXC at 2.5 MHz or 25 MHz while its
+link is down, and such a clock must not be taken for a stop. It is flagged
+as a link at another speed instead ("Link speed" below).
 
 .. list-table:: Stop threshold
    :header-rows: 1
@@ -565,6 +613,57 @@ a pipeline one byte deeper or up to five bytes shorter.
        both fail their FCS check.
 
 
+Link speed
+----------
+
+The unit sends at 1000 Mb/s only. A PHY can still link at 100 or 10 Mb/s,
+with a partner that has no 1000BASE-T or after a write through ``ETH_MDIO``.
+It then drives ``eth_rxc`` at 25 or 2.5 MHz and sends one nibble per clock,
+the same on both edges, so the receiver would assemble bytes that each repeat
+one nibble. The unit measures ``eth_rxc`` against ``clk_eth`` with the toggle
+of the stop monitor and refuses every frame while the clock is slow.
+
+.. list-table:: Speed monitor
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Toggle changes apart in ``clk_eth``, RXC at 125 MHz
+     - 1 to 3 cycles
+   * - The same at 25 MHz and 2.5 MHz
+     - 4 to 6 and 49 to 51 cycles
+   * - A slow change
+     - 4 cycles or more after the previous change, with no stop between
+   * - Set ``rx_clock_slow``
+     - 4 slow changes in a row
+   * - Clear ``rx_clock_slow``
+     - 16 changes in a row 3 cycles apart or less
+   * - A change after a stop
+     - Starts both counts again and leaves the flag as it was
+
+A single gap, such as a stop shorter than 0.5 us, therefore never sets the
+flag. At 25 MHz it is set at most 34 ``clk_eth`` cycles after the clock has
+slowed, and at 2.5 MHz at most 260. The receive side takes it through two
+flops, so in either case it refuses frames from the 10th ``eth_rxc`` edge at
+the new speed, before the SFD of a frame that starts with the first edge.
+
+While the flag is set, the receive state machine is held in ``WAIT_IDLE``. A
+frame in progress is dropped, a pending commit is suppressed, and no byte is
+written and no counter changes. The handler and the transmitter go on, but a
+PHY at 100 or 10 Mb/s cannot send the unit's frames, so the card does not
+answer until the link runs at 1000 Mb/s again. After the return the flag is
+cleared after 16 changes (about 20 cycles, at most 52), and the receiver
+joins the next frame at a preamble byte, as after a receive reset. A frame
+whose preamble has passed when the refusal ends is skipped to its end and not
+counted.
+
+``ETH_LINK`` shows both flags of the receive clock and keeps a sticky copy of
+the speed flag, which a host reads once the link is back at 1000 Mb/s. A
+PHY that drives 2.5 MHz while its link is down also sets the sticky bit, so
+clear it once the link is up. A clear in the same cycle as the speed flag
+leaves the bit set.
+
+
 Clock crossings
 ---------------
 
@@ -625,6 +724,13 @@ Clock crossings
      - Sets ``stop_seen`` while ``eth_rxc`` is stopped. ``stop_flag``
        resynchronizes its set and its release, and the state machine takes
        only the rising edge of ``stop_flag``.
+   * - Receive clock speed flag (``rx_clock_slow``)
+     - ``clk_eth``
+     - ``eth_rxc``
+     - Two flops
+     - A level that changes only after 4 or more ``eth_rxc`` edges at the
+       new speed, so a change taken one edge late only moves the refusal by
+       one byte
    * - MDIO data in
      - pin
      - ``clk_eth``
@@ -682,6 +788,10 @@ These were settled for the unit and are not in the specification:
 * A frame cut by a stop of ``eth_rxc`` is not counted either. The threshold of
   the stop monitor covers every RGMII rate, although the card runs at
   1000 Mb/s only.
+* The unit both limits the PHY's advertisement and refuses a slow link,
+  because the advertisement alone does not stop a write through ``ETH_MDIO``
+  from allowing 100 Mb/s. The frames of a slow link are not counted, and
+  ``ETH_LINK`` shows that the link ran slow.
 
 
 Building and testing
@@ -699,9 +809,12 @@ Run every command from the repository root.
        last line reads ``N passed, N failed``.
    * - ``python3 tb/ethernet/run_tb.py --simulator icarus``
      - The same cases four-state in Icarus, which also fails on an unknown
-       value on any output after reset. Icarus 13 does not build the
-       testbench, because it rejects the loop index in the two-dimensional
-       ``table_pre`` assignment of ``eth_handler.sv``, so this run fails.
+       value on any output after reset. ``make tb-ethernet-icarus`` runs it
+       in its own build folder, and ``make test`` includes it. 32 of the 35
+       cases pass. ``receive_reset_in_a_frame``,
+       ``receive_clock_stop_in_a_frame`` and
+       ``receive_clock_stop_at_card_depth`` fail, and the run takes 4.5 min,
+       most of it in their time-outs.
    * - ``python3 tb/ethernet/run_tb.py --coverage``
      - The Verilator run with line coverage, failing below 90 %
    * - ``python3 tb/ethernet/run_tb.py --case NAME``
@@ -730,7 +843,16 @@ again at 0xFFF0 so that a request can cross 0xFFFF, a read-only register that
 refuses writes (status 6), a domain that is put in
 reset on command (status 3), a domain whose control unit answers with status
 4 after 200 cycles, and a domain that never answers. An MDIO PHY model answers
-PHY register reads and writes.
+PHY register reads and writes at any PHY address. The command ``rx_speed``
+runs ``eth_rxc`` at 25 or 2.5 MHz (125 ppm slow, as at 125 MHz) and then
+sends one nibble per clock on both edges.
+
+The start-up writes reach the PHY model in every case. Most cases do not
+time their accesses against them, so the runner takes the start-up writes
+out of the PHY log before it compares the rest. It requires them in their
+order, begun again only after a domain reset and complete at the end, for
+which the testbench waits before it stops. The cases ``mdio``,
+``phy_start_up`` and ``link_speed`` compare the whole log.
 
 The cases are built in ``tb/ethernet/cases.py`` with the frame builder of
 ``tb/ethernet/packets.py``, which takes its request and reply encoding from
@@ -788,8 +910,8 @@ executes nothing, and the PHY model's log.
    * - ``sequence_and_identifier_wrap``
      - Number 0 after 65,535, identifier order across the wrap
    * - ``unknown_address``
-     - Addresses without a register, a read and a write across 0xFFFF, unit
-       registers
+     - Addresses without a register (0x2005 among them), a read and a write
+       across 0xFFFF, unit registers
    * - ``malformed``
      - Eight malformed requests get status 7, a wrong magic and a short
        payload are dropped, the session goes on
@@ -806,7 +928,20 @@ executes nothing, and the PHY model's log.
      - Two frames beyond the four slots dropped and counted while a request
        waits for the backstop
    * - ``mdio``
-     - PHY write and reads through ``ETH_MDIO``, the PHY reset status
+     - PHY write and reads through ``ETH_MDIO`` after the start-up writes,
+       the PHY reset status
+   * - ``phy_start_up``
+     - A PHY read through ``ETH_MDIO`` before the start-up writes goes first,
+       a write during them waits for all three, the three values read back,
+       ``ETH_LINK`` bit 3, and the writes sent again after a domain reset
+   * - ``link_speed``
+     - A ping from the first edge at 100 Mb/s, a write and an ARP request,
+       and a ping from the first edge at 10 Mb/s straight after 1000 Mb/s
+       are refused, with the speed flag set, no reply and no counter
+       changed. Back at 1000 Mb/s the flag clears within 200 cycles, the
+       refused write's number executes a read that finds the register
+       unchanged, ``ETH_LINK`` shows and then clears bit 2, and a ping and
+       an ARP request are answered
    * - ``reset_while_busy``
      - Domain reset during a bus access, a request at the end of the reset,
        the session cleared, the PHY reset pulse of 200 cycles
@@ -896,6 +1031,21 @@ answered old slots again (19 frames sent where 14 were expected in
 ``receive_reset_in_a_frame``, 12 where 4 were expected after the Ethernet
 reset).
 
+Five faults planted in copies of the RTL of the speed monitor and the
+start-up writes were each caught, with ``--rtl`` and the cases ``mdio``,
+``phy_start_up`` and ``link_speed``:
+
+* The receiver ignores the speed flag. ``link_speed`` fails on the code
+  error counter, one for each refused frame.
+* The speed flag is never set. ``link_speed`` fails on the flag and on
+  ``ETH_LINK``.
+* Register 4 is written with 0x01E1, which keeps 10 and 100 Mb/s. All
+  three cases fail on the PHY log.
+* A waiting ``ETH_MDIO`` access goes before the remaining start-up writes.
+  ``phy_start_up`` fails on the order.
+* A write to ``ETH_LINK`` does not clear bit 2. ``link_speed`` fails on the
+  read after the clear.
+
 The three clock stop cases fail on the RTL of commit f638fe0, which has no
 stop monitor. The cut write and the write sent after it are dropped together,
 so 13 of 18 frames are sent in each of the two cut cases, and in
@@ -925,26 +1075,31 @@ Resources and timing
      - Seed 2
      - Seed 3
      - With the clock stop monitor, seed 1
+     - With the speed monitor and start-up writes, seed 1
    * - ``clk_eth``
      - 176.74 MHz
      - 168.46 MHz
      - 172.80 MHz
      - 171.97 MHz
+     - 187.23 MHz
    * - ``eth_rxc``
      - 207.08 MHz
      - 217.86 MHz
      - 212.95 MHz
      - 190.73 MHz
+     - 210.70 MHz
    * - Longest ``clk_eth`` to ``eth_rxc`` path
      - not measured
      - not measured
      - not measured
      - 1.68 ns (release pointer)
+     - 2.41 ns (receive reset)
    * - Longest ``eth_rxc`` to ``clk_eth`` path
      - not measured
      - not measured
      - not measured
      - 3.26 ns (frame length)
+     - 3.47 ns (frame length)
 
 Before the receive reset change the longest ``eth_rxc`` to ``clk_eth`` path
 was 3.22 to 3.41 ns (frame length). The run with the clock stop monitor was made on seed 1 only. Its limiting
@@ -955,28 +1110,46 @@ the stop flag are known to be shorter than the two paths above but were not
 timed on their own. Whether nextpnr times the asynchronous set of
 ``stop_seen`` at all was not checked.
 
+The last column is the working tree on commit 0f5aa4a, seed 1 only. Its
+limiting ``clk_eth`` path runs in the counters (``read_count`` to the count
+memory) and that of ``eth_rxc`` from ``rx_byte`` to the frame index. The
+speed flag is not the longest crossing, so its own delay was not reported.
+``python3 tb/ethernet/lut_levels.py ethernet``, which ``make tb-ethernet``
+runs, limits the new registers to 4 levels (3 for ``slow_seen``). It finds 3 levels into ``rx_clock_slow``
+and ``slow_changes``, 2 into ``fast_changes`` and ``setup_step`` and 1 into
+``slow_seen``, and 7 at most in the unit, as on commit 0f5aa4a. It failed
+at 7 levels into ``setup_step`` before the end of a management frame was
+flagged a cycle ahead (``frame_end``).
+
 .. list-table:: Cells of ``eth_control`` alone after ``synth_ecp5``
    :header-rows: 1
 
    * - Cell
      - Commit bcdaff7
      - With the clock stop monitor
+     - With the speed monitor and start-up writes
    * - LUT4
      - 2,127
      - 2,139
+     - 2,189
    * - CCU2C (two LUT4 each)
      - 363
      - 366
+     - 370
    * - PFUMX, L6MUX21
      - 291, 9
      - 286, 6
+     - 300, 8
    * - TRELLIS_FF
      - 2,021
      - 2,038
+     - 2,086
    * - DP16KD
      - 6
      - 6
+     - 6
    * - TRELLIS_DPR16X4
+     - 16
      - 16
      - 16
 

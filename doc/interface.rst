@@ -39,7 +39,8 @@ gives the function and the clock of each group.
    * - ``eth_rxc``, ``eth_rxd[3:0]``, ``eth_rx_ctl``
      - in
      - ``eth_rxc``
-     - RGMII receive, the PHY adds the clock delay
+     - RGMII receive at 1000 Mb/s, the PHY adds the clock delay. Frames of
+       a link at 100 or 10 Mb/s are refused (``ETH_LINK``).
    * - ``eth_txc``, ``eth_txd[3:0]``, ``eth_tx_ctl``
      - out
      - 125 MHz
@@ -47,7 +48,8 @@ gives the function and the clock of each group.
    * - ``eth_mdc``, ``eth_mdio``
      - out, inout
      - 1.95 MHz (``clk_eth`` divided by 64)
-     - PHY management
+     - PHY management. After each PHY reset the card limits the PHY to
+       1000BASE-T (:doc:`ethernet`).
    * - ``eth_reset_n``
      - out
      - none

@@ -296,6 +296,14 @@ pending scan once the domain answers.
      - ``long_run``
      - As above, with ``eth_rxc`` stopped low for 2 us instead of the reset
      - As above
+   * - ``link_speed``
+     - ``long_run``
+     - ``eth_rxc`` runs at 25 MHz for 63 us, one nibble per clock as a PHY at
+       100 Mb/s sends, while a write of ``SEED_THRESHOLD``, a ping and an ARP
+       request go out. Then it runs at 125 MHz again.
+     - No reply to those frames and no receive error counted, the write's
+       number then reads ``SEED_THRESHOLD`` still 8, ``ETH_LINK`` reads 4 and
+       0 after its clear, and the ping after the return is answered
 
 The recovery window of ``ethernet_reset`` and ``flash_reset`` is that of a
 clock loss with ``rst_lane`` falling 447 lines after ``osc125`` returns,

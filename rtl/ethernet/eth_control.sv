@@ -3,9 +3,11 @@
 module eth_control
   import eth_pkg::*;
 #(
-  parameter int PHY_RESET_CYCLES   = 1_250_000,
-  parameter int MDC_HALF_PERIOD    = 32,
-  parameter int BUS_TIMEOUT_CYCLES = 65536
+  parameter int         PHY_RESET_CYCLES   = 1_250_000,
+  parameter int         PHY_SETUP_CYCLES   = 12_500_000,
+  parameter logic [4:0] PHY_ADDRESS        = 5'd0,
+  parameter int         MDC_HALF_PERIOD    = 32,
+  parameter int         BUS_TIMEOUT_CYCLES = 65536
 )(
   // RGMII receive, eth_rxc
   input  logic        eth_rxc,
@@ -94,6 +96,38 @@ module eth_control
     end
   end
 
+  // Receive clock speed monitor
+  // At 125 MHz the toggle changes at most 3 cycles apart, at 25 MHz and
+  // 2.5 MHz at least 4 apart. Four slow changes in a row flag eth_rxc as
+  // slow and sixteen fast ones clear the flag, so a single gap from a short
+  // stop changes nothing. A stop clears both runs.
+  localparam int SLOW_CHANGES = 4;
+  localparam int FAST_CHANGES = 16;
+
+  logic [1:0] slow_changes = '0;
+  logic [3:0] fast_changes = '0;
+  logic       rx_clock_slow = 1'b0;
+
+  always_ff @(posedge clk_eth)
+    if (rxc_toggle_sync != rxc_toggle_seen) begin
+      if (rx_clock_stopped) begin
+        slow_changes <= '0;
+        fast_changes <= '0;
+      end else if (quiet_cycles >= 6'd3) begin
+        fast_changes <= '0;
+        if (slow_changes == 2'(SLOW_CHANGES - 1))
+          rx_clock_slow <= 1'b1;
+        else
+          slow_changes <= slow_changes + 1'b1;
+      end else begin
+        slow_changes <= '0;
+        if (fast_changes == 4'(FAST_CHANGES - 1))
+          rx_clock_slow <= 1'b0;
+        else
+          fast_changes <= fast_changes + 1'b1;
+      end
+    end
+
   eth_rx receiver (
     .eth_rxc         (eth_rxc),
     .rst_rx          (rst_rx),
@@ -103,6 +137,7 @@ module eth_control
     .rx_ctl_fall     (rx_ctl_fall),
     .clock_toggle    (rxc_toggle),
     .clock_stopped   (rx_clock_stopped),
+    .clock_slow      (rx_clock_slow),
     .buffer_write    (rx_write),
     .buffer_address  (rx_write_address),
     .buffer_data     (rx_write_data),
@@ -170,10 +205,13 @@ module eth_control
   logic        mdio_start, mdio_write, mdio_done;
   logic [4:0]  mdio_phy, mdio_register;
   logic [15:0] mdio_write_data, mdio_read_data;
+  logic        phy_setup_done;
 
   eth_mdio #(
     .HALF_PERIOD      (MDC_HALF_PERIOD),
-    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .PHY_SETUP_CYCLES (PHY_SETUP_CYCLES),
+    .PHY_ADDRESS      (PHY_ADDRESS)
   ) management (
     .clk_eth          (clk_eth),
     .rst_eth          (rst_eth),
@@ -184,6 +222,7 @@ module eth_control
     .write_data       (mdio_write_data),
     .done             (mdio_done),
     .read_data        (mdio_read_data),
+    .setup_done       (phy_setup_done),
     .mdc              (mdc),
     .mdio_out         (mdio_out),
     .mdio_drive       (mdio_drive),
@@ -270,6 +309,9 @@ module eth_control
     .mdio_done        (mdio_done),
     .mdio_read_data   (mdio_read_data),
     .phy_reset_n      (phy_reset_n),
+    .phy_setup_done   (phy_setup_done),
+    .rx_clock_stopped (rx_clock_stopped),
+    .rx_clock_slow    (rx_clock_slow),
     .count_event      (handler_event),
     .counter_select   (counter_select),
     .counter_value    (counter_value),

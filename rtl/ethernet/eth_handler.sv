@@ -47,6 +47,11 @@ module eth_handler
   input  logic                 mdio_done,
   input  logic [15:0]          mdio_read_data,
   input  logic                 phy_reset_n,
+  input  logic                 phy_setup_done,
+
+  // Receive clock monitor
+  input  logic                 rx_clock_stopped,
+  input  logic                 rx_clock_slow,
 
   // Counters
   output logic [COUNTERS-1:0]  count_event,
@@ -186,7 +191,8 @@ module eth_handler
   logic [16:0] word_address;
   logic        word_beyond, word_local;
   logic [7:0]  local_index;
-  logic        local_mdio, local_phy, local_session, local_sequence, local_counter;
+  logic        local_mdio, local_phy, local_session, local_sequence, local_link, local_counter;
+  logic        slow_seen, slow_seen_clear;
   logic [31:0] write_word;
   logic [31:0] access_data;
   logic [2:0]  access_status;
@@ -227,7 +233,7 @@ module eth_handler
   logic [3:0][7:0]      stage_quarter;
   logic [3:0][7:0]      quarter_byte;
   logic [63:0][7:0]     table_bytes;
-  logic [3:0][3:0][7:0] table_pre;
+  logic [15:0][7:0]     table_pre;
 
   // One flat table over the first 64 bytes of a reply: the headers of every
   // kind up to byte 41, and the control reply header from byte 42
@@ -307,14 +313,16 @@ module eth_handler
   // issues its offset: the reply's fields are set on entry to the state that
   // writes them, and the lengths, a cycle behind frame_out_length, are issued
   // as bytes 16 and 38.
+  // Keep table_pre flat, because Icarus takes a variable index only in the
+  // last dimension of a packed array
   always_ff @(posedge clk_eth)
     for (int quarter = 0; quarter < 4; quarter++)
       for (int group = 0; group < 4; group++)
-        table_pre[quarter][group] <= table_bytes[{2'(quarter), 2'(group), write_offset[1:0]}];
+        table_pre[4 * quarter + group] <= table_bytes[16 * quarter + 4 * group + int'(write_offset[1:0])];
 
   always_comb
     for (int quarter = 0; quarter < 4; quarter++)
-      quarter_byte[quarter] = table_pre[quarter][table_offset[3:2]];
+      quarter_byte[quarter] = table_pre[4 * quarter + int'(table_offset[3:2])];
 
   // Echo reply type 0, checksum zero until it is filled in
   assign copy_byte = byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
@@ -452,6 +460,16 @@ module eth_handler
     if (state == COMMIT && settled)
       session <= client;
 
+  // Keep the slow receive clock seen until a write clears it. A clear in
+  // the same cycle as a slow flag leaves it set.
+  always_ff @(posedge clk_eth)
+    if (rst_eth)
+      slow_seen <= 1'b0;
+    else if (rx_clock_slow)
+      slow_seen <= 1'b1;
+    else if (slow_seen_clear)
+      slow_seen <= 1'b0;
+
   // Only this unit starts the transmitter, so its busy flag may arrive a cycle late
   logic transmitter_busy;
 
@@ -509,6 +527,7 @@ module eth_handler
       write_word     <= '0;
       mdio_start     <= 1'b0;
       mdio_last_read <= '0;
+      slow_seen_clear <= 1'b0;
       count_event    <= '0;
     end else begin
       // Step the transmit buffer writes through their two stages
@@ -531,6 +550,7 @@ module eth_handler
       tx_write_l4      <= stage_l4;
       tx_start         <= 1'b0;
       mdio_start       <= 1'b0;
+      slow_seen_clear  <= 1'b0;
       count_event      <= '0;
       settle           <= '0;
 
@@ -780,6 +800,7 @@ module eth_handler
           local_phy      <= local_index == LOCAL_PHY;
           local_session  <= local_index == LOCAL_SESSION;
           local_sequence <= local_index == LOCAL_SEQUENCE;
+          local_link     <= local_index == LOCAL_LINK;
           local_counter  <= local_index >= LOCAL_COUNTERS && local_index < LOCAL_COUNTERS + 8'(COUNTERS);
           reply_count  <= 16'(words_done);
           fetch_issued <= '0;
@@ -845,6 +866,8 @@ module eth_handler
               mdio_register   <= write_word[20:16];
               mdio_write_data <= write_word[15:0];
               state           <= ACCESS_MDIO;
+            end else if (local_link) begin
+              slow_seen_clear <= write_word[2];
             end else begin
               access_status <= STATUS_UNKNOWN;
             end
@@ -856,6 +879,8 @@ module eth_handler
             access_data <= session;
           end else if (local_sequence) begin
             access_data <= {16'h0, last_sequence};
+          end else if (local_link) begin
+            access_data <= {28'h0, phy_setup_done, slow_seen, rx_clock_slow, rx_clock_stopped};
           end else if (local_counter) begin
             access_data <= counter_value;
           end else begin

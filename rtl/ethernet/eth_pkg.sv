@@ -45,6 +45,7 @@ package eth_pkg;
   localparam logic [7:0]  LOCAL_PHY       = 8'h01;
   localparam logic [7:0]  LOCAL_SESSION   = 8'h02;
   localparam logic [7:0]  LOCAL_SEQUENCE  = 8'h03;
+  localparam logic [7:0]  LOCAL_LINK      = 8'h04;
   localparam logic [7:0]  LOCAL_COUNTERS  = 8'h10;
 
   // Counters

@@ -13,6 +13,7 @@ module eth_rx
   // Clock stop monitor in clk_eth
   output logic                    clock_toggle,
   input  logic                    clock_stopped,
+  input  logic                    clock_slow,
 
   // Packet buffer write port
   output logic                    buffer_write,
@@ -58,6 +59,7 @@ module eth_rx
   logic                stop_taken = 1'b0;
   logic                frame_cut;
   logic [1:0]          skip;
+  logic                refused;
   (* async_reg = "true" *) logic stop_flag = 1'b0;
 
   // Start stop_seen set, because an ECP5 flop with an asynchronous set
@@ -93,6 +95,14 @@ module eth_rx
 
   assign frame_cut = stop_flag && !stop_taken;
 
+  // Refuse every frame while clk_eth sees eth_rxc at 25 or 2.5 MHz, because
+  // the bytes of a 100 or 10 Mb/s link are assembled wrongly
+  eth_sync slow_sync (
+    .clk (eth_rxc),
+    .in  (clock_slow),
+    .out (refused)
+  );
+
   // Bring the release pointer over
   eth_sync #(.WIDTH(3)) release_sync_bits (
     .clk (eth_rxc),
@@ -121,7 +131,7 @@ module eth_rx
     if (rst_rx)
       commit_pending <= 1'b0;
     else
-      commit_pending <= state == FRAME_END && long_enough && crc_good && !frame_cut;
+      commit_pending <= state == FRAME_END && long_enough && crc_good && !frame_cut && !refused;
 
   always_ff @(posedge eth_rxc)
     if (commit_pending)
@@ -137,6 +147,9 @@ module eth_rx
     end else if (frame_cut) begin
       state        <= HUNT;
       skip         <= 2'(STOP_SKIP_BYTES - 1);
+      buffer_write <= 1'b0;
+    end else if (refused) begin
+      state        <= WAIT_IDLE;
       buffer_write <= 1'b0;
     end else begin
       buffer_write <= 1'b0;

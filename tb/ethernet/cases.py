@@ -22,6 +22,13 @@ OTHER_HOST = Host(mac("00:11:22:33:44:66"), ip("192.168.1.11"), 40001)
 # Settings of the testbench
 PHY_RESET_CYCLES = 200
 WAIT_LIMIT = 400000
+SETUP_LIMIT = 10000
+
+# PHY start-up writes to PHY address 0, as the PHY model logs them
+ETH_LINK = 0x2004
+STARTUP_WRITES = ((4, 0x0001), (9, 0x0200), (0, 0x1340))
+STARTUP_LINES = tuple("write 0 %d %04x" % write for write in STARTUP_WRITES)
+LINK_SLOW, LINK_SLOW_SEEN, LINK_SETUP = 1 << 1, 1 << 2, 1 << 3
 
 # Counter indices, as in eth_pkg
 COUNTERS = ("rx_frames", "rx_fcs", "rx_length", "rx_code", "rx_overflow", "drop_address",
@@ -64,6 +71,8 @@ class Oracle:
         self.phy = {index: 0x7940 + index for index in range(32)}
         self.bus = []
         self.mdio = []
+        self.exact_mdio = False
+        self.resets = -1
         self.card = protocol.Card()
         self.reset()
 
@@ -73,6 +82,14 @@ class Oracle:
         self.stored = None
         self.counters = [0] * len(COUNTERS)
         self.mdio_read = 0
+        self.link = 0
+        self.resets += 1
+
+    def startup(self):
+        for (register, value), line in zip(STARTUP_WRITES, STARTUP_LINES):
+            self.phy[register] = value
+            self.mdio.append(line)
+        self.link |= LINK_SETUP
 
     def count(self, name):
         self.counters[COUNTER[name]] += 1
@@ -147,6 +164,10 @@ class Oracle:
                                     request.address, data)
 
     def local(self, index, write, word, session, last):
+        if write and index == 4:
+            if word & LINK_SLOW_SEEN:
+                self.link &= ~LINK_SLOW_SEEN
+            return cardctl.DONE, 0
         if write:
             if index != 0:
                 return cardctl.UNKNOWN_ADDRESS, 0
@@ -166,6 +187,8 @@ class Oracle:
             return cardctl.DONE, session
         if index == 3:
             return cardctl.DONE, last
+        if index == 4:
+            return cardctl.DONE, self.link
         if 0x10 <= index < 0x10 + len(COUNTERS):
             return cardctl.DONE, self.counters[index - 0x10]
         return cardctl.UNKNOWN_ADDRESS, 0
@@ -273,8 +296,15 @@ class Scenario:
         self.oracle.processing_in_reset = in_reset
         self.emit("domain %d" % int(in_reset))
 
+    def startup(self):
+        """Wait for the PHY start-up writes, and from here expect every MDIO frame in order."""
+        self.emit("wait_phy_setup %d" % SETUP_LIMIT)
+        self.oracle.startup()
+        self.oracle.exact_mdio = True
+
     def finish(self):
         self.wait_replies()
+        self.emit("wait_phy_setup %d" % SETUP_LIMIT)
         self.emit("idle 100")
         self.emit("wait 3000")
         self.emit("end")
@@ -521,7 +551,7 @@ def case_unknown_address():
     case.read(client, 3, 0xFFFE, 4)
     case.write(client, 4, 0xFFFF, [0xAB, 0xCD])
     case.read(client, 5, 0xFFFC, 4)
-    case.read(client, 6, 0x2004)
+    case.read(client, 6, 0x2005)
     case.write(client, 7, 0x2010, [0])
     case.read(client, 8, 0x201F)
     return case.finish()
@@ -639,6 +669,7 @@ def case_overflow():
 def case_mdio():
     case = Scenario("mdio", "PHY register write and reads through the MDIO master")
     client = 0x0001_0001
+    case.startup()
     case.open(client)
     case.read(client, 1, cardctl.ETH_PHY)
     case.write(client, 2, cardctl.ETH_MDIO, [1 << 26 | 1 << 21 | 4 << 16 | 0x01E1])
@@ -646,6 +677,78 @@ def case_mdio():
     case.read(client, 4, cardctl.ETH_MDIO)
     case.write(client, 5, cardctl.ETH_MDIO, [1 << 21 | 2 << 16])
     case.read(client, 6, cardctl.ETH_MDIO)
+    return case.finish()
+
+
+def case_phy_start_up():
+    case = Scenario("phy_start_up", "PHY advertisement written at start-up and after a reset, "
+                    "around accesses through ETH_MDIO")
+    client = 0x0001_0001
+    case.oracle.exact_mdio = True
+
+    # An access before the PHY is ready goes first, one during the start-up
+    # writes waits for them
+    case.open(client)
+    case.write(client, 1, cardctl.ETH_MDIO, [1 << 21 | 2 << 16])
+    case.emit("wait_until 1500")
+    case.oracle.startup()
+    case.write(client, 2, cardctl.ETH_MDIO, [1 << 26 | 1 << 21 | 5 << 16 | 0x1234])
+    case.read(client, 3, ETH_LINK)
+    for sequence, (register, _) in enumerate(STARTUP_WRITES, 4):
+        case.write(client, 2 * sequence - 4, cardctl.ETH_MDIO, [register << 16])
+        case.read(client, 2 * sequence - 3, cardctl.ETH_MDIO)
+
+    # The writes are sent again after a domain reset
+    case.emit("reset 4")
+    case.oracle.reset()
+    case.open(client + 1)
+    case.write(client + 1, 1, cardctl.ETH_MDIO, [9 << 16])
+    case.read(client + 1, 2, ETH_LINK)
+    case.emit("wait_phy_setup %d" % SETUP_LIMIT)
+    case.oracle.startup()
+    case.read(client + 1, 3, ETH_LINK)
+    return case.finish()
+
+
+def case_link_speed():
+    case = Scenario("link_speed", "Frames at 100 and 10 Mb/s refused and flagged, normal replies at 1000 Mb/s again")
+    client = 0x0001_0001
+    case.startup()
+    case.open(client)
+    case.read(client, 1, ETH_LINK)
+
+    # A ping from the first edge at 100 Mb/s, a write and an ARP request are
+    # never taken
+    case.emit("rx_speed 100")
+    case.frame(HOST.ping(CARD, 5, 1, b"at 100 Mb/s"), "lost", wait=False)
+    case.emit("slow_flag 1")
+    case.request(client, 2, cardctl.WRITE, 0x0001, words=[0xDEAD0001], fate="lost", wait=False)
+    case.frame(HOST.arp_request(CARD), "lost", wait=False)
+    case.emit("wait 2000")
+    case.emit("slow_flag 1")
+
+    # The same from 1000 Mb/s straight to 10 Mb/s
+    case.emit("rx_speed 1000")
+    case.emit("wait 200")
+    case.emit("slow_flag 0")
+    case.emit("rx_speed 10")
+    case.frame(HOST.ping(CARD, 5, 2, b"at 10 Mb/s"), "lost", wait=False)
+    case.emit("slow_flag 1")
+    case.emit("wait 2000")
+    case.oracle.link |= LINK_SLOW_SEEN
+
+    # Back at 1000 Mb/s the write's number is still free, and the flag that
+    # it was seen stays until it is written
+    case.emit("rx_speed 1000")
+    case.emit("wait 200")
+    case.emit("slow_flag 0")
+    case.read(client, 2, 0x0001)
+    case.read(client, 3, ETH_LINK)
+    case.write(client, 4, ETH_LINK, [LINK_SLOW_SEEN])
+    case.read(client, 5, ETH_LINK)
+    case.ping(5, 3, b"at 1000 Mb/s")
+    case.arp()
+    case.counters(client, 6)
     return case.finish()
 
 
@@ -936,7 +1039,8 @@ CASES = [
     case_wrong_number, case_second_client, case_old_open_after_newer, case_cx1,
     case_cx2_older_client, case_cx2_restarted_host, case_restart_after_57, case_domain_errors,
     case_rejections, case_no_session, case_wrap, case_unknown_address, case_malformed,
-    case_frame_errors, case_drops, case_back_to_back, case_overflow, case_mdio,
+    case_frame_errors, case_drops, case_back_to_back, case_overflow, case_mdio, case_phy_start_up,
+    case_link_speed,
     case_reset_while_busy, case_reset_while_receiving, case_reset_while_sending, case_cx5,
     case_receive_reset_in_a_frame, case_receive_reset_with_frames_queued, case_receive_clock_stop,
     case_receive_clock_stop_in_a_frame, case_receive_clock_stop_at_card_depth,

@@ -21,6 +21,15 @@ UNITS = {
         "limits": {"crc_state": 3, "crc_base": 3, "crc_word.DI": 3},
         "cuts": {},
     },
+    "ethernet": {
+        "top": "eth_control",
+        "sources": ["rtl/ethernet/" + name + ".sv" for name in (
+            "eth_pkg", "eth_sync", "eth_reset_sync", "eth_buffer", "eth_rx", "eth_tx", "eth_mdio",
+            "eth_counters", "eth_handler", "eth_control")],
+        "limits": {"rx_clock_slow": 4, "slow_changes": 4, "fast_changes": 4, "handler.slow_seen": 3,
+                   "management.setup_step": 4, "management.frame": 4},
+        "cuts": {},
+    },
     "flash": {
         "top": "flash_unit",
         "sources": ["rtl/flash/flash_pkg.sv", "rtl/flash/flash_unit.sv"],

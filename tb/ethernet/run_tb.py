@@ -150,8 +150,30 @@ def check_case(case, folder, log):
         problems.append("%d bus accesses, %d expected" % (len(bus), len(case.oracle.bus)))
 
     mdio = read_lines(folder / "mdio.txt")
+    if not case.oracle.exact_mdio:
+        problems += check_startup([line for line in mdio if line in cases.STARTUP_LINES], case.oracle.resets)
+        mdio = [line for line in mdio if line not in cases.STARTUP_LINES]
     if mdio != case.oracle.mdio:
         problems.append("MDIO frames %s, expected %s" % (mdio, case.oracle.mdio))
+    return problems
+
+
+def check_startup(lines, resets):
+    """The start-up writes in order, begun again after a reset and complete at the end."""
+    first = cases.STARTUP_LINES[0]
+    runs = []
+    for line in lines:
+        if line == first or not runs:
+            runs.append([])
+        runs[-1].append(line)
+    problems = []
+    for run in runs:
+        if tuple(run) != cases.STARTUP_LINES[:len(run)]:
+            problems.append("PHY start-up writes out of order: %s" % run)
+    if not runs or tuple(runs[-1]) != cases.STARTUP_LINES:
+        problems.append("the PHY start-up writes did not end complete: %s" % lines)
+    if len(runs) > resets + 1:
+        problems.append("%d runs of the PHY start-up writes after %d domain resets" % (len(runs), resets))
     return problems
 
 

@@ -7,6 +7,7 @@ module tb_eth;
   localparam int ETH_PERIOD_PS      = 8000;
   localparam int RX_PERIOD_PS       = 8001;
   localparam int PHY_RESET_CYCLES   = 200;
+  localparam int PHY_SETUP_CYCLES   = 1000;
   localparam int MDC_HALF_PERIOD    = 4;
   localparam int BUS_TIMEOUT_CYCLES = 1000;
   localparam int SLAVE_TIMEOUT      = 200;
@@ -16,6 +17,8 @@ module tb_eth;
   logic eth_rxc = 1'b0;
   logic rst_eth = 1'b1;
   bit   rx_clock_stopped = 1'b0;
+  int   rx_period_ps = RX_PERIOD_PS;
+  bit   nibble_mode = 1'b0;
 
   always #(ETH_PERIOD_PS / 2) clk_eth = !clk_eth;
 
@@ -24,9 +27,9 @@ module tb_eth;
     #3100;
     forever begin
       eth_rxc = !rx_clock_stopped;
-      #(RX_PERIOD_PS / 2);
+      #(rx_period_ps / 2);
       eth_rxc = 1'b0;
-      #(RX_PERIOD_PS - RX_PERIOD_PS / 2);
+      #(rx_period_ps - rx_period_ps / 2);
     end
   end
 
@@ -50,6 +53,7 @@ module tb_eth;
 
   eth_control #(
     .PHY_RESET_CYCLES   (PHY_RESET_CYCLES),
+    .PHY_SETUP_CYCLES   (PHY_SETUP_CYCLES),
     .MDC_HALF_PERIOD    (MDC_HALF_PERIOD),
     .BUS_TIMEOUT_CYCLES (BUS_TIMEOUT_CYCLES)
   ) dut (
@@ -282,9 +286,25 @@ module tb_eth;
   // the task, because a register of its own would race the stimulus at the
   // edge that drives it.
   int         input_delay = 0;
-  logic [9:0] held_bytes [2] = '{default: '0};
+  logic [9:0] held_bytes [2];
+
+  initial held_bytes = '{10'h000, 10'h000};
+
+  // Drive one nibble on both edges, as a PHY at 100 or 10 Mb/s does
+  task automatic rx_nibble(input logic [3:0] value, input logic valid, input logic error);
+    @(posedge eth_rxc);
+    rx_data_rise <= value;
+    rx_data_fall <= value;
+    rx_ctl_rise  <= valid;
+    rx_ctl_fall  <= valid ^ error;
+  endtask
 
   task automatic rx_byte(input logic [7:0] value, input logic valid, input logic error);
+    if (nibble_mode) begin
+      rx_nibble(value[3:0], valid, error);
+      rx_nibble(value[7:4], valid, error);
+      return;
+    end
     @(posedge eth_rxc);
     if (input_delay > 0) begin
       {rx_data_rise, rx_data_fall, rx_ctl_rise, rx_ctl_fall} <= held_bytes[input_delay - 1];
@@ -386,6 +406,40 @@ module tb_eth;
         rx_clock_stopped = 1'b1;
         #(longint'(rx_stop_ns) * 1000);
         rx_clock_stopped = 1'b0;
+      end else if (command == "rx_speed") begin
+        // Keep the receive clock 125 ppm slow at every rate
+        void'($fscanf(stimulus, "%d", value));
+        if (value != 1000 && value != 100 && value != 10) begin
+          $display("ERROR link speed %0d Mb/s, 1000, 100 or 10 allowed", value);
+          errors++;
+          break;
+        end
+        @(negedge eth_rxc);
+        rx_period_ps = value == 1000 ? RX_PERIOD_PS : value == 100 ? 40005 : 400050;
+        nibble_mode = value != 1000;
+        $display("tb_eth: link at %0d Mb/s, eth_rxc period %0d ps, at cycle %0d", value, rx_period_ps, cycle);
+      end else if (command == "slow_flag") begin
+        void'($fscanf(stimulus, "%d", value));
+        if (dut.rx_clock_slow !== value[0]) begin
+          $display("ERROR cycle %0d: slow receive clock flag %b, expected %0d", cycle, dut.rx_clock_slow, value);
+          errors++;
+        end
+      end else if (command == "wait_until") begin
+        void'($fscanf(stimulus, "%d", count));
+        if (cycle > longint'(count)) begin
+          $display("ERROR cycle %0d: stimulus reached cycle %0d late", cycle, count);
+          errors++;
+        end
+        while (cycle < longint'(count)) @(posedge clk_eth);
+      end else if (command == "wait_phy_setup") begin
+        void'($fscanf(stimulus, "%d", limit));
+        started = cycle;
+        while (!(dut.phy_setup_done && !dut.management.active) && cycle - started < longint'(limit))
+          @(posedge clk_eth);
+        if (!dut.phy_setup_done) begin
+          $display("ERROR cycle %0d: PHY start-up writes not done within %0d cycles", cycle, limit);
+          errors++;
+        end
       end else if (command == "input_delay") begin
         void'($fscanf(stimulus, "%d", value));
         if (value < 0 || value > 2) begin

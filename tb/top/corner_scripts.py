@@ -204,7 +204,7 @@ def ethernet_frames_script(first_line):
     executed(script.read, "session", cardctl.ETH_SESSION, words=[client])
     executed(script.read, "sequence", cardctl.ETH_SEQUENCE, words=[script.sequence])
     executed(script.write, "phy_written", cardctl.ETH_PHY, [0], status=cardctl.UNKNOWN_ADDRESS)
-    executed(script.read, "local_unknown", cardctl.ETH_SEQUENCE + 1, status=cardctl.UNKNOWN_ADDRESS)
+    executed(script.read, "local_unknown", cardctl.ETH_SEQUENCE + 2, status=cardctl.UNKNOWN_ADDRESS)
     executed(script.read, "mdio_at_start", cardctl.ETH_MDIO, words=[0])
 
     # A PHY write holds the handler for a whole management frame, so three

@@ -81,10 +81,27 @@ module rgmii_host (
     end
   end
 
+  // Link speed. At 100 and 10 Mb/s eth_rxc runs at 25 and 2.5 MHz and each
+  // clock carries one nibble, the same on both edges.
+  longint rxc_period_ps = 0;
+  bit     nibble_mode = 1'b0;
+
+  task automatic drive_nibble(logic [3:0] value, bit valid);
+    @(negedge eth_rxc);
+    #2000;
+    eth_rxd = value;
+    eth_rx_ctl = valid;
+  endtask
+
   // Drive one byte on both edges, each nibble a quarter period before the
   // edge that samples it, as a PHY with its clock delay does. The low
   // nibble goes with the rising edge.
   task automatic drive_byte(logic [7:0] value, bit valid);
+    if (nibble_mode) begin
+      drive_nibble(value[3:0], valid);
+      drive_nibble(value[7:4], valid);
+      return;
+    end
     @(negedge eth_rxc);
     #2000;
     eth_rxd = value[3:0];
@@ -245,6 +262,18 @@ module rgmii_host (
   always @(tb_top.programn_drive)
     log_line($sformatf("programn %0d %b", $time, tb_top.programn_drive));
 
+  task automatic set_speed(int megabits);
+    if (megabits != 1000 && megabits != 100 && megabits != 10) begin
+      report_error($sformatf("link speed %0d Mb/s, 1000, 100 or 10 allowed", megabits));
+      return;
+    end
+    @(negedge eth_rxc);
+    rxc_period_ps = megabits == 1000 ? 0 : longint'(8000) * (1000 / megabits);
+    nibble_mode = megabits != 1000;
+    log_line($sformatf("mark %0d rx_speed_%0d", $time, megabits));
+    $display("rgmii_host: link at %0d Mb/s at %0d ns", megabits, $time / 1000);
+  endtask
+
   // run the script
   initial begin
     int     handle;
@@ -353,6 +382,9 @@ module rgmii_host (
             stop_oscillator();
           join_none
           #1;
+        end else if (keyword == "rx_speed") begin
+          void'($sscanf(text, "%s %d", keyword, value));
+          set_speed(int'(value));
         end else if (keyword == "mark") begin
           void'($sscanf(text, "%s %s", keyword, label));
           log_line($sformatf("mark %0d %s", $time, label));

@@ -641,6 +641,9 @@ def ethernet_runs(setup, long_capture):
         for point in ("gap", "request", "reply"):
             runs.append(Run("receive_%s_%s" % (kind, point), LONG_CASE, [HOST_WAIT % 400],
                             host=host_script.receive_disturbance_script(long_capture[10], point, kind)))
+
+    # eth_rxc at 25 MHz for a while, as from a PHY linked at 100 Mb/s
+    runs.append(Run("link_speed", LONG_CASE, [HOST_WAIT % 400], host=unit_scripts.link_speed_script(long_capture[10])))
     return runs, not_run
 
 

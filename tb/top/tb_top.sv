@@ -367,10 +367,13 @@ module tb_top;
     end
   end
 
+  // The host can run eth_rxc at another link speed
   initial begin
-    longint period_ps = 8000;
-    void'($value$plusargs("tb_eth_rxc_ps=%d", period_ps));
+    longint base_ps = 8000;
+    longint period_ps;
+    void'($value$plusargs("tb_eth_rxc_ps=%d", base_ps));
     forever begin
+      period_ps = ethernet_host.rxc_period_ps != 0 ? ethernet_host.rxc_period_ps : base_ps;
       #(period_ps / 2) eth_rxc = 1'b1;
       #(period_ps - period_ps / 2) eth_rxc = 1'b0;
     end

@@ -1368,3 +1368,62 @@ def release_playback_after(folder, frames_path, lane, result, first_line, end_li
                     key, " ".join("%d" % index for index in missing)))
         return problems[:8]
     return check
+
+
+# Link speed: the PHY links at 100 Mb/s for a while and then at 1000 Mb/s
+# again. Requests on the slow link are refused and never answered.
+ETH_LINK = 0x2004
+LINK_SLOW_SEEN = 1 << 2
+SLOW_LINK_NS = 20000
+RX_ERROR_COUNTERS = ("rx_fcs_errors", "rx_length_errors", "rx_code_errors", "rx_overflows",
+                     "dropped_address", "dropped_protocol", "dropped_header")
+
+
+def link_speed_script(first_line):
+    """Frames at 100 Mb/s refused and flagged in ETH_LINK, normal replies at 1000 Mb/s again."""
+    script = Script("link_speed")
+    script.strict = True
+    script.command("at_line %d" % first_line)
+    script.open()
+    script.read("link_before", ETH_LINK, words=[0])
+    script.read("counters_before", cardctl.ETH_COUNTERS, len(cardctl.COUNTER_NAMES), words=any_words)
+
+    # Send a write, a ping and an ARP request at 100 Mb/s
+    script.command("rx_speed 100")
+    script.command("wait_ns 2000")
+    script.sequence = (script.sequence + 1) & 0xFFFF
+    script.command("send slow_write %s" % script.frame(cardctl.WRITE, host_script.REG_SEED_THRESHOLD, [9]))
+    script.expect("slow_write", cardctl.WRITE, host_script.REG_SEED_THRESHOLD, cardctl.DONE, 1, answered=False)
+    host = host_script.HOST
+    card = host_script.CARD
+    script.command("send slow_ping %s" % host_script.packets.wire(host.ping(card, 7, 1, b"at 100 Mb/s")).hex())
+    script.command("send slow_arp %s" % host_script.packets.wire(host.arp_request(card)).hex())
+    script.command("wait_ns %d" % SLOW_LINK_NS)
+    script.command("rx_speed 1000")
+    script.command("wait_ns 1000")
+
+    # The refused write's number is still free, so the read with it runs
+    script.sequence = (script.sequence - 1) & 0xFFFF
+    script.read("threshold_after", host_script.REG_SEED_THRESHOLD, words=[8])
+    script.read("link_after", ETH_LINK, words=[LINK_SLOW_SEEN])
+    script.write("link_clear", ETH_LINK, [LINK_SLOW_SEEN])
+    script.read("link_cleared", ETH_LINK, words=[0])
+    script.command("send fast_ping %s" % host_script.packets.wire(host.ping(card, 7, 2, b"at 1000 Mb/s")).hex())
+    script.expect_frame("fast_ping", card.echo_reply(host, 7, 2, b"at 1000 Mb/s"))
+    script.read("counters_after", cardctl.ETH_COUNTERS, len(cardctl.COUNTER_NAMES), words=any_words)
+
+    # Only the frames sent at 1000 Mb/s are received, and none counts as an error
+    def counted(outcome):
+        before = outcome.replies.get("counters_before")
+        after = outcome.replies.get("counters_after")
+        size = len(cardctl.COUNTER_NAMES)
+        if not before or not after or len(before.words) != size or len(after.words) != size:
+            return "the counter reads are missing"
+        delta = {name: after.words[index] - before.words[index] for index, name in enumerate(cardctl.COUNTER_NAMES)}
+        wanted = {name: 0 for name in RX_ERROR_COUNTERS}
+        wanted.update({"rx_frames": 6, "requests_executed": 5, "icmp_replies": 1, "arp_replies": 0})
+        wrong = ["%s %d, expected %d" % (name, delta[name], value) for name, value in wanted.items()
+                 if delta[name] != value]
+        return "counter changes: " + ", ".join(wrong) if wrong else ""
+    script.check(counted)
+    return script

@@ -202,9 +202,12 @@ elsewhere.
     for clean frames.
 14. **The receive clock stop is detected after 64 `clk_eth` cycles**, so a
     stop shorter than 0.5 us is not seen, and a frame that ended fewer than
-    four idle cycles before a stop is dropped with the cut one. No run
-    drives `eth_rxc` at 2.5 or 25 MHz. The host model ignores
-    `eth_reset_n`.
+    four idle cycles before a stop is dropped with the cut one. The
+    top-level run `link_speed` drives `eth_rxc` at 25 MHz, but 2.5 MHz runs
+    only in the unit testbench. The host model ignores `eth_reset_n` and has
+    no MDIO, so the start-up writes that limit the PHY to 1000BASE-T run
+    only in the unit testbench. Their wait of 100 ms after the PHY reset is
+    an assumed figure (`doc/ethernet.rst`, "PHY start-up").
 15. **The lane side alone misses its out-of-context target.** In run 022 it reaches 157.1, 147.5 and 163.0 MHz against 160 MHz on seeds 1 to 3, the same as in run 021, so one seed of three meets it. The limiting paths are receiver CRC paths that are mostly routing. The spy alone reached 155.7 MHz on its one seed (`doc/spy.rst`).
 16. **Spy behaviour found when the interface was written.** A record
     command in the first word of a group before the memory is full does not
@@ -231,6 +234,17 @@ elsewhere.
     (`locate_stream`, `sent_frames` and others in `tb/top/unit_scripts.py`)
     are wrong for cases longer than 4,096 events; the release runs use
     their own position-based checks.
-19. **The Ethernet unit's Icarus run does not build**: Icarus 13 rejects the
-    loop index of `table_pre` in `eth_handler.sv`. The unit runs in
-    Verilator, and the top level in both.
+19. **The Ethernet unit's Icarus run fails 3 of its 35 cases**
+    (`make tb-ethernet-icarus`, 4.5 min, most of it in two time-outs).
+    `receive_reset_in_a_frame` counts one code error more than in
+    Verilator, and `receive_clock_stop_in_a_frame` and
+    `receive_clock_stop_at_card_depth` miss a reply after a stop. Icarus
+    sends every reply one cycle off from the first one on (cycle 320
+    against 319). In a probe, a testbench block on the rising edge of
+    `clk_eth` saw the unit's registers after that edge in Verilator and
+    before it in Icarus. The testbench's register slave reads the unit that
+    way, so its random delays are drawn in other cycles, and the replies
+    drift apart by 11 to 24 cycles within a case. The three cases, which place a reset or a stop at
+    an exact `eth_rxc` edge after such a reply, then meet other bytes.
+    Whether that alone explains the three is not shown. The same three fail
+    on the RTL of commit 0f5aa4a.
