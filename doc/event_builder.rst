@@ -6,9 +6,9 @@ that the engines score, and turns the engines' scores into the jet list that
 the lane side sends. It stores every event in a tower buffer as the slots
 arrive, finds the seeds while the slots are still arriving, reads the windows
 after the bad-lane mask is known, sums and calibrates the window energies,
-waits for the scores and ranks the jets. The module is ``event_builder`` in
-``rtl/builder/``. It runs on ``clk_proc`` and takes its table writes and
-settings from ``clk_eth``.
+forms each window's energy-weighted time, waits for the scores and ranks the
+jets. The module is ``event_builder`` in ``rtl/builder/``. It runs on
+``clk_proc`` and takes its table writes and settings from ``clk_eth``.
 
 All cycles on this page are processing cycles relative to the mask cycle
 ``M`` of the event, the cycle in which ``mask_valid`` is asserted and
@@ -41,12 +41,16 @@ Structure
      - The five input code tables of both banks for one converter
    * - ``window_copy``
      - 8
-     - One buffer copy of nine blocks with its window cutter and energy sum,
-       one per seed rank
+     - One buffer copy of nine blocks with its window cutter, energy sum and
+       time sum, one per seed rank
    * - ``jet_calibration``
      - 1
      - Gain table of both banks, one multiplier shared by the eight windows,
        the window records
+   * - ``time_divider``
+     - 1
+     - Pipelined divider of the time sum by the window energy, one window a
+       cycle
    * - ``calibration_multiplier``
      - 1
      - The calibration's ``MULT18X18D`` with its input and output registers
@@ -106,13 +110,13 @@ additions.
    * - ``result_write``
      - out
      - 1
-     - One cycle, in cycle ``M + L + 17`` of every live event wholly seen
+     - One cycle, in cycle ``M + L + 18`` of every live event wholly seen
        since the last reset
    * - ``result_event_number``, ``result_status``, ``result_jets``
      - out
      - 12, 4, 8 x 88
      - Valid with ``result_write``. ``result_jets[r]`` is the jet of rank
-       ``r``, ranks 6 and 7 are zero
+       ``r``, 0 to 7
 
 .. list-table:: Engines, ``clk_proc``
    :header-rows: 1
@@ -194,7 +198,7 @@ additions.
      - Use
    * - ``ENGINE_LATENCY``
      - ``engine_schedule_pkg::ENGINE_LATENCY``
-     - Cycles from column 8 to the scores. Elaboration fails outside 17 to
+     - Cycles from column 8 to the scores. Elaboration fails outside 24 to
        ``ENGINE_BUDGET``
    * - ``TABLE_INIT``
      - empty
@@ -240,11 +244,15 @@ Timeline
      - Columns 0 to 8 at the engines
    * - ``M+13``
      - Window energies final
+   * - ``M+14``
+     - Time sums final
    * - ``M+14`` to ``M+21``
      - Windows issued to the calibration, one a cycle
-   * - ``M+19`` to ``M+26``
-     - Window records into the ranking
-   * - ``M+27``
+   * - ``M+16`` to ``M+23``
+     - Time sums and energies into the divider
+   * - ``M+26`` to ``M+33``
+     - Window records with their times into the ranking
+   * - ``M+34``
      - Pairwise order of the event complete, event pending
    * - ``M + 11 + L``
      - Scores due and taken
@@ -252,13 +260,13 @@ Timeline
      - Pairwise comparison on flags and score
    * - ``M + 13 + L``
      - Window of each output position
-   * - ``M + 14 + L`` to ``M + 16 + L``
+   * - ``M + 14 + L`` to ``M + 17 + L``
      - Jets placed, two positions a cycle
-   * - ``M + 17 + L``
-     - ``result_write``, six cycles after the scores
+   * - ``M + 18 + L``
+     - ``result_write``, seven cycles after the scores
 
 With the current schedule ``L`` is 82, so the result is written in cycle
-``M+99``. The next event's slot 0 comes in cycle ``M+8`` and its mask cycle
+``M+100``. The next event's slot 0 comes in cycle ``M+8`` and its mask cycle
 in ``M+45``, so the fill, window and ranking stages each hold one event, and
 the ranking holds up to two events waiting for their scores.
 
@@ -272,14 +280,27 @@ tower from every block in one cycle. Yosys maps each block to one PDPW16KD
 (a DP16KD in 36-bit pseudo dual-port mode), which gives the 72 blocks of the
 plan.
 
-A stored tower is 31 bits wide. Bits 24 to 0 hold the five activations,
-channel ``c`` in bits ``5c+4`` to ``5c``, and bits 30 to 25 hold the tower
-energy (the sum of the four depth codes). The towers are converted through
-the input code tables of the event's bank when they are written, so the read
-side needs no table. A block address is ``{parity, high, phi}``, seven bits,
-where ``high`` selects row ``b+9`` and ``parity`` alternates with every
-event that starts, so that the next event's writes never reach the words
-that this event's windows read.
+A stored tower is 35 bits wide.
+
+.. list-table:: Stored tower word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 34 to 31
+     - Arrival-time code as received (tower word bits 3 to 0)
+   * - 30 to 25
+     - Tower energy, the sum of the four depth codes
+   * - 24 to 0
+     - Five activations, channel ``c`` in bits ``5c+4`` to ``5c``
+
+The time code uses spare bits of the 36-bit block word, so the copies read
+it with the energy and need neither a second read nor a table. The towers
+are converted through the input code tables of the event's bank when they
+are written, so the read side needs no table. A block address is
+``{parity, high, phi}``, seven bits, where ``high`` selects row ``b+9`` and
+``parity`` alternates with every event that starts, so that the next
+event's writes never reach the words that this event's windows read.
 
 A slot brings 32 towers, four for each of blocks 0 to 6 and two each for
 blocks 7 and 8, and slots come four or five cycles apart. The writer holds
@@ -391,6 +412,42 @@ sums, and the column sums are accumulated into the 13-bit window energy,
 which is final in cycle ``M+13``. No stage adds more than three values,
 because Yosys turns a wider sum into a chain of full adders in LUTs.
 
+The time sum, the sum of ``E * T`` over the towers of the window view, is
+formed beside the energy from the same held block outputs. An unusable tower
+was read from the zero column, so its energy and its time code are zero
+together. A product operator would map each of the 72 products onto a
+``MULT18X18D``, which the device does not have to spare, so the products are
+shifted adds. Each block gives ``T[0]*E + T[1]*2E + T[2]*4E`` (at most 420)
+and, apart, ``T[3] ? E : 0``. Both are summed over the column in groups of
+three and then over the three groups, and each column adds its first sum
+and eight times its second to the 17-bit time sum. Every stage adds at most
+three values, as in the energy adder, and the time sum is final in cycle
+``M+14``, one cycle after the window energy.
+
+.. list-table:: Time adder of one copy
+   :header-rows: 1
+
+   * - Stage
+     - Sum
+     - Largest value
+     - Bits
+   * - Block
+     - ``T[0]*E + T[1]*2E + T[2]*4E``, and ``T[3] ? E : 0``
+     - 420, 60
+     - 9, 6
+   * - Group of three blocks
+     - Both parts
+     - 1,260, 180
+     - 11, 8
+   * - Column
+     - Both parts
+     - 3,780, 540
+     - 12, 10
+   * - Window
+     - Time sum plus first part plus eight times second part
+     - 72,900
+     - 17
+
 The registers that are the same in all eight copies (the read strobe, the
 read and column counters, the mask and the event settings) are marked
 ``keep``. Without it Yosys merges them into one register that drives the
@@ -411,11 +468,12 @@ forms ``E_w * gain`` with its own input and output registers
 (``calibration_multiplier``), because every free multiplier site lies far
 from the calibration logic, so operands and product cross in cycles of their
 own. The product is shifted by 12 and saturated to 65535, and the window
-record is formed and registered in the next cycle, as many cycles after the
-pick as before. The record travels down the
-pipeline with the gain, so no multiplexer picks it again at the end. A
-window without a seed has a window energy of zero and gets zero. An errored
-window is calibrated too, and its record drops the value.
+record is formed in the next cycle. It then waits seven cycles for its time
+from the divider and is registered with it, 12 cycles after its pick. The
+record travels down the pipeline with the gain, so no multiplexer picks it
+again at the end. A window without a seed has a window energy of zero and
+gets zero. An errored window is calibrated too, and its record drops the
+value.
 
 The gain address does not go through the window multiplexer. The first
 window's energy reaches the shared register only in ``M+14``, the cycle its
@@ -433,6 +491,40 @@ Each seed's neighbourhood is checked for bad lanes one seed a cycle from
 per side in a register, and each seed, registered first, only looks up its
 row.
 
+Time divider
+~~~~~~~~~~~~
+
+The energy-weighted time ``t_w`` of each window, as :doc:`specification`
+defines it, comes from one pipelined divider of the time sum by the window
+energy. ``time_divider`` takes one window a cycle, beside the engines, so
+it adds nothing to the latency. The time sums cross the die into a shared
+register like the energies, but they are final a cycle later, so window 0's
+sum is not there at its pick. The divider therefore takes the sum a cycle
+after the pick, through a multiplexer on the picked window's number, and the
+energy from the gain stage, in ``M+16`` to ``M+23``.
+
+The first cycle registers the numerator ``16 * sum(E*T) + floor(sum(E)/2)``,
+at most 1,168,830 (21 bits), and the divisor. The quotient is at most 240,
+so the numerator is below 256 times the divisor, and its upper 13 bits start
+as a remainder that is already below the divisor. Eight stages then take one
+quotient bit each. A stage shifts the next numerator bit into the remainder,
+subtracts the divisor in 14 bits, and keeps the difference and sets the bit
+when there is no borrow. A window of zero energy keeps its quotient bits at
+zero, because every subtraction of a zero divisor would succeed. The
+quotient leaves the last stage nine cycles after the inputs and joins its
+waiting record.
+
+An errored jet and a window without a seed keep an all-zero time in their
+records, as they do their other fields. The divider also works on them, and
+in simulation the calibration keeps the time of every window beside its
+calibrated energy for the testbench.
+
+The records wait seven cycles for the divider, so the last one reaches the
+ranking in step 34 (``RECORD_STEP``), and the ranking's due delay line
+(``SCORE_DELAY``, ``L - 23`` cycles) is shorter by the same seven cycles. The
+scores are still taken in ``M + 11 + L``, and the shortest engine latency
+that the builder accepts is 24 cycles.
+
 
 Ranking and result
 ------------------
@@ -444,7 +536,7 @@ seed index of a valid jet, the inverted seed index of an errored jet, zero
 for a window without a seed. Each arriving key is compared with the keys
 already there, the results are registered, and in the next cycle they fill
 the arriving window's column of the pairwise order. The 28 pairwise results
-of an event are complete in cycle ``M+27``, long before the scores. The
+of an event are complete in cycle ``M+34``, long before the scores. The
 records of an event wait in one of two pending slots. The jet fields are
 kept twice in distributed RAM, so that two can be read in one cycle.
 
@@ -453,7 +545,7 @@ The cycle in which the scores of the oldest pending event are due,
 pending, so the strobe that enables the score registers comes from a
 register. When all four ``score_valid`` are high in that cycle, the scores,
 the valid and error flags and the pairwise order are taken into registers,
-and the result follows in the five cycles below. Window ``j`` is ahead of
+and the result follows in the six cycles below. Window ``j`` is ahead of
 window ``i`` when its valid flag, error flag and score (zero for a jet that
 is not valid) are larger, or they are equal and ``j`` is ahead on the order
 key, or everything is equal and ``j < i``. The rank of a window is the
@@ -467,16 +559,26 @@ number of windows ahead of it, and the ranks are a permutation.
    * - ``M + 12 + L``
      - The 28 comparisons on flags, score and order, registered
    * - ``M + 13 + L``
-     - Ranks counted, the window of each output position 0 to 5 registered
-   * - ``M + 14 + L`` to ``M + 16 + L``
-     - Positions 0 and 1, 2 and 3, then 4 and 5 read from the two copies of
-       the field RAM at the window of the position and placed
-   * - ``M + 17 + L``
+     - Ranks counted, the window of each output position 0 to 7 registered
+   * - ``M + 14 + L`` to ``M + 17 + L``
+     - Positions 0 and 1, 2 and 3, 4 and 5, then 6 and 7 read from the two
+       copies of the field RAM at the window of the position and placed
+   * - ``M + 18 + L``
      - ``result_write``
 
-Ranks 6 and 7, the energy-weighted time and the reserved bits are zero. The
-status is ``{input_error, 0, bank, 0}``, where ``input_error`` is set when
-any ``lane_bad`` bit was set in the mask cycle.
+The field RAM holds each window's energy-weighted time with its other
+fields, and the reserved bits are zero. The status is
+``{input_error, 0, bank, 0}``, where ``input_error`` is set when any
+``lane_bad`` bit was set in the mask cycle.
+
+Ranks 6 and 7 take a fourth placement cycle, so the result is written seven
+cycles after the scores, while the lane side still reads the output crossing
+buffer at its fixed launch. With ``L`` at 82 the result is written in
+``M+100``. The latest write that the launch takes is ``M+106`` at the card's
+``io_latency`` of 5 and ``M+107`` at the port default of 4
+(:doc:`lane_side`, "Output crossing buffer"), so 6 cycles remain in the
+card. At the engine budget of 85 the write comes in ``M+103`` and 3 cycles
+remain.
 
 When the due cycle passes without all four strobes, the event is dropped, no
 result is written and ``score_error`` pulses. A strobe in any other cycle is
@@ -675,11 +777,20 @@ entries addressed by ``{bank, eta_bin, energy_bin}``.
 Resources
 ---------
 
-These are the Yosys 0.69 ``synth_ecp5`` counts of the whole builder, before
-and after the timing pass, from ``flow/builder_ooc/run.sh``. The parts are
-split by the instance that each cell's name starts with. The split is close
-rather than exact, and the LUT mapper moves a few hundred LUT4 between the
-parts whenever anything in the netlist changes.
+The time sum, the divider and the eighth rank add 4,855 LUT positions and
+3,033 flip-flops to the builder synthesized alone. The eight copies take
+4,448 of the positions, 556 each, mostly for gating the energy by the time
+code bits and adding the nine products of a column. The divider and the
+record delay take 340, and the ranking 63. In the whole design the change
+adds 5,510 LUT positions (``flow/unit_utilization.py`` on the netlist of
+``make ci-build``, 64,768 to 70,278), against an estimate of about 2,500.
+Packed, the design takes 74,600 of the 83,640 LUT sites (89.2 %).
+
+The counts below are the Yosys 0.69 ``synth_ecp5`` counts of the whole
+builder, before and after the timing pass, from ``flow/builder_ooc/run.sh``.
+The parts are split by the instance that each cell's name starts with. The
+split is close rather than exact, and the LUT mapper moves a few hundred
+LUT4 between the parts whenever anything in the netlist changes.
 
 .. list-table:: Synthesized counts by part
    :header-rows: 1
@@ -760,8 +871,9 @@ Timing
 
 The whole builder is placed and routed out of context by
 ``flow/builder_ooc/run.sh`` with ``clk_proc`` at 133 MHz and ``clk_eth`` at
-125 MHz, on placer seeds 1 to 3, two at a time on one core each. Run it from
-the repository root::
+125 MHz, on placer seeds 1 to 3, two at a time on one core each
+(``BUILDER_OOC_JOBS`` sets how many run side by side). Run it from the
+repository root::
 
     sh flow/builder_ooc/run.sh
 
@@ -813,6 +925,14 @@ that of commit c23ea27 alike, because it takes the 1,800 ``column_act`` bits,
 which leave the kept window copies from their column registers, for bits not
 from a register.
 
+With the time adders, the divider and the eighth rank, ``make builder-ooc``
+on seeds 1 to 3 reaches 136.56, 137.29 and 140.53 MHz on ``clk_proc`` and
+198.69 MHz or more on ``clk_eth``, with no hold violation, against 135.7,
+137.0 and 133.2 MHz in the release run 022. The worst paths are the seed
+finder's and, on seed 1, a read address of one copy, and the new adders are
+on none of them. ``port_registers.py`` passes on this netlist
+(``runs/builder_ooc/README.md``).
+
 
 Verification
 ------------
@@ -836,13 +956,15 @@ in a copy of the RTL. The run takes about 2 minutes and ends with the
 ``N passed, N failed`` of both testbenches together.
 
 The stimulus is all events of the project's test cases in ``tests/cases``
-(278 events, through the model's lane decoding) followed by 90 events of its
+(302 events, through the model's lane decoding) followed by 90 events of its
 own: random peaks, ties between neighbours, saturated towers, seeds on the
 core border, more than eight maxima, none, CRC errors, dropped lanes,
-disabled lanes, edge rows (core rows too) and quiet events, with a changing
-threshold. The events come back to back at the full rate. A stand-in engine
-returns a score computed from the activations it received, ``L`` cycles after
-column 8.
+disabled lanes, edge rows (core rows too), quiet events, one time code over
+the whole region (every time is 16 times the code) and a saturated window at
+time code 15 (the largest sums, time 240), with a changing threshold. Every
+time code is random elsewhere. The events come back to back at the full
+rate. A stand-in engine returns a score computed from the activations it
+received, ``L`` cycles after column 8.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -856,11 +978,13 @@ column 8.
      - Cycles ``M+3`` to ``M+11``
    * - Eight window energies
      - Cycle ``M+13``, the first in which they are final
-   * - Eight calibrated energies, errored windows too, with a record valid
-       for the right window
-     - One window a cycle, ``M+19`` to ``M+26``
+   * - Eight time sums
+     - Cycle ``M+14``, the first in which they are final
+   * - Eight calibrated energies and times, errored windows too, with a
+       record valid for the right window
+     - One window a cycle, ``M+26`` to ``M+33``
    * - Result: event number, status and all eight jet records
-     - Exactly cycle ``M + 17 + L`` of a live event, and no write in any
+     - Exactly cycle ``M + 18 + L`` of a live event, and no write in any
        other cycle
    * - In-use flags against the select and every event in flight
      - Every cycle
@@ -922,16 +1046,16 @@ stage take.
    * - Run
      - Result
    * - Default, ``L`` 82 from ``rtl/engine_schedule_pkg.sv``
-     - 2788 passed, 0 failed (settings test 533 of them, column 0 flag 386)
+     - 3175 passed, 0 failed (settings test 533 of them, column 0 flag 386)
    * - ``--engine-latency 84``
-     - 2788 passed, 0 failed
+     - 3175 passed, 0 failed
    * - ``--engine-latency 75``
-     - 2788 passed, 0 failed
-   * - ``--engine-latency 17``
-     - 2790 passed, 0 failed
+     - 3175 passed, 0 failed
+   * - ``--engine-latency 24``
+     - 3177 passed, 0 failed
    * - ``--engine-latency 85``
-     - 2788 passed, 0 failed
-   * - ``--engine-latency 16``
+     - 3175 passed, 0 failed
+   * - ``--engine-latency 23``
      - Elaboration error, as intended
    * - Settings test on the two-flop crossing that the handshake replaced
      - 526 passed, 8 failed: seven events took settings that were never
@@ -976,14 +1100,26 @@ stage take.
    * - ``held-early``
      - The ``clk_eth`` side takes a new word without waiting for the
        acknowledge
-     - Fails, 107 failures of the settings test (held word changed with a
-       request outstanding, writes used late)
+     - Fails, 515 failures of the settings test and 6,437 of the builder
+       testbench
    * - ``settings-skip``
      - Settings taken only in every other mask cycle
      - Fails, in both testbenches
    * - ``start-late``
      - Column 0 flag one cycle late
      - Fails, 3089 failures of the flag check
+   * - ``time-code``
+     - The writer stores depth code bits 7 to 4 in place of the time code
+     - Fails, 3108 failures (time sums, times and results)
+   * - ``time-high``
+     - Time code bit 3 weighs four times the energy, not eight
+     - Fails, 3091 failures
+   * - ``time-round``
+     - A quarter of the energy added to the numerator instead of a half
+     - Fails, 524 failures (times and results)
+   * - ``eighth-rank``
+     - Three placement cycles, ranks 6 and 7 not placed
+     - Fails, 648 failures (results)
 
 The two checks of the gain row queue and the seed list (`Calibration`_,
 `Seed finder`_) stop the simulation with an error. Each was seen to fail on a
@@ -1000,6 +1136,15 @@ Verilator, with no error. After the settings handshake the whole design was
 linted again with no problem, and ``builder_word_sync`` alone maps to 50
 flip-flops and 33 LUT4 with ``synth_ecp5``. The resource and timing figures
 above are from before the handshake and were not run again.
+
+With the energy-weighted time and the eighth rank, both tables of runs
+above were run again, and every planted bug fails. The whole design passes
+``make lint``, ``make tb-top`` (62 passed, 0 failed), the top-level cases
+``seed_counts``, ``crc_errors`` and ``edge_rows`` at three processing-clock
+phases (every compared frame exact, latency 1200 ns) and ``make fourstate``
+(3 events compared exactly, no unknown value in 4,883 samples).
+``make ci-build`` still maps 97 ``MULT18X18D`` and 147 ``DP16KD``. Line
+coverage, the netlist smoke test and the full top-level set were not run.
 
 
 Decisions
@@ -1027,7 +1172,7 @@ decided here.
 #. Scores are taken only in their due cycle from all four engines. A missing
    or misplaced score drops the event and pulses ``score_error``.
 #. A result is written for an event that is live in its mask cycle and was
-   not cut by a reset. Its cycle is ``M + 17 + L`` for every event.
+   not cut by a reset. Its cycle is ``M + 18 + L`` for every event.
 #. Windows without a seed rank behind errored jets, and among themselves by
    window number. Their records are all zero, so the order cannot be seen.
 #. The gain table holds both banks in one block RAM, and one multiplier

@@ -442,8 +442,10 @@ same entry, and the upper edge by the launch of event ``n``.
 
 Both edges lie two lane words (1.7 processing cycles) earlier than without the
 receive pipeline, where they were 25 and 108 cycles for an ``io_latency`` of 4.
-The specification's budget writes the result at ``M + 102`` at the latest,
-which holds for an ``io_latency`` of 10 or less. A result outside the window
+The specification's budget writes the result at ``M + 103`` at the latest,
+which holds for an ``io_latency`` of 8 or less. The event builder writes it
+in ``M + 18 + L``, which is ``M + 100`` with ``L`` at 82, so 6 cycles remain at
+the card's ``io_latency`` of 5. A result outside the window
 goes out as a no-result frame and is never sent for another event.
 
 
@@ -926,8 +928,8 @@ without the output framing, against the estimate of 7,000 for the 32 receive
 lanes. That figure also holds the event timer and the side reports, which
 belong to event sync. The side reports (about 1,000 sites with their
 registers) and the second delay controller are the price of the 160 MHz
-target. The framing, about 1,400 sites, belongs to the output lanes. With
-ranks 6 and 7 tied to zero in the card, about a quarter of it is removed.
+target. The framing, about 1,400 sites, belongs to the output lanes. Ranks 6
+and 7 are sent on lane 3, so none of it is removed in the card.
 
 ``flow/lane_ooc/run_ooc.sh`` places and routes ``lane_side`` out of context,
 three seeds side by side on one core each, in a wrapper that feeds every input
@@ -1141,7 +1143,10 @@ goodness, seed-view towers, lock and unlock words, CRC errors, offsets) come
 from the bit-exact model (``model/trigger_model``) decoding the same bits. The
 testbench stands in for the event builder: for every live mask it writes a
 result whose jets carry a running write number, so a stale result cannot pass
-for a fresh one. It models the ``DELAYF`` taps, inverting a lane's bits when
+for a fresh one. All eight records are filled, each with its own rank in
+several fields and an energy-weighted time that changes with the write
+number and the rank, so ranks 6 and 7 on lane 3 and every time bit are
+checked. It models the ``DELAYF`` taps, inverting a lane's bits when
 the tap lies outside the lane's eye. The last line of the runner reads
 ``N passed, N failed``, and a run that crashes, times out or prints no result
 counts as failed.
@@ -1301,7 +1306,7 @@ Writes 23 and 108 cycles after the mask cycle still pass, and writes 22 (at
 24 to 107 cycles therefore lies one cycle inside what the design tolerates at
 each edge.
 
-``python3 tb/lane/plant_bugs.py`` plants 25 bugs, one at a time, in a
+``python3 tb/lane/plant_bugs.py`` plants 26 bugs, one at a time, in a
 copy of ``rtl/lane`` under the build folder and sees the check aimed at each
 one fail: a lock after three frames, the CRC left out of the mask, presence
 flags cleared for the wrong event, a modulo-44 phase counter, slots one cycle
@@ -1319,7 +1324,8 @@ cycle late (``towers``), the reference words taken a word early (``mask``),
 switched one event early (``output``), a cut or a played frame counted as a
 CRC error (``counters``) and a cut frame counted against the lock
 (``lock``), and in the ``late_lock`` run no offset taken after a late lock or
-the offset kept after a lock is lost (``offsets``). Each of the 25 bugs is
+the offset kept after a lock is lost (``offsets``), and the lowest time bit
+of rank 7 dropped at the crossing buffer (``stale``). Each of the 26 bugs is
 caught. A malformed line in a case's ``lanes.hex`` stops the runner with a
 failure.
 

@@ -32,7 +32,7 @@ event builder and the engines, and from ``synth_ecp5`` of ``capture_unit``,
      - Read by
    * - Tower buffer copies
      - ``window_copy``, ``entries`` (8 copies of 9 blocks)
-     - 31 bits x 128
+     - 35 bits x 128
      - 72
      - ``clk_proc``, tower writer
      - ``clk_proc``, window cutter
@@ -60,6 +60,12 @@ event builder and the engines, and from ``synth_ecp5`` of ``capture_unit``,
      - 1
      - ``clk_eth``
      - ``clk_eth``
+
+A tower buffer word holds the five activations in bits 24 to 0, the tower
+energy in bits 30 to 25 and the raw arrival-time code in bits 34 to 31. Bit
+35 is not used. The time code and the upper energy bits lie in the upper
+half of the word, so a wrong word order changes the window energies and
+times as well as the activations.
 
 These 102 EBRs are every EBR in 36-bit mode. The spy memories
 (``spy_lane``, 32 blocks) and the spy record buffer use the 1024 x 18 mode,

@@ -48,7 +48,7 @@ package trigger_pkg;
 
   // Jet record
   localparam int JET_BITS    = 88;
-  localparam int OUTPUT_JETS = 6;
+  localparam int OUTPUT_JETS = 8;
   typedef struct packed {
     logic        valid;
     logic        error;

@@ -17,7 +17,8 @@ done
 # Synthesize the whole builder as flow/synth.tcl does, window copies kept apart
 SOURCES="$RTL/trigger_pkg.sv $RTL/engine_schedule_pkg.sv $RTL/builder/builder_pkg.sv $RTL/builder/builder_sync.sv
   $RTL/builder/input_tables.sv $RTL/builder/seed_finder.sv $RTL/builder/tower_writer.sv $RTL/builder/window_copy.sv
-  $RTL/builder/calibration_multiplier.sv $RTL/builder/jet_calibration.sv $RTL/builder/jet_ranking.sv
+  $RTL/builder/calibration_multiplier.sv $RTL/builder/time_divider.sv $RTL/builder/jet_calibration.sv
+  $RTL/builder/jet_ranking.sv
   $RTL/builder/event_builder.sv"
 CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v
 echo "builder_ooc: synthesizing event_builder"
@@ -30,8 +31,9 @@ yosys -q -l "$BUILD/synth.log" -p "read_slang --best-effort-hierarchy -v $CELLS 
 status=0
 python3 "$ROOT/flow/builder_ooc/port_registers.py" "$BUILD/event_builder.json" || status=1
 
-# Place and route each seed on one core, two runs at a time
+# Place and route each seed on one core, two runs at a time unless told
 # A run that takes more than half an hour is stopped and counts as failed.
+JOBS=${BUILDER_OOC_JOBS:-2}
 running=0
 for seed in $SEEDS; do
   echo "builder_ooc: placing and routing seed $seed"
@@ -41,7 +43,7 @@ for seed in $SEEDS; do
     --write "$BUILD/routed_$seed.json" --report "$BUILD/report_$seed.json" \
     -l "$BUILD/pnr_$seed.log" > /dev/null 2>&1 &
   running=$((running + 1))
-  if [ $running -eq 2 ]; then
+  if [ $running -eq "$JOBS" ]; then
     wait || true
     running=0
   fi

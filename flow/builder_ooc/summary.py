@@ -44,14 +44,22 @@ def unit_counts(path):
     # the split is close, not exact.
     try:
         with open(path) as handle:
-            module = json.load(handle)["modules"]["event_builder"]
+            modules = json.load(handle)["modules"]
+        module = modules["event_builder"]
     except (OSError, ValueError, KeyError) as error:
         raise SummaryError("%s: %s" % (path, error))
     counts = {}
     for name, cell in module["cells"].items():
         unit = next((label for prefix, label in UNITS if name.startswith(prefix)), "event_builder")
         kinds = counts.setdefault(unit, {})
-        kinds[cell["type"]] = kinds.get(cell["type"], 0) + 1
+
+        # Count a kept module, such as a window copy, by its own cells
+        inner = modules.get(cell["type"])
+        if inner and not inner.get("attributes", {}).get("blackbox"):
+            for inner_cell in inner["cells"].values():
+                kinds[inner_cell["type"]] = kinds.get(inner_cell["type"], 0) + 1
+        else:
+            kinds[cell["type"]] = kinds.get(cell["type"], 0) + 1
     return counts
 
 

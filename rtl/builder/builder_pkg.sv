@@ -7,6 +7,9 @@ package builder_pkg;
   // Sizes
   localparam int ENERGY_BITS        = 6;
   localparam int WINDOW_ENERGY_BITS = 13;
+  localparam int TIME_CODE_BITS     = 4;
+  localparam int TIME_SUM_BITS      = 17;
+  localparam int TIME_BITS          = 8;
   localparam int CALIBRATED_BITS    = 16;
   localparam int GAIN_BITS          = 16;
   localparam int CODES              = 16;
@@ -15,6 +18,9 @@ package builder_pkg;
   localparam int CONVERTERS         = 8;
   localparam int BLOCKS             = 9;
   localparam int BLOCK_ADDRESS_BITS = 7;
+
+  // Time divider latency, the numerator register and one stage per quotient bit
+  localparam int TIME_DIVIDER_LATENCY = TIME_BITS + 1;
 
   // Configuration map, 0x1000 to 0x1FFF
   localparam logic [15:0] CFG_TABLE_BASE = 16'h1000;
@@ -29,10 +35,11 @@ package builder_pkg;
     energy_t    energy;
   } seed_t;
 
-  // Tower as stored in the buffer
+  // Tower as stored in the buffer, the raw time code in bits 34 to 31
   typedef struct packed {
-    energy_t                  energy;
-    act_t [CHANNELS-1:0]      act;
+    logic [TIME_CODE_BITS-1:0] arrival;
+    energy_t                   energy;
+    act_t [CHANNELS-1:0]       act;
   } stored_tower_t;
 
   typedef struct packed {
@@ -49,6 +56,7 @@ package builder_pkg;
     energy_t                       energy_seed;
     logic [WINDOW_ENERGY_BITS-1:0] energy_window;
     logic [CALIBRATED_BITS-1:0]    energy_calibrated;
+    logic [TIME_BITS-1:0]          time_weighted;
   } window_record_t;
 
   // Unsigned comparisons from the borrow of a subtraction
@@ -95,6 +103,7 @@ package builder_pkg;
     logic [CALIBRATED_BITS-1:0]    energy_calibrated;
     logic [WINDOW_ENERGY_BITS-1:0] energy_window;
     energy_t                       energy_seed;
+    logic [TIME_BITS-1:0]          time_weighted;
   } jet_fields_t;
 
   function automatic jet_fields_t fields_of(window_record_t record);
@@ -108,6 +117,7 @@ package builder_pkg;
       fields.energy_calibrated = record.energy_calibrated;
       fields.energy_window     = record.energy_window;
       fields.energy_seed       = record.energy_seed;
+      fields.time_weighted     = record.time_weighted;
     end
     return fields;
   endfunction

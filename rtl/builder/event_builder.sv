@@ -59,13 +59,18 @@ module event_builder
   localparam int COLUMN_FIRST_STEP = COLUMN_LEAD_AFTER_MASK - 1;
   localparam int COLUMN_LAST_STEP  = COLUMN_FIRST_STEP + WINDOW - 1;
   localparam int CALIBRATE_STEP    = COLUMN_LAST_STEP + 3;
-  localparam int CALIBRATION_TAIL  = 5;
+  // Five cycles from pick to record, then the wait for the time divider
+  localparam int CALIBRATION_TAIL  = 5 + TIME_DIVIDER_LATENCY - 2;
   localparam int RECORD_STEP       = CALIBRATE_STEP + SEEDS + CALIBRATION_TAIL + 1;
   localparam int SCORE_DELAY       = COLUMN_LAST_STEP + 1 + ENGINE_LATENCY - RECORD_STEP;
 
   if (ENGINE_LATENCY > ENGINE_BUDGET || SCORE_DELAY < 1 || SCORE_DELAY > 127) begin : latency_check
     $error("event_builder: ENGINE_LATENCY %0d is outside %0d to %0d", ENGINE_LATENCY,
            RECORD_STEP - COLUMN_LAST_STEP, ENGINE_BUDGET);
+  end
+
+  if (RECORD_STEP >= PROC_CYCLES_PER_EVENT) begin : record_check
+    $error("event_builder: the last record in step %0d meets the next event", RECORD_STEP);
   end
 
   // Decode configuration writes
@@ -243,6 +248,7 @@ module event_builder
   // Buffer copies and window cutters, one per seed rank
   act_t [SEEDS-1:0][WINDOW-1:0][CHANNELS-1:0] window_act;
   logic [SEEDS-1:0][WINDOW_ENERGY_BITS-1:0] energy_window;
+  logic [SEEDS-1:0][TIME_SUM_BITS-1:0] time_sum;
 
   for (genvar rank = 0; rank < SEEDS; rank++) begin : copies
     window_copy copy (
@@ -255,7 +261,8 @@ module event_builder
       .edge_rows     (fill.edge_rows),
       .lane_good     (lane_good),
       .column_act    (window_act[rank]),
-      .energy_window (energy_window[rank])
+      .energy_window (energy_window[rank]),
+      .time_sum      (time_sum[rank])
     );
   end
 
@@ -329,13 +336,16 @@ module event_builder
       touches[checked_rank] <= (checked.phi <= 5'd9 && near_bad_left[checked.eta])
                             || (checked.phi >= 5'd8 && near_bad_right[checked.eta]);
 
-  // Bring the window energies to the calibration
-  // The copies sit beside their engines, so their energies cross the die
-  // into a plain register before any logic uses them.
+  // Bring the window energies and time sums to the calibration
+  // The copies sit beside their engines, so their sums cross the die into a
+  // plain register before any logic uses them.
   logic [SEEDS-1:0][WINDOW_ENERGY_BITS-1:0] energy_copy;
+  logic [SEEDS-1:0][TIME_SUM_BITS-1:0] time_copy;
 
-  always_ff @(posedge clk_proc)
+  always_ff @(posedge clk_proc) begin
     energy_copy <= energy_window;
+    time_copy   <= time_sum;
+  end
 
   // Calibration and window records, one window a cycle
   logic record_valid;
@@ -356,6 +366,7 @@ module event_builder
     .seeds         (window.seeds),
     .touches       (touches),
     .energy_window (energy_copy),
+    .time_sum      (time_copy),
     .record_valid  (record_valid),
     .record_window (record_window),
     .record_fields (record_fields),

@@ -157,20 +157,23 @@ module jet_ranking
         scores[window] <= pending[head].jet_valid[window] ? score[window / 2][window % 2] : '0;
     end
 
-  // Step through compare, position and three placement cycles
+  // Step through compare, position and the placement cycles
+  localparam int PLACE_CYCLES = OUTPUT_JETS / 2;
+  localparam logic [2:0] LAST_STAGE = 3'(PLACE_CYCLES + 1);
+
   always_ff @(posedge clk)
     if (rst) begin
       ranking   <= 1'b0;
       stage     <= '0;
       finishing <= 1'b0;
     end else begin
-      finishing <= ranking && stage == 3'd4;
+      finishing <= ranking && stage == LAST_STAGE;
       if (capture) begin
         ranking <= 1'b1;
         stage   <= '0;
       end else if (ranking) begin
         stage <= stage + 1'b1;
-        if (stage == 3'd4)
+        if (stage == LAST_STAGE)
           ranking <= 1'b0;
       end
     end
@@ -228,6 +231,7 @@ module jet_ranking
     jet.energy_calibrated = fields.energy_calibrated;
     jet.energy_window     = fields.energy_window;
     jet.energy_seed       = fields.energy_seed;
+    jet.time_weighted     = fields.time_weighted;
     return jet;
   endfunction
 
@@ -238,7 +242,7 @@ module jet_ranking
   assign jet_odd  = jet_of(fields_odd[{ranked_slot, window_at[1]}], scores[window_at[1]]);
 
   always_ff @(posedge clk)
-    for (int step = 0; step < OUTPUT_JETS / 2; step++)
+    for (int step = 0; step < PLACE_CYCLES; step++)
       if (ranking && stage == 3'(step + 2)) begin
         placed[2 * step]     <= jet_even;
         placed[2 * step + 1] <= jet_odd;
@@ -249,7 +253,7 @@ module jet_ranking
     if (rst)
       result_write <= 1'b0;
     else
-      result_write <= ranking && stage == 3'd4 && pending[ranked_slot].live;
+      result_write <= ranking && stage == LAST_STAGE && pending[ranked_slot].live;
 
   always_ff @(posedge clk)
     if (capture) begin

@@ -94,7 +94,8 @@ module tower_writer
       .tower         (selected[converter]),
       .act           (converted[converter].act)
     );
-    assign converted[converter].energy = tower_energy(selected[converter]);
+    assign converted[converter].energy  = tower_energy(selected[converter]);
+    assign converted[converter].arrival = selected[converter][TIME_CODE_BITS-1:0];
   end
 
   // Register the block writes

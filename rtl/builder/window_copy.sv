@@ -16,7 +16,8 @@ module window_copy
   input  logic [LANES-1:0]                   lane_good,
 
   output act_t [WINDOW-1:0][CHANNELS-1:0]    column_act,
-  output logic [WINDOW_ENERGY_BITS-1:0]      energy_window
+  output logic [WINDOW_ENERGY_BITS-1:0]      energy_window,
+  output logic [TIME_SUM_BITS-1:0]           time_sum
 );
 
   // Copy the shared inputs into local registers
@@ -202,5 +203,51 @@ module window_copy
   always_ff @(posedge clk)
     if (column_valid)
       energy_window <= (column_first ? '0 : energy_window) + WINDOW_ENERGY_BITS'(column_energy);
+
+  // Weight each time code by its tower energy
+  // The product is built from shifted copies of the energy, because a
+  // product operator maps onto a MULT18X18D and the device has too few. Code
+  // bits 0 to 2 are added here and bit 3 is carried apart as a gated energy.
+  // An unusable tower reads zero in both energy and code.
+  logic [BLOCKS-1:0][8:0] low_product;
+  energy_t [BLOCKS-1:0] high_energy;
+
+  always_ff @(posedge clk)
+    for (int block = 0; block < BLOCKS; block++) begin
+      low_product[block] <= (held[block].arrival[0] ? 9'(held[block].energy) : 9'd0)
+                          + (held[block].arrival[1] ? 9'(held[block].energy) << 1 : 9'd0)
+                          + (held[block].arrival[2] ? 9'(held[block].energy) << 2 : 9'd0);
+      high_energy[block] <= held[block].arrival[3] ? held[block].energy : '0;
+    end
+
+  // Sum the column in groups of three, then the three group sums
+  logic [2:0][10:0] low_group;
+  logic [2:0][7:0] high_group;
+  logic [11:0] column_low;
+  logic [9:0] column_high;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 3; group++) begin
+      low_group[group]  <= 11'(low_product[3 * group]) + 11'(low_product[3 * group + 1])
+                         + 11'(low_product[3 * group + 2]);
+      high_group[group] <= 8'(high_energy[3 * group]) + 8'(high_energy[3 * group + 1])
+                         + 8'(high_energy[3 * group + 2]);
+    end
+    column_low  <= 12'(low_group[0]) + 12'(low_group[1]) + 12'(low_group[2]);
+    column_high <= 10'(high_group[0]) + 10'(high_group[1]) + 10'(high_group[2]);
+  end
+
+  // Accumulate the time sum, one cycle behind the window energy
+  logic sum_first, sum_valid;
+
+  (* keep *) always_ff @(posedge clk) begin
+    sum_first <= column_first;
+    sum_valid <= column_valid && !rst;
+  end
+
+  always_ff @(posedge clk)
+    if (sum_valid)
+      time_sum <= (sum_first ? '0 : time_sum) + TIME_SUM_BITS'(column_low)
+                + TIME_SUM_BITS'({column_high, 3'b000});
 
 endmodule

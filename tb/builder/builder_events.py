@@ -13,14 +13,15 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from trigger_model.calibration import calibrate  # noqa: E402
 from trigger_model.case import CaseError, evaluate  # noqa: E402
 from trigger_model.frames import (ETA_ROWS, LANES, PHI_COLUMNS, SLOTS, TOWERS, lane_row,  # noqa: E402
-                                  slot_column, tower_index, tower_word)
+                                  slot_column, tower_energy, tower_index, tower_time, tower_word)
 from trigger_model.output import jet_record  # noqa: E402
 from trigger_model.ranking import EMPTY, OUTPUT_JETS, Jet, errored_jet, rank  # noqa: E402
 from trigger_model.seeds import (bad_lane_mask, find_seeds, neighbourhood_lanes,  # noqa: E402
                                  tower_views, view_energies)
 from trigger_model.timing import TimingError, LaneVerdict  # noqa: E402
 from trigger_model.weights import FLAG_SYNTHETIC, Weights, encode_weights, read_weights  # noqa: E402
-from trigger_model.windows import CHANNELS, WINDOW, window_activations, window_energy  # noqa: E402
+from trigger_model.windows import (CHANNELS, WINDOW, window_activations, window_energy,  # noqa: E402
+                                   window_time, window_towers)
 
 SEEDS = 8
 ALL_LANES = (1 << LANES) - 1
@@ -86,6 +87,19 @@ def tower_grid(rng, kind):
     if kind == "saturated":
         for _ in range(12):
             grid[tower_index(rng.randint(0, 15), rng.randint(0, 17))] = tower_word(15, 15, 15, 15, 15)
+    if kind == "flat":
+        # One time code everywhere, so every window's time is 16 times it
+        code = rng.randint(0, 15)
+        grid = [word & ~0xF | code for word in grid]
+    if kind == "full":
+        # A saturated window at time code 15, the largest sums, its seed
+        # ahead of the four neighbours with a lower tower index
+        eta, phi = rng.randint(4, 11), rng.randint(4, 13)
+        for row in range(eta - 4, eta + 5):
+            for column in range(phi - 4, phi + 5):
+                grid[tower_index(row, column)] = tower_word(15, 15, 15, 15, 15)
+        for row, column in ((eta - 1, phi - 1), (eta - 1, phi), (eta - 1, phi + 1), (eta, phi - 1)):
+            grid[tower_index(row, column)] = tower_word(15, 15, 15, 14, 15)
     if kind == "ties":
         for _ in range(6):
             eta, phi = rng.randint(4, 11), rng.randint(4, 12)
@@ -153,6 +167,12 @@ def case_events(folder):
     return events
 
 
+# Sum of energy times time code over the window view, as the copies accumulate it
+def time_sum(window_view, eta, phi):
+    return sum(tower_energy(word) * tower_time(word) for row in window_towers(window_view, eta, phi)
+               for word in row if word is not None)
+
+
 # Expected builder outputs of one event
 def expected(event, weights):
     seed_view, window_view = tower_views(event.verdicts, event.lane_enable, event.edge_rows)
@@ -166,12 +186,14 @@ def expected(event, weights):
         energy_window = window_energy(window_view, eta, phi)
         calibrated = calibrate(weights.gain, eta, energy_window)
         score = stand_in_score(activations)
+        weighted = time_sum(window_view, eta, phi)
+        time = window_time(window_view, eta, phi)
         if any(bad >> lane & 1 for lane in neighbourhood_lanes(eta, phi)):
             jets.append(errored_jet(index))
         else:
             jets.append(Jet(seed_index=index, valid=True, eta=eta, phi=phi, score=score, calibrated=calibrated,
-                            window_energy=energy_window, seed_energy=energy))
-        windows.append((eta, phi, energy, activations, energy_window, calibrated))
+                            window_energy=energy_window, seed_energy=energy, time=time))
+        windows.append((eta, phi, energy, activations, energy_window, calibrated, weighted, time))
     ranked = rank(jets)
     out = list(ranked[:OUTPUT_JETS]) + [EMPTY] * (SEEDS - min(len(ranked), OUTPUT_JETS))
     return bad, seeds, windows, out
@@ -226,8 +248,8 @@ def write_expected(path, events):
             entries = [(1, index // PHI_COLUMNS, index % PHI_COLUMNS, energy) for index, energy in seeds]
             entries += [(0, 0, 0, 0)] * (SEEDS - len(entries))
             handle.write(" ".join("%d %d %d %d" % entry for entry in entries) + "\n")
-            sums = [(window[4], window[5]) for window in windows] + [(0, 0)] * (SEEDS - len(windows))
-            handle.write(" ".join("%d %d" % pair for pair in sums) + "\n")
+            sums = [window[4:] for window in windows] + [(0, 0, 0, 0)] * (SEEDS - len(windows))
+            handle.write(" ".join("%d %d %d %d" % values for values in sums) + "\n")
             for rank_number in range(SEEDS):
                 if rank_number < len(windows):
                     activations = windows[rank_number][3]
@@ -286,7 +308,7 @@ def main():
 
     # Segment 2 on bank 0 with own weights B, segment 3 on bank 1 with own weights A
     kinds = ("random", "random", "ties", "saturated", "border", "many", "none", "crc", "drop",
-             "disabled", "edge", "quiet")
+             "disabled", "edge", "quiet", "flat", "full")
     switch = first_own + arguments.own_events // 2
     for number in range(arguments.own_events):
         kind = kinds[number % len(kinds)] if number < 2 * len(kinds) else rng.choice(kinds)

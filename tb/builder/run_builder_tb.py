@@ -15,7 +15,8 @@ BUILD = os.environ.get("BUILDER_TB_BUILD", os.path.join(ROOT, "build", "builder"
 SCHEDULE_PACKAGE = os.path.join(ROOT, "rtl", "engine_schedule_pkg.sv")
 VENDOR_MODELS = [os.path.join(ROOT, "tb", "builder", "vendor_models.vlt"), os.path.join(ROOT, "sim", "ecp5", "MULT18X18D.v")]
 RTL_ORDER = ["builder_pkg.sv", "builder_sync.sv", "input_tables.sv", "seed_finder.sv", "tower_writer.sv",
-             "window_copy.sv", "calibration_multiplier.sv", "jet_calibration.sv", "jet_ranking.sv", "event_builder.sv"]
+             "window_copy.sv", "calibration_multiplier.sv", "time_divider.sv", "jet_calibration.sv", "jet_ranking.sv",
+             "event_builder.sv"]
 
 # Planted bugs: file, text, replacement
 MUTATIONS = {
@@ -32,12 +33,17 @@ MUTATIONS = {
     "energy-group": ("window_copy.sv", "8'(held[3 * group + 2].energy)", "8'(held[3 * group + 1].energy)"),
     "touch-pick": ("jet_calibration.sv", "touches[issue_window]", "touches[0]"),
     "position-shift": ("jet_ranking.sv", "window_at >> 6", "window_at >> 3"),
-    "held-early": ("builder_sync.sv", "!rst_eth && request == acknowledge_eth && word != held",
-                   "!rst_eth && word != held"),
+    "held-early": ("builder_sync.sv", "!rst_eth && request == acknowledge_eth && differs",
+                   "!rst_eth && differs"),
     "settings-skip": ("event_builder.sv", ".apply     (rst_proc || mask_valid || !phase_locked)",
                       ".apply     (rst_proc || mask_valid && event_number[0] || !phase_locked)"),
     "start-late": ("event_builder.sv", "window.step == 6'(COLUMN_FIRST_STEP - 1)",
                    "window.step == 6'(COLUMN_FIRST_STEP)"),
+    "time-code": ("tower_writer.sv", "selected[converter][TIME_CODE_BITS-1:0]", "selected[converter][7:4]"),
+    "time-high": ("window_copy.sv", "{column_high, 3'b000}", "{column_high, 2'b00}"),
+    "time-round": ("time_divider.sv", "NUMERATOR_BITS'(energy >> 1)", "NUMERATOR_BITS'(energy >> 2)"),
+    "eighth-rank": ("jet_ranking.sv", "localparam int PLACE_CYCLES = OUTPUT_JETS / 2;",
+                    "localparam int PLACE_CYCLES = OUTPUT_JETS / 2 - 1;"),
 }
 
 

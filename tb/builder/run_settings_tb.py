@@ -12,7 +12,8 @@ BUILD = os.environ.get("BUILDER_TB_BUILD", os.path.join(ROOT, "build", "builder"
 SCHEDULE_PACKAGE = os.path.join(ROOT, "rtl", "engine_schedule_pkg.sv")
 VENDOR_MODELS = [os.path.join(ROOT, "tb", "builder", "vendor_models.vlt"), os.path.join(ROOT, "sim", "ecp5", "MULT18X18D.v")]
 RTL_ORDER = ["builder_pkg.sv", "builder_sync.sv", "input_tables.sv", "seed_finder.sv", "tower_writer.sv",
-             "window_copy.sv", "calibration_multiplier.sv", "jet_calibration.sv", "jet_ranking.sv", "event_builder.sv"]
+             "window_copy.sv", "calibration_multiplier.sv", "time_divider.sv", "jet_calibration.sv", "jet_ranking.sv",
+             "event_builder.sv"]
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 

@@ -12,9 +12,10 @@ module tb_event_builder #(
   localparam int PERIOD       = PROC_CYCLES_PER_EVENT;
   localparam int MAX_EVENTS   = 400;
   localparam int MAX_WRITES   = 256;
-  localparam int RESULT_DELAY = COLUMN_LEAD_AFTER_MASK + WINDOW - 1 + LATENCY + 6;
+  localparam int RESULT_DELAY = COLUMN_LEAD_AFTER_MASK + WINDOW - 1 + LATENCY + 7;
   localparam int ENERGY_DELAY = COLUMN_LEAD_AFTER_MASK + WINDOW + 1;
-  localparam int RECORD_DELAY = ENERGY_DELAY + 6;
+  localparam int SUM_DELAY    = ENERGY_DELAY + 1;
+  localparam int RECORD_DELAY = ENERGY_DELAY + 13;
   localparam int NO_LOAD      = 2;
 
   // Clocks, 100 MHz and 125 MHz
@@ -78,6 +79,7 @@ module tb_event_builder #(
   string label_of [MAX_EVENTS];
   seed_t seeds_of [MAX_EVENTS][SEEDS];
   int energy_window_of [MAX_EVENTS][SEEDS], energy_calibrated_of [MAX_EVENTS][SEEDS];
+  int time_sum_of [MAX_EVENTS][SEEDS], time_of [MAX_EVENTS][SEEDS];
   logic [WINDOW*CHANNELS*ACT_BITS-1:0] columns_of [MAX_EVENTS][SEEDS][WINDOW];
   logic [SEEDS*JET_BITS-1:0] jets_of [MAX_EVENTS];
 
@@ -136,7 +138,8 @@ module tb_event_builder #(
         seeds_of[k][index] = '{valid: 1'(valid), eta: 4'(eta), phi: 5'(phi), energy: 6'(energy)};
       end
       for (index = 0; index < SEEDS; index++)
-        if ($fscanf(handle, "%d %d", energy_window_of[k][index], energy_calibrated_of[k][index]) != 2)
+        if ($fscanf(handle, "%d %d %d %d", energy_window_of[k][index], energy_calibrated_of[k][index],
+                    time_sum_of[k][index], time_of[k][index]) != 4)
           $fatal(1, "%s: bad energies in event %0d", path, k);
       for (index = 0; index < SEEDS; index++)
         for (int column = 0; column < WINDOW; column++)
@@ -340,15 +343,29 @@ module tb_event_builder #(
       if (good) passed++;
     end
 
-    // Calibrated energies with the window records, one window a cycle
+    // Time sums a cycle after the energies
+    k = event_at(SUM_DELAY);
+    if (k >= 0 && clean(k)) begin
+      automatic bit good = 1'b1;
+      for (int rank = 0; rank < SEEDS; rank++)
+        if (int'(dut.time_sum[rank]) != time_sum_of[k][rank]) begin
+          good = 1'b0;
+          fail($sformatf("event %0d (%s) window %0d time sum %0d, expected %0d", k, label_of[k], rank,
+                         dut.time_sum[rank], time_sum_of[k][rank]));
+        end
+      if (good) passed++;
+    end
+
+    // Calibrated energies and times with the window records, one window a cycle
     for (int rank = 0; rank < SEEDS; rank++) begin
       k = event_at(RECORD_DELAY + rank);
       if (k < 0 || !clean(k)) continue;
       if (dut.record_valid !== 1'b1 || int'(dut.record_window) != rank
-          || int'(dut.calibration.calibrated_energy) != energy_calibrated_of[k][rank])
-        fail($sformatf("event %0d window %0d calibrated %0d (record valid %b window %0d), expected %0d", k, rank,
-                       dut.calibration.calibrated_energy, dut.record_valid, dut.record_window,
-                       energy_calibrated_of[k][rank]));
+          || int'(dut.calibration.calibrated_energy) != energy_calibrated_of[k][rank]
+          || int'(dut.calibration.window_time) != time_of[k][rank])
+        fail($sformatf("event %0d (%s) window %0d calibrated %0d time %0d, expected %0d %0d (record %b window %0d)",
+                       k, label_of[k], rank, dut.calibration.calibrated_energy, dut.calibration.window_time,
+                       energy_calibrated_of[k][rank], time_of[k][rank], dut.record_valid, dut.record_window));
       else if (rank == SEEDS - 1)
         passed++;
     end

@@ -112,6 +112,11 @@ BUGS = [
      "else if (launch) consumed[parity] <= written_seen[parity];",
      "",
      ["no_stale"], "stale"),
+    ("rank7_time_bit_dropped", "lane_output.sv",
+     "assign write_value.jets[rank] = result_jets[rank][JET_BITS-1 -: JET_USED_BITS];",
+     "assign write_value.jets[rank] = result_jets[rank][JET_BITS-1 -: JET_USED_BITS]\n"
+     "      & ~JET_USED_BITS'(rank == SEEDS - 1);",
+     ["basic"], "stale"),
 ]
 
 

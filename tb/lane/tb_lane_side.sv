@@ -433,7 +433,7 @@ module tb_lane_side;
     jet.energy_calibrated = 16'(serial * 7 + rank);
     jet.energy_window     = 13'(rank * 100 + 1);
     jet.energy_seed       = 6'(rank + 3);
-    jet.time_weighted     = 8'(serial >> 8);
+    jet.time_weighted     = 8'(serial * 13 + rank * 37);
     return jet;
   endfunction
 

@@ -142,3 +142,54 @@ cycle later and the result timing of `doc/event_builder.rst` to move.
 ## Not checked
 
 Out of context the clock ports have no driver, so nextpnr sees no clock skew, and the hold check covers the data paths against the register hold times only. The paths between `clk_eth` and `clk_proc` through the table RAMs are not timed. The ports carry no timing, so the paths from the lane side into the copies' registers and from the column registers into the engines were not timed here. The copy boxes follow the plan, but the full build does not constrain the builder yet. Only seed 1 of the handed-over RTL was run with the boxes, and the final RTL was not run without them. The full design was not rebuilt with the new builder.
+
+## Eight jets with the energy-weighted time
+
+`make builder-ooc` was run on the RTL of the eight-jet change (the working
+tree over commit 0f5aa4a), with `BUILDER_OOC_JOBS=3` so that the three seeds
+ran side by side. The change adds the time code to the stored tower, the time
+adder to each window copy, the time divider and the record delay to the
+calibration, and the fourth placement cycle to the ranking. All three seeds
+meet 133 MHz with no hold violation, on the first run, so nothing was changed
+for timing.
+
+| Seed | `clk_proc` | `clk_eth` | Hold violations | Limiting path | Logic | Routing | Longest net |
+|---|---|---|---|---|---|---|---|
+| 1 | 136.56 MHz | 201.90 MHz | 0 | `copies[4].copy.read_phi` to the address of its block 4 | 1.48 ns | 5.84 ns | 23 tiles |
+| 2 | 137.29 MHz | 198.69 MHz | 0 | `finder.low` to `finder.list` | 2.33 ns | 4.95 ns | 10 tiles |
+| 3 | 140.53 MHz | 234.47 MHz | 0 | `finder.low` to `finder.list` | 2.39 ns | 4.72 ns | 10 tiles |
+
+```
+port_registers: 2553 output bits of event_builder, 146 constant, 0 not from a register
+Info: 	        TRELLIS_COMB:   19220/  83640    22%
+Info: Max frequency for clock 'clk_proc': 136.56 MHz (PASS at 133.01 MHz)
+0 problems over 3 seeds (targets clk_proc 133 MHz, clk_eth 125 MHz, hold, critical nets within 30 tiles)
+```
+
+Neither the time adders nor the divider limit any seed. The worst paths are
+the seed finder's, as before, and on seed 1 a read address of copy 4 that
+crosses its box. The three runs took 5.6 minutes in all.
+
+| Part (LUT positions, FF) | Before, commit 0f5aa4a | After |
+|---|---|---|
+| Window copies, eight | 7,496, 5,208 | 11,944, 7,360 |
+| `jet_calibration` with `time_divider` | 275, 276 | 615, 802 |
+| `jet_ranking` | 1,308, 1,031 | 1,371, 1,218 |
+| `tower_writer`, `seed_finder`, rest | 3,520, 2,527 | 3,524, 2,695 |
+| Whole builder, LUT4 and CCU2C | 9,781, 1,041 | 12,954, 1,874 |
+| `clk_proc`, seeds 1 to 3 | 135.7, 137.0, 133.2 MHz (run 022) | 136.56, 137.29, 140.53 MHz |
+
+The before figures are synthesis only, from a clean export of commit
+0f5aa4a through the same Yosys command, and the before frequencies are those
+of the release run 022 on the same RTL of the builder. One copy grows from
+883 to 1,249 LUT4 and from 27 to 122 CCU2C, mostly for the gating of the
+energy by the time code bits and the adders of the nine products.
+
+The unit split in `summary.py` printed no figures for the window copies,
+because the copies are kept as modules of their own and their cells are not
+in the top module. The split now counts a kept module by its own cells, and
+the self-test still reports 0 of 9 cases wrong.
+
+Not checked: as before, the clock ports have no driver, the `clk_eth` to
+`clk_proc` paths through the table RAMs are not timed, and the whole design
+was not placed and routed with the new builder.
