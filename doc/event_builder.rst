@@ -545,7 +545,7 @@ The cycle in which the scores of the oldest pending event are due,
 pending, so the strobe that enables the score registers comes from a
 register. When all four ``score_valid`` are high in that cycle, the scores,
 the valid and error flags and the pairwise order are taken into registers,
-and the result follows in the six cycles below. Window ``j`` is ahead of
+and the result follows in the seven cycles below. Window ``j`` is ahead of
 window ``i`` when its valid flag, error flag and score (zero for a jet that
 is not valid) are larger, or they are equal and ``j`` is ahead on the order
 key, or everything is equal and ``j < i``. The rank of a window is the

@@ -29,10 +29,11 @@ import gen_run_case  # noqa: E402
 import host_script  # noqa: E402
 import unit_scripts  # noqa: E402
 
-CI_CASES = ["random_full_rate", "crc_errors", "lane_drop", "bank_swap"]
+CI_CASES = ["random_full_rate", "crc_errors", "lane_drop", "bank_swap", "jet_time", "jet_ranks"]
 CI_DIRECTED = ["long_run", "bank_one", "proc_reset_slot", "lane_reset_+0", "clock_loss_shifted", "bank_load_short",
                "lane_restore", "ethernet_reset", "receive_reset_request", "capture_arm", "capture", "capture_reset",
-               "flash", "flash_reset", "spy_playback", "spy_error", "spy_reset", "capture_late_lane", "release_write_-4"]
+               "flash", "flash_reset", "spy_playback", "spy_error", "spy_reset", "capture_late_lane", "release_write_-4",
+               "counter_states", "link_speed"]
 ICARUS_CASE = "random_full_rate"
 ICARUS_EVENTS = 9
 
@@ -689,7 +690,7 @@ SPY_RUNS = {"capture", "capture_long", "capture_late_lane", "spy_playback", "spy
 
 # The reload waits 8.4 ms in clk_eth alone, so the processing clock phase
 # does not matter to it.
-SINGLE_PHASE_RUNS = {"flash_reload"}
+SINGLE_PHASE_RUNS = {"flash_reload", "flash_reload_reset"}
 HOST_WAIT = "+tb_host_wait_us=%d"
 ERROR_CASE = os.path.join(CASES, "crc_errors")
 SPY_LANE = 5
@@ -2022,10 +2023,6 @@ def main():
 
 # Counters read before the first event, in each domain's reset and after it,
 # and an Ethernet reset in the reload wait
-CI_DIRECTED.append("counter_states")
-SINGLE_PHASE_RUNS.add("flash_reload_reset")
-
-
 def control_runs(setup, capture):
     runs, not_run = [], []
     missing = [name for name in ("proc_reset", "lane_reset") if name not in setup.hooks]
