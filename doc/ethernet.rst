@@ -810,11 +810,11 @@ Run every command from the repository root.
    * - ``python3 tb/ethernet/run_tb.py --simulator icarus``
      - The same cases four-state in Icarus, which also fails on an unknown
        value on any output after reset. ``make tb-ethernet-icarus`` runs it
-       in its own build folder, and ``make test`` includes it. 32 of the 35
-       cases pass. ``receive_reset_in_a_frame``,
-       ``receive_clock_stop_in_a_frame`` and
-       ``receive_clock_stop_at_card_depth`` fail, and the run takes 4.5 min,
-       most of it in their time-outs.
+       in its own build folder, and ``make test`` includes it.
+   * - ``python3 tb/ethernet/compare_runs.py``
+     - After both runs, compares every case's replies (with their cycles),
+       bus accesses and PHY frames between Verilator and Icarus, and fails
+       on any difference
    * - ``python3 tb/ethernet/run_tb.py --coverage``
      - The Verilator run with line coverage, failing below 90 %
    * - ``python3 tb/ethernet/run_tb.py --case NAME``
@@ -847,6 +847,17 @@ PHY register reads and writes at any PHY address. The command ``rx_speed``
 runs ``eth_rxc`` at 25 or 2.5 MHz (125 ppm slow, as at 125 MHz) and then
 sends one nibble per clock on both edges.
 
+The testbench is written so that Verilator and Icarus give the same result
+to the cycle. Each receive byte is set at the falling edge of ``eth_rxc``
+before the rising edge that takes it. The stimulus drives ``rst_eth`` and
+the slave's domain state, and samples the unit, at falling edges of
+``clk_eth``. The slave and the frame capture are clocked blocks on the rising
+edge of ``clk_eth``, and the slave answers with nonblocking writes. The edges of ``eth_rxc`` lie
+half a picosecond off the ``clk_eth`` grid, so the two clocks never share a
+time step. Verilator 5.046 runs a nonblocking write in an initial block or
+its tasks as a blocking one, so the Verilator build refuses such a write
+(``-Werror-INITIALDLY``).
+
 The start-up writes reach the PHY model in every case. Most cases do not
 time their accesses against them, so the runner takes the start-up writes
 out of the PHY log before it compares the rest. It requires them in their
@@ -864,7 +875,7 @@ least 12 cycles, and then compares the frame byte for byte with the expected
 one. It also compares the slave's log of accesses, which shows that a repeat
 executes nothing, and the PHY model's log.
 
-.. list-table:: Cases of ``tb/ethernet/run_tb.py``, all passing in Verilator
+.. list-table:: Cases of ``tb/ethernet/run_tb.py``, all passing in Verilator and Icarus
    :header-rows: 1
 
    * - Case

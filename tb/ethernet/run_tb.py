@@ -47,9 +47,12 @@ def sources(rtl):
 
 
 def build_model(rtl, build, coverage):
+    # Verilator 5.046 runs a nonblocking write in an initial block or its tasks as a blocking one,
+    # which Icarus does not, so the testbench must not contain one.
     folder = build / ("obj_coverage" if coverage else "obj")
     command = ["verilator", "--binary", "--timing", "-O2", "-j", "2", "--top-module", "tb_eth",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(folder), "-o", "tb_eth"]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-INITIALDLY",
+               "--Mdir", str(folder), "-o", "tb_eth"]
     command += ["--coverage-line"] if coverage else []
     log = build / "verilator.log"
     if run(command + sources(rtl), log) != 0:

@@ -1,6 +1,6 @@
 // Ethernet unit testbench
 
-`timescale 1ps/1ps
+`timescale 1ps/100fs
 
 module tb_eth;
 
@@ -22,9 +22,11 @@ module tb_eth;
 
   always #(ETH_PERIOD_PS / 2) clk_eth = !clk_eth;
 
-  // A stopped receive clock stays low, as from a PHY in reset
+  // A stopped receive clock stays low, as from a PHY in reset. Its edges sit
+  // half a picosecond off the clk_eth grid, because an edge of each clock in
+  // one time step would leave their order to the simulator.
   initial begin
-    #3100;
+    #3100.5;
     forever begin
       eth_rxc = !rx_clock_stopped;
       #(rx_period_ps / 2);
@@ -282,51 +284,56 @@ module tb_eth;
   // Stimulus
   // With an input delay, each byte waits one or two more edges in
   // held_bytes. A delay of 2 leaves as many bytes in flight at a stop of
-  // eth_rxc as the IDDRX1F and rx_byte hold in the card. Keep the delay in
-  // the task, because a register of its own would race the stimulus at the
-  // edge that drives it.
+  // eth_rxc as the IDDRX1F and rx_byte hold in the card. The delay line moves
+  // only with the bytes that the task sends, so it holds still while the
+  // stimulus waits.
   int         input_delay = 0;
   logic [9:0] held_bytes [2];
 
   initial held_bytes = '{10'h000, 10'h000};
 
-  // Drive one nibble on both edges, as a PHY at 100 or 10 Mb/s does
-  task automatic rx_nibble(input logic [3:0] value, input logic valid, input logic error);
+  // Set the receive ports from the falling edge of eth_rxc ahead of the
+  // rising edge that takes them, and return after that rising edge. Verilator
+  // 5.046 runs a nonblocking write in a task of an initial block as a
+  // blocking one, so a write at the rising edge would reach the unit at that
+  // edge there and at the next edge in Icarus.
+  task automatic rx_present(input logic [9:0] ports);
+    if (eth_rxc) @(negedge eth_rxc);
+    {rx_data_rise, rx_data_fall, rx_ctl_rise, rx_ctl_fall} = ports;
     @(posedge eth_rxc);
-    rx_data_rise <= value;
-    rx_data_fall <= value;
-    rx_ctl_rise  <= valid;
-    rx_ctl_fall  <= valid ^ error;
   endtask
 
   task automatic rx_byte(input logic [7:0] value, input logic valid, input logic error);
+    logic [9:0] ports;
+
+    // Send one nibble on both edges, as a PHY at 100 or 10 Mb/s does
     if (nibble_mode) begin
-      rx_nibble(value[3:0], valid, error);
-      rx_nibble(value[7:4], valid, error);
+      rx_present({value[3:0], value[3:0], valid, valid ^ error});
+      rx_present({value[7:4], value[7:4], valid, valid ^ error});
       return;
     end
-    @(posedge eth_rxc);
+
+    ports = {value[3:0], value[7:4], valid, valid ^ error};
     if (input_delay > 0) begin
-      {rx_data_rise, rx_data_fall, rx_ctl_rise, rx_ctl_fall} <= held_bytes[input_delay - 1];
+      ports         = held_bytes[input_delay - 1];
       held_bytes[1] = held_bytes[0];
       held_bytes[0] = {value[3:0], value[7:4], valid, valid ^ error};
-    end else begin
-      rx_data_rise <= value[3:0];
-      rx_data_fall <= value[7:4];
-      rx_ctl_rise  <= valid;
-      rx_ctl_fall  <= valid ^ error;
     end
+    rx_present(ports);
   endtask
 
   // A forked task may start only when the stimulus thread waits, so it takes
-  // its settings from variables that the next commands leave alone
+  // its settings from variables that the next commands leave alone.
+  // Processes that wait for clk_eth act on its falling edge, where the unit
+  // changes nothing. They would otherwise race the clocked blocks of the
+  // unit and of this testbench at the rising edge.
   int reset_delay, reset_length;
 
   task automatic delayed_reset();
-    repeat (reset_delay) @(posedge clk_eth);
-    rst_eth <= 1'b1;
-    repeat (reset_length) @(posedge clk_eth);
-    rst_eth <= 1'b0;
+    repeat (reset_delay) @(negedge clk_eth);
+    rst_eth = 1'b1;
+    repeat (reset_length) @(negedge clk_eth);
+    rst_eth = 1'b0;
   endtask
 
   // Reset the receive domain alone by forcing its reset, which nothing on
@@ -376,8 +383,8 @@ module tb_eth;
       $finish;
     end
 
-    repeat (10) @(posedge clk_eth);
-    rst_eth <= 1'b0;
+    repeat (10) @(negedge clk_eth);
+    rst_eth = 1'b0;
 
     while ($fscanf(stimulus, "%s", command) == 1) begin
       if (command == "#") begin
@@ -430,12 +437,12 @@ module tb_eth;
           $display("ERROR cycle %0d: stimulus reached cycle %0d late", cycle, count);
           errors++;
         end
-        while (cycle < longint'(count)) @(posedge clk_eth);
+        while (cycle < longint'(count)) @(negedge clk_eth);
       end else if (command == "wait_phy_setup") begin
         void'($fscanf(stimulus, "%d", limit));
         started = cycle;
         while (!(dut.phy_setup_done && !dut.management.active) && cycle - started < longint'(limit))
-          @(posedge clk_eth);
+          @(negedge clk_eth);
         if (!dut.phy_setup_done) begin
           $display("ERROR cycle %0d: PHY start-up writes not done within %0d cycles", cycle, limit);
           errors++;
@@ -451,7 +458,7 @@ module tb_eth;
       end else if (command == "wait_tx") begin
         void'($fscanf(stimulus, "%d %d", target, limit));
         started = cycle;
-        while (tx_frames < target && cycle - started < longint'(limit)) @(posedge clk_eth);
+        while (tx_frames < target && cycle - started < longint'(limit)) @(negedge clk_eth);
         if (tx_frames < target) begin
           $display("ERROR cycle %0d: %0d frames sent, %0d expected within %0d cycles",
                    cycle, tx_frames, target, limit);
@@ -459,16 +466,17 @@ module tb_eth;
         end
       end else if (command == "wait") begin
         void'($fscanf(stimulus, "%d", count));
-        repeat (count) @(posedge clk_eth);
+        repeat (count) @(negedge clk_eth);
       end else if (command == "domain") begin
         void'($fscanf(stimulus, "%d", value));
+        @(negedge clk_eth);
         processing_in_reset = value != 0;
       end else if (command == "reset") begin
         void'($fscanf(stimulus, "%d", count));
-        @(posedge clk_eth);
-        rst_eth <= 1'b1;
-        repeat (count) @(posedge clk_eth);
-        rst_eth <= 1'b0;
+        @(negedge clk_eth);
+        rst_eth = 1'b1;
+        repeat (count) @(negedge clk_eth);
+        rst_eth = 1'b0;
       end else if (command == "reset_at") begin
         void'($fscanf(stimulus, "%d %d", reset_delay, reset_length));
         fork
@@ -487,7 +495,7 @@ module tb_eth;
       end else if (command == "wait_transmit") begin
         void'($fscanf(stimulus, "%d", limit));
         started = cycle;
-        while (!tx_ctl_rise && cycle - started < longint'(limit)) @(posedge clk_eth);
+        while (!tx_ctl_rise && cycle - started < longint'(limit)) @(negedge clk_eth);
         if (!tx_ctl_rise) begin
           $display("ERROR cycle %0d: no transmission within %0d cycles", cycle, limit);
           errors++;

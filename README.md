@@ -236,17 +236,3 @@ elsewhere.
     so the full depth was run on the capture unit alone, and the top-level
     run of 1,001 records compares the output frames of its first 600 events
     only, because the model would take hours over 32,768 events.
-19. **The Ethernet unit's Icarus run fails 3 of its 35 cases**
-    (`make tb-ethernet-icarus`, 4.5 min, most of it in two time-outs).
-    `receive_reset_in_a_frame` counts one code error more than in
-    Verilator, and `receive_clock_stop_in_a_frame` and
-    `receive_clock_stop_at_card_depth` miss a reply after a stop. Icarus
-    sends every reply one cycle off from the first one on (cycle 320
-    against 319). In a probe, a testbench block on the rising edge of
-    `clk_eth` saw the unit's registers after that edge in Verilator and
-    before it in Icarus. The testbench's register slave reads the unit that
-    way, so its random delays are drawn in other cycles, and the replies
-    drift apart by 11 to 24 cycles within a case. The three cases, which place a reset or a stop at
-    an exact `eth_rxc` edge after such a reply, then meet other bytes.
-    Whether that alone explains the three is not shown. The same three fail
-    on the RTL of commit 0f5aa4a.
