@@ -57,8 +57,10 @@ tb-ethernet:
 	$(PYTHON) tb/ethernet/lut_levels.py ethernet --build build/lut_levels_ethernet
 
 # Four-state, own build folder so that it can run beside tb-ethernet
-tb-ethernet-icarus:
+# Both simulators must give the same replies cycle for cycle
+tb-ethernet-icarus: tb-ethernet
 	$(PYTHON) tb/ethernet/run_tb.py --simulator icarus --build build/ethernet/tb_icarus
+	$(PYTHON) tb/ethernet/compare_runs.py
 
 cardctl-tests:
 	$(PYTHON) tb/ethernet/test_cardctl.py
