@@ -18,6 +18,8 @@ def count_cells(netlist, top):
     counts = {}
 
     # Walk the hierarchy, counting each instance of a module once per use
+    # The netlist also defines the device cells, as black boxes, so those
+    # are counted rather than entered.
     def walk(name, depth):
         if depth > 64:
             raise ValueError("hierarchy deeper than 64 levels")
@@ -25,7 +27,7 @@ def count_cells(netlist, top):
             kind = cell.get("type")
             if kind is None:
                 raise ValueError(f"cell without a type in {name}")
-            if kind in modules:
+            if kind in modules and not int(modules[kind].get("attributes", {}).get("blackbox", "0"), 2):
                 walk(kind, depth + 1)
             else:
                 counts[kind] = counts.get(kind, 0) + 1
