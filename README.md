@@ -4,11 +4,10 @@ Production image of a Level-1 hadron-calorimeter trigger card on an LFE5U-85F,
 speed grade 7, CABGA554. The card receives one time-multiplexed event every
 450 ns on 32 LVDS lanes at 480 Mb/s, finds up to eight seed towers, scores a
 9x9 five-channel window around each seed with a quantized convolutional
-network in four engines, calibrates and ranks the windows, and sends the best
-six jets on four LVDS lanes, exactly 120 processing cycles (1200 ns) after
-the event's last input word. The output frame has room for eight jets with
-their energy-weighted time, so the later change to eight needs no new
-format. The card is controlled and read out over Gigabit Ethernet, keeps 85
+network in four engines, calibrates and ranks the windows, and sends all
+eight jets, each with its energy-weighted time, on four LVDS lanes, exactly
+120 processing cycles (1200 ns) after the event's last input word. The
+card is controlled and read out over Gigabit Ethernet, keeps 85
 event periods per lane in spy memories that it can play back, captures one
 event in 32 into a HyperRAM, and updates its own configuration flash.
 
