@@ -9,26 +9,25 @@ centre spine. A DSP row holds 13 blocks of four ``MULT18X18D`` sites, 7 to the
 left of the spine (first columns 4 to 58, every 9 columns) and 6 to the right
 (69 to 114). An EBR row holds 52 sites, four in every 9 columns.
 
-The floorplan follows the flow of an event. The receive lanes arrive on both
-sides (lanes 0 to 15 on the left banks 6 and 7, lanes 16 to 31 on the right
-banks 2 and 3, pin rows 14 to 89), so each side's lane logic and spy memories
-sit in the columns next to its pins. The four engines take the central band
-between EBR rows 22 and 70, two on DSP row 34 and two on DSP row 58, each with
-six DSP blocks of its own and its weight RAMs in EBR row 46. The window
-copies of the event builder sit in the EBR row on the outer side of their
-engine. The rest of the event builder (tower writer, seed finder,
-calibration, ranking) lies between the lanes and the engines. The Ethernet,
-capture and flash logic sits under the top banks that hold the RGMII,
-HyperRAM and flash pins.
+The receive lanes arrive on both sides (lanes 0 to 15 on the left banks 6
+and 7, lanes 16 to 31 on the right banks 2 and 3, pin rows 14 to 89), and
+their spy memories are fixed in the EBR columns next to those pins. The four
+engines have their multipliers and block RAMs in the central band between EBR
+rows 22 and 70, two on DSP row 34 and two on DSP row 58, each with six DSP
+blocks of its own and its weight RAMs in EBR row 46. The window copies of the
+event builder sit in the EBR row on the outer side of their engine. The block
+RAMs of the Ethernet, capture and flash logic sit under the top banks that
+hold the RGMII, HyperRAM and flash pins. Only these blocks are placed by
+hand. The logic between them is placed by nextpnr, which does not keep the
+order of the event from the pins inwards ("Where the placer puts the logic"
+below).
 
 Fixed sites
 -----------
 
 ``flow/floorplan.py`` places every multiplier of the engines and every block
 RAM by ``BEL`` attribute before placement. Everything else is placed by
-nextpnr, which pulls the logic towards its fixed blocks and its pins. The
-spy memories sit beside their lanes, so they also hold each lane's receive
-logic near its side.
+nextpnr, which pulls every cell towards the cells it connects to.
 
 .. list-table:: Fixed sites
    :header-rows: 1
@@ -253,11 +252,77 @@ commit c23ea27, 6 with the other changes and 7 with the reset copy as well,
 while ``tb/spy/lut_levels.py`` maps the unit alone to the same depth before
 and after. These netlists have not been placed and routed.
 
-The heap placer leaves the engines in the four quadrants around their DSP
-and block RAM rows, and the lane logic and the event builder in the middle
-columns (``runs/full_010``), not beside the pins as planned above. The
-receivers' paths from the I/O registers are the worst ``clk_lane`` paths of
-run 010 for that reason. Boxes have not been tried with the heap placer.
+Where the placer puts the logic
+-------------------------------
+
+The heap placer minimizes the wire length of every net, weighted by its
+timing criticality, between the fixed blocks and the pins. The timing at a
+receive pin is closed inside its I/O cell, whose gearing register sits in
+the I/O tile wherever the receiver is placed. From there the lane reaches
+the fabric through the ``lane_io`` register and the two bare stages of the
+receive pipeline (:doc:`lane_side`), so every wire on the way in runs from
+one register to the next with a whole lane clock cycle (8.33 ns). Nothing
+holds a receiver at its pins. Its other nets go to the event timer, the side
+report stages, the slot reads of the event builder and the spy lanes, which
+all lie towards the middle, so the placer pulls the lane logic of both sides
+into the middle columns and stretches the pipeline hops instead. The spy
+memories stay at the edges only because they are fixed.
+
+The engines go the other way. Each engine is tied to its two window copies
+on the outer EBR row as well as to its multipliers and weight RAMs, so its
+logic gathers in the outer columns of its quarter, where the lane logic
+would have been by plan.
+
+The heap placer did this in run 010 already (``runs/full_010``), where the
+receivers' paths from the I/O registers were the worst ``clk_lane`` paths.
+The receive pipeline was added for them. The routed netlist of seed 5 of
+run 022 shows the same placement. Of the lane side's
+20,561 placed LUT and flip-flop cells, 96 % lay in columns 32 to 95 and 3 %
+in columns 0 to 31 and 96 to 126. Engine 0 had 75 % of its cells in columns
+0 to 31 and rows 0 to 47.
+
+This placement is not a fault, as long as the paths it lengthens are the
+register hops that were built for it. The receivers' own paths lie inside
+one receiver, and the lane side alone meets 160 MHz with the receivers in
+the middle columns (:doc:`lane_side`, "Resources and timing"). The limiting
+``clk_lane`` path of seed 5 in run 022 is the lane reset across the die, not
+a receive path. Boxes that hold the lane logic at its edges have not been
+tried with the heap placer. With the static placer they kept the legalizer
+from finishing ("Why no placement boxes" above).
+
+``flow/pnr.sh`` measures the placement of every routed seed with
+``flow/unit_placement.py`` and writes ``unit_placement.txt`` beside the
+other reports. For each unit of the placement picture it gives the LUT and
+flip-flop cells, their centroid, their mean distance in columns from the
+nearer side edge, their share per band of 32 columns and per band of 24
+rows, and their count in each pair of bands. Halves of carry cells, which
+nextpnr names without their hierarchy, take the unit of the nearest named
+cell on their nets. The script fails on a netlist it cannot read, a counted
+cell without a placed site and a site outside the device.
+
+.. list-table:: Placement per unit in the whole design, ``unit_placement.txt`` of the next whole-design run
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Centroid (column, row)
+     - Columns 0 to 31 and 96 to 126
+     - Columns 32 to 95
+   * - Lane side
+     - Not yet measured
+     -
+     -
+     -
+   * - Engines 0 to 3
+     - Not yet measured
+     -
+     -
+     -
+   * - Event builder
+     - Not yet measured
+     -
+     -
+     -
 
 The units alone are still timed with the static placer, which is quicker for
 them and uses less wire.

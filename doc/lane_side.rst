@@ -67,7 +67,10 @@ and no logic between them. The receivers are placed towards the middle of the
 die, away from the ``lane_io`` registers at the edges, and the stages let the
 placer cover that distance in register-to-register hops. All receiver logic
 works on the word at the last stage, so the whole lane side sees every word
-``RX_PIPE_WORDS`` lane words after it was on ``rx_word``. The launch is moved
+``RX_PIPE_WORDS`` lane words after it was on ``rx_word``. The marker compare
+and the word alignment are registered one word ahead from the stage before
+the last, so they read that stage as well (see "Alignment and lock"), and
+``RX_PIPE_WORDS`` must therefore be 2 or more. The launch is moved
 earlier by the same amount (see "Output framing"), so the latency at the pins
 does not change. The stages carry the ``keep`` attribute, because a source that
 is itself a shift register, like the input chain of the out-of-context
@@ -84,6 +87,16 @@ The matching position becomes the lane's bit position, and from then on the
 aligned word is the four bits that end at that position. Because the window
 ends in the current word, the aligned word that holds the last bit of a frame
 is formed in the capture word itself.
+
+The four compares, the aligned word and the marker check at the lane's bit
+position are registers. Each is computed a word ahead from the bits that the
+next word will hold (the seven newest bits and the stage before the last),
+and the aligned word uses the bit position that the hunt is about to set.
+The registers hold what a compare of the current word would give, so no
+verdict moves, and the hunt, the marker check and the CRC start at
+registers. The marker check uses the bit position of the word in which it
+is computed. It is read only in word 1 of a frame, and the position changes
+only in the hunt, so the value read is exact.
 
 A word counter runs from the marker on. In word 1 of every frame the marker is
 checked at the lane's bit position, and the CRC register is set to 0xFFFF. The
@@ -903,18 +916,11 @@ flags, the gated CRC and offset verdicts and the follow rule of the offset,
 and the rest in the timer's second and third event counts. Synthesized flat
 with ``synth_ecp5 -nowidelut`` (Yosys 0.69), ``lane_side`` takes 8,948 LUT4,
 359 CCU2C and 8,967 flip-flops, against 8,579, 347 and 8,802 for the RTL of
-commit c23ea27 with the same command. The out-of-context runs in the table below were made before
-this change.
-
-With the change, ``flow/lane_ooc/run_ooc.sh`` (its wrapper now drives the
-three switch inputs from the lane-clock shift register) reached 160.5, 154.5
-and 157.4 MHz on seeds 1 to 3. Seeds 2 and 3 were limited by the jump back to
-the pins, from ``phase`` through the count adder into ``expected_now`` (6.47
-and 6.35 ns). The timer now takes the next count from a register of its own,
-and seed 2 then reached 152.8 MHz, limited by a receiver's CRC path from its
-lock state through ``sync_word`` and the CRC step into ``crc_zero`` (6.54 ns,
-5.04 ns of it routing). The 160 MHz target is missed, and seeds 1 and 3 have
-not been run again after the last change.
+commit c23ea27 with the same command. The timing rework of
+``runs/lane_ooc`` takes the release 1.0 RTL from 9,004 LUT4, 359 CCU2C and
+9,207 flip-flops to 8,486, 359 and 9,451 with the same command. The
+receivers' registers a word ahead and their flags add about seven
+flip-flops per lane.
 
 The receive pipeline adds 8 flip-flops per lane (256 in all). Without it the
 whole takes 7,844 LUT4 and 8,465 flip-flops, and one receiver 136 LUT4 and 89
@@ -949,7 +955,10 @@ The script synthesizes as the whole-design flow does (``flow/synth.tcl``):
 every ``lane_receiver`` is kept as a module of its own and no wide
 multiplexers are used (``-nowidelut``).
 
-.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut``
+The script also writes the routed netlist of each seed and its
+``unit_placement.txt`` (:doc:`floorplan`).
+
+.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut`` (run a5 of ``runs/lane_ooc``)
    :header-rows: 1
 
    * - Clock or path
@@ -959,30 +968,69 @@ multiplexers are used (``-nowidelut``).
      - Seed 3
    * - ``clk_lane``
      - 160 MHz
-     - 166.7 MHz
-     - 168.2 MHz
-     - 158.2 MHz
+     - 178.0 MHz
+     - 170.6 MHz
+     - 160.4 MHz
    * - ``clk_proc``
      - 133 MHz
-     - 172.6 MHz
-     - 157.7 MHz
-     - 157.5 MHz
+     - 182.9 MHz
+     - 162.2 MHz
+     - 179.3 MHz
    * - ``clk_lane`` to ``clk_proc``, longest routed path
      - 10 ns
-     - 3.5 ns
-     - 3.7 ns
+     - 3.8 ns
+     - 3.4 ns
      - 3.5 ns
    * - ``clk_proc`` to ``clk_lane``, longest routed path
      - 33 ns
-     - 4.6 ns
-     - 4.7 ns
-     - 4.4 ns
+     - 4.8 ns
+     - 4.2 ns
+     - 3.8 ns
 
-Each receiver registers its CRC-zero flag from the CRC's next value, so the
-flag equals ``crc == 0`` in every cycle (a simulation check compares them)
-and the lock and error decodes start at a register. Seed 3 misses the target
-by 1.8 MHz on a receiver's offset compare, from the settled offset setting
-through ``offset_match`` into ``change_seen`` (6.32 ns, 1.50 ns of logic).
+Release 1.0 reached 157.1, 147.5 and 163.0 MHz, limited by receiver paths
+of five LUT levels that were mostly routing: the bit position through the
+word selection and the CRC step into the CRC-zero flag, and the marker
+compare into the hunt and the scan verdict. The receiver now registers the
+marker compares and the aligned word a word ahead ("Alignment and lock"),
+its CRC-zero flag tests only the stepped CRC and keeps its value while the
+CRC is held, and the lock state and the missing offset have flags of their
+own. The missing-offset flag matters because the placer puts
+``measured_offset`` near its readers. Decoded from the offset, the load
+enable crossed the die twice in one cycle, which cost up to 26 MHz on a seed
+(run a4). In the
+event timer the phase and event loaded from a stored offset are registered
+before the load, and ``phase == LAST_WORD`` is a register that is set with
+every load of the phase. The side report stages take the good frame ends
+from one register. The wrapper folds its outputs over two register stages.
+None of these changes moves a verdict, a flag or an output by a word.
+Simulation checks compare the CRC-zero, lock, missing-offset and last-phase
+flags with the values they stand for.
+
+Seed 3 passes by 0.4 MHz. Its path runs from the timer's
+``reference_ready`` through the sync state into the clock enables of the
+event counts, with 2.54 ns in one net. The record of the five runs is in
+``runs/lane_ooc``.
+
+Earlier runs
+~~~~~~~~~~~~
+
+Before the source switches and the late-lane offsets, the same flow reached
+166.7, 168.2 and 158.2 MHz (``clk_proc`` 172.6, 157.7 and 157.5 MHz). Seed 3
+missed the target by 1.8 MHz on a receiver's offset compare, from the
+settled offset setting through ``offset_match`` into ``change_seen``
+(6.32 ns, 1.50 ns of logic). The CRC-zero flag was then registered from the
+CRC's next value.
+
+With the source switches and the late-lane offsets,
+``flow/lane_ooc/run_ooc.sh`` (its wrapper then drove the three switch inputs
+from the lane-clock shift register too) reached 160.5, 154.5 and 157.4 MHz
+on seeds 1 to 3. Seeds 2 and 3 were limited by the jump back to the pins,
+from ``phase`` through the count adder into ``expected_now`` (6.47 and
+6.35 ns). The timer now takes the next count from a register of its own,
+and seed 2 then reached 152.8 MHz, limited by a receiver's CRC path from its
+lock state through ``sync_word`` and the CRC step into ``crc_zero`` (6.54 ns,
+5.04 ns of it routing). Seeds 1 and 3 were not run again after that change.
+Release 1.0 holds the same receiver and timer.
 
 Before the CRC-zero register the same synthesis reached 162.8, 145.3 and
 165.1 MHz. Seeds 1 and 3 were limited by the receiver's CRC register through

@@ -4,7 +4,7 @@
 # flow/pnr.sh [--seed N] [--allow-fail] [--pack-only] [--placer NAME] [--router NAME]
 # Reads build/full/trigger_top.json from flow/synth.tcl and writes
 # build/full/seed<N>/: pnr.log, report.json, routed.json, placement.png,
-# trigger_top.config, trigger_top.bit and the checks' output.
+# unit_placement.txt, trigger_top.config, trigger_top.bit and the checks' output.
 
 set -euo pipefail
 
@@ -93,6 +93,9 @@ echo "pnr: nextpnr took $(( $(date +%s) - start )) s"
 
 echo "pnr: drawing the placement picture"
 python3 "$root/flow/placement_png.py" "$out/routed.json" "$out/placement.png"
+
+echo "pnr: measuring where each unit was placed"
+python3 "$root/flow/unit_placement.py" "$out/routed.json" --output "$out/unit_placement.txt"
 
 echo "pnr: packing the bitstream"
 ecppack --compress --input "$out/trigger_top.config" --bit "$out/trigger_top.bit"

@@ -78,7 +78,9 @@ module lane_ooc_top
     .realign_lanes        (rx_shift[LANES + 13:14])
   );
 
-  // Fold the outputs of each clock into one pin, sixteen bits per register first
+  // Fold the outputs of each clock into one pin, sixteen bits per register
+  // and sixteen of those per register again, so that the fold stays off the
+  // timed paths of the lane side
   localparam int LANE_OUT_BITS = TX_LANES * WORD_BITS + 5 * LANES + LANES * 14 + 16 + 6;
   localparam int PROC_OUT_BITS = 6 + 1 + 1 + 4 + LANES * TOWER_BITS + 1 + 2 * LANES + 12 + 1 + 16;
 
@@ -86,6 +88,8 @@ module lane_ooc_top
   logic [PROC_OUT_BITS-1:0]        proc_bits;
   logic [LANE_OUT_BITS/16:0]       lane_fold;
   logic [PROC_OUT_BITS/16:0]       proc_fold;
+  logic [LANE_OUT_BITS/256:0]      lane_fold_again;
+  logic [PROC_OUT_BITS/256:0]      proc_fold_again;
 
   assign lane_bits = {tx_word, delay_loadn, delay_move, delay_direction, lane_locked, offset_changed,
                       measured_offset, crc_error_count, no_result_count, measure_done, counter_done,
@@ -96,13 +100,17 @@ module lane_ooc_top
   always_ff @(posedge clk_lane) begin
     for (int group = 0; group <= LANE_OUT_BITS / 16; group++)
       lane_fold[group] <= ^(lane_bits >> (16 * group) & 16'hFFFF);
-    lane_out <= ^lane_fold;
+    for (int group = 0; group <= LANE_OUT_BITS / 256; group++)
+      lane_fold_again[group] <= ^(lane_fold >> (16 * group) & 16'hFFFF);
+    lane_out <= ^lane_fold_again;
   end
 
   always_ff @(posedge clk_proc) begin
     for (int group = 0; group <= PROC_OUT_BITS / 16; group++)
       proc_fold[group] <= ^(proc_bits >> (16 * group) & 16'hFFFF);
-    proc_out <= ^proc_fold;
+    for (int group = 0; group <= PROC_OUT_BITS / 256; group++)
+      proc_fold_again[group] <= ^(proc_fold >> (16 * group) & 16'hFFFF);
+    proc_out <= ^proc_fold_again;
   end
 
 endmodule

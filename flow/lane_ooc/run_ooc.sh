@@ -28,12 +28,16 @@ for seed in $SEEDS; do
   nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --threads 1 --placer static --seed "$seed" \
     --json "$OUT/lane_ooc.json" --lpf flow/lane_ooc/lane_ooc.lpf \
     --report "$OUT/seed$seed/report.json" --log "$OUT/seed$seed/nextpnr.log" \
-    --textcfg "$OUT/seed$seed/lane_ooc.config" > /dev/null 2>&1 &
+    --textcfg "$OUT/seed$seed/lane_ooc.config" --write "$OUT/seed$seed/routed.json" > /dev/null 2>&1 &
 done
 wait || true
 
+# Measure the placement of every routed seed
 folders=""
 for seed in $SEEDS; do
   folders="$folders $OUT/seed$seed"
+  if [ -f "$OUT/seed$seed/routed.json" ]; then
+    python3 flow/unit_placement.py "$OUT/seed$seed/routed.json" --output "$OUT/seed$seed/unit_placement.txt"
+  fi
 done
 exec sh flow/lane_ooc/summary.sh $folders

@@ -79,6 +79,11 @@ module lane_event_timer
   logic                  measure_pending;
   logic                  measured;
   logic [5:0]            phase;
+
+  // Keep phase == LAST_WORD in a register of its own, set with every load of
+  // the phase. It steers the counters, the broadcast and the launch number,
+  // and the decode added two levels to each.
+  logic                  phase_last;
   logic [EVENT_BITS-1:0] event_now;
   logic                  event_valid;
 
@@ -205,17 +210,20 @@ module lane_event_timer
     release_age_last <= release_age;
   end
 
-  // Run the sync state and the event counter
-  logic [5:0] offset_phase;
-  logic       offset_wraps;
-
-  assign offset_wraps = reference_offset > OFFSET_BITS'(REFERENCE_AGE);
-  assign offset_phase = offset_wraps ? 6'(FRAME_WORDS + REFERENCE_AGE) - reference_offset
-                                     : 6'(REFERENCE_AGE) - reference_offset;
-
+  // Register the phase and event loaded from an offset
+  // The reference offset is loaded three words before reference_ready and
+  // the captured number in the same word, so both are settled at the load.
+  logic [5:0]            offset_phase;
+  logic                  offset_wraps;
   logic [EVENT_BITS-1:0] offset_event;
 
-  assign offset_event = offset_wraps ? reference_event - 1'b1 : reference_event;
+  always_ff @(posedge clk_lane) begin
+    offset_wraps <= reference_offset > OFFSET_BITS'(REFERENCE_AGE);
+    offset_phase <= reference_offset > OFFSET_BITS'(REFERENCE_AGE)
+                    ? 6'(FRAME_WORDS + REFERENCE_AGE) - reference_offset
+                    : 6'(REFERENCE_AGE) - reference_offset;
+    if (reference_stage[5]) offset_event <= reference_capture - (offset_wraps ? 12'd2 : 12'd1);
+  end
 
   // Keep the next count in a register for the jump back to the pins, which
   // takes it at the last phase, so the adder stays off that path. It lags
@@ -224,6 +232,7 @@ module lane_event_timer
   // meet the lag.
   always_ff @(posedge clk_lane) event_step <= event_now + 1'b1;
 
+  // Run the sync state and the event counter
   always_ff @(posedge clk_lane) begin
     sync_start <= 1'b0;
     if (rst_lane) begin
@@ -232,6 +241,7 @@ module lane_event_timer
       measured        <= 1'b0;
       event_valid     <= 1'b0;
       phase           <= '0;
+      phase_last      <= 1'b0;
       renumber_left   <= '0;
     end else begin
       if (measure_start && output_stop) measure_pending <= 1'b1;
@@ -239,6 +249,7 @@ module lane_event_timer
       if (start_measured) begin
         state           <= RUN;
         phase           <= release_age_last + 6'(2 + SIDE_DELAY);
+        phase_last      <= release_age_last == LAST_WORD - 6'(2 + SIDE_DELAY);
         event_valid     <= 1'b0;
         measure_pending <= 1'b0;
         measured        <= 1'b1;
@@ -260,6 +271,7 @@ module lane_event_timer
             // the release point of the reference event may already have passed
             state         <= RUN;
             phase         <= offset_phase;
+            phase_last    <= offset_phase == LAST_WORD;
             event_now     <= offset_event;
             expected_now  <= offset_event;
             report_now    <= offset_event;
@@ -269,8 +281,9 @@ module lane_event_timer
             sync_start    <= 1'b1;
           end
         default: begin
-          phase <= phase == LAST_WORD ? '0 : phase + 1'b1;
-          if (phase == LAST_WORD) begin
+          phase      <= phase_last ? '0 : phase + 1'b1;
+          phase_last <= phase == LAST_WORD - 1'b1;
+          if (phase_last) begin
             event_now    <= event_now + 1'b1;
             expected_now <= expected_now + 1'b1;
             report_now   <= renumber_left == 2'd1 ? expected_now + 1'b1 : report_now + 1'b1;
@@ -290,8 +303,8 @@ module lane_event_timer
           // number of the latest release point before that word, which at
           // the last phase is the one of the coming edge.
           if (realign && event_valid) begin
-            expected_now  <= !realign_live ? realign_number : phase == LAST_WORD ? event_step : event_now;
-            renumber_left <= phase == LAST_WORD ? 2'd1 : 2'd2;
+            expected_now  <= !realign_live ? realign_number : phase_last ? event_step : event_now;
+            renumber_left <= phase_last ? 2'd1 : 2'd2;
           end
           if ((measure_start && output_stop) || confirm_failed) begin
             state       <= WAIT;
@@ -301,6 +314,13 @@ module lane_event_timer
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the last-phase flag against the phase
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && phase_last !== (phase == LAST_WORD))
+      $error("lane_event_timer: phase_last %b at phase %0d", phase_last, phase);
+`endif
 
   // Mark the release point of every event for the spy
   always_ff @(posedge clk_lane) begin
@@ -319,7 +339,7 @@ module lane_event_timer
     bus_event_number <= expected_now + (phase >= 6'd4 ? 12'd2 : 12'd1);
     bus_parity       <= next_expected[0];
     bus_ring_base    <= ring_base(next_expected[3:0]);
-    bus_offset       <= phase == LAST_WORD ? '0 : LAST_WORD - phase;
+    bus_offset       <= phase_last ? '0 : LAST_WORD - phase;
   end
 
   // Copy the event mask one word after the release point
@@ -436,7 +456,7 @@ module lane_event_timer
   // once three masks have been copied
   logic [EVENT_BITS-1:0] launch_number;
 
-  assign launch_number = event_now + (phase == LAST_WORD ? 12'd1 : 12'd0) - EVENT_BITS'(LOAD_EVENTS);
+  assign launch_number = event_now + (phase_last ? 12'd1 : 12'd0) - EVENT_BITS'(LOAD_EVENTS);
 
   always_ff @(posedge clk_lane) begin
     launch_event_number <= launch_number;
@@ -446,7 +466,7 @@ module lane_event_timer
   // Copy the parity of the launch number once per transmit lane, because it
   // selects the crossing buffer entry for every shift register bit
   for (genvar lane = 0; lane < TX_LANES; lane++) begin : parity_copies
-    (* keep *) always_ff @(posedge clk_lane) launch_parity[lane] <= event_now[0] ^ (phase == LAST_WORD);
+    (* keep *) always_ff @(posedge clk_lane) launch_parity[lane] <= event_now[0] ^ phase_last;
   end
   assign launch_live         = history_valid[HISTORY-1] && history_live[HISTORY-1];
   assign launch_input_error  = history_valid[HISTORY-1] && history_error[HISTORY-1];

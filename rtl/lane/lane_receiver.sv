@@ -86,20 +86,47 @@ module lane_receiver
 
   assign received = rx_pipe[RX_PIPE_WORDS - 1];
 
-  // Look back seven bits
-  logic [10:0]          stream;
-  logic [3:0]           sync_match;
-  logic [WORD_BITS-1:0] word;
-
-  assign stream = {history, received};
-
-  always_comb begin
-    for (int position = 0; position < 4; position++)
-      sync_match[position] = stream[position +: 8] == SYNC_MARKER;
-    word = stream[{2'b00, bit_position} +: WORD_BITS];
+  if (RX_PIPE_WORDS < 2) begin : pipe_check
+    $error("lane_receiver: the marker compare needs RX_PIPE_WORDS of 2 or more");
   end
 
+  // Look back seven bits
+  logic [10:0]          stream;
+  logic [10:0]          stream_ahead;
+  logic [3:0]           match_ahead;
+  logic [3:0]           sync_match;
+  logic                 sync_any;
+  logic                 marker_here;
+  logic [1:0]           position_next;
+  logic [WORD_BITS-1:0] word;
+
+  assign stream       = {history, received};
+  assign stream_ahead = {stream[6:0], rx_pipe[RX_PIPE_WORDS - 2]};
+
   always_ff @(posedge clk_lane) history <= stream[6:0];
+
+  // Compare the marker and align the word a word ahead
+  // marker_here is compared at the bit position of the current word. It is
+  // read only in word 1 of a frame, and the position changes only in the
+  // hunt, so the value read is exact.
+  always_comb
+    for (int position = 0; position < 4; position++)
+      match_ahead[position] = stream_ahead[position +: 8] == SYNC_MARKER;
+
+  always_ff @(posedge clk_lane) begin
+    sync_match   <= match_ahead;
+    sync_any     <= |match_ahead;
+    marker_here  <= match_ahead[bit_position];
+    word         <= stream_ahead[{2'b00, position_next} +: WORD_BITS];
+    bit_position <= position_next;
+  end
+
+  // Take the bit position of the marker that ends the hunt
+  always_comb
+    if (rst_lane) position_next = '0;
+    else if (state == HUNT && sync_any)
+      position_next = sync_match[3] ? 2'd3 : sync_match[2] ? 2'd2 : sync_match[1] ? 2'd1 : 2'd0;
+    else position_next = bit_position;
 
   // Decode frame words one word ahead. The state never changes in the word
   // before a decoded word, so the registered decodes are exact.
@@ -130,7 +157,7 @@ module lane_receiver
       match_word   <= 1'b0;
       present_word <= 1'b0;
       slot_write   <= 1'b0;
-      crc_run      <= !rst_lane && |sync_match;
+      crc_run      <= !rst_lane && sync_any;
     end else begin
       verdict      <= word_index == LAST_WORD;
       sync_word    <= word_index == '0;
@@ -166,28 +193,32 @@ module lane_receiver
     else if (verdict) cut <= 1'b0;
 
   // Hunt, acquire and hold the frame grid
+  // lock_flag is state == LOCK in a register of its own. It gates the offset
+  // registers, which the placer puts near their readers, and the decode
+  // added a level to that path.
+  logic lock_flag;
+
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
       state        <= HUNT;
+      lock_flag    <= 1'b0;
       frame_count  <= '0;
       word_index   <= '0;
       sync_seen    <= 1'b0;
-      bit_position <= '0;
     end else if (state == HUNT) begin
-      if (|sync_match) begin
+      if (sync_any) begin
         state        <= ACQUIRE;
         frame_count  <= '0;
         word_index   <= 6'd2;
         sync_seen    <= 1'b1;
-        bit_position <= sync_match[3] ? 2'd3 : sync_match[2] ? 2'd2 : sync_match[1] ? 2'd1 : 2'd0;
       end
     end else begin
       word_index <= word_index == LAST_WORD ? '0 : word_index + 1'b1;
 
       // Check the marker in word 1
       if (sync_word) begin
-        sync_seen <= sync_match[bit_position];
-        if (!sync_match[bit_position] && state == ACQUIRE) state <= HUNT;
+        sync_seen <= marker_here;
+        if (!marker_here && state == ACQUIRE) state <= HUNT;
       end
 
       // Count frames in the verdict word, passing over a cut frame
@@ -196,28 +227,37 @@ module lane_receiver
           if (!crc_zero) state <= HUNT;
           else if (frame_count == 2'd3) begin
             state       <= LOCK;
+            lock_flag   <= 1'b1;
             frame_count <= '0;
           end else frame_count <= frame_count + 1'b1;
         end else if (sync_seen && crc_zero) frame_count <= '0;
-        else if (frame_count == 2'd3) state <= HUNT;
-        else frame_count <= frame_count + 1'b1;
+        else if (frame_count == 2'd3) begin
+          state     <= HUNT;
+          lock_flag <= 1'b0;
+        end else frame_count <= frame_count + 1'b1;
       end
     end
   end
 
   // Run the CRC over words 2 to 53
-  // The zero flag is registered from the CRC's next value, so it equals
-  // crc == 0 in every cycle and the lock and error decodes start at a register.
+  // The zero flag equals crc == 0 in every cycle, so the lock and error
+  // decodes start at a register. A held CRC keeps its flag, which leaves
+  // only the stepped value to test.
+  logic        crc_clear;
+  logic [15:0] crc_step;
   logic [15:0] crc_next;
 
+  assign crc_clear = state == HUNT || sync_word;
+  assign crc_step  = crc_word(crc, word);
+
   always_comb
-    if (state == HUNT || sync_word) crc_next = CRC_INIT;
-    else if (crc_run) crc_next = crc_word(crc, word);
+    if (crc_clear) crc_next = CRC_INIT;
+    else if (crc_run) crc_next = crc_step;
     else crc_next = crc;
 
   always_ff @(posedge clk_lane) begin
     crc         <= crc_next;
-    crc_zero    <= crc_next == '0;
+    crc_zero    <= !crc_clear && (crc_run ? crc_step == '0 : crc_zero);
     tower_shift <= {tower_shift[11:0], word};
   end
 
@@ -243,10 +283,10 @@ module lane_receiver
       frame_present <= 1'b0;
     end else begin
       if (tracking && present_word)
-        frame_present <= state == LOCK && sync_seen && event_match;
+        frame_present <= lock_flag && sync_seen && event_match;
       for (int parity = 0; parity < 2; parity++)
         if (tracking && present_word && frame_parity == 1'(parity))
-          present[parity] <= state == LOCK && sync_seen && event_match;
+          present[parity] <= lock_flag && sync_seen && event_match;
         else if (mask_copy && copy_parity == 1'(parity))
           present[parity] <= 1'b0;
     end
@@ -276,7 +316,7 @@ module lane_receiver
   end
 
   // Report frame ends
-  assign locked        = state == LOCK;
+  assign locked        = lock_flag;
   assign lock_pending  = locked || (state == ACQUIRE && verdict && crc_zero && frame_count == 2'd3);
   assign frame_end     = verdict && sync_seen;
   assign frame_crc_ok  = crc_zero;
@@ -289,18 +329,11 @@ module lane_receiver
   // Report frames to the scan
   assign scan_good = verdict && sync_seen && crc_zero;
   assign scan_bad  = (verdict && !(sync_seen && crc_zero))
-                  || (state == ACQUIRE && sync_word && !sync_match[bit_position]);
+                  || (state == ACQUIRE && sync_word && !marker_here);
 
   // Flag CRC errors of live frames only
   assign crc_error = frame_end && locked && !crc_zero && !cut && !played_last;
   assign frame_bit = bit_position;
-
-`ifndef SYNTHESIS
-  // Check the zero flag against the CRC
-  always_ff @(posedge clk_lane)
-    if (!rst_lane && crc_zero !== (crc == '0))
-      $error("lane_receiver: crc_zero %b with crc %h", crc_zero, crc);
-`endif
 
   // Measure the offset from registers a word after the frame end, as the
   // timer's capture and compare strobes are also a word late
@@ -318,17 +351,21 @@ module lane_receiver
   assign offset_differs = !offset_match || offset_value != stored_offset;
 
   // After the capture window a lane without an offset takes the one of its
-  // next present frame, and a lane that drops its lock loses it again
+  // next present frame, and a lane that drops its lock loses it again.
+  // offset_missing is kept beside the offset, not decoded from it. The
+  // placer puts the offset near its readers, and the decode then crossed the
+  // die twice in one cycle.
   logic offset_missing;
-
-  assign offset_missing = measured_offset == OFFSET_NONE;
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane || offset_capture_start || (offset_capture && offset_frame && !offset_match)
-        || (offset_follow && !locked))
+        || (offset_follow && !locked)) begin
       measured_offset <= OFFSET_NONE;
-    else if ((offset_capture || (offset_follow && offset_missing && offset_match)) && offset_frame)
+      offset_missing  <= 1'b1;
+    end else if ((offset_capture || (offset_follow && offset_missing && offset_match)) && offset_frame) begin
       measured_offset <= offset_value;
+      offset_missing  <= offset_value == OFFSET_NONE;
+    end
   end
 
   // Keep the change through a lane reset, so the host sees it after a resync.
@@ -343,5 +380,22 @@ module lane_receiver
   end
 
   assign offset_changed = changed;
+
+`ifndef SYNTHESIS
+  // Check the zero flag against the CRC
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && crc_zero !== (crc == '0))
+      $error("lane_receiver: crc_zero %b with crc %h", crc_zero, crc);
+
+  // Check the missing flag against the offset
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && offset_missing !== (measured_offset == OFFSET_NONE))
+      $error("lane_receiver: offset_missing %b with offset %0d", offset_missing, measured_offset);
+
+  // Check the lock flag against the state
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && lock_flag !== (state == LOCK))
+      $error("lane_receiver: lock_flag %b in state %0d", lock_flag, state);
+`endif
 
 endmodule

@@ -22,13 +22,13 @@ module lane_report_stage
 );
 
   // Register the verdicts and keep three words of history
-  logic [SIDE_LANES-1:0] end_q, crc_ok_q, lock_q, lsb_q;
+  logic [SIDE_LANES-1:0] end_q, end_ok_q, lock_q, lsb_q;
   logic [SIDE_LANES-1:0] end_d1, end_d2, lsb_d1, lsb_d2;
   logic [SIDE_LANES-1:0] last_lsb_q, last_lsb_d1, last_lsb_d2, last_lsb_d3;
 
   always_ff @(posedge clk_lane) begin
     end_q       <= rst_lane ? '0 : frame_end;
-    crc_ok_q    <= frame_crc_ok;
+    end_ok_q    <= rst_lane ? '0 : frame_end & frame_crc_ok;
     lock_q      <= lock_pending;
     lsb_q       <= frame_lsb;
     last_lsb_q  <= last_lsb_next;
@@ -59,7 +59,9 @@ module lane_report_stage
   logic [SIDE_LANES-1:0] trigger;
   logic [SIDE_LANES-1:0] trigger_q;
 
-  assign trigger = candidate & end_q & crc_ok_q & lock_q;
+  // Take the good frame ends from one register, so that a trigger with its
+  // parity is one LUT ahead of the reductions
+  assign trigger = candidate & end_ok_q & lock_q;
 
   function automatic logic [SIDE_BITS-1:0] lowest_lane(input logic [SIDE_LANES-1:0] lanes);
     lowest_lane = '0;
@@ -122,7 +124,7 @@ module lane_report_stage
 
   always_ff @(posedge clk_lane) begin
     word_q         <= lane_word;
-    reference_ok_q <= end_q & crc_ok_q;
+    reference_ok_q <= end_ok_q;
   end
 
   always_ff @(posedge clk_lane) begin

@@ -33,6 +33,36 @@ echo "flow checks: unit_utilization.py"
 expect fail "netlist without trigger_top" python3 "$root/flow/unit_utilization.py" "$cases/good_report.json"
 rm -f "$empty"
 
+echo "flow checks: unit_placement.py"
+placement=$root/flow/unit_placement.py
+placed=$cases/placed_netlist.json
+work=$(mktemp -d)
+
+# Check the figures of the placed netlist, then doctor copies of it
+centroid() {
+  python3 "$placement" "$1" > "$work/report.txt" || return 1
+  grep -Eq "^lane side +2 +2 +36\.0 +30\.0 +29\.0$" "$work/report.txt" \
+    && grep -q "1 named after a neighbour" "$work/report.txt" \
+    && grep -Eq "^engine 0 +50\.0 +50\.0 +0\.0 +0\.0$" "$work/report.txt"
+}
+expect pass "unit counts, bands and centroids of a placed netlist" centroid "$placed"
+sed 's|X70/Y50/FF0|X72/Y50/FF0|' "$placed" > "$work/moved.json"
+expect fail "a lane cell moved, so its centroid differs" centroid "$work/moved.json"
+expect fail "missing netlist" python3 "$placement" "$cases/none.json"
+head -c 700 "$placed" > "$work/truncated.json"
+expect fail "truncated netlist" python3 "$placement" "$work/truncated.json"
+sed 's|"NEXTPNR_BEL": "X2/Y10/FF0"|"src": "receiver"|' "$placed" > "$work/unplaced.json"
+expect fail "flip-flop without a placed BEL" python3 "$placement" "$work/unplaced.json"
+sed 's|X2/Y10/FF0|R10C2_FF0|' "$placed" > "$work/bad_bel.json"
+expect fail "BEL that is not a tile location" python3 "$placement" "$work/bad_bel.json"
+sed 's|X100/Y90/FF0|X140/Y90/FF0|' "$placed" > "$work/outside.json"
+expect fail "BEL outside the device" python3 "$placement" "$work/outside.json"
+sed 's/"TRELLIS_FF"/"DCCA"/g; s/"TRELLIS_COMB"/"DCCA"/g' "$placed" > "$work/no_logic.json"
+expect fail "netlist without logic or flip-flop cells" python3 "$placement" "$work/no_logic.json"
+expect fail "synthesized netlist of several modules" python3 "$placement" "$cases/ff_netlist.json"
+expect fail "band edge outside the device" python3 "$placement" "$placed" --columns 32,200
+rm -rf "$work"
+
 echo "flow checks: control_sets.py"
 sets=$root/flow/control_sets.py
 expect pass "hierarchical netlist with flip-flops" python3 "$sets" "$cases/ff_netlist.json"
