@@ -391,6 +391,15 @@ the shared synchronizer, so every copy leaves reset on the same edge.
    * - 7
      - Status LEDs
 
+The spy takes ``rst_lane`` from a copy of the same kind, because its host
+access state lies across the die from the lane reset synchronizer (the
+limiting path of run 022). The spy therefore leaves the lane reset one lane
+word (8.3 ns) after ``rst_lane``. The lane heartbeat starts counting when
+``rst_lane`` falls, and ``lane_in_reset`` falls two lane words and at least
+three ``clk_eth`` cycles later, so a spy request can reach the lane clock
+only after the copy has released. The recovery bounds below do not include
+the spy and are unchanged.
+
 The units therefore leave the Ethernet reset one ``clk_eth`` cycle after
 ``rst_eth`` itself. A register request raised in the first cycle after
 ``rst_eth`` is held on the bus through that cycle and taken at the first edge

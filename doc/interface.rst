@@ -216,12 +216,12 @@ Spy and playback
    * - Record command while a freeze is pending
      - The freeze is cancelled, ``FROZEN_BY_ERROR`` clears and recording goes
        on. A lane that has already stopped in the stop slot records again from
-       a few words after the command, and its words in between keep their
-       older data.
+       the third word after the command, and its words in between keep their
+       older data. The count of written groups restarts and ``MEMORY_FULL``
+       clears.
    * - Record command while recording
-     - Done. It restarts the count of written groups and clears
-       ``MEMORY_FULL``. Before the memory is full, a command in the first
-       word of a group leaves the count running instead.
+     - Done, in any word of a group. It restarts the count of written groups
+       and clears ``MEMORY_FULL``.
    * - ``SPY_DATA`` read or write while recording or a freeze is pending
      - Refused with reason 1
    * - ``SPY_DATA`` read or write, or play command, while playback waits or
@@ -252,10 +252,13 @@ Spy and playback
    * - Capture selection and a record being read or a full record buffer
      - The selected event is skipped and counted in ``CAPTURE_COUNTS``.
    * - Lane reset and a freeze, playback or capture record
-     - A pending freeze is cancelled and recording goes on. A freeze that a
-       CRC error started leaves ``FROZEN_BY_ERROR`` set. Playback stops, and
-       the lane side sees the pins from the fourth cycle of the reset. A
-       record being read is dropped before it is published.
+     - A freeze that has not yet ended is cancelled, ``FROZEN_BY_ERROR``
+       clears and recording goes on. In the stop slot the lanes that have
+       stopped record again, and the group count restarts and
+       ``MEMORY_FULL`` clears as after a record command. A completed freeze
+       is kept. Playback stops, and the lane side sees the pins from the
+       fourth cycle of the reset. A record being read is dropped before it
+       is published.
    * - Spy access and a lane reset
      - Status 3, also for a request in flight. A write answered with status 3
        may still have taken effect.

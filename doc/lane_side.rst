@@ -1225,6 +1225,11 @@ Every run has twelve checks:
        CRC error and three CRC errors on one lane just before the first
        switch. Every event must be live with its reported number and no lane
        may unlock
+   * - ``realign_spread``
+     - The same three switches placed as the spy places them, with lanes at
+       offsets 0 and 53: each lane gets its own ``realign_lanes`` request in
+       its last word of the slot's event, and ``realign`` comes in word 3 of
+       the slot. Every lane must be good in every event through the switches
    * - ``late_lock``
      - A lane silent for seven events after the third window, which unlocks
        and locks again, and a lane that moves by two words, with the offsets

@@ -202,16 +202,39 @@ their frames of the same event. The delay count starts in the cycle after
 ``54 * FREEZE_DELAY + 4`` to ``54 * FREEZE_DELAY + 12`` lane cycles after
 the receiver flags the error. The event of the error is recorded whole on
 every lane even with a ``FREEZE_DELAY`` of 0, because the stop slot starts
-after the freeze point. The erroring lane stops one or two frames after
-the delay.
+after the freeze point.
+
+The delay sets how far the event of the error ``E`` lies from the newest
+event kept, ``N``. Take ``D`` for ``FREEZE_DELAY`` and ``off`` for the
+offset of the erroring lane. The stop slot starts 24 to 77 words after the
+freeze point, so it ends ``54 * D + 83 - off`` to ``54 * D + 144 - off``
+words after ``R(E)``. ``N - E`` is therefore ``D + 1`` or ``D + 2``, and it
+is always ``D + 2`` when ``off`` is below 29. The memories keep events ``N - 84`` to ``N``, so
+``D + 2`` must not exceed 84, and the largest delay taken is 82. A write of a
+larger delay is refused (see "Spy window" in :doc:`interface`). The
+``freeze_limit`` run below freezes with a delay of 82 on an error of the lane
+at offset 0 and finds ``N - E`` of 84, with the erroring frame held whole.
 
 The record command resumes recording on every lane at once and clears
 ``FROZEN_BY_ERROR``. The first group written is the first whole group that
-starts at least four words after the command. ``MEMORY_FULL`` is set once 510
-groups have been written since recording last started, because only then
-does every group hold data of the present recording. A lane reset during the
-stop slot cancels the freeze, and every lane records again from the next
-word.
+starts at least four words after the command.
+
+``MEMORY_FULL`` is set when the count of written groups reaches 510, and the
+count includes a group only if every lane has written it whole with words of
+the present recording. A record command restarts the count, and so does a
+lane reset in the stop slot. After the restart every lane records from the
+third word on, so a group counts only if it starts three or more words after
+the restart. In the stop slot the lanes stop one by one, so no group that
+ends in the stop slot or in the two words before it counts. The flag may
+therefore stay clear at a freeze although every lane already holds 85 frames
+of the present recording, but it is never set while any word is older.
+
+A lane reset during the freeze delay cancels the freeze. Recording goes on,
+and ``FROZEN_BY_ERROR`` clears. A lane reset during the stop slot cancels the
+freeze as well, and every lane that had stopped records again from the third
+word of the reset. Its words in between keep the data of 85 events earlier,
+so the group count restarts and ``MEMORY_FULL`` clears as after a record
+command.
 
 
 Playback
@@ -267,8 +290,9 @@ jump.
      - The next word of the lane comes from the other source, or from the
        start of the next pass
    * - ``side_realign``
-     - Set for one cycle in word 4 of the slot, 49 words before ``R(N)``
-     - The frame numbers jump for every frame whose word 4 comes later
+     - Set for one cycle in word 3 of the slot, 50 words before ``R(N)``
+     - The frame numbers jump for every frame whose word 4 comes two or more
+       words later
    * - ``side_realign_live``
      - Held for the whole slot
      - The lanes switch to the pins in this slot
@@ -279,8 +303,11 @@ jump.
 The jump falls between words 4 and 5 of the slot, because the latest frame of
 event ``N`` (offset 0) completes its word 4 in word 4 of the slot, and the
 earliest frame of event ``N + 1`` (offset 53) completes its word 4 in word 5.
-The top-level run covers a spread of 12 words only, so these two extremes
-have not been run through the lane side together. The lane
+The lane side gives the new numbers to every frame whose word 4 comes two
+words or more after the request, so the request is placed in word 3. Up to
+run 022 it came in word 4, and a lane at offset 53 then lost its first frame
+after every jump, which the lane-side run ``realign_spread`` shows (lanes at
+offsets 0 and 53 with their own switch requests). The lane
 side keeps its word lock, event sync and release point, and takes the new
 numbers from the jump on (:doc:`lane_side`, "Source switches"). The latency
 and the launch grid do not move, and the input delays keep their taps.
@@ -395,15 +422,15 @@ Resets
      - What it does to the spy
    * - ``rst_lane``
      - The memories, the freeze state, the freeze group, the settings, the
-       lane select and the counts are kept. A pending freeze delay is
-       cancelled and recording goes on. Playback stops, and the lane side sees
-       the pins from the fourth cycle of the reset, because the select reaches
-       each lane through three registers. A record being read is dropped
-       before it is published. A window request that meets the reset is
-       answered with status 3 and never runs later. The capture selection
-       takes the reset through a register of its own beside it, so it enters
-       and leaves reset one lane word after ``rst_lane``, as the lane side
-       does.
+       lane select, the refusal reason and the counts are kept. A freeze that
+       has not yet ended is cancelled, as described under "Freeze", and
+       recording goes on. Playback stops, and the lane side sees the pins
+       from the fourth cycle of the reset, because the select reaches each
+       lane through three registers. A record being read is dropped before it
+       is published. A window request that meets the reset is answered with
+       status 3 and never runs later. The capture selection takes the reset
+       through a further register beside it, so it enters reset one lane word
+       after ``rst_lane`` and leaves it two words after.
    * - ``rst_proc``
      - ``record_valid`` is low. The record being delivered and every record
        waiting in the buffer are dropped, one Gray step per cycle, and the
@@ -413,6 +440,15 @@ Resets
      - The window port forgets the request in flight, which the lane clock
        still completes. The next request waits for that answer before it
        starts. The spy state is not changed.
+
+The spy takes the lane reset from a kept copy beside it (``reset_copy`` in
+``trigger_top``), because ``rst_lane`` itself crosses the die. The copy
+asserts with the lane reset request, as ``rst_lane`` does, and releases one
+lane word after it, so every bound above that counts from the start of the
+reset holds as before. The first request after ``lane_in_reset`` falls is
+still served, because ``lane_in_reset`` falls only after the lane heartbeat
+has counted two lane words out of reset and its count has crossed into
+``clk_eth`` (:doc:`clocks`).
 
 The word grid, the request and answer toggles and the record counts are never
 reset. They start at zero after configuration.
@@ -458,7 +494,7 @@ Ports
    * - ``side_realign``
      - out
      - 1
-     - Set for one cycle in word 4 of the slot of a jump of the event numbers
+     - Set for one cycle in word 3 of the slot of a jump of the event numbers
    * - ``side_realign_live``
      - out
      - 1
@@ -595,14 +631,16 @@ Host tool
 
 ``tools/card/spy.py`` takes a connection with ``read(address, count)`` and
 ``write(address, words)``. ``ring_events`` decodes the 85 frames of one lane
-round its memory, oldest first, starting after the one step in event number
-that is not +1. ``read_events`` reads every lane of a frozen card,
-puts its stream in order from the freeze group, which leaves the head of the
-oldest frame at the end, and decodes every whole frame (the 84 newest) on
-the lane's frame grid (the bit phase with the most frames that carry the sync
-marker and a good CRC), with its position, event number, payload and CRC
-verdict. ``write_events`` puts new frames at given stream positions and
-writes only the half-words that change. ``split_record`` splits a capture
+round its memory, oldest first. It reads the memory from group 0 round to
+itself, takes the lane's frame grid (the bit phase with the most frames that
+carry the sync marker and a good CRC) and starts after the one step in event
+number that is not +1. Each frame has its position in bits from group 0,
+which wraps past the end of the memory for one frame, and its event number,
+payload and CRC verdict. ``read_events`` reads every lane of a frozen card
+and decodes each with ``ring_events``, so it returns the same 85 events on
+every lane. ``write_events`` puts new frames at given positions, also across
+the end of the memory, and writes only the half-words that change.
+``last_refusal`` reads ``SPY_REFUSAL``, and ``split_record`` splits a capture
 record into its 32 frames. A typical session is:
 
 .. code-block:: python
@@ -613,7 +651,7 @@ record into its 32 frames. A typical session is:
    group, halves, frames = spy.read_events(card)
    frame = frames[5][10]
    new = spy.encode_frame(frame.event_number, frame.payload ^ 1)
-   spy.write_events(card, 5, halves[5], group, {frame.position: new})
+   spy.write_events(card, 5, halves[5], {frame.position: new})
    spy.play(card, timeout=1.0)
    spy.record(card)
 
@@ -832,19 +870,23 @@ crashes or takes longer than 900 s. Its last line reads ``N passed, N failed``.
        read back over the window differs
        from the lane's stream up to its frame end in the stop slot, the stop
        slot does not end at a release point 77 to 130 words after the freeze
-       point, the freeze group does not hold the word after the stop slot, or
-       the record read during the freeze differs from its event's frames
+       point, the freeze group does not hold the word after the stop slot,
+       the record read during the freeze differs from its event's frames, a
+       data access, play or record command during that record is not refused
+       with reason 3, or the host tool does not decode the same 85 good
+       events in sequence on every lane
    * - ``playback``
      - With lane 9 at offset 63 and after host writes to lane 5, a word of any
        lane differs from the memory at its position while the lane's own
        switch requests say it plays, or from the pins otherwise, a lane does
        not play exactly 4590 words from the word after its last recorded one,
        a lane does not give exactly two switch requests, ``side_realign`` is
-       not set exactly twice, in word 4 of the stop slot and one pass later,
+       not set exactly twice, in word 3 of the stop slot and one pass later,
        the first request does not carry the number of the last recorded
-       release point minus 86, or a looped playback of three passes does not
-       give one request with that number at each pass, one back to the pins
-       in word 4 of a slot and four switch requests on every lane
+       release point minus 86, a record command or data read during playback
+       is not refused with reason 2, or a looped playback of three passes
+       does not give one request with that number at each pass, one back to
+       the pins in word 3 of a slot and four switch requests on every lane
    * - ``capture``
      - A record word differs from the frames of its event (with one lane at
        offset 63, and one lane whose offset changes from 63 three cycles
@@ -862,9 +904,28 @@ crashes or takes longer than 900 s. Its last line reads ``N passed, N failed``.
    * - ``eth_reset``
      - The first request after an Ethernet reset in mid-request is not served
    * - ``refusals``
-     - A status 5 or 6 case is answered otherwise, or a receiver's CRC error
-       with a delay of two events does not reach the freeze point 110 to 120
-       words later and stop at the end of the first slot after it
+     - A status 5 or 6 case is answered otherwise, a refusal of reason 1 or 4
+       is not kept in ``SPY_REFUSAL``, a ``FREEZE_DELAY`` of 127 is taken, or
+       a receiver's CRC error with a delay of two events does not reach the
+       freeze point 110 to 120 words later and stop at the end of the first
+       slot after it
+   * - ``memory_full``
+     - After a record command in the first word of a group, or one in word 7
+       or 8 of a group in the stop slot after the lane with the largest offset
+       has stopped,
+       ``MEMORY_FULL`` is not set 4593 to 4602 words after the command, or
+       it is set while any lane holds a word recorded before the command.
+       The frozen memories of four lanes must then read back as recorded
+   * - ``stop_reset``
+     - A lane reset during the freeze delay of a CRC error freeze does not
+       clear ``FROZEN_BY_ERROR`` or restarts the group count, or a lane reset
+       in the stop slot after the lane with the largest offset has stopped
+       does not clear ``FROZEN_BY_ERROR`` and ``MEMORY_FULL``, or
+       ``MEMORY_FULL`` is set while a stored word is older than the reset
+   * - ``freeze_limit``
+     - A ``FREEZE_DELAY`` of 83 is taken, or with 82 and a CRC error on the
+       lane with the smallest offset the newest event kept is more than 84
+       after the error's event or a word of the erroring frame is not held
 
 ``plant_bugs.py`` copies ``rtl/spy`` under ``build/spy/planted/`` (or the folder
 given as its argument) and plants one bug at a time: a half-word written one
@@ -881,17 +942,68 @@ numbering request one cycle early, the capture ``busy`` flag never cleared,
 no rotation of the old words in a lane's last group, a lane's frame end one
 word late, an offset of 63 taken as it is, the write of a group after the
 lane has stopped, the slot count one word off, a lane's switch request in
-every played slot, and capture reads in word 5. Each must make its scenario
-fail.
+every played slot, capture reads in word 5, a freeze delay limit of 83, a
+group counted whatever the time of the restart, no count restart on a lane
+reset in the stop slot, ``FROZEN_BY_ERROR`` kept through a cancelling lane
+reset, the recording merge stopped in a lane reset, and no refusal reason
+kept. Each must make its scenario fail.
+
+Every scenario also checks ``MEMORY_FULL`` against a model of the memories.
+The testbench follows each lane's recording flag and group writes, notes the
+cycle in which every stored word was recorded, and fails when the flag rises
+while any stored word is older than the last restart of the count.
 
 What was run
 ~~~~~~~~~~~~
 
-``python3 tb/spy/run_spy_tests.py`` passes all seven scenarios. The record
-scenario also writes the half-words it read back into the build folder, and
-the runner decodes them with the host tool, which finds the 84 newest frames
-whole on every lane, each with a good CRC and the event numbers in sequence
-(2,688 frames). ``python3 tb/spy/plant_bugs.py`` caught the first 24
+``python3 tb/spy/run_spy_tests.py`` passes all ten scenarios in the working
+tree after commit 0f5aa4a. The record scenario also writes the half-words it
+read back into the build folder, and the runner decodes them with the host
+tool's ``ring_events``, which finds the same 85 events on every lane, each
+frame with a good CRC and the event numbers in sequence (2,720 frames). The
+runner's check fails on a dump with one bit flipped and on a missing dump.
+``python3 tb/spy/plant_bugs.py`` catches all 31 planted bugs.
+
+The same testbench fails six scenarios on the spy RTL of commit 0f5aa4a.
+``memory_full`` sets ``MEMORY_FULL`` 3,664 words after a record command in
+the first word of a group, with words of up to 927 words before the command
+in the memories, and after a command in word 7 of a group in the stop slot it
+holds words of seven words before the command. ``stop_reset`` reads status bits 4 to 0 as 11001
+after a lane reset in the freeze delay and in the stop slot, where 10001 and
+00001 are expected. ``freeze_limit`` takes a delay of 83, and the newest
+event kept is then 85 after the error's event, whose frame is lost.
+``refusals``, ``record`` and ``playback`` find no ``SPY_REFUSAL``. In the
+present RTL the command in the first word of a group (cycle 19881) sets
+``MEMORY_FULL`` 4,600 words later, the one in word 7 of a group in the stop
+slot (cycle 25108) 4,602 words later
+and the lane reset in the stop slot 4,601 words later, each with every stored
+word recorded after the restart. With a delay of 82 and an error of lane 8
+(offset 0) in event 90, the newest event kept is 174 and the erroring frame
+is held whole.
+
+``python3 tb/lane/run_lane_tests.py realign_spread`` passes with the
+numbering request in word 3 of the slot. With the request in word 4, as the
+spy gave it before, the model drops the first played frame of the lane at
+offset 53 (event 17), and the lane side agrees. Given the word-3
+expectations but the word-4 requests, the lane side fails its mask and tower
+checks in events 17, 31 and 45, in each of which lane 0 is bad.
+
+``python3 tests/spy/test_spy.py`` passes its eight tests. The frozen image of
+``test_read_frozen_events`` has 32 lanes whose frame ends spread over 53
+words round the freeze group, and the ``read_events`` of commit 0f5aa4a
+fails it with 84 frames a lane.
+
+The top-level runs ``spy_playback``, ``spy_error``, ``spy_reset``,
+``capture`` and ``capture_late_lane`` fail on commit 0f5aa4a in their first
+output frame, because the model there sends the window time and eight ranks
+and the RTL does not yet. With the model and cases of the commit before it
+and this RTL, all five pass with every output slot compared. The looped
+playback of the ``playback`` scenario now counts switch requests for 160
+words after the stop command instead of 100, because the lanes may return
+to the pins up to 130 words after it. The whole lane-side set
+(``make tb-lane``) passes with ``realign_spread`` among its 40 runs.
+
+The earlier runs below were made before this change. ``python3 tb/spy/plant_bugs.py`` caught the first 24
 planted bugs. The ``record`` scenario was then changed to freeze while a
 capture record is read, and the seven bugs aimed at it, the 25th (capture
 reads in word 5) among them, were run again and caught.
@@ -908,9 +1020,9 @@ record of event 4096 is read, the stop slot starts 56 words later and ends at
 the release point in cycle 5806, and every half-word of the 32 lanes equals
 the lane's stream up to its own frame end in that slot. In the ``playback`` scenario every lane plays 4590 words from the
 word after its own last recorded word, lane 9 (offset 63) from the word after
-the release point. The numbering requests come in word 4 of the stop slot's
-next pass and one pass later, and in the looped playback at each of three
-passes and, after the stop, in word 4 of a slot, with four switch requests
+the release point. The numbering requests come in word 4 (now word 3) of the
+stop slot's next pass and one pass later, and in the looped playback at each
+of three passes and, after the stop, in word 4 of a slot, with four switch requests
 on every lane. In the ``capture`` scenario a record is written 1040 lane
 cycles after its release point, against 1000 before the capture reads gave
 up word 5. The record of the event at whose strobe the late lane's offset

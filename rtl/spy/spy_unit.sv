@@ -47,6 +47,7 @@ module spy_unit #(
   localparam logic [11:0] REG_SETTINGS = 12'h402;
   localparam logic [11:0] REG_STATUS   = 12'h403;
   localparam logic [11:0] REG_CAPTURE  = 12'h404;
+  localparam logic [11:0] REG_REFUSAL  = 12'h405;
 
   localparam logic [2:0] STATUS_DONE    = 3'd0;
   localparam logic [2:0] STATUS_RESET   = 3'd3;
@@ -56,6 +57,12 @@ module spy_unit #(
   localparam logic [31:0] REFUSED_RECORDING = 32'd1;
   localparam logic [31:0] REFUSED_PLAYBACK  = 32'd2;
   localparam logic [31:0] REFUSED_CAPTURE   = 32'd3;
+  localparam logic [31:0] REFUSED_RANGE     = 32'd4;
+
+  // Longest freeze delay that keeps the event of a CRC error in the memories.
+  // The stop slot holds the event one or two after the delay, and the
+  // memories hold 85 events.
+  localparam logic [6:0] FREEZE_DELAY_LIMIT = 7'd82;
 
   // Word position, free running and never reset, so recording and playback
   // share one grid of 4590 words (85 events)
@@ -170,10 +177,18 @@ module spy_unit #(
   logic [8:0]  pass_group      = '0;
   logic [3:0]  pass_phase      = '0;
   logic        at_pass         = 1'b0;
+  logic        restart;
+  logic        cancel;
 
   assign freeze_trigger = recording && !freeze_pending && !stopping
                           && (freeze_command || (freeze_on_error && crc_error_any && !rst_lane));
   assign freeze_now     = freeze_pending && freeze_words == '0 && phase == '0;
+
+  // A lane reset cancels a freeze that has not yet stopped every lane. Once
+  // the stop slot has begun, the lanes that stopped record again, so the
+  // group count restarts as for a record command.
+  assign cancel  = rst_lane && (freeze_pending || stopping);
+  assign restart = record_command || (rst_lane && stopping);
 
   always_ff @(posedge clk_lane) begin
     if (at_five) merge_group <= recording;
@@ -189,20 +204,42 @@ module spy_unit #(
     else if (freeze_pending && freeze_words != '0)
       freeze_words <= freeze_words - 1'b1;
 
-    if (record_command) begin
-      recording       <= 1'b1;
-      frozen_by_error <= 1'b0;
-      groups_recorded <= '0;
-    end else if (stop_now && !stop_soon) begin
+    if (record_command || cancel) frozen_by_error <= 1'b0;
+
+    if (record_command)
+      recording <= 1'b1;
+    else if (stop_now && !stop_soon && !rst_lane) begin
       recording    <= 1'b0;
       freeze_group <= phase == 4'd8 ? next_group : group;
     end
 
     // a group is written at the start of the next one
-    if (phase == '0) begin
-      armed <= merge_group;
-      if (armed && groups_recorded != 9'(GROUPS)) groups_recorded <= groups_recorded + 1'b1;
-    end
+    if (phase == '0) armed <= merge_group;
+  end
+
+  // Count the groups that every lane has written whole since recording
+  // started. After a restart every lane records from the third word on, so a
+  // group counts only if it starts at least three words after the restart.
+  // No group that ends in the stop slot counts, because the lanes stop there
+  // one by one.
+  logic [1:0] restart_age = '0;
+  logic       group_fresh = 1'b0;
+  logic       count_open  = 1'b0;
+  logic       count_step;
+
+  assign count_step = phase == '0 && armed && group_fresh && count_open && groups_recorded != 9'(GROUPS);
+
+  always_ff @(posedge clk_lane) begin
+    if (restart) restart_age <= '0;
+    else if (restart_age != 2'd3) restart_age <= restart_age + 1'b1;
+
+    if (restart) group_fresh <= 1'b0;
+    else if (phase == '0) group_fresh <= restart_age[1];
+
+    count_open <= recording && !stop_ahead && !stop_soon && !stop_now;
+
+    if (restart) groups_recorded <= '0;
+    else if (count_step) groups_recorded <= groups_recorded + 1'b1;
   end
 
   // Stop every lane at its frame end in the first whole slot after the freeze
@@ -259,13 +296,10 @@ module spy_unit #(
   always_ff @(posedge clk_lane)
     if (release_strobe && recording_history[RELEASE_DELAY]) freeze_number <= release_event_number;
 
-  // Flag the full count beside the counter, which the count overrides on the
-  // same edge as a record command
+  // Flag the full count beside the counter
   always_ff @(posedge clk_lane)
-    if (phase == '0 && armed && groups_recorded != 9'(GROUPS))
-      memory_full <= groups_recorded == 9'(GROUPS - 1);
-    else if (record_command)
-      memory_full <= 1'b0;
+    if (restart) memory_full <= 1'b0;
+    else if (count_step) memory_full <= groups_recorded == 9'(GROUPS - 1);
 
   // Playback
   logic play_waiting = 1'b0;
@@ -353,12 +387,17 @@ module spy_unit #(
       // Load a played group at every group boundary while playback may run,
       // and the coming group after its first word while the lanes record
       if (at_five) play_read_soon <= play_active;
-      if (at_six)  play_read_soon <= merge_group;
 
-      // Tell the lane side five words into the slot of a jump, between the
-      // word 4 of the last old frame and that of the first new one on any lane
-      if (slot_ahead == 6'd48) side_realign <= jump_ahead;
+      // Tell the lane side in word 3 of the slot of a jump. The lane side
+      // gives the new numbers to frames whose word 4 comes two words after
+      // the request, which falls between the last old frame at offset 0 and
+      // the first new frame at offset 53.
+      if (slot_ahead == 6'd49) side_realign <= jump_ahead;
     end
+
+    // The recording merge goes on in a lane reset, so that a lane that
+    // records again after a cancelled freeze writes its next groups
+    if (at_six) play_read_soon <= merge_group;
   end
 
   // Capture selection
@@ -601,6 +640,7 @@ module spy_unit #(
   logic        data_access;
   logic [2:0]  register_index;
   logic [2:0]  command_code;
+  logic        delay_too_long;
   logic [31:0] refusal;
   logic        refused;
   logic        record_refused;
@@ -614,6 +654,7 @@ module spy_unit #(
     data_access    <= request_address < 12'h400;
     register_index <= request_address[11:3] == 9'h080 ? request_address[2:0] : 3'd7;
     command_code   <= request_data[31:3] == '0 ? request_data[2:0] : 3'd0;
+    delay_too_long <= request_data[14:8] > FREEZE_DELAY_LIMIT;
   end
 
   always_comb begin
@@ -637,38 +678,38 @@ module spy_unit #(
   // registers, which then hold the request class and the state of the take
   // cycle. The answer is therefore the one the take cycle would have given,
   // without the state decode in front of the answer registers.
-  logic        class_value;
   logic        class_unknown;
-  logic        class_refusable;
-  logic        class_record;
-  logic [1:0]  refusal_held;
-  logic [1:0]  record_refusal_held;
-  logic [1:0]  reason_held;
+  logic [2:0]  reason_held;
+  logic [2:0]  reason_next;
+  logic        value_next;
   logic [31:0] register_value;
-  logic        refusable_next, record_next;
+  logic        refusable_next, record_next, settings_next;
   logic [1:0]  record_refusal_next;
+  logic [2:0]  last_refusal = '0;
 
   assign refusable_next      = data_access || (register_index == 3'd1 && request_write && command_code == 3'd3);
   assign record_next         = register_index == 3'd1 && request_write && command_code == 3'd2;
+  assign settings_next       = register_index == 3'd2 && request_write;
   assign record_refusal_next = play_active ? REFUSED_PLAYBACK[1:0]
                                : capture_busy ? REFUSED_CAPTURE[1:0] : 2'd0;
+  assign value_next          = !request_write && register_index inside {3'd0, 3'd2, 3'd3, 3'd4, 3'd5};
+
+  // Every refusal has a reason other than 0
+  assign reason_next = refusable_next ? {1'b0, refusal[1:0]}
+                       : record_next ? {1'b0, record_refusal_next}
+                       : settings_next && delay_too_long ? REFUSED_RANGE[2:0] : 3'd0;
 
   always_ff @(posedge clk_lane) begin
-    class_value     <= !request_write && register_index inside {3'd0, 3'd2, 3'd3, 3'd4};
-    class_unknown   <= (!data_access && register_index inside {3'd5, 3'd6, 3'd7})
+    class_unknown   <= (!data_access && register_index inside {3'd6, 3'd7})
                        || (register_index == 3'd1 && (!request_write || command_code == 3'd0 || command_code > 3'd4))
-                       || (register_index inside {3'd3, 3'd4} && request_write);
-    class_refusable <= refusable_next;
-    class_record    <= record_next;
+                       || (register_index inside {3'd3, 3'd4, 3'd5} && request_write);
+    reason_held     <= reason_next;
 
-    refusal_held        <= refusal[1:0];
-    record_refusal_held <= record_refusal_next;
-
-    // The reason of the answer, from the same take-cycle state, so that it
-    // reaches the answer data from one register
-    reason_held <= refusable_next ? refusal[1:0] : record_next ? record_refusal_next : 2'd0;
-
-    case (register_index)
+    // The answer data, a register or the reason of a refusal from the same
+    // take-cycle state, so that it reaches the answer from one register
+    if (!value_next)
+      register_value <= {29'd0, reason_next};
+    else case (register_index)
       3'(REG_LANE - 12'h400):
         register_value <= {27'd0, lane_select};
       3'(REG_SETTINGS - 12'h400):
@@ -678,15 +719,17 @@ module spy_unit #(
                            memory_full, frozen_by_error, !recording, freeze_pending || stopping, recording};
       3'(REG_CAPTURE - 12'h400):
         register_value <= {skipped_count, records_count};
+      3'(REG_REFUSAL - 12'h400):
+        register_value <= {29'd0, last_refusal};
       default:
         register_value <= '0;
     endcase
   end
 
   logic       reply_refused;
-  logic [1:0] reply_reason;
+  logic [2:0] reply_reason;
 
-  assign reply_refused = (class_refusable && refusal_held != '0) || (class_record && record_refusal_held != '0);
+  assign reply_refused = reason_held != '0;
   assign reply_reason  = reason_held;
 
   // Step the host state
@@ -744,11 +787,12 @@ module spy_unit #(
             default: ;
           endcase
 
-        3'(REG_SETTINGS - 12'h400): begin
-          freeze_on_error <= request_data[0];
-          play_loop       <= request_data[1];
-          freeze_delay    <= request_data[14:8];
-        end
+        3'(REG_SETTINGS - 12'h400):
+          if (!delay_too_long) begin
+            freeze_on_error <= request_data[0];
+            play_loop       <= request_data[1];
+            freeze_delay    <= request_data[14:8];
+          end
 
         default: ;
       endcase
@@ -760,12 +804,10 @@ module spy_unit #(
   logic answer_load;
   logic answer_value;
   logic answer_read;
-  logic answer_reason;
 
   assign answer_load   = (rst_lane && request_pending) || host_answering || host_written
                          || (host_reading && read_valid);
-  assign answer_value  = !rst_lane && host_answering && class_value;
-  assign answer_reason = !rst_lane && host_answering;
+  assign answer_value  = !rst_lane && host_answering;
   assign answer_read   = !rst_lane && host_reading;
 
   always_ff @(posedge clk_lane)
@@ -779,8 +821,12 @@ module spy_unit #(
         answer_status <= STATUS_REFUSED;
       else
         answer_status <= STATUS_DONE;
-      answer_data <= ({32{answer_value}} & register_value) | ({32{answer_read}} & {14'd0, read_result})
-                     | {30'd0, {2{answer_reason}} & reply_reason};
+      answer_data <= ({32{answer_value}} & register_value) | ({32{answer_read}} & {14'd0, read_result});
     end
+
+  // Keep the reason of the last refusal, as the reply to a refused request
+  // carries none
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && host_answering && !class_unknown && reply_refused) last_refusal <= reply_reason;
 
 endmodule

@@ -121,6 +121,14 @@ module trigger_top
   reset_sync lane_reset (.clk(clk_lane), .reset_in(lane_reset_request), .reset_out(rst_lane));
   reset_sync proc_reset (.clk(clk_proc), .reset_in(proc_reset_request), .reset_out(rst_proc));
 
+  // Copy of the lane reset for the spy
+  // rst_lane crosses the die to the spy, so the spy takes it from a kept
+  // register beside it and leaves reset one lane word later.
+  logic rst_lane_spy;
+
+  reset_copy lane_spy_copy (.clk(clk_lane), .reset_in(lane_reset_request), .reset_synced(rst_lane),
+                            .reset_out(rst_lane_spy));
+
   // Copies of the processing reset, one per unit, so that no single net
   // reaches every corner of the device
   // Copy 0 lane side, 1 event builder, 2 capture, 3 heartbeat, 4 spy, then the engines
@@ -282,7 +290,7 @@ module trigger_top
   // Spy and playback between the I/O cells and the lane side
   spy_unit #(.RELEASE_DELAY(1 + lane_pkg::RX_PIPE_WORDS)) spy (
     .clk_lane,
-    .rst_lane,
+    .rst_lane          (rst_lane_spy),
     .io_word,
     .rx_word,
     .side_realign,

@@ -16,7 +16,7 @@ module tb_lane_side;
 
   localparam int  MAX_EVENTS  = 4400;
   localparam int  MAX_LINES   = 240000;
-  localparam int  MAX_ACTIONS = 64;
+  localparam int  MAX_ACTIONS = 160;
   int stub_latency = 100;
   localparam int  PROC_PS     = 10000;
   localparam real LANE_PS     = 25000.0 / 3.0;
@@ -300,6 +300,10 @@ module tb_lane_side;
         realign_event_number <= 12'(tokens[2].atohex());
         realign_words++;
       end
+      "realign_lanes": begin
+        lane_request <= LANES'(tokens[1].atohex());
+        realign_live <= tokens[2].atoi() != 0;
+      end
       "write_in_reset":    write_in_reset = 1;
       "write_after_reset": write_after_reset = 1;
       default: $fatal(1, "unknown action %s", text);
@@ -311,8 +315,15 @@ module tb_lane_side;
 
   always @(posedge clk_lane) if (realign) realign <= 1'b0;
 
-  // Switch every lane in the word of the shared request
-  assign realign_lanes = {LANES{realign}};
+  // Switch every lane in the word of the shared request, or, with the option
+  // lane_switches, each lane in the word of its own request as the spy gives
+  // them. realign_live then holds from the first lane request of a switch.
+  logic [LANES-1:0] lane_request = '0;
+  bit               lane_switches = 1'b0;
+
+  always @(posedge clk_lane) if (lane_request != '0) lane_request <= '0;
+
+  assign realign_lanes = lane_switches ? lane_request : {LANES{realign}};
 
   // Record lock and unlock words
   logic [LANES-1:0] locked_last = '0;
@@ -651,6 +662,7 @@ module tb_lane_side;
     end else $readmemh({folder, "/lanes.hex"}, lines, 0, line_count - 1);
     for (int index = 0; index < events; index++) capture_event[event_capture[index]] = index;
     lane_enable = LANES'(option("lane_enable", -1));
+    lane_switches = option("lane_switches", 0) != 0;
     io_latency = 4'(RX_IO + TX_IO);
     if ($value$plusargs("io_latency=%d", latency_words)) io_latency = 4'(latency_words);
     launch_shift = RX_IO + TX_IO - int'(io_latency);

@@ -10,7 +10,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-SCENARIOS = ("record", "playback", "capture", "lane_reset", "proc_reset", "eth_reset", "refusals")
+SCENARIOS = ("record", "playback", "capture", "lane_reset", "proc_reset", "eth_reset", "refusals", "memory_full",
+             "stop_reset", "freeze_limit")
 RESULT = re.compile(r"^RESULT (\S+) (\d+) checks (\d+) errors$")
 TIMEOUT_SECONDS = 900
 
@@ -36,33 +37,29 @@ def build(build_folder, rtl_folder):
 
 
 def check_dump(path):
-    """Decode the read-back memories with the host tool: every whole frame good and in sequence."""
+    """Decode the read-back memories with the host tool: 85 good frames in sequence, the same events on every lane."""
     sys.path.insert(0, os.path.join(ROOT, "tools", "card"))
     import spy
     try:
         lines = open(path).read().split("\n")
-        freeze_group = int(lines[0].split()[1])
-        problems, total = [], 0
+        problems, total, events = [], 0, set()
         for line in lines[1:1 + spy.LANES]:
             fields = line.split()
             lane, halves = int(fields[1]), [int(field, 16) for field in fields[2:]]
-            frames = spy.find_frames(spy.stream_from_halves(halves, freeze_group))
-            total += len(frames)
             ring = spy.ring_events(halves)
-            ring_numbers = [frame.event_number for frame in ring]
+            numbers = [frame.event_number for frame in ring]
+            total += len(ring)
+            events.add(tuple(numbers))
             if len(ring) != 85 or not all(frame.crc_ok for frame in ring) or any(
-                    (later - earlier) % 4096 != 1 for earlier, later in zip(ring_numbers, ring_numbers[1:])):
-                problems.append("lane %d: %d frames round the ring, not 85 good ones in sequence" % (lane, len(ring)))
-            numbers = [frame.event_number for frame in frames]
-            if len(frames) < 84 or not all(frame.crc_ok for frame in frames) or any(
                     (later - earlier) % 4096 != 1 for earlier, later in zip(numbers, numbers[1:])):
-                problems.append("lane %d: %d frames, %d bad" % (lane, len(frames),
-                                                                 sum(not frame.crc_ok for frame in frames)))
+                problems.append("lane %d: %d frames round the ring, not 85 good ones in sequence" % (lane, len(ring)))
+        if len(lines) < 1 + spy.LANES or len(events) != 1:
+            problems.append("%d lanes read, %d different event lists" % (len(lines) - 1, len(events)))
     except (OSError, ValueError, IndexError) as error:
         return False, "dump %s unreadable: %s" % (path, error)
     if problems:
         return False, "host tool: " + "; ".join(problems[:3])
-    return True, "host tool decoded %d good frames in sequence" % total
+    return True, "host tool decoded %d good frames, the same 85 events on every lane" % total
 
 
 def run_scenario(binary, scenario, log_folder):

@@ -16,6 +16,7 @@ module tb_spy;
   localparam logic [11:0] REG_SETTINGS = 12'h402;
   localparam logic [11:0] REG_STATUS   = 12'h403;
   localparam logic [11:0] REG_CAPTURE  = 12'h404;
+  localparam logic [11:0] REG_REFUSAL  = 12'h405;
 
   // Clocks
   logic clk_lane = 1'b0;
@@ -216,6 +217,21 @@ module tb_spy;
     if (status != want_status)
       fail(check, $sformatf("%s 0x%03x gave status %0d, expected %0d (data 0x%08x)",
                             write ? "write" : "read", address, status, want_status, read_data));
+  endtask
+
+  // Expect a refusal with its reason in the answer and in SPY_REFUSAL
+  task automatic expect_refusal(input string check, input logic write, input logic [11:0] address,
+                                input logic [31:0] data, input int reason);
+    logic [31:0] value;
+    expect_access(check, write, address, data, 3'd6, value);
+    checks++;
+    if (value != 32'(reason))
+      fail(check, $sformatf("%s 0x%03x refused with reason %0d, expected %0d", write ? "write" : "read",
+                            address, value, reason));
+    expect_access(check, 1'b0, REG_REFUSAL, 0, 3'd0, value);
+    checks++;
+    if (value != 32'(reason))
+      fail(check, $sformatf("SPY_REFUSAL reads %0d after a refusal with reason %0d", value, reason));
   endtask
 
   // Memory model from the recording, half-word h of lane L
@@ -455,6 +471,94 @@ module tb_spy;
     end
   end
 
+  // Cycle in which each stored word was recorded
+  // The model follows every lane's own recording flag and group writes, and
+  // MEMORY_FULL must never be set while a stored word is older than the
+  // last restart of the group count.
+  logic [LANES-1:0] lane_recording;
+  logic [LANES-1:0] lane_writes;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_probes
+    assign lane_recording[lane] = dut.lanes[lane].spy.recording;
+    assign lane_writes[lane]    = dut.lanes[lane].spy.write_a && dut.lanes[lane].spy.write_all
+                                  && dut.lanes[lane].spy.lane_armed;
+  end
+
+  longint stored_cycle [LANES][RING_WORDS];
+  longint group_cycle [LANES][9];
+  logic   group_taken [LANES][9];
+  longint restart_cycle = 0;
+  longint full_cycle = -1;
+  logic   full_last = 1'b0;
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      for (int position = 0; position < RING_WORDS; position++) stored_cycle[lane][position] = -1;
+
+  task automatic check_fresh(input string check, input string when);
+    int stale = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int position = 0; position < RING_WORDS; position++)
+        if (stored_cycle[lane][position] < restart_cycle) begin
+          stale++;
+          if (stale <= 3)
+            fail(check, $sformatf("%s: lane %0d position %0d holds a word of cycle %0d, the count restarted in cycle %0d",
+                                  when, lane, position, stored_cycle[lane][position], restart_cycle));
+        end
+    checks++;
+  endtask
+
+  always @(posedge clk_lane) begin
+    automatic int word_index = int'(cycle % 9);
+    if (dut.record_command || (rst_lane && dut.stopping)) restart_cycle = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_writes[lane])
+        for (int index = 0; index < 9; index++)
+          if (group_taken[lane][index])
+            stored_cycle[lane][int'(group_cycle[lane][index] % RING_WORDS)] = group_cycle[lane][index];
+      group_cycle[lane][word_index] = cycle;
+      group_taken[lane][word_index] = lane_recording[lane];
+    end
+    if (dut.memory_full && !full_last) begin
+      full_cycle = cycle;
+      check_fresh("memory_full", $sformatf("MEMORY_FULL set in cycle %0d", cycle));
+    end
+    full_last <= dut.memory_full;
+  end
+
+  // Wait for MEMORY_FULL after a restart in the given cycle. It must come
+  // with the 510th group that starts three or more words after the restart.
+  task automatic wait_full(input string check, input longint since);
+    while (!dut.memory_full && cycle < since + RING_WORDS + 100) wait_lane(1);
+    wait_lane(1);
+    checks++;
+    if (!dut.memory_full)
+      fail(check, $sformatf("MEMORY_FULL not set %0d words after the restart", cycle - since));
+    else if (full_cycle - since < RING_WORDS + 3 || full_cycle - since > RING_WORDS + 12)
+      fail(check, $sformatf("MEMORY_FULL set %0d words after the restart", full_cycle - since));
+    else
+      $display("  MEMORY_FULL set %0d words after the restart in cycle %0d", full_cycle - since, since);
+  endtask
+
+  // Lanes with the largest and the smallest measured offset
+  function automatic int lane_by_offset(input logic largest);
+    int chosen = 0;
+    for (int lane = 1; lane < LANES; lane++)
+      if (largest ? measured_offset[lane] > measured_offset[chosen] : measured_offset[lane] < measured_offset[chosen])
+        chosen = lane;
+    return chosen;
+  endfunction
+
+  // Note the word of the group in which each record command is taken
+  longint record_cycle = -1;
+  int     record_phase = -1;
+
+  always @(posedge clk_lane)
+    if (dut.record_command) begin
+      record_cycle = cycle;
+      record_phase = int'(dut.phase);
+    end
+
   // Scenarios
   task automatic run_record();
     int freeze_group;
@@ -469,6 +573,11 @@ module tb_spy;
     capture_enable = 1'b0;
     wait_lane(100);
     freeze_and_wait(freeze_group);
+    checks++;
+    if (!dut.capture_busy) fail("record", "capture record finished before the freeze, reason 3 not tried");
+    expect_refusal("record", 1'b0, 12'd5, 0, 3);
+    expect_refusal("record", 1'b1, REG_COMMAND, 32'd2, 3);
+    expect_refusal("record", 1'b1, REG_COMMAND, 32'd3, 3);
     wait (!dut.capture_busy);
     read_back(freeze_group, LANES);
 
@@ -528,6 +637,8 @@ module tb_spy;
     expect_access("playback", 1'b1, 12'd3, 0, 3'd6, value);
     checks++;
     if (value != 32'd2) fail("playback", $sformatf("write during playback refused with reason %0d", value));
+    expect_refusal("playback", 1'b1, REG_COMMAND, 32'd2, 2);
+    expect_refusal("playback", 1'b0, 12'd4, 0, 2);
     wait_lane(2 * RING_WORDS + 200);
     playback_check = 1'b0;
     check_pass("playback");
@@ -537,14 +648,14 @@ module tb_spy;
              lane_first[0], restarts);
 
     // The first played slot holds the oldest recorded event, 84 before the
-    // last one, and the request comes in word 4 of the slot with the number
+    // last one, and the request comes in word 3 of the slot with the number
     // of the release point before it in the played numbering
     if (restarts == 2) begin
       automatic longint last_release = (freeze_cycle - release_first) / 54;
       automatic logic [11:0] first_played = 12'(FIRST_EVENT + last_release - 84);
       checks += 4;
-      if (realign_cycle[0] % RING_WORDS != (freeze_cycle - 49) % RING_WORDS || realign_live[0])
-        fail("playback", $sformatf("switch to the memories requested in cycle %0d (live %0d), not in word 4 of the slot",
+      if (realign_cycle[0] % RING_WORDS != (freeze_cycle - 50) % RING_WORDS || realign_live[0])
+        fail("playback", $sformatf("switch to the memories requested in cycle %0d (live %0d), not in word 3 of the slot",
                                    realign_cycle[0], realign_live[0]));
       if (realign_number[0] != first_played - 12'd2)
         fail("playback", $sformatf("request number %03x, expected %03x", realign_number[0], first_played - 12'd2));
@@ -568,7 +679,7 @@ module tb_spy;
     expect_access("playback", 1'b1, REG_COMMAND, 32'd3, 3'd0, value);
     while (realign_cycle.size() < 3) wait_lane(100);
     expect_access("playback", 1'b1, REG_COMMAND, 32'd4, 3'd0, value);
-    wait_lane(100);
+    wait_lane(160);
     playback_check = 1'b0;
     checks++;
     if (realign_cycle.size() != 4 || !realign_live[3]) begin
@@ -579,8 +690,8 @@ module tb_spy;
         if (realign_live[index] || realign_number[index] != realign_number[0])
           fail("playback", $sformatf("request %0d of the loop: live %0d, number %03x", index, realign_live[index],
                                      realign_number[index]));
-        if (realign_cycle[index] % RING_WORDS != (freeze_cycle - 49) % RING_WORDS)
-          fail("playback", $sformatf("request %0d of the loop in cycle %0d, not in word 4 of the pass's first slot",
+        if (realign_cycle[index] % RING_WORDS != (freeze_cycle - 50) % RING_WORDS)
+          fail("playback", $sformatf("request %0d of the loop in cycle %0d, not in word 3 of the pass's first slot",
                                      index, realign_cycle[index]));
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -591,7 +702,7 @@ module tb_spy;
       end
       checks++;
       if ((realign_cycle[3] - realign_cycle[0]) % 54 != 0)
-        fail("playback", $sformatf("switch back to the pins requested in cycle %0d, not in word 4 of a slot",
+        fail("playback", $sformatf("switch back to the pins requested in cycle %0d, not in word 3 of a slot",
                                    realign_cycle[3]));
       $display("  looped playback: requests in cycles %0d, %0d, %0d, back to the pins after cycle %0d",
                realign_cycle[0], realign_cycle[1], realign_cycle[2], realign_cycle[3]);
@@ -794,13 +905,17 @@ module tb_spy;
   task automatic run_refusals();
     logic [31:0] value;
     wait_lane(200);
-    expect_access("refusals", 1'b0, 12'd0, 0, 3'd6, value);
+    expect_access("refusals", 1'b0, REG_REFUSAL, 0, 3'd0, value);
     checks++;
-    if (value != 32'd1) fail("refusals", $sformatf("read while recording refused with reason %0d", value));
-    expect_access("refusals", 1'b1, REG_COMMAND, 32'd3, 3'd6, value);
+    if (value != 0) fail("refusals", $sformatf("SPY_REFUSAL reads %0d before any refusal", value));
+    expect_refusal("refusals", 1'b0, 12'd0, 0, 1);
+    expect_refusal("refusals", 1'b1, 12'd9, 32'h1234, 1);
+    expect_refusal("refusals", 1'b1, REG_COMMAND, 32'd3, 1);
+    expect_refusal("refusals", 1'b1, REG_SETTINGS, 32'h0000_7F00, 4);
+    expect_access("refusals", 1'b1, REG_REFUSAL, 0, 3'd5, value);
     expect_access("refusals", 1'b0, REG_COMMAND, 0, 3'd5, value);
     expect_access("refusals", 1'b1, REG_STATUS, 0, 3'd5, value);
-    expect_access("refusals", 1'b0, 12'h405, 0, 3'd5, value);
+    expect_access("refusals", 1'b0, 12'h406, 0, 3'd5, value);
     expect_access("refusals", 1'b1, REG_COMMAND, 32'd9, 3'd5, value);
     expect_access("refusals", 1'b1, REG_COMMAND, 32'h8000_0001, 3'd5, value);
 
@@ -829,6 +944,171 @@ module tb_spy;
     if (value[3:0] != 4'b0001) fail("refusals", $sformatf("status 0x%08x after record", value));
   endtask
 
+  // Raise a receiver's CRC error for the frame of the lane that ends next,
+  // two words after its last word as the receiver does, and return its event
+  task automatic crc_error_at_frame_end(input int lane, output int event_index);
+    longint frame_end = release_first - longint'(measured_offset[lane]);
+    while ((cycle + 1 - 2 - frame_end) % 54 != 0) wait_lane(1);
+    event_index = int'((cycle + 1 - 2 - frame_end) / 54);
+    @(posedge clk_lane) receiver_crc_error[lane] <= 1'b1;
+    @(posedge clk_lane) receiver_crc_error[lane] <= 1'b0;
+  endtask
+
+  // Status bits 4 to 0: full, by error, frozen, pending, recording
+  task automatic expect_state(input string check, input logic [4:0] want, input string when);
+    logic [31:0] value;
+    expect_access(check, 1'b0, REG_STATUS, 0, 3'd0, value);
+    checks++;
+    if (value[4:0] != want)
+      fail(check, $sformatf("%s: status bits 4 to 0 are %05b, expected %05b", when, value[4:0], want));
+  endtask
+
+  // Wait until the lane that stops first has stopped, and a group boundary
+  // has passed since
+  task automatic wait_first_stop(input string check, input int lane);
+    longint limit = cycle + 2 * RING_WORDS;
+    while (lane_recording[lane] && cycle < limit) wait_lane(1);
+    wait_lane(10);
+    checks++;
+    if (lane_recording[lane] || !dut.stop_now)
+      fail(check, $sformatf("lane %0d did not stop ten words before the end of the stop slot", lane));
+  endtask
+
+  task automatic run_memory_full();
+    logic [31:0] value;
+    int tries = 0;
+    int first_stop = lane_by_offset(1'b1);
+    wait_lane(RING_WORDS + 600);
+
+    // Record command in the first word of a group, while recording and some
+    // groups after the count last restarted
+    do begin
+      wait_lane(900 + tries);
+      expect_access("memory_full", 1'b1, REG_COMMAND, 32'd2, 3'd0, value);
+      wait_lane(4);
+      tries++;
+    end while (record_phase != 0 && tries < 60);
+    checks++;
+    if (record_phase != 0) fail("memory_full", "no record command taken in the first word of a group");
+    $display("  record command in word %0d of a group in cycle %0d, try %0d", record_phase, record_cycle, tries);
+    expect_state("memory_full", 5'b00001, "after the record command");
+    wait_full("memory_full", record_cycle);
+
+    // Record command in the stop slot, after the lane that stops first has
+    // left a group unwritten, and one or two words before a group starts,
+    // where the lanes record again only after that group's first word
+    tries = 0;
+    do begin
+      expect_access("memory_full", 1'b1, REG_COMMAND, 32'd1, 3'd0, value);
+      wait_first_stop("memory_full", first_stop);
+      wait_lane(tries % 9);
+      expect_access("memory_full", 1'b1, REG_COMMAND, 32'd2, 3'd0, value);
+      checks++;
+      if (!dut.recording) fail("memory_full", "record command taken after the stop slot");
+      wait_lane(20);
+      tries++;
+    end while (record_phase < 7 && tries < 60);
+    checks++;
+    if (record_phase < 7) fail("memory_full", "no record command in the stop slot taken in word 7 or 8");
+    $display("  record command in word %0d of a group in cycle %0d, try %0d, lane %0d (offset %0d) stopped",
+             record_phase, record_cycle, tries, first_stop, measured_offset[first_stop]);
+    expect_state("memory_full", 5'b00001, "after the record command in the stop slot");
+    wait_full("memory_full", record_cycle);
+
+    // Frozen memories read back whole after the restart
+    begin
+      int freeze_group;
+      freeze_and_wait(freeze_group);
+      check_fresh("memory_full", "frozen");
+      read_back(freeze_group, 4);
+    end
+  endtask
+
+  task automatic run_stop_reset();
+    logic [31:0] value;
+    int event_index;
+    longint reset_cycle;
+    int first_stop = lane_by_offset(1'b1);
+    wait_lane(RING_WORDS + 600);
+
+    // A lane reset cancels a pending freeze that a CRC error started
+    expect_access("stop_reset", 1'b1, REG_SETTINGS, 32'h0000_0201, 3'd0, value);
+    crc_error_at_frame_end(20, event_index);
+    wait_lane(40);
+    expect_state("stop_reset", 5'b11011, "freeze delay running");
+    lane_reset_pulse(2, 10);
+    wait_lane(4);
+    @(posedge clk_eth) lane_in_reset <= 1'b0;
+    wait_lane(10);
+    expect_state("stop_reset", 5'b10001, "after a lane reset in the freeze delay");
+    checks++;
+    if (restart_cycle > cycle - 100) fail("stop_reset", "group count restarted without a lane stopped");
+
+    // A lane reset in the stop slot, after the lane that stops first has stopped
+    expect_access("stop_reset", 1'b1, REG_SETTINGS, 32'h0000_0001, 3'd0, value);
+    crc_error_at_frame_end(20, event_index);
+    wait_first_stop("stop_reset", first_stop);
+    reset_cycle = cycle;
+    lane_reset_pulse(0, 10);
+    wait_lane(4);
+    @(posedge clk_eth) lane_in_reset <= 1'b0;
+    wait_lane(10);
+    expect_state("stop_reset", 5'b00001, "after a lane reset in the stop slot");
+    checks++;
+    if (restart_cycle < reset_cycle) fail("stop_reset", "group count not restarted by the lane reset");
+    $display("  lane reset in the stop slot in cycle %0d, lane %0d (offset %0d) had stopped", restart_cycle,
+             first_stop, measured_offset[first_stop]);
+    wait_full("stop_reset", restart_cycle);
+
+    // Then a whole freeze on the next error
+    wait_lane(100);
+    crc_error_at_frame_end(20, event_index);
+    wait (!dut.recording);
+    wait_lane(20);
+    expect_state("stop_reset", 5'b11100, "frozen by an error");
+    check_fresh("stop_reset", "frozen");
+  endtask
+
+  // The event of a CRC error must stay in the memories with the longest
+  // freeze delay taken, and a longer one must be refused
+  task automatic run_freeze_limit();
+    logic [31:0] value;
+    logic [2:0] status;
+    int event_index;
+    int lane = lane_by_offset(1'b0);
+    wait_lane(RING_WORDS + 600);
+    for (int delay = 83; delay >= 82; delay--) begin
+      window_access(1'b1, REG_SETTINGS, 32'(delay << 8 | 1), value, status);
+      checks++;
+      if (delay > 82 && (status != 3'd6 || value != 32'd4))
+        fail("freeze_limit", $sformatf("delay %0d answered status %0d with data %0d", delay, status, value));
+      if (delay <= 82 && status != 3'd0)
+        fail("freeze_limit", $sformatf("delay %0d refused with status %0d", delay, status));
+      expect_access("freeze_limit", 1'b0, REG_SETTINGS, 0, 3'd0, value);
+      $display("  delay %0d: status %0d, settings read 0x%08x", delay, status, value);
+      if (status == 3'd0) begin
+        automatic longint error_end;
+        crc_error_at_frame_end(lane, event_index);
+        error_end = release_first + 54 * longint'(event_index) - longint'(measured_offset[lane]);
+        wait (!dut.recording);
+        wait_lane(2);
+        checks += 2;
+        $display("  error in event %0d of lane %0d (offset %0d), last recorded event %0d", event_index, lane,
+                 measured_offset[lane], event_of_release(freeze_cycle));
+        if (event_of_release(freeze_cycle) - event_index > 84)
+          fail("freeze_limit", $sformatf("delay %0d: the error's event is %0d before the newest one", delay,
+                                         event_of_release(freeze_cycle) - event_index));
+        for (longint word = error_end - 53; word <= error_end; word++)
+          if (stored_cycle[lane][int'(word % RING_WORDS)] != word) begin
+            fail("freeze_limit", $sformatf("delay %0d: word of cycle %0d of the erroring frame not held", delay, word));
+            break;
+          end
+        expect_access("freeze_limit", 1'b1, REG_COMMAND, 32'd2, 3'd0, value);
+        wait_lane(RING_WORDS + 100);
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "record";
     $display("scenario %s", scenario);
@@ -843,6 +1123,9 @@ module tb_spy;
       "proc_reset": run_proc_reset();
       "eth_reset":  run_eth_reset();
       "refusals":   run_refusals();
+      "memory_full":  run_memory_full();
+      "stop_reset":   run_stop_reset();
+      "freeze_limit": run_freeze_limit();
       default:      fail("scenario", {"unknown scenario ", scenario});
     endcase
     $display("RESULT %s %0d checks %0d errors", scenario, checks, errors);

@@ -20,8 +20,8 @@ class Refused(Exception):
 class FakeSpy:
     """The spy window as the card answers it, with the memories held as half-words."""
 
-    def __init__(self, streams, freeze_group):
-        self.memories = [spy.halves_from_stream(stream, freeze_group) for stream in streams]
+    def __init__(self, memories, freeze_group):
+        self.memories = [list(halves) for halves in memories]
         self.pending_group = freeze_group
         self.freeze_group = 0
         self.recording = True
@@ -30,6 +30,11 @@ class FakeSpy:
         self.settings = 0
         self.writes = []
         self.reads = 0
+        self.refusal = 0
+
+    def refuse(self, reason):
+        self.refusal = reason
+        raise Refused(6, reason)
 
     def status_word(self):
         return (int(self.recording) | int(not self.recording) << 2 | 1 << 4 | int(self.playing) << 6
@@ -44,7 +49,7 @@ class FakeSpy:
             address_now = address + offset - spy.WINDOW
             if address_now < 0x400:
                 if self.recording:
-                    raise Refused(6, 1)
+                    self.refuse(1)
                 words.append(self.memories[self.lane][address_now])
             elif address_now == 0x400:
                 words.append(self.lane)
@@ -52,6 +57,8 @@ class FakeSpy:
                 words.append(self.settings)
             elif address_now == 0x403:
                 words.append(self.status_word())
+            elif address_now == 0x405:
+                words.append(self.refusal)
             else:
                 raise Refused(5)
         return words
@@ -64,7 +71,7 @@ class FakeSpy:
             address_now = address + offset - spy.WINDOW
             if address_now < 0x400:
                 if self.recording or self.playing:
-                    raise Refused(6, 1 if self.recording else 2)
+                    self.refuse(1 if self.recording else 2)
                 self.memories[self.lane][address_now] = word & 0x3FFFF
             elif address_now == 0x400:
                 self.lane = word & 31
@@ -76,13 +83,15 @@ class FakeSpy:
                     self.recording = True
                 elif word == spy.COMMAND_PLAY:
                     if self.recording:
-                        raise Refused(6, 1)
+                        self.refuse(1)
                     self.playing = True
                 elif word == spy.COMMAND_STOP:
                     self.playing = False
                 else:
                     raise Refused(5)
             elif address_now == 0x402:
+                if (word >> 8 & 0x7F) > spy.FREEZE_DELAY_LIMIT:
+                    self.refuse(4)
                 self.settings = word
             else:
                 raise Refused(5)
@@ -105,6 +114,32 @@ def make_stream(lane, first_event, start, corrupt=()):
         position += spy.FRAME_BITS
         event += 1
     return stream, frames
+
+
+def frozen_image(newest_event, release_word, offsets, bit_positions, corrupt=()):
+    """Memories as the spy leaves them after a freeze, with the frames of each lane in the tuple.
+
+    The frame of lane L for the newest event ends in word release_word -
+    offsets[L], its last bit in word bit bit_positions[L], and the memory
+    holds 85 frames round that end. A lane in corrupt has one bit flipped in
+    the frame 20 events before the newest.
+    """
+    memories, expected = [], []
+    for lane, (offset, bit_position) in enumerate(zip(offsets, bit_positions)):
+        generator = random.Random(1000 + lane)
+        frames = [spy.encode_frame((newest_event - 84 + index) % 4096, generator.getrandbits(spy.PAYLOAD_BITS))
+                  for index in range(85)]
+        if lane in corrupt:
+            frames[64] ^= 1 << 77
+        ring = 0
+        for frame in frames:
+            ring = ring << spy.FRAME_BITS | frame
+        last_bit = (4 * (release_word - offset) + 3 - bit_position) % spy.STREAM_BITS
+        cut = (last_bit + 1) % spy.STREAM_BITS
+        stream = (ring << cut | ring >> (spy.STREAM_BITS - cut)) & ((1 << spy.STREAM_BITS) - 1)
+        memories.append(spy.halves_from_stream(stream, 0))
+        expected.append(frames)
+    return memories, expected
 
 
 class FrameTests(unittest.TestCase):
@@ -141,21 +176,28 @@ class MemoryTests(unittest.TestCase):
         self.assertEqual(halves[246] >> 17, stream >> (spy.STREAM_BITS - 1))
 
     def test_read_frozen_events(self):
-        print("memory: read frozen events from a fake card", flush=True)
-        streams, expected = [], []
-        for lane in range(4):
-            stream, frames = make_stream(lane, 100, 37 + 19 * lane, corrupt=(110,) if lane == 2 else ())
-            streams.append(stream)
-            expected.append(frames)
-        card = FakeSpy(streams, 300)
+        print("memory: read 85 events of every lane from a frozen card, frame ends spread over the freeze group",
+              flush=True)
+        # The stop slot ends at release_word, and the freeze group holds the
+        # word after it. The offsets spread the frame ends over 53 words, so
+        # some lanes end inside the freeze group and others before it.
+        release_word = 9 * 300 + 4
+        freeze_group = (release_word + 1) // 9
+        offsets = [(lane * 53) // 31 for lane in range(spy.LANES)]
+        bit_positions = [lane % 4 for lane in range(spy.LANES)]
+        memories, expected = frozen_image(4090, release_word, offsets, bit_positions, corrupt=(2,))
+        inside = [lane for lane in range(spy.LANES) if (release_word - offsets[lane]) // 9 == freeze_group]
+        self.assertTrue(0 < len(inside) < spy.LANES)
+        card = FakeSpy(memories, freeze_group)
         with self.assertRaises(RuntimeError):
-            spy.read_events(card, range(4))
-        self.assertEqual(spy.freeze(card), 300)
-        group, halves, frames = spy.read_events(card, range(4))
-        self.assertEqual(group, 300)
-        for lane in range(4):
-            self.assertEqual({frame.position: frame.bits for frame in frames[lane]}, expected[lane])
-            self.assertEqual([frame.event_number for frame in frames[lane]][:3], [100, 101, 102])
+            spy.read_events(card)
+        self.assertEqual(spy.freeze(card), freeze_group)
+        group, halves, frames = spy.read_events(card)
+        self.assertEqual(group, freeze_group)
+        for lane in range(spy.LANES):
+            self.assertEqual([frame.bits for frame in frames[lane]], expected[lane], "lane %d" % lane)
+            self.assertEqual([frame.event_number for frame in frames[lane]],
+                             [(4090 - 84 + index) % 4096 for index in range(85)], "lane %d" % lane)
             self.assertEqual([frame.crc_ok for frame in frames[lane]].count(False), 1 if lane == 2 else 0)
         self.assertTrue(all(count <= spy.MAX_WORDS for _, count in card.writes))
 
@@ -177,31 +219,40 @@ class MemoryTests(unittest.TestCase):
         self.assertEqual([frame.crc_ok for frame in spy.ring_events(broken)].count(False), 1)
 
     def test_write_events_for_playback(self):
-        print("memory: write frames where the frozen ones were", flush=True)
-        stream, frames = make_stream(5, 7, 90)
-        card = FakeSpy([stream] * 6, 17)
+        print("memory: write frames where the frozen ones were, also one across the end of the memory", flush=True)
+        memories, _ = frozen_image(7, 9 * 509 + 6, [40] * 6, [1] * 6)
+        card = FakeSpy(memories, 0)
         spy.freeze(card)
         group, halves, found = spy.read_events(card, [5])
-        target = found[5][10]
-        new_frame = spy.encode_frame(target.event_number, 0xABCDEF)
-        card.writes.clear()
-        written = spy.write_events(card, 5, halves[5], group, {target.position: new_frame})
-        self.assertLessEqual(written, 14)
-        _, _, again = spy.read_events(card, [5])
-        self.assertEqual(again[5][10].bits, new_frame)
-        self.assertEqual([frame.bits for frame in again[5][:10]], [frame.bits for frame in found[5][:10]])
+        wrapping = [index for index, frame in enumerate(found[5])
+                    if frame.position + spy.FRAME_BITS > spy.STREAM_BITS]
+        self.assertEqual(len(wrapping), 1)
+        for index in (10, wrapping[0]):
+            target = found[5][index]
+            new_frame = spy.encode_frame(target.event_number, 0xABCDEF + index)
+            card.writes.clear()
+            written = spy.write_events(card, 5, halves[5], {target.position: new_frame})
+            self.assertLessEqual(written, 14)
+            _, halves, again = spy.read_events(card, [5])
+            self.assertEqual(again[5][index].bits, new_frame)
+            unchanged = [position for position in range(85) if position != index]
+            self.assertEqual([again[5][position].bits for position in unchanged],
+                             [found[5][position].bits for position in unchanged])
+            found = again
         spy.play(card)
         self.assertTrue(spy.status(card)["playback_running"])
 
     def test_refusal_reaches_the_caller(self):
         print("memory: a refused access raises", flush=True)
         stream, _ = make_stream(0, 0, 0)
-        card = FakeSpy([stream], 0)
+        card = FakeSpy([spy.halves_from_stream(stream, 0)], 0)
         with self.assertRaises(Refused) as raised:
             spy.read_lane(card, 0)
         self.assertEqual((raised.exception.status, raised.exception.reason), (6, 1))
+        self.assertEqual(spy.last_refusal(card), (1, "recording or freeze pending"))
+        spy.configure(card, freeze_delay=82)
         with self.assertRaises(ValueError):
-            spy.configure(card, freeze_delay=85)
+            spy.configure(card, freeze_delay=83)
 
 
 if __name__ == "__main__":

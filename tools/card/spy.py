@@ -11,11 +11,24 @@ REG_COMMAND = WINDOW + 0x401
 REG_SETTINGS = WINDOW + 0x402
 REG_STATUS = WINDOW + 0x403
 REG_CAPTURE = WINDOW + 0x404
+REG_REFUSAL = WINDOW + 0x405
 
 COMMAND_FREEZE = 1
 COMMAND_RECORD = 2
 COMMAND_PLAY = 3
 COMMAND_STOP = 4
+
+# Reasons in SPY_REFUSAL
+REFUSAL_REASONS = {
+    0: "none",
+    1: "recording or freeze pending",
+    2: "playback waiting or running",
+    3: "capture record being read",
+    4: "freeze delay out of range",
+}
+
+# Longest freeze delay that keeps the event of a CRC error in the memories
+FREEZE_DELAY_LIMIT = 82
 
 LANES = 32
 GROUPS = 510
@@ -90,9 +103,15 @@ def capture_counts(connection):
     return {"records": value & 0xFFFF, "skipped": value >> 16}
 
 
+def last_refusal(connection):
+    """Reason of the last refused spy request, as a number and a text."""
+    reason = connection.read(REG_REFUSAL, 1)[0] & 0x7
+    return reason, REFUSAL_REASONS.get(reason, "unknown")
+
+
 def configure(connection, freeze_on_error=False, loop=False, freeze_delay=0):
-    if not 0 <= freeze_delay <= 84:
-        raise ValueError("freeze delay of %d events, the memories hold 85" % freeze_delay)
+    if not 0 <= freeze_delay <= FREEZE_DELAY_LIMIT:
+        raise ValueError("freeze delay of %d events, the card takes 0 to %d" % (freeze_delay, FREEZE_DELAY_LIMIT))
     connection.write(REG_SETTINGS, [int(freeze_on_error) | int(loop) << 1 | freeze_delay << 8])
 
 
@@ -108,7 +127,7 @@ def wait_for(connection, condition, timeout, what):
 
 
 def freeze(connection, timeout=1.0):
-    """Freeze the memories and return the freeze group, the oldest group held."""
+    """Freeze the memories and return the freeze group, the one that holds the word after the stop slot."""
     connection.write(REG_COMMAND, [COMMAND_FREEZE])
     return wait_for(connection, lambda state: state["frozen"], timeout, "freeze")["freeze_group"]
 
@@ -118,7 +137,7 @@ def record(connection):
 
 
 def play(connection, timeout=None):
-    """Start playback at the freeze group, and wait for the end of one pass when timeout is given."""
+    """Start playback at the stop slot, and wait for the end of one pass when timeout is given."""
     connection.write(REG_COMMAND, [COMMAND_PLAY])
     if timeout is not None:
         wait_for(connection, lambda state: not state["playback_waiting"] and not state["playback_running"],
@@ -180,23 +199,6 @@ def stream_slice(stream, position, length=FRAME_BITS):
     return stream >> (STREAM_BITS - position - length) & ((1 << length) - 1)
 
 
-def find_frames(stream):
-    """Every whole frame on the lane's frame grid, the grid being the bit phase with the most good CRCs."""
-    text = format(stream, "0%db" % STREAM_BITS)
-    marker = format(SYNC_MARKER, "08b")
-    good = {}
-    position = text.find(marker)
-    while 0 <= position <= STREAM_BITS - FRAME_BITS:
-        if decode_frame(int(text[position:position + FRAME_BITS], 2)).crc_ok:
-            good[position % FRAME_BITS] = good.get(position % FRAME_BITS, 0) + 1
-        position = text.find(marker, position + 1)
-    if not good:
-        return []
-    phase = max(sorted(good), key=lambda candidate: good[candidate])
-    return [decode_frame(stream_slice(stream, position), position)
-            for position in range(phase, STREAM_BITS - FRAME_BITS + 1, FRAME_BITS)]
-
-
 def ring_events(halves):
     """The 85 frames of a lane that stopped at its own frame end, oldest first.
 
@@ -227,7 +229,11 @@ def ring_events(halves):
 
 
 def read_events(connection, lanes=range(LANES)):
-    """Freeze state and the frames of every lane, as {lane: [Frame]}, oldest first."""
+    """Freeze state and the 85 frames of every lane, as {lane: [Frame]}, oldest first.
+
+    Every lane holds the same 85 events. Positions count from group 0, as in
+    ring_events.
+    """
     state = status(connection)
     if not state["frozen"]:
         raise RuntimeError("spy: the memories are recording, freeze them first")
@@ -235,24 +241,32 @@ def read_events(connection, lanes=range(LANES)):
     halves = {}
     for lane in lanes:
         halves[lane] = read_lane(connection, lane)
-        frames[lane] = find_frames(stream_from_halves(halves[lane], state["freeze_group"]))
+        frames[lane] = ring_events(halves[lane])
     return state["freeze_group"], halves, frames
 
 
-def replace_frames(halves, freeze_group, frames):
-    """Half-words with the frames given as {position: 216-bit frame} put in place."""
-    stream = stream_from_halves(halves, freeze_group)
+def replace_frames(halves, frames):
+    """Half-words with the frames given as {position: 216-bit frame} put in place.
+
+    Positions count from group 0, and a frame may run past the end of the
+    memory into group 0.
+    """
+    stream = stream_from_halves(halves, 0)
     for position, bits in frames.items():
-        if not 0 <= position <= STREAM_BITS - FRAME_BITS:
-            raise ValueError("frame at bit %d does not fit in the memory" % position)
-        shift = STREAM_BITS - position - FRAME_BITS
+        if not 0 <= position < STREAM_BITS:
+            raise ValueError("frame at bit %d is outside the memory" % position)
+
+        # Rotate the frame's start to bit 0, place it, and rotate back
+        stream = (stream << position | stream >> (STREAM_BITS - position)) & ((1 << STREAM_BITS) - 1)
+        shift = STREAM_BITS - FRAME_BITS
         stream = stream & ~(((1 << FRAME_BITS) - 1) << shift) | bits << shift
-    return halves_from_stream(stream, freeze_group)
+        stream = (stream >> position | stream << (STREAM_BITS - position)) & ((1 << STREAM_BITS) - 1)
+    return halves_from_stream(stream, 0)
 
 
-def write_events(connection, lane, halves, freeze_group, frames):
+def write_events(connection, lane, halves, frames):
     """Write frames for playback at the positions of the frozen ones and return the half-words written."""
-    return write_lane(connection, lane, replace_frames(halves, freeze_group, frames), halves)
+    return write_lane(connection, lane, replace_frames(halves, frames), halves)
 
 
 # Capture records

@@ -124,9 +124,10 @@ elsewhere.
    meet every clock (least margins 3.1 %, 7.0 % and 5.9 %) and seed 3
    misses `clk_eth` at 121.9 MHz. The limiting path of seed 5 is `rst_lane`
    itself, 4.45 ns of routing from the lane heartbeat's reset flop to the
-   spy's host access state across the die. A kept reset copy in the spy,
-   as the spy capture got after run 018, is the fix; it changes the netlist
-   and has not been placed. Run 020 on an earlier netlist met with 6.1 % on
+   spy's host access state across the die. The spy now takes the lane
+   reset from a kept copy beside it (`reset_copy` in `trigger_top`), so that
+   net ends in one register, but this netlist has not been placed and its
+   margin is not known. Run 020 on an earlier netlist met with 6.1 % on
    seed 5 while seed 1 missed, so which seed closes best moves with each
    change.
 2. **The design is larger than the customer's estimate**: 64,768 LUT
@@ -137,22 +138,18 @@ elsewhere.
    their estimates. Keeping the engines, receivers, spy lanes and window
    copies apart in synthesis and the register copies of the timing fixes
    cost area; no function was cut.
-3. **Playback has corners not yet run.** A lane reset in the slot in which
-   the lanes stop lets the lanes that had stopped record again, so their
-   words in between keep older data. Where a frame's last bit is not bit 0
-   of its lane word, the first bits of the oldest frame are taken from the
-   next frame's marker, which assumes intact markers. The lane-side
-   testbench gives every lane its switch request in the same word, so
-   lanes at offsets 0 and 53 together have not been run through the lane
-   side.
-4. **The freeze group does not start every lane at its own frame end.**
-   The frame ends of the lanes spread over up to 53 words, so a lane whose
-   frame ends in the first words of the freeze group has written them, and
-   its stream read from that group starts with the tail of its newest frame
-   (16 of 32 lanes in `release_spy`). The host tool's `ring_events`
-   decodes every lane's 85 frames from the step in event number instead;
-   `read_events` still reads from the freeze group and returns 84 frames,
-   one event apart between such lanes and the others.
+3. **Playback assumes intact markers.** Where a frame's last bit is not
+   bit 0 of its lane word, the first bits of the oldest frame are taken from
+   the next frame's marker, so a damaged marker there is stored at the head
+   of the oldest frame. A lane reset in the stop slot lets the lanes that
+   had stopped record again, and their words in between keep data 85 events
+   older until they are overwritten. `MEMORY_FULL` is clear until then
+   (`stop_reset` in the spy testbench).
+4. **`MEMORY_FULL` is conservative at a freeze.** No group that ends in the
+   stop slot or in the two words before it is counted, because the lanes
+   stop there one by one, so the flag can stay clear at a freeze although
+   every lane already holds 85 frames of the present recording. It is never
+   set while a stored word is older than the last restart of the count.
 5. **Every interface margin rests on assumed figures** (`doc/io_budgets.rst`,
    "What must be confirmed"). The RGMII receive pins pass a `DELAYG` of 39
    taps, the setting nextpnr writes for `SCLK_CENTERED`. The transmit
@@ -206,14 +203,14 @@ elsewhere.
     drives `eth_rxc` at 2.5 or 25 MHz. The host model ignores
     `eth_reset_n`.
 15. **The lane side alone misses its out-of-context target.** In run 022 it reaches 157.1, 147.5 and 163.0 MHz against 160 MHz on seeds 1 to 3, the same as in run 021, so one seed of three meets it. The limiting paths are receiver CRC paths that are mostly routing. The spy alone reached 155.7 MHz on its one seed (`doc/spy.rst`).
-16. **Spy behaviour found when the interface was written.** A record
-    command in the first word of a group before the memory is full does not
-    restart the group count, and one on the freeze boundary leaves that
-    group unwritten while the count goes on, so `MEMORY_FULL` can be set
-    with one group of older data. `FROZEN_BY_ERROR` stays set when a lane
-    reset cancels a freeze that a CRC error started. The spy has no refusal
-    register, and a refused request carries no reason in its RGMII reply.
-    `FREEZE_DELAY` accepts up to 127 events although the memories hold 85.
+16. **The spy changes after run 022 are simulated only.** The lane reset
+    copy, `SPY_REFUSAL`, the freeze delay limit of 82, the restart of the
+    group count and the numbering request in word 3 of the slot (one word
+    earlier than in the release, where a lane at offset 53 lost its first
+    frame after every jump) pass the spy and lane-side testbenches and the
+    top-level spy runs against the model before its eight-rank change. They
+    have not been placed and routed, and `release_spy` has not been run
+    again.
 17. **Other behaviour of the registers found then.** A reload already
     answered with status 0 is cancelled by an Ethernet reset during its 8.4
     ms wait. A flash program takes `FLASH_LENGTH` after its write-enable
