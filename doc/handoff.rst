@@ -26,14 +26,16 @@ netlist is committed.
      - The reset, clock-loss and crossing runs of :doc:`testbench`, and
        ``flow/check_timing.py`` on the routed delays
    * - :doc:`floorplan`
-     - Fixed multiplier and block RAM sites, synthesis for placement and the
-       placer settings. The picture of the committed seed is in the run
-       record of the release in ``runs/``.
-     - ``flow/floorplan.py`` in ``make full``
+     - Fixed multiplier and block RAM sites, synthesis for placement, the
+       placer settings, and where each unit lies in the routed netlist. The
+       picture of the committed seed is in the run record of the release in
+       ``runs/``.
+     - ``flow/floorplan.py`` and ``flow/unit_placement.py`` in ``make full``
    * - :doc:`interface`
-     - What is seen at the ports and registers, every register of every
-       window (``doc/registers.inc``), and the outcome wherever requests meet
-       on one address or resource
+     - What is seen at the ports and registers, the output frames with all
+       eight jets and their energy-weighted time ("Jets at the output
+       lanes"), every register of every window (``doc/registers.inc``), and
+       the outcome wherever requests meet on one address or resource
      - ``make docs-check`` against the RTL's address decode, and the
        top-level runs with a host
    * - :doc:`io_budgets`
@@ -102,6 +104,11 @@ the ones before it.
    bits 14 to 8 (bit 7 set means that no tap passed) and the lanes' CRC
    error counters after an hour of running. The transmit
    margins of RGMII and the HyperRAM read margin are the thinnest.
+#. **Jet record.** The energy-weighted time and the input frame format are
+   the project's assumptions ("Energy-weighted time" and "Frame formats" in
+   :doc:`specification`). Have the customer confirm both before the card
+   runs in the trigger, because a changed definition changes the window
+   copies and the model.
 #. **Edge clocks and pins.** nextpnr does not time the edge clocks, the
    gearing or the pins. Run the lanes at 480 Mb/s for an hour with every
    lane enabled and read the CRC error counters, which must stay at zero.
