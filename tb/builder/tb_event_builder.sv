@@ -10,7 +10,7 @@ module tb_event_builder #(
 
   localparam int LATENCY      = engine_schedule_pkg::ENGINE_LATENCY;
   localparam int PERIOD       = PROC_CYCLES_PER_EVENT;
-  localparam int MAX_EVENTS   = 400;
+  localparam int MAX_EVENTS   = 1024;
   localparam int MAX_WRITES   = 256;
   localparam int RESULT_DELAY = COLUMN_LEAD_AFTER_MASK + WINDOW - 1 + LATENCY + 7;
   localparam int ENERGY_DELAY = COLUMN_LEAD_AFTER_MASK + WINDOW + 1;
