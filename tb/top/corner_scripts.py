@@ -339,7 +339,7 @@ def spy_window_script(first_line):
     script.read("capture_counts", spy.REG_CAPTURE, words=no_records)
     script.read("command_read", spy.REG_COMMAND, status=cardctl.UNKNOWN_ADDRESS)
     script.write("status_written", spy.REG_STATUS, [0], status=cardctl.UNKNOWN_ADDRESS)
-    script.read("unknown", spy.REG_CAPTURE + 1, status=cardctl.UNKNOWN_ADDRESS)
+    script.read("unknown", spy.REG_REFUSAL + 1, status=cardctl.UNKNOWN_ADDRESS)
     script.write("unknown_command", spy.REG_COMMAND, [spy.COMMAND_STOP + 1], status=cardctl.UNKNOWN_ADDRESS)
 
     # refused while recording
