@@ -60,13 +60,58 @@ skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 
 ## Status
 
-This is release 1.0. Its commit is 957a146, and every figure in this
-section comes from that commit unless another is named: `make full` on a
+Release 1.0 is commit 957a146. Main now carries the customer's later change,
+all eight jets with their energy-weighted time on the same pins, clocks and
+latency, and the behaviour and test fixes found after release 1.0. Release
+1.1 is not made yet: the change has been simulated, synthesized and placed
+and routed once (runs 023 and 024), but the release runs from a clean
+checkout have not run on it (known issue 15).
+
+### Main after release 1.0
+
+Figures in this table come from the commit named in each row.
+
+| Target | State | Evidence |
+|---|---|---|
+| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 266 of 267 runs passed at 75cb223, and the one failure (`spy_window`, which asked the new `SPY_REFUSAL` address as an unknown one) passed after its fix in the next commit. The new cases `jet_time` and `jet_ranks` carry hand-worked times that `make cases-check` compares with the model | `make tb-top-full`, `make cases-check`, `doc/model.rst` |
+| Latency of 120 processing cycles | Met on every compared event of every run at 75cb223; the ranking takes one cycle more and 6 cycles of the budget stay spare (`doc/specification.rst`, "Latency budget") | `make tb-top-full` |
+| Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD; synthesis now stops on any other count | `flow/check_hard_blocks.py` in `make ci-build` and `make full` |
+| Line coverage, 90 % in every unit | 96.8 % (4,448 of 4,593 lines) at 75cb223, every unit 94.0 % or more; not a release figure, because `spy_window` failed in that run | `make coverage-full` |
+| Four-state run | Pass at 75cb223: no unknown value in 4,883 samples | `make fourstate` |
+| CI suite | `make test` passed at 75cb223 except `tb-builder`, whose arrays held 400 events while the new cases made 426; fixed in that commit and passed alone | `make test` |
+| Event builder alone at 133 MHz | Met: 136.6, 137.3 and 140.5 MHz on seeds 1 to 3 with the window copies' time adders (`runs/builder_ooc/`) | `make builder-ooc` |
+| Lane side alone at 160 MHz | Met: 178.0, 170.6 and 160.4 MHz on seeds 1 to 3 (`runs/lane_ooc/`); seed 3 by 0.4 MHz | `make lane-ooc` |
+| Whole design placed and routed | RUN_024_SUMMARY | `runs/full_024/` |
+
+Resources of the changed netlist at c55a67a (`flow/unit_utilization.py`,
+LUT positions as below) against release 1.0:
+
+| Unit | Release 1.0 | c55a67a | Estimate |
+|---|---|---|---|
+| LVDS receive lanes | 10,691 | 10,754 | 7,000 |
+| Tower buffer, seed finder, window cutter | 11,090 | 15,906 | 5,000 |
+| Network engines | 29,783 | 29,816 | 26,000 |
+| Window energy calibration | 281 | 619 | 2,000 |
+| Ranking and output lanes | 1,526 | 1,544 | 3,700 |
+| Spy, playback and HyperRAM capture | 5,220 | 5,321 | 3,500 |
+| Gigabit Ethernet control and readout, flash | 5,832 | 5,909 | 4,000 |
+| Clocking, event sync, monitoring | 345 | 349 | 1,500 |
+| Total | 64,768 | 70,218 | 52,700 |
+
+The time costs 5,450 LUT positions against about 2,500 in the plan: 4,816
+in the tower buffer and window copies, most of them the nine E x T products
+of a column that each copy forms from shifted adds and their adder tree,
+and 338 in the calibration, where the divider sits. nextpnr packs the
+netlist into 89 % of the logic cells (74,548 of 83,640), against 77 % in
+release 1.0.
+
+### Release 1.0
+
+This section gives release 1.0. Every figure comes from commit 957a146
+unless another is named: `make full` on a
 clean clone with an empty `build/` (run 022, `runs/full_022/`), and `make
-test` on a second clean clone (754 s, passed). The commits after it add the
-run records and these figures, and change no source, test or flow file.
-`make full` took 9,139 s and failed on one target only, `make lane-ooc`
-(known issue 15); every other target passed.
+test` on a second clean clone (754 s, passed). `make full` took 9,139 s
+and failed on one target only, `make lane-ooc`; every other target passed.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -133,14 +178,18 @@ elsewhere.
    margin is not known. Run 020 on an earlier netlist met with 6.1 % on
    seed 5 while seed 1 missed, so which seed closes best moves with each
    change.
-2. **The design is larger than the customer's estimate**: 64,768 LUT
-   positions against 52,700 in the release netlist, with the window copies
-   (11,090 against 5,000), the engines (29,783 against 26,000), the lane
-   side (10,691 against 7,000), the spy and capture (5,220 against 3,500)
-   and the Ethernet, control and flash logic (5,832 against 4,000) above
-   their estimates. Keeping the engines, receivers, spy lanes and window
-   copies apart in synthesis and the register copies of the timing fixes
-   cost area; no function was cut.
+2. **The design is larger than the customer's estimate**: 70,218 LUT
+   positions against 52,700 at c55a67a (64,768 in release 1.0), with the
+   window copies (15,906 against 5,000), the engines (29,816 against
+   26,000), the lane side (10,754 against 7,000), the spy and capture (5,321
+   against 3,500) and the Ethernet, control and flash logic (5,909 against
+   4,000) above their estimates. The energy-weighted time alone costs 5,450
+   positions against about 2,500 in the plan, because each copy forms nine
+   E x T products a cycle from shifted adds. Keeping the engines, receivers,
+   spy lanes and window copies apart in synthesis and the register copies of
+   the timing fixes cost area; no function was cut. nextpnr packs 89 % of
+   the logic cells, which makes routing slower and closure harder (known
+   issue 1).
 3. **Playback assumes intact markers.** Where a frame's last bit is not
    bit 0 of its lane word, the first bits of the oldest frame are taken from
    the next frame's marker, so a damaged marker there is stored at the head
@@ -208,23 +257,26 @@ elsewhere.
     no MDIO, so the start-up writes that limit the PHY to 1000BASE-T run
     only in the unit testbench. Their wait of 100 ms after the PHY reset is
     an assumed figure (`doc/ethernet.rst`, "PHY start-up").
-15. **The lane side alone misses its out-of-context target.** In run 022 it reaches 157.1, 147.5 and 163.0 MHz against 160 MHz on seeds 1 to 3, the same as in run 021, so one seed of three meets it. The limiting paths are receiver CRC paths that are mostly routing. The spy alone reached 155.7 MHz on its one seed (`doc/spy.rst`).
-16. **The spy changes after run 022 are simulated only.** The lane reset
-    copy, `SPY_REFUSAL`, the freeze delay limit of 82, the restart of the
-    group count and the numbering request in word 3 of the slot (one word
-    earlier than in the release, where a lane at offset 53 lost its first
-    frame after every jump) pass the spy and lane-side testbenches and the
-    top-level spy runs against the model before its eight-rank change. They
-    have not been placed and routed, and `release_spy` has not been run
-    again.
-17. **Other behaviour of the registers found then.** A flash program takes
-    `FLASH_LENGTH` after its write-enable step. The runs `counter_states`
-    and `flash_reload_reset`, which check the counters in each domain state
-    and a reload across an Ethernet reset, have not passed whole. The RTL
-    does not yet send the energy-weighted time that the model now computes,
-    so every compared event differs. Their register reads and host replies
-    were as specified, and the same reads failed on the design before the
-    fix.
+15. **Release 1.1 is not made.** The release runs have not run on the
+    changed design: `make full` from a clean clone (with `make
+    tb-top-release`, its 85-event spy pass, `make capture-depth`, `make
+    tb-top-capture-depth`, both netlist smoke tests, `make multiboot`,
+    `make io-budgets` and `make model`), and `make test` on a second clean
+    clone. The figures of "Main after release 1.0" come from the commits
+    named there, not from one release commit. The lane side alone meets
+    160 MHz on seed 3 by 0.4 MHz, so a later change can miss it again.
+16. **`release_spy` has not run on the spy changes.** The lane reset copy,
+    `SPY_REFUSAL`, the freeze delay limit of 82, the restart of the group
+    count and the numbering request in word 3 of the slot (one word earlier
+    than in release 1.0, where a lane at offset 53 lost its first frame after
+    every jump) pass the spy and lane-side testbenches and every top-level
+    spy run at 75cb223, and are in the netlist of run 024. The full-length
+    spy pass of the release runs has not been repeated.
+17. **A flash program takes `FLASH_LENGTH` after its write-enable step.**
+    The reload across an Ethernet reset and the counters in each domain
+    state are fixed (`counter_states`, `flash_reload_reset`); the reload run
+    takes the production wait of 8.4 ms and runs at one processing-clock
+    phase only.
 18. **The release runs have limits.** `release_busy` runs at one
     processing-clock phase with nominal Ethernet clocks and no reset, and
     reads back 4 of its 278 capture records. A top-level capture to the
