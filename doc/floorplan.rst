@@ -275,11 +275,11 @@ would have been by plan.
 
 The heap placer did this in run 010 already (``runs/full_010``), where the
 receivers' paths from the I/O registers were the worst ``clk_lane`` paths.
-The receive pipeline was added for them. The routed netlist of seed 5 of
-run 022 shows the same placement. Of the lane side's
-20,561 placed LUT and flip-flop cells, 96 % lay in columns 32 to 95 and 3 %
-in columns 0 to 31 and 96 to 126. Engine 0 had 75 % of its cells in columns
-0 to 31 and rows 0 to 47.
+The receive pipeline was added for them. The placement of seed 5 in run 024
+(netlist c55a67a, measured with ``flow/unit_placement.py`` below) shows the
+same. Of the lane side's 21,641 LUT and flip-flop cells, 96.6 % lie in
+columns 32 to 95 and 3.4 % in columns 0 to 31 and 96 to 126, while each
+engine has 75 % to 83 % of its cells in the 32 columns at its own edge.
 
 This placement is not a fault, as long as the paths it lengthens are the
 register hops that were built for it. The receivers' own paths lie inside
@@ -300,29 +300,64 @@ nextpnr names without their hierarchy, take the unit of the nearest named
 cell on their nets. The script fails on a netlist it cannot read, a counted
 cell without a placed site and a site outside the device.
 
-.. list-table:: Placement per unit in the whole design, ``unit_placement.txt`` of the next whole-design run
+.. list-table:: Placement per unit, seed 5 of run 024 (netlist c55a67a)
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - LUT and flip-flop cells
      - Centroid (column, row)
      - Columns 0 to 31 and 96 to 126
      - Columns 32 to 95
    * - Lane side
-     - Not yet measured
-     -
-     -
-     -
-   * - Engines 0 to 3
-     - Not yet measured
-     -
-     -
-     -
+     - 21,641
+     - 62.5, 57.4
+     - 3.4 %
+     - 96.6 %
    * - Event builder
-     - Not yet measured
-     -
-     -
-     -
+     - 31,590
+     - 63.1, 48.1
+     - 32.2 %
+     - 67.8 %
+   * - Engine 0
+     - 15,650
+     - 24.3, 23.5
+     - 74.8 %
+     - 25.2 %
+   * - Engine 1
+     - 15,678
+     - 106.1, 27.1
+     - 83.1 %
+     - 16.9 %
+   * - Engine 2
+     - 15,678
+     - 23.6, 64.6
+     - 74.2 %
+     - 25.8 %
+   * - Engine 3
+     - 15,666
+     - 105.3, 65.4
+     - 80.9 %
+     - 19.1 %
+   * - Spy and capture
+     - 11,154
+     - 54.9, 59.5
+     - 52.2 %
+     - 47.8 %
+   * - Ethernet
+     - 5,334
+     - 76.3, 10.0
+     - 0.0 %
+     - 100.0 %
+
+The Ethernet unit lies in rows 0 to 23, next to its pins, and the spy and
+capture logic half at the spy memories on the edges and half in the middle.
+The event builder spreads over the whole die, because its eight window
+copies sit at the two outer EBR rows beside the engines they feed and its
+seed finder and tower writer in the middle (rows 24 to 71 hold 33 % of it).
+The figures are those of the placement that run 024 routed. ``nextpnr`` was
+run on the same netlist and seed with ``--no-route`` and gave the same
+placement (the same wire length after every annealing iteration), and
+``flow/unit_placement.py`` read its netlist.
 
 The units alone are still timed with the static placer, which is quicker for
 them and uses less wire.
