@@ -148,11 +148,11 @@ module flash_unit
   end
 
   // Bus side
-  logic entered, active, settled, busy_at_accept;
+  logic entered, active, settled, busy_at_accept, reload_at_accept, held_at_accept;
   logic command_start;
   logic [2:0] command_refusal;
 
-  assign bus_buffer_write = settled && request_write && is_buffer && !busy_at_accept && reload_state == RELOAD_IDLE;
+  assign bus_buffer_write = settled && request_write && is_buffer && !held_at_accept;
 
   // Check the settings against the layout ahead of any command
   // The checks are registered in two stages, which is always in time because
@@ -187,7 +187,7 @@ module flash_unit
         command_refusal = REFUSAL_LENGTH;
     end else if (!command_info)
       command_refusal = REFUSAL_COMMAND;
-    if (busy_at_accept || reload_state != RELOAD_IDLE) command_refusal = REFUSAL_BUSY;
+    if (held_at_accept) command_refusal = REFUSAL_BUSY;
   end
 
   // Answer every request in its fourth cycle, after the buffer's output register
@@ -197,6 +197,8 @@ module flash_unit
       active <= 1'b0;
       settled <= 1'b0;
       busy_at_accept <= 1'b0;
+      reload_at_accept <= 1'b0;
+      held_at_accept <= 1'b0;
       window_done <= 1'b0;
       window_read_data <= '0;
       window_status <= STATUS_DONE;
@@ -211,10 +213,17 @@ module flash_unit
       if (window_request && !window_done && !entered && !active && !settled)
         entered <= 1'b1;
 
+      // Take the busy and reload state with the request
+      // reload_state lies with the PROGRAMN logic, so its decode is
+      // registered here instead of feeding the refusal logic. A reload
+      // starts only at the answer of a request, so it cannot start between
+      // this cycle and the answer.
       if (entered) begin
         entered <= 1'b0;
         active <= 1'b1;
         busy_at_accept <= busy;
+        reload_at_accept <= reload_state != RELOAD_IDLE;
+        held_at_accept <= busy || reload_state != RELOAD_IDLE;
       end
 
       if (active) begin
@@ -230,7 +239,7 @@ module flash_unit
 
         if (!request_write) begin
           // Reads
-          if (is_buffer && (busy_at_accept || reload_state != RELOAD_IDLE)) begin
+          if (is_buffer && held_at_accept) begin
             window_status <= STATUS_REFUSED;
             window_read_data <= 32'(REFUSAL_BUSY);
             refusal <= REFUSAL_BUSY;
@@ -238,7 +247,7 @@ module flash_unit
             window_read_data <= buffer_out;
           else if (is_status)
             window_read_data <= {12'd0, command, flash_status, 5'd0, FALLBACK_IMAGE,
-                                 reload_state != RELOAD_IDLE, busy_at_accept};
+                                 reload_at_accept, busy_at_accept};
           else if (is_address)
             window_read_data <= 32'(address_setting);
           else if (is_length)
@@ -253,7 +262,7 @@ module flash_unit
             window_status <= STATUS_UNKNOWN;
 
         end else if (is_buffer) begin
-          if (busy_at_accept || reload_state != RELOAD_IDLE) begin
+          if (held_at_accept) begin
             window_status <= STATUS_REFUSED;
             window_read_data <= 32'(REFUSAL_BUSY);
             refusal <= REFUSAL_BUSY;
@@ -275,7 +284,7 @@ module flash_unit
 
         end else if (is_reload) begin
           // A reload while the flash is busy would load a half-erased slot
-          if (!key_match || busy_at_accept || reload_state != RELOAD_IDLE) begin
+          if (!key_match || held_at_accept) begin
             window_status <= STATUS_REFUSED;
             window_read_data <= 32'(!key_match ? REFUSAL_KEY : REFUSAL_BUSY);
             refusal <= !key_match ? REFUSAL_KEY : REFUSAL_BUSY;
@@ -285,8 +294,7 @@ module flash_unit
       end
     end
 
-  assign reload_start = !rst_eth && settled && request_write && is_reload && key_match && !busy_at_accept
-                     && reload_state == RELOAD_IDLE;
+  assign reload_start = !rst_eth && settled && request_write && is_reload && key_match && !held_at_accept;
 
   // Wait for the reply to leave the card, then pull PROGRAMN low
   // Both counts hold while rst_eth is high, so a reset in the wait delays
