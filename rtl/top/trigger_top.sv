@@ -67,9 +67,9 @@ module trigger_top
   reset_sync eth_reset (.clk(clk_eth), .reset_in(!eth_locked), .reset_out(rst_eth));
 
   // Copies of the Ethernet reset, one per unit, as for the processing reset
-  // Copy 0 control and windows, 1 flash, 2 Ethernet unit, 3 spy, 4 capture,
-  // 5 event builder, 6 monitor, sequencer and heartbeats, 7 LEDs
-  localparam int ETH_RESET_COPIES = 8;
+  // Copy 0 control, 1 flash, 2 Ethernet unit, 3 spy, 4 capture, 5 event
+  // builder, 6 monitor, sequencer and heartbeats, 7 LEDs, 8 window select
+  localparam int ETH_RESET_COPIES = 9;
   logic [ETH_RESET_COPIES-1:0] rst_eth_copy;
 
   for (genvar copy = 0; copy < ETH_RESET_COPIES; copy++) begin : eth_resets
@@ -503,7 +503,7 @@ module trigger_top
 
   window_select windows (
     .clk_eth,
-    .rst_eth           (rst_eth_copy[0]),
+    .rst_eth           (rst_eth_copy[8]),
     .window_request,
     .window_units,
     .window_write,
