@@ -81,7 +81,7 @@ Figures in this table come from the commit named in each row.
 | CI suite | `make test` passed at 75cb223 except `tb-builder`, whose arrays held 400 events while the new cases made 426; fixed in that commit and passed alone | `make test` |
 | Event builder alone at 133 MHz | Met: 136.6, 137.3 and 140.5 MHz on seeds 1 to 3 with the window copies' time adders (`runs/builder_ooc/`) | `make builder-ooc` |
 | Lane side alone at 160 MHz | Met: 178.0, 170.6 and 160.4 MHz on seeds 1 to 3 (`runs/lane_ooc/`); seed 3 by 0.4 MHz | `make lane-ooc` |
-| Whole design placed and routed | RUN_024_SUMMARY | `runs/full_024/` |
+| Whole design closed at 120, 100 and 125 MHz on the committed seed and one of three others | Not met. Run 023 (fd300b7): seeds 3 and 4 meet every clock (least margins 7.7 % and 1.9 %), seed 1 misses `clk_eth` at 118.0 MHz, the committed seed 5 did not finish routing within 3 h. Run 024 (c55a67a): seed 1 meets every clock with 0.9 % on `clk_lane`, seed 5 misses `clk_eth` at 105.3 MHz, seed 3 misses `clk_lane` at 107.9 MHz, seed 4 SEED4_README. The named paths of seed 1 in run 023 and seed 5 in run 024 are fixed since and not placed (known issue 1) | `runs/full_023/`, `runs/full_024/` |
 
 Resources of the changed netlist at c55a67a (`flow/unit_utilization.py`,
 LUT positions as below) against release 1.0:
@@ -167,17 +167,21 @@ reasons in "Resources against the customer's estimates" of
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **The committed seed closes with 3.1 % on `clk_lane`, below the 5 %
-   aimed at, and closure depends on the seed.** In run 022 seeds 5, 1 and 4
-   meet every clock (least margins 3.1 %, 7.0 % and 5.9 %) and seed 3
-   misses `clk_eth` at 121.9 MHz. The limiting path of seed 5 is `rst_lane`
-   itself, 4.45 ns of routing from the lane heartbeat's reset flop to the
-   spy's host access state across the die. The spy now takes the lane
-   reset from a kept copy beside it (`reset_copy` in `trigger_top`), so that
-   net ends in one register, but this netlist has not been placed and its
-   margin is not known. Run 020 on an earlier netlist met with 6.1 % on
-   seed 5 while seed 1 missed, so which seed closes best moves with each
-   change.
+1. **The changed design does not yet close on the committed seed and a
+   second one.** Release 1.0 closed on seeds 5, 1 and 4 (run 022), the
+   committed seed with 3.1 % on `clk_lane`. With the energy-weighted time
+   the netlist fills 89 % of the logic cells, and in run 024 (c55a67a) only
+   seed 1 meets every clock, with 0.9 % on `clk_lane`; seed 5 misses
+   `clk_eth` at 105.3 MHz and seed 3 `clk_lane` at 107.9 MHz. In run 023
+   (fd300b7) seeds 3 and 4 met and the committed seed did not finish
+   routing in 3 h. Fixed since and not placed: the flash reload state
+   (run 023 seed 1) and the Ethernet reset copy shared by the control unit
+   and the window select (run 024 seed 5). Open: the spy's lane reset copy
+   is placed beside its inputs, so `rst_lane_spy` still crosses the die
+   (4.02 ns); the right delay controller's lane index logic crosses half
+   the die twice; the spy capture's start logic is at 7.7 to 8.0 ns on
+   three seeds. The 5 % aim is not met on any seed of the changed design,
+   and the committed seed may have to change.
 2. **The design is larger than the customer's estimate**: 70,218 LUT
    positions against 52,700 at c55a67a (64,768 in release 1.0), with the
    window copies (15,906 against 5,000), the engines (29,816 against
@@ -235,9 +239,12 @@ elsewhere.
    its count while `ECLKSYNCB` stops its edge clock. The bound of two
    attempts rests on that, and the PLL lock time in the recovery bounds is
    the simulation model's.
-10. **Routing takes 95 to 120 minutes per seed** with four seeds side by
-    side and other work on the machine (runs 021 and 022), so `make full`
-    takes about two and a half hours (9,139 s in run 022). `router2` diverged on this design in run 013.
+10. **Routing takes 2.2 to 2.7 hours per seed** at 89 % of the logic cells
+    (runs 023 and 024, 6,548 to 8,990 s of `router1`, four seeds side by
+    side and a second run beside them), against 95 to 120 minutes in
+    release 1.0, and the committed seed of run 023 did not finish within
+    the 10,800 s bound of `flow/pnr.sh`. `make full` will take over three
+    hours. `router2` diverged on this design in run 013.
 11. **Hold is checked only where nextpnr times it.** Every routed seed
     reports no hold violation, but nextpnr does not time the edge clocks,
     the gearing or the pins.
