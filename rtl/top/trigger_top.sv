@@ -123,7 +123,8 @@ module trigger_top
 
   // Copy of the lane reset for the spy
   // rst_lane crosses the die to the spy, so the spy takes it from a kept
-  // register beside it and leaves reset one lane word later.
+  // register of its own and leaves reset one lane word later. The placer
+  // puts this register beside its inputs, not beside the spy.
   logic rst_lane_spy;
 
   reset_copy lane_spy_copy (.clk(clk_lane), .reset_in(lane_reset_request), .reset_synced(rst_lane),
