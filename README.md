@@ -81,7 +81,7 @@ Figures in this table come from the commit named in each row.
 | CI suite | `make test` passed at 75cb223 except `tb-builder`, whose arrays held 400 events while the new cases made 426; fixed in that commit and passed alone | `make test` |
 | Event builder alone at 133 MHz | Met: 136.6, 137.3 and 140.5 MHz on seeds 1 to 3 with the window copies' time adders (`runs/builder_ooc/`) | `make builder-ooc` |
 | Lane side alone at 160 MHz | Met: 178.0, 170.6 and 160.4 MHz on seeds 1 to 3 (`runs/lane_ooc/`); seed 3 by 0.4 MHz | `make lane-ooc` |
-| Whole design closed at 120, 100 and 125 MHz on the committed seed and one of three others | Not met. Run 023 (fd300b7): seeds 3 and 4 meet every clock (least margins 7.7 % and 1.9 %), seed 1 misses `clk_eth` at 118.0 MHz, the committed seed 5 did not finish routing within 3 h. Run 024 (c55a67a): seed 1 meets every clock with 0.9 % on `clk_lane`, seed 5 misses `clk_eth` at 105.3 MHz, seed 3 misses `clk_lane` at 107.9 MHz, seed 4 SEED4_README. The named paths of seed 1 in run 023 and seed 5 in run 024 are fixed since and not placed (known issue 1) | `runs/full_023/`, `runs/full_024/` |
+| Whole design closed at 120, 100 and 125 MHz on the committed seed and one of three others | Not met. Run 023 (fd300b7): seeds 3 and 4 meet every clock (least margins 7.7 % and 1.9 %), seed 1 misses `clk_eth` at 118.0 MHz, the committed seed 5 did not finish routing within 3 h. Run 024 (c55a67a): seed 1 meets every clock with 0.9 % on `clk_lane`, seed 5 misses `clk_eth` at 105.3 MHz, seed 3 misses `clk_lane` at 107.9 MHz, seed 4 did not finish routing within 3 h. The named paths of seed 1 in run 023 and seed 5 in run 024 are fixed since and not placed (known issue 1) | `runs/full_023/`, `runs/full_024/` |
 
 Resources of the changed netlist at c55a67a (`flow/unit_utilization.py`,
 LUT positions as below) against release 1.0:

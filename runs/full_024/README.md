@@ -24,17 +24,19 @@ beside it.
 
 | Clock | Target | Seed 5 | Seed 1 | Seed 3 | Seed 4 | Run 022 seed 5 | Run 022 seed 1 |
 |---|---|---|---|---|---|---|---|
-| `clk_lane` | 120 | 128.0 | **121.1** | 107.9 | SEED4_LANE | 123.7 | 133.1 |
-| `clk_eth` | 125 | 105.3 | **130.8** | 129.0 | SEED4_ETH | 135.4 | 133.8 |
-| `clk_proc` | 100 | 112.4 | **116.6** | 117.8 | SEED4_PROC | 121.5 | 111.3 |
-| `eth_rxc` | 125 | 198.7 | 171.6 | 178.8 | SEED4_RXC | 156.4 | 164.4 |
-| Least margin | 5 % aimed at | miss | 0.9 % | miss | SEED4_MARGIN | 3.1 % | 7.0 % |
-| Hold violations | 0 | not reached | 0 | not reached | SEED4_HOLD | 0 | 0 |
-| Crossings over their bound | 0 | not reached | 0 | not reached | SEED4_CROSS | 0 | 0 |
-| `check_timing.py` | pass | nextpnr failed | pass | nextpnr failed | SEED4_CHECK | pass | pass |
-| Router1 time | | 7,924 s | 8,608 s | 8,990 s | SEED4_TIME | 5,884 s | 5,785 s |
+| `clk_lane` | 120 | 128.0 | **121.1** | 107.9 | not routed | 123.7 | 133.1 |
+| `clk_eth` | 125 | 105.3 | **130.8** | 129.0 | not routed | 135.4 | 133.8 |
+| `clk_proc` | 100 | 112.4 | **116.6** | 117.8 | not routed | 121.5 | 111.3 |
+| `eth_rxc` | 125 | 198.7 | 171.6 | 178.8 | not routed | 156.4 | 164.4 |
+| Least margin | 5 % aimed at | miss | 0.9 % | miss |  | 3.1 % | 7.0 % |
+| Hold violations | 0 | not reached | 0 | not reached |  | 0 | 0 |
+| Crossings over their bound | 0 | not reached | 0 | not reached |  | 0 | 0 |
+| `check_timing.py` | pass | nextpnr failed | pass | nextpnr failed | time-out | pass | pass |
+| Router1 time | | 7,924 s | 8,608 s | 8,990 s | over 9,942 s | 5,884 s | 5,785 s |
 
-Only seed 1 meets every clock, with every crossing within its bound
+Seed 4 did not finish: after 9,942 s of routing 18,309 wires were still
+overused when `pnr.sh` stopped nextpnr at its bound of 10,800 s. Only
+seed 1 meets every clock, with every crossing within its bound
 (`posedge clk_eth -> posedge clk_lane` 4.66 ns against 6.30 ns, which now
 includes the set of the spy's reset copy) and no hold violation, so
 `flow/full.sh` failed: the committed seed misses and no second seed
