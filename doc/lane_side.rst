@@ -1095,6 +1095,14 @@ die, which the following copies and retimed stages remove:
 * In the delay controllers, the watch flags copied per half and the lane
   moves registered by the state machine, a word before the ``DELAYF``
   controls.
+* In the delay controllers, after whole-design run 024 (seed 3, ``clk_lane``
+  107.9 MHz): the state machine issues one move request flag, one load flag
+  and two lane select flags, and the lanes to step, the lane select shift
+  and the ``DELAYF`` controls follow from registers. In run 024 one LUT of
+  the right controller's next-state logic also fed the lane moves, and the
+  placer put it by the right pins, so that one cycle crossed half the die
+  twice (9.27 ns). Loads and moves both reach the ``DELAYF`` cells one word
+  later than before, so their order and spacing are unchanged.
 
 Synthesis merges registers with equal inputs, so every deliberate copy carries
 the ``keep`` attribute: the broadcast, read address, offset clear and reset of

@@ -45,9 +45,13 @@ module lane_delay_control
   logic [INDEX_BITS-1:0] lane_index;
   logic                 index_last;  // lane_index == LAST_LANE, set with every load and step
   logic [LANE_COUNT-1:0]  lane_select;
+  logic                 select_first;  // set lane_select to lane 0 in the next word
+  logic                 select_step;   // step lane_select to the next lane in the next word
   logic                 move_all;
+  logic                 move_request;
   logic [LANE_COUNT-1:0] lane_move;
   logic                 load_pulse;
+  logic                 load_late;
   logic                 first_pass;
   logic                 final_pass;
   logic                 done = 1'b0;
@@ -166,12 +170,21 @@ module lane_delay_control
     else wait_words <= wait_next;
   end
 
-  // Sequence loads, moves and the scan. A move sets the lanes to step in
-  // lane_move, a word before the DELAYF controls, so the select logic stays
-  // by the state machine.
+  // Sequence loads, moves and the scan
+  // The state machine sets one move request flag and one load flag, and the
+  // lanes to step and the DELAYF controls follow from registers in the next
+  // two words. The DELAYF cells sit at the pins, half the die from the state
+  // machine on the right edge, so no logic of the state machine's own
+  // transitions may drive anything there: in an earlier netlist the lane
+  // select logic shared one LUT with the state's next value, and the placer
+  // put that LUT by the pins, so that one cycle crossed half the die twice.
+  // Moves and loads both reach the pins one word after this state machine
+  // issues them, so the order and spacing of the controls is unchanged.
   always_ff @(posedge clk_lane) begin
-    lane_move  <= '0;
-    load_pulse <= 1'b0;
+    move_request <= 1'b0;
+    load_pulse   <= 1'b0;
+    select_first <= 1'b0;
+    select_step  <= 1'b0;
     if (reset_local) begin
       state      <= LOAD;
       updating   <= 1'b0;
@@ -180,7 +193,7 @@ module lane_delay_control
       lane_index  <= '0;
       index_last  <= LAST_LANE == '0;
       move_all    <= 1'b1;
-      lane_select <= LANE_COUNT'(1);
+      select_first <= 1'b1;
     end else if (wait_busy) begin
       wait_busy  <= wait_words != WAIT_BITS'(1);
       if (state == LOAD || state == SCAN_LOAD || state == PLACE_LOAD) load_pulse <= 1'b1;
@@ -199,13 +212,13 @@ module lane_delay_control
           end else begin
             lane_index  <= lane_index + 1'b1;
             index_last  <= lane_index == LAST_LANE - 1'b1;
-            lane_select <= lane_select << 1;
+            select_step <= 1'b1;
             state       <= PLACE_FETCH;
           end
         end else begin
           moves_left <= moves_left - 1'b1;
           moves_zero <= moves_left == RUN_BITS'(1);
-          lane_move  <= move_all ? '1 : lane_select;
+          move_request <= 1'b1;
           wait_busy  <= 1'b1;
         end
       IDLE:
@@ -262,7 +275,7 @@ module lane_delay_control
             updating   <= 1'b0;
             tap        <= tap + 1'b1;
             move_all   <= 1'b1;
-            lane_move  <= '1;
+            move_request <= 1'b1;
             wait_busy  <= 1'b1;
           end
         end
@@ -274,7 +287,7 @@ module lane_delay_control
         state       <= PLACE_FETCH;
         lane_index  <= '0;
         index_last  <= LAST_LANE == '0;
-        lane_select <= LANE_COUNT'(1);
+        select_first <= 1'b1;
         move_all    <= 1'b0;
       end
       // read the run memory a word ahead of its use
@@ -288,9 +301,20 @@ module lane_delay_control
     endcase
   end
 
+  // Select the lanes to step, from registers only
+  // lane_select changes at least two words before the next move request
+  // (PLACE_FETCH and PLACE_READ lie between), and move_all is set with the
+  // request or before it, so each move takes the lanes of its own request.
+  always_ff @(posedge clk_lane) begin
+    if (select_first) lane_select <= LANE_COUNT'(1);
+    else if (select_step) lane_select <= lane_select << 1;
+    lane_move <= move_request ? (move_all ? '1 : lane_select) : '0;
+    load_late <= load_pulse;
+  end
+
   // Drive the DELAYF controls from registers
   always_ff @(posedge clk_lane) begin
-    delay_loadn <= {LANE_COUNT{!load_pulse}};
+    delay_loadn <= {LANE_COUNT{!load_late}};
     delay_move  <= lane_move;
   end
 

@@ -6,6 +6,7 @@ module spy_unit #(
   // lane clock
   input  logic                  clk_lane,
   input  logic                  rst_lane,
+  input  logic                  rst_lane_host,  // the same reset from a copy beside the host access
   input  logic [31:0][3:0]      io_word,
   output logic [31:0][3:0]      rx_word,
   output logic [31:0]           side_switch,
@@ -527,7 +528,7 @@ module spy_unit #(
   end
 
   always_ff @(posedge clk_lane) begin
-    read_valid_pipe <= {read_valid_pipe[6:0], !rst_lane && (capture_issue || host_read)};
+    read_valid_pipe <= {read_valid_pipe[6:0], !rst_lane_host && (capture_issue || host_read)};
     read_lane_late  <= read_lane;
     for (int lane = 0; lane < 32; lane++)
       lane_selected[lane] <= (capture_busy ? read_lane_late : lane_select) == 5'(lane);
@@ -646,7 +647,7 @@ module spy_unit #(
   logic        record_refused;
 
   assign request_pending = request_lane != answer_toggle;
-  assign request_taken   = !rst_lane && host_idle && request_pending;
+  assign request_taken   = !rst_lane_host && host_idle && request_pending;
 
   // Decode the held address a cycle early. It is stable two cycles before its
   // toggle arrives through the synchronizer.
@@ -734,7 +735,7 @@ module spy_unit #(
 
   // Step the host state
   always_ff @(posedge clk_lane)
-    if (rst_lane) begin
+    if (rst_lane_host) begin
       host_idle      <= 1'b1;
       host_reading   <= 1'b0;
       host_shifting  <= 1'b0;
@@ -805,15 +806,15 @@ module spy_unit #(
   logic answer_value;
   logic answer_read;
 
-  assign answer_load   = (rst_lane && request_pending) || host_answering || host_written
+  assign answer_load   = (rst_lane_host && request_pending) || host_answering || host_written
                          || (host_reading && read_valid);
-  assign answer_value  = !rst_lane && host_answering;
-  assign answer_read   = !rst_lane && host_reading;
+  assign answer_value  = !rst_lane_host && host_answering;
+  assign answer_read   = !rst_lane_host && host_reading;
 
   always_ff @(posedge clk_lane)
     if (answer_load) begin
       answer_toggle <= request_lane;
-      if (rst_lane)
+      if (rst_lane_host)
         answer_status <= STATUS_RESET;
       else if (host_answering && class_unknown)
         answer_status <= STATUS_UNKNOWN;
@@ -827,6 +828,6 @@ module spy_unit #(
   // Keep the reason of the last refusal, as the reply to a refused request
   // carries none
   always_ff @(posedge clk_lane)
-    if (!rst_lane && host_answering && !class_unknown && reply_refused) last_refusal <= reply_reason;
+    if (!rst_lane_host && host_answering && !class_unknown && reply_refused) last_refusal <= reply_reason;
 
 endmodule

@@ -121,14 +121,19 @@ module trigger_top
   reset_sync lane_reset (.clk(clk_lane), .reset_in(lane_reset_request), .reset_out(rst_lane));
   reset_sync proc_reset (.clk(clk_proc), .reset_in(proc_reset_request), .reset_out(rst_proc));
 
-  // Copy of the lane reset for the spy
-  // rst_lane crosses the die to the spy, so the spy takes it from a kept
-  // register of its own and leaves reset one lane word later. The placer
-  // puts this register beside its inputs, not beside the spy.
-  logic rst_lane_spy;
+  // Copies of the lane reset for the spy
+  // rst_lane crosses the die to the spy, so the spy takes it from kept
+  // registers of its own, released on the same edge as rst_lane's other
+  // copies. The spy's recording control lies by the lane side and its host
+  // access by the Ethernet side; with one copy for both, the placer put the
+  // copy by its inputs and its net still crossed the die to the host access.
+  // Each part now has a copy, which the placer can put beside its own loads.
+  logic rst_lane_spy, rst_lane_spy_host;
 
   reset_copy lane_spy_copy (.clk(clk_lane), .reset_in(lane_reset_request), .reset_synced(rst_lane),
                             .reset_out(rst_lane_spy));
+  reset_copy lane_spy_host_copy (.clk(clk_lane), .reset_in(lane_reset_request), .reset_synced(rst_lane),
+                                 .reset_out(rst_lane_spy_host));
 
   // Copies of the processing reset, one per unit, so that no single net
   // reaches every corner of the device
@@ -292,6 +297,7 @@ module trigger_top
   spy_unit #(.RELEASE_DELAY(1 + lane_pkg::RX_PIPE_WORDS)) spy (
     .clk_lane,
     .rst_lane          (rst_lane_spy),
+    .rst_lane_host     (rst_lane_spy_host),
     .io_word,
     .rx_word,
     .side_realign,

@@ -103,7 +103,7 @@ BUGS = (
      "    if (at_six) play_read_soon <= merge_group;",
      "    if (at_six && !rst_lane) play_read_soon <= merge_group;"),
     ("refusals", "spy_unit.sv",
-     "if (!rst_lane && host_answering && !class_unknown && reply_refused) last_refusal <= reply_reason;",
+     "if (!rst_lane_host && host_answering && !class_unknown && reply_refused) last_refusal <= reply_reason;",
      "if (1'b0) last_refusal <= reply_reason;"),
 )
 

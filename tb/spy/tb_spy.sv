@@ -28,6 +28,10 @@ module tb_spy;
   always #4.0    clk_eth  = !clk_eth;
 
   logic rst_lane = 1'b0;
+  // The design takes the spy's two reset copies from one synchronizer, so
+  // they change on the same edge
+  logic rst_lane_host;
+  assign rst_lane_host = rst_lane;
   logic rst_proc = 1'b0;
   logic rst_eth  = 1'b0;
   logic lane_in_reset = 1'b0;
