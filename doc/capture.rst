@@ -566,10 +566,10 @@ per second. The run fails on any of the following:
 * chip select low for more than 4 us (tCSM) on any access,
 * any word of any record read back wrong.
 
-The figures below are from run 022, ``make full`` on the release commit
-957a146 (Verilator 5.046, 439 ms simulated). An earlier run on commit
-87e075c with these runs not yet committed gave the same figures. In run
-022 ``make capture-depth-selftest`` caught 3 of 3 planted faults.
+The figures below are from run 025, ``make full`` on the release commit
+d7cd36a (Verilator 5.046, 439 ms simulated). Run 022 on the release 1.0
+commit 957a146 gave the same figures. In run 025 ``make
+capture-depth-selftest`` caught 3 of 3 planted faults.
 
 .. list-table:: Capture to the full depth, unit alone
    :header-rows: 1
@@ -645,11 +645,10 @@ the passing host log must then fail: a bit flipped in record 700, which lies
 after the event numbers have wrapped, records 3 and 4 exchanged, and a count
 of 999.
 
-The run passed in run 022, ``make full`` on the release commit 957a146,
-where it simulated 76.0 ms in 2,381 s (31.9 us per second), and its three
-doctored host logs were caught. An earlier run on commit 87e075c with these
-runs not yet committed had passed in 2,449 s, after 439 s to write the
-case.
+The run passed in run 025, ``make full`` on the release commit d7cd36a,
+where it simulated 76.0 ms in 1,205 s (63.1 us per second) after 177 s to
+write the case, and its three doctored host logs were caught. Run 022 on the
+release 1.0 commit 957a146 gave the same figures in 2,381 s.
 
 .. list-table:: ``capture_depth`` at the top level
    :header-rows: 1

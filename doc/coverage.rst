@@ -99,11 +99,13 @@ Register sweep
 ~~~~~~~~~~~~~~
 
 The register sweep is a directed run of ``tb/coverage``. ``tb_coverage``
-instantiates ``tb_top`` unchanged and, with ``+register_script``, makes 182
+instantiates ``tb_top`` unchanged and, with ``+register_script``, makes its
 accesses through the bus hook of ``tb_hooks`` while ``long_run`` runs. It reads
 every register, writes each setting back with the value it read, reads the
 per-lane registers of all 32 lanes, and checks the refusals and unknown
-addresses below. The accesses leave the traffic alone, so the run still
+addresses below. A ``LANE_OFFSET`` is written back only when it holds a
+stored offset (0 to 53). No lane of ``long_run`` holds one, so the sweep made
+150 accesses in run 025. The accesses leave the traffic alone, so the run still
 compares every event exactly.
 
 .. list-table:: Checked answers of the sweep
@@ -472,71 +474,94 @@ expectation: one counter change, one byte of the ARP reply, an MDIO frame of
 refused request is not in the reply over RGMII, so the spy runs check the
 status only, and the capture run reads ``CAPTURE_REFUSAL``.
 
-Figures at the release commit ``957a146``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures at the release commit ``d7cd36a``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from one ``make coverage-full`` inside ``make full`` on a
-clean clone of the release commit 957a146 (run 022): every run of the full
-set, including the four runs above, and the register sweep passed, and the
-check passed in total and in every unit. An earlier merge at commit 87e075c
-(the data of ``03022cc`` with the four runs added) gave the same figures
-within four lines. The capture unit's stop at the full memory (lines 296 to
-297 and 339 to 342 below) is run by ``make capture-depth`` on the unit alone,
-which is not part of this figure.
+clean clone of the release commit d7cd36a (run 025). The 264 runs of the full
+set (every run of ``make tb-top-full`` except the three wrap runs), including
+the four runs above, and the register sweep passed, and the check passed in
+total and in every unit::
 
-.. list-table:: Lines covered at ``957a146``, full set and sweep
+   uncovered blocks: 49
+   COVERAGE total 4457 of 4604 lines, 96.8 % against 90 % in total and in every unit: PASS
+
+The capture unit's stop at the full memory (``capture_unit.sv`` 296 to 297
+and 339 to 342) is run by ``make capture-depth`` on the unit alone, which is
+not part of this figure. The release 1.0 column gives the figures of run 022
+on commit 957a146.
+
+.. list-table:: Lines covered at ``d7cd36a``, full set and sweep
    :header-rows: 1
 
    * - Unit
      - Lines
      - Hit
      - Covered
+     - Release 1.0
    * - ``rtl/builder``
-     - 542
-     - 541
+     - 591
+     - 590
+     - 99.8 %
      - 99.8 %
    * - ``rtl/capture``
      - 515
      - 485
      - 94.2 %
+     - 94.2 %
    * - ``rtl/control``
      - 387
      - 368
+     - 95.1 %
      - 95.1 %
    * - ``rtl/engine``
      - 221
      - 221
      - 100.0 %
+     - 100.0 %
    * - ``rtl/ethernet``
-     - 835
-     - 825
+     - 897
+     - 878
+     - 97.9 %
      - 98.8 %
    * - ``rtl/flash``
-     - 280
-     - 264
+     - 287
+     - 270
+     - 94.1 %
      - 94.3 %
    * - ``rtl/lane``
-     - 787
-     - 752
+     - 826
+     - 791
+     - 95.8 %
      - 95.6 %
    * - ``rtl/spy``
-     - 588
-     - 572
+     - 600
+     - 580
+     - 96.7 %
      - 97.3 %
    * - ``rtl/top``
      - 280
      - 274
      - 97.9 %
+     - 97.9 %
    * - Total
-     - 4435
-     - 4302
+     - 4604
+     - 4457
+     - 96.8 %, pass
      - 97.0 %, pass
 
-Every uncovered block at ``957a146`` is listed below with its line numbers
-at that commit, the 43 blocks of the report. "Not run" means that the block can be reached through the
-pins, and no run does it yet.
+Release 1.0 left 133 of 4,435 lines uncovered in 43 blocks. The 49 lines
+added to ``rtl/builder``, most of them for the window time and the eighth
+rank, are all covered. The six new blocks are four blocks of the PHY start-up
+writes in ``eth_mdio``, the ``default`` arm of the flash reload state and the
+``SPY_REFUSAL`` read. The fifth ``eth_mdio`` block (line 67) is the old PHY
+reset block.
 
-.. list-table:: Uncovered blocks at ``957a146``
+Every uncovered block at ``d7cd36a`` is listed below with its line numbers
+at that commit, the 49 blocks of the report. "Not run" means that the block
+can be reached through the pins, and no run of this figure does it.
+
+.. list-table:: Uncovered blocks at ``d7cd36a``
    :header-rows: 1
 
    * - Unit
@@ -549,7 +574,8 @@ pins, and no run does it yet.
    * - capture
      - ``capture_unit.sv`` 296 to 297, 339 to 342
      - Not run. The memory fills after 9,709 records, one every 14.4 us,
-       which is 140 ms of simulation.
+       which is 140 ms of simulation. ``make capture-depth`` runs it on the
+       unit alone (:doc:`capture`).
    * - capture
      - ``capture_unit.sv`` 317 to 318, ``hyperram_controller.sv`` 332 to 333
      - Unreachable. The ``default`` arms of case statements that list every
@@ -574,7 +600,8 @@ pins, and no run does it yet.
    * - control
      - ``card_control.sv`` 583 to 585, 606 to 608
      - Not run. A weight access or verify while the idle bank is pending
-       or draining.
+       or draining. Over RGMII the old bank has drained before the next
+       request arrives (:doc:`testbench`), so only the bus hook can do it.
    * - control
      - ``card_control.sv`` 707 to 711, 725 to 728
      - Not run. A window unit that does not answer within 60,000 cycles,
@@ -584,41 +611,49 @@ pins, and no run does it yet.
      - Not run. A measure and an ``IO_LATENCY`` write with the output
        stopped.
    * - control
-     - ``card_control.sv`` 898
+     - ``card_control.sv`` 900
      - Reachable only by a fault, as ``jet_ranking.sv`` 140.
    * - ethernet
-     - ``eth_handler.sv`` 556 to 558
+     - ``eth_handler.sv`` 576 to 578
      - Not run. An Ethernet domain reset with frames waiting in the
        receive slots.
    * - ethernet
-     - ``eth_handler.sv`` 829 to 832
+     - ``eth_handler.sv`` 850 to 853
      - Unreachable in the card. ``card_control`` answers every access
        within 60,000 cycles, before the 65,536-cycle backstop.
    * - ethernet
-     - ``eth_mdio.sv`` 51 to 52
-     - Not run. The PHY reset ends 10 ms after configuration, and the
-       longest run lasts 8.4 ms.
+     - ``eth_mdio.sv`` 67, 71, 80 to 81, 110 to 114, 149 to 150
+     - Not run. The PHY reset ends 10 ms after the Ethernet reset and the
+       start-up writes follow 100 ms later, and the longest run
+       (``flash_reload``) ends at 9 ms. The Ethernet unit testbench runs
+       them with short waits (``phy_start_up``).
    * - ethernet
-     - ``eth_rx.sv`` 162
+     - ``eth_rx.sv`` 175
      - Not run. A receive reset that ends inside a frame whose byte on the
        line is not 0x55.
    * - flash
-     - ``flash_unit.sv`` 232 to 235, 241 to 244, 252, 287, 388 to 391, 433
-     - Not run. A buffer read while the flash is busy, reads of the address
-       setting, unknown addresses, and the read-status command.
+     - ``flash_unit.sv`` 242 to 245, 251 to 254, 262, 293, 405 to 408, 450
+     - Not run. A buffer read while the flash is busy or a reload waits,
+       reads of the address and length settings, unknown addresses, and the
+       read-status command.
    * - flash
-     - ``flash_unit.sv`` 517
-     - Unreachable. The ``default`` arm of a case statement that lists every
-       state.
+     - ``flash_unit.sv`` 321, 534
+     - Unreachable. The ``default`` arms of case statements that list every
+       state. The reload state has three states in two bits.
    * - lane
-     - ``lane_delay_control.sv`` 199 to 209, 249 to 259, 273 to 287
+     - ``lane_delay_control.sv`` 212 to 222, 262 to 272, 286 to 300
      - Not run. The end of a scan and the placement of the lanes, which a
        whole scan of 128 taps (18.6 ms) reaches. ``lane_scan`` stops after
        two taps.
    * - lane
-     - ``lane_event_timer.sv`` 297 to 298, ``lane_receiver.sv`` 165
-     - Not run. The measure command with the output stopped, and a cut of
-       the receive word in the hunt.
+     - ``lane_event_timer.sv`` 310 to 311
+     - Not run. The measure command with the output stopped.
+   * - lane
+     - ``lane_receiver.sv`` 192
+     - Not run. A frame cut by a source switch, which needs a lane whose
+       offset was unknown at the freeze or whose frames have moved since
+       (:doc:`lane_side`, "Source switches"). The lane-side testbench cuts
+       frames.
    * - spy
      - ``spy_capture.sv`` 117 to 119
      - Unreachable. A function evaluated at elaboration only.
@@ -631,7 +666,13 @@ pins, and no run does it yet.
      - Unreachable. The ``default`` arm of a case statement that lists every
        state.
    * - spy
-     - ``spy_unit.sv`` 774 to 775, ``spy_window.sv`` 66 to 69
+     - ``spy_unit.sv`` 723 to 726
+     - Not run for lines 723 and 724, a read of ``SPY_REFUSAL``, which only
+       the spy unit testbench makes. Lines 725 and 726 are unreachable,
+       because ``value_next`` admits only the five registers that the case
+       statement lists.
+   * - spy
+     - ``spy_unit.sv`` 817 to 818, ``spy_window.sv`` 66 to 69
      - Not run. A lane reset that meets a spy access in flight.
    * - top
      - ``reset_sequencer.sv`` 126 to 127, 129
@@ -859,6 +900,13 @@ commits in the table. A later row supersedes an earlier one of the same check.
    * - Four-state run
      - ``957a146`` (run 022)
      - Pass, 4,815 samples from 4,127 ns, no unknown value
+   * - Line coverage, full set and sweep
+     - ``d7cd36a`` (run 025)
+     - 96.8 %, every unit 94.1 % or more, pass
+   * - Four-state run
+     - ``d7cd36a`` (run 025)
+     - Pass, 4,883 samples from 4,127 ns, no unknown value, 3 events
+       compared at 1200.0 ns
 
 Open points
 ~~~~~~~~~~~

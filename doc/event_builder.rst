@@ -928,7 +928,7 @@ from a register.
 With the time adders, the divider and the eighth rank, ``make builder-ooc``
 on seeds 1 to 3 reaches 136.56, 137.29 and 140.53 MHz on ``clk_proc`` and
 198.69 MHz or more on ``clk_eth``, with no hold violation, against 135.7,
-137.0 and 133.2 MHz in the release run 022. The worst paths are the seed
+137.0 and 133.2 MHz in run 022 of release 1.0. The worst paths are the seed
 finder's and, on seed 1, a read address of one copy, and the new adders are
 on none of them. ``port_registers.py`` passes on this netlist
 (``runs/builder_ooc/README.md``).

@@ -171,10 +171,11 @@ Cases of the window time and the eight ranks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The full run (``make tb-top-full``) takes every case folder, so it also runs
-the two cases below. Their expected frames hold the time field of every valid
-jet and all eight ranks, and the frame check compares them like any other
-bits. The times of ten windows of ``jet_time`` are worked by hand in
-:doc:`model`, so a mismatch there points at the RTL and not at the model.
+the two cases below, and both are in the CI set (``--ci``). Their expected
+frames hold the time field of every valid jet and all eight ranks, and the
+frame check compares them like any other bits. The times of ten windows of
+``jet_time`` are worked by hand in :doc:`model`, so a mismatch there points at
+the RTL and not at the model.
 
 .. list-table::
    :header-rows: 1
@@ -907,12 +908,13 @@ into ``build/tb_top/runs/<date>_<time>/``.
      - The named cases (names in ``tests/cases`` or case folders), with the
        same phase runs
    * - ``python3 tb/top/run_tb.py --ci``
-     - ``random_full_rate``, ``crc_errors``, ``lane_drop`` and ``bank_swap``,
-       each also 3 ns late, then ``long_run``, ``long_run@drift``,
-       ``bank_one``, ``proc_reset_slot``, ``lane_reset_+0``,
-       ``clock_loss_shifted``, ``bank_load_short``, ``lane_restore``,
-       ``ethernet_reset``, ``receive_reset_request``, ``counter_states``,
-       the unit runs except ``capture_long``, ``flash_reload`` and
+     - ``random_full_rate``, ``crc_errors``, ``lane_drop``, ``bank_swap``,
+       ``jet_time`` and ``jet_ranks``, each also 3 ns late, then
+       ``long_run``, ``long_run@drift``, ``bank_one``, ``proc_reset_slot``,
+       ``lane_reset_+0``, ``clock_loss_shifted``, ``bank_load_short``,
+       ``lane_restore``, ``ethernet_reset``, ``receive_reset_request``,
+       ``release_write_-4``, ``counter_states``, ``link_speed``, the unit
+       runs except ``capture_long``, ``flash_reload`` and
        ``flash_reload_reset``, and the self-test
    * - ``python3 tb/top/run_tb.py --self-test``
      - A case, then broken copies of it that must all fail with the expected
@@ -1096,8 +1098,8 @@ gives at ``$finish`` and the wall time of each run.
    * - ``LANE_STATUS``
      - 0x1 (event sync)
    * - ``NO_RESULT_COUNT``
-     - The value of the first read. Run 022 read 5, the events before the
-       first result, which the count has left out since.
+     - The value of the first read, which is 0 in run 025, because the count
+       leaves out the frames sent before the first result
    * - ``SPY_STATUS``
      - Recording, no freeze, no playback, pass count 0, memory full from the
        second round on
@@ -1206,6 +1208,27 @@ marked as to be repeated. Every run used Verilator 5.046 or Icarus 13.
      - Commit
      - Result
      - Time
+   * - ``make tb-top-full``
+     - d7cd36a (run 025)
+     - 267 passed, 0 failed, every compared frame at 1200.0 ns, with the
+       three wrap runs and the cases ``jet_time`` and ``jet_ranks``
+     - About 12 min by the times of its logs, beside the other targets of
+       ``make full``
+   * - ``make test`` (its ``tb-top`` and ``tb-top-selftest`` targets)
+     - d7cd36a, a second clean clone
+     - 68 passed, 0 failed (34 runs, and 34 of 34 broken runs and host logs
+       caught), and the self-test alone 34 passed
+     - Part of 337 s for the whole of ``make test``
+   * - ``make tb-top-capture-depth``
+     - d7cd36a (run 025)
+     - 4 passed, 0 failed (``capture_depth`` and 3 of 3 doctored host logs
+       caught), figures in :doc:`capture`
+     - 1,205 s for the run, after 177 s to write the case
+   * - ``make fourstate``
+     - d7cd36a (run 025)
+     - Pass, no unknown value in 4,883 samples from 4,127 ns, 3 events
+       compared at 1200.0 ns
+     - 71 s for the run, after 23 s of elaboration and build
    * - ``python3 tb/top/run_tb.py --jobs 4``, the set of ``make
        tb-top-full``
      - ea4d3af
@@ -1581,7 +1604,8 @@ A stop between frames or in a reply leaves the receive side idle, so those
 runs pass. The receive runs replace ``receive_reset``, which dropped the
 replies to older numbers as the host tool does and therefore passed. The
 failing runs stay in the full set, and ``receive_reset_request`` in the CI
-set, until the receive side is reset consistently with the handler.
+set, until the receive side is reset consistently with the handler. All of
+them pass at the release commit d7cd36a (run 025).
 
 Release runs, commit 87e075c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1771,6 +1795,55 @@ failing run stopped at its first compared event on the time field of jet
 rank 0, so the checks of this section were not reached there. The full set
 and ``--capture-depth`` were not run.
 
+Release runs, commit d7cd36a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tb-top-release`` ran inside ``make full`` on a clean clone of the
+release commit d7cd36a (run 025), beside the other full-size targets. This
+section supersedes "Release runs, commit 957a146" above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+     - Result
+   * - Case writing, two processes
+     - ``release_busy`` 123 s (model 49 s, bank 1 stage 36 s),
+       ``release_spy`` 168 s (model 94 s), 169 s in all
+     - Done
+   * - ``release_busy``
+     - 10,240 events, 10,234 compared exactly, none relaxed, none
+       mismatched, 1,200,000 ps on all 40,936 compared frames, 10,240 frames
+       and no break on each lane. 222 requests, every reply as expected.
+       Bank 1 from event 5144, the swap sent 2,318.1 us after time zero.
+       Capture armed at event 464 and disarmed at event 9366, 278 events
+       selected (278 written, none skipped) and 278 records kept, no
+       overrun, records 0, 1, 139 and 277 equal to the frames sent. 101 s
+       of wall time, 46.4 us/s
+     - Pass
+   * - ``release_spy``
+     - 19,709 events, 19,510 compared exactly and 193 in the playback
+       window, none mismatched, 1,200,000 ps on all 78,040 compared frames,
+       19,709 frames and no break on each lane. All 32 lanes hold the 85
+       events up to event 0x03D exactly as sent, 16 of them wrote 1 to 6
+       words into freeze group 271, and ``ring_events`` decodes events
+       0xFE9 to 0x03D on every lane. Playback scored 13 live slots, 85 in
+       pass 1, 85 in pass 2 and 10 in pass 3, all exact. 181 s of wall
+       time, 49.4 us/s
+     - Pass
+   * - Self-test of the release checks
+     - 9 of 9 doctored logs caught
+     - Pass
+
+The runner ended with ``11 passed, 0 failed``. Every event count, frame
+count, swap event, record and playback figure is the same as in run 022. The
+lines of the runner::
+
+   release_busy                         events 10240 compared 10234 mismatched   0 latency  1200.0 to  1200.0 ns  101 s  PASS
+   release_spy                          events 19709 compared 19510 mismatched   0 latency  1200.0 to  1200.0 ns  181 s  PASS
+   self-test: 9 of 9 doctored release logs caught
+
 Not built or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1782,8 +1855,8 @@ Not built or not checked
   divider attempt instead of two, and the slack of the synchronizers), so
   those runs recover up to two events inside their windows.
 * The relation of ``release_strobe`` to the release point is checked only
-  through the capture records, which hold the right events. Skipped
-  selections (``CAPTURE_COUNTS``) are not read.
+  through the capture records, which hold the right events, and through
+  ``CAPTURE_COUNTS``, which ``release_busy`` reads for skipped selections.
 * The flash window lives in ``clk_eth``, so no request can reach it while its
   own domain is in reset. Its reset test is the read in the first cycle after
   the Ethernet reset.
@@ -1803,10 +1876,14 @@ Not built or not checked
 * After an Ethernet reset the card holds the PHY in reset for 10 ms
   (``eth_reset_n``), which ``rgmii_host`` ignores. ``ethernet_reset_handler``
   therefore shows what the card's pins accept in the Ethernet unit's first
-  cycle, not what a PHY would send then.
-* Copy 7 of ``rst_eth`` (status LEDs) takes no access and is not probed. The
-  data that the capture window returns once its domain answers is printed,
-  not checked.
+  cycle, not what a PHY would send then. The PHY start-up writes follow
+  100 ms after the PHY reset ends, later than any run, so only the Ethernet
+  unit testbench sends them.
+* Copy 7 of ``rst_eth`` (status LEDs) takes no access and is not probed.
+  Copy 8 (window select) has no probe of its own. It leaves reset on the
+  same edge as every other copy, and the probes of copies 3 and 4 reach their
+  units through it a few cycles after that edge. The data that the capture
+  window returns once its domain answers is printed, not checked.
 * The lane command sent during a lane reset, the read in the first cycle
   after a domain reset and the Ethernet reset probe are not shown to fail on
   a design that accepts a transfer in reset. The probe is shown to fail when
@@ -1816,9 +1893,6 @@ Not built or not checked
   describes, and 0 in every other run.
 * Line coverage and the netlist smoke test are separate commands, with
   their results in :doc:`coverage`.
-* ``jet_time`` and ``jet_ranks``, and the frames of every case regenerated
-  with the time and eight ranks, have not been run at the top level against
-  the RTL of the change. Neither case is in the CI set (``--ci``).
 * The release runs use one processing clock phase and the nominal Ethernet
   clock periods, with no reset or clock loss. ``release_busy`` reads 4 of its
   278 records back, and the status rounds leave ``BANK_CRC`` and the lane
@@ -1827,9 +1901,6 @@ Not built or not checked
 Open problems
 ~~~~~~~~~~~~~
 
-* ``release_spy`` fails because half of the lanes write into the freeze group
-  that ``SPY_STATUS`` gives, so their streams read from it do not hold the 84
-  newest frames whole ("Release runs, commit 87e075c" above).
 * The plusarg ``+ecp5_phase_ps_<instance>`` of the ``EHXPLLL`` model takes the
   instance name from ``%m`` inside the named block ``setup``, so every PLL reads
   ``+ecp5_phase_ps_setup`` and ``+ecp5_phase_ps_pll_proc`` has no effect. The
