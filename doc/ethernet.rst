@@ -402,7 +402,11 @@ length of a negotiation, which is why the writes are sent once per reset and
 not repeated.
 
 The start-up writes and the accesses through ``ETH_MDIO`` share the MDIO
-master, one frame at a time:
+master, one frame at a time. The master chooses the next frame in one idle
+cycle and loads it in the next from ``next_word``, which holds the frame
+after the preamble ready. MDC therefore stays low for at least two
+``clk_eth`` cycles between frames, which the management interface allows
+because it sets no minimum idle time. The order of the frames is as follows:
 
 * An access that arrives before the start-up writes begin is sent at once,
   and the start-up writes wait for it.
@@ -1131,6 +1135,13 @@ and ``slow_changes``, 2 into ``fast_changes`` and ``setup_step`` and 1 into
 ``slow_seen``, and 7 at most in the unit, as on commit 0f5aa4a. It failed
 at 7 levels into ``setup_step`` before the end of a management frame was
 flagged a cycle ahead (``frame_end``).
+
+The same script limits ``frame`` of the MDIO master to one level. The frame
+is loaded from ``next_word`` and shifted on the flags ``frame_load`` and
+``bit_start``, each a register. When the frame was built from ``setup_step``
+and the host fields in the load cycle, synthesis mapped the constant preamble
+onto the set and reset of ``frame`` behind four LUTs, and the check fails on
+that RTL with 4 levels.
 
 .. list-table:: Cells of ``eth_control`` alone after ``synth_ecp5``
    :header-rows: 1

@@ -17,13 +17,14 @@ Every long operation is started by a register write and polled through
 ``FLASH_STATUS``. No request is held on the bus while the flash works. The
 unit takes the window's address, direction and write data into its own
 registers at every edge, because the window signals come from the control
-unit across the die. At the same edge it registers flags decoded from the
-port: the register addressed, the command code and a match of the reload key.
-The flags always describe the request registers, and the answer, the command
-start and the reload sequence are decided from them, so no 32-bit compare of
-the write data lies in front of those registers. Each answer comes in the
-fourth cycle after the request, once the buffer's output register has the
-word.
+unit across the die. One edge later it registers flags decoded from those
+registers: the register addressed, the command code and a match of the reload
+key. The control unit loads the address and data with the request and holds
+them until the answer, and the flags are first used two cycles after the
+request registers hold the request. The answer, the command start and the
+reload sequence are decided from the flags, so no 32-bit compare of the write
+data lies in front of those registers. Each answer comes in the fourth cycle
+after the request, once the buffer's output register has the word.
 
 
 SPI interface
@@ -347,7 +348,10 @@ check the cut with ``python3 tb/ethernet/lut_levels.py flash``, which
 synthesizes the unit alone and fails if ``reload_state``, ``reload_count``,
 ``command_start``, ``refusal`` or ``window_status`` can be reached from
 ``request_data`` or ``request_address``. It finds five LUT levels at most
-into them, from the decoded flags and the reload counter.
+into them, from the decoded flags and the reload counter. It also fails if a
+decoded flag can be reached from the window port itself, which was the case
+when the flags were decoded from the port (the window address then crossed
+the die into a 12-bit compare in the same cycle).
 
 The flash unit has no clock crossing. MISO is a synchronous input sampled in
 ``clk_eth``, covered by the budget above.

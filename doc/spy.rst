@@ -362,6 +362,13 @@ because the memories do not record. A selected event starts a record when
 no record is being read and a record slot is free. Otherwise it is counted in
 the skipped field of ``CAPTURE_COUNTS``.
 
+The unit registers these conditions in the strobe word and starts the record
+in the next word, so that the start of a record is one LUT of registers beside
+the capture state. The rule is therefore the one of the strobe word, but bit 7
+of ``SPY_STATUS`` is set two lane words after the strobe and the skipped count
+steps two words after it. An event is captured only if ``rst_lane`` is low in
+its strobe word and in the word after it.
+
 The frame of lane ``L`` for event ``n`` ends in the ``rx_word`` cycle
 ``R(n) - measured_offset[L]``, with its last bit in
 ``rx_word[lane_bit_position[L]]``. From this the unit finds the half-word and
@@ -786,7 +793,15 @@ the RTL before the change with the same command. ``spy_lane`` alone takes 61
 LUT4 and 105 flip-flops, against 46 and 92. The unit then takes 3,658 LUT
 sites, which exceeds the customer's estimate of 3,500 LUTs for spy, playback
 and HyperRAM capture together by 158 before the HyperRAM controller is
-counted. ``tb/spy/timing_ooc.sh`` has not been run on this RTL.
+counted.
+
+``tb/spy/timing_ooc.sh`` (seed 1) was next run on the working tree of commit
+d7cd36a with the capture selection registered. It reached 156.37 MHz on
+``clk_lane``, 166.67 MHz on ``clk_proc`` and 237.36 MHz on ``clk_eth``, so
+the 160 MHz target is still missed. The limit is again the DP16KD of one lane
+(lane 31) to its own ``hold_b`` register, 5.05 ns from clock to output and
+1.35 ns of routing. nextpnr reports only the worst path of each clock, so the
+delay of the capture selection itself was not reported.
 
 LUT levels of the host path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -836,6 +851,14 @@ register and fails when one of the host registers exceeds three levels.
 The shared memory controls in the last two rows are still above three
 levels, because their load priority combines the playback, group write,
 capture and host requests. They are not checked by the script.
+
+The script also fails when the capture state (``state``, ``busy``,
+``settle``, the release position and ``skipped``) can be reached through
+logic from a register outside the capture selection: ``recording``, the
+synchronized ``capture_enable``, ``crc_error_any``, the release strobe and
+event number, or the record buffer counts. Before the selection terms were
+registered, ``recording`` reached the capture state through a LUT shared
+with the freeze trigger, and the six checks fail on that RTL.
 
 
 Verification
@@ -1030,7 +1053,7 @@ arrives holds zeros for that lane, and the next records hold its frames.
 With the offsets read at the time of each lane's read, as before, that record
 holds the lane's frame and the scenario fails.
 
-``python3 tb/spy/lut_levels.py`` passes its ten checks. The eight host
+``python3 tb/spy/lut_levels.py`` passes its sixteen checks. The eight host
 registers fail on the RTL from before the host path change. The per-lane
 registers (frame end, its compare, the select and the recording flag) are not
 in its list.

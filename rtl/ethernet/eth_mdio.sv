@@ -42,12 +42,15 @@ module eth_mdio #(
   logic [1:0]            setup_step;
   logic                  setup_frame;
   logic                  frame_end;
+  logic                  frame_load;
+  logic                  bit_start;
   logic                  host_pending;
   logic                  host_write;
-  logic [4:0]            host_phy, host_register;
-  logic [15:0]           host_data;
+  logic [31:0]           host_word;
+  logic [31:0]           next_word;
   logic [4:0]            setup_register;
   logic [15:0]           setup_data;
+  logic                  setup_wanted;
 
   eth_sync mdio_in_sync (
     .clk (clk_eth),
@@ -81,9 +84,24 @@ module eth_mdio #(
       default: {setup_register, setup_data} = {5'd0, 16'h1340};
     endcase
 
-  assign setup_done = setup_step == 2'd3;
+  assign setup_done   = setup_step == 2'd3;
+  assign setup_wanted = setup_ready && !setup_done;
 
-  // Shift one clause 22 frame, 64 bits with the preamble
+  // Build the next frame after the preamble ahead of its load
+  // The load then takes a register through one LUT. Built from the step and
+  // the flags in the load cycle, the constant preamble bits were mapped onto
+  // the set and reset of frame behind four LUTs.
+  always_ff @(posedge clk_eth)
+    next_word <= setup_wanted ? {2'b01, 2'b01, PHY_ADDRESS, setup_register, 2'b10, setup_data} : host_word;
+
+  // Load and shift the frame from the two flags alone
+  always_ff @(posedge clk_eth)
+    if (frame_load)
+      frame <= {32'hFFFF_FFFF, next_word};
+    else if (bit_start)
+      frame <= {frame[62:0], 1'b0};
+
+  // Send one clause 22 frame, 64 bits with the preamble
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       active       <= 1'b0;
@@ -95,39 +113,42 @@ module eth_mdio #(
       setup_step   <= '0;
       host_pending <= 1'b0;
       frame_end    <= 1'b0;
+      frame_load   <= 1'b0;
+      bit_start    <= 1'b0;
     end else begin
       done <= 1'b0;
 
-      // Flag the last cycle of a frame a cycle ahead
+      // Flag the last cycle of a frame and the first of each bit a cycle ahead
       frame_end <= active && phase == PHASE_BITS'(2 * HALF_PERIOD - 2) && bit_index == 6'd63;
+      bit_start <= frame_load || (active && &phase && !frame_end);
 
       // Start-up writes go first once the PHY is ready, and an access that
-      // arrives meanwhile waits for them
+      // arrives meanwhile waits for them. A frame is chosen in one idle cycle
+      // and loaded in the next, when next_word holds it.
       if (!active) begin
         mdc       <= 1'b0;
         phase     <= '0;
         bit_index <= '0;
-        if (setup_ready && !setup_done) begin
-          active      <= 1'b1;
+        if (frame_load) begin
+          active     <= 1'b1;
+          frame_load <= 1'b0;
+        end else if (setup_wanted) begin
+          frame_load  <= 1'b1;
           reading     <= 1'b0;
           setup_frame <= 1'b1;
-          frame       <= {32'hFFFF_FFFF, 2'b01, 2'b01, PHY_ADDRESS, setup_register, 2'b10, setup_data};
         end else if (host_pending) begin
-          active       <= 1'b1;
+          frame_load   <= 1'b1;
           reading      <= !host_write;
           setup_frame  <= 1'b0;
           host_pending <= 1'b0;
-          frame        <= {32'hFFFF_FFFF, 2'b01, host_write ? 2'b01 : 2'b10, host_phy,
-                           host_register, 2'b10, host_write ? host_data : 16'h0000};
         end
       end else begin
         phase <= phase + 1'b1;
 
         // Change data while MDC is low, the PHY samples on the rising edge
-        if (phase == '0) begin
+        if (bit_start) begin
           mdio_out   <= frame[63];
           mdio_drive <= !(reading && bit_index >= 6'd46);
-          frame      <= {frame[62:0], 1'b0};
         end
 
         // Sample just before the rising edge, the PHY drives after the last one
@@ -155,11 +176,10 @@ module eth_mdio #(
 
       // Take an access from the handler, which waits for done
       if (start) begin
-        host_pending  <= 1'b1;
-        host_write    <= write;
-        host_phy      <= phy_address;
-        host_register <= register_address;
-        host_data     <= write_data;
+        host_pending <= 1'b1;
+        host_write   <= write;
+        host_word    <= {2'b01, write ? 2'b01 : 2'b10, phy_address, register_address, 2'b10,
+                         write ? write_data : 16'h0000};
       end
     end
 

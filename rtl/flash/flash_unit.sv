@@ -82,10 +82,11 @@ module flash_unit
 
   // Request as taken from the window port
   // The window signals come from the control unit across the die, so they
-  // end in these registers and the unit decodes its own copy. The address,
-  // the command code and the reload key are decoded from the port at the
-  // same edge, so each flag always matches the request registers and the
-  // answer logic starts from flags instead of the 32-bit compares.
+  // end in these registers and the unit decodes its own copy a cycle later.
+  // The control unit loads the address and data with the request and holds
+  // them until the answer, and the flags are first used in the settled
+  // cycle, two cycles after the copy holds the request. The answer logic
+  // starts from flags instead of the 32-bit compares.
   logic request_write;
   logic [11:0] request_address;
   logic [31:0] request_data;
@@ -99,24 +100,24 @@ module flash_unit
     request_data <= window_write_data;
 
     // Decode the register
-    is_buffer  <= window_address[11:6] == FLASH_BUFFER[11:6];
-    is_status  <= window_address == FLASH_STATUS;
-    is_address <= window_address == FLASH_ADDRESS;
-    is_length  <= window_address == FLASH_LENGTH;
-    is_command <= window_address == FLASH_COMMAND;
-    is_id      <= window_address == FLASH_ID;
-    is_crc     <= window_address == FLASH_CRC;
-    is_refusal <= window_address == FLASH_REFUSAL;
-    is_reload  <= window_address == FLASH_RELOAD;
+    is_buffer  <= request_address[11:6] == FLASH_BUFFER[11:6];
+    is_status  <= request_address == FLASH_STATUS;
+    is_address <= request_address == FLASH_ADDRESS;
+    is_length  <= request_address == FLASH_LENGTH;
+    is_command <= request_address == FLASH_COMMAND;
+    is_id      <= request_address == FLASH_ID;
+    is_crc     <= request_address == FLASH_CRC;
+    is_refusal <= request_address == FLASH_REFUSAL;
+    is_reload  <= request_address == FLASH_RELOAD;
 
     // Decode the data as a reload key and as a command code
-    key_match <= window_write_data == RELOAD_KEY;
-    command_info <= window_write_data[3:0] == COMMAND_READ_ID || window_write_data[3:0] == COMMAND_READ_STATUS;
-    command_erase <= window_write_data[3:0] == COMMAND_ERASE_SECTOR
-                  || window_write_data[3:0] == COMMAND_ERASE_BLOCK;
-    command_program <= window_write_data[3:0] == COMMAND_PROGRAM;
-    command_read <= window_write_data[3:0] == COMMAND_READ;
-    command_checksum <= window_write_data[3:0] == COMMAND_CRC;
+    key_match <= request_data == RELOAD_KEY;
+    command_info <= request_data[3:0] == COMMAND_READ_ID || request_data[3:0] == COMMAND_READ_STATUS;
+    command_erase <= request_data[3:0] == COMMAND_ERASE_SECTOR
+                  || request_data[3:0] == COMMAND_ERASE_BLOCK;
+    command_program <= request_data[3:0] == COMMAND_PROGRAM;
+    command_read <= request_data[3:0] == COMMAND_READ;
+    command_checksum <= request_data[3:0] == COMMAND_CRC;
   end
 
   // Page buffer, one port shared by the bus and the transfer engine

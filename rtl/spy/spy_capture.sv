@@ -56,14 +56,28 @@ module spy_capture #(
     rst_capture <= rst_lane;
 
   // Select one event in 32
-  logic selected_event;
+  // Every term is registered in the strobe word and the record starts one
+  // word later, so start is one LUT of registers beside the issue state. The
+  // position, the settle count and the offset take are set back by that
+  // word, so the rule and the reads stay those of a start in the strobe word.
+  localparam int START_DELAY = RELEASE_DELAY + 1;
+
+  logic strobe_selected = 1'b0;
+  logic selectable      = 1'b0;
+  logic slot_ready      = 1'b0;
   logic start;
 
-  assign selected_event = release_strobe && release_event_low == 5'd0 && capture_enable && recording;
-  assign start          = selected_event && !busy && slot_free;
+  assign start = strobe_selected && selectable && slot_ready;
+
+  always_ff @(posedge clk_lane) begin
+    strobe_selected <= release_strobe && release_event_low == 5'd0;
+    selectable      <= capture_enable && recording;
+    // busy rises only in the word after a start, so the start itself clears slot_ready
+    slot_ready      <= slot_free && !busy && !start;
+  end
 
   always_ff @(posedge clk_lane)
-    skipped <= !rst_capture && selected_event && !start;
+    skipped <= !rst_capture && strobe_selected && selectable && !slot_ready;
 
   // Take the position of the release point
   logic [3:0] release_phase;
@@ -72,11 +86,11 @@ module spy_capture #(
 
   always_ff @(posedge clk_lane)
     if (start) begin
-      if (phase >= 4'(RELEASE_DELAY)) begin
-        release_phase <= phase - 4'(RELEASE_DELAY);
+      if (phase >= 4'(START_DELAY)) begin
+        release_phase <= phase - 4'(START_DELAY);
         release_group <= group;
       end else begin
-        release_phase <= phase + 4'(9 - RELEASE_DELAY);
+        release_phase <= phase + 4'(9 - START_DELAY);
         release_group <= group == 0 ? 9'(GROUPS - 1) : group - 1'b1;
       end
     end
@@ -144,16 +158,13 @@ module spy_capture #(
   // the selected event, and cut the whole record with them. A lane that the
   // lane side measures later, after it locks, then joins from the next record
   // on, whatever its place in the order of the reads.
-  logic                  take_late;
   logic [1:0]            side_take;
   logic [1:0][15:0][5:0] side_offsets;
   logic [1:0][15:0][1:0] side_positions;
 
-  always_ff @(posedge clk_lane) take_late <= start;
-
   for (genvar side = 0; side < 2; side++) begin : sides
     (* keep *) always_ff @(posedge clk_lane) begin
-      side_take[side] <= take_late;
+      side_take[side] <= start;
       if (side_take[side]) begin
         side_offsets[side]   <= measured_offset[16 * side +: 16];
         side_positions[side] <= lane_bit_position[16 * side +: 16];
@@ -189,6 +200,15 @@ module spy_capture #(
   assign read_address = half_address;
   assign read_lane    = issue_lane;
 
+  // Count the settle words and step the lane from start and lane_step alone
+  always_ff @(posedge clk_lane) begin
+    if (start) settle <= 6'(SETTLE_WORDS - 1);
+    else if (state == SETTLE) settle <= settle - 1'b1;
+
+    if (start) issue_lane <= '0;
+    else if (lane_step) issue_lane <= issue_lane + 1'b1;
+  end
+
   always_ff @(posedge clk_lane) begin
     if (rst_capture) begin
       state <= IDLE;
@@ -196,17 +216,13 @@ module spy_capture #(
     end else case (state)
       IDLE:
         if (start) begin
-          state      <= SETTLE;
-          busy       <= 1'b1;
-          settle     <= 6'(SETTLE_WORDS);
-          issue_lane <= '0;
+          state <= SETTLE;
+          busy  <= 1'b1;
         end
 
       // wait until the last groups of the event are written
-      SETTLE: begin
-        settle <= settle - 1'b1;
+      SETTLE:
         if (settle == 0) state <= OFFSET;
-      end
 
       OFFSET:
         if (pick_ready[3]) begin
@@ -265,7 +281,6 @@ module spy_capture #(
           half_address <= half_address == 10'(HALF_WORDS - 1) ? '0 : half_address + 1'b1;
           reads_left   <= reads_left - 1'b1;
           if (reads_left == 1) begin
-            issue_lane <= issue_lane + 1'b1;
             if (issue_lane == 5'd31) state <= FINISH;
             else state <= OFFSET;
           end
@@ -283,6 +298,13 @@ module spy_capture #(
       end
     endcase
   end
+
+`ifndef SYNTHESIS
+  // Check that a start finds the state idle
+  always_ff @(posedge clk_lane)
+    if (!rst_capture && start && (busy || state != IDLE))
+      $error("spy_capture: start in state %0d", state);
+`endif
 
   // Count half-words issued and not yet taken by the extractor
   // Clear the read and cut state while the event settles

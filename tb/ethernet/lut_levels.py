@@ -27,16 +27,20 @@ UNITS = {
             "eth_pkg", "eth_sync", "eth_reset_sync", "eth_buffer", "eth_rx", "eth_tx", "eth_mdio",
             "eth_counters", "eth_handler", "eth_control")],
         "limits": {"rx_clock_slow": 4, "slow_changes": 4, "fast_changes": 4, "handler.slow_seen": 3,
-                   "management.setup_step": 4, "management.frame": 4},
+                   "management.setup_step": 4, "management.frame": 1},
         "cuts": {},
     },
     "flash": {
         "top": "flash_unit",
         "sources": ["rtl/flash/flash_pkg.sv", "rtl/flash/flash_unit.sv"],
         "limits": {},
-        "cuts": {register: ("request_data", "request_address")
-                 for register in ("reload_state", "reload_count", "command_start", "refusal",
-                                  "window_status")},
+        "cuts": {**{register: ("request_data", "request_address")
+                    for register in ("reload_state", "reload_count", "command_start", "refusal",
+                                     "window_status")},
+                 **{flag: ("window_address", "window_write_data")
+                    for flag in ("is_buffer", "is_status", "is_address", "is_length", "is_command", "is_id",
+                                 "is_crc", "is_refusal", "is_reload", "key_match", "command_info",
+                                 "command_erase", "command_program", "command_read", "command_checksum")}},
     },
 }
 

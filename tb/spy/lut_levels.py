@@ -27,6 +27,14 @@ LIMITS = {
     "side_realign_live": 3,
 }
 
+# Registers of the capture issue state that must not start at a register
+# outside the capture selection, so that its start stays one LUT
+SELECTION_SOURCES = ("recording", "enable_sync.out", "crc_error_any", "release_strobe", "release_event_number",
+                     "record_buffer.written", "record_buffer.taken_sync.out")
+CUTS = {register: SELECTION_SOURCES
+        for register in ("capture.state", "capture.busy", "capture.settle", "capture.release_phase",
+                         "capture.release_group", "capture.skipped")}
+
 # Output pins of each cell and the levels it adds
 COMBINATIONAL = {
     "LUT4": ({"Z"}, 1),
@@ -129,9 +137,24 @@ def levels(netlist):
         memo[bit] = best
         return best
 
-    # Keep the worst pin of each register
+    # Gather the registers that start the logic of each bit
+    origins = {}
+
+    def starts(bit):
+        if bit in origins:
+            return origins[bit]
+        origins[bit] = frozenset()
+        if bit not in drivers:
+            found = frozenset([re.sub(r"\[\d+\]$", "", names.get(bit, str(bit)))])
+        else:
+            found = frozenset().union(*[starts(source) for source in drivers[bit][0]])
+        origins[bit] = found
+        return found
+
+    # Keep the worst pin and the start registers of each register
     sys.setrecursionlimit(100000)
     worst = {}
+    sources = {}
     for cell, port, bit in endpoints:
         q_bits = cell["connections"].get("Q", cell["connections"].get("DO", []))
         register = names.get(q_bits[0], "?") if q_bits else "?"
@@ -139,7 +162,8 @@ def levels(netlist):
         found, start = depth(bit)
         if group not in worst or found > worst[group][0]:
             worst[group] = (found, start, f"{register}.{port}")
-    return worst
+        sources[group] = sources.get(group, frozenset()) | starts(bit)
+    return worst, sources
 
 
 def main():
@@ -161,7 +185,7 @@ def main():
     else:
         print(f"synthesizing {TOP} from {arguments.rtl}", flush=True)
         netlist = synthesize(Path(arguments.rtl), build)
-    worst = levels(netlist)
+    worst, sources = levels(netlist)
 
     # List the deepest registers
     print(f"{'levels':>6}  {'register pin':<44} from")
@@ -179,7 +203,19 @@ def main():
         verdict = "ok" if found <= limit else "FAIL"
         failed += verdict != "ok"
         print(f"{verdict}: {group} {found} levels (limit {limit}), from {start} into {endpoint}")
-    print(f"{len(LIMITS) - failed} passed, {failed} failed")
+
+    # Check the cuts
+    for group, forbidden in CUTS.items():
+        if group not in sources:
+            print(f"FAIL: no register {group} in the netlist")
+            failed += 1
+            continue
+        found = sorted(name for name in sources[group] if name in forbidden)
+        verdict = "FAIL" if found else "ok"
+        failed += bool(found)
+        reached = ", ".join(found) if found else "none of the selection terms"
+        print(f"{verdict}: {group} reached from {reached}")
+    print(f"{len(LIMITS) + len(CUTS) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

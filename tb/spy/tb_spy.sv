@@ -428,15 +428,21 @@ module tb_spy;
   int capture_expected_events [$];
   longint selected_cycle = 0;
 
-  // The capture selection sees rst_lane one lane word late
+  // The selection takes its terms in the strobe word and starts the record
+  // in the next, where the capture sees rst_lane one lane word late, so a
+  // lane reset in the strobe word or the next drops the event
   logic rst_lane_late = 1'b0;
+  logic selection_late = 1'b0;
+  int   selection_event;
 
   always @(posedge clk_lane) begin
     rst_lane_late <= rst_lane;
-    if (release_strobe && release_event_number[4:0] == 0 && dut.capture_enable_lane && dut.recording
-        && !dut.capture_busy && dut.slot_free && !rst_lane && !rst_lane_late) begin
-      capture_expected_events.push_back(((int'(release_event_number) - FIRST_EVENT) % 4096 + 4096) % 4096);
-      selected_cycle = cycle;
+    selection_late <= release_strobe && release_event_number[4:0] == 0 && dut.capture_enable_lane
+                      && dut.recording && !dut.capture_busy && dut.slot_free;
+    selection_event <= ((int'(release_event_number) - FIRST_EVENT) % 4096 + 4096) % 4096;
+    if (selection_late && !rst_lane && !rst_lane_late) begin
+      capture_expected_events.push_back(selection_event);
+      selected_cycle = cycle - 1;
     end
     if (dut.record_done)
       $display("  record written %0d words after its release point", cycle - selected_cycle + RELEASE_DELAY);
