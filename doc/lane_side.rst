@@ -962,7 +962,7 @@ multiplexers are used (``-nowidelut``).
 The script also writes the routed netlist of each seed and its
 ``unit_placement.txt`` (:doc:`floorplan`).
 
-.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut`` (run a5 of ``runs/lane_ooc``)
+.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut`` (``make lane-ooc`` on this change)
    :header-rows: 1
 
    * - Clock or path
@@ -972,24 +972,24 @@ The script also writes the routed netlist of each seed and its
      - Seed 3
    * - ``clk_lane``
      - 160 MHz
-     - 178.0 MHz
-     - 170.6 MHz
-     - 160.4 MHz
+     - 167.0 MHz
+     - 185.5 MHz
+     - 176.4 MHz
    * - ``clk_proc``
      - 133 MHz
-     - 182.9 MHz
-     - 162.2 MHz
-     - 179.3 MHz
+     - 180.1 MHz
+     - 161.9 MHz
+     - 154.1 MHz
    * - ``clk_lane`` to ``clk_proc``, longest routed path
      - 10 ns
      - 3.8 ns
-     - 3.4 ns
      - 3.5 ns
+     - 3.7 ns
    * - ``clk_proc`` to ``clk_lane``, longest routed path
      - 33 ns
-     - 4.8 ns
-     - 4.2 ns
-     - 3.8 ns
+     - 4.3 ns
+     - 4.5 ns
+     - 4.4 ns
 
 Release 1.0 reached 157.1, 147.5 and 163.0 MHz, limited by receiver paths
 of five LUT levels that were mostly routing: the bit position through the
@@ -1010,10 +1010,62 @@ None of these changes moves a verdict, a flag or an output by a word.
 Simulation checks compare the CRC-zero, lock, missing-offset and last-phase
 flags with the values they stand for.
 
-Seed 3 passes by 0.4 MHz. Its path runs from the timer's
-``reference_ready`` through the sync state into the clock enables of the
-event counts, with 2.54 ns in one net. The record of the five runs is in
+In run a5 (178.0, 170.6 and 160.4 MHz on ``clk_lane``, 182.9, 162.2 and
+179.3 MHz on ``clk_proc``) seed 3 passed by 0.4 MHz. Its path ran from the
+timer's ``reference_ready`` through the sync state into the clock enables of
+the event counts, with 2.54 ns in one net. The record of the five runs is in
 ``runs/lane_ooc``.
+
+At commit d7cd36a the unit reached 174.2, 147.4 and 180.8 MHz on
+``clk_lane`` and 164.7, 132.4 and 173.7 MHz on ``clk_proc``, so seed 2
+missed both clocks. Its ``clk_lane`` path ran from the left side's
+``pending_none`` through ``start_measured`` and the enable logic that the
+sync state shares between its registers into the reset of
+``collect_words`` (6.79 ns). The measured start was the first condition of
+the whole sync state, so it reached every register there. Its ``clk_proc``
+path ran from ``event_phase`` through four LUTs into the decode of the mask
+cycle, which then crossed 2.0 and 1.75 ns to the enable of ``event_live``
+(7.55 ns).
+
+This change decodes the measured start only in ``COLLECT``, from a flag
+that is set while ``COLLECT`` goes on past its first word, and registers
+the phase that it loads from the release age a word ahead. ``collect_words``
+has a block of its own, and ``event_valid`` is no longer cleared at the
+start, because every way into ``WAIT`` already clears it. Each side now
+registers the empty pending set of the reference parity only. The parity
+is set two words before the timer first reads it, so the value read is
+unchanged. In the processing clock the mask cycle is a register, set a
+cycle ahead from ``event_phase`` at ``LAST_PHASE - 1``.
+
+The intermediate netlists of this change then showed the same kind of path
+elsewhere in the timer, with five LUTs between ``event_valid``,
+``reference_ready`` or the state and the enables of the renumbering count,
+the event counts and the copied mask (159.0, 145.4 and 146.5 MHz on the
+worst seed of three runs). The renumbering count and the event counts now
+have blocks of their own. The sync load is taken from ``sync_wait``, a flag that is set
+while ``OFFSET_LOAD`` or ``RUN`` waits for the reference event. The copied
+mask and numbers are enabled by ``mask_copy`` alone, which is set only in
+``RUN``. Simulation checks in the RTL compare each new flag with the
+condition it stands for. No port of the lane side moves in any cycle. The
+old and the new timer, report stages and processing-side timing were run
+side by side on random reports, settings, source switches and resets in
+four runs of 10 million lane words, and no output differed (a Verilator bench made
+for this change and not kept). The same bench caught a wrong event loaded
+at an offset sync, the other parity in the pending set, a measured phase
+one word off and a wrong renumbering count, each planted in a copy. With
+the wrapper, the run synthesizes to 9,317 LUT4 and 10,911 flip-flops,
+against 9,334 and 10,909 at commit d7cd36a.
+
+No timer path limits a seed now. On ``clk_lane`` seed 1 is limited by the
+output framing, from a transmit lane's ``shift_step`` over two routes of
+1.9 and 2.4 ns into ``tx_word`` (5.99 ns), and seeds 2 and 3 by a side
+report reduction from the settled ``lane_enable`` (5.39 and 5.67 ns). On
+``clk_proc`` seed 1 is limited by the read address decode from
+``event_phase`` (5.55 ns), and seeds 2 and 3 by the processing reset into
+the write enable of the crossing buffer (6.18 and 6.49 ns, 3.3 to 3.5 ns in
+one net). A netlist one step before this change reached 169.4, 174.1 and
+169.9 MHz on ``clk_lane`` with the same logic, which shows how much the
+free placement still moves each seed.
 
 Earlier runs
 ~~~~~~~~~~~~

@@ -185,7 +185,6 @@ module lane_event_timer
   // release point once no late lane is pending on either side
   logic [$clog2(MEASURE_TIMEOUT+1)-1:0] collect_words;
   logic [5:0]                           release_age;
-  logic [5:0]                           release_age_last;
   logic                                 reported;
   logic                                 reported_early;
   logic                                 start_measured;
@@ -193,13 +192,26 @@ module lane_event_timer
   assign reported       = reference_lsb ? left_report.report_odd || right_report.report_odd
                                         : left_report.report_even || right_report.report_even;
   assign reported_early = reference_lsb ? report_odd_last : report_even_last;
+
+  // Count the words of COLLECT, which TAKE clears before each use
+  logic collect_end;
+
+  always_ff @(posedge clk_lane)
+    if (state == TAKE) collect_words <= '0;
+    else if (state == COLLECT) collect_words <= collect_words + 1'b1;
+
+  assign collect_end = collect_words == ($bits(collect_words))'(MEASURE_TIMEOUT - 1) || confirm_failed;
+
   // The sides report an empty pending set a word late, so the first word of
-  // COLLECT is skipped and the age of the word before is used
+  // COLLECT is skipped and the age of the word before is used. Keep that
+  // skip in a flag that is set only while COLLECT goes on, so that the
+  // pending reports meet one LUT before the sync state.
   logic collect_open;
 
-  always_ff @(posedge clk_lane) collect_open <= state == COLLECT;
+  always_ff @(posedge clk_lane)
+    collect_open <= !rst_lane && state == COLLECT && !start_measured && !collect_end;
 
-  assign start_measured = state == COLLECT && collect_open && left_report.pending_none && right_report.pending_none;
+  assign start_measured = collect_open && left_report.pending_none && right_report.pending_none;
 
   // In TAKE the age counts from the reference frame end four words back, or
   // from a report in the word of the take
@@ -207,7 +219,18 @@ module lane_event_timer
     if (state == WAIT || reported) release_age <= 6'd3;
     else if (state == TAKE) release_age <= reported_early ? 6'd4 : 6'd5;
     else if (release_age != '1) release_age <= release_age + 1'b1;
-    release_age_last <= release_age;
+  end
+
+  // Register the phase, last-phase flag and copy strobe that a measured
+  // release point loads, from the age of the word before
+  logic [5:0] start_phase;
+  logic       start_last;
+  logic       start_copy;
+
+  always_ff @(posedge clk_lane) begin
+    start_phase <= release_age + 6'(2 + SIDE_DELAY);
+    start_last  <= release_age == LAST_WORD - 6'(2 + SIDE_DELAY);
+    start_copy  <= release_age + 6'(2 + SIDE_DELAY) == 6'd1;
   end
 
   // Register the phase and event loaded from an offset
@@ -232,7 +255,7 @@ module lane_event_timer
   // meet the lag.
   always_ff @(posedge clk_lane) event_step <= event_now + 1'b1;
 
-  // Run the sync state and the event counter
+  // Run the sync state
   always_ff @(posedge clk_lane) begin
     sync_start <= 1'b0;
     if (rst_lane) begin
@@ -242,40 +265,34 @@ module lane_event_timer
       event_valid     <= 1'b0;
       phase           <= '0;
       phase_last      <= 1'b0;
-      renumber_left   <= '0;
     end else begin
       if (measure_start && output_stop) measure_pending <= 1'b1;
 
-      if (start_measured) begin
-        state           <= RUN;
-        phase           <= release_age_last + 6'(2 + SIDE_DELAY);
-        phase_last      <= release_age_last == LAST_WORD - 6'(2 + SIDE_DELAY);
-        event_valid     <= 1'b0;
-        measure_pending <= 1'b0;
-        measured        <= 1'b1;
-        sync_start      <= 1'b1;
-      end else case (state)
+      case (state)
         WAIT:
           if (take_reference) state <= TAKE;
-        TAKE: begin
-          collect_words <= '0;
+        TAKE:
           if (measure_mode) state <= COLLECT;
           else state <= OFFSET_LOAD;
-        end
-        COLLECT: begin
-          collect_words <= collect_words + 1'b1;
-          if (collect_words == ($bits(collect_words))'(MEASURE_TIMEOUT - 1) || confirm_failed) state <= WAIT;
-        end
+
+        // Start from the measured release point. event_valid is already
+        // clear here, because every way into WAIT clears it.
+        COLLECT:
+          if (start_measured) begin
+            state           <= RUN;
+            phase           <= start_phase;
+            phase_last      <= start_last;
+            measure_pending <= 1'b0;
+            measured        <= 1'b1;
+            sync_start      <= 1'b1;
+          end else if (collect_end) state <= WAIT;
+
         OFFSET_LOAD:
           if (reference_ready) begin
             // the release point of the reference event may already have passed
             state         <= RUN;
             phase         <= offset_phase;
             phase_last    <= offset_phase == LAST_WORD;
-            event_now     <= offset_event;
-            expected_now  <= offset_event;
-            report_now    <= offset_event;
-            renumber_left <= '0;
             event_valid   <= 1'b1;
             measured      <= 1'b0;
             sync_start    <= 1'b1;
@@ -283,29 +300,7 @@ module lane_event_timer
         default: begin
           phase      <= phase_last ? '0 : phase + 1'b1;
           phase_last <= phase == LAST_WORD - 1'b1;
-          if (phase_last) begin
-            event_now    <= event_now + 1'b1;
-            expected_now <= expected_now + 1'b1;
-            report_now   <= renumber_left == 2'd1 ? expected_now + 1'b1 : report_now + 1'b1;
-            if (renumber_left != '0) renumber_left <= renumber_left - 1'b1;
-          end
-          if (!event_valid && reference_ready) begin
-            event_now     <= reference_event;
-            expected_now  <= reference_event;
-            report_now    <= reference_event;
-            renumber_left <= '0;
-            event_valid   <= 1'b1;
-          end
-
-          // Compare the frames with the new source's numbers from two words
-          // on, and report them from the first event whose window opens after
-          // the receivers see the switch. realign_number is the new source's
-          // number of the latest release point before that word, which at
-          // the last phase is the one of the coming edge.
-          if (realign && event_valid) begin
-            expected_now  <= !realign_live ? realign_number : phase_last ? event_step : event_now;
-            renumber_left <= phase_last ? 2'd1 : 2'd2;
-          end
+          if (!event_valid && reference_ready) event_valid <= 1'b1;
           if ((measure_start && output_stop) || confirm_failed) begin
             state       <= WAIT;
             event_valid <= 1'b0;
@@ -315,11 +310,78 @@ module lane_event_timer
     end
   end
 
+  // Flag the words in which OFFSET_LOAD or RUN waits for the reference event
+  logic sync_wait;
+  logic event_load;
+  logic realign_take;
+
+  always_ff @(posedge clk_lane)
+    sync_wait <= !rst_lane && ((state == TAKE && !measure_mode) || start_measured
+                 || (sync_wait && !reference_ready && !(state == RUN && ((measure_start && output_stop) || confirm_failed))));
+
+  assign event_load   = !rst_lane && sync_wait && reference_ready;
+  assign realign_take = realign && event_valid;
+
+  // Load the event counts at sync and step them at the last phase. The
+  // counts and the renumbering below have blocks of their own, because
+  // their enables sat five LUTs behind reference_ready and event_valid in
+  // the sync state.
+  always_ff @(posedge clk_lane)
+    if (event_load) begin
+      event_now    <= state == OFFSET_LOAD ? offset_event : reference_event;
+      expected_now <= state == OFFSET_LOAD ? offset_event : reference_event;
+      report_now   <= state == OFFSET_LOAD ? offset_event : reference_event;
+    end else if (!rst_lane && state == RUN) begin
+      if (phase_last) begin
+        event_now    <= event_now + 1'b1;
+        expected_now <= expected_now + 1'b1;
+        report_now   <= renumber_left == 2'd1 ? expected_now + 1'b1 : report_now + 1'b1;
+      end
+
+      // Compare the frames with the new source's numbers from two words
+      // on, and report them from the first event whose window opens after
+      // the receivers see the switch. realign_number is the new source's
+      // number of the latest release point before that word, which at
+      // the last phase is the one of the coming edge.
+      if (realign_take)
+        expected_now <= !realign_live ? realign_number : phase_last ? event_step : event_now;
+    end
+
+  // Count the last phases until the report follows the new source. A sync
+  // load clears the count.
+  logic renumber_clear;
+  logic renumber_set;
+  logic renumber_step;
+
+  assign renumber_clear = sync_wait && reference_ready;
+  assign renumber_set   = state == RUN && realign_take;
+  assign renumber_step  = state == RUN && phase_last && renumber_left != '0;
+
+  always_ff @(posedge clk_lane)
+    if (rst_lane || renumber_clear) renumber_left <= '0;
+    else if (renumber_set) renumber_left <= phase_last ? 2'd1 : 2'd2;
+    else if (renumber_step) renumber_left <= renumber_left - 1'b1;
+
 `ifndef SYNTHESIS
   // Check the last-phase flag against the phase
   always_ff @(posedge clk_lane)
     if (!rst_lane && phase_last !== (phase == LAST_WORD))
       $error("lane_event_timer: phase_last %b at phase %0d", phase_last, phase);
+
+  // Check the COLLECT flag and the clear event_valid that the measured start relies on
+  logic collect_seen;
+
+  always_ff @(posedge clk_lane) begin
+    collect_seen <= state == COLLECT;
+    if (!rst_lane && collect_open !== (state == COLLECT && collect_seen))
+      $error("lane_event_timer: collect_open %b in state %0d", collect_open, state);
+    if (!rst_lane && state != RUN && event_valid !== 1'b0)
+      $error("lane_event_timer: event_valid %b in state %0d", event_valid, state);
+    if (!rst_lane && sync_wait !== ((state == OFFSET_LOAD || state == RUN) && !event_valid))
+      $error("lane_event_timer: sync_wait %b in state %0d", sync_wait, state);
+    if (!rst_lane && state != RUN && mask_copy !== 1'b0)
+      $error("lane_event_timer: mask_copy %b in state %0d", mask_copy, state);
+  end
 `endif
 
   // Mark the release point of every event for the spy
@@ -355,7 +417,7 @@ module lane_event_timer
   // because it reaches the presence flags of every lane
   always_ff @(posedge clk_lane)
     if (rst_lane) mask_copy <= 1'b0;
-    else if (start_measured) mask_copy <= release_age_last + 6'(2 + SIDE_DELAY) == 6'd1;
+    else if (state == COLLECT) mask_copy <= start_measured && start_copy;
     else if (state == OFFSET_LOAD) mask_copy <= reference_ready && offset_phase == 6'd1;
     else mask_copy <= state == RUN && phase == '0 && !(measure_start && output_stop) && !confirm_failed;
 
@@ -368,18 +430,25 @@ module lane_event_timer
       history_valid <= '0;
       copies        <= '0;
     end else if (mask_copy) begin
-      mask_good         <= lane_mask_good;
-      mask_event_number <= event_now;
-      mask_live         <= window_live;
-      window_live       <= event_valid;
-      history_valid     <= {history_valid[HISTORY-2:0], 1'b1};
-      history_live      <= {history_live[HISTORY-2:0], window_live};
-      history_error     <= {history_error[HISTORY-2:0], 1'b0};
-      history_number    <= {history_number[HISTORY-2:0], report_now};
-      copies            <= copies == 2'd3 ? copies : copies + 1'b1;
+      mask_live     <= window_live;
+      window_live   <= event_valid;
+      history_valid <= {history_valid[HISTORY-2:0], 1'b1};
+      history_error <= {history_error[HISTORY-2:0], 1'b0};
+      copies        <= copies == 2'd3 ? copies : copies + 1'b1;
     end else if (phase == 3)
       history_error[0] <= |error_side;
   end
+
+  // Enable the copied mask and numbers from the strobe alone. The strobe is
+  // set only for a cycle in RUN, and the state decode in this enable cost up
+  // to four LUTs before the mask registers beside the lanes.
+  always_ff @(posedge clk_lane)
+    if (!rst_lane && mask_copy) begin
+      mask_good         <= lane_mask_good;
+      mask_event_number <= event_now;
+      history_live      <= {history_live[HISTORY-2:0], window_live};
+      history_number    <= {history_number[HISTORY-2:0], report_now};
+    end
 
   // Reduce the input errors per side in the word after the copy
   always_ff @(posedge clk_lane) begin

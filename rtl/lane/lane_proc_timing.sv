@@ -63,6 +63,11 @@ module lane_proc_timing
   // The edge is seen in the mask cycle, which becomes phase 0.
   logic started;
 
+  // Flag the mask cycle a cycle ahead, because its enable reaches every mask
+  // register. A start loads phase 1 and an epoch edge unlocks the counter,
+  // so only a locked count from the phase before gives LAST_PHASE.
+  logic mask_now;
+
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       phase_locked <= 1'b0;
@@ -72,7 +77,15 @@ module lane_proc_timing
       event_phase  <= 6'd1;
     end else if (epoch_edge) phase_locked <= 1'b0;
     else if (phase_locked) event_phase <= event_phase == LAST_PHASE ? '0 : event_phase + 1'b1;
+    mask_now <= !rst_proc && phase_locked && !epoch_edge && event_phase == LAST_PHASE - 1'b1;
   end
+
+`ifndef SYNTHESIS
+  // Check the mask flag against the phase
+  always_ff @(posedge clk_proc)
+    if (!rst_proc && mask_now !== (phase_locked && event_phase == LAST_PHASE))
+      $error("lane_proc_timing: mask_now %b at phase %0d", mask_now, event_phase);
+`endif
 
   // Count a slip when the toggle misses the mask cycle by more than one, never move the counter
   logic        slip_armed;
@@ -151,10 +164,6 @@ module lane_proc_timing
   end
 
   // Present the mask
-  logic mask_now;
-
-  assign mask_now = phase_locked && event_phase == LAST_PHASE;
-
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       mask_valid   <= 1'b0;

@@ -88,7 +88,7 @@ module lane_report_stage
   logic [1:0][SIDE_LANES-1:0] reported;
   logic [1:0][SIDE_LANES-1:0] pending;
   logic [1:0][SIDE_LANES-1:0] pending_next;
-  logic [1:0]                 pending_none;
+  logic                       pending_none;
 
   assign late[0]     = lane_enable & last_lsb_d3;
   assign late[1]     = lane_enable & ~last_lsb_d3;
@@ -104,13 +104,15 @@ module lane_report_stage
       else if (control.collect_run) pending_next[parity] = pending[parity] & ~reported[parity];
     end
 
-  // Reduce the registered pending lanes, a word behind them
+  // Reduce the registered pending lanes of the reference parity, a word
+  // behind them. The parity is set in TAKE, two words before the timer
+  // first reads the report, so the register can select it.
   always_ff @(posedge clk_lane) begin
     pending      <= pending_next;
-    pending_none <= {pending[1] == '0, pending[0] == '0};
+    pending_none <= pending[control.reference_lsb] == '0;
   end
 
-  assign report.pending_none = pending_none[control.reference_lsb];
+  assign report.pending_none = pending_none;
 
   // Select the reference lane of this side from a copy of the timer's
   // select, a word after the take, with the verdicts and words held one word
