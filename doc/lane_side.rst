@@ -962,7 +962,7 @@ multiplexers are used (``-nowidelut``).
 The script also writes the routed netlist of each seed and its
 ``unit_placement.txt`` (:doc:`floorplan`).
 
-.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut`` (``make lane-ooc`` on this change)
+.. list-table:: Out-of-context runs, ``--placer static``, receivers kept, ``-nowidelut`` (``make lane-ooc`` on commit 2e8712d)
    :header-rows: 1
 
    * - Clock or path
@@ -1027,7 +1027,7 @@ path ran from ``event_phase`` through four LUTs into the decode of the mask
 cycle, which then crossed 2.0 and 1.75 ns to the enable of ``event_live``
 (7.55 ns).
 
-This change decodes the measured start only in ``COLLECT``, from a flag
+Commit 2e8712d decodes the measured start only in ``COLLECT``, from a flag
 that is set while ``COLLECT`` goes on past its first word, and registers
 the phase that it loads from the release age a word ahead. ``collect_words``
 has a block of its own, and ``event_valid`` is no longer cleared at the
@@ -1037,7 +1037,7 @@ is set two words before the timer first reads it, so the value read is
 unchanged. In the processing clock the mask cycle is a register, set a
 cycle ahead from ``event_phase`` at ``LAST_PHASE - 1``.
 
-The intermediate netlists of this change then showed the same kind of path
+The intermediate netlists of that change then showed the same kind of path
 elsewhere in the timer, with five LUTs between ``event_valid``,
 ``reference_ready`` or the state and the enables of the renumbering count,
 the event counts and the copied mask (159.0, 145.4 and 146.5 MHz on the
@@ -1063,7 +1063,7 @@ report reduction from the settled ``lane_enable`` (5.39 and 5.67 ns). On
 ``clk_proc`` seed 1 is limited by the read address decode from
 ``event_phase`` (5.55 ns), and seeds 2 and 3 by the processing reset into
 the write enable of the crossing buffer (6.18 and 6.49 ns, 3.3 to 3.5 ns in
-one net). A netlist one step before this change reached 169.4, 174.1 and
+one net). A netlist one step before that commit reached 169.4, 174.1 and
 169.9 MHz on ``clk_lane`` with the same logic, which shows how much the
 free placement still moves each seed.
 
