@@ -60,6 +60,13 @@ netlist is committed.
    * - Timing reports of the four seeds
      - ``build/full/seedN/report.json`` and the checks' output beside it
 
+Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
+seed: in its release run the committed seed 5 did not finish routing within
+the bound of ``flow/pnr.sh``, and seed 3 met every clock with the largest
+least margin (``runs/full_025``). Take ``build/full/seed3/trigger_top.bit``
+and build the flash image with ``flow/multiboot.sh
+build/full/seed3/trigger_top.bit``.
+
 
 Bring-up steps
 --------------

@@ -42,158 +42,140 @@ hand beyond the FPGA tools.
 
 | Target | What it does | Time |
 |---|---|---|
-| `make test` | CI suite, listed above | 18 min |
+| `make test` | CI suite, listed above | 6 min (337 s in run 025) |
 | `make model` | Murphi models of the control protocol and the bank swap | 161 s |
 | `make tb-top-full` | top-level testbench on every case, processing-clock phase, reset, clock-loss, host and unit run | 14 min on 4 cores |
 | `make coverage-full` | line coverage of the RTL under the top-level testbench | 15 min |
 | `make fourstate` | four-state (Icarus) run of the top level | 5 min |
-| `make netlist-smoke` | smoke case on the synthesized netlist, Yosys's 36-bit block RAM word order | 128 min |
-| `make netlist-smoke-exchanged` | the same with the other word order (`EBR_WORD_ORDER=exchanged`, `doc/memories.rst`) | 128 min |
+| `make netlist-smoke` | smoke case on the synthesized netlist, Yosys's 36-bit block RAM word order | 90 min |
+| `make netlist-smoke-exchanged` | the same with the other word order (`EBR_WORD_ORDER=exchanged`, `doc/memories.rst`) | 80 min |
 | `make tb-top-release` | 10,240 events with every unit busy, and 85 spy events frozen, read back on all 32 lanes and played | 20 min |
 | `make capture-depth` | capture unit alone filled to 9,709 records and read back, bus occupancy and chip-select time | 8 min |
-| `make tb-top-capture-depth` | 1,000 records captured at the top level and read back over RGMII | 48 min |
+| `make tb-top-capture-depth` | 1,000 records captured at the top level and read back over RGMII | 25 min |
 | `make engine-ooc`, `make lane-ooc`, `make builder-ooc` | units alone, out of context | 20 min each |
-| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4 and the multiboot image, five targets at a time | 2.5 h (9,139 s in run 022) |
+| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4 and the multiboot image, five targets at a time | 3.1 h (11,135 s in run 025) |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 
 ## Status
 
-Release 1.0 is commit 957a146. Main now carries the customer's later change,
-all eight jets with their energy-weighted time on the same pins, clocks and
-latency, and the behaviour and test fixes found after release 1.0. Release
-1.1 is not made yet: the change has been simulated, synthesized and placed
-and routed once (runs 023 and 024), but the release runs from a clean
-checkout have not run on it (known issue 15).
+Release 1.1 is commit d7cd36a. It carries the customer's later change, all
+eight jets with their energy-weighted time on the pins, clocks and latency
+of release 1.0, and the behaviour and test fixes found after release 1.0.
+Every figure in the next table comes from that commit: `make full` on a
+clean clone with an empty `build/` (run 025, `runs/full_025/`), and `make
+test` on a second clean clone beside it (337 s, passed). Release 1.0 is
+commit 957a146 (run 022, `runs/full_022/`). Main after release 1.1 carries
+timing fixes that are not in the release (below).
 
-### Main after release 1.0
-
-Figures in this table come from the commit named in each row.
+### Release 1.1
 
 | Target | State | Evidence |
 |---|---|---|
-| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 266 of 267 runs passed at 75cb223, and the one failure (`spy_window`, which asked the new `SPY_REFUSAL` address as an unknown one) passed after its fix in the next commit. The new cases `jet_time` and `jet_ranks` carry hand-worked times that `make cases-check` compares with the model | `make tb-top-full`, `make cases-check`, `doc/model.rst` |
-| Latency of 120 processing cycles | Met on every compared event of every run at 75cb223; the ranking takes one cycle more and 6 cycles of the budget stay spare (`doc/specification.rst`, "Latency budget") | `make tb-top-full` |
-| Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD; synthesis now stops on any other count | `flow/check_hard_blocks.py` in `make ci-build` and `make full` |
-| Line coverage, 90 % in every unit | 96.8 % (4,448 of 4,593 lines) at 75cb223, every unit 94.0 % or more; not a release figure, because `spy_window` failed in that run | `make coverage-full` |
-| Four-state run | Pass at 75cb223: no unknown value in 4,883 samples | `make fourstate` |
-| CI suite | `make test` passed at 75cb223 except `tb-builder`, whose arrays held 400 events while the new cases made 426; fixed in that commit and passed alone | `make test` |
-| Event builder alone at 133 MHz | Met: 136.6, 137.3 and 140.5 MHz on seeds 1 to 3 with the window copies' time adders (`runs/builder_ooc/`) | `make builder-ooc` |
-| Lane side alone at 160 MHz | Met: 178.0, 170.6 and 160.4 MHz on seeds 1 to 3 (`runs/lane_ooc/`); seed 3 by 0.4 MHz | `make lane-ooc` |
-| Whole design closed at 120, 100 and 125 MHz on the committed seed and one of three others | Not met. Run 023 (fd300b7): seeds 3 and 4 meet every clock (least margins 7.7 % and 1.9 %), seed 1 misses `clk_eth` at 118.0 MHz, the committed seed 5 did not finish routing within 3 h. Run 024 (c55a67a): seed 1 meets every clock with 0.9 % on `clk_lane`, seed 5 misses `clk_eth` at 105.3 MHz, seed 3 misses `clk_lane` at 107.9 MHz, seed 4 did not finish routing within 3 h. The named paths of seed 1 in run 023 and seed 5 in run 024 are fixed since and not placed (known issue 1) | `runs/full_023/`, `runs/full_024/` |
+| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 d7cd36a -- constraints/ flow/crossings.tsv rtl/top/card_clocks.sv` is empty, and every seed's pins check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_025/` |
+| Hand-off documents | Written for eight jets with their time: pin and bank plan, clock and reset plan, floorplan, interface, interface budgets and the bring-up steps, listed on one page | `doc/handoff.rst` |
+| Specification, interface, review tables | Written; `doc/interface.rst` gives every register of every window, checked against the RTL's address decode, and the design review table holds the change's three findings (C1 to C3) | `doc/`, `doc/design_review.rst`, `make docs-check` |
+| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 267 passed, 0 failed. The cases `jet_time` and `jet_ranks` (in CI) carry hand-worked times that `make cases-check` compares with the model (16 cases reproduce) | `make tb-top-full`, `make cases-check`, `doc/model.rst` |
+| Latency of 120 processing cycles (1200 ns), identical every event | Met on every compared event of every run; the ranking takes one cycle more than in release 1.0 and 6 cycles of the budget stay spare (`doc/specification.rst`, "Latency budget") | `make tb-top-full`, `make tb-top-release` |
+| Full-length run at 450 ns with every unit busy | Met: `release_busy` runs 10,240 events with the spy recording, capture armed (278 records, none lost, four read back), 222 requests over RGMII and a bank swap (bank 1 from event 5144). 10,234 events compared exactly, none relaxed, 1200 ns on all 40,936 compared frames | `make tb-top-release`, `doc/testbench.rst` "Release runs, commit d7cd36a" |
+| Spy: 85 events frozen, read out and played | Met: all 32 lanes hold the 85 events up to event 0x03D as sent, `ring_events` decodes the same 85 events on every lane, and passes 1 and 2 play all 85 exactly at 1200 ns | `make tb-top-release` |
+| HyperRAM capture to its full depth | Met on the capture unit alone: 9,709 records, the stop, disarm and full flag, every record read back, bus occupancy 31.25 %, longest chip select 2.28 us on a write and 2.33 us on a read against 4 us; 3 of 3 planted faults caught. At the top level 1,000 records read back over RGMII in 1,205 s (known issue 18) | `make capture-depth`, `make tb-top-capture-depth`, `doc/capture.rst` |
+| Weight load over the RGMII pins and a swap during a run | Met: every event scored with one bank, the change on an event boundary | runs `bank_load`, `bank_swap`, `release_busy` |
+| Every clock domain's reset alone with a first-cycle access, and the recovery bounds | Met for lane, processing, Ethernet, RGMII receive reset and stop, capture and flash, within the bounds of `doc/clocks.rst` "Recovery" | `make tb-top-full` |
+| Line coverage, 90 % in every unit | Met: 96.8 % (4,457 of 4,604 lines), every unit 94.1 % or more, the 49 uncovered blocks listed with their reasons | `make coverage-full`, `doc/coverage.rst` |
+| Four-state run of the top level | Met: no unknown value in 4,883 samples from 4,127 ns | `make fourstate` |
+| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (5,426 s and 4,728 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
+| Murphi models of the control protocol and the bank swap | Pass, every recorded counterexample refuted as recorded | `make model`, `doc/models.rst` |
+| Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD, checked at synthesis | `flow/check_hard_blocks.py` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Not met on the committed seed: seed 5 did not finish routing within the 10,800 s bound of `flow/pnr.sh` (2,737 wires still overused after 9,859 s), so `make full-pnr` failed. Seeds 1, 3 and 4 meet every clock with no hold violation: 124.8, 135.0 and 143.3 MHz on `clk_lane`, 110.7, 111.6 and 112.7 MHz on `clk_proc`, 135.0, 134.6 and 131.6 MHz on `clk_eth`, least margins 4.0 %, 7.6 % and 5.2 % (known issue 1) | `runs/full_025/` |
+| Every clock crossing synchronized and bounded in the routed delays | Met on seeds 1, 3 and 4: every timed crossing within its bound in the routed delays; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `doc/clocks.rst` |
+| Multiboot flash image | Assembled by `flow/multiboot.sh` from the seed 3 bitstream on the release clone after `make full`, whose own target waits for seed 5: each slot's boot address checked, fallback `clk_eth` 152.6 MHz. The fallback is not the golden image of `ecpmulti` (known issue 8) | `make multiboot`, `doc/flash.rst` |
+| Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed (known issue 5) | `doc/io_budgets.rst`, `make io-budgets` |
+| Units alone out of context, a third above their clocks | Engine 157.1, 149.9 and 159.2 MHz against 133; event builder 136.6, 137.3 and 140.5 MHz against 133; seed finder 138.2, 142.1 and 140.6 MHz against 133. Lane side 174.2, 147.4 and 180.8 MHz against 160, not met on seed 2 (known issue 15) | `runs/full_025/` |
+| Planted faults caught by CI | 9 of 9 active rows caught (M001 to M005, M009 to M012); M006 equivalent, M007 and M008 did not build | `make mutants`, `tests/mutations/table.csv` |
+| CI within 20 minutes | Met: `make test` took 337 s on a clean clone of the release commit, beside `make full` | `.ci/run` |
 
-Resources of the changed netlist at c55a67a (`flow/unit_utilization.py`,
-LUT positions as below) against release 1.0:
+Resources of the release netlist (`flow/unit_utilization.py`, LUT positions
+count a carry cell twice and a distributed RAM four times) against release
+1.0 and the customer's estimates:
 
-| Unit | Release 1.0 | c55a67a | Estimate |
-|---|---|---|---|
-| LVDS receive lanes | 10,691 | 10,754 | 7,000 |
-| Tower buffer, seed finder, window cutter | 11,090 | 15,906 | 5,000 |
-| Network engines | 29,783 | 29,816 | 26,000 |
-| Window energy calibration | 281 | 619 | 2,000 |
-| Ranking and output lanes | 1,526 | 1,544 | 3,700 |
-| Spy, playback and HyperRAM capture | 5,220 | 5,321 | 3,500 |
-| Gigabit Ethernet control and readout, flash | 5,832 | 5,909 | 4,000 |
-| Clocking, event sync, monitoring | 345 | 349 | 1,500 |
-| Total | 64,768 | 70,218 | 52,700 |
+| Unit | Release 1.0 | Release 1.1 | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|---|
+| LVDS receive lanes | 10,691 | 10,735 | 7,000 | 7,906 | 0 | 0 | 0 | 0 |
+| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 5,000 | 10,054 | 72 | 36 | 0 | 0 |
+| Network engines | 29,783 | 29,816 | 26,000 | 31,624 | 32 | 24 | 96 | 88 |
+| Window energy calibration | 281 | 623 | 2,000 | 802 | 1 | 4 | 1 | 8 |
+| Ranking and output lanes | 1,526 | 1,544 | 3,700 | 3,242 | 0 | 0 | 0 | 0 |
+| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 3,500 | 5,631 | 35 | 40 | 0 | 0 |
+| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 4,000 | 5,302 | 7 | 8 | 0 | 0 |
+| Clocking, event sync, monitoring | 345 | 345 | 1,500 | 199 | 0 | 4 | 0 | 0 |
+| Total | 64,768 | 70,148 | 52,700 | 64,760 | 147 | 116 | 97 | 96 |
 
-The time costs 5,450 LUT positions against about 2,500 in the plan: 4,816
-in the tower buffer and window copies, most of them the nine E x T products
-of a column that each copy forms from shifted adds and their adder tree,
-and 338 in the calibration, where the divider sits. nextpnr packs the
-netlist into 89 % of the logic cells (74,548 of 83,640), against 77 % in
-release 1.0.
+The netlist holds 59,024 LUT4, 4,312 CCU2C, 625 distributed RAMs, 64,760
+flip-flops, 147 DP16KD, 97 MULT18X18D, 41 DELAYF and 5 DELAYG, and nextpnr
+packs it into 74,478 of the 83,640 logic cells (89 %, against 77 % in
+release 1.0). The time costs 5,380 LUT positions against about 2,500 in the
+plan, most of them the nine E x T products of a column that each window copy
+forms from shifted adds and their adder tree. The event timer and the output
+framing are counted with the lanes and the ranking, so the clocking row
+holds only the clock and reset logic. The engine multipliers and the
+tower-buffer EBRs are above the estimates for the reasons in "Resources
+against the customer's estimates" of `doc/specification.rst`.
+
+### Main after release 1.1
+
+Commits 446ca92 and 2e8712d (merged in e552c80) take the far terms of the
+spy capture start, the MDIO frame load and the flash window decode from
+local registers, and stop the lane side's measured start and mask cycle
+from reaching every register of the event timer's sync state. Commit
+b7612dc raises the routing bound of `flow/pnr.sh` from 3 h to 4 h. None of
+this is in release 1.1, and the whole design has not been placed with it
+(known issue 16).
+
+| Target | State | Evidence |
+|---|---|---|
+| Lane side alone at 160 MHz on `clk_lane`, 133 MHz on `clk_proc` | Met on all three seeds at 2e8712d: 167.0, 185.5 and 176.4 MHz, and 180.1, 161.9 and 154.1 MHz | `make lane-ooc`, `doc/lane_side.rst` |
+| Behaviour unchanged | Unit testbenches of the spy (10 of 10, 31 of 31 planted faults), Ethernet (35 of 35 in both simulators, the same replies), flash, capture and lane side pass, the top-level CI set and the capture, flash, spy and Ethernet runs pass; the lane timer was also compared with the old one on random inputs (four runs of 10 million lane words, no difference) | `make tb-spy`, `make tb-ethernet-icarus`, `make tb-lane`, `make tb-top` |
+| CI suite | Pass: `make test` on a clean clone of b7612dc in 363 s | `make test` |
 
 ### Release 1.0
 
-This section gives release 1.0. Every figure comes from commit 957a146
-unless another is named: `make full` on a
-clean clone with an empty `build/` (run 022, `runs/full_022/`), and `make
-test` on a second clean clone (754 s, passed). `make full` took 9,139 s
-and failed on one target only, `make lane-ooc`; every other target passed.
-
-| Target | State | Evidence |
-|---|---|---|
-| Frozen pin and bank plan, with its check in CI | Met | `doc/pin_plan.rst`, `make pins-check`, `make pins-selftest` |
-| Hand-off documents | Written: pin and bank plan, clock and reset plan, floorplan, interface, interface budgets and the bring-up steps, listed on one page | `doc/handoff.rst` |
-| Specification, interface, review tables | Written; `doc/interface.rst` gives every register of every window, checked against the RTL's address decode, and the requests that meet in every unit | `doc/`, `doc/design_review.rst`, `make docs-check` |
-| Murphi models of the control protocol and the bank swap | Pass at the release commit, each counterexample is a test | `make model`, `doc/models.rst` |
-| Bit-exact model and generated cases | 14 cases reproduce | `make cases-check` |
-| Full-width main path against the model | Every output bit of every compared event matches: `make tb-top-full` 251 passed, 0 failed | `make tb-top-full`, `doc/testbench.rst` |
-| Latency of 120 processing cycles (1200 ns), identical every event | Met in simulation on every compared event of every run, across processing-clock phases, every domain's reset, clock loss, bank swaps, playback, a late lane and the full-length runs | `make tb-top-full`, `make tb-top-release` |
-| Full-length run at 450 ns with every unit busy | Met: `release_busy` runs 10,240 events with the spy recording, capture armed (278 records, none lost, four read back), 222 requests over RGMII and a bank swap (bank 1 from event 5144). 10,234 events compared exactly, none relaxed, none lost, 1200 ns on all 40,936 frames, 26.4 us of simulated time per second | `make tb-top-release`, `doc/testbench.rst` "Release runs" |
-| Spy: 85 events frozen, read out and played | Met: 85 events frozen, all 32 lanes read back over RGMII as sent, the host tool's `ring_events` decodes the same 85 events on every lane, and passes 1 and 2 play all 85 exactly at 1200 ns | `make tb-top-release` |
-| HyperRAM capture to its full depth | Met on the capture unit alone: 9,709 records, then the stop, disarm and full flag, every record read back, bus occupancy 31.25 % (60.0 MB/s against 140 MB/s usable), longest chip select 2.28 us on a write and 2.33 us on a read against 4 us. At the top level 1,001 records captured and 1,000 read back over RGMII. The top level to the full depth would take about 7.5 h (known issue 18) | `make capture-depth`, `make tb-top-capture-depth`, `doc/capture.rst` |
-| Weight load over the RGMII pins and a swap during a run | Met: every event scored with one bank, the change on an event boundary | runs `bank_load`, `bank_swap`, `release_busy` |
-| Every clock domain's reset alone with a first-cycle access, and the recovery bounds | Met for lane, processing, Ethernet, RGMII receive reset and stop, capture and flash; bounds 1320 ns, 3159 ns, 7149 ns and 7317 ns (`doc/clocks.rst` "Recovery") | `make tb-top-full` |
-| Four-state run of the top level | Met: no unknown value in 4,815 samples from 4,127 ns, 3 events compared exactly | `make fourstate`, `doc/coverage.rst` |
-| Line coverage of the RTL under the top-level testbench, 90 % in every unit | Met: 97.0 % (4,302 of 4,435 lines), every unit 94.2 % or more, the 43 uncovered blocks listed with their reasons | `make coverage-full`, `doc/coverage.rst` |
-| Netlist smoke test | Met in both 36-bit block RAM word orders: 9 events, 3 compared, none mismatched, latency 1200 ns | `make netlist-smoke`, `make netlist-smoke-exchanged` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Met: the committed seed 5 reaches 123.7, 121.5 and 135.4 MHz on `clk_lane`, `clk_proc` and `clk_eth`, seeds 1 and 4 also meet every clock, all three with no hold violation, and seed 3 misses `clk_eth` at 121.9 MHz. The 5 % margin aimed at on the committed seed is not met: 3.1 % on `clk_lane` (known issue 1) | `runs/full_022/` |
-| Every clock crossing synchronized and bounded in the routed delays | Met on seeds 5, 1 and 4: every timed crossing within its bound; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `doc/clocks.rst` |
-| Multiboot flash image | Assembled from the seed 5 bitstream, each slot's boot address checked, fallback `clk_eth` 151.9 MHz; the fallback is not the golden image of `ecpmulti` (known issue 8) | `make multiboot`, `doc/flash.rst` |
-| Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed: RGMII receive 0.50/0.50 ns, transmit 0.10/0.10 ns, HyperRAM read 0.03 ns each side at the worst tCKD after training | `doc/io_budgets.rst`, `make io-budgets` |
-| Units alone out of context, a third above their clocks | Engine 157.1, 149.9 and 159.2 MHz against 133; event builder 135.7, 137.0 and 133.2 MHz against 133; seed finder 138.2, 142.1 and 140.6 MHz against 133. Lane side 157.1, 147.5 and 163.0 MHz against 160, not met (known issue 15) | `runs/full_022/` |
-| Planted faults caught by CI | 8 of 8 active rows caught (M001 to M005, M009 to M011); M006 equivalent, M007 and M008 did not build | `make mutants`, `tests/mutations/table.csv` |
-| CI within 20 minutes | Met: `make test` took 754 s on a clean clone of the release commit with six targets at a time, while `make full` ran beside it | `.ci/run` |
-
-Resources of the release netlist (`flow/unit_utilization.py`, LUT positions
-count a carry cell twice and a distributed RAM four times) against the
-customer's estimates:
-
-| Unit | LUT positions | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
-|---|---|---|---|---|---|---|---|
-| LVDS receive lanes | 10,691 | 7,000 | 7,654 | 0 | 0 | 0 | 0 |
-| Tower buffer, seed finder, window cutter | 11,090 | 5,000 | 7,734 | 72 | 36 | 0 | 0 |
-| Network engines | 29,783 | 26,000 | 31,624 | 32 | 24 | 96 | 88 |
-| Window energy calibration | 281 | 2,000 | 276 | 1 | 4 | 1 | 8 |
-| Ranking and output lanes | 1,526 | 3,700 | 2,496 | 0 | 0 | 0 | 0 |
-| Spy, playback and HyperRAM capture | 5,220 | 3,500 | 5,629 | 35 | 40 | 0 | 0 |
-| Gigabit Ethernet control and readout, flash | 5,832 | 4,000 | 5,251 | 7 | 8 | 0 | 0 |
-| Clocking, event sync, monitoring | 345 | 1,500 | 197 | 0 | 4 | 0 | 0 |
-| Total | 64,768 | 52,700 | 60,861 | 147 | 116 | 97 | 96 |
-
-The netlist holds 55,340 LUT4, 3,472 CCU2C, 621 distributed RAMs, 60,861
-flip-flops, 147 DP16KD, 97 MULT18X18D, 41 DELAYF and 5 DELAYG. The event
-timer and the output framing are counted with the lanes and the ranking, so
-the clocking row holds only the clock and reset logic. The engine
-multipliers and the tower-buffer EBRs are above the estimates for the
-reasons in "Resources against the customer's estimates" of
-`doc/specification.rst`.
+Release 1.0 (commit 957a146, six jets) was made with `make full` on a clean
+clone (run 022, `runs/full_022/`) and `make test` on a second one (754 s).
+The committed seed 5 reached 123.7, 121.5 and 135.4 MHz on `clk_lane`,
+`clk_proc` and `clk_eth` (least margin 3.1 %), seeds 1 and 4 also met every
+clock and seed 3 missed `clk_eth` at 121.9 MHz. `make tb-top-full` passed
+251 runs, line coverage was 97.0 %, and `make lane-ooc` missed 160 MHz on
+two of three seeds. The run record gives the rest.
 
 ## Known issues
 
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **The changed design does not yet close on the committed seed and a
-   second one.** Release 1.0 closed on seeds 5, 1 and 4 (run 022), the
-   committed seed with 3.1 % on `clk_lane`. With the energy-weighted time
-   the netlist fills 89 % of the logic cells, and in run 024 (c55a67a) only
-   seed 1 meets every clock, with 0.9 % on `clk_lane`; seed 5 misses
-   `clk_eth` at 105.3 MHz and seed 3 `clk_lane` at 107.9 MHz. In run 023
-   (fd300b7) seeds 3 and 4 met and the committed seed did not finish
-   routing in 3 h. Fixed since and not placed: the flash reload state
-   (run 023 seed 1) and the Ethernet reset copy shared by the control unit
-   and the window select (run 024 seed 5). Open: the spy's lane reset copy
-   is placed beside its inputs, so `rst_lane_spy` still crosses the die
-   (4.02 ns); the right delay controller's lane index logic crosses half
-   the die twice; the spy capture's start logic is at 7.7 to 8.0 ns on
-   three seeds. The 5 % aim is not met on any seed of the changed design,
-   and the committed seed may have to change.
-2. **The design is larger than the customer's estimate**: 70,218 LUT
-   positions against 52,700 at c55a67a (64,768 in release 1.0), with the
-   window copies (15,906 against 5,000), the engines (29,816 against
-   26,000), the lane side (10,754 against 7,000), the spy and capture (5,321
-   against 3,500) and the Ethernet, control and flash logic (5,909 against
-   4,000) above their estimates. The energy-weighted time alone costs 5,450
-   positions against about 2,500 in the plan, because each copy forms nine
-   E x T products a cycle from shifted adds. Keeping the engines, receivers,
-   spy lanes and window copies apart in synthesis and the register copies of
-   the timing fixes cost area; no function was cut. nextpnr packs 89 % of
-   the logic cells, which makes routing slower and closure harder (known
-   issue 1).
+1. **The committed seed did not finish routing in release 1.1.** In run 025
+   (d7cd36a) seeds 1, 3 and 4 meet every clock with least margins of 4.0 %,
+   7.6 % and 5.2 %, but `flow/pnr.sh` stopped seed 5, the committed seed, at
+   its bound of 10,800 s, after 9,859 s of routing with 2,737 wires still
+   overused, so `make full-pnr` failed and `make multiboot` did not run in
+   `make full`. Seed 3, the closing seed with the largest margin, is the one to build the release image from (`flow/pnr.sh --seed 3` on d7cd36a). The committed seed also did not finish in run 023
+   and missed `clk_eth` in run 024 on other netlists of the change. The 5 %
+   aim is met on seeds 3 and 4 only; the limits are the left side's report
+   stage on `clk_lane` (seeds 1 and 3) and the control unit's request decode
+   on `clk_eth` (seed 4).
+2. **The design is larger than the customer's estimate**: 70,148 LUT
+   positions against 52,700 in release 1.1 (64,768 in release 1.0), with the
+   window copies (15,895 against 5,000), the engines (29,816 against
+   26,000), the lane side (10,735 against 7,000), the spy and capture (5,276
+   against 3,500) and the Ethernet, control and flash logic (5,914 against
+   4,000) above their estimates. The energy-weighted time alone costs about
+   5,380 positions against about 2,500 in the plan, because each copy forms
+   nine E x T products a cycle from shifted adds. Keeping the engines,
+   receivers, spy lanes and window copies apart in synthesis and the
+   register copies of the timing fixes cost area; no function was cut.
+   nextpnr packs 89 % of the logic cells, which makes routing slow (known
+   issue 10) and closure harder.
 3. **Playback assumes intact markers.** Where a frame's last bit is not
    bit 0 of its lane word, the first bits of the oldest frame are taken from
    the next frame's marker, so a damaged marker there is stored at the head
@@ -239,12 +221,14 @@ elsewhere.
    its count while `ECLKSYNCB` stops its edge clock. The bound of two
    attempts rests on that, and the PLL lock time in the recovery bounds is
    the simulation model's.
-10. **Routing takes 2.2 to 2.7 hours per seed** at 89 % of the logic cells
-    (runs 023 and 024, 6,548 to 8,990 s of `router1`, four seeds side by
-    side and a second run beside them), against 95 to 120 minutes in
-    release 1.0, and the committed seed of run 023 did not finish within
-    the 10,800 s bound of `flow/pnr.sh`. `make full` will take over three
-    hours. `router2` diverged on this design in run 013.
+10. **Routing takes two to three hours per seed** at 89 % of the logic
+    cells: 7,272 to 8,842 s of `router1` for the seeds that finished in run
+    025, four seeds side by side, against 95 to 120 minutes in release 1.0.
+    The committed seed needed more than the 10,800 s bound of
+    `flow/pnr.sh` in runs 023 and 025, and `make full` took 11,135 s in run
+    025. `router2` diverged on this design in run 013. Fewer logic cells,
+    for example the window copies' E x T products formed over several
+    cycles, is the way to shorter routing.
 11. **Hold is checked only where nextpnr times it.** Every routed seed
     reports no hold violation, but nextpnr does not time the edge clocks,
     the gearing or the pins.
@@ -264,21 +248,21 @@ elsewhere.
     no MDIO, so the start-up writes that limit the PHY to 1000BASE-T run
     only in the unit testbench. Their wait of 100 ms after the PHY reset is
     an assumed figure (`doc/ethernet.rst`, "PHY start-up").
-15. **Release 1.1 is not made.** The release runs have not run on the
-    changed design: `make full` from a clean clone (with `make
-    tb-top-release`, its 85-event spy pass, `make capture-depth`, `make
-    tb-top-capture-depth`, both netlist smoke tests, `make multiboot`,
-    `make io-budgets` and `make model`), and `make test` on a second clean
-    clone. The figures of "Main after release 1.0" come from the commits
-    named there, not from one release commit. The lane side alone meets
-    160 MHz on seed 3 by 0.4 MHz, so a later change can miss it again.
-16. **`release_spy` has not run on the spy changes.** The lane reset copy,
-    `SPY_REFUSAL`, the freeze delay limit of 82, the restart of the group
-    count and the numbering request in word 3 of the slot (one word earlier
-    than in release 1.0, where a lane at offset 53 lost its first frame after
-    every jump) pass the spy and lane-side testbenches and every top-level
-    spy run at 75cb223, and are in the netlist of run 024. The full-length
-    spy pass of the release runs has not been repeated.
+15. **The lane side alone missed 160 MHz on one seed in release 1.1**:
+    174.2, 147.4 and 180.8 MHz on `clk_lane` and 164.7, 132.4 and 173.7 MHz
+    on `clk_proc` (target 133) on seeds 1 to 3 in run 025, so `make full`
+    exits 2 on `make lane-ooc` as well. Seed 2 is limited by the event
+    timer's measured start, which entered the logic of every register of
+    the sync state (6.79 ns), and by the processing side's mask (7.55 ns).
+    In the run before the release commit the same unit met 178.0, 170.6 and
+    160.4 MHz, so placement alone moves each seed by 10 to 30 MHz. Commit
+    2e8712d, after the release, removes both paths and meets both clocks on
+    all three seeds ("Main after release 1.1").
+16. **The timing fixes after release 1.1 are not placed.** The changes in
+    "Main after release 1.1" remove paths that runs 024 and 025 and the lane
+    side alone named, but the whole design has not been placed and routed
+    with them, so their effect on the four seeds is not known, and
+    `make full` has not run on them.
 17. **A flash program takes `FLASH_LENGTH` after its write-enable step.**
     The reload across an Ethernet reset and the counters in each domain
     state are fixed (`counter_states`, `flash_reload_reset`); the reload run
