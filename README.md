@@ -115,9 +115,11 @@ count a carry cell twice and a distributed RAM four times) against release
 The netlist holds 59,024 LUT4, 4,312 CCU2C, 625 distributed RAMs, 64,760
 flip-flops, 147 DP16KD, 97 MULT18X18D, 41 DELAYF and 5 DELAYG, and nextpnr
 packs it into 74,478 of the 83,640 logic cells (89 %, against 77 % in
-release 1.0). The time costs 5,380 LUT positions against about 2,500 in the
-plan, most of them the nine E x T products of a column that each window copy
-forms from shifted adds and their adder tree. The event timer and the output
+release 1.0). The netlist grew by 5,380 LUT positions since release 1.0,
+4,805 of them in the tower buffer and window copies and 342 in the
+calibration, against about 2,500 in the plan for the time. Most of it is the
+nine E x T products of a column that each window copy forms from shifted
+adds and their adder tree. The event timer and the output
 framing are counted with the lanes and the ranking, so the clocking row
 holds only the clock and reset logic. The engine multipliers and the
 tower-buffer EBRs are above the estimates for the reasons in "Resources
@@ -136,7 +138,7 @@ this is in release 1.1, and the whole design has not been placed with it
 | Target | State | Evidence |
 |---|---|---|
 | Lane side alone at 160 MHz on `clk_lane`, 133 MHz on `clk_proc` | Met on all three seeds at 2e8712d: 167.0, 185.5 and 176.4 MHz, and 180.1, 161.9 and 154.1 MHz | `make lane-ooc`, `doc/lane_side.rst` |
-| Behaviour unchanged | Unit testbenches of the spy (10 of 10, 31 of 31 planted faults), Ethernet (35 of 35 in both simulators, the same replies), flash, capture and lane side pass, the top-level CI set and the capture, flash, spy and Ethernet runs pass; the lane timer was also compared with the old one on random inputs (four runs of 10 million lane words, no difference) | `make tb-spy`, `make tb-ethernet-icarus`, `make tb-lane`, `make tb-top` |
+| Behaviour unchanged | Unit testbenches of the spy (10 of 10, 31 of 31 planted faults), Ethernet (35 of 35 in both simulators, the same replies), flash, capture and lane side pass; the directed top-level capture, flash, spy and Ethernet runs passed at 446ca92, and the top-level CI set at b7612dc in `make test`; the lane timer was also compared with the old one on random inputs (four runs of 10 million lane words, no difference) | `make tb-spy`, `make tb-ethernet-icarus`, `make tb-lane`, `make tb-top` |
 | CI suite | Pass: `make test` on a clean clone of b7612dc in 363 s | `make test` |
 
 ### Release 1.0
@@ -169,9 +171,10 @@ elsewhere.
    window copies (15,895 against 5,000), the engines (29,816 against
    26,000), the lane side (10,735 against 7,000), the spy and capture (5,276
    against 3,500) and the Ethernet, control and flash logic (5,914 against
-   4,000) above their estimates. The energy-weighted time alone costs about
-   5,380 positions against about 2,500 in the plan, because each copy forms
-   nine E x T products a cycle from shifted adds. Keeping the engines,
+   4,000) above their estimates. The netlist grew by 5,380 positions since
+   release 1.0, against about 2,500 in the plan for the energy-weighted
+   time, because each window copy forms nine E x T products a cycle from
+   shifted adds. Keeping the engines,
    receivers, spy lanes and window copies apart in synthesis and the
    register copies of the timing fixes cost area; no function was cut.
    nextpnr packs 89 % of the logic cells, which makes routing slow (known
