@@ -275,18 +275,21 @@ would have been by plan.
 
 The heap placer did this in run 010 already (``runs/full_010``), where the
 receivers' paths from the I/O registers were the worst ``clk_lane`` paths.
-The receive pipeline was added for them. The placement of seed 5 in run 024
-(netlist c55a67a, measured with ``flow/unit_placement.py`` below) shows the
-same. Of the lane side's 21,641 LUT and flip-flop cells, 96.6 % lie in
-columns 32 to 95 and 3.4 % in columns 0 to 31 and 96 to 126, while each
-engine has 75 % to 83 % of its cells in the 32 columns at its own edge.
+The receive pipeline was added for them. The placement of seed 3 in run 025
+(release 1.1, netlist d7cd36a, measured with ``flow/unit_placement.py``
+below) shows the same. Of the lane side's 21,630 LUT and flip-flop cells,
+97.6 % lie in columns 32 to 95 and 2.4 % in columns 0 to 31 and 96 to 126,
+while each engine has 71 % to 84 % of its cells in the 32 columns at its
+own edge. Seed 5 of run 024 (netlist c55a67a) gave 96.6 % and 75 % to 83 %.
 
 This placement is not a fault, as long as the paths it lengthens are the
 register hops that were built for it. The receivers' own paths lie inside
 one receiver, and the lane side alone meets 160 MHz with the receivers in
 the middle columns (:doc:`lane_side`, "Resources and timing"). The limiting
-``clk_lane`` path of seed 5 in run 022 is the lane reset across the die, not
-a receive path. Boxes that hold the lane logic at its edges have not been
+``clk_lane`` path of seed 5 in run 022 was the lane reset across the die,
+and in run 025 that of seeds 1 and 3 is the left side's report stage, whose
+reference select and report registers lie 30 to 50 rows apart in the middle
+columns (8.01 and 7.40 ns). Neither is a receive path. Boxes that hold the lane logic at its edges have not been
 tried with the heap placer. With the static placer they kept the legalizer
 from finishing ("Why no placement boxes" above).
 
@@ -300,7 +303,7 @@ nextpnr names without their hierarchy, take the unit of the nearest named
 cell on their nets. The script fails on a netlist it cannot read, a counted
 cell without a placed site and a site outside the device.
 
-.. list-table:: Placement per unit, seed 5 of run 024 (netlist c55a67a)
+.. list-table:: Placement per unit, seed 3 of run 025 (release 1.1, netlist d7cd36a)
    :header-rows: 1
 
    * - Unit
@@ -309,43 +312,43 @@ cell without a placed site and a site outside the device.
      - Columns 0 to 31 and 96 to 126
      - Columns 32 to 95
    * - Lane side
-     - 21,641
-     - 62.5, 57.4
-     - 3.4 %
-     - 96.6 %
+     - 21,630
+     - 62.0, 56.7
+     - 2.4 %
+     - 97.6 %
    * - Event builder
-     - 31,590
-     - 63.1, 48.1
-     - 32.2 %
-     - 67.8 %
+     - 31,583
+     - 63.1, 47.5
+     - 34.8 %
+     - 65.2 %
    * - Engine 0
      - 15,650
-     - 24.3, 23.5
-     - 74.8 %
-     - 25.2 %
+     - 25.1, 23.7
+     - 70.9 %
+     - 29.1 %
    * - Engine 1
      - 15,678
-     - 106.1, 27.1
-     - 83.1 %
-     - 16.9 %
+     - 106.3, 27.3
+     - 84.0 %
+     - 16.0 %
    * - Engine 2
      - 15,678
-     - 23.6, 64.6
-     - 74.2 %
-     - 25.8 %
+     - 25.1, 67.7
+     - 73.2 %
+     - 26.8 %
    * - Engine 3
      - 15,666
-     - 105.3, 65.4
-     - 80.9 %
-     - 19.1 %
+     - 104.9, 65.6
+     - 79.7 %
+     - 20.3 %
    * - Spy and capture
-     - 11,154
-     - 54.9, 59.5
-     - 52.2 %
-     - 47.8 %
+     - 11,109
+     - 54.9, 59.4
+     - 53.4 %
+     - 46.6 %
    * - Ethernet
-     - 5,334
-     - 76.3, 10.0
+     - 5,344
+     - 76.6, 10.4
      - 0.0 %
      - 100.0 %
 
@@ -353,11 +356,8 @@ The Ethernet unit lies in rows 0 to 23, next to its pins, and the spy and
 capture logic half at the spy memories on the edges and half in the middle.
 The event builder spreads over the whole die, because its eight window
 copies sit at the two outer EBR rows beside the engines they feed and its
-seed finder and tower writer in the middle (rows 24 to 71 hold 33 % of it).
-The figures are those of the placement that run 024 routed. ``nextpnr`` was
-run on the same netlist and seed with ``--no-route`` and gave the same
-placement (the same wire length after every annealing iteration), and
-``flow/unit_placement.py`` read its netlist.
+seed finder and tower writer in the middle (rows 24 to 71 hold 35 % of it).
+``flow/pnr.sh`` measured the figures on the routed netlist of seed 3.
 
 The units alone are still timed with the static placer, which is quicker for
 them and uses less wire.
