@@ -28,8 +28,8 @@ netlist is committed.
    * - :doc:`floorplan`
      - Fixed multiplier and block RAM sites, synthesis for placement, the
        placer settings, and where each unit lies in the routed netlist. The
-       picture of the committed seed is in the run record of the release in
-       ``runs/``.
+       picture of the seed that the release image is built from is in the
+       run record of the release in ``runs/``.
      - ``flow/floorplan.py`` and ``flow/unit_placement.py`` in ``make full``
    * - :doc:`interface`
      - What is seen at the ports and registers, the output frames with all
