@@ -62,8 +62,9 @@ netlist is committed.
 
 Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
 seed: in its release run the committed seed 5 did not finish routing within
-the bound of ``flow/pnr.sh``, and seed 3 met every clock with the largest
-least margin (``runs/full_025``). Take ``build/full/seed3/trigger_top.bit``
+the bound of ``flow/pnr.sh``, and closed with 2.0 % margin only when it was
+given longer, while seed 3 met every clock with the largest least margin,
+7.6 % (``runs/full_025``). Take ``build/full/seed3/trigger_top.bit``
 and build the flash image with ``flow/multiboot.sh
 build/full/seed3/trigger_top.bit``.
 

@@ -88,7 +88,7 @@ timing fixes that are not in the release (below).
 | Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (5,426 s and 4,728 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
 | Murphi models of the control protocol and the bank swap | Pass, every recorded counterexample refuted as recorded | `make model`, `doc/models.rst` |
 | Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD, checked at synthesis | `flow/check_hard_blocks.py` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Not met on the committed seed: seed 5 did not finish routing within the 10,800 s bound of `flow/pnr.sh` (2,737 wires still overused after 9,859 s), so `make full-pnr` failed. Seeds 1, 3 and 4 meet every clock with no hold violation: 124.8, 135.0 and 143.3 MHz on `clk_lane`, 110.7, 111.6 and 112.7 MHz on `clk_proc`, 135.0, 134.6 and 131.6 MHz on `clk_eth`, least margins 4.0 %, 7.6 % and 5.2 % (known issue 1) | `runs/full_025/` |
+| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Not met within `make full`: the committed seed 5 did not finish routing within the 10,800 s bound of `flow/pnr.sh` (2,737 wires still overused after 9,859 s), so `make full-pnr` failed. The same run of seed 5 with a longer bound finished after 10,344 s of routing and meets every clock with no hold violation: 122.4, 110.5 and 127.9 MHz, least margin 2.0 %. Seeds 1, 3 and 4 meet every clock with no hold violation: 124.8, 135.0 and 143.3 MHz on `clk_lane`, 110.7, 111.6 and 112.7 MHz on `clk_proc`, 135.0, 134.6 and 131.6 MHz on `clk_eth`, least margins 4.0 %, 7.6 % and 5.2 % (known issue 1) | `runs/full_025/` |
 | Every clock crossing synchronized and bounded in the routed delays | Met on seeds 1, 3 and 4: every timed crossing within its bound in the routed delays; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `doc/clocks.rst` |
 | Multiboot flash image | Assembled by `flow/multiboot.sh` from the seed 3 bitstream on the release clone after `make full`, whose own target waits for seed 5: each slot's boot address checked, fallback `clk_eth` 152.6 MHz. The fallback is not the golden image of `ecpmulti` (known issue 8) | `make multiboot`, `doc/flash.rst` |
 | Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed (known issue 5) | `doc/io_budgets.rst`, `make io-budgets` |
@@ -161,7 +161,12 @@ elsewhere.
    7.6 % and 5.2 %, but `flow/pnr.sh` stopped seed 5, the committed seed, at
    its bound of 10,800 s, after 9,859 s of routing with 2,737 wires still
    overused, so `make full-pnr` failed and `make multiboot` did not run in
-   `make full`. Seed 3, the closing seed with the largest margin, is the one to build the release image from (`flow/pnr.sh --seed 3` on d7cd36a). The committed seed also did not finish in run 023
+   `make full`. The same netlist and seed, run again with a bound of
+   25,000 s, finished routing after 10,344 s and meets every clock, but with
+   only 2.0 % on `clk_lane` (the spy's lane select across the die) and 2.3 %
+   on `clk_eth`. Seed 3, with 7.6 %, is the one to build the release image
+   from (`flow/pnr.sh --seed 3` on d7cd36a). The bound is 4 h since b7612dc.
+   The committed seed also did not finish in run 023
    and missed `clk_eth` in run 024 on other netlists of the change. The 5 %
    aim is met on seeds 3 and 4 only; the limits are the left side's report
    stage on `clk_lane` (seeds 1 and 3) and the control unit's request decode

@@ -27,15 +27,15 @@ it.
 
 | Clock | Target | Seed 5 | Seed 1 | Seed 3 | Seed 4 | Run 022 seed 5 | Run 022 seed 1 | Run 022 seed 4 |
 |---|---|---|---|---|---|---|---|---|
-| `clk_lane` | 120 | not routed | **124.8** | **135.0** | **143.3** | 123.7 | 133.1 | 132.7 |
-| `clk_eth` | 125 | not routed | **135.0** | **134.6** | **131.6** | 135.4 | 133.8 | 132.3 |
-| `clk_proc` | 100 | not routed | **110.7** | **111.6** | **112.7** | 121.5 | 111.3 | 117.7 |
-| `eth_rxc` | 125 | not routed | 169.9 | 186.5 | 154.1 | 156.4 | 164.4 | 171.8 |
-| Least margin | 5 % aimed at |  | 4.0 % | 7.6 % | 5.2 % | 3.1 % | 7.0 % | 5.9 % |
-| Hold violations | 0 |  | 0 | 0 | 0 | 0 | 0 | 0 |
-| Crossings over their bound | 0 |  | 0 | 0 | 0 | 0 | 0 | 0 |
-| `check_timing.py` | pass | stopped at 10,800 s | pass | pass | pass | pass | pass | pass |
-| Router1 time | | over 9,859 s | 8,842 s | 8,606 s | 7,272 s | 5,884 s | 5,785 s | 6,964 s |
+| `clk_lane` | 120 | 122.4 | **124.8** | **135.0** | **143.3** | 123.7 | 133.1 | 132.7 |
+| `clk_eth` | 125 | 127.9 | **135.0** | **134.6** | **131.6** | 135.4 | 133.8 | 132.3 |
+| `clk_proc` | 100 | 110.5 | **110.7** | **111.6** | **112.7** | 121.5 | 111.3 | 117.7 |
+| `eth_rxc` | 125 | 180.0 | 169.9 | 186.5 | 154.1 | 156.4 | 164.4 | 171.8 |
+| Least margin | 5 % aimed at | 2.0 % | 4.0 % | 7.6 % | 5.2 % | 3.1 % | 7.0 % | 5.9 % |
+| Hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Crossings over their bound | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| `check_timing.py` | pass | stopped at 10,800 s; pass in the longer run | pass | pass | pass | pass | pass | pass |
+| Router1 time | | 10,344 s in the longer run | 8,842 s | 8,606 s | 7,272 s | 5,884 s | 5,785 s | 6,964 s |
 
 Seeds 1, 3 and 4 meet every clock, setup and hold, with every timed
 crossing within its bound in the routed delays, and each packed a
@@ -45,7 +45,21 @@ nextpnr at 10,800 s, and at that point seed 5 had routed for 9,859 s with
 therefore failed on the committed seed, and `make multiboot`, which waits for
 it, did not run.
 
-Seed 3 meets every clock with the largest least margin (7.6 %), so its bitstream is the one to build the release image from.
+To see whether the committed seed closes, nextpnr ran seed 5 once more on
+the same netlist with the scripts of the release clone and a bound of
+25,000 s (`BUILD=... PNR_TIMEOUT=25000 flow/pnr.sh --seed 5`), started an
+hour after the release run. Its router log is the same as that of the
+release run line for line up to the stop (at 1,756,000 arcs both show 2,737
+overused wires), so the two runs are the same run. It finished routing
+after 10,344 s (11,655 s of nextpnr in all) and meets every clock with no
+hold violation and every crossing within its bound, with 2.0 % least margin
+on `clk_lane`. The committed seed therefore closes, but not within the
+bound that `make full` gave it. The bound of `flow/pnr.sh` is 4 h after
+this run.
+
+Seed 3 meets every clock with the largest least margin (7.6 %), and `make
+full` itself made its bitstream, so it is the one to build the release
+image from.
 
 ```
 seed 3:
@@ -60,7 +74,23 @@ full: seeds passed: 1 3 4, failed: 5
 full: FAIL, the committed seed 5 missed
 ```
 
+```
+seed 5, the longer run:
+clk_eth                       125.00        127.88  pass
+clk_lane                      120.02        122.41  pass
+clk_proc                      100.00        110.47  pass
+posedge clk_eth -> posedge clk_lane                 4.33      6.30  pass
+hold violations after routing: 0  pass
+check_timing: 0 failures
+```
+
 ## Limiting paths
+
+- `clk_lane`, seed 5 (8.17 ns): the spy's lane select, 5.27 ns in one net
+  from the host access at (53,89) to a lane's select flag by the right
+  receivers at (109,50).
+- `clk_eth`, seed 5 (7.82 ns): the window select's answer flag, 3.20 ns
+  to the control unit's status register decode.
 
 - `clk_lane`, seeds 1 and 3 (8.01 and 7.40 ns): the left side's report
   stage, from `reference_select` through three LUTs whose nets run 2.1, 1.5
