@@ -252,8 +252,12 @@ shows on LED 3, and LED 0 blinks at 3.7 Hz instead of 0.93 Hz.
 (heap placer, seed 1), packs it, and assembles ``flash.bin`` with
 ``ecpmulti --flashsize 128``, the fallback image at 0 and ``PRIMARY_BIT`` at
 0x200000. It then unpacks each image of ``flash.bin`` with ``ecpunpack`` and
-reads the ``BOOTADDR`` word of its ``EFB1_PICB1`` tile. It fails if a clock
-misses its target, if the pins differ from the frozen plan, if a preamble is
+reads the ``BOOTADDR`` word of its ``EFB1_PICB1`` tile. It judges the
+placement with ``flow/check_timing.py`` as the trigger image is judged, with
+the fallback's own crossing list ``flow/crossings_fallback.tsv`` (the RGMII
+receive buffer crossings and the pins). It fails if a clock misses its
+target, if hold is violated, if a crossing is unlisted or over its bound,
+if the pins differ from the frozen plan, if a preamble is
 not in the first 4 KiB of its slot, or unless the fallback image boots
 0x200000 and the primary image boots 0. It writes ``primary_slot.bin`` for
 the host. Products go to ``build/multiboot/`` unless ``BUILD`` is set.

@@ -275,7 +275,10 @@ count on it.
 
 nextpnr subtracts no jitter from the clock period. A routed design therefore
 closes ``clk_lane`` and ``clk_proc`` only at the Fmax in the table, not at 120
-and 100 MHz. The jitter of ``clk_eth`` comes from the local oscillator and
+and 100 MHz. ``flow/check_timing.py`` takes both figures from
+``tools/io_budgets.py`` and fails every routed seed whose ``clk_lane`` or
+``clk_proc`` is below them, and it states the least margin of a seed against
+these figures. The jitter of ``clk_eth`` comes from the local oscillator and
 does not depend on ``clk40``.
 
 

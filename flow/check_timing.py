@@ -27,6 +27,22 @@ def edge_and_clock(endpoint):
     return f"{match.group(1)} {clock_name(match.group(2))}"
 
 
+def budget_fmax():
+    """Routed Fmax of each clock that the crossing-clock jitter budget asks for."""
+    sys.path.insert(0, os.path.join(ROOT, "tools"))
+    import io_budgets
+    rows = {row.label: row for _, rows in io_budgets.derive(io_budgets.FIGURES) for row in rows}
+    needed = {}
+    for clock in ("clk_lane", "clk_proc"):
+        row = rows.get(f"Routed {clock} Fmax needed")
+        if row is None:
+            raise ValueError(f"the interface budgets give no routed Fmax for {clock}")
+        needed[clock] = round(row.value, row.digits)
+    # The right edge clock comes from the same PLL as clk_lane
+    needed["clk_lane_right"] = needed["clk_lane"]
+    return needed
+
+
 def read_crossings(path):
     crossings = {}
     with open(path) as handle:
@@ -50,7 +66,7 @@ def main():
     parser.add_argument("--crossings", default=os.path.join(ROOT, "flow", "crossings.tsv"))
     parser.add_argument("--log", help="nextpnr log of the same run, for the hold check")
     parser.add_argument("--least-margin", type=float, metavar="PERCENT",
-                        help="margin by which every clock must exceed its constraint")
+                        help="margin by which every clock must exceed its required Fmax")
     args = parser.parse_args()
 
     with open(args.report) as handle:
@@ -58,20 +74,24 @@ def main():
     crossings = read_crossings(args.crossings)
     failures = 0
 
-    # Every clock at its constraint
+    # Every clock at its constraint and at the Fmax of the jitter budget
     fmax = report.get("fmax")
     if not fmax:
         print("check_timing: the report has no fmax section")
         return 1
-    print("clock                 constraint MHz  achieved MHz  result")
+    needed = budget_fmax()
+    required = {clock_name(raw): max(figures["constraint"], needed.get(clock_name(raw), 0.0))
+                for raw, figures in fmax.items()}
+    print("clock                 constraint MHz  required MHz  achieved MHz  result")
     for raw, figures in sorted(fmax.items(), key=lambda item: clock_name(item[0])):
-        passed = figures["achieved"] >= figures["constraint"]
+        name = clock_name(raw)
+        passed = figures["achieved"] >= required[name]
         failures += not passed
-        print(f"{clock_name(raw):20s}  {figures['constraint']:14.2f}  {figures['achieved']:12.2f}  "
+        print(f"{name:20s}  {figures['constraint']:14.2f}  {required[name]:12.2f}  {figures['achieved']:12.2f}  "
               f"{'pass' if passed else 'FAIL'}")
 
-    # Least margin over the clocks
-    margins = {clock_name(raw): 100.0 * (figures["achieved"] / figures["constraint"] - 1.0)
+    # Least margin over the required Fmax
+    margins = {clock_name(raw): 100.0 * (figures["achieved"] / required[clock_name(raw)] - 1.0)
                for raw, figures in fmax.items()}
     least = min(margins, key=margins.get)
     if args.least_margin is None:

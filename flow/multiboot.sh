@@ -44,6 +44,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --threads 1 --json fallback_top.
   --report report.json --textcfg fallback_top.config -l pnr.log > /dev/null 2>&1 \
   || { grep -E "ERROR|Error" pnr.log | head -20; echo "multiboot: nextpnr failed, see $build/pnr.log" >&2; exit 1; }
 
+# Judge the fallback placement as the trigger image is judged
+echo "multiboot: checking clocks, hold and crossings of fallback_top"
+python3 "$root/flow/check_timing.py" report.json --log pnr.log --crossings "$root/flow/crossings_fallback.tsv" \
+  | tee check_timing.txt
+[ "${PIPESTATUS[0]}" -eq 0 ] || { echo "multiboot: fallback_top fails its timing check" >&2; exit 1; }
+
 echo "multiboot: packing fallback_top.bit"
 ecppack --compress fallback_top.config fallback_top.bit
 
@@ -54,7 +60,7 @@ ecppack --compress fallback_top.config fallback_top.bit
 echo "multiboot: assembling the flash image"
 ecpmulti --flashsize 128 --input fallback_top.bit --input "$primary" --address 0x200000 flash.bin > ecpmulti.log
 
-# Check timing, utilization and the layout, and cut out the primary slot
+# Check utilization and the layout, and cut out the primary slot
 python3 - "$build" <<'EOF'
 import json, re, subprocess, sys
 from pathlib import Path
@@ -63,11 +69,6 @@ build = Path(sys.argv[1])
 report = json.loads((build / "report.json").read_text())
 failed = False
 
-print("clock                       constraint MHz  achieved MHz")
-for name, figures in sorted(report["fmax"].items()):
-    ok = figures["achieved"] >= figures["constraint"]
-    failed |= not ok
-    print("%-26s  %14.1f  %12.1f  %s" % (name, figures["constraint"], figures["achieved"], "met" if ok else "MISSED"))
 for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO"):
     used = report["utilization"][name]
     print("%-12s %6d of %6d" % (name, used["used"], used["available"]))

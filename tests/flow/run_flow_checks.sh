@@ -25,11 +25,20 @@ timing=$root/flow/check_timing.py
 empty=$(mktemp)
 expect pass "clocks met, no hold violation" python3 "$timing" "$cases/good_report.json" --log "$cases/good_pnr.log" --crossings "$empty"
 expect fail "a clock below its constraint" python3 "$timing" "$cases/slow_report.json" --log "$cases/good_pnr.log" --crossings "$empty"
-expect pass "least margin 4.2 % against 4 %" python3 "$timing" "$cases/good_report.json" --log "$cases/good_pnr.log" --crossings "$empty" --least-margin 4
-expect fail "least margin 4.2 % against 5 %" python3 "$timing" "$cases/good_report.json" --log "$cases/good_pnr.log" --crossings "$empty" --least-margin 5
+expect fail "clk_proc at 101.0 MHz, below the jitter budget's 102.0" python3 "$timing" "$cases/jitter_proc_report.json" --log "$cases/good_pnr.log" --crossings "$empty"
+expect fail "clk_lane at 122.41 MHz, below the jitter budget's 123.0" python3 "$timing" "$cases/jitter_lane_report.json" --log "$cases/good_pnr.log" --crossings "$empty"
+expect pass "clk_lane at 123.5 MHz, above the jitter budget's 123.0" python3 "$timing" "$cases/lane_met_report.json" --log "$cases/good_pnr.log" --crossings "$empty"
+expect pass "least margin 2.2 % over 102.0 MHz against 2 %" python3 "$timing" "$cases/good_report.json" --log "$cases/good_pnr.log" --crossings "$empty" --least-margin 2
+expect fail "least margin 2.2 % over 102.0 MHz against 3 %" python3 "$timing" "$cases/good_report.json" --log "$cases/good_pnr.log" --crossings "$empty" --least-margin 3
 expect fail "hold violations in the log" python3 "$timing" "$cases/good_report.json" --log "$cases/hold_pnr.log" --crossings "$empty"
 expect fail "log that ends before routing" python3 "$timing" "$cases/good_report.json" --log "$cases/unrouted_pnr.log" --crossings "$empty"
 expect fail "missing report" python3 "$timing" "$cases/none.json" --log "$cases/good_pnr.log" --crossings "$empty"
+expect pass "fallback crossings in the fallback list" python3 "$timing" "$cases/fallback_report.json" --log "$cases/good_pnr.log" --crossings "$root/flow/crossings_fallback.tsv"
+grep -v "^posedge eth_rxc" "$root/flow/crossings_fallback.tsv" > "$empty.fallback"
+expect fail "fallback receive buffer crossing left out of the list" python3 "$timing" "$cases/fallback_report.json" --log "$cases/good_pnr.log" --crossings "$empty.fallback"
+sed 's/^\(posedge eth_rxc\tposedge clk_eth\t\)6.0/\13.0/' "$root/flow/crossings_fallback.tsv" > "$empty.fallback"
+expect fail "fallback receive buffer crossing over a 3.0 ns bound" python3 "$timing" "$cases/fallback_report.json" --log "$cases/good_pnr.log" --crossings "$empty.fallback"
+rm -f "$empty.fallback"
 
 echo "flow checks: unit_utilization.py"
 expect fail "netlist without trigger_top" python3 "$root/flow/unit_utilization.py" "$cases/good_report.json"
