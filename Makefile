@@ -221,9 +221,10 @@ io-budgets:
 flow-checks:
 	tests/flow/run_flow_checks.sh
 
-# Documents parse, and every page reference resolves
+# Documents parse, page references resolve, weight tables follow the schedule
 docs-check:
 	$(PYTHON) tools/check_docs.py doc
+	$(PYTHON) tools/weight_placement.py --check
 
 # HyperRAM and configuration flash models
 .PHONY: sim-device-models

@@ -390,10 +390,14 @@ every window access is answered with status 3 and does nothing. The first
 access after ``proc_in_reset`` falls is served. Register accesses do not wait
 for the memory, so they are also served during the 150 us wait.
 
-An Ethernet reset alone resets only the window side of the crossing. Capture
-goes on, and the record count, the flags and the data window are kept. A
-window access in flight is dropped. If it had reached the processing domain,
-it was carried out, so you must read the status before repeating a command.
+In the card an Ethernet reset is followed by a processing reset, because the
+reset sequencer holds the lane and processing domains until the crossing
+clock has been seen again (:doc:`clocks`). After ``osc125`` stops and
+returns, capture is therefore disarmed, the record count and the flags read
+0, and the memory is configured and trained again. The records written
+before the reset are kept and can be fetched by number. A window access in
+flight is dropped. If it had reached the processing domain, it was carried
+out, so you must read the status before repeating a command.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``record_ready`` and ``capture_enable`` are low during the processing reset,
@@ -475,8 +479,10 @@ counted and expected.
      - A processing reset in the middle of a write burst. Requests during the
        reset get status 3, the access in the first ``clk_eth`` cycle after
        ``proc_in_reset`` falls is answered with status 0 and a cleared
-       status. An Ethernet reset during an access leaves capture armed and
-       running, and every record is read back.
+       status. A reset of ``rst_eth`` alone during an access leaves capture
+       armed and running, and every record is read back. The card never
+       resets the window side alone, so this shows only that the window
+       crossing recovers from a reset of its Ethernet side.
    * - Full stop
      - Built with ``DEPTH`` set to 5. After five records, the count is 5,
        full is set, armed is clear, ``capture_enable`` is low, no sixth

@@ -229,9 +229,9 @@ have, so both sides have the same latency. Every transmit word passes one
 register on its own gearing clock before the gearing, ``clk_lane`` on the left
 and ``clk_lane_right`` on the right, so the right words cross with a whole
 cycle and both sides again have the same latency. The register is counted in
-the transmit I/O words. An earlier form crossed on the falling edge of
-``clk_lane`` with half a cycle, which held only while the register sat beside
-its I/O cell, and the placer could not be made to keep it there. Both
+the transmit I/O words. A crossing on the falling edge of ``clk_lane`` would
+leave half a cycle, which holds only while the register sits beside its I/O
+cell, and the placer does not keep it there. Both
 crossings rely on the two divided clocks being in phase, which the release
 check ensures, and on the skew between them, which is bounded below.
 
@@ -591,16 +591,25 @@ and the sequencer never see different values. With the models the card is
 running again about 3.5 us after ``clk40`` returns, most of it spent counting
 the returning edges and releasing the dividers.
 
+The lane side keeps its registers while ``clk_lane`` is stopped, because its
+reset acts only on a clock edge. When the divider release starts the edge
+clocks, about 2.5 us after the first ``clk40`` edge, each output lane sends
+the 12 bits (three lane words) that were in its transmit path when the clock
+stopped, before the held lane reset clears the output. Zeros follow until
+event sync. ``led[2]`` (event sync) also keeps its state while ``clk40`` is
+absent and goes out at that restart.
+
 
 Clock crossings
 ---------------
 
 Every crossing between two clocks is listed in ``flow/crossings.tsv``, which
-``flow/check_timing.py`` reads after each place and route. The check fails when
-a crossing in the routed design is not in the list or its worst routed delay
-exceeds its bound. The bounds assume a skew of at most 2 ns between the
-divided clocks and 1 ns between ``clk_check`` and a divided clock, which nextpnr
-does not report. These skews are assumed, not measured.
+``flow/check_timing.py`` reads after each place and route, and the table below
+holds the same rows. The check fails when a crossing in the routed design is
+not in the list or its worst routed delay exceeds its bound. The bounds
+assume a skew of at most 2 ns between the divided clocks and 1 ns between
+``clk_check`` and a divided clock, which nextpnr does not report. These skews
+are assumed, not measured.
 
 .. list-table::
    :header-rows: 1
@@ -617,71 +626,136 @@ does not report. These skews are assumed, not measured.
      - Clock-loss monitor toggle
    * - ``clk_eth``
      - ``clk_lane``
-     - Two flops
+     - Two flops, handshake
      - 6.3 ns
-     - Lane settings and request toggles
+     - Lane settings and ``IO_LATENCY``, request toggles, the spy window's
+       request toggle with its held request
    * - ``clk_eth``
      - ``clk_proc``
-     - Two flops
+     - Two flops, handshake
      - 8.0 ns
-     - Builder settings, bank select
+     - The capture window's request toggle with its held request, bank
+       select, the builder settings' request toggle with the held settings
+       word, which is read 20 ns or more after its request
    * - ``clk_eth``
      - ``clk_check``
      - Reset synchronizer
      - 6.3 ns
      - Divider hold
-   * - ``clk_lane``, ``clk_proc``, ``clk_check``
+   * - ``clk_lane``
+     - ``clk_eth``
+     - Two flops, handshake
+     - 6.0 ns
+     - Lane status, done toggles, gray-coded counters, heartbeat, the spy
+       window's answer toggle with its held answer
+   * - ``clk_proc``
+     - ``clk_eth``
+     - Two flops, handshake
+     - 6.0 ns
+     - The capture window's answer toggle with its held answer, bank in-use
+       flags, gray-coded slip count, score error toggle, heartbeat, the
+       builder settings' acknowledge toggle
+   * - ``clk_check``
      - ``clk_eth``
      - Two flops
      - 6.0 ns
-     - Status levels, done toggles, gray-coded counters, heartbeats, in-use
-       flags, divider ready, divider attempt toggle
-   * - PLL_LANE and PLL_PROC ``LOCK``
-     - ``clk_eth``
-     - Two flops
-     -
-     - Lock levels, from the PLL's own logic, not timed
+     - Divider ready, divider attempt toggle
    * - ``clk_lane``
      - ``clk_proc``
-     - Fixed read times (:doc:`lane_side`)
+     - Fixed read times in the lane side (:doc:`lane_side`), gray code in the
+       spy
      - 8.0 ns
-     - Deskew buffer, event toggles
+     - Deskew buffer read and event toggles, the spy's record count
    * - ``clk_proc``
      - ``clk_lane``
      - Entry read two lane cycles after its write count crosses
-       (:doc:`lane_side`)
+       (:doc:`lane_side`), gray code in the spy
      - 14.6 ns (16.7 ns less 2 ns)
-     - Output crossing buffer
+     - Output crossing buffer, capture enable and the count of records taken
    * - ``clk_lane_right``
      - ``clk_lane``
      - Retiming register
-     - 6.3 ns (8.33 ns less 2 ns skew)
+     - 6.3 ns (8.33 ns less 2 ns)
      - Right receive words
-   * - ``clk_lane`` falling
-     - ``clk_lane_right``
-     - Falling-edge register
-     - 2.6 ns (4.17 ns less 1.5 ns)
-     - Right transmit words
    * - ``clk_lane``
      - ``clk_lane_right``
-     - None, each held for 8 lane words
-     - 6.3 ns
-     - Delay controls of the right lanes
-   * - ``clk_lane``, ``clk_lane_right``
-     - ``clk_check``, both edges
+     - Retiming register, held for 8 lane words
+     - 6.3 ns (8.33 ns less 2 ns)
+     - Right transmit words into their register, delay controls of the right
+       lanes
+   * - ``clk_lane``
+     - ``clk_check`` rising
      - Phase sampler
      - 1.8 ns (2.865 ns less skew and setup)
-     - Divider toggles
+     - Left divider toggle
+   * - ``clk_lane``
+     - ``clk_check`` falling
+     - Phase sampler
+     - 1.8 ns
+     - Left divider toggle
+   * - ``clk_lane_right``
+     - ``clk_check`` rising
+     - Phase sampler
+     - 1.8 ns
+     - Right divider toggle
+   * - ``clk_lane_right``
+     - ``clk_check`` falling
+     - Phase sampler
+     - 1.8 ns
+     - Right divider toggle
    * - ``clk_check``
-     - ``clk_lane``, ``clk_lane_right``
+     - ``clk_lane``
      - Edge clock stopped
      - 60 ns (8 ``clk_check`` cycles)
-     - Gearing reset
+     - Gearing reset, released 8 ``clk_check`` cycles before the edge clock
+   * - ``clk_check``
+     - ``clk_lane_right``
+     - Edge clock stopped
+     - 60 ns
+     - Gearing reset, released 8 ``clk_check`` cycles before the edge clock
    * - ``eth_rxc``
-     - ``clk_eth``, and back
+     - ``clk_eth``
      - Ethernet unit (:doc:`ethernet`)
      - 6.0 ns
-     - Receive buffer pointers and counters
+     - Receive buffer pointers and counters, the receive clock toggle of the
+       stop monitor
+   * - ``clk_eth``
+     - ``eth_rxc``
+     - Ethernet unit
+     - 6.0 ns
+     - Receive buffer release pointer and reset, receive clock stop flag (set
+       asynchronously)
+   * - ``clk_check``
+     - Hard blocks
+     - Hard block input
+     - Not timed
+     - Edge clock stop, divider reset
+   * - ``clk_check`` falling
+     - Hard blocks
+     - Hard block input
+     - Not timed
+     - Falling copy of the edge clock stop
+   * - Pins, PLL ``LOCK``
+     - ``clk_eth``
+     - Two flops
+     - Not timed
+     - Geographic address, MDIO, lock of PLL_LANE and PLL_PROC
+   * - ``clk_eth``
+     - Pins
+     - Pin
+     - Not timed
+     - LEDs, MDC, MDIO, PHY reset
+   * - ``clk_proc``
+     - ``clk_hram`` falling
+     - Same PLL
+     - 7.5 ns
+     - HyperRAM clock enable, retimed on the falling edge of the shifted
+       clock
+   * - ``clk_proc``
+     - Pins
+     - Pin
+     - Not timed
+     - HyperRAM clock enable, chip select and data
 
 The stop and divider reset inputs of the hard blocks and the pins are not
 timed by nextpnr. The pins are covered by the interface budgets.

@@ -253,7 +253,7 @@ shift word and the sigmoid table are listed in "Configuration writes" of
 :doc:`interface`. Addresses not listed there are ignored. The placement of
 weights and biases in these words follows the schedule, so an image belongs
 to one schedule package. The image tool reads the weight map and the bias map
-from the package.
+from the package, and "Weight placement" in :doc:`interface` tables them.
 
 
 Memory images

@@ -351,9 +351,10 @@ or an access to the unit's own registers when its address lies in 0x2000 to
 0x20FF. A word above 0xFFFF gets status 5 without an access. The first word
 that does not return status 0 ends the request, and the reply carries that
 status and the number of words done before it. A read's words are written
-into the reply as they arrive. With ``card_control``, which answers in the
-cycle after it sees a request, a read word takes 9 cycles and a write word 11,
-so the words of a 256-word request take 18 to 23 us.
+into the reply as they arrive. ``card_control`` raises ``reg_done`` four
+cycles after it sees a request, so a read word takes 12 cycles and a write
+word 15, also for a configuration write, and the words of a 256-word request
+take 25 to 31 us.
 
 ``card_control`` answers every access itself, also for a domain in reset or
 one that does not answer. As a backstop, the unit ends an access that has no

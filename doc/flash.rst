@@ -42,7 +42,9 @@ before the flash samples it. MISO is registered at the ``clk_eth`` edge that
 ends each bit, four periods (32 ns) after the falling edge that made the flash
 drive it, and is used one cycle later. The register keeps the pin out of the
 CRC and buffer logic. Chip select falls four cycles before the first clock and
-stays high at least 16 cycles (128 ns) between commands.
+stays high at least 12 cycles (96 ns) between commands, which meets the
+deselect time (tSHSL) of common parts, 10 ns after a read and 50 ns after a
+write-type command.
 
 .. list-table:: MISO budget, 32 ns available
    :header-rows: 1

@@ -34,10 +34,11 @@ netlist is committed.
    * - :doc:`interface`
      - What is seen at the ports and registers, the output frames with all
        eight jets and their energy-weighted time ("Jets at the output
-       lanes"), every register of every window (``doc/registers.inc``), and
+       lanes"), every register of every window (``doc/registers.inc``), the
+       placement of every engine weight and bias ("Weight placement"), and
        the outcome wherever requests meet on one address or resource
-     - ``make docs-check`` against the RTL's address decode, and the
-       top-level runs with a host
+     - ``make docs-check`` against the RTL's address decode and the schedule
+       package, and the top-level runs with a host
    * - :doc:`io_budgets`
      - The timing budget of every external interface, with each assumed
        figure marked and the documents that must confirm it

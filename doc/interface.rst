@@ -89,7 +89,9 @@ gives the function and the clock of each group.
    * - ``led[1]``
      - ``clk40`` present
    * - ``led[2]``
-     - Event sync on the lane side
+     - Event sync on the lane side. The light keeps its state while
+       ``clk40`` is absent and goes out when the lane clock restarts in
+       reset after the clock returns.
    * - ``led[3]``
      - A control session is open
 
@@ -191,7 +193,9 @@ Control port and card registers
        nothing. Any other number but the next one is rejected.
    * - Write to ``CARD_IP`` and the reply of the same request
      - The reply leaves from the address that the request was sent to. Later
-       requests must go to the new address.
+       requests must go to the new address. The reply to a write of
+       ``CARD_MAC_HIGH`` or ``CARD_MAC_LOW`` leaves from the new MAC
+       address.
    * - Write to a setting and an event in progress
      - Settings are sampled once per event, in the mask cycle on the
        processing side and at the release point on the lane side. An event
@@ -375,7 +379,9 @@ Capture
    * - Capture access and an Ethernet domain reset
      - The access in flight is dropped without an answer. If it had reached
        the processing domain it was carried out, so read the status before
-       repeating a command. Capture goes on.
+       repeating a command. The processing domain is reset after it, so
+       capture is disarmed, the record count and the flags read 0, and the
+       records written before are kept.
 
 Flash
 ~~~~~

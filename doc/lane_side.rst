@@ -510,6 +510,10 @@ completed.
      - 1
      - 0
 
+When ``clk40`` returns, each transmit lane first sends the 12 bits (three
+lane words) that were in its transmit path when the clock stopped, and zeros
+follow until sync ("Clock loss and return" in :doc:`clocks`).
+
 
 Delay alignment
 ---------------
@@ -532,6 +536,13 @@ power-up.
 
 A new tap can move a lane's bit boundary, so you should run the scan with
 ``output_stop`` set and measure the release point afterwards.
+
+After ``rst_lane`` the delays move one step every 9 lane words, so a lane
+reaches tap 127 up to 9.5 us after the release. The lanes already hunt
+meanwhile, and the lane side may measure the release point before the taps
+are reached. After writing a new ``DELAY_TAP``, you should therefore set
+``output_stop``, reset the lane domain, wait until ``LANE_LOCKED`` shows
+every enabled lane and then measure (``CARD_COMMAND`` bit 2).
 
 The controller assumes that a low ``LOADN`` loads the ``DEL_VALUE`` of the
 I/O cell, that a one-cycle ``MOVE`` pulse moves the delay by one step and that

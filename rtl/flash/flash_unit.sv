@@ -509,7 +509,7 @@ module flash_unit
           end
         end
 
-        // Chip select high for at least 16 cycles between transfers
+        // Chip select high for at least 12 cycles between transfers
         DESELECT: begin
           flash_select <= 1'b0;
           flash_clock <= 1'b0;

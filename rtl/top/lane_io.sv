@@ -59,8 +59,6 @@ module lane_io
   end
 
   // Transmit lanes: 4:1 gearing, bit 3 of the word first
-  // The right lanes take the word through a falling-edge register, so the
-  // right divider samples it half a lane cycle after it settles.
   for (genvar lane = 0; lane < TX_LANES; lane++) begin : transmit
     localparam bit RIGHT = lane >= LEFT_TX_LANES;
     logic [WORD_BITS-1:0] word;

@@ -130,10 +130,10 @@ against the customer's estimates" of `doc/specification.rst`.
 Commits 446ca92 and 2e8712d (merged in e552c80) take the far terms of the
 spy capture start, the MDIO frame load and the flash window decode from
 local registers, and stop the lane side's measured start and mask cycle
-from reaching every register of the event timer's sync state. Commit
-b7612dc raises the routing bound of `flow/pnr.sh` from 3 h to 4 h. None of
-this is in release 1.1, and the whole design has not been placed with it
-(known issue 16).
+from reaching every register of the event timer's sync state. None of this
+is in release 1.1, and the whole design has not been placed with it (known
+issue 16). The routing bound of `flow/pnr.sh` is 10,800 s, as in the
+release.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -165,7 +165,7 @@ elsewhere.
    25,000 s, finished routing after 10,344 s and meets every clock, but with
    only 2.0 % on `clk_lane` (the spy's lane select across the die) and 2.3 %
    on `clk_eth`. Seed 3, with 7.6 %, is the one to build the release image
-   from (`flow/pnr.sh --seed 3` on d7cd36a). The bound is 4 h since b7612dc.
+   from (`flow/pnr.sh --seed 3` on d7cd36a).
    The committed seed also did not finish in run 023
    and missed `clk_eth` in run 024 on other netlists of the change. The 5 %
    aim is met on seeds 3 and 4 only; the limits are the left side's report

@@ -54,8 +54,7 @@ overused wires), so the two runs are the same run. It finished routing
 after 10,344 s (11,655 s of nextpnr in all) and meets every clock with no
 hold violation and every crossing within its bound, with 2.0 % least margin
 on `clk_lane`. The committed seed therefore closes, but not within the
-bound that `make full` gave it. The bound of `flow/pnr.sh` is 4 h after
-this run.
+bound that `make full` gave it. The bound of `flow/pnr.sh` is 10,800 s.
 
 Seed 3 meets every clock with the largest least margin (7.6 %), and `make
 full` itself made its bitstream, so it is the one to build the release
