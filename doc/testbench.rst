@@ -38,7 +38,9 @@ unknown values on the control outputs.
      - Runner: builds the testbench once, runs the cases and prints the results
    * - ``gen_run_case.py``
      - Writes the generated cases ``long_run``, ``bank_one``, ``bank_load``,
-       ``bank_load_long`` and ``lane_restore`` into ``build/tb_top/generated``,
+       ``bank_load_long``, ``lane_restore``, ``capture_late_lane``,
+       ``relock_skew``, ``measure_move_*`` and ``spread_54`` into
+       ``build/tb_top/generated``,
        with ``--release`` the release cases into ``build/tb_top/release``, or
        with ``--wrap`` the case ``wrap_run`` into ``build/tb_top/wrap``
    * - ``elaborate.tcl``
@@ -147,6 +149,14 @@ It then checks the four output lanes.
        CRC, a good frame must start every 216 bits. A break inside the frame of
        a compared event is an error. Breaks elsewhere are counted and printed.
        The summary gives the frames seen and the breaks on each lane.
+   * - Silent lanes
+     - An expected frame of all zeros means that the lane sends zeros there.
+       It is compared like any other frame, and no latency is measured for it.
+   * - Whole frames
+     - With ``+tb_whole_frames``, every one on an output lane must lie in a
+       frame of 216 bits that starts with the sync marker and has a good CRC.
+       A frame cut short and a bit set between frames are errors, and the
+       summary gives the frames that were not whole on each lane.
    * - Unknown values
      - From the first bit of the first compared event's output frame, an
        ``X`` or ``Z`` on ``lane_tx``, ``led``, ``eth_txd``, ``eth_tx_ctl``,
@@ -255,6 +265,13 @@ frames is an error, because the disturbance then did not act.
    * - ``recovery``
      - Every lane either carries no good frame, or carries a good frame with
        the event's number at the exact latency.
+   * - ``relock``
+     - Every lane carries no good frame, a no-result frame of the event with
+       either input-error bit, or its expected frame. A frame with a result
+       must therefore be exact, with every lane good.
+   * - ``moved``
+     - Always. The frames after a move of the release point are judged by
+       the run's own check.
 
 The window opens at the capture line of the first event whose output frame
 begins no earlier than one frame before the disturbance. Where it closes is
@@ -456,6 +473,104 @@ earlier reply is an old request answered again, and one that matches no
 request sent before it is an error too. In the ``_request`` runs the read
 after the disturbance is the cut read sent again unchanged, as the host tool
 resends it.
+
+Lane resets, release point moves and the lane spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs check the output framing across a lane reset, the first event
+after a relock, a move of the release point and the spread that a
+self-measurement accepts. All of them are in the CI set. A design assertion
+(``$error``) that fires fails every run, which is how the score check of the
+event builder is judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it drives
+     - What must hold
+   * - ``lane_command_reset``
+     - ``long_run``
+     - ``CARD_COMMAND`` bit 0 written at events 20, 40, 60, 80 and 100, 3,
+       14, 26, 39 and 50 lines after the start of an output frame, so that
+       the reset reaches the framing at points spread over the frame. The
+       request of a command reset is taken to end 70 lines after the write,
+       and each reset has its own ``recovery`` window.
+     - Whole frames on all four lanes, so the frame in flight goes out with
+       its CRC and zeros follow until sync. Every event outside the windows
+       exact at 1200 ns
+   * - ``relock_first_event``
+     - ``relock_skew``, 60 random events with the lane ends spread over
+       53 words. Lanes 5, 18 and 27 have the offsets 53, 52 and 51, and no
+       offset is stored.
+     - ``lane_reset_request`` forced for 99 lines. The runner takes the first
+       release from event 20 on after which, in the model's hunt, one of
+       those three lanes locks last, because false markers in the random
+       towers delay some lanes. Lane 5 then locks last, at line 1748, after
+       the release at line 1428.
+     - A ``relock`` window that closes at the second event after the one of
+       the last lock, so the first frame with a result must be exact with
+       every lane good, and every event after the window exact
+   * - ``measure_move_+1``, ``+4``, ``+9``
+     - ``measure_move_1``, ``_4`` and ``_9``, 50 events with lane skew from
+       10 to 45 words. Lane 21, the latest, moves 1, 4 or 9 words later at
+       event 20.
+     - ``OUTPUT_STOP`` set at event 16 and the measure command at event 32,
+       with a ``recovery`` window from the stop to the end
+     - No assertion fires, ``SCORE_ERRORS`` reads 0 at event 44, and
+       ``MEASURED_OFFSET`` reads 0 for lane 21 and 35 plus the move for
+       lane 9, both valid
+   * - ``offset_reset_+1``, ``+2``
+     - ``long_run``
+     - At event 10 the offset of lane 1 is stored one or two words larger
+       than measured (13 or 14), every other offset stays 63, and
+       ``OFFSETS_VALID`` is set. ``CARD_COMMAND`` bit 0 follows 10 lines
+       after the capture line of event 20, and a ``moved`` window runs to
+       the end.
+     - No assertion fires, ``SCORE_ERRORS`` reads 0 at event 60, and the
+       last event goes out on all four lanes at 1208.333 or 1216.666 ns
+   * - ``spread_54``
+     - ``spread_54``, 40 events of clean frames, lane 9 ending 54 words
+       before lane 21, no offset stored
+     - Nothing
+     - Zeros on all four lanes from event 6 (silent expected frames) and
+       whole frames throughout. ``LANE_STATUS`` at the end has bit 0 (event
+       sync) clear and bit 6 (spread refused) set.
+   * - ``spread_53``
+     - ``tests/cases/skew_full_window``, a spread of 53 words
+     - Nothing
+     - Every event exact, and ``LANE_STATUS`` at the end has bit 0 set and
+       bit 6 clear
+
+The windows of ``lane_command_reset`` and ``relock_first_event`` close where
+"Recovery" in :doc:`clocks` puts the first exact event after a lane reset,
+with the lock words from the model's hunt. If that rule changes, the two
+windows change with it in ``relock_recovery_end`` of the runner.
+
+On commit 20eca2d, before any change of the RTL, every run of the table
+fails except ``spread_53``, with these first errors::
+
+   lane_command_reset  lane 0: the frame from line 1310 bit 0 is not whole, its last one is bit 45 and its CRC fails
+   relock_first_event  event 32 (number 0xfe0) lane 0 after the relock carries a result that is not the expected frame:
+                       event 32 (number 0xfe0) lane 0 bit 20 (status input error): expected 0, got 1
+   measure_move_+1     %Error: jet_ranking.sv:323: ... no score_valid in the cycle where a score is due
+   measure_move_+9     %Error: event_builder.sv:556: ... slot 0 in phase 1
+   offset_reset_+1     %Error: jet_ranking.sv:323: ... no score_valid in the cycle where a score is due
+   spread_54           event 6 (number 0xfc6) lane 0 bit 0 (sync): expected 0, got 1
+
+``measure_move_+4`` and ``offset_reset_+2`` fail as ``+1`` does, and all
+five read ``SCORE_ERRORS`` as 2. In ``spread_54`` the card takes event sync
+and sends frames with the input-error bit on every event, and its end read
+is ``LANE_STATUS`` 0x00000001, which its status check also rejects. In
+``lane_command_reset`` every one of the five resets cuts the frame in
+flight on all four lanes (``frames not whole 5 5 5 5``). The self-test
+gives the status check of ``spread_53`` an end read of 0x00000040, that of
+``spread_54`` an end read of 0x00000001 and the move check of
+``offset_reset_+1`` a last event at 1200 ns, and each must reject it. The
+move checks pass on the logs above, whose last events go out at 1208.333
+and 1216.666 ns. The runs have not been made on an RTL with the rules
+mended.
 
 Host on the RGMII pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -943,7 +1058,8 @@ into ``build/tb_top/runs/<date>_<time>/``.
        ``long_run``, ``long_run@drift``, ``bank_one``, ``proc_reset_slot``,
        ``lane_reset_+0``, ``clock_loss_shifted``, ``bank_load_short``,
        ``lane_restore``, ``ethernet_reset``, ``receive_reset_request``,
-       ``release_write_-4``, ``counter_states``, ``link_speed``, the unit
+       ``release_write_-4``, ``counter_states``, ``link_speed``, the runs of
+       "Lane resets, release point moves and the lane spread", the unit
        runs except ``capture_long``, ``flash_reload`` and
        ``flash_reload_reset``, and the self-test
    * - ``python3 tb/top/run_tb.py --self-test``
@@ -979,6 +1095,10 @@ second expected file, ``expected_bank1.txt``, with the weights of
 events with lane 7 idle until event 30, and ``offsets.txt`` holds the offsets
 measured with every lane present. Its expected frames take the release point
 from those offsets and start once the lanes that are present have locked.
+``relock_skew``, ``measure_move_1``, ``_4``, ``_9`` and ``spread_54`` carry
+the lane runs above. The expected frames of ``spread_54`` are written by the
+generator itself, all zero from event 6, because the model refuses a spread
+of 54 words.
 
 The runner prints one line per run with the events, the exactly compared
 events, the mismatching events, the latency range and the result, and ends
@@ -1063,6 +1183,10 @@ unshown, and that counts as a failure.
        frames later
    * - The ``spy_reset`` check given a read that shows the memories frozen
      - ``SPY_STATUS`` has recording 0 after the lane reset
+   * - The ``LANE_STATUS`` checks of ``spread_53`` and ``spread_54`` given
+       end reads of 0x00000040 and 0x00000001, and the move check of
+       ``offset_reset_+1`` given a last event at 1200 ns
+     - Event sync missing, event sync taken, and not 1208.333 ns
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -2030,6 +2154,10 @@ Not built or not checked
 * ``SYNC_SLIP_COUNT`` is printed, not checked. It reads 7 or 8 after every lane
   reset, from the event toggles missing during the relock as :doc:`lane_side`
   describes, and 0 in every other run.
+* The whole-frame check runs only in ``lane_command_reset`` and
+  ``spread_54``. It passes a whole good frame that a lane sends between a
+  lane reset and the next sync, which the ``recovery`` window accepts when
+  it carries the event's number at 1200 ns.
 * Line coverage and the netlist smoke test are separate commands, with
   their results in :doc:`coverage`.
 * The release runs use one processing clock phase and the nominal Ethernet

@@ -41,6 +41,8 @@ module frame_checker (
   localparam int NO_RESULT = 1;
   localparam int RECOVERY = 2;
   localparam int PLAYBACK = 3;
+  localparam int RELOCK = 4;
+  localparam int MOVED = 5;
 
   // every good output frame, for the playback check of the runner
   int output_log = 0;
@@ -67,6 +69,11 @@ module frame_checker (
   longint                  previous_start[OUTPUT_LANES];
   int                      relaxed_results_after[MAX_RELAX];
   int                      relaxed_affected[MAX_RELAX];
+
+  // whole-frame check, last bit of the frame that a lane is inside
+  bit                      whole_frames = 1'b0;
+  longint                  frame_last_bit[OUTPUT_LANES];
+  int                      cut_frames[OUTPUT_LANES];
 
   task automatic report_error(string message);
     errors++;
@@ -227,13 +234,15 @@ module frame_checker (
       if ($sscanf(text, "%s", keyword) != 1 || keyword != "relax") continue;
       if ($sscanf(text, "%s %d %d %s", keyword, first_line, end_line, mode) != 4
           || end_line <= first_line || relax_count == MAX_RELAX
-          || (mode != "no_result" && mode != "recovery" && mode != "playback")) begin
+          || (mode != "no_result" && mode != "recovery" && mode != "playback" && mode != "relock"
+              && mode != "moved")) begin
         report_error($sformatf("bad relax line: %s", text));
         continue;
       end
       relax_first_line[relax_count] = first_line;
       relax_end_line[relax_count] = end_line;
-      relax_mode[relax_count] = mode == "no_result" ? NO_RESULT : mode == "recovery" ? RECOVERY : PLAYBACK;
+      relax_mode[relax_count] = mode == "no_result" ? NO_RESULT : mode == "recovery" ? RECOVERY
+                                : mode == "relock" ? RELOCK : mode == "moved" ? MOVED : PLAYBACK;
       relaxed_results_after[relax_count] = -1;
       relaxed_affected[relax_count] = 0;
       relax_count++;
@@ -310,6 +319,8 @@ module frame_checker (
     bit     exact[OUTPUT_LANES];
     bit     no_result[OUTPUT_LANES];
     bit     present[OUTPUT_LANES];
+    bit     bare[OUTPUT_LANES];
+    bit     silent[OUTPUT_LANES];
     int     window = relax_window(index);
     int     mode = EXACT;
     int     differences = 0;
@@ -318,6 +329,7 @@ module frame_checker (
     string  verdict;
 
     logic [FRAME_BITS-1:0] reference[OUTPUT_LANES];
+    logic [FRAME_BITS-1:0] other_error;
 
     if (window >= 0) mode = relax_mode[window];
     follow_stage(index);
@@ -327,6 +339,12 @@ module frame_checker (
       actual[lane] = frame_at(lane, start);
       exact[lane] = actual[lane] === reference[lane];
       no_result[lane] = actual[lane] === no_result_frame(reference[lane]);
+
+      // a no-result frame with either input-error bit
+      other_error = reference[lane];
+      other_error[FRAME_BITS-21] = !other_error[FRAME_BITS-21];
+      bare[lane] = no_result[lane] || actual[lane] === no_result_frame(other_error);
+      silent[lane] = reference[lane] === '0;
       present[lane] = frame_valid(actual[lane]);
       found[lane] = find_frame(lane, start, event_number[index][11:0]);
       if (found[lane] >= 0)
@@ -353,15 +371,17 @@ module frame_checker (
     for (int lane = 0; lane < OUTPUT_LANES; lane++) begin
       if (found[lane] < 0) begin
         latency_text = {latency_text, " none"};
-        if (mode != RECOVERY || present[lane])
+        if (!silent[lane] && ((mode != RECOVERY && mode != RELOCK && mode != MOVED) || present[lane]))
           report_error($sformatf("event %0d (number 0x%03x) lane %0d: no frame with this event number within %0d bits of line %0d",
                                  index, event_number[index][11:0], lane, SEARCH_BITS, capture_line[index] + LATENCY_LINES));
         continue;
       end
       latency_text = {latency_text, $sformatf(" %0d.%03d", latency_ps[lane] / 1000, latency_ps[lane] % 1000)};
 
-      // During a recovery only a good frame of this event has to be on time
-      if (mode == RECOVERY && !frame_valid(frame_at(lane, found[lane]))) continue;
+      // During a recovery only a good frame of this event has to be on time,
+      // and after a move of the release point no frame has to be
+      if ((mode == RECOVERY || mode == RELOCK) && !frame_valid(frame_at(lane, found[lane]))) continue;
+      if (mode == MOVED) continue;
       if (latency_events == 0 || latency_ps[lane] < latency_min_ps) latency_min_ps = latency_ps[lane];
       if (latency_events == 0 || latency_ps[lane] > latency_max_ps) latency_max_ps = latency_ps[lane];
       latency_events++;
@@ -388,6 +408,24 @@ module frame_checker (
 
     // relaxed events
     events_relaxed++;
+    if (!(exact[0] && exact[1] && exact[2] && exact[3]) && (mode == RELOCK || mode == MOVED))
+      relaxed_affected[window]++;
+
+    // relock: a frame with a result must be the expected one
+    if (mode == RELOCK) begin
+      for (int lane = 0; lane < OUTPUT_LANES; lane++)
+        if (present[lane] && !exact[lane] && !bare[lane])
+          report_error($sformatf("event %0d (number 0x%03x) lane %0d after the relock carries a result that is not the expected frame: %s",
+                                 index, event_number[index][11:0], lane,
+                                 mismatch_text(index, lane, actual[lane], reference[lane])));
+      if (!(present[0] || present[1] || present[2] || present[3])) absent_events++;
+      else if (bare[0] && bare[1] && bare[2] && bare[3]) no_result_events++;
+      return;
+    end
+
+    // after a move of the release point the run judges the frames itself
+    if (mode == MOVED) return;
+
     if (mode == NO_RESULT) begin
       for (int lane = 0; lane < OUTPUT_LANES; lane++)
         if (!exact[lane] && !no_result[lane]) begin
@@ -477,6 +515,19 @@ module frame_checker (
                (position - FRAME_BITS + 1) / 4);
   endtask
 
+  // Every one on a lane must lie in a whole frame with the marker and a
+  // good CRC, so a frame cut short and stray bits between frames both fail.
+  task automatic check_whole_frame(int lane, longint position);
+    int last_one = FRAME_BITS - 1;
+    if (position > frame_last_bit[lane] && lane_tx[lane] === 1'b1)
+      frame_last_bit[lane] = position + FRAME_BITS - 1;
+    if (position != frame_last_bit[lane] || frame_valid(recent[lane])) return;
+    cut_frames[lane]++;
+    while (last_one > 0 && recent[lane][FRAME_BITS - 1 - last_one] !== 1'b1) last_one--;
+    report_error($sformatf("lane %0d: the frame from line %0d bit %0d is not whole, its last one is bit %0d and its CRC fails",
+                           lane, (position - FRAME_BITS + 1) / 4, (position - FRAME_BITS + 1) % 4, last_one));
+  endtask
+
   // sample every output bit at its centre
   initial begin
     wait (start === 1'b1);
@@ -496,6 +547,7 @@ module frame_checker (
     string  output_path;
     void'($value$plusargs("case=%s", folder));
     if (!$value$plusargs("control=%s", control)) control = "";
+    whole_frames = $test$plusargs("tb_whole_frames");
     if ($value$plusargs("tb_output_log=%s", output_path)) begin
       output_log = $fopen(output_path, "w");
       if (output_log == 0) report_error($sformatf("cannot open the output log %s", output_path));
@@ -506,6 +558,8 @@ module frame_checker (
       locked[lane] = 1'b0;
       history[lane] = '0;
       recent[lane] = '0;
+      frame_last_bit[lane] = -1;
+      cut_frames[lane] = 0;
     end
     load_expected({folder, "/expected.txt"}, 0);
     for (int extra = 1; extra < MAX_STAGES; extra++) begin
@@ -539,6 +593,7 @@ module frame_checker (
         history[lane][position % HISTORY_BITS] = lane_tx[lane];
         recent[lane] = {recent[lane][FRAME_BITS-2:0], lane_tx[lane]};
         track_frames(lane, position);
+        if (whole_frames) check_whole_frame(lane, position);
       end
 
       // check each event one frame after its own, to find late frames
@@ -577,6 +632,9 @@ module frame_checker (
     $display("frame_checker: frames seen %0d %0d %0d %0d, frame breaks %0d %0d %0d %0d",
              frames_seen[0], frames_seen[1], frames_seen[2], frames_seen[3],
              frame_breaks[0], frame_breaks[1], frame_breaks[2], frame_breaks[3]);
+    if (whole_frames)
+      $display("frame_checker: frames not whole %0d %0d %0d %0d", cut_frames[0], cut_frames[1], cut_frames[2],
+               cut_frames[3]);
     $display("frame_checker: latency over %0d frames, min %0d ps, max %0d ps", latency_events,
              latency_min_ps, latency_max_ps);
     $display("TB_RESULT case=%s events=%0d compared=%0d relaxed=%0d mismatched_events=%0d mismatched_bits=%0d stages=%0d stage_events=%0d,%0d latency_min_ps=%0d latency_max_ps=%0d latency_frames=%0d frames=%0d,%0d,%0d,%0d breaks=%0d,%0d,%0d,%0d errors=%0d result=%s",

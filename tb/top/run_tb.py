@@ -33,7 +33,8 @@ CI_CASES = ["random_full_rate", "crc_errors", "lane_drop", "bank_swap", "jet_tim
 CI_DIRECTED = ["long_run", "bank_one", "proc_reset_slot", "lane_reset_+0", "clock_loss_shifted", "bank_load_short",
                "lane_restore", "ethernet_reset", "receive_reset_request", "capture_arm", "capture", "capture_reset",
                "flash", "flash_reset", "spy_playback", "spy_error", "spy_reset", "capture_late_lane", "release_write_-4",
-               "counter_states", "link_speed"]
+               "counter_states", "link_speed", "lane_command_reset", "relock_first_event", "measure_move_+1",
+               "measure_move_+4", "measure_move_+9", "offset_reset_+1", "offset_reset_+2", "spread_54", "spread_53"]
 ICARUS_CASE = "random_full_rate"
 ICARUS_EVENTS = 9
 
@@ -913,6 +914,9 @@ def directed_runs(setup):
                                                   relax(first, end, "recovery")]))
 
     runs += setting_runs(capture)
+    more, more_not_run = lane_rule_runs(setup, capture)
+    runs += more
+    not_run += more_not_run
     more, more_not_run = control_runs(setup, capture)
     runs += more
     not_run += more_not_run
@@ -955,6 +959,172 @@ def setting_runs(capture):
                         control=["register %d write 0010 %08x 0" % (line, gen_run_case.WRITTEN_ENABLE)],
                         after=setting_first_event))
     return runs
+
+
+# Lane resets, moves of the release point and the measurement's spread.
+# CARD_COMMAND bit 0 holds the lane domain for 64 clk_eth cycles, so its
+# request ends at most 70 lines after the line of the write.
+LANE_COMMAND = "register %d write 0004 1 0"
+LANE_COMMAND_LINES = 70
+COMMAND_RESETS = ((20, 3), (40, 14), (60, 26), (80, 39), (100, 50))
+RELOCK_CASE = os.path.join(BUILD, "generated", "relock_skew")
+RELOCK_EVENT = 20
+RELOCK_SEARCH_EVENTS = 10
+EARLY_OFFSET = 51
+SPREAD_CASE = os.path.join(BUILD, "generated", "spread_54")
+WINDOW_CASE = os.path.join(CASES, "skew_full_window")
+SPREAD_REFUSED = 6
+
+
+def case_delays(folder):
+    with open(os.path.join(folder, "case.json")) as handle:
+        case = json.load(handle)
+    enabled = case["settings"]["lane_enable"]
+    delays = case["lane_delay"]
+    latest = max(delay for lane, delay in enumerate(delays) if enabled >> lane & 1)
+    return delays, latest
+
+
+def relock_release(folder, capture, event):
+    """The first release of a 99-line lane reset, from the event on, after which one of the earliest lanes locks last.
+
+    False markers in the random towers delay some lanes' lock, so the
+    release is searched with the model's hunt.
+    """
+    if os.path.join(ROOT, "model") not in sys.path:
+        sys.path.insert(0, os.path.join(ROOT, "model"))
+    from trigger_model.frames import read_lanes_hex
+    from trigger_model.lanes import decode_lane
+    delays, latest = case_delays(folder)
+    lanes = read_lanes_hex(os.path.join(folder, "lanes.hex"))
+    for shift in range(RELOCK_SEARCH_EVENTS * LINES_PER_EVENT):
+        release = capture[event] - 53 + shift
+        first = release - 99
+        reset = (first + LANE_RESET_SHIFT, release + 2 + LANE_RESET_SHIFT)
+        locks = {lane: min(word for word in decode_lane(bits, [reset]).lock_words if word >= reset[1])
+                 for lane, bits in enumerate(lanes)}
+        last = max(locks, key=lambda lane: (locks[lane], lane))
+        if latest - delays[last] >= EARLY_OFFSET:
+            progress("relock_first_event: lane %d (offset %d) locks last, at line %d, after the release at line %d"
+                     % (last, latest - delays[last], locks[last], release))
+            return first, release
+    raise NotRun("no release in events %d to %d lets a lane of offset %d or more lock last" % (
+        event, event + RELOCK_SEARCH_EVENTS - 1, EARLY_OFFSET))
+
+
+def lane_status_after(synced, refused):
+    """LANE_STATUS at the end of the run: event sync and the refused spread."""
+    def check(text, outcome):
+        found = re.search(r"^tb_hooks: at the end .* LANE_STATUS 0x([0-9a-f]{8}) \((\d+)\)", text, re.M)
+        if not found or found.group(2) != "0":
+            return ["LANE_STATUS was not read at the end"]
+        value = int(found.group(1), 16)
+        progress("lane status: 0x%08x at the end" % value)
+        problems = []
+        if bool(value & 1) != synced:
+            problems.append("LANE_STATUS 0x%08x at the end, event sync %s" % (value, "missing" if synced else "taken"))
+        if bool(value >> SPREAD_REFUSED & 1) != refused:
+            problems.append("LANE_STATUS 0x%08x at the end, bit %d (spread refused) %s" % (
+                value, SPREAD_REFUSED, "clear" if refused else "set"))
+        return problems
+    return check
+
+
+def moved_latency_after(words):
+    """The last event goes out on all four lanes the given lane words later than before."""
+    wanted = LATENCY_LINES * LINE_PS + words * LINE_PS
+
+    def check(text, outcome):
+        events = re.findall(r"^event (\d+) number 0x[0-9a-f]+ capture line \d+ latency ns([ 0-9.a-z]+),", text, re.M)
+        if not events:
+            return ["no event was checked"]
+        index, latencies = events[-1]
+        values = latencies.split()
+        if "none" in values or any(abs(float(value) * 1000 - wanted) > 2 for value in values):
+            return ["event %s went out at%s ns, not %.3f ns" % (index, latencies, wanted / 1000)]
+        return []
+    return check
+
+
+def lane_rule_runs(setup, capture):
+    runs, not_run = [], []
+    if "lane_reset" not in setup.hooks:
+        return [], [("lane rule runs", "no hook for a lane-domain reset")]
+
+    def relax(first, end, mode):
+        return "relax %d %d %s" % (first - LATENCY_LINES - LINES_PER_EVENT, end, mode)
+
+    # lane resets by command at points across the output frame in flight
+    control = []
+    for event, offset in COMMAND_RESETS:
+        line = capture[event] + LATENCY_LINES + offset
+        end = relock_recovery_end(LONG_CASE, capture, line, line + LANE_COMMAND_LINES + 2, False)
+        control += [LANE_COMMAND % line, relax(line, end, "recovery")]
+    runs.append(Run("lane_command_reset", LONG_CASE, ["+tb_whole_frames"], control=control))
+
+    # lane reset with the earliest lanes locking last
+    try:
+        relock = capture_lines(RELOCK_CASE)
+        first, release = relock_release(RELOCK_CASE, relock, RELOCK_EVENT)
+        end = relock_recovery_end(RELOCK_CASE, relock, first, release + 2, False)
+        runs.append(Run("relock_first_event", RELOCK_CASE, control=["reset lane %d %d 0" % (first, release),
+                                                                    relax(first, end, "relock")]))
+    except (NotRun, OSError, ValueError) as reason:
+        not_run.append(("relock_first_event", str(reason)))
+
+    # the latest lane moved later with the output stopped, then measured
+    for words in gen_run_case.MOVE_WORDS:
+        folder = os.path.join(BUILD, "generated", "measure_move_%d" % words)
+        lines = capture_lines(folder)
+        delays, latest = case_delays(folder)
+        stop = lines[gen_run_case.MOVE_EVENT - 4]
+        early = latest + words - delays[gen_run_case.EARLIEST_LANE]
+        runs.append(Run("measure_move_%+d" % words, folder, control=[
+            "register %d write 0014 1 0" % stop,
+            "register %d write 0004 4 0" % lines[gen_run_case.MOVE_EVENT + 12],
+            "register_check %d read 0101 0 0 0" % lines[gen_run_case.MOVE_EVENT + 24],
+            "register_check 0 read %04x 0 0 100" % (0xA0 + gen_run_case.MOVED_LANE),
+            "register_check 0 read %04x 0 0 %x" % (0xA0 + gen_run_case.EARLIEST_LANE, 0x100 | early),
+            "relax %d %d recovery" % (stop - LATENCY_LINES - LINES_PER_EVENT, lines[-1] + 1)]))
+
+    # A lane reset syncs on a stored offset one or two words larger, which
+    # moves the release point later with the output running. Only that lane
+    # has a valid offset, so it is the reference.
+    delays, latest = case_delays(LONG_CASE)
+    reference = delays.index(min(delays))
+    reset = capture[20] + 10
+    for words in (1, 2):
+        runs.append(Run("offset_reset_%+d" % words, LONG_CASE, control=[
+            "register %d write %04x %x 0" % (capture[10], 0x20 + reference, latest - delays[reference] + words),
+            "register 0 write 0013 1 0",
+            LANE_COMMAND % reset,
+            "register_check %d read 0101 0 0 0" % capture[60],
+            relax(reset, capture[-1] + 1, "moved")], after=moved_latency_after(words)))
+
+    # lane ends spread over 54 words and over 53
+    runs.append(Run("spread_54", SPREAD_CASE, ["+tb_whole_frames"], after=lane_status_after(False, True)))
+    try:
+        runs.append(Run("spread_53", WINDOW_CASE, case_plusargs(WINDOW_CASE, setup), after=lane_status_after(True, False)))
+    except NotRun as reason:
+        not_run.append(("spread_53", str(reason)))
+    return runs, not_run
+
+
+def lane_check_self_test():
+    """Made-up log lines that the status and move checks must reject."""
+    end = "tb_hooks: at the end CARD_STATUS 0x0000314f LANE_STATUS 0x%08x (0) NO_RESULT_COUNT 0 (0)\n"
+    last = "event 119 number 0x037 capture line 6512 latency ns 1200.000 1200.000 1200.000 1200.000, differs\n"
+    trials = [("spread_53_refused", lane_status_after(True, False)(end % 0x40, None), r"event sync missing"),
+              ("spread_54_synced", lane_status_after(False, True)(end % 0x1, None),
+               r"event sync taken.*|bit 6 \(spread refused\) clear"),
+              ("offset_reset_unmoved", moved_latency_after(1)(last, None), r"not 1208\.333 ns")]
+    caught = 0
+    for name, problems, catch in trials:
+        found = [problem for problem in problems if re.search(catch, problem)]
+        progress("%-36s check     %s" % (name, ("caught: " + found[0][:90]) if found
+                                         else "NOT CAUGHT (%s)" % "; ".join(problems)[:90]))
+        caught += bool(found)
+    return caught, len(trials) - caught
 
 
 # Rare paths driven through the pins: damaged and foreign frames, ARP, ping,
@@ -1126,6 +1296,9 @@ def self_test(simulator, setup, folder, log_folder, timeout, jobs):
     checks_caught += more_caught
     checks_missed += more_missed
     more_caught, more_missed = receive_check_self_test(simulator, setup, log_folder, timeout)
+    checks_caught += more_caught
+    checks_missed += more_missed
+    more_caught, more_missed = lane_check_self_test()
     checks_caught += more_caught
     checks_missed += more_missed
     progress("self-test: %d of %d broken runs and host logs caught" % (
