@@ -381,7 +381,15 @@ Resets
 
 A processing reset alone disarms capture and clears the record count, the full
 flag, the overrun count and the data window. A burst in progress is cut with
-chip select high, and the record it held is lost. The memory itself is not
+chip select high, and the record it held is lost. The cut comes at a word
+boundary, after the falling CK edge of the last word on the bus, so the memory
+sees no half word. A reset that arrives during the three command clocks is held
+off until they are out, because the memory takes a shorter command as an
+error. Chip select therefore rises at most five ``clk_proc`` edges (50 ns)
+after the reset is asserted. The chip select and output enable registers of
+``hyperram_io`` take no processing reset. Only the PLL reset, which stops
+``clk_proc``, clears them at once, and they stay clear for the first
+``clk_proc`` edge after the clock returns. The memory itself is not
 reset, so its contents survive, and after the reset you can still fetch any
 record by number if you noted the count before. The controller waits 150 us,
 configures the memory again and repeats the read training. From the request of

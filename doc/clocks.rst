@@ -578,6 +578,17 @@ gap of 8 cycles or more. Losing it sets the sticky ``CLOCK_LOST`` flag.
      - Nothing
      - ``clk40`` lost or a PLL out of lock, which starts again from the top
 
+The lane and processing domains are held at once when the sequence starts,
+and the PLL reset follows ``PIN_IDLE_CYCLES`` (8 ``clk_eth`` cycles, 64 ns)
+later. The PLL reset stops ``clk_proc`` at once, and the HyperRAM controller
+needs up to five running ``clk_proc`` edges (50 ns) after the processing
+reset to end a burst at a word boundary (:doc:`capture`, "Resets"). The 16
+cycles of the first step are counted from the PLL reset. The wait adds
+nothing to the bounds under "Recovery". After a clock loss it passes while
+``clk40`` is missing, and after an Ethernet reset it passes while ``rst_eth``
+is still asserted, which takes about 19 ``clk_eth`` cycles in the model
+against the 8 that the wait needs.
+
 A PLL that loses lock restarts the sequence at once. When ``clk40`` stops,
 the PLLs lose lock after two reference periods, about 30 ``clk_eth`` cycles
 before the monitor declares the clock lost, so the sticky ``PLL_LOCK_LOST``
@@ -625,6 +636,11 @@ does not report. These skews are assumed, not measured.
      - Two flops
      - 8.0 ns
      - Builder settings, bank select
+   * - ``clk_eth``
+     - ``clk_proc``
+     - Asynchronous clear, released while ``clk_proc`` is stopped
+     - 8.0 ns
+     - PLL reset to the HyperRAM chip select and output enables
    * - ``clk_eth``
      - ``clk_check``
      - Reset synchronizer

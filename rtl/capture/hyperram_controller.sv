@@ -112,6 +112,14 @@ module hyperram_controller
   assign tap_good = received == 9'(TRAINING_HALFWORDS) && !mismatch;
   assign last_latency = step == 9'(long_latency ? 2 * LATENCY_CLOCKS - 2 : LATENCY_CLOCKS - 2);
 
+  // Hold a reset off until the command and address are out
+  // The reset ends a burst with chip select high at the next word boundary,
+  // but the memory takes a cut inside the six command-address edges as a
+  // protocol error, so the command clocks always finish first.
+  logic cut;
+
+  assign cut = rst && state != COMMAND;
+
   // Register the input samples
   always_ff @(posedge clk) begin
     early_dq <= dq_in_rise;
@@ -339,7 +347,7 @@ module hyperram_controller
     if (state == GAP)
       receiving <= 1'b0;
 
-    if (rst) begin
+    if (cut) begin
       state <= RESET;
       wait_count <= '0;
       step <= '0;
@@ -382,7 +390,7 @@ module hyperram_controller
     memory_reset_n <= !(state == RESET && !device_was_reset);
     delay_load_n <= !load_pulse;
     delay_move <= move_pulse;
-    if (rst) begin
+    if (cut) begin
       select <= 1'b0;
       clock_enable <= 1'b0;
       dq_drive <= 1'b0;

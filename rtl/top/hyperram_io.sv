@@ -10,6 +10,7 @@ module hyperram_io (
   input  logic       clk_proc,
   input  logic       clk_hram,
   input  logic       rst_proc,
+  input  logic       pll_reset = 1'b0,
 
   // Fabric side, one clk_proc cycle before the pins
   input  logic       clock_enable,
@@ -38,11 +39,8 @@ module hyperram_io (
 
   // Retime the clock enable on the falling edge of clk_hram. The path from
   // clk_proc gets 7.5 ns, and the ODDRX1F on clk_hram another 5 ns.
-  always_ff @(negedge clk_hram or posedge rst_proc)
-    if (rst_proc)
-      clock_gate <= 1'b0;
-    else
-      clock_gate <= clock_enable;
+  always_ff @(negedge clk_hram)
+    clock_gate <= clock_enable;
 
   // Clock to the memory, 90 degrees after the data
   ODDRX1F clock_out (
@@ -54,22 +52,30 @@ module hyperram_io (
   );
 
   // Register chip select and output enables with the data
-  always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc) begin
+  // These take no processing reset, because the controller ends a burst at a
+  // word boundary. The PLL reset stops clk_proc, so it clears them at once
+  // and keeps them clear for the first edge after the clock returns, while
+  // the controller may still hold the burst that the stop cut.
+  logic clock_return = 1'b1;
+
+  always_ff @(posedge clk_proc or posedge pll_reset)
+    if (pll_reset) begin
+      clock_return <= 1'b1;
       select_out <= 1'b0;
       drive_out <= 1'b0;
       rwds_drive_out <= 1'b0;
     end else begin
-      select_out <= select;
-      drive_out <= drive;
-      rwds_drive_out <= rwds_drive;
+      clock_return <= 1'b0;
+      select_out <= select && !clock_return;
+      drive_out <= drive && !clock_return;
+      rwds_drive_out <= rwds_drive && !clock_return;
     end
 
   // Data bus, both edges of clk_proc
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : data
     ODDRX1F launch (
       .SCLK (clk_proc),
-      .RST  (rst_proc),
+      .RST  (1'b0),
       .D0   (dq_out[bit_index]),
       .D1   (dq_out_fall[bit_index]),
       .Q    (dq_pin_out[bit_index])
@@ -105,7 +111,7 @@ module hyperram_io (
   // Write mask out, read strobe in
   ODDRX1F mask_out (
     .SCLK (clk_proc),
-    .RST  (rst_proc),
+    .RST  (1'b0),
     .D0   (rwds_out),
     .D1   (rwds_out),
     .Q    (rwds_pin_out)

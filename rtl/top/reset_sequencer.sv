@@ -2,6 +2,7 @@
 
 module reset_sequencer #(
   parameter int PLL_RESET_CYCLES  = 16,
+  parameter int PIN_IDLE_CYCLES   = 8,
   parameter int LANE_LEAD_CYCLES  = 64,
   parameter int SOFT_RESET_CYCLES = 64,
   parameter int LOCK_WAIT_CYCLES  = 64
@@ -15,7 +16,7 @@ module reset_sequencer #(
   input  logic       attempt_toggle,
   input  logic       reset_lane_command,
   input  logic       reset_proc_command,
-  output logic       pll_reset,
+  output logic       pll_reset = 1'b1,
   output logic       divider_hold,
   output logic       lane_reset_request,
   output logic       proc_reset_request,
@@ -50,17 +51,18 @@ module reset_sequencer #(
   logic [6:0] count;
   logic [6:0] lane_soft_count;
   logic [6:0] proc_soft_count;
-  logic lane_hold, proc_hold;
+  logic pll_hold, lane_hold, proc_hold;
+  logic [3:0] pin_wait = '0;
   logic lock_dropped;
 
   assign state_code = state;
 
   // Start again from the clock whenever the crossing clock or a lock goes
-  always_ff @(posedge clk_eth)
+  always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       state <= WAIT_CLOCK;
       count <= '0;
-      pll_reset <= 1'b1;
+      pll_hold <= 1'b1;
       divider_hold <= 1'b1;
       lane_hold <= 1'b1;
       proc_hold <= 1'b1;
@@ -71,14 +73,14 @@ module reset_sequencer #(
       if (state != WAIT_CLOCK && !clk40_alive) begin
         state <= WAIT_CLOCK;
         count <= '0;
-        pll_reset <= 1'b1;
+        pll_hold <= 1'b1;
         divider_hold <= 1'b1;
         lane_hold <= 1'b1;
         proc_hold <= 1'b1;
       end else if (state > WAIT_LOCK && !(lane_locked_eth && proc_locked_eth)) begin
         state <= WAIT_CLOCK;
         count <= '0;
-        pll_reset <= 1'b1;
+        pll_hold <= 1'b1;
         divider_hold <= 1'b1;
         lane_hold <= 1'b1;
         proc_hold <= 1'b1;
@@ -86,10 +88,11 @@ module reset_sequencer #(
       end else
         case (state)
           WAIT_CLOCK:
-            if (!clk40_alive)
+            if (!clk40_alive || !pll_reset)
               count <= '0;
             else if (count == 7'(PLL_RESET_CYCLES - 1)) begin
               state <= WAIT_LOCK;
+              pll_hold <= 1'b0;
               pll_reset <= 1'b0;
             end
           WAIT_LOCK:
@@ -112,6 +115,18 @@ module reset_sequencer #(
             count <= count;
         endcase
     end
+
+    // Reset the PLLs once the HyperRAM pins are idle
+    // The PLL reset stops clk_proc at once, and the processing reset that
+    // comes with pll_hold needs a few running clk_proc cycles to end a
+    // HyperRAM burst at a word boundary. The wait also runs during rst_eth.
+    if (pll_hold && !pll_reset) begin
+      pin_wait <= pin_wait + 1'b1;
+      if (pin_wait == 4'(PIN_IDLE_CYCLES - 1))
+        pll_reset <= 1'b1;
+    end else
+      pin_wait <= '0;
+  end
 
   // Reset one domain alone while running
   always_ff @(posedge clk_eth)

@@ -640,6 +640,7 @@ module trigger_top
     .clk_proc,
     .clk_hram,
     .rst_proc (rst_proc_copy[2]),
+    .pll_reset,
     .clock_enable   (hram_clock_enable),
     .select         (hram_select),
     .drive          (hram_dq_drive),
