@@ -54,6 +54,10 @@ the release point. ``event_phase`` is 0 in the mask cycle ``M`` of every event.
    * - ``phase_locked``
      - 1
      - Counter started after event sync
+   * - ``phase_restart``
+     - 1
+     - Asserted for two cycles when the release point moves under a running
+       counter. It resets the event builder and the engines.
    * - ``slot_valid``
      - 1
      - Asserted ``SLOT_LEAD[k]`` cycles before the mask cycle, for k = 0 to 8

@@ -712,7 +712,9 @@ remain.
 When the due cycle passes without all four strobes, the event is dropped, no
 result is written and ``score_error`` pulses. A strobe in any other cycle is
 ignored and also pulses ``score_error``. In simulation both cases stop the
-run with an error.
+run with an error. An event that a reset ends is neither, because the builder
+and the engines enter reset together and its due cycle and its strobes are
+removed at once.
 
 Bank select
 -----------
@@ -770,6 +772,12 @@ one cycle earlier than ``column_valid``, from ``rst_proc``, ``window_start``,
 ``M+3``. The engines restart their phase counts from the flag, and their own
 reset covers that cycle (:doc:`engine`). The four flag registers are marked
 ``keep``, so that each engine gets its own register and route.
+
+The copies of ``rst_proc`` for the builder and the engines also rise for two
+cycles on ``phase_restart``, which the lane side asserts when the release
+point moves under a running phase counter (:doc:`specification`, "Release
+point"). The events in flight then end as in any processing reset, and the two
+cycles cover the column 0 flag above.
 
 ``rst_eth`` blocks configuration writes. A write in its last cycle is lost,
 and a write in the first cycle after it is taken. The table contents are kept.

@@ -385,7 +385,10 @@ An event is live when its whole window lies after event sync and after the
 phase counter started. The lane side marks an event live when it was synced
 at the first word of the window. After an epoch restart and after a
 processing reset the processing side takes away the first mask cycle after
-the counter starts, whose window opened before it. The
+the counter starts, whose window opened before it. An epoch edge also takes
+away a mask cycle that was already flagged, and asserts ``phase_restart`` for
+two cycles, which resets the event builder and the engines
+(:doc:`event_builder`, "Resets"). The
 processing side samples ``lane_enable`` in each mask cycle and uses that value
 for the slots and the mask of the next event.
 

@@ -70,6 +70,12 @@ processing domains and a loss of the crossing clock.
 * After sync, a lane whose measured offset differs from its stored offset is
   flagged in the status (``OFFSET_CHANGED``). The release point does not move.
 
+When a measure command or a sync on stored offsets moves the release point
+while the processing phase counter runs, the counter restarts on the new
+release point. The events then in flight in the event builder and the engines
+are ended as by a processing reset. They write no result and are not counted
+in ``SCORE_ERRORS``.
+
 Frame windows
 ~~~~~~~~~~~~~
 

@@ -37,7 +37,7 @@ module lane_ooc_top
   logic [TX_LANES-1:0][WORD_BITS-1:0] tx_word;
   logic [LANES-1:0]                   delay_loadn, delay_move, delay_direction;
   logic [5:0]                         event_phase;
-  logic                               phase_locked, slot_valid, mask_valid, event_live;
+  logic                               phase_locked, phase_restart, slot_valid, mask_valid, event_live;
   logic [3:0]                         slot_index;
   tower_t [LANES-1:0]                 slot_tower;
   logic [LANES-1:0]                   lane_good, lane_bad, lane_locked, offset_changed;
@@ -54,7 +54,7 @@ module lane_ooc_top
     .tx_word, .delay_loadn, .delay_move, .delay_direction,
     .clk_proc,
     .rst_proc            (rst_proc_sync[1]),
-    .event_phase, .phase_locked, .slot_valid, .slot_index, .slot_tower, .mask_valid,
+    .event_phase, .phase_locked, .phase_restart, .slot_valid, .slot_index, .slot_tower, .mask_valid,
     .lane_good, .lane_bad, .event_number, .event_live,
     .result_write        (result_shift[0]),
     .result_event_number (result_shift[12:1]),
@@ -82,7 +82,7 @@ module lane_ooc_top
   // and sixteen of those per register again, so that the fold stays off the
   // timed paths of the lane side
   localparam int LANE_OUT_BITS = TX_LANES * WORD_BITS + 5 * LANES + LANES * 14 + 16 + 6;
-  localparam int PROC_OUT_BITS = 6 + 1 + 1 + 4 + LANES * TOWER_BITS + 1 + 2 * LANES + 12 + 1 + 16;
+  localparam int PROC_OUT_BITS = 6 + 1 + 1 + 1 + 4 + LANES * TOWER_BITS + 1 + 2 * LANES + 12 + 1 + 16;
 
   logic [LANE_OUT_BITS-1:0]        lane_bits;
   logic [PROC_OUT_BITS-1:0]        proc_bits;
@@ -94,7 +94,7 @@ module lane_ooc_top
   assign lane_bits = {tx_word, delay_loadn, delay_move, delay_direction, lane_locked, offset_changed,
                       measured_offset, crc_error_count, no_result_count, measure_done, counter_done,
                       event_synced, event_measuring, scan_busy, scan_done};
-  assign proc_bits = {event_phase, phase_locked, slot_valid, slot_index, slot_tower, mask_valid,
+  assign proc_bits = {event_phase, phase_locked, phase_restart, slot_valid, slot_index, slot_tower, mask_valid,
                       lane_good, lane_bad, event_number, event_live, sync_slip_count};
 
   always_ff @(posedge clk_lane) begin

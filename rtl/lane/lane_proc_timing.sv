@@ -22,6 +22,7 @@ module lane_proc_timing
 
   output logic [5:0]             event_phase,
   output logic                   phase_locked,
+  output logic                   phase_restart,
   output logic                   slot_valid,
   output logic [3:0]             slot_index,
   output tower_t [LANES-1:0]     slot_tower,
@@ -78,6 +79,17 @@ module lane_proc_timing
     end else if (epoch_edge) phase_locked <= 1'b0;
     else if (phase_locked) event_phase <= event_phase == LAST_PHASE ? '0 : event_phase + 1'b1;
     mask_now <= !rst_proc && phase_locked && !epoch_edge && event_phase == LAST_PHASE - 1'b1;
+  end
+
+  // Reset the builder and the engines for two cycles when the release point
+  // moves under a running count. Their events in flight were scheduled on the
+  // old phase and cannot finish on the new one, and two cycles cover the
+  // column 0 flag that the builder registers ahead.
+  logic restart_first;
+
+  always_ff @(posedge clk_proc) begin
+    restart_first <= !rst_proc && phase_locked && epoch_edge;
+    phase_restart <= restart_first || (phase_locked && epoch_edge);
   end
 
 `ifndef SYNTHESIS
@@ -173,7 +185,8 @@ module lane_proc_timing
       enable_event <= '0;
       started      <= 1'b0;
     end else begin
-      mask_valid <= mask_now;
+      // Drop a mask flagged on the old phase
+      mask_valid <= mask_now && !epoch_edge;
       if (start) started <= 1'b0;
       else if (mask_now) begin
         lane_good    <= enable_event & mask_good;

@@ -138,11 +138,17 @@ module trigger_top
   // Copies of the processing reset, one per unit, so that no single net
   // reaches every corner of the device
   // Copy 0 lane side, 1 event builder, 2 capture, 3 heartbeat, 4 spy, then the engines
+  // The builder and engine copies also follow phase_restart, which ends
+  // their events in flight as a processing reset does.
   localparam int PROC_RESET_COPIES = ENGINES + 5;
   logic [PROC_RESET_COPIES-1:0] rst_proc_copy;
+  logic phase_restart;
 
   for (genvar copy = 0; copy < PROC_RESET_COPIES; copy++) begin : proc_resets
-    reset_copy proc_copy (.clk(clk_proc), .reset_in(proc_reset_request), .reset_synced(rst_proc),
+    localparam bit ENDS_EVENTS = copy == 1 || copy >= 5;
+
+    reset_copy proc_copy (.clk(clk_proc), .reset_in(proc_reset_request),
+                          .reset_synced(rst_proc || (ENDS_EVENTS && phase_restart)),
                           .reset_out(rst_proc_copy[copy]));
   end
 
@@ -249,6 +255,7 @@ module trigger_top
     .rst_proc (rst_proc_copy[0]),
     .event_phase,
     .phase_locked,
+    .phase_restart,
     .slot_valid,
     .slot_index,
     .slot_tower,

@@ -27,6 +27,7 @@ module tb_release_write;
   logic [LANES-1:0]                   delay_loadn, delay_move, delay_direction;
   logic [5:0]                         event_phase;
   logic                               phase_locked;
+  logic                               phase_restart;
   logic                               slot_valid;
   logic [3:0]                         slot_index;
   tower_t [LANES-1:0]                 slot_tower;
