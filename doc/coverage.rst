@@ -49,8 +49,9 @@ scripts set to a folder of their own.
      - Runs
      - Time
    * - ``make coverage``
-     - The runs of ``run_tb.py --ci`` without its self-test, and the register
-       sweep (``run_coverage.py --set ci --directed``)
+     - The runs of ``run_tb.py --ci`` without its self-test, the fallback
+       image runs and the register sweep (``run_coverage.py --set ci
+       --directed``)
      - 4 min
    * - ``make coverage-full``
      - The runs of the full top-level run and the register sweep
@@ -86,11 +87,12 @@ reported under the module name. Files that no run elaborates have no points
 and are listed apart, outside the figure. Uncovered lines of one file form one
 block when at most three lines without a point lie between them.
 
-The check fails when the total or any of the nine units (``builder``,
-``capture``, ``control``, ``engine``, ``ethernet``, ``flash``, ``lane``,
-``spy`` and ``top``) is below 90 %, when one of those units has no
-coverage point, when a run fails or writes no data, and when the merged file
-does not parse or holds no point of ``rtl/``. No line is excluded. With the
+The check fails when the total or any of the ten units (``builder``,
+``capture``, ``control``, ``engine``, ``ethernet``, ``fallback``, ``flash``,
+``lane``, ``spy`` and ``top``) is below 90 %, when one of those units has no
+coverage point, when the fallback image on its own runs is below 90 % (see
+`Fallback image`_), when a run fails or writes no data, and when the merged
+file does not parse or holds no point of ``rtl/``. No line is excluded. With the
 data of commit ``03022cc`` the check failed as it should, with ``rtl/capture``,
 ``rtl/ethernet`` and ``rtl/lane`` listed below 90 %, and it also failed on the
 same data with every ``rtl/ethernet`` point removed.
@@ -138,6 +140,71 @@ finished=1``. It was seen to fail on a copy that expected reason 3 for the
 out-of-range offset. The figures at ``b3623aa`` below were taken before the
 ``IO_LATENCY`` row was added, when the control unit still accepted that
 write.
+
+Fallback image
+~~~~~~~~~~~~~~
+
+Both sets also build ``tb_fallback`` with ``--coverage-line`` and run the
+four fallback runs of :doc:`testbench` ("Fallback image"), whose data files
+are named after the runs (``fallback_*.dat``). Their counts join the merged
+file, so the lines of ``rtl/fallback`` form the unit ``fallback``. That unit
+holds only the top level of the image (10 lines), and the other modules of
+the image are shared with ``trigger_top``, whose runs reach them with other
+inputs. The script therefore also merges the ``fallback_*.dat`` files alone
+into ``fallback_image/`` and reports every line that the image elaborates,
+per unit and in total. That total must reach 90 % as well. Without a
+``fallback_*.dat`` file the check fails.
+
+.. list-table:: Fallback image on its own runs, working tree of ``20eca2d``
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Covered
+   * - ``rtl/control``
+     - 397
+     - 91.9 %
+   * - ``rtl/ethernet``
+     - 905
+     - 94.6 %
+   * - ``rtl/fallback``
+     - 10
+     - 100.0 %
+   * - ``rtl/flash``
+     - 287
+     - 92.3 %
+   * - ``rtl/top``
+     - 15
+     - 100.0 %
+   * - Total
+     - 1,614
+     - 1,511 lines, 93.6 %, pass
+
+These figures come from ``run_coverage.py --data`` on the four data files of
+the fallback runs alone. In ``card_control`` the uncovered lines are the
+bank states that need the processing domain (pending, draining and the busy
+refusals), the window time-out, the lane commands, the clock flags and the
+score error count, most of which the tied-off inputs never change. In the
+Ethernet unit they are the receive clock stop, the slow link, cut frames and
+the PHY start-up writes, which come 100 ms after the PHY reset. In the flash
+unit they are the length refusals, ``READ_STATUS``, ``ERASE_BLOCK`` and some
+register reads, which the runs of ``tb_top`` and ``tb/flash`` reach. The check was seen to fail
+with ``--threshold 95`` on the same data, and on a data file without the
+points of ``fallback_top``, which also listed ``rtl/fallback`` without
+coverage points.
+
+With ``make coverage-full`` on the same working tree the check passes:
+4,583 of 4,727 lines (97.0 %), every unit 94.1 % or more, ``rtl/fallback``
+10 of 10 lines, and the fallback image on its own runs 1,511 of 1,614 lines
+(93.6 %). The same data less the four ``fallback_*.dat`` files gives 4,571 of
+4,717 lines (96.9 %) and fails, because ``rtl/fallback`` then has no coverage
+point.
+
+The fallback runs reach the shared modules as well, so they raise the merged
+figures of those units. In the CI set (``make coverage``), which has no
+``ethernet_frames`` run of ``tb_top``, ``rtl/ethernet`` reads 96.2 % with them
+and 81.1 % without. That set still fails on ``rtl/capture`` (89.7 %) and
+``rtl/lane`` (89.4 %), which the fallback image does not contain.
 
 Results
 ~~~~~~~

@@ -27,6 +27,11 @@ unknown values on the control outputs.
      - Control host on the RGMII pins: drives request frames from a script,
        records every transmitted frame, stops ``osc125``, and resets the
        receive domain or stops ``eth_rxc``
+   * - ``tb_fallback.sv``
+     - Testbench top of the fallback image: its clocks, the device models,
+       the host, the idle pin checks and the summary
+   * - ``fallback_scripts.py``
+     - Host scripts and checks of the fallback image runs
    * - ``host_script.py``
      - Writes the host scripts with the packet code of ``tools/cardctl.py``
        and ``tb/ethernet/packets.py``, and checks the recorded replies
@@ -710,6 +715,112 @@ The runs ``capture``, ``capture_long``, ``spy_playback``, ``spy_error`` and
 for the ``spy_unit`` instance in ``rtl/top/trigger_top.sv`` before it builds.
 Without it, the runner lists these runs as not run, and each counts as
 failed.
+
+Fallback image
+~~~~~~~~~~~~~~
+
+``tb_fallback`` runs ``fallback_top``, the image that the device loads at
+power-up (:doc:`flash`), with the host, the flash model and the HyperRAM model
+of ``tb_top``. It has no lane driver, frame checker or hooks, because the
+image has no lanes to compare. The runner builds it as a second Verilator
+binary (``verilator_tb_fallback``) with ``TB_FALLBACK`` defined, which points
+the hierarchical names in ``rgmii_host`` at ``tb_fallback``. ``make tb-top``
+runs its four runs after those of ``tb_top``, the full set does too, and
+``run_tb.py --fallback`` runs them alone. The host scripts use ``at_line``
+with line 0 at time zero, and every script starts at line 360 (3 us), when
+PLL_ETH has locked.
+
+The pins are driven as in ``tb_top`` with these differences. ``clk40`` runs
+free and ``lane_rx`` takes a random word at every rising edge of ``clk40``,
+which the image must ignore. ``hram_dq`` and ``hram_rwds`` have pull-ups, so
+that a pin the image drives low shows. ``geo_addr`` is zero.
+
+.. list-table:: Checks of every fallback run
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Idle pins
+     - 1 ns after time zero and at every change: ``lane_tx`` 0000,
+       ``hram_ck`` 0, ``hram_cs_n`` 1, ``hram_reset_n`` 1, ``hram_dq``
+       0xFF and ``hram_rwds`` 1 (released to the pull-ups), ``led[3:2]`` 00
+   * - Start
+     - At 1 ns ``led`` 0000, ``eth_reset_n`` 0 and ``programn_drive`` 1
+   * - Device models
+     - No protocol violation reported by either model
+   * - Host
+     - The reply checks of `Host on the RGMII pins`_
+
+.. list-table:: Fallback runs
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What must hold
+   * - ``fallback_session``
+     - Sends an ARP request, opens a session, reads the card registers and
+       the flash status, writes every setting back with its reset value,
+       tries ``IO_LATENCY`` with the output running and stopped, loads one
+       table word into the idle bank and verifies it, reads the lane and
+       processing registers and writes a measure command, then reads and
+       writes one address in each of the spy window, the capture window, its
+       record area and page 0xB000. Runs to 10.1 ms.
+     - The ARP reply as ``packets.Card.arp_reply`` gives it.
+       ``FIRMWARE_VERSION`` 0x00010000, ``GEO_ADDRESS`` and ``CARD_STATUS``
+       0, the MAC address and IP address of geographic address 0,
+       ``CARD_FLAGS``, ``BANK_STATUS`` and ``SCORE_ERRORS`` 0 with status 0.
+       Every setting and ``LANE_OFFSET`` at the Reset value of
+       :doc:`interface` and its write done. ``IO_LATENCY`` refused with
+       reason 1 while the output runs, taken with ``OUTPUT_STOP`` set, and
+       13 refused with reason 2, as is an offset of 54. A swap refused with
+       reason 6, the verify with a wrong CRC refused, the right one taken,
+       and the idle bank verified.
+       ``FLASH_STATUS`` with the fallback bit set and neither busy nor a
+       reload pending. Status 3 with no word done from ``LANE_LOCKED``,
+       ``OFFSET_CHANGED``, ``LANE_STATUS``, ``NO_RESULT_COUNT``,
+       ``MEASURED_OFFSET``, ``CRC_ERROR_COUNT``, ``SYNC_SLIP_COUNT`` and the
+       measure. Status 5 from every window access. ``led[1]`` rises once,
+       after the open was sent and at most 4 ``clk_eth`` cycles after its
+       reply. ``eth_reset_n`` rises once, 10,000,000 to 10,002,000 ns after
+       time zero. ``programn_drive`` never changes.
+   * - ``fallback_flash``
+     - The ``flash_reload`` script of ``tb_top`` with ``+tb_flash_fill``:
+       ID, sector erase of 0x200000, page program and read-back, CRC,
+       refused writes into the fallback slot, wrong key, key, refused command
+       and buffer write, and the wait for the pulse
+     - As for ``flash_reload``, with the fallback bit of ``FLASH_STATUS`` set.
+       ``programn_drive`` falls once, 8,388,608 ns after the key was
+       accepted, for 10,000 ns.
+   * - ``fallback_lock_loss``
+     - Opens a session, stops ``osc125`` for 2 us, reads with the old
+       session, opens a new one and reads ``FLASH_STATUS``, ``LANE_LOCKED``
+       and ``SPY_STATUS``
+     - The old session refused with status 2 and its identifier, the new
+       open answered, ``FLASH_STATUS`` idle with the fallback bit, status 3
+       and status 5. ``led[1]`` goes off within 1 us after ``osc125``
+       returns and on again with the new open. ``eth_reset_n`` stays low.
+   * - ``fallback_ethernet_frames``
+     - The ``ethernet_frames`` script of ``tb_top`` (:doc:`coverage`, "Runs
+       for the rarely used paths")
+     - Its own checks, which hold unchanged because ``SEED_THRESHOLD`` and
+       the Ethernet unit are the same in both images
+
+``led[0]`` is bit 24 of a counter in ``clk_eth``, so it toggles every 2^24
+cycles (134.2 ms). To see a whole period in a short run,
+``fallback_session`` gives ``+tb_blink_lead=12500``. The testbench then forces
+the counter (``dut.blink``) for one cycle to 2^24 - 12,500 once the Ethernet
+domain is out of reset, and to 2^25 - 12,500 once ``led[0]`` has risen.
+``led[0]`` must rise and then fall 12,500 cycles (100 us) after each, within
+one cycle, which shows bit 24 of a 25-bit count of ``clk_eth`` cycles, the
+3.7 Hz of :doc:`interface`.
+
+After the runs the runner gives each run's check a doctored copy of its
+passing log, which must be rejected: ``eth_reset_n`` rising at 9 ms, ``led``
+0001 at the start, ``led[1]`` never on, the first blink preset moved to
+90 us, a PROGRAMN fall without a reload, a second fall after the key, and
+``led[1]`` kept on across the lock loss. The pin checks inside
+``tb_fallback`` were seen to fail on copies of ``fallback_top`` with one fault
+each, listed with the results below.
 
 Event look-up in long cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1979,6 +2090,78 @@ passes with the larger frame checker (99 s against 91 s for the run on the
 unchanged copy, the same memory). No status round is made during the
 readout.
 
+Fallback runs, working tree of ``20eca2d``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four fallback runs pass with ``run_tb.py --fallback``. The build of
+``tb_fallback`` takes 18 s, and the four runs take 15 to 20 s with 2 jobs,
+at 550 to 830 us of simulated time per second, so they add well under a
+minute to ``make tb-top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time
+     - Figures
+   * - ``fallback_session``
+     - 10.1 ms
+     - 16 s
+     - ``led[1]`` on at 6,748 ns, open answered at 7,777 ns, ``eth_reset_n``
+       high at 10,000,148 ns, ``led[0]`` 12,500 cycles after each preset
+   * - ``fallback_flash``
+     - 8.9 ms
+     - 15 s
+     - ``programn_drive`` low from 8,878,172 ns for 10,000 ns, the key sent
+       at 488,138 ns and its reply ended at 490,866 ns
+   * - ``fallback_lock_loss``
+     - 0.3 ms
+     - 0.4 s
+     - ``led[1]`` off at 10,388 ns (``osc125`` stopped at 8,346 ns), on at
+       17,404 ns, new open answered at 18,433 ns
+   * - ``fallback_ethernet_frames``
+     - 0.16 ms
+     - 0.3 s
+     - 22 frames received, every counter change as expected
+
+Each check was seen to fail on a copy of ``fallback_top`` with one planted
+fault, run with ``--fallback --dut``. The table gives the first failing line
+of each. None of these faults is in ``fallback_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - First failing line
+   * - ``lane_tx`` driven 0001
+     - ``lane_tx is 0001, not 0000 (after time zero)`` in every run
+   * - ``hram_cs_n`` driven low
+     - ``hram_cs_n is 0, not 1 (after time zero)`` in every run
+   * - ``hram_dq`` driven 0
+     - ``hram_dq 00 and hram_rwds 1, not released to the pull-ups``
+   * - ``led[2]`` on
+     - ``led[3:2] is 01, not 00 (on change)``
+   * - Flash unit built with ``FALLBACK_IMAGE = 0``
+     - ``FLASH_STATUS 0x00000000 has fallback 0, expected 1`` in three runs
+   * - Spy and capture windows answering status 3
+     - ``spy_data_read`` and ``spy_after`` answered with status 3, expected 5
+   * - ``lane_in_reset`` of ``card_control`` tied low
+     - ``lane_locked`` and ``lane_after`` answered with status 4, expected 3
+   * - ``led[0]`` from bit 23 of the counter
+     - ``led[0] went to 1 -0 cycles after the counter was set to 16764716``
+   * - ``led[1]`` tied off
+     - ``led[1] changes [], expected one rise at the open``, and the same in
+       ``fallback_lock_loss``
+   * - ``rst_eth`` not taken from the lock of PLL_ETH
+     - ``old_session`` answered with status 0, expected 2
+   * - Reload delay of 2^19 cycles
+     - ``programn_drive fell at 4683868 ns, before the reload delay``
+   * - PHY reset of 1,000,000 cycles
+     - ``eth_reset_n rose at 8000148 ns, not within 2000 ns after 10000000 ns``
+   * - ``geo_addr`` bit 0 inverted into ``card_control``
+     - No ARP reply, so ``no reply 1 within 100 us`` in every run
+
 Not built or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2036,6 +2219,14 @@ Not built or not checked
   clock periods, with no reset or clock loss. The status rounds of
   ``release_busy`` leave ``BANK_CRC`` and the lane offsets unread, and none
   is made during its 17 ms readout.
+
+* The fallback runs stop at 10.1 ms, so the PHY start-up writes over MDIO,
+  100 ms after the PHY reset, and the second PHY reset after a lock loss of
+  PLL_ETH are not reached. ``led[0]`` is seen over forced counter values,
+  not over a whole period of 268 ms. ``tb_fallback`` has no four-state run,
+  no reset copies for ``send_at_release`` and no receive disturbance runs.
+  A HyperRAM bus pin that the image drove high would read like a released
+  one against its pull-up, so only a pin driven low is caught.
 
 Open problems
 ~~~~~~~~~~~~~

@@ -21,7 +21,7 @@ import run_tb as runner  # noqa: E402
 RELEASE_TARGET = 90.0
 
 # Every one of these units must reach the target on its own
-RELEASE_UNITS = ("builder", "capture", "control", "engine", "ethernet", "flash", "lane", "spy", "top")
+RELEASE_UNITS = ("builder", "capture", "control", "engine", "ethernet", "fallback", "flash", "lane", "spy", "top")
 MAX_JOBS = 4
 DIRECTED_TOP = os.path.join(ROOT, "tb", "coverage", "tb_coverage.sv")
 SCRIPT_RESULT = re.compile(r"^REGISTER_SCRIPT accesses=(\d+) errors=(\d+) finished=(\d)$", re.M)
@@ -48,11 +48,11 @@ def build(jobs, image_folder, top="tb_top"):
     os.makedirs(folder, exist_ok=True)
     file_list = os.path.join(BUILD, top + "_files.f")
     extra = [DIRECTED_TOP] if top == "tb_coverage" else []
-    runner.write_file_list(file_list, runner.rtl_files() + runner.testbench_files() + extra)
+    bench = "tb_fallback" if top == "tb_fallback" else "tb_top"
+    runner.write_file_list(file_list, runner.rtl_files() + runner.testbench_files(bench) + extra)
     command = ["verilator", "--binary", "--timing", "--coverage-line", "-j", str(jobs), "--timescale", "1ps/1ps",
                "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Mdir", folder, "-o", top, "-f", file_list,
-               '+define+TB_IMAGE_FOLDER="%s"' % image_folder]
+               "-Mdir", folder, "-o", top, "-f", file_list] + runner.top_flags(bench, image_folder)
     progress("build: verilator --coverage-line of %s, log in %s" % (top, folder))
     started = time.time()
     with open(os.path.join(folder, "build.log"), "w") as log:
@@ -134,6 +134,17 @@ def simulate(selection, jobs, phases, timeout, data_folder, with_directed):
     passed, failed = runner.run_set(simulator, runs, not_run, os.path.join(data_folder, "logs"), [], timeout, jobs)
     progress("runs: %d passed, %d failed" % (passed, failed))
     planned = len(runs)
+
+    # the fallback image on its own testbench, the same runs in both sets
+    fallback = build(jobs, setup.image_folder, "tb_fallback")
+    fallback_runs = runner.fallback_runs()
+    for run in fallback_runs:
+        run.plusargs.append("+verilator+coverage+file+" + os.path.join(data_folder, run.name + ".dat"))
+    more_passed, more_failed = runner.run_set(fallback, fallback_runs, [], os.path.join(data_folder, "logs"), [],
+                                              timeout, jobs)
+    progress("fallback runs: %d passed, %d failed" % (more_passed, more_failed))
+    failed += more_failed
+    planned += len(fallback_runs)
     if with_directed:
         sweep = build(jobs, setup.image_folder, "tb_coverage")
         failed += register_sweep(sweep, setup, data_folder, timeout)
@@ -321,6 +332,31 @@ def report(lines, threshold, report_path):
     return verdict == "PASS"
 
 
+# Every line that the fallback image elaborates, measured on its own runs
+# alone, must reach the target as well, because the runs of tb_top reach
+# the same modules with other inputs.
+def fallback_image_figure(data_files, folder, threshold):
+    own = [path for path in data_files if os.path.basename(path).startswith("fallback_")]
+    if not own:
+        progress("fallback image: no data files of its own runs: FAIL")
+        return False
+    image_folder = os.path.join(folder, "fallback_image")
+    os.makedirs(image_folder, exist_ok=True)
+    lines = read_points(merge(own, image_folder))
+    units = {}
+    for (source, _), (count, _) in lines.items():
+        hit, total = units.get(source.split("/")[1], (0, 0))
+        units[source.split("/")[1]] = (hit + (1 if count else 0), total + 1)
+    for unit in sorted(units):
+        hit, total = units[unit]
+        progress("fallback image %-17s %7d %7d %7.1f %%" % ("rtl/" + unit, total, hit, percent(hit, total)))
+    hit = sum(1 for count, _ in lines.values() if count)
+    verdict = "PASS" if 100 * hit >= threshold * len(lines) else "FAIL"
+    progress("fallback image total %d of %d lines, %.1f %% against %.0f %%: %s, sources in %s" % (
+        hit, len(lines), percent(hit, len(lines)), threshold, verdict, os.path.join(image_folder, "annotated")))
+    return verdict == "PASS"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the line coverage of rtl/ under the top-level testbench.")
     parser.add_argument("--set", choices=("ci", "full"), default="ci", help="runs of tb-top --ci or of tb-top-full")
@@ -352,6 +388,11 @@ def main():
         return 1
 
     passed = report(lines, arguments.threshold, os.path.join(folder, "coverage.txt"))
+    try:
+        passed = fallback_image_figure(data_files, folder, arguments.threshold) and passed
+    except (RuntimeError, OSError, subprocess.SubprocessError) as error:
+        progress("fallback image: %s: FAIL" % error)
+        passed = False
     if failed_runs:
         progress("coverage: %d runs failed or wrote no data, so the figure is not a release figure" % failed_runs)
     progress("report in %s" % os.path.join(folder, "coverage.txt"))

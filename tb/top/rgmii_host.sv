@@ -2,6 +2,13 @@
 
 `timescale 1ps/1ps
 
+// The host serves tb_top, or tb_fallback when TB_FALLBACK is defined
+`ifdef TB_FALLBACK
+`define TB_SCOPE tb_fallback
+`else
+`define TB_SCOPE tb_top
+`endif
+
 module rgmii_host (
   input  wire       eth_rxc,
   output logic [3:0] eth_rxd = '0,
@@ -184,10 +191,10 @@ module rgmii_host (
     log_line($sformatf("rx_reset %0d %0d", $time, cycles));
     $display("rgmii_host: receive domain reset for %0d eth_rxc cycles at %0d ns", cycles, $time / 1000);
     rx_reset_hold = 1'b1;
-    force tb_top.dut.ethernet.rst_rx = rx_reset_hold;
+    force `TB_SCOPE.dut.ethernet.rst_rx = rx_reset_hold;
     repeat (cycles) @(posedge eth_rxc);
     #1000;
-    release tb_top.dut.ethernet.rst_rx;
+    release `TB_SCOPE.dut.ethernet.rst_rx;
     disturbance_end_rises = rxc_rises;
     log_line($sformatf("rx_reset_end %0d", $time));
   endtask
@@ -199,11 +206,11 @@ module rgmii_host (
     @(negedge eth_rxc);
     log_line($sformatf("rx_stop %0d %0d", $time, length_ns));
     $display("rgmii_host: eth_rxc stopped for %0d ns at %0d ns", length_ns, $time / 1000);
-    force tb_top.eth_rxc = rxc_stop_hold;
+    force `TB_SCOPE.eth_rxc = rxc_stop_hold;
     eth_rxd = 4'h0;
     eth_rx_ctl = 1'b0;
     #(length_ns * 1000);
-    release tb_top.eth_rxc;
+    release `TB_SCOPE.eth_rxc;
     disturbance_end_rises = rxc_rises;
     log_line($sformatf("rx_start %0d", $time));
   endtask
@@ -259,8 +266,8 @@ module rgmii_host (
   endtask
 
   // log every edge of the reload drive for the reply check
-  always @(tb_top.programn_drive)
-    log_line($sformatf("programn %0d %b", $time, tb_top.programn_drive));
+  always @(`TB_SCOPE.programn_drive)
+    log_line($sformatf("programn %0d %b", $time, `TB_SCOPE.programn_drive));
 
   task automatic set_speed(int megabits);
     if (megabits != 1000 && megabits != 100 && megabits != 10) begin
@@ -306,7 +313,7 @@ module rgmii_host (
         // wait for a lane line, for a time or for replies
         if (keyword == "at_line") begin
           void'($sscanf(text, "%s %d", keyword, value));
-          wait (tb_top.started === 1'b1);
+          wait (`TB_SCOPE.started === 1'b1);
           if (line_start_ps(value) < $time)
             report_error($sformatf("host script reached line %0d late, at %0d ps", value, $time));
           else
@@ -365,8 +372,12 @@ module rgmii_host (
           if ($sscanf(text, "%s %d %s %s", keyword, value, label, frame_text) != 4)
             report_error($sformatf("bad host script line: %s", text));
           else begin
+`ifdef TB_FALLBACK
+            report_error("send_at_release needs the reset copies of trigger_top");
+`else
             wait (tb_top.dut.rst_eth_copy[value] === 1'b1);
             wait (tb_top.dut.rst_eth_copy[value] === 1'b0);
+`endif
             log_line($sformatf("release %0d %0d", $time, value));
             $display("rgmii_host: Ethernet reset copy %0d released at %0d ns", value, $time / 1000);
             disturbance_end_rises = rxc_rises;

@@ -3,7 +3,9 @@
 
 import argparse
 import concurrent.futures
+import contextlib
 import glob
+import io
 import json
 import os
 import re
@@ -21,10 +23,12 @@ CASES = os.path.join(ROOT, "tests", "cases")
 BUILD = os.environ.get("TB_TOP_BUILD", os.path.join(ROOT, "build", "tb_top"))
 MODEL_FILES = {name for folder, _, names in os.walk(os.path.join(ROOT, "sim")) for name in names}
 TB_SOURCES = ["tb_top_pkg.sv", "frame_checker.sv", "tb_hooks.sv", "rgmii_host.sv", "tb_top.sv"]
+FALLBACK_SOURCES = ["tb_top_pkg.sv", "rgmii_host.sv", "tb_fallback.sv"]
 DEVICE_MODELS = ["sim/hyperram/hyperram_model.sv", "sim/flash/spi_flash_model.sv"]
 
 sys.path.insert(0, TB)
 import corner_scripts  # noqa: E402
+import fallback_scripts  # noqa: E402
 import gen_run_case  # noqa: E402
 import host_script  # noqa: E402
 import unit_scripts  # noqa: E402
@@ -83,8 +87,9 @@ def rtl_files():
     return primitives + [package] + packages + units
 
 
-def testbench_files():
-    return [os.path.join(ROOT, name) for name in DEVICE_MODELS] + [os.path.join(TB, name) for name in TB_SOURCES]
+def testbench_files(top="tb_top"):
+    sources = FALLBACK_SOURCES if top == "tb_fallback" else TB_SOURCES
+    return [os.path.join(ROOT, name) for name in DEVICE_MODELS] + [os.path.join(TB, name) for name in sources]
 
 
 def write_file_list(path, files):
@@ -94,24 +99,32 @@ def write_file_list(path, files):
             handle.write(os.path.relpath(name, ROOT) + "\n")
 
 
-def build_verilator(dut_files, jobs, image_folder, extra_flags=(), folder=None):
-    folder = folder or os.path.join(BUILD, "verilator")
+# The fallback image has its own testbench top, tb_fallback, which shares
+# the host and the device models with tb_top.
+def top_flags(top, image_folder):
+    if top == "tb_fallback":
+        return ["+define+TB_FALLBACK"]
+    return ['+define+TB_IMAGE_FOLDER="%s"' % image_folder]
+
+
+def build_verilator(dut_files, jobs, image_folder, extra_flags=(), folder=None, top="tb_top"):
+    folder = folder or os.path.join(BUILD, "verilator" if top == "tb_top" else "verilator_" + top)
     os.makedirs(folder, exist_ok=True)
     missing = [name for name in dut_files if not os.path.isfile(name)]
     if missing:
         raise RuntimeError("source files missing: %s" % ", ".join(missing))
-    file_list = os.path.join(BUILD, "files.f")
-    write_file_list(file_list, dut_files + testbench_files())
+    file_list = os.path.join(BUILD, "files.f" if top == "tb_top" else top + "_files.f")
+    testbench = testbench_files(top)
+    write_file_list(file_list, dut_files + testbench)
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ps/1ps",
-               "--top-module", "tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Mdir", folder, "-o", "tb_top", "-f", file_list,
-               '+define+TB_IMAGE_FOLDER="%s"' % image_folder] + list(extra_flags)
-    progress("build: verilator with %d sources, log in %s" % (len(dut_files) + len(TB_SOURCES),
-                                                             os.path.relpath(folder, ROOT)))
+               "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Mdir", folder, "-o", top, "-f", file_list] + top_flags(top, image_folder) + list(extra_flags)
+    progress("build: verilator of %s with %d sources, log in %s" % (top, len(dut_files) + len(testbench),
+                                                                   os.path.relpath(folder, ROOT)))
     started = time.time()
     with open(os.path.join(folder, "build.log"), "w") as log:
         status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
-    binary = os.path.join(folder, "tb_top")
+    binary = os.path.join(folder, top)
     if status != 0 or not os.path.isfile(binary):
         with open(os.path.join(folder, "build.log")) as log:
             errors = [line.rstrip() for line in log if "%Error" in line][:10]
@@ -849,6 +862,80 @@ def unit_runs(setup, long_capture):
                     for run in runs if run.name in SPY_RUNS]
         runs = [run for run in runs if run.name not in SPY_RUNS]
     return runs, not_run
+
+
+# Runs of the fallback image on tb_fallback, with no lanes and no hooks
+FALLBACK = os.path.join(BUILD, "fallback")
+
+
+def fallback_runs():
+    session = Run("fallback_session", os.path.join(FALLBACK, "fallback_session"),
+                  ["+tb_end_us=%d" % fallback_scripts.SESSION_END_US,
+                   "+tb_blink_lead=%d" % fallback_scripts.BLINK_LEAD_CYCLES],
+                  host=fallback_scripts.session_script(), after=fallback_scripts.session_after)
+    flash_run = Run("fallback_flash", os.path.join(FALLBACK, "fallback_flash"), ["+tb_flash_fill"],
+                    host=fallback_scripts.flash_script(), after=fallback_scripts.flash_after)
+    lock_loss = Run("fallback_lock_loss", os.path.join(FALLBACK, "fallback_lock_loss"),
+                    ["+tb_end_us=%d" % fallback_scripts.LOCK_LOSS_END_US],
+                    host=fallback_scripts.lock_loss_script(), after=fallback_scripts.lock_loss_after)
+    frames = Run("fallback_ethernet_frames", os.path.join(FALLBACK, "fallback_ethernet_frames"),
+                 host=fallback_scripts.frames_script(), after=fallback_scripts.frames_after)
+    return [session, flash_run, lock_loss, frames]
+
+
+def fallback_set(dut_files, jobs, log_folder, timeout):
+    try:
+        simulator = [build_verilator(dut_files, jobs, "", top="tb_fallback")]
+    except RuntimeError as error:
+        progress(str(error))
+        return 0, 1
+    runs = fallback_runs()
+    passed, failed = run_set(simulator, runs, [], log_folder, [], timeout, jobs)
+    caught, missed = fallback_self_test(log_folder, runs)
+    return passed + caught, failed + missed
+
+
+# Doctored copies of the passing fallback logs, each of which the run's own
+# check must reject
+FALLBACK_DOCTORED = [
+    ("fallback_session", "phy_early", r"eth_reset_n 1 at \d+ ns", "eth_reset_n 1 at 9000000 ns",
+     r"eth_reset_n rose at 9000000 ns"),
+    ("fallback_session", "start_led", r"at 1 ns led 0000", "at 1 ns led 0001", r"led 0001 after time zero"),
+    ("fallback_session", "session_dark", r"led (\d\d)\d(\d) at", r"led \g<1>0\g<2> at", r"led\[1\] changes \[\]"),
+    ("fallback_session", "blink_late", r"(blink counter set to 16764716 at )(\d+)", r"\g<1>90000",
+     r"led\[0\] went to 1 \d+ cycles after"),
+    ("fallback_session", "programn_pulse", r"(TB_RESULT)", "tb_fallback: programn_drive 0 at 5000 ns\n\\1",
+     r"programn_drive changed without a reload"),
+    ("fallback_flash", "programn_twice", r"(TB_RESULT)", "tb_fallback: programn_drive 0 at 9000000 ns\n\\1",
+     r"programn_drive fell 2 times"),
+    ("fallback_lock_loss", "session_kept", r"led (\d\d)\d(\d) at", r"led \g<1>1\g<2> at",
+     r"led\[1\] changes \[\(\d+, 1\)\]"),
+]
+
+
+def fallback_self_test(log_folder, runs):
+    named = {run.name: run for run in runs}
+    results = []
+    for name, label, pattern, replacement, catch in FALLBACK_DOCTORED:
+        if FINISHED.get(os.path.join(log_folder, name)) != "PASS":
+            progress("self-test: %s did not pass, so its checks are not shown to fail" % name)
+            results.append(False)
+            continue
+        run = named[name]
+        with open(os.path.join(log_folder, name + ".log")) as handle:
+            text = handle.read()
+        outcome = host_script.check_log(run.host, os.path.join(log_folder, name + ".host.log"))
+        doctored = re.sub(pattern, replacement, text, flags=re.M)
+
+        # keep the figures that the check prints for a real run out of the log
+        with contextlib.redirect_stdout(io.StringIO()):
+            problems = run.after(doctored, outcome) if doctored != text else ["the doctoring changed nothing"]
+        found = [problem for problem in problems if re.search(catch, problem)]
+        progress("%-36s log       %s" % (name + "_" + label, ("caught: " + found[0][:90]) if found
+                                         else "NOT CAUGHT (%s)" % "; ".join(problems)[:90]))
+        results.append(bool(found))
+    caught = sum(results)
+    return caught, len(results) - caught
 
 
 def capture_lines(folder):
@@ -1945,12 +2032,22 @@ def main():
     parser.add_argument("--release", action="store_true", help="full-length busy and spy runs")
     parser.add_argument("--wrap", action="store_true",
                         help="capture and spy runs on 5,000 events, past the event-number wrap")
+    parser.add_argument("--fallback", action="store_true", help="only the runs of the fallback image")
     arguments = parser.parse_args()
 
     dut_files = [os.path.abspath(name) for name in arguments.dut] if arguments.dut else rtl_files()
     phases = [] if arguments.phases in ("", "none") else [int(value) for value in arguments.phases.split(",")]
     stamp = time.strftime("%Y%m%d_%H%M%S")
     os.makedirs(BUILD, exist_ok=True)
+
+    # the fallback image alone needs neither the weight image nor tb_top
+    if arguments.fallback:
+        log_folder = os.path.join(BUILD, "runs", "fallback_" + stamp)
+        passed, failed = fallback_set(dut_files, arguments.jobs, log_folder, arguments.timeout)
+        progress("logs in %s" % os.path.relpath(log_folder, ROOT))
+        progress("%d passed, %d failed" % (passed, failed))
+        return 0 if failed == 0 else 1
+
     setup = Setup()
     setup.has_spy()
     prepare_images(setup)
@@ -1992,6 +2089,9 @@ def main():
         runs += [run.variant(run.name + "@drift", DRIFT_PLUSARGS) for run in directed if run.name == "long_run"]
         not_run += [item for item in directed_not_run if item[0] in CI_DIRECTED]
         passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
+        more_passed, more_failed = fallback_set(dut_files, arguments.jobs, log_folder, arguments.timeout)
+        passed += more_passed
+        failed += more_failed
         caught, missed = self_test(simulator, setup, case_folders([CI_CASES[0]])[0], log_folder,
                                    arguments.timeout, arguments.jobs)
         passed += caught
@@ -2036,6 +2136,10 @@ def main():
             runs += more
             not_run += wrap_not_run
         passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
+        if not arguments.cases:
+            more_passed, more_failed = fallback_set(dut_files, arguments.jobs, log_folder, arguments.timeout)
+            passed += more_passed
+            failed += more_failed
     progress("logs in %s" % os.path.relpath(log_folder, ROOT))
     progress("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1

@@ -353,12 +353,12 @@ def spi_wait(length):
     return (length + 8) * SPI_BYTE_NS + 2000
 
 
-def flash_script(first_line, reload_wait=False):
+def flash_script(first_line, reload_wait=False, fallback=0):
     """Read the ID, erase, program and read back a page of the primary slot, refusals and the reload."""
     script = Script("flash")
     script.command("at_line %d" % first_line)
     script.open()
-    script.read("status", flash.FLASH_STATUS, words=flash_status_is(busy=0, reload_pending=0, fallback=0))
+    script.read("status", flash.FLASH_STATUS, words=flash_status_is(busy=0, reload_pending=0, fallback=fallback))
     flash_command(script, "read_id", flash.READ_ID, 0, 0, spi_wait(4))
     script.read("id", flash.FLASH_ID, words=[0xEF4018])
 
