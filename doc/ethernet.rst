@@ -352,9 +352,10 @@ or an access to the unit's own registers when its address lies in 0x2000 to
 that does not return status 0 ends the request, and the reply carries that
 status and the number of words done before it. A read's words are written
 into the reply as they arrive. ``card_control`` raises ``reg_done`` four
-cycles after it sees a request, so a read word takes 12 cycles and a write
-word 15, also for a configuration write, and the words of a 256-word request
-take 25 to 31 us.
+cycles after it sees a request, so a read word takes 12 cycles. A write word
+takes 19, in the configuration window as for a card register: 15 to run it
+and 4 in which the frame check reads its bytes before the request runs. The
+words of a 256-word write therefore take 38.9 us.
 
 ``card_control`` answers every access itself, also for a domain in reset or
 one that does not answer. As a backstop, the unit ends an access that has no

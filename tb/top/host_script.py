@@ -24,7 +24,7 @@ COUNTER_REPLAYED = cardctl.COUNTER_NAMES.index("requests_replayed")
 REFUSAL_NOT_VERIFIED = 6
 IDLE_EMPTY, IDLE_LOADING, IDLE_VERIFIED, IDLE_PENDING, IDLE_DRAINING = range(5)
 
-# A 256-word write takes about 23 us on the bus and 8.7 us on the wire
+# A 256-word write takes about 39 us from the request to the reply and 8.7 us on the wire
 REPLY_TIMEOUT_NS = 100000
 
 # A receive disturbance is a reset of 16 eth_rxc cycles or the clock
