@@ -437,16 +437,16 @@ that event, the line of the event's last input word at the pins. A lane word
        release of ``rst_proc``
      - 1320 ns (159 lines) after the request ends
    * - Lane reset
-     - The second event after the one in which event sync is taken again
-     - 3159 ns (379 lines) after the request ends
+     - The third event after the one in which the last enabled lane locks
+     - 4050 ns (486 lines) after the request ends
    * - Clock return
      - The third event after the one in which the last enabled lane locks,
        from the release of ``rst_lane`` by the sequencer, with at most two
        divider release attempts
-     - 7149 ns (858 lines) after the first ``clk40`` edge
+     - 7590 ns (911 lines) after the first ``clk40`` edge
    * - Ethernet reset
      - As after a clock return, from the end of ``rst_eth``
-     - 7317 ns (878 lines) after ``osc125`` returns
+     - 7758 ns (931 lines) after ``osc125`` returns
 
 Processing reset
   ``rst_proc`` falls on the second or third processing edge after the request
@@ -467,16 +467,24 @@ Processing reset
 Lane reset
   ``rst_lane`` falls at most two lane words after the request ends. Every
   lane hunts again from there and locks with its fourth good frame. Event
-  sync is taken about 13 words after the frame with which the last enabled
-  lane locks (the first lane with a valid stored offset, when ``offsets_valid``
-  is set), and the lane side marks an event live only when sync was taken
-  before its window opened, so the second event after the one of that lock
-  is the first exact one. With clean frames the release cuts one frame of
-  every lane, the lock comes with the fourth frame after it, and the first
-  exact event is the sixth after the cut one. The capture line of the cut
-  event lies at most 53 words after the release, so the bound is
-  2 + 53 + 6 x 54 = 379 words. A false marker in a lane's hunt costs the
-  frames that pass before its failure is seen ("Lane alignment" in
+  sync is taken from the frame with which the last enabled lane locks (the
+  first lane with a valid stored offset, when ``offsets_valid`` is set), at
+  most 12 words after the release point ``R(X)`` of that frame's event
+  ``X``. The lane side marks an event live only when sync was taken by
+  phase 4 of the release point two events back, the broadcast that the
+  word 4 of a frame at offset 53 is compared with ("Crossing to the
+  processing domain" in :doc:`lane_side`). Event ``X + 3`` is therefore
+  always live. Event ``X + 2`` is live only when sync came from a stored
+  offset of 8 or more, because a measured sync loads phase 6 or later, so
+  the third event after the one of the lock is the first exact one. With
+  clean frames the release cuts one frame of every lane, and the lock comes
+  with the fourth frame after it. An early lane can be the last to lock,
+  since it loses one frame more than the late lanes, and its cut frame
+  belongs to an event whose latest frame ends up to 53 words later still.
+  The capture line of the cut event therefore lies at most 106 words after
+  the release, the first exact event is the seventh after the cut one, and
+  the bound is 2 + 106 + 7 x 54 = 486 words. A false marker in a lane's hunt
+  costs the frames that pass before its failure is seen ("Lane alignment" in
   :doc:`specification`), and every frame it costs the lane that sets sync
   adds one event.
 
@@ -508,14 +516,14 @@ Clock return
   that finds a side in the wrong phase releases that side's edge clock one
   edge clock cycle later in the next attempt, which flips its phase, and
   leaves a good side as it was. The lane recovery then adds at most
-  53 + 6 x 54 = 377 words (3142 ns) with clean frames. The sequencer resets
-  the processing domain with the lane domain, so its phase counter starts
-  only with the first event toggle after sync and, as after a processing
-  reset, loses that event and the next: the first exact event is the third
-  after the one of the lock, one event (450 ns) later than after a lane reset
-  alone. The card runs again at most 6699 + 450 = 7149 ns after ``clk40``
-  returns. ``CARD_STATUS`` counts the
-  failed checks, which stay at 0 or 1.
+  106 + 7 x 54 = 484 words (4033 ns) with clean frames, counted as after a
+  lane reset. The sequencer resets the processing domain with the lane
+  domain, so its phase counter starts only with the first event toggle after
+  sync and, as after a processing reset, loses that event and the next.
+  That toggle is the one of event ``X + 1`` at the latest, so the processing
+  side is also exact from ``X + 3`` and adds nothing to the lane rule. The
+  card runs again at most 3557 + 4033 = 7590 ns after ``clk40`` returns.
+  ``CARD_STATUS`` counts the failed checks, which stay at 0 or 1.
 
 Ethernet reset
   PLL_ETH locks on the 18th ``osc125`` edge (144 ns in the model), ``rst_eth``
@@ -523,7 +531,7 @@ Ethernet reset
   runs as after a clock return, with ``clk40`` present, in at most 3557 ns.
   The settings return to their defaults, so the lanes measure a new release
   point and event sync waits for the last enabled lane. The bound is
-  144 + 24 + 3557 + 3142 + 450 = 7317 ns with clean frames.
+  144 + 24 + 3557 + 4033 = 7758 ns with clean frames.
 
 The top-level runs check these rules (:doc:`testbench`). A processing reset
 run closes its window at the capture line of the event that the first rule
@@ -531,20 +539,21 @@ names, taking the end of ``rst_proc`` at 3.6 lines after the request and the
 mask cycle at 7.2 lines after the capture line. The lane, clock and Ethernet
 runs let the model decode every lane with the hunt restarted at the release
 of ``rst_lane``, take the event of the last lock from it, and close the
-window two events later, so the false markers of the run's frames are
+window three events later, so the false markers of the run's frames are
 counted. The clock and Ethernet runs take ``rst_lane`` at its bound (427 and
 447 lines), not where it fell in the run.
 
 With this revision every reset run passed, and with every window one event
 shorter each ``proc_reset_*``, ``lane_reset_*``, ``capture_reset``,
-``spy_reset`` and ``ethernet_reset`` run failed on the first event after the
-shorter window. ``clock_loss``, ``clock_loss_shifted`` and ``flash_reset``
-still passed, because ``rst_lane`` fell 10 to 88 lines before its bound
-(one failed divider check instead of two, or none) and the hunt from the
-bound locks up to two events later than the hunt in the run. In the
-``lane_reset_*`` runs the last lane lost one frame to a false marker, so the
-first exact event was the seventh after the cut one, and in
-``ethernet_reset`` (frames of ``bank_one``) the last lane lost three.
+``spy_reset``, ``counter_states`` and ``ethernet_reset*`` run failed on the
+first event after the shorter window, which went out as a no-result frame.
+``clock_loss``, ``clock_loss_shifted`` and ``flash_reset`` still passed,
+because ``rst_lane`` fell 10 to 88 lines before its bound (one failed
+divider check instead of two, or none) and the hunt from the bound locks up
+to two events later than the hunt in the run. In the ``lane_reset_*`` runs
+the last lane lost one frame to a false marker, so the first exact event was
+the eighth after the cut one, and in ``ethernet_reset`` (frames of
+``bank_one``) the last lane lost three.
 
 Clock loss and return
 ---------------------

@@ -182,7 +182,10 @@ drops the sync, and it is taken again.
   those lanes are collected, and the frame end of the last of them is the
   release point. The model takes the same rule, so the release point is
   measured at the event ``X`` of the last lock, and the first checked event of
-  a case is ``X + 3``.
+  a case is ``X + 3``. When a lane ends its frame of the next event before or
+  with that last frame end, the measurement is refused (``spread_refused``,
+  see "Frame windows" in :doc:`specification`) and the timer waits for the
+  next reference.
 * **Stored offsets.** With ``offsets_valid`` set, the reference is the first
   enabled lane to lock whose stored offset is valid, and the release point is
   placed ``lane_offset`` of that lane after its frame end.
@@ -381,9 +384,13 @@ the verdict and the mask crossing. The receive pipeline adds 2 lane words
 (16.7 ns) between ``rx_word`` and ``R``, which come out of the spare cycles of
 that budget.
 
-An event is live when its whole window lies after event sync and after the
-phase counter started. The lane side marks an event live when it was synced
-at the first word of the window. After an epoch restart and after a
+An event is live when every frame of it was compared with the expected event
+number after event sync, and its window lies after the phase counter
+started. A frame at offset 53 takes its word 4 in phase 6 of the release
+point two events back, from the broadcast of phase 4, so the lane side marks
+event ``n`` live when sync was taken by phase 4 after ``R(n-2)``. A sync taken
+later leaves the early lanes of event ``n`` uncompared, and the event is not
+live. After an epoch restart and after a
 processing reset the processing side takes away the first mask cycle after
 the counter starts, whose window opened before it. The
 processing side samples ``lane_enable`` in each mask cycle and uses that value
@@ -548,8 +555,8 @@ Resets
   history are lost, and the transmit lanes send zeros until sync is taken
   again. With ``offsets_valid`` set, sync is taken from the first lane to
   lock and its stored offset, so the release point and the latency are the same
-  as before. Events are marked live again from the first window after the
-  sync. Lanes that lock later are bad until they lock. The phase counter in the
+  as before. Events are marked live again from the first event whose frames
+  were all compared after the sync. Lanes that lock later are bad until they lock. The phase counter in the
   processing domain keeps running, and the missing toggles count as sync slips.
   The lane side takes ``rx_word`` as live again, as the spy returns to the
   pins in the same reset.
@@ -740,6 +747,11 @@ therefore find the setting still at the value before the previous write.
      - 1 each
      - lane
      - Event sync taken, release point being measured
+   * - ``spread_refused``
+     - 1
+     - lane
+     - A self-measurement was refused for its spread, held until a
+       measurement is taken
    * - ``scan_busy``, ``scan_done``
      - 1 each
      - lane

@@ -89,7 +89,14 @@ card therefore absorbs a spread of up to 53 lane words (441.7 ns) between the
 earliest and the latest lane's frame end, which is far more than any cable
 plant needs. The skew budget stated for the links is 48 lane words (400 ns) of
 cable skew, leaving 5 words for drift and delay alignment. A self-measurement
-that finds a spread of 54 words or more is refused and flagged.
+that finds a spread of 54 words or more is refused and flagged
+(``LANE_STATUS`` bit 6). The measurement finds such a spread when a lane ends
+its frame of the next event before, or in the same word as, the latest lane
+ends its frame of the reference event. After a refusal the card has no event
+sync and the output lanes send zeros. The lane side measures again from the
+next good frame end, as after a timeout, so a spread that shrinks to 53 words
+or less is taken without a command. A measure command stays pending until
+then.
 
 The card does not realign a lane that stays locked with good CRCs but carries
 the wrong event number, such as a lane that is a whole event late. That lane

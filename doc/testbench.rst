@@ -277,7 +277,7 @@ set in the runner for each kind of run.
    * - ``lane_reset_*``
      - ``lane_reset_request`` forced for 99 lines, released from two words
        before to two words after the start of the latest lane's frame
-     - The second event after the one in which the last lane locks, with the
+     - The third event after the one in which the last lane locks, with the
        lock words from the model's hunt restarted three words before
        ``rst_lane`` falls at the pins (two lines after the release)
    * - ``clock_loss``, ``clock_loss_shifted``

@@ -45,7 +45,7 @@ module lane_ooc_top
   logic [LANES-1:0][5:0]              measured_offset;
   logic [LANES-1:0][7:0]              crc_error_count;
   logic [15:0]                        sync_slip_count, no_result_count;
-  logic measure_done, counter_done, event_synced, event_measuring, scan_busy, scan_done;
+  logic measure_done, counter_done, event_synced, event_measuring, spread_refused, scan_busy, scan_done;
 
   lane_side lanes (
     .clk_lane,
@@ -71,7 +71,7 @@ module lane_ooc_top
     .counter_request     (settings_shift[LANES * 7 + 12]),
     .io_latency          (settings_shift[LANES * 7 + 16:LANES * 7 + 13]),
     .lane_locked, .measured_offset, .measure_done, .offset_changed, .crc_error_count, .counter_done,
-    .sync_slip_count, .no_result_count, .event_synced, .event_measuring, .scan_busy, .scan_done,
+    .sync_slip_count, .no_result_count, .event_synced, .event_measuring, .spread_refused, .scan_busy, .scan_done,
     .realign              (rx_shift[0]),
     .realign_live         (rx_shift[1]),
     .realign_event_number (rx_shift[13:2]),
@@ -81,7 +81,7 @@ module lane_ooc_top
   // Fold the outputs of each clock into one pin, sixteen bits per register
   // and sixteen of those per register again, so that the fold stays off the
   // timed paths of the lane side
-  localparam int LANE_OUT_BITS = TX_LANES * WORD_BITS + 5 * LANES + LANES * 14 + 16 + 6;
+  localparam int LANE_OUT_BITS = TX_LANES * WORD_BITS + 5 * LANES + LANES * 14 + 16 + 7;
   localparam int PROC_OUT_BITS = 6 + 1 + 1 + 4 + LANES * TOWER_BITS + 1 + 2 * LANES + 12 + 1 + 16;
 
   logic [LANE_OUT_BITS-1:0]        lane_bits;
@@ -93,7 +93,7 @@ module lane_ooc_top
 
   assign lane_bits = {tx_word, delay_loadn, delay_move, delay_direction, lane_locked, offset_changed,
                       measured_offset, crc_error_count, no_result_count, measure_done, counter_done,
-                      event_synced, event_measuring, scan_busy, scan_done};
+                      event_synced, event_measuring, spread_refused, scan_busy, scan_done};
   assign proc_bits = {event_phase, phase_locked, slot_valid, slot_index, slot_tower, mask_valid,
                       lane_good, lane_bad, event_number, event_live, sync_slip_count};
 

@@ -61,6 +61,7 @@ module card_control
   input  logic [15:0]                        no_result_count,
   input  logic                               event_synced,
   input  logic                               event_measuring,
+  input  logic                               spread_refused,
   input  logic                               scan_busy,
   input  logic                               scan_done,
 
@@ -96,7 +97,7 @@ module card_control
   logic [15:0] slip_gray, no_result_gray;
   logic [5:0] geo_eth;
   logic measure_done_eth, counter_done_eth, scan_done_eth;
-  logic synced_eth, measuring_eth, scan_busy_eth, swap_ack_eth, score_toggle_eth;
+  logic synced_eth, measuring_eth, refused_eth, scan_busy_eth, swap_ack_eth, score_toggle_eth;
   logic [1:0] in_use_eth;
 
   signal_sync #(.WIDTH(2 * LANES)) lane_bits_sync (
@@ -107,11 +108,11 @@ module card_control
     .clk(clk_eth), .in(crc_error_count), .out(crc_errors_eth));
   signal_sync #(.WIDTH(32)) count_sync (
     .clk(clk_eth), .in({sync_slip_count, no_result_count}), .out({slip_gray, no_result_gray}));
-  signal_sync #(.WIDTH(8)) flag_sync (
+  signal_sync #(.WIDTH(9)) flag_sync (
     .clk(clk_eth),
-    .in({measure_done, counter_done, scan_done, event_synced, event_measuring, scan_busy,
+    .in({measure_done, counter_done, scan_done, event_synced, event_measuring, spread_refused, scan_busy,
          swap_ack, score_error_toggle}),
-    .out({measure_done_eth, counter_done_eth, scan_done_eth, synced_eth, measuring_eth,
+    .out({measure_done_eth, counter_done_eth, scan_done_eth, synced_eth, measuring_eth, refused_eth,
           scan_busy_eth, swap_ack_eth, score_toggle_eth}));
 
   // The geographic address comes from pins, so it has a synchronizer of its
@@ -395,7 +396,7 @@ module card_control
 
   // Lane flags and counts
   assign flags_regs = {32'(no_result_binary),
-                       {26'd0, snapshot_pending, scan_pending, measure_pending,
+                       {25'd0, refused_eth, snapshot_pending, scan_pending, measure_pending,
                         scan_busy_eth, measuring_eth, synced_eth},
                        changed_eth, locked_eth};
 

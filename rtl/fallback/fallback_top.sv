@@ -136,6 +136,7 @@ module fallback_top
     .no_result_count    (16'd0),
     .event_synced       (1'b0),
     .event_measuring    (1'b0),
+    .spread_refused     (1'b0),
     .scan_busy          (1'b0),
     .scan_done          (1'b0),
     .edge_rows          (),

@@ -62,7 +62,8 @@ module lane_event_timer
   // status
   output logic                              synced,
   output logic                              measuring,
-  output logic                              measure_done
+  output logic                              measure_done,
+  output logic                              spread_refused
 );
 
   // Launch two events back, at a phase set by the I/O latency
@@ -193,6 +194,28 @@ module lane_event_timer
                                         : left_report.report_even || right_report.report_even;
   assign reported_early = reference_lsb ? report_odd_last : report_even_last;
 
+  // Refuse the measurement when a lane ends its frame of the next event no
+  // later than the last frame end of the reference event, because its frame
+  // of the reference event then lies 54 words or more before the release
+  // point. TAKE covers the first two words after the reference frame end.
+  logic reported_other;
+  logic reported_other_early;
+  logic ahead_seen;
+  logic spread_wide;
+
+  assign reported_other       = reference_lsb ? left_report.report_even || right_report.report_even
+                                              : left_report.report_odd || right_report.report_odd;
+  assign reported_other_early = reference_lsb ? report_even_last : report_odd_last;
+
+  always_ff @(posedge clk_lane)
+    if (state == TAKE) begin
+      ahead_seen  <= reported_other_early || reported_other;
+      spread_wide <= (reported && (reported_other_early || reported_other)) || (reported_early && reported_other_early);
+    end else if (state == COLLECT) begin
+      ahead_seen <= ahead_seen || reported_other;
+      if (reported && (ahead_seen || reported_other)) spread_wide <= 1'b1;
+    end
+
   // Count the words of COLLECT, which TAKE clears before each use
   logic collect_end;
 
@@ -200,7 +223,7 @@ module lane_event_timer
     if (state == TAKE) collect_words <= '0;
     else if (state == COLLECT) collect_words <= collect_words + 1'b1;
 
-  assign collect_end = collect_words == ($bits(collect_words))'(MEASURE_TIMEOUT - 1) || confirm_failed;
+  assign collect_end = collect_words == ($bits(collect_words))'(MEASURE_TIMEOUT - 1) || confirm_failed || spread_wide;
 
   // The sides report an empty pending set a word late, so the first word of
   // COLLECT is skipped and the age of the word before is used. Keep that
@@ -211,7 +234,7 @@ module lane_event_timer
   always_ff @(posedge clk_lane)
     collect_open <= !rst_lane && state == COLLECT && !start_measured && !collect_end;
 
-  assign start_measured = collect_open && left_report.pending_none && right_report.pending_none;
+  assign start_measured = collect_open && left_report.pending_none && right_report.pending_none && !spread_wide;
 
   // In TAKE the age counts from the reference frame end four words back, or
   // from a report in the word of the take
@@ -423,6 +446,16 @@ module lane_event_timer
 
   assign copy_parity = event_now[0];
 
+  // Mark an event live only when every one of its frames was compared. A
+  // frame at offset 53 takes its word 4 in phase 6 of the release point two
+  // events back, from the broadcast of phase 4, so event_valid is sampled
+  // there and not when the window opens.
+  logic compared_live;
+
+  always_ff @(posedge clk_lane)
+    if (rst_lane || state != RUN) compared_live <= 1'b0;
+    else if (phase == 6'd4) compared_live <= event_valid;
+
   always_ff @(posedge clk_lane) begin
     if (rst_lane || state != RUN) begin
       mask_live     <= 1'b0;
@@ -431,7 +464,7 @@ module lane_event_timer
       copies        <= '0;
     end else if (mask_copy) begin
       mask_live     <= window_live;
-      window_live   <= event_valid;
+      window_live   <= compared_live;
       history_valid <= {history_valid[HISTORY-2:0], 1'b1};
       history_error <= {history_error[HISTORY-2:0], 1'b0};
       copies        <= copies == 2'd3 ? copies : copies + 1'b1;
@@ -544,5 +577,10 @@ module lane_event_timer
     synced    <= !rst_lane && state == RUN;
     measuring <= !rst_lane && state != RUN && measure_mode;
   end
+
+  // Hold the refusal until a measurement is taken
+  always_ff @(posedge clk_lane)
+    if (rst_lane || start_measured) spread_refused <= 1'b0;
+    else if (state == COLLECT && spread_wide) spread_refused <= 1'b1;
 
 endmodule

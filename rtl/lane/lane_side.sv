@@ -61,6 +61,7 @@ module lane_side
   output logic [15:0]                           no_result_count,
   output logic                                  event_synced,
   output logic                                  event_measuring,
+  output logic                                  spread_refused,
   output logic                                  scan_busy,
   output logic                                  scan_done,
 
@@ -389,7 +390,8 @@ module lane_side
     .release_event_number,
     .synced        (event_synced),
     .measuring     (event_measuring),
-    .measure_done
+    .measure_done,
+    .spread_refused
   );
 
   // Processing-side timing

@@ -205,7 +205,7 @@ module trigger_top
   logic [LANES-1:0] lane_locked_status, offset_changed;
   logic [LANES-1:0][5:0] measured_offset;
   logic [LANES-1:0][7:0] crc_error_count;
-  logic measure_done, counter_done, event_synced, event_measuring, scan_busy, scan_done;
+  logic measure_done, counter_done, event_synced, event_measuring, spread_refused, scan_busy, scan_done;
   logic [15:0] sync_slip_count, no_result_count;
   logic side_realign, side_realign_live, release_strobe, crc_error_any;
   logic [31:0] side_switch;
@@ -280,6 +280,7 @@ module trigger_top
     .no_result_count,
     .event_synced,
     .event_measuring,
+    .spread_refused,
     .scan_busy,
     .scan_done,
     .io_latency,
@@ -483,6 +484,7 @@ module trigger_top
     .no_result_count,
     .event_synced,
     .event_measuring,
+    .spread_refused,
     .scan_busy,
     .scan_done,
     .edge_rows,

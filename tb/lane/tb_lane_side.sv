@@ -60,7 +60,7 @@ module tb_lane_side;
   logic                              counter_done;
   logic [15:0]                       sync_slip_count;
   logic [15:0]                       no_result_count;
-  logic                              event_synced, event_measuring;
+  logic                              event_synced, event_measuring, spread_refused;
   logic                              scan_busy, scan_done;
   logic                              release_strobe, crc_error_any;
   logic [11:0]                       release_event_number;

@@ -515,18 +515,19 @@ def processing_recovery_end(capture, release):
 # The hunt of every lane restarts in the word that the model gets, three
 # words before rst_lane falls at the pins (one word for the reset copies, less
 # two for the receive pipeline and two for the gearing). rst_lane falls two
-# lines after a lane reset request ends. The card is exact from the second
-# event after the one in which the last enabled lane locks, and from the third
-# when the processing domain was reset too (clock return, Ethernet reset),
-# because its phase counter then starts with the first event toggle after
-# sync and loses two events.
-# With clean frames that is the sixth event after the one the release cuts,
-# whose capture line comes at most 53 lines after the release.
+# lines after a lane reset request ends. The card is exact from the third
+# event after the one in which the last enabled lane locks, because an event
+# is live only when sync came by phase 4 after the release point two events
+# back. A processing domain reset with the lanes (clock return, Ethernet
+# reset) starts its phase counter with the first event toggle after sync and
+# is exact from the same event.
+# With clean frames that is the seventh event after the one the release cuts,
+# whose capture line comes at most 106 lines after the release.
 LANE_RESET_SHIFT = -3
-LANE_RECOVERY_LINES = 53 + 6 * LINES_PER_EVENT
+LANE_RECOVERY_LINES = 106 + 7 * LINES_PER_EVENT
 
 
-def relock_recovery_end(folder, capture, reset_line, lane_release, processing_restart=True):
+def relock_recovery_end(folder, capture, reset_line, lane_release):
     if os.path.join(ROOT, "model") not in sys.path:
         sys.path.insert(0, os.path.join(ROOT, "model"))
     from trigger_model.frames import read_lanes_hex
@@ -538,7 +539,7 @@ def relock_recovery_end(folder, capture, reset_line, lane_release, processing_re
     last_lock = max(min(word for word in decode_lane(bits, [reset]).lock_words if word >= reset[1])
                     for lane, bits in enumerate(lanes) if enabled >> lane & 1)
     locked = next(index for index, line in enumerate(capture) if line >= last_lock)
-    return capture[locked + (3 if processing_restart else 2)]
+    return capture[locked + 3]
 
 
 # rst_lane falls at most 427 lines after clk40 returns, with two divider
@@ -826,7 +827,7 @@ def spy_runs(setup, load, long_capture):
                     control=["reset lane %d %d 0" % (first, release),
                              "relax %d %d recovery" % (first - LATENCY_LINES - LINES_PER_EVENT,
                                                        relock_recovery_end(LONG_CASE, long_capture, first,
-                                                                           release + 2, False))],
+                                                                           release + 2))],
                     after=recording_after))
     return runs, not_run
 
@@ -900,7 +901,7 @@ def directed_runs(setup):
         if "lane_reset" not in setup.hooks:
             not_run.append((name, "no hook for a lane-domain reset"))
             continue
-        end = relock_recovery_end(LONG_CASE, capture, first, release + 2, False)
+        end = relock_recovery_end(LONG_CASE, capture, first, release + 2)
         runs.append(Run(name, LONG_CASE, control=["reset lane %d %d 0" % (first, release),
                                                   relax(first, end, "recovery")]))
 
@@ -2055,7 +2056,7 @@ def control_runs(setup, capture):
         lane_first = lane_release - 99
         counted = capture[42]
         stable = capture[52]
-        lane_end = relock_recovery_end(LONG_CASE, capture, lane_first, lane_release + 2, False)
+        lane_end = relock_recovery_end(LONG_CASE, capture, lane_first, lane_release + 2)
         after_lane = capture[90]
         runs.append(Run("counter_states", LONG_CASE, control=[
             "register_check 1 read 0083 0 0 0",

@@ -52,7 +52,7 @@ module control_test;
     .scan_request(), .offset_clear(), .counter_request(),
     .lane_locked(32'h0000_00FF), .measured_offset, .measure_done, .offset_changed('0),
     .crc_error_count('0), .counter_done(1'b0), .sync_slip_count(16'h0003), .no_result_count(16'h000A),
-    .event_synced(1'b1), .event_measuring(1'b0), .scan_busy(1'b0), .scan_done(1'b0),
+    .event_synced(1'b1), .event_measuring(1'b0), .spread_refused(1'b0), .scan_busy(1'b0), .scan_done(1'b0),
     .edge_rows(), .seed_threshold(), .swap_request, .swap_ack(swap_request), .bank_in_use,
     .score_error_toggle,
     .cfg_write, .cfg_address, .cfg_data, .cfg_bank

@@ -33,7 +33,7 @@ module toggle_test;
     .io_latency(), .scan_request(), .offset_clear(), .counter_request(counter_request),
     .lane_locked('0), .measured_offset('0), .measure_done(1'b0), .offset_changed('0),
     .crc_error_count('0), .counter_done(counter_done), .sync_slip_count(16'h0), .no_result_count(16'h0),
-    .event_synced(1'b1), .event_measuring(1'b0), .scan_busy(1'b0), .scan_done(1'b0),
+    .event_synced(1'b1), .event_measuring(1'b0), .spread_refused(1'b0), .scan_busy(1'b0), .scan_done(1'b0),
     .edge_rows(), .seed_threshold, .swap_request(), .swap_ack(1'b0), .bank_in_use(2'b01),
     .score_error_toggle(1'b0),
     .cfg_write(), .cfg_address(), .cfg_data(), .cfg_bank(),
