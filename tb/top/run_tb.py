@@ -1146,7 +1146,7 @@ def lane_rule_runs(setup, capture):
     control = []
     for event, offset in COMMAND_RESETS:
         line = capture[event] + LATENCY_LINES + offset
-        end = relock_recovery_end(LONG_CASE, capture, line, line + LANE_COMMAND_LINES + 2, False)
+        end = relock_recovery_end(LONG_CASE, capture, line, line + LANE_COMMAND_LINES + 2)
         control += [LANE_COMMAND % line, relax(line, end, "recovery")]
     runs.append(Run("lane_command_reset", LONG_CASE, ["+tb_whole_frames"], control=control))
 
@@ -1154,7 +1154,7 @@ def lane_rule_runs(setup, capture):
     try:
         relock = capture_lines(RELOCK_CASE)
         first, release = relock_release(RELOCK_CASE, relock, RELOCK_EVENT)
-        end = relock_recovery_end(RELOCK_CASE, relock, first, release + 2, False)
+        end = relock_recovery_end(RELOCK_CASE, relock, first, release + 2)
         runs.append(Run("relock_first_event", RELOCK_CASE, control=["reset lane %d %d 0" % (first, release),
                                                                     relax(first, end, "relock")]))
     except (NotRun, OSError, ValueError) as reason:
