@@ -686,6 +686,30 @@ does not report. These skews are assumed, not measured.
 The stop and divider reset inputs of the hard blocks and the pins are not
 timed by nextpnr. The pins are covered by the interface budgets.
 
+After synthesis, ``make ci-build`` runs ``flow/check_sync_inputs.py`` on the
+netlist. It finds every flip-flop behind a net marked ``async_reg``, which
+covers ``signal_sync``, ``lane_sync_bits``, ``eth_sync``, ``builder_sync``,
+the reset synchronizers and the stages written out in ``divider_release`` and
+``eth_rx``, also inside the modules that synthesis keeps apart. A first stage
+must take its data from a flip-flop or a device input pin, because logic in
+front of it can glitch, and a Gray code formed in logic can show a code that
+the counter never held. Three other inputs are accepted:
+
+* A constant into a flip-flop with an asynchronous set or reset, as in a
+  reset synchronizer.
+* The ``LOCK`` output of a PLL, as listed in the table above.
+* Logic whose flip-flops all run on the stage's own clock, which does not
+  cross.
+
+The check prints every synchronizer with the sources of its first stages and
+every violation. It fails on a violation, when ``signal_sync``,
+``lane_sync_bits``, ``eth_sync`` or ``builder_sync`` has no instance in the
+netlist, and when it cannot read the netlist. ``make flow-checks`` runs it on
+the hand-made netlists ``sync_good_netlist.json`` and
+``sync_bad_netlist.json`` in ``tests/cases/units/flow``, which differ only in
+a Gray code bit that a kept synchronizer takes from a register or from a
+LUT, and on doctored copies of the good one.
+
 
 What was run
 ------------

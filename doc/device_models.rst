@@ -315,6 +315,8 @@ HyperRAM        Write with single latency while RWDS asks       DQ driven in the
 HyperRAM        Latency of 3 clocks at 100 MHz                  latency too short for CK
 HyperRAM        Write burst across the device end               burst crosses the device end
 HyperRAM        Read while RESET# is low                        CS# asserted while RESET# is low
+HyperRAM        Write burst ended after the upper byte of its   CS# raised between the two bytes of a
+                last word                                       write word
 Flash           Page program during a sector erase              command 0x02 while busy
 Flash           Sector erase without write enable               ignored, and the data is still there
 Flash           Read (0x03) at 62.5 MHz                         faster than 50 MHz

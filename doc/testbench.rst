@@ -394,10 +394,10 @@ pending scan once the domain answers.
        number then reads ``SEED_THRESHOLD`` still 8, ``ETH_LINK`` reads 4 and
        0 after its clear, and the ping after the return is answered
 
-The recovery window of ``ethernet_reset`` and ``flash_reset`` is that of a
-clock loss with ``rst_lane`` falling 447 lines after ``osc125`` returns,
-because the reset sequencer holds the lane and processing domains until it
-has seen ``clk40`` again.
+The recovery window of ``ethernet_reset``, ``flash_reset`` and
+``capture_stop_*`` is that of a clock loss with ``rst_lane`` falling 447
+lines after ``osc125`` returns, because the reset sequencer holds the lane
+and processing domains until it has seen ``clk40`` again.
 
 Each unit leaves the Ethernet reset through its own copy of ``rst_eth``
 (:doc:`clocks`, "Resets"). The release runs watch that copy in the
@@ -599,8 +599,28 @@ with ``+tb_host_wait_us``.
      - Status 3 halfway through the reset and in the first ``clk_eth`` cycle
        after the request is released, status 0 in the first cycle after
        ``proc_in_reset`` falls, with capture disarmed and no record counted,
-       at most the one cut write word reported by the model, and with the spy
-       unit chip select low when the reset came
+       no report from the HyperRAM model, and with the spy unit chip select
+       low when the reset came
+   * - ``capture_command_1346`` to ``capture_command_1700``
+     - As ``capture_reset``, with the processing reset written to bit 1 of
+       ``CARD_COMMAND`` through the register hook instead, at 1346 to 1351,
+       1400, 1460, 1520 and 1700 lines after the capture line of the
+       selected event. The six lines in a row meet every phase of
+       ``clk_eth`` against the HyperRAM word, and line 1700 falls in the
+       second write burst of the record.
+     - No report from the HyperRAM model, so every burst ends after the
+       falling CK edge of its last word. A traced burst
+       (``+tb_trace_hyperram``) must be under way at the write and must have
+       started 120 ns or more before it, which is past its command and a
+       doubled latency, so the reset falls in its data phase.
+   * - ``capture_stop_1000`` to ``capture_stop_2500``
+     - Arms capture, then stops ``osc125`` for 1,000, 1,200, 1,400, 1,600,
+       1,800, 2,000, 2,200 or 2,500 ns while ``clk40`` runs, so that
+       ``osc125`` returns 1360 to 1500 lines after the capture line of the
+       selected event. The sequencer resets the processing domain when
+       ``clk_eth`` returns.
+     - As ``capture_command_*``, with the return of ``osc125`` in place of
+       the write
    * - ``flash``, ``flash_reload``
      - Reads the ID, erases the first sector of the primary slot, programs its
        second page, clears the buffer and reads the page back, takes the
@@ -700,16 +720,52 @@ matches neither and is reported with its lane and first differing bit.
 These runs judge the output frames only. The masks and slot towers are
 judged by ``tb/lane/run_release_write.py`` (:doc:`lane_side`).
 
-A processing reset may cut a HyperRAM write word, which the model reports, so
-``capture_reset`` allows one. An Ethernet reset may raise the flash chip
-select inside the opcode of a status poll, which the model also reports
-although a flash ignores it, so ``flash_reset`` allows one.
+An Ethernet reset may raise the flash chip select inside the opcode of a
+status poll, which the model reports although a flash ignores it, so
+``flash_reset`` allows one report. No run allows a report of the HyperRAM
+model.
 
 The runs ``capture``, ``capture_long``, ``spy_playback``, ``spy_error`` and
 ``spy_reset`` need the spy unit, which delivers the records. The runner looks
 for the ``spy_unit`` instance in ``rtl/top/trigger_top.sv`` before it builds.
 Without it, the runner lists these runs as not run, and each counts as
 failed.
+
+Status lights
+~~~~~~~~~~~~~
+
+``status_lights`` (``long_run``) checks the four lights against "Status
+lights of the trigger image" in :doc:`interface`. The card comes up with
+``clk40`` running and no session. The host opens a session at the capture
+line of event 10, and ``clk40`` and the lanes stop for 360 lines (3 us) at
+event 24, as in ``clock_loss``, with the same relaxed window. The session
+stays open through the loss. With ``+tb_trace_led`` the testbench prints the
+lights, and the runner judges them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Light
+     - Must show
+   * - ``led[0]``
+     - Out for the whole run, because the blink first lights 2^26
+       ``clk_eth`` cycles (0.54 s) after the Ethernet reset
+   * - ``led[1]``
+     - Lit from line 0 to the stop, out from 400 ns after the stop to the
+       restart, and lit from 2 us after the restart to the end
+   * - ``led[2]``
+     - Out until line 0, lit from the capture line of event 6 to the stop,
+       out at some time between the stop and the end of the relaxed window,
+       and lit from the end of the window on
+   * - ``led[3]``
+     - Out from time zero until the open request is sent, and lit from its
+       reply to the end
+
+The bounds of ``led[1]`` come from "Clock loss and return" in :doc:`clocks`.
+The monitor declares ``clk40`` lost after 32 ``clk_eth`` cycles (256 ns)
+without an edge and back after 64 edges (1.6 us), and the light follows
+through two synchronizer flops and its own register.
+
 
 Event look-up in long cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,6 +947,9 @@ needs a setting or a disturbance that has none.
    * - HyperRAM bursts
      - ``+tb_trace_hyperram``
      - Prints the start and end of every chip select
+   * - Status lights
+     - ``+tb_trace_led``
+     - Prints ``led`` at time zero and at every change
    * - Processing clock phase
      - ``+tb_proc_phase_ps=<ps>``
      - Sets ``phase_offset_ps`` of the ``pll_proc`` model instance before the
@@ -943,9 +1002,9 @@ into ``build/tb_top/runs/<date>_<time>/``.
        ``long_run``, ``long_run@drift``, ``bank_one``, ``proc_reset_slot``,
        ``lane_reset_+0``, ``clock_loss_shifted``, ``bank_load_short``,
        ``lane_restore``, ``ethernet_reset``, ``receive_reset_request``,
-       ``release_write_-4``, ``counter_states``, ``link_speed``, the unit
-       runs except ``capture_long``, ``flash_reload`` and
-       ``flash_reload_reset``, and the self-test
+       ``release_write_-4``, ``counter_states``, ``link_speed``,
+       ``status_lights``, the unit runs except ``capture_long``,
+       ``flash_reload`` and ``flash_reload_reset``, and the self-test
    * - ``python3 tb/top/run_tb.py --self-test``
      - A case, then broken copies of it that must all fail with the expected
        message

@@ -17,5 +17,6 @@ head -5 "$build/control_sets.txt"
 python3 "$root/flow/deep_paths.py" "$build/trigger_top.json" --levels 6 --top 60 > "$build/deep_paths.txt"
 grep "^clock" "$build/deep_paths.txt"
 python3 "$root/flow/check_hard_blocks.py" "$build/trigger_top.json"
+python3 "$root/flow/check_sync_inputs.py" "$build/trigger_top.json"
 
 BUILD=$build "$root/flow/pnr.sh" --pack-only

@@ -1,6 +1,7 @@
 # Host scripts for the rarely used paths of the card
 
 import os
+import re
 import struct
 import sys
 
@@ -46,6 +47,10 @@ CARD_STATUS_LANE_ANSWERS = 1 << 12
 SPY_LANE = 3
 SPY_ADDRESS = 0x010
 SPY_WORDS = [0x2A5A5, 0x15A5A]
+
+
+def progress(text):
+    print(text, flush=True)
 
 
 def hexadecimal(data):
@@ -362,3 +367,63 @@ def spy_window_script(first_line):
     script.command("wait_ns 1000")
     script.read("recording", spy.REG_STATUS, words=unit_scripts.spy_status_is(recording=1, frozen=0))
     return script
+
+
+# Status lights. clk40 is declared lost after 32 clk_eth cycles without an
+# edge and back after 64 edges in a row, and the lights follow through two
+# synchronizer flops and their own register.
+LIGHT_LOST_PS = 400000
+LIGHT_BACK_PS = 2000000
+
+
+def status_lights_script(open_line):
+    """A session opened after power-up and held open through a clk40 loss."""
+    script = Script("status_lights")
+    script.command("at_line %d" % open_line)
+    script.open()
+    return script
+
+
+def status_lights_after(line_ps, first_event_line, stop_line, restart_line, recovery_line):
+    """led[0] the Ethernet blink, led[1] clk40 present, led[2] event sync, led[3] the open session."""
+    def check(text, outcome):
+        changes = [(int(moment), value[::-1]) for value, moment in
+                   re.findall(r"^tb_top: led ([01]{4}) at (\d+) ps$", text, re.M)]
+        origin = unit_scripts.origin_ps(text)
+        if not changes or changes[0][0] != 0 or origin is None:
+            return ["the status lights were not traced from time zero"]
+        if "open" not in outcome.sent_ps or "open" not in outcome.reply_ps:
+            return ["the session was not opened"]
+
+        def at(line):
+            return int(origin + line * line_ps)
+
+        def steady(light, value, first_ps, last_ps, what):
+            seen = [lights[light] for moment, lights in changes if first_ps < moment <= last_ps]
+            before = [lights[light] for moment, lights in changes if moment <= first_ps]
+            if before[-1] != value or any(state != value for state in seen):
+                return ["led[%d] is not %s %s (%d to %d ns)" % (light, "lit" if value == "1" else "out", what,
+                                                                first_ps // 1000, last_ps // 1000)]
+            return []
+
+        def turns(light, value, first_ps, last_ps, what):
+            if any(lights[light] == value for moment, lights in changes if first_ps <= moment <= last_ps):
+                return []
+            return ["led[%d] never goes %s %s" % (light, "on" if value == "1" else "out", what)]
+
+        end = changes[-1][0] + 1
+        stop, restart = at(stop_line), at(restart_line)
+        progress("status_lights: %d changes of the lights, session open at %d ns, clk40 stopped from %d to %d ns"
+                 % (len(changes) - 1, outcome.reply_ps["open"] // 1000, stop // 1000, restart // 1000))
+        problems = steady(0, "0", 0, end, "for the first 0.54 s of its blink")
+        problems += steady(3, "0", 0, outcome.sent_ps["open"], "before the session is opened")
+        problems += steady(3, "1", outcome.reply_ps["open"], end, "while the session is open")
+        problems += steady(1, "1", at(0), stop, "while clk40 runs")
+        problems += steady(1, "0", stop + LIGHT_LOST_PS, restart, "while clk40 is stopped")
+        problems += steady(1, "1", restart + LIGHT_BACK_PS, end, "after clk40 returns")
+        problems += steady(2, "0", 0, at(0), "before the lanes send")
+        problems += steady(2, "1", at(first_event_line), stop, "while the lanes are in sync")
+        problems += turns(2, "0", stop, at(recovery_line), "after clk40 stops")
+        problems += steady(2, "1", at(recovery_line), end, "after the lanes are in sync again")
+        return problems
+    return check

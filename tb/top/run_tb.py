@@ -33,7 +33,7 @@ CI_CASES = ["random_full_rate", "crc_errors", "lane_drop", "bank_swap", "jet_tim
 CI_DIRECTED = ["long_run", "bank_one", "proc_reset_slot", "lane_reset_+0", "clock_loss_shifted", "bank_load_short",
                "lane_restore", "ethernet_reset", "receive_reset_request", "capture_arm", "capture", "capture_reset",
                "flash", "flash_reset", "spy_playback", "spy_error", "spy_reset", "capture_late_lane", "release_write_-4",
-               "counter_states", "link_speed"]
+               "counter_states", "link_speed", "status_lights"]
 ICARUS_CASE = "random_full_rate"
 ICARUS_EVENTS = 9
 
@@ -696,6 +696,22 @@ ERROR_CASE = os.path.join(CASES, "crc_errors")
 SPY_LANE = 5
 
 
+# A processing reset from CARD_COMMAND lasts 64 clk_eth cycles. The first
+# six points lie on consecutive lines, which meet every phase of clk_eth
+# against the HyperRAM word.
+REG_CARD_COMMAND = 0x0004
+COMMAND_RESET_PROC = 1 << 1
+COMMAND_RESET_LINES = 64
+COMMAND_RESET_OFFSETS = [1346, 1347, 1348, 1349, 1350, 1351, 1400, 1460, 1520, 1700]
+
+# osc125 stopped for 1 to 2.5 us, each stop ending the given number of lines
+# after the capture line of the selected event
+CAPTURE_STOPS = [(1000, 1360), (1200, 1380), (1400, 1400), (1600, 1425), (1800, 1440), (2000, 1460),
+                 (2200, 1480), (2500, 1500)]
+CI_DIRECTED += ["capture_command_%d" % offset for offset in COMMAND_RESET_OFFSETS]
+CI_DIRECTED += ["capture_stop_%d" % stop_ns for stop_ns, _ in CAPTURE_STOPS]
+
+
 def capture_runs(load, has_spy):
     """Capture armed through the host, the refusals while armed, the records read back and compared."""
     runs = []
@@ -714,13 +730,34 @@ def capture_runs(load, has_spy):
     first = load[selected] + 1380
     release = first + 120
     runs.append(Run("capture_reset", LOAD_CASE,
-                    ["+max_events=%d" % (selected + 40), "+tb_probe_window=9001", "+tb_hyperram_errors_allowed=1",
-                     HOST_WAIT % 100],
+                    ["+max_events=%d" % (selected + 40), "+tb_probe_window=9001", HOST_WAIT % 100],
                     control=["reset proc %d %d 0" % (first, release),
                              "relax %d %d no_result" % (first - LATENCY_LINES - LINES_PER_EVENT,
                                                         processing_recovery_end(load, release))],
                     host=unit_scripts.capture_reset_script(load[6], ready),
                     after=unit_scripts.capture_reset_after(has_spy)))
+
+    # CARD_COMMAND bit 1 written in the data phase of the same burst
+    for offset in COMMAND_RESET_OFFSETS:
+        line = load[selected] + offset
+        end = processing_recovery_end(load, line + COMMAND_RESET_LINES)
+        runs.append(Run("capture_command_%d" % offset, LOAD_CASE,
+                        ["+max_events=%d" % (selected + 40), "+tb_trace_hyperram", HOST_WAIT % 100],
+                        control=["register %d write %04x %x 0" % (line, REG_CARD_COMMAND, COMMAND_RESET_PROC),
+                                 "relax %d %d no_result" % (line - LATENCY_LINES - LINES_PER_EVENT, end)],
+                        host=unit_scripts.capture_reset_script(load[6], ready),
+                        after=unit_scripts.reset_in_burst_after(unit_scripts.command_moment(line))))
+
+    # osc125 stopped, so that clk_eth returns in the data phase of the burst
+    for stop_ns, offset in CAPTURE_STOPS:
+        stop = load[selected] + offset - int(stop_ns * 1000 / LINE_PS)
+        restart = stop + int(stop_ns * 1000 / LINE_PS) + 1
+        end = relock_recovery_end(LOAD_CASE, load, restart, restart + ETHERNET_RELEASE_LINES)
+        runs.append(Run("capture_stop_%d" % stop_ns, LOAD_CASE,
+                        ["+max_events=%d" % (selected + 60), "+tb_trace_hyperram", HOST_WAIT % 100],
+                        control=["relax %d %d recovery" % (stop - LATENCY_LINES - LINES_PER_EVENT, end)],
+                        host=unit_scripts.capture_stop_script(load[6], ready, stop, stop_ns),
+                        after=unit_scripts.reset_in_burst_after(unit_scripts.oscillator_return)))
     return runs
 
 
@@ -959,9 +996,11 @@ def setting_runs(capture):
 
 # Rare paths driven through the pins: damaged and foreign frames, ARP, ping,
 # the session rules and MDIO on RGMII, a delay scan cut short by a lane
-# reset, and the registers and refusals of the capture and spy windows. They
-# run at one processing clock phase, because none of them depends on it.
-CORNER_RUNS = {"ethernet_frames", "lane_scan", "capture_window", "spy_window"}
+# reset, the registers and refusals of the capture and spy windows, and the
+# status lights through a clk40 stop of 3 us. They run at one processing
+# clock phase, because none of them depends on it.
+CORNER_RUNS = {"ethernet_frames", "lane_scan", "capture_window", "spy_window", "status_lights"}
+LIGHTS_STOP_LINES = 360
 SINGLE_PHASE_RUNS.update(CORNER_RUNS)
 
 # The scan starts after the last compared event, with the lanes still
@@ -983,6 +1022,16 @@ def corner_runs(setup, long_capture):
             Run("capture_window", LOAD_CASE, ["+max_events=560", HOST_WAIT % 300],
                 host=corner_scripts.capture_window_script(load[6], unit_scripts.CAPTURE_READY_LINE)),
             Run("spy_window", LONG_CASE, [HOST_WAIT % 300], host=corner_scripts.spy_window_script(long_capture[10]))]
+
+    # a session opened after power-up, then clk40 stopped for 3 us
+    stop = long_capture[24] // 3 * 3
+    restart = stop + LIGHTS_STOP_LINES
+    end = relock_recovery_end(LONG_CASE, long_capture, stop, restart + CLOCK_RELEASE_LINES)
+    runs.append(Run("status_lights", LONG_CASE, ["+tb_trace_led", HOST_WAIT % 100],
+                    control=["stop_clock %d %d 0" % (stop, restart),
+                             "relax %d %d recovery" % (stop - LATENCY_LINES - LINES_PER_EVENT, end)],
+                    host=corner_scripts.status_lights_script(long_capture[10]),
+                    after=corner_scripts.status_lights_after(LINE_PS, long_capture[6], stop, restart, end)))
     return runs, []
 
 

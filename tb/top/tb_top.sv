@@ -356,6 +356,15 @@ module tb_top;
     end
   end
 
+  // optional trace of the status lights
+  initial if ($test$plusargs("tb_trace_led")) begin
+    $display("tb_top: led %b at %0d ps", led, $time);
+    forever begin
+      @(led);
+      $display("tb_top: led %b at %0d ps", led, $time);
+    end
+  end
+
   // Local oscillator and PHY clock, 8 ns unless a run makes them drift
   // against clk40. The host can stop the oscillator.
   initial begin

@@ -321,6 +321,52 @@ def capture_reset_after(with_records):
     return check
 
 
+def capture_stop_script(first_line, arm_line, stop_line, stop_ns):
+    """Arm capture, then lose PLL_ETH so that the sequencer resets the processing domain when clk_eth returns."""
+    script = capture_reset_script(first_line, arm_line)
+    script.command("at_line %d" % stop_line)
+    script.command("stop_osc %d" % stop_ns)
+    script.command("wait_ns %d" % (stop_ns + 3000))
+    return script
+
+
+# A write burst sends its command and a doubled latency of 4 clocks within
+# 120 ns of chip select falling, so a reset that comes later falls in its
+# data phase.
+BURST_HEAD_PS = 120000
+
+
+def hyperram_bursts(text):
+    return [(int(start) * 1000, int(end) * 1000) for start, end in
+            re.findall(r"^tb_top: HyperRAM burst from (\d+) ns to (\d+) ns$", text, re.M)]
+
+
+def reset_in_burst_after(reset_moment):
+    """The reset must come in the data phase of a HyperRAM burst."""
+    def check(text, outcome):
+        moment = reset_moment(text)
+        if moment is None:
+            return ["the time of the reset is not in the log"]
+        under_way = [(start, end) for start, end in hyperram_bursts(text) if start < moment <= end]
+        if not under_way:
+            return ["no HyperRAM burst was under way at %d ns, when the reset came" % (moment // 1000)]
+        start = under_way[0][0]
+        if moment - start < BURST_HEAD_PS:
+            return ["the reset at %d ns came %d ns into the burst from %d ns, before its data phase" % (
+                moment // 1000, (moment - start) // 1000, start // 1000)]
+        return []
+    return check
+
+
+def command_moment(line):
+    return lambda text: None if origin_ps(text) is None else origin_ps(text) + line * LINE_PS
+
+
+def oscillator_return(text):
+    found = re.search(r"^rgmii_host: osc125 stopped for (\d+) ns at (\d+) ns$", text, re.M)
+    return (int(found.group(1)) + int(found.group(2))) * 1000 if found else None
+
+
 # Flash
 
 def flash_status_is(**wanted):

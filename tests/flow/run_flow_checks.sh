@@ -89,6 +89,32 @@ expect fail "one block RAM fewer than designed" python3 "$blocks" "$cases/hard_b
 expect fail "netlist without its top" python3 "$blocks" "$cases/hard_blocks_netlist.json"
 expect fail "missing netlist" python3 "$blocks" "$cases/none.json"
 
+echo "flow checks: check_sync_inputs.py"
+sync=$root/flow/check_sync_inputs.py
+work=$(mktemp -d)
+modules="rtl/top/signal_sync.sv rtl/top/reset_sync.sv"
+
+# Run the check, then look for its verdict on one synchronizer
+sync_passes() {
+  python3 "$sync" "$1" --top top --require $modules > "$work/report.txt" && grep -Eq "$2" "$work/report.txt"
+}
+sync_fails_with() {
+  python3 "$sync" "$1" --top top --require $modules > "$work/report.txt" && return 0
+  ! grep -Eq "$2" "$work/report.txt"
+}
+expect pass "every first stage fed by a flip-flop, a pin, its own clock or a constant reset" sync_passes "$cases/sync_good_netlist.json" "^  ok    pointer_sync "
+expect fail "Gray code from logic of another clock into the kept synchronizer" sync_fails_with "$cases/sync_bad_netlist.json" "FAIL: pointer_sync.first takes its data from LUT4 gray_lut"
+sed 's/"SRMODE": "ASYNC"/"SRMODE": "LSR_OVER_CE"/' "$cases/sync_good_netlist.json" > "$work/constant.json"
+expect fail "constant data into a stage without an asynchronous set or reset" sync_fails_with "$work/constant.json" "FAIL: reset_b.stages\\[0\\] takes its data from constant 0"
+sed 's/"async_reg": "true"/"keep": "true"/' "$cases/sync_good_netlist.json" > "$work/unmarked.json"
+expect fail "netlist without a net marked async_reg" python3 "$sync" "$work/unmarked.json" --top top --require $modules
+expect fail "synchronizer module not found" python3 "$sync" "$cases/sync_good_netlist.json" --top top --require rtl/lane/lane_sync_bits.sv
+expect fail "netlist without its top" python3 "$sync" "$cases/sync_good_netlist.json" --require $modules
+head -c 700 "$cases/sync_good_netlist.json" > "$work/truncated.json"
+expect fail "truncated netlist" python3 "$sync" "$work/truncated.json" --top top --require $modules
+expect fail "missing netlist" python3 "$sync" "$cases/none.json" --top top
+rm -rf "$work"
+
 echo "flow checks: stage.py"
 stage=$root/tools/stage.py
 work=$(mktemp -d)

@@ -100,7 +100,8 @@ module hyperram_test;
 
   // One bus transaction, data changing a quarter clock before each CK edge
   task automatic transfer(input bit read, input bit register_space, input bit linear,
-                          input logic [31:0] address, input int words, input bit force_single = 1'b0);
+                          input logic [31:0] address, input int words, input bit force_single = 1'b0,
+                          input bit cut_last_word = 1'b0);
     logic [47:0] command;
     int latency_clocks;
     int data_edge;
@@ -142,7 +143,7 @@ module hyperram_test;
         last_doubled = rwds === 1'b1;
         latency_clocks = (register_space && !read) ? 0 : host_latency * (last_doubled && !force_single ? 2 : 1);
         data_edge = latency_clocks == 0 ? 6 : 4 + 2 * latency_clocks;
-        edges = data_edge + 2 * words;
+        edges = data_edge + 2 * words - int'(cut_last_word);
       end
       #(QUARTER_PERIOD);
     end
@@ -336,6 +337,10 @@ module hyperram_test;
       $display("write burst across the device end");
       fill(4, 16'h2222);
       transfer(1'b0, 1'b0, 1'b1, WORDS - 2, 4);
+    end else if (scenario == "cut_word") begin
+      $display("write burst ended after the upper byte of its last word");
+      fill(4, 16'h4444);
+      transfer(1'b0, 1'b0, 1'b1, 32'h0, 4, 1'b0, 1'b1);
     end else if (scenario == "in_reset") begin
       $display("read while RESET# is low");
       reset_n = 1'b0;

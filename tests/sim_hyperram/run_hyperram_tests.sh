@@ -17,6 +17,7 @@ declare -A expected=(
   [short_latency]="too short for CK"
   [device_end]="crosses the device end"
   [in_reset]="while RESET# is low"
+  [cut_word]="between the two bytes of a write word"
 )
 
 # Build one simulator, leaving no binary behind on failure
