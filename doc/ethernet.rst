@@ -700,12 +700,12 @@ Clock crossings
    * - Commit pointer, 3 bits
      - ``eth_rxc``
      - ``clk_eth``
-     - Gray code, two flops
+     - Gray-code register, two flops
      - Moves by one per frame
    * - Release pointer, 3 bits
      - ``clk_eth``
      - ``eth_rxc``
-     - Gray code, two flops
+     - Gray-code register, two flops
      - Moves by one per frame
    * - Receive counter events, 4 toggles
      - ``eth_rxc``
@@ -748,7 +748,10 @@ Clock crossings
 
 A frame length is written at least one ``eth_rxc`` cycle before its commit
 pointer moves, and is taken two ``clk_eth`` edges after the pointer arrives, so
-it may take up to 24 ns to arrive. The gray pointers change one bit per frame.
+it may take up to 24 ns to arrive. Each gray pointer is held in a register of
+its own clock, because a pointer decoded into Gray code by logic can show a
+wrong code for an instant when two of its binary bits change. The pointers
+change one bit per frame.
 The bound of 6.0 ns on these paths in the crossing list of :doc:`clocks`
 therefore covers the unit. The toggle and the stop flag fall under the same
 bound. Neither needs it, because a late toggle change only moves the stop

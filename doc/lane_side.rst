@@ -494,6 +494,12 @@ no-result status and words 6 to 49 carry zeros when the entry is not sent. Befor
 until sync, the transmit lanes send zeros. A frame that has started is always
 completed.
 
+The framing registers have no reset, so a lane reset lets the frame in flight
+run to the end of its CRC, and the zeros start at the next launch. The event
+timer launches nothing while ``rst_lane`` is asserted, and a launch that it
+registered before the reset reached it is sent whole. When ``clk_lane`` stops
+during a frame, the rest of the frame goes out when the clock returns.
+
 .. list-table:: Status of a frame
    :header-rows: 1
 

@@ -82,6 +82,7 @@ module eth_handler
   // Receive queue
   logic [2:0]           commit_sync;
   logic [2:0]           release_count = '0;
+  logic [2:0]           release_pointer = '0;
   logic [2:0]           drain_count;
   logic [1:0]           rx_slot;
   logic [SLOT_BITS-1:0] frame_bytes;
@@ -94,7 +95,7 @@ module eth_handler
 
   assign commit_arrived = commit_sync;
   assign rx_slot        = release_count[1:0];
-  assign release_gray   = gray3(release_count);
+  assign release_gray   = release_pointer;
 
   // Receive buffer reads, data three cycles after the address
   logic [SLOT_BITS-1:0] read_offset;
@@ -1024,6 +1025,7 @@ module eth_handler
           tx_start_slot   <= tx_slot;
           tx_start_length <= frame_out_length;
           release_count   <= release_count + 1'b1;
+          release_pointer <= gray3(release_count + 3'd1);
           state           <= IDLE;
           if (kind == KIND_ARP)
             count_event[COUNT_ARP] <= 1'b1;
@@ -1032,8 +1034,9 @@ module eth_handler
         end
 
         default: begin
-          release_count <= release_count + 1'b1;
-          state         <= IDLE;
+          release_count   <= release_count + 1'b1;
+          release_pointer <= gray3(release_count + 3'd1);
+          state           <= IDLE;
         end
       endcase
     end

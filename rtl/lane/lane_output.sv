@@ -123,13 +123,14 @@ module lane_output
   logic [TX_LANES-1:0][15:0]               tx_crc;
   logic [TX_LANES-1:0][WORD_BITS-1:0]      shift_word;
   logic [TX_LANES-1:0][WORD_BITS-1:0]      out_word;
-  logic [5:0]                              word_next;
-  logic                                    sending;
+  logic [5:0]                              word_next = 6'd0;
+  logic                                    sending = 1'b0;
 
+  // Run the framing through a lane reset, so that a frame in flight is
+  // completed with its CRC. No launch comes during the reset, so the lanes
+  // send zeros from the next launch on.
   always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
-      sending      <= 1'b0;
-    end else if (launch) begin
+    if (launch) begin
       sending      <= !output_stop;
       word_next    <= 6'd1;
     end else begin
@@ -141,20 +142,14 @@ module lane_output
   for (genvar lane = 0; lane < TX_LANES; lane++) begin : transmit
     entry_t     lane_entry;
     logic [3:0] lane_status;
-    logic       shift_step;
-    logic       crc_step;
-    logic       crc_out_step;
-    logic       status_step;
-    logic       payload_step;
+    logic       shift_step   = 1'b0;
+    logic       crc_step     = 1'b0;
+    logic       crc_out_step = 1'b0;
+    logic       status_step  = 1'b0;
+    logic       payload_step = 1'b0;
 
     (* keep *) always_ff @(posedge clk_lane) begin
-      if (rst_lane) begin
-        shift_step   <= 1'b0;
-        crc_step     <= 1'b0;
-        crc_out_step <= 1'b0;
-        status_step  <= 1'b0;
-        payload_step <= 1'b0;
-      end else if (launch) begin
+      if (launch) begin
         shift_step   <= !output_stop;
         crc_step     <= 1'b0;
         crc_out_step <= 1'b0;
@@ -185,8 +180,7 @@ module lane_output
       else if (shift_step) shift[lane] <= shift[lane] << WORD_BITS;
 
     always_ff @(posedge clk_lane) begin
-      if (rst_lane) tx_word[lane] <= '0;
-      else if (launch) begin
+      if (launch) begin
         tx_word[lane] <= output_stop ? '0 : head[lane][HEAD_BITS-1 -: WORD_BITS];
         tx_crc[lane]  <= CRC_INIT;
       end else if (shift_step) begin

@@ -708,6 +708,6 @@ module trigger_top
       blink <= blink + 1'b1;
 
   always_ff @(posedge clk_eth)
-    led <= {led_flags[2], led_flags[1], led_flags[0], blink[26] && !rst_eth_copy[7]};
+    led <= {led_flags[0], led_flags[1], led_flags[2], blink[26] && !rst_eth_copy[7]};
 
 endmodule
