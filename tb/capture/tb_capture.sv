@@ -115,7 +115,6 @@ module tb_capture;
   int checks = 0;
 
   // A processing reset cuts the write burst in progress, which the model reports
-  int expected_model_errors = 0;
 
   // Count the accesses that the model gave twice the latency
   int doubled_accesses = 0;
@@ -623,9 +622,8 @@ module tb_capture;
     rst_proc <= 1'b1;
     streaming = 0;
     repeat (8) @(posedge clk_eth);
-    expected_model_errors += memory.error_count - count;
-    if (memory.error_count - count > 1)
-      fail("the processing reset caused more than the cut of one write word");
+    if (memory.error_count != count)
+      fail("the processing reset cut a HyperRAM transaction inside a word or its command");
 
     // Request during reset
     expect_access(1'b0, REG_STATUS, 0, STATUS_IN_RESET, value);
@@ -731,9 +729,8 @@ module tb_capture;
       fail("no access had twice the latency");
     if (longest_answer > ANSWER_LIMIT)
       fail($sformatf("a window answer took %0d clk_eth cycles, bound %0d", longest_answer, ANSWER_LIMIT));
-    if (memory.error_count != expected_model_errors)
-      fail($sformatf("memory model reported %0d protocol errors, %0d expected from resets",
-                     memory.error_count, expected_model_errors));
+    if (memory.error_count != 0)
+      fail($sformatf("memory model reported %0d protocol errors", memory.error_count));
     $display("tb_capture: %0d checks, %0d failures", checks, failures);
     if (failures == 0)
       $display("PASS");
