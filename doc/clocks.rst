@@ -615,8 +615,8 @@ The lane side keeps its registers while ``clk_lane`` is stopped, because its
 reset acts only on a clock edge. When the divider release starts the edge
 clocks, about 2.5 us after the first ``clk40`` edge, each output lane sends
 the 12 bits (three lane words) that were in its transmit path when the clock
-stopped, before the held lane reset clears the output. Zeros follow until
-event sync. ``led[2]`` (event sync) also keeps its state while ``clk40`` is
+stopped and, if the stop cut a frame, the rest of that frame, because the
+output framing has no reset. Zeros follow until event sync. ``led[2]`` (event sync) also keeps its state while ``clk40`` is
 absent and goes out at that restart.
 
 

@@ -507,8 +507,7 @@ completed.
 The framing registers have no reset, so a lane reset lets the frame in flight
 run to the end of its CRC, and the zeros start at the next launch. The event
 timer launches nothing while ``rst_lane`` is asserted, and a launch that it
-registered before the reset reached it is sent whole. When ``clk_lane`` stops
-during a frame, the rest of the frame goes out when the clock returns.
+registered before the reset reached it is sent whole.
 
 .. list-table:: Status of a frame
    :header-rows: 1
@@ -527,8 +526,10 @@ during a frame, the rest of the frame goes out when the clock returns.
      - 0
 
 When ``clk40`` returns, each transmit lane first sends the 12 bits (three
-lane words) that were in its transmit path when the clock stopped, and zeros
-follow until sync ("Clock loss and return" in :doc:`clocks`).
+lane words) that were in its transmit path when the clock stopped. If the
+stop cut a frame, the rest of that frame follows, with a CRC that fails
+because its first part went out before the stop. Zeros follow until sync
+("Clock loss and return" in :doc:`clocks`).
 
 
 Delay alignment
