@@ -9,7 +9,6 @@ module hyperram_io (
 
   input  logic       clk_proc,
   input  logic       clk_hram,
-  input  logic       rst_proc,
   input  logic       pll_reset = 1'b0,
 
   // Fabric side, one clk_proc cycle before the pins
@@ -96,11 +95,13 @@ module hyperram_io (
       .CFLAG     ()
     );
 
+    // The input register takes no reset, because the IOLOGIC of a pin has
+    // one reset for its input and output registers.
     (* keep *)
     IDDRX1F capture (
       .D    (dq_delayed[bit_index]),
       .SCLK (clk_proc),
-      .RST  (rst_proc),
+      .RST  (1'b0),
       .Q0   (dq_in_rise[bit_index]),
       .Q1   (dq_in_fall[bit_index])
     );
@@ -133,7 +134,7 @@ module hyperram_io (
   IDDRX1F strobe_in (
     .D    (rwds_delayed),
     .SCLK (clk_proc),
-    .RST  (rst_proc),
+    .RST  (1'b0),
     .Q0   (rwds_in[0]),
     .Q1   (rwds_in[1])
   );

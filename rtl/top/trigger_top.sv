@@ -648,7 +648,6 @@ module trigger_top
     .hram_reset_n,
     .clk_proc,
     .clk_hram,
-    .rst_proc (rst_proc_copy[2]),
     .pll_reset,
     .clock_enable   (hram_clock_enable),
     .select         (hram_select),

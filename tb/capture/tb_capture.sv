@@ -87,7 +87,6 @@ module tb_capture;
     .hram_reset_n,
     .clk_proc,
     .clk_hram,
-    .rst_proc,
     .clock_enable,
     .select,
     .drive          (dq_drive),

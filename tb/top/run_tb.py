@@ -1100,6 +1100,7 @@ EARLY_OFFSET = 51
 SPREAD_CASE = os.path.join(BUILD, "generated", "spread_54")
 WINDOW_CASE = os.path.join(CASES, "skew_full_window")
 SPREAD_REFUSED = 6
+SPREAD_READ_EVENTS = (20, 28, 36)
 
 
 def case_delays(folder):
@@ -1149,9 +1150,27 @@ def lane_status_after(synced, refused):
         problems = []
         if bool(value & 1) != synced:
             problems.append("LANE_STATUS 0x%08x at the end, event sync %s" % (value, "missing" if synced else "taken"))
-        if bool(value >> SPREAD_REFUSED & 1) != refused:
+        if refused is not None and bool(value >> SPREAD_REFUSED & 1) != refused:
             problems.append("LANE_STATUS 0x%08x at the end, bit %d (spread refused) %s" % (
                 value, SPREAD_REFUSED, "clear" if refused else "set"))
+        return problems
+    return check
+
+
+def refused_during(count):
+    """LANE_STATUS read while the lanes still send: no event sync and the spread refused in every read."""
+    def check(text, outcome):
+        reads = re.findall(r"^tb_top: line (\d+) +read 0x0082 data 0x[0-9a-f]+: status (\d+), read data 0x([0-9a-f]{8})",
+                           text, re.M)
+        if len(reads) != count:
+            return ["LANE_STATUS was read %d times during the traffic, not %d" % (len(reads), count)]
+        problems = []
+        for line, status, data in reads:
+            value = int(data, 16)
+            progress("lane status: 0x%08x at line %s" % (value, line))
+            if status != "0" or value & 1 or not value >> SPREAD_REFUSED & 1:
+                problems.append("LANE_STATUS 0x%08x (status %s) at line %s, expected no event sync and bit %d "
+                                "(spread refused) set" % (value, status, line, SPREAD_REFUSED))
         return problems
     return check
 
@@ -1228,7 +1247,16 @@ def lane_rule_runs(setup, capture):
             relax(reset, capture[-1] + 1, "moved")], after=moved_latency_after(words)))
 
     # lane ends spread over 54 words and over 53
-    runs.append(Run("spread_54", SPREAD_CASE, ["+tb_whole_frames"], after=lane_status_after(False, True)))
+    # The lanes stop sending before the end of the run, so the flag is read
+    # while they still send, and only the missing sync is judged at the end.
+    try:
+        spread = capture_lines(SPREAD_CASE)
+        reads = ["register %d read 0082 0 0" % spread[event] for event in SPREAD_READ_EVENTS]
+        end_check, during_check = lane_status_after(False, None), refused_during(len(SPREAD_READ_EVENTS))
+        runs.append(Run("spread_54", SPREAD_CASE, ["+tb_whole_frames"], control=reads,
+                        after=lambda text, outcome: end_check(text, outcome) + during_check(text, outcome)))
+    except (NotRun, OSError, ValueError) as reason:
+        not_run.append(("spread_54", str(reason)))
     try:
         runs.append(Run("spread_53", WINDOW_CASE, case_plusargs(WINDOW_CASE, setup), after=lane_status_after(True, False)))
     except NotRun as reason:
@@ -1241,8 +1269,10 @@ def lane_check_self_test():
     end = "tb_hooks: at the end CARD_STATUS 0x0000314f LANE_STATUS 0x%08x (0) NO_RESULT_COUNT 0 (0)\n"
     last = "event 119 number 0x037 capture line 6512 latency ns 1200.000 1200.000 1200.000 1200.000, differs\n"
     trials = [("spread_53_refused", lane_status_after(True, False)(end % 0x40, None), r"event sync missing"),
-              ("spread_54_synced", lane_status_after(False, True)(end % 0x1, None),
-               r"event sync taken.*|bit 6 \(spread refused\) clear"),
+              ("spread_54_synced", lane_status_after(False, None)(end % 0x1, None), r"event sync taken"),
+              ("spread_54_not_refused", refused_during(1)(
+                  "tb_top: line 900 read 0x0082 data 0x00000000: status 0, read data 0x00000002\n", None),
+               r"bit 6 \(spread refused\) set"),
               ("offset_reset_unmoved", moved_latency_after(1)(last, None), r"not 1208\.333 ns")]
     caught = 0
     for name, problems, catch in trials:
