@@ -137,8 +137,9 @@ module lane_proc_timing
   logic                  load_now;
   logic [3:0]            load_slot;
 
+  // Drop a slot addressed on the old phase at an epoch edge, as the mask is
   always_ff @(posedge clk_proc) begin
-    load_now <= !rst_proc && address_now;
+    load_now <= !rst_proc && address_now && !epoch_edge;
     if (address_now) begin
       read_parity <= next_event[0];
       load_slot   <= address_slot;
@@ -166,7 +167,7 @@ module lane_proc_timing
 
   // Present slot k in the seed view
   always_ff @(posedge clk_proc) begin
-    slot_valid <= load_now;
+    slot_valid <= load_now && !epoch_edge;
     if (load_now) slot_index <= load_slot;
   end
 

@@ -2365,10 +2365,16 @@ def main():
     elif arguments.directed:
         directed, not_run = directed_runs(setup)
         known = {run.name for run in directed} | {name for name, _ in not_run}
-        unknown = [name for name in arguments.directed if name not in known]
+        unknown = [name for name in arguments.directed if name.split("@phase")[0] not in known]
         if unknown:
             raise SystemExit("unknown directed runs: %s" % ", ".join(unknown))
         runs = [run for run in directed if run.name in arguments.directed]
+
+        # Take a name with @phase<ps> as that run at the processing-clock phase
+        for run in directed:
+            for name in arguments.directed:
+                if name.startswith(run.name + "@phase"):
+                    runs.append(run.variant(name, [PHASE_PLUSARG % int(name[len(run.name) + 6:])]))
         not_run = [item for item in not_run if item[0] in arguments.directed]
         passed, failed = run_set(simulator, runs, not_run, log_folder, [], arguments.timeout, arguments.jobs)
     else:
