@@ -60,8 +60,16 @@ netlist is committed.
      - ``build/multiboot/flash.bin``
    * - Timing reports of the four seeds
      - ``build/full/seedN/report.json`` and the checks' output beside it
+   * - Trigger image for exchanged 36-bit halves
+     - ``build/full_exchanged/seed5/trigger_top.bit``
 
-Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
+Load the image for exchanged halves, and build the flash image from it,
+only when the word-order step of the bring-up finds the capture records'
+18-bit halves exchanged. Otherwise load the committed seed's image.
+
+At commit 6aa6711 (run 029, ``runs/full_029``) the committed seed 5 meets
+every clock at the Fmax of the jitter budget with 4.1 % least margin, and
+seed 1 with the largest, 11.0 %. Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
 seed: in its release run the committed seed 5 did not finish routing within
 the bound of ``flow/pnr.sh``, and closed with 2.0 % margin only when it was
 given longer, while seed 3 met every clock with the largest least margin,
