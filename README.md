@@ -28,8 +28,9 @@ its self-test, the protocol tests, the unit testbenches of the Ethernet unit,
 the event builder, the engine, the lane side, the spy, the capture unit and
 the flash updater, the HyperRAM and flash models' self-tests, the flow
 checks, the control-unit and top-level smoke tests, the top-level testbench
-on short runs and its self-test, the planted-fault check, and synthesis and
-packing of the whole design. The targets run side by side, eight at a time
+on short runs with the fallback image's runs and its self-test, the
+planted-fault check, and synthesis of the whole design with the check of its
+synchronizer inputs (`flow/check_sync_inputs.py`) and packing. The targets run side by side, eight at a time
 (`TEST_JOBS`), with each target's output kept together, and synthesis
 starts first because it takes longest. The tools come with the machine image: Yosys
 0.69, nextpnr-ecp5 0.11.1, ecppack, ecpmulti, Verilator 5.046, Icarus 13 and
@@ -42,7 +43,7 @@ hand beyond the FPGA tools.
 
 | Target | What it does | Time |
 |---|---|---|
-| `make test` | CI suite, listed above | 6 min (337 s in run 025) |
+| `make test` | CI suite, listed above | 11 min (674 s beside run 029) |
 | `make model` | Murphi models of the control protocol and the bank swap | 161 s |
 | `make tb-top-full` | top-level testbench on every case, processing-clock phase, reset, clock-loss, host and unit run | 14 min on 4 cores |
 | `make coverage-full` | line coverage of the RTL under the top-level testbench | 15 min |
@@ -53,137 +54,126 @@ hand beyond the FPGA tools.
 | `make capture-depth` | capture unit alone filled to 9,709 records and read back, bus occupancy and chip-select time | 8 min |
 | `make tb-top-capture-depth` | 1,000 records captured at the top level and read back over RGMII | 25 min |
 | `make engine-ooc`, `make lane-ooc`, `make builder-ooc` | units alone, out of context | 20 min each |
-| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4 and the multiboot image, five targets at a time | 3.1 h (11,135 s in run 025) |
+| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4, the exchanged word order on seed 5 and the multiboot image, six targets at a time | 2.4 h (8,503 s in run 029) |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 
 ## Status
 
-Release 1.1 is commit d7cd36a. It carries the customer's later change, all
-eight jets with their energy-weighted time on the pins, clocks and latency
-of release 1.0, and the behaviour and test fixes found after release 1.0.
-Every figure in the next table comes from that commit: `make full` on a
-clean clone with an empty `build/` (run 025, `runs/full_025/`), and `make
-test` on a second clean clone beside it (337 s, passed). Release 1.0 is
-commit 957a146 (run 022, `runs/full_022/`). Main after release 1.1 carries
-timing fixes that are not in the release (below).
+Every figure in the first table comes from commit 6aa6711: `make full` on a
+clean clone with an empty `build/` (run 029, `runs/full_029/`), and `make
+test` on a second clean clone beside it (674 s, passed). 6aa6711 holds the
+mends of the faults found at the pins after release 1.1 and the two
+strengthened flow checks: the output frame in flight completed at a lane
+reset, the live mark taken when the earliest lane compares its event
+number, the events in flight ended at a move of the release point, a
+54-word spread refused and flagged (`LANE_STATUS` bit 6), HyperRAM
+transactions ended at a word boundary on a reset, the status lights in
+their documented order, the RGMII release pointer registered in Gray code,
+every routed seed judged at the Fmax of the jitter budget (123.0 MHz on
+`clk_lane`, 102.0 MHz on `clk_proc`), and the fallback placement judged by
+hold and its own crossing list. Run 028 (`runs/full_028/`) on 0b5ab43, one
+commit earlier, found the phase fault that 6aa6711 mends. Release 1.1 is
+commit d7cd36a (run 025) and release 1.0 is commit 957a146 (run 022). The
+commits after 6aa6711 add run records and documents only.
+
+### Commit 6aa6711
+
+| Target | State | Evidence |
+|---|---|---|
+| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 6aa6711 -- constraints/ rtl/top/card_clocks.sv` is empty, `flow/crossings.tsv` differs only in the description of the `clk_eth` to `clk_proc` row (the PLL reset to the HyperRAM pins, same bound), and every seed's pins and the fallback's check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_029/` |
+| Hand-off documents | Written: pin and bank plan, clock and reset plan with every crossing that the flow applies, floorplan, interface with the weight placement table, interface budgets and the bring-up steps, listed on one page | `doc/handoff.rst`, `make docs-check` |
+| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 363 passed, 0 failed, and the fallback image's 4 runs pass | `make tb-top-full`, `make cases-check` |
+| Latency of 120 processing cycles (1200 ns), identical every event | Met on every compared event of every run | `make tb-top-full`, `make tb-top-release` |
+| Output frames at a lane reset, first event after a re-sync, release point moves, 54-word spread, HyperRAM at a reset, status lights | Met: `lane_command_reset`, `relock_first_event`, `measure_move_+1/+4/+9`, `offset_reset_+1/+2`, `spread_54`, `spread_53`, `capture_command_*` (10), `capture_stop_*` (8) and `status_lights` pass in `make tb-top` and, at three processing-clock phases, in `make tb-top-full`. On 20eca2d, before the mends, every one of them failed except `spread_53`, 5 of the 10 `capture_command_*` and 3 of the 8 `capture_stop_*` runs, which pass with and without the mends | `make tb-top`, `doc/testbench.rst` |
+| Every clock crossing synchronized | `flow/check_sync_inputs.py` finds 76 synchronizers (1,758 flip-flops) in the netlist, each first stage fed by a flip-flop or a pin; it failed on the RGMII release pointer before its mend | `make ci-build` |
+| Full-length run at 450 ns with every unit busy | Met: `release_busy` runs 49,280 events with the spy recording, capture armed (278 records, all read back over RGMII and compared), requests over RGMII and a bank swap, 49,274 compared exactly at 1200 ns; `release_spy` freezes, reads back and plays 85 events on all 32 lanes | `make tb-top-release` |
+| HyperRAM capture to its full depth | Met on the capture unit alone: 9,709 records, every record read back, occupancy 31.25 %, longest chip select 2,280 ns on a write and 2,330 ns on a read against 4 us; 3 of 3 planted faults caught. At the top level 1,000 records read back over RGMII (known issue 18) | `make capture-depth`, `make tb-top-capture-depth` |
+| Line coverage, 90 % in every unit | Met: 97.1 % (4,620 of 4,757 lines), every unit 94.1 % or more, `rtl/fallback` 100 %, and the fallback image on its own runs 93.6 % (1,514 of 1,617 lines); the 43 uncovered blocks are listed | `make coverage-full`, `doc/coverage.rst` |
+| Four-state run of the top level | Met: no unknown value in 4,883 samples from 4,127 ns | `make fourstate` |
+| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (4,427 s and 5,286 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
+| Murphi models of the control protocol and the bank swap | Pass, every recorded counterexample refuted as recorded | `make model` |
+| Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD, checked at synthesis | `flow/check_hard_blocks.py` |
+| Whole design closed at the jitter budget's Fmax (123.0, 102.0 and 125 MHz), hold too, on the committed seed with 5 % to spare and two of three others | Not met on the committed seed's margin: seed 5 meets every clock, 146.31, 116.46 and 130.14 MHz on `clk_lane`, `clk_proc` and `clk_eth`, hold 0, but with 4.1 % least margin (`clk_eth`) against 5 %, so `make full-pnr` fails. Seeds 1 and 4 meet every clock (least margins 11.0 % and 8.3 %); seed 3 misses `clk_eth` at 124.92 MHz. Router1 took 4,847 to 6,719 s a seed (known issues 1 and 10) | `runs/full_029/` |
+| Exchanged 36-bit word order placed on the committed seed | Not met: the `EBR_WORD_ORDER=exchanged` netlist on seed 5 misses `clk_eth` at 120.74 MHz (the sequencer's lane soft-reset count into the lane heartbeat, 8.28 ns), hold 0, crossings within their bounds, so its bitstream is not packed and `make full-pnr-exchanged` fails (known issue 7). Its netlist smoke test passes | `runs/full_029/`, `doc/handoff.rst` |
+| Every crossing bounded in the routed delays | Met on every seed: every timed crossing within its bound in the routed delays, hold 0; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `flow/crossings.tsv` |
+| Multiboot flash image and fallback placement | Met by `flow/multiboot.sh` on the seed 5 bitstream, run by hand on the same clone because `make full-pnr` failed: fallback `clk_eth` 143.99 MHz and `eth_rxc` 206.40 MHz, hold 0, both RGMII receive buffer crossings within 6.0 ns, each slot's boot address checked (known issue 8) | `make multiboot`, `doc/flash.rst` |
+| Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed (known issue 5) | `doc/io_budgets.rst`, `make io-budgets` |
+| Units alone out of context, a third above their clocks | Met on all three seeds: lane side 169.69, 165.78 and 176.65 MHz on `clk_lane` against 160 and 162.63, 167.81 and 158.03 MHz on `clk_proc` against 133; engine 157.13, 156.20 and 157.13 MHz; event builder 134.10, 148.04 and 133.62 MHz; seed finder 141.08, 140.61 and 136.71 MHz against 133 | `make lane-ooc`, `make engine-ooc`, `make builder-ooc`, `make seed-ooc` |
+| Planted faults caught | `make mutants` 14 of 14 in CI; the lane side's own set misses 1 of 26 (`live_before_counter_start`, known issue 25); spy 31 of 31, capture 11 of 11 | `make mutants`, `make tb-lane-selftest` |
+| CI within 20 minutes | Met: `make test` took 674 s on a clean clone of 6aa6711, beside `make full` | `.ci/run` |
+
+Resources of the netlist of 6aa6711 (`flow/unit_utilization.py`, LUT
+positions count a carry cell twice and a distributed RAM four times, and
+cells estimate nextpnr's logic cells) against the releases and the
+customer's estimates:
+
+| Unit | Release 1.0 | Release 1.1 | 6aa6711 | Cells | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|---|---|---|
+| LVDS receive lanes | 10,691 | 10,735 | 10,405 | 10,853 | 7,000 | 7,914 | 0 | 0 | 0 | 0 |
+| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 13,690 | 14,778 | 5,000 | 9,830 | 72 | 36 | 0 | 0 |
+| Network engines | 29,783 | 29,816 | 29,107 | 30,163 | 26,000 | 31,452 | 32 | 24 | 96 | 88 |
+| Window energy calibration | 281 | 623 | 276 | 276 | 2,000 | 290 | 1 | 4 | 1 | 8 |
+| Ranking and output lanes | 1,526 | 1,544 | 1,541 | 1,745 | 3,700 | 3,253 | 0 | 0 | 0 | 0 |
+| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 5,209 | 5,363 | 3,500 | 5,632 | 35 | 40 | 0 | 0 |
+| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 5,740 | 6,012 | 4,000 | 5,392 | 7 | 8 | 0 | 0 |
+| Clocking, event sync, monitoring | 345 | 345 | 313 | 333 | 1,500 | 206 | 0 | 4 | 0 | 0 |
+| Total | 64,768 | 70,148 | 66,281 | 69,523 | 52,700 | 63,969 | 147 | 116 | 97 | 96 |
+
+The event timer and the output framing are counted with the lanes and the
+ranking, so the clocking row holds only the clock and reset logic. The
+engine multipliers and the tower-buffer EBRs are above the estimates for the
+reasons in "Resources against the customer's estimates" of
+`doc/specification.rst`.
 
 ### Release 1.1
 
-| Target | State | Evidence |
-|---|---|---|
-| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 d7cd36a -- constraints/ flow/crossings.tsv rtl/top/card_clocks.sv` is empty, and every seed's pins check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_025/` |
-| Hand-off documents | Written for eight jets with their time: pin and bank plan, clock and reset plan, floorplan, interface, interface budgets and the bring-up steps, listed on one page | `doc/handoff.rst` |
-| Specification, interface, review tables | Written; `doc/interface.rst` gives every register of every window, checked against the RTL's address decode, and the design review table holds the change's three findings (C1 to C3) | `doc/`, `doc/design_review.rst`, `make docs-check` |
-| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 267 passed, 0 failed. The cases `jet_time` and `jet_ranks` (in CI) carry hand-worked times that `make cases-check` compares with the model (16 cases reproduce) | `make tb-top-full`, `make cases-check`, `doc/model.rst` |
-| Latency of 120 processing cycles (1200 ns), identical every event | Met on every compared event of every run; the ranking takes one cycle more than in release 1.0 and 6 cycles of the budget stay spare (`doc/specification.rst`, "Latency budget") | `make tb-top-full`, `make tb-top-release` |
-| Full-length run at 450 ns with every unit busy | Met: `release_busy` runs 10,240 events with the spy recording, capture armed (278 records, none lost, four read back), 222 requests over RGMII and a bank swap (bank 1 from event 5144). 10,234 events compared exactly, none relaxed, 1200 ns on all 40,936 compared frames | `make tb-top-release`, `doc/testbench.rst` "Release runs, commit d7cd36a" |
-| Spy: 85 events frozen, read out and played | Met: all 32 lanes hold the 85 events up to event 0x03D as sent, `ring_events` decodes the same 85 events on every lane, and passes 1 and 2 play all 85 exactly at 1200 ns | `make tb-top-release` |
-| HyperRAM capture to its full depth | Met on the capture unit alone: 9,709 records, the stop, disarm and full flag, every record read back, bus occupancy 31.25 %, longest chip select 2.28 us on a write and 2.33 us on a read against 4 us; 3 of 3 planted faults caught. At the top level 1,000 records read back over RGMII in 1,205 s (known issue 18) | `make capture-depth`, `make tb-top-capture-depth`, `doc/capture.rst` |
-| Weight load over the RGMII pins and a swap during a run | Met: every event scored with one bank, the change on an event boundary | runs `bank_load`, `bank_swap`, `release_busy` |
-| Every clock domain's reset alone with a first-cycle access, and the recovery bounds | Met for lane, processing, Ethernet, RGMII receive reset and stop, capture and flash, within the bounds of `doc/clocks.rst` "Recovery" | `make tb-top-full` |
-| Line coverage, 90 % in every unit | Met: 96.8 % (4,457 of 4,604 lines), every unit 94.1 % or more, the 49 uncovered blocks listed with their reasons | `make coverage-full`, `doc/coverage.rst` |
-| Four-state run of the top level | Met: no unknown value in 4,883 samples from 4,127 ns | `make fourstate` |
-| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (5,426 s and 4,728 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
-| Murphi models of the control protocol and the bank swap | Pass, every recorded counterexample refuted as recorded | `make model`, `doc/models.rst` |
-| Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD, checked at synthesis | `flow/check_hard_blocks.py` |
-| Whole design closed at 120, 100 and 125 MHz, hold too, on the committed seed and one of three others, all four reported | Not met within `make full`: the committed seed 5 did not finish routing within the 10,800 s bound of `flow/pnr.sh` (2,737 wires still overused after 9,859 s), so `make full-pnr` failed. The same run of seed 5 with a longer bound finished after 10,344 s of routing and meets every clock with no hold violation: 122.4, 110.5 and 127.9 MHz, least margin 2.0 %. Seeds 1, 3 and 4 meet every clock with no hold violation: 124.8, 135.0 and 143.3 MHz on `clk_lane`, 110.7, 111.6 and 112.7 MHz on `clk_proc`, 135.0, 134.6 and 131.6 MHz on `clk_eth`, least margins 4.0 %, 7.6 % and 5.2 % (known issue 1) | `runs/full_025/` |
-| Every clock crossing synchronized and bounded in the routed delays | Met on seeds 1, 3 and 4: every timed crossing within its bound in the routed delays; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `doc/clocks.rst` |
-| Multiboot flash image | Assembled by `flow/multiboot.sh` from the seed 3 bitstream on the release clone after `make full`, whose own target waits for seed 5: each slot's boot address checked, fallback `clk_eth` 152.6 MHz. The fallback is not the golden image of `ecpmulti` (known issue 8) | `make multiboot`, `doc/flash.rst` |
-| Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed (known issue 5) | `doc/io_budgets.rst`, `make io-budgets` |
-| Units alone out of context, a third above their clocks | Engine 157.1, 149.9 and 159.2 MHz against 133; event builder 136.6, 137.3 and 140.5 MHz against 133; seed finder 138.2, 142.1 and 140.6 MHz against 133. Lane side 174.2, 147.4 and 180.8 MHz against 160, not met on seed 2 (known issue 15) | `runs/full_025/` |
-| Planted faults caught by CI | 9 of 9 active rows caught (M001 to M005, M009 to M012); M006 equivalent, M007 and M008 did not build | `make mutants`, `tests/mutations/table.csv` |
-| CI within 20 minutes | Met: `make test` took 337 s on a clean clone of the release commit, beside `make full` | `.ci/run` |
-
-Resources of the release netlist (`flow/unit_utilization.py`, LUT positions
-count a carry cell twice and a distributed RAM four times) against release
-1.0 and the customer's estimates:
-
-| Unit | Release 1.0 | Release 1.1 | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
-|---|---|---|---|---|---|---|---|---|
-| LVDS receive lanes | 10,691 | 10,735 | 7,000 | 7,906 | 0 | 0 | 0 | 0 |
-| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 5,000 | 10,054 | 72 | 36 | 0 | 0 |
-| Network engines | 29,783 | 29,816 | 26,000 | 31,624 | 32 | 24 | 96 | 88 |
-| Window energy calibration | 281 | 623 | 2,000 | 802 | 1 | 4 | 1 | 8 |
-| Ranking and output lanes | 1,526 | 1,544 | 3,700 | 3,242 | 0 | 0 | 0 | 0 |
-| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 3,500 | 5,631 | 35 | 40 | 0 | 0 |
-| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 4,000 | 5,302 | 7 | 8 | 0 | 0 |
-| Clocking, event sync, monitoring | 345 | 345 | 1,500 | 199 | 0 | 4 | 0 | 0 |
-| Total | 64,768 | 70,148 | 52,700 | 64,760 | 147 | 116 | 97 | 96 |
-
-The netlist holds 59,024 LUT4, 4,312 CCU2C, 625 distributed RAMs, 64,760
-flip-flops, 147 DP16KD, 97 MULT18X18D, 41 DELAYF and 5 DELAYG, and nextpnr
-packs it into 74,478 of the 83,640 logic cells (89 %, against 77 % in
-release 1.0). The netlist grew by 5,380 LUT positions since release 1.0,
-4,805 of them in the tower buffer and window copies and 342 in the
-calibration, against about 2,500 in the plan for the time. Most of it is the
-nine E x T products of a column that each window copy forms from shifted
-adds and their adder tree. The event timer and the output
-framing are counted with the lanes and the ranking, so the clocking row
-holds only the clock and reset logic. The engine multipliers and the
-tower-buffer EBRs are above the estimates for the reasons in "Resources
-against the customer's estimates" of `doc/specification.rst`.
-
-### Main after release 1.1
-
-Commits 446ca92 and 2e8712d (merged in e552c80) take the far terms of the
-spy capture start, the MDIO frame load and the flash window decode from
-local registers, and stop the lane side's measured start and mask cycle
-from reaching every register of the event timer's sync state. None of this
-is in release 1.1, and the whole design has not been placed with it (known
-issue 16). The routing bound of `flow/pnr.sh` is 10,800 s, as in the
-release.
-
-| Target | State | Evidence |
-|---|---|---|
-| Lane side alone at 160 MHz on `clk_lane`, 133 MHz on `clk_proc` | Met on all three seeds at 2e8712d: 167.0, 185.5 and 176.4 MHz, and 180.1, 161.9 and 154.1 MHz | `make lane-ooc`, `doc/lane_side.rst` |
-| Behaviour unchanged | Unit testbenches of the spy (10 of 10, 31 of 31 planted faults), Ethernet (35 of 35 in both simulators, the same replies), flash, capture and lane side pass; the directed top-level capture, flash, spy and Ethernet runs passed at 446ca92, and the top-level CI set at b7612dc in `make test`; the lane timer was also compared with the old one on random inputs (four runs of 10 million lane words, no difference) | `make tb-spy`, `make tb-ethernet-icarus`, `make tb-lane`, `make tb-top` |
-| CI suite | Pass: `make test` on a clean clone of b7612dc in 363 s | `make test` |
+Release 1.1 (commit d7cd36a, eight jets with their energy-weighted time)
+was made with `make full` on a clean clone (run 025, `runs/full_025/`) and
+`make test` on a second one (337 s). Its committed seed 5 did not finish
+routing within the 10,800 s bound of `flow/pnr.sh`; run again with a longer
+bound it met every clock at 122.4, 110.5 and 127.9 MHz on `clk_lane`,
+`clk_proc` and `clk_eth`, which is below the 123.0 MHz that the jitter
+budget asks of `clk_lane`. Seeds 1, 3 and 4 met every clock at 124.8, 135.0
+and 143.3 MHz on `clk_lane`. `make tb-top-full` passed 267 runs and line
+coverage was 96.8 %. The run record gives the rest.
 
 ### Release 1.0
 
 Release 1.0 (commit 957a146, six jets) was made with `make full` on a clean
 clone (run 022, `runs/full_022/`) and `make test` on a second one (754 s).
 The committed seed 5 reached 123.7, 121.5 and 135.4 MHz on `clk_lane`,
-`clk_proc` and `clk_eth` (least margin 3.1 %), seeds 1 and 4 also met every
-clock and seed 3 missed `clk_eth` at 121.9 MHz. `make tb-top-full` passed
-251 runs, line coverage was 97.0 %, and `make lane-ooc` missed 160 MHz on
-two of three seeds. The run record gives the rest.
+`clk_proc` and `clk_eth`, seeds 1 and 4 also met every clock and seed 3
+missed `clk_eth` at 121.9 MHz. `make tb-top-full` passed 251 runs, line
+coverage was 97.0 %, and `make lane-ooc` missed 160 MHz on two of three
+seeds. The run record gives the rest.
 
 ## Known issues
 
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **The committed seed did not finish routing in release 1.1.** In run 025
-   (d7cd36a) seeds 1, 3 and 4 meet every clock with least margins of 4.0 %,
-   7.6 % and 5.2 %, but `flow/pnr.sh` stopped seed 5, the committed seed, at
-   its bound of 10,800 s, after 9,859 s of routing with 2,737 wires still
-   overused, so `make full-pnr` failed and `make multiboot` did not run in
-   `make full`. The same netlist and seed, run again with a bound of
-   25,000 s, finished routing after 10,344 s and meets every clock, but with
-   only 2.0 % on `clk_lane` (the spy's lane select across the die) and 2.3 %
-   on `clk_eth`. Seed 3, with 7.6 %, is the one to build the release image
-   from (`flow/pnr.sh --seed 3` on d7cd36a).
-   The committed seed also did not finish in run 023
-   and missed `clk_eth` in run 024 on other netlists of the change. The 5 %
-   aim is met on seeds 3 and 4 only; the limits are the left side's report
-   stage on `clk_lane` (seeds 1 and 3) and the control unit's request decode
-   on `clk_eth` (seed 4).
-2. **The design is larger than the customer's estimate**: 70,148 LUT
-   positions against 52,700 in release 1.1 (64,768 in release 1.0), with the
-   window copies (15,895 against 5,000), the engines (29,816 against
-   26,000), the lane side (10,735 against 7,000), the spy and capture (5,276
-   against 3,500) and the Ethernet, control and flash logic (5,914 against
-   4,000) above their estimates. The netlist grew by 5,380 positions since
-   release 1.0, against about 2,500 in the plan for the energy-weighted
-   time, because each window copy forms nine E x T products a cycle from
-   shifted adds. Keeping the engines,
+1. **Closure of run 028.** In run 029 (6aa6711) the committed seed 5 meets every
+   clock at the jitter budget's Fmax with no hold violation, but its least
+   margin is 4.1 % on `clk_eth`, against the 5 % that `flow/full.sh` asks of
+   the committed seed, so `make full-pnr` fails and `make full` does not run
+   `make multiboot`. The limit is the Ethernet request handler's length
+   compare (`count_ok`), six LUT levels from the word count into
+   `malformed` (7.68 ns); registering the compare a word ahead is the fix,
+   not made. Seeds 1 and 4 meet every clock with 11.0 % and 8.3 %; seed 3
+   misses `clk_eth` at 124.92 MHz on the flash unit's `settled` flag into
+   its reload state (8.00 ns, one net of 2.48 ns).
+2. **The design is larger than the customer's estimate**: 66,326 LUT
+   positions against 52,700 at 0b5ab43 (70,148 in release 1.1, 64,768 in
+   release 1.0), with the window copies (13,689 against 5,000), the engines
+   (29,107 against 26,000), the lane side (10,356 against 7,000), the spy
+   and capture (5,275 against 3,500) and the Ethernet, control and flash
+   logic (5,729 against 4,000) above their estimates. Keeping the engines,
    receivers, spy lanes and window copies apart in synthesis and the
    register copies of the timing fixes cost area; no function was cut.
-   nextpnr packs 89 % of the logic cells, which makes routing slow (known
-   issue 10) and closure harder.
+   nextpnr packs 69,539 of the 83,640 logic cells (83 %, against 89 % in
+   release 1.1).
 3. **Playback assumes intact markers.** Where a frame's last bit is not
    bit 0 of its lane word, the first bits of the oldest frame are taken from
    the next frame's marker, so a damaged marker there is stored at the head
@@ -212,9 +202,12 @@ elsewhere.
 7. **The word order of the 36-bit block RAMs is not settled.** 102 memories
    depend on it. `EBR_WORD_ORDER=exchanged` builds the other order, and the
    netlist smoke test passes with each order on its own model, so the
-   bring-up decision is a switch that has run. A third case, `INITVAL`
-   following the write pins rather than the read pins, is not built, and
-   the exchanged netlist has not been placed.
+   bring-up decision is a switch that has run. `make full` places the other
+   order on the committed seed, but in run 029 it misses `clk_eth` at
+   120.74 MHz on the sequencer's lane soft-reset count into the lane
+   heartbeat (8.28 ns), a compare not yet registered, so no image of the
+   other order exists at 6aa6711. A third case, `INITVAL` following the write pins
+   rather than the read pins, is not built.
 8. **The fallback is not a golden image of the configuration engine.**
    `ecpmulti` always places the golden image second, points the image at 0
    to it and refuses an address of 0, so a layout with the fallback at 0
@@ -229,25 +222,23 @@ elsewhere.
    its count while `ECLKSYNCB` stops its edge clock. The bound of two
    attempts rests on that, and the PLL lock time in the recovery bounds is
    the simulation model's.
-10. **Routing takes two to three hours per seed** at 89 % of the logic
-    cells: 7,272 to 8,842 s of `router1` for the seeds that finished in run
-    025, four seeds side by side, against 95 to 120 minutes in release 1.0.
-    The committed seed needed more than the 10,800 s bound of
-    `flow/pnr.sh` in runs 023 and 025, and `make full` took 11,135 s in run
-    025. `router2` diverged on this design in run 013. Fewer logic cells,
-    for example the window copies' E x T products formed over several
-    cycles, is the way to shorter routing.
+10. **Routing takes well over an hour per seed.** Router1 took 4,847 to 6,719 s a seed in run 029, five seeds side by
+    side, against 7,272 to 10,344 s in release 1.1 and 5,785 to 6,964 s in
+    release 1.0, and `make full` took 8,503 s in run 029. `router2`
+    diverged on this design in run 013.
 11. **Hold is checked only where nextpnr times it.** Every routed seed
     reports no hold violation, but nextpnr does not time the edge clocks,
     the gearing or the pins.
 12. **CI does not place and route**, because one seed takes over an hour.
-    It synthesizes the whole design and packs it for the device.
+    It synthesizes the whole design, checks the synchronizer inputs of the
+    netlist and packs it for the device.
 13. **Some recovery windows are looser than the runs need.** The
-    `clock_loss`, `clock_loss_shifted` and `flash_reset` runs take the lane
-    release at its bound, up to 88 lines later than where it fell, and still
-    pass with a window one event shorter. Each false marker in a lane's hunt
-    adds one event to the lane recovery; the bounds in `doc/clocks.rst` are
-    for clean frames.
+    `clock_loss`, `clock_loss_shifted`, `flash_reset` and `lane_restore`
+    runs still pass with a window one event shorter. The live mark is taken
+    for a lane at offset 53, so with small skew the first event after a
+    re-sync is a no-result frame although its frames were compared. Each
+    false marker in a lane's hunt adds one event to the lane recovery; the
+    bounds in `doc/clocks.rst` are for clean frames.
 14. **The receive clock stop is detected after 64 `clk_eth` cycles**, so a
     stop shorter than 0.5 us is not seen, and a frame that ended fewer than
     four idle cycles before a stop is dropped with the cut one. The
@@ -256,31 +247,68 @@ elsewhere.
     no MDIO, so the start-up writes that limit the PHY to 1000BASE-T run
     only in the unit testbench. Their wait of 100 ms after the PHY reset is
     an assumed figure (`doc/ethernet.rst`, "PHY start-up").
-15. **The lane side alone missed 160 MHz on one seed in release 1.1**:
-    174.2, 147.4 and 180.8 MHz on `clk_lane` and 164.7, 132.4 and 173.7 MHz
-    on `clk_proc` (target 133) on seeds 1 to 3 in run 025, so `make full`
-    exits 2 on `make lane-ooc` as well. Seed 2 is limited by the event
-    timer's measured start, which entered the logic of every register of
-    the sync state (6.79 ns), and by the processing side's mask (7.55 ns).
-    In the run before the release commit the same unit met 178.0, 170.6 and
-    160.4 MHz, so placement alone moves each seed by 10 to 30 MHz. Commit
-    2e8712d, after the release, removes both paths and meets both clocks on
-    all three seeds ("Main after release 1.1").
-16. **The timing fixes after release 1.1 are not placed.** The changes in
-    "Main after release 1.1" remove paths that runs 024 and 025 and the lane
-    side alone named, but the whole design has not been placed and routed
-    with them, so their effect on the four seeds is not known, and
-    `make full` has not run on them.
+15. **Units alone.** Every unit meets its target on all three seeds in run 029,
+    but the event builder only just: 134.10, 148.04 and 133.62 MHz against
+    133, limited by the seed finder's list insertion, which also limits
+    `clk_proc` of seed 3 in the whole design (9.51 ns).
+16. **A spread of 55 words or more is not always refused.** The event timer
+    sees the event number of a frame only through its parity and the
+    comparison at word 4, so a lane 55 or more words behind the earliest
+    can look like a lane carrying a wrong event number, and a measurement
+    can be taken for a while (one of eight scratch runs at 55 words). A
+    spread of exactly 54 words is refused on every lock order run
+    (`spread_54`).
 17. **A flash program takes `FLASH_LENGTH` after its write-enable step.**
     The reload across an Ethernet reset and the counters in each domain
     state are fixed (`counter_states`, `flash_reload_reset`); the reload run
     takes the production wait of 8.4 ms and runs at one processing-clock
     phase only.
 18. **The release runs have limits.** `release_busy` runs at one
-    processing-clock phase with nominal Ethernet clocks and no reset. In
-    release 1.1 it read back 4 of its 278 capture records, and it now
-    reads back all of them. A top-level capture to the
-    full depth would take about 7.5 hours (61.3 us per record over RGMII),
-    so the full depth was run on the capture unit alone, and the top-level
-    run of 1,001 records compares the output frames of its first 600 events
-    only, because the model would take hours over 32,768 events.
+    processing-clock phase with nominal Ethernet clocks and no reset, and
+    its readback of all 278 capture records leaves about 4 % of its time
+    allowance of 64 us a record. A top-level capture to the full depth
+    would take about 7.5 hours (61.3 us per record over RGMII), so the full
+    depth was run on the capture unit alone, and the top-level run of 1,001
+    records compares the output frames of its first 600 events only,
+    because the model would take hours over 32,768 events.
+19. **A clock stop during a HyperRAM burst is not ordered.** When `clk40`
+    stops, the PLL stops `clk_proc` and the HyperRAM clock at once, so the
+    last data change can fall within 1 ns of a CK edge (2 of 4 runs in a
+    scratch scenario). A processing reset and an Ethernet clock return end
+    every transaction at a word boundary (`capture_command_*`,
+    `capture_stop_*`).
+20. **An output lane sends the rest of a cut frame after a clock return.**
+    The output framing has no reset, so that a lane reset always completes
+    the frame in flight. When `clk40` stops during a frame, the rest of that
+    frame goes out at the divider release with a failing CRC, before the
+    zeros until sync (`doc/lane_side.rst`, "Output framing").
+21. **Coverage of the CI set is below 90 % in two units.** `make coverage`
+    (the short set) gives 89.7 % in `rtl/capture` and 89.4 % in `rtl/lane`
+    and fails; the full set of `make coverage-full` is the coverage figure.
+22. **Some checks rest on stated assumptions.** `lane_command_reset` takes
+    a lane reset by command to end within 70 lines of its write, from the
+    64-cycle count of the sequencer, not measured. `flow/check_sync_inputs.py`
+    accepts a constant into an asynchronously set or reset stage, a PLL
+    `LOCK` output and logic of the stage's own clock ahead of a first stage.
+    The reset requests into the lane and processing reset synchronizers are
+    a hold flag or a count that is not zero, formed by logic in `clk_eth`;
+    a glitch there can only be a short low pulse of a request that is high.
+    The flash reload logic takes an `rst_eth` copy that is asserted
+    asynchronously, without a synchronizer of its own.
+23. **Some faults are caught only by lint-level warnings.** Planted faults
+    M014, M015, M018 and M020 (`tests/mutations/table.csv`) are caught by
+    Verilator's width warnings in the builder testbench build, not by a
+    behaviour check. The engine testbench loads both banks with the same
+    weights, so a mix-up of the banks' layer shifts is caught only by the
+    top-level `bank_swap` case.
+24. **The fallback image's runs stop at 10.1 ms.** The PHY start-up writes
+    at 100 ms and the second 10 ms PHY reset after a lock loss are not
+    reached, the 3.7 Hz blink is checked by presetting its counter, a
+    HyperRAM pin driven high cannot be told from a released one against the
+    pull-up, and the fallback image has no four-state run.
+25. **The lane side's planted-fault set misses one fault.** With the live
+    mark taken when the earliest lane compares its event number,
+    `live_before_counter_start` (the mask marked live before the phase
+    counter's first event) no longer changes any output of the `basic` run,
+    so `make tb-lane-selftest` catches 25 of 26 and fails. No scenario of
+    the lane testbench yet tells the two apart.
