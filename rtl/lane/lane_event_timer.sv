@@ -125,7 +125,47 @@ module lane_event_timer
   logic take_reference;
 
   assign measure_mode   = measure_pending || !offsets_valid || !offset_any;
-  assign take_reference = state == WAIT && trigger_any && (all_locked || !measure_mode);
+
+  // A take reads the lane enables and the mode in several words: the sides
+  // qualify their candidates three words before the take, TAKE chooses the
+  // path and loads the pending lanes a word after it, and the collection
+  // masks every frame-end report with the enables of its own word. Watch the
+  // enables and the mode (which follows offsets_valid, the stored offsets
+  // and a measure command), so that a change landing between those words
+  // never mixes two settings in one take. A change that arrives in word k
+  // sets setting_moved in word k + 1 and settling from then for SETTLE_WORDS
+  // more words. No take is made in words k + 2 to k + 2 + SETTLE_WORDS, TAKE
+  // drops a take that settling meets or whose mode has left measurement in
+  // the word of TAKE, and COLLECT ends when settling meets it. The next take
+  // after a dropped one is therefore at least six words later, when the
+  // reference pipeline of the dropped take has run out, and it starts from
+  // the next good frame end.
+  localparam int SETTLE_WORDS = 4;
+
+  logic [LANES-1:0] enable_last;
+  logic             mode_last;
+  logic             setting_moved;
+  logic [2:0]       settle_count;
+  logic             settling;
+  logic             take_quiet;
+
+  always_ff @(posedge clk_lane) begin
+    enable_last   <= lane_enable;
+    mode_last     <= measure_mode;
+    setting_moved <= lane_enable != enable_last || measure_mode != mode_last;
+    if (rst_lane || setting_moved) settle_count <= 3'(SETTLE_WORDS);
+    else if (settle_count != '0) settle_count <= settle_count - 1'b1;
+    take_quiet    <= !rst_lane && !settling;
+  end
+
+  assign settling       = setting_moved || settle_count != '0;
+  assign take_reference = state == WAIT && trigger_any && (all_locked || !measure_mode) && take_quiet;
+
+  // TAKE goes on to the offset load only when the mode was the same in the
+  // word before, which covers a change in the word of TAKE itself
+  logic take_offset;
+
+  assign take_offset = !measure_mode && !mode_last && !settling;
 
   logic                   reference_lsb;
   logic [4:0]             reference_lane;
@@ -223,7 +263,8 @@ module lane_event_timer
     if (state == TAKE) collect_words <= '0;
     else if (state == COLLECT) collect_words <= collect_words + 1'b1;
 
-  assign collect_end = collect_words == ($bits(collect_words))'(MEASURE_TIMEOUT - 1) || confirm_failed || spread_wide;
+  assign collect_end = collect_words == ($bits(collect_words))'(MEASURE_TIMEOUT - 1) || confirm_failed || spread_wide
+                       || settling;
 
   // The sides report an empty pending set a word late, so the first word of
   // COLLECT is skipped and the age of the word before is used. Keep that
@@ -295,8 +336,10 @@ module lane_event_timer
         WAIT:
           if (take_reference) state <= TAKE;
         TAKE:
-          if (measure_mode) state <= COLLECT;
-          else state <= OFFSET_LOAD;
+          if (settling) state <= WAIT;
+          else if (measure_mode) state <= COLLECT;
+          else if (take_offset) state <= OFFSET_LOAD;
+          else state <= WAIT;
 
         // Start from the measured release point. event_valid is already
         // clear here, because every way into WAIT clears it.
@@ -339,7 +382,7 @@ module lane_event_timer
   logic realign_take;
 
   always_ff @(posedge clk_lane)
-    sync_wait <= !rst_lane && ((state == TAKE && !measure_mode) || start_measured
+    sync_wait <= !rst_lane && ((state == TAKE && take_offset) || start_measured
                  || (sync_wait && !reference_ready && !(state == RUN && ((measure_start && output_stop) || confirm_failed))));
 
   assign event_load   = !rst_lane && sync_wait && reference_ready;
