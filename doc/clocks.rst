@@ -612,11 +612,9 @@ running again about 3.5 us after ``clk40`` returns, most of it spent counting
 the returning edges and releasing the dividers.
 
 The lane side keeps its registers while ``clk_lane`` is stopped, because its
-reset acts only on a clock edge. When the divider release starts the edge
-clocks, about 2.5 us after the first ``clk40`` edge, each output lane sends
-the 12 bits (three lane words) that were in its transmit path when the clock
-stopped and, if the stop cut a frame, the rest of that frame, because the
-output framing has no reset. Zeros follow until event sync. ``led[2]`` (event sync) also keeps its state while ``clk40`` is
+reset acts only on a clock edge. The output lanes carry no frame from the
+stop until ``rst_lane`` is released, and zeros from then until event sync
+("Output framing" in :doc:`lane_side`). ``led[2]`` (event sync) also keeps its state while ``clk40`` is
 absent and goes out at that restart.
 
 

@@ -501,8 +501,8 @@ the sum of the gearing latencies in the simulation models of ``IDDRX2F`` and
 The entry is copied into the shift registers at the launch as it stands, and
 the verdict is applied word by word on the way out: word 5 carries the
 no-result status and words 6 to 49 carry zeros when the entry is not sent. Before that, while ``output_stop`` is set, and after a lane reset
-until sync, the transmit lanes send zeros. A frame that has started is always
-completed.
+until sync, the transmit lanes send zeros. While the clocks run, a frame that
+has started is always completed.
 
 The framing registers have no reset, so a lane reset lets the frame in flight
 run to the end of its CRC, and the zeros start at the next launch. The event
@@ -525,11 +525,11 @@ registered before the reset reached it is sent whole.
      - 1
      - 0
 
-When ``clk40`` returns, each transmit lane first sends the 12 bits (three
-lane words) that were in its transmit path when the clock stopped. If the
-stop cut a frame, the rest of that frame follows, with a CRC that fails
-because its first part went out before the stop. Zeros follow until sync
-("Clock loss and return" in :doc:`clocks`).
+A frame that a ``clk40`` stop cuts is not completed. From the stop until
+``rst_lane`` is released after the clock returns (at most 3557 ns after the
+first ``clk40`` edge), the transmit lanes carry bits that form no frame.
+From then on they send zeros until sync ("Clock loss and return" in
+:doc:`clocks`).
 
 
 Delay alignment
