@@ -190,6 +190,19 @@ drops the sync, and it is taken again.
   enabled lane to lock whose stored offset is valid, and the release point is
   placed ``lane_offset`` of that lane after its frame end.
 
+A take reads the lane enables and the mode in several words. The sides
+qualify their candidates three words before the take, the timer loads the
+pending lanes a word after it, and the collection masks each frame-end
+report with the enables of its own word. A change of ``lane_enable`` or of
+the mode (``offsets_valid``, the stored offsets or a measure command) is
+seen by the timer a word after it arrives. No take is made for the five
+words after that, and a take or a collection that the change meets is
+dropped, so every take uses one setting. The next take comes from the next
+good frame end, at least six words after the dropped one, when the dropped
+take's reference pipeline has run out. You can therefore write
+``LANE_ENABLE`` at any time, for example to leave out the lanes of a
+refused spread.
+
 A stored offset is valid when it is 53 or less. A lane whose offset is not
 valid never becomes the reference, even when it locks first, because its
 offset cannot place a release point (63 is the value the card reports for a

@@ -102,7 +102,8 @@ ends its frame of the reference event. After a refusal the card has no event
 sync and the output lanes send zeros. The lane side measures again from the
 next good frame end, as after a timeout, so a spread that shrinks to 53 words
 or less is taken without a command. A measure command stays pending until
-then.
+then. A ``LANE_ENABLE`` write during a measurement ends it, and the next
+measurement uses the new lanes only.
 
 The card does not realign a lane that stays locked with good CRCs but carries
 the wrong event number, such as a lane that is a whole event late. That lane
