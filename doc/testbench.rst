@@ -44,8 +44,8 @@ unknown values on the control outputs.
    * - ``gen_run_case.py``
      - Writes the generated cases ``long_run``, ``bank_one``, ``bank_load``,
        ``bank_load_long``, ``lane_restore``, ``capture_late_lane``,
-       ``relock_skew``, ``measure_move_*`` and ``spread_54`` into
-       ``build/tb_top/generated``,
+       ``relock_skew``, ``measure_move_*``, ``spread_54`` and
+       ``spread_enable`` into ``build/tb_top/generated``,
        with ``--release`` the release cases into ``build/tb_top/release``, or
        with ``--wrap`` the case ``wrap_run`` into ``build/tb_top/wrap``
    * - ``elaborate.tcl``
@@ -547,6 +547,24 @@ event builder is judged.
      - Nothing
      - Every event exact, and ``LANE_STATUS`` at the end has bit 0 set and
        bit 6 clear
+   * - ``spread_enable``
+     - ``spread_enable``, 4,394 events of clean frames. The 16 lanes of
+       0xA707C569 end within 40 words of the earliest lane, the other 16
+       54 to 107 words after it, no offset stored.
+     - 162 rounds of 27 events. ``LANE_ENABLE`` is written to 0xA707C569,
+       one lane word later in the event period each round, so the 54 words
+       are each met three times. Twelve events later ``LANE_ENABLE`` goes
+       back to 0xFFFFFFFF and ``CARD_COMMAND`` bit 0 follows. A ``moved``
+       window covers every round, and the resolution model of the
+       synchronizers is on (seed 7).
+     - ``LANE_STATUS`` refused before the first write and 6 us after every
+       reset. Six events after each write, event sync without the refusal
+       and the ``MEASURED_OFFSET`` of every enabled lane valid and equal to
+       its distance from the latest enabled lane. Every output frame starts
+       on a release point of the enabled lanes plus 1200 ns and carries the
+       event number of their frames. The events captured 324 to 503 lines
+       after each write, the last launched before the reset, carry no
+       input-error or no-result bit
 
 The windows of ``lane_command_reset`` and ``relock_first_event`` close where
 "Recovery" in :doc:`clocks` puts the first exact event after a lane reset,
@@ -576,6 +594,23 @@ gives the status check of ``spread_53`` an end read of 0x00000040, that of
 move checks pass on the logs above, whose last events go out at 1208.333
 and 1216.666 ns. The runs have not been made on an RTL with the rules
 mended.
+
+``spread_enable`` came after the mend of ``lane_event_timer`` in commit
+8a9902d. With the timer of commit c249da7 it fails 12 of its 162 writes,
+those at words 0 to 4 of the event period in the first 54 rounds, 0 to 3 in
+the next 54 and 1 to 3 in the last 54. After each of them the card takes
+event sync with ``MEASURED_OFFSET`` 0x0000003f on every enabled lane, and its
+frames go out two event numbers low, with the input-error bit from the
+fourth frame on::
+
+   LANE_ENABLE write at line 762 (word 0 of the event period): MEASURED_OFFSET of lane 0 reads 0x0000003f (offset 63, not valid), expected 0x00000128
+   LANE_ENABLE write at line 762 (word 0 of the event period): output lane 0 frame from line 852 carries event 0xfc9, the lanes' frames of its window carry 0xfcb
+   LANE_ENABLE write at line 762 (word 0 of the event period): event 0xfd2 on output lane 0 has the input-error bit
+
+With the timer of 8a9902d every write passes. A write can split only a take
+on a far lane that ends more than 54 words after every near lane, so the
+near lanes end within 40 words of the earliest. With near lanes up to 53
+words and far lanes up to 107, the run passes on both timers.
 
 Host on the RGMII pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1123,6 +1158,7 @@ needs a setting or a disturbance that has none.
      - Control line ``register <line> write|read <address> <data> <status>``,
        or ``register_check`` with the read data after the status, and
        ``bank_wait <line> <state>``. Line 0 means right after the line before.
+       A control file holds up to 4,096 of these lines.
      - Makes the access at the start of the line and checks its status and
        data, or polls ``BANK_STATUS`` every 100 ns for up to 5 us until the
        idle bank is in the state
@@ -1265,10 +1301,12 @@ second expected file, ``expected_bank1.txt``, with the weights of
 events with lane 7 idle until event 30, and ``offsets.txt`` holds the offsets
 measured with every lane present. Its expected frames take the release point
 from those offsets and start once the lanes that are present have locked.
-``relock_skew``, ``measure_move_1``, ``_4``, ``_9`` and ``spread_54`` carry
-the lane runs above. The expected frames of ``spread_54`` are written by the
-generator itself, all zero from event 6, because the model refuses a spread
-of 54 words.
+``relock_skew``, ``measure_move_1``, ``_4``, ``_9``, ``spread_54`` and
+``spread_enable`` carry the lane runs above. The expected frames of
+``spread_54`` are written by the generator itself, all zero from event 6,
+because the model refuses a spread of 54 words. Those of ``spread_enable``
+are zero as well, on the release points of the enabled lanes, and the runner
+judges the frames of each round from the output log.
 
 The runner prints one line per run with the events, the exactly compared
 events, the mismatching events, the latency range and the result, and ends
@@ -1357,6 +1395,12 @@ unshown, and that counts as a failure.
        end reads of 0x00000040 and 0x00000001, and the move check of
        ``offset_reset_+1`` given a last event at 1200 ns
      - Event sync missing, event sync taken, and not 1208.333 ns
+   * - The checks of ``spread_enable`` given one round written at word 5:
+       ``MEASURED_OFFSET`` 0x3f on lane 0, ``LANE_STATUS`` 0x42 after the
+       write, 0x01 after the reset, and output frames one event number low
+       with the input-error bit, or with the right number and the bit
+     - The position of the write with the invalid offset, the missing sync,
+       the missing refusal, the low event number and the input-error bit
 
 Four-state run
 ~~~~~~~~~~~~~~

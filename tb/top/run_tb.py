@@ -2,6 +2,7 @@
 # Top-level testbench runner
 
 import argparse
+import bisect
 import concurrent.futures
 import contextlib
 import glob
@@ -39,7 +40,7 @@ CI_DIRECTED = ["long_run", "bank_one", "proc_reset_slot", "lane_reset_+0", "cloc
                "flash", "flash_reset", "spy_playback", "spy_error", "spy_reset", "capture_late_lane", "release_write_-4",
                "counter_states", "link_speed", "status_lights", "lane_command_reset", "relock_first_event",
                "measure_move_+1", "measure_move_+4", "measure_move_+9", "offset_reset_+1", "offset_reset_+2",
-               "spread_54", "spread_53"]
+               "spread_54", "spread_53", "spread_enable"]
 ICARUS_CASE = "random_full_rate"
 ICARUS_EVENTS = 9
 
@@ -1191,6 +1192,186 @@ def moved_latency_after(words):
     return check
 
 
+# LANE_ENABLE shrinks a refused spread, once per round of spread_enable. A
+# write reaches the event timer at most 12 words after its line. The timer
+# then takes no reference for six words, the next frame end of an enabled
+# lane comes within 54 words and the collection ends at most 53 words after
+# it. MEASURED_OFFSET is valid three words after the third window that
+# follows, so at most 290 words after the write, and the reads start six
+# events after it. All lanes are enabled again and the lane domain is reset
+# twelve events after the write.
+# The spread is read 6 us after the reset, not 4 us, because false markers
+# in the random towers hold back the last lock. In this case the refusal
+# came up to 540 lines after the write back.
+ENABLE_CASE = os.path.join(BUILD, "generated", "spread_enable")
+ENABLE_READ_LINES = 6 * LINES_PER_EVENT
+ENABLE_BACK_LINES = 12 * LINES_PER_EVENT
+ENABLE_REFUSED_LINES = 720
+ALL_ENABLED = 0xFFFFFFFF
+LANE_STATUS = 0x0082
+MEASURED_OFFSET = 0x00A0
+OFFSET_VALID = 1 << 8
+EVENT_NUMBER_SHIFT = 196
+INPUT_ERROR_BIT = 195
+NO_RESULT_BIT = 194
+REGISTER_LINE = re.compile(r"^tb_top: line \d+ +(read|write) 0x([0-9a-f]{4}) data 0x[0-9a-f]{8}: status (\d+), "
+                           r"read data 0x([0-9a-f]{8})$", re.M)
+
+
+class EnableRound:
+    def __init__(self, line, word, offsets):
+        self.line = line
+        self.word = word
+        self.offsets = offsets
+
+    def name(self):
+        return "LANE_ENABLE write at line %d (word %d of the event period)" % (self.line, self.word)
+
+    def refused_line(self):
+        return self.line + ENABLE_BACK_LINES + ENABLE_REFUSED_LINES
+
+
+def enable_rounds(folder):
+    """The write of every round, one lane word later in the event period each round, and the offsets due."""
+    capture = capture_lines(folder)
+    with open(os.path.join(folder, "case.json")) as handle:
+        case = json.load(handle)
+    near, delays = case["near_lanes"], case["lane_delay"]
+    latest = max(delay for lane, delay in enumerate(delays) if near >> lane & 1)
+    offsets = {lane: latest - delay for lane, delay in enumerate(delays) if near >> lane & 1}
+    step = gen_run_case.ENABLE_ROUND_EVENTS * LINES_PER_EVENT + 1
+    lines = [capture[gen_run_case.ENABLE_FIRST_EVENT] + index * step for index in range(gen_run_case.ENABLE_ROUNDS)]
+    return [EnableRound(line, (line - capture[0]) % LINES_PER_EVENT, offsets) for line in lines]
+
+
+def enable_control(rounds, near, refused_line, end_line):
+    control = ["register %d read %04x 0 0" % (refused_line, LANE_STATUS)]
+    for item in rounds:
+        control += ["register %d write 0010 %08x 0" % (item.line, near),
+                    "register %d read %04x 0 0" % (item.line + ENABLE_READ_LINES, LANE_STATUS)]
+        control += ["register 0 read %04x 0 0" % (MEASURED_OFFSET + lane) for lane in sorted(item.offsets)]
+        control += ["register %d write 0010 %08x 0" % (item.line + ENABLE_BACK_LINES, ALL_ENABLED),
+                    LANE_COMMAND % 0, "register %d read %04x 0 0" % (item.refused_line(), LANE_STATUS)]
+    first = rounds[0].line - LATENCY_LINES - LINES_PER_EVENT
+    return control + ["relax %d %d moved" % (first, end_line)]
+
+
+def enable_reads_after(rounds):
+    """Event sync and every near lane's offset valid after each write, and the spread refused after each lane reset."""
+    def refused(value):
+        return not value & 1 and value >> SPREAD_REFUSED & 1
+
+    def check(text, outcome):
+        accesses = [(int(address, 16), int(status), int(data, 16))
+                    for _, address, status, data in REGISTER_LINE.findall(text)]
+        planned = 1 + sum(5 + len(item.offsets) for item in rounds)
+        if len(accesses) != planned:
+            return ["%d register accesses in the log, %d planned" % (len(accesses), planned)]
+        problems = []
+        _, status, value = accesses[0]
+        if status != 0 or not refused(value):
+            problems.append("LANE_STATUS 0x%08x (status %d) before the first write, expected bit 0 clear and bit %d "
+                            "(spread refused) set" % (value, status, SPREAD_REFUSED))
+        position = 1
+        for item in rounds:
+            count = 5 + len(item.offsets)
+            taken = accesses[position:position + count]
+            position += count
+            for address, status, _ in taken:
+                if status != 0:
+                    problems.append("%s: access to 0x%04x answered status %d" % (item.name(), address, status))
+            _, _, value = taken[1]
+            if not value & 1 or value >> SPREAD_REFUSED & 1:
+                problems.append("%s: LANE_STATUS 0x%08x six events later, expected bit 0 (event sync) set and bit %d "
+                                "(spread refused) clear" % (item.name(), value, SPREAD_REFUSED))
+            for (address, _, value), lane in zip(taken[2:], sorted(item.offsets)):
+                due = OFFSET_VALID | item.offsets[lane]
+                if address != MEASURED_OFFSET + lane:
+                    problems.append("%s: read of 0x%04x where MEASURED_OFFSET of lane %d was due" % (
+                        item.name(), address, lane))
+                elif value != due:
+                    problems.append("%s: MEASURED_OFFSET of lane %d reads 0x%08x (offset %d, %s), expected 0x%08x" % (
+                        item.name(), lane, value, value & 0x3F, "valid" if value & OFFSET_VALID else "not valid", due))
+            _, _, value = taken[-1]
+            if not refused(value):
+                problems.append("%s: LANE_STATUS 0x%08x 6 us after the lane reset, expected bit 0 clear and bit %d "
+                                "(spread refused) set" % (item.name(), value, SPREAD_REFUSED))
+        return problems
+    return check
+
+
+def enable_frames_after(rounds, release0, first_number):
+    """Every output frame on the release points of the near lanes with their event number, and clean after sync.
+
+    The lanes stop before the run ends, and with the near lanes silent the
+    spread of the last frames can be taken, so frames launched after the
+    last refused read are not judged.
+    """
+    def check(text, outcome):
+        try:
+            with open(outcome.output_log) as handle:
+                rows = [line.split() for line in handle if line.startswith("frame ")]
+        except OSError as error:
+            return ["no output log: %s" % error]
+        starts = [item.line for item in rounds]
+        problems = []
+        seen = {}
+        for row in rows:
+            lane, start, value = int(row[1]), int(row[2]), int(row[4], 16)
+            if start // 4 >= rounds[-1].refused_line():
+                continue
+            capture = start // 4 - LATENCY_LINES
+            owner = bisect.bisect_right(starts, start // 4) - 1
+            if owner < 0:
+                problems.append("output lane %d sends a frame from line %d before the first LANE_ENABLE write" % (
+                    lane, start // 4))
+                continue
+            name = rounds[owner].name()
+            event, word = divmod(capture - release0, LINES_PER_EVENT)
+            if start % 4 or word:
+                problems.append("%s: output lane %d frame from line %d bit %d is %d words after the release point "
+                                "of the enabled lanes, not on it" % (name, lane, start // 4, start % 4, word))
+                continue
+            number = value >> EVENT_NUMBER_SHIFT & 0xFFF
+            due = (first_number + event) % 4096
+            if number != due:
+                problems.append("%s: output lane %d frame from line %d carries event 0x%03x, the lanes' frames of its "
+                                "window carry 0x%03x" % (name, lane, start // 4, number, due))
+            seen[(lane, capture)] = value
+
+        # require clean frames from the reads to the last launch before the lane reset
+        for item in rounds:
+            first = item.line + ENABLE_READ_LINES
+            for capture in range(first + (release0 - first) % LINES_PER_EVENT,
+                                 item.line + ENABLE_BACK_LINES - LATENCY_LINES, LINES_PER_EVENT):
+                number = (first_number + (capture - release0) // LINES_PER_EVENT) % 4096
+                for lane in range(4):
+                    value = seen.get((lane, capture))
+                    if value is None:
+                        problems.append("%s: no good frame of event 0x%03x on output lane %d" % (
+                            item.name(), number, lane))
+                    elif value >> INPUT_ERROR_BIT & 1:
+                        problems.append("%s: event 0x%03x on output lane %d has the input-error bit" % (
+                            item.name(), number, lane))
+                    elif value >> NO_RESULT_BIT & 1:
+                        problems.append("%s: event 0x%03x on output lane %d is a no-result frame" % (
+                            item.name(), number, lane))
+        return problems
+    return check
+
+
+def enable_after(rounds, release0, first_number):
+    reads, frames = enable_reads_after(rounds), enable_frames_after(rounds, release0, first_number)
+
+    def check(text, outcome):
+        problems = reads(text, outcome) + frames(text, outcome)
+        failed = [item for item in rounds if any(problem.startswith(item.name()) for problem in problems)]
+        progress("spread_enable: %d of %d writes failed%s" % (len(failed), len(rounds), "".join(
+            ", line %d word %d" % (item.line, item.word) for item in failed)))
+        return problems
+    return check
+
+
 def lane_rule_runs(setup, capture):
     runs, not_run = [], []
     if "lane_reset" not in setup.hooks:
@@ -1261,11 +1442,25 @@ def lane_rule_runs(setup, capture):
         runs.append(Run("spread_53", WINDOW_CASE, case_plusargs(WINDOW_CASE, setup), after=lane_status_after(True, False)))
     except NotRun as reason:
         not_run.append(("spread_53", str(reason)))
+
+    # LANE_ENABLE written during the refused measurement, at every word of the event period
+    try:
+        lines = capture_lines(ENABLE_CASE)
+        rounds = enable_rounds(ENABLE_CASE)
+        control = enable_control(rounds, gen_run_case.NEAR_LANES, lines[gen_run_case.ENABLE_FIRST_EVENT - 2],
+                                 lines[-1] + 1)
+        with open(os.path.join(ENABLE_CASE, "case.json")) as handle:
+            first_number = json.load(handle)["first_event_number"]
+        runs.append(Run("spread_enable", ENABLE_CASE, ["+tb_whole_frames", "+sync_seed=7",
+                                                       "+sync_window_ps=%d" % SYNC_WINDOW_PS],
+                        control=control, after=enable_after(rounds, lines[0], first_number), output_log=True))
+    except (OSError, ValueError, KeyError) as reason:
+        not_run.append(("spread_enable", str(reason)))
     return runs, not_run
 
 
 def lane_check_self_test():
-    """Made-up log lines that the status and move checks must reject."""
+    """Made-up log lines that the status, move and enable checks must reject."""
     end = "tb_hooks: at the end CARD_STATUS 0x0000314f LANE_STATUS 0x%08x (0) NO_RESULT_COUNT 0 (0)\n"
     last = "event 119 number 0x037 capture line 6512 latency ns 1200.000 1200.000 1200.000 1200.000, differs\n"
     trials = [("spread_53_refused", lane_status_after(True, False)(end % 0x40, None), r"event sync missing"),
@@ -1274,6 +1469,44 @@ def lane_check_self_test():
                   "tb_top: line 900 read 0x0082 data 0x00000000: status 0, read data 0x00000002\n", None),
                r"bit 6 \(spread refused\) set"),
               ("offset_reset_unmoved", moved_latency_after(1)(last, None), r"not 1208\.333 ns")]
+
+    # give the enable checks one round written at word 5, with the sync of
+    # the fault and the frames that it sends
+    near = EnableRound(5000, 5, {0: 40, 3: 12})
+    access = "tb_top: line %d %s 0x%04x data 0x%08x: status 0, read data 0x%08x\n"
+
+    def round_log(synced, offsets, refused):
+        return (access % (4000, "read", LANE_STATUS, 0, 0x42) + access % (5000, "write", 0x10, 0xA707C569, 0)
+                + access % (5324, "read", LANE_STATUS, 0, synced)
+                + "".join(access % (0, "read", MEASURED_OFFSET + lane, 0, value) for lane, value in offsets)
+                + access % (5648, "write", 0x10, ALL_ENABLED, 0) + access % (0, "write", 0x4, 1, 0)
+                + access % (near.refused_line(), "read", LANE_STATUS, 0, refused))
+    reads = enable_reads_after([near])
+    trials += [("spread_enable_offset_invalid", reads(round_log(0x1, [(0, 0x3F), (3, 0x10C)], 0x42), None),
+                r"word 5 .*MEASURED_OFFSET of lane 0 reads 0x0000003f \(offset 63, not valid\)"),
+               ("spread_enable_no_sync", reads(round_log(0x42, [(0, 0x128), (3, 0x10C)], 0x42), None),
+                r"word 5 .*LANE_STATUS 0x00000042 six events later"),
+               ("spread_enable_not_refused", reads(round_log(0x1, [(0, 0x128), (3, 0x10C)], 0x1), None),
+                r"word 5 .*LANE_STATUS 0x00000001 6 us after the lane reset")]
+
+    # Write frames of events 97 to 100 of a case whose release point 0 is
+    # line 100, numbered from 0x18c, so that event 97 is 0x1ed
+    def frames_log(name, shift, error):
+        path = os.path.join(BUILD, "lane_check_%s.frames" % name)
+        os.makedirs(BUILD, exist_ok=True)
+        with open(path, "w") as handle:
+            for event in range(97, 101):
+                value = 0xB4 << 208 | (0x18C + event - shift) % 4096 << EVENT_NUMBER_SHIFT | error << INPUT_ERROR_BIT
+                start = 4 * (100 + event * LINES_PER_EVENT + LATENCY_LINES)
+                handle.write("".join("frame %d %d 0 %054x\n" % (lane, start, value) for lane in range(4)))
+        outcome = host_script.Outcome()
+        outcome.output_log = path
+        return outcome
+    frames = enable_frames_after([near], 100, 0x18C)
+    trials += [("spread_enable_number_low", frames("", frames_log("number_low", 1, 1)),
+                r"word 5 .*carries event 0x1ec, the lanes' frames of its window carry 0x1ed"),
+               ("spread_enable_input_error", frames("", frames_log("input_error", 0, 1)),
+                r"word 5 .*event 0x1ed on output lane 0 has the input-error bit")]
     caught = 0
     for name, problems, catch in trials:
         found = [problem for problem in problems if re.search(catch, problem)]

@@ -126,7 +126,7 @@ module tb_top;
   bit     lanes_ended = 1'b0;
 
   localparam int MAX_RESETS = 4;
-  localparam int MAX_ACTIONS = 16;
+  localparam int MAX_ACTIONS = 4096;
   int     action_count = 0;
   int     action_line[MAX_ACTIONS];
   bit     action_wait[MAX_ACTIONS];
