@@ -197,11 +197,12 @@ report with the enables of its own word. A change of ``lane_enable`` or of
 the mode (``offsets_valid``, the stored offsets or a measure command) is
 seen by the timer a word after it arrives. No take is made for the five
 words after that, and a take or a collection that the change meets is
-dropped, so every take uses one setting. The next take comes from the next
-good frame end, at least six words after the dropped one, when the dropped
-take's reference pipeline has run out. You can therefore write
-``LANE_ENABLE`` at any time, for example to leave out the lanes of a
-refused spread.
+dropped, so every take uses one setting, and the next take comes from the
+next good frame end. Takes are at least six words apart, so a take that is
+dropped in its first two words has run its reference pipeline out before the
+next one, and its event number never reaches a later take. You can
+therefore write ``LANE_ENABLE`` at any time, for example to leave out the
+lanes of a refused spread.
 
 A stored offset is valid when it is 53 or less. A lane whose offset is not
 valid never becomes the reference, even when it locks first, because its
@@ -717,8 +718,9 @@ The processing-clock signals are those of "Lane side to event builder" and
 
 The settings pass through two flops into the clock that uses them, so you
 should change a multi-bit setting only while it is not in use, which means
-``lane_offset`` before ``offsets_valid`` is set and ``lane_enable`` and
-``io_latency`` while ``output_stop`` is set.
+``lane_offset`` before ``offsets_valid`` is set and ``io_latency`` while
+``output_stop`` is set. ``lane_enable`` can be written at any time (see
+"Event sync").
 A toggle is ignored while the lane domain is in reset.
 
 Every setting except the request toggles then passes a filter

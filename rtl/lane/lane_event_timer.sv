@@ -136,12 +136,14 @@ module lane_event_timer
   // sets setting_moved in word k + 1 and settling from then for SETTLE_WORDS
   // more words. No take is made in words k + 2 to k + 2 + SETTLE_WORDS, TAKE
   // drops a take that settling meets or whose mode has left measurement in
-  // the word of TAKE, and COLLECT ends when settling meets it. The next take
-  // after a dropped one is therefore at least six words later, when the
-  // reference pipeline of the dropped take has run out, and it starts from
-  // the next good frame end.
+  // the word of TAKE, and COLLECT ends when settling meets it.
+  //
+  // Make takes at least six words apart, so that a take that TAKE or the
+  // first word of COLLECT dropped has run its reference pipeline out before
+  // the next one. Its event number would otherwise reach the next take.
   localparam int SETTLE_WORDS = 4;
 
+  logic [5:0]       reference_stage;
   logic [LANES-1:0] enable_last;
   logic             mode_last;
   logic             setting_moved;
@@ -155,7 +157,7 @@ module lane_event_timer
     setting_moved <= lane_enable != enable_last || measure_mode != mode_last;
     if (rst_lane || setting_moved) settle_count <= 3'(SETTLE_WORDS);
     else if (settle_count != '0) settle_count <= settle_count - 1'b1;
-    take_quiet    <= !rst_lane && !settling;
+    take_quiet    <= !rst_lane && !settling && reference_stage[3:0] == '0;
   end
 
   assign settling       = setting_moved || settle_count != '0;
@@ -169,7 +171,6 @@ module lane_event_timer
 
   logic                   reference_lsb;
   logic [4:0]             reference_lane;
-  logic [5:0]             reference_stage;
   logic [EVENT_BITS-1:0]  reference_capture;
   logic [EVENT_BITS-1:0]  reference_event;
   logic [OFFSET_BITS-1:0] reference_offset;
