@@ -595,23 +595,6 @@ move checks pass on the logs above, whose last events go out at 1208.333
 and 1216.666 ns. The runs have not been made on an RTL with the rules
 mended.
 
-``spread_enable`` came after the mend of ``lane_event_timer`` in commit
-8a9902d. With the timer of commit c249da7 it fails 12 of its 162 writes,
-those at words 0 to 4 of the event period in the first 54 rounds, 0 to 3 in
-the next 54 and 1 to 3 in the last 54. After each of them the card takes
-event sync with ``MEASURED_OFFSET`` 0x0000003f on every enabled lane, and its
-frames go out two event numbers low, with the input-error bit from the
-fourth frame on::
-
-   LANE_ENABLE write at line 762 (word 0 of the event period): MEASURED_OFFSET of lane 0 reads 0x0000003f (offset 63, not valid), expected 0x00000128
-   LANE_ENABLE write at line 762 (word 0 of the event period): output lane 0 frame from line 852 carries event 0xfc9, the lanes' frames of its window carry 0xfcb
-   LANE_ENABLE write at line 762 (word 0 of the event period): event 0xfd2 on output lane 0 has the input-error bit
-
-With the timer of 8a9902d every write passes. A write can split only a take
-on a far lane that ends more than 54 words after every near lane, so the
-near lanes end within 40 words of the earliest. With near lanes up to 53
-words and far lanes up to 107, the run passes on both timers.
-
 Host on the RGMII pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
