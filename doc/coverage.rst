@@ -541,20 +541,20 @@ expectation: one counter change, one byte of the ARP reply, an MDIO frame of
 refused request is not in the reply over RGMII, so the spy runs check the
 status only, and the capture run reads ``CAPTURE_REFUSAL``.
 
-Figures at ``6aa6711``
+Figures at ``e3643af``
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from one ``make coverage-full`` inside ``make full`` on a
-clean clone of 6aa6711 (run 029). Every run of the full set and the register
+clean clone of e3643af (run 030). Every run of the full set and the register
 sweep passed, and the check passed in total and in every unit, with
 ``rtl/fallback`` as a unit of its own and the fallback image on its own runs
 at 1,514 of 1,617 lines (93.6 %)::
 
-   uncovered blocks: 43
-   COVERAGE total 4620 of 4757 lines, 97.1 % against 90 % in total and in every unit: PASS
+   uncovered blocks: 44
+   COVERAGE total 4628 of 4766 lines, 97.1 % against 90 % in total and in every unit: PASS
    fallback image total 1514 of 1617 lines, 93.6 % against 90 %: PASS
 
-.. list-table:: Lines covered at ``6aa6711``, full set and sweep
+.. list-table:: Lines covered at ``e3643af``, full set and sweep
    :header-rows: 1
 
    * - Unit
@@ -590,9 +590,9 @@ at 1,514 of 1,617 lines (93.6 %)::
      - 270
      - 94.1 %
    * - ``rtl/lane``
-     - 858
-     - 825
-     - 96.2 %
+     - 867
+     - 833
+     - 96.1 %
    * - ``rtl/spy``
      - 609
      - 589
@@ -602,13 +602,17 @@ at 1,514 of 1,617 lines (93.6 %)::
      - 287
      - 99.0 %
    * - Total
-     - 4757
-     - 4620
+     - 4766
+     - 4628
      - 97.1 %, pass
 
-The report lists these uncovered blocks, with their lines at 6aa6711. The
+The report lists these uncovered blocks, with their lines at e3643af. The
 reasons given for the blocks at ``d7cd36a`` below hold for the same code,
-which the edits since have moved::
+which the edits since have moved. Line 343 of ``lane_event_timer.sv`` drops
+a take whose mode leaves measurement in the word of ``TAKE`` itself, which
+needs an ``OFFSETS_VALID`` or stored-offset write to arrive in that one
+word, and no run makes one. Every other line of the setting watch is
+covered::
 
     rtl/builder/jet_ranking.sv:164 (1 lines, jet_ranking) pending[head].valid <= 1'b0;
     rtl/capture/capture_unit.sv:296-297 (2 lines, capture_unit) full <= 1'b1;
@@ -644,6 +648,7 @@ which the edits since have moved::
     rtl/lane/lane_delay_control.sv:212-222 (10 lines, lane_delay_control) end else begin
     rtl/lane/lane_delay_control.sv:262-272 (10 lines, lane_delay_control) if (final_pass) begin
     rtl/lane/lane_delay_control.sv:286-300 (12 lines, lane_delay_control) PLACE_LOAD: begin
+    rtl/lane/lane_event_timer.sv:343 (1 lines, lane_event_timer) else state <= WAIT;
     rtl/lane/lane_receiver.sv:192 (1 lines, lane_receiver) else if (cut_now) cut <= 1'b1;
     rtl/spy/spy_capture.sv:131-133 (3 lines, spy_capture) function automatic split_t [63:0] split_table();
     rtl/spy/spy_capture.sv:262-264 (3 lines, spy_capture) end else begin

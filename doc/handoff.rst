@@ -67,10 +67,10 @@ Load the image for exchanged halves, and build the flash image from it,
 only when the word-order step of the bring-up finds the capture records'
 18-bit halves exchanged. Otherwise load the committed seed's image.
 
-At commit 6aa6711 (run 029, ``runs/full_029``) the committed seed 5 meets
-every clock at the Fmax of the jitter budget with 4.1 % least margin, and
-seed 1 with the largest, 11.0 %. The exchanged order misses ``clk_eth`` at
-that commit, so no image for exchanged halves exists yet. Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
+At commit e3643af (run 030, ``runs/full_030``) the committed seed 5 meets
+every clock at the Fmax of the jitter budget with 2.2 % least margin, and
+seed 3 with the largest, 8.1 %. The exchanged order on seed 5 meets every
+clock with 0.7 % least margin, so an image for exchanged halves exists. Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
 seed: in its release run the committed seed 5 did not finish routing within
 the bound of ``flow/pnr.sh``, and closed with 2.0 % margin only when it was
 given longer, while seed 3 met every clock with the largest least margin,

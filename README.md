@@ -43,7 +43,7 @@ hand beyond the FPGA tools.
 
 | Target | What it does | Time |
 |---|---|---|
-| `make test` | CI suite, listed above | 11 min (674 s beside run 029) |
+| `make test` | CI suite, listed above | 11 min (660 s beside run 030) |
 | `make model` | Murphi models of the control protocol and the bank swap | 161 s |
 | `make tb-top-full` | top-level testbench on every case, processing-clock phase, reset, clock-loss, host and unit run | 14 min on 4 cores |
 | `make coverage-full` | line coverage of the RTL under the top-level testbench | 15 min |
@@ -54,72 +54,67 @@ hand beyond the FPGA tools.
 | `make capture-depth` | capture unit alone filled to 9,709 records and read back, bus occupancy and chip-select time | 8 min |
 | `make tb-top-capture-depth` | 1,000 records captured at the top level and read back over RGMII | 25 min |
 | `make engine-ooc`, `make lane-ooc`, `make builder-ooc` | units alone, out of context | 20 min each |
-| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4, the exchanged word order on seed 5 and the multiboot image, six targets at a time | 2.4 h (8,503 s in run 029) |
+| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4, the exchanged word order on seed 5 and the multiboot image, six targets at a time | 2.4 h (10,616 s in run 030) |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 
 ## Status
 
-Every figure in the first table comes from commit 6aa6711: `make full` on a
-clean clone with an empty `build/` (run 029, `runs/full_029/`), and `make
-test` on a second clean clone beside it (674 s, passed). 6aa6711 holds the
-mends of the faults found at the pins after release 1.1 and the two
-strengthened flow checks: the output frame in flight completed at a lane
-reset, the live mark taken when the earliest lane compares its event
-number, the events in flight ended at a move of the release point, a
-54-word spread refused and flagged (`LANE_STATUS` bit 6), HyperRAM
-transactions ended at a word boundary on a reset, the status lights in
-their documented order, the RGMII release pointer registered in Gray code,
-every routed seed judged at the Fmax of the jitter budget (123.0 MHz on
-`clk_lane`, 102.0 MHz on `clk_proc`), and the fallback placement judged by
-hold and its own crossing list. Run 028 (`runs/full_028/`) on 0b5ab43, one
-commit earlier, found the phase fault that 6aa6711 mends. Release 1.1 is
-commit d7cd36a (run 025) and release 1.0 is commit 957a146 (run 022). The
-commits after 6aa6711 add run records and documents only.
+Every figure in the first table comes from commit e3643af: `make full` on a
+clean clone with an empty `build/` (run 030, `runs/full_030/`), and `make
+test` on a second clean clone beside it (660 s, passed). e3643af is the
+netlist of 6aa6711 (run 029, `runs/full_029/`) with one mend in the lane
+side's event timer: a take of the event sync sees one lane-enable setting
+and one mode, and takes are at least six words apart, so a `LANE_ENABLE`
+write during a measurement can no longer leave the card in sync on the
+wrong event number (`spread_enable`). 6aa6711 held the mends of the faults
+found at the pins after release 1.1 and the two strengthened flow checks.
+Release 1.1 is commit d7cd36a (run 025) and release 1.0 is commit 957a146
+(run 022). The commits after e3643af add documents and run records only.
 
-### Commit 6aa6711
+### Commit e3643af
 
 | Target | State | Evidence |
 |---|---|---|
-| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 6aa6711 -- constraints/ rtl/top/card_clocks.sv` is empty, `flow/crossings.tsv` differs only in the description of the `clk_eth` to `clk_proc` row (the PLL reset to the HyperRAM pins, same bound), and every seed's pins and the fallback's check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_029/` |
+| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 e3643af -- constraints/ rtl/top/card_clocks.sv` is empty, `flow/crossings.tsv` differs only in the description of the `clk_eth` to `clk_proc` row (the PLL reset to the HyperRAM pins, same bound), and every seed's pins and the fallback's check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_030/` |
 | Hand-off documents | Written: pin and bank plan, clock and reset plan with every crossing that the flow applies, floorplan, interface with the weight placement table, interface budgets and the bring-up steps, listed on one page | `doc/handoff.rst`, `make docs-check` |
-| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 363 passed, 0 failed, and the fallback image's 4 runs pass | `make tb-top-full`, `make cases-check` |
+| Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 366 passed, 0 failed, and the fallback image's 4 runs pass | `make tb-top-full`, `make cases-check` |
 | Latency of 120 processing cycles (1200 ns), identical every event | Met on every compared event of every run | `make tb-top-full`, `make tb-top-release` |
-| Output frames at a lane reset, first event after a re-sync, release point moves, 54-word spread, HyperRAM at a reset, status lights | Met: `lane_command_reset`, `relock_first_event`, `measure_move_+1/+4/+9`, `offset_reset_+1/+2`, `spread_54`, `spread_53`, `capture_command_*` (10), `capture_stop_*` (8) and `status_lights` pass in `make tb-top` and, at three processing-clock phases, in `make tb-top-full`. On 20eca2d, before the mends, every one of them failed except `spread_53`, 5 of the 10 `capture_command_*` and 3 of the 8 `capture_stop_*` runs, which pass with and without the mends | `make tb-top`, `doc/testbench.rst` |
+| Output frames at a lane reset, first event after a re-sync, release point moves, 54-word spread, `LANE_ENABLE` written during a refused measurement, HyperRAM at a reset, status lights | Met: `lane_command_reset`, `relock_first_event`, `measure_move_+1/+4/+9`, `offset_reset_+1/+2`, `spread_54`, `spread_53`, `spread_enable` (162 writes, one per lane word of three event periods), `capture_command_*` (10), `capture_stop_*` (8) and `status_lights` pass in `make tb-top` and, at three processing-clock phases, in `make tb-top-full`. `spread_enable` fails 12 of its 162 writes on c249da7, before the event timer's mend. On 20eca2d, before the earlier mends, every other one of them failed except `spread_53`, 5 of the 10 `capture_command_*` and 3 of the 8 `capture_stop_*` runs, which pass with and without the mends | `make tb-top`, `doc/testbench.rst` |
 | Every clock crossing synchronized | `flow/check_sync_inputs.py` finds 76 synchronizers (1,758 flip-flops) in the netlist, each first stage fed by a flip-flop or a pin; it failed on the RGMII release pointer before its mend | `make ci-build` |
 | Full-length run at 450 ns with every unit busy | Met: `release_busy` runs 49,280 events with the spy recording, capture armed (278 records, all read back over RGMII and compared), requests over RGMII and a bank swap, 49,274 compared exactly at 1200 ns; `release_spy` freezes, reads back and plays 85 events on all 32 lanes | `make tb-top-release` |
 | HyperRAM capture to its full depth | Met on the capture unit alone: 9,709 records, every record read back, occupancy 31.25 %, longest chip select 2,280 ns on a write and 2,330 ns on a read against 4 us; 3 of 3 planted faults caught. At the top level 1,000 records read back over RGMII (known issue 18) | `make capture-depth`, `make tb-top-capture-depth` |
-| Line coverage, 90 % in every unit | Met: 97.1 % (4,620 of 4,757 lines), every unit 94.1 % or more, `rtl/fallback` 100 %, and the fallback image on its own runs 93.6 % (1,514 of 1,617 lines); the 43 uncovered blocks are listed | `make coverage-full`, `doc/coverage.rst` |
+| Line coverage, 90 % in every unit | Met: 97.1 % (4,628 of 4,766 lines), every unit 94.1 % or more, `rtl/fallback` 100 %, and the fallback image on its own runs 93.6 % (1,514 of 1,617 lines); the 44 uncovered blocks are listed | `make coverage-full`, `doc/coverage.rst` |
 | Four-state run of the top level | Met: no unknown value in 4,883 samples from 4,127 ns | `make fourstate` |
-| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (4,427 s and 5,286 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
+| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (4,938 s and 4,994 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
 | Murphi models of the control protocol and the bank swap | Pass, every recorded counterexample refuted as recorded | `make model` |
 | Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD, checked at synthesis | `flow/check_hard_blocks.py` |
-| Whole design closed at the jitter budget's Fmax (123.0, 102.0 and 125 MHz), hold too, on the committed seed with 5 % to spare and two of three others | Not met on the committed seed's margin: seed 5 meets every clock, 146.31, 116.46 and 130.14 MHz on `clk_lane`, `clk_proc` and `clk_eth`, hold 0, but with 4.1 % least margin (`clk_eth`) against 5 %, so `make full-pnr` fails. Seeds 1 and 4 meet every clock (least margins 11.0 % and 8.3 %); seed 3 misses `clk_eth` at 124.92 MHz. Router1 took 4,847 to 6,719 s a seed (known issues 1 and 10) | `runs/full_029/` |
-| Exchanged 36-bit word order placed on the committed seed | Not met: the `EBR_WORD_ORDER=exchanged` netlist on seed 5 misses `clk_eth` at 120.74 MHz (the sequencer's lane soft-reset count into the lane heartbeat, 8.28 ns), hold 0, crossings within their bounds, so its bitstream is not packed and `make full-pnr-exchanged` fails (known issue 7). Its netlist smoke test passes | `runs/full_029/`, `doc/handoff.rst` |
-| Every crossing bounded in the routed delays | Met on every seed: every timed crossing within its bound in the routed delays, hold 0; the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `flow/crossings.tsv` |
+| Whole design closed at the jitter budget's Fmax (123.0, 102.0 and 125 MHz), hold too, on the committed seed with 5 % to spare and two of three others | Not met: seed 5 meets every clock, 142.05, 112.33 and 127.71 MHz on `clk_lane`, `clk_proc` and `clk_eth`, hold 0, but with 2.2 % least margin (`clk_eth`) against 5 %, so `make full-pnr` fails. Seed 4 meets every clock (least margin 2.9 %), seed 1 misses `clk_eth` at 112.40 MHz, seed 3 meets every clock with the largest least margin, 8.1 % (`clk_proc`). Router1 took 5,567 to 8,908 s a seed (known issues 1 and 10) | `runs/full_030/` |
+| Exchanged 36-bit word order placed on the committed seed | Met: the `EBR_WORD_ORDER=exchanged` netlist on seed 5 meets every clock at 137.02, 102.69 and 132.91 MHz, with 0.7 % least margin (`clk_proc`), hold 0, crossings within their bounds, and its bitstream is packed. Its netlist smoke test passes | `runs/full_030/`, `doc/handoff.rst` |
+| Every crossing bounded in the routed delays | Met on every seed that was checked: every timed crossing within its bound in the routed delays, hold 0 (seed 1 not checked, because nextpnr ended on its missed clock); the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `flow/crossings.tsv` |
 | Multiboot flash image and fallback placement | Met by `flow/multiboot.sh` on the seed 5 bitstream, run by hand on the same clone because `make full-pnr` failed: fallback `clk_eth` 143.99 MHz and `eth_rxc` 206.40 MHz, hold 0, both RGMII receive buffer crossings within 6.0 ns, each slot's boot address checked (known issue 8) | `make multiboot`, `doc/flash.rst` |
 | Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed (known issue 5) | `doc/io_budgets.rst`, `make io-budgets` |
-| Units alone out of context, a third above their clocks | Met on all three seeds: lane side 169.69, 165.78 and 176.65 MHz on `clk_lane` against 160 and 162.63, 167.81 and 158.03 MHz on `clk_proc` against 133; engine 157.13, 156.20 and 157.13 MHz; event builder 134.10, 148.04 and 133.62 MHz; seed finder 141.08, 140.61 and 136.71 MHz against 133 | `make lane-ooc`, `make engine-ooc`, `make builder-ooc`, `make seed-ooc` |
+| Units alone out of context, a third above their clocks | Met on all three seeds: lane side 184.71, 173.16 and 182.55 MHz on `clk_lane` against 160 and 149.88, 157.23 and 163.93 MHz on `clk_proc` against 133; engine 157.13, 156.20 and 157.13 MHz; event builder 134.10, 148.04 and 133.62 MHz; seed finder 141.08, 140.61 and 136.71 MHz against 133 | `make lane-ooc`, `make engine-ooc`, `make builder-ooc`, `make seed-ooc` |
 | Planted faults caught | `make mutants` 14 of 14 in CI; the lane side's own set misses 1 of 26 (`live_before_counter_start`, known issue 25); spy 31 of 31, capture 11 of 11 | `make mutants`, `make tb-lane-selftest` |
-| CI within 20 minutes | Met: `make test` took 674 s on a clean clone of 6aa6711, beside `make full` | `.ci/run` |
+| CI within 20 minutes | Met: `make test` took 660 s on a clean clone of e3643af, beside `make full` | `.ci/run` |
 
-Resources of the netlist of 6aa6711 (`flow/unit_utilization.py`, LUT
+Resources of the netlist of e3643af (`flow/unit_utilization.py`, LUT
 positions count a carry cell twice and a distributed RAM four times, and
 cells estimate nextpnr's logic cells) against the releases and the
 customer's estimates:
 
-| Unit | Release 1.0 | Release 1.1 | 6aa6711 | Cells | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
+| Unit | Release 1.0 | Release 1.1 | e3643af | Cells | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| LVDS receive lanes | 10,691 | 10,735 | 10,405 | 10,853 | 7,000 | 7,914 | 0 | 0 | 0 | 0 |
-| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 13,690 | 14,778 | 5,000 | 9,830 | 72 | 36 | 0 | 0 |
+| LVDS receive lanes | 10,691 | 10,735 | 10,386 | 10,826 | 7,000 | 7,952 | 0 | 0 | 0 | 0 |
+| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 13,692 | 14,780 | 5,000 | 9,830 | 72 | 36 | 0 | 0 |
 | Network engines | 29,783 | 29,816 | 29,107 | 30,163 | 26,000 | 31,452 | 32 | 24 | 96 | 88 |
 | Window energy calibration | 281 | 623 | 276 | 276 | 2,000 | 290 | 1 | 4 | 1 | 8 |
-| Ranking and output lanes | 1,526 | 1,544 | 1,541 | 1,745 | 3,700 | 3,253 | 0 | 0 | 0 | 0 |
-| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 5,209 | 5,363 | 3,500 | 5,632 | 35 | 40 | 0 | 0 |
-| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 5,740 | 6,012 | 4,000 | 5,392 | 7 | 8 | 0 | 0 |
-| Clocking, event sync, monitoring | 345 | 345 | 313 | 333 | 1,500 | 206 | 0 | 4 | 0 | 0 |
-| Total | 64,768 | 70,148 | 66,281 | 69,523 | 52,700 | 63,969 | 147 | 116 | 97 | 96 |
+| Ranking and output lanes | 1,526 | 1,544 | 1,551 | 1,755 | 3,700 | 3,253 | 0 | 0 | 0 | 0 |
+| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 5,231 | 5,393 | 3,500 | 5,632 | 35 | 40 | 0 | 0 |
+| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 5,731 | 5,999 | 4,000 | 5,392 | 7 | 8 | 0 | 0 |
+| Clocking, event sync, monitoring | 345 | 345 | 332 | 356 | 1,500 | 206 | 0 | 4 | 0 | 0 |
+| Total | 64,768 | 70,148 | 66,306 | 69,548 | 52,700 | 64,007 | 147 | 116 | 97 | 96 |
 
 The event timer and the output framing are counted with the lanes and the
 ranking, so the clocking row holds only the clock and reset logic. The
@@ -154,25 +149,28 @@ seeds. The run record gives the rest.
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Closure of run 028.** In run 029 (6aa6711) the committed seed 5 meets every
-   clock at the jitter budget's Fmax with no hold violation, but its least
-   margin is 4.1 % on `clk_eth`, against the 5 % that `flow/full.sh` asks of
-   the committed seed, so `make full-pnr` fails and `make full` does not run
-   `make multiboot`. The limit is the Ethernet request handler's length
-   compare (`count_ok`), six LUT levels from the word count into
-   `malformed` (7.68 ns); registering the compare a word ahead is the fix,
-   not made. Seeds 1 and 4 meet every clock with 11.0 % and 8.3 %; seed 3
-   misses `clk_eth` at 124.92 MHz on the flash unit's `settled` flag into
-   its reload state (8.00 ns, one net of 2.48 ns).
-2. **The design is larger than the customer's estimate**: 66,326 LUT
-   positions against 52,700 at 0b5ab43 (70,148 in release 1.1, 64,768 in
-   release 1.0), with the window copies (13,689 against 5,000), the engines
-   (29,107 against 26,000), the lane side (10,356 against 7,000), the spy
-   and capture (5,275 against 3,500) and the Ethernet, control and flash
-   logic (5,729 against 4,000) above their estimates. Keeping the engines,
+1. **Closure of the committed seed.** In run 030 (e3643af) the committed
+   seed 5 meets every clock at the jitter budget's Fmax with no hold
+   violation, but its least margin is 2.2 % on `clk_eth`, against the 5 %
+   that `flow/full.sh` asks of the committed seed, so `make full-pnr` fails
+   and `make full` does not run `make multiboot`. The limit is the Ethernet
+   transmitter's state into its `last_sent` register (7.83 ns, four LUT
+   levels and one net of 2.11 ns). The `clk_eth` limit moves from seed to
+   seed between the control unit's command decode, the transmitter and the
+   request handler, each a path of four to seven LUT levels with one long
+   net; in run 029 it was the handler's length compare (`count_ok`). None of
+   them has been cut. Seed 1 misses `clk_eth` at 112.40 MHz on the lane
+   heartbeat's `ready` flag through seven LUT levels of the command decode
+   (8.90 ns). Seed 4 meets every clock with 2.9 %. Seed 3 meets every clock with 8.1 % on `clk_proc`, but its router took 8,908 s and nextpnr 10,171 s of the 10,800 s bound of `flow/pnr.sh`.
+2. **The design is larger than the customer's estimate**: 66,306 LUT
+   positions against 52,700 at e3643af (70,148 in release 1.1, 64,768 in
+   release 1.0), with the window copies (13,692 against 5,000), the engines
+   (29,107 against 26,000), the lane side (10,386 against 7,000), the spy
+   and capture (5,231 against 3,500) and the Ethernet, control and flash
+   logic (5,731 against 4,000) above their estimates. Keeping the engines,
    receivers, spy lanes and window copies apart in synthesis and the
    register copies of the timing fixes cost area; no function was cut.
-   nextpnr packs 69,539 of the 83,640 logic cells (83 %, against 89 % in
+   nextpnr packs 69,564 of the 83,640 logic cells (83 %, against 89 % in
    release 1.1).
 3. **Playback assumes intact markers.** Where a frame's last bit is not
    bit 0 of its lane word, the first bits of the oldest frame are taken from
@@ -203,10 +201,9 @@ elsewhere.
    depend on it. `EBR_WORD_ORDER=exchanged` builds the other order, and the
    netlist smoke test passes with each order on its own model, so the
    bring-up decision is a switch that has run. `make full` places the other
-   order on the committed seed, but in run 029 it misses `clk_eth` at
-   120.74 MHz on the sequencer's lane soft-reset count into the lane
-   heartbeat (8.28 ns), a compare not yet registered, so no image of the
-   other order exists at 6aa6711. A third case, `INITVAL` following the write pins
+   order on the committed seed, and in run 030 it meets every clock with
+   0.7 % least margin on `clk_proc`, so an image of each order exists at
+   e3643af. A third case, `INITVAL` following the write pins
    rather than the read pins, is not built.
 8. **The fallback is not a golden image of the configuration engine.**
    `ecpmulti` always places the golden image second, points the image at 0
@@ -222,9 +219,10 @@ elsewhere.
    its count while `ECLKSYNCB` stops its edge clock. The bound of two
    attempts rests on that, and the PLL lock time in the recovery bounds is
    the simulation model's.
-10. **Routing takes well over an hour per seed.** Router1 took 4,847 to 6,719 s a seed in run 029, five seeds side by
-    side, against 7,272 to 10,344 s in release 1.1 and 5,785 to 6,964 s in
-    release 1.0, and `make full` took 8,503 s in run 029. `router2`
+10. **Routing takes well over an hour per seed.** Router1 took 5,567 to 8,908 s a seed
+    in run 030, five seeds side by side, against 4,847 to 6,719 s in run 029,
+    7,272 to 10,344 s in release 1.1 and 5,785 to 6,964 s in release 1.0,
+    and `make full` took 10,616 s in run 030. `router2`
     diverged on this design in run 013.
 11. **Hold is checked only where nextpnr times it.** Every routed seed
     reports no hold violation, but nextpnr does not time the edge clocks,
@@ -247,10 +245,11 @@ elsewhere.
     no MDIO, so the start-up writes that limit the PHY to 1000BASE-T run
     only in the unit testbench. Their wait of 100 ms after the PHY reset is
     an assumed figure (`doc/ethernet.rst`, "PHY start-up").
-15. **Units alone.** Every unit meets its target on all three seeds in run 029,
+15. **Units alone.** Every unit meets its target on all three seeds in run 030,
     but the event builder only just: 134.10, 148.04 and 133.62 MHz against
-    133, limited by the seed finder's list insertion, which also limits
-    `clk_proc` of seed 3 in the whole design (9.51 ns).
+    133, limited by the seed finder's strip compare and list insertion, and
+    the strip compare also limits `clk_proc` of seed 5 in the whole design
+    (8.90 ns, 11 LUT levels).
 16. **A spread of 55 words or more is not always refused.** The event timer
     sees the event number of a frame only through its parity and the
     comparison at word 4, so a lane 55 or more words behind the earliest
@@ -311,3 +310,12 @@ elsewhere.
     counter's first event) no longer changes any output of the `basic` run,
     so `make tb-lane-selftest` catches 25 of 26 and fails. No scenario of
     the lane testbench yet tells the two apart.
+26. **A mode change in the word of a take is not run.** The event timer
+    drops a take whose mode leaves measurement in the word of `TAKE`
+    (line 343 of `lane_event_timer.sv`), which needs an `OFFSETS_VALID` or
+    stored-offset write to arrive in that one word; no run makes one, and
+    it is the one uncovered line of the mend. The `spread_enable` case has
+    its near lanes within 40 words of the earliest: with near lanes up to
+    53 words it passes on the timer before the mend too, and the fault that
+    gave an event number exactly one low was not reproduced. The six-word
+    spacing of takes that closes that path rests on reasoning.
