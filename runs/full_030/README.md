@@ -30,7 +30,7 @@ words apart. A take dropped in TAKE or in the first word of COLLECT leaves
 its reference pipeline running for five more words, and before this change
 a take in that time that was measured at once loaded the dropped take's
 event number. That path gives an event number exactly one low with the
-release point of the new lanes, which is what the reported fault showed;
+release point of the new lanes, which is how the fault was first seen;
 no run here produced it (below).
 
 | Case | c249da7 | 8a9902d | e3643af |
@@ -42,7 +42,7 @@ no run here produced it (below).
 The case has the 16 lanes of 0xa707c569 ending within 40 words of the
 earliest lane and the other 16 ending 54 to 107 words after it. With the
 near lanes up to 53 words the run passed on both c249da7 and 8a9902d, so
-the one-low variant that was reported was not reproduced, and the
+the one-low variant of the fault was not reproduced, and the
 six-word spacing that closes its path rests on reasoning, not on a failing
 run. The failing writes on c249da7 were at words 0 to 4 of the event period:
 
