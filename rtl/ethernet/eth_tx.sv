@@ -24,13 +24,12 @@ module eth_tx
   output logic                 tx_ctl_fall
 );
 
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, FCS, GAP} tx_state_t;
-
-  tx_state_t            state;
   logic                 slot;
   logic [SLOT_BITS-1:0] length;
-  logic [SLOT_BITS-1:0] last_data;
-  logic [SLOT_BITS-1:0] last_sent;
+  logic [SLOT_BITS-1:0] before_last_sent;
+  logic                 single_byte;
+  logic [SLOT_BITS:0]   sent_left, sent_next;
+  logic [SLOT_BITS:0]   data_left, data_next;
   logic [SLOT_BITS-1:0] index;
   logic [SLOT_BITS-1:0] fetch_index;
   logic                 in_frame;
@@ -39,7 +38,17 @@ module eth_tx
   logic [7:0]           out_byte;
   logic                 out_enable;
 
-  assign busy = state != IDLE;
+  // One flag per state
+  logic in_idle, in_preamble, in_data, in_fcs, in_gap;
+
+  // Registered a cycle ahead: the index is at the last count of its state,
+  // the next data byte is the last one of the frame
+  logic step_end, next_last_data;
+
+  // Count down to the last byte sent and the last data byte. The borrow of
+  // the decrement marks a count of zero, so no wide compare follows it.
+  assign sent_next = sent_left - 1'b1;
+  assign data_next = data_left - 1'b1;
 
   // Read three bytes ahead of the wire
   assign read_address = {slot, fetch_index};
@@ -49,76 +58,115 @@ module eth_tx
 
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
-      state      <= IDLE;
-      out_enable <= 1'b0;
-      out_byte   <= 8'h00;
-      frame_sent <= 1'b0;
+      in_idle     <= 1'b1;
+      in_preamble <= 1'b0;
+      in_data     <= 1'b0;
+      in_fcs      <= 1'b0;
+      in_gap      <= 1'b0;
+      busy        <= 1'b0;
+      out_enable  <= 1'b0;
+      out_byte    <= 8'h00;
+      frame_sent  <= 1'b0;
     end else begin
       frame_sent <= 1'b0;
 
-      case (state)
-        IDLE: begin
-          out_enable  <= 1'b0;
-          out_byte    <= 8'h00;
-          index       <= '0;
-          fetch_index <= '0;
-          if (start) begin
-            state     <= PREAMBLE;
-            slot      <= start_slot;
-            length    <= start_length;
-            last_data <= start_length - 1'b1;
-            last_sent <= start_length < SLOT_BITS'(MIN_FRAME_BYTES)
-                       ? SLOT_BITS'(MIN_FRAME_BYTES - 1) : start_length - 1'b1;
-          end
+      if (in_idle) begin
+        out_enable  <= 1'b0;
+        out_byte    <= 8'h00;
+        index       <= '0;
+        fetch_index <= '0;
+        step_end    <= 1'b0;
+        if (start) begin
+          in_idle     <= 1'b0;
+          in_preamble <= 1'b1;
+          busy        <= 1'b1;
+          slot        <= start_slot;
+          length      <= start_length;
         end
+      end
 
-        PREAMBLE: begin
-          out_enable <= 1'b1;
-          out_byte   <= index == SLOT_BITS'(7) ? 8'hD5 : 8'h55;
-          index      <= index + 1'b1;
-          if (index >= SLOT_BITS'(5))
-            fetch_index <= fetch_index + 1'b1;
-          if (index == SLOT_BITS'(7)) begin
-            state    <= DATA;
-            index    <= '0;
-            crc      <= '1;
-            in_frame <= length != '0;
-          end
-        end
-
-        DATA: begin
+      // The frame limits are taken from the held length during the
+      // preamble, eight cycles before the data needs them
+      if (in_preamble) begin
+        out_enable <= 1'b1;
+        out_byte   <= step_end ? 8'hD5 : 8'h55;
+        index      <= step_end ? '0 : index + 1'b1;
+        step_end   <= !step_end && index[3:0] == 4'd6;
+        before_last_sent <= length < SLOT_BITS'(MIN_FRAME_BYTES) ? SLOT_BITS'(MIN_FRAME_BYTES - 2)
+                                                                 : length - SLOT_BITS'(2);
+        single_byte      <= length == SLOT_BITS'(1);
+        if (index[3:0] >= 4'd5)
           fetch_index <= fetch_index + 1'b1;
-          out_byte    <= data_byte;
-          crc         <= crc32_byte(crc, data_byte);
-          index       <= index + 1'b1;
-          in_frame    <= in_frame && index != last_data;
-          if (index == last_sent) begin
-            state <= FCS;
-            index <= '0;
-          end
+        if (step_end) begin
+          in_preamble    <= 1'b0;
+          in_data        <= 1'b1;
+          crc            <= '1;
+          in_frame       <= length != '0;
+          // A frame sends at least MIN_FRAME_BYTES, so the first byte is never the last
+          step_end       <= 1'b0;
+          next_last_data <= single_byte;
+          sent_left      <= {1'b0, before_last_sent};
+          data_left      <= {1'b0, length} - (SLOT_BITS + 1)'(2);
         end
+      end
 
-        FCS: begin
-          out_byte <= ~crc[7:0];
-          crc      <= {8'h00, crc[31:8]};
-          index    <= index + 1'b1;
-          if (index == SLOT_BITS'(3)) begin
-            state <= GAP;
-            index <= '0;
-          end
+      if (in_data) begin
+        fetch_index    <= fetch_index + 1'b1;
+        out_byte       <= data_byte;
+        crc            <= crc32_byte(crc, data_byte);
+        index          <= step_end ? '0 : index + 1'b1;
+        in_frame       <= in_frame && !next_last_data;
+        sent_left      <= sent_next;
+        data_left      <= data_next;
+        step_end       <= sent_next[SLOT_BITS] && !sent_left[SLOT_BITS];
+        next_last_data <= data_next[SLOT_BITS] && !data_left[SLOT_BITS];
+        if (step_end) begin
+          in_data <= 1'b0;
+          in_fcs  <= 1'b1;
         end
+      end
 
-        default: begin
-          out_enable <= 1'b0;
-          out_byte   <= 8'h00;
-          index      <= index + 1'b1;
-          if (index == SLOT_BITS'(11)) begin
-            state      <= IDLE;
-            frame_sent <= 1'b1;
-          end
+      if (in_fcs) begin
+        out_byte <= ~crc[7:0];
+        crc      <= {8'h00, crc[31:8]};
+        index    <= step_end ? '0 : index + 1'b1;
+        step_end <= !step_end && index[3:0] == 4'd2;
+        if (step_end) begin
+          in_fcs <= 1'b0;
+          in_gap <= 1'b1;
         end
-      endcase
+      end
+
+      if (in_gap) begin
+        out_enable <= 1'b0;
+        out_byte   <= 8'h00;
+        index      <= index + 1'b1;
+        step_end   <= !step_end && index[3:0] == 4'd10;
+        if (step_end) begin
+          in_gap     <= 1'b0;
+          in_idle    <= 1'b1;
+          busy       <= 1'b0;
+          frame_sent <= 1'b1;
+        end
+      end
     end
+
+`ifndef SYNTHESIS
+  // Check the flags registered ahead against the state and index
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (busy == in_idle || $countones({in_idle, in_preamble, in_data, in_fcs, in_gap}) != 1)
+        $error("eth_tx: state flags not one-hot or busy flag wrong");
+      if (in_preamble && step_end != (index == SLOT_BITS'(7))
+          || in_data && step_end != (index == (length < SLOT_BITS'(MIN_FRAME_BYTES)
+                                               ? SLOT_BITS'(MIN_FRAME_BYTES - 1) : length - 1'b1))
+          || in_fcs && step_end != (index == SLOT_BITS'(3))
+          || in_gap && step_end != (index == SLOT_BITS'(11)))
+        $error("eth_tx: registered end of count differs from the index");
+      if (in_data && next_last_data != (index == length - 1'b1))
+        $error("eth_tx: registered last data byte differs from the index");
+    end
+`endif
 
   assign tx_data_rise = out_byte[3:0];
   assign tx_data_fall = out_byte[7:4];
