@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)/model
 EBR_WORD_ORDER ?= yosys
 export EBR_WORD_ORDER
 
-.PHONY: full-set capture-depth capture-depth-selftest tb-top-capture-depth test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet tb-ethernet-icarus cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr full-pnr-exchanged sim-model-tests control-tests top-tests
+.PHONY: full-set capture-depth capture-depth-selftest tb-top-capture-depth test test-set test-units docs-check lint lint-selftest model-tests cases cases-check pins pins-check pins-selftest model protocol-tests tb-ethernet tb-ethernet-icarus cardctl-tests tb-builder seed-ooc tb-engine engine-ooc builder-ooc tb-top tb-top-full tb-top-release tb-top-selftest tb-top-icarus mutants ci-build full full-pnr full-pnr-exchanged sim-model-tests control-tests control-lockstep top-tests
 
 # CI entry point: the independent targets side by side, each log kept whole
 TEST_JOBS ?= 8
@@ -143,6 +143,11 @@ sim-model-tests:
 control-tests:
 	rtl/control/tests/run_control_tests.sh
 	$(PYTHON) tb/ethernet/lut_levels.py control
+
+# Control unit cycle for cycle against its copy at CONTROL_REFERENCE, outside CI
+CONTROL_REFERENCE ?= 3353d69
+control-lockstep:
+	rtl/control/tests/run_lockstep.sh $(CONTROL_REFERENCE) 1 2 3 4
 
 top-tests:
 	rtl/top/tests/run_top_tests.sh

@@ -385,13 +385,26 @@ module card_control
   logic [31:0] flags_value, card_value, bank_value;
   logic flags_known, card_known, bank_known;
 
+  logic [FLAGS_REGS-1:0] flags_match;
+  logic [CARD_REGS-1:0] card_match;
+  logic [BANK_REGS-1:0] bank_match;
+
+  for (genvar index = 0; index < FLAGS_REGS; index++) begin : flags_compare
+    address_match #(.ADDRESS(FLAGS_ADDRESSES[index])) compare (.address(reg_address), .match(flags_match[index]));
+  end
+
+  for (genvar index = 0; index < CARD_REGS; index++) begin : card_compare
+    address_match #(.ADDRESS(CARD_ADDRESSES[index])) compare (.address(reg_address), .match(card_match[index]));
+  end
+
+  for (genvar index = 0; index < BANK_REGS; index++) begin : bank_compare
+    address_match #(.ADDRESS(BANK_ADDRESSES[index])) compare (.address(reg_address), .match(bank_match[index]));
+  end
+
   (* keep *) always_ff @(posedge clk_eth) begin
-    for (int index = 0; index < FLAGS_REGS; index++)
-      flags_named[index] <= reg_address == FLAGS_ADDRESSES[index];
-    for (int index = 0; index < CARD_REGS; index++)
-      card_named[index] <= reg_address == CARD_ADDRESSES[index];
-    for (int index = 0; index < BANK_REGS; index++)
-      bank_named[index] <= reg_address == BANK_ADDRESSES[index];
+    flags_named <= flags_match;
+    card_named <= card_match;
+    bank_named <= bank_match;
   end
 
   // Lane flags and counts
@@ -461,7 +474,6 @@ module card_control
 
   // Select the addressed group
   logic [31:0] read_value, read_value_held;
-  logic read_known_held;
 
   always_comb begin
     read_value = '0;
@@ -470,10 +482,8 @@ module card_control
   end
 
   always_ff @(posedge clk_eth)
-    if (select) begin
+    if (select)
       read_value_held <= read_value;
-      read_known_held <= |group_known;
-    end
 
   // Simple register writes, decoded with the request, one flag each
   typedef enum int {
@@ -508,121 +518,178 @@ module card_control
   // The answer's branch, resolved at the select edge
   // The accept edge then takes one of these flags, each with only the live
   // state that its branch checks, instead of the whole chain of decode flags.
+  logic branch_read, branch_cfg, branch_unknown, branch_command, branch_verify, branch_swap;
+  logic branch_restart, branch_latency, branch_offset, branch_simple;
   logic act_read, act_cfg, act_unknown, act_command, act_verify, act_swap, act_restart;
   logic act_latency, act_offset, act_simple;
 
+  always_comb begin
+    branch_read    = !request_write;
+    branch_cfg     = request_write && is_cfg;
+    branch_unknown = request_write && !is_cfg && !write_known_held;
+    branch_command = request_write && !is_cfg && write_known_held && is_command;
+    branch_verify  = request_write && !is_cfg && write_known_held && !is_command && is_bank_verify;
+    branch_swap    = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && is_bank_swap;
+    branch_restart = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && is_bank_restart;
+    branch_latency = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && !is_bank_restart && is_io_latency;
+    branch_offset  = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && !is_bank_restart && !is_io_latency && is_lane_offset;
+    branch_simple  = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
+                  && !is_bank_swap && !is_bank_restart && !is_io_latency && !is_lane_offset;
+  end
+
   always_ff @(posedge clk_eth)
     if (select) begin
-      act_read    <= !request_write;
-      act_cfg     <= request_write && is_cfg;
-      act_unknown <= request_write && !is_cfg && !write_known_held;
-      act_command <= request_write && !is_cfg && write_known_held && is_command;
-      act_verify  <= request_write && !is_cfg && write_known_held && !is_command && is_bank_verify;
-      act_swap    <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && is_bank_swap;
-      act_restart <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && is_bank_restart;
-      act_latency <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && !is_bank_restart && is_io_latency;
-      act_offset  <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && !is_bank_restart && !is_io_latency && is_lane_offset;
-      act_simple  <= request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && !is_bank_restart && !is_io_latency && !is_lane_offset;
+      act_read    <= branch_read;
+      act_cfg     <= branch_cfg;
+      act_unknown <= branch_unknown;
+      act_command <= branch_command;
+      act_verify  <= branch_verify;
+      act_swap    <= branch_swap;
+      act_restart <= branch_restart;
+      act_latency <= branch_latency;
+      act_offset  <= branch_offset;
+      act_simple  <= branch_simple;
     end
 
-  // Commands into the lane domain need it running. The two flags that
-  // decide a command's answer are registered at the select edge, with the
-  // branch flags.
+  // Parts of the answer that need no live state, registered with the branch
+  // flags, so that the domain flags and the bank state enter the answer at
+  // most two LUT levels from its registers. A command that measures also
+  // needs the lane domain, and the lane and processing status addresses are
+  // apart, so a request waits on one domain at most.
   logic [5:0] command;
-  logic command_needs_lane, command_measure;
+  logic read_known, read_lane, read_proc, lane_needed, command_measure, answer_unknown;
+  logic writable_needed, latency_out_of_range, offset_out_of_range;
 
   assign command = request_data[5:0];
 
   always_ff @(posedge clk_eth)
     if (select) begin
-      command_needs_lane <= command[COMMAND_MEASURE] || command[COMMAND_SCAN]
-                         || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT];
-      command_measure    <= command[COMMAND_MEASURE];
+      read_known      <= branch_read && |group_known;
+      read_lane       <= branch_read && |group_known && is_lane_status;
+      read_proc       <= branch_read && |group_known && is_proc_status;
+      lane_needed     <= branch_read && |group_known && is_lane_status
+                      || branch_command && (command[COMMAND_MEASURE] || command[COMMAND_SCAN]
+                                            || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT]);
+      command_measure <= branch_command && command[COMMAND_MEASURE];
+      answer_unknown  <= branch_read && !(|group_known) || branch_unknown
+                      || branch_simple && simple_write == '0;
+      writable_needed <= branch_cfg || branch_restart;
+      latency_out_of_range <= branch_latency && !latency_in_range;
+      offset_out_of_range  <= branch_offset && !offset_in_range;
     end
 
   // The answer at the accept edge
   // The branch flags are exclusive, so the answer of the taken branch is
   // the OR of every branch's answer, each zero when its flag is low, and
-  // STATUS_DONE is zero. This keeps the answer two or three LUT levels from
-  // its registers instead of a chain through every branch in turn.
+  // STATUS_DONE is zero.
   logic [31:0] answer_data;
   logic [2:0]  answer_status;
   logic [2:0]  answer_refusal;
-  logic        read_lane_wait, read_proc_wait, read_served;
+  logic        lane_wait, proc_wait, read_served, answer_in_reset, answer_no_answer, answer_refused;
   logic        command_lane_wait, command_output_live;
-  logic        swap_refused, verify_refused, verify_mismatch, latency_refused;
-  logic [2:0]  swap_reason;
+  logic        verify_refused, verify_mismatch, swap_refused, stop_needed;
+  logic [2:0]  refusal_code;
 
-  assign read_lane_wait      = read_known_held && is_lane_status && !lane_ready;
-  assign read_proc_wait      = read_known_held && !read_lane_wait && is_proc_status && !proc_ready;
-  assign read_served         = read_known_held && !read_lane_wait && !read_proc_wait;
-  assign command_lane_wait   = command_needs_lane && !lane_ready;
-  assign command_output_live = !command_lane_wait && command_measure && !output_stop;
-  assign swap_refused        = !bank_verified;
-  assign swap_reason         = bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY;
+  assign lane_wait           = lane_needed && !lane_ready;
+  assign proc_wait           = read_proc && !proc_ready;
+  assign read_served         = read_known && !(read_lane && !lane_ready) && !proc_wait;
+  assign command_lane_wait   = act_command && lane_wait;
+  assign command_output_live = command_measure && lane_ready && !output_stop;
+  assign swap_refused        = act_swap && !bank_verified;
+  assign stop_needed         = act_latency && !output_stop;
   assign verify_refused      = !bank_writable || !(bank_loaded && load_words && verify_match);
   assign verify_mismatch     = bank_writable && !(bank_loaded && load_words && verify_match);
-  assign latency_refused     = !output_stop || !latency_in_range;
 
-  always_comb begin
-    answer_data   = '0;
-    answer_status = STATUS_DONE;
-    answer_refusal = '0;
-    if (act_read) begin
-      answer_data   |= read_served ? read_value_held : '0;
-      answer_status |= !read_known_held ? STATUS_UNKNOWN
-                     : read_lane_wait ? (lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
-                     : read_proc_wait ? (proc_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
-                     : STATUS_DONE;
-    end
-    if (act_cfg && !bank_writable) begin
-      answer_data    |= 32'(REFUSAL_BANK_BUSY);
-      answer_status  |= STATUS_REFUSED;
-      answer_refusal |= REFUSAL_BANK_BUSY;
-    end
-    if (act_unknown)
-      answer_status |= STATUS_UNKNOWN;
-    if (act_command) begin
-      answer_status  |= command_lane_wait ? (lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
-                      : command_output_live ? STATUS_REFUSED : STATUS_DONE;
-      answer_data    |= command_output_live ? 32'(REFUSAL_OUTPUT_LIVE) : '0;
-      answer_refusal |= command_output_live ? REFUSAL_OUTPUT_LIVE : '0;
-    end
-    if (act_verify) begin
-      answer_data    |= ~crc_state;
-      answer_status  |= verify_refused ? STATUS_REFUSED : STATUS_DONE;
-      answer_refusal |= !bank_writable ? REFUSAL_BANK_BUSY : verify_mismatch ? REFUSAL_CRC_MISMATCH : '0;
-    end
-    if (act_swap && swap_refused) begin
-      answer_data    |= 32'(swap_reason);
-      answer_status  |= STATUS_REFUSED;
-      answer_refusal |= swap_reason;
-    end
-    if (act_restart && !bank_writable) begin
-      answer_data    |= 32'(REFUSAL_BANK_BUSY);
-      answer_status  |= STATUS_REFUSED;
-      answer_refusal |= REFUSAL_BANK_BUSY;
-    end
-    if (act_latency && latency_refused) begin
-      answer_data    |= 32'(!output_stop ? REFUSAL_OUTPUT_LIVE : REFUSAL_OUT_OF_RANGE);
-      answer_status  |= STATUS_REFUSED;
-      answer_refusal |= !output_stop ? REFUSAL_OUTPUT_LIVE : REFUSAL_OUT_OF_RANGE;
-    end
-    if (act_offset && !offset_in_range) begin
-      answer_data    |= 32'(REFUSAL_OUT_OF_RANGE);
-      answer_status  |= STATUS_REFUSED;
-      answer_refusal |= REFUSAL_OUT_OF_RANGE;
-    end
-    if (act_simple && simple_write == '0)
-      answer_status |= STATUS_UNKNOWN;
-  end
+  assign answer_in_reset  = lane_wait && lane_in_reset || proc_wait && proc_in_reset;
+  assign answer_no_answer = lane_wait && !lane_in_reset || proc_wait && !proc_in_reset;
+  assign answer_refused   = writable_needed && !bank_writable || command_output_live
+                         || act_verify && verify_refused || swap_refused || stop_needed
+                         || latency_out_of_range || offset_out_of_range;
+
+  // IN_RESET 3, NO_ANSWER 4, UNKNOWN 5 and REFUSED 6, one at a time
+  assign answer_status = {answer_no_answer || answer_unknown || answer_refused,
+                          answer_in_reset || answer_refused,
+                          answer_in_reset || answer_unknown};
+
+  // Refusal codes of every branch but the verify, whose data is its CRC
+  // BANK_BUSY 5, NOT_VERIFIED 6, OUTPUT_LIVE 1 and OUT_OF_RANGE 2
+  assign refusal_code[0] = writable_needed && !bank_writable || swap_refused && !bank_writable
+                        || command_output_live || stop_needed;
+  assign refusal_code[1] = swap_refused && bank_writable || latency_out_of_range && output_stop
+                        || offset_out_of_range;
+  assign refusal_code[2] = writable_needed && !bank_writable || swap_refused;
+
+  assign answer_data    = (read_served ? read_value_held : '0) | (act_verify ? ~crc_state : '0)
+                        | 32'(refusal_code);
+  assign answer_refusal = act_verify ? (!bank_writable ? REFUSAL_BANK_BUSY
+                                        : verify_mismatch ? REFUSAL_CRC_MISMATCH : 3'd0)
+                                     : refusal_code;
 
 `ifndef SYNTHESIS
+  // Check the status and refusal against the branch chain they replace
+  logic held_known, held_lane, held_proc, held_command_lane, held_measure;
+  logic [2:0] chain_status;
+
+  always_ff @(posedge clk_eth)
+    if (select) begin
+      held_known <= |group_known;
+      held_lane <= is_lane_status;
+      held_proc <= is_proc_status;
+      held_command_lane <= command[COMMAND_MEASURE] || command[COMMAND_SCAN]
+                        || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT];
+      held_measure <= command[COMMAND_MEASURE];
+    end
+
+  always_comb begin
+    chain_status = STATUS_DONE;
+    if (act_read)
+      chain_status = !held_known ? STATUS_UNKNOWN
+                   : held_lane && !lane_ready ? (lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
+                   : held_proc && !proc_ready ? (proc_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
+                   : STATUS_DONE;
+    if (act_cfg && !bank_writable) chain_status = STATUS_REFUSED;
+    if (act_unknown) chain_status = STATUS_UNKNOWN;
+    if (act_command)
+      chain_status = held_command_lane && !lane_ready ? (lane_in_reset ? STATUS_IN_RESET : STATUS_NO_ANSWER)
+                   : held_measure && !output_stop ? STATUS_REFUSED : STATUS_DONE;
+    if (act_verify && verify_refused) chain_status = STATUS_REFUSED;
+    if (act_swap && !bank_verified) chain_status = STATUS_REFUSED;
+    if (act_restart && !bank_writable) chain_status = STATUS_REFUSED;
+    if (act_latency && (!output_stop || !latency_in_range)) chain_status = STATUS_REFUSED;
+    if (act_offset && !offset_in_range) chain_status = STATUS_REFUSED;
+    if (act_simple && simple_write == '0) chain_status = STATUS_UNKNOWN;
+  end
+
+  logic [31:0] chain_data;
+  logic [2:0] chain_refusal;
+
+  always_comb begin
+    chain_data = act_read && chain_status == STATUS_DONE && held_known ? read_value_held : '0;
+    chain_refusal = '0;
+    if (act_cfg && !bank_writable) chain_refusal = REFUSAL_BANK_BUSY;
+    if (act_command && chain_status == STATUS_REFUSED) chain_refusal = REFUSAL_OUTPUT_LIVE;
+    if (act_verify)
+      chain_refusal = !bank_writable ? REFUSAL_BANK_BUSY : verify_mismatch ? REFUSAL_CRC_MISMATCH : '0;
+    if (act_swap && !bank_verified)
+      chain_refusal = bank_writable ? REFUSAL_NOT_VERIFIED : REFUSAL_BANK_BUSY;
+    if (act_restart && !bank_writable) chain_refusal = REFUSAL_BANK_BUSY;
+    if (act_latency && (!output_stop || !latency_in_range))
+      chain_refusal = !output_stop ? REFUSAL_OUTPUT_LIVE : REFUSAL_OUT_OF_RANGE;
+    if (act_offset && !offset_in_range) chain_refusal = REFUSAL_OUT_OF_RANGE;
+    chain_data |= act_verify ? ~crc_state : 32'(chain_refusal);
+  end
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && accept && !is_window
+        && (answer_status != chain_status || answer_refused != (chain_status == STATUS_REFUSED)
+            || read_served != (act_read && chain_status == STATUS_DONE && held_known)
+            || answer_data != chain_data || chain_status == STATUS_REFUSED && answer_refusal != chain_refusal))
+      $error("card_control: answer %0d differs from the branch chain's %0d", answer_status, chain_status);
+
   // The OR above holds only while at most one branch flag is set
   always_ff @(posedge clk_eth)
     if (!rst_eth && accept && !is_window
@@ -642,12 +709,48 @@ module card_control
         $error("card_control: window request flag %0d differs from the address page", unit);
 `endif
 
-  // Register file, bank states and replies
+  // Bus reply
+  // The window's answer, its time-out, a window request after a time-out and
+  // the register answer never fall in one cycle, because a request is taken
+  // only while no window request waits and the pipeline holds one request.
+  // The reply is therefore an OR of the four, each zero when its flag is low.
+  logic reply_window, reply_expired, reply_stale, reply_answer;
+
+  assign reply_window  = window_request && window_done;
+  assign reply_expired = window_request && window_expired && !window_done;
+  assign reply_stale   = select && is_window && window_stale;
+
+  always_ff @(posedge clk_eth)
+    reply_answer <= !rst_eth && select && !is_window;
+
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       reg_done <= 1'b0;
       reg_read_data <= '0;
       reg_status <= STATUS_DONE;
+      refusal <= '0;
+    end else begin
+      reg_done <= reply_window || reply_expired || reply_stale || reply_answer;
+      if (reply_window || reply_stale || reply_answer)
+        reg_read_data <= (reply_window ? window_read_data : '0) | (reply_answer ? answer_data : '0);
+      if (reply_window || reply_expired || reply_stale || reply_answer)
+        reg_status <= (reply_window ? window_status : 3'd0) | (reply_expired || reply_stale ? STATUS_NO_ANSWER : 3'd0)
+                    | (reply_answer ? answer_status : 3'd0);
+      if (reply_answer && answer_refused) refusal <= answer_refusal;
+    end
+
+`ifndef SYNTHESIS
+  // Check that the reply sources are exclusive and that the registered
+  // answer flag follows accept
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && (int'(reply_window) + int'(reply_expired) + int'(reply_stale) + int'(reply_answer) > 1
+                     || reply_answer != (accept && !is_window)))
+      $error("card_control: reply sources overlap or the answer flag differs from accept");
+`endif
+
+  // Register file and bank states
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
       reset_lane_command <= 1'b0;
       reset_proc_command <= 1'b0;
       card_mac <= {40'h02_44_54_00_00, 8'd0};
@@ -668,9 +771,7 @@ module card_control
       lock_lost <= 1'b0;
       crc_pending <= 1'b0;
       crc_clear <= 1'b0;
-      refusal <= '0;
     end else begin
-      reg_done <= 1'b0;
       reset_lane_command <= 1'b0;
       reset_proc_command <= 1'b0;
       crc_pending <= 1'b0;
@@ -701,15 +802,10 @@ module card_control
       if (window_request && window_done) begin
         window_request <= 1'b0;
         window_units <= '0;
-        reg_done <= 1'b1;
-        reg_read_data <= window_read_data;
-        reg_status <= window_status;
       end else if (window_request && window_expired) begin
         window_request <= 1'b0;
         window_units <= '0;
         window_stale <= 1'b1;
-        reg_done <= 1'b1;
-        reg_status <= STATUS_NO_ANSWER;
       end
 
       // A late answer after a time-out ends the wait for it
@@ -723,12 +819,7 @@ module card_control
 
       // Send window requests at the third edge, because they need no read
       // data and the host reads the spy memories one word per request.
-      if (select && is_window && window_stale) begin
-        reg_done <= 1'b1;
-        reg_read_data <= '0;
-        reg_status <= STATUS_NO_ANSWER;
-
-      end else if (select && is_window) begin
+      if (select && is_window && !window_stale) begin
         window_request <= 1'b1;
         window_units <= window_pages;
         window_write <= request_write;
@@ -736,11 +827,6 @@ module card_control
         window_write_data <= request_data;
 
       end else if (accept && !is_window) begin
-        reg_done <= 1'b1;
-        reg_read_data <= answer_data;
-        reg_status <= answer_status;
-        if (answer_status == STATUS_REFUSED) refusal <= answer_refusal;
-
         // Weights and tables, into the idle bank only
         if (act_cfg) begin
           if (bank_writable) begin
@@ -777,7 +863,7 @@ module card_control
         end
 
         // Swap at the next event boundary, only from verified
-        if (act_swap && !swap_refused) begin
+        if (act_swap && bank_verified) begin
           idle_state <= BANK_PENDING;
           bank_select <= idle_bank;
         end
@@ -793,7 +879,7 @@ module card_control
         end
 
         // The launch moves, so only while the output is stopped
-        if (act_latency && !latency_refused)
+        if (act_latency && output_stop && latency_in_range)
           io_latency <= request_data[3:0];
 
         // Offsets above 53 cannot be measured, and 63 marks a lane without
@@ -940,5 +1026,23 @@ module bank_crc_step
 
   assign data_part = crc32_word('0, data);
   assign next = held_part ^ crc32_word(state, '0);
+
+endmodule
+
+// Register address compare
+
+// Keep each compare out of the flattened logic. Mapped together, the
+// compares of one address against every register share partial terms in
+// chains five and six LUT levels deep, while alone each is a flat AND of
+// two levels.
+(* keep_hierarchy *)
+module address_match #(
+  parameter logic [15:0] ADDRESS = '0
+)(
+  input  logic [15:0] address,
+  output logic        match
+);
+
+  assign match = address == ADDRESS;
 
 endmodule
