@@ -17,6 +17,7 @@ SOURCES = [
     "rtl/flash/flash_unit.sv",
     "rtl/top/flash_io.sv",
 ]
+UNIT_FILES = ("flash_pkg.sv", "flash_unit.sv")
 MODEL = "sim/flash/spi_flash_model.sv"
 # Each broken input must fail the check of the same name
 BREAKS = {
@@ -39,8 +40,10 @@ def expected_crc():
     return zlib.crc32(page + b"\xff" * 16)
 
 
-def build(build_folder, model):
-    sources = [str(ROOT / name) for name in SOURCES] + [str(model), str(HERE / "tb_flash.sv")]
+def build(build_folder, model, rtl):
+    # Take the unit's own files from the given folder
+    sources = [str(rtl / Path(name).name) if Path(name).name in UNIT_FILES else str(ROOT / name)
+               for name in SOURCES] + [str(model), str(HERE / "tb_flash.sv")]
     missing = [name for name in sources if not os.path.isfile(name)]
     if missing:
         print("tb-flash: missing " + ", ".join(missing))
@@ -68,21 +71,70 @@ def run(binary, arguments, log):
     return result.returncode, output
 
 
+def compare(binary, reference, build_folder, crc):
+    """Run both builds on every input and compare their port records line by line."""
+    differing = []
+    for name in ["checks"] + ["break_" + name for name in BREAKS]:
+        arguments = [crc] if name == "checks" else [crc, "+break=" + name[len("break_"):]]
+        records = []
+        for label, program in (("new", binary), ("reference", reference)):
+            record = build_folder / ("record_%s_%s.txt" % (name, label))
+            if record.exists():
+                record.unlink()
+            run(program, arguments + ["+record=" + str(record)], build_folder / ("%s_%s.log" % (name, label)))
+            records.append(record.read_text().splitlines() if record.is_file() else [])
+        new, old = records
+        if not new or not old:
+            print("tb-flash: %-22s no port record" % name, flush=True)
+            differing.append(name)
+            continue
+        first = next((index for index, (a, b) in enumerate(zip(new, old)) if a != b), None)
+        if first is None and len(new) != len(old):
+            first = min(len(new), len(old))
+        if first is None:
+            print("tb-flash: %-22s identical, %d changes over %s cycles" % (name, len(new), new[-1].split()[0]),
+                  flush=True)
+        else:
+            differing.append(name)
+            print("tb-flash: %-22s DIFFERS at change %d" % (name, first), flush=True)
+            print("    new:       " + (new[first] if first < len(new) else "(ended)"))
+            print("    reference: " + (old[first] if first < len(old) else "(ended)"))
+    if differing:
+        print("tb-flash: port records FAILED, %d of %d runs differ" % (len(differing), len(BREAKS) + 1))
+        return 1
+    print("tb-flash: port records identical in all %d runs" % (len(BREAKS) + 1))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", default=str(ROOT / MODEL), help="flash device model source")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl" / "flash"),
+                        help="folder holding flash_pkg.sv and flash_unit.sv")
+    parser.add_argument("--compare-rtl", metavar="FOLDER",
+                        help="compare the port records with those of the unit in FOLDER, for every run")
     parser.add_argument("--skip-self-test", action="store_true")
     args = parser.parse_args()
 
     build_folder = Path(os.environ.get("BUILD", ROOT / "build" / "flash")) / "tb"
     build_folder.mkdir(parents=True, exist_ok=True)
     print("tb-flash: building with Verilator in %s" % build_folder, flush=True)
-    binary = build(build_folder, Path(args.model))
+    binary = build(build_folder, Path(args.model), Path(args.rtl))
     if binary is None:
         print("tb-flash: build failed")
         return 1
 
     crc = "+crc=%08x" % expected_crc()
+    if args.compare_rtl:
+        reference_folder = build_folder.parent / "tb_reference"
+        reference_folder.mkdir(parents=True, exist_ok=True)
+        print("tb-flash: building the unit in %s in %s" % (args.compare_rtl, reference_folder), flush=True)
+        reference = build(reference_folder, Path(args.model), Path(args.compare_rtl))
+        if reference is None:
+            print("tb-flash: build of the reference failed")
+            return 1
+        return compare(binary, reference, build_folder, crc)
+
     print("tb-flash: running the checks", flush=True)
     code, output = run(binary, [crc], build_folder / "run.log")
     for line in output.splitlines():

@@ -129,6 +129,31 @@ module tb_flash;
 
   always @(programn_drive) programn_changes++;
 
+  // Port record, one line for every cycle in which an output of the unit changes
+  int record_file = 0;
+  longint record_cycle = 0;
+  string record_name;
+  logic [46:0] ports, ports_last;
+
+  assign ports = {window_done, window_read_data, window_status, flash_clock, flash_select, data_out, data_drive,
+                  programn_drive};
+
+  initial
+    if ($value$plusargs("record=%s", record_name)) begin
+      record_file = $fopen(record_name, "w");
+      if (record_file == 0) $display("FAIL setup: cannot write the port record %s", record_name);
+    end
+
+  always @(negedge clk_eth) begin
+    record_cycle++;
+    if (record_file != 0 && (record_cycle == 1 || ports !== ports_last))
+      $fdisplay(record_file, "%0d %b %h %h %b %b %b %b %b", record_cycle, window_done, window_read_data, window_status,
+                flash_clock, flash_select, data_out, data_drive, programn_drive);
+    ports_last = ports;
+  end
+
+  final if (record_file != 0) $fclose(record_file);
+
   // Checks, and the one that a self-test run breaks on purpose
   string broken;
   int checks = 0, failures = 0;
