@@ -46,8 +46,6 @@ module flash_unit
   step_t step;
   logic busy;
 
-  assign busy = state != IDLE;
-
   // Settings from the host
   logic [23:0] address_setting;
   logic [24:0] length_setting;
@@ -64,6 +62,11 @@ module flash_unit
   reload_t reload_state = RELOAD_IDLE;
   logic [$clog2(RELOAD_DELAY + RELOAD_PULSE + 1)-1:0] reload_count = '0;
   logic reload_start;
+
+  // Counter end flags, kept beside reload_count and equal to its compares
+  localparam logic WAIT_FROM_ZERO = RELOAD_DELAY == 1;
+  localparam logic PULSE_FROM_ZERO = RELOAD_PULSE == 1;
+  logic wait_last = WAIT_FROM_ZERO, pulse_last = PULSE_FROM_ZERO;
 
   // Transfer engine state
   logic [1:0] phase;
@@ -159,15 +162,21 @@ module flash_unit
   // The checks are registered in two stages, which is always in time because
   // a command write is answered at least four cycles after a settings write.
   logic [24:0] span_end;
+  logic [25:0] writable_margin, region_margin;
   logic start_writable, span_writable, page_fits, read_fits, region_fits, length_zero;
+
+  // Compare the span end by subtraction, which maps to one carry chain
+  // instead of a LUT tree five levels deep
+  assign writable_margin = 26'(PRIMARY_LAST) + 26'd1 - 26'(span_end);
+  assign region_margin = 26'(FLASH_BYTES) - 26'(span_end);
 
   always_ff @(posedge clk_eth) begin
     span_end <= 25'(address_setting) + length_setting;
     start_writable <= address_setting >= PRIMARY_FIRST && address_setting <= PRIMARY_LAST;
     length_zero <= length_setting == '0;
     page_fits <= 25'(address_setting[7:0]) + length_setting <= 25'd256;
-    span_writable <= span_end <= 25'(PRIMARY_LAST) + 25'd1;
-    region_fits <= span_end <= 25'(FLASH_BYTES);
+    span_writable <= !writable_margin[25];
+    region_fits <= !region_margin[25];
     read_fits <= length_setting <= 25'd256;
   end
 
@@ -190,6 +199,21 @@ module flash_unit
       command_refusal = REFUSAL_COMMAND;
     if (held_at_accept) command_refusal = REFUSAL_BUSY;
   end
+
+  // Decide the refusal in the active cycle
+  // The flags and the layout checks already hold their settled values there,
+  // because the window holds the request and a command comes at least four
+  // cycles after a settings write.
+  logic [2:0] refusal_ahead;
+
+  always_ff @(posedge clk_eth)
+    if (active) refusal_ahead <= command_refusal;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && settled && request_write && is_command && refusal_ahead !== command_refusal)
+      $error("flash_unit: refusal %0d decided ahead, %0d at the answer", refusal_ahead, command_refusal);
+`endif
 
   // Answer every request in its fourth cycle, after the buffer's output register
   always_ff @(posedge clk_eth)
@@ -276,10 +300,10 @@ module flash_unit
           length_setting <= request_data[24:0];
 
         else if (is_command) begin
-          if (command_refusal != '0) begin
+          if (refusal_ahead != '0) begin
             window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(command_refusal);
-            refusal <= command_refusal;
+            window_read_data <= 32'(refusal_ahead);
+            refusal <= refusal_ahead;
           end else
             command_start <= 1'b1;
 
@@ -300,6 +324,8 @@ module flash_unit
   // Wait for the reply to leave the card, then pull PROGRAMN low
   // Both counts hold while rst_eth is high, so a reset in the wait delays
   // the reload by its own length and never shortens the wait or the pulse.
+  // Load the end flags with the count, so each is set in exactly the cycle
+  // in which the count reaches its last value
   always_ff @(posedge clk_eth)
     if (!rst_eth)
       case (reload_state)
@@ -307,20 +333,35 @@ module flash_unit
           if (reload_start) begin
             reload_state <= RELOAD_WAIT;
             reload_count <= '0;
+            wait_last <= WAIT_FROM_ZERO;
+            pulse_last <= PULSE_FROM_ZERO;
           end
         RELOAD_WAIT: begin
           reload_count <= reload_count + 1'b1;
-          if (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1)) begin
+          wait_last <= reload_count == $bits(reload_count)'(RELOAD_DELAY - 2);
+          pulse_last <= reload_count == $bits(reload_count)'(RELOAD_PULSE - 2);
+          if (wait_last) begin
             reload_state <= RELOAD_LOW;
             reload_count <= '0;
+            wait_last <= WAIT_FROM_ZERO;
+            pulse_last <= PULSE_FROM_ZERO;
           end
         end
         RELOAD_LOW: begin
           reload_count <= reload_count + 1'b1;
-          if (reload_count == $bits(reload_count)'(RELOAD_PULSE - 1)) reload_state <= RELOAD_IDLE;
+          wait_last <= reload_count == $bits(reload_count)'(RELOAD_DELAY - 2);
+          pulse_last <= reload_count == $bits(reload_count)'(RELOAD_PULSE - 2);
+          if (pulse_last) reload_state <= RELOAD_IDLE;
         end
         default: reload_state <= RELOAD_IDLE;
       endcase
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (wait_last !== (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1))
+        || pulse_last !== (reload_count == $bits(reload_count)'(RELOAD_PULSE - 1)))
+      $error("flash_unit: reload end flags %b %b with count %0d", wait_last, pulse_last, reload_count);
+`endif
 
   // Start released, because a low level out of configuration would reload the device at once
   logic release_programn = 1'b1;
@@ -333,7 +374,29 @@ module flash_unit
   // Transfer engine: SPI mode 0, four clk_eth cycles per bit
 
   assign received_byte = {receiver, miso_sample};
-  assign byte_done = state == SHIFT && phase == 2'd3 && bit_count == 3'd7;
+
+  // Registered decodes of the engine state
+  // Each is set a cycle ahead from the value that the state, phase, bit
+  // count or wait count steps to, so it equals the compare it replaces.
+  logic select_last, deselect_last, bit_end;
+
+  always_ff @(posedge clk_eth) begin
+    select_last <= !rst_eth && state == SELECT && wait_count == 5'd2;
+    deselect_last <= !rst_eth && state == DESELECT && wait_count == 5'd14;
+    bit_end <= !rst_eth && state == SHIFT && phase == 2'd2;
+    byte_done <= !rst_eth && state == SHIFT && phase == 2'd2 && bit_count == 3'd7;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!$isunknown(state) && (select_last !== (state == SELECT && wait_count == 5'd3)
+                     || deselect_last !== (state == DESELECT && wait_count == 5'd15)
+                     || bit_end !== (state == SHIFT && phase == 2'd3)
+                     || byte_done !== (state == SHIFT && phase == 2'd3 && bit_count == 3'd7)))
+      $error("flash_unit: engine decodes %b%b%b%b in state %0d, wait %0d, phase %0d, bit %0d", select_last,
+             deselect_last, bit_end, byte_done, state, wait_count, phase, bit_count);
+`endif
+
   // The counts change only at a byte's end or at the start of a transfer,
   // and a byte takes 32 cycles, so their zero flags are registered a cycle
   // after them and are exact wherever byte_done uses them
@@ -352,11 +415,39 @@ module flash_unit
       $error("flash_unit: zero flags %b %b with header_left %0d, data_left %0d",
              header_zero, data_zero, header_left, data_left);
 `endif
-  assign send_data = step == STEP_MAIN && command == COMMAND_PROGRAM;
-  assign receive_data = step == STEP_POLL
-                     || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
-                                                              COMMAND_READ, COMMAND_CRC});
-  assign engine_write = data_taken && step == STEP_MAIN && command == COMMAND_READ;
+
+  // Decode the step and command a cycle late
+  // Both are set only in IDLE or DESELECT, and the decodes are used only in
+  // SHIFT and in the cycle after it, at least four cycles later. A reset
+  // loads the decodes of its own step and command at once.
+  logic main_read;
+
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
+      send_data <= 1'b0;
+      receive_data <= 1'b1;
+      main_read <= 1'b0;
+    end else begin
+      send_data <= step == STEP_MAIN && command == COMMAND_PROGRAM;
+      receive_data <= step == STEP_POLL
+                   || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
+                                                            COMMAND_READ, COMMAND_CRC});
+      main_read <= step == STEP_MAIN && command == COMMAND_READ;
+    end
+
+  assign engine_write = data_taken && main_read;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!$isunknown(state) && (state == SHIFT || data_taken)
+        && (send_data !== (step == STEP_MAIN && command == COMMAND_PROGRAM)
+            || main_read !== (step == STEP_MAIN && command == COMMAND_READ)
+            || receive_data !== (step == STEP_POLL
+                                 || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
+                                                                          COMMAND_READ, COMMAND_CRC}))))
+      $error("flash_unit: step decodes %b%b%b with step %0d, command %0d", send_data, receive_data, main_read,
+             step, command);
+`endif
 
   // Take MISO at the edge that ends each bit and use it a cycle later
   // The flash drives the bit after the falling edge that began it, so the
@@ -364,10 +455,26 @@ module flash_unit
   // keeps the pin out of the CRC and buffer logic.
   always_ff @(posedge clk_eth) begin
     miso_sample <= flash_data_in[1];
-    bit_taken <= state == SHIFT && phase == 2'd3;
+    bit_taken <= bit_end;
     data_taken <= byte_done && position == 3'd4 && receive_data;
     send_byte <= buffer_out[8 * data_index[1:0] +: 8];
   end
+
+  // Advance the CRC by the first seven bits of a byte ahead of its last bit
+  // The CRC is linear, so the last bit adds a constant or nothing. The
+  // receiver and crc_state hold from the byte's last phase to data_taken.
+  localparam logic [31:0] CRC_LAST_BIT = crc32_byte(32'h0, 8'h01);
+  logic [31:0] crc_ahead;
+
+  always_ff @(posedge clk_eth)
+    crc_ahead <= crc32_byte(crc_state, {receiver, 1'b0});
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && data_taken && step != STEP_POLL && command == COMMAND_CRC
+        && (crc_ahead ^ (miso_sample ? CRC_LAST_BIT : 32'h0)) !== crc32_byte(crc_state, received_byte))
+      $error("flash_unit: CRC ahead 0x%08h, crc_state 0x%08h", crc_ahead, crc_state);
+`endif
 
   // Pick the byte after the one in the shifter
   always_comb
@@ -428,6 +535,7 @@ module flash_unit
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       state <= DESELECT;
+      busy <= 1'b1;
       step <= STEP_POLL;
       wait_count <= '0;
       flash_status <= 8'h01;
@@ -449,7 +557,7 @@ module flash_unit
           case (command)
             COMMAND_READ_ID:     jedec_id <= {jedec_id[15:0], received_byte};
             COMMAND_READ_STATUS: flash_status <= received_byte;
-            COMMAND_CRC:         crc_state <= crc32_byte(crc_state, received_byte);
+            COMMAND_CRC:         crc_state <= crc_ahead ^ (miso_sample ? CRC_LAST_BIT : 32'h0);
             default:             data_index <= data_index + 1'b1;
           endcase
       end
@@ -457,6 +565,7 @@ module flash_unit
       case (state)
         IDLE:
           if (command_start) begin
+            busy <= 1'b1;
             command <= request_data[3:0];
             operation_address <= address_setting;
             data_index <= '0;
@@ -471,7 +580,7 @@ module flash_unit
         SELECT: begin
           flash_select <= 1'b1;
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'd3) begin
+          if (select_last) begin
             state <= SHIFT;
             shifter <= opcode;
             position <= 3'd0;
@@ -484,7 +593,7 @@ module flash_unit
         SHIFT: begin
           phase <= phase + 1'b1;
           if (phase == 2'd1) flash_clock <= 1'b1;
-          if (phase == 2'd3) begin
+          if (bit_end) begin
             flash_clock <= 1'b0;
             bit_count <= bit_count + 1'b1;
             shifter <= {shifter[6:0], 1'b0};
@@ -514,27 +623,39 @@ module flash_unit
           flash_select <= 1'b0;
           flash_clock <= 1'b0;
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'd15) begin
+          if (deselect_last) begin
             wait_count <= '0;
             case (step)
               STEP_ENABLE: begin_transfer(STEP_MAIN, command);
               STEP_MAIN:
                 if (command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
                   begin_transfer(STEP_POLL, command);
-                else
+                else begin
                   state <= IDLE;
+                  busy <= 1'b0;
+                end
               default:
                 if (flash_status[0])
                   begin_transfer(STEP_POLL, command);
-                else
+                else begin
                   state <= IDLE;
+                  busy <= 1'b0;
+                end
             endcase
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy <= 1'b0;
+        end
       endcase
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!$isunknown(state) && busy !== (state != IDLE)) $error("flash_unit: busy %b in state %0d", busy, state);
+`endif
 
   // Drive MOSI, release MISO, hold WP# and HOLD# high
   assign flash_data_out = {2'b11, 1'b0, shifter[7]};
