@@ -96,6 +96,7 @@ module flash_unit
   logic is_buffer, is_status, is_address, is_length, is_command, is_id, is_crc, is_refusal, is_reload;
   logic key_match;
   logic command_info, command_erase, command_program, command_read, command_checksum;
+  logic command_id, command_status;
 
   always_ff @(posedge clk_eth) begin
     request_write <= window_write;
@@ -116,6 +117,8 @@ module flash_unit
     // Decode the data as a reload key and as a command code
     key_match <= request_data == RELOAD_KEY;
     command_info <= request_data[3:0] == COMMAND_READ_ID || request_data[3:0] == COMMAND_READ_STATUS;
+    command_id <= request_data[3:0] == COMMAND_READ_ID;
+    command_status <= request_data[3:0] == COMMAND_READ_STATUS;
     command_erase <= request_data[3:0] == COMMAND_ERASE_SECTOR
                   || request_data[3:0] == COMMAND_ERASE_BLOCK;
     command_program <= request_data[3:0] == COMMAND_PROGRAM;
@@ -152,11 +155,19 @@ module flash_unit
   end
 
   // Bus side
+  typedef struct packed {
+    logic [2:0] status;
+    logic [2:0] reason;
+    logic read_buffer, read_status, read_address, read_length, read_id, read_crc, read_refusal;
+    logic write_buffer, write_address, write_length, start, reload;
+  } answer_t;
+
+  answer_t answer;
   logic entered, active, settled, busy_at_accept, reload_at_accept, held_at_accept;
   logic command_start;
   logic [2:0] command_refusal;
 
-  assign bus_buffer_write = settled && request_write && is_buffer && !held_at_accept;
+  assign bus_buffer_write = settled && answer.write_buffer;
 
   // Check the settings against the layout ahead of any command
   // The checks are registered in two stages, which is always in time because
@@ -200,19 +211,53 @@ module flash_unit
     if (held_at_accept) command_refusal = REFUSAL_BUSY;
   end
 
-  // Decide the refusal in the active cycle
+  // Decide the answer from the flags
+  function automatic answer_t decide(input logic [2:0] command_refusal);
+    answer_t result;
+    result = '0;
+    result.status = STATUS_DONE;
+    if (!request_write) begin
+      if (is_buffer && held_at_accept) result.reason = REFUSAL_BUSY;
+      else if (is_buffer)              result.read_buffer = 1'b1;
+      else if (is_status)              result.read_status = 1'b1;
+      else if (is_address)             result.read_address = 1'b1;
+      else if (is_length)              result.read_length = 1'b1;
+      else if (is_id)                  result.read_id = 1'b1;
+      else if (is_crc)                 result.read_crc = 1'b1;
+      else if (is_refusal)             result.read_refusal = 1'b1;
+      else                             result.status = STATUS_UNKNOWN;
+    end else if (is_buffer) begin
+      if (held_at_accept) result.reason = REFUSAL_BUSY;
+      else                result.write_buffer = 1'b1;
+    end else if (is_address)
+      result.write_address = 1'b1;
+    else if (is_length)
+      result.write_length = 1'b1;
+    else if (is_command) begin
+      if (command_refusal != '0) result.reason = command_refusal;
+      else                       result.start = 1'b1;
+    end else if (is_reload) begin
+      // A reload while the flash is busy would load a half-erased slot
+      if (!key_match)          result.reason = REFUSAL_KEY;
+      else if (held_at_accept) result.reason = REFUSAL_BUSY;
+      else                     result.reload = 1'b1;
+    end else
+      result.status = STATUS_UNKNOWN;
+    if (result.reason != '0) result.status = STATUS_REFUSED;
+    return result;
+  endfunction
+
+  // Register the decision in the active cycle
   // The flags and the layout checks already hold their settled values there,
   // because the window holds the request and a command comes at least four
   // cycles after a settings write.
-  logic [2:0] refusal_ahead;
-
   always_ff @(posedge clk_eth)
-    if (active) refusal_ahead <= command_refusal;
+    if (active) answer <= decide(command_refusal);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_eth)
-    if (!rst_eth && settled && request_write && is_command && refusal_ahead !== command_refusal)
-      $error("flash_unit: refusal %0d decided ahead, %0d at the answer", refusal_ahead, command_refusal);
+    if (!rst_eth && settled && answer !== decide(command_refusal))
+      $error("flash_unit: answer %h decided ahead, %h at the answer", answer, decide(command_refusal));
 `endif
 
   // Answer every request in its fourth cycle, after the buffer's output register
@@ -259,67 +304,27 @@ module flash_unit
       if (settled) begin
         settled <= 1'b0;
         window_done <= 1'b1;
-        window_read_data <= '0;
-        window_status <= STATUS_DONE;
+        window_status <= answer.status;
+        command_start <= answer.start;
+        if (answer.reason != '0) refusal <= answer.reason;
 
-        if (!request_write) begin
-          // Reads
-          if (is_buffer && held_at_accept) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(REFUSAL_BUSY);
-            refusal <= REFUSAL_BUSY;
-          end else if (is_buffer)
-            window_read_data <= buffer_out;
-          else if (is_status)
-            window_read_data <= {12'd0, command, flash_status, 5'd0, FALLBACK_IMAGE,
-                                 reload_at_accept, busy_at_accept};
-          else if (is_address)
-            window_read_data <= 32'(address_setting);
-          else if (is_length)
-            window_read_data <= 32'(length_setting);
-          else if (is_id)
-            window_read_data <= 32'(jedec_id);
-          else if (is_crc)
-            window_read_data <= ~crc_state;
-          else if (is_refusal)
-            window_read_data <= 32'(refusal);
-          else
-            window_status <= STATUS_UNKNOWN;
+        // Merge the selected read word with the refusal reason
+        window_read_data <= ({32{answer.read_buffer}} & buffer_out)
+                          | ({32{answer.read_status}} & {12'd0, command, flash_status, 5'd0, FALLBACK_IMAGE,
+                                                         reload_at_accept, busy_at_accept})
+                          | ({32{answer.read_address}} & 32'(address_setting))
+                          | ({32{answer.read_length}} & 32'(length_setting))
+                          | ({32{answer.read_id}} & 32'(jedec_id))
+                          | ({32{answer.read_crc}} & ~crc_state)
+                          | ({32{answer.read_refusal}} & 32'(refusal))
+                          | 32'(answer.reason);
 
-        end else if (is_buffer) begin
-          if (held_at_accept) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(REFUSAL_BUSY);
-            refusal <= REFUSAL_BUSY;
-          end
-
-        end else if (is_address)
-          address_setting <= request_data[23:0];
-
-        else if (is_length)
-          length_setting <= request_data[24:0];
-
-        else if (is_command) begin
-          if (refusal_ahead != '0) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(refusal_ahead);
-            refusal <= refusal_ahead;
-          end else
-            command_start <= 1'b1;
-
-        end else if (is_reload) begin
-          // A reload while the flash is busy would load a half-erased slot
-          if (!key_match || held_at_accept) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(!key_match ? REFUSAL_KEY : REFUSAL_BUSY);
-            refusal <= !key_match ? REFUSAL_KEY : REFUSAL_BUSY;
-          end
-        end else
-          window_status <= STATUS_UNKNOWN;
+        if (answer.write_address) address_setting <= request_data[23:0];
+        if (answer.write_length) length_setting <= request_data[24:0];
       end
     end
 
-  assign reload_start = !rst_eth && settled && request_write && is_reload && key_match && !held_at_accept;
+  assign reload_start = !rst_eth && settled && answer.reload;
 
   // Wait for the reply to leave the card, then pull PROGRAMN low
   // Both counts hold while rst_eth is high, so a reset in the wait delays
@@ -420,20 +425,51 @@ module flash_unit
   // Both are set only in IDLE or DESELECT, and the decodes are used only in
   // SHIFT and in the cycle after it, at least four cycles later. A reset
   // loads the decodes of its own step and command at once.
-  logic main_read;
+  logic main_read, take_status, take_id, take_crc, take_index;
 
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       send_data <= 1'b0;
       receive_data <= 1'b1;
       main_read <= 1'b0;
+      take_status <= 1'b1;
+      take_id <= 1'b0;
+      take_crc <= 1'b0;
+      take_index <= 1'b0;
     end else begin
       send_data <= step == STEP_MAIN && command == COMMAND_PROGRAM;
       receive_data <= step == STEP_POLL
                    || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
                                                             COMMAND_READ, COMMAND_CRC});
       main_read <= step == STEP_MAIN && command == COMMAND_READ;
+      take_status <= step == STEP_POLL || command == COMMAND_READ_STATUS;
+      take_id <= step != STEP_POLL && command == COMMAND_READ_ID;
+      take_crc <= step != STEP_POLL && command == COMMAND_CRC;
+      take_index <= step != STEP_POLL
+                 && !(command inside {COMMAND_READ_ID, COMMAND_READ_STATUS, COMMAND_CRC});
     end
+
+  // Plan the end of DESELECT from the step, command and flash status
+  // They hold through DESELECT after its first cycle, and the plan is used
+  // in its twelfth, so the registered plan is exact there.
+  logic plan_main, plan_poll;
+
+  always_ff @(posedge clk_eth) begin
+    plan_main <= step == STEP_ENABLE;
+    plan_poll <= (step == STEP_MAIN
+                  && command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
+              || (step != STEP_ENABLE && step != STEP_MAIN && flash_status[0]);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == DESELECT && deselect_last
+        && (plan_main !== (step == STEP_ENABLE)
+            || plan_poll !== ((step == STEP_MAIN
+                               && command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
+                              || (step != STEP_ENABLE && step != STEP_MAIN && flash_status[0]))))
+      $error("flash_unit: DESELECT plan %b%b with step %0d, command %0d", plan_main, plan_poll, step, command);
+`endif
 
   assign engine_write = data_taken && main_read;
 
@@ -442,6 +478,9 @@ module flash_unit
     if (!$isunknown(state) && (state == SHIFT || data_taken)
         && (send_data !== (step == STEP_MAIN && command == COMMAND_PROGRAM)
             || main_read !== (step == STEP_MAIN && command == COMMAND_READ)
+            || take_status !== (step == STEP_POLL || command == COMMAND_READ_STATUS)
+            || take_id !== (step != STEP_POLL && command == COMMAND_READ_ID)
+            || take_crc !== (step != STEP_POLL && command == COMMAND_CRC)
             || receive_data !== (step == STEP_POLL
                                  || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
                                                                           COMMAND_READ, COMMAND_CRC}))))
@@ -551,15 +590,10 @@ module flash_unit
       // Take a received bit, and a whole data byte
       if (bit_taken) receiver <= received_byte[6:0];
       if (data_taken) begin
-        if (step == STEP_POLL)
-          flash_status <= received_byte;
-        else
-          case (command)
-            COMMAND_READ_ID:     jedec_id <= {jedec_id[15:0], received_byte};
-            COMMAND_READ_STATUS: flash_status <= received_byte;
-            COMMAND_CRC:         crc_state <= crc_ahead ^ (miso_sample ? CRC_LAST_BIT : 32'h0);
-            default:             data_index <= data_index + 1'b1;
-          endcase
+        if (take_status) flash_status <= received_byte;
+        if (take_id) jedec_id <= {jedec_id[15:0], received_byte};
+        if (take_crc) crc_state <= crc_ahead ^ (miso_sample ? CRC_LAST_BIT : 32'h0);
+        if (take_index) data_index <= data_index + 1'b1;
       end
 
       case (state)
@@ -572,8 +606,16 @@ module flash_unit
             if (command_checksum) crc_state <= '1;
             if (command_erase || command_program)
               begin_transfer(STEP_ENABLE, request_data[3:0]);
-            else
-              begin_transfer(STEP_MAIN, request_data[3:0]);
+            else begin
+              // Set up the main step from the decoded flags, because only
+              // the read and check codes start here
+              step <= STEP_MAIN;
+              state <= SELECT;
+              wait_count <= '0;
+              opcode <= command_id ? SPI_READ_ID : command_status ? SPI_READ_STATUS : SPI_READ;
+              header_left <= command_info ? 3'd0 : 3'd3;
+              data_left <= command_id ? 25'd3 : command_status ? 25'd1 : length_setting;
+            end
           end
 
         // Chip select low for one bit time before the first clock
@@ -625,23 +667,14 @@ module flash_unit
           wait_count <= wait_count + 1'b1;
           if (deselect_last) begin
             wait_count <= '0;
-            case (step)
-              STEP_ENABLE: begin_transfer(STEP_MAIN, command);
-              STEP_MAIN:
-                if (command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
-                  begin_transfer(STEP_POLL, command);
-                else begin
-                  state <= IDLE;
-                  busy <= 1'b0;
-                end
-              default:
-                if (flash_status[0])
-                  begin_transfer(STEP_POLL, command);
-                else begin
-                  state <= IDLE;
-                  busy <= 1'b0;
-                end
-            endcase
+            if (plan_main)
+              begin_transfer(STEP_MAIN, command);
+            else if (plan_poll)
+              begin_transfer(STEP_POLL, command);
+            else begin
+              state <= IDLE;
+              busy <= 1'b0;
+            end
           end
         end
 

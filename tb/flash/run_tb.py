@@ -81,8 +81,14 @@ def compare(binary, reference, build_folder, crc):
             record = build_folder / ("record_%s_%s.txt" % (name, label))
             if record.exists():
                 record.unlink()
-            run(program, arguments + ["+record=" + str(record)], build_folder / ("%s_%s.log" % (name, label)))
+            code, output = run(program, arguments + ["+record=" + str(record)],
+                               build_folder / ("%s_%s.log" % (name, label)))
             records.append(record.read_text().splitlines() if record.is_file() else [])
+            # Fail on the unit's own simulation checks
+            for line in (output or "").splitlines():
+                if "flash_unit:" in line:
+                    print("tb-flash: %-22s %s: %s" % (name, label, line.strip()), flush=True)
+                    records[-1] = []
         new, old = records
         if not new or not old:
             print("tb-flash: %-22s no port record" % name, flush=True)
