@@ -173,22 +173,24 @@ module flash_unit
   // The checks are registered in two stages, which is always in time because
   // a command write is answered at least four cycles after a settings write.
   logic [24:0] span_end;
-  logic [25:0] writable_margin, region_margin;
+  logic [25:0] writable_margin, region_margin, read_margin, length_less_one;
   logic start_writable, span_writable, page_fits, read_fits, region_fits, length_zero;
 
   // Compare the span end by subtraction, which maps to one carry chain
   // instead of a LUT tree five levels deep
   assign writable_margin = 26'(PRIMARY_LAST) + 26'd1 - 26'(span_end);
   assign region_margin = 26'(FLASH_BYTES) - 26'(span_end);
+  assign read_margin = 26'd256 - 26'(length_setting);
+  assign length_less_one = 26'(length_setting) - 26'd1;
 
   always_ff @(posedge clk_eth) begin
     span_end <= 25'(address_setting) + length_setting;
     start_writable <= address_setting >= PRIMARY_FIRST && address_setting <= PRIMARY_LAST;
-    length_zero <= length_setting == '0;
+    length_zero <= length_less_one[25];
     page_fits <= 25'(address_setting[7:0]) + length_setting <= 25'd256;
     span_writable <= !writable_margin[25];
     region_fits <= !region_margin[25];
-    read_fits <= length_setting <= 25'd256;
+    read_fits <= !read_margin[25];
   end
 
   always_comb begin
@@ -524,6 +526,25 @@ module flash_unit
       default: next_byte = send_data ? send_byte : 8'h00;
     endcase
 
+  // Pick the next byte and the data index step a cycle before the byte end
+  // Position, the counts and their zero flags change only at a byte end or
+  // a transfer start, and the buffer is not written while a page is sent.
+  logic [7:0] byte_ahead;
+  logic index_ahead;
+
+  always_ff @(posedge clk_eth) begin
+    byte_ahead <= !header_zero ? next_byte : send_data ? send_byte : 8'h00;
+    index_ahead <= header_zero && send_data;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && byte_done && !last_byte
+        && (byte_ahead !== (!header_zero ? next_byte : send_data ? send_byte : 8'h00)
+            || index_ahead !== (header_zero && send_data)))
+      $error("flash_unit: byte 0x%02h and index step %b picked ahead", byte_ahead, index_ahead);
+`endif
+
   // Start one transfer of the present step
   task automatic begin_transfer(input step_t next_step, input logic [3:0] code);
     step <= next_step;
@@ -646,15 +667,14 @@ module flash_unit
             if (last_byte)
               state <= DESELECT;
             else begin
+              shifter <= byte_ahead;
+              if (index_ahead) data_index <= data_index + 1'b1;
               if (!header_zero) begin
                 header_left <= header_left - 1'b1;
-                shifter <= next_byte;
                 position <= position + 1'b1;
               end else begin
                 data_left <= data_left - 1'b1;
                 position <= 3'd4;
-                shifter <= send_data ? send_byte : 8'h00;
-                if (send_data) data_index <= data_index + 1'b1;
               end
             end
           end
