@@ -33,7 +33,14 @@ UNITS = {
     "flash": {
         "top": "flash_unit",
         "sources": ["rtl/flash/flash_pkg.sv", "rtl/flash/flash_unit.sv"],
-        "limits": {},
+        "limits": {**{register: 4 for register in (
+                       "reload_state", "reload_count", "wait_last", "pulse_last", "programn_drive", "settled",
+                       "command_start", "refusal", "window_status", "window_read_data", "state", "step", "busy",
+                       "opcode", "bit_count", "phase", "wait_count", "shifter", "crc_state", "flash_clock",
+                       "flash_select")},
+                   **{register: 5 for register in (
+                       "answer", "crc_ahead", "data_index", "data_zero", "header_left", "position")},
+                   "data_left": 6},
         "cuts": {**{register: ("request_data", "request_address")
                     for register in ("reload_state", "reload_count", "command_start", "refusal",
                                      "window_status")},
