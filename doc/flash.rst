@@ -373,11 +373,65 @@ run 010. Alone it is mapped no deeper than its own slowest path. You can
 check the cut with ``python3 tb/ethernet/lut_levels.py flash``, which
 synthesizes the unit alone and fails if ``reload_state``, ``reload_count``,
 ``command_start``, ``refusal`` or ``window_status`` can be reached from
-``request_data`` or ``request_address``. It finds five LUT levels at most
-into them, from the decoded flags and the reload counter. It also fails if a
-decoded flag can be reached from the window port itself, which was the case
-when the flags were decoded from the port (the window address then crossed
-the die into a 12-bit compare in the same cycle).
+``request_data`` or ``request_address``. It also fails if a decoded flag can
+be reached from the window port itself, which was the case when the flags
+were decoded from the port (the window address then crossed the die into a
+12-bit compare in the same cycle), and if a register named in its limits
+has more LUT levels in front of it than its limit.
+
+The unit's decisions are registered a cycle before they are used, from
+values that already hold there, so that no port changes in any cycle. Each
+has a simulation check that stops the run if it differs from the
+expression it replaces.
+
+.. list-table:: Registered decisions of the flash unit
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Why it is exact where it is used
+   * - ``answer``
+     - The whole answer of a request, decided in the active cycle
+     - The window holds the request, and a command comes at least four
+       cycles after a settings write, so the flags and layout checks hold
+   * - ``wait_last``, ``pulse_last``
+     - ``reload_count`` at the end of the wait or of the pulse
+     - They load with the count and hold with it in reset
+   * - ``select_last``, ``deselect_last``, ``bit_end``, ``byte_done``, ``busy``
+     - Decodes of the engine state and its counts
+     - Set from the values the state steps to
+   * - ``plan_main``, ``plan_poll``, ``take_*``, ``send_data``, ``receive_data``
+     - Decodes of the step, command and flash status
+     - These change only in ``IDLE`` and ``DESELECT`` and are used in
+       ``SHIFT`` or late in ``DESELECT``, and a reset loads its own decodes
+   * - ``byte_ahead``, ``index_ahead``
+     - The next byte of the shifter and the data index step
+     - Their inputs change only at a byte end or a transfer start
+   * - ``crc_ahead``
+     - The CRC advanced by the first seven bits of a byte
+     - The CRC is linear, so the last bit adds a constant
+
+You can show that a change keeps every port cycle with
+``python3 tb/flash/run_tb.py --compare-rtl FOLDER``, where ``FOLDER`` holds
+``flash_pkg.sv`` and ``flash_unit.sv`` of an earlier commit. It runs the
+checks and every broken input on both units with ``+record=FILE``, which
+writes one line per cycle in which an output of the unit changes, and
+fails unless the records are identical.
+
+.. list-table:: LUT levels into the flash unit's registers (``lut_levels.py flash``)
+   :header-rows: 1
+
+   * - Levels
+     - Registers
+   * - 6
+     - ``data_left``
+   * - 5
+     - ``answer``, ``crc_ahead``, ``data_index``, ``data_zero``, ``header_left``,
+       ``position``, the buffer's write-bypass registers
+   * - 4 or fewer
+     - The reload sequence, ``refusal``, ``window_status``,
+       ``window_read_data``, ``command_start``, ``state``, ``step``, ``shifter``,
+       ``crc_state`` and the remaining engine registers
 
 The flash unit has no clock crossing. MISO is a synchronous input sampled in
 ``clk_eth``, covered by the budget above.
