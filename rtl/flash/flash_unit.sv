@@ -46,8 +46,6 @@ module flash_unit
   step_t step;
   logic busy;
 
-  assign busy = state != IDLE;
-
   // Settings from the host
   logic [23:0] address_setting;
   logic [24:0] length_setting;
@@ -64,6 +62,11 @@ module flash_unit
   reload_t reload_state = RELOAD_IDLE;
   logic [$clog2(RELOAD_DELAY + RELOAD_PULSE + 1)-1:0] reload_count = '0;
   logic reload_start;
+
+  // Counter end flags, kept beside reload_count and equal to its compares
+  localparam logic WAIT_FROM_ZERO = RELOAD_DELAY == 1;
+  localparam logic PULSE_FROM_ZERO = RELOAD_PULSE == 1;
+  logic wait_last = WAIT_FROM_ZERO, pulse_last = PULSE_FROM_ZERO;
 
   // Transfer engine state
   logic [1:0] phase;
@@ -93,6 +96,7 @@ module flash_unit
   logic is_buffer, is_status, is_address, is_length, is_command, is_id, is_crc, is_refusal, is_reload;
   logic key_match;
   logic command_info, command_erase, command_program, command_read, command_checksum;
+  logic command_id, command_status;
 
   always_ff @(posedge clk_eth) begin
     request_write <= window_write;
@@ -113,6 +117,8 @@ module flash_unit
     // Decode the data as a reload key and as a command code
     key_match <= request_data == RELOAD_KEY;
     command_info <= request_data[3:0] == COMMAND_READ_ID || request_data[3:0] == COMMAND_READ_STATUS;
+    command_id <= request_data[3:0] == COMMAND_READ_ID;
+    command_status <= request_data[3:0] == COMMAND_READ_STATUS;
     command_erase <= request_data[3:0] == COMMAND_ERASE_SECTOR
                   || request_data[3:0] == COMMAND_ERASE_BLOCK;
     command_program <= request_data[3:0] == COMMAND_PROGRAM;
@@ -149,26 +155,42 @@ module flash_unit
   end
 
   // Bus side
+  typedef struct packed {
+    logic [2:0] status;
+    logic [2:0] reason;
+    logic read_buffer, read_status, read_address, read_length, read_id, read_crc, read_refusal;
+    logic write_buffer, write_address, write_length, start, reload;
+  } answer_t;
+
+  answer_t answer;
   logic entered, active, settled, busy_at_accept, reload_at_accept, held_at_accept;
   logic command_start;
   logic [2:0] command_refusal;
 
-  assign bus_buffer_write = settled && request_write && is_buffer && !held_at_accept;
+  assign bus_buffer_write = settled && answer.write_buffer;
 
   // Check the settings against the layout ahead of any command
   // The checks are registered in two stages, which is always in time because
   // a command write is answered at least four cycles after a settings write.
   logic [24:0] span_end;
+  logic [25:0] writable_margin, region_margin, read_margin, length_less_one;
   logic start_writable, span_writable, page_fits, read_fits, region_fits, length_zero;
+
+  // Compare the span end by subtraction, which maps to one carry chain
+  // instead of a LUT tree five levels deep
+  assign writable_margin = 26'(PRIMARY_LAST) + 26'd1 - 26'(span_end);
+  assign region_margin = 26'(FLASH_BYTES) - 26'(span_end);
+  assign read_margin = 26'd256 - 26'(length_setting);
+  assign length_less_one = 26'(length_setting) - 26'd1;
 
   always_ff @(posedge clk_eth) begin
     span_end <= 25'(address_setting) + length_setting;
     start_writable <= address_setting >= PRIMARY_FIRST && address_setting <= PRIMARY_LAST;
-    length_zero <= length_setting == '0;
+    length_zero <= length_less_one[25];
     page_fits <= 25'(address_setting[7:0]) + length_setting <= 25'd256;
-    span_writable <= span_end <= 25'(PRIMARY_LAST) + 25'd1;
-    region_fits <= span_end <= 25'(FLASH_BYTES);
-    read_fits <= length_setting <= 25'd256;
+    span_writable <= !writable_margin[25];
+    region_fits <= !region_margin[25];
+    read_fits <= !read_margin[25];
   end
 
   always_comb begin
@@ -190,6 +212,55 @@ module flash_unit
       command_refusal = REFUSAL_COMMAND;
     if (held_at_accept) command_refusal = REFUSAL_BUSY;
   end
+
+  // Decide the answer from the flags
+  function automatic answer_t decide(input logic [2:0] command_refusal);
+    answer_t result;
+    result = '0;
+    result.status = STATUS_DONE;
+    if (!request_write) begin
+      if (is_buffer && held_at_accept) result.reason = REFUSAL_BUSY;
+      else if (is_buffer)              result.read_buffer = 1'b1;
+      else if (is_status)              result.read_status = 1'b1;
+      else if (is_address)             result.read_address = 1'b1;
+      else if (is_length)              result.read_length = 1'b1;
+      else if (is_id)                  result.read_id = 1'b1;
+      else if (is_crc)                 result.read_crc = 1'b1;
+      else if (is_refusal)             result.read_refusal = 1'b1;
+      else                             result.status = STATUS_UNKNOWN;
+    end else if (is_buffer) begin
+      if (held_at_accept) result.reason = REFUSAL_BUSY;
+      else                result.write_buffer = 1'b1;
+    end else if (is_address)
+      result.write_address = 1'b1;
+    else if (is_length)
+      result.write_length = 1'b1;
+    else if (is_command) begin
+      if (command_refusal != '0) result.reason = command_refusal;
+      else                       result.start = 1'b1;
+    end else if (is_reload) begin
+      // A reload while the flash is busy would load a half-erased slot
+      if (!key_match)          result.reason = REFUSAL_KEY;
+      else if (held_at_accept) result.reason = REFUSAL_BUSY;
+      else                     result.reload = 1'b1;
+    end else
+      result.status = STATUS_UNKNOWN;
+    if (result.reason != '0) result.status = STATUS_REFUSED;
+    return result;
+  endfunction
+
+  // Register the decision in the active cycle
+  // The flags and the layout checks already hold their settled values there,
+  // because the window holds the request and a command comes at least four
+  // cycles after a settings write.
+  always_ff @(posedge clk_eth)
+    if (active) answer <= decide(command_refusal);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && settled && answer !== decide(command_refusal))
+      $error("flash_unit: answer %h decided ahead, %h at the answer", answer, decide(command_refusal));
+`endif
 
   // Answer every request in its fourth cycle, after the buffer's output register
   always_ff @(posedge clk_eth)
@@ -235,71 +306,33 @@ module flash_unit
       if (settled) begin
         settled <= 1'b0;
         window_done <= 1'b1;
-        window_read_data <= '0;
-        window_status <= STATUS_DONE;
+        window_status <= answer.status;
+        command_start <= answer.start;
+        if (answer.reason != '0) refusal <= answer.reason;
 
-        if (!request_write) begin
-          // Reads
-          if (is_buffer && held_at_accept) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(REFUSAL_BUSY);
-            refusal <= REFUSAL_BUSY;
-          end else if (is_buffer)
-            window_read_data <= buffer_out;
-          else if (is_status)
-            window_read_data <= {12'd0, command, flash_status, 5'd0, FALLBACK_IMAGE,
-                                 reload_at_accept, busy_at_accept};
-          else if (is_address)
-            window_read_data <= 32'(address_setting);
-          else if (is_length)
-            window_read_data <= 32'(length_setting);
-          else if (is_id)
-            window_read_data <= 32'(jedec_id);
-          else if (is_crc)
-            window_read_data <= ~crc_state;
-          else if (is_refusal)
-            window_read_data <= 32'(refusal);
-          else
-            window_status <= STATUS_UNKNOWN;
+        // Merge the selected read word with the refusal reason
+        window_read_data <= ({32{answer.read_buffer}} & buffer_out)
+                          | ({32{answer.read_status}} & {12'd0, command, flash_status, 5'd0, FALLBACK_IMAGE,
+                                                         reload_at_accept, busy_at_accept})
+                          | ({32{answer.read_address}} & 32'(address_setting))
+                          | ({32{answer.read_length}} & 32'(length_setting))
+                          | ({32{answer.read_id}} & 32'(jedec_id))
+                          | ({32{answer.read_crc}} & ~crc_state)
+                          | ({32{answer.read_refusal}} & 32'(refusal))
+                          | 32'(answer.reason);
 
-        end else if (is_buffer) begin
-          if (held_at_accept) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(REFUSAL_BUSY);
-            refusal <= REFUSAL_BUSY;
-          end
-
-        end else if (is_address)
-          address_setting <= request_data[23:0];
-
-        else if (is_length)
-          length_setting <= request_data[24:0];
-
-        else if (is_command) begin
-          if (command_refusal != '0) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(command_refusal);
-            refusal <= command_refusal;
-          end else
-            command_start <= 1'b1;
-
-        end else if (is_reload) begin
-          // A reload while the flash is busy would load a half-erased slot
-          if (!key_match || held_at_accept) begin
-            window_status <= STATUS_REFUSED;
-            window_read_data <= 32'(!key_match ? REFUSAL_KEY : REFUSAL_BUSY);
-            refusal <= !key_match ? REFUSAL_KEY : REFUSAL_BUSY;
-          end
-        end else
-          window_status <= STATUS_UNKNOWN;
+        if (answer.write_address) address_setting <= request_data[23:0];
+        if (answer.write_length) length_setting <= request_data[24:0];
       end
     end
 
-  assign reload_start = !rst_eth && settled && request_write && is_reload && key_match && !held_at_accept;
+  assign reload_start = !rst_eth && settled && answer.reload;
 
   // Wait for the reply to leave the card, then pull PROGRAMN low
   // Both counts hold while rst_eth is high, so a reset in the wait delays
   // the reload by its own length and never shortens the wait or the pulse.
+  // Load the end flags with the count, so each is set in exactly the cycle
+  // in which the count reaches its last value
   always_ff @(posedge clk_eth)
     if (!rst_eth)
       case (reload_state)
@@ -307,20 +340,35 @@ module flash_unit
           if (reload_start) begin
             reload_state <= RELOAD_WAIT;
             reload_count <= '0;
+            wait_last <= WAIT_FROM_ZERO;
+            pulse_last <= PULSE_FROM_ZERO;
           end
         RELOAD_WAIT: begin
           reload_count <= reload_count + 1'b1;
-          if (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1)) begin
+          wait_last <= reload_count == $bits(reload_count)'(RELOAD_DELAY - 2);
+          pulse_last <= reload_count == $bits(reload_count)'(RELOAD_PULSE - 2);
+          if (wait_last) begin
             reload_state <= RELOAD_LOW;
             reload_count <= '0;
+            wait_last <= WAIT_FROM_ZERO;
+            pulse_last <= PULSE_FROM_ZERO;
           end
         end
         RELOAD_LOW: begin
           reload_count <= reload_count + 1'b1;
-          if (reload_count == $bits(reload_count)'(RELOAD_PULSE - 1)) reload_state <= RELOAD_IDLE;
+          wait_last <= reload_count == $bits(reload_count)'(RELOAD_DELAY - 2);
+          pulse_last <= reload_count == $bits(reload_count)'(RELOAD_PULSE - 2);
+          if (pulse_last) reload_state <= RELOAD_IDLE;
         end
         default: reload_state <= RELOAD_IDLE;
       endcase
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (wait_last !== (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1))
+        || pulse_last !== (reload_count == $bits(reload_count)'(RELOAD_PULSE - 1)))
+      $error("flash_unit: reload end flags %b %b with count %0d", wait_last, pulse_last, reload_count);
+`endif
 
   // Start released, because a low level out of configuration would reload the device at once
   logic release_programn = 1'b1;
@@ -333,7 +381,29 @@ module flash_unit
   // Transfer engine: SPI mode 0, four clk_eth cycles per bit
 
   assign received_byte = {receiver, miso_sample};
-  assign byte_done = state == SHIFT && phase == 2'd3 && bit_count == 3'd7;
+
+  // Registered decodes of the engine state
+  // Each is set a cycle ahead from the value that the state, phase, bit
+  // count or wait count steps to, so it equals the compare it replaces.
+  logic select_last, deselect_last, bit_end;
+
+  always_ff @(posedge clk_eth) begin
+    select_last <= !rst_eth && state == SELECT && wait_count == 5'd2;
+    deselect_last <= !rst_eth && state == DESELECT && wait_count == 5'd14;
+    bit_end <= !rst_eth && state == SHIFT && phase == 2'd2;
+    byte_done <= !rst_eth && state == SHIFT && phase == 2'd2 && bit_count == 3'd7;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!$isunknown(state) && (select_last !== (state == SELECT && wait_count == 5'd3)
+                     || deselect_last !== (state == DESELECT && wait_count == 5'd15)
+                     || bit_end !== (state == SHIFT && phase == 2'd3)
+                     || byte_done !== (state == SHIFT && phase == 2'd3 && bit_count == 3'd7)))
+      $error("flash_unit: engine decodes %b%b%b%b in state %0d, wait %0d, phase %0d, bit %0d", select_last,
+             deselect_last, bit_end, byte_done, state, wait_count, phase, bit_count);
+`endif
+
   // The counts change only at a byte's end or at the start of a transfer,
   // and a byte takes 32 cycles, so their zero flags are registered a cycle
   // after them and are exact wherever byte_done uses them
@@ -352,11 +422,73 @@ module flash_unit
       $error("flash_unit: zero flags %b %b with header_left %0d, data_left %0d",
              header_zero, data_zero, header_left, data_left);
 `endif
-  assign send_data = step == STEP_MAIN && command == COMMAND_PROGRAM;
-  assign receive_data = step == STEP_POLL
-                     || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
-                                                              COMMAND_READ, COMMAND_CRC});
-  assign engine_write = data_taken && step == STEP_MAIN && command == COMMAND_READ;
+
+  // Decode the step and command a cycle late
+  // Both are set only in IDLE or DESELECT, and the decodes are used only in
+  // SHIFT and in the cycle after it, at least four cycles later. A reset
+  // loads the decodes of its own step and command at once.
+  logic main_read, take_status, take_id, take_crc, take_index;
+
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
+      send_data <= 1'b0;
+      receive_data <= 1'b1;
+      main_read <= 1'b0;
+      take_status <= 1'b1;
+      take_id <= 1'b0;
+      take_crc <= 1'b0;
+      take_index <= 1'b0;
+    end else begin
+      send_data <= step == STEP_MAIN && command == COMMAND_PROGRAM;
+      receive_data <= step == STEP_POLL
+                   || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
+                                                            COMMAND_READ, COMMAND_CRC});
+      main_read <= step == STEP_MAIN && command == COMMAND_READ;
+      take_status <= step == STEP_POLL || command == COMMAND_READ_STATUS;
+      take_id <= step != STEP_POLL && command == COMMAND_READ_ID;
+      take_crc <= step != STEP_POLL && command == COMMAND_CRC;
+      take_index <= step != STEP_POLL
+                 && !(command inside {COMMAND_READ_ID, COMMAND_READ_STATUS, COMMAND_CRC});
+    end
+
+  // Plan the end of DESELECT from the step, command and flash status
+  // They hold through DESELECT after its first cycle, and the plan is used
+  // in its twelfth, so the registered plan is exact there.
+  logic plan_main, plan_poll;
+
+  always_ff @(posedge clk_eth) begin
+    plan_main <= step == STEP_ENABLE;
+    plan_poll <= (step == STEP_MAIN
+                  && command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
+              || (step != STEP_ENABLE && step != STEP_MAIN && flash_status[0]);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == DESELECT && deselect_last
+        && (plan_main !== (step == STEP_ENABLE)
+            || plan_poll !== ((step == STEP_MAIN
+                               && command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
+                              || (step != STEP_ENABLE && step != STEP_MAIN && flash_status[0]))))
+      $error("flash_unit: DESELECT plan %b%b with step %0d, command %0d", plan_main, plan_poll, step, command);
+`endif
+
+  assign engine_write = data_taken && main_read;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!$isunknown(state) && (state == SHIFT || data_taken)
+        && (send_data !== (step == STEP_MAIN && command == COMMAND_PROGRAM)
+            || main_read !== (step == STEP_MAIN && command == COMMAND_READ)
+            || take_status !== (step == STEP_POLL || command == COMMAND_READ_STATUS)
+            || take_id !== (step != STEP_POLL && command == COMMAND_READ_ID)
+            || take_crc !== (step != STEP_POLL && command == COMMAND_CRC)
+            || receive_data !== (step == STEP_POLL
+                                 || (step == STEP_MAIN && command inside {COMMAND_READ_ID, COMMAND_READ_STATUS,
+                                                                          COMMAND_READ, COMMAND_CRC}))))
+      $error("flash_unit: step decodes %b%b%b with step %0d, command %0d", send_data, receive_data, main_read,
+             step, command);
+`endif
 
   // Take MISO at the edge that ends each bit and use it a cycle later
   // The flash drives the bit after the falling edge that began it, so the
@@ -364,10 +496,26 @@ module flash_unit
   // keeps the pin out of the CRC and buffer logic.
   always_ff @(posedge clk_eth) begin
     miso_sample <= flash_data_in[1];
-    bit_taken <= state == SHIFT && phase == 2'd3;
+    bit_taken <= bit_end;
     data_taken <= byte_done && position == 3'd4 && receive_data;
     send_byte <= buffer_out[8 * data_index[1:0] +: 8];
   end
+
+  // Advance the CRC by the first seven bits of a byte ahead of its last bit
+  // The CRC is linear, so the last bit adds a constant or nothing. The
+  // receiver and crc_state hold from the byte's last phase to data_taken.
+  localparam logic [31:0] CRC_LAST_BIT = crc32_byte(32'h0, 8'h01);
+  logic [31:0] crc_ahead;
+
+  always_ff @(posedge clk_eth)
+    crc_ahead <= crc32_byte(crc_state, {receiver, 1'b0});
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && data_taken && step != STEP_POLL && command == COMMAND_CRC
+        && (crc_ahead ^ (miso_sample ? CRC_LAST_BIT : 32'h0)) !== crc32_byte(crc_state, received_byte))
+      $error("flash_unit: CRC ahead 0x%08h, crc_state 0x%08h", crc_ahead, crc_state);
+`endif
 
   // Pick the byte after the one in the shifter
   always_comb
@@ -377,6 +525,25 @@ module flash_unit
       3'd2:    next_byte = operation_address[7:0];
       default: next_byte = send_data ? send_byte : 8'h00;
     endcase
+
+  // Pick the next byte and the data index step a cycle before the byte end
+  // Position, the counts and their zero flags change only at a byte end or
+  // a transfer start, and the buffer is not written while a page is sent.
+  logic [7:0] byte_ahead;
+  logic index_ahead;
+
+  always_ff @(posedge clk_eth) begin
+    byte_ahead <= !header_zero ? next_byte : send_data ? send_byte : 8'h00;
+    index_ahead <= header_zero && send_data;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && byte_done && !last_byte
+        && (byte_ahead !== (!header_zero ? next_byte : send_data ? send_byte : 8'h00)
+            || index_ahead !== (header_zero && send_data)))
+      $error("flash_unit: byte 0x%02h and index step %b picked ahead", byte_ahead, index_ahead);
+`endif
 
   // Start one transfer of the present step
   task automatic begin_transfer(input step_t next_step, input logic [3:0] code);
@@ -428,6 +595,7 @@ module flash_unit
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       state <= DESELECT;
+      busy <= 1'b1;
       step <= STEP_POLL;
       wait_count <= '0;
       flash_status <= 8'h01;
@@ -443,35 +611,39 @@ module flash_unit
       // Take a received bit, and a whole data byte
       if (bit_taken) receiver <= received_byte[6:0];
       if (data_taken) begin
-        if (step == STEP_POLL)
-          flash_status <= received_byte;
-        else
-          case (command)
-            COMMAND_READ_ID:     jedec_id <= {jedec_id[15:0], received_byte};
-            COMMAND_READ_STATUS: flash_status <= received_byte;
-            COMMAND_CRC:         crc_state <= crc32_byte(crc_state, received_byte);
-            default:             data_index <= data_index + 1'b1;
-          endcase
+        if (take_status) flash_status <= received_byte;
+        if (take_id) jedec_id <= {jedec_id[15:0], received_byte};
+        if (take_crc) crc_state <= crc_ahead ^ (miso_sample ? CRC_LAST_BIT : 32'h0);
+        if (take_index) data_index <= data_index + 1'b1;
       end
 
       case (state)
         IDLE:
           if (command_start) begin
+            busy <= 1'b1;
             command <= request_data[3:0];
             operation_address <= address_setting;
             data_index <= '0;
             if (command_checksum) crc_state <= '1;
             if (command_erase || command_program)
               begin_transfer(STEP_ENABLE, request_data[3:0]);
-            else
-              begin_transfer(STEP_MAIN, request_data[3:0]);
+            else begin
+              // Set up the main step from the decoded flags, because only
+              // the read and check codes start here
+              step <= STEP_MAIN;
+              state <= SELECT;
+              wait_count <= '0;
+              opcode <= command_id ? SPI_READ_ID : command_status ? SPI_READ_STATUS : SPI_READ;
+              header_left <= command_info ? 3'd0 : 3'd3;
+              data_left <= command_id ? 25'd3 : command_status ? 25'd1 : length_setting;
+            end
           end
 
         // Chip select low for one bit time before the first clock
         SELECT: begin
           flash_select <= 1'b1;
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'd3) begin
+          if (select_last) begin
             state <= SHIFT;
             shifter <= opcode;
             position <= 3'd0;
@@ -484,7 +656,7 @@ module flash_unit
         SHIFT: begin
           phase <= phase + 1'b1;
           if (phase == 2'd1) flash_clock <= 1'b1;
-          if (phase == 2'd3) begin
+          if (bit_end) begin
             flash_clock <= 1'b0;
             bit_count <= bit_count + 1'b1;
             shifter <= {shifter[6:0], 1'b0};
@@ -495,15 +667,14 @@ module flash_unit
             if (last_byte)
               state <= DESELECT;
             else begin
+              shifter <= byte_ahead;
+              if (index_ahead) data_index <= data_index + 1'b1;
               if (!header_zero) begin
                 header_left <= header_left - 1'b1;
-                shifter <= next_byte;
                 position <= position + 1'b1;
               end else begin
                 data_left <= data_left - 1'b1;
                 position <= 3'd4;
-                shifter <= send_data ? send_byte : 8'h00;
-                if (send_data) data_index <= data_index + 1'b1;
               end
             end
           end
@@ -514,27 +685,30 @@ module flash_unit
           flash_select <= 1'b0;
           flash_clock <= 1'b0;
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'd15) begin
+          if (deselect_last) begin
             wait_count <= '0;
-            case (step)
-              STEP_ENABLE: begin_transfer(STEP_MAIN, command);
-              STEP_MAIN:
-                if (command inside {COMMAND_ERASE_SECTOR, COMMAND_ERASE_BLOCK, COMMAND_PROGRAM})
-                  begin_transfer(STEP_POLL, command);
-                else
-                  state <= IDLE;
-              default:
-                if (flash_status[0])
-                  begin_transfer(STEP_POLL, command);
-                else
-                  state <= IDLE;
-            endcase
+            if (plan_main)
+              begin_transfer(STEP_MAIN, command);
+            else if (plan_poll)
+              begin_transfer(STEP_POLL, command);
+            else begin
+              state <= IDLE;
+              busy <= 1'b0;
+            end
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy <= 1'b0;
+        end
       endcase
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (!$isunknown(state) && busy !== (state != IDLE)) $error("flash_unit: busy %b in state %0d", busy, state);
+`endif
 
   // Drive MOSI, release MISO, hold WP# and HOLD# high
   assign flash_data_out = {2'b11, 1'b0, shifter[7]};
