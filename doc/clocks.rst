@@ -531,7 +531,9 @@ Ethernet reset
   runs as after a clock return, with ``clk40`` present, in at most 3557 ns.
   The settings return to their defaults, so the lanes measure a new release
   point and event sync waits for the last enabled lane. The bound is
-  144 + 24 + 3557 + 4033 = 7758 ns with clean frames.
+  144 + 24 + 3557 + 4033 = 7758 ns with clean frames. The output lanes carry
+  the same bits as around a clock return, up to 3725 ns after ``osc125``
+  returns ("Output framing" in :doc:`lane_side`).
 
 The top-level runs check these rules (:doc:`testbench`). A processing reset
 run closes its window at the capture line of the event that the first rule

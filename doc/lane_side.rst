@@ -539,11 +539,12 @@ registered before the reset reached it is sent whole.
      - 1
      - 0
 
-A frame that a ``clk40`` stop cuts is not completed. From the stop until
-``rst_lane`` is released after the clock returns (at most 3557 ns after the
-first ``clk40`` edge), the transmit lanes carry bits that form no frame.
-From then on they send zeros until sync ("Clock loss and return" in
-:doc:`clocks`).
+A frame that a ``clk40`` stop or an Ethernet reset cuts is not completed,
+because the reset sequencer stops the lane clocks in both cases. From the
+stop until ``rst_lane`` is released (at most 3557 ns after the first
+returning ``clk40`` edge, or 3725 ns after ``osc125`` returns), the transmit
+lanes carry bits that form no frame. From then on they send zeros until sync
+("Clock loss and return" in :doc:`clocks`).
 
 
 Delay alignment

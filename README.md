@@ -276,10 +276,10 @@ elsewhere.
     scratch scenario). A processing reset and an Ethernet clock return end
     every transaction at a word boundary (`capture_command_*`,
     `capture_stop_*`).
-20. **An output lane carries no frame around a clock return.** A frame
-    that a `clk40` stop cuts is not completed, and the lanes carry bits that
-    form no frame until `rst_lane` is released after the clock returns
-    (`doc/lane_side.rst`, "Output framing").
+20. **An output lane carries no frame around a clock return or an Ethernet
+    reset.** A frame that a `clk40` stop or an Ethernet reset cuts is not
+    completed, and the lanes carry bits that form no frame until `rst_lane`
+    is released (`doc/lane_side.rst`, "Output framing").
 21. **Coverage of the CI set is below 90 % in two units.** `make coverage`
     (the short set) gives 89.7 % in `rtl/capture` and 89.4 % in `rtl/lane`
     and fails; the full set of `make coverage-full` is the coverage figure.
