@@ -51,6 +51,7 @@ module reset_sequencer #(
   logic [6:0] count;
   logic [6:0] lane_soft_count;
   logic [6:0] proc_soft_count;
+  logic lane_soft_active, proc_soft_active;
   logic pll_hold, lane_hold, proc_hold;
   logic [3:0] pin_wait = '0;
   logic lock_dropped;
@@ -129,10 +130,14 @@ module reset_sequencer #(
   end
 
   // Reset one domain alone while running
+  // The active flags are the counts' non-zero test taken a cycle ahead, so
+  // the requests are one LUT from registers.
   always_ff @(posedge clk_eth)
     if (rst_eth || state != RUNNING) begin
       lane_soft_count <= '0;
       proc_soft_count <= '0;
+      lane_soft_active <= 1'b0;
+      proc_soft_active <= 1'b0;
     end else begin
       if (reset_lane_command)
         lane_soft_count <= 7'(SOFT_RESET_CYCLES);
@@ -142,10 +147,19 @@ module reset_sequencer #(
         proc_soft_count <= 7'(SOFT_RESET_CYCLES);
       else if (proc_soft_count != '0)
         proc_soft_count <= proc_soft_count - 1'b1;
+      lane_soft_active <= reset_lane_command || lane_soft_count[6:1] != '0;
+      proc_soft_active <= reset_proc_command || proc_soft_count[6:1] != '0;
     end
 
-  assign lane_reset_request = lane_hold || lane_soft_count != '0;
-  assign proc_reset_request = proc_hold || proc_soft_count != '0;
+  assign lane_reset_request = lane_hold || lane_soft_active;
+  assign proc_reset_request = proc_hold || proc_soft_active;
+
+`ifndef SYNTHESIS
+  // Check the active flags against the counts
+  always_ff @(posedge clk_eth)
+    if (lane_soft_active != (lane_soft_count != '0) || proc_soft_active != (proc_soft_count != '0))
+      $error("reset_sequencer: soft reset flag differs from its count");
+`endif
 
   // Report a lock loss only if clk40 stays present afterwards
   // A stopped clk40 drops the PLL locks about 30 clk_eth cycles before the
