@@ -13,7 +13,7 @@ module eth_tx
   output logic                 busy,
   output logic                 frame_sent,
 
-  // Packet buffer read port, three cycles of latency
+  // Packet buffer read port, three cycles of latency, and one more here
   output logic [SLOT_BITS:0]   read_address,
   input  logic [7:0]           read_data,
 
@@ -27,13 +27,15 @@ module eth_tx
   logic                 slot;
   logic [SLOT_BITS-1:0] length;
   logic [SLOT_BITS-1:0] before_last_sent;
-  logic                 single_byte;
+  logic                 single_byte, has_data;
   logic [SLOT_BITS:0]   sent_left, sent_next;
   logic [SLOT_BITS:0]   data_left, data_next;
   logic [SLOT_BITS-1:0] index;
   logic [SLOT_BITS-1:0] fetch_index;
   logic                 in_frame;
   logic [31:0]          crc;
+  logic [7:0]           read_byte;
+  logic [31:0]          read_part;
   logic [7:0]           data_byte;
   logic [7:0]           out_byte;
   logic                 out_enable;
@@ -50,11 +52,19 @@ module eth_tx
   assign sent_next = sent_left - 1'b1;
   assign data_next = data_left - 1'b1;
 
-  // Read three bytes ahead of the wire
+  // Read four bytes ahead of the wire
   assign read_address = {slot, fetch_index};
 
+  // Register each byte with its part of the FCS step
+  // The step is linear, so a byte's part is added to the state's own part,
+  // or left out for the zeros that pad a short frame.
+  always_ff @(posedge clk_eth) begin
+    read_byte <= read_data;
+    read_part <= crc32_byte(32'h0, read_data);
+  end
+
   // Pad short frames with zeros
-  assign data_byte = in_frame ? read_data : 8'h00;
+  assign data_byte = in_frame ? read_byte : 8'h00;
 
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
@@ -95,13 +105,14 @@ module eth_tx
         before_last_sent <= length < SLOT_BITS'(MIN_FRAME_BYTES) ? SLOT_BITS'(MIN_FRAME_BYTES - 2)
                                                                  : length - SLOT_BITS'(2);
         single_byte      <= length == SLOT_BITS'(1);
-        if (index[3:0] >= 4'd5)
+        has_data         <= length != '0;
+        if (index[3:0] >= 4'd4)
           fetch_index <= fetch_index + 1'b1;
         if (step_end) begin
           in_preamble    <= 1'b0;
           in_data        <= 1'b1;
           crc            <= '1;
-          in_frame       <= length != '0;
+          in_frame       <= has_data;
           // A frame sends at least MIN_FRAME_BYTES, so the first byte is never the last
           step_end       <= 1'b0;
           next_last_data <= single_byte;
@@ -113,7 +124,7 @@ module eth_tx
       if (in_data) begin
         fetch_index    <= fetch_index + 1'b1;
         out_byte       <= data_byte;
-        crc            <= crc32_byte(crc, data_byte);
+        crc            <= crc32_byte(crc, 8'h00) ^ (in_frame ? read_part : 32'h0);
         index          <= step_end ? '0 : index + 1'b1;
         in_frame       <= in_frame && !next_last_data;
         sent_left      <= sent_next;
