@@ -20,10 +20,12 @@ module eth_counters
   logic                service_valid;
 
   // Pick the lowest pending counter, in groups of four to keep the logic shallow
-  logic [15:0]     pending_all;
-  logic [3:0]      group_any;
-  logic [3:0][1:0] group_pick;
-  logic [1:0]      group;
+  logic [15:0]         pending_all;
+  logic [3:0]          group_any;
+  logic [3:0][1:0]     group_pick;
+  logic [1:0]          group;
+  logic [COUNTERS-1:0] below_any;
+  logic [COUNTERS-1:0] pending_next;
 
   assign pending_all = 16'(pending);
 
@@ -33,10 +35,23 @@ module eth_counters
       group_pick[g] = pending_all[4 * g] ? 2'd0 : pending_all[4 * g + 1] ? 2'd1
                     : pending_all[4 * g + 2] ? 2'd2 : 2'd3;
     end
-    group      = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
+    group[1]   = !group_any[0] && !group_any[1];
+    group[0]   = !group_any[0] && (group_any[1] || !group_any[2]);
     pick       = {group, group_pick[group]};
     pick_valid = group_any != '0;
   end
+
+  // Keep a pending bit only while a lower one is pending too. That clears
+  // the picked bit without decoding pick again.
+  always_comb
+    for (int i = 0; i < COUNTERS; i++) begin
+      below_any[i] = 1'b0;
+      for (int g = 0; g < i / 4; g++)
+        below_any[i] = below_any[i] || group_any[g];
+      for (int j = 4 * (i / 4); j < i; j++)
+        below_any[i] = below_any[i] || pending_all[j];
+      pending_next[i] = pending_all[i] && below_any[i];
+    end
 
   // Clear the memory after reset, then count in three steps: pick, read, and
   // write back plus one. Events are far rarer than one every three cycles per
@@ -77,10 +92,16 @@ module eth_counters
       service       <= pick;
       service_valid <= pick_valid;
       write_valid   <= service_valid;
-      pending       <= (pending & ~(COUNTERS'(pick_valid) << pick)) | increment;
+      pending       <= pending_next | increment;
     end
 
   always_ff @(posedge clk_eth)
     value <= count_memory[select];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_eth)
+    if (pending_next != (pending & ~(COUNTERS'(pick_valid) << pick)))
+      $error("eth_counters: pending bits after the pick differ from pick");
+`endif
 
 endmodule

@@ -159,6 +159,15 @@ module eth_handler
 
   assign shifted = {window, rx_read_data};
 
+  // The card's addresses arrive over long nets, so each received byte is
+  // compared with its byte of card_mac or card_ip as it arrives, and only the
+  // last byte in the cycle of the old whole-field compare. The high bytes
+  // change only at rst_eth or by a bus write of this handler, never while a
+  // frame is scanned.
+  logic [4:0] mac_bytes;
+  logic [2:0] ip_bytes;
+  logic       broadcast_prefix, arp_second_high;
+
   // Session
   // The identifier has no reset and keeps its value through rst_eth, which
   // only closes the session. A resent open of the closed session would
@@ -177,7 +186,7 @@ module eth_handler
   logic                 tx_slot;
   logic [SLOT_BITS-1:0] frame_out_length;
   logic [SLOT_BITS-1:0] write_offset;
-  logic [5:0]           reply_last;
+  logic [5:0]           reply_before_last;
   logic [2:0]           reply_status;
   logic [15:0]          reply_count;
   logic [31:0]          reply_extra;
@@ -326,8 +335,9 @@ module eth_handler
       quarter_byte[quarter] = table_pre[4 * quarter + int'(table_offset[3:2])];
 
   // Echo reply type 0, checksum zero until it is filled in
-  assign copy_byte = byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
-                  || byte_offset == SLOT_BITS'(L4_OFFSET + 3) ? 8'h00 : rx_read_data;
+  logic byte_zero;
+
+  assign copy_byte = byte_zero ? 8'h00 : rx_read_data;
 
   // Checksums, summed from the received bytes while scanning and from the
   // registered transmit buffer writes otherwise
@@ -491,6 +501,8 @@ module eth_handler
       byte_l4 <= read_offset_pipe[1] >= SLOT_BITS'(L4_OFFSET)
               || (read_offset_pipe[1] >= SLOT_BITS'(26) && protocol_udp);
       read_ended <= (state == SCAN || state == COPY) && !read_issue;
+      byte_zero  <= read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET) || read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET + 2)
+                 || read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET + 3);
     end
 
   // Decode the position of each of the first 64 bytes a stage early, so
@@ -503,6 +515,58 @@ module eth_handler
       if (read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
         arrived[read_offset_pipe[1][5:0]] <= 1'b1;
     end
+
+  // Reply kind
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == CLASSIFY && !transmitter_busy)
+      case (verdict)
+        ANSWER_ARP:                               kind <= KIND_ARP;
+        ANSWER_ICMP:                              kind <= KIND_ICMP;
+        DROP_ADDRESS, DROP_PROTOCOL, DROP_HEADER: ;
+        default:                                  kind <= KIND_UDP;
+      endcase
+
+  // Flag the last offset of each header loop a cycle ahead. Both loops
+  // step write_offset by one every cycle, and enter at an offset that is not
+  // their last (0 and 42), so a flag from the offset before equals the
+  // compare of the offset itself.
+  logic header_at_icmp_end, header_at_end, reply_at_last;
+
+  always_ff @(posedge clk_eth) begin
+    header_at_icmp_end <= state == HEADER && write_offset == SLOT_BITS'(L4_OFFSET - 2);
+    header_at_end      <= state == HEADER && write_offset == SLOT_BITS'(PAYLOAD_OFFSET - 2);
+    reply_at_last      <= state == REPLY_HEADER && write_offset[5:0] == reply_before_last;
+  end
+
+  // Reply write offset
+  always_ff @(posedge clk_eth)
+    if (!rst_eth)
+      case (state)
+        CLASSIFY:
+          if (verdict == ANSWER_ARP && !transmitter_busy)
+            write_offset <= '0;
+        DECIDE:
+          if (decision == REPLAY)
+            write_offset <= '0;
+          else if (decision == EXECUTE && !opcode_open)
+            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
+          else
+            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
+        EXECUTE_WORD:
+          if (words_finished || word_beyond)
+            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
+        ACCESS_DONE:
+          if (access_status != STATUS_DONE)
+            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
+        STORE_DATA, HEADER:
+          write_offset <= write_offset + 1'b1;
+        REPLY_HEADER:
+          write_offset <= reply_at_last ? '0 : write_offset + 1'b1;
+        COPY:
+          if (read_ended && read_valid_pipe == '0)
+            write_offset <= '0;
+        default: ;
+      endcase
 
   // Handler
   always_ff @(posedge clk_eth)
@@ -593,9 +657,16 @@ module eth_handler
           if (byte_valid)
             window <= shifted[39:0];
 
+          for (int index = 0; index < 5; index++)
+            if (arrived[index])
+              mac_bytes[index] <= rx_read_data == card_mac[47 - 8 * index -: 8];
+          if (arrived[0])
+            broadcast_prefix <= rx_read_data == 8'hFF;
+          if (arrived[1] || arrived[2] || arrived[3] || arrived[4])
+            broadcast_prefix <= broadcast_prefix && rx_read_data == 8'hFF;
           if (arrived[5]) begin
-            mac_match     <= shifted == card_mac;
-            mac_broadcast <= shifted == '1;
+            mac_match     <= mac_bytes == '1 && rx_read_data == card_mac[7:0];
+            mac_broadcast <= broadcast_prefix && rx_read_data == 8'hFF;
           end
           if (arrived[6] && !mac_match && !mac_broadcast)
             read_end <= SLOT_BITS'(7);
@@ -618,8 +689,10 @@ module eth_handler
           if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
           if (arrived[20] && ethertype_ipv4 && datagram_short)
             read_end <= ip_end[SLOT_BITS-1:0];
+          if (arrived[20])
+            arp_second_high <= shifted[23:0] == 24'h06_0400;
           if (arrived[21]) begin
-            arp_head_second <= shifted[31:0] == 32'h0604_0001;
+            arp_head_second <= arp_second_high && rx_read_data == 8'h01;
             ip_fragment     <= shifted[13:0] != '0;
           end
           if (arrived[23]) begin
@@ -632,15 +705,18 @@ module eth_handler
             peer_ip <= shifted[31:0];
           if (arrived[31] && ethertype_arp)
             peer_ip <= shifted[31:0];
+          for (int index = 0; index < 3; index++)
+            if (arrived[30 + index] || arrived[38 + index])
+              ip_bytes[index] <= rx_read_data == card_ip[31 - 8 * index -: 8];
           if (arrived[33]) begin
             local_ip        <= shifted[31:0];
-            ip_target_match <= shifted[31:0] == card_ip;
+            ip_target_match <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
           end
           if (arrived[35]) peer_port  <= shifted[15:0];
           if (arrived[37]) udp_port   <= shifted[15:0];
           if (arrived[39]) udp_length <= shifted[15:0];
           if (arrived[41]) begin
-            arp_target_match  <= shifted[31:0] == card_ip;
+            arp_target_match  <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
             udp_checksum_zero <= shifted[15:0] == '0;
           end
           if (arrived[43]) magic            <= shifted[15:0];
@@ -719,15 +795,12 @@ module eth_handler
             end
             ANSWER_ARP:
               if (!transmitter_busy) begin
-                kind             <= KIND_ARP;
                 tx_slot          <= 1'b1;
                 frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
-                write_offset     <= '0;
                 state            <= HEADER;
               end
             ANSWER_ICMP:
               if (!transmitter_busy) begin
-                kind             <= KIND_ICMP;
                 tx_slot          <= 1'b1;
                 frame_out_length <= SLOT_BITS'(IP_OFFSET) + ip_total[SLOT_BITS-1:0];
                 sum_ip           <= '0;
@@ -737,19 +810,16 @@ module eth_handler
                 state            <= COPY;
               end
             default:
-              if (!transmitter_busy) begin
-                kind  <= KIND_UDP;
+              if (!transmitter_busy)
                 state <= DECIDE;
-              end
           endcase
 
         // Apply the session rules
         DECIDE: begin
           sum_ip           <= '0;
           sum_l4           <= '0;
-          write_offset     <= SLOT_BITS'(PAYLOAD_OFFSET);
           frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
-          reply_last       <= 6'(PAYLOAD_OFFSET + REPLY_BYTES - 1);
+          reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES - 2);
           executing        <= 1'b0;
           reply_count      <= '0;
           reply_extra      <= '0;
@@ -771,16 +841,13 @@ module eth_handler
               reply_status <= STATUS_DONE;
               executing    <= 1'b1;
               tx_slot      <= 1'b0;
-              if (!opcode_open) begin
-                write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
-                state        <= EXECUTE_WORD;
-              end
+              if (!opcode_open)
+                state <= EXECUTE_WORD;
             end
             REPLAY: begin
               tx_slot          <= 1'b0;
               frame_out_length <= stored_length;
               sum_l4           <= 27'(stored_sum);
-              write_offset     <= '0;
               state            <= HEADER;
               count_event[COUNT_REPLAYED] <= 1'b1;
             end
@@ -789,7 +856,7 @@ module eth_handler
               reply_count      <= 16'd1;
               reply_extra      <= decision == REJECT_SEQUENCE ? {16'h0, last_sequence} : session;
               frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
-              reply_last       <= 6'(PAYLOAD_OFFSET + REPLY_BYTES + 3);
+              reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES + 2);
               count_event[COUNT_REJECTED] <= 1'b1;
             end
           endcase
@@ -811,7 +878,6 @@ module eth_handler
           if (words_finished || word_beyond) begin
             reply_status     <= words_finished ? STATUS_DONE : STATUS_UNKNOWN;
             frame_out_length <= write_offset;
-            write_offset     <= SLOT_BITS'(PAYLOAD_OFFSET);
             state            <= REPLY_HEADER;
           end else if (opcode_write) begin
             state <= FETCH;
@@ -901,7 +967,6 @@ module eth_handler
           if (access_status != STATUS_DONE) begin
             reply_status     <= access_status;
             frame_out_length <= write_offset;
-            write_offset     <= SLOT_BITS'(PAYLOAD_OFFSET);
             state            <= REPLY_HEADER;
           end else if (opcode_read) begin
             checksum_step <= '0;
@@ -921,7 +986,6 @@ module eth_handler
           direct_address   <= {1'b0, write_offset};
           direct_data      <= access_data[31:24];
           access_data      <= {access_data[23:0], 8'h00};
-          write_offset     <= write_offset + 1'b1;
           checksum_step    <= checksum_step + 1'b1;
           if (checksum_step == 2'd3) begin
             words_done     <= words_done + 1'b1;
@@ -938,10 +1002,8 @@ module eth_handler
           table_offset <= write_offset[5:0];
           table_ip     <= 1'b0;
           table_l4     <= 1'b1;
-          write_offset <= write_offset + 1'b1;
-          if (write_offset[5:0] == reply_last) begin
-            write_offset <= '0;
-            state        <= HEADER;
+          if (reply_at_last) begin
+            state <= HEADER;
             if (executing)
               state <= COMMIT;
           end
@@ -960,10 +1022,8 @@ module eth_handler
         end
 
         COPY: begin
-          if (read_ended && read_valid_pipe == '0) begin
-            write_offset <= '0;
-            state        <= HEADER;
-          end
+          if (read_ended && read_valid_pipe == '0)
+            state <= HEADER;
           if (byte_valid) begin
             direct_write   <= 1'b1;
             direct_l4      <= 1'b1;
@@ -978,10 +1038,9 @@ module eth_handler
           table_offset <= write_offset[5:0];
           table_ip     <= write_offset >= SLOT_BITS'(IP_OFFSET) && write_offset < SLOT_BITS'(L4_OFFSET);
           table_l4     <= kind == KIND_UDP && write_offset >= SLOT_BITS'(26);
-          write_offset <= write_offset + 1'b1;
-          if (write_offset == SLOT_BITS'(kind == KIND_ICMP ? L4_OFFSET - 1 : PAYLOAD_OFFSET - 1))
+          if (kind == KIND_ICMP ? header_at_icmp_end : header_at_end)
             state <= HEADER_SUM;
-          if (write_offset == SLOT_BITS'(PAYLOAD_OFFSET - 1) && arp)
+          if (header_at_end && arp)
             state <= SEND;
         end
 
@@ -1040,5 +1099,30 @@ module eth_handler
         end
       endcase
     end
+
+`ifndef SYNTHESIS
+  // Check the registered compares against the expressions they replace
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (state == SCAN && arrived[5] && (mac_bytes == '1 && rx_read_data == card_mac[7:0]) != (shifted == card_mac))
+        $error("eth_handler: bytewise MAC compare differs from the whole address");
+      if (state == SCAN && arrived[5] && (broadcast_prefix && rx_read_data == 8'hFF) != (shifted == '1))
+        $error("eth_handler: bytewise broadcast compare differs from the whole address");
+      if (state == SCAN && (arrived[33] || arrived[41])
+          && (ip_bytes == '1 && rx_read_data == card_ip[7:0]) != (shifted[31:0] == card_ip))
+        $error("eth_handler: bytewise IP compare differs from the whole address");
+      if (state == SCAN && arrived[21] && (arp_second_high && rx_read_data == 8'h01) != (shifted[31:0] == 32'h0604_0001))
+        $error("eth_handler: split ARP header compare differs");
+      if (byte_zero != (byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
+                        || byte_offset == SLOT_BITS'(L4_OFFSET + 3)))
+        $error("eth_handler: byte_zero differs from the offset compare");
+      if (state == HEADER && header_at_icmp_end != (write_offset == SLOT_BITS'(L4_OFFSET - 1)))
+        $error("eth_handler: header_at_icmp_end differs from the offset compare");
+      if (state == HEADER && header_at_end != (write_offset == SLOT_BITS'(PAYLOAD_OFFSET - 1)))
+        $error("eth_handler: header_at_end differs from the offset compare");
+      if (state == REPLY_HEADER && reply_at_last != (write_offset[5:0] == reply_before_last + 6'd1))
+        $error("eth_handler: reply_at_last differs from the offset compare");
+    end
+`endif
 
 endmodule
