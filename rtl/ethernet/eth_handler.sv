@@ -202,6 +202,8 @@ module eth_handler
   logic        word_beyond, word_local;
   logic [7:0]  local_index;
   logic        local_mdio, local_phy, local_session, local_sequence, local_link, local_counter;
+  logic        local_known;
+  logic [31:0] local_data;
   logic        slow_seen, slow_seen_clear;
   logic [31:0] write_word;
   logic [31:0] access_data;
@@ -213,6 +215,15 @@ module eth_handler
   assign word_beyond    = word_address[16];
   assign word_local     = word_address[15:8] == LOCAL_BASE[15:8];
   assign local_index    = word_address[7:0];
+
+  // Read the unit registers as an AND-OR, because at most one local flag is set
+  always_comb
+    local_data = ({32{local_mdio}} & {16'h0, mdio_last_read})
+               | ({32{local_phy}} & {31'h0, !phy_reset_n})
+               | ({32{local_session}} & session)
+               | ({32{local_sequence}} & {16'h0, last_sequence})
+               | ({32{local_link}} & {28'h0, phy_setup_done, slow_seen, rx_clock_slow, rx_clock_stopped})
+               | ({32{local_counter}} & counter_value);
 
   // The counter value is registered, so the select leads the local access by a cycle
   assign counter_select = word_address[3:0];
@@ -410,6 +421,8 @@ module eth_handler
   logic        client_zero, session_zero, distance_zero, distance_negative;
   logic [15:0] sequence_expected;
   logic [15:0] datagram_room, ip_payload;
+  logic        ip_total_long, ip_total_fits;
+  logic [SLOT_BITS-1:0] icmp_length;
 
   always_ff @(posedge clk_eth) begin
     distance_q        <= client_distance;
@@ -420,13 +433,18 @@ module eth_handler
     sequence_expected <= last_sequence + 16'd1;
     datagram_room     <= 16'(frame_bytes) - 16'(IP_OFFSET);
     ip_payload        <= ip_total - 16'd20;
+    ip_total_long     <= ip_total >= 16'd28;
+    ip_total_fits     <= ip_total <= datagram_room;
+    icmp_length       <= SLOT_BITS'(IP_OFFSET) + ip_total[SLOT_BITS-1:0];
   end
 
   // Register every verdict while the sums fold, so the decisions see only
   // flags. Some use flags of the cycle before, which the fold leaves time for.
   logic ip_sum_ok, l4_sum_ok, ip_length_ok, udp_length_ok, request_ok, echo_request;
   logic malformed, client_newer, client_holds, sequence_next, sequence_last;
-  verdict_t verdict;
+  logic length_match, version_ok, count_zero;
+  verdict_t verdict, arp_verdict, ip_verdict;
+  logic     address_ok, header_ok;
   decision_t decision;
 
   always_ff @(posedge clk_eth)
@@ -436,7 +454,7 @@ module eth_handler
       opcode_write  <= opcode == OPCODE_WRITE;
       ip_sum_ok     <= ip_fold == 16'hFFFF;
       l4_sum_ok     <= l4_fold == 16'hFFFF || (protocol_udp && udp_checksum_zero);
-      ip_length_ok  <= ip_total >= 16'd28 && ip_total <= datagram_room;
+      ip_length_ok  <= ip_total_long && ip_total_fits;
       udp_length_ok <= udp_length == ip_payload;
       request_ok    <= udp_port == CONTROL_PORT && udp_length >= 16'(8 + REQUEST_BYTES)
                     && magic == CONTROL_MAGIC;
@@ -445,17 +463,46 @@ module eth_handler
       count_ok      <= word_count != '0 && word_count <= 16'(MAX_REQUEST_WORDS);
       header_only   <= udp_length == 16'(8 + REQUEST_BYTES);
       write_length  <= 17'(8 + REQUEST_BYTES) + {word_count[14:0], 2'b00};
-      malformed     <= version != CONTROL_VERSION
+      length_match  <= 17'(udp_length) == write_length;
+      version_ok    <= version == CONTROL_VERSION;
+      count_zero    <= word_count == '0;
+      malformed     <= !version_ok
                     || !(opcode_open || opcode_read || opcode_write)
-                    || (opcode_open && (!header_only || word_count != '0))
+                    || (opcode_open && (!header_only || !count_zero))
                     || (opcode_read && (!header_only || !count_ok))
-                    || (opcode_write && (!count_ok || 17'(udp_length) != write_length));
+                    || (opcode_write && (!count_ok || !length_match));
 
       // Serial-number order on identifiers, 0 is never a session
       client_newer  <= !client_zero && (session_zero || (!distance_zero && !distance_negative));
       client_holds  <= !client_zero && distance_zero && !session_closed;
       sequence_next <= request_sequence == sequence_expected;
       sequence_last <= request_sequence == last_sequence;
+
+      // Judge ARP and IP frames apart, from the flags of the cycle before
+      address_ok <= mac_match || (mac_broadcast && ethertype_arp);
+      header_ok  <= ip_length_ok && ip_sum_ok;
+      if (!(arp_head_first && arp_head_second))
+        arp_verdict <= DROP_PROTOCOL;
+      else if (!arp_target_match)
+        arp_verdict <= DROP_ADDRESS;
+      else
+        arp_verdict <= ANSWER_ARP;
+      if (!ip_target_match)
+        ip_verdict <= DROP_ADDRESS;
+      else if (ip_fragment)
+        ip_verdict <= DROP_PROTOCOL;
+      else if (protocol_icmp && !l4_sum_ok)
+        ip_verdict <= DROP_HEADER;
+      else if (protocol_icmp && !echo_request)
+        ip_verdict <= DROP_PROTOCOL;
+      else if (protocol_icmp)
+        ip_verdict <= ANSWER_ICMP;
+      else if (protocol_udp && (!udp_length_ok || !l4_sum_ok))
+        ip_verdict <= DROP_HEADER;
+      else if (protocol_udp && request_ok)
+        ip_verdict <= ANSWER_UDP;
+      else
+        ip_verdict <= DROP_PROTOCOL;
     end
 
   // Close the session on reset, open it at a commit
@@ -506,14 +553,45 @@ module eth_handler
     end
 
   // Decode the position of each of the first 64 bytes a stage early, so
-  // that every field capture is enabled straight from a register
+  // that every field capture is enabled straight from a register. Only bytes
+  // of a scan are decoded. A byte that arrives in SCAN was read in SCAN,
+  // because the states before it read nothing for three cycles.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       arrived <= '0;
     end else begin
       arrived <= '0;
-      if (read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
+      if (state == SCAN && read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
         arrived[read_offset_pipe[1][5:0]] <= 1'b1;
+    end
+
+  // Address checks
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+    for (int index = 0; index < 5; index++)
+      if (arrived[index])
+        mac_bytes[index] <= rx_read_data == card_mac[47 - 8 * index -: 8];
+    if (arrived[0])
+      broadcast_prefix <= rx_read_data == 8'hFF;
+    if (arrived[1] || arrived[2] || arrived[3] || arrived[4])
+      broadcast_prefix <= broadcast_prefix && rx_read_data == 8'hFF;
+    if (arrived[5]) begin
+      mac_match     <= mac_bytes == '1 && rx_read_data == card_mac[7:0];
+      mac_broadcast <= broadcast_prefix && rx_read_data == 8'hFF;
+    end
+
+    if (arrived[20])
+      arp_second_high <= shifted[23:0] == 24'h06_0400;
+    if (arrived[21])
+      arp_head_second <= arp_second_high && rx_read_data == 8'h01;
+
+    for (int index = 0; index < 3; index++)
+      if (arrived[30 + index] || arrived[38 + index])
+        ip_bytes[index] <= rx_read_data == card_ip[31 - 8 * index -: 8];
+    if (arrived[33])
+      ip_target_match <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
+    if (arrived[41])
+      arp_target_match <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
     end
 
   // Reply kind
@@ -657,17 +735,6 @@ module eth_handler
           if (byte_valid)
             window <= shifted[39:0];
 
-          for (int index = 0; index < 5; index++)
-            if (arrived[index])
-              mac_bytes[index] <= rx_read_data == card_mac[47 - 8 * index -: 8];
-          if (arrived[0])
-            broadcast_prefix <= rx_read_data == 8'hFF;
-          if (arrived[1] || arrived[2] || arrived[3] || arrived[4])
-            broadcast_prefix <= broadcast_prefix && rx_read_data == 8'hFF;
-          if (arrived[5]) begin
-            mac_match     <= mac_bytes == '1 && rx_read_data == card_mac[7:0];
-            mac_broadcast <= broadcast_prefix && rx_read_data == 8'hFF;
-          end
           if (arrived[6] && !mac_match && !mac_broadcast)
             read_end <= SLOT_BITS'(7);
           if (arrived[11]) peer_mac <= shifted;
@@ -689,12 +756,8 @@ module eth_handler
           if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
           if (arrived[20] && ethertype_ipv4 && datagram_short)
             read_end <= ip_end[SLOT_BITS-1:0];
-          if (arrived[20])
-            arp_second_high <= shifted[23:0] == 24'h06_0400;
-          if (arrived[21]) begin
-            arp_head_second <= arp_second_high && rx_read_data == 8'h01;
-            ip_fragment     <= shifted[13:0] != '0;
-          end
+          if (arrived[21])
+            ip_fragment <= shifted[13:0] != '0;
           if (arrived[23]) begin
             protocol_udp  <= shifted[7:0] == PROTOCOL_UDP;
             protocol_icmp <= shifted[7:0] == PROTOCOL_ICMP;
@@ -705,20 +768,11 @@ module eth_handler
             peer_ip <= shifted[31:0];
           if (arrived[31] && ethertype_arp)
             peer_ip <= shifted[31:0];
-          for (int index = 0; index < 3; index++)
-            if (arrived[30 + index] || arrived[38 + index])
-              ip_bytes[index] <= rx_read_data == card_ip[31 - 8 * index -: 8];
-          if (arrived[33]) begin
-            local_ip        <= shifted[31:0];
-            ip_target_match <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
-          end
+          if (arrived[33]) local_ip <= shifted[31:0];
           if (arrived[35]) peer_port  <= shifted[15:0];
           if (arrived[37]) udp_port   <= shifted[15:0];
           if (arrived[39]) udp_length <= shifted[15:0];
-          if (arrived[41]) begin
-            arp_target_match  <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
-            udp_checksum_zero <= shifted[15:0] == '0;
-          end
+          if (arrived[41]) udp_checksum_zero <= shifted[15:0] == '0;
           if (arrived[43]) magic            <= shifted[15:0];
           if (arrived[44]) version          <= shifted[7:0];
           if (arrived[45]) opcode           <= shifted[7:0];
@@ -748,34 +802,16 @@ module eth_handler
           else
             decision <= REJECT_SESSION;
 
-          if (!(mac_match || (mac_broadcast && ethertype_arp)))
-            verdict <= DROP_ADDRESS;
-          else if (ethertype_arp && !(arp_head_first && arp_head_second))
-            verdict <= DROP_PROTOCOL;
-          else if (ethertype_arp && !arp_target_match)
+          if (!address_ok)
             verdict <= DROP_ADDRESS;
           else if (ethertype_arp)
-            verdict <= ANSWER_ARP;
+            verdict <= arp_verdict;
           else if (!ethertype_ipv4 || !ip_version_ok)
             verdict <= DROP_PROTOCOL;
-          else if (!ip_length_ok || !ip_sum_ok)
+          else if (!header_ok)
             verdict <= DROP_HEADER;
-          else if (!ip_target_match)
-            verdict <= DROP_ADDRESS;
-          else if (ip_fragment)
-            verdict <= DROP_PROTOCOL;
-          else if (protocol_icmp && !l4_sum_ok)
-            verdict <= DROP_HEADER;
-          else if (protocol_icmp && !echo_request)
-            verdict <= DROP_PROTOCOL;
-          else if (protocol_icmp)
-            verdict <= ANSWER_ICMP;
-          else if (protocol_udp && (!udp_length_ok || !l4_sum_ok))
-            verdict <= DROP_HEADER;
-          else if (protocol_udp && request_ok)
-            verdict <= ANSWER_UDP;
           else
-            verdict <= DROP_PROTOCOL;
+            verdict <= ip_verdict;
         end
 
         // Answer, or drop and count
@@ -802,7 +838,7 @@ module eth_handler
             ANSWER_ICMP:
               if (!transmitter_busy) begin
                 tx_slot          <= 1'b1;
-                frame_out_length <= SLOT_BITS'(IP_OFFSET) + ip_total[SLOT_BITS-1:0];
+                frame_out_length <= icmp_length;
                 sum_ip           <= '0;
                 sum_l4           <= '0;
                 read_offset      <= SLOT_BITS'(L4_OFFSET);
@@ -870,6 +906,10 @@ module eth_handler
           local_sequence <= local_index == LOCAL_SEQUENCE;
           local_link     <= local_index == LOCAL_LINK;
           local_counter  <= local_index >= LOCAL_COUNTERS && local_index < LOCAL_COUNTERS + 8'(COUNTERS);
+          local_known    <= local_index == LOCAL_MDIO || local_index == LOCAL_LINK
+                         || (!opcode_write && (local_index == LOCAL_PHY || local_index == LOCAL_SESSION
+                                               || local_index == LOCAL_SEQUENCE || (local_index >= LOCAL_COUNTERS
+                                               && local_index < LOCAL_COUNTERS + 8'(COUNTERS))));
           reply_count  <= 16'(words_done);
           fetch_issued <= '0;
           fetch_count  <= '0;
@@ -922,8 +962,8 @@ module eth_handler
         end
 
         ACCESS_LOCAL: begin
-          access_status <= STATUS_DONE;
-          access_data   <= '0;
+          access_status <= local_known ? STATUS_DONE : STATUS_UNKNOWN;
+          access_data   <= opcode_write ? '0 : local_data;
           state         <= ACCESS_DONE;
           if (opcode_write) begin
             if (local_mdio) begin
@@ -935,23 +975,7 @@ module eth_handler
               state           <= ACCESS_MDIO;
             end else if (local_link) begin
               slow_seen_clear <= write_word[2];
-            end else begin
-              access_status <= STATUS_UNKNOWN;
             end
-          end else if (local_mdio) begin
-            access_data <= {16'h0, mdio_last_read};
-          end else if (local_phy) begin
-            access_data <= {31'h0, !phy_reset_n};
-          end else if (local_session) begin
-            access_data <= session;
-          end else if (local_sequence) begin
-            access_data <= {16'h0, last_sequence};
-          end else if (local_link) begin
-            access_data <= {28'h0, phy_setup_done, slow_seen, rx_clock_slow, rx_clock_stopped};
-          end else if (local_counter) begin
-            access_data <= counter_value;
-          end else begin
-            access_status <= STATUS_UNKNOWN;
           end
         end
 
@@ -1102,8 +1126,63 @@ module eth_handler
 
 `ifndef SYNTHESIS
   // Check the registered compares against the expressions they replace
+  verdict_t verdict_check;
+
+  always_comb
+    if (!(mac_match || (mac_broadcast && ethertype_arp)))
+      verdict_check = DROP_ADDRESS;
+    else if (ethertype_arp && !(arp_head_first && arp_head_second))
+      verdict_check = DROP_PROTOCOL;
+    else if (ethertype_arp && !arp_target_match)
+      verdict_check = DROP_ADDRESS;
+    else if (ethertype_arp)
+      verdict_check = ANSWER_ARP;
+    else if (!ethertype_ipv4 || !ip_version_ok)
+      verdict_check = DROP_PROTOCOL;
+    else if (!ip_length_ok || !ip_sum_ok)
+      verdict_check = DROP_HEADER;
+    else if (!ip_target_match)
+      verdict_check = DROP_ADDRESS;
+    else if (ip_fragment)
+      verdict_check = DROP_PROTOCOL;
+    else if (protocol_icmp && !l4_sum_ok)
+      verdict_check = DROP_HEADER;
+    else if (protocol_icmp && !echo_request)
+      verdict_check = DROP_PROTOCOL;
+    else if (protocol_icmp)
+      verdict_check = ANSWER_ICMP;
+    else if (protocol_udp && (!udp_length_ok || !l4_sum_ok))
+      verdict_check = DROP_HEADER;
+    else if (protocol_udp && request_ok)
+      verdict_check = ANSWER_UDP;
+    else
+      verdict_check = DROP_PROTOCOL;
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == CLASSIFY && verdict != verdict_check)
+      $error("eth_handler: verdict differs from the flag chain");
+
+  logic [63:0] arrived_all;
+
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
+      arrived_all <= '0;
+    end else begin
+      arrived_all <= '0;
+      if (read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
+        arrived_all[read_offset_pipe[1][5:0]] <= 1'b1;
+    end
+
   always_ff @(posedge clk_eth)
     if (!rst_eth) begin
+      if (state == SCAN && arrived != arrived_all)
+        $error("eth_handler: a byte of the scan was not decoded");
+      if (state == ACCESS_LOCAL && !$onehot0({local_mdio, local_phy, local_session, local_sequence, local_link,
+                                              local_counter}))
+        $error("eth_handler: more than one local register selected");
+      if (state == ACCESS_LOCAL && local_known != (opcode_write ? local_mdio || local_link
+          : local_mdio || local_phy || local_session || local_sequence || local_link || local_counter))
+        $error("eth_handler: local_known differs from the local flags");
       if (state == SCAN && arrived[5] && (mac_bytes == '1 && rx_read_data == card_mac[7:0]) != (shifted == card_mac))
         $error("eth_handler: bytewise MAC compare differs from the whole address");
       if (state == SCAN && arrived[5] && (broadcast_prefix && rx_read_data == 8'hFF) != (shifted == '1))
