@@ -443,8 +443,37 @@ module eth_handler
   logic ip_sum_ok, l4_sum_ok, ip_length_ok, udp_length_ok, request_ok, echo_request;
   logic malformed, client_newer, client_holds, sequence_next, sequence_last;
   logic length_match, version_ok, count_zero;
-  verdict_t verdict, arp_verdict, ip_verdict;
+  verdict_t verdict, arp_verdict, ip_verdict, verdict_next;
   logic     address_ok, header_ok;
+  logic     verdict_drop, answer_arp, answer_icmp;
+  decision_t decision_next;
+  logic     decision_replay, decision_refused, decision_words;
+
+  // Decode the verdict and the decision into flags as they are registered,
+  // so that the states after them test single bits
+  always_comb begin
+    if (!address_ok)
+      verdict_next = DROP_ADDRESS;
+    else if (ethertype_arp)
+      verdict_next = arp_verdict;
+    else if (!ethertype_ipv4 || !ip_version_ok)
+      verdict_next = DROP_PROTOCOL;
+    else if (!header_ok)
+      verdict_next = DROP_HEADER;
+    else
+      verdict_next = ip_verdict;
+
+    if (malformed)
+      decision_next = REJECT_MALFORMED;
+    else if (opcode_open ? client_newer : client_holds && sequence_next)
+      decision_next = EXECUTE;
+    else if (client_holds && sequence_last)
+      decision_next = REPLAY;
+    else if (client_holds)
+      decision_next = REJECT_SEQUENCE;
+    else
+      decision_next = REJECT_SESSION;
+  end
   decision_t decision;
 
   always_ff @(posedge clk_eth)
@@ -596,13 +625,8 @@ module eth_handler
 
   // Reply kind
   always_ff @(posedge clk_eth)
-    if (!rst_eth && state == CLASSIFY && !transmitter_busy)
-      case (verdict)
-        ANSWER_ARP:                               kind <= KIND_ARP;
-        ANSWER_ICMP:                              kind <= KIND_ICMP;
-        DROP_ADDRESS, DROP_PROTOCOL, DROP_HEADER: ;
-        default:                                  kind <= KIND_UDP;
-      endcase
+    if (!rst_eth && state == CLASSIFY && !transmitter_busy && !verdict_drop)
+      kind <= answer_arp ? KIND_ARP : answer_icmp ? KIND_ICMP : KIND_UDP;
 
   // Flag the last offset of each header loop a cycle ahead. Both loops
   // step write_offset by one every cycle, and enter at an offset that is not
@@ -616,17 +640,42 @@ module eth_handler
     reply_at_last      <= state == REPLY_HEADER && write_offset[5:0] == reply_before_last;
   end
 
+  // Reply length
+  always_ff @(posedge clk_eth)
+    if (!rst_eth)
+      case (state)
+        CLASSIFY:
+          if (answer_arp && !transmitter_busy)
+            frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
+          else if (answer_icmp && !transmitter_busy)
+            frame_out_length <= icmp_length;
+        DECIDE:
+          if (decision_replay)
+            frame_out_length <= stored_length;
+          else if (decision_refused)
+            frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
+          else
+            frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
+        EXECUTE_WORD:
+          if (words_finished || word_beyond)
+            frame_out_length <= write_offset;
+        ACCESS_DONE:
+          if (access_status != STATUS_DONE)
+            frame_out_length <= write_offset;
+        default: ;
+      endcase
+
   // Reply write offset
   always_ff @(posedge clk_eth)
     if (!rst_eth)
       case (state)
         CLASSIFY:
-          if (verdict == ANSWER_ARP && !transmitter_busy)
+          if (answer_arp && !transmitter_busy)
             write_offset <= '0;
         DECIDE:
-          if (decision == REPLAY)
+          if (decision_replay)
             write_offset <= '0;
-          else if (decision == EXECUTE && !opcode_open)
+          else if (decision_words)
             write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
           else
             write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
@@ -791,70 +840,44 @@ module eth_handler
         // Judge the frame and the request from the registered checks
         VERDICT: begin
           state <= CLASSIFY;
-          if (malformed)
-            decision <= REJECT_MALFORMED;
-          else if (opcode_open ? client_newer : client_holds && sequence_next)
-            decision <= EXECUTE;
-          else if (client_holds && sequence_last)
-            decision <= REPLAY;
-          else if (client_holds)
-            decision <= REJECT_SEQUENCE;
-          else
-            decision <= REJECT_SESSION;
-
-          if (!address_ok)
-            verdict <= DROP_ADDRESS;
-          else if (ethertype_arp)
-            verdict <= arp_verdict;
-          else if (!ethertype_ipv4 || !ip_version_ok)
-            verdict <= DROP_PROTOCOL;
-          else if (!header_ok)
-            verdict <= DROP_HEADER;
-          else
-            verdict <= ip_verdict;
+          decision         <= decision_next;
+          decision_replay  <= decision_next == REPLAY;
+          decision_refused <= decision_next == REJECT_SEQUENCE || decision_next == REJECT_SESSION;
+          decision_words   <= decision_next == EXECUTE && !opcode_open;
+          verdict          <= verdict_next;
+          verdict_drop     <= verdict_next == DROP_ADDRESS || verdict_next == DROP_PROTOCOL
+                           || verdict_next == DROP_HEADER;
+          answer_arp       <= verdict_next == ANSWER_ARP;
+          answer_icmp      <= verdict_next == ANSWER_ICMP;
         end
 
         // Answer, or drop and count
         CLASSIFY:
-          case (verdict)
-            DROP_ADDRESS: begin
-              count_event[COUNT_DROP_ADDRESS] <= 1'b1;
-              state <= DROP;
+          if (verdict_drop) begin
+            count_event[COUNT_DROP_ADDRESS]  <= verdict == DROP_ADDRESS;
+            count_event[COUNT_DROP_PROTOCOL] <= verdict == DROP_PROTOCOL;
+            count_event[COUNT_DROP_HEADER]   <= verdict == DROP_HEADER;
+            state <= DROP;
+          end else if (!transmitter_busy) begin
+            if (answer_arp) begin
+              tx_slot <= 1'b1;
+              state   <= HEADER;
+            end else if (answer_icmp) begin
+              tx_slot           <= 1'b1;
+              sum_ip            <= '0;
+              sum_l4            <= '0;
+              read_offset       <= SLOT_BITS'(L4_OFFSET);
+              read_offset_ahead <= (SLOT_BITS + 1)'(L4_OFFSET + 1);
+              state             <= COPY;
+            end else begin
+              state <= DECIDE;
             end
-            DROP_PROTOCOL: begin
-              count_event[COUNT_DROP_PROTOCOL] <= 1'b1;
-              state <= DROP;
-            end
-            DROP_HEADER: begin
-              count_event[COUNT_DROP_HEADER] <= 1'b1;
-              state <= DROP;
-            end
-            ANSWER_ARP:
-              if (!transmitter_busy) begin
-                tx_slot          <= 1'b1;
-                frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
-                state            <= HEADER;
-              end
-            ANSWER_ICMP:
-              if (!transmitter_busy) begin
-                tx_slot          <= 1'b1;
-                frame_out_length <= icmp_length;
-                sum_ip           <= '0;
-                sum_l4           <= '0;
-                read_offset      <= SLOT_BITS'(L4_OFFSET);
-                read_offset_ahead <= (SLOT_BITS + 1)'(L4_OFFSET + 1);
-                state            <= COPY;
-              end
-            default:
-              if (!transmitter_busy)
-                state <= DECIDE;
-          endcase
+          end
 
         // Apply the session rules
         DECIDE: begin
           sum_ip           <= '0;
           sum_l4           <= '0;
-          frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
           reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES - 2);
           executing        <= 1'b0;
           reply_count      <= '0;
@@ -882,7 +905,6 @@ module eth_handler
             end
             REPLAY: begin
               tx_slot          <= 1'b0;
-              frame_out_length <= stored_length;
               sum_l4           <= 27'(stored_sum);
               state            <= HEADER;
               count_event[COUNT_REPLAYED] <= 1'b1;
@@ -891,7 +913,6 @@ module eth_handler
               reply_status     <= decision == REJECT_SEQUENCE ? STATUS_SEQUENCE : STATUS_NO_SESSION;
               reply_count      <= 16'd1;
               reply_extra      <= decision == REJECT_SEQUENCE ? {16'h0, last_sequence} : session;
-              frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
               reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES + 2);
               count_event[COUNT_REJECTED] <= 1'b1;
             end
@@ -917,7 +938,6 @@ module eth_handler
           watchdog_expired <= 1'b0;
           if (words_finished || word_beyond) begin
             reply_status     <= words_finished ? STATUS_DONE : STATUS_UNKNOWN;
-            frame_out_length <= write_offset;
             state            <= REPLY_HEADER;
           end else if (opcode_write) begin
             state <= FETCH;
@@ -990,7 +1010,6 @@ module eth_handler
         ACCESS_DONE:
           if (access_status != STATUS_DONE) begin
             reply_status     <= access_status;
-            frame_out_length <= write_offset;
             state            <= REPLY_HEADER;
           end else if (opcode_read) begin
             checksum_step <= '0;
@@ -1175,6 +1194,12 @@ module eth_handler
 
   always_ff @(posedge clk_eth)
     if (!rst_eth) begin
+      if (state == CLASSIFY && (verdict_drop != (verdict == DROP_ADDRESS || verdict == DROP_PROTOCOL
+          || verdict == DROP_HEADER) || answer_arp != (verdict == ANSWER_ARP) || answer_icmp != (verdict == ANSWER_ICMP)))
+        $error("eth_handler: verdict flags differ from the verdict");
+      if (state == DECIDE && (decision_replay != (decision == REPLAY) || decision_words != (decision == EXECUTE
+          && !opcode_open) || decision_refused != (decision == REJECT_SEQUENCE || decision == REJECT_SESSION)))
+        $error("eth_handler: decision flags differ from the decision");
       if (state == SCAN && arrived != arrived_all)
         $error("eth_handler: a byte of the scan was not decoded");
       if (state == ACCESS_LOCAL && !$onehot0({local_mdio, local_phy, local_session, local_sequence, local_link,
