@@ -208,6 +208,7 @@ module eth_handler
   logic [31:0] write_word;
   logic [31:0] access_data;
   logic [2:0]  access_status;
+  logic        access_failed;
   logic [$clog2(BUS_TIMEOUT_CYCLES+1)-1:0] watchdog;
   logic        watchdog_expired;
   logic [15:0] mdio_last_read;
@@ -405,7 +406,7 @@ module eth_handler
     l4_fold    <= l4_partial[15:0] + {15'b0, l4_partial[16]};
   end
 
-  assign settled = settle == 4'd8;
+  // settled is registered beside settle, set as settle steps from 7 to 8
 
   // Request checks
   logic        opcode_open, opcode_read, opcode_write;
@@ -422,6 +423,11 @@ module eth_handler
   logic [15:0] sequence_expected;
   logic [15:0] datagram_room, ip_payload;
   logic        ip_total_long, ip_total_fits;
+  logic        room_short;
+  logic [15:0] room_unused;
+
+  // Subtract to keep the compare on the carry chain
+  assign {room_short, room_unused} = {1'b0, datagram_room} - {1'b0, ip_total};
   logic [SLOT_BITS-1:0] icmp_length;
 
   always_ff @(posedge clk_eth) begin
@@ -434,7 +440,7 @@ module eth_handler
     datagram_room     <= 16'(frame_bytes) - 16'(IP_OFFSET);
     ip_payload        <= ip_total - 16'd20;
     ip_total_long     <= ip_total >= 16'd28;
-    ip_total_fits     <= ip_total <= datagram_room;
+    ip_total_fits     <= !room_short;
     icmp_length       <= SLOT_BITS'(IP_OFFSET) + ip_total[SLOT_BITS-1:0];
   end
 
@@ -660,7 +666,7 @@ module eth_handler
           if (words_finished || word_beyond)
             frame_out_length <= write_offset;
         ACCESS_DONE:
-          if (access_status != STATUS_DONE)
+          if (access_failed)
             frame_out_length <= write_offset;
         default: ;
       endcase
@@ -683,7 +689,7 @@ module eth_handler
           if (words_finished || word_beyond)
             write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
         ACCESS_DONE:
-          if (access_status != STATUS_DONE)
+          if (access_failed)
             write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
         STORE_DATA, HEADER:
           write_offset <= write_offset + 1'b1;
@@ -745,6 +751,7 @@ module eth_handler
       slow_seen_clear  <= 1'b0;
       count_event      <= '0;
       settle           <= '0;
+      settled          <= 1'b0;
 
       // Add the checksum terms and step the read address
       if (ip_add_q)
@@ -832,7 +839,8 @@ module eth_handler
         end
 
         FOLD: begin
-          settle <= settle + 1'b1;
+          settle  <= settle + 1'b1;
+          settled <= settle == 4'd7;
           if (settled)
             state <= VERDICT;
         end
@@ -971,11 +979,13 @@ module eth_handler
           if (reg_request && reg_done) begin
             reg_request   <= 1'b0;
             access_status <= reg_status;
+            access_failed <= reg_status != STATUS_DONE;
             access_data   <= reg_read_data;
             state         <= ACCESS_DONE;
           end else if (watchdog_expired) begin
             reg_request   <= 1'b0;
             access_status <= STATUS_NO_ANSWER;
+            access_failed <= 1'b1;
             state         <= ACCESS_DONE;
             count_event[COUNT_BUS_TIMEOUT] <= 1'b1;
           end
@@ -983,6 +993,7 @@ module eth_handler
 
         ACCESS_LOCAL: begin
           access_status <= local_known ? STATUS_DONE : STATUS_UNKNOWN;
+          access_failed <= !local_known;
           access_data   <= opcode_write ? '0 : local_data;
           state         <= ACCESS_DONE;
           if (opcode_write) begin
@@ -1008,7 +1019,7 @@ module eth_handler
           end
 
         ACCESS_DONE:
-          if (access_status != STATUS_DONE) begin
+          if (access_failed) begin
             reply_status     <= access_status;
             state            <= REPLY_HEADER;
           end else if (opcode_read) begin
@@ -1054,7 +1065,8 @@ module eth_handler
 
         // Keep the reply of an executed request once its sum has folded
         COMMIT: begin
-          settle <= settle + 1'b1;
+          settle  <= settle + 1'b1;
+          settled <= settle == 4'd7;
           if (settled) begin
             last_sequence <= request_sequence;
             stored_length <= frame_out_length;
@@ -1089,6 +1101,7 @@ module eth_handler
 
         HEADER_SUM: begin
           settle        <= settle + 1'b1;
+          settled       <= settle == 4'd7;
           checksum_step <= '0;
           ip_checksum   <= ~ip_fold;
           l4_checksum   <= kind == KIND_UDP && l4_fold == '1 ? 16'hFFFF : ~l4_fold;
@@ -1194,6 +1207,10 @@ module eth_handler
 
   always_ff @(posedge clk_eth)
     if (!rst_eth) begin
+      if (settled != (settle == 4'd8))
+        $error("eth_handler: settled differs from the settle count");
+      if (state == ACCESS_DONE && access_failed != (access_status != STATUS_DONE))
+        $error("eth_handler: access_failed differs from the access status");
       if (state == CLASSIFY && (verdict_drop != (verdict == DROP_ADDRESS || verdict == DROP_PROTOCOL
           || verdict == DROP_HEADER) || answer_arp != (verdict == ANSWER_ARP) || answer_icmp != (verdict == ANSWER_ICMP)))
         $error("eth_handler: verdict flags differ from the verdict");
