@@ -159,14 +159,22 @@ module eth_handler
 
   assign shifted = {window, rx_read_data};
 
-  // The card's addresses arrive over long nets, so each received byte is
-  // compared with its byte of card_mac or card_ip as it arrives, and only the
-  // last byte in the cycle of the old whole-field compare. The high bytes
-  // change only at rst_eth or by a bus write of this handler, never while a
-  // frame is scanned.
-  logic [4:0] mac_bytes;
-  logic [2:0] ip_bytes;
-  logic       broadcast_prefix, arp_second_high;
+  // The card's addresses arrive over long nets, so every byte read is
+  // compared with each of their bytes and registered, and the results of a
+  // field are collected a cycle later. The last byte of a field is compared
+  // in the cycle the field arrives, as before. The other bytes of card_mac and
+  // card_ip change only at rst_eth or by a bus write of this handler, never
+  // in a scan. mac_match and mac_broadcast are taken a cycle later than the
+  // field, so the cut at byte 6 uses mac_now and broadcast_now.
+  logic [5:0]  mac_equal;
+  logic [3:0]  ip_equal;
+  logic        ones_equal;
+  logic [13:0] checked;
+  logic        mac_prefix, broadcast_prefix, ip_prefix, arp_second_high;
+  logic        mac_now, broadcast_now;
+
+  assign mac_now       = mac_prefix && mac_equal[5];
+  assign broadcast_now = broadcast_prefix && ones_equal;
 
   // Session
   // The identifier has no reset and keeps its value through rst_eth, which
@@ -600,33 +608,57 @@ module eth_handler
         arrived[read_offset_pipe[1][5:0]] <= 1'b1;
     end
 
-  // Address checks
+  // Compare every byte read with each byte of the card's addresses
+  always_ff @(posedge clk_eth) begin
+    for (int index = 0; index < 6; index++)
+      mac_equal[index] <= rx_read_data == card_mac[47 - 8 * index -: 8];
+    for (int index = 0; index < 4; index++)
+      ip_equal[index] <= rx_read_data == card_ip[31 - 8 * index -: 8];
+    ones_equal <= rx_read_data == 8'hFF;
+  end
+
+  // Collect the address checks a cycle after each byte. Only checked is
+  // reset, so that a reset in the cycle after a field keeps its result as
+  // it did when the field was judged in its own cycle.
   always_ff @(posedge clk_eth)
-    if (!rst_eth) begin
-    for (int index = 0; index < 5; index++)
-      if (arrived[index])
-        mac_bytes[index] <= rx_read_data == card_mac[47 - 8 * index -: 8];
-    if (arrived[0])
-      broadcast_prefix <= rx_read_data == 8'hFF;
-    if (arrived[1] || arrived[2] || arrived[3] || arrived[4])
-      broadcast_prefix <= broadcast_prefix && rx_read_data == 8'hFF;
-    if (arrived[5]) begin
-      mac_match     <= mac_bytes == '1 && rx_read_data == card_mac[7:0];
-      mac_broadcast <= broadcast_prefix && rx_read_data == 8'hFF;
+    if (rst_eth)
+      checked <= '0;
+    else
+      checked <= {arrived[41:38], arrived[33:30], arrived[5:0]};
+
+  always_ff @(posedge clk_eth) begin
+    if (checked[0]) begin
+      mac_prefix       <= mac_equal[0];
+      broadcast_prefix <= ones_equal;
+    end
+    for (int index = 1; index < 5; index++)
+      if (checked[index]) begin
+        mac_prefix       <= mac_prefix && mac_equal[index];
+        broadcast_prefix <= broadcast_prefix && ones_equal;
+      end
+    if (checked[5]) begin
+      mac_match     <= mac_now;
+      mac_broadcast <= broadcast_now;
     end
 
-    if (arrived[20])
-      arp_second_high <= shifted[23:0] == 24'h06_0400;
-    if (arrived[21])
-      arp_head_second <= arp_second_high && rx_read_data == 8'h01;
+    if (checked[6] || checked[10])
+      ip_prefix <= ip_equal[0];
+    for (int index = 1; index < 3; index++)
+      if (checked[6 + index] || checked[10 + index])
+        ip_prefix <= ip_prefix && ip_equal[index];
+    if (checked[9])
+      ip_target_match <= ip_prefix && ip_equal[3];
+    if (checked[13])
+      arp_target_match <= ip_prefix && ip_equal[3];
+  end
 
-    for (int index = 0; index < 3; index++)
-      if (arrived[30 + index] || arrived[38 + index])
-        ip_bytes[index] <= rx_read_data == card_ip[31 - 8 * index -: 8];
-    if (arrived[33])
-      ip_target_match <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
-    if (arrived[41])
-      arp_target_match <= ip_bytes == '1 && rx_read_data == card_ip[7:0];
+  // Split the second ARP header word at its last byte
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (arrived[20])
+        arp_second_high <= shifted[23:0] == 24'h06_0400;
+      if (arrived[21])
+        arp_head_second <= arp_second_high && rx_read_data == 8'h01;
     end
 
   // Reply kind
@@ -791,7 +823,7 @@ module eth_handler
           if (byte_valid)
             window <= shifted[39:0];
 
-          if (arrived[6] && !mac_match && !mac_broadcast)
+          if (arrived[6] && !mac_now && !broadcast_now)
             read_end <= SLOT_BITS'(7);
           if (arrived[11]) peer_mac <= shifted;
           if (arrived[13]) begin
@@ -1195,6 +1227,17 @@ module eth_handler
       $error("eth_handler: verdict differs from the flag chain");
 
   logic [63:0] arrived_all;
+  logic        mac_check, broadcast_check, ip_target_check, arp_target_check;
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == SCAN) begin
+      if (arrived[5]) begin
+        mac_check       <= shifted == card_mac;
+        broadcast_check <= shifted == '1;
+      end
+      if (arrived[33]) ip_target_check  <= shifted[31:0] == card_ip;
+      if (arrived[41]) arp_target_check <= shifted[31:0] == card_ip;
+    end
 
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
@@ -1225,13 +1268,11 @@ module eth_handler
       if (state == ACCESS_LOCAL && local_known != (opcode_write ? local_mdio || local_link
           : local_mdio || local_phy || local_session || local_sequence || local_link || local_counter))
         $error("eth_handler: local_known differs from the local flags");
-      if (state == SCAN && arrived[5] && (mac_bytes == '1 && rx_read_data == card_mac[7:0]) != (shifted == card_mac))
-        $error("eth_handler: bytewise MAC compare differs from the whole address");
-      if (state == SCAN && arrived[5] && (broadcast_prefix && rx_read_data == 8'hFF) != (shifted == '1))
-        $error("eth_handler: bytewise broadcast compare differs from the whole address");
-      if (state == SCAN && (arrived[33] || arrived[41])
-          && (ip_bytes == '1 && rx_read_data == card_ip[7:0]) != (shifted[31:0] == card_ip))
-        $error("eth_handler: bytewise IP compare differs from the whole address");
+      if (state == SCAN && arrived[6] && (mac_now != mac_check || broadcast_now != broadcast_check))
+        $error("eth_handler: bytewise MAC compare differs from the whole address at the cut");
+      if (state == VERDICT && (mac_match != mac_check || mac_broadcast != broadcast_check
+          || ip_target_match != ip_target_check || arp_target_match != arp_target_check))
+        $error("eth_handler: bytewise address compares differ from the whole addresses");
       if (state == SCAN && arrived[21] && (arp_second_high && rx_read_data == 8'h01) != (shifted[31:0] == 32'h0604_0001))
         $error("eth_handler: split ARP header compare differs");
       if (byte_zero != (byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
