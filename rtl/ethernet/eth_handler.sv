@@ -107,7 +107,7 @@ module eth_handler
   logic [63:0]          arrived;
   logic                 byte_ip, byte_l4;
   logic [SLOT_BITS-1:0] read_end;
-  logic                 read_ended;
+  logic                 read_ended, read_drained;
   logic [16:0]          ip_end;
   logic                 datagram_short;
   logic [2:0]           fetch_issued;
@@ -170,6 +170,8 @@ module eth_handler
   logic [3:0]  ip_equal;
   logic        ones_equal;
   logic [13:0] checked;
+  logic [3:0]  mac_bytes, ones_bytes;
+  logic [1:0]  ip_bytes;
   logic        mac_prefix, broadcast_prefix, ip_prefix, arp_second_high;
   logic        mac_now, broadcast_now;
 
@@ -459,7 +461,8 @@ module eth_handler
   logic length_match, version_ok, count_zero;
   verdict_t verdict, arp_verdict, ip_verdict, verdict_next;
   logic     address_ok, header_ok;
-  logic     verdict_drop, answer_arp, answer_icmp;
+  logic     verdict_drop, answer_arp, answer_icmp, answer_udp;
+  logic     ip_frame_ok, arp_answer, icmp_answer, udp_answer;
   decision_t decision_next;
   logic     decision_replay, decision_refused, decision_words;
 
@@ -522,8 +525,12 @@ module eth_handler
       sequence_last <= request_sequence == last_sequence;
 
       // Judge ARP and IP frames apart, from the flags of the cycle before
-      address_ok <= mac_match || (mac_broadcast && ethertype_arp);
-      header_ok  <= ip_length_ok && ip_sum_ok;
+      address_ok  <= mac_match || (mac_broadcast && ethertype_arp);
+      header_ok   <= ip_length_ok && ip_sum_ok;
+      ip_frame_ok <= !ethertype_arp && ethertype_ipv4 && ip_version_ok && header_ok;
+      arp_answer  <= arp_head_first && arp_head_second && arp_target_match;
+      icmp_answer <= ip_verdict == ANSWER_ICMP;
+      udp_answer  <= ip_verdict == ANSWER_UDP;
       if (!(arp_head_first && arp_head_second))
         arp_verdict <= DROP_PROTOCOL;
       else if (!arp_target_match)
@@ -577,10 +584,14 @@ module eth_handler
   always_ff @(posedge clk_eth)
     transmitter_busy <= tx_busy;
 
-  // Read pipeline
+  // Read pipeline. read_drained is read_ended with the pipeline empty, formed
+  // from the values both will take, so a reset empties the pipeline and
+  // leaves it equal to read_ended. In SCAN and COPY read_issue is
+  // read_below_end.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       read_valid_pipe <= '0;
+      read_drained    <= read_ended;
     end else begin
       read_valid_pipe     <= {read_valid_pipe[1:0], read_issue};
       read_offset_pipe[0] <= read_offset;
@@ -591,14 +602,17 @@ module eth_handler
       byte_l4 <= read_offset_pipe[1] >= SLOT_BITS'(L4_OFFSET)
               || (read_offset_pipe[1] >= SLOT_BITS'(26) && protocol_udp);
       read_ended <= (state == SCAN || state == COPY) && !read_issue;
+      read_drained <= (state == SCAN || state == COPY) && !read_below_end && read_valid_pipe[1:0] == '0;
       byte_zero  <= read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET) || read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET + 2)
                  || read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET + 3);
     end
 
   // Decode the position of each of the first 64 bytes a stage early, so
   // that every field capture is enabled straight from a register. Only bytes
-  // of a scan are decoded. A byte that arrives in SCAN was read in SCAN,
-  // because the states before it read nothing for three cycles.
+  // of a scan are decoded, so the captures need not test the state. A byte
+  // read in SCAN arrives in SCAN, which waits for the read pipeline to empty,
+  // and a byte that arrives in SCAN was read in SCAN, because the state before
+  // it reads nothing.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       arrived <= '0;
@@ -627,30 +641,70 @@ module eth_handler
       checked <= {arrived[41:38], arrived[33:30], arrived[5:0]};
 
   always_ff @(posedge clk_eth) begin
-    if (checked[0]) begin
-      mac_prefix       <= mac_equal[0];
-      broadcast_prefix <= ones_equal;
-    end
-    for (int index = 1; index < 5; index++)
+    for (int index = 0; index < 4; index++)
       if (checked[index]) begin
-        mac_prefix       <= mac_prefix && mac_equal[index];
-        broadcast_prefix <= broadcast_prefix && ones_equal;
+        mac_bytes[index]   <= mac_equal[index];
+        ones_bytes[index]  <= ones_equal;
       end
+    if (checked[4]) begin
+      mac_prefix       <= mac_bytes == '1 && mac_equal[4];
+      broadcast_prefix <= ones_bytes == '1 && ones_equal;
+    end
     if (checked[5]) begin
       mac_match     <= mac_now;
       mac_broadcast <= broadcast_now;
     end
 
-    if (checked[6] || checked[10])
-      ip_prefix <= ip_equal[0];
-    for (int index = 1; index < 3; index++)
+    for (int index = 0; index < 2; index++)
       if (checked[6 + index] || checked[10 + index])
-        ip_prefix <= ip_prefix && ip_equal[index];
+        ip_bytes[index] <= ip_equal[index];
+    if (checked[8] || checked[12])
+      ip_prefix <= ip_bytes == '1 && ip_equal[2];
     if (checked[9])
       ip_target_match <= ip_prefix && ip_equal[3];
     if (checked[13])
       arp_target_match <= ip_prefix && ip_equal[3];
   end
+
+  // Capture the fields of a scan
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (arrived[11]) peer_mac <= shifted;
+      if (arrived[13]) begin
+        ethertype_ipv4 <= shifted[15:0] == ETHERTYPE_IPV4;
+        ethertype_arp  <= shifted[15:0] == ETHERTYPE_ARP;
+      end
+      if (arrived[14]) ip_version_ok <= shifted[7:0] == 8'h45;
+      if (arrived[17]) begin
+        arp_head_first <= shifted[31:0] == 32'h0001_0800;
+        ip_total       <= shifted[15:0];
+      end
+      if (arrived[18]) ip_end <= 17'(IP_OFFSET) + 17'(ip_total);
+      if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
+      if (arrived[21]) ip_fragment <= shifted[13:0] != '0;
+      if (arrived[23]) begin
+        protocol_udp  <= shifted[7:0] == PROTOCOL_UDP;
+        protocol_icmp <= shifted[7:0] == PROTOCOL_ICMP;
+      end
+      if (arrived[27] && ethertype_arp)
+        peer_mac <= shifted;
+      if (arrived[29] && ethertype_ipv4)
+        peer_ip <= shifted[31:0];
+      if (arrived[31] && ethertype_arp)
+        peer_ip <= shifted[31:0];
+      if (arrived[33]) local_ip <= shifted[31:0];
+      if (arrived[35]) peer_port  <= shifted[15:0];
+      if (arrived[37]) udp_port   <= shifted[15:0];
+      if (arrived[39]) udp_length <= shifted[15:0];
+      if (arrived[41]) udp_checksum_zero <= shifted[15:0] == '0;
+      if (arrived[43]) magic            <= shifted[15:0];
+      if (arrived[44]) version          <= shifted[7:0];
+      if (arrived[45]) opcode           <= shifted[7:0];
+      if (arrived[49]) client           <= shifted[31:0];
+      if (arrived[51]) request_sequence <= shifted[15:0];
+      if (arrived[53]) word_count       <= shifted[15:0];
+      if (arrived[57]) address          <= shifted[31:0];
+    end
 
   // Split the second ARP header word at its last byte
   always_ff @(posedge clk_eth)
@@ -728,7 +782,7 @@ module eth_handler
         REPLY_HEADER:
           write_offset <= reply_at_last ? '0 : write_offset + 1'b1;
         COPY:
-          if (read_ended && read_valid_pipe == '0)
+          if (read_drained)
             write_offset <= '0;
         default: ;
       endcase
@@ -817,7 +871,7 @@ module eth_handler
         // requested when the scan is cut short still arrive, which is harmless
         // because such a frame is dropped.
         SCAN: begin
-          if (read_ended && read_valid_pipe == '0)
+          if (read_drained)
             state <= FOLD;
 
           if (byte_valid)
@@ -825,49 +879,12 @@ module eth_handler
 
           if (arrived[6] && !mac_now && !broadcast_now)
             read_end <= SLOT_BITS'(7);
-          if (arrived[11]) peer_mac <= shifted;
-          if (arrived[13]) begin
-            ethertype_ipv4 <= shifted[15:0] == ETHERTYPE_IPV4;
-            ethertype_arp  <= shifted[15:0] == ETHERTYPE_ARP;
-          end
-          if (arrived[14]) begin
-            ip_version_ok <= shifted[7:0] == 8'h45;
-            if (!ethertype_ipv4 && !ethertype_arp)
-              read_end <= SLOT_BITS'(IP_OFFSET + 1);
-          end
-          if (arrived[17]) begin
-            arp_head_first <= shifted[31:0] == 32'h0001_0800;
-            ip_total       <= shifted[15:0];
-          end
+          if (arrived[14] && !ethertype_ipv4 && !ethertype_arp)
+            read_end <= SLOT_BITS'(IP_OFFSET + 1);
+
           // Stop at the end of the IP datagram when it ends before the frame
-          if (arrived[18]) ip_end <= 17'(IP_OFFSET) + 17'(ip_total);
-          if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
           if (arrived[20] && ethertype_ipv4 && datagram_short)
             read_end <= ip_end[SLOT_BITS-1:0];
-          if (arrived[21])
-            ip_fragment <= shifted[13:0] != '0;
-          if (arrived[23]) begin
-            protocol_udp  <= shifted[7:0] == PROTOCOL_UDP;
-            protocol_icmp <= shifted[7:0] == PROTOCOL_ICMP;
-          end
-          if (arrived[27] && ethertype_arp)
-            peer_mac <= shifted;
-          if (arrived[29] && ethertype_ipv4)
-            peer_ip <= shifted[31:0];
-          if (arrived[31] && ethertype_arp)
-            peer_ip <= shifted[31:0];
-          if (arrived[33]) local_ip <= shifted[31:0];
-          if (arrived[35]) peer_port  <= shifted[15:0];
-          if (arrived[37]) udp_port   <= shifted[15:0];
-          if (arrived[39]) udp_length <= shifted[15:0];
-          if (arrived[41]) udp_checksum_zero <= shifted[15:0] == '0;
-          if (arrived[43]) magic            <= shifted[15:0];
-          if (arrived[44]) version          <= shifted[7:0];
-          if (arrived[45]) opcode           <= shifted[7:0];
-          if (arrived[49]) client           <= shifted[31:0];
-          if (arrived[51]) request_sequence <= shifted[15:0];
-          if (arrived[53]) word_count       <= shifted[15:0];
-          if (arrived[57]) address          <= shifted[31:0];
         end
 
         FOLD: begin
@@ -885,34 +902,35 @@ module eth_handler
           decision_refused <= decision_next == REJECT_SEQUENCE || decision_next == REJECT_SESSION;
           decision_words   <= decision_next == EXECUTE && !opcode_open;
           verdict          <= verdict_next;
-          verdict_drop     <= verdict_next == DROP_ADDRESS || verdict_next == DROP_PROTOCOL
-                           || verdict_next == DROP_HEADER;
-          answer_arp       <= verdict_next == ANSWER_ARP;
-          answer_icmp      <= verdict_next == ANSWER_ICMP;
+          verdict_drop     <= !(address_ok && (ethertype_arp ? arp_answer : ip_frame_ok && (icmp_answer || udp_answer)));
+          answer_arp       <= address_ok && ethertype_arp && arp_answer;
+          answer_icmp      <= address_ok && ip_frame_ok && icmp_answer;
+          answer_udp       <= address_ok && ip_frame_ok && udp_answer;
         end
 
-        // Answer, or drop and count
-        CLASSIFY:
+        // Answer, or drop and count. Exactly one of the four flags is set.
+        CLASSIFY: begin
           if (verdict_drop) begin
             count_event[COUNT_DROP_ADDRESS]  <= verdict == DROP_ADDRESS;
             count_event[COUNT_DROP_PROTOCOL] <= verdict == DROP_PROTOCOL;
             count_event[COUNT_DROP_HEADER]   <= verdict == DROP_HEADER;
             state <= DROP;
-          end else if (!transmitter_busy) begin
-            if (answer_arp) begin
-              tx_slot <= 1'b1;
-              state   <= HEADER;
-            end else if (answer_icmp) begin
-              tx_slot           <= 1'b1;
-              sum_ip            <= '0;
-              sum_l4            <= '0;
-              read_offset       <= SLOT_BITS'(L4_OFFSET);
-              read_offset_ahead <= (SLOT_BITS + 1)'(L4_OFFSET + 1);
-              state             <= COPY;
-            end else begin
-              state <= DECIDE;
-            end
           end
+          if (answer_arp && !transmitter_busy) begin
+            tx_slot <= 1'b1;
+            state   <= HEADER;
+          end
+          if (answer_icmp && !transmitter_busy) begin
+            tx_slot           <= 1'b1;
+            sum_ip            <= '0;
+            sum_l4            <= '0;
+            read_offset       <= SLOT_BITS'(L4_OFFSET);
+            read_offset_ahead <= (SLOT_BITS + 1)'(L4_OFFSET + 1);
+            state             <= COPY;
+          end
+          if (answer_udp && !transmitter_busy)
+            state <= DECIDE;
+        end
 
         // Apply the session rules
         DECIDE: begin
@@ -1109,7 +1127,7 @@ module eth_handler
         end
 
         COPY: begin
-          if (read_ended && read_valid_pipe == '0)
+          if (read_drained)
             state <= HEADER;
           if (byte_valid) begin
             direct_write   <= 1'b1;
@@ -1250,18 +1268,23 @@ module eth_handler
 
   always_ff @(posedge clk_eth)
     if (!rst_eth) begin
+      if (read_drained != (read_ended && read_valid_pipe == '0))
+        $error("eth_handler: read_drained differs from the read pipeline");
       if (settled != (settle == 4'd8))
         $error("eth_handler: settled differs from the settle count");
       if (state == ACCESS_DONE && access_failed != (access_status != STATUS_DONE))
         $error("eth_handler: access_failed differs from the access status");
       if (state == CLASSIFY && (verdict_drop != (verdict == DROP_ADDRESS || verdict == DROP_PROTOCOL
-          || verdict == DROP_HEADER) || answer_arp != (verdict == ANSWER_ARP) || answer_icmp != (verdict == ANSWER_ICMP)))
+          || verdict == DROP_HEADER) || answer_arp != (verdict == ANSWER_ARP) || answer_icmp != (verdict == ANSWER_ICMP)
+          || answer_udp != (verdict == ANSWER_UDP)))
         $error("eth_handler: verdict flags differ from the verdict");
       if (state == DECIDE && (decision_replay != (decision == REPLAY) || decision_words != (decision == EXECUTE
           && !opcode_open) || decision_refused != (decision == REJECT_SEQUENCE || decision == REJECT_SESSION)))
         $error("eth_handler: decision flags differ from the decision");
       if (state == SCAN && arrived != arrived_all)
         $error("eth_handler: a byte of the scan was not decoded");
+      if (state != SCAN && arrived != '0)
+        $error("eth_handler: a byte was decoded outside a scan");
       if (state == ACCESS_LOCAL && !$onehot0({local_mdio, local_phy, local_session, local_sequence, local_link,
                                               local_counter}))
         $error("eth_handler: more than one local register selected");
