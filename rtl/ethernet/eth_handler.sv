@@ -172,11 +172,21 @@ module eth_handler
   logic [13:0] checked;
   logic [3:0]  mac_bytes, ones_bytes;
   logic [1:0]  ip_bytes;
-  logic        mac_prefix, broadcast_prefix, ip_prefix, arp_second_high;
+  logic        mac_prefix, broadcast_prefix, ip_prefix;
   logic        mac_now, broadcast_now;
 
   assign mac_now       = mac_prefix && mac_equal[5];
   assign broadcast_now = broadcast_prefix && ones_equal;
+
+  // The header constants are checked the same way, and the cut at byte 14
+  // uses ipv4_now and arp_now
+  logic       byte_is_00, byte_is_01, byte_is_04, byte_is_06, byte_is_08, byte_low_set;
+  logic [9:0] header_checked;
+  logic       type_high, arp_first_prefix, arp_second_prefix, fragment_high, checksum_high_zero;
+  logic       ipv4_now, arp_now;
+
+  assign ipv4_now = type_high && byte_is_00;
+  assign arp_now  = type_high && byte_is_06;
 
   // Session
   // The identifier has no reset and keeps its value through rst_eth, which
@@ -631,14 +641,27 @@ module eth_handler
     ones_equal <= rx_read_data == 8'hFF;
   end
 
+  // Classify every byte read against the header constants
+  always_ff @(posedge clk_eth) begin
+    byte_is_00   <= rx_read_data == 8'h00;
+    byte_is_01   <= rx_read_data == 8'h01;
+    byte_is_04   <= rx_read_data == 8'h04;
+    byte_is_06   <= rx_read_data == 8'h06;
+    byte_is_08   <= rx_read_data == 8'h08;
+    byte_low_set <= rx_read_data[5:0] != '0;
+  end
+
   // Collect the address checks a cycle after each byte. Only checked is
   // reset, so that a reset in the cycle after a field keeps its result as
   // it did when the field was judged in its own cycle.
   always_ff @(posedge clk_eth)
-    if (rst_eth)
-      checked <= '0;
-    else
+    if (rst_eth) begin
+      checked        <= '0;
+      header_checked <= '0;
+    end else begin
       checked <= {arrived[41:38], arrived[33:30], arrived[5:0]};
+      header_checked <= arrived[21:12];
+    end
 
   always_ff @(posedge clk_eth) begin
     for (int index = 0; index < 4; index++)
@@ -664,24 +687,50 @@ module eth_handler
       ip_target_match <= ip_prefix && ip_equal[3];
     if (checked[13])
       arp_target_match <= ip_prefix && ip_equal[3];
+
+    if (header_checked[0])
+      type_high <= byte_is_08;
+    if (header_checked[1]) begin
+      ethertype_ipv4 <= ipv4_now;
+      ethertype_arp  <= arp_now;
+    end
+
+    if (header_checked[2])
+      arp_first_prefix <= byte_is_00;
+    if (header_checked[3])
+      arp_first_prefix <= arp_first_prefix && byte_is_01;
+    if (header_checked[4])
+      arp_first_prefix <= arp_first_prefix && byte_is_08;
+    if (header_checked[5])
+      arp_head_first <= arp_first_prefix && byte_is_00;
+
+    if (header_checked[6])
+      arp_second_prefix <= byte_is_06;
+    if (header_checked[7])
+      arp_second_prefix <= arp_second_prefix && byte_is_04;
+    if (header_checked[8]) begin
+      arp_second_prefix <= arp_second_prefix && byte_is_00;
+      fragment_high     <= byte_low_set;
+    end
+    if (header_checked[9]) begin
+      arp_head_second <= arp_second_prefix && byte_is_01;
+      ip_fragment     <= fragment_high || !byte_is_00;
+    end
+
+    if (checked[12])
+      checksum_high_zero <= byte_is_00;
+    if (checked[13])
+      udp_checksum_zero <= checksum_high_zero && byte_is_00;
   end
 
   // Capture the fields of a scan
   always_ff @(posedge clk_eth)
     if (!rst_eth) begin
       if (arrived[11]) peer_mac <= shifted;
-      if (arrived[13]) begin
-        ethertype_ipv4 <= shifted[15:0] == ETHERTYPE_IPV4;
-        ethertype_arp  <= shifted[15:0] == ETHERTYPE_ARP;
-      end
       if (arrived[14]) ip_version_ok <= shifted[7:0] == 8'h45;
-      if (arrived[17]) begin
-        arp_head_first <= shifted[31:0] == 32'h0001_0800;
-        ip_total       <= shifted[15:0];
-      end
+      if (arrived[17]) ip_total <= shifted[15:0];
       if (arrived[18]) ip_end <= 17'(IP_OFFSET) + 17'(ip_total);
       if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
-      if (arrived[21]) ip_fragment <= shifted[13:0] != '0;
       if (arrived[23]) begin
         protocol_udp  <= shifted[7:0] == PROTOCOL_UDP;
         protocol_icmp <= shifted[7:0] == PROTOCOL_ICMP;
@@ -696,7 +745,6 @@ module eth_handler
       if (arrived[35]) peer_port  <= shifted[15:0];
       if (arrived[37]) udp_port   <= shifted[15:0];
       if (arrived[39]) udp_length <= shifted[15:0];
-      if (arrived[41]) udp_checksum_zero <= shifted[15:0] == '0;
       if (arrived[43]) magic            <= shifted[15:0];
       if (arrived[44]) version          <= shifted[7:0];
       if (arrived[45]) opcode           <= shifted[7:0];
@@ -704,15 +752,6 @@ module eth_handler
       if (arrived[51]) request_sequence <= shifted[15:0];
       if (arrived[53]) word_count       <= shifted[15:0];
       if (arrived[57]) address          <= shifted[31:0];
-    end
-
-  // Split the second ARP header word at its last byte
-  always_ff @(posedge clk_eth)
-    if (!rst_eth) begin
-      if (arrived[20])
-        arp_second_high <= shifted[23:0] == 24'h06_0400;
-      if (arrived[21])
-        arp_head_second <= arp_second_high && rx_read_data == 8'h01;
     end
 
   // Reply kind
@@ -879,7 +918,7 @@ module eth_handler
 
           if (arrived[6] && !mac_now && !broadcast_now)
             read_end <= SLOT_BITS'(7);
-          if (arrived[14] && !ethertype_ipv4 && !ethertype_arp)
+          if (arrived[14] && !ipv4_now && !arp_now)
             read_end <= SLOT_BITS'(IP_OFFSET + 1);
 
           // Stop at the end of the IP datagram when it ends before the frame
@@ -1246,6 +1285,7 @@ module eth_handler
 
   logic [63:0] arrived_all;
   logic        mac_check, broadcast_check, ip_target_check, arp_target_check;
+  logic        ipv4_check, arp_check, arp_first_check, arp_second_check, fragment_check, checksum_zero_check;
 
   always_ff @(posedge clk_eth)
     if (!rst_eth && state == SCAN) begin
@@ -1255,6 +1295,14 @@ module eth_handler
       end
       if (arrived[33]) ip_target_check  <= shifted[31:0] == card_ip;
       if (arrived[41]) arp_target_check <= shifted[31:0] == card_ip;
+      if (arrived[13]) begin
+        ipv4_check <= shifted[15:0] == ETHERTYPE_IPV4;
+        arp_check  <= shifted[15:0] == ETHERTYPE_ARP;
+      end
+      if (arrived[17]) arp_first_check     <= shifted[31:0] == 32'h0001_0800;
+      if (arrived[21]) arp_second_check    <= shifted[31:0] == 32'h0604_0001;
+      if (arrived[21]) fragment_check      <= shifted[13:0] != '0;
+      if (arrived[41]) checksum_zero_check <= shifted[15:0] == '0;
     end
 
   always_ff @(posedge clk_eth)
@@ -1296,8 +1344,13 @@ module eth_handler
       if (state == VERDICT && (mac_match != mac_check || mac_broadcast != broadcast_check
           || ip_target_match != ip_target_check || arp_target_match != arp_target_check))
         $error("eth_handler: bytewise address compares differ from the whole addresses");
-      if (state == SCAN && arrived[21] && (arp_second_high && rx_read_data == 8'h01) != (shifted[31:0] == 32'h0604_0001))
-        $error("eth_handler: split ARP header compare differs");
+      if (state == SCAN && arrived[14] && (ipv4_now != (window[15:0] == ETHERTYPE_IPV4)
+          || arp_now != (window[15:0] == ETHERTYPE_ARP)))
+        $error("eth_handler: bytewise EtherType compare differs at the cut");
+      if (state == VERDICT && (ethertype_ipv4 != ipv4_check || ethertype_arp != arp_check
+          || arp_head_first != arp_first_check || arp_head_second != arp_second_check
+          || ip_fragment != fragment_check || udp_checksum_zero != checksum_zero_check))
+        $error("eth_handler: bytewise header compares differ from the whole fields");
       if (byte_zero != (byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
                         || byte_offset == SLOT_BITS'(L4_OFFSET + 3)))
         $error("eth_handler: byte_zero differs from the offset compare");
