@@ -180,8 +180,9 @@ module eth_handler
 
   // The header constants are checked the same way, and the cut at byte 14
   // uses ipv4_now and arp_now
-  logic       byte_is_00, byte_is_01, byte_is_04, byte_is_06, byte_is_08, byte_low_set;
+  logic       byte_is_00, byte_is_01, byte_is_04, byte_is_06, byte_is_08, byte_is_udp, byte_low_set;
   logic [9:0] header_checked;
+  logic       protocol_checked;
   logic       type_high, arp_first_prefix, arp_second_prefix, fragment_high, checksum_high_zero;
   logic       ipv4_now, arp_now;
 
@@ -468,7 +469,7 @@ module eth_handler
   // flags. Some use flags of the cycle before, which the fold leaves time for.
   logic ip_sum_ok, l4_sum_ok, ip_length_ok, udp_length_ok, request_ok, echo_request;
   logic malformed, client_newer, client_holds, sequence_next, sequence_last;
-  logic length_match, version_ok, count_zero;
+  logic length_low, length_high, version_ok, count_zero;
   verdict_t verdict, arp_verdict, ip_verdict, verdict_next;
   logic     address_ok, header_ok;
   logic     verdict_drop, answer_arp, answer_icmp, answer_udp;
@@ -519,14 +520,15 @@ module eth_handler
       count_ok      <= word_count != '0 && word_count <= 16'(MAX_REQUEST_WORDS);
       header_only   <= udp_length == 16'(8 + REQUEST_BYTES);
       write_length  <= 17'(8 + REQUEST_BYTES) + {word_count[14:0], 2'b00};
-      length_match  <= 17'(udp_length) == write_length;
+      length_low    <= udp_length[8:0] == write_length[8:0];
+      length_high   <= 8'(udp_length[15:9]) == write_length[16:9];
       version_ok    <= version == CONTROL_VERSION;
       count_zero    <= word_count == '0;
       malformed     <= !version_ok
                     || !(opcode_open || opcode_read || opcode_write)
                     || (opcode_open && (!header_only || !count_zero))
                     || (opcode_read && (!header_only || !count_ok))
-                    || (opcode_write && (!count_ok || !length_match));
+                    || (opcode_write && (!count_ok || !length_low || !length_high));
 
       // Serial-number order on identifiers, 0 is never a session
       client_newer  <= !client_zero && (session_zero || (!distance_zero && !distance_negative));
@@ -648,6 +650,7 @@ module eth_handler
     byte_is_04   <= rx_read_data == 8'h04;
     byte_is_06   <= rx_read_data == 8'h06;
     byte_is_08   <= rx_read_data == 8'h08;
+    byte_is_udp  <= rx_read_data == PROTOCOL_UDP;
     byte_low_set <= rx_read_data[5:0] != '0;
   end
 
@@ -658,9 +661,11 @@ module eth_handler
     if (rst_eth) begin
       checked        <= '0;
       header_checked <= '0;
+      protocol_checked <= 1'b0;
     end else begin
       checked <= {arrived[41:38], arrived[33:30], arrived[5:0]};
       header_checked <= arrived[21:12];
+      protocol_checked <= arrived[23];
     end
 
   always_ff @(posedge clk_eth) begin
@@ -717,6 +722,12 @@ module eth_handler
       ip_fragment     <= fragment_high || !byte_is_00;
     end
 
+    // byte_l4 first needs protocol_udp for byte 26, two cycles after this
+    if (protocol_checked) begin
+      protocol_udp  <= byte_is_udp;
+      protocol_icmp <= byte_is_01;
+    end
+
     if (checked[12])
       checksum_high_zero <= byte_is_00;
     if (checked[13])
@@ -731,10 +742,6 @@ module eth_handler
       if (arrived[17]) ip_total <= shifted[15:0];
       if (arrived[18]) ip_end <= 17'(IP_OFFSET) + 17'(ip_total);
       if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
-      if (arrived[23]) begin
-        protocol_udp  <= shifted[7:0] == PROTOCOL_UDP;
-        protocol_icmp <= shifted[7:0] == PROTOCOL_ICMP;
-      end
       if (arrived[27] && ethertype_arp)
         peer_mac <= shifted;
       if (arrived[29] && ethertype_ipv4)
@@ -1285,6 +1292,7 @@ module eth_handler
 
   logic [63:0] arrived_all;
   logic        mac_check, broadcast_check, ip_target_check, arp_target_check;
+  logic        udp_check, icmp_check;
   logic        ipv4_check, arp_check, arp_first_check, arp_second_check, fragment_check, checksum_zero_check;
 
   always_ff @(posedge clk_eth)
@@ -1303,6 +1311,10 @@ module eth_handler
       if (arrived[21]) arp_second_check    <= shifted[31:0] == 32'h0604_0001;
       if (arrived[21]) fragment_check      <= shifted[13:0] != '0;
       if (arrived[41]) checksum_zero_check <= shifted[15:0] == '0;
+      if (arrived[23]) begin
+        udp_check  <= shifted[7:0] == PROTOCOL_UDP;
+        icmp_check <= shifted[7:0] == PROTOCOL_ICMP;
+      end
     end
 
   always_ff @(posedge clk_eth)
@@ -1316,6 +1328,12 @@ module eth_handler
 
   always_ff @(posedge clk_eth)
     if (!rst_eth) begin
+      if (state == SCAN && read_valid_pipe[1] && read_offset_pipe[1] >= SLOT_BITS'(26) && protocol_udp != udp_check)
+        $error("eth_handler: protocol_udp not yet taken for the UDP checksum bytes");
+      if (state == FOLD && malformed != (version != CONTROL_VERSION || !(opcode_open || opcode_read || opcode_write)
+          || (opcode_open && (!header_only || word_count != '0)) || (opcode_read && (!header_only || !count_ok))
+          || (opcode_write && (!count_ok || 17'(udp_length) != write_length))) && settle > 4'd4)
+        $error("eth_handler: malformed differs from the request fields");
       if (read_drained != (read_ended && read_valid_pipe == '0))
         $error("eth_handler: read_drained differs from the read pipeline");
       if (settled != (settle == 4'd8))
@@ -1349,7 +1367,8 @@ module eth_handler
         $error("eth_handler: bytewise EtherType compare differs at the cut");
       if (state == VERDICT && (ethertype_ipv4 != ipv4_check || ethertype_arp != arp_check
           || arp_head_first != arp_first_check || arp_head_second != arp_second_check
-          || ip_fragment != fragment_check || udp_checksum_zero != checksum_zero_check))
+          || ip_fragment != fragment_check || udp_checksum_zero != checksum_zero_check
+          || protocol_udp != udp_check || protocol_icmp != icmp_check))
         $error("eth_handler: bytewise header compares differ from the whole fields");
       if (byte_zero != (byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
                         || byte_offset == SLOT_BITS'(L4_OFFSET + 3)))
