@@ -442,6 +442,7 @@ module eth_handler
   logic [31:0] distance_q;
   logic        client_zero, session_zero, distance_zero, distance_negative;
   logic [15:0] sequence_expected;
+  logic        next_low, next_high, last_low, last_high;
   logic [15:0] datagram_room, ip_payload;
   logic        ip_total_long, ip_total_fits;
   logic        room_short;
@@ -458,6 +459,10 @@ module eth_handler
     client_zero       <= client == '0;
     session_zero      <= session == '0;
     sequence_expected <= last_sequence + 16'd1;
+    next_low          <= request_sequence[7:0] == sequence_expected[7:0];
+    next_high         <= request_sequence[15:8] == sequence_expected[15:8];
+    last_low          <= request_sequence[7:0] == last_sequence[7:0];
+    last_high         <= request_sequence[15:8] == last_sequence[15:8];
     datagram_room     <= 16'(frame_bytes) - 16'(IP_OFFSET);
     ip_payload        <= ip_total - 16'd20;
     ip_total_long     <= ip_total >= 16'd28;
@@ -533,8 +538,8 @@ module eth_handler
       // Serial-number order on identifiers, 0 is never a session
       client_newer  <= !client_zero && (session_zero || (!distance_zero && !distance_negative));
       client_holds  <= !client_zero && distance_zero && !session_closed;
-      sequence_next <= request_sequence == sequence_expected;
-      sequence_last <= request_sequence == last_sequence;
+      sequence_next <= next_low && next_high;
+      sequence_last <= last_low && last_high;
 
       // Judge ARP and IP frames apart, from the flags of the cycle before
       address_ok  <= mac_match || (mac_broadcast && ethertype_arp);
@@ -759,6 +764,19 @@ module eth_handler
       if (arrived[51]) request_sequence <= shifted[15:0];
       if (arrived[53]) word_count       <= shifted[15:0];
       if (arrived[57]) address          <= shifted[31:0];
+    end
+
+  // Count the four bytes of a write word
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (state == EXECUTE_WORD) begin
+        fetch_issued <= '0;
+        fetch_count  <= '0;
+      end
+      if (state == FETCH && !fetch_issued[2])
+        fetch_issued <= fetch_issued + 1'b1;
+      if (state == FETCH && byte_valid)
+        fetch_count <= fetch_count + 1'b1;
     end
 
   // Reply kind
@@ -1036,8 +1054,6 @@ module eth_handler
                                                || local_index == LOCAL_SEQUENCE || (local_index >= LOCAL_COUNTERS
                                                && local_index < LOCAL_COUNTERS + 8'(COUNTERS))));
           reply_count  <= 16'(words_done);
-          fetch_issued <= '0;
-          fetch_count  <= '0;
           watchdog     <= '0;
           watchdog_expired <= 1'b0;
           if (words_finished || word_beyond) begin
@@ -1053,11 +1069,8 @@ module eth_handler
         end
 
         FETCH: begin
-          if (!fetch_issued[2])
-            fetch_issued <= fetch_issued + 1'b1;
           if (byte_valid) begin
             write_word  <= {write_word[23:0], rx_read_data};
-            fetch_count <= fetch_count + 1'b1;
             if (fetch_count == 2'd3 && word_local)
               state <= ACCESS_LOCAL;
             else if (fetch_count == 2'd3)
@@ -1334,6 +1347,9 @@ module eth_handler
           || (opcode_open && (!header_only || word_count != '0)) || (opcode_read && (!header_only || !count_ok))
           || (opcode_write && (!count_ok || 17'(udp_length) != write_length))) && settle > 4'd4)
         $error("eth_handler: malformed differs from the request fields");
+      if (state == FOLD && settle > 4'd1 && (sequence_next != (request_sequence == last_sequence + 16'd1)
+          || sequence_last != (request_sequence == last_sequence)))
+        $error("eth_handler: sequence flags differ from the sequence numbers");
       if (read_drained != (read_ended && read_valid_pipe == '0))
         $error("eth_handler: read_drained differs from the read pipeline");
       if (settled != (settle == 4'd8))
