@@ -213,7 +213,7 @@ module eth_handler
   logic [31:0]          reply_extra;
   logic                 executing;
   logic [1:0]           checksum_step;
-  logic [15:0]          ip_checksum, l4_checksum;
+  logic [31:0]          checksum_bytes;
 
   // Execution
   logic [8:0]  words_done;
@@ -1212,33 +1212,25 @@ module eth_handler
           settle        <= settle + 1'b1;
           settled       <= settle == 4'd7;
           checksum_step <= '0;
-          ip_checksum   <= ~ip_fold;
-          l4_checksum   <= kind == KIND_UDP && l4_fold == '1 ? 16'hFFFF : ~l4_fold;
+          checksum_bytes <= {~ip_fold, kind == KIND_UDP && l4_fold == '1 ? 16'hFFFF : ~l4_fold};
           if (settled)
             state <= CHECKSUM;
         end
 
-        // Fill in the IP checksum, then the UDP or ICMP one. A UDP checksum
-        // that comes out as zero is sent as all ones, zero means none.
+        // Fill in the IP checksum, then the UDP or ICMP one, a byte a cycle
+        // from the top of checksum_bytes. A UDP checksum that comes out as
+        // zero is sent as all ones, zero means none.
         CHECKSUM: begin
-          direct_write  <= 1'b1;
-          checksum_step <= checksum_step + 1'b1;
+          direct_write   <= 1'b1;
+          direct_data    <= checksum_bytes[31:24];
+          checksum_bytes <= {checksum_bytes[23:0], 8'h00};
+          checksum_step  <= checksum_step + 1'b1;
           case (checksum_step)
-            2'd0: begin
-              direct_address <= {tx_slot, SLOT_BITS'(24)};
-              direct_data    <= ip_checksum[15:8];
-            end
-            2'd1: begin
-              direct_address <= {tx_slot, SLOT_BITS'(25)};
-              direct_data    <= ip_checksum[7:0];
-            end
-            2'd2: begin
-              direct_address <= {tx_slot, SLOT_BITS'(kind == KIND_UDP ? 40 : 36)};
-              direct_data    <= l4_checksum[15:8];
-            end
+            2'd0: direct_address <= {tx_slot, SLOT_BITS'(24)};
+            2'd1: direct_address <= {tx_slot, SLOT_BITS'(25)};
+            2'd2: direct_address <= {tx_slot, SLOT_BITS'(kind == KIND_UDP ? 40 : 36)};
             default: begin
               direct_address <= {tx_slot, SLOT_BITS'(kind == KIND_UDP ? 41 : 37)};
-              direct_data    <= l4_checksum[7:0];
               state          <= SEND;
             end
           endcase
