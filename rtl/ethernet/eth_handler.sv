@@ -796,60 +796,48 @@ module eth_handler
     reply_at_last      <= state == REPLY_HEADER && write_offset[5:0] == reply_before_last;
   end
 
+  // Decode the loads of the reply length and write offset. In each group at
+  // most one is set, because each comes from its own state.
+  logic length_arp, length_icmp, length_stored, length_refused, length_reply, length_offset;
+  logic offset_step, offset_zero, offset_words, offset_payload;
+
+  always_comb begin
+    length_arp     = state == CLASSIFY && answer_arp && !transmitter_busy;
+    length_icmp    = state == CLASSIFY && answer_icmp && !transmitter_busy;
+    length_stored  = state == DECIDE && decision_replay;
+    length_refused = state == DECIDE && decision_refused;
+    length_reply   = state == DECIDE && !decision_replay && !decision_refused;
+    length_offset  = (state == EXECUTE_WORD && (words_finished || word_beyond))
+                  || (state == ACCESS_DONE && access_failed);
+
+    offset_step    = state == STORE_DATA || state == HEADER || (state == REPLY_HEADER && !reply_at_last);
+    offset_zero    = (state == CLASSIFY && answer_arp && !transmitter_busy) || (state == DECIDE && decision_replay)
+                  || (state == REPLY_HEADER && reply_at_last) || (state == COPY && read_drained);
+    offset_words   = state == DECIDE && decision_words;
+    offset_payload = (state == DECIDE && !decision_replay && !decision_words)
+                  || (state == EXECUTE_WORD && (words_finished || word_beyond))
+                  || (state == ACCESS_DONE && access_failed);
+  end
+
   // Reply length
   always_ff @(posedge clk_eth)
-    if (!rst_eth)
-      case (state)
-        CLASSIFY:
-          if (answer_arp && !transmitter_busy)
-            frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
-          else if (answer_icmp && !transmitter_busy)
-            frame_out_length <= icmp_length;
-        DECIDE:
-          if (decision_replay)
-            frame_out_length <= stored_length;
-          else if (decision_refused)
-            frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
-          else
-            frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
-        EXECUTE_WORD:
-          if (words_finished || word_beyond)
-            frame_out_length <= write_offset;
-        ACCESS_DONE:
-          if (access_failed)
-            frame_out_length <= write_offset;
-        default: ;
-      endcase
+    if (!rst_eth) begin
+      if (length_arp)     frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
+      if (length_icmp)    frame_out_length <= icmp_length;
+      if (length_stored)  frame_out_length <= stored_length;
+      if (length_refused) frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
+      if (length_reply)   frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
+      if (length_offset)  frame_out_length <= write_offset;
+    end
 
   // Reply write offset
   always_ff @(posedge clk_eth)
-    if (!rst_eth)
-      case (state)
-        CLASSIFY:
-          if (answer_arp && !transmitter_busy)
-            write_offset <= '0;
-        DECIDE:
-          if (decision_replay)
-            write_offset <= '0;
-          else if (decision_words)
-            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
-          else
-            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
-        EXECUTE_WORD:
-          if (words_finished || word_beyond)
-            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
-        ACCESS_DONE:
-          if (access_failed)
-            write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
-        STORE_DATA, HEADER:
-          write_offset <= write_offset + 1'b1;
-        REPLY_HEADER:
-          write_offset <= reply_at_last ? '0 : write_offset + 1'b1;
-        COPY:
-          if (read_drained)
-            write_offset <= '0;
-        default: ;
-      endcase
+    if (!rst_eth) begin
+      if (offset_step)    write_offset <= write_offset + 1'b1;
+      if (offset_zero)    write_offset <= '0;
+      if (offset_words)   write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
+      if (offset_payload) write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
+    end
 
   // Handler
   always_ff @(posedge clk_eth)
@@ -1342,6 +1330,9 @@ module eth_handler
       if (state == FOLD && settle > 4'd1 && (sequence_next != (request_sequence == last_sequence + 16'd1)
           || sequence_last != (request_sequence == last_sequence)))
         $error("eth_handler: sequence flags differ from the sequence numbers");
+      if (!$onehot0({length_arp, length_icmp, length_stored, length_refused, length_reply, length_offset})
+          || !$onehot0({offset_step, offset_zero, offset_words, offset_payload}))
+        $error("eth_handler: more than one load of the reply length or write offset");
       if (read_drained != (read_ended && read_valid_pipe == '0))
         $error("eth_handler: read_drained differs from the read pipeline");
       if (settled != (settle == 4'd8))
