@@ -463,18 +463,34 @@ simulation model in the Yosys library, so ``sim/ecp5/DP16KD.v`` models it, and
 ``eth_buffer.sv`` declares the cell for synthesis only (under ``SYNTHESIS``),
 because the cell library that the flows read has no ``DP16KD``.
 
-Three other registers keep the handler's logic to one carry chain a cycle:
+Other registers keep the handler's logic to four LUT levels or one carry chain
+a cycle:
 
 * The scan and the copy stop on a registered comparison of the read offset
   with ``read_end``. It sees a cut of ``read_end`` one cycle late, so at most
   one byte more is read, and only from a frame that is dropped or whose new
   end still lies ahead.
+* Every byte read is compared with each byte of ``card_mac`` and ``card_ip``
+  and with the header constants, and the results are registered. The checks of
+  a field are collected from these flags one cycle after each of its bytes.
+  The cuts at bytes 6 and 14 use the flags of the last byte in its own cycle.
+  A byte of an address other than the last is compared a few cycles before the
+  old whole-field compare would have been made. This gives the same result
+  because those bytes change only at ``rst_eth`` or by a bus write of the
+  handler, never during a scan.
 * The identifier and sequence comparisons and the IP and UDP lengths are
   registered in up to two steps before the fold, which leaves the fields
-  unchanged for its nine cycles.
+  unchanged for its nine cycles. The ARP and IP parts of the verdict are also
+  registered during the fold, and the verdict and the decision are registered
+  with one flag for each outcome that the next state tests.
+* The ends of the header loops are flagged one cycle ahead, from the offset
+  before the last, because both loops step ``write_offset`` by one every cycle.
 * The handler takes its own copy of ``rst_eth``, one cycle late at both ends.
   What it starts in the first reset cycle meets units that are already in
   reset.
+
+The testbench checks each of these registers against the expression it
+replaces (under ``ifndef SYNTHESIS``) and stops at the first difference.
 
 The counters take one event a cycle from a pending bit per counter, in three
 steps (pick, read, write back plus one). Every event belongs to one frame, and
