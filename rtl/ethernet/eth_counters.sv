@@ -99,6 +99,7 @@ module eth_counters
     value <= count_memory[select];
 
 `ifndef SYNTHESIS
+  // Check the clear against pick
   always_ff @(posedge clk_eth)
     if (pending_next != (pending & ~(COUNTERS'(pick_valid) << pick)))
       $error("eth_counters: pending bits after the pick differ from pick");

@@ -427,8 +427,6 @@ module eth_handler
     l4_fold    <= l4_partial[15:0] + {15'b0, l4_partial[16]};
   end
 
-  // settled is registered beside settle, set as settle steps from 7 to 8
-
   // Request checks
   logic        opcode_open, opcode_read, opcode_write;
   logic        count_ok, header_only;
@@ -447,10 +445,10 @@ module eth_handler
   logic        ip_total_long, ip_total_fits;
   logic        room_short;
   logic [15:0] room_unused;
+  logic [SLOT_BITS-1:0] icmp_length;
 
   // Subtract to keep the compare on the carry chain
   assign {room_short, room_unused} = {1'b0, datagram_room} - {1'b0, ip_total};
-  logic [SLOT_BITS-1:0] icmp_length;
 
   always_ff @(posedge clk_eth) begin
     distance_q        <= client_distance;
@@ -664,12 +662,12 @@ module eth_handler
   // it did when the field was judged in its own cycle.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
-      checked        <= '0;
-      header_checked <= '0;
+      checked          <= '0;
+      header_checked   <= '0;
       protocol_checked <= 1'b0;
     end else begin
-      checked <= {arrived[41:38], arrived[33:30], arrived[5:0]};
-      header_checked <= arrived[21:12];
+      checked          <= {arrived[41:38], arrived[33:30], arrived[5:0]};
+      header_checked   <= arrived[21:12];
       protocol_checked <= arrived[23];
     end
 
@@ -727,7 +725,8 @@ module eth_handler
       ip_fragment     <= fragment_high || !byte_is_00;
     end
 
-    // byte_l4 first needs protocol_udp for byte 26, two cycles after this
+    // Take the protocol a cycle after byte 23, still before byte_l4 is
+    // formed for byte 26
     if (protocol_checked) begin
       protocol_udp  <= byte_is_udp;
       protocol_icmp <= byte_is_01;
@@ -781,8 +780,14 @@ module eth_handler
 
   // Reply kind
   always_ff @(posedge clk_eth)
-    if (!rst_eth && state == CLASSIFY && !transmitter_busy && !verdict_drop)
-      kind <= answer_arp ? KIND_ARP : answer_icmp ? KIND_ICMP : KIND_UDP;
+    if (!rst_eth && state == CLASSIFY && !transmitter_busy) begin
+      if (answer_arp)
+        kind <= KIND_ARP;
+      else if (answer_icmp)
+        kind <= KIND_ICMP;
+      else if (answer_udp)
+        kind <= KIND_UDP;
+    end
 
   // Flag the last offset of each header loop a cycle ahead. Both loops
   // step write_offset by one every cycle, and enter at an offset that is not
@@ -986,20 +991,20 @@ module eth_handler
 
         // Apply the session rules
         DECIDE: begin
-          sum_ip           <= '0;
-          sum_l4           <= '0;
+          sum_ip            <= '0;
+          sum_l4            <= '0;
           reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES - 2);
-          executing        <= 1'b0;
-          reply_count      <= '0;
-          reply_extra      <= '0;
-          tx_slot          <= 1'b1;
-          words_done       <= '0;
-          words_left       <= word_count[8:0];
-          words_finished   <= 1'b0;
-          word_address     <= {address[31:16] != '0, address[15:0]};
-          read_offset      <= SLOT_BITS'(PAYLOAD_OFFSET + REQUEST_BYTES);
+          executing         <= 1'b0;
+          reply_count       <= '0;
+          reply_extra       <= '0;
+          tx_slot           <= 1'b1;
+          words_done        <= '0;
+          words_left        <= word_count[8:0];
+          words_finished    <= 1'b0;
+          word_address      <= {address[31:16] != '0, address[15:0]};
+          read_offset       <= SLOT_BITS'(PAYLOAD_OFFSET + REQUEST_BYTES);
           read_offset_ahead <= (SLOT_BITS + 1)'(PAYLOAD_OFFSET + REQUEST_BYTES + 1);
-          state            <= REPLY_HEADER;
+          state             <= REPLY_HEADER;
 
           case (decision)
             REJECT_MALFORMED: begin
