@@ -780,12 +780,12 @@ module eth_handler
 
   // Reply kind
   always_ff @(posedge clk_eth)
-    if (!rst_eth && state == CLASSIFY && !transmitter_busy) begin
+    if (!rst_eth && state == CLASSIFY && !transmitter_busy && !verdict_drop) begin
       if (answer_arp)
         kind <= KIND_ARP;
       else if (answer_icmp)
         kind <= KIND_ICMP;
-      else if (answer_udp)
+      else
         kind <= KIND_UDP;
     end
 
