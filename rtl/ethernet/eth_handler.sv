@@ -107,7 +107,7 @@ module eth_handler
   logic [63:0]          arrived;
   logic                 byte_ip, byte_l4;
   logic [SLOT_BITS-1:0] read_end;
-  logic                 read_ended;
+  logic                 read_ended, read_drained;
   logic [16:0]          ip_end;
   logic                 datagram_short;
   logic [2:0]           fetch_issued;
@@ -159,6 +159,36 @@ module eth_handler
 
   assign shifted = {window, rx_read_data};
 
+  // The card's addresses arrive over long nets, so every byte read is
+  // compared with each of their bytes and registered, and the results of a
+  // field are collected a cycle later. The last byte of a field is compared
+  // in the cycle the field arrives, as before. The other bytes of card_mac and
+  // card_ip change only at rst_eth or by a bus write of this handler, never
+  // in a scan. mac_match and mac_broadcast are taken a cycle later than the
+  // field, so the cut at byte 6 uses mac_now and broadcast_now.
+  logic [5:0]  mac_equal;
+  logic [3:0]  ip_equal;
+  logic        ones_equal;
+  logic [13:0] checked;
+  logic [3:0]  mac_bytes, ones_bytes;
+  logic [1:0]  ip_bytes;
+  logic        mac_prefix, broadcast_prefix, ip_prefix;
+  logic        mac_now, broadcast_now;
+
+  assign mac_now       = mac_prefix && mac_equal[5];
+  assign broadcast_now = broadcast_prefix && ones_equal;
+
+  // The header constants are checked the same way, and the cut at byte 14
+  // uses ipv4_now and arp_now
+  logic       byte_is_00, byte_is_01, byte_is_04, byte_is_06, byte_is_08, byte_is_udp, byte_low_set;
+  logic [9:0] header_checked;
+  logic       protocol_checked;
+  logic       type_high, arp_first_prefix, arp_second_prefix, fragment_high, checksum_high_zero;
+  logic       ipv4_now, arp_now;
+
+  assign ipv4_now = type_high && byte_is_00;
+  assign arp_now  = type_high && byte_is_06;
+
   // Session
   // The identifier has no reset and keeps its value through rst_eth, which
   // only closes the session. A resent open of the closed session would
@@ -177,13 +207,13 @@ module eth_handler
   logic                 tx_slot;
   logic [SLOT_BITS-1:0] frame_out_length;
   logic [SLOT_BITS-1:0] write_offset;
-  logic [5:0]           reply_last;
+  logic [5:0]           reply_before_last;
   logic [2:0]           reply_status;
   logic [15:0]          reply_count;
   logic [31:0]          reply_extra;
   logic                 executing;
   logic [1:0]           checksum_step;
-  logic [15:0]          ip_checksum, l4_checksum;
+  logic [31:0]          checksum_bytes;
 
   // Execution
   logic [8:0]  words_done;
@@ -193,10 +223,13 @@ module eth_handler
   logic        word_beyond, word_local;
   logic [7:0]  local_index;
   logic        local_mdio, local_phy, local_session, local_sequence, local_link, local_counter;
+  logic        local_known;
+  logic [31:0] local_data;
   logic        slow_seen, slow_seen_clear;
   logic [31:0] write_word;
   logic [31:0] access_data;
   logic [2:0]  access_status;
+  logic        access_failed;
   logic [$clog2(BUS_TIMEOUT_CYCLES+1)-1:0] watchdog;
   logic        watchdog_expired;
   logic [15:0] mdio_last_read;
@@ -204,6 +237,15 @@ module eth_handler
   assign word_beyond    = word_address[16];
   assign word_local     = word_address[15:8] == LOCAL_BASE[15:8];
   assign local_index    = word_address[7:0];
+
+  // Read the unit registers as an AND-OR, because at most one local flag is set
+  always_comb
+    local_data = ({32{local_mdio}} & {16'h0, mdio_last_read})
+               | ({32{local_phy}} & {31'h0, !phy_reset_n})
+               | ({32{local_session}} & session)
+               | ({32{local_sequence}} & {16'h0, last_sequence})
+               | ({32{local_link}} & {28'h0, phy_setup_done, slow_seen, rx_clock_slow, rx_clock_stopped})
+               | ({32{local_counter}} & counter_value);
 
   // The counter value is registered, so the select leads the local access by a cycle
   assign counter_select = word_address[3:0];
@@ -326,8 +368,9 @@ module eth_handler
       quarter_byte[quarter] = table_pre[4 * quarter + int'(table_offset[3:2])];
 
   // Echo reply type 0, checksum zero until it is filled in
-  assign copy_byte = byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
-                  || byte_offset == SLOT_BITS'(L4_OFFSET + 3) ? 8'h00 : rx_read_data;
+  logic byte_zero;
+
+  assign copy_byte = byte_zero ? 8'h00 : rx_read_data;
 
   // Checksums, summed from the received bytes while scanning and from the
   // registered transmit buffer writes otherwise
@@ -384,8 +427,6 @@ module eth_handler
     l4_fold    <= l4_partial[15:0] + {15'b0, l4_partial[16]};
   end
 
-  assign settled = settle == 4'd8;
-
   // Request checks
   logic        opcode_open, opcode_read, opcode_write;
   logic        count_ok, header_only;
@@ -399,7 +440,15 @@ module eth_handler
   logic [31:0] distance_q;
   logic        client_zero, session_zero, distance_zero, distance_negative;
   logic [15:0] sequence_expected;
+  logic        next_low, next_high, last_low, last_high;
   logic [15:0] datagram_room, ip_payload;
+  logic        ip_total_long, ip_total_fits;
+  logic        room_short;
+  logic [15:0] room_unused;
+  logic [SLOT_BITS-1:0] icmp_length;
+
+  // Subtract to keep the compare on the carry chain
+  assign {room_short, room_unused} = {1'b0, datagram_room} - {1'b0, ip_total};
 
   always_ff @(posedge clk_eth) begin
     distance_q        <= client_distance;
@@ -408,15 +457,54 @@ module eth_handler
     client_zero       <= client == '0;
     session_zero      <= session == '0;
     sequence_expected <= last_sequence + 16'd1;
+    next_low          <= request_sequence[7:0] == sequence_expected[7:0];
+    next_high         <= request_sequence[15:8] == sequence_expected[15:8];
+    last_low          <= request_sequence[7:0] == last_sequence[7:0];
+    last_high         <= request_sequence[15:8] == last_sequence[15:8];
     datagram_room     <= 16'(frame_bytes) - 16'(IP_OFFSET);
     ip_payload        <= ip_total - 16'd20;
+    ip_total_long     <= ip_total >= 16'd28;
+    ip_total_fits     <= !room_short;
+    icmp_length       <= SLOT_BITS'(IP_OFFSET) + ip_total[SLOT_BITS-1:0];
   end
 
   // Register every verdict while the sums fold, so the decisions see only
   // flags. Some use flags of the cycle before, which the fold leaves time for.
   logic ip_sum_ok, l4_sum_ok, ip_length_ok, udp_length_ok, request_ok, echo_request;
   logic malformed, client_newer, client_holds, sequence_next, sequence_last;
-  verdict_t verdict;
+  logic length_low, length_high, version_ok, count_zero;
+  verdict_t verdict, arp_verdict, ip_verdict, verdict_next;
+  logic     address_ok, header_ok;
+  logic     verdict_drop, answer_arp, answer_icmp, answer_udp;
+  logic     ip_frame_ok, arp_answer, icmp_answer, udp_answer;
+  decision_t decision_next;
+  logic     decision_replay, decision_refused, decision_words;
+
+  // Decode the verdict and the decision into flags as they are registered,
+  // so that the states after them test single bits
+  always_comb begin
+    if (!address_ok)
+      verdict_next = DROP_ADDRESS;
+    else if (ethertype_arp)
+      verdict_next = arp_verdict;
+    else if (!ethertype_ipv4 || !ip_version_ok)
+      verdict_next = DROP_PROTOCOL;
+    else if (!header_ok)
+      verdict_next = DROP_HEADER;
+    else
+      verdict_next = ip_verdict;
+
+    if (malformed)
+      decision_next = REJECT_MALFORMED;
+    else if (opcode_open ? client_newer : client_holds && sequence_next)
+      decision_next = EXECUTE;
+    else if (client_holds && sequence_last)
+      decision_next = REPLAY;
+    else if (client_holds)
+      decision_next = REJECT_SEQUENCE;
+    else
+      decision_next = REJECT_SESSION;
+  end
   decision_t decision;
 
   always_ff @(posedge clk_eth)
@@ -426,7 +514,7 @@ module eth_handler
       opcode_write  <= opcode == OPCODE_WRITE;
       ip_sum_ok     <= ip_fold == 16'hFFFF;
       l4_sum_ok     <= l4_fold == 16'hFFFF || (protocol_udp && udp_checksum_zero);
-      ip_length_ok  <= ip_total >= 16'd28 && ip_total <= datagram_room;
+      ip_length_ok  <= ip_total_long && ip_total_fits;
       udp_length_ok <= udp_length == ip_payload;
       request_ok    <= udp_port == CONTROL_PORT && udp_length >= 16'(8 + REQUEST_BYTES)
                     && magic == CONTROL_MAGIC;
@@ -435,17 +523,51 @@ module eth_handler
       count_ok      <= word_count != '0 && word_count <= 16'(MAX_REQUEST_WORDS);
       header_only   <= udp_length == 16'(8 + REQUEST_BYTES);
       write_length  <= 17'(8 + REQUEST_BYTES) + {word_count[14:0], 2'b00};
-      malformed     <= version != CONTROL_VERSION
+      length_low    <= udp_length[8:0] == write_length[8:0];
+      length_high   <= 8'(udp_length[15:9]) == write_length[16:9];
+      version_ok    <= version == CONTROL_VERSION;
+      count_zero    <= word_count == '0;
+      malformed     <= !version_ok
                     || !(opcode_open || opcode_read || opcode_write)
-                    || (opcode_open && (!header_only || word_count != '0))
+                    || (opcode_open && (!header_only || !count_zero))
                     || (opcode_read && (!header_only || !count_ok))
-                    || (opcode_write && (!count_ok || 17'(udp_length) != write_length));
+                    || (opcode_write && (!count_ok || !length_low || !length_high));
 
       // Serial-number order on identifiers, 0 is never a session
       client_newer  <= !client_zero && (session_zero || (!distance_zero && !distance_negative));
       client_holds  <= !client_zero && distance_zero && !session_closed;
-      sequence_next <= request_sequence == sequence_expected;
-      sequence_last <= request_sequence == last_sequence;
+      sequence_next <= next_low && next_high;
+      sequence_last <= last_low && last_high;
+
+      // Judge ARP and IP frames apart, from the flags of the cycle before
+      address_ok  <= mac_match || (mac_broadcast && ethertype_arp);
+      header_ok   <= ip_length_ok && ip_sum_ok;
+      ip_frame_ok <= !ethertype_arp && ethertype_ipv4 && ip_version_ok && header_ok;
+      arp_answer  <= arp_head_first && arp_head_second && arp_target_match;
+      icmp_answer <= ip_verdict == ANSWER_ICMP;
+      udp_answer  <= ip_verdict == ANSWER_UDP;
+      if (!(arp_head_first && arp_head_second))
+        arp_verdict <= DROP_PROTOCOL;
+      else if (!arp_target_match)
+        arp_verdict <= DROP_ADDRESS;
+      else
+        arp_verdict <= ANSWER_ARP;
+      if (!ip_target_match)
+        ip_verdict <= DROP_ADDRESS;
+      else if (ip_fragment)
+        ip_verdict <= DROP_PROTOCOL;
+      else if (protocol_icmp && !l4_sum_ok)
+        ip_verdict <= DROP_HEADER;
+      else if (protocol_icmp && !echo_request)
+        ip_verdict <= DROP_PROTOCOL;
+      else if (protocol_icmp)
+        ip_verdict <= ANSWER_ICMP;
+      else if (protocol_udp && (!udp_length_ok || !l4_sum_ok))
+        ip_verdict <= DROP_HEADER;
+      else if (protocol_udp && request_ok)
+        ip_verdict <= ANSWER_UDP;
+      else
+        ip_verdict <= DROP_PROTOCOL;
     end
 
   // Close the session on reset, open it at a commit
@@ -477,10 +599,14 @@ module eth_handler
   always_ff @(posedge clk_eth)
     transmitter_busy <= tx_busy;
 
-  // Read pipeline
+  // Read pipeline. read_drained is read_ended with the pipeline empty, formed
+  // from the values both will take, so a reset empties the pipeline and
+  // leaves it equal to read_ended. In SCAN and COPY read_issue is
+  // read_below_end.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       read_valid_pipe <= '0;
+      read_drained    <= read_ended;
     end else begin
       read_valid_pipe     <= {read_valid_pipe[1:0], read_issue};
       read_offset_pipe[0] <= read_offset;
@@ -491,17 +617,231 @@ module eth_handler
       byte_l4 <= read_offset_pipe[1] >= SLOT_BITS'(L4_OFFSET)
               || (read_offset_pipe[1] >= SLOT_BITS'(26) && protocol_udp);
       read_ended <= (state == SCAN || state == COPY) && !read_issue;
+      read_drained <= (state == SCAN || state == COPY) && !read_below_end && read_valid_pipe[1:0] == '0;
+      byte_zero  <= read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET) || read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET + 2)
+                 || read_offset_pipe[1] == SLOT_BITS'(L4_OFFSET + 3);
     end
 
   // Decode the position of each of the first 64 bytes a stage early, so
-  // that every field capture is enabled straight from a register
+  // that every field capture is enabled straight from a register. Only bytes
+  // of a scan are decoded, so the captures need not test the state. A byte
+  // read in SCAN arrives in SCAN, which waits for the read pipeline to empty,
+  // and a byte that arrives in SCAN was read in SCAN, because the state before
+  // it reads nothing.
   always_ff @(posedge clk_eth)
     if (rst_eth) begin
       arrived <= '0;
     end else begin
       arrived <= '0;
-      if (read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
+      if (state == SCAN && read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
         arrived[read_offset_pipe[1][5:0]] <= 1'b1;
+    end
+
+  // Compare every byte read with each byte of the card's addresses
+  always_ff @(posedge clk_eth) begin
+    for (int index = 0; index < 6; index++)
+      mac_equal[index] <= rx_read_data == card_mac[47 - 8 * index -: 8];
+    for (int index = 0; index < 4; index++)
+      ip_equal[index] <= rx_read_data == card_ip[31 - 8 * index -: 8];
+    ones_equal <= rx_read_data == 8'hFF;
+  end
+
+  // Classify every byte read against the header constants
+  always_ff @(posedge clk_eth) begin
+    byte_is_00   <= rx_read_data == 8'h00;
+    byte_is_01   <= rx_read_data == 8'h01;
+    byte_is_04   <= rx_read_data == 8'h04;
+    byte_is_06   <= rx_read_data == 8'h06;
+    byte_is_08   <= rx_read_data == 8'h08;
+    byte_is_udp  <= rx_read_data == PROTOCOL_UDP;
+    byte_low_set <= rx_read_data[5:0] != '0;
+  end
+
+  // Collect the address checks a cycle after each byte. Only checked is
+  // reset, so that a reset in the cycle after a field keeps its result as
+  // it did when the field was judged in its own cycle.
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
+      checked          <= '0;
+      header_checked   <= '0;
+      protocol_checked <= 1'b0;
+    end else begin
+      checked          <= {arrived[41:38], arrived[33:30], arrived[5:0]};
+      header_checked   <= arrived[21:12];
+      protocol_checked <= arrived[23];
+    end
+
+  always_ff @(posedge clk_eth) begin
+    for (int index = 0; index < 4; index++)
+      if (checked[index]) begin
+        mac_bytes[index]   <= mac_equal[index];
+        ones_bytes[index]  <= ones_equal;
+      end
+    if (checked[4]) begin
+      mac_prefix       <= mac_bytes == '1 && mac_equal[4];
+      broadcast_prefix <= ones_bytes == '1 && ones_equal;
+    end
+    if (checked[5]) begin
+      mac_match     <= mac_now;
+      mac_broadcast <= broadcast_now;
+    end
+
+    for (int index = 0; index < 2; index++)
+      if (checked[6 + index] || checked[10 + index])
+        ip_bytes[index] <= ip_equal[index];
+    if (checked[8] || checked[12])
+      ip_prefix <= ip_bytes == '1 && ip_equal[2];
+    if (checked[9])
+      ip_target_match <= ip_prefix && ip_equal[3];
+    if (checked[13])
+      arp_target_match <= ip_prefix && ip_equal[3];
+
+    if (header_checked[0])
+      type_high <= byte_is_08;
+    if (header_checked[1]) begin
+      ethertype_ipv4 <= ipv4_now;
+      ethertype_arp  <= arp_now;
+    end
+
+    if (header_checked[2])
+      arp_first_prefix <= byte_is_00;
+    if (header_checked[3])
+      arp_first_prefix <= arp_first_prefix && byte_is_01;
+    if (header_checked[4])
+      arp_first_prefix <= arp_first_prefix && byte_is_08;
+    if (header_checked[5])
+      arp_head_first <= arp_first_prefix && byte_is_00;
+
+    if (header_checked[6])
+      arp_second_prefix <= byte_is_06;
+    if (header_checked[7])
+      arp_second_prefix <= arp_second_prefix && byte_is_04;
+    if (header_checked[8]) begin
+      arp_second_prefix <= arp_second_prefix && byte_is_00;
+      fragment_high     <= byte_low_set;
+    end
+    if (header_checked[9]) begin
+      arp_head_second <= arp_second_prefix && byte_is_01;
+      ip_fragment     <= fragment_high || !byte_is_00;
+    end
+
+    // Take the protocol a cycle after byte 23, still before byte_l4 is
+    // formed for byte 26
+    if (protocol_checked) begin
+      protocol_udp  <= byte_is_udp;
+      protocol_icmp <= byte_is_01;
+    end
+
+    if (checked[12])
+      checksum_high_zero <= byte_is_00;
+    if (checked[13])
+      udp_checksum_zero <= checksum_high_zero && byte_is_00;
+  end
+
+  // Capture the fields of a scan
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (arrived[11]) peer_mac <= shifted;
+      if (arrived[14]) ip_version_ok <= shifted[7:0] == 8'h45;
+      if (arrived[17]) ip_total <= shifted[15:0];
+      if (arrived[18]) ip_end <= 17'(IP_OFFSET) + 17'(ip_total);
+      if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
+      if (arrived[27] && ethertype_arp)
+        peer_mac <= shifted;
+      if (arrived[29] && ethertype_ipv4)
+        peer_ip <= shifted[31:0];
+      if (arrived[31] && ethertype_arp)
+        peer_ip <= shifted[31:0];
+      if (arrived[33]) local_ip <= shifted[31:0];
+      if (arrived[35]) peer_port  <= shifted[15:0];
+      if (arrived[37]) udp_port   <= shifted[15:0];
+      if (arrived[39]) udp_length <= shifted[15:0];
+      if (arrived[43]) magic            <= shifted[15:0];
+      if (arrived[44]) version          <= shifted[7:0];
+      if (arrived[45]) opcode           <= shifted[7:0];
+      if (arrived[49]) client           <= shifted[31:0];
+      if (arrived[51]) request_sequence <= shifted[15:0];
+      if (arrived[53]) word_count       <= shifted[15:0];
+      if (arrived[57]) address          <= shifted[31:0];
+    end
+
+  // Count the four bytes of a write word
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (state == EXECUTE_WORD) begin
+        fetch_issued <= '0;
+        fetch_count  <= '0;
+      end
+      if (state == FETCH && !fetch_issued[2])
+        fetch_issued <= fetch_issued + 1'b1;
+      if (state == FETCH && byte_valid)
+        fetch_count <= fetch_count + 1'b1;
+    end
+
+  // Reply kind
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == CLASSIFY && !transmitter_busy && !verdict_drop) begin
+      if (answer_arp)
+        kind <= KIND_ARP;
+      else if (answer_icmp)
+        kind <= KIND_ICMP;
+      else
+        kind <= KIND_UDP;
+    end
+
+  // Flag the last offset of each header loop a cycle ahead. Both loops
+  // step write_offset by one every cycle, and enter at an offset that is not
+  // their last (0 and 42), so a flag from the offset before equals the
+  // compare of the offset itself.
+  logic header_at_icmp_end, header_at_end, reply_at_last;
+
+  always_ff @(posedge clk_eth) begin
+    header_at_icmp_end <= state == HEADER && write_offset == SLOT_BITS'(L4_OFFSET - 2);
+    header_at_end      <= state == HEADER && write_offset == SLOT_BITS'(PAYLOAD_OFFSET - 2);
+    reply_at_last      <= state == REPLY_HEADER && write_offset[5:0] == reply_before_last;
+  end
+
+  // Decode the loads of the reply length and write offset. In each group at
+  // most one is set, because each comes from its own state.
+  logic length_arp, length_icmp, length_stored, length_refused, length_reply, length_offset;
+  logic offset_step, offset_zero, offset_words, offset_payload;
+
+  always_comb begin
+    length_arp     = state == CLASSIFY && answer_arp && !transmitter_busy;
+    length_icmp    = state == CLASSIFY && answer_icmp && !transmitter_busy;
+    length_stored  = state == DECIDE && decision_replay;
+    length_refused = state == DECIDE && decision_refused;
+    length_reply   = state == DECIDE && !decision_replay && !decision_refused;
+    length_offset  = (state == EXECUTE_WORD && (words_finished || word_beyond))
+                  || (state == ACCESS_DONE && access_failed);
+
+    offset_step    = state == STORE_DATA || state == HEADER || (state == REPLY_HEADER && !reply_at_last);
+    offset_zero    = (state == CLASSIFY && answer_arp && !transmitter_busy) || (state == DECIDE && decision_replay)
+                  || (state == REPLY_HEADER && reply_at_last) || (state == COPY && read_drained);
+    offset_words   = state == DECIDE && decision_words;
+    offset_payload = (state == DECIDE && !decision_replay && !decision_words)
+                  || (state == EXECUTE_WORD && (words_finished || word_beyond))
+                  || (state == ACCESS_DONE && access_failed);
+  end
+
+  // Reply length
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (length_arp)     frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
+      if (length_icmp)    frame_out_length <= icmp_length;
+      if (length_stored)  frame_out_length <= stored_length;
+      if (length_refused) frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
+      if (length_reply)   frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
+      if (length_offset)  frame_out_length <= write_offset;
+    end
+
+  // Reply write offset
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (offset_step)    write_offset <= write_offset + 1'b1;
+      if (offset_zero)    write_offset <= '0;
+      if (offset_words)   write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
+      if (offset_payload) write_offset <= SLOT_BITS'(PAYLOAD_OFFSET);
     end
 
   // Handler
@@ -554,6 +894,7 @@ module eth_handler
       slow_seen_clear  <= 1'b0;
       count_event      <= '0;
       settle           <= '0;
+      settled          <= 1'b0;
 
       // Add the checksum terms and step the read address
       if (ip_add_q)
@@ -587,73 +928,25 @@ module eth_handler
         // requested when the scan is cut short still arrive, which is harmless
         // because such a frame is dropped.
         SCAN: begin
-          if (read_ended && read_valid_pipe == '0)
+          if (read_drained)
             state <= FOLD;
 
           if (byte_valid)
             window <= shifted[39:0];
 
-          if (arrived[5]) begin
-            mac_match     <= shifted == card_mac;
-            mac_broadcast <= shifted == '1;
-          end
-          if (arrived[6] && !mac_match && !mac_broadcast)
+          if (arrived[6] && !mac_now && !broadcast_now)
             read_end <= SLOT_BITS'(7);
-          if (arrived[11]) peer_mac <= shifted;
-          if (arrived[13]) begin
-            ethertype_ipv4 <= shifted[15:0] == ETHERTYPE_IPV4;
-            ethertype_arp  <= shifted[15:0] == ETHERTYPE_ARP;
-          end
-          if (arrived[14]) begin
-            ip_version_ok <= shifted[7:0] == 8'h45;
-            if (!ethertype_ipv4 && !ethertype_arp)
-              read_end <= SLOT_BITS'(IP_OFFSET + 1);
-          end
-          if (arrived[17]) begin
-            arp_head_first <= shifted[31:0] == 32'h0001_0800;
-            ip_total       <= shifted[15:0];
-          end
+          if (arrived[14] && !ipv4_now && !arp_now)
+            read_end <= SLOT_BITS'(IP_OFFSET + 1);
+
           // Stop at the end of the IP datagram when it ends before the frame
-          if (arrived[18]) ip_end <= 17'(IP_OFFSET) + 17'(ip_total);
-          if (arrived[19]) datagram_short <= ip_end < 17'(frame_bytes);
           if (arrived[20] && ethertype_ipv4 && datagram_short)
             read_end <= ip_end[SLOT_BITS-1:0];
-          if (arrived[21]) begin
-            arp_head_second <= shifted[31:0] == 32'h0604_0001;
-            ip_fragment     <= shifted[13:0] != '0;
-          end
-          if (arrived[23]) begin
-            protocol_udp  <= shifted[7:0] == PROTOCOL_UDP;
-            protocol_icmp <= shifted[7:0] == PROTOCOL_ICMP;
-          end
-          if (arrived[27] && ethertype_arp)
-            peer_mac <= shifted;
-          if (arrived[29] && ethertype_ipv4)
-            peer_ip <= shifted[31:0];
-          if (arrived[31] && ethertype_arp)
-            peer_ip <= shifted[31:0];
-          if (arrived[33]) begin
-            local_ip        <= shifted[31:0];
-            ip_target_match <= shifted[31:0] == card_ip;
-          end
-          if (arrived[35]) peer_port  <= shifted[15:0];
-          if (arrived[37]) udp_port   <= shifted[15:0];
-          if (arrived[39]) udp_length <= shifted[15:0];
-          if (arrived[41]) begin
-            arp_target_match  <= shifted[31:0] == card_ip;
-            udp_checksum_zero <= shifted[15:0] == '0;
-          end
-          if (arrived[43]) magic            <= shifted[15:0];
-          if (arrived[44]) version          <= shifted[7:0];
-          if (arrived[45]) opcode           <= shifted[7:0];
-          if (arrived[49]) client           <= shifted[31:0];
-          if (arrived[51]) request_sequence <= shifted[15:0];
-          if (arrived[53]) word_count       <= shifted[15:0];
-          if (arrived[57]) address          <= shifted[31:0];
         end
 
         FOLD: begin
-          settle <= settle + 1'b1;
+          settle  <= settle + 1'b1;
+          settled <= settle == 4'd7;
           if (settled)
             state <= VERDICT;
         end
@@ -661,106 +954,57 @@ module eth_handler
         // Judge the frame and the request from the registered checks
         VERDICT: begin
           state <= CLASSIFY;
-          if (malformed)
-            decision <= REJECT_MALFORMED;
-          else if (opcode_open ? client_newer : client_holds && sequence_next)
-            decision <= EXECUTE;
-          else if (client_holds && sequence_last)
-            decision <= REPLAY;
-          else if (client_holds)
-            decision <= REJECT_SEQUENCE;
-          else
-            decision <= REJECT_SESSION;
-
-          if (!(mac_match || (mac_broadcast && ethertype_arp)))
-            verdict <= DROP_ADDRESS;
-          else if (ethertype_arp && !(arp_head_first && arp_head_second))
-            verdict <= DROP_PROTOCOL;
-          else if (ethertype_arp && !arp_target_match)
-            verdict <= DROP_ADDRESS;
-          else if (ethertype_arp)
-            verdict <= ANSWER_ARP;
-          else if (!ethertype_ipv4 || !ip_version_ok)
-            verdict <= DROP_PROTOCOL;
-          else if (!ip_length_ok || !ip_sum_ok)
-            verdict <= DROP_HEADER;
-          else if (!ip_target_match)
-            verdict <= DROP_ADDRESS;
-          else if (ip_fragment)
-            verdict <= DROP_PROTOCOL;
-          else if (protocol_icmp && !l4_sum_ok)
-            verdict <= DROP_HEADER;
-          else if (protocol_icmp && !echo_request)
-            verdict <= DROP_PROTOCOL;
-          else if (protocol_icmp)
-            verdict <= ANSWER_ICMP;
-          else if (protocol_udp && (!udp_length_ok || !l4_sum_ok))
-            verdict <= DROP_HEADER;
-          else if (protocol_udp && request_ok)
-            verdict <= ANSWER_UDP;
-          else
-            verdict <= DROP_PROTOCOL;
+          decision         <= decision_next;
+          decision_replay  <= decision_next == REPLAY;
+          decision_refused <= decision_next == REJECT_SEQUENCE || decision_next == REJECT_SESSION;
+          decision_words   <= decision_next == EXECUTE && !opcode_open;
+          verdict          <= verdict_next;
+          verdict_drop     <= !(address_ok && (ethertype_arp ? arp_answer : ip_frame_ok && (icmp_answer || udp_answer)));
+          answer_arp       <= address_ok && ethertype_arp && arp_answer;
+          answer_icmp      <= address_ok && ip_frame_ok && icmp_answer;
+          answer_udp       <= address_ok && ip_frame_ok && udp_answer;
         end
 
-        // Answer, or drop and count
-        CLASSIFY:
-          case (verdict)
-            DROP_ADDRESS: begin
-              count_event[COUNT_DROP_ADDRESS] <= 1'b1;
-              state <= DROP;
-            end
-            DROP_PROTOCOL: begin
-              count_event[COUNT_DROP_PROTOCOL] <= 1'b1;
-              state <= DROP;
-            end
-            DROP_HEADER: begin
-              count_event[COUNT_DROP_HEADER] <= 1'b1;
-              state <= DROP;
-            end
-            ANSWER_ARP:
-              if (!transmitter_busy) begin
-                kind             <= KIND_ARP;
-                tx_slot          <= 1'b1;
-                frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET);
-                write_offset     <= '0;
-                state            <= HEADER;
-              end
-            ANSWER_ICMP:
-              if (!transmitter_busy) begin
-                kind             <= KIND_ICMP;
-                tx_slot          <= 1'b1;
-                frame_out_length <= SLOT_BITS'(IP_OFFSET) + ip_total[SLOT_BITS-1:0];
-                sum_ip           <= '0;
-                sum_l4           <= '0;
-                read_offset      <= SLOT_BITS'(L4_OFFSET);
-                read_offset_ahead <= (SLOT_BITS + 1)'(L4_OFFSET + 1);
-                state            <= COPY;
-              end
-            default:
-              if (!transmitter_busy) begin
-                kind  <= KIND_UDP;
-                state <= DECIDE;
-              end
-          endcase
+        // Answer, or drop and count. Exactly one of the four flags is set.
+        CLASSIFY: begin
+          if (verdict_drop) begin
+            count_event[COUNT_DROP_ADDRESS]  <= verdict == DROP_ADDRESS;
+            count_event[COUNT_DROP_PROTOCOL] <= verdict == DROP_PROTOCOL;
+            count_event[COUNT_DROP_HEADER]   <= verdict == DROP_HEADER;
+            state <= DROP;
+          end
+          if (answer_arp && !transmitter_busy) begin
+            tx_slot <= 1'b1;
+            state   <= HEADER;
+          end
+          if (answer_icmp && !transmitter_busy) begin
+            tx_slot           <= 1'b1;
+            sum_ip            <= '0;
+            sum_l4            <= '0;
+            read_offset       <= SLOT_BITS'(L4_OFFSET);
+            read_offset_ahead <= (SLOT_BITS + 1)'(L4_OFFSET + 1);
+            state             <= COPY;
+          end
+          if (answer_udp && !transmitter_busy)
+            state <= DECIDE;
+        end
 
         // Apply the session rules
         DECIDE: begin
-          sum_ip           <= '0;
-          sum_l4           <= '0;
-          write_offset     <= SLOT_BITS'(PAYLOAD_OFFSET);
-          frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
-          reply_last       <= 6'(PAYLOAD_OFFSET + REPLY_BYTES - 1);
-          executing        <= 1'b0;
-          reply_count      <= '0;
-          reply_extra      <= '0;
-          tx_slot          <= 1'b1;
-          words_done       <= '0;
-          words_left       <= word_count[8:0];
-          words_finished   <= 1'b0;
-          word_address     <= {address[31:16] != '0, address[15:0]};
-          read_offset      <= SLOT_BITS'(PAYLOAD_OFFSET + REQUEST_BYTES);
+          sum_ip            <= '0;
+          sum_l4            <= '0;
+          reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES - 2);
+          executing         <= 1'b0;
+          reply_count       <= '0;
+          reply_extra       <= '0;
+          tx_slot           <= 1'b1;
+          words_done        <= '0;
+          words_left        <= word_count[8:0];
+          words_finished    <= 1'b0;
+          word_address      <= {address[31:16] != '0, address[15:0]};
+          read_offset       <= SLOT_BITS'(PAYLOAD_OFFSET + REQUEST_BYTES);
           read_offset_ahead <= (SLOT_BITS + 1)'(PAYLOAD_OFFSET + REQUEST_BYTES + 1);
-          state            <= REPLY_HEADER;
+          state             <= REPLY_HEADER;
 
           case (decision)
             REJECT_MALFORMED: begin
@@ -771,16 +1015,12 @@ module eth_handler
               reply_status <= STATUS_DONE;
               executing    <= 1'b1;
               tx_slot      <= 1'b0;
-              if (!opcode_open) begin
-                write_offset <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES);
-                state        <= EXECUTE_WORD;
-              end
+              if (!opcode_open)
+                state <= EXECUTE_WORD;
             end
             REPLAY: begin
               tx_slot          <= 1'b0;
-              frame_out_length <= stored_length;
               sum_l4           <= 27'(stored_sum);
-              write_offset     <= '0;
               state            <= HEADER;
               count_event[COUNT_REPLAYED] <= 1'b1;
             end
@@ -788,8 +1028,7 @@ module eth_handler
               reply_status     <= decision == REJECT_SEQUENCE ? STATUS_SEQUENCE : STATUS_NO_SESSION;
               reply_count      <= 16'd1;
               reply_extra      <= decision == REJECT_SEQUENCE ? {16'h0, last_sequence} : session;
-              frame_out_length <= SLOT_BITS'(PAYLOAD_OFFSET + REPLY_BYTES + 4);
-              reply_last       <= 6'(PAYLOAD_OFFSET + REPLY_BYTES + 3);
+              reply_before_last <= 6'(PAYLOAD_OFFSET + REPLY_BYTES + 2);
               count_event[COUNT_REJECTED] <= 1'b1;
             end
           endcase
@@ -803,15 +1042,15 @@ module eth_handler
           local_sequence <= local_index == LOCAL_SEQUENCE;
           local_link     <= local_index == LOCAL_LINK;
           local_counter  <= local_index >= LOCAL_COUNTERS && local_index < LOCAL_COUNTERS + 8'(COUNTERS);
+          local_known    <= local_index == LOCAL_MDIO || local_index == LOCAL_LINK
+                         || (!opcode_write && (local_index == LOCAL_PHY || local_index == LOCAL_SESSION
+                                               || local_index == LOCAL_SEQUENCE || (local_index >= LOCAL_COUNTERS
+                                               && local_index < LOCAL_COUNTERS + 8'(COUNTERS))));
           reply_count  <= 16'(words_done);
-          fetch_issued <= '0;
-          fetch_count  <= '0;
           watchdog     <= '0;
           watchdog_expired <= 1'b0;
           if (words_finished || word_beyond) begin
             reply_status     <= words_finished ? STATUS_DONE : STATUS_UNKNOWN;
-            frame_out_length <= write_offset;
-            write_offset     <= SLOT_BITS'(PAYLOAD_OFFSET);
             state            <= REPLY_HEADER;
           end else if (opcode_write) begin
             state <= FETCH;
@@ -823,11 +1062,8 @@ module eth_handler
         end
 
         FETCH: begin
-          if (!fetch_issued[2])
-            fetch_issued <= fetch_issued + 1'b1;
           if (byte_valid) begin
             write_word  <= {write_word[23:0], rx_read_data};
-            fetch_count <= fetch_count + 1'b1;
             if (fetch_count == 2'd3 && word_local)
               state <= ACCESS_LOCAL;
             else if (fetch_count == 2'd3)
@@ -845,19 +1081,22 @@ module eth_handler
           if (reg_request && reg_done) begin
             reg_request   <= 1'b0;
             access_status <= reg_status;
+            access_failed <= reg_status != STATUS_DONE;
             access_data   <= reg_read_data;
             state         <= ACCESS_DONE;
           end else if (watchdog_expired) begin
             reg_request   <= 1'b0;
             access_status <= STATUS_NO_ANSWER;
+            access_failed <= 1'b1;
             state         <= ACCESS_DONE;
             count_event[COUNT_BUS_TIMEOUT] <= 1'b1;
           end
         end
 
         ACCESS_LOCAL: begin
-          access_status <= STATUS_DONE;
-          access_data   <= '0;
+          access_status <= local_known ? STATUS_DONE : STATUS_UNKNOWN;
+          access_failed <= !local_known;
+          access_data   <= opcode_write ? '0 : local_data;
           state         <= ACCESS_DONE;
           if (opcode_write) begin
             if (local_mdio) begin
@@ -869,23 +1108,7 @@ module eth_handler
               state           <= ACCESS_MDIO;
             end else if (local_link) begin
               slow_seen_clear <= write_word[2];
-            end else begin
-              access_status <= STATUS_UNKNOWN;
             end
-          end else if (local_mdio) begin
-            access_data <= {16'h0, mdio_last_read};
-          end else if (local_phy) begin
-            access_data <= {31'h0, !phy_reset_n};
-          end else if (local_session) begin
-            access_data <= session;
-          end else if (local_sequence) begin
-            access_data <= {16'h0, last_sequence};
-          end else if (local_link) begin
-            access_data <= {28'h0, phy_setup_done, slow_seen, rx_clock_slow, rx_clock_stopped};
-          end else if (local_counter) begin
-            access_data <= counter_value;
-          end else begin
-            access_status <= STATUS_UNKNOWN;
           end
         end
 
@@ -898,10 +1121,8 @@ module eth_handler
           end
 
         ACCESS_DONE:
-          if (access_status != STATUS_DONE) begin
+          if (access_failed) begin
             reply_status     <= access_status;
-            frame_out_length <= write_offset;
-            write_offset     <= SLOT_BITS'(PAYLOAD_OFFSET);
             state            <= REPLY_HEADER;
           end else if (opcode_read) begin
             checksum_step <= '0;
@@ -921,7 +1142,6 @@ module eth_handler
           direct_address   <= {1'b0, write_offset};
           direct_data      <= access_data[31:24];
           access_data      <= {access_data[23:0], 8'h00};
-          write_offset     <= write_offset + 1'b1;
           checksum_step    <= checksum_step + 1'b1;
           if (checksum_step == 2'd3) begin
             words_done     <= words_done + 1'b1;
@@ -938,10 +1158,8 @@ module eth_handler
           table_offset <= write_offset[5:0];
           table_ip     <= 1'b0;
           table_l4     <= 1'b1;
-          write_offset <= write_offset + 1'b1;
-          if (write_offset[5:0] == reply_last) begin
-            write_offset <= '0;
-            state        <= HEADER;
+          if (reply_at_last) begin
+            state <= HEADER;
             if (executing)
               state <= COMMIT;
           end
@@ -949,7 +1167,8 @@ module eth_handler
 
         // Keep the reply of an executed request once its sum has folded
         COMMIT: begin
-          settle <= settle + 1'b1;
+          settle  <= settle + 1'b1;
+          settled <= settle == 4'd7;
           if (settled) begin
             last_sequence <= request_sequence;
             stored_length <= frame_out_length;
@@ -960,10 +1179,8 @@ module eth_handler
         end
 
         COPY: begin
-          if (read_ended && read_valid_pipe == '0) begin
-            write_offset <= '0;
-            state        <= HEADER;
-          end
+          if (read_drained)
+            state <= HEADER;
           if (byte_valid) begin
             direct_write   <= 1'b1;
             direct_l4      <= 1'b1;
@@ -978,43 +1195,35 @@ module eth_handler
           table_offset <= write_offset[5:0];
           table_ip     <= write_offset >= SLOT_BITS'(IP_OFFSET) && write_offset < SLOT_BITS'(L4_OFFSET);
           table_l4     <= kind == KIND_UDP && write_offset >= SLOT_BITS'(26);
-          write_offset <= write_offset + 1'b1;
-          if (write_offset == SLOT_BITS'(kind == KIND_ICMP ? L4_OFFSET - 1 : PAYLOAD_OFFSET - 1))
+          if (kind == KIND_ICMP ? header_at_icmp_end : header_at_end)
             state <= HEADER_SUM;
-          if (write_offset == SLOT_BITS'(PAYLOAD_OFFSET - 1) && arp)
+          if (header_at_end && arp)
             state <= SEND;
         end
 
         HEADER_SUM: begin
           settle        <= settle + 1'b1;
+          settled       <= settle == 4'd7;
           checksum_step <= '0;
-          ip_checksum   <= ~ip_fold;
-          l4_checksum   <= kind == KIND_UDP && l4_fold == '1 ? 16'hFFFF : ~l4_fold;
+          checksum_bytes <= {~ip_fold, kind == KIND_UDP && l4_fold == '1 ? 16'hFFFF : ~l4_fold};
           if (settled)
             state <= CHECKSUM;
         end
 
-        // Fill in the IP checksum, then the UDP or ICMP one. A UDP checksum
-        // that comes out as zero is sent as all ones, zero means none.
+        // Fill in the IP checksum, then the UDP or ICMP one, a byte a cycle
+        // from the top of checksum_bytes. A UDP checksum that comes out as
+        // zero is sent as all ones, zero means none.
         CHECKSUM: begin
-          direct_write  <= 1'b1;
-          checksum_step <= checksum_step + 1'b1;
+          direct_write   <= 1'b1;
+          direct_data    <= checksum_bytes[31:24];
+          checksum_bytes <= {checksum_bytes[23:0], 8'h00};
+          checksum_step  <= checksum_step + 1'b1;
           case (checksum_step)
-            2'd0: begin
-              direct_address <= {tx_slot, SLOT_BITS'(24)};
-              direct_data    <= ip_checksum[15:8];
-            end
-            2'd1: begin
-              direct_address <= {tx_slot, SLOT_BITS'(25)};
-              direct_data    <= ip_checksum[7:0];
-            end
-            2'd2: begin
-              direct_address <= {tx_slot, SLOT_BITS'(kind == KIND_UDP ? 40 : 36)};
-              direct_data    <= l4_checksum[15:8];
-            end
+            2'd0: direct_address <= {tx_slot, SLOT_BITS'(24)};
+            2'd1: direct_address <= {tx_slot, SLOT_BITS'(25)};
+            2'd2: direct_address <= {tx_slot, SLOT_BITS'(kind == KIND_UDP ? 40 : 36)};
             default: begin
               direct_address <= {tx_slot, SLOT_BITS'(kind == KIND_UDP ? 41 : 37)};
-              direct_data    <= l4_checksum[7:0];
               state          <= SEND;
             end
           endcase
@@ -1040,5 +1249,141 @@ module eth_handler
         end
       endcase
     end
+
+`ifndef SYNTHESIS
+  // Check the registered compares against the expressions they replace
+  verdict_t verdict_check;
+
+  always_comb
+    if (!(mac_match || (mac_broadcast && ethertype_arp)))
+      verdict_check = DROP_ADDRESS;
+    else if (ethertype_arp && !(arp_head_first && arp_head_second))
+      verdict_check = DROP_PROTOCOL;
+    else if (ethertype_arp && !arp_target_match)
+      verdict_check = DROP_ADDRESS;
+    else if (ethertype_arp)
+      verdict_check = ANSWER_ARP;
+    else if (!ethertype_ipv4 || !ip_version_ok)
+      verdict_check = DROP_PROTOCOL;
+    else if (!ip_length_ok || !ip_sum_ok)
+      verdict_check = DROP_HEADER;
+    else if (!ip_target_match)
+      verdict_check = DROP_ADDRESS;
+    else if (ip_fragment)
+      verdict_check = DROP_PROTOCOL;
+    else if (protocol_icmp && !l4_sum_ok)
+      verdict_check = DROP_HEADER;
+    else if (protocol_icmp && !echo_request)
+      verdict_check = DROP_PROTOCOL;
+    else if (protocol_icmp)
+      verdict_check = ANSWER_ICMP;
+    else if (protocol_udp && (!udp_length_ok || !l4_sum_ok))
+      verdict_check = DROP_HEADER;
+    else if (protocol_udp && request_ok)
+      verdict_check = ANSWER_UDP;
+    else
+      verdict_check = DROP_PROTOCOL;
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == CLASSIFY && verdict != verdict_check)
+      $error("eth_handler: verdict differs from the flag chain");
+
+  logic [63:0] arrived_all;
+  logic        mac_check, broadcast_check, ip_target_check, arp_target_check;
+  logic        udp_check, icmp_check;
+  logic        ipv4_check, arp_check, arp_first_check, arp_second_check, fragment_check, checksum_zero_check;
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth && state == SCAN) begin
+      if (arrived[5]) begin
+        mac_check       <= shifted == card_mac;
+        broadcast_check <= shifted == '1;
+      end
+      if (arrived[33]) ip_target_check  <= shifted[31:0] == card_ip;
+      if (arrived[41]) arp_target_check <= shifted[31:0] == card_ip;
+      if (arrived[13]) begin
+        ipv4_check <= shifted[15:0] == ETHERTYPE_IPV4;
+        arp_check  <= shifted[15:0] == ETHERTYPE_ARP;
+      end
+      if (arrived[17]) arp_first_check     <= shifted[31:0] == 32'h0001_0800;
+      if (arrived[21]) arp_second_check    <= shifted[31:0] == 32'h0604_0001;
+      if (arrived[21]) fragment_check      <= shifted[13:0] != '0;
+      if (arrived[41]) checksum_zero_check <= shifted[15:0] == '0;
+      if (arrived[23]) begin
+        udp_check  <= shifted[7:0] == PROTOCOL_UDP;
+        icmp_check <= shifted[7:0] == PROTOCOL_ICMP;
+      end
+    end
+
+  always_ff @(posedge clk_eth)
+    if (rst_eth) begin
+      arrived_all <= '0;
+    end else begin
+      arrived_all <= '0;
+      if (read_valid_pipe[1] && read_offset_pipe[1][SLOT_BITS-1:6] == '0)
+        arrived_all[read_offset_pipe[1][5:0]] <= 1'b1;
+    end
+
+  always_ff @(posedge clk_eth)
+    if (!rst_eth) begin
+      if (state == SCAN && read_valid_pipe[1] && read_offset_pipe[1] >= SLOT_BITS'(26) && protocol_udp != udp_check)
+        $error("eth_handler: protocol_udp not yet taken for the UDP checksum bytes");
+      if (state == FOLD && malformed != (version != CONTROL_VERSION || !(opcode_open || opcode_read || opcode_write)
+          || (opcode_open && (!header_only || word_count != '0)) || (opcode_read && (!header_only || !count_ok))
+          || (opcode_write && (!count_ok || 17'(udp_length) != write_length))) && settle > 4'd4)
+        $error("eth_handler: malformed differs from the request fields");
+      if (state == FOLD && settle > 4'd1 && (sequence_next != (request_sequence == last_sequence + 16'd1)
+          || sequence_last != (request_sequence == last_sequence)))
+        $error("eth_handler: sequence flags differ from the sequence numbers");
+      if (!$onehot0({length_arp, length_icmp, length_stored, length_refused, length_reply, length_offset})
+          || !$onehot0({offset_step, offset_zero, offset_words, offset_payload}))
+        $error("eth_handler: more than one load of the reply length or write offset");
+      if (read_drained != (read_ended && read_valid_pipe == '0))
+        $error("eth_handler: read_drained differs from the read pipeline");
+      if (settled != (settle == 4'd8))
+        $error("eth_handler: settled differs from the settle count");
+      if (state == ACCESS_DONE && access_failed != (access_status != STATUS_DONE))
+        $error("eth_handler: access_failed differs from the access status");
+      if (state == CLASSIFY && (verdict_drop != (verdict == DROP_ADDRESS || verdict == DROP_PROTOCOL
+          || verdict == DROP_HEADER) || answer_arp != (verdict == ANSWER_ARP) || answer_icmp != (verdict == ANSWER_ICMP)
+          || answer_udp != (verdict == ANSWER_UDP)))
+        $error("eth_handler: verdict flags differ from the verdict");
+      if (state == DECIDE && (decision_replay != (decision == REPLAY) || decision_words != (decision == EXECUTE
+          && !opcode_open) || decision_refused != (decision == REJECT_SEQUENCE || decision == REJECT_SESSION)))
+        $error("eth_handler: decision flags differ from the decision");
+      if (state == SCAN && arrived != arrived_all)
+        $error("eth_handler: a byte of the scan was not decoded");
+      if (state != SCAN && arrived != '0)
+        $error("eth_handler: a byte was decoded outside a scan");
+      if (state == ACCESS_LOCAL && !$onehot0({local_mdio, local_phy, local_session, local_sequence, local_link,
+                                              local_counter}))
+        $error("eth_handler: more than one local register selected");
+      if (state == ACCESS_LOCAL && local_known != (opcode_write ? local_mdio || local_link
+          : local_mdio || local_phy || local_session || local_sequence || local_link || local_counter))
+        $error("eth_handler: local_known differs from the local flags");
+      if (state == SCAN && arrived[6] && (mac_now != mac_check || broadcast_now != broadcast_check))
+        $error("eth_handler: bytewise MAC compare differs from the whole address at the cut");
+      if (state == VERDICT && (mac_match != mac_check || mac_broadcast != broadcast_check
+          || ip_target_match != ip_target_check || arp_target_match != arp_target_check))
+        $error("eth_handler: bytewise address compares differ from the whole addresses");
+      if (state == SCAN && arrived[14] && (ipv4_now != (window[15:0] == ETHERTYPE_IPV4)
+          || arp_now != (window[15:0] == ETHERTYPE_ARP)))
+        $error("eth_handler: bytewise EtherType compare differs at the cut");
+      if (state == VERDICT && (ethertype_ipv4 != ipv4_check || ethertype_arp != arp_check
+          || arp_head_first != arp_first_check || arp_head_second != arp_second_check
+          || ip_fragment != fragment_check || udp_checksum_zero != checksum_zero_check
+          || protocol_udp != udp_check || protocol_icmp != icmp_check))
+        $error("eth_handler: bytewise header compares differ from the whole fields");
+      if (byte_zero != (byte_offset == SLOT_BITS'(L4_OFFSET) || byte_offset == SLOT_BITS'(L4_OFFSET + 2)
+                        || byte_offset == SLOT_BITS'(L4_OFFSET + 3)))
+        $error("eth_handler: byte_zero differs from the offset compare");
+      if (state == HEADER && header_at_icmp_end != (write_offset == SLOT_BITS'(L4_OFFSET - 1)))
+        $error("eth_handler: header_at_icmp_end differs from the offset compare");
+      if (state == HEADER && header_at_end != (write_offset == SLOT_BITS'(PAYLOAD_OFFSET - 1)))
+        $error("eth_handler: header_at_end differs from the offset compare");
+      if (state == REPLY_HEADER && reply_at_last != (write_offset[5:0] == reply_before_last + 6'd1))
+        $error("eth_handler: reply_at_last differs from the offset compare");
+    end
+`endif
 
 endmodule
