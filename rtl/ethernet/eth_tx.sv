@@ -45,12 +45,18 @@ module eth_tx
 
   // Registered a cycle ahead: the index is at the last count of its state,
   // the next data byte is the last one of the frame
-  logic step_end, next_last_data;
+  logic step_end, step_next, next_last_data;
 
   // Count down to the last byte sent and the last data byte. The borrow of
   // the decrement marks a count of zero, so no wide compare follows it.
   assign sent_next = sent_left - 1'b1;
   assign data_next = data_left - 1'b1;
+
+  // Take the end of each state's count from the index one step before it
+  // The index of the preamble, FCS and gap stays below 16. A frame sends at
+  // least MIN_FRAME_BYTES, so the first data byte is never the last.
+  assign step_next = in_preamble && index[3:0] == 4'd6 || in_data && sent_next[SLOT_BITS] && !sent_left[SLOT_BITS]
+                  || in_fcs && index[3:0] == 4'd2 || in_gap && index[3:0] == 4'd10;
 
   // Read four bytes ahead of the wire
   assign read_address = {slot, fetch_index};
@@ -79,13 +85,13 @@ module eth_tx
       frame_sent  <= 1'b0;
     end else begin
       frame_sent <= 1'b0;
+      step_end   <= step_next;
 
       if (in_idle) begin
         out_enable  <= 1'b0;
         out_byte    <= 8'h00;
         index       <= '0;
         fetch_index <= '0;
-        step_end    <= 1'b0;
         if (start) begin
           in_idle     <= 1'b0;
           in_preamble <= 1'b1;
@@ -101,7 +107,6 @@ module eth_tx
         out_enable <= 1'b1;
         out_byte   <= step_end ? 8'hD5 : 8'h55;
         index      <= step_end ? '0 : index + 1'b1;
-        step_end   <= !step_end && index[3:0] == 4'd6;
         before_last_sent <= length < SLOT_BITS'(MIN_FRAME_BYTES) ? SLOT_BITS'(MIN_FRAME_BYTES - 2)
                                                                  : length - SLOT_BITS'(2);
         single_byte      <= length == SLOT_BITS'(1);
@@ -113,8 +118,6 @@ module eth_tx
           in_data        <= 1'b1;
           crc            <= '1;
           in_frame       <= has_data;
-          // A frame sends at least MIN_FRAME_BYTES, so the first byte is never the last
-          step_end       <= 1'b0;
           next_last_data <= single_byte;
           sent_left      <= {1'b0, before_last_sent};
           data_left      <= {1'b0, length} - (SLOT_BITS + 1)'(2);
@@ -129,7 +132,6 @@ module eth_tx
         in_frame       <= in_frame && !next_last_data;
         sent_left      <= sent_next;
         data_left      <= data_next;
-        step_end       <= sent_next[SLOT_BITS] && !sent_left[SLOT_BITS];
         next_last_data <= data_next[SLOT_BITS] && !data_left[SLOT_BITS];
         if (step_end) begin
           in_data <= 1'b0;
@@ -141,7 +143,6 @@ module eth_tx
         out_byte <= ~crc[7:0];
         crc      <= {8'h00, crc[31:8]};
         index    <= step_end ? '0 : index + 1'b1;
-        step_end <= !step_end && index[3:0] == 4'd2;
         if (step_end) begin
           in_fcs <= 1'b0;
           in_gap <= 1'b1;
@@ -152,7 +153,6 @@ module eth_tx
         out_enable <= 1'b0;
         out_byte   <= 8'h00;
         index      <= index + 1'b1;
-        step_end   <= !step_end && index[3:0] == 4'd10;
         if (step_end) begin
           in_gap     <= 1'b0;
           in_idle    <= 1'b1;
