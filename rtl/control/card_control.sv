@@ -245,18 +245,12 @@ module card_control
 
   assign drain_ends = !rst_eth && idle_state == BANK_DRAINING && !in_use_eth[idle_bank];
 
-  logic writable_next, verified_next, loaded_next;
-
-  assign writable_next = drain_ends || idle_state == BANK_EMPTY || idle_state == BANK_LOADING
-                      || idle_state == BANK_VERIFIED;
-  assign verified_next = drain_ends ? verified_image[idle_bank] : idle_state == BANK_VERIFIED;
-  assign loaded_next   = drain_ends ? verified_image[idle_bank] : idle_state != BANK_EMPTY;
-
   always_ff @(posedge clk_eth) begin
-    bank_writable <= writable_next;
+    bank_writable <= drain_ends || idle_state == BANK_EMPTY || idle_state == BANK_LOADING
+                  || idle_state == BANK_VERIFIED;
     bank_fresh    <= drain_ends || idle_state == BANK_EMPTY || idle_state == BANK_VERIFIED;
-    bank_verified <= verified_next;
-    bank_loaded   <= loaded_next;
+    bank_verified <= drain_ends ? verified_image[idle_bank] : idle_state == BANK_VERIFIED;
+    bank_loaded   <= drain_ends ? verified_image[idle_bank] : idle_state != BANK_EMPTY;
   end
 
 `ifndef SYNTHESIS
@@ -561,54 +555,38 @@ module card_control
       act_simple  <= branch_simple;
     end
 
-  // Decide every refusal at the select edge
-  // Only the domain flags change between select and accept. The bank
-  // tests are registered at that edge from the state the drain leaves, the
-  // settings and load_words change only at an accept, and the range
-  // compares at the capture. A command that measures also needs the lane
-  // domain, so its refusal waits only for lane_ready. The lane and
-  // processing status addresses are apart, so a request waits on one
-  // domain at most.
+  // Register the answer's static parts with the branch flags
+  // Between select and accept only the domain flags and the bank tests can
+  // change. The settings and load_words change only at an accept, and the
+  // range and CRC compares at the capture. A command that measures also
+  // needs the lane domain, so its refusal waits only for lane_ready. The
+  // lane and processing status addresses are apart, so a request waits on
+  // one domain at most.
   logic [5:0] command;
   logic read_known, read_lane, read_proc, lane_needed, answer_unknown;
-  logic measure_live, refused_fixed, verify_ok;
-  logic [2:0] refusal_fixed, data_fixed;
-  logic verify_complete;
+  logic measure_live, writable_needed, verify_static, refused_static;
+  logic [2:0] refusal_static;
 
   assign command = request_data[5:0];
-  assign verify_complete = writable_next && loaded_next && load_words && verify_match;
 
   always_ff @(posedge clk_eth)
     if (select) begin
-      read_known     <= branch_read && |group_known;
-      read_lane      <= branch_read && |group_known && is_lane_status;
-      read_proc      <= branch_read && |group_known && is_proc_status;
-      lane_needed    <= branch_read && |group_known && is_lane_status
-                     || branch_command && (command[COMMAND_MEASURE] || command[COMMAND_SCAN]
-                                           || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT]);
-      answer_unknown <= branch_read && !(|group_known) || branch_unknown
-                     || branch_simple && simple_write == '0;
-      measure_live   <= branch_command && command[COMMAND_MEASURE] && !output_stop;
-      verify_ok      <= verify_complete;
-      refused_fixed  <= (branch_cfg || branch_restart) && !writable_next
-                     || branch_verify && !verify_complete || branch_swap && !verified_next
-                     || branch_latency && (!output_stop || !latency_in_range)
-                     || branch_offset && !offset_in_range;
-      refusal_fixed  <= (branch_cfg || branch_restart) && !writable_next ? REFUSAL_BANK_BUSY
-                      : branch_verify ? (!writable_next ? REFUSAL_BANK_BUSY
-                                         : !verify_complete ? REFUSAL_CRC_MISMATCH : 3'd0)
-                      : branch_swap && !verified_next ? (writable_next ? REFUSAL_NOT_VERIFIED
-                                                                       : REFUSAL_BANK_BUSY)
-                      : branch_latency && !output_stop ? REFUSAL_OUTPUT_LIVE
-                      : branch_latency && !latency_in_range ? REFUSAL_OUT_OF_RANGE
-                      : branch_offset && !offset_in_range ? REFUSAL_OUT_OF_RANGE : 3'd0;
-      data_fixed     <= branch_verify ? 3'd0
-                      : (branch_cfg || branch_restart) && !writable_next ? REFUSAL_BANK_BUSY
-                      : branch_swap && !verified_next ? (writable_next ? REFUSAL_NOT_VERIFIED
-                                                                       : REFUSAL_BANK_BUSY)
-                      : branch_latency && !output_stop ? REFUSAL_OUTPUT_LIVE
-                      : branch_latency && !latency_in_range ? REFUSAL_OUT_OF_RANGE
-                      : branch_offset && !offset_in_range ? REFUSAL_OUT_OF_RANGE : 3'd0;
+      read_known      <= branch_read && |group_known;
+      read_lane       <= branch_read && |group_known && is_lane_status;
+      read_proc       <= branch_read && |group_known && is_proc_status;
+      lane_needed     <= branch_read && |group_known && is_lane_status
+                      || branch_command && (command[COMMAND_MEASURE] || command[COMMAND_SCAN]
+                                            || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT]);
+      answer_unknown  <= branch_read && !(|group_known) || branch_unknown
+                      || branch_simple && simple_write == '0;
+      measure_live    <= branch_command && command[COMMAND_MEASURE] && !output_stop;
+      writable_needed <= branch_cfg || branch_restart;
+      verify_static   <= load_words && verify_match;
+      refused_static  <= branch_latency && (!output_stop || !latency_in_range)
+                      || branch_offset && !offset_in_range;
+      refusal_static  <= branch_latency && !output_stop ? REFUSAL_OUTPUT_LIVE
+                       : branch_latency && !latency_in_range || branch_offset && !offset_in_range
+                       ? REFUSAL_OUT_OF_RANGE : 3'd0;
     end
 
   // The answer at the accept edge
@@ -617,32 +595,41 @@ module card_control
   logic [2:0]  answer_status;
   logic [2:0]  answer_refusal;
   logic        lane_wait, proc_wait, read_served, answer_in_reset, answer_no_answer, answer_refused;
-  logic        command_lane_wait, command_output_live;
+  logic        command_lane_wait, command_output_live, busy_refused, swap_refused, verify_ok;
+  logic        verify_mismatch;
+  logic [2:0]  refusal_code;
 
   assign lane_wait           = lane_needed && !lane_ready;
   assign proc_wait           = read_proc && !proc_ready;
   assign read_served         = read_known && !(read_lane && !lane_ready) && !proc_wait;
   assign command_lane_wait   = act_command && lane_wait;
   assign command_output_live = measure_live && lane_ready;
+  assign busy_refused        = writable_needed && !bank_writable;
+  assign swap_refused        = act_swap && !bank_verified;
+  assign verify_ok           = bank_writable && bank_loaded && verify_static;
+  assign verify_mismatch     = bank_writable && !(bank_loaded && verify_static);
 
   assign answer_in_reset  = lane_wait && lane_in_reset || proc_wait && proc_in_reset;
   assign answer_no_answer = lane_wait && !lane_in_reset || proc_wait && !proc_in_reset;
-  assign answer_refused   = refused_fixed || command_output_live;
+  assign answer_refused   = busy_refused || swap_refused || act_verify && !verify_ok || refused_static
+                         || command_output_live;
 
   // IN_RESET 3, NO_ANSWER 4, UNKNOWN 5 and REFUSED 6, one at a time
   assign answer_status = {answer_no_answer || answer_unknown || answer_refused,
                           answer_in_reset || answer_refused,
                           answer_in_reset || answer_unknown};
 
-  // A verify that the CRC fails sends the bank back to loading
-  logic verify_mismatch;
+  // Refusal codes of every branch but the verify, whose data is its CRC
+  // BANK_BUSY 5, NOT_VERIFIED 6 and OUTPUT_LIVE 1
+  assign refusal_code = refusal_static
+                      | {busy_refused || swap_refused, swap_refused && bank_writable,
+                         busy_refused || swap_refused && !bank_writable || command_output_live};
 
-  assign verify_mismatch = bank_writable && !(bank_loaded && load_words && verify_match);
-
-  // The verify answers with its CRC, every other refusal with its code
-  assign answer_refusal = refusal_fixed | (command_output_live ? REFUSAL_OUTPUT_LIVE : 3'd0);
+  assign answer_refusal = act_verify ? (!bank_writable ? REFUSAL_BANK_BUSY
+                                        : verify_mismatch ? REFUSAL_CRC_MISMATCH : 3'd0)
+                                     : refusal_code;
   assign answer_data    = (read_served ? read_value_held : '0) | (act_verify ? ~crc_state : '0)
-                        | 32'(data_fixed) | (command_output_live ? 32'(REFUSAL_OUTPUT_LIVE) : '0);
+                        | 32'(refusal_code);
 
 `ifndef SYNTHESIS
   // Check the status and refusal against the branch chain they replace

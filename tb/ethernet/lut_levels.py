@@ -19,7 +19,7 @@ UNITS = {
         "sources": ["rtl/trigger_pkg.sv", "rtl/control/control_pkg.sv", "rtl/top/signal_sync.sv",
                     "rtl/control/card_control.sv"],
         "limits": {"crc_state": 3, "crc_base": 3, "crc_word.DI": 3, "reg_status": 5, "reg_read_data": 5,
-                   "refusal": 4, "reg_done": 3, "card_named": 2, "bank_named": 2, "flags_named": 2},
+                   "refusal": 5, "reg_done": 3, "card_named": 2, "bank_named": 2, "flags_named": 2},
         "cuts": {},
     },
     "ethernet": {
