@@ -160,33 +160,59 @@ module card_control
   logic write_known_held;
   logic [4:0] lane_index;
 
+  // Simple register writes, decoded with the request, one flag each
+  typedef enum int {
+    WRITE_FLAGS, WRITE_MAC_HIGH, WRITE_MAC_LOW, WRITE_IP, WRITE_LANE_ENABLE, WRITE_EDGE_ROWS,
+    WRITE_SEED_THRESHOLD, WRITE_OFFSETS_VALID, WRITE_OUTPUT_STOP, WRITE_DELAY_TAP, SIMPLE_WRITES
+  } simple_write_t;
+  localparam logic [SIMPLE_WRITES-1:0][15:0] SIMPLE_ADDRESSES = {
+    REG_DELAY_TAP, REG_OUTPUT_STOP, REG_OFFSETS_VALID, REG_SEED_THRESHOLD, REG_EDGE_ROWS,
+    REG_LANE_ENABLE, REG_CARD_IP, REG_CARD_MAC_LOW, REG_CARD_MAC_HIGH, REG_CARD_FLAGS};
+  logic [SIMPLE_WRITES-1:0] simple_write;
+
+  // Compare the held address with each register and range it names
+  localparam int NAMED = 10;
+  localparam logic [NAMED-1:0][15:0] NAMED_ADDRESSES = {
+    REG_IO_LATENCY, REG_BANK_RESTART, REG_BANK_SWAP, REG_BANK_VERIFY, REG_CARD_COMMAND, REG_SYNC_SLIP_COUNT,
+    REG_NO_RESULT_COUNT, REG_LANE_STATUS, REG_OFFSET_CHANGED, REG_LANE_LOCKED};
+  localparam logic [2:0][15:0] RANGE_ADDRESSES = {REG_CRC_ERROR_COUNT, REG_MEASURED_OFFSET, REG_LANE_OFFSET};
+
+  logic [NAMED-1:0] named_match;
+  logic [2:0] range_match;
+  logic [SIMPLE_WRITES-1:0] simple_match;
+
+  for (genvar index = 0; index < NAMED; index++) begin : named_compare
+    address_match #(.ADDRESS(NAMED_ADDRESSES[index])) compare (
+      .address(request_address), .match(named_match[index]));
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : range_compare
+    address_match #(.ADDRESS(RANGE_ADDRESSES[index]), .MASK(16'hFFE0)) compare (
+      .address(request_address), .match(range_match[index]));
+  end
+
+  for (genvar index = 0; index < SIMPLE_WRITES; index++) begin : simple_compare
+    address_match #(.ADDRESS(SIMPLE_ADDRESSES[index])) compare (
+      .address(request_address), .match(simple_match[index]));
+  end
+
   always_ff @(posedge clk_eth)
     if (decode) begin
       is_cfg <= (request_address >= CFG_BUILDER_FIRST && request_address <= CFG_BUILDER_LAST)
              || (request_address >= CFG_ENGINE_FIRST && request_address <= CFG_ENGINE_LAST);
-      is_lane_status <= request_address == REG_LANE_LOCKED || request_address == REG_OFFSET_CHANGED
-                     || request_address == REG_LANE_STATUS || request_address == REG_NO_RESULT_COUNT
-                     || request_address[15:5] == REG_MEASURED_OFFSET[15:5]
-                     || request_address[15:5] == REG_CRC_ERROR_COUNT[15:5];
-      is_proc_status <= request_address == REG_SYNC_SLIP_COUNT;
+      is_lane_status <= |named_match[3:0] || |range_match[2:1];
+      is_proc_status <= named_match[4];
       is_window <= request_address[15];
       for (int unit = 0; unit < 3; unit++)
         window_pages[unit] <= request_address[15:12] == 4'(8 + unit);
-      is_lane_offset <= request_address[15:5] == REG_LANE_OFFSET[15:5];
-      is_command <= request_address == REG_CARD_COMMAND;
-      is_bank_verify <= request_address == REG_BANK_VERIFY;
-      is_bank_swap <= request_address == REG_BANK_SWAP;
-      is_bank_restart <= request_address == REG_BANK_RESTART;
-      is_io_latency <= request_address == REG_IO_LATENCY;
-      write_known_held <= request_address[15:5] == REG_LANE_OFFSET[15:5]
-                       || request_address == REG_CARD_FLAGS || request_address == REG_CARD_COMMAND
-                       || request_address == REG_CARD_MAC_HIGH || request_address == REG_CARD_MAC_LOW
-                       || request_address == REG_CARD_IP || request_address == REG_LANE_ENABLE
-                       || request_address == REG_EDGE_ROWS || request_address == REG_SEED_THRESHOLD
-                       || request_address == REG_OFFSETS_VALID || request_address == REG_OUTPUT_STOP
-                       || request_address == REG_DELAY_TAP || request_address == REG_IO_LATENCY
-                       || request_address == REG_BANK_VERIFY
-                       || request_address == REG_BANK_SWAP || request_address == REG_BANK_RESTART;
+      is_lane_offset <= range_match[0];
+      is_command <= named_match[5];
+      is_bank_verify <= named_match[6];
+      is_bank_swap <= named_match[7];
+      is_bank_restart <= named_match[8];
+      is_io_latency <= named_match[9];
+      write_known_held <= range_match[0] || |simple_match || |named_match[9:5];
+      simple_write <= simple_match;
       lane_index <= request_address[4:0];
     end
 
@@ -484,21 +510,6 @@ module card_control
   always_ff @(posedge clk_eth)
     if (select)
       read_value_held <= read_value;
-
-  // Simple register writes, decoded with the request, one flag each
-  typedef enum int {
-    WRITE_FLAGS, WRITE_MAC_HIGH, WRITE_MAC_LOW, WRITE_IP, WRITE_LANE_ENABLE, WRITE_EDGE_ROWS,
-    WRITE_SEED_THRESHOLD, WRITE_OFFSETS_VALID, WRITE_OUTPUT_STOP, WRITE_DELAY_TAP, SIMPLE_WRITES
-  } simple_write_t;
-  localparam logic [SIMPLE_WRITES-1:0][15:0] SIMPLE_ADDRESSES = {
-    REG_DELAY_TAP, REG_OUTPUT_STOP, REG_OFFSETS_VALID, REG_SEED_THRESHOLD, REG_EDGE_ROWS,
-    REG_LANE_ENABLE, REG_CARD_IP, REG_CARD_MAC_LOW, REG_CARD_MAC_HIGH, REG_CARD_FLAGS};
-  logic [SIMPLE_WRITES-1:0] simple_write;
-
-  always_ff @(posedge clk_eth)
-    if (decode)
-      for (int index = 0; index < SIMPLE_WRITES; index++)
-        simple_write[index] <= request_address == SIMPLE_ADDRESSES[index];
 
   // Lane offset and configuration writes, selected one cycle ahead
   logic [LANES-1:0] offset_write;
@@ -1040,12 +1051,13 @@ endmodule
 // two levels.
 (* keep_hierarchy *)
 module address_match #(
-  parameter logic [15:0] ADDRESS = '0
+  parameter logic [15:0] ADDRESS = '0,
+  parameter logic [15:0] MASK = '1
 )(
   input  logic [15:0] address,
   output logic        match
 );
 
-  assign match = address == ADDRESS;
+  assign match = (address & MASK) == (ADDRESS & MASK);
 
 endmodule
