@@ -25,7 +25,7 @@ sources=(
   "$root/rtl/control/control_pkg.sv"
   "$root/rtl/ethernet/eth_pkg.sv"
   "$root/rtl/flash/flash_pkg.sv"
-  "$root"/rtl/ethernet/eth_{sync,reset_sync,buffer,rx,tx,mdio,counters,handler,control}.sv
+  "$root"/rtl/ethernet/eth_{sync,reset_sync,buffer,rx,tx,mdio,any_set,counters,handler,control}.sv
   "$root/rtl/control/card_control.sv"
   "$root/rtl/control/window_select.sv"
   "$root"/rtl/top/{reset_sync,signal_sync,ethernet_io,flash_io}.sv

@@ -42,16 +42,15 @@ module eth_counters
   end
 
   // Keep a pending bit only while a lower one is pending too. That clears
-  // the picked bit without decoding pick again.
-  always_comb
-    for (int i = 0; i < COUNTERS; i++) begin
-      below_any[i] = 1'b0;
-      for (int g = 0; g < i / 4; g++)
-        below_any[i] = below_any[i] || group_any[g];
-      for (int j = 4 * (i / 4); j < i; j++)
-        below_any[i] = below_any[i] || pending_all[j];
-      pending_next[i] = pending_all[i] && below_any[i];
-    end
+  // the picked bit without decoding pick again. Each bit's OR is kept apart,
+  // because mapped together the ORs share a prefix chain seven levels deep.
+  assign below_any[0] = 1'b0;
+
+  for (genvar i = 1; i < COUNTERS; i++) begin : below
+    eth_any_set #(.WIDTH(i)) lower (.bits(pending[i-1:0]), .any(below_any[i]));
+  end
+
+  assign pending_next = pending & below_any;
 
   // Clear the memory after reset, then count in three steps: pick, read, and
   // write back plus one. Events are far rarer than one every three cycles per

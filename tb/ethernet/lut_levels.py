@@ -26,7 +26,7 @@ UNITS = {
         "top": "eth_control",
         "sources": ["rtl/ethernet/" + name + ".sv" for name in (
             "eth_pkg", "eth_sync", "eth_reset_sync", "eth_buffer", "eth_rx", "eth_tx", "eth_mdio",
-            "eth_counters", "eth_handler", "eth_control")],
+            "eth_any_set", "eth_counters", "eth_handler", "eth_control")],
         "limits": {"rx_clock_slow": 4, "slow_changes": 4, "fast_changes": 4, "handler.slow_seen": 3,
                    "management.setup_step": 4, "management.frame": 1,
                    "handler.mac_equal": 4, "handler.ip_equal": 4, "handler.mac_match": 1,

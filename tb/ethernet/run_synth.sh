@@ -18,7 +18,7 @@ done
 mkdir -p "$out"
 
 sources=""
-for name in eth_pkg eth_sync eth_reset_sync eth_buffer eth_rx eth_tx eth_mdio eth_counters \
+for name in eth_pkg eth_sync eth_reset_sync eth_buffer eth_rx eth_tx eth_mdio eth_any_set eth_counters \
             eth_handler eth_control; do
     sources="$sources $rtl/$name.sv"
 done

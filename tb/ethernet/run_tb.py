@@ -16,7 +16,7 @@ import packets  # noqa: E402
 
 REPOSITORY = here.parents[1]
 RTL_FILES = ("eth_pkg.sv", "eth_sync.sv", "eth_reset_sync.sv", "eth_buffer.sv", "eth_rx.sv",
-             "eth_tx.sv", "eth_mdio.sv", "eth_counters.sv", "eth_handler.sv", "eth_control.sv")
+             "eth_tx.sv", "eth_mdio.sv", "eth_any_set.sv", "eth_counters.sv", "eth_handler.sv", "eth_control.sv")
 PRIMITIVES = (REPOSITORY / "sim" / "ecp5" / "DP16KD.v",)
 MIN_GAP = 12
 RUN_TIMEOUT = 600
