@@ -324,15 +324,23 @@ module card_control
   logic [15:0] slip_part, no_result_part;
   logic slip_high, no_result_high;
 
+  logic [15:0] slip_fold, no_result_fold;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gray_fold
+    parity_of #(.WIDTH(8 - bit_index)) slip_low (.bits(slip_gray[7:bit_index]), .parity(slip_fold[bit_index]));
+    parity_of #(.WIDTH(8 - bit_index)) slip_high (
+      .bits(slip_gray[15:8 + bit_index]), .parity(slip_fold[bit_index + 8]));
+    parity_of #(.WIDTH(8 - bit_index)) no_result_low (
+      .bits(no_result_gray[7:bit_index]), .parity(no_result_fold[bit_index]));
+    parity_of #(.WIDTH(8 - bit_index)) no_result_high (
+      .bits(no_result_gray[15:8 + bit_index]), .parity(no_result_fold[bit_index + 8]));
+  end
+
   always_ff @(posedge clk_eth) begin
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      slip_part[bit_index] <= ^(slip_gray[7:0] >> bit_index);
-      slip_part[bit_index + 8] <= ^(slip_gray[15:8] >> bit_index);
-      no_result_part[bit_index] <= ^(no_result_gray[7:0] >> bit_index);
-      no_result_part[bit_index + 8] <= ^(no_result_gray[15:8] >> bit_index);
-    end
-    slip_high <= ^slip_gray[15:8];
-    no_result_high <= ^no_result_gray[15:8];
+    slip_part <= slip_fold;
+    no_result_part <= no_result_fold;
+    slip_high <= slip_fold[8];
+    no_result_high <= no_result_fold[8];
     slip_count <= slip_part ^ {8'd0, {8{slip_high}}};
     no_result_binary <= no_result_part ^ {8'd0, {8{no_result_high}}};
   end
@@ -1059,5 +1067,21 @@ module address_match #(
 );
 
   assign match = (address & MASK) == (ADDRESS & MASK);
+
+endmodule
+
+// Parity of a few bits
+
+// Kept apart for the same reason as address_match: mapped together, the
+// gray folds of one count share an XOR chain six levels deep.
+(* keep_hierarchy *)
+module parity_of #(
+  parameter int WIDTH = 1
+)(
+  input  logic [WIDTH-1:0] bits,
+  output logic             parity
+);
+
+  assign parity = ^bits;
 
 endmodule
