@@ -542,23 +542,40 @@ module card_control
   logic act_read, act_cfg, act_unknown, act_command, act_verify, act_swap, act_restart;
   logic act_latency, act_offset, act_simple;
 
+  // The named addresses are apart and none lies in a configuration range,
+  // so each write branch needs only its own flag.
   always_comb begin
     branch_read    = !request_write;
     branch_cfg     = request_write && is_cfg;
     branch_unknown = request_write && !is_cfg && !write_known_held;
-    branch_command = request_write && !is_cfg && write_known_held && is_command;
-    branch_verify  = request_write && !is_cfg && write_known_held && !is_command && is_bank_verify;
-    branch_swap    = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && is_bank_swap;
-    branch_restart = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && is_bank_restart;
-    branch_latency = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && !is_bank_restart && is_io_latency;
-    branch_offset  = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && !is_bank_restart && !is_io_latency && is_lane_offset;
-    branch_simple  = request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify
-                  && !is_bank_swap && !is_bank_restart && !is_io_latency && !is_lane_offset;
+    branch_command = request_write && is_command;
+    branch_verify  = request_write && is_bank_verify;
+    branch_swap    = request_write && is_bank_swap;
+    branch_restart = request_write && is_bank_restart;
+    branch_latency = request_write && is_io_latency;
+    branch_offset  = request_write && is_lane_offset;
+    branch_simple  = request_write && simple_write != '0;
   end
+
+`ifndef SYNTHESIS
+  // Check the branches against the full chain of decode flags
+  always_ff @(posedge clk_eth)
+    if (select
+        && {branch_command, branch_verify, branch_swap, branch_restart, branch_latency, branch_offset,
+            branch_simple}
+           != {request_write && !is_cfg && write_known_held && is_command,
+               request_write && !is_cfg && write_known_held && !is_command && is_bank_verify,
+               request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify && is_bank_swap,
+               request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify && !is_bank_swap
+               && is_bank_restart,
+               request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify && !is_bank_swap
+               && !is_bank_restart && is_io_latency,
+               request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify && !is_bank_swap
+               && !is_bank_restart && !is_io_latency && is_lane_offset,
+               request_write && !is_cfg && write_known_held && !is_command && !is_bank_verify && !is_bank_swap
+               && !is_bank_restart && !is_io_latency && !is_lane_offset})
+      $error("card_control: branch flags differ from the decode chain");
+`endif
 
   always_ff @(posedge clk_eth)
     if (select) begin
@@ -596,8 +613,7 @@ module card_control
       lane_needed     <= branch_read && |group_known && is_lane_status
                       || branch_command && (command[COMMAND_MEASURE] || command[COMMAND_SCAN]
                                             || command[COMMAND_CLEAR_CHANGED] || command[COMMAND_SNAPSHOT]);
-      answer_unknown  <= branch_read && !(|group_known) || branch_unknown
-                      || branch_simple && simple_write == '0;
+      answer_unknown  <= branch_read && !(|group_known) || branch_unknown;
       measure_live    <= branch_command && command[COMMAND_MEASURE] && !output_stop;
       writable_needed <= branch_cfg || branch_restart;
       verify_static   <= load_words && verify_match;
