@@ -1298,6 +1298,22 @@ edge that needs them are therefore taken from registers set a cycle earlier.
    * - ``window_expired``
      - From the count one below ``WINDOW_TIMEOUT``
      - The time-out branch of the window answer
+   * - ``act_*``, one per answer branch
+     - At the select edge, each from the write flag and its own address flag
+     - The accept edge: which branch answers
+   * - ``read_known``, ``read_lane``, ``read_proc``, ``lane_needed``,
+       ``answer_unknown``, ``measure_live``, ``writable_needed``,
+       ``verify_static``, ``refused_static``, ``refusal_static``
+     - At the select edge, from the decode flags, the held write data's
+       compares, ``load_words`` and ``output_stop``
+     - The accept edge, with the domain flags and the bank tests, which are
+       the only inputs of the answer that can change between select and
+       accept
+   * - ``reply_answer``
+     - At the select edge, for a request that is not a window access
+     - The bus reply, an OR of the window answer, the window time-out, a
+       window request after a time-out and the register answer, which never
+       fall in one cycle
 
 The bank tests are exact at the accept edge. A request spends the cycle
 before its accept in select, and the control unit takes no new request until
@@ -1307,9 +1323,23 @@ when the idle bank's in-use flag falls, and the tests are formed from the
 state it leaves. The move from ``BANK_PENDING`` to ``BANK_DRAINING`` leaves
 every test as it was. The tests hold only in a cycle with ``accept`` set.
 
+Each address compare of the decode (the held address against a register
+or a lane range) and of the read groups (the bus address against a
+register) is an ``address_match`` instance, and each bit of the gray count
+conversions a ``parity_of`` instance. Both are kept as modules of their own,
+because synthesis maps them flat, two LUT levels each, while in the
+flattened logic it shares their terms in chains five to seven levels deep.
+
 In simulation ``card_control`` stops with an error when a registered test
 differs from ``idle_state`` at an accept, when a window flag differs from the
-page of the held address, or when the time-out flag differs from the count.
+page of the held address, when the time-out flag differs from the count,
+when a branch flag differs from the chain of decode flags, or when the
+answer's status, data or refusal differs from the chain of branches that
+the registers replace. ``make control-lockstep`` runs the unit beside its
+copy at commit 3353d69, before these registers, with random requests, bank
+loads, verifies and swaps, window answers and time-outs and moving domain
+flags, and compares every output in every cycle (four seeds of 400,000
+cycles, outside CI because it needs the repository's history).
 ``rtl/control/tests/control_test.sv`` also writes a configuration word twelve
 times around the end of a drain, one cycle later each time, so that one
 write meets it between select and accept, and it compares the write enable

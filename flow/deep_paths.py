@@ -161,6 +161,11 @@ def main():
     cells, names = load(arguments.netlist)
     rows = analyse(cells, names)
     over = 0
+    if arguments.clock:
+        missing = [text for text in arguments.clock if not any(text in clock for clock in rows)]
+        if missing:
+            print(f"deep_paths: FAIL, no clock named like {', '.join(missing)} in the netlist")
+            return 1
     for clock in sorted(rows):
         if arguments.clock and not any(text in clock for text in arguments.clock):
             continue

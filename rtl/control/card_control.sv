@@ -326,7 +326,12 @@ module card_control
 
   logic [15:0] slip_fold, no_result_fold;
 
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gray_fold
+  assign slip_fold[7] = slip_gray[7];
+  assign slip_fold[15] = slip_gray[15];
+  assign no_result_fold[7] = no_result_gray[7];
+  assign no_result_fold[15] = no_result_gray[15];
+
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : gray_fold
     parity_of #(.WIDTH(8 - bit_index)) slip_low (.bits(slip_gray[7:bit_index]), .parity(slip_fold[bit_index]));
     parity_of #(.WIDTH(8 - bit_index)) slip_high (
       .bits(slip_gray[15:8 + bit_index]), .parity(slip_fold[bit_index + 8]));

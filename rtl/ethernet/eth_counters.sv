@@ -45,8 +45,9 @@ module eth_counters
   // the picked bit without decoding pick again. Each bit's OR is kept apart,
   // because mapped together the ORs share a prefix chain seven levels deep.
   assign below_any[0] = 1'b0;
+  assign below_any[1] = pending[0];
 
-  for (genvar i = 1; i < COUNTERS; i++) begin : below
+  for (genvar i = 2; i < COUNTERS; i++) begin : below
     eth_any_set #(.WIDTH(i)) lower (.bits(pending[i-1:0]), .any(below_any[i]));
   end
 

@@ -86,6 +86,7 @@ echo "flow checks: deep_paths.py"
 deep=$root/flow/deep_paths.py
 expect pass "three LUT levels within a limit of three" python3 "$deep" "$cases/lut_chain_netlist.json" --levels 1 --limit 3
 expect fail "three LUT levels above a limit of two" python3 "$deep" "$cases/lut_chain_netlist.json" --levels 1 --limit 2
+expect fail "a clock that the netlist does not have" python3 "$deep" "$cases/lut_chain_netlist.json" --clock no_such_clock --limit 9
 expect fail "cell type not known to the check" python3 "$deep" "$cases/unknown_cell_netlist.json"
 expect fail "netlist without flip-flops" python3 "$deep" "$cases/no_ff_netlist.json"
 expect fail "missing netlist" python3 "$deep" "$cases/none.json"
