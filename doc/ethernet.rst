@@ -457,8 +457,10 @@ the EBR then takes 5.05 ns from clock to output. Each block has its output
 register on (``REGMODE_B "OUTREG"``, 0.84 ns clock to output), and the byte of
 the addressed block is registered once more in the fabric after the block
 select. A read therefore returns its byte three ``clk_eth`` cycles after the
-address. The handler's read pipeline and the transmitter, which reads three
-bytes ahead of the wire, are built for that latency. The cell has no
+address. The handler's read pipeline and the transmitter are built for that
+latency. The transmitter reads four bytes ahead of the wire and registers each
+byte once more with its own part of the FCS step, which is linear, so the
+FCS register adds that part to its own and no read data reaches it directly. The cell has no
 simulation model in the Yosys library, so ``sim/ecp5/DP16KD.v`` models it, and
 ``eth_buffer.sv`` declares the cell for synthesis only (under ``SYNTHESIS``),
 because the cell library that the flows read has no ``DP16KD``.
@@ -1066,10 +1068,10 @@ this unit.
 
 Each check was seen to fail once on a planted fault. With
 ``sequence_last`` forced to 0 in a copy of ``eth_handler.sv``, run with
-``--rtl``, 9 of the 26 cases fail. With the transmitter reading two bytes
-ahead instead of three, or the handler taking its bytes from the second stage
-of the read pipeline, all 26 fail, and with the end comparison one byte late,
-18 fail. With the reset of ``write_word`` removed,
+``--rtl``, 9 of the 26 cases fail. With the handler taking its bytes from the
+second stage of the read pipeline, all 26 fail, and with the end comparison
+one byte late, 18 fail. With the transmitter reading one byte less ahead, all
+35 cases of the present set fail. With the reset of ``write_word`` removed,
 the Icarus run fails 10 cases on unknown values of ``reg_write_data``. With one case
 selected, ``--coverage`` fails at 77 %. A copy of ``tools/cardctl.py`` that
 accepts replies to older numbers fails
