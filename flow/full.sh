@@ -28,6 +28,10 @@ python3 "$root/flow/control_sets.py" "$build/trigger_top.json" --top 20 > "$buil
 head -5 "$build/control_sets.txt"
 python3 "$root/flow/deep_paths.py" "$build/trigger_top.json" --levels 6 --top 60 > "$build/deep_paths.txt"
 grep "^clock" "$build/deep_paths.txt"
+
+# Hold clk_eth to six LUT levels, because its margin at 125 MHz leaves no
+# room for a deeper path with one long net
+python3 "$root/flow/deep_paths.py" "$build/trigger_top.json" --clock clk_eth --levels 6 --top 30 --limit 6
 python3 "$root/flow/check_hard_blocks.py" "$build/trigger_top.json"
 cat "$build/synth_stat.txt" | grep -E "^\s+[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)"
 
