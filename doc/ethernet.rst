@@ -1347,31 +1347,55 @@ times around the end of a drain, one cycle later each time, so that one
 write meets it between select and accept, and it compares the write enable
 and the restart of every accept with ``idle_state``.
 
-.. list-table:: LUT levels of the named paths in the netlist of ``flow/synth.tcl``
+.. list-table:: LUT levels into ``clk_eth`` registers in the whole-card netlist of ``flow/synth.tcl``
    :header-rows: 1
 
-   * - Path
-     - Commit c23ea27
-     - With the registers above
-   * - ``idle_state`` into the clear of ``crc_base``
-     - 6
-     - No path. 2 from ``bank_fresh``
-   * - ``idle_state`` into ``reg_status`` and ``refusal``
-     - 7
-     - No path. 6 from the registered tests
-   * - Window request and address into the spy window
-     - 4 into ``window_done``, 3 into ``waiting`` and the request's load
-       enables
-     - 2 into ``window_done`` and ``waiting``, 3 into the load enables, from
-       ``window_units``
-   * - Window request and address into the capture window
+   * - Registers
+     - Run 030 (e3643af)
+     - Run 031 (5a374eb)
+   * - ``reg_status``, ``refusal``
+     - 7, from the lane heartbeat's ``ready``
      - 5
-     - 4
-   * - Window count into ``reg_status``
+   * - ``card_named``, ``bank_named``, ``flags_named``
+     - 6, from the bus address
+     - 2
+   * - ``write_known_held``
      - 6
-     - No path. 3 from ``window_expired``
+     - 5
+   * - Gray count conversions (``slip_part``, ``no_result_part``)
+     - 5
+     - 2
+   * - Transmitter ``index`` and state
+     - 6
+     - 3
+   * - Transmitter ``last_sent``
+     - 4, with the busy decode between the handler and the transmitter
+     - No register. The frame limits are counted down from the held length
+   * - Handler ``arp_target_match``, ``ip_target_match``, ``mac_match``
+     - 6, 5 and 6, from ``card_ip`` and the handler state
+     - 1, from the registered byte compares
+   * - Handler ``malformed``
+     - 6, from the word count
+     - 3, from the registered ``count_ok``
+   * - Handler ``write_offset``
+     - 6
+     - 6, from ``words_finished``
+   * - Counter ``pending`` bits
+     - 7
+     - 3
+   * - Flash ``data_left``
+     - 5
+     - 6, from ``command_erase``
+   * - Every ``clk_eth`` register input
+     - 7 at most, 65 inputs at 6 or more
+     - 6 at most, 21 inputs at 6
+
+``flow/ci_build.sh`` and ``flow/full.sh`` fail when a ``clk_eth`` register
+input of the whole-card netlist is more than six levels deep.
 
 ``python3 tb/ethernet/lut_levels.py control`` limits every pin of
-``crc_base`` to three levels. It fails on the RTL of commit c23ea27, where
-the clear came five levels from ``idle_state`` with the unit synthesized
-alone.
+``crc_base`` to three levels, the reply registers to five, ``refusal`` to
+five and the read groups' address flags to two, with the unit synthesized
+alone. The RTL of 3353d69 fails the three address flag limits. The unit
+alone maps the old answer no deeper than five levels, so the whole-card
+netlist, above, is where its seven levels show.
