@@ -319,3 +319,31 @@ elsewhere.
     53 words it passes on the timer before the mend too, and the fault that
     gave an event number exactly one low was not reproduced. The six-word
     spacing of takes that closes that path rests on reasoning.
+27. **Some `clk_eth` register inputs are still six LUT levels deep.** In
+    the netlist of run 031 (5a374eb), 21 of the 12,300 `clk_eth` register
+    inputs are six levels deep: the request handler's `write_offset` and
+    `frame_out_length` from `words_finished` and the flash unit's
+    `data_left` from `command_erase`. `flow/ci_build.sh` and
+    `flow/full.sh` fail above six. Yosys maps some cones of the flattened
+    logic as chains deeper than their inputs need, and the compares and
+    folds that did so in the control unit and the counters are kept as
+    modules of their own (`address_match`, `parity_of`, `eth_any_set`).
+28. **The retiming of the `clk_eth` units is shown by simulation only.**
+    The Ethernet unit's 35 cases give the same replies, bus accesses and
+    PHY frames cycle for cycle as 3353d69, the flash unit's port records
+    match in all 10 of its runs (`tb/flash/run_tb.py --compare-rtl`), and
+    `make control-lockstep` runs the control unit beside its copy at
+    3353d69 for four random seeds of 400,000 cycles with no output
+    differing. No formal equivalence check was run, and the lockstep run
+    is outside CI because it needs the repository's history. The request
+    handler's byte compares of `card_mac` and `card_ip` rely on their
+    upper bytes not changing during a scan, which holds in the card (they
+    change only at `rst_eth` or by a bus write of the handler) but is not
+    checked at the unit's boundary.
+29. **The unit LUT-level limits can move with unrelated edits.**
+    `tb/ethernet/lut_levels.py` synthesizes each unit alone, and Yosys maps
+    some registers one or two levels differently when other parts of the
+    unit change. The limits of `checksum_step`, `counters.service` and
+    `refusal` are set at five because they moved between four and five
+    while this was measured, and a change elsewhere in a unit can still
+    make one of the tighter limits fail.
