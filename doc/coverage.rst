@@ -541,6 +541,122 @@ expectation: one counter change, one byte of the ARP reply, an MDIO frame of
 refused request is not in the reply over RGMII, so the spy runs check the
 status only, and the capture run reads ``CAPTURE_REFUSAL``.
 
+Figures at ``5a374eb``
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from one ``make coverage-full`` inside ``make full`` on a
+clean clone of 5a374eb (run 031). Every run of the full set and the register
+sweep passed, and the check passed in total and in every unit, with
+``rtl/fallback`` as a unit of its own and the fallback image on its own runs
+at 1,792 of 1,884 lines (95.1 %)::
+
+   uncovered blocks: 41
+   COVERAGE total 4911 of 5039 lines, 97.5 % against 90 % in total and in every unit: PASS
+   fallback image total 1792 of 1884 lines, 95.1 % against 90 %: PASS
+
+.. list-table:: Lines covered at ``5a374eb``, full set and sweep
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Hit
+     - Covered
+   * - ``rtl/builder``
+     - 662
+     - 661
+     - 99.8 %
+   * - ``rtl/capture``
+     - 515
+     - 485
+     - 94.2 %
+   * - ``rtl/control``
+     - 409
+     - 405
+     - 99.0 %
+   * - ``rtl/engine``
+     - 221
+     - 221
+     - 100.0 %
+   * - ``rtl/ethernet``
+     - 1104
+     - 1086
+     - 98.4 %
+   * - ``rtl/fallback``
+     - 10
+     - 10
+     - 100.0 %
+   * - ``rtl/flash``
+     - 346
+     - 328
+     - 94.8 %
+   * - ``rtl/lane``
+     - 867
+     - 833
+     - 96.1 %
+   * - ``rtl/spy``
+     - 609
+     - 589
+     - 96.7 %
+   * - ``rtl/top``
+     - 296
+     - 293
+     - 99.0 %
+   * - Total
+     - 5039
+     - 4911
+     - 97.5 %, pass
+
+The report lists these uncovered blocks, with their lines at 5a374eb. The
+retiming of the Ethernet, control and flash units moved the blocks of the
+earlier lists, and the reasons given below for the same code hold. In the
+flash unit the transfer set-up of ``begin_transfer`` keeps its arms for the
+read identifier, the status read and the plain read, but only an erase or a
+program reaches it since the read and check commands are set up from their
+decoded flags when they start, so those arms are not reached (lines 568 to
+576 and 587)::
+
+    rtl/builder/jet_ranking.sv:164 (1 lines, jet_ranking) pending[head].valid <= 1'b0;
+    rtl/capture/capture_unit.sv:296-297 (2 lines, capture_unit) full <= 1'b1;
+    rtl/capture/capture_unit.sv:317-318 (2 lines, capture_unit) default:
+    rtl/capture/capture_unit.sv:325 (1 lines, capture_unit) overruns <= overruns + 16'd1;
+    rtl/capture/capture_unit.sv:339-342 (4 lines, capture_unit) if (full) begin
+    rtl/capture/capture_unit.sv:358-361 (4 lines, capture_unit) end else if (busy) begin
+    rtl/capture/capture_window.sv:72-77 (6 lines, capture_window) end else if (proc_in_reset) begin
+    rtl/capture/hyperram_controller.sv:140-141 (2 lines, hyperram_controller) halfword_valid = receiving;
+    rtl/capture/hyperram_controller.sv:290-292 (3 lines, hyperram_controller) end else begin
+    rtl/capture/hyperram_controller.sv:311-314 (4 lines, hyperram_controller) if (best_length == '0) begin
+    rtl/capture/hyperram_controller.sv:340-341 (2 lines, hyperram_controller) default:
+    rtl/control/card_control.sv:849-851 (3 lines, card_control) window_request <= 1'b0;
+    rtl/control/card_control.sv:1049 (1 lines, card_control) score_errors <= score_errors + 1'b1;
+    rtl/ethernet/eth_handler.sv:918-920 (3 lines, eth_handler) if (drain_count != '0) begin
+    rtl/ethernet/eth_handler.sv:1088-1092 (5 lines, eth_handler) reg_request   <= 1'b0;
+    rtl/ethernet/eth_mdio.sv:74 (1 lines, eth_mdio) setup_ready <= 1'b1;
+    rtl/ethernet/eth_mdio.sv:83-84 (2 lines, eth_mdio) 2'd1:    {setup_register, setup_data} = {5'd9, 16'h0200};
+    rtl/ethernet/eth_mdio.sv:135-138 (4 lines, eth_mdio) end else if (setup_wanted) begin
+    rtl/ethernet/eth_mdio.sv:170-171 (2 lines, eth_mdio) if (setup_frame)
+    rtl/ethernet/eth_rx.sv:175 (1 lines, eth_rx) state <= DISCARD;
+    rtl/flash/flash_unit.sv:222 (1 lines, flash_unit) if (is_buffer && held_at_accept) result.reason = REFUSAL_BUS
+    rtl/flash/flash_unit.sv:225-226 (2 lines, flash_unit) else if (is_address)             result.read_address = 1'b1;
+    rtl/flash/flash_unit.sv:230 (1 lines, flash_unit) else                             result.status = STATUS_UNKN
+    rtl/flash/flash_unit.sv:247 (1 lines, flash_unit) result.status = STATUS_UNKNOWN;
+    rtl/flash/flash_unit.sv:363 (1 lines, flash_unit) default: reload_state <= RELOAD_IDLE;
+    rtl/flash/flash_unit.sv:568-576 (8 lines, flash_unit) COMMAND_READ_ID: begin
+    rtl/flash/flash_unit.sv:587 (1 lines, flash_unit) default:         opcode <= SPI_READ;
+    rtl/flash/flash_unit.sv:701-703 (3 lines, flash_unit) default: begin
+    rtl/lane/lane_delay_control.sv:212-222 (10 lines, lane_delay_control) end else begin
+    rtl/lane/lane_delay_control.sv:262-272 (10 lines, lane_delay_control) if (final_pass) begin
+    rtl/lane/lane_delay_control.sv:286-300 (12 lines, lane_delay_control) PLACE_LOAD: begin
+    rtl/lane/lane_event_timer.sv:343 (1 lines, lane_event_timer) else state <= WAIT;
+    rtl/lane/lane_receiver.sv:192 (1 lines, lane_receiver) else if (cut_now) cut <= 1'b1;
+    rtl/spy/spy_capture.sv:131-133 (3 lines, spy_capture) function automatic split_t [63:0] split_table();
+    rtl/spy/spy_capture.sv:262-264 (3 lines, spy_capture) end else begin
+    rtl/spy/spy_capture.sv:273 (1 lines, spy_capture) default: half_address <= frame_group == 9'(GROUPS - 1) ? '0
+    rtl/spy/spy_capture.sv:295-297 (3 lines, spy_capture) default: begin
+    rtl/spy/spy_unit.sv:723-726 (4 lines, spy_unit) 3'(REG_REFUSAL - 12'h400):
+    rtl/spy/spy_unit.sv:817-818 (2 lines, spy_unit) if (rst_lane_host)
+    rtl/spy/spy_window.sv:66-69 (4 lines, spy_window) window_done      <= 1'b1;
+    rtl/top/reset_sequencer.sv:179-181 (3 lines, reset_sequencer) else if (lock_wait == 7'd1) begin
+
 Figures at ``e3643af``
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -67,10 +67,13 @@ Load the image for exchanged halves, and build the flash image from it,
 only when the word-order step of the bring-up finds the capture records'
 18-bit halves exchanged. Otherwise load the committed seed's image.
 
-At commit e3643af (run 030, ``runs/full_030``) the committed seed 5 meets
-every clock at the Fmax of the jitter budget with 2.2 % least margin, and
-seed 3 with the largest, 8.1 %. The exchanged order on seed 5 meets every
-clock with 0.7 % least margin, so an image for exchanged halves exists. Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
+At commit 5a374eb (run 031, ``runs/full_031``) the committed seed 5 meets
+every clock at the Fmax of the jitter budget with 5.7 % least margin, and
+seed 1 with the largest, 14.3 %. The exchanged order on seed 5 misses
+``clk_eth`` at 121.51 MHz, so no image for exchanged halves is built at
+5a374eb. If the bring-up finds the halves exchanged, the last such image
+is that of commit e3643af (run 030), whose seed 5 met every clock with
+0.7 % least margin. Release 1.1 (commit d7cd36a) is built from seed 3, not from the committed
 seed: in its release run the committed seed 5 did not finish routing within
 the bound of ``flow/pnr.sh``, and closed with 2.0 % margin only when it was
 given longer, while seed 3 met every clock with the largest least margin,

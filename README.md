@@ -43,7 +43,7 @@ hand beyond the FPGA tools.
 
 | Target | What it does | Time |
 |---|---|---|
-| `make test` | CI suite, listed above | 11 min (660 s beside run 030) |
+| `make test` | CI suite, listed above | 10 min (569 s beside run 031) |
 | `make model` | Murphi models of the control protocol and the bank swap | 161 s |
 | `make tb-top-full` | top-level testbench on every case, processing-clock phase, reset, clock-loss, host and unit run | 14 min on 4 cores |
 | `make coverage-full` | line coverage of the RTL under the top-level testbench | 15 min |
@@ -54,30 +54,31 @@ hand beyond the FPGA tools.
 | `make capture-depth` | capture unit alone filled to 9,709 records and read back, bus occupancy and chip-select time | 8 min |
 | `make tb-top-capture-depth` | 1,000 records captured at the top level and read back over RGMII | 25 min |
 | `make engine-ooc`, `make lane-ooc`, `make builder-ooc` | units alone, out of context | 20 min each |
-| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4, the exchanged word order on seed 5 and the multiboot image, six targets at a time | 2.4 h (10,616 s in run 030) |
+| `make full` | every full-size result above from the committed files, with place and route of seeds 5 (the committed seed), 1, 3 and 4, the exchanged word order on seed 5 and the multiboot image, six targets at a time | 2.2 h (7,851 s in run 031) |
 
 `build/` holds every product and is never committed. `make full-pnr` is
 skipped only when the content of its inputs is unchanged (`tools/stage.py`).
 
 ## Status
 
-Every figure in the first table comes from commit e3643af: `make full` on a
-clean clone with an empty `build/` (run 030, `runs/full_030/`), and `make
-test` on a second clean clone beside it (660 s, passed). e3643af is the
-netlist of 6aa6711 (run 029, `runs/full_029/`) with one mend in the lane
-side's event timer: a take of the event sync sees one lane-enable setting
-and one mode, and takes are at least six words apart, so a `LANE_ENABLE`
-write during a measurement can no longer leave the card in sync on the
-wrong event number (`spread_enable`). 6aa6711 held the mends of the faults
-found at the pins after release 1.1 and the two strengthened flow checks.
-Release 1.1 is commit d7cd36a (run 025) and release 1.0 is commit 957a146
-(run 022). The commits after e3643af add documents and run records only.
+Every figure in the first table comes from commit 5a374eb: `make full` on a
+clean clone with an empty `build/` (run 031, `runs/full_031/`), and `make
+test` on a second clean clone beside it (569 s, passed). 5a374eb is the
+netlist of e3643af (run 030, `runs/full_030/`) with the `clk_eth` logic of
+the Ethernet, control and flash units and the reset sequencer retimed, so
+that no `clk_eth` register input of the whole-card netlist is more than six
+LUT levels deep, with no cycle changed at the pins or registers. The
+committed seed now meets every clock with 5.7 % least margin (2.2 % in run
+030). e3643af held the event timer's mend, and 6aa6711 (run 029) the mends
+of the faults found at the pins after release 1.1. Release 1.1 is commit
+d7cd36a (run 025) and release 1.0 is commit 957a146 (run 022). The commits
+after 5a374eb add documents and run records only.
 
-### Commit e3643af
+### Commit 5a374eb
 
 | Target | State | Evidence |
 |---|---|---|
-| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 e3643af -- constraints/ rtl/top/card_clocks.sv` is empty, `flow/crossings.tsv` differs only in the description of the `clk_eth` to `clk_proc` row (the PLL reset to the HyperRAM pins, same bound), and every seed's pins and the fallback's check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_030/` |
+| Frozen pin and bank plan, clocks unchanged | Met: `git diff 957a146 5a374eb -- constraints/ rtl/top/card_clocks.sv` is empty, `flow/crossings.tsv` differs only in the description of the `clk_eth` to `clk_proc` row (the PLL reset to the HyperRAM pins, same bound), and every seed's pins and the fallback's check against the frozen plan | `doc/pin_plan.rst`, `make pins-check`, `runs/full_031/` |
 | Hand-off documents | Written: pin and bank plan, clock and reset plan with every crossing that the flow applies, floorplan, interface with the weight placement table, interface budgets and the bring-up steps, listed on one page | `doc/handoff.rst`, `make docs-check` |
 | Eight jets with their energy-weighted time against the model | Every output bit of every compared event matches: `make tb-top-full` 366 passed, 0 failed, and the fallback image's 4 runs pass | `make tb-top-full`, `make cases-check` |
 | Latency of 120 processing cycles (1200 ns), identical every event | Met on every compared event of every run | `make tb-top-full`, `make tb-top-release` |
@@ -85,36 +86,37 @@ Release 1.1 is commit d7cd36a (run 025) and release 1.0 is commit 957a146
 | Every clock crossing synchronized | `flow/check_sync_inputs.py` finds 76 synchronizers (1,758 flip-flops) in the netlist, each first stage fed by a flip-flop or a pin; it failed on the RGMII release pointer before its mend | `make ci-build` |
 | Full-length run at 450 ns with every unit busy | Met: `release_busy` runs 49,280 events with the spy recording, capture armed (278 records, all read back over RGMII and compared), requests over RGMII and a bank swap, 49,274 compared exactly at 1200 ns; `release_spy` freezes, reads back and plays 85 events on all 32 lanes | `make tb-top-release` |
 | HyperRAM capture to its full depth | Met on the capture unit alone: 9,709 records, every record read back, occupancy 31.25 %, longest chip select 2,280 ns on a write and 2,330 ns on a read against 4 us; 3 of 3 planted faults caught. At the top level 1,000 records read back over RGMII (known issue 18) | `make capture-depth`, `make tb-top-capture-depth` |
-| Line coverage, 90 % in every unit | Met: 97.1 % (4,628 of 4,766 lines), every unit 94.1 % or more, `rtl/fallback` 100 %, and the fallback image on its own runs 93.6 % (1,514 of 1,617 lines); the 44 uncovered blocks are listed | `make coverage-full`, `doc/coverage.rst` |
+| Line coverage, 90 % in every unit | Met: 97.5 % (4,911 of 5,039 lines), every unit 94.2 % or more, `rtl/fallback` 100 %, and the fallback image on its own runs 95.1 % (1,792 of 1,884 lines); the 41 uncovered blocks are listed | `make coverage-full`, `doc/coverage.rst` |
 | Four-state run of the top level | Met: no unknown value in 4,883 samples from 4,127 ns | `make fourstate` |
-| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (4,938 s and 4,994 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
+| Netlist smoke test, both 36-bit block RAM word orders | Met in both orders: 9 events, 3 compared, none mismatched, latency 1200 ns (3,984 s and 4,215 s) | `make netlist-smoke`, `make netlist-smoke-exchanged` |
 | Murphi models of the control protocol and the bank swap | Pass, every recorded counterexample refuted as recorded | `make model` |
 | Multipliers and block RAMs unchanged | 97 MULT18X18D and 147 DP16KD, checked at synthesis | `flow/check_hard_blocks.py` |
-| Whole design closed at the jitter budget's Fmax (123.0, 102.0 and 125 MHz), hold too, on the committed seed with 5 % to spare and two of three others | Not met: seed 5 meets every clock, 142.05, 112.33 and 127.71 MHz on `clk_lane`, `clk_proc` and `clk_eth`, hold 0, but with 2.2 % least margin (`clk_eth`) against 5 %, so `make full-pnr` fails. Seed 4 meets every clock (least margin 2.9 %), seed 1 misses `clk_eth` at 112.40 MHz, seed 3 meets every clock with the largest least margin, 8.1 % (`clk_proc`). Router1 took 5,567 to 8,908 s a seed (known issues 1 and 10) | `runs/full_030/` |
-| Exchanged 36-bit word order placed on the committed seed | Met: the `EBR_WORD_ORDER=exchanged` netlist on seed 5 meets every clock at 137.02, 102.69 and 132.91 MHz, with 0.7 % least margin (`clk_proc`), hold 0, crossings within their bounds, and its bitstream is packed. Its netlist smoke test passes | `runs/full_030/`, `doc/handoff.rst` |
-| Every crossing bounded in the routed delays | Met on every seed that was checked: every timed crossing within its bound in the routed delays, hold 0 (seed 1 not checked, because nextpnr ended on its missed clock); the asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `flow/crossings.tsv` |
-| Multiboot flash image and fallback placement | Met by `flow/multiboot.sh` on the seed 5 bitstream, run by hand on the same clone because `make full-pnr` failed: fallback `clk_eth` 143.99 MHz and `eth_rxc` 206.40 MHz, hold 0, both RGMII receive buffer crossings within 6.0 ns, each slot's boot address checked (known issue 8) | `make multiboot`, `doc/flash.rst` |
+| Whole design closed at the jitter budget's Fmax (123.0, 102.0 and 125 MHz), hold too, on the committed seed with 5 % to spare and two of three others | Met on the committed seed and one other: seed 5 meets every clock at 134.81, 122.96 and 132.08 MHz on `clk_lane`, `clk_proc` and `clk_eth`, hold 0, with 5.7 % least margin (`clk_eth`), so `make full-pnr` passes. Seed 1 meets every clock with 14.3 % and seed 4 with 2.7 %; seed 3 misses `clk_eth` at 124.64 MHz on the capture window's answer to the processing domain's reset flag. Router1 took 4,528 to 5,819 s a seed (known issues 1 and 10) | `runs/full_031/` |
+| Exchanged 36-bit word order placed on the committed seed | Not met: the `EBR_WORD_ORDER=exchanged` netlist on seed 5 misses `clk_eth` at 121.51 MHz on the same capture window path, so `make full-pnr-exchanged` fails and no image for exchanged halves exists at 5a374eb. Its netlist smoke test passes | `runs/full_031/`, `doc/handoff.rst` |
+| Every crossing bounded in the routed delays | Met on every seed that was checked (5, 1 and 4): every timed crossing within its bound in the routed delays, hold 0; seed 3 and the exchanged order were not checked, because nextpnr ended on their missed clock. The asynchronous ones are covered by the interface budgets | `flow/check_timing.py`, `flow/crossings.tsv` |
+| `clk_eth` logic depth and equality of the retimed units | Met: no `clk_eth` register input of the whole-card netlist is more than six LUT levels deep (seven in run 030), checked by `flow/ci_build.sh` and `flow/full.sh`; the Ethernet unit's 35 cases and the flash unit's 10 runs record the same port activity cycle for cycle as 3353d69, and `make control-lockstep` finds no difference in four seeds of 400,000 cycles (known issues 27 and 28) | `make ci-build`, `doc/ethernet.rst`, `doc/flash.rst` |
+| Multiboot flash image and fallback placement | Met by `make multiboot` inside `make full` on the seed 5 bitstream: fallback `clk_eth` 154.39 MHz and `eth_rxc` 193.84 MHz, hold 0, both RGMII receive buffer crossings within 6.0 ns, each slot's boot address checked (known issue 8) | `make multiboot`, `doc/flash.rst` |
 | Interface budgets | 20 of 20 margins positive on stated figures, every one of them assumed (known issue 5) | `doc/io_budgets.rst`, `make io-budgets` |
 | Units alone out of context, a third above their clocks | Met on all three seeds: lane side 184.71, 173.16 and 182.55 MHz on `clk_lane` against 160 and 149.88, 157.23 and 163.93 MHz on `clk_proc` against 133; engine 157.13, 156.20 and 157.13 MHz; event builder 134.10, 148.04 and 133.62 MHz; seed finder 141.08, 140.61 and 136.71 MHz against 133 | `make lane-ooc`, `make engine-ooc`, `make builder-ooc`, `make seed-ooc` |
 | Planted faults caught | `make mutants` 14 of 14 in CI; the lane side's own set misses 1 of 26 (`live_before_counter_start`, known issue 25); spy 31 of 31, capture 11 of 11 | `make mutants`, `make tb-lane-selftest` |
-| CI within 20 minutes | Met: `make test` took 660 s on a clean clone of e3643af, beside `make full` | `.ci/run` |
+| CI within 20 minutes | Met: `make test` took 569 s on a clean clone of 5a374eb, beside `make full` | `.ci/run` |
 
-Resources of the netlist of e3643af (`flow/unit_utilization.py`, LUT
+Resources of the netlist of 5a374eb (`flow/unit_utilization.py`, LUT
 positions count a carry cell twice and a distributed RAM four times, and
 cells estimate nextpnr's logic cells) against the releases and the
 customer's estimates:
 
-| Unit | Release 1.0 | Release 1.1 | e3643af | Cells | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
+| Unit | Release 1.0 | Release 1.1 | 5a374eb | Cells | Estimate | Flip-flops | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| LVDS receive lanes | 10,691 | 10,735 | 10,386 | 10,826 | 7,000 | 7,952 | 0 | 0 | 0 | 0 |
-| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 13,692 | 14,780 | 5,000 | 9,830 | 72 | 36 | 0 | 0 |
+| LVDS receive lanes | 10,691 | 10,735 | 10,326 | 10,766 | 7,000 | 7,952 | 0 | 0 | 0 | 0 |
+| Tower buffer, seed finder, window cutter | 11,090 | 15,895 | 13,691 | 14,779 | 5,000 | 9,830 | 72 | 36 | 0 | 0 |
 | Network engines | 29,783 | 29,816 | 29,107 | 30,163 | 26,000 | 31,452 | 32 | 24 | 96 | 88 |
-| Window energy calibration | 281 | 623 | 276 | 276 | 2,000 | 290 | 1 | 4 | 1 | 8 |
-| Ranking and output lanes | 1,526 | 1,544 | 1,551 | 1,755 | 3,700 | 3,253 | 0 | 0 | 0 | 0 |
-| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 5,231 | 5,393 | 3,500 | 5,632 | 35 | 40 | 0 | 0 |
-| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 5,731 | 5,999 | 4,000 | 5,392 | 7 | 8 | 0 | 0 |
-| Clocking, event sync, monitoring | 345 | 345 | 332 | 356 | 1,500 | 206 | 0 | 4 | 0 | 0 |
-| Total | 64,768 | 70,148 | 66,306 | 69,548 | 52,700 | 64,007 | 147 | 116 | 97 | 96 |
+| Window energy calibration | 281 | 623 | 280 | 280 | 2,000 | 290 | 1 | 4 | 1 | 8 |
+| Ranking and output lanes | 1,526 | 1,544 | 1,558 | 1,762 | 3,700 | 3,253 | 0 | 0 | 0 | 0 |
+| Spy, playback and HyperRAM capture | 5,220 | 5,276 | 5,305 | 5,467 | 3,500 | 5,631 | 35 | 40 | 0 | 0 |
+| Gigabit Ethernet control and readout, flash | 5,832 | 5,914 | 5,898 | 6,178 | 4,000 | 5,643 | 7 | 8 | 0 | 0 |
+| Clocking, event sync, monitoring | 345 | 345 | 331 | 355 | 1,500 | 209 | 0 | 4 | 0 | 0 |
+| Total | 64,768 | 70,148 | 66,496 | 69,750 | 52,700 | 64,260 | 147 | 116 | 97 | 96 |
 
 The event timer and the output framing are counted with the lanes and the
 ranking, so the clocking row holds only the clock and reset logic. The
@@ -149,28 +151,30 @@ seeds. The run record gives the rest.
 Each item is open, with its reason. Nothing in this list is called done
 elsewhere.
 
-1. **Closure of the committed seed.** In run 030 (e3643af) the committed
-   seed 5 meets every clock at the jitter budget's Fmax with no hold
-   violation, but its least margin is 2.2 % on `clk_eth`, against the 5 %
-   that `flow/full.sh` asks of the committed seed, so `make full-pnr` fails
-   and `make full` does not run `make multiboot`. The limit is the Ethernet
-   transmitter's state into its `last_sent` register (7.83 ns, four LUT
-   levels and one net of 2.11 ns). The `clk_eth` limit moves from seed to
-   seed between the control unit's command decode, the transmitter and the
-   request handler, each a path of four to seven LUT levels with one long
-   net; in run 029 it was the handler's length compare (`count_ok`). None of
-   them has been cut. Seed 1 misses `clk_eth` at 112.40 MHz on the lane
-   heartbeat's `ready` flag through seven LUT levels of the command decode
-   (8.90 ns). Seed 4 meets every clock with 2.9 %. Seed 3 meets every clock with 8.1 % on `clk_proc`, but its router took 8,908 s and nextpnr 10,171 s of the 10,800 s bound of `flow/pnr.sh`.
-2. **The design is larger than the customer's estimate**: 66,306 LUT
-   positions against 52,700 at e3643af (70,148 in release 1.1, 64,768 in
-   release 1.0), with the window copies (13,692 against 5,000), the engines
-   (29,107 against 26,000), the lane side (10,386 against 7,000), the spy
-   and capture (5,231 against 3,500) and the Ethernet, control and flash
-   logic (5,731 against 4,000) above their estimates. Keeping the engines,
+1. **`clk_eth` still hangs on long nets in some placements.** In run 031
+   (5a374eb) the committed seed 5 meets every clock at the jitter budget's
+   Fmax with 5.7 % least margin on `clk_eth`, above the 5 % that
+   `flow/full.sh` asks, and seed 1 with 14.3 %. Seed 4 meets every clock
+   with only 2.7 %, and seed 3 (124.64 MHz) and the exchanged order on seed
+   5 (121.51 MHz) miss `clk_eth`. All three are limited by the processing
+   heartbeat's `in_reset` flag into the capture window's `window_done` and
+   `window_status` (7.79 to 8.23 ns, three or four LUT levels with three
+   nets of 1.7 to 2.7 ns, one LUT of the window's answer placed by the
+   heartbeat). That path was not retimed. A copy of the flag kept beside
+   the window and its answer registered as the control unit's now is
+   would remove it, and needs another sign-off run. The committed seed's
+   own limit is the geographic address synchronizer into the low byte of
+   `card_ip` (7.57 ns, one net of 3.95 ns from the synchronizer by the
+   pins).
+2. **The design is larger than the customer's estimate**: 66,496 LUT
+   positions against 52,700 at 5a374eb (70,148 in release 1.1, 64,768 in
+   release 1.0), with the window copies (13,691 against 5,000), the engines
+   (29,107 against 26,000), the lane side (10,326 against 7,000), the spy
+   and capture (5,305 against 3,500) and the Ethernet, control and flash
+   logic (5,898 against 4,000) above their estimates. Keeping the engines,
    receivers, spy lanes and window copies apart in synthesis and the
    register copies of the timing fixes cost area; no function was cut.
-   nextpnr packs 69,564 of the 83,640 logic cells (83 %, against 89 % in
+   nextpnr packs 69,766 of the 83,640 logic cells (83 %, against 89 % in
    release 1.1).
 3. **Playback assumes intact markers.** Where a frame's last bit is not
    bit 0 of its lane word, the first bits of the oldest frame are taken from
@@ -201,9 +205,10 @@ elsewhere.
    depend on it. `EBR_WORD_ORDER=exchanged` builds the other order, and the
    netlist smoke test passes with each order on its own model, so the
    bring-up decision is a switch that has run. `make full` places the other
-   order on the committed seed, and in run 030 it meets every clock with
-   0.7 % least margin on `clk_proc`, so an image of each order exists at
-   e3643af. A third case, `INITVAL` following the write pins
+   order on the committed seed. In run 031 it misses `clk_eth` at 121.51 MHz
+   (known issue 1), so no image for exchanged halves exists at 5a374eb; the
+   last one is that of e3643af (run 030). A third case, `INITVAL` following
+   the write pins
    rather than the read pins, is not built.
 8. **The fallback is not a golden image of the configuration engine.**
    `ecpmulti` always places the golden image second, points the image at 0
@@ -219,10 +224,10 @@ elsewhere.
    its count while `ECLKSYNCB` stops its edge clock. The bound of two
    attempts rests on that, and the PLL lock time in the recovery bounds is
    the simulation model's.
-10. **Routing takes well over an hour per seed.** Router1 took 5,567 to 8,908 s a seed
-    in run 030, five seeds side by side, against 4,847 to 6,719 s in run 029,
+10. **Routing takes well over an hour per seed.** Router1 took 4,528 to 6,625 s a seed
+    in run 031, five seeds side by side, against 5,567 to 8,908 s in run 030,
     7,272 to 10,344 s in release 1.1 and 5,785 to 6,964 s in release 1.0,
-    and `make full` took 10,616 s in run 030. `router2`
+    and `make full` took 7,851 s in run 031. `router2`
     diverged on this design in run 013.
 11. **Hold is checked only where nextpnr times it.** Every routed seed
     reports no hold violation, but nextpnr does not time the edge clocks,
@@ -245,11 +250,11 @@ elsewhere.
     no MDIO, so the start-up writes that limit the PHY to 1000BASE-T run
     only in the unit testbench. Their wait of 100 ms after the PHY reset is
     an assumed figure (`doc/ethernet.rst`, "PHY start-up").
-15. **Units alone.** Every unit meets its target on all three seeds in run 030,
+15. **Units alone.** Every unit meets its target on all three seeds in run 031,
     but the event builder only just: 134.10, 148.04 and 133.62 MHz against
     133, limited by the seed finder's strip compare and list insertion, and
-    the strip compare also limits `clk_proc` of seed 5 in the whole design
-    (8.90 ns, 11 LUT levels).
+    the strip compare limited `clk_proc` of seed 5 in the whole design of
+    run 030 (8.90 ns, 11 LUT levels).
 16. **A spread of 55 words or more is not always refused.** The event timer
     sees the event number of a frame only through its parity and the
     comparison at word 4, so a lane 55 or more words behind the earliest
@@ -347,3 +352,10 @@ elsewhere.
     `refusal` are set at five because they moved between four and five
     while this was measured, and a change elsewhere in a unit can still
     make one of the tighter limits fail.
+30. **The flash transfer set-up keeps arms that no command reaches.** Since
+    the read and check commands are set up from their decoded flags when
+    they start, `begin_transfer` of `flash_unit.sv` is entered only for an
+    erase or a program, and its arms for the identifier read, the status
+    read and the plain read are not reached (`doc/coverage.rst`). They are
+    in the signed-off netlist of run 031 and were left for the next change
+    of the unit, which needs a run of its own.
